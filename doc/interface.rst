@@ -1,0 +1,115 @@
+Interface
+=========
+
+This document lists the ports of the card and of each unit, and the host
+registers. Every internal port is synchronous to the clock named in its
+table, and every reset is active high. A valid and ready pair transfers in
+each cycle in which both are high. Rules and formats are in the
+*Specification*.
+
+Book engine
+-----------
+
+Module ``book_engine``, clock ``clk`` (book_clk), parameter ``LEVELS``
+(5, or 6 for the six-level change).
+
+===================  ===  =====  ==========================================
+Port                 Dir  Width  Meaning
+===================  ===  =====  ==========================================
+clk                  in   1      book_clk
+rst                  in   1      synchronous reset, starts the sweep
+ready                out  1      sweep done, messages accepted
+msg_valid            in   1      message offered
+msg_ready            out  1      message taken this cycle
+msg_type             in   3      0 level set, 1 snap begin, 2 snap end,
+                                 3 base, 4 map, 5 gap
+msg_slot             in   7      engine slot
+msg_side             in   1      0 bid, 1 ask
+msg_snapshot         in   1      level set carries the snapshot-level flag
+msg_price            in   32     price in ticks (level set) or new base
+                                 price (base)
+msg_qty              in   32     quantity, zero deletes
+msg_seq              in   64     sequence number (feed messages)
+msg_time             in   32     receive time (feed messages)
+msg_instr            in   13     map: bit 12 valid, bits 11:0 feed ID
+changed_valid        out  1      one slot changed, or all slots
+changed_slot         out  7      slot that changed
+changed_all          out  1      every slot changed (gap, reset sweep)
+rd_req               in   1      builder asks to read ``rd_slot``
+rd_slot              in   7      slot to read, held until granted
+rd_grant             out  1      request taken this cycle
+rd_valid             out  1      record state valid, a fixed number of
+                                 cycles after the grant
+rd_instr             out  13     bit 12 valid, bits 11:0 feed ID
+rd_flags             out  3      stale, bid empty, ask empty
+rd_seq               out  64     ``lastseq``
+rd_time              out  32     ``rxtime``
+rd_bid_price         out  32L    L levels, level 0 in the low bits,
+                                 absolute price, zero where absent
+rd_bid_qty           out  32L    quantities, zero where absent
+rd_ask_price         out  32L
+rd_ask_qty           out  32L
+stat_*               out         counters, see *Engine counters*
+===================  ===  =====  ==========================================
+
+``msg_ready`` is low while ``rst`` is high, during the sweep and while a
+clear waits for an epoch. A message is taken in one cycle and its effect is
+visible to the next message. ``changed_valid`` pulses once per message that
+changes a published level or the flags of its slot, and within 12 cycles of
+the message being taken.
+
+When ``rd_req`` and a message start meet in one cycle, the read is granted
+first and the message waits at most two cycles. The record state is that
+after every message taken before the grant.
+
+Engine counters
+~~~~~~~~~~~~~~~
+
+Each counter is 32 bits and wraps.
+
+=======================  ===================================================
+Counter                  Counts
+=======================  ===================================================
+stat_messages            messages taken
+stat_out_of_window       level sets with a price outside the window
+stat_insert_fail         inserts that failed
+stat_missing_delete      deletes of a level not in the book
+stat_displacements       displacements
+stat_stash_peak          highest stash occupancy of either side (8 bits)
+stat_epoch_waits         clears that waited for an epoch
+stat_max_cycles          largest number of cycles one message took (8 bits)
+=======================  ===================================================
+
+Receive FIFO, book side
+-----------------------
+
+The feed port's receive FIFO presents its committed words to the arbiter.
+
+==========  ===  =====  ===================================================
+Port        Dir  Width  Meaning
+==========  ===  =====  ===================================================
+rx_valid    out  1      a committed word is at the head
+rx_word     out  128    head word, descriptor first for each frame
+rx_pop      in   1      take the head word
+rx_level    out  10     committed words in the FIFO
+rx_flush    out  1      the FIFO was flushed, any frame in progress is gone
+rx_link     out  1      the PHY reports link (RX_CTL in-band status)
+==========  ===  =====  ===================================================
+
+Transmit FIFO, book side
+------------------------
+
+The builder writes UDP payloads into each output port's transmit FIFO.
+
+==========  ===  =====  ===================================================
+Port        Dir  Width  Meaning
+==========  ===  =====  ===================================================
+tx_write    in   1      write ``tx_word`` after the last word written
+tx_word     in   128    payload word
+tx_commit   in   1      commit the frame, ``tx_length`` bytes of payload
+tx_length   in   11     payload length in bytes
+tx_space    out  10     free words
+tx_queued   out  1      a committed frame has not begun to send
+tx_idle     out  1      no committed frame queued and none being sent
+tx_flush    out  1      the FIFO was flushed, the frame being written is gone
+==========  ===  =====  ===================================================

@@ -1,0 +1,613 @@
+Price-level book appliance specification
+========================================
+
+The card takes two market-data channels, each as an A line and a B line of
+UDP multicast on four gigabit RGMII feed ports. It arbitrates the lines by
+sequence number, keeps a price-level book for 512 instruments in four book
+engines, and publishes conflated five-level snapshots on two gigabit RGMII
+output ports. A host configures the card and reads its counters over a USB
+FIFO bridge. The device is an LFE5U-85F, speed grade 8, in the CABGA756
+package.
+
+This document gives every rule that you need to verify the card. Ports and
+registers are listed in *Interface*, pins in *Pin and bank plan*, clocks and
+resets in *Clock and reset plan*.
+
+Data flow
+---------
+
+A feed port receives a frame, checks its FCS, filters it by destination group
+and UDP port, and writes the UDP payload into its receive FIFO as 16-byte
+words. A frame becomes visible to the book clock only when its last word is
+committed, so a frame with a bad FCS is never seen. The line arbiter of a
+channel reads the A and B FIFOs, takes each message sequence number once from
+whichever line has it first, and drops duplicates. The decoder maps the
+feed's instrument ID to an engine and an engine slot and queues the message
+to that engine. The engine applies the level update and reports the
+instrument as changed. The snapshot builder marks it dirty for every output
+port that subscribes to it, reads its top levels from the engine, formats
+records into a frame and hands the frame to the output port.
+
+=====================  =====  =========  ====================================
+Unit                   Count  Clock      Contents
+=====================  =====  =========  ====================================
+Feed port              4      rx_clk[n], RGMII in and out, MAC, group filter,
+                              tx_clk     IGMPv2, 8 KB receive FIFO, counters
+Line arbiter, decoder  2      book_clk   A/B arbitration, gap timer,
+                                         instrument map, engine queues
+Book engine            4      book_clk   level tables, stash, occupancy
+                                         bitmap, top-level cache, state
+Snapshot builder       1      book_clk   dirty sets, record and frame
+                                         assembly
+Output port            2      book_clk,  8 KB transmit FIFO, MAC, RGMII out
+                              tx_clk
+Statistics             1      tx_clk,    time base, latency histograms
+                              book_clk
+Host bridge            1      usb_clk    USB FIFO protocol, register bus,
+                                         two MDIO masters
+=====================  =====  =========  ====================================
+
+Word and byte order
+-------------------
+
+Every multi-byte field on the wire is big-endian. Inside the card a 16-byte
+word carries byte *k* of the word in bits [127-8k:120-8k], so the first byte
+on the wire is the most significant byte of the word.
+
+Feed format
+-----------
+
+A feed packet is the payload of a UDP datagram. It holds a 16-byte header and
+up to 91 messages of 16 bytes, so its length is exactly 16 + 16 x count
+bytes, at most 1,472.
+
+Packet header
+~~~~~~~~~~~~~
+
+=====  =====  ===============================================================
+Bytes  Field  Meaning
+=====  =====  ===============================================================
+0      chan   channel, 0 or 1
+1      count  number of messages, 0 to 91
+2-3    sess   session number
+4-7           reserved, sent as zero and ignored
+8-15   seq    sequence number of the first message
+=====  =====  ===============================================================
+
+Message *i* of the packet has the implicit sequence number seq + i. The
+publisher changes the session number whenever it restarts its sequence.
+
+Message
+~~~~~~~
+
+=====  ========  ============================================================
+Bytes  Field     Meaning
+=====  ========  ============================================================
+0      type      1 level set, 2 snapshot begin, 3 snapshot end, 4 heartbeat
+1      flags     bit 0 side (0 bid, 1 ask), bit 1 snapshot level
+2-3    instr     feed instrument ID, 0 to 4095
+4-7    price     price in ticks, two's complement
+8-11   qty       quantity, unsigned; zero deletes the level
+12-15            reserved, sent as zero and ignored
+=====  ========  ============================================================
+
+A level set sets the quantity of one price level, adding the level if it is
+new. A heartbeat carries no instrument and only advances the sequence. Any
+other type value is counted as unknown and skipped, but its sequence number is
+still taken.
+
+Snapshot cycle
+~~~~~~~~~~~~~~
+
+The publisher sends, for every instrument in turn, a snapshot begin, one level
+set with the snapshot-level flag for each populated level, and a snapshot end.
+These messages are in sequence with the incremental ones, and no incremental
+message for an instrument falls between its begin and its end. The cycle
+repeats without pause, so a stale instrument is rebuilt within one cycle time.
+
+Publisher timing
+~~~~~~~~~~~~~~~~
+
+When a line has nothing else to send, the publisher sends a packet with one
+heartbeat at least every 100 us. The card's line timeout defaults to 1 ms.
+
+Publication format
+------------------
+
+A publication frame is the payload of a UDP datagram. It holds a 16-byte
+header and up to 14 records of 96 bytes, so a full frame carries 1,360 bytes.
+
+Frame header
+~~~~~~~~~~~~
+
+=====  =======  =============================================================
+Bytes  Field    Meaning
+=====  =======  =============================================================
+0      port     output port, 0 or 1
+1      count    number of records, 1 to 14
+2      levels   levels per side in each record, 5
+3               reserved, zero
+4-7    sent     time base at frame start, 8 ns units
+8-15   pubseq   publication sequence number of the port, +1 per frame
+=====  =======  =============================================================
+
+The publication sequence number of a port starts at 1 after a book-domain
+reset and counts every frame that the builder commits. A frame aborted by a
+transmit-domain reset leaves a hole in the numbers.
+
+Record
+~~~~~~
+
+======  ========  ===========================================================
+Bytes   Field     Meaning
+======  ========  ===========================================================
+0       chan      channel of the instrument
+1       flags     bit 0 stale, bit 1 bid side empty, bit 2 ask side empty
+2-3     instr     feed instrument ID
+4-7     rxtime    receive time of the frame that carried ``lastseq``,
+                  8 ns units
+8-15    lastseq   sequence number of the last feed message applied to the
+                  instrument
+16-55   bids      five bid levels, best (highest price) first
+56-95   asks      five ask levels, best (lowest price) first
+======  ========  ===========================================================
+
+A level is a price in ticks (4 bytes, two's complement) followed by a quantity
+(4 bytes). A level that does not exist is sent as eight zero bytes. With six
+levels per side a record is 112 bytes, the bids take bytes 16 to 63, the asks
+bytes 64 to 111, a frame holds up to 13 records, and the header's ``levels``
+field is 6.
+
+A record's ``lastseq`` and ``rxtime`` are those of the last feed message that
+the engine processed for the instrument: a level set (whether applied or
+ignored as a snapshot level of a good instrument), a snapshot begin or a
+snapshot end. Host writes and gaps leave them unchanged. Until the first such
+message both are zero.
+
+Time base
+---------
+
+The time base is a 64-bit count of tx_clk cycles (8 ns). It is copied into
+each receive domain and into the book domain as a Gray-coded 32-bit value
+through a two-stage synchronizer, so a copy lags the time base by two to three
+cycles of its own clock and never tears. A frame's receive time is the copy
+in its receive domain at the cycle in which the last FCS byte is taken from
+RXD.
+
+Feed port
+---------
+
+The receive path captures RXD and RX_CTL on both edges of RXC, strips the
+preamble and SFD, checks the FCS and the length, and passes a frame on when
+all of these hold:
+
+* the destination MAC is the group's multicast MAC (01:00:5e and the low 23
+  bits of the group address);
+* the EtherType is IPv4, the header has no options, it is not fragmented, its
+  header checksum is right and its destination is the port's group address;
+* the protocol is UDP and the destination UDP port is the port's UDP port;
+* the UDP length agrees with the IPv4 length, and the frame holds all of it.
+
+A frame that fails a check is dropped and counted by its first failing check.
+The UDP checksum is not checked. An IGMP query (IPv4 protocol 2, type 0x11)
+to 224.0.0.1 or to the group is answered with an IGMPv2 membership report for
+the group after 10 us. The host can also make the port send a report or a
+leave group message, and a report is repeated every
+``igmp_interval`` (default 60 s) while the port is enabled.
+
+Receive FIFO
+~~~~~~~~~~~~
+
+The receive FIFO holds 512 words of 16 bytes in four DP16KD blocks. A frame
+takes one descriptor word followed by its payload words, the last of them
+padded with zeros.
+
+========  ======================================================
+Bits      Descriptor field
+========  ======================================================
+127:112   UDP payload length in bytes
+111:80    receive time, 8 ns units
+79:0      zero
+========  ======================================================
+
+The writer reserves the descriptor word, writes the payload after it, and
+writes the descriptor last, at the commit. A frame that does not fit in the
+space left is dropped and counted as an overflow, and so is a payload longer
+than 1,472 bytes. A full frame takes 93 words, so the FIFO holds five. The
+commit pointer crosses to book_clk in Gray code.
+
+A reset of the port's receive domain or of the book domain flushes the FIFO
+on both sides. The writer drops its frame in progress, the reader sees
+``flush`` for one cycle and the FIFO is empty afterwards. Neither side accepts
+a word until both sides have left reset.
+
+Line arbitration
+----------------
+
+Each channel has one arbiter, which reads line A (feed port 2c) and line B
+(feed port 2c + 1). It keeps the session and the next expected sequence
+number ``expect`` of its channel.
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+A packet whose header is malformed is dropped and counted: a length that is
+not 16 + 16 x count, a count above 91, or a channel byte that is not the
+arbiter's channel. A packet whose session is the current one is handled by
+its sequence range [seq, seq + count):
+
+* If seq + count <= ``expect``, every message is old, and the packet is
+  dropped as a duplicate.
+* If seq <= ``expect`` < seq + count, the arbiter skips the first
+  ``expect`` - seq messages, applies the rest in order and sets ``expect`` to
+  seq + count.
+* If seq > ``expect``, the packet is ahead. It stays at the head of its FIFO
+  and the arbiter serves the other line.
+
+When both heads are usable the arbiter takes the one with the lower seq, and
+line A on a tie. The lines may therefore be packetized differently, and the
+same message can arrive on both lines in the same cycle with one of them
+applied and the other skipped. Heartbeats advance ``expect`` and are not
+passed to an engine.
+
+Gaps
+~~~~
+
+The arbiter declares a gap when every line that is up has a packet ahead at
+its head and one of these holds:
+
+* the gap timer, started when this condition first held, passes
+  ``gap_timeout`` (default 30 us);
+* either FIFO holds more than ``high_water`` words (default 372, four full
+  frames);
+* only one line is up. With one line down the other is used alone with no
+  waiting.
+
+A gap moves ``expect`` to the lowest seq at the heads and sends a gap
+message to both engines of the channel through their normal queues, after
+every message applied before the gap and before the first message after it.
+The gap makes every instrument of the channel stale. It is counted.
+
+Lines
+~~~~~
+
+A line is down when its port reports no link, or when no packet has been
+taken from it for ``line_timeout`` (default 1 ms). A line comes back up with
+the next packet taken from it. A line that is down is not read, so its FIFO
+can fill. While it is down its FIFO is drained of every packet that starts
+below ``expect``.
+
+Session restart
+~~~~~~~~~~~~~~~
+
+The arbiter starts unsynchronized after a book-domain reset and adopts the
+session and seq of the first well-formed packet it takes, declaring a gap. A
+packet whose session is neither the current nor the previous session is a
+restart. The arbiter declares a gap, makes the current session the previous
+one, adopts the new session, sets ``expect`` to the packet's seq and applies
+the packet. A packet of the previous session is dropped and counted.
+
+FIFO flush
+~~~~~~~~~~
+
+A flush of a receive FIFO is a frame abort. If the arbiter is reading a packet
+from that FIFO, it abandons the packet at once. It keeps ``expect`` as the
+number after the last message it applied, so the other line supplies the rest.
+
+Largest skew
+~~~~~~~~~~~~
+
+A line that lags the other by up to 25 us costs no update. At line rate a full
+frame arrives every 12.30 us. While the arbiter waits for the lagging line,
+the leading FIFO fills at one frame per 12.30 us and must not pass the
+high-water mark of four frames, 49.2 us, and the gap timer of 30 us must not
+expire. With the engine taking 12 cycles per message, 91 messages take
+12.13 us of the 12.30 us frame time, so the engine drains faster than the line
+fills and the arbiter never falls behind by more than one frame. A skew of
+25 us therefore keeps the leading FIFO below three frames (two frames of skew
+and one in progress) and within the 30 us timer. The timer in turn must stay
+below the time at which the leading FIFO would overflow, 61.5 us for five
+frames.
+
+Decoder
+-------
+
+The decoder of a channel maps the feed instrument ID (0 to 4095) to an entry
+of 9 bits: valid, engine (0 or 1 within the channel) and slot (0 to 127). A
+message for an ID with no valid entry is counted and dropped. The map is two
+DP16KD blocks per channel.
+
+Each engine has a queue of 16 messages. A message that does not fit waits at
+the arbiter, which stops reading its FIFOs until it does.
+
+Host writes of an instrument map entry or of a window base enter the engine
+queue as messages, in order with the feed's. A map write queues a map message
+to the engine and slot of the new entry, carrying the feed ID, and a map write
+that changes or removes an entry also queues a map message with no ID to the
+old engine and slot. A window write queues a base message with the new base
+price.
+
+Book engine
+-----------
+
+An engine owns 128 instrument slots. Each slot has a 512-tick window starting
+at its base price, an epoch, flags and the state that its records need.
+
+Messages
+~~~~~~~~
+
+============  ==============================================================
+Message       Effect
+============  ==============================================================
+level set     set the quantity of (slot, side, price); zero deletes
+snap begin    if the slot is stale, clear it and set ``rebuild``; else nothing
+snap end      if ``rebuild`` is set, clear ``stale``; clear ``rebuild``
+base          set the base price, clear the slot, set ``stale``
+map           set the feed ID (or none), clear the slot, set ``stale``
+gap           set ``stale`` on every slot, clear ``rebuild`` on every slot
+============  ==============================================================
+
+A level set with the snapshot-level flag is ignored, apart from updating
+``lastseq`` and ``rxtime``, unless ``rebuild`` is set. A level set without the
+flag is always applied.
+
+Each of these sets ``stale`` and clears ``rebuild`` of the slot, and is
+counted: a price outside the window (tick offset below 0 or above 511), an
+insert failure, and a delete of a level that is not in the book. Nothing
+else is changed by such a message. A host clear thus cancels a rebuild in
+progress, and a later snapshot end leaves the slot stale until a whole
+snapshot has followed the host write.
+
+A clear advances the slot's epoch, empties its cache rows and bitmap
+summaries and drops its stash entries, in one message.
+
+Level tables
+~~~~~~~~~~~~
+
+Each side has its own table of four banks of 512 entries. An entry holds:
+
+=====  ========  ===========================================================
+Bits   Field     Meaning
+=====  ========  ===========================================================
+53     valid
+52:48  epoch     epoch of the slot when written
+47:41  slot      engine slot
+40:32  tick      tick offset from the base
+31:0   qty       quantity
+=====  ========  ===========================================================
+
+The key of a level is {slot, tick}, 16 bits. Bank *b* stores a key at index
+H3_b(key), the XOR of row *i* of matrix *b* over every set bit *i* of the key.
+The matrices are generated by ``scripts/gen_hash.py`` with a fixed seed, and
+the RTL and the model include the same generated tables. An entry is *live*
+when it is valid and its epoch equals the current epoch of its slot. Any
+other entry is empty.
+
+Each side also has a stash of eight entries in registers, each with a valid
+bit, the key and the quantity. Every lookup searches the four banks and the
+stash.
+
+A level set on (slot, side, tick, qty) does exactly this:
+
+1. If the key is live in a bank or valid in the stash, set its quantity, or
+   for qty = 0 invalidate the bank entry or free the stash entry.
+2. If the key is absent and qty = 0, it is a delete of a missing level.
+3. If the key is absent and qty > 0, write it to the first empty candidate in
+   bank order 0, 1, 2, 3.
+4. If every candidate is live and the stash has a free entry, displace. The
+   victim bank is the side's victim counter, which starts at 0 and advances
+   by one (modulo 4) after every displacement. The new key takes the
+   victim's entry. The victim goes to the first empty candidate of its own
+   key in the other three banks, in ascending bank order, and if all three
+   are live, to the stash entry with the lowest free index.
+5. If every candidate is live and the stash is full, the level is not written
+   and the insert fails.
+
+Drain
+~~~~~
+
+The drain moves stash entries back into the banks. It works only inside
+messages, so the placement of every level depends only on the sequence of
+messages. In cycle 1 of every message, the drain of each side whose stash has
+an entry picks the first valid entry at or after the side's drain pointer
+(circularly), moves the pointer past it, and reads the entry's four
+candidates. If one of them is empty, the first in bank order becomes the
+target. In cycle 0 of the next message, the drain writes the entry's current
+key and quantity to the target and frees the stash entry, in the same cycle.
+The move is cancelled if the message in between wrote the target entry, freed
+the stash entry or cleared its slot. In the model, the target is chosen from
+the state before message *k*, and the move is made before message *k* + 1.
+
+Scrubber
+~~~~~~~~
+
+The scrubber walks the 512 indexes of all eight banks, one index per step. A
+step reads the index in every bank and then invalidates each valid entry
+whose epoch differs from its slot's current epoch. The write is cancelled for
+a bank whose entry at that index was written by a message or the drain after
+the scrubber read it. The scrubber takes a step in every message and in
+every 12 cycles while the engine is idle. It changes no live entry, so it does
+not affect placement.
+
+An epoch value can be given to a slot again only after a whole scrub pass
+that started after the value was retired. The engine therefore counts, for
+each slot, the epochs retired during the current pass and during the previous
+pass. A clear that would take an epoch value retired less than two pass ends
+ago waits, with the message at the head of the queue, until the pass ends.
+With 32 values this needs 31 clears of one slot within two passes, and it is
+counted as an epoch wait.
+
+Occupancy bitmap
+~~~~~~~~~~~~~~~~
+
+Each slot and side has a 512-bit map of its live ticks as eight 64-bit words,
+word *w* holding ticks 64w to 64w + 63 with tick 64w in bit 0. An 8-bit
+summary per slot and side holds one bit per nonzero word. A word whose
+summary bit is clear reads as zero, whatever the RAM holds. A clear zeroes
+only the summaries.
+
+Top-level cache
+~~~~~~~~~~~~~~~
+
+Each slot and side has a row of five levels, best first, each a tick offset
+and a quantity, and a count of 0 to 5. For bids a better level has a higher
+tick, for asks a lower one. While the count is below five the row holds every
+level of the side.
+
+* Insert of a tick better than the fifth cached tick, or with fewer than five
+  cached: place it in order. If five were cached, the fifth drops out of the
+  row and stays in the table.
+* Update of a cached tick: set its quantity in the row.
+* Delete of a cached tick: remove it. If five were cached, the successor is
+  the best live tick strictly worse than the old fifth tick, found through the
+  bitmap. If it exists, its quantity is looked up in the table and stash and
+  it becomes the fifth level.
+
+The fifth tick and the count of each row are also kept in LUT RAM for the
+cached-range check of cycle 0.
+
+Schedule
+~~~~~~~~
+
+Every message takes at most 12 book cycles, so the next message always sees
+the result of the previous one without a bypass. The engine starts a message
+in the cycle after the previous one ends, or in the cycle after it arrives
+when idle.
+
+=====  ==============================  ====================================
+Cycle  Insert with displacement        Delete of a cached level
+=====  ==============================  ====================================
+0      offset, window check, drain     offset, window, cached-range check,
+       write                           drain write
+1      hash indexes, stash search,     hash indexes, scan start from the
+       drain read                      fifth cached tick, drain read
+2-4    read four banks, bitmap word,   read banks, cache row, two bitmap
+       cache row, scrub read           words, scrub read
+5      match and empty test, victim    hit found, priority-encode the
+                                       successor
+6      write new entry, bitmap, cache  invalidate entry, write bitmap, hash
+                                       the successor key
+7-9    read the victim's three         read banks for the successor's
+       alternate entries, scrub write  quantity, scrub write
+10     empty test                      match, stash search
+11     write victim to an entry or     write the cache row with the
+       the stash                       successor as fifth level
+=====  ==============================  ====================================
+
+Builder read slots
+~~~~~~~~~~~~~~~~~~
+
+The builder reads a slot's record state only in cycles 0 and 1 of a message,
+when the cache read port is idle and the previous message has finished
+writing, or in any cycle while the engine is idle. A record therefore shows
+the state after a whole number of messages, and these reads cost the message
+path no cycle.
+
+Reset
+~~~~~
+
+After a book-domain reset the engine accepts no message until it has
+invalidated every entry of its level tables, cleared every summary, count and
+stash entry, and set every slot stale with ``rebuild`` clear. This sweep takes
+512 cycles. It then reports every slot as changed, so every subscribed
+instrument is published stale. Bases, feed IDs and ``lastseq`` return to
+zero.
+
+Conflation and output
+---------------------
+
+Each output port has a subscription mask and a dirty set of 512 bits, one per
+engine slot (engine x 128 + slot). When an engine reports a slot as changed,
+its bit is set in the dirty set of every port whose mask has it. An engine
+reports a slot as changed after every message that changes one of its
+published levels or its flags, and after a gap or a reset for every slot.
+
+A port may start a frame when its dirty set is not empty and its transmit
+FIFO holds no committed frame that has not begun to send. At the start the
+record count is fixed as the number of dirty bits, at most 14. A frame
+started while the port is idle (nothing queued and nothing being sent)
+carries exactly one record, to keep the latency path short.
+
+The builder takes dirty instruments in ascending order from a rotating
+pointer. It reads each record once, in an engine read slot, and writes it
+into the frame of every port that is assembling a frame, has the instrument
+dirty, and has room left in its count. It clears those dirty bits when it
+reads. A change that arrives after the read sets the bit again, so the latest
+state always wins. A write of a port's subscription mask sets that port's
+dirty bits for the instruments it adds.
+
+A transmit-domain reset aborts the frames being built and sets each port's
+dirty set to its subscription mask, so every instrument is published again.
+
+The output port sends the Ethernet, IPv4 and UDP headers from host registers.
+The IPv4 header has no options, DF set, identification zero, and a checksum
+over the length of the committed frame. The UDP checksum is zero. A frame is
+committed to the port's 8 KB transmit FIFO when its last word is written.
+
+Clocks and resets
+-----------------
+
+============  ========  ===============================================
+Clock         Freq      Source
+============  ========  ===============================================
+rx_clk[0..3]  125 MHz   RXC of each feed PHY
+tx_clk        125 MHz   PLL on the 25 MHz oscillator
+book_clk      90 MHz    second PLL on the same oscillator
+usb_clk       60 MHz    CLKOUT of the USB FIFO
+============  ========  ===============================================
+
+Each domain has its own reset, asserted asynchronously and released
+synchronously. The board reset and PLL lock feed all of them. The host can
+reset one feed port's receive domain, the transmit domain or the book domain
+alone through the reset register. A reset lasts while its bit is set and at
+least 16 cycles of its own clock.
+
+================  =========================================================
+Domain reset      Effect
+================  =========================================================
+rx_clk[n]         port *n*'s receive FIFO flushes on both sides, its frame
+                  in progress is dropped, its counters keep their values
+book_clk          every receive FIFO and transmit FIFO flushes, engines
+                  sweep, arbiters restart unsynchronized, dirty sets clear
+tx_clk            transmit FIFOs flush, builder frames abort, dirty sets are
+                  set to the masks, IGMP sender restarts
+usb_clk           the bridge drops its command in progress
+================  =========================================================
+
+No port accepts a transfer while the logic behind it is in reset. A register
+access to a domain in reset, or to one whose clock has stopped, ends after
+``reg_timeout`` (default 10 us) with a timeout status, and that domain
+accepts no new access until its handshake has returned to idle. Every other
+domain stays usable.
+
+Rate
+----
+
+A full 1,538-byte frame on the wire (preamble, 1,518-byte frame and
+inter-frame gap) carries 91 messages and takes 12.304 us at 1 Gb/s, which is
+7.40 million messages per second. One engine must keep up when a single
+instrument carries its whole channel. At 90 MHz the frame time is 1,107 book
+cycles, 12.17 cycles per message. The engine takes at most 12, which leaves
+15 cycles per frame.
+
+Latency
+-------
+
+The card must take at most 1 us from the last bit of a feed frame at the pins
+to the first bit of the destination address of the snapshot frame showing the
+frame's first update, with the output idle, on both output ports.
+
+===================================================  ====  ======
+Step                                                 ns    cycles
+===================================================  ====  ======
+RGMII capture, MAC, FCS check and commit             48    6 rx
+commit pointer to book_clk                           33    3 book
+arbiter and decoder                                  100   9 book
+engine                                               133   12 book
+next read slot, record read, frame write, commit     289   26 book
+commit to tx_clk, preamble and SFD, output register  110   14 tx
+total                                                713
+===================================================  ====  ======
+
+The budget leaves 287 ns for what the plan did not count. The top-level
+testbench measures the latency on both ports.
