@@ -113,3 +113,122 @@ tx_queued   out  1      a committed frame has not begun to send
 tx_idle     out  1      no committed frame queued and none being sent
 tx_flush    out  1      the FIFO was flushed, the frame being written is gone
 ==========  ===  =====  ===================================================
+
+Register port
+-------------
+
+The host's register bus reaches each clock domain through its own crossing.
+In the domain, every unit sees the same register port and answers only its
+own addresses. Addresses are 16-bit word addresses and data is 32 bits.
+
+===========  ===  =====  ==================================================
+Port         Dir  Width  Meaning
+===========  ===  =====  ==================================================
+reg_valid    in   1      access request, high for one cycle
+reg_write    in   1      write (1) or read (0)
+reg_addr     in   16     word address
+reg_wdata    in   32     write data
+reg_ack      out  1      access done, exactly one pulse per request of the
+                         unit's own addresses, within 8 cycles
+reg_rdata    out  32     read data, valid with ``reg_ack``, zero otherwise
+reg_snapshot in   1      copy every counter to its holding register
+===========  ===  =====  ==================================================
+
+A counter read returns the holding copy made by the last ``reg_snapshot``,
+so a set of counters read after one snapshot is consistent and never torn.
+The host requests a snapshot through the global snapshot register, which
+pulses ``reg_snapshot`` in every domain. ``reg_rdata`` of all units in a
+domain are ORed, so a unit drives zero when it does not ack.
+
+Address map
+~~~~~~~~~~~
+
+==================  ==========  ===========================================
+Range               Domain      Unit
+==================  ==========  ===========================================
+0x0000-0x00FF       usb_clk     bridge, global, resets, MDIO
+0x0100-0x01FF       tx_clk      time base
+0x1000 + 0x100 n    rx_clk[n]   feed port *n*, receive side
+0x1800 + 0x40 n     tx_clk      feed port *n*, IGMP sender
+0x2000 + 0x100 c    book_clk    line arbiter and decoder of channel *c*
+0x3000 + 0x40 e     book_clk    engine *e* counters
+0x4000 + 0x1000 c   book_clk    instrument map of channel *c*, one word per
+                                feed ID
+0x6000 + 0x80 e     book_clk    window base of engine *e*, one word per slot
+0x7000 + 0x100 q    book_clk    builder, output port *q*: subscription mask
+                                and counters
+0x7400 + 0x40 q     tx_clk      output port *q*: headers and counters
+0x7800-0x78FF       book_clk    latency histograms
+==================  ==========  ===========================================
+
+The registers of each unit are listed in its own section below.
+
+Feed port
+---------
+
+Module ``feed_port``, parameter ``PORT`` (0 to 3). The receive side runs on
+``rx_clk``, the IGMP sender on ``tx_clk``, and the receive FIFO's read side
+on ``book_clk`` with the ports of *Receive FIFO, book side*.
+
+================  ===  =====  =============================================
+Port              Dir  Width  Meaning
+================  ===  =====  =============================================
+rx_clk            in   1      RXC through its global buffer
+rx_reset          in   1      receive-domain reset
+rgmii_rx_ctl      in   1      RX_CTL pad
+rgmii_rxd         in   4      RXD pads
+tx_clk, tx_reset  in   1      transmit domain
+rgmii_txc         out  1      TXC pad, forwarded clock
+rgmii_tx_ctl      out  1      TX_CTL pad
+rgmii_txd         out  4      TXD pads
+book_clk          in   1
+book_reset        in   1
+time_gray         in   32     time base, Gray code, tx_clk domain
+rx_*              ...         *Receive FIFO, book side*
+rx_reg_*          ...         register port in the rx_clk domain
+tx_reg_*          ...         register port in the tx_clk domain
+================  ===  =====  =============================================
+
+Output port
+-----------
+
+Module ``output_port``, parameter ``PORT`` (0 or 1). The transmit FIFO's write
+side runs on ``book_clk`` with the ports of *Transmit FIFO, book side*; the MAC
+runs on ``tx_clk``.
+
+================  ===  =====  =============================================
+Port              Dir  Width  Meaning
+================  ===  =====  =============================================
+book_clk          in   1
+book_reset        in   1
+tx_*              ...         *Transmit FIFO, book side*
+tx_clk, tx_reset  in   1      transmit domain
+rgmii_txc         out  1      TXC pad, forwarded clock
+rgmii_tx_ctl      out  1      TX_CTL pad
+rgmii_txd         out  4      TXD pads
+reg_*             ...         register port in the tx_clk domain
+================  ===  =====  =============================================
+
+Line arbiter and decoder
+------------------------
+
+Module ``line_arbiter``, parameter ``CHANNEL``, clock ``book_clk``. It reads
+two receive FIFOs (``a_rx_*`` and ``b_rx_*``) and feeds the two engines of its
+channel (``e0_msg_*`` and ``e1_msg_*``, the engine's ``msg_*`` ports). It also
+has a register port in the book domain.
+
+Snapshot builder
+----------------
+
+Module ``snapshot_builder``, clock ``book_clk``. It connects to the four
+engines' ``changed_*`` and ``rd_*`` ports (``e<n>_changed_*``, ``e<n>_rd_*``),
+to the two transmit FIFOs' book-side ports (``p<q>_tx_*``), to the time base
+copy in the book domain (``time_gray``) and to the register port in the book
+domain. It also holds the latency histograms.
+
+Host bridge
+-----------
+
+Module ``host_bridge``, clock ``usb_clk``. It drives the USB FIFO pins, masters
+the register bus through one crossing per domain, and holds the global
+registers and the two MDIO masters.

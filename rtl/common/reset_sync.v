@@ -1,0 +1,23 @@
+// Reset synchronizer
+
+module reset_sync #(
+    parameter STAGES = 3
+) (
+    input  wire clk,
+    input  wire async_reset,
+    output wire reset
+);
+
+    (* async_reg = "true" *) reg [STAGES-1:0] chain = {STAGES{1'b1}};
+
+    // assert at once, release on the clock
+    always @(posedge clk or posedge async_reset) begin
+        if (async_reset)
+            chain <= {STAGES{1'b1}};
+        else
+            chain <= {chain[STAGES-2:0], 1'b0};
+    end
+
+    assign reset = chain[STAGES-1];
+
+endmodule
