@@ -1,0 +1,79 @@
+# Book appliance build and test
+
+BUILD := build
+export TMPDIR := /tmp
+
+RTL := $(wildcard rtl/common/*.v rtl/engine/*.v rtl/feed/*.v rtl/output/*.v \
+                  rtl/arbiter/*.v rtl/builder/*.v rtl/bridge/*.v rtl/top/*.v)
+
+.PHONY: ci lint pins model-test engine-short engine-full top-short top-full \
+        synth pack faults model load-study ooc pnr release clean
+
+# continuous integration
+ci:
+	scripts/ci_tests.sh
+
+# lint every RTL file
+lint:
+	scripts/lint.sh
+
+# check the pin plan against the package tables
+pins:
+	python3 scripts/check_pins.py constraints/card.lpf rtl/top/top.v
+
+# model unit tests
+model-test:
+	$(MAKE) -C model test
+
+# engine testbench
+engine-short:
+	$(MAKE) -C tests/engine short
+
+engine-full:
+	$(MAKE) -C tests/engine full
+
+# top-level testbench
+top-short:
+	$(MAKE) -C tests/top short
+
+top-full:
+	$(MAKE) -C tests/top full
+
+# whole-design synthesis and packing
+synth: $(BUILD)/synth/top.json
+
+$(BUILD)/synth/top.json: $(RTL) flow/synth.sh
+	flow/synth.sh $(BUILD)/synth
+
+pack: $(BUILD)/synth/top.json
+	mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(BUILD)/synth/top.json \
+	    --lpf constraints/card.lpf --pack-only --log $(BUILD)/pack/nextpnr.log
+	scripts/utilization.py $(BUILD)/pack/nextpnr.log
+
+# planted faults
+faults:
+	python3 scripts/faults.py run tests/faults/table.csv
+
+# protocol models
+model:
+	formal/murphi/run.sh
+
+# table-load study
+load-study:
+	$(MAKE) -C model load-study
+
+# units out of context
+ooc:
+	scripts/ooc_all.sh
+
+# full-size place and route, four seeds side by side
+pnr: $(BUILD)/synth/top.json
+	scripts/pnr_seeds.sh 1 2 3 4
+
+# release: every full-size result from committed files
+release: lint pins model-test engine-full top-full model load-study ooc pnr
+	scripts/release_summary.sh
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,71 @@
+# Floorplan regions for nextpnr-ecp5 --pre-place
+import re
+
+# regions as (name, x0, y0, x1, y1) in tiles, inclusive
+REGIONS = [
+    ("feed_upper", 0, 0, 30, 47),
+    ("feed_lower", 0, 48, 30, 94),
+    ("engine0", 31, 0, 61, 58),
+    ("engine1", 62, 0, 95, 58),
+    ("engine2", 31, 59, 61, 94),
+    ("engine3", 62, 59, 95, 94),
+    ("output", 96, 0, 125, 94),
+]
+
+# instance patterns, first match wins
+PLACEMENT = [
+    (r"(^|\.)engine_?0(\.|$)", "engine0"),
+    (r"(^|\.)engine_?1(\.|$)", "engine1"),
+    (r"(^|\.)engine_?2(\.|$)", "engine2"),
+    (r"(^|\.)engine_?3(\.|$)", "engine3"),
+    (r"(^|\.)(feed_?[01]|arbiter_?0)(\.|$)", "feed_upper"),
+    (r"(^|\.)(feed_?[23]|arbiter_?1)(\.|$)", "feed_lower"),
+    (r"(^|\.)(output_?[01]|builder)(\.|$)", "output"),
+]
+
+# block sites each region must hold
+RAM_NEED = {"engine0": 26, "engine1": 26, "engine2": 26, "engine3": 26,
+            "feed_upper": 10, "feed_lower": 10, "output": 16}
+
+
+# count block RAM sites in a rectangle
+def ram_sites(x0, y0, x1, y1):
+    count = 0
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "DP16KD":
+            loc = ctx.getBelLocation(bel)
+            if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+                count += 1
+    return count
+
+
+# create the regions and check their block sites
+site_count = {}
+for name, x0, y0, x1, y1 in REGIONS:
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    sites = ram_sites(x0, y0, x1, y1)
+    site_count[name] = sites
+    need = RAM_NEED.get(name, 0)
+    print(f"floorplan: region {name} x {x0}-{x1} y {y0}-{y1}: {sites} block sites, {need} needed")
+    if sites < need:
+        raise RuntimeError(f"floorplan: region {name} has {sites} block sites, needs {need}")
+
+# constrain cells by instance path
+patterns = [(re.compile(pattern), region) for pattern, region in PLACEMENT]
+placed = {region: 0 for _, region in PLACEMENT}
+rams = {region: 0 for _, region in PLACEMENT}
+for cell_name, cell in ctx.cells:
+    for pattern, region in patterns:
+        if pattern.search(cell_name):
+            ctx.constrainCellToRegion(cell_name, region)
+            placed[region] += 1
+            if cell.type == "DP16KD":
+                rams[region] += 1
+            break
+
+for region in placed:
+    print(f"floorplan: {region}: {placed[region]} cells, {rams[region]} DP16KD")
+    if placed[region] == 0:
+        raise RuntimeError(f"floorplan: no cell matched region {region}")
+    if rams[region] > site_count[region]:
+        raise RuntimeError(f"floorplan: {region} holds {rams[region]} DP16KD on {site_count[region]} sites")

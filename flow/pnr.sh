@@ -1,0 +1,24 @@
+#!/bin/sh
+# Place and route of the whole card at one seed
+set -eu
+
+seed=$1
+out=${2:-build/pnr/seed$seed}
+json=${3:-build/synth/top.json}
+mkdir -p "$out"
+
+# place and route against the pin plan and floorplan
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+    --json "$json" \
+    --lpf constraints/card.lpf \
+    --pre-place constraints/floorplan.py \
+    --placer static \
+    --seed "$seed" \
+    --report "$out/report.json" \
+    --textcfg "$out/top.config" \
+    --placed-svg "$out/placement.svg" \
+    --log "$out/nextpnr.log" \
+    ${PNR_EXTRA:-}
+
+# pack the bitstream
+ecppack --compress "$out/top.config" "$out/top.bit"

@@ -1,0 +1,21 @@
+#!/bin/sh
+# Synthesis of the whole card
+set -eu
+
+out=${1:-build/synth}
+mkdir -p "$out"
+export TMPDIR=/tmp
+
+sources=$(ls rtl/common/*.v rtl/engine/*.v rtl/feed/*.v rtl/output/*.v \
+              rtl/arbiter/*.v rtl/builder/*.v rtl/bridge/*.v rtl/top/*.v)
+
+# map to the device
+yosys -q -l "$out/yosys.log" -p "
+    read_verilog -Irtl/engine $sources
+    synth_ecp5 -nowidelut -top top -json $out/top.json
+    tee -o $out/utilization.txt stat
+"
+
+# report the cells that size the device
+grep -E 'LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C|EHXPLLL|TRELLIS_IO|IDDRX1F|ODDRX1F' \
+    "$out/utilization.txt" | tail -n 12

@@ -1,0 +1,224 @@
+// Book engine model
+#pragma once
+
+#include <cstdint>
+#include <vector>
+
+namespace lob {
+
+// msg_type codes
+enum EngineMessageType : unsigned {
+    kLevelSet = 0,
+    kSnapBegin = 1,
+    kSnapEnd = 2,
+    kBase = 3,
+    kMap = 4,
+    kGap = 5,
+};
+
+// one message as offered on msg_*
+struct EngineMessage {
+    unsigned type = kLevelSet;
+    unsigned slot = 0;
+    unsigned side = 0;
+    bool snapshot = false;
+    int32_t price = 0;
+    uint32_t qty = 0;
+    uint64_t seq = 0;
+    uint32_t time = 0;
+    uint16_t instr = 0;
+};
+
+// record state as read on rd_*
+struct EngineRecord {
+    static constexpr int kMaxLevels = 6;
+
+    uint16_t instr = 0;
+    uint8_t flags = 0;
+    uint64_t seq = 0;
+    uint32_t time = 0;
+    int32_t bid_price[kMaxLevels] = {};
+    uint32_t bid_qty[kMaxLevels] = {};
+    int32_t ask_price[kMaxLevels] = {};
+    uint32_t ask_qty[kMaxLevels] = {};
+
+    // compare everything but seq and time
+    bool same_published(const EngineRecord& other) const;
+    bool operator==(const EngineRecord& other) const;
+    bool operator!=(const EngineRecord& other) const { return !(*this == other); }
+};
+
+enum RecordFlag : uint8_t {
+    kFlagStale = 1,
+    kFlagBidEmpty = 2,
+    kFlagAskEmpty = 4,
+};
+
+// stat_* outputs
+struct EngineCounters {
+    uint32_t messages = 0;
+    uint32_t out_of_window = 0;
+    uint32_t insert_fail = 0;
+    uint32_t missing_delete = 0;
+    uint32_t displacements = 0;
+    uint32_t stash_peak = 0;
+    uint32_t epoch_waits = 0;
+    uint32_t max_cycles = 0;
+};
+
+// changed_* pulse of one message
+struct EngineChange {
+    bool valid = false;
+    bool all = false;
+    unsigned slot = 0;
+};
+
+struct StashEntry {
+    bool valid = false;
+    uint16_t key = 0;
+    uint32_t qty = 0;
+};
+
+// Drain move chosen during the last message, made at the start of the next one
+struct DrainMove {
+    bool valid = false;
+    int entry = 0;
+    uint16_t key = 0;
+    int bank = 0;
+    unsigned index = 0;
+};
+
+class EngineModel {
+public:
+    static constexpr int kSides = 2;
+    static constexpr int kBanks = 4;
+    static constexpr int kIndexes = 512;
+    static constexpr int kStashEntries = 8;
+    static constexpr int kSlots = 128;
+    static constexpr int kTicks = 512;
+    static constexpr int kWords = 8;
+
+    explicit EngineModel(int levels = 5);
+
+    // Reset sweep. Returns the changed_all pulse that follows it.
+    EngineChange reset();
+
+    // Apply one message taken on msg_*.
+    EngineChange apply(const EngineMessage& message);
+
+    // Level table entry as {valid, epoch, slot, tick, qty}. The epoch field is
+    // the low five bits of a clear count, so only live() of a table entry can
+    // be compared with the RTL, and key and qty only where it is live.
+    uint64_t entry(int side, int bank, unsigned index) const;
+    bool live(int side, int bank, unsigned index) const;
+    uint16_t key(int side, int bank, unsigned index) const;
+    uint32_t qty(int side, int bank, unsigned index) const;
+
+    StashEntry stash(int side, int entry) const;
+    int stash_occupancy(int side) const;
+
+    EngineRecord record(unsigned slot) const;
+    const EngineCounters& counters() const { return counters_; }
+
+    // key and hash of the level tables
+    static uint16_t make_key(unsigned slot, unsigned tick) { return uint16_t((slot & 127) << 9 | (tick & 511)); }
+    static unsigned hash(int bank, uint16_t key);
+
+    // internal state for directed tests
+    int levels() const { return levels_; }
+    int victim(int side) const { return victim_[side]; }
+    int drain_pointer(int side) const { return drain_pointer_[side]; }
+    DrainMove pending_drain(int side) const { return pending_[side]; }
+    bool stale(unsigned slot) const { return slots_[slot & 127].stale; }
+    bool rebuild(unsigned slot) const { return slots_[slot & 127].rebuild; }
+    int32_t base(unsigned slot) const { return slots_[slot & 127].base; }
+    uint8_t summary(unsigned slot, int side) const { return bitmaps_[slot & 127][side].summary; }
+    uint64_t bitmap_word(unsigned slot, int side, int word) const;
+    int cache_count(unsigned slot, int side) const { return caches_[slot & 127][side].count; }
+    unsigned cache_tick(unsigned slot, int side, int level) const { return caches_[slot & 127][side].tick[level]; }
+
+private:
+    struct Entry {
+        bool valid = false;
+        uint32_t generation = 0;
+        uint16_t key = 0;
+        uint32_t qty = 0;
+    };
+
+    struct Slot {
+        int32_t base = 0;
+        uint16_t instr = 0;
+        uint32_t generation = 0;
+        bool stale = true;
+        bool rebuild = false;
+        uint64_t seq = 0;
+        uint32_t time = 0;
+    };
+
+    struct Bitmap {
+        uint64_t word[kWords] = {};
+        uint8_t summary = 0;
+    };
+
+    struct Cache {
+        int count = 0;
+        unsigned tick[EngineRecord::kMaxLevels] = {};
+        uint32_t qty[EngineRecord::kMaxLevels] = {};
+    };
+
+    struct Location {
+        bool found = false;
+        bool in_stash = false;
+        int bank = 0;
+        unsigned index = 0;
+        int entry = 0;
+    };
+
+    // writes of the current message, for drain cancel
+    struct Touched {
+        unsigned entries[4] = {};
+        int entry_count = 0;
+        unsigned freed[kSides] = {};
+        int cleared_slot = -1;
+    };
+
+    bool entry_live(const Entry& entry) const;
+    Location find(int side, uint16_t key) const;
+    void write_entry(int side, int bank, unsigned index, uint16_t key, uint32_t qty);
+    void invalidate_entry(int side, int bank, unsigned index);
+    int free_stash(int side) const;
+    void set_stash(int side, int entry, uint16_t key, uint32_t qty);
+    void drop_stash(int side, int entry);
+
+    void drain_commit();
+    void drain_choose();
+
+    void level_set(const EngineMessage& message);
+    void flag_error(Slot& slot);
+    bool insert(int side, uint16_t key, uint32_t qty);
+    void clear_slot(unsigned slot);
+
+    uint64_t read_word(const Bitmap& bitmap, int word) const;
+    void bitmap_set(unsigned slot, int side, unsigned tick);
+    void bitmap_clear(unsigned slot, int side, unsigned tick);
+    bool successor(unsigned slot, int side, unsigned after, unsigned* tick) const;
+
+    bool better(int side, unsigned tick, unsigned than) const { return side == 0 ? tick > than : tick < than; }
+    void cache_insert(unsigned slot, int side, unsigned tick, uint32_t qty);
+    void cache_update(unsigned slot, int side, unsigned tick, uint32_t qty);
+    void cache_delete(unsigned slot, int side, unsigned tick);
+
+    int levels_;
+    std::vector<Entry> tables_;
+    StashEntry stash_[kSides][kStashEntries];
+    int victim_[kSides] = {};
+    int drain_pointer_[kSides] = {};
+    DrainMove pending_[kSides];
+    Slot slots_[kSlots];
+    Bitmap bitmaps_[kSlots][kSides];
+    Cache caches_[kSlots][kSides];
+    EngineCounters counters_;
+    Touched touched_;
+};
+
+}  // namespace lob

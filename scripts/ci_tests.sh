@@ -1,0 +1,49 @@
+#!/bin/bash
+# Continuous-integration test sequence
+set -u
+
+logs=build/ci
+mkdir -p "$logs"
+total_passed=0
+total_failed=0
+
+# run one step and add its counts
+step() {
+    local name=$1
+    shift
+    local log="$logs/$name.log"
+    local started=$SECONDS
+    echo "== $name: $*"
+    "$@" > "$log" 2>&1
+    local status=$?
+    local counts
+    counts=$(grep -E '^([A-Za-z]+: )?[0-9]+ passed, [0-9]+ failed' "$log" | tail -n 1 | sed -E 's/^[A-Za-z]+: //')
+    local passed=0 failed=0
+    if [ -n "$counts" ]; then
+        passed=$(echo "$counts" | sed -E 's/^([0-9]+) passed.*/\1/')
+        failed=$(echo "$counts" | sed -E 's/.* ([0-9]+) failed.*/\1/')
+        if [ "$status" -ne 0 ] && [ "$failed" -eq 0 ]; then
+            failed=1
+        fi
+    elif [ "$status" -eq 0 ]; then
+        passed=1
+    else
+        failed=1
+    fi
+    tail -n 15 "$log" | sed 's/^/   /'
+    echo "== $name: $passed passed, $failed failed, exit $status, $((SECONDS - started)) s"
+    total_passed=$((total_passed + passed))
+    total_failed=$((total_failed + failed))
+}
+
+step lint          make -s lint
+step pins          make -s pins
+step model-test    make -s model-test
+step engine-short  make -s engine-short
+step top-short     make -s top-short
+step synth         make -s synth
+step pack          make -s pack
+step faults        make -s faults
+
+echo "$total_passed passed, $total_failed failed"
+[ "$total_failed" -eq 0 ]
