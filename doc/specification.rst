@@ -159,10 +159,10 @@ bytes 64 to 111, a frame holds up to 13 records, and the header's ``levels``
 field is 6.
 
 A record's ``lastseq`` and ``rxtime`` are those of the last feed message that
-the engine processed for the instrument: a level set (whether applied or
-ignored as a snapshot level of a good instrument), a snapshot begin or a
-snapshot end. Host writes and gaps leave them unchanged. Until the first such
-message both are zero.
+the engine processed for the instrument: a level set (whether applied,
+ignored as a snapshot level of a good instrument, or rejected), a snapshot
+begin or a snapshot end. Host writes and gaps leave them unchanged. Until the
+first such message both are zero.
 
 Time base
 ---------
@@ -272,10 +272,10 @@ Lines
 ~~~~~
 
 A line is down when its port reports no link, or when no packet has been
-taken from it for ``line_timeout`` (default 1 ms). A line comes back up with
-the next packet taken from it. A line that is down is not read, so its FIFO
-can fill. While it is down its FIFO is drained of every packet that starts
-below ``expect``.
+taken from it for ``line_timeout`` (default 1 ms) while its FIFO holds no
+packet. A line comes back up with the next packet taken from it. A line that
+is down is still read, so frames that it committed before the loss are used,
+but the arbiter never waits for it.
 
 Session restart
 ~~~~~~~~~~~~~~~
@@ -285,7 +285,10 @@ session and seq of the first well-formed packet it takes, declaring a gap. A
 packet whose session is neither the current nor the previous session is a
 restart. The arbiter declares a gap, makes the current session the previous
 one, adopts the new session, sets ``expect`` to the packet's seq and applies
-the packet. A packet of the previous session is dropped and counted.
+the packet. A packet of the previous session is dropped and counted. While
+unsynchronized, the arbiter takes the lower head of either line (line A on a
+tie) whatever its session, and a restart is taken only when no head of the
+current session is usable.
 
 FIFO flush
 ~~~~~~~~~~
@@ -321,11 +324,13 @@ Each engine has a queue of 16 messages. A message that does not fit waits at
 the arbiter, which stops reading its FIFOs until it does.
 
 Host writes of an instrument map entry or of a window base enter the engine
-queue as messages, in order with the feed's. A map write queues a map message
-to the engine and slot of the new entry, carrying the feed ID, and a map write
-that changes or removes an entry also queues a map message with no ID to the
-old engine and slot. A window write queues a base message with the new base
-price.
+queue as messages, in order with the feed's. A map write that changes or
+removes an entry first queues a map message with no ID to the old engine and
+slot, and then a map message carrying the feed ID to the engine and slot of
+the new entry. Rewriting an entry with its own value queues only the second.
+A window write queues a base message with the new base price. A book-domain
+reset clears the map, because the engines forget their feed IDs and bases
+too, so the host configures the channel again after it.
 
 Book engine
 -----------
@@ -359,7 +364,9 @@ progress, and a later snapshot end leaves the slot stale until a whole
 snapshot has followed the host write.
 
 A clear advances the slot's epoch, empties its cache rows and bitmap
-summaries and drops its stash entries, in one message.
+summaries and drops its stash entries, in one message. The tick offset is
+computed on the full price, so a price far outside the window never wraps
+into it. The engine's counters return to zero on a book-domain reset.
 
 Level tables
 ~~~~~~~~~~~~
@@ -402,6 +409,25 @@ A level set on (slot, side, tick, qty) does exactly this:
    are live, to the stash entry with the lowest free index.
 5. If every candidate is live and the stash is full, the level is not written
    and the insert fails.
+
+Rated load
+~~~~~~~~~~
+
+Each side's level table is rated at 819 live levels, 40% of its 2,048
+entries, per engine. At that load the bit-exact model placed and removed
+2.1 x 10^9 levels without an insert failure, over three seeds, and the stash
+never held more than six entries. The highest load without a failure was
+42.5%, and one step of margin is taken below it. Above it the failure rate
+climbs about 25 times for every 2.5 points (1.5, 41 and 1,159 per 10^8
+operations at 45%, 47.5% and 50%).
+
+A level is stashed only when its own four candidates and the victim's three
+alternates are all live, and it then waits for a delete to free one of its
+own candidates. The load alone therefore sets the stash occupancy, and a
+faster drain would not raise the rating. One instrument holding all 512
+ticks of a side is placed without a displacement, because the hash spreads
+one slot's window over every index of each bank. The study is recorded in
+the project's run records under *Table load*.
 
 Drain
 ~~~~~
@@ -519,8 +545,8 @@ Conflation and output
 Each output port has a subscription mask and a dirty set of 512 bits, one per
 engine slot (engine x 128 + slot). When an engine reports a slot as changed,
 its bit is set in the dirty set of every port whose mask has it. An engine
-reports a slot as changed after every message that changes one of its
-published levels or its flags, and after a gap or a reset for every slot.
+reports a slot as changed after every message that changes its record other than
+``lastseq`` and ``rxtime``, and after a gap or a reset for every slot.
 
 A port may start a frame when its dirty set is not empty and its transmit
 FIFO holds no committed frame that has not begun to send. At the start the

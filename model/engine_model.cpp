@@ -10,7 +10,7 @@ namespace lob {
 
 namespace {
 
-// per-bank hash of every key, built once
+// build the per-bank hash of every key once
 struct HashTable {
     uint16_t index[EngineModel::kBanks][1 << 16];
 
@@ -69,7 +69,7 @@ EngineChange EngineModel::reset() {
         pending_[side] = DrainMove();
     }
 
-    // Bitmap words keep their RAM contents, only the summaries clear.
+    // Clear only the bitmap summaries, as the sweep does, and leave the words.
     for (unsigned slot = 0; slot < kSlots; ++slot) {
         slots_[slot] = Slot();
         for (int side = 0; side < kSides; ++side) {
@@ -436,7 +436,7 @@ void EngineModel::bitmap_clear(unsigned slot, int side, unsigned tick) {
 bool EngineModel::successor(unsigned slot, int side, unsigned after, unsigned* tick) const {
     const Bitmap& bitmap = bitmaps_[slot][side];
 
-    // bids: highest tick below
+    // find the highest tick below for bids
     if (side == 0) {
         if (after == 0) return false;
         unsigned limit = after - 1;
@@ -451,7 +451,7 @@ bool EngineModel::successor(unsigned slot, int side, unsigned after, unsigned* t
         return false;
     }
 
-    // asks: lowest tick above
+    // find the lowest tick above for asks
     if (after >= kTicks - 1) return false;
     unsigned limit = after + 1;
     for (int word = int(limit >> 6); word < kWords; ++word) {

@@ -54,7 +54,9 @@ enum RecordFlag : uint8_t {
     kFlagAskEmpty = 4,
 };
 
-// stat_* outputs
+// stat_* outputs. epoch_waits stays zero, because a wait only delays a
+// message and whether it happens depends on idle scrub steps. max_cycles is
+// not modelled.
 struct EngineCounters {
     uint32_t messages = 0;
     uint32_t out_of_window = 0;
@@ -103,12 +105,15 @@ public:
     // Reset sweep. Returns the changed_all pulse that follows it.
     EngineChange reset();
 
-    // Apply one message taken on msg_*.
+    // Apply one message taken on msg_*. The change is valid when the slot's
+    // record, apart from seq and time, differs from before the message.
     EngineChange apply(const EngineMessage& message);
 
-    // Level table entry as {valid, epoch, slot, tick, qty}. The epoch field is
-    // the low five bits of a clear count, so only live() of a table entry can
-    // be compared with the RTL, and key and qty only where it is live.
+    // Level table entry as {valid, epoch, slot, tick, qty}. An epoch is kept
+    // as current or not, which is exact while the reuse rule holds, and the
+    // scrubber is left out because it never touches a live entry. The epoch
+    // field is the low five bits of a clear count, so compare only live(),
+    // and key and qty where the entry is live.
     uint64_t entry(int side, int bank, unsigned index) const;
     bool live(int side, int bank, unsigned index) const;
     uint16_t key(int side, int bank, unsigned index) const;

@@ -6,6 +6,7 @@ SEED = 0x2545F491
 BANKS = 4
 KEY_BITS = 16
 INDEX_BITS = 9
+TICK_BITS = 9
 
 
 # draw the next xorshift32 value
@@ -30,7 +31,7 @@ def rank(rows):
     return count
 
 
-# draw full-rank matrices with no zero row
+# draw matrices with no zero row whose tick rows alone have full rank
 def draw():
     state = SEED
     matrices = []
@@ -41,7 +42,8 @@ def draw():
             value = state & ((1 << INDEX_BITS) - 1)
             if value:
                 rows.append(value)
-        if rank(rows) == INDEX_BITS:
+        # spread one instrument's window over every index of each bank
+        if rank(rows[:TICK_BITS]) == INDEX_BITS:
             matrices.append(rows)
     return matrices
 

@@ -1,0 +1,202 @@
+Feed port operation
+~~~~~~~~~~~~~~~~~~~
+
+The feed port takes RXD and RX_CTL on both edges of RXC, strips the preamble
+and SFD and checks each frame as it arrives. The UDP payload of a frame that
+passes every check is written into the receive FIFO as 16-byte words behind
+a descriptor word, and the frame is committed once its FCS has been checked.
+Frames that fail are dropped and counted. The port only works at 1000 Mb/s.
+On the transmit side the port sends nothing but IGMPv2 reports and leaves
+for its group.
+
+A frame is passed on when all of the checks below hold. A frame that fails
+is counted once, under the first failing check in the order of the table.
+
+=====  ===================================================  =================
+Order  Check                                                Counter
+=====  ===================================================  =================
+1      FCS right and RX_ER never asserted inside the frame  ``FCS_ERRORS``
+2      64 to 1,518 bytes from destination MAC to FCS        ``LENGTH_ERRORS``
+3      destination MAC is the group MAC and ``ENABLE`` set  ``MAC_FILTERED``
+4      EtherType 0x0800, version 4, IHL 5, MF and fragment  ``IP_FILTERED``
+       offset zero, header checksum right, destination
+       is ``GROUP``
+5      protocol 17 and destination port is ``UDP_PORT``     ``UDP_FILTERED``
+6      UDP length at least 8, equal to the IPv4 total       ``LENGTH_ERRORS``
+       length less 20, and the frame holds the whole
+       IPv4 datagram
+7      payload at most 1,472 bytes and the frame fits in    ``OVERFLOWS``
+       the space left, descriptor included
+=====  ===================================================  =================
+
+A port with ``ENABLE`` clear matches no group, so every frame with a good
+FCS and length is counted as filtered by MAC. A burst whose preamble holds
+a byte other than 0x55 before the SFD, or that ends before the SFD, is
+counted as a length error. Ethernet padding after the UDP datagram is
+ignored.
+
+Receive FIFO
+^^^^^^^^^^^^
+
+The descriptor word is reserved when a frame starts and written at the
+commit, with the UDP payload length in bits 127:112, the receive time in
+bits 111:80 and zero below. Payload byte *k* of a word sits in bits
+[127-8k:120-8k], and the unused bytes of the last word are zero. The receive
+time is the rx-domain copy of the time base held at the RXC rising edge that
+samples the low nibble of the last FCS byte. The copy lags the time base by
+two to three cycles.
+
+The commit is made 5 rx cycles after that edge. The commit pointer then
+crosses to ``book_clk`` one word per rx cycle, descriptor first, so
+``rx_valid`` rises for the descriptor within 5 book cycles of the commit.
+Later words of the frame are published faster than you can read them, so a
+reader taking one word per cycle never finds a gap inside a frame. Note that
+``rx_level`` counts published words and can for a short time be lower than
+the words of a committed frame.
+
+A reset of ``rx_clk`` or ``book_clk`` flushes both sides. The two sides
+exchange their reset state both ways, and each side stays held until it has
+seen the other side acknowledge every reset. While a side is held,
+``rx_valid`` is low, ``rx_level`` reads zero and the writer drops its frame
+in progress. ``rx_flush`` is high for exactly one ``book_clk`` cycle at the
+start of every flush, whichever domain was reset, and the FIFO is empty when
+``rx_valid`` can next rise. After a hold the receive MAC waits for RX_DV to
+go low, so a frame cut by the reset is never taken for a new one. If the
+other side's clock has stopped, a side stays held until that clock returns.
+
+``rx_link`` is high when the last in-band status between frames (RX_DV and
+RX_ER low) reported link up at 1000 Mb/s. It is cleared by a receive-domain
+reset. If the PHY stops RXC, ``rx_link`` keeps its last value, and the line
+timeout of the arbiter must detect the loss.
+
+IGMP sender
+^^^^^^^^^^^
+
+The sender runs on ``tx_clk`` and drives TXD, TX_CTL and a forwarded TXC.
+It sends a membership report for ``GROUP`` in these cases:
+
+* when ``ENABLE`` is set, and again after a transmit-domain reset while it
+  is set;
+* every ``REPORT_INTERVAL`` milliseconds while ``ENABLE`` is set, counted
+  from the last write of ``REPORT_INTERVAL`` or setting of ``ENABLE``;
+* 10 us (1,250 ``tx_clk`` cycles) after a query is received while ``ENABLE``
+  is set. A query that arrives while that delay runs adds no report;
+* when you write ``COMMAND`` with bit 0 set.
+
+Writing ``COMMAND`` with bit 1 set sends a leave group message and cancels
+a report that has not started. A leave is sent before a pending report. The
+port never sends a leave of its own accord, so clear ``ENABLE`` before you
+command a leave to stop the periodic reports.
+
+A query is a frame that passes checks 1 and 2 and has EtherType 0x0800,
+IHL 5 or 6, no fragment, a right header checksum, protocol 2 and IGMP type
+0x11. It is a general query when the destination MAC is 01:00:5e:00:00:01,
+the destination is 224.0.0.1 and the group field is zero, and a group query
+when the destination MAC and address and the group field all name
+``GROUP``. Queries are counted whether or not the port is enabled.
+
+Every IGMP frame is 64 bytes after the SFD, followed by a 12-byte gap.
+
+=======  ========================================================
+Bytes    Contents
+=======  ========================================================
+0-5      report: 01:00:5e and the low 23 bits of ``GROUP``;
+         leave: 01:00:5e:00:00:02
+6-11     ``STATION_MAC``
+12-13    0x0800
+14-37    IPv4 header: 0x46, TOS 0xC0, total length 32,
+         identification 0, flags and offset 0, TTL 1, protocol 2,
+         header checksum, source ``STATION_IP``, destination
+         ``GROUP`` (report) or 224.0.0.2 (leave), Router Alert
+         option 0x94040000
+38-45    IGMP: type 0x16 (report) or 0x17 (leave), max response
+         time 0, checksum, ``GROUP``
+46-59    zero padding
+60-63    FCS
+=======  ========================================================
+
+Registers
+^^^^^^^^^
+
+Offsets are from 0x1000 + 0x100 *n* in the ``rx_clk`` domain and from
+0x1800 + 0x40 *n* in the ``tx_clk`` domain. A write or read of any other
+offset in these ranges gets no acknowledge. No register and no counter is
+reset by a domain reset. The reset values below are those loaded by
+configuration. While a domain is in reset its registers give no acknowledge.
+
+======  ==================  ======  ===========  ===========================
+Offset  Name                Access  Reset value  Meaning
+======  ==================  ======  ===========  ===========================
+0x00    ``CONTROL``         RW      0            bit 0 ``ENABLE``
+0x01    ``GROUP``           RW      0            group IPv4 address
+0x02    ``UDP_PORT``        RW      0            bits 15:0 UDP destination
+                                                 port
+0x03    ``STATUS``          RO      0            bit 0 in-band link, bits
+                                                 2:1 speed (2 for 1000
+                                                 Mb/s), bit 3 full duplex,
+                                                 bit 4 ``rx_link``
+0x10    ``FRAMES_GOOD``     RO      0            frames committed
+0x11    ``FCS_ERRORS``      RO      0            counter
+0x12    ``LENGTH_ERRORS``   RO      0            counter
+0x13    ``MAC_FILTERED``    RO      0            counter
+0x14    ``IP_FILTERED``     RO      0            counter
+0x15    ``UDP_FILTERED``    RO      0            counter
+0x16    ``OVERFLOWS``       RO      0            counter
+0x17    ``FLUSHES``         RO      0            flushes of the receive FIFO
+                                                 from either reset
+0x18    ``QUERIES``         RO      0            IGMP queries received
+======  ==================  ======  ===========  ===========================
+
+The ``tx_clk`` registers of the IGMP sender:
+
+======  ====================  ======  ===========  ==========================
+Offset  Name                  Access  Reset value  Meaning
+======  ====================  ======  ===========  ==========================
+0x00    ``STATION_MAC_HIGH``  RW      0            bits 15:0 are MAC bits
+                                                   47:32
+0x01    ``STATION_MAC_LOW``   RW      0            MAC bits 31:0
+0x02    ``STATION_IP``        RW      0            source IPv4 address
+0x03    ``REPORT_INTERVAL``   RW      60,000       bits 23:0, period of the
+                                                   reports in ms, 0 for none
+0x04    ``COMMAND``           WO      0            bit 0 send a report, bit 1
+                                                   send a leave, reads zero
+0x10    ``REPORTS_SENT``      RO      0            counter
+0x11    ``LEAVES_SENT``       RO      0            counter
+======  ====================  ======  ===========  ==========================
+
+Every counter is 32 bits and wraps. A read returns the holding copy made by
+the last ``reg_snapshot`` of the counter's own domain. The receive counters
+are copied one per cycle, so their copy is complete 12 ``rx_clk`` cycles
+after ``reg_snapshot`` and shows a single instant. The sender's copies are
+made in the cycle after ``reg_snapshot``.
+
+Clock crossings
+^^^^^^^^^^^^^^^
+
+Each Gray-coded bus changes by at most one bit per source cycle. The bound
+is the routed delay from the source register to the first synchronizer
+stage, which must stay below the shortest source period (8 ns for
+``rx_clk`` and ``tx_clk``, 11.1 ns for ``book_clk``). Every synchronizer has
+two stages.
+
+========================  ========  ========  =====================  ==========
+Signal                    From      To        Method                 Bound
+========================  ========  ========  =====================  ==========
+published commit pointer  rx_clk    book_clk  Gray, 10 bits, one     8 ns
+                                              step per rx cycle
+read pointer              book_clk  rx_clk    Gray, 10 bits          11.1 ns
+reset requests and        both      both      four single-bit        none
+acknowledges                                  four-phase handshakes
+FIFO words                rx_clk    book_clk  RAM, read only once    none
+                                              the published pointer
+                                              covers them
+``time_gray``             tx_clk    rx_clk    Gray, 32 bits, +1 per  8 ns
+                                              tx cycle
+``rx_link``               rx_clk    book_clk  single bit             none
+``ENABLE`` and ``GROUP``  rx_clk    tx_clk    33 bits, used once     changes
+                                              two samples agree      only on a
+                                                                     register
+                                                                     write
+query seen                rx_clk    tx_clk    toggle (pulse_sync)    one per
+                                                                     frame
+========================  ========  ========  =====================  ==========

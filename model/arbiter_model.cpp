@@ -1,0 +1,355 @@
+// Line arbiter and decoder model
+#include "arbiter_model.h"
+
+#include <limits>
+#include <stdexcept>
+
+namespace lob {
+
+ArbiterModel::ArbiterModel(const ArbiterConfig& config) : config_(config) {
+    reset(0);
+}
+
+void ArbiterModel::reset(uint64_t time_ns) {
+    now_ = time_ns;
+    for (Line& line : lines_) {
+        line.fifo.clear();
+        line.level = 0;
+        line.last_taken = time_ns;
+    }
+    reading_ = Reading();
+    synchronized_ = false;
+    session_ = 0;
+    has_previous_ = false;
+    previous_session_ = 0;
+    expect_ = 0;
+    waiting_ = false;
+    for (MapEntry& entry : map_) entry = MapEntry();
+    counters_ = ArbiterCounters();
+}
+
+void ArbiterModel::clear_output() {
+    output_[0].clear();
+    output_[1].clear();
+}
+
+// A line with a packet waiting at its head is not timed out, so the arbiter
+// waits for it like any other line that is up.
+bool ArbiterModel::line_up(int line) const {
+    const Line& state = lines_[line];
+    if (!state.link) return false;
+    return !state.fifo.empty() || now_ - state.last_taken < config_.line_timeout_ns;
+}
+
+// inputs
+
+void ArbiterModel::packet(uint64_t time_ns, int line, const std::vector<uint8_t>& payload, uint32_t rxtime) {
+    advance(time_ns);
+
+    // drop what the receive FIFO cannot hold
+    Packet packet;
+    packet.payload = payload;
+    packet.rxtime = rxtime;
+    packet.words = 1 + unsigned((payload.size() + 15) / 16);
+    Line& state = lines_[line];
+    if (payload.size() > kFeedMaxBytes || state.level + packet.words > config_.fifo_words) {
+        counters_.overflow++;
+    } else {
+        state.level += packet.words;
+        state.fifo.push_back(std::move(packet));
+    }
+    run_until(time_ns);
+}
+
+void ArbiterModel::packet(uint64_t time_ns, int line, const std::vector<uint8_t>& payload) {
+    packet(time_ns, line, payload, uint32_t(time_ns / 8));
+}
+
+void ArbiterModel::link(uint64_t time_ns, int line, bool up) {
+    advance(time_ns);
+    lines_[line].link = up;
+    run_until(time_ns);
+}
+
+void ArbiterModel::flush(uint64_t time_ns, int line) {
+    advance(time_ns);
+    if (reading_.active && reading_.line == line) reading_.active = false;
+    lines_[line].fifo.clear();
+    lines_[line].level = 0;
+    run_until(time_ns);
+}
+
+void ArbiterModel::write_map(uint64_t time_ns, unsigned instr, bool valid, unsigned engine, unsigned slot) {
+    advance(time_ns);
+    MapEntry& entry = map_[instr & (kInstruments - 1)];
+    const MapEntry old = entry;
+    entry.valid = valid;
+    entry.engine = engine & 1;
+    entry.slot = slot & 127;
+
+    // release the old slot first
+    if (old.valid && (!valid || old.engine != entry.engine || old.slot != entry.slot)) {
+        EngineMessage message;
+        message.type = kMap;
+        message.slot = old.slot;
+        queue(old.engine, message, -1);
+    }
+    if (valid) {
+        EngineMessage message;
+        message.type = kMap;
+        message.slot = entry.slot;
+        message.instr = uint16_t(0x1000 | (instr & (kInstruments - 1)));
+        queue(entry.engine, message, -1);
+    }
+    run_until(time_ns);
+}
+
+void ArbiterModel::write_base(uint64_t time_ns, unsigned engine, unsigned slot, int32_t base) {
+    advance(time_ns);
+    EngineMessage message;
+    message.type = kBase;
+    message.slot = slot & 127;
+    message.price = base;
+    queue(engine & 1, message, -1);
+    run_until(time_ns);
+}
+
+// time
+
+void ArbiterModel::advance(uint64_t time_ns) {
+    if (time_ns < now_) throw std::invalid_argument("arbiter events must come in time order");
+    run_until(time_ns);
+}
+
+uint64_t ArbiterModel::next_event() const {
+    uint64_t next = std::numeric_limits<uint64_t>::max();
+    if (waiting_ && wait_start_ + config_.gap_timeout_ns > now_) next = wait_start_ + config_.gap_timeout_ns;
+    for (const Line& line : lines_) {
+        uint64_t timeout = line.last_taken + config_.line_timeout_ns;
+        if (line.link && line.fifo.empty() && timeout > now_ && timeout < next) next = timeout;
+    }
+    return next;
+}
+
+void ArbiterModel::run_until(uint64_t time_ns) {
+    if (time_ns < now_) time_ns = now_;
+    for (;;) {
+        if (reading_.active) {
+            if (reading_.ready_ns > time_ns) break;
+            finish_message();
+            continue;
+        }
+        if (act()) continue;
+        uint64_t next = next_event();
+        if (next > time_ns) break;
+        now_ = next;
+    }
+    now_ = time_ns;
+}
+
+// arbitration
+
+void ArbiterModel::pop(int line) {
+    Line& state = lines_[line];
+    state.level -= state.fifo.front().words;
+    state.fifo.pop_front();
+    state.last_taken = now_;
+}
+
+ArbiterModel::Head ArbiterModel::examine(int line) {
+    Line& state = lines_[line];
+    if (state.fifo.empty()) return Head::kEmpty;
+    const Packet& packet = state.fifo.front();
+    FeedHeader header;
+    bool good = decode_header(packet.payload.data(), packet.payload.size(), &header) == PacketCheck::kGood &&
+                header.channel == config_.channel;
+    bool previous = synchronized_ && has_previous_ && header.session == previous_session_;
+
+    if (!good) {
+        counters_.malformed++;
+        pop(line);
+        return Head::kDropped;
+    }
+    if (previous) {
+        counters_.old_session++;
+        pop(line);
+        return Head::kDropped;
+    }
+
+    if (!synchronized_) return Head::kUnsynchronized;
+    if (header.session != session_) return Head::kRestart;
+    if (header.seq + header.count <= expect_) {
+        counters_.duplicates++;
+        pop(line);
+        return Head::kDropped;
+    }
+    return header.seq <= expect_ ? Head::kUsable : Head::kAhead;
+}
+
+bool ArbiterModel::act() {
+    if (reading_.active) return false;
+
+    // drop heads that can never be used
+    bool dropped = false;
+    Head head[kLines];
+    FeedHeader header[kLines];
+    for (int line = 0; line < kLines; ++line) {
+        while ((head[line] = examine(line)) == Head::kDropped) dropped = true;
+        if (head[line] != Head::kEmpty) {
+            const Packet& packet = lines_[line].fifo.front();
+            decode_header(packet.payload.data(), packet.payload.size(), &header[line]);
+        }
+    }
+
+    // take the lower usable head, line A on a tie
+    int pick = -1;
+    for (int line = 0; line < kLines; ++line)
+        if (head[line] == Head::kUsable && (pick < 0 || header[line].seq < header[pick].seq)) pick = line;
+    if (pick >= 0) {
+        start(pick, header[pick]);
+        return true;
+    }
+
+    // adopt the first packet after reset
+    for (int line = 0; line < kLines; ++line)
+        if (head[line] == Head::kUnsynchronized && (pick < 0 || header[line].seq < header[pick].seq)) pick = line;
+    if (pick >= 0) {
+        synchronized_ = true;
+        session_ = header[pick].session;
+        has_previous_ = false;
+        expect_ = header[pick].seq;
+        declare_gap();
+        start(pick, header[pick]);
+        return true;
+    }
+
+    // adopt a new session
+    for (int line = 0; line < kLines && pick < 0; ++line)
+        if (head[line] == Head::kRestart) pick = line;
+    if (pick >= 0) {
+        counters_.restarts++;
+        previous_session_ = session_;
+        has_previous_ = true;
+        session_ = header[pick].session;
+        expect_ = header[pick].seq;
+        declare_gap();
+        start(pick, header[pick]);
+        return true;
+    }
+
+    // Wait while a head is ahead and every line that is up has one. A line
+    // that is down is still read, so a frame it committed is never thrown away.
+    int up = 0;
+    bool ahead = true;
+    uint64_t lowest = std::numeric_limits<uint64_t>::max();
+    for (int line = 0; line < kLines; ++line) {
+        if (head[line] == Head::kAhead && header[line].seq < lowest) lowest = header[line].seq;
+        if (!line_up(line)) continue;
+        up++;
+        if (head[line] != Head::kAhead) ahead = false;
+    }
+    bool any_ahead = lowest != std::numeric_limits<uint64_t>::max();
+    if (!synchronized_ || !any_ahead || !ahead) {
+        waiting_ = false;
+        return dropped;
+    }
+    if (!waiting_) {
+        waiting_ = true;
+        wait_start_ = now_;
+    }
+
+    // declare a gap by timer, high water or a lone line
+    bool high = lines_[0].level > config_.high_water || lines_[1].level > config_.high_water;
+    if (now_ - wait_start_ >= config_.gap_timeout_ns || high || up <= 1) {
+        waiting_ = false;
+        expect_ = lowest;
+        declare_gap();
+        return true;
+    }
+    return dropped;
+}
+
+void ArbiterModel::start(int line, const FeedHeader& header) {
+    reading_.active = true;
+    reading_.line = line;
+    reading_.packet = lines_[line].fifo.front();
+    reading_.header = header;
+    pop(line);
+    counters_.packets++;
+
+    unsigned skip = unsigned(expect_ - header.seq);
+    counters_.skipped += skip;
+    reading_.index = skip;
+    const uint8_t* first = reading_.packet.payload.data() + kFeedHeaderBytes + kFeedMessageBytes * skip;
+    reading_.ready_ns = now_ + config_.word_ns * (1 + skip) + message_cost(decode_message(first));
+}
+
+uint64_t ArbiterModel::message_cost(const FeedMessage& message) const {
+    bool engine = message.type >= kFeedLevelSet && message.type <= kFeedSnapEnd && message.instr < kInstruments &&
+                  map_[message.instr].valid;
+    return engine ? config_.message_ns : config_.word_ns;
+}
+
+void ArbiterModel::finish_message() {
+    now_ = reading_.ready_ns;
+    const uint8_t* bytes = reading_.packet.payload.data() + kFeedHeaderBytes + kFeedMessageBytes * reading_.index;
+    uint64_t seq = reading_.header.seq + reading_.index;
+    decode(decode_message(bytes), seq, reading_.packet.rxtime, reading_.line);
+    expect_ = seq + 1;
+    counters_.applied++;
+
+    reading_.index++;
+    if (reading_.index >= reading_.header.count) {
+        reading_.active = false;
+        return;
+    }
+    reading_.ready_ns = now_ + message_cost(decode_message(bytes + kFeedMessageBytes));
+}
+
+void ArbiterModel::declare_gap() {
+    counters_.gaps++;
+    EngineMessage message;
+    message.type = kGap;
+    queue(0, message, -1);
+    queue(1, message, -1);
+}
+
+// decoder
+
+void ArbiterModel::decode(const FeedMessage& message, uint64_t seq, uint32_t rxtime, int line) {
+    if (message.type == kFeedHeartbeat) {
+        counters_.heartbeats++;
+        return;
+    }
+    if (message.type < kFeedLevelSet || message.type > kFeedSnapEnd) {
+        counters_.unknown_type++;
+        return;
+    }
+
+    // IDs above 4095 are not folded onto the map
+    if (message.instr >= kInstruments || !map_[message.instr].valid) {
+        counters_.unmapped++;
+        return;
+    }
+    const MapEntry& entry = map_[message.instr];
+    EngineMessage out;
+    out.type = message.type == kFeedLevelSet ? kLevelSet : message.type == kFeedSnapBegin ? kSnapBegin : kSnapEnd;
+    out.slot = entry.slot;
+    out.side = message.flags & kFeedAsk ? 1 : 0;
+    out.snapshot = (message.flags & kFeedSnapshotLevel) != 0;
+    out.price = message.price;
+    out.qty = message.qty;
+    out.seq = seq;
+    out.time = rxtime;
+    queue(entry.engine, out, line);
+}
+
+void ArbiterModel::queue(unsigned engine, const EngineMessage& message, int line) {
+    QueuedMessage queued;
+    queued.time_ns = now_;
+    queued.line = line;
+    queued.message = message;
+    output_[engine].push_back(queued);
+}
+
+}  // namespace lob

@@ -1,0 +1,73 @@
+#!/bin/sh
+# Planted faults in copies of the model
+set -u
+
+work=${1:?usage: planted.sh WORK_DIR}
+here=$(cd "$(dirname "$0")/.." && pwd)
+passed=0
+failed=0
+
+# plant NAME FILE FROM TO: the unit tests must fail on the copy
+plant() {
+    name=$1 file=$2 from=$3 to=$4
+    copy=$work/$name
+    rm -rf "$copy"
+    mkdir -p "$copy/tests"
+    cp "$here"/*.h "$here"/*.cpp "$copy/"
+    cp "$here"/tests/*.h "$here"/tests/*.cpp "$copy/tests/"
+    rm -f "$copy/load_study.cpp"
+
+    # check that the line is there before changing it
+    if ! grep -qF -- "$from" "$copy/$file"; then
+        echo "  $name: line not found in $file"
+        failed=$((failed + 1))
+        return
+    fi
+    FROM=$from TO=$to perl -0pi -e 's/\Q$ENV{FROM}\E/$ENV{TO}/' "$copy/$file"
+
+    if ! g++ -std=c++17 -O2 -Wall -o "$copy/model_tests" "$copy"/*.cpp "$copy"/tests/*.cpp 2> "$copy/build.log"; then
+        echo "  $name: does not build"
+        failed=$((failed + 1))
+        return
+    fi
+    if "$copy/model_tests" > "$copy/run.log" 2>&1; then
+        echo "  $name: not caught"
+        failed=$((failed + 1))
+    else
+        echo "  $name: caught by $(grep -c ' checks failed$' "$copy/run.log") cases, $(grep -m1 ' checks failed$' "$copy/run.log" | sed 's/^ *//; s/:.*//')"
+        passed=$((passed + 1))
+    fi
+}
+
+echo "planting faults in copies under $work"
+
+plant summary_ignored engine_model.cpp \
+    'return (bitmap.summary >> word & 1) ? bitmap.word[word] : 0;' \
+    'return bitmap.word[word];'
+
+plant victim_starts_at_one engine_model.cpp \
+    'victim_[side] = 0;' \
+    'victim_[side] = 1;'
+
+plant drain_never_cancelled engine_model.cpp \
+    'if (cancel) continue;' \
+    '(void)cancel;'
+
+plant old_session_kept arbiter_model.cpp \
+    'bool previous = synchronized_ && has_previous_ && header.session == previous_session_;' \
+    'bool previous = false;'
+
+plant tie_goes_to_b arbiter_model.cpp \
+    'if (head[line] == Head::kUsable && (pick < 0 || header[line].seq < header[pick].seq)) pick = line;' \
+    'if (head[line] == Head::kUsable && (pick < 0 || header[line].seq <= header[pick].seq)) pick = line;'
+
+plant gap_skips_a_message arbiter_model.cpp \
+    'expect_ = lowest;' \
+    'expect_ = lowest + 1;'
+
+plant six_level_asks_misplaced formats.cpp \
+    'uint8_t* asks = out + 16 + 8 * record.levels;' \
+    'uint8_t* asks = out + 16 + 8 * 5;'
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,455 @@
+// Arbiter and decoder tests
+#include <algorithm>
+#include <random>
+#include <vector>
+
+#include "../arbiter_model.h"
+#include "runner.h"
+
+using namespace lob;
+
+namespace {
+
+constexpr long long kGapMark = -1;
+constexpr long long kMapMark = -2;
+constexpr long long kBaseMark = -3;
+constexpr unsigned kInstr = 7;
+
+std::vector<uint8_t> feed(uint64_t seq, unsigned count, uint16_t session = 1, unsigned channel = 0,
+                          unsigned instr = kInstr) {
+    FeedPacket packet;
+    packet.channel = uint8_t(channel);
+    packet.session = session;
+    packet.seq = seq;
+    for (unsigned i = 0; i < count; ++i) {
+        FeedMessage message;
+        message.type = kFeedLevelSet;
+        message.flags = uint8_t(i & 1);
+        message.instr = uint16_t(instr);
+        message.price = int32_t(100 + i);
+        message.qty = uint32_t(seq + i);
+        packet.messages.push_back(message);
+    }
+    return encode_packet(packet);
+}
+
+// make a model with instrument 7 on engine 0 slot 3
+ArbiterModel make(uint64_t message_ns = 0, uint64_t word_ns = 0) {
+    ArbiterConfig config;
+    config.message_ns = message_ns;
+    config.word_ns = word_ns;
+    ArbiterModel model(config);
+    model.write_map(0, kInstr, true, 0, 3);
+    model.clear_output();
+    return model;
+}
+
+// list the seq of every queued message, with marks for gap, map and base
+std::vector<long long> trace(const ArbiterModel& model, int engine) {
+    std::vector<long long> list;
+    for (const QueuedMessage& queued : model.output(engine)) {
+        switch (queued.message.type) {
+        case kGap:
+            list.push_back(kGapMark);
+            break;
+        case kMap:
+            list.push_back(kMapMark);
+            break;
+        case kBase:
+            list.push_back(kBaseMark);
+            break;
+        default:
+            list.push_back((long long)queued.message.seq);
+        }
+    }
+    return list;
+}
+
+std::vector<long long> expected(std::initializer_list<long long> list) {
+    return std::vector<long long>(list);
+}
+
+std::vector<long long> with_range(std::vector<long long> list, long long first, long long last) {
+    for (long long seq = first; seq <= last; ++seq) list.push_back(seq);
+    return list;
+}
+
+// print the traces from a little before their first difference
+bool same(const std::vector<long long>& expect, const std::vector<long long>& seen) {
+    if (expect == seen) return true;
+    size_t first = 0;
+    while (first < expect.size() && first < seen.size() && expect[first] == seen[first]) ++first;
+    size_t from = first > 4 ? first - 4 : 0;
+    std::printf("\n    at %zu expected:", first);
+    for (size_t i = from; i < expect.size() && i < from + 12; ++i) std::printf(" %lld", expect[i]);
+    std::printf("\n    at %zu seen:    ", first);
+    for (size_t i = from; i < seen.size() && i < from + 12; ++i) std::printf(" %lld", seen[i]);
+    return false;
+}
+
+}  // namespace
+
+TEST(arbiter, duplicate_dropped) {
+    ArbiterModel model = make();
+    model.packet(1000, 0, feed(1, 3));
+    model.packet(2000, 1, feed(1, 3));
+    CHECK(same(expected({kGapMark, 1, 2, 3}), trace(model, 0)));
+    CHECK(same(expected({kGapMark}), trace(model, 1)));
+    CHECK_EQ(uint64_t(1), model.counters().duplicates);
+    CHECK_EQ(uint64_t(4), model.expect());
+    CHECK_EQ(uint64_t(1), model.counters().gaps);
+
+    // check the decoded fields of the second message
+    const EngineMessage& message = model.output(0)[2].message;
+    CHECK_EQ(unsigned(kLevelSet), message.type);
+    CHECK_EQ(3u, message.slot);
+    CHECK_EQ(1u, message.side);
+    CHECK_EQ(101, message.price);
+    CHECK_EQ(2u, message.qty);
+    CHECK_EQ(125u, message.time);
+}
+
+TEST(arbiter, skip_applied_messages) {
+    ArbiterModel model = make();
+    model.packet(1000, 0, feed(1, 4));
+    model.packet(1100, 1, feed(3, 4));
+    CHECK(same(expected({kGapMark, 1, 2, 3, 4, 5, 6}), trace(model, 0)));
+    CHECK_EQ(uint64_t(2), model.counters().skipped);
+    CHECK_EQ(1, model.output(0)[5].line);
+    CHECK_EQ(0, model.output(0)[4].line);
+}
+
+TEST(arbiter, ahead_packet_waits) {
+    ArbiterModel model = make();
+    model.packet(1000, 0, feed(1, 2));
+    model.packet(2000, 1, feed(5, 2));
+    model.run_until(25000);
+    CHECK(same(expected({kGapMark, 1, 2}), trace(model, 0)));
+    CHECK_EQ(size_t(1), model.fifo_packets(1));
+
+    // fill the hole from the lagging line 23 us later
+    model.packet(25000, 0, feed(3, 2));
+    CHECK(same(expected({kGapMark, 1, 2, 3, 4, 5, 6}), trace(model, 0)));
+    CHECK_EQ(uint64_t(1), model.counters().gaps);
+}
+
+TEST(arbiter, lower_head_first_and_a_on_tie) {
+    // make both heads usable while the first packet is read
+    ArbiterModel tie = make(100, 10);
+    tie.packet(0, 0, feed(1, 1));
+    tie.packet(20, 1, feed(2, 2));
+    tie.packet(30, 0, feed(2, 2));
+    tie.run_until(10000);
+    CHECK(same(expected({kGapMark, 1, 2, 3}), trace(tie, 0)));
+    CHECK_EQ(0, tie.output(0)[2].line);
+    CHECK_EQ(0, tie.output(0)[3].line);
+    CHECK_EQ(uint64_t(1), tie.counters().duplicates);
+
+    // give line B the lower seq
+    ArbiterModel lower = make(100, 10);
+    lower.packet(0, 0, feed(1, 1));
+    lower.packet(20, 0, feed(2, 3));
+    lower.packet(30, 1, feed(1, 3));
+    lower.run_until(10000);
+    CHECK(same(expected({kGapMark, 1, 2, 3, 4}), trace(lower, 0)));
+    CHECK_EQ(1, lower.output(0)[2].line);
+    CHECK_EQ(1, lower.output(0)[3].line);
+    CHECK_EQ(0, lower.output(0)[4].line);
+}
+
+TEST(arbiter, gap_by_timer) {
+    ArbiterModel model = make();
+    model.packet(1000, 0, feed(1, 2));
+    model.packet(2000, 0, feed(6, 1));
+    model.packet(2000, 1, feed(6, 1));
+    model.run_until(2000 + 29999);
+    CHECK(same(expected({kGapMark, 1, 2}), trace(model, 0)));
+    model.run_until(40000);
+    CHECK(same(expected({kGapMark, 1, 2, kGapMark, 6}), trace(model, 0)));
+    CHECK_EQ(uint64_t(32000), model.output(0)[3].time_ns);
+    CHECK(same(expected({kGapMark, kGapMark}), trace(model, 1)));
+    CHECK_EQ(uint64_t(7), model.expect());
+    CHECK_EQ(uint64_t(1), model.counters().duplicates);
+}
+
+TEST(arbiter, gap_by_high_water) {
+    ArbiterModel model = make();
+    model.packet(1000, 0, feed(1, 1));
+    model.packet(2000, 1, feed(10, 1));
+
+    // queue five full frames, of which the fifth passes 372 words
+    for (unsigned frame = 0; frame < 5; ++frame) {
+        model.packet(2001 + frame, 0, feed(10 + 91 * frame, 91));
+        CHECK_EQ(uint64_t(frame == 4 ? 2 : 1), model.counters().gaps);
+    }
+    std::vector<long long> list = trace(model, 0);
+    CHECK(list.size() > 4 && list[2] == kGapMark && list[3] == 10);
+    CHECK_EQ(uint64_t(2005), model.output(0)[2].time_ns);
+    CHECK(same(with_range(expected({kGapMark, 1, kGapMark}), 10, 10 + 91 * 5 - 1), list));
+}
+
+TEST(arbiter, one_line_down) {
+    ArbiterModel model = make();
+    model.link(500, 1, false);
+    model.packet(1000, 0, feed(1, 2));
+
+    // apply a frame that the down line committed
+    model.packet(1500, 1, feed(3, 2));
+    CHECK(same(expected({kGapMark, 1, 2, 3, 4}), trace(model, 0)));
+    CHECK_EQ(1, model.output(0).back().line);
+
+    // leave a hole on the line that is up
+    model.packet(2000, 0, feed(7, 2));
+    CHECK(same(expected({kGapMark, 1, 2, 3, 4, kGapMark, 7, 8}), trace(model, 0)));
+    CHECK_EQ(uint64_t(2000), model.output(0)[5].time_ns);
+
+    // drop old packets from the down line and hold the one ahead
+    model.packet(3000, 1, feed(1, 2));
+    model.packet(3001, 1, feed(11, 1));
+    CHECK_EQ(uint64_t(1), model.counters().duplicates);
+    CHECK_EQ(size_t(1), model.fifo_packets(1));
+
+    // bring it back up and fill the hole from the other line
+    model.link(4000, 1, true);
+    CHECK_EQ(uint64_t(2), model.counters().gaps);
+    model.packet(5000, 0, feed(9, 2));
+    CHECK(same(expected({kGapMark, 1, 2, 3, 4, kGapMark, 7, 8, 9, 10, 11}), trace(model, 0)));
+    CHECK_EQ(1, model.output(0).back().line);
+}
+
+TEST(arbiter, gap_to_lowest_head_of_either_line) {
+    ArbiterModel model = make();
+    model.packet(1000, 0, feed(1, 1));
+    model.link(1500, 1, false);
+    model.packet(2000, 1, feed(5, 1));
+    CHECK_EQ(uint64_t(1), model.counters().gaps);
+
+    // leave a hole on both lines, with the lower head on the down line
+    model.packet(3000, 0, feed(8, 1));
+    CHECK(same(expected({kGapMark, 1, kGapMark, 5, kGapMark, 8}), trace(model, 0)));
+    CHECK_EQ(1, model.output(0)[3].line);
+}
+
+TEST(arbiter, line_timeout) {
+    ArbiterModel model = make();
+    model.packet(1000, 0, feed(1, 1));
+    model.packet(500000, 0, feed(5, 1));
+    model.run_until(999999);
+    CHECK(model.line_up(1));
+    CHECK_EQ(uint64_t(1), model.counters().gaps);
+    model.run_until(1200000);
+    CHECK(!model.line_up(1));
+    CHECK(same(expected({kGapMark, 1, kGapMark, 5}), trace(model, 0)));
+    CHECK_EQ(uint64_t(1000000), model.output(0)[2].time_ns);
+
+    // bring the line back with a packet
+    model.packet(1300000, 1, feed(6, 1));
+    CHECK(model.line_up(1));
+    CHECK(same(expected({kGapMark, 1, kGapMark, 5, 6}), trace(model, 0)));
+}
+
+TEST(arbiter, session_restart) {
+    ArbiterModel model = make();
+    model.packet(1000, 0, feed(5000000001ull, 2, 1));
+    model.packet(1500, 1, feed(5000000001ull, 2, 1));
+
+    // restart both lines at 1, with old packets lagging on line B
+    model.packet(2000, 0, feed(1, 2, 2));
+    model.packet(2500, 1, feed(5000000003ull, 2, 1));
+    model.packet(2600, 1, feed(5000000100ull, 1, 1));
+    model.packet(2700, 1, feed(1, 2, 2));
+    model.packet(2800, 0, feed(3, 1, 2));
+    CHECK(same(expected({kGapMark, 5000000001ll, 5000000002ll, kGapMark, 1, 2, 3}), trace(model, 0)));
+    CHECK_EQ(uint64_t(1), model.counters().restarts);
+    CHECK_EQ(uint64_t(2), model.counters().gaps);
+    CHECK_EQ(uint64_t(2), model.counters().old_session);
+    CHECK_EQ(uint64_t(2), model.counters().duplicates);
+    CHECK_EQ(2u, unsigned(model.session()));
+
+    // start a third session
+    model.packet(3000, 1, feed(40, 1, 3));
+    CHECK_EQ(uint64_t(2), model.counters().restarts);
+    model.packet(3100, 0, feed(4, 1, 2));
+    CHECK_EQ(uint64_t(3), model.counters().old_session);
+    CHECK(same(expected({kGapMark, 5000000001ll, 5000000002ll, kGapMark, 1, 2, 3, kGapMark, 40}), trace(model, 0)));
+}
+
+TEST(arbiter, flush_mid_packet) {
+    ArbiterModel model = make(100, 10);
+    model.packet(0, 0, feed(1, 10));
+    model.packet(50, 1, feed(1, 10));
+
+    // flush at 455 ns, when four messages of 100 ns each are done
+    model.flush(455, 0);
+    CHECK_EQ(uint64_t(5), model.expect());
+    CHECK_EQ(size_t(5), model.output(0).size());
+    model.run_until(10000);
+    CHECK(same(with_range(expected({kGapMark}), 1, 10), trace(model, 0)));
+    for (size_t i = 1; i <= 10; ++i) CHECK_EQ(i <= 4 ? 0 : 1, model.output(0)[i].line);
+    CHECK_EQ(uint64_t(4), model.counters().skipped);
+    CHECK_EQ(size_t(0), model.fifo_packets(0));
+}
+
+TEST(arbiter, flush_of_waiting_line) {
+    ArbiterModel model = make();
+    model.packet(1000, 0, feed(1, 1));
+    model.packet(2000, 1, feed(3, 1));
+    model.packet(2000, 1, feed(4, 1));
+    model.flush(3000, 1);
+    CHECK_EQ(size_t(0), model.fifo_packets(1));
+    CHECK_EQ(0u, model.fifo_level(1));
+    model.packet(4000, 0, feed(2, 3));
+    CHECK(same(expected({kGapMark, 1, 2, 3, 4}), trace(model, 0)));
+}
+
+TEST(arbiter, malformed_packets) {
+    ArbiterModel model = make();
+    std::vector<uint8_t> wrong_channel = feed(1, 2, 1, 1);
+    std::vector<uint8_t> long_count = feed(1, 2);
+    long_count[1] = 92;
+    std::vector<uint8_t> short_length = feed(1, 2);
+    short_length.pop_back();
+    model.packet(1000, 0, wrong_channel);
+    model.packet(1001, 0, long_count);
+    model.packet(1002, 1, short_length);
+    CHECK_EQ(uint64_t(3), model.counters().malformed);
+    CHECK(!model.synchronized());
+    CHECK(model.output(0).empty());
+    model.packet(1003, 1, feed(1, 2));
+    CHECK(same(expected({kGapMark, 1, 2}), trace(model, 0)));
+}
+
+TEST(decoder, message_types) {
+    ArbiterModel model = make();
+    model.write_map(0, 9, true, 1, 5);
+    model.clear_output();
+
+    FeedPacket packet;
+    packet.seq = 1;
+    packet.session = 1;
+    auto add = [&](uint8_t type, uint8_t flags, uint16_t instr) {
+        FeedMessage message;
+        message.type = type;
+        message.flags = flags;
+        message.instr = instr;
+        message.price = 10;
+        message.qty = 20;
+        packet.messages.push_back(message);
+    };
+    add(kFeedSnapBegin, 0, 9);
+    add(kFeedLevelSet, kFeedAsk | kFeedSnapshotLevel, 9);
+    add(kFeedSnapEnd, 0, 9);
+    add(kFeedHeartbeat, 0, 0);
+    add(9, 0, 9);
+    add(kFeedLevelSet, 0, 8);
+    add(kFeedLevelSet, 0, 4096 + kInstr);
+    add(kFeedLevelSet, 0, kInstr);
+    model.packet(1000, 0, encode_packet(packet));
+
+    CHECK(same(expected({kGapMark, 1, 2, 3}), trace(model, 1)));
+    CHECK(same(expected({kGapMark, 8}), trace(model, 0)));
+    CHECK_EQ(unsigned(kSnapBegin), model.output(1)[1].message.type);
+    CHECK_EQ(unsigned(kLevelSet), model.output(1)[2].message.type);
+    CHECK(model.output(1)[2].message.snapshot);
+    CHECK_EQ(1u, model.output(1)[2].message.side);
+    CHECK_EQ(5u, model.output(1)[2].message.slot);
+    CHECK_EQ(unsigned(kSnapEnd), model.output(1)[3].message.type);
+    CHECK_EQ(uint64_t(1), model.counters().heartbeats);
+    CHECK_EQ(uint64_t(1), model.counters().unknown_type);
+    CHECK_EQ(uint64_t(2), model.counters().unmapped);
+    CHECK_EQ(uint64_t(9), model.expect());
+}
+
+TEST(decoder, host_writes) {
+    ArbiterModel model = make();
+    model.packet(1000, 0, feed(1, 1));
+
+    // remap, which releases the old slot first
+    model.write_map(2000, kInstr, true, 1, 5);
+    CHECK(same(expected({kGapMark, 1, kMapMark}), trace(model, 0)));
+    CHECK(same(expected({kGapMark, kMapMark}), trace(model, 1)));
+    CHECK_EQ(3u, model.output(0)[2].message.slot);
+    CHECK_EQ(0u, unsigned(model.output(0)[2].message.instr));
+    CHECK_EQ(5u, model.output(1)[1].message.slot);
+    CHECK_EQ(0x1000u | kInstr, unsigned(model.output(1)[1].message.instr));
+
+    // send a feed message to the new entry
+    model.packet(3000, 0, feed(2, 1));
+    CHECK(same(expected({kGapMark, kMapMark, 2}), trace(model, 1)));
+
+    // write a window, then remove the entry
+    model.write_base(4000, 1, 5, -300);
+    model.write_map(5000, kInstr, false, 0, 0);
+    CHECK(same(expected({kGapMark, kMapMark, 2, kBaseMark, kMapMark}), trace(model, 1)));
+    CHECK_EQ(-300, model.output(1)[3].message.price);
+    CHECK_EQ(0u, unsigned(model.output(1)[4].message.instr));
+    model.packet(6000, 0, feed(3, 1));
+    CHECK_EQ(uint64_t(1), model.counters().unmapped);
+}
+
+TEST(arbiter, reset_starts_unsynchronized) {
+    ArbiterModel model = make();
+    model.packet(1000, 0, feed(1, 2));
+    model.packet(1500, 1, feed(9, 1));
+    model.reset(2000);
+    CHECK(!model.synchronized());
+    CHECK_EQ(size_t(0), model.fifo_packets(1));
+    CHECK(!model.map(kInstr).valid);
+    model.write_map(2100, kInstr, true, 0, 3);
+    model.clear_output();
+    model.packet(3000, 1, feed(20, 1, 4));
+    CHECK(same(expected({kGapMark, 20}), trace(model, 0)));
+    CHECK_EQ(4u, unsigned(model.session()));
+}
+
+TEST(arbiter, random_feeds_lose_nothing) {
+    std::mt19937 random(21);
+    for (int round = 0; round < 20; ++round) {
+        ArbiterModel model = make();
+        const uint64_t messages = 3000;
+        const uint64_t interval = 500;
+        const uint64_t skew = random() % 20000;
+        bool delivered[messages + 1] = {};
+
+        // cut each line into its own packets and lose a few
+        struct Event {
+            uint64_t time;
+            int line;
+            uint64_t seq;
+            unsigned count;
+        };
+        std::vector<Event> events;
+        for (int line = 0; line < 2; ++line) {
+            uint64_t seq = 1;
+            while (seq <= messages) {
+                unsigned count = unsigned(std::min<uint64_t>(1 + random() % 8, messages + 1 - seq));
+                uint64_t time = 1000 + interval * (seq + count - 1) + (line == 1 ? skew : 0);
+                if (random() % 20 != 0) {
+                    events.push_back({time, line, seq, count});
+                    for (unsigned i = 0; i < count; ++i) delivered[seq + i] = true;
+                }
+                seq += count;
+            }
+        }
+        std::stable_sort(events.begin(), events.end(), [](const Event& a, const Event& b) { return a.time < b.time; });
+        for (const Event& event : events) model.packet(event.time, event.line, feed(event.seq, event.count));
+        model.run_until(1000 + interval * messages + skew + 100000);
+
+        // expect every message from the first packet taken, in order, and a gap per hole
+        std::vector<long long> seen = trace(model, 0);
+        std::vector<long long> expect;
+        uint64_t first = events.front().seq;
+        expect.push_back(kGapMark);
+        for (uint64_t seq = first; seq <= messages; ++seq) {
+            if (!delivered[seq]) continue;
+            if (seq > first && !delivered[seq - 1]) expect.push_back(kGapMark);
+            expect.push_back((long long)seq);
+        }
+        if (!same(expect, seen)) {
+            std::printf("\n    round %d, skew %llu ns", round, (unsigned long long)skew);
+            CHECK(false);
+            return;
+        }
+        CHECK_EQ(uint64_t(0), model.counters().overflow);
+    }
+}

@@ -1,0 +1,234 @@
+// Dual-clock frame FIFO
+
+module frame_fifo #(
+    parameter ADDR_BITS = 9,
+    parameter WIDTH = 128,
+    parameter DESCRIPTOR = 1
+) (
+    input  wire                 wr_clk,
+    input  wire                 wr_reset,
+    input  wire                 wr_write,
+    input  wire [WIDTH/8-1:0]   wr_lanes,
+    input  wire                 wr_advance,
+    input  wire [WIDTH-1:0]     wr_data,
+    input  wire                 wr_commit,
+    input  wire                 wr_abort,
+    output reg  [ADDR_BITS:0]   wr_free,
+    output wire                 wr_hold,
+    output wire                 wr_flush,
+
+    input  wire                 rd_clk,
+    input  wire                 rd_reset,
+    output wire                 rd_valid,
+    output reg  [WIDTH-1:0]     rd_data,
+    input  wire                 rd_pop,
+    output wire [ADDR_BITS:0]   rd_level,
+    output wire                 rd_hold,
+    output wire                 rd_flush
+);
+
+    localparam DEPTH = 1 << ADDR_BITS;
+    localparam [ADDR_BITS:0] DEPTH_COUNT = DEPTH;
+    localparam [ADDR_BITS:0] RESERVE = (DESCRIPTOR != 0) ? 1 : 0;
+
+    function [ADDR_BITS:0] to_gray;
+        input [ADDR_BITS:0] value;
+        to_gray = value ^ (value >> 1);
+    endfunction
+
+    function [ADDR_BITS:0] from_gray;
+        input [ADDR_BITS:0] value;
+        integer shift;
+        begin
+            from_gray = value;
+            for (shift = 1; shift <= ADDR_BITS; shift = shift * 2)
+                from_gray = from_gray ^ (from_gray >> shift);
+        end
+    endfunction
+
+    reg [WIDTH-1:0] memory [0:DEPTH-1];
+
+    // Reset handshakes. Each side raises a request on its own reset and
+    // drops it only after the other side has seen it, so a short reset is
+    // never lost to a slow or stopped clock. Each side holds until both
+    // handshakes are back to idle.
+    reg  wr_request;
+    reg  rd_request;
+    reg  wr_answer;
+    reg  rd_answer;
+    wire rd_request_at_wr;
+    wire wr_answer_at_rd;
+    wire wr_request_at_rd;
+    wire rd_answer_at_wr;
+
+    sync_bits #(.WIDTH(1)) rd_request_sync (
+        .clk(wr_clk), .in(rd_request), .out(rd_request_at_wr)
+    );
+    sync_bits #(.WIDTH(1)) rd_answer_sync (
+        .clk(wr_clk), .in(rd_answer), .out(rd_answer_at_wr)
+    );
+    sync_bits #(.WIDTH(1)) wr_request_sync (
+        .clk(rd_clk), .in(wr_request), .out(wr_request_at_rd)
+    );
+    sync_bits #(.WIDTH(1)) wr_answer_sync (
+        .clk(rd_clk), .in(wr_answer), .out(wr_answer_at_rd)
+    );
+
+    always @(posedge wr_clk) begin
+        if (wr_reset)
+            wr_request <= 1'b1;
+        else if (rd_answer_at_wr)
+            wr_request <= 1'b0;
+        wr_answer <= rd_request_at_wr;
+    end
+
+    always @(posedge rd_clk) begin
+        if (rd_reset)
+            rd_request <= 1'b1;
+        else if (wr_answer_at_rd)
+            rd_request <= 1'b0;
+        rd_answer <= wr_request_at_rd;
+    end
+
+    assign wr_hold = wr_reset | wr_request | rd_answer_at_wr | wr_answer;
+    assign rd_hold = rd_reset | rd_request | wr_answer_at_rd | rd_answer;
+
+    // flag the start of each hold
+    reg wr_hold_last;
+    reg rd_hold_last;
+
+    // start held so that configuration gives no flush pulse
+    initial begin
+        wr_request = 1'b1;
+        rd_request = 1'b1;
+        wr_answer = 1'b1;
+        rd_answer = 1'b1;
+        wr_hold_last = 1'b1;
+        rd_hold_last = 1'b1;
+    end
+
+    always @(posedge wr_clk)
+        wr_hold_last <= wr_hold;
+
+    always @(posedge rd_clk)
+        rd_hold_last <= rd_hold;
+
+    assign wr_flush = wr_hold & ~wr_hold_last;
+    assign rd_flush = rd_hold & ~rd_hold_last;
+
+    // write pointers
+    reg  [ADDR_BITS:0] read_ptr;
+    reg  [ADDR_BITS:0] read_gray;
+    reg  [ADDR_BITS:0] commit_ptr;
+    reg  [ADDR_BITS:0] write_ptr;
+    reg  [ADDR_BITS:0] publish_ptr;
+    reg  [ADDR_BITS:0] publish_gray;
+    reg  [ADDR_BITS:0] read_ptr_at_wr;
+    wire [ADDR_BITS:0] read_gray_at_wr;
+    wire               step = wr_write && wr_advance;
+    wire [ADDR_BITS:0] write_end = step ? write_ptr + 1'b1 : write_ptr;
+    wire               write_descriptor = (DESCRIPTOR != 0) && wr_commit;
+
+    always @(posedge wr_clk) begin
+        if (wr_hold) begin
+            commit_ptr <= 0;
+            write_ptr <= RESERVE;
+        end else if (wr_commit) begin
+            commit_ptr <= (DESCRIPTOR != 0) ? write_ptr : write_end;
+            write_ptr <= (DESCRIPTOR != 0) ? write_ptr + 1'b1 : write_end;
+        end else if (wr_abort) begin
+            write_ptr <= commit_ptr + RESERVE;
+        end else if (step) begin
+            write_ptr <= write_ptr + 1'b1;
+        end
+    end
+
+    // Publish the commit pointer one step per cycle. A frame commit moves
+    // it by many words, and a Gray pointer may change only one bit per
+    // source cycle to cross safely.
+    always @(posedge wr_clk) begin
+        if (wr_hold) begin
+            publish_ptr <= 0;
+            publish_gray <= 0;
+        end else if (publish_ptr != commit_ptr) begin
+            publish_ptr <= publish_ptr + 1'b1;
+            publish_gray <= to_gray(publish_ptr + 1'b1);
+        end
+    end
+
+    // store payload bytes and descriptors
+    wire [WIDTH/8-1:0]   memory_lanes = wr_hold ? {(WIDTH/8){1'b0}}
+                                      : write_descriptor ? {(WIDTH/8){1'b1}}
+                                      : wr_write ? wr_lanes : {(WIDTH/8){1'b0}};
+    wire [ADDR_BITS-1:0] memory_address = write_descriptor ? commit_ptr[ADDR_BITS-1:0]
+                                                           : write_ptr[ADDR_BITS-1:0];
+    integer lane;
+
+    always @(posedge wr_clk) begin
+        for (lane = 0; lane < WIDTH / 8; lane = lane + 1)
+            if (memory_lanes[lane])
+                memory[memory_address][8*lane +: 8] <= wr_data[8*lane +: 8];
+    end
+
+    // free space seen by the writer
+    sync_bits #(.WIDTH(ADDR_BITS + 1)) read_gray_sync (
+        .clk(wr_clk), .in(read_gray), .out(read_gray_at_wr)
+    );
+
+    always @(posedge wr_clk) begin
+        read_ptr_at_wr <= from_gray(read_gray_at_wr);
+        if (wr_hold)
+            wr_free <= 0;
+        else if (DESCRIPTOR != 0)
+            wr_free <= DEPTH_COUNT - (commit_ptr - read_ptr_at_wr);
+        else
+            wr_free <= DEPTH_COUNT - (write_ptr - read_ptr_at_wr);
+    end
+
+    // read side
+    reg  [ADDR_BITS:0] read_plus;
+    reg  [ADDR_BITS:0] read_gray_plus;
+    reg  [ADDR_BITS:0] publish_at_rd;
+    reg                head_valid;
+    wire [ADDR_BITS:0] publish_gray_at_rd;
+
+    sync_bits #(.WIDTH(ADDR_BITS + 1)) publish_gray_sync (
+        .clk(rd_clk), .in(publish_gray), .out(publish_gray_at_rd)
+    );
+
+    always @(posedge rd_clk)
+        publish_at_rd <= from_gray(publish_gray_at_rd);
+
+    assign rd_valid = head_valid && !rd_hold;
+    assign rd_level = rd_hold ? {(ADDR_BITS+1){1'b0}} : publish_at_rd - read_ptr;
+
+    // Keep the next pointer and its Gray code ready, so that a pop only
+    // selects between registers on its way to the RAM address.
+    wire               take = rd_valid && rd_pop;
+    wire [ADDR_BITS:0] read_next = rd_hold ? {(ADDR_BITS+1){1'b0}}
+                                 : take ? read_plus : read_ptr;
+    wire [ADDR_BITS:0] gray_next = rd_hold ? {(ADDR_BITS+1){1'b0}}
+                                 : take ? read_gray_plus : read_gray;
+
+    wire [ADDR_BITS:0] plus_next = read_plus + 1'b1;
+
+    always @(posedge rd_clk) begin
+        read_ptr <= read_next;
+        read_gray <= gray_next;
+        head_valid <= gray_next != publish_gray_at_rd;
+        if (rd_hold) begin
+            read_plus <= 1;
+            read_gray_plus <= 1;
+        end else if (take) begin
+            read_plus <= plus_next;
+            read_gray_plus <= to_gray(plus_next);
+        end
+    end
+
+    // Read the next head every cycle. A word is only trusted once the
+    // published pointer covers it, which is at least one read cycle after
+    // its write.
+    always @(posedge rd_clk)
+        rd_data <= memory[read_next[ADDR_BITS-1:0]];
+
+endmodule

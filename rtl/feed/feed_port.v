@@ -1,0 +1,248 @@
+// Feed port
+
+module feed_port #(
+    parameter PORT = 0
+) (
+    input  wire         rx_clk,
+    input  wire         rx_reset,
+    input  wire         rgmii_rx_ctl,
+    input  wire [3:0]   rgmii_rxd,
+
+    input  wire         tx_clk,
+    input  wire         tx_reset,
+    output wire         rgmii_txc,
+    output wire         rgmii_tx_ctl,
+    output wire [3:0]   rgmii_txd,
+
+    input  wire         book_clk,
+    input  wire         book_reset,
+    input  wire [31:0]  time_gray,
+
+    output wire         rx_valid,
+    output wire [127:0] rx_word,
+    input  wire         rx_pop,
+    output wire [9:0]   rx_level,
+    output wire         rx_flush,
+    output wire         rx_link,
+
+    input  wire         rx_reg_valid,
+    input  wire         rx_reg_write,
+    input  wire [15:0]  rx_reg_addr,
+    input  wire [31:0]  rx_reg_wdata,
+    output reg          rx_reg_ack,
+    output reg  [31:0]  rx_reg_rdata,
+    input  wire         rx_reg_snapshot,
+
+    input  wire         tx_reg_valid,
+    input  wire         tx_reg_write,
+    input  wire [15:0]  tx_reg_addr,
+    input  wire [31:0]  tx_reg_wdata,
+    output wire         tx_reg_ack,
+    output wire [31:0]  tx_reg_rdata,
+    input  wire         tx_reg_snapshot
+);
+
+    localparam [15:0] BASE = 16'h1000 + 16'h0100 * PORT;
+    localparam COUNTERS = 9;
+
+    // receive registers
+    reg        enable;
+    reg [31:0] group;
+    reg [15:0] udp_port;
+
+    // Configuration and counters have no reset, so they survive a
+    // receive-domain reset.
+    initial begin
+        enable = 1'b0;
+        group = 32'd0;
+        udp_port = 16'd0;
+    end
+
+    // receive MAC
+    wire         fifo_write;
+    wire [15:0]  fifo_lanes;
+    wire         fifo_advance;
+    wire [7:0]   fifo_byte;
+    wire         fifo_commit;
+    wire         fifo_abort;
+    wire [47:0]  fifo_descriptor;
+    wire [9:0]   fifo_free;
+    wire         fifo_hold;
+    wire         fifo_flush;
+    wire [3:0]   link_status;
+    wire [COUNTERS-1:0] events;
+
+    feed_rx receive (
+        .clk(rx_clk),
+        .reset(rx_reset),
+        .hold(fifo_hold),
+        .rgmii_rx_ctl(rgmii_rx_ctl),
+        .rgmii_rxd(rgmii_rxd),
+        .time_gray(time_gray),
+        .enable(enable),
+        .group(group),
+        .udp_port(udp_port),
+        .fifo_write(fifo_write),
+        .fifo_lanes(fifo_lanes),
+        .fifo_advance(fifo_advance),
+        .fifo_byte(fifo_byte),
+        .fifo_commit(fifo_commit),
+        .fifo_abort(fifo_abort),
+        .fifo_descriptor(fifo_descriptor),
+        .fifo_free(fifo_free),
+        .link_status(link_status),
+        .count_good(events[0]),
+        .count_fcs(events[1]),
+        .count_length(events[2]),
+        .count_mac(events[3]),
+        .count_ip(events[4]),
+        .count_udp(events[5]),
+        .count_overflow(events[6]),
+        .query_seen(events[8])
+    );
+
+    assign events[7] = fifo_flush;
+
+    // receive FIFO
+    /* verilator lint_off PINMISSING */
+    // read-side hold unused here
+    frame_fifo #(
+        .ADDR_BITS(9),
+        .WIDTH(128),
+        .DESCRIPTOR(1)
+    ) fifo (
+        .wr_clk(rx_clk),
+        .wr_reset(rx_reset),
+        .wr_write(fifo_write),
+        .wr_lanes(fifo_lanes),
+        .wr_advance(fifo_advance),
+        .wr_data({fifo_commit ? fifo_descriptor : {6{fifo_byte}}, {10{fifo_byte}}}),
+        .wr_commit(fifo_commit),
+        .wr_abort(fifo_abort),
+        .wr_free(fifo_free),
+        .wr_hold(fifo_hold),
+        .wr_flush(fifo_flush),
+        .rd_clk(book_clk),
+        .rd_reset(book_reset),
+        .rd_valid(rx_valid),
+        .rd_data(rx_word),
+        .rd_pop(rx_pop),
+        .rd_level(rx_level),
+        .rd_flush(rx_flush)
+    );
+    /* verilator lint_on PINMISSING */
+
+    // link at 1000 Mb/s to the book side
+    reg link_up;
+
+    always @(posedge rx_clk)
+        link_up <= link_status[0] && link_status[2:1] == 2'b10;
+
+    sync_bits #(.WIDTH(1)) link_sync (
+        .clk(book_clk),
+        .in(link_up),
+        .out(rx_link)
+    );
+
+    // counters and their holding copies
+    wire [31:0] counter_value;
+
+    event_counters #(
+        .COUNT(COUNTERS)
+    ) counters (
+        .clk(rx_clk),
+        .events(events),
+        .snapshot(rx_reg_snapshot),
+        .read_index(rx_reg_addr[3:0]),
+        .read_value(counter_value)
+    );
+
+    // receive register port
+    wire [7:0] offset = rx_reg_addr[7:0];
+    wire       selected = rx_reg_valid && !rx_reset && rx_reg_addr[15:8] == BASE[15:8];
+    reg        known;
+    reg [31:0] read_value;
+
+    always @(*) begin
+        known = 1'b1;
+        read_value = 32'd0;
+        case (offset)
+            8'h00: read_value = {31'd0, enable};
+            8'h01: read_value = group;
+            8'h02: read_value = {16'd0, udp_port};
+            8'h03: read_value = {27'd0, link_up, link_status};
+            8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18:
+                read_value = counter_value;
+            default: known = 1'b0;
+        endcase
+    end
+
+    always @(posedge rx_clk) begin
+        rx_reg_ack <= selected && known;
+        rx_reg_rdata <= (selected && known && !rx_reg_write) ? read_value : 32'd0;
+        if (selected && rx_reg_write) begin
+            case (offset)
+                8'h00: enable <= rx_reg_wdata[0];
+                8'h01: group <= rx_reg_wdata;
+                8'h02: udp_port <= rx_reg_wdata[15:0];
+                default: ;
+            endcase
+        end
+    end
+
+    // Carry enable and group to the transmit domain. Both change only on a
+    // register write, so a sample is taken once it has held for two cycles
+    // and a word caught mid-change is never used.
+    wire [32:0] config_at_tx;
+    reg  [32:0] config_last;
+    reg  [32:0] config_stable;
+
+    initial
+        config_stable = 33'd0;
+
+    sync_bits #(.WIDTH(33)) config_sync (
+        .clk(tx_clk),
+        .in({enable, group}),
+        .out(config_at_tx)
+    );
+
+    always @(posedge tx_clk) begin
+        config_last <= config_at_tx;
+        if (config_last == config_at_tx)
+            config_stable <= config_at_tx;
+    end
+
+    // Carry queries to the sender. The source toggle is never reset,
+    // because clearing it in a receive reset would send a false query.
+    wire query_at_tx;
+
+    pulse_sync query_sync (
+        .src_clk(rx_clk),
+        .src_reset(1'b0),
+        .src_pulse(events[8]),
+        .dst_clk(tx_clk),
+        .dst_reset(tx_reset),
+        .dst_pulse(query_at_tx)
+    );
+
+    igmp_sender #(
+        .PORT(PORT)
+    ) igmp (
+        .clk(tx_clk),
+        .reset(tx_reset),
+        .enable(config_stable[32]),
+        .group(config_stable[31:0]),
+        .query(query_at_tx),
+        .reg_valid(tx_reg_valid),
+        .reg_write(tx_reg_write),
+        .reg_addr(tx_reg_addr),
+        .reg_wdata(tx_reg_wdata),
+        .reg_ack(tx_reg_ack),
+        .reg_rdata(tx_reg_rdata),
+        .reg_snapshot(tx_reg_snapshot),
+        .rgmii_txc(rgmii_txc),
+        .rgmii_tx_ctl(rgmii_tx_ctl),
+        .rgmii_txd(rgmii_txd)
+    );
+
+endmodule

@@ -1,0 +1,333 @@
+// IGMPv2 sender
+
+module igmp_sender #(
+    parameter PORT = 0,
+    parameter TICK_CYCLES = 125000
+) (
+    input  wire         clk,
+    input  wire         reset,
+
+    input  wire         enable,
+    input  wire [31:0]  group,
+    input  wire         query,
+
+    input  wire         reg_valid,
+    input  wire         reg_write,
+    input  wire [15:0]  reg_addr,
+    input  wire [31:0]  reg_wdata,
+    output reg          reg_ack,
+    output reg  [31:0]  reg_rdata,
+    input  wire         reg_snapshot,
+
+    output wire         rgmii_txc,
+    output wire         rgmii_tx_ctl,
+    output wire [3:0]   rgmii_txd
+);
+
+    localparam [15:0] BASE = 16'h1800 + 16'h0040 * PORT;
+    localparam [16:0] MS_CYCLES = TICK_CYCLES;
+    localparam [10:0] QUERY_DELAY = 11'd1250;
+
+    // registers
+    reg [47:0] station_mac;
+    reg [31:0] station_ip;
+    reg [23:0] report_interval;
+    reg [31:0] reports_sent;
+    reg [31:0] leaves_sent;
+    reg [31:0] reports_held;
+    reg [31:0] leaves_held;
+
+    // Configuration and counters have no reset, so they survive a
+    // transmit-domain reset.
+    initial begin
+        station_mac = 48'd0;
+        station_ip = 32'd0;
+        report_interval = 24'd60000;
+        reports_sent = 32'd0;
+        leaves_sent = 32'd0;
+        reports_held = 32'd0;
+        leaves_held = 32'd0;
+    end
+
+    // register port
+    wire [5:0] offset = reg_addr[5:0];
+    wire       selected = reg_valid && !reset && reg_addr[15:6] == BASE[15:6];
+    reg        known;
+    reg [31:0] read_value;
+    reg        command_report;
+    reg        command_leave;
+    reg        interval_written;
+
+    always @(*) begin
+        known = 1'b1;
+        read_value = 32'd0;
+        case (offset)
+            6'h00: read_value = {16'd0, station_mac[47:32]};
+            6'h01: read_value = station_mac[31:0];
+            6'h02: read_value = station_ip;
+            6'h03: read_value = {8'd0, report_interval};
+            6'h04: read_value = 32'd0;
+            6'h10: read_value = reports_held;
+            6'h11: read_value = leaves_held;
+            default: known = 1'b0;
+        endcase
+    end
+
+    always @(posedge clk) begin
+        reg_ack <= selected && known;
+        reg_rdata <= (selected && known && !reg_write) ? read_value : 32'd0;
+        command_report <= 1'b0;
+        command_leave <= 1'b0;
+        interval_written <= selected && reg_write && offset == 6'h03;
+        if (selected && reg_write) begin
+            case (offset)
+                6'h00: station_mac[47:32] <= reg_wdata[15:0];
+                6'h01: station_mac[31:0] <= reg_wdata;
+                6'h02: station_ip <= reg_wdata;
+                6'h03: report_interval <= reg_wdata[23:0];
+                6'h04: begin
+                    command_report <= reg_wdata[0];
+                    command_leave <= reg_wdata[1];
+                end
+                default: ;
+            endcase
+        end
+        if (reg_snapshot) begin
+            reports_held <= reports_sent;
+            leaves_held <= leaves_sent;
+        end
+    end
+
+    // millisecond tick
+    reg [16:0] prescale;
+    reg        tick;
+
+    always @(posedge clk) begin
+        tick <= 1'b0;
+        if (reset) begin
+            prescale <= 17'd0;
+        end else if (prescale == MS_CYCLES - 1'b1) begin
+            prescale <= 17'd0;
+            tick <= 1'b1;
+        end else begin
+            prescale <= prescale + 1'b1;
+        end
+    end
+
+    // decide when to send
+    reg        busy;
+    reg        done;
+    reg        enable_last;
+    reg [23:0] interval_left;
+    reg        interval_due;
+    reg [10:0] query_count;
+    reg        report_pending;
+    reg        leave_pending;
+    reg        start;
+    reg        sending_leave;
+    wire       query_due = query_count == 11'd1;
+
+    always @(posedge clk) begin
+        start <= 1'b0;
+        if (reset) begin
+            enable_last <= 1'b0;
+            interval_left <= 24'd0;
+            interval_due <= 1'b0;
+            query_count <= 11'd0;
+            report_pending <= 1'b0;
+            leave_pending <= 1'b0;
+        end else begin
+            enable_last <= enable;
+
+            // time the periodic report
+            interval_due <= enable && tick && interval_left == 24'd1;
+            if (!enable || interval_written || (tick && interval_left <= 24'd1))
+                interval_left <= report_interval;
+            else if (tick)
+                interval_left <= interval_left - 1'b1;
+
+            // delay the answer to a query
+            if (query && enable && query_count == 11'd0)
+                query_count <= QUERY_DELAY;
+            else if (query_count != 11'd0)
+                query_count <= query_count - 1'b1;
+
+            // queue the requests
+            if (command_leave)
+                report_pending <= 1'b0;
+            else if ((enable && !enable_last) || interval_due || query_due || command_report)
+                report_pending <= 1'b1;
+            if (command_leave)
+                leave_pending <= 1'b1;
+
+            // start one, a leave first
+            if (!busy && !start && (leave_pending || report_pending)) begin
+                start <= 1'b1;
+                sending_leave <= leave_pending;
+                if (leave_pending)
+                    leave_pending <= 1'b0;
+                else
+                    report_pending <= 1'b0;
+            end
+        end
+    end
+
+    // count the frames sent
+    always @(posedge clk) begin
+        if (done && sending_leave)
+            leaves_sent <= leaves_sent + 1'b1;
+        if (done && !sending_leave)
+            reports_sent <= reports_sent + 1'b1;
+    end
+
+    // Hold the 46 bytes ahead of the padding in a shift register. It is
+    // rotated once through the checksum adders before the preamble, and
+    // shifts in zeros as padding while it is sent.
+    reg  [367:0] frame;
+    wire [47:0]  destination_mac = sending_leave ? 48'h01005E000002
+                                                 : {24'h01005E, 1'b0, group[22:0]};
+    wire [31:0]  destination_ip = sending_leave ? 32'hE0000002 : group;
+    wire [7:0]   igmp_type = sending_leave ? 8'h17 : 8'h16;
+
+    reg          preparing;
+    reg  [5:0]   step;
+    reg          rotating;
+    reg          in_ip;
+    reg          in_igmp;
+    reg  [16:0]  ip_sum;
+    reg  [16:0]  igmp_sum;
+    wire [7:0]   head = frame[367:360];
+    wire [15:0]  term = step[0] ? {8'd0, head} : {head, 8'd0};
+
+    // byte sequence
+    reg  [6:0]  index;
+    reg         in_preamble;
+    reg         in_data;
+    reg         in_fcs;
+    reg         in_gap;
+    reg  [31:0] crc;
+    reg         tx_enable;
+    reg  [7:0]  tx_data;
+    wire [31:0] crc_next;
+
+    crc32_byte fcs_gen (
+        .crc(crc),
+        .data(head),
+        .next(crc_next)
+    );
+
+    // Sum with the carry folded back one step late. The steps after the
+    // last byte add only the carries.
+    always @(posedge clk) begin
+        if (start) begin
+            ip_sum <= 17'd0;
+            igmp_sum <= 17'd0;
+        end else if (preparing) begin
+            ip_sum <= {1'b0, ip_sum[15:0]} + {1'b0, in_ip ? term : 16'd0} + {16'd0, ip_sum[16]};
+            igmp_sum <= {1'b0, igmp_sum[15:0]} + {1'b0, in_igmp ? term : 16'd0}
+                        + {16'd0, igmp_sum[16]};
+        end
+    end
+
+    always @(posedge clk) begin
+        done <= 1'b0;
+        if (reset) begin
+            busy <= 1'b0;
+            preparing <= 1'b0;
+            tx_enable <= 1'b0;
+            tx_data <= 8'd0;
+        end else if (start) begin
+            busy <= 1'b1;
+            preparing <= 1'b1;
+            step <= 6'd0;
+            rotating <= 1'b1;
+            in_ip <= 1'b0;
+            in_igmp <= 1'b0;
+            index <= 7'd0;
+            in_preamble <= 1'b1;
+            in_data <= 1'b0;
+            in_fcs <= 1'b0;
+            in_gap <= 1'b0;
+            frame <= {destination_mac, station_mac, 16'h0800,
+                      8'h46, 8'hC0, 16'd32, 16'd0, 16'd0, 8'd1, 8'd2, 16'd0,
+                      station_ip, destination_ip, 32'h94040000,
+                      igmp_type, 8'd0, 16'd0, group};
+        end else if (preparing) begin
+            // rotate the frame once through the adders
+            step <= step + 1'b1;
+            if (rotating)
+                frame <= {frame[359:0], head};
+            if (step == 6'd13)
+                in_ip <= 1'b1;
+            if (step == 6'd37) begin
+                in_ip <= 1'b0;
+                in_igmp <= 1'b1;
+            end
+            if (step == 6'd45) begin
+                in_igmp <= 1'b0;
+                rotating <= 1'b0;
+            end
+            if (step == 6'd49) begin
+                preparing <= 1'b0;
+                frame[175:160] <= ~ip_sum[15:0];
+                frame[47:32] <= ~igmp_sum[15:0];
+            end
+        end else if (busy) begin
+            index <= index + 1'b1;
+
+            // preamble and SFD
+            if (in_preamble) begin
+                tx_enable <= 1'b1;
+                tx_data <= index == 7'd7 ? 8'hD5 : 8'h55;
+                crc <= 32'hFFFFFFFF;
+            end
+
+            // frame, with zeros shifted in as padding
+            if (in_data) begin
+                tx_data <= head;
+                frame <= {frame[359:0], 8'd0};
+                crc <= crc_next;
+            end
+
+            if (in_fcs) begin
+                tx_data <= ~crc[7:0];
+                crc <= {8'd0, crc[31:8]};
+            end
+
+            // inter-frame gap
+            if (in_gap) begin
+                tx_enable <= 1'b0;
+                tx_data <= 8'd0;
+            end
+
+            // step the phases
+            if (index == 7'd7) begin
+                in_preamble <= 1'b0;
+                in_data <= 1'b1;
+            end
+            if (index == 7'd67) begin
+                in_data <= 1'b0;
+                in_fcs <= 1'b1;
+            end
+            if (index == 7'd71) begin
+                in_fcs <= 1'b0;
+                in_gap <= 1'b1;
+            end
+            if (index == 7'd83) begin
+                busy <= 1'b0;
+                done <= 1'b1;
+            end
+        end
+    end
+
+    rgmii_tx pads (
+        .clk(clk),
+        .enable(tx_enable),
+        .error(1'b0),
+        .data(tx_data),
+        .rgmii_txc(rgmii_txc),
+        .rgmii_tx_ctl(rgmii_tx_ctl),
+        .rgmii_txd(rgmii_txd)
+    );
+
+endmodule

@@ -1,0 +1,136 @@
+# Out-of-context timing of the feed port and the output port
+
+Both units were placed and routed alone on the LFE5U-85F, grade 8, CABGA756,
+at 167 MHz, a third above the 125 MHz of `rx_clk` and `tx_clk`. nextpnr
+applies that target to every clock of a run, so the book side was held to
+167 MHz as well, above its own target of 120 MHz. The final RTL (run E for
+the feed port, run D for the output port) meets every clock on seeds 1
+and 2. The runs took the RTL as follows (sha256 of
+`cat rtl/common/frame_fifo.v rtl/common/crc32_byte.v rtl/common/rgmii_tx.v
+rtl/feed/*.v rtl/output/*.v`):
+
+| Run | RTL state |
+|---|---|
+| A | first complete RTL |
+| B | counters pipelined, pop decided a cycle early, IGMP interval counted down |
+| C | prefix Gray decode, IGMP phases in flags |
+| D | read pointer increment taken off the pop path |
+| E | a write of the IGMP report interval restarts it, `ff134955a422...87fbc` |
+
+The output port's RTL is the same in runs D and E.
+
+## Commands
+
+`flow/ooc.sh` cannot time either unit. In out-of-context mode nextpnr inserts
+no IO buffers, so it cannot pack the DDR registers of `ddr_in` and `ddr_out`:
+
+```
+ERROR: IDDRX1F 'receive.capture.gen_bit[4].capture' D input must be connected only to a top level input
+ERROR: ODDRX1F 'mac.pads.data_out.gen_bit[4].drive' Q output must be connected only to a top level output
+```
+
+The units were therefore read with `-nosynthesis`, which builds the fabric
+models of the DDR registers in place of IDDRX1F and ODDRX1F. The IO register
+timing is left to the full-card run against the pin plan.
+
+```
+yosys -q -p "read_verilog -nosynthesis rtl/common/sync_bits.v rtl/common/pulse_sync.v \
+    rtl/common/ddr_in.v rtl/common/ddr_out.v rtl/common/frame_fifo.v rtl/common/crc32_byte.v \
+    rtl/common/rgmii_tx.v rtl/feed/event_counters.v rtl/feed/feed_rx.v rtl/feed/igmp_sender.v \
+    rtl/feed/feed_port.v; synth_ecp5 -nowidelut -top feed_port -json feed_port.json"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+    --freq 167 --seed 1 --threads 1 --json feed_port.json --report report.json --log nextpnr.log
+```
+
+The output port uses the same commands with `rtl/output/output_mac.v
+rtl/output/output_port.v` and `-top output_port`.
+
+## Results
+
+Fmax in MHz after routing, seed 1 unless marked.
+
+| Run | feed `rx_clk` | feed `tx_clk` | feed `book_clk` | output `tx_clk` | output `book_clk` |
+|---|---|---|---|---|---|
+| A | 125.27 | 125.30 | 136.30 | 131.34 | 199.40 |
+| B | 134.43 | 150.85 | 157.46 | 168.41 | 181.32 |
+| C | 176.99 | 191.28 | 188.43 | 167.50 | 178.25 |
+| D | 196.46 | 183.72 | 197.28 | 171.26 | 180.12 |
+| D, seed 2 | 183.76 | 207.17 | 198.93 | 179.18 | 187.72 |
+| E | 197.01 | 194.63 | 223.11 | | |
+| E, seed 2 | 181.92 | 207.56 | 196.19 | | |
+
+Utilization of the final runs, from the nextpnr log. TRELLIS_COMB counts
+every LUT4, each half of a carry cell and the LUT RAM read ports.
+
+| Unit | Run | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|---|
+| feed port | E | 1,994 | 1,838 | 16 | 4 |
+| output port | D | 1,507 | 1,308 | 6 | 4 |
+
+## Cause and fix
+
+Run A missed on three paths. In the receive domain the event counters chose
+a pending event, read its counter from LUT RAM, incremented it and wrote it
+back in one cycle (7.98 ns). The choice is now registered a cycle ahead of
+the read-modify-write. In the IGMP sender the report interval was compared
+as `count + 1 >= interval` straight into the counter's reset (7.98 ns). It
+now counts down and the due flag is registered. In the output port the MAC
+decided a pop from its byte counters, and the pop ran through the read
+pointer adder into the DP16KD address (7.61 ns). The MAC now decides each
+load a cycle early, and the FIFO registers its head-valid flag.
+
+```
+  clk-to-q  0.40  0.40 Source counters.pending_TRELLIS_FF_Q_5.Q
+     logic  0.18  4.74 Source counters.live.0.0$DPRAM_COMB0.F
+     logic  0.29  7.04 Source counters.live.0.6_DI_CCU2C_S1_1$CCU2_COMB1.F
+     setup  0.00  7.98 Source counters.live.0.7$DPRAM_COMB3.WD
+```
+
+Run B exposed the 32-bit Gray decode of the time base copy, which Yosys had
+built as a chain eleven LUTs deep (7.44 ns). It is now a prefix XOR, five
+levels of two-input XOR. The IGMP sender compared its byte index against
+each phase boundary in front of the frame register enables (6.63 ns), and
+now keeps each phase in a flag set and cleared by equality with the index.
+
+```
+  clk-to-q  0.40  0.40 Source receive.time_sync.stage[1]_TRELLIS_FF_Q_31.Q
+     logic  0.18  1.06 Source receive.time_at_pin_TRELLIS_FF_Q_27_DI_LUT4_Z.F
+     logic  0.18  6.76 Source receive.time_at_pin_TRELLIS_FF_Q_2_DI_LUT4_Z.F
+     setup  0.00  7.44 Source receive.time_at_pin_TRELLIS_FF_Q.DI
+```
+
+Run C passed, but the output port's `tx_clk` had only 0.5 MHz in hand. A pop
+selected the next read pointer and then ran through the incrementer for the
+pointer after it (5.97 ns). The incremented pointer and its Gray code are now
+kept in registers that advance on a pop, so the pop only drives a select.
+
+In run D the output port's `tx_clk` path starts at the DP16KD output, which
+has no output register, and ends in the payload shifter.
+
+```
+  clk-to-q  4.26  4.26 Source fifo.memory.0.3.DOB15
+     logic  0.18  5.72 Source fifo.head_valid_LUT4_C_Z_LUT4_C_Z_LUT4_D.F
+     setup  0.00  5.84 Source mac.payload_TRELLIS_FF_Q_123.DI
+```
+
+The feed port's `rx_clk` path of run E is the UDP length check, a carry chain
+and four LUTs (5.08 ns). Its `tx_clk` path is the reload of the report
+interval counter (5.14 ns).
+
+```
+  clk-to-q  0.40  0.40 Source igmp.interval_left_TRELLIS_FF_Q_5.Q
+     logic  0.33  2.60 Source $nextpnr_CCU2C_19$CCU2_COMB0.F
+     logic  0.18  4.56 Source igmp.tick_LUT4_C.F
+     setup  0.00  5.14 Source igmp.interval_left_TRELLIS_FF_Q_4.CE
+```
+
+## Not checked
+
+Hold time is not reported by nextpnr-ecp5 in these runs and was not checked.
+IO register timing was not checked because of the fabric models above.
+nextpnr reports only the worst path of each pair of domains. In runs D and E
+every such path ended on the first stage of a synchronizer, with routed
+delays of 0.97 to 1.37 ns, below every source period. The data paths through the
+length queue's LUT RAM and through the DP16KD blocks are not timed between
+domains, and rely on the pointers, which cover a word only after it has been
+written. No seed other than 1 and 2 was run.
