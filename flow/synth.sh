@@ -6,8 +6,8 @@ out=${1:-build/synth}
 mkdir -p "$out"
 export TMPDIR=/tmp
 
-sources=$(ls rtl/common/*.v rtl/engine/*.v rtl/feed/*.v rtl/output/*.v \
-              rtl/arbiter/*.v rtl/builder/*.v rtl/bridge/*.v rtl/top/*.v)
+sources=$(echo rtl/common/*.v rtl/engine/*.v rtl/feed/*.v rtl/output/*.v \
+               rtl/arbiter/*.v rtl/builder/*.v rtl/bridge/*.v rtl/top/*.v)
 
 # map to the device
 yosys -q -l "$out/yosys.log" -p "

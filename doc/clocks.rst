@@ -1,0 +1,162 @@
+Clock and reset plan
+====================
+
+The card runs on seven clocks. Four come from the feed PHYs, two from PLLs on
+the 25 MHz board oscillator and one from the USB FIFO. Each clock has its own
+reset, asserted asynchronously and released synchronously, and every signal
+that passes between two clocks goes through one of the crossings listed at
+the end of this document.
+
+Clocks
+------
+
+=============  =======  ===================================  ====================
+Clock          Freq     Source                               Logic
+=============  =======  ===================================  ====================
+rx_clk[0..3]   125 MHz  RXC of feed PHY *n*, PCLKT7_0,       RGMII capture, MAC
+                        PCLKT7_1, PCLKT6_0, PCLKT6_1         receive, FIFO write
+tx_clk         125 MHz  PLL ``tx_pll`` (upper left corner)   transmit side of all
+                                                             six ports, time base
+book_clk       90 MHz   PLL ``book_pll`` (lower left         arbiters, engines,
+                        corner)                              builder
+usb_clk        60 MHz   CLKOUT of the USB FIFO, PCLKT1_0     host bridge, MDIO
+=============  =======  ===================================  ====================
+
+Every clock uses a primary clock net. The PHYs run in RGMII-ID mode, so
+receive data arrive centre-aligned to RXC and the card forwards TXC
+edge-aligned through an ODDRX1F. No clock needs a phase offset.
+
+MDC (2.5 MHz) is not a clock of the card. It is a register in the usb_clk
+domain that toggles on a clock enable every 12 cycles, and MDIO changes in
+the same domain, so the MDIO port is timed against MDC and needs no
+constraint of its own.
+
+PLL settings
+------------
+
+Both PLLs are EHXPLLL with feedback from CLKOP. Their output frequency is
+f_out = 25 MHz / CLKI_DIV x CLKFB_DIV, the phase detector runs at
+25 MHz / CLKI_DIV, which must lie between 3.125 MHz and 400 MHz, and the VCO
+runs at f_out x CLKOP_DIV, which must lie between 400 MHz and 800 MHz.
+
+============  ========  =========  =========  ======  =======  ============
+PLL           CLKI_DIV  CLKFB_DIV  CLKOP_DIV  PFD     VCO      Output
+============  ========  =========  =========  ======  =======  ============
+``tx_pll``    1         5          5          25 MHz  625 MHz  125 MHz
+``book_pll``  5         18         7          5 MHz   630 MHz  90 MHz
+============  ========  =========  =========  ======  =======  ============
+
+For ``tx_pll``, 125 / 25 = 5, so CLKFB_DIV is 5 with no input division, and
+CLKOP_DIV = 5 puts the VCO at 625 MHz, near the middle of its range. For
+``book_pll``, 90 / 25 = 18 / 5, so the input is divided by 5 (PFD 5 MHz) and
+the feedback multiplies by 18. CLKOP_DIV may be 5 to 8 (VCO 450 to 720 MHz),
+and 7 is used. CLKOP_CPHASE is CLKOP_DIV - 1 in both, which gives no phase
+shift.
+
+One PLL cannot make both clocks. Every output of an EHXPLLL divides the same
+VCO by an integer, so the VCO would have to be a common multiple of 125 MHz
+and 90 MHz. The least such multiple is 2,250 MHz, far above 800 MHz.
+
+The oscillator ball (C5, ULC_GPLL0T_IN) is the dedicated input of the upper
+left PLL, so ``tx_pll`` is placed there, where its reference has the least
+jitter. ``book_pll`` is placed in the lower left corner and takes the same
+oscillator through fabric routing. Its jitter is larger, which only costs
+setup margin inside the book domain, since no pin is timed against book_clk.
+Both placements are fixed by BEL attributes in ``rtl/top/top.v``.
+
+Resets
+------
+
+The reset controller (``rtl/top/reset_control.v``) holds one
+``reset_sync`` per domain, each 16 stages long, so a reset lasts at least 16
+cycles of its own clock after its last cause goes away. The causes are ORed
+ahead of the synchronizer. Each is a register output, a pin or a PLL lock,
+so the asynchronous input glitches only when a lock does.
+
+================  ========================================================
+Domain reset      Causes
+================  ========================================================
+usb_clk           board reset
+rx_clk[n]         board reset, either PLL unlocked, reset register bit *n*
+tx_clk            board reset, either PLL unlocked, reset register bit 4
+book_clk          board reset, either PLL unlocked, reset register bit 5
+time base         board reset, either PLL unlocked
+================  ========================================================
+
+The usb_clk domain ignores the PLL locks, so that you can still read the lock
+state in the status register when a PLL fails. The time base runs on tx_clk
+but ignores the host's transmit reset, so that receive and send times stay
+monotonic across it.
+
+The host resets one feed port's receive domain, the transmit domain or the
+book domain by setting its bit in the reset register. The domain stays in
+reset while the bit is set. What each domain reset does to its units is
+given in the *Specification*, *Clocks and resets*. Note that the rx_clk
+synchronizers can only release while RXC runs. A feed port whose PHY gives
+no RXC never leaves reset, and its register accesses end with a timeout.
+
+The PLL LOCK outputs feed the synchronizers directly. A lock that drops
+resets every domain but usb_clk, and the status register shows both locks.
+
+Clock crossings
+---------------
+
+Every synchronizer has two stages. The bound of a crossing is the largest
+routed delay from the source register to the first destination register that
+the method tolerates. A bound of "none" means that the signal is a level that
+may be sampled at any time. Multi-bit fields held stable by a handshake are
+bounded by the time between their launch and their use. Each request field
+of the register bus is written in the same usb_clk cycle as its toggle and
+is taken at least two destination cycles after the toggle is seen, which is
+16 ns at 125 MHz and 22 ns at 90 MHz.
+
+=======================  ============  ============  =======================  ========
+Signal                   From          To            Method                   Bound
+=======================  ============  ============  =======================  ========
+register request toggle  usb_clk       rx, tx, book  toggle, 2 stages         none
+register request fields  usb_clk       rx, tx, book  49 bits held until the   16 ns
+                                                     answer
+snapshot toggle          usb_clk       rx, tx, book  toggle, 2 stages         none
+register answer toggle   rx, tx, book  usb_clk       toggle, 2 stages         none
+register answer fields   rx, tx, book  usb_clk       34 bits held until the   33 ns
+                                                     next request
+domain heartbeat         rx, tx, book  usb_clk       clock / 16, 2 stages     none
+domain reset state       rx, tx, book  usb_clk       level, 2 stages          none
+PLL locks                PLLs          usb_clk       level, 2 stages          none
+reset register bits      usb_clk       rx, tx, book  asynchronous assert,     none
+                                                     ``reset_sync`` release
+``time_gray``            tx_clk        book_clk      Gray, 32 bits, +1 per    8 ns
+                                                     tx cycle
+``time_gray``            tx_clk        rx_clk[n]     Gray, 32 bits, in the    8 ns
+                                                     feed port
+receive commit pointer   rx_clk[n]     book_clk      Gray, 10 bits            8 ns
+receive read pointer     book_clk      rx_clk[n]     Gray, 10 bits            11.1 ns
+receive FIFO words       rx_clk[n]     book_clk      RAM, read behind the     none
+                                                     pointer
+receive FIFO reset       rx_clk[n],    book_clk,     four-phase handshakes    none
+handshakes               book_clk      rx_clk[n]
+``rx_link``              rx_clk[n]     book_clk      level, 2 stages          none
+feed port enable and     rx_clk[n]     tx_clk        33 bits, two samples     none
+group                                                agree
+IGMP query seen          rx_clk[n]     tx_clk        toggle (``pulse_sync``)  none
+transmit commit pointer  book_clk      tx_clk        Gray, 10 bits            11.1 ns
+transmit read pointer    tx_clk        book_clk      Gray, 10 bits            8 ns
+length queue pointers    book_clk,     tx_clk,       Gray, 5 bits             11.1 ns,
+                         tx_clk        book_clk                               8 ns
+transmit FIFO words and  book_clk      tx_clk        RAM, read behind the     none
+lengths                                              pointer
+MAC busy                 tx_clk        book_clk      level, 2 stages          none
+transmit FIFO reset      book_clk,     tx_clk,       four-phase handshakes    none
+handshakes               tx_clk        book_clk
+PHY interrupts, MDIO in  pins          usb_clk       level, 2 stages          none
+=======================  ============  ============  =======================  ========
+
+The feed port rows come from *Interface*, *Feed port*, and the output port
+rows from *Interface*, *Output port*, where each unit describes its own
+crossings in more detail. The arbiters, engines and builder run on book_clk
+alone and add no crossing. The builder takes the book_clk copy of
+``time_gray`` made in the time base.
+
+nextpnr cannot check a maximum delay on a crossing, so the bounds are checked
+on the routed design from the timing report. Until that check runs, the bound
+column is a requirement, not a result.
