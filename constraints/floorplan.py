@@ -23,6 +23,9 @@ PLACEMENT = [
     (r"(^|\.)(output_?[01]|builder)(\.|$)", "output"),
 ]
 
+# cell types held to their region
+CONSTRAINED_TYPES = {"DP16KD"}
+
 # block sites each region must hold
 RAM_NEED = {"engine0": 26, "engine1": 26, "engine2": 26, "engine3": 26,
             "feed_upper": 10, "feed_lower": 10, "output": 16}
@@ -50,11 +53,16 @@ for name, x0, y0, x1, y1 in REGIONS:
     if sites < need:
         raise RuntimeError(f"floorplan: region {name} has {sites} block sites, needs {need}")
 
-# constrain cells by instance path
+# constrain block RAMs by instance path
+# Only the RAMs are fixed to regions. Fixing every LUT of an engine to its
+# region left the placer with 44% overlap after 2,200 iterations, and the
+# logic follows its RAMs anyway.
 patterns = [(re.compile(pattern), region) for pattern, region in PLACEMENT]
 placed = {region: 0 for _, region in PLACEMENT}
 rams = {region: 0 for _, region in PLACEMENT}
 for cell_name, cell in ctx.cells:
+    if cell.type not in CONSTRAINED_TYPES:
+        continue
     for pattern, region in patterns:
         if pattern.search(cell_name):
             ctx.constrainCellToRegion(cell_name, region)

@@ -452,8 +452,8 @@ step reads the index in every bank and then invalidates each valid entry
 whose epoch differs from its slot's current epoch. The write is cancelled for
 a bank whose entry at that index was written by a message or the drain after
 the scrubber read it. The scrubber takes a step in every message and in
-every 12 cycles while the engine is idle. It changes no live entry, so it does
-not affect placement.
+every 12 cycles while the engine is idle or a clear waits for an epoch. It
+changes no live entry, so it does not affect placement.
 
 An epoch value can be given to a slot again only after a whole scrub pass
 that started after the value was retired. The engine therefore counts, for
@@ -526,8 +526,9 @@ Builder read slots
 The builder reads a slot's record state only in cycles 0 and 1 of a message,
 when the cache read port is idle and the previous message has finished
 writing, or in any cycle while the engine is idle. A record therefore shows
-the state after a whole number of messages, and these reads cost the message
-path no cycle.
+the state after a whole number of messages, and reads in cycles 0 and 1 cost
+the message path no cycle. A read granted to an idle engine in the cycle in
+which a message arrives delays that message by at most two cycles.
 
 Reset
 ~~~~~

@@ -1,0 +1,390 @@
+Protocol models
+===============
+
+Two rules of the card are model-checked in Murphi before their RTL is
+written: the line arbitration of a channel, and the book engine's message
+path with its stash drain, scrubber and builder read slot. Each model is
+explored exhaustively by ``rumur`` at the smallest size at which requests
+collide. Every property below holds in every reachable state of the model,
+and each model is shown to fail on planted faults.
+
+Running the models
+------------------
+
+Run the checks from the top of the checkout::
+
+    formal/murphi/run.sh
+
+The script copies each model, or plants a fault in it with ``sed``, into
+``build/murphi/``, generates the verifier with ``rumur --threads 2``,
+compiles it with ``gcc -O2 -mcx16 -lpthread`` and runs it. The arbiter model
+ends in a quiet state, so its deadlock check (``stuck``) flags only a state
+with no enabled rule. The engine model never ends, so its check
+(``stuttering``) also flags a state whose enabled rules all leave it
+unchanged. A model must report no error. A planted fault must be reported
+by the named property. A check that cannot generate, compile or run its
+verifier, that prints no state count, or that takes more than 300 s fails.
+The script prints one line per check and ends with ``N passed, N failed``.
+It exits non-zero on any unexpected outcome. The verifier output of each
+check is kept in ``build/murphi/<check>.log`` with its error trace.
+
+The checks run outside CI because together they take about seven minutes on
+two cores.
+
+Line arbitration model
+----------------------
+
+The model ``formal/murphi/arbiter.m`` holds one channel with its publisher,
+lines A and B, their receive FIFOs and the arbiter. It follows the rules of
+*Specification, Line arbitration*, with the change described under
+*Findings*.
+
+The publisher sends every message of its session on both lines, in packets
+of one or two messages. Each line is packetized on its own and advances at
+its own pace, so either line can lead by any amount. A packet can be lost on
+its line, or duplicated once in the model. The publisher restarts its
+sequence once, with a new session that starts again at sequence number 0,
+below the old ``expect``.
+
+Each line has a link that can be lost and restored once. A FIFO can be
+flushed once, also while the arbiter is part way through its head packet.
+Time is not modelled. A timeout is an event that may occur whenever the
+specification allows it:
+
+* The line timeout may occur whenever the line is up and its FIFO is empty.
+  A packet waiting at a head meets the 30 us gap timer long before the 1 ms
+  line timeout, so the timeout is not offered with a packet queued.
+* Gap timer expiry may occur whenever the arbiter waits, which is when every
+  up line has a packet ahead at its head and no head can be used.
+* The high-water gap may occur while the arbiter waits and a FIFO is full.
+* The one-line gap may occur while the arbiter waits with at most one line
+  up.
+
+The arbiter takes one packet at a time and applies its messages one by one,
+advancing ``expect`` after each, so that a flush leaves ``expect`` after the
+last applied message. A packet of the previous session is dropped at once.
+The model is started synchronized on the first session, because an
+unsynchronized start is handled by the same adoption as a restart.
+
+=========================  ==============================================
+Size                       Value
+=========================  ==============================================
+Messages                   3 in the first session, 2 after the restart
+Packet                     1 or 2 messages
+Receive FIFO               2 packets, a full FIFO is above the high-water
+                           mark
+Faults                     any number of losses, 1 duplicate, 1 flush,
+                           1 link loss per line, 1 restart
+=========================  ==============================================
+
+The model checks these properties:
+
+=========================================  ===================================
+Property                                   Meaning
+=========================================  ===================================
+``message applied twice or out of order``  applied messages rise strictly in
+                                           (session, sequence number)
+``message skipped without a gap``          between two applied messages that
+                                           are not consecutive, a gap was sent
+``message dropped without a gap``          the arbiter never discards a
+                                           packet of the current session that
+                                           holds messages at or above
+                                           ``expect``
+deadlock                                   the model never reaches a
+                                           state with no enabled rule
+``arbiter empties both FIFOs``             from every state, a state with both
+                                           FIFOs empty and no packet in
+                                           progress can be reached
+=========================================  ===================================
+
+A gap makes the channel stale until the snapshot cycle rebuilds it. The
+stale flag is kept by the engine, so the arbiter model checks only that the
+gap is sent before the first message after a hole.
+
+The arbiter model leaves out malformed packets, heartbeats as a separate
+type (a heartbeat is a message that is not passed on), the engine queue
+back-pressure, the size of a packet in FIFO words, and a second restart.
+
+Engine message path model
+-------------------------
+
+The model ``formal/murphi/engine_path.m`` holds one side of one engine with
+its level table, stash, victim counter, slot epochs, occupancy bits and
+top-level cache row, the drain, the scrubber and the builder read slot. A
+message runs cycle by cycle on the schedule of *Specification, Book engine,
+Schedule*. The model adds no stall or bypass, because the specification
+states none.
+
+=====  ====================================================================
+Cycle  Step in the model
+=====  ====================================================================
+0      drain write of the move read in the previous message, builder read
+1      drain read of the next stash entry and its candidates, builder read
+2      lookup in the banks and stash, bitmap read for the successor
+3      scrub read of one index in every bank
+6      write of the new entry, update, delete or clear, bitmap, cache row
+7      read of the victim's alternate entry and of the successor's quantity
+8      scrub write, cancelled per bank by a write since the scrub read
+11     victim write to its alternate or the stash, successor to the cache
+=====  ====================================================================
+
+While the engine is idle, the scrubber takes a step at any time. A step that
+is still in flight when a message starts writes before the message's own
+scrub read in cycle 3, so a drain write in cycle 0 can cancel it. A clear
+whose next epoch was retired less than two scrub pass ends ago waits at the
+head of the queue, and the scrubber keeps stepping while it waits. The
+builder may read a record in cycles 0 and 1 of a message and in any idle
+cycle. The cycles after 3 run as one step in the model, because no other
+rule can act between them.
+
+=====================  ===========================================
+Size                   Value
+=====================  ===========================================
+Slots                  2
+Ticks per slot         2, so 4 keys
+Quantities             1 and 2, and 0 to delete
+Banks                  2 of 2 entries, H3 hash of one bit per bank
+Stash                  2 entries
+Epochs                 2
+Cached levels          1
+Scrub pass             2 steps
+=====================  ===========================================
+
+The hash sends each pair of keys to one index in at least one bank, so
+every collision that the drain and the scrubber can meet is reached. A clear
+stands for a snapshot begin on a stale slot, a base write or a map write.
+
+The model checks these properties:
+
+==========================================  ================================
+Property                                    Meaning
+==========================================  ================================
+``no level in two places``                  in every cycle, a key is in at
+                                            most one live bank entry or
+                                            valid stash entry
+``every level of the book is placed once``  between messages, every level of
+                                            the reference book is in exactly
+                                            one place with its quantity, and
+                                            no other key is live
+``live entries sit at their hash index``    a live entry is at its key's
+                                            index in its bank
+``bitmap matches the book``                 between messages, the occupancy
+                                            bits equal the reference book
+``builder read sees whole messages``        a builder read returns the best
+                                            level of the reference book,
+                                            which is updated at the end of
+                                            each message
+deadlock                                    the engine never reaches a
+                                            state in which every enabled
+                                            rule leaves the state unchanged
+==========================================  ================================
+
+The model also stops with an error if a victim finds the stash full, if the
+drain would move a freed stash entry, or if a successor taken from the bitmap
+is missing from the table.
+
+The engine model leaves out the second side, four banks (the victim has one
+alternate bank instead of three), five cached levels, the eight-entry stash,
+the 32 epoch values, the window and its check, the stale and rebuild flags,
+gaps, counters and the reset sweep. The occupancy bitmap is held as one bit
+per tick, so the rule that a word reads as zero while its summary bit is
+clear is not checked here. With four keys, two bank entries per key and two
+stash entries, an insert failure cannot occur. Every message takes 12
+cycles. These parts are covered by the engine unit tests against the
+bit-exact model.
+
+Results
+-------
+
+The last run of ``formal/murphi/run.sh`` gave these results on two threads
+of a shared machine. It took 6 minutes 35 seconds in all. The state counts
+of the failing checks vary from run to run, because two threads search in
+parallel and the first error found is reported.
+
+====================================  =========================  =========  ====
+Check                                 Outcome                    States     s
+====================================  =========================  =========  ====
+``arbiter``                           no error                   3,733,213  86
+``engine_path``                       no error                   2,918,096  166
+``arbiter_keeps_old_session``         message applied twice or   77,987     0
+                                      out of order
+``arbiter_expect_at_packet_start``    message skipped without a  14,137     0
+                                      gap
+``engine_drain_write_cycle_4``        every level of the book    1,208,819  67
+                                      is placed once
+``engine_scrub_ignores_writes``       every level of the book    4,641      0
+                                      is placed once
+``engine_late_read_slot``             builder read sees whole    279        0
+                                      messages
+``engine_scrub_stops_in_epoch_wait``  deadlock                   977        0
+``arbiter_down_line_unread``          message dropped without a  16,168     0
+                                      gap
+``arbiter_down_line_frozen``          deadlock                   569,008    3
+====================================  =========================  =========  ====
+
+All ten checks gave their expected outcome. An earlier arbiter model, with
+four messages in the first session and a record of every applied message,
+explored 48.9 million states in 20 minutes and was cut down to three
+messages and a record of the last one. An engine model with three ticks per
+slot and the stale, rebuild and snapshot rules did not finish within five
+minutes and was cut down to the size above.
+
+Findings
+--------
+
+The engine model found no counterexample in the rules of *Specification,
+Book engine, Drain*, *Scrubber* and *Builder read slots*. The arbiter model
+found one fault in the rules of *Specification, Line arbitration, Lines*,
+with a second consequence, and the engine model found one reading of the
+epoch wait that deadlocks.
+
+A down line never comes back up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification says that a down line is not read and that it comes back
+up with the next packet taken from it. Together these rules let a down line
+return only through the drain of packets that start below ``expect``. When
+both lines are down, no line is up, so no gap can be declared, and a packet
+that starts at or above ``expect`` stays at the head of each FIFO for good.
+The channel stops and is never marked stale. The check
+``arbiter_down_line_frozen`` shows it in ten steps. Line A delivers
+message 0 and loses messages 1 and 2, line B loses message 0 and delivers 1
+and 2, both links drop and come back, and A is flushed before its packet is
+read. B's packet then waits ahead of ``expect`` on a down line, no line is
+up, and no rule is enabled afterwards. The same stop follows when both lines
+time out during a feed outage longer than 1 ms and traffic then resumes.
+
+The proposed rule, which the arbiter model uses (``READ_DOWN_LINES``), is:
+a line that is down is still read whenever its FIFO holds a packet, and
+being down only means that the arbiter does not wait for that line. A line
+comes back up when a packet is taken from it while its port reports link.
+The drain of a down line is then no longer needed.
+
+A down line's drain discards messages that only it holds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain of a down line removes every packet that starts below
+``expect``, including one that runs past it. The check
+``arbiter_down_line_unread`` shows it in six steps. Line A loses message 0
+and delivers message 1, line B delivers messages 0 and 1 in one packet, and
+B's link drops. Because B is no longer read, the gap timer expires with only
+A's packet ahead, ``expect`` moves to 1 and B's packet is drained.
+Message 0 was held in B's FIFO but is covered by a gap. The channel stays
+correct, because a gap is sent, but it goes stale for a message that the
+card had received. With the rule above, B's packet is read and no gap is
+needed.
+
+A clear waiting for an epoch stops the scrubber
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clear whose next epoch was retired less than two pass ends ago waits with
+its message at the head of the queue, and the scrubber steps in every message
+and every 12 cycles while the engine is idle. If a waiting engine is not
+taken as idle, no scrub step runs, the pass never ends and the engine never
+takes another message. The check ``engine_scrub_stops_in_epoch_wait`` shows
+this as a deadlock. The model keeps the scrubber stepping while a clear
+waits, and the specification should say so.
+
+Decisions
+---------
+
+These points were not settled by the specification. The models use the
+choices below, and the RTL should make the same ones.
+
+Arbitration:
+
+* A packet taken from a line for any reason, including a dropped duplicate
+  or a packet of the previous session, brings the line back up when its port
+  reports link.
+* A packet of a new session is taken only when no packet of the current
+  session is usable at either head, and it is taken without waiting for the
+  gap timer, because the restart is a gap anyway.
+* A gap moves ``expect`` to the lowest seq among the heads that are read and
+  hold a packet ahead.
+* ``expect`` advances after every applied message, so that a flush leaves it
+  after the last message applied.
+* A packet of the previous session at the head of a down line is dropped as
+  well.
+
+Engine:
+
+* A clear takes effect in cycle 6 of its message.
+* The scrubber decides which entries to invalidate when it reads them, by
+  the epochs of that cycle. A pass ends with the write of its last index.
+* An idle scrub step still in flight when a message starts writes before
+  cycle 3 of that message, and the drain write in cycle 0 cancels it for the
+  bank it writes.
+* The scrubber keeps stepping while a clear waits for an epoch.
+* A move is cancelled by any message write to its target, including the
+  victim write in cycle 11. A free of the drained stash entry is recorded
+  when it happens, so a stash entry that is freed and refilled by a victim in
+  the same message still cancels the move.
+* The drain pointer moves past the chosen stash entry even when none of its
+  candidates is empty.
+* The builder read slots in cycles 0 and 1 never delay a message, as
+  *Specification, Book engine, Builder read slots* states. *Interface, Book
+  engine* instead lets a read granted at a message start delay the message
+  by up to two cycles. The model follows the specification, and the
+  interface should be aligned with it.
+
+Planted faults
+--------------
+
+Each planted fault is made by ``run.sh`` from the model text and must be
+reported by the named property.
+
+====================================  ======================================
+Check                                 Change to the model
+====================================  ======================================
+``arbiter_keeps_old_session``         a packet of the previous session is
+                                      handled as one of the current session
+``arbiter_expect_at_packet_start``    ``expect`` is set to the end of the
+                                      packet when the packet is taken
+``engine_drain_write_cycle_4``        the drain writes in cycle 4 of the
+                                      message that read it, instead of in
+                                      cycle 0 of the next
+``engine_scrub_ignores_writes``       the scrub write is not cancelled by a
+                                      write after the scrub read
+``engine_late_read_slot``             the builder may read up to cycle 7
+``engine_scrub_stops_in_epoch_wait``  the scrubber does not step while a
+                                      clear waits for an epoch
+``arbiter_down_line_unread``          the literal rule: a down line is not
+                                      read and is drained of packets that
+                                      start below ``expect``
+``arbiter_down_line_frozen``          the literal rule, with the drain
+                                      limited to duplicates so that the
+                                      stop is reported
+====================================  ======================================
+
+In ``engine_drain_write_cycle_4`` the drain chooses an empty candidate in
+cycle 1, the message's own lookup in cycle 2 chooses the same entry for a
+new key, the drain writes its key there in cycle 4, and the message
+overwrites it in cycle 6. This is the lost level that cycle 0 of the next
+message avoids. In ``engine_scrub_ignores_writes`` the scrubber reads an
+entry of a cleared slot, a message writes a new level into it, and the scrub
+write then removes the new level.
+
+Directed test cases
+-------------------
+
+Each finding is kept as a directed test input for the top-level and engine
+testbenches. An arbiter case lists one event per line (``A seq count
+[session]``, ``B seq count [session]``, ``DOWN A``, ``UP A``, ``FLUSH A``,
+``WAIT us``) after a comment header that gives the expected outcome. An
+engine case uses the message format of the engine testbench.
+
+=====================================  =====================================
+Case                                   Finding
+=====================================  =====================================
+``arbiter/both_links_lost``            a down line never comes back up,
+                                       after a link loss on both lines
+``arbiter/both_lines_timed_out``       a down line never comes back up,
+                                       after a line timeout on both lines
+``arbiter/down_line_queued_packet``    a down line's drain discards
+                                       messages that only it holds
+``engine/epoch_wait``                  a clear waiting for an epoch stops
+                                       the scrubber
+=====================================  =====================================
+
+The cases are in ``tests/cases/``, with the suffix ``.txt`` for the arbiter
+and ``.msgs`` for the engine.

@@ -1,0 +1,456 @@
+-- Line arbitration of one channel
+
+const
+  FIRST_SESSION_MESSAGES: 3;
+  SECOND_SESSION_MESSAGES: 2;
+  RESTART_SEQ: 0;
+  FIFO_DEPTH: 2;
+
+  -- Read a down line whenever it holds a packet. Setting this false leaves
+  -- a down line unread apart from its drain, and the channel can then stop
+  -- for good with both lines down.
+  READ_DOWN_LINES: true;
+
+type
+  Line: 0..1;
+  Session: 0..1;
+  SeqNum: 0..FIRST_SESSION_MESSAGES;
+  Count: 1..2;
+  Position: 0..FIFO_DEPTH - 1;
+  Depth: 0..FIFO_DEPTH;
+
+  Packet: record
+    session: Session;
+    seq: SeqNum;
+    count: Count;
+  end;
+
+  HeadClass: enum { EMPTY, OLD, DUPLICATE, USABLE, AHEAD, RESTART };
+
+var
+  -- publisher
+  publisher_session: Session;
+  publisher_next: array [Line] of SeqNum;
+  publisher_done: boolean;
+  restarted: boolean;
+  duplicates_left: 0..1;
+
+  -- lines and receive FIFOs
+  fifo: array [Line] of array [Position] of Packet;
+  fifo_count: array [Line] of Depth;
+  link: array [Line] of boolean;
+  up: array [Line] of boolean;
+  link_losses_left: array [Line] of 0..1;
+  flushes_left: 0..1;
+
+  -- arbiter
+  session: Session;
+  previous_valid: boolean;
+  previous: Session;
+  expect: SeqNum;
+  reading: boolean;
+  read_line: Line;
+  read_position: 0..2;
+
+  -- reference
+  gap_pending: boolean;
+  last_valid: boolean;
+  last_session: Session;
+  last_seq: SeqNum;
+
+function session_messages(s: Session): SeqNum;
+begin
+  if s = 0 then
+    return FIRST_SESSION_MESSAGES;
+  else
+    return SECOND_SESSION_MESSAGES;
+  end;
+end;
+
+function other(l: Line): Line;
+begin
+  return 1 - l;
+end;
+
+function sequence_class(p: Packet): HeadClass;
+begin
+  if p.seq + p.count <= expect then
+    return DUPLICATE;
+  elsif p.seq <= expect then
+    return USABLE;
+  else
+    return AHEAD;
+  end;
+end;
+
+function head_class(l: Line): HeadClass;
+var
+  head: Packet;
+begin
+  if fifo_count[l] = 0 then
+    return EMPTY;
+  end;
+
+  head := fifo[l][0];
+  if head.session = session then
+    return sequence_class(head);
+  elsif previous_valid & head.session = previous then
+    return OLD;
+  else
+    return RESTART;
+  end;
+end;
+
+function readable(l: Line): boolean;
+begin
+  return READ_DOWN_LINES | up[l];
+end;
+
+function up_count(): 0..2;
+var
+  n: 0..2;
+begin
+  n := 0;
+  for l: Line do
+    if up[l] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- Nothing usable at a readable head, something ahead, and every up line
+-- has a packet ahead.
+function waiting(): boolean;
+var
+  any_ahead: boolean;
+  c: HeadClass;
+begin
+  if reading then
+    return false;
+  end;
+
+  any_ahead := false;
+  for l: Line do
+    c := head_class(l);
+    if readable(l) then
+      if c = AHEAD then
+        any_ahead := true;
+      elsif c != EMPTY then
+        return false;
+      end;
+    end;
+    if up[l] & c != AHEAD then
+      return false;
+    end;
+  end;
+  return any_ahead;
+end;
+
+function takes_precedence(l: Line): boolean;
+var
+  mine: Packet;
+  theirs: Packet;
+begin
+  if !readable(other(l)) | head_class(other(l)) != USABLE then
+    return true;
+  end;
+
+  mine := fifo[l][0];
+  theirs := fifo[other(l)][0];
+  return mine.seq < theirs.seq | (mine.seq = theirs.seq & l = 0);
+end;
+
+procedure enqueue(l: Line; p: Packet);
+begin
+  fifo[l][fifo_count[l]] := p;
+  fifo_count[l] := fifo_count[l] + 1;
+end;
+
+-- Pop the head and bring the line back up when its link is present.
+procedure pop(l: Line);
+begin
+  assert fifo[l][0].session != session
+    | fifo[l][0].seq + fifo[l][0].count <= expect
+    "message dropped without a gap";
+
+  for i: Position do
+    if i < FIFO_DEPTH - 1 then
+      fifo[l][i] := fifo[l][i + 1];
+    end;
+  end;
+  undefine fifo[l][FIFO_DEPTH - 1];
+  fifo_count[l] := fifo_count[l] - 1;
+
+  if link[l] then
+    up[l] := true;
+  end;
+end;
+
+procedure declare_gap_to_lowest_head();
+var
+  lowest: SeqNum;
+begin
+  lowest := FIRST_SESSION_MESSAGES;
+  for l: Line do
+    if readable(l) & head_class(l) = AHEAD & fifo[l][0].seq < lowest then
+      lowest := fifo[l][0].seq;
+    end;
+  end;
+  gap_pending := true;
+  expect := lowest;
+end;
+
+startstate "synchronized on the first session"
+begin
+  publisher_session := 0;
+  publisher_done := false;
+  restarted := false;
+  duplicates_left := 1;
+  flushes_left := 1;
+  for l: Line do
+    publisher_next[l] := 0;
+    fifo_count[l] := 0;
+    undefine fifo[l];
+    link[l] := true;
+    up[l] := true;
+    link_losses_left[l] := 1;
+  end;
+
+  session := 0;
+  previous_valid := false;
+  undefine previous;
+  expect := 0;
+  reading := false;
+  undefine read_line;
+  undefine read_position;
+
+  gap_pending := false;
+  last_valid := false;
+  undefine last_session;
+  undefine last_seq;
+end;
+
+-- Publisher
+
+ruleset l: Line; c: Count; delivered: boolean do
+  rule "send a packet"
+    !publisher_done
+    & publisher_next[l] + c <= session_messages(publisher_session)
+    & (!delivered | (link[l] & fifo_count[l] < FIFO_DEPTH))
+  ==>
+  var
+    p: Packet;
+  begin
+    p.session := publisher_session;
+    p.seq := publisher_next[l];
+    p.count := c;
+    publisher_next[l] := publisher_next[l] + c;
+
+    if delivered then
+      enqueue(l, p);
+    end;
+  end;
+end;
+
+ruleset l: Line do
+  rule "duplicate a packet"
+    duplicates_left > 0 & fifo_count[l] > 0 & fifo_count[l] < FIFO_DEPTH
+  ==>
+  begin
+    enqueue(l, fifo[l][fifo_count[l] - 1]);
+    duplicates_left := duplicates_left - 1;
+  end;
+end;
+
+rule "restart the sequence"
+  !restarted & !publisher_done
+==>
+begin
+  restarted := true;
+  publisher_session := 1;
+  for l: Line do
+    publisher_next[l] := RESTART_SEQ;
+  end;
+end;
+
+rule "publisher stops"
+  !publisher_done
+  & publisher_next[0] = session_messages(publisher_session)
+  & publisher_next[1] = session_messages(publisher_session)
+==>
+begin
+  publisher_done := true;
+  duplicates_left := 0;
+end;
+
+-- Lines
+
+ruleset l: Line do
+  rule "link lost"
+    link[l] & link_losses_left[l] > 0
+  ==>
+  begin
+    link[l] := false;
+    up[l] := false;
+    link_losses_left[l] := link_losses_left[l] - 1;
+  end;
+
+  rule "link restored"
+    !link[l]
+  ==>
+  begin
+    link[l] := true;
+  end;
+
+  -- Allow the timeout only with an empty FIFO, because a waiting head
+  -- meets the 30 us gap timer long before the 1 ms line timeout.
+  rule "line timeout"
+    up[l] & fifo_count[l] = 0
+  ==>
+  begin
+    up[l] := false;
+  end;
+
+  rule "flush the receive FIFO"
+    flushes_left > 0 & fifo_count[l] > 0
+  ==>
+  begin
+    flushes_left := flushes_left - 1;
+    fifo_count[l] := 0;
+    undefine fifo[l];
+    if reading & read_line = l then
+      reading := false;
+      undefine read_line;
+      undefine read_position;
+    end;
+  end;
+end;
+
+-- Arbiter
+
+ruleset l: Line do
+  rule "drop a duplicate"
+    !reading & fifo_count[l] > 0 & head_class(l) = DUPLICATE
+  ==>
+  begin
+    pop(l);
+  end;
+
+  rule "drop a packet of the previous session"
+    !reading & fifo_count[l] > 0 & head_class(l) = OLD
+  ==>
+  begin
+    pop(l);
+  end;
+
+  -- Drain the packets of a down line that start below expect.
+  rule "drain an unread line"
+    !reading & !readable(l) & head_class(l) = USABLE & fifo[l][0].seq < expect
+  ==>
+  begin
+    pop(l);
+  end;
+
+  rule "take a packet"
+    !reading & readable(l) & head_class(l) = USABLE & takes_precedence(l)
+  ==>
+  var
+    head: Packet;
+  begin
+    head := fifo[l][0];
+    reading := true;
+    read_line := l;
+    read_position := expect - head.seq;
+  end;
+
+  rule "adopt a new session"
+    !reading & readable(l) & head_class(l) = RESTART
+    & !(readable(0) & head_class(0) = USABLE)
+    & !(readable(1) & head_class(1) = USABLE)
+  ==>
+  var
+    head: Packet;
+  begin
+    head := fifo[l][0];
+    gap_pending := true;
+    previous := session;
+    previous_valid := true;
+    session := head.session;
+    expect := head.seq;
+    reading := true;
+    read_line := l;
+    read_position := 0;
+  end;
+end;
+
+rule "apply a message"
+  reading
+==>
+var
+  head: Packet;
+  message: SeqNum;
+begin
+  head := fifo[read_line][0];
+  message := head.seq + read_position;
+
+  -- Check against the reference
+  if last_valid then
+    assert head.session > last_session
+      | (head.session = last_session & message > last_seq)
+      "message applied twice or out of order";
+    assert gap_pending
+      | (head.session = last_session & message = last_seq + 1)
+      "message skipped without a gap";
+  else
+    assert gap_pending | (head.session = 0 & message = 0)
+      "message skipped without a gap";
+  end;
+
+  last_valid := true;
+  last_session := head.session;
+  last_seq := message;
+  gap_pending := false;
+
+  expect := message + 1;
+  read_position := read_position + 1;
+
+  if read_position = head.count then
+    pop(read_line);
+    reading := false;
+    undefine read_line;
+    undefine read_position;
+  end;
+end;
+
+rule "gap timer expires"
+  waiting()
+==>
+begin
+  declare_gap_to_lowest_head();
+end;
+
+rule "high-water mark passed"
+  waiting() & (fifo_count[0] = FIFO_DEPTH | fifo_count[1] = FIFO_DEPTH)
+==>
+begin
+  declare_gap_to_lowest_head();
+end;
+
+rule "gap with one line up"
+  waiting() & up_count() <= 1
+==>
+begin
+  declare_gap_to_lowest_head();
+end;
+
+rule "quiet"
+  publisher_done & fifo_count[0] = 0 & fifo_count[1] = 0 & !reading
+==>
+begin
+end;
+
+-- Properties
+
+liveness "arbiter empties both FIFOs"
+  fifo_count[0] = 0 & fifo_count[1] = 0 & !reading;

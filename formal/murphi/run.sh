@@ -1,0 +1,123 @@
+#!/bin/sh
+# Murphi protocol model checks
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+models=$root/formal/murphi
+out=$root/build/murphi
+limit=300
+passed=0
+failed=0
+
+mkdir -p "$out"
+for tool in rumur gcc timeout; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "missing tool: $tool"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+# Run one check: name, model, expected outcome ("pass" or the text of the
+# property that must fail), optional sed script that plants the fault.
+check() {
+  name=$1
+  model=$2
+  expected=$3
+  edit=${4:-}
+  echo "== $name: $model, expect $expected"
+
+  # Plant the fault and make sure the edit took
+  if [ -n "$edit" ]; then
+    sed -e "$edit" "$models/$model.m" > "$out/$name.m"
+    if cmp -s "$models/$model.m" "$out/$name.m"; then
+      echo "FAIL $name: the edit changed nothing"
+      failed=$((failed + 1))
+      return
+    fi
+  else
+    cp "$models/$model.m" "$out/$name.m"
+  fi
+
+  # Generate and compile the verifier
+  deadlock=stuck
+  if [ "$model" = engine_path ]; then
+    deadlock=stuttering
+  fi
+  if ! rumur --threads 2 --deadlock-detection "$deadlock" --output "$out/$name.c" \
+       "$out/$name.m" > "$out/$name.rumur.log" 2>&1; then
+    echo "FAIL $name: rumur rejected the model"
+    tail -5 "$out/$name.rumur.log"
+    failed=$((failed + 1))
+    return
+  fi
+  if ! gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread \
+       > "$out/$name.gcc.log" 2>&1; then
+    echo "FAIL $name: the verifier does not compile"
+    tail -5 "$out/$name.gcc.log"
+    failed=$((failed + 1))
+    return
+  fi
+
+  # Run it within the time limit
+  start=$(date +%s)
+  timeout "$limit" "$out/$name" > "$out/$name.log" 2>&1
+  status=$?
+  seconds=$(($(date +%s) - start))
+  states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, [0-9]* rules fired.*/\1/p' "$out/$name.log")
+  reason=$(grep -A2 'error trace for the error' "$out/$name.log" | sed -n '3s/^[[:space:]]*//p')
+  if [ -z "$reason" ]; then
+    reason=$(sed -n 's/^[[:space:]]*\(liveness property .* violated\).*/\1/p' "$out/$name.log" | head -1)
+  fi
+
+  if [ "$status" -eq 124 ]; then
+    echo "FAIL $name: no verdict within $limit s"
+    failed=$((failed + 1))
+  elif [ -z "$states" ]; then
+    echo "FAIL $name: no state count in the verifier output (exit $status)"
+    failed=$((failed + 1))
+  elif [ "$expected" = pass ]; then
+    if [ "$status" -eq 0 ] && grep -q 'No error found' "$out/$name.log"; then
+      echo "PASS $name: $states states in $seconds s"
+      passed=$((passed + 1))
+    else
+      echo "FAIL $name: $reason"
+      failed=$((failed + 1))
+    fi
+  else
+    if [ "$status" -ne 0 ] && printf '%s\n' "$reason" | grep -qF "$expected"; then
+      echo "PASS $name: caught as \"$reason\" after $states states in $seconds s"
+      passed=$((passed + 1))
+    else
+      echo "FAIL $name: expected \"$expected\", got \"${reason:-no error}\" (exit $status)"
+      failed=$((failed + 1))
+    fi
+  fi
+}
+
+# Models
+check arbiter arbiter pass
+check engine_path engine_path pass
+
+# Planted faults
+check arbiter_keeps_old_session arbiter 'message applied twice or out of order' \
+  's/^    return OLD;$/    return sequence_class(head);/'
+check arbiter_expect_at_packet_start arbiter 'message skipped without a gap' \
+  's/^  expect := message + 1;$//; s/^    expect := head.seq;$/    expect := head.seq + head.count;/; s/^    read_position := expect - head.seq;$/    read_position := expect - head.seq; expect := head.seq + head.count;/'
+check engine_drain_write_cycle_4 engine_path 'every level of the book is placed once' \
+  's/^  DRAIN_WRITE_CYCLE: 0;$/  DRAIN_WRITE_CYCLE: 4;/'
+check engine_scrub_ignores_writes engine_path 'every level of the book is placed once' \
+  's/^    if scrub_plan\[b\] & !scrub_written\[b\] then$/    if scrub_plan[b] then/'
+check engine_late_read_slot engine_path 'builder read sees whole messages' \
+  's/^  LAST_READ_SLOT_CYCLE: 1;$/  LAST_READ_SLOT_CYCLE: 7;/'
+check engine_scrub_stops_in_epoch_wait engine_path 'deadlock' \
+  's/^  !busy & !scrub_active$/  !busy \& !waiting \& !scrub_active/'
+
+# Literal rules of the specification that the models replace
+check arbiter_down_line_unread arbiter 'message dropped without a gap' \
+  's/^  READ_DOWN_LINES: true;$/  READ_DOWN_LINES: false;/'
+check arbiter_down_line_frozen arbiter 'deadlock' \
+  's/^  READ_DOWN_LINES: true;$/  READ_DOWN_LINES: false;/; s/& fifo\[l\]\[0\].seq < expect$/\& fifo[l][0].seq + fifo[l][0].count <= expect/'
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
