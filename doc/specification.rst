@@ -418,7 +418,7 @@ entries, per engine. At that load the bit-exact model placed and removed
 2.1 x 10^9 levels without an insert failure, over three seeds, and the stash
 never held more than six entries. The highest load without a failure was
 42.5%, and one step of margin is taken below it. Above it the failure rate
-climbs about 25 times for every 2.5 points (1.5, 41 and 1,159 per 10^8
+climbs about 25 times for every 2.5 points (1, 51 and 1,203 per 10^8
 operations at 45%, 47.5% and 50%).
 
 A level is stashed only when its own four candidates and the victim's three

@@ -2,35 +2,39 @@
 
 The study drives the bit-exact engine model, with the generated H3 matrices, bank order, victim counter, stash and drain of the RTL, at a steady number of live levels on one side of one engine. After a fill to the target, every message deletes a random live level when the side is at its target and otherwise inserts a level at a free random tick of one of the 128 instruments. Every message therefore changes the table, and each stashed level gets the fewest drain attempts per table change. The results are in `results.txt` (one line per run) and `summary.txt` (derived figures), both written by `run.sh`. At the end of each run the model is checked to hold every level of the reference book exactly once, and every run passed that check.
 
+## Matrices
+
+The figures here come from the hash matrices now in the tree, whose nine tick rows have full rank in every bank, so one slot's 512 ticks reach all 512 indexes of each bank. An earlier pass of the same 28 runs with the first matrices, whose tick rows had rank 8, 7, 8 and 8, gave the same rating. Its failure rates agreed within their counting noise (40% clean in 2.1 x 10^9, 1.5 per 10^8 at 45%), and only the whole-window runs differ, where the new matrices stash about a tenth as often.
+
 ## Results
 
 Failures are inserts that found all four candidates live and the stash full, per 10^8 messages. The stash figures are sampled after every message. Time in stash is counted in messages, from the displacement that put a level there to the drain move or delete that took it out.
 
 | Run | Load | Levels | Messages | Displacements per insert | Failures per 10^8 | Mean stash | Highest stash | Mean time in stash |
 |---|---|---|---|---|---|---|---|---|
-| uniform | 30% | 614 | 10^8 | 0.0021 | 0 | 0.022 | 2 | 246 |
-| uniform | 35% | 717 | 1.1 x 10^9 | 0.0063 | 0 | 0.089 | 4 | 287 |
+| uniform | 30% | 614 | 10^8 | 0.0021 | 0 | 0.0223 | 2 | 246 |
+| uniform | 35% | 717 | 1.1 x 10^9 | 0.0063 | 0 | 0.0896 | 4 | 288 |
 | uniform | 40% | 819 | 2.1 x 10^9 | 0.0145 | 0 | 0.286 | 6 | 329 |
-| uniform | 42.5% | 870 | 1.1 x 10^9 | 0.0205 | 0 | 0.480 | 7 | 350 |
-| uniform | 45% | 922 | 1.1 x 10^9 | 0.0283 | 1.5 | 0.786 | 8 | 370 |
-| uniform | 47.5% | 973 | 10^8 | 0.0378 | 41 | 1.24 | 8 | 392 |
-| uniform | 50% | 1,024 | 10^8 | 0.0489 | 1,159 | 1.90 | 8 | 413 |
-| uniform | 55% | 1,126 | 10^8 | 0.0749 | 127,128 | 3.98 | 8 | 458 |
-| uniform | 60% | 1,229 | 10^8 | 0.0857 | 1,503,071 | 6.21 | 8 | 510 |
-| uniform | 70% | 1,434 | 10^8 | 0.0560 | 9,312,005 | 7.67 | 8 | 645 |
-| uniform | 80% | 1,638 | 10^8 | 0.0282 | 22,482,154 | 7.92 | 8 | 860 |
-| uniform | 90% | 1,843 | 10^8 | 0.0108 | 45,942,119 | 7.98 | 8 | 1,388 |
-| uniform | 100% | 2,048 | 10^8 | 0.0003 | 96,473,931 | 8.00 | 8 | 23,701 |
-| both sides | 40% | 819 | 10^8 | 0.0144 | 0 | 0.285 | 5 | 653 |
-| both sides | 45% | 922 | 10^8 | 0.0283 | 6 | 0.779 | 8 | 738 |
-| both sides | 50% | 1,024 | 10^8 | 0.0489 | 1,044 | 1.88 | 8 | 824 |
-| band of 48 ticks | 40% | 819 | 10^8 | 0.0129 | 0 | 0.256 | 5 | 330 |
-| band of 48 ticks | 45% | 922 | 10^8 | 0.0255 | 0 | 0.703 | 7 | 371 |
-| band of 32 ticks | 40% | 819 | 10^8 | 0.0124 | 0 | 0.247 | 5 | 329 |
-| whole window | 25% | 512 | 10^8 | 0 | 0 | 0 | 0 | none |
-| whole window | 35% | 717 | 10^8 | 0.0009 | 0 | 0.058 | 3 | 629 |
-| whole window | 40% | 819 | 10^8 | 0.0035 | 0 | 0.239 | 4 | 668 |
-| whole window | 45% | 922 | 10^8 | 0.0095 | 0 | 0.729 | 6 | 696 |
+| uniform | 42.5% | 870 | 1.1 x 10^9 | 0.0206 | 0 | 0.48 | 8 | 349 |
+| uniform | 45% | 922 | 1.1 x 10^9 | 0.0284 | 1 | 0.788 | 8 | 371 |
+| uniform | 47.5% | 973 | 10^8 | 0.0378 | 51 | 1.24 | 8 | 392 |
+| uniform | 50% | 1,024 | 10^8 | 0.0490 | 1,203 | 1.89 | 8 | 414 |
+| uniform | 55% | 1,126 | 10^8 | 0.0749 | 126,952 | 3.99 | 8 | 459 |
+| uniform | 60% | 1,229 | 10^8 | 0.0857 | 1,508,577 | 6.22 | 8 | 510 |
+| uniform | 70% | 1,434 | 10^8 | 0.0558 | 9,327,984 | 7.67 | 8 | 647 |
+| uniform | 80% | 1,638 | 10^8 | 0.0281 | 22,495,755 | 7.92 | 8 | 861 |
+| uniform | 90% | 1,843 | 10^8 | 0.0109 | 45,934,575 | 7.98 | 8 | 1,384 |
+| uniform | 100% | 2,048 | 10^8 | 0.0004 | 96,467,453 | 8 | 8 | 23,324 |
+| both sides | 40% | 819 | 10^8 | 0.0145 | 0 | 0.285 | 5 | 656 |
+| both sides | 45% | 922 | 10^8 | 0.0284 | 3 | 0.786 | 8 | 741 |
+| both sides | 50% | 1,024 | 10^8 | 0.0490 | 1,292 | 1.89 | 8 | 823 |
+| band of 48 ticks | 40% | 819 | 10^8 | 0.0141 | 0 | 0.287 | 5 | 331 |
+| band of 48 ticks | 45% | 922 | 10^8 | 0.0275 | 2 | 0.784 | 8 | 370 |
+| band of 32 ticks | 40% | 819 | 10^8 | 0.0118 | 0 | 0.23 | 6 | 328 |
+| whole window | 25% | 512 | 10^8 | 0.0000 | 0 | 0 | 0 | none |
+| whole window | 35% | 717 | 10^8 | 0.0001 | 0 | 0.00141 | 1 | 368 |
+| whole window | 40% | 819 | 10^8 | 0.0010 | 0 | 0.0207 | 2 | 413 |
+| whole window | 45% | 922 | 10^8 | 0.0045 | 0 | 0.13 | 4 | 458 |
 
 Rows with more than 10^8 messages add the runs of several seeds. In the "both sides" runs the messages alternate at random between the sides and the failures are counted over both. A band run keeps each instrument's levels within a fixed run of ticks, as a real book does near its touch. In a "whole window" run one instrument holds all 512 ticks of side 0 and keeps refilling the ticks it loses, and the other 127 instruments make up the rest of the load. That instrument's 512 levels were placed without a displacement in every run, and none of its inserts failed.
 
@@ -38,12 +42,12 @@ The stash occupancy histogram, as the fraction of messages after which the side'
 
 | Load | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 |
 |---|---|---|---|---|---|---|---|---|---|
-| 35% | 0.913 | 0.085 | 2.2e-3 | 3.4e-5 | 6.1e-7 | 0 | 0 | 0 | 0 |
-| 40% | 0.746 | 0.225 | 2.7e-2 | 2.0e-3 | 1.2e-4 | 3.7e-6 | 1.1e-7 | 0 | 0 |
-| 42.5% | 0.610 | 0.311 | 6.9e-2 | 9.4e-3 | 9.3e-4 | 7.2e-5 | 4.3e-6 | 9.6e-8 | 0 |
-| 45% | 0.446 | 0.371 | 0.142 | 3.4e-2 | 6.0e-3 | 8.2e-4 | 8.8e-5 | 9.2e-6 | 1.1e-6 |
-| 50% | 0.143 | 0.285 | 0.277 | 0.175 | 8.0e-2 | 2.9e-2 | 8.6e-3 | 2.2e-3 | 4.6e-4 |
-| 60% | 3.9e-4 | 3.5e-3 | 1.5e-2 | 4.3e-2 | 9.0e-2 | 0.150 | 0.206 | 0.240 | 0.252 |
+| 35% | 0.913 | 0.085 | 2.2e-3 | 3.8e-5 | 6.5e-7 | 0 | 0 | 0 | 0 |
+| 40% | 0.746 | 0.225 | 0.027 | 2.0e-3 | 1.1e-4 | 4.3e-6 | 6.4e-7 | 0 | 0 |
+| 42.5% | 0.611 | 0.310 | 0.069 | 9.5e-3 | 9.5e-4 | 7.0e-5 | 5.5e-6 | 4.1e-7 | 1.0e-9 |
+| 45% | 0.446 | 0.371 | 0.142 | 0.035 | 6.0e-3 | 8.5e-4 | 9.2e-5 | 9.8e-6 | 7.9e-7 |
+| 50% | 0.143 | 0.287 | 0.276 | 0.173 | 0.080 | 0.029 | 8.6e-3 | 2.2e-3 | 4.8e-4 |
+| 60% | 3.7e-4 | 3.3e-3 | 0.015 | 0.042 | 0.089 | 0.149 | 0.206 | 0.242 | 0.254 |
 
 The rows of 35%, 40%, 42.5% and 45% are from the 10^9 runs with seed 2.
 
@@ -55,12 +59,12 @@ A full table is not a working point. At 100% the fill itself needed 1,682 extra 
 
 | Load per side | Levels | Failures per 10^8 | Highest stash | Fraction of time with 4 or more stashed |
 |---|---|---|---|---|
-| 100% (table size) | 2,048 | 96,473,931 | 8 | 1.0 |
-| 40% (rated) | 819 | 0 in 2.1 x 10^9 | 6 | 1.2e-4 |
+| 100% (table size) | 2,048 | 96,467,453 | 8 | 1.0 |
+| 40% (rated) | 819 | 0 in 2.1 x 10^9 | 6 | 1.1e-4 |
 
 ## Rated load
 
-The highest load with no insert failure in at least 10^8 messages is 42.5% (870 levels per side), clean over 1.1 x 10^9 messages. The rated load is set one step lower, at 40% (819 levels per side, 6.4 per instrument on average), because zero failures in 1.1 x 10^9 messages only bound the rate at 42.5% below about 0.3 per 10^8 (95% confidence), and the rate rises about 25 times per 2.5 points just above it. At 40% the model showed no failure in 2.1 x 10^9 messages over three seeds, the stash held at most 6 entries, and it held 4 or more after 1.2 x 10^-4 of messages. Books banded near the touch and one instrument holding its whole window both behave as well as uniform ticks at this load.
+The highest load with no insert failure in at least 10^8 messages is 42.5% (870 levels per side), clean over 1.1 x 10^9 messages. The rated load is set one step lower, at 40% (819 levels per side, 6.4 per instrument on average), because zero failures in 1.1 x 10^9 messages only bound the rate at 42.5% below about 0.3 per 10^8 (95% confidence), and the rate rises about 25 times per 2.5 points just above it. At 40% the model showed no failure in 2.1 x 10^9 messages over three seeds, the stash held at most 6 entries, and it held 4 or more after 1.1 x 10^-4 of messages. At 42.5% the stash filled once in 10^9 messages without a failure. Books banded near the touch and one instrument holding its whole window both behave as well as uniform ticks at this load.
 
 ## Command
 
@@ -69,9 +73,9 @@ Run the study from a clean checkout with `make -C model load-study`. It builds `
 Lines from `summary.txt` at the edge of the rated range:
 
 ```
-long-40          40.0   819  1e+09   0.0145        0.0  0.286  1.19e-04  0.00e+00   0.003     329   4707
-long-42.5        42.5   870  1e+09   0.0205        0.0  0.480  1.00e-03  0.00e+00   0.003     350   6007
-long-45          45.0   922  1e+09   0.0283        1.4  0.786  6.96e-03  1.10e-06   0.003     370   5175
+long-40          40.0   819  1e+09   0.0145        0.0  0.286  1.12e-04  0.00e+00   0.003     329   4851
+long-42.5        42.5   870  1e+09   0.0206        0.0  0.480  1.02e-03  1.00e-09   0.003     349   5023
+long-45          45.0   922  1e+09   0.0284        1.0  0.788  6.99e-03  7.91e-07   0.003     371   5141
 ```
 
 ## Not covered
