@@ -1,0 +1,1432 @@
+// Book engine
+
+module book_engine #(
+    parameter LEVELS = 5
+) (
+    input                           clk,
+    input                           rst,
+    output reg                      ready,
+
+    input                           msg_valid,
+    output                          msg_ready,
+    input      [2:0]                msg_type,
+    input      [6:0]                msg_slot,
+    input                           msg_side,
+    input                           msg_snapshot,
+    input      [31:0]               msg_price,
+    input      [31:0]               msg_qty,
+    input      [63:0]               msg_seq,
+    input      [31:0]               msg_time,
+    input      [12:0]               msg_instr,
+
+    output reg                      changed_valid,
+    output reg [6:0]                changed_slot,
+    output reg                      changed_all,
+
+    input                           rd_req,
+    input      [6:0]                rd_slot,
+    output                          rd_grant,
+    output reg                      rd_valid,
+    output reg [12:0]               rd_instr,
+    output reg [2:0]                rd_flags,
+    output reg [63:0]               rd_seq,
+    output reg [31:0]               rd_time,
+    output reg [32*LEVELS-1:0]      rd_bid_price,
+    output reg [32*LEVELS-1:0]      rd_bid_qty,
+    output reg [32*LEVELS-1:0]      rd_ask_price,
+    output reg [32*LEVELS-1:0]      rd_ask_qty,
+
+    output reg [31:0]               stat_messages,
+    output reg [31:0]               stat_out_of_window,
+    output reg [31:0]               stat_insert_fail,
+    output reg [31:0]               stat_missing_delete,
+    output reg [31:0]               stat_displacements,
+    output reg [7:0]                stat_stash_peak,
+    output reg [31:0]               stat_epoch_waits,
+    output reg [7:0]                stat_max_cycles
+);
+
+`include "hash_matrix.vh"
+
+    localparam [2:0] TYPE_LEVEL = 3'd0;
+    localparam [2:0] TYPE_BEGIN = 3'd1;
+    localparam [2:0] TYPE_END   = 3'd2;
+    localparam [2:0] TYPE_BASE  = 3'd3;
+    localparam [2:0] TYPE_MAP   = 3'd4;
+    localparam [2:0] TYPE_GAP   = 3'd5;
+
+    localparam ROW_BITS  = 41 * LEVELS + 3;
+    localparam COUNT_LSB = 41 * LEVELS;
+    localparam LAST      = LEVELS - 1;
+    localparam [2:0] FULL_COUNT = LEVELS[2:0];
+
+    // ------------------------------------------------------------------
+    // Helpers
+
+    // hash one key into one bank
+    function [8:0] h3;
+        input [143:0] matrix;
+        input [15:0]  key;
+        integer bit_index;
+        begin
+            h3 = 9'd0;
+            for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1)
+                if (key[bit_index])
+                    h3 = h3 ^ matrix[9*bit_index +: 9];
+        end
+    endfunction
+
+    // compare two ticks on one side
+    function better;
+        input       ask;
+        input [8:0] a;
+        input [8:0] b;
+        better = ask ? (a < b) : (a > b);
+    endfunction
+
+    // find the highest set bit of a byte
+    function [2:0] highest8;
+        input [7:0] v;
+        begin
+            casez (v)
+                8'b1???????: highest8 = 3'd7;
+                8'b01??????: highest8 = 3'd6;
+                8'b001?????: highest8 = 3'd5;
+                8'b0001????: highest8 = 3'd4;
+                8'b00001???: highest8 = 3'd3;
+                8'b000001??: highest8 = 3'd2;
+                8'b0000001?: highest8 = 3'd1;
+                default:     highest8 = 3'd0;
+            endcase
+        end
+    endfunction
+
+    // reverse a word so that asks scan like bids
+    function [63:0] reverse64;
+        input [63:0] w;
+        integer r;
+        for (r = 0; r < 64; r = r + 1)
+            reverse64[r] = w[63-r];
+    endfunction
+
+    function [7:0] reverse8;
+        input [7:0] v;
+        integer r;
+        for (r = 0; r < 8; r = r + 1)
+            reverse8[r] = v[7-r];
+    endfunction
+
+    // select one field by a small index
+    function [8:0] pick9;
+        input [35:0] v;
+        input [1:0]  s;
+        case (s)
+            2'd0:    pick9 = v[8:0];
+            2'd1:    pick9 = v[17:9];
+            2'd2:    pick9 = v[26:18];
+            default: pick9 = v[35:27];
+        endcase
+    endfunction
+
+    function [53:0] pick54;
+        input [215:0] v;
+        input [1:0]   s;
+        case (s)
+            2'd0:    pick54 = v[53:0];
+            2'd1:    pick54 = v[107:54];
+            2'd2:    pick54 = v[161:108];
+            default: pick54 = v[215:162];
+        endcase
+    endfunction
+
+    // view retirement counts in the current pass, {current, previous}
+    function [9:0] retire_view;
+        input [10:0] record;
+        input        pass;
+        retire_view = (record[10] == pass) ? record[9:0] : {5'd0, record[9:5]};
+    endfunction
+
+    // find the lowest set bit of a byte
+    function [2:0] lowest8;
+        input [7:0] v;
+        begin
+            casez (v)
+                8'b???????1: lowest8 = 3'd0;
+                8'b??????10: lowest8 = 3'd1;
+                8'b?????100: lowest8 = 3'd2;
+                8'b????1000: lowest8 = 3'd3;
+                8'b???10000: lowest8 = 3'd4;
+                8'b??100000: lowest8 = 3'd5;
+                8'b?1000000: lowest8 = 3'd6;
+                default:     lowest8 = 3'd7;
+            endcase
+        end
+    endfunction
+
+    // take one flag of every group of eight, the first half of a 128:1 select
+    function [15:0] flag_groups;
+        input [127:0] flags;
+        input [2:0]   low;
+        integer g;
+        for (g = 0; g < 16; g = g + 1)
+            flag_groups[g] = flags[{g[3:0], low}];
+    endfunction
+
+    // finish a word scan from per-group results, {any, group, bit}
+    function [6:0] group_scan;
+        input [7:0]  any;
+        input [23:0] position;
+        reg   [7:0]  top;
+        reg          higher;
+        integer g;
+        integer h;
+        begin
+            for (g = 0; g < 8; g = g + 1) begin
+                higher = 1'b0;
+                for (h = g + 1; h < 8; h = h + 1)
+                    higher = higher | any[h];
+                top[g] = any[g] & ~higher;
+            end
+            group_scan = {|any, 6'd0};
+            for (g = 0; g < 8; g = g + 1)
+                group_scan[5:0] = group_scan[5:0] | ({6{top[g]}} & {g[2:0], position[3*g +: 3]});
+        end
+    endfunction
+
+    // pick the first bank of a set
+    function [3:0] first4;
+        input [3:0] v;
+        first4 = v & ~{v[2:0], 1'b0} & ~{v[1:0], 2'b0} & ~{v[0], 3'b0};
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Sequencer state
+
+    reg  [11:0] step;
+    wire        busy = |step;
+    reg         free;
+    reg         sweeping;
+    reg  [8:0]  sweep_index;
+    wire        sweep_last = (sweep_index == 9'd511);
+    wire        sweep_load = rst | (sweeping & ~sweep_last);
+    wire [8:0]  sweep_next = rst ? 9'd0 : sweep_index + 9'd1;
+    wire        sweep_lut = sweeping & (sweep_index[8:7] == 2'd0);
+    reg  [3:0]  idle_phase;
+    reg         idle_state;
+    wire        idle = idle_state & ~rst;
+
+    // message registers
+    reg  [2:0]  m_type;
+    reg  [6:0]  m_slot;
+    reg         m_side;
+    reg         m_snapshot;
+    reg  [31:0] m_price;
+    reg  [31:0] m_qty;
+    reg  [63:0] m_seq;
+    reg  [31:0] m_time;
+    reg  [12:0] m_instr;
+
+    wire is_level = (m_type == TYPE_LEVEL);
+    wire is_begin = (m_type == TYPE_BEGIN);
+    wire is_end   = (m_type == TYPE_END);
+    wire is_base  = (m_type == TYPE_BASE);
+    wire is_map   = (m_type == TYPE_MAP);
+    wire is_gap   = (m_type == TYPE_GAP);
+    wire is_feed  = is_level | is_begin | is_end;
+
+    // ------------------------------------------------------------------
+    // Slot state in LUT RAM and registers
+
+    (* ram_style = "distributed" *) reg [31:0] base_price [0:127];
+    (* ram_style = "distributed" *) reg [4:0]  epoch [0:127] /* verilator public_flat_rw */;
+    (* ram_style = "distributed" *) reg [10:0] retire [0:127];
+    (* ram_style = "distributed" *) reg [7:0]  summary_bid [0:127];
+    (* ram_style = "distributed" *) reg [7:0]  summary_ask [0:127];
+    (* ram_style = "distributed" *) reg [11:0] tail_bid [0:127];
+    (* ram_style = "distributed" *) reg [11:0] tail_ask [0:127];
+
+    reg  [127:0] stale;
+    reg  [127:0] rebuild;
+
+    // stash entries, index 8 * side + entry
+    reg  [15:0]  stash_valid /* verilator public_flat_rw */;
+    reg  [255:0] stash_key   /* verilator public_flat_rw */;
+    reg  [511:0] stash_qty   /* verilator public_flat_rw */;
+
+    // A stash entry always carries its slot's current epoch, because a clear drops it
+    reg  [79:0]  stash_epoch;
+
+    reg          pass;
+    reg  [8:0]   scrub_index;
+    reg  [3:0]   victim_counter;
+
+    // ------------------------------------------------------------------
+    // Message acceptance
+
+    // Count the slots whose clears must wait, and those with 31 clears in the current pass,
+    // which become the waiting slots at the next pass end. While no slot waits, every
+    // clear is taken at once.
+    reg  [7:0] blocked_slots;
+    reg  [7:0] full_slots;
+    wire       any_blocked = |blocked_slots;
+
+    // While a slot waits, a possible clear is checked against the epoch rule in three
+    // registered stages (copy of the offer, slot lookup, compare). The clear is taken only
+    // when the finished check matches the offered message, so the lookups stay off msg_ready.
+    reg        offer_valid;
+    reg  [2:0] offer_type;
+    reg  [6:0] offer_slot;
+    reg        lookup_valid;
+    reg  [2:0] lookup_type;
+    reg  [6:0] lookup_slot;
+    reg  [15:0] lookup_stale;
+    reg  [10:0] lookup_retire;
+    reg        check_valid;
+    reg  [2:0] check_type;
+    reg  [6:0] check_slot;
+    reg        check_blocked;
+
+    wire [9:0] lookup_view = retire_view(lookup_retire, pass);
+    wire [5:0] lookup_retired = {1'b0, lookup_view[9:5]} + {1'b0, lookup_view[4:0]};
+    wire       lookup_clear = (lookup_type == TYPE_BASE) | (lookup_type == TYPE_MAP)
+                            | ((lookup_type == TYPE_BEGIN) & lookup_stale[lookup_slot[6:3]]);
+
+    always @(posedge clk) begin
+        offer_valid   <= msg_valid;
+        offer_type    <= msg_type;
+        offer_slot    <= msg_slot;
+        lookup_valid  <= offer_valid;
+        lookup_type   <= offer_type;
+        lookup_slot   <= offer_slot;
+        lookup_stale  <= flag_groups(stale, offer_slot[2:0]);
+        lookup_retire <= retire[offer_slot];
+        check_valid   <= lookup_valid;
+        check_type    <= lookup_type;
+        check_slot    <= lookup_slot;
+        check_blocked <= lookup_clear & (lookup_retired >= 6'd31);
+    end
+
+    wire maybe_clear = (msg_type == TYPE_BASE) | (msg_type == TYPE_MAP) | (msg_type == TYPE_BEGIN);
+    wire checked = check_valid & (check_type == msg_type) & (check_slot == msg_slot);
+
+    assign msg_ready = free & ~rst & (~maybe_clear | ~any_blocked | (checked & ~check_blocked));
+    wire   take = msg_valid & msg_ready;
+
+    reg    waiting;
+
+    // ------------------------------------------------------------------
+    // Level table RAMs, port k = 4 * side + bank
+
+    reg  [71:0]  port_index;
+    reg  [7:0]   port_write;
+    reg  [107:0] write_entry;
+    wire [431:0] level_out;
+
+    // drain move of cycle 0, applied at the RAM pins
+    reg  [1:0]   drain_armed;
+    reg  [7:0]   drain_port;
+    reg  [17:0]  drain_target;
+    reg  [107:0] drain_entry_word;
+
+    wire [7:0]   pin_drain = {8{step[0]}} & drain_port;
+    // Drop any other write in cycle 0. Only an abandoned idle scrub step can load one, and the
+    // write data of a side carries the drain entry in that cycle.
+    wire [7:0]   pin_write = (port_write & ~{8{step[0]}}) | pin_drain;
+    reg  [71:0]  pin_index;
+    wire [107:0] pin_entry = {(step[0] & drain_armed[1]) ? drain_entry_word[107:54] : write_entry[107:54],
+                              (step[0] & drain_armed[0]) ? drain_entry_word[53:0]   : write_entry[53:0]};
+
+    always @* begin : pin_select
+        integer k;
+        for (k = 0; k < 8; k = k + 1)
+            pin_index[9*k +: 9] = pin_drain[k] ? drain_target[9*k[2] +: 9] : port_index[9*k +: 9];
+    end
+
+    engine_tdp_ram #(.WIDTH(54), .DEPTH_BITS(10)) bid_pair0 (
+        .clk(clk),
+        .addr_a({1'b0, pin_index[0 +: 9]}),  .we_a(pin_write[0]), .wdata_a(pin_entry[0 +: 54]),  .rdata_a(level_out[0 +: 54]),
+        .addr_b({1'b1, pin_index[9 +: 9]}),  .we_b(pin_write[1]), .wdata_b(pin_entry[0 +: 54]),  .rdata_b(level_out[54 +: 54]));
+
+    engine_tdp_ram #(.WIDTH(54), .DEPTH_BITS(10)) bid_pair1 (
+        .clk(clk),
+        .addr_a({1'b0, pin_index[18 +: 9]}), .we_a(pin_write[2]), .wdata_a(pin_entry[0 +: 54]),  .rdata_a(level_out[108 +: 54]),
+        .addr_b({1'b1, pin_index[27 +: 9]}), .we_b(pin_write[3]), .wdata_b(pin_entry[0 +: 54]),  .rdata_b(level_out[162 +: 54]));
+
+    engine_tdp_ram #(.WIDTH(54), .DEPTH_BITS(10)) ask_pair0 (
+        .clk(clk),
+        .addr_a({1'b0, pin_index[36 +: 9]}), .we_a(pin_write[4]), .wdata_a(pin_entry[54 +: 54]), .rdata_a(level_out[216 +: 54]),
+        .addr_b({1'b1, pin_index[45 +: 9]}), .we_b(pin_write[5]), .wdata_b(pin_entry[54 +: 54]), .rdata_b(level_out[270 +: 54]));
+
+    engine_tdp_ram #(.WIDTH(54), .DEPTH_BITS(10)) ask_pair1 (
+        .clk(clk),
+        .addr_a({1'b0, pin_index[54 +: 9]}), .we_a(pin_write[6]), .wdata_a(pin_entry[54 +: 54]), .rdata_a(level_out[324 +: 54]),
+        .addr_b({1'b1, pin_index[63 +: 9]}), .we_b(pin_write[7]), .wdata_b(pin_entry[54 +: 54]), .rdata_b(level_out[378 +: 54]));
+
+    // select the message side
+    wire [215:0] side_out = m_side ? level_out[216 +: 216] : level_out[0 +: 216];
+
+    // ------------------------------------------------------------------
+    // Occupancy bitmap RAM, address {side, slot, word}
+
+    reg  [10:0] bitmap_addr_a;
+    reg         bitmap_write;
+    reg  [63:0] bitmap_data;
+    wire [63:0] bitmap_out_a;
+    reg  [10:0] bitmap_addr_b;
+    wire [63:0] bitmap_out_b;
+
+    engine_tdp_ram #(.WIDTH(64), .DEPTH_BITS(11)) bitmap (
+        .clk(clk),
+        .addr_a(bitmap_addr_a), .we_a(bitmap_write), .wdata_a(bitmap_data), .rdata_a(bitmap_out_a),
+        .addr_b(bitmap_addr_b), .we_b(1'b0),         .wdata_b(64'd0),       .rdata_b(bitmap_out_b));
+
+    // ------------------------------------------------------------------
+    // Top-level cache RAM, level rows at {0, side, slot}, state rows at {1, 0, slot}
+
+    reg  [8:0]          cache_write_addr;
+    reg                 cache_write;
+    reg  [ROW_BITS-1:0] cache_data;
+    reg  [8:0]          cache_read_addr;
+    wire [ROW_BITS-1:0] cache_out;
+
+    engine_sdp_ram #(.WIDTH(ROW_BITS), .DEPTH_BITS(9)) cache (
+        .clk(clk),
+        .write_addr(cache_write_addr), .write_enable(cache_write), .write_data(cache_data),
+        .read_addr(cache_read_addr),   .read_data(cache_out));
+
+    // ------------------------------------------------------------------
+    // Epoch lookups, four read ports with registered addresses
+
+    reg  [27:0] epoch_addr;
+    wire [19:0] epoch_read;
+
+    assign epoch_read[0  +: 5] = epoch[epoch_addr[0  +: 7]];
+    assign epoch_read[5  +: 5] = epoch[epoch_addr[7  +: 7]];
+    assign epoch_read[10 +: 5] = epoch[epoch_addr[14 +: 7]];
+    assign epoch_read[15 +: 5] = epoch[epoch_addr[21 +: 7]];
+
+    // ------------------------------------------------------------------
+    // Window offset and slot state in cycle 0
+
+    reg  [31:0] base_value;
+    reg  [32:0] difference;
+    reg  [15:0] stale_groups;
+    reg  [15:0] rebuild_groups;
+    reg         stale_now;
+    reg         rebuild_now;
+    reg  [8:0]  fifth;
+    reg  [2:0]  scan_word;
+    reg         any_cached;
+    reg         clear_op;
+    reg  [7:0]  summary;
+    reg  [7:0]  scan_summary_bits;
+
+    wire [11:0] tail_bid_read = tail_bid[m_slot];
+    wire [11:0] tail_ask_read = tail_ask[m_slot];
+    wire [8:0]  tail_read = m_side ? tail_ask_read[8:0] : tail_bid_read[8:0];
+    wire [7:0]  summary_read = m_side ? summary_ask[m_slot] : summary_bid[m_slot];
+
+    always @(posedge clk) begin
+        if (free)
+            base_value <= base_price[msg_slot];
+        if (step[0]) begin
+            difference        <= {m_price[31], m_price} - {base_value[31], base_value};
+            stale_groups      <= flag_groups(stale, m_slot[2:0]);
+            rebuild_groups    <= flag_groups(rebuild, m_slot[2:0]);
+            fifth             <= tail_read[8:0];
+            scan_word         <= m_side ? ~tail_read[8:6] : tail_read[8:6];
+            any_cached        <= (tail_bid_read[11:9] != 3'd0) | (tail_ask_read[11:9] != 3'd0);
+            summary           <= summary_read;
+            scan_summary_bits <= m_side ? reverse8(summary_read) : summary_read;
+        end
+        if (step[1]) begin
+            stale_now   <= stale_groups[m_slot[6:3]];
+            rebuild_now <= rebuild_groups[m_slot[6:3]];
+            clear_op    <= is_base | is_map | (is_begin & stale_groups[m_slot[6:3]]);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Hash, stash search and drain pick in cycle 1
+
+    wire [8:0]  tick = difference[8:0];
+    wire        in_window = (difference[32:9] == 24'd0);
+    wire        applied = is_level & ~(m_snapshot & ~rebuild_now);
+    wire [15:0] key = {m_slot, tick};
+    reg         qty_zero;
+    always @(posedge clk)
+        if (step[0])
+            qty_zero <= (m_qty == 32'd0);
+
+    reg         level_op;
+    reg         window_error;
+    reg  [4:0]  m_epoch;
+
+    // message hasher
+    wire [35:0] message_hash = {h3(H3_BANK3, key), h3(H3_BANK2, key), h3(H3_BANK1, key), h3(H3_BANK0, key)};
+
+    // drain, victim and successor keys
+    reg  [15:0] drain_key0;
+    reg  [15:0] drain_key1;
+    reg  [15:0] victim_key;
+    reg  [8:0]  successor_tick;
+    reg         need_successor;
+    wire [15:0] successor_key = {m_slot, successor_tick};
+
+    // shared hasher for drains, victims and successors
+    reg  [15:0] shared_key;
+    wire [35:0] shared_hash = {h3(H3_BANK3, shared_key), h3(H3_BANK2, shared_key),
+                               h3(H3_BANK1, shared_key), h3(H3_BANK0, shared_key)};
+    wire [35:0] drain_hash1 = {h3(H3_BANK3, drain_key1), h3(H3_BANK2, drain_key1),
+                               h3(H3_BANK1, drain_key1), h3(H3_BANK0, drain_key1)};
+
+    reg  [35:0] message_index;
+    reg  [35:0] drain_index0;
+    reg  [35:0] drain_index1;
+    reg  [35:0] alternate_index;
+
+    always @(posedge clk) begin
+        if (step[1])
+            message_index <= message_hash;
+        if (step[2])
+            m_epoch <= epoch_read[0 +: 5];
+        if (step[3]) begin
+            drain_index0 <= shared_hash;
+            drain_index1 <= drain_hash1;
+        end
+        if (step[6])
+            alternate_index <= shared_hash;
+    end
+
+    // stash search on the message side
+    wire [7:0]  side_stash_valid = m_side ? stash_valid[15:8] : stash_valid[7:0];
+
+    reg  [15:0] stash_match_now;
+    reg  [15:0] successor_match_now;
+    always @* begin : stash_search
+        integer i;
+        for (i = 0; i < 16; i = i + 1) begin
+            stash_match_now[i]     = stash_valid[i] & (i[3] == m_side) & (stash_key[16*i +: 16] == key);
+            successor_match_now[i] = stash_valid[i] & (i[3] == m_side) & (stash_key[16*i +: 16] == successor_key);
+        end
+    end
+
+    reg  [15:0] stash_match;
+    wire        stash_hit = |stash_match;
+
+    // successor scan start from the fifth cached tick
+    wire [2:0] fifth_word = fifth[8:6];
+    wire [7:0] scan_summary = scan_summary_bits & ((8'd1 << scan_word) - 8'd1);
+    wire [2:0] next_scan = highest8(scan_summary);
+    wire [2:0] next_word_now = m_side ? ~next_scan : next_scan;
+    wire [5:0] scan_position = m_side ? ~fifth[5:0] : fifth[5:0];
+
+    reg  [2:0]  next_word;
+    reg         next_any;
+    reg  [63:0] scan_mask;
+
+    always @(posedge clk) begin
+        if (step[1]) begin
+            stash_match     <= stash_match_now;
+            next_word       <= next_word_now;
+            next_any        <= |scan_summary;
+            scan_mask       <= (64'd1 << scan_position) - 64'd1;
+        end
+        if (step[2]) begin
+            level_op     <= applied & in_window;
+            window_error <= applied & ~in_window;
+        end
+    end
+
+    // drain picks, first valid entry at or after the pointer
+    reg  [5:0] drain_pointer;
+    reg  [1:0] pick_valid;
+    reg  [5:0] pick_index;
+    reg  [1:0] drain_pick;
+    reg  [5:0] drain_entry;
+    reg  [1:0] drain_cancel;
+    reg  [9:0] drain_epoch;
+
+    always @* begin : drain_pick_search
+        integer k;
+        reg [7:0] valid;
+        reg [7:0] ahead;
+        for (k = 0; k < 2; k = k + 1) begin
+            valid = stash_valid[8*k +: 8];
+            ahead = valid & (8'hff << drain_pointer[3*k +: 3]);
+            pick_valid[k]        = |valid;
+            pick_index[3*k +: 3] = (|ahead) ? lowest8(ahead) : lowest8(valid);
+        end
+    end
+
+    wire [15:0] drain_key_now0 = stash_key[{1'b0, drain_entry[2:0], 4'd0} +: 16];
+    wire [15:0] drain_key_now1 = stash_key[{1'b1, drain_entry[5:3], 4'd0} +: 16];
+
+    always @(posedge clk) begin
+        if (step[1]) begin
+            drain_pick  <= pick_valid;
+            drain_entry <= pick_index;
+        end
+        if (step[2]) begin
+            drain_key0  <= drain_key_now0;
+            drain_key1  <= drain_key_now1;
+            drain_epoch <= {stash_epoch[5*{1'b1, drain_entry[5:3]} +: 5], stash_epoch[5*{1'b0, drain_entry[2:0]} +: 5]};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // RAM data of cycles 2 to 5
+
+    reg  [215:0] message_data;
+    reg  [103:0] scrub_entry;
+    reg  [103:0] drain_entry_data;
+    reg  [63:0]  tick_word;
+    reg  [63:0]  fifth_word_bits;
+    reg  [63:0]  next_word_bits;
+    reg  [31:0]  fifth_groups;
+    reg  [31:0]  next_groups;
+    reg  [ROW_BITS-1:0] row;
+    reg  [140:0] state_row;
+
+    wire [63:0] side_bitmap_a = m_side ? reverse64(bitmap_out_a) : bitmap_out_a;
+    wire [63:0] side_bitmap_b = m_side ? reverse64(bitmap_out_b) : bitmap_out_b;
+
+    always @(posedge clk) begin : ram_data
+        integer i;
+        if (step[3] | step[8])
+            message_data <= side_out;
+        if (step[3]) begin
+            fifth_word_bits <= side_bitmap_a & scan_mask & {64{summary[fifth_word]}};
+            next_word_bits  <= side_bitmap_b & {64{next_any}};
+        end
+        if (step[4]) begin
+            tick_word        <= bitmap_out_a & {64{summary[tick[8:6]]}};
+            row              <= cache_out;
+            for (i = 0; i < 8; i = i + 1) begin
+                fifth_groups[i]          <= |fifth_word_bits[8*i +: 8];
+                fifth_groups[8+3*i +: 3] <= highest8(fifth_word_bits[8*i +: 8]);
+                next_groups[i]           <= |next_word_bits[8*i +: 8];
+                next_groups[8+3*i +: 3]  <= highest8(next_word_bits[8*i +: 8]);
+            end
+        end
+        if (step[5]) begin
+            state_row <= cache_out[140:0];
+            for (i = 0; i < 8; i = i + 1)
+                drain_entry_data[13*i +: 13] <= level_out[54*i + 41 +: 13];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Live and match test in cycle 4
+
+    reg  [3:0] live;
+    reg  [3:0] match;
+
+    always @(posedge clk) begin : bank_test
+        integer i;
+        if (step[4])
+            for (i = 0; i < 4; i = i + 1) begin
+                live[i]  <= message_data[54*i + 53] & (message_data[54*i + 48 +: 5] == epoch_read[5*i +: 5]);
+                match[i] <= message_data[54*i + 53] & (message_data[54*i + 48 +: 5] == epoch_read[5*i +: 5])
+                          & (message_data[54*i + 32 +: 16] == key);
+            end
+    end
+
+    // ------------------------------------------------------------------
+    // Placement decision in cycle 5
+
+    wire [3:0] empty = ~live;
+    wire       has_empty = |empty;
+    wire       found_bank = |match;
+    wire       found = found_bank | stash_hit;
+    wire       stash_full = &side_stash_valid;
+    wire [1:0] side_victim = victim_counter[2*m_side +: 2];
+    wire [3:0] victim_select = 4'd1 << side_victim;
+
+    // verilator lint_off UNUSEDSIGNAL
+    // The victim is live, so its valid bit is not needed
+    wire [53:0] victim_entry = pick54(message_data, side_victim);
+    // verilator lint_on UNUSEDSIGNAL
+
+    wire decide_insert   = level_op & ~found & ~qty_zero;
+    wire decide_empty    = decide_insert & has_empty;
+    wire decide_displace = decide_insert & ~has_empty & ~stash_full;
+    wire decide_fail     = decide_insert & ~has_empty & stash_full;
+    wire [3:0] decide_select = found_bank ? (level_op ? first4(match) : 4'd0)
+                             : decide_empty ? first4(empty)
+                             : decide_displace ? victim_select : 4'd0;
+    wire [1:0] decide_bank = decide_select[1] ? 2'd1 : decide_select[2] ? 2'd2 : decide_select[3] ? 2'd3 : 2'd0;
+    wire [53:0] new_entry = (qty_zero & found) ? 54'd0 : {1'b1, m_epoch, key, m_qty};
+
+    reg op_displace;
+    reg op_fail;
+    reg op_missing;
+    reg [15:0] stash_update;
+    reg [15:0] stash_release;
+    reg op_bitmap;
+
+    reg       write6_valid;
+    reg [1:0] write6_bank;
+    reg [8:0] write6_index;
+
+    reg [1:0]  victim_bank;
+    reg [31:0] victim_qty;
+    reg [4:0]  victim_epoch;
+
+    // cache row comparison
+    reg [LEVELS-1:0] level_better;
+    reg [LEVELS-1:0] level_equal;
+    reg [LEVELS-1:0] level_qty_differs;
+    always @* begin : row_compare
+        integer i;
+        for (i = 0; i < LEVELS; i = i + 1) begin
+            level_better[i]      = (i < row[COUNT_LSB +: 3]) & better(m_side, row[41*i + 32 +: 9], tick);
+            level_equal[i]       = (i < row[COUNT_LSB +: 3]) & (row[41*i + 32 +: 9] == tick);
+            level_qty_differs[i] = (row[41*i +: 32] != m_qty);
+        end
+    end
+
+    reg              op_placed;
+    reg              op_found;
+    reg [LEVELS-1:0] row_better;
+    reg [LEVELS-1:0] row_equal;
+    reg [LEVELS-1:0] row_qty_differs;
+    reg              row_full;
+    reg              row_insert;
+    reg              row_update;
+    reg              row_delete;
+    reg              row_change;
+    reg [3:0]        write6_select;
+
+    // successor from the two scanned words
+    wire [6:0] fifth_scan = group_scan(fifth_groups[7:0], fifth_groups[31:8]);
+    wire [6:0] next_scan_result = group_scan(next_groups[7:0], next_groups[31:8]);
+    wire [5:0] scan_pick = fifth_scan[6] ? fifth_scan[5:0] : next_scan_result[5:0];
+    wire [8:0] successor_tick_now = {fifth_scan[6] ? fifth_word : next_word, m_side ? ~scan_pick : scan_pick};
+
+    // bitmap update
+    reg  [63:0] tick_bit;
+    always @(posedge clk)
+        if (step[1])
+            tick_bit <= 64'd1 << tick[5:0];
+    wire [63:0] set_word = tick_word | tick_bit;
+    wire [63:0] clear_word = tick_word & ~tick_bit;
+    reg         word_left;
+    reg  [7:0]  summary_new;
+    always @* begin
+        summary_new = summary;
+        summary_new[tick[8:6]] = ~qty_zero | word_left;
+    end
+    reg         successor_any;
+
+    always @(posedge clk)
+        if (rst | step[10])
+            write6_valid <= 1'b0;
+        else if (step[5])
+            write6_valid <= |decide_select;
+
+    // finish the row decision and the write address one cycle later
+    always @(posedge clk)
+        if (step[6]) begin
+            row_insert     <= op_placed & ~row_better[LAST];
+            row_update     <= op_found & ~qty_zero & (|row_equal);
+            row_delete     <= op_found & qty_zero & (|row_equal);
+            row_change     <= (op_placed & ~row_better[LAST]) | (op_found & qty_zero & (|row_equal))
+                            | (op_found & ~qty_zero & (|(row_equal & row_qty_differs)));
+            need_successor <= op_found & qty_zero & (|row_equal) & row_full;
+            write6_index   <= ({9{write6_select[0]}} & message_index[8:0])
+                            | ({9{write6_select[1]}} & message_index[17:9])
+                            | ({9{write6_select[2]}} & message_index[26:18])
+                            | ({9{write6_select[3]}} & message_index[35:27]);
+        end
+
+    always @(posedge clk)
+        if (step[5]) begin
+            op_displace  <= decide_displace;
+            op_fail      <= decide_fail;
+            op_missing   <= level_op & ~found & qty_zero;
+            stash_update  <= {16{level_op & ~qty_zero}} & stash_match;
+            stash_release <= {16{level_op &  qty_zero}} & stash_match;
+            op_bitmap    <= decide_empty | decide_displace | (level_op & found & qty_zero);
+
+            write6_bank   <= decide_bank;
+            write6_select <= decide_select;
+
+            victim_bank  <= side_victim;
+            victim_key   <= victim_entry[47:32];
+            victim_qty   <= victim_entry[31:0];
+            victim_epoch <= victim_entry[52:48];
+
+            op_placed       <= decide_empty | decide_displace;
+            op_found        <= level_op & found;
+            row_better      <= level_better;
+            row_equal       <= level_equal;
+            row_qty_differs <= level_qty_differs;
+            row_full        <= (row[COUNT_LSB +: 3] == FULL_COUNT);
+
+            successor_tick <= successor_tick_now;
+            successor_any  <= fifth_scan[6] | next_scan_result[6];
+
+            word_left <= |clear_word;
+        end
+
+    // load the shared key a cycle ahead
+    always @(posedge clk)
+        if (step[2])
+            shared_key <= drain_key_now0;
+        else if (step[5])
+            shared_key <= qty_zero ? {m_slot, successor_tick_now} : victim_entry[47:32];
+
+    // ------------------------------------------------------------------
+    // New cache row in cycle 7
+
+    reg [ROW_BITS-1:0] row_new;
+    always @* begin : row_assembly
+        integer i;
+        row_new = row;
+        for (i = 0; i < LEVELS; i = i + 1) begin
+            if (row_insert) begin
+                if (!row_better[i]) begin
+                    if (i == 0 || row_better[(i == 0) ? 0 : i-1])
+                        row_new[41*i +: 41] = {tick, m_qty};
+                    else
+                        row_new[41*i +: 41] = row[41*((i == 0) ? 0 : i-1) +: 41];
+                end
+            end else if (row_delete) begin
+                if (!row_better[i])
+                    row_new[41*i +: 41] = (i == LAST) ? 41'd0 : row[41*((i == LAST) ? LAST : i+1) +: 41];
+            end else if (row_update) begin
+                if (row_equal[i])
+                    row_new[41*i +: 32] = m_qty;
+            end
+        end
+        if (row_insert && row[COUNT_LSB +: 3] != FULL_COUNT)
+            row_new[COUNT_LSB +: 3] = row[COUNT_LSB +: 3] + 3'd1;
+        if (row_delete)
+            row_new[COUNT_LSB +: 3] = row[COUNT_LSB +: 3] - 3'd1;
+    end
+
+    reg [ROW_BITS-1:0] row_kept;
+    always @(posedge clk)
+        if (step[7])
+            row_kept <= row_new;
+
+    // ------------------------------------------------------------------
+    // Victim target and successor quantity
+
+    reg [3:0]  alternate_empty;
+    reg [15:0] successor_stash_match;
+    reg        successor_stash_hit;
+    reg [31:0] successor_stash_qty;
+
+    // One-hot stash quantity read, shared by the successor (cycle 7) and the two drains (cycles 8 and 9)
+    wire [15:0] stash_read_select = ({16{step[7]}} & successor_stash_match)
+                                  | ({16{step[8]}} & ({8'd0, 8'd1} << drain_entry[2:0]))
+                                  | ({16{step[9]}} & ({8'd1, 8'd0} << drain_entry[5:3]));
+    reg  [31:0] stash_read_qty;
+    always @* begin : stash_read
+        integer i;
+        stash_read_qty = 32'd0;
+        for (i = 0; i < 16; i = i + 1)
+            stash_read_qty = stash_read_qty | ({32{stash_read_select[i]}} & stash_qty[32*i +: 32]);
+    end
+
+    always @(posedge clk) begin
+        if (step[6])
+            successor_stash_match <= successor_match_now;
+        if (step[7]) begin
+            successor_stash_hit <= |successor_stash_match;
+            successor_stash_qty <= stash_read_qty;
+        end
+    end
+
+    always @(posedge clk)
+        if (step[9]) begin : victim_scan
+            integer i;
+            for (i = 0; i < 4; i = i + 1)
+                alternate_empty[i] <= ~(message_data[54*i + 53] & (message_data[54*i + 48 +: 5] == epoch_read[5*i +: 5]))
+                                    & (victim_bank != i[1:0]);
+        end
+
+    wire [3:0] victim_place = first4(alternate_empty);
+    wire       victim_to_bank = |alternate_empty;
+    wire [7:0] side_free = ~side_stash_valid;
+    wire [2:0] lowest_free = 3'd7 - highest8(reverse8(side_free));
+
+    // successor quantity from the banks or the stash, chosen in cycle 9
+    reg  [3:0]   successor_match;
+    reg  [31:0]  successor_bank_qty;
+    always @* begin : successor_test
+        integer i;
+        successor_bank_qty = 32'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            successor_match[i] = message_data[54*i + 53] & (message_data[54*i + 48 +: 5] == m_epoch)
+                               & (message_data[54*i + 32 +: 16] == successor_key);
+            successor_bank_qty = successor_bank_qty | ({32{successor_match[i]}} & message_data[54*i +: 32]);
+        end
+    end
+
+    reg  [31:0]  successor_qty;
+    reg          successor_found;
+    always @(posedge clk)
+        if (step[9]) begin
+            successor_qty   <= (|successor_match) ? successor_bank_qty : successor_stash_qty;
+            successor_found <= (|successor_match) | successor_stash_hit;
+        end
+
+    reg [ROW_BITS-1:0] row_final;
+    always @* begin
+        row_final = row_kept;
+        if (successor_any && successor_found) begin
+            row_final[41*LAST +: 41]  = {successor_tick, successor_qty};
+            row_final[COUNT_LSB +: 3] = FULL_COUNT;
+        end
+    end
+
+    reg       victim_stash;
+    reg [2:0] victim_free;
+    reg       victim_side;
+    reg [3:0] victim_occupancy;
+    always @(posedge clk)
+        if (step[10]) begin
+            victim_stash     <= op_displace & ~victim_to_bank;
+            victim_free      <= lowest_free;
+            victim_side      <= m_side;
+            victim_occupancy <= popcount8(side_stash_valid) + 4'd1;
+        end
+
+    // One write bus feeds every stash quantity, for the update of cycle 6 and the victim of cycle 11
+    reg [31:0] stash_write_qty;
+    always @(posedge clk)
+        if (step[5])
+            stash_write_qty <= m_qty;
+        else if (step[10])
+            stash_write_qty <= victim_qty;
+
+    // ------------------------------------------------------------------
+    // Scrubber pipeline (issue, data, look side 0, look side 1, load write, commit)
+
+    reg  [4:0] scrub_pipe;
+    wire       scrub_issue = step[3] | (idle & (idle_phase == 4'd3));
+    reg  [7:0] scrub_invalid;
+
+    always @(posedge clk) begin : scrub_stage
+        integer i;
+        if (rst | (take & ~busy))
+            scrub_pipe <= 5'd0;
+        else
+            scrub_pipe <= {scrub_pipe[3:0], scrub_issue};
+
+        if (scrub_pipe[0])
+            for (i = 0; i < 8; i = i + 1)
+                scrub_entry[13*i +: 13] <= level_out[54*i + 41 +: 13];
+        if (scrub_pipe[1])
+            for (i = 0; i < 4; i = i + 1)
+                scrub_invalid[i] <= scrub_entry[13*i + 12] & (scrub_entry[13*i + 7 +: 5] != epoch_read[5*i +: 5]);
+        if (scrub_pipe[2])
+            for (i = 0; i < 4; i = i + 1)
+                scrub_invalid[4+i] <= scrub_entry[13*(4+i) + 12] & (scrub_entry[13*(4+i) + 7 +: 5] != epoch_read[5*i +: 5]);
+    end
+
+    // ------------------------------------------------------------------
+    // Drain target, chosen from the state before the message
+
+    reg  [7:0]  drain_empty;
+    reg  [3:0]  drain_bank;
+    reg  [1:0]  drain_any;
+    reg  [63:0] drain_qty;
+
+    always @(posedge clk) begin : drain_test
+        integer i;
+        if (step[7])
+            for (i = 0; i < 4; i = i + 1)
+                drain_empty[i] <= ~(drain_entry_data[13*i + 12] & (drain_entry_data[13*i + 7 +: 5] == epoch_read[5*i +: 5]));
+        if (step[8])
+            for (i = 0; i < 4; i = i + 1)
+                drain_empty[4+i] <= ~(drain_entry_data[13*(4+i) + 12] & (drain_entry_data[13*(4+i) + 7 +: 5] == epoch_read[5*i +: 5]));
+    end
+
+    wire [1:0] drain_bank0 = drain_empty[0] ? 2'd0 : drain_empty[1] ? 2'd1 : drain_empty[2] ? 2'd2 : 2'd3;
+    wire [1:0] drain_bank1 = drain_empty[4] ? 2'd0 : drain_empty[5] ? 2'd1 : drain_empty[6] ? 2'd2 : 2'd3;
+
+    always @(posedge clk)
+        if (step[8])
+            drain_qty[31:0] <= stash_read_qty;
+
+    always @(posedge clk)
+        if (step[9]) begin
+            drain_bank          <= {drain_bank1, drain_bank0};
+            drain_any           <= {|drain_empty[7:4], |drain_empty[3:0]};
+            drain_target        <= {pick9(drain_index1, drain_bank1), pick9(drain_index0, drain_bank0)};
+            drain_qty[63:32]    <= stash_read_qty;
+        end
+
+    // A message write after the drain read takes the target. So does the victim write of cycle 11.
+    reg  [1:0] drain_taken;
+    always @* begin : drain_collision
+        integer d;
+        integer b;
+        for (d = 0; d < 2; d = d + 1) begin
+            drain_taken[d] = write6_valid & (m_side == d[0]) & (write6_bank == drain_bank[2*d +: 2])
+                           & (write6_index == drain_target[9*d +: 9]);
+            for (b = 0; b < 4; b = b + 1)
+                if ((m_side == d[0]) & op_displace & victim_place[b] & (drain_bank[2*d +: 2] == b[1:0])
+                        & (alternate_index[9*b +: 9] == drain_target[9*d +: 9]))
+                    drain_taken[d] = 1'b1;
+        end
+    end
+
+    // stash entries freed by the message
+    wire [15:0] stash_dropped;
+    genvar g;
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : drop
+            assign stash_dropped[g] = clear_op & stash_valid[g] & (stash_key[16*g + 9 +: 7] == m_slot);
+        end
+    endgenerate
+    wire [15:0] stash_freed = stash_dropped | stash_release;
+
+    // ------------------------------------------------------------------
+    // Level table port schedule
+
+    wire idle_read_load  = idle & (idle_phase == 4'd2);
+    wire idle_write_load = idle & scrub_pipe[3];
+
+    always @(posedge clk) begin : port_schedule
+        integer k;
+        reg       own;
+        reg [8:0] next_index;
+        reg       load;
+        for (k = 0; k < 8; k = k + 1) begin
+            own = (m_side == k[2]);
+            next_index = ({9{sweep_load}}                      & sweep_next)
+                       | ({9{step[1] & own}}                   & message_hash[9*k[1:0] +: 9])
+                       | ({9{step[2] | idle_read_load}}        & scrub_index)
+                       | ({9{step[3] & ~k[2]}}                 & shared_hash[9*k[1:0] +: 9])
+                       | ({9{step[3] &  k[2]}}                 & drain_hash1[9*k[1:0] +: 9])
+                       | ({9{step[5] & own}}                   & message_index[9*k[1:0] +: 9])
+                       | ({9{step[6] & own}}                   & shared_hash[9*k[1:0] +: 9])
+                       | ({9{step[7] | idle_write_load}}       & scrub_index)
+                       | ({9{step[10] & own}}                  & alternate_index[9*k[1:0] +: 9]);
+            load = sweep_load | ((step[1] | step[5] | step[6] | step[10]) & own)
+                 | step[2] | step[3] | step[7] | idle_read_load | idle_write_load;
+            if (load)
+                port_index[9*k +: 9] <= next_index;
+            port_write[k] <= sweep_load
+                           | (step[5] & own & decide_select[k[1:0]])
+                           | ((step[7] | idle_write_load) & scrub_invalid[k]
+                              & ~(write6_valid & own & (write6_bank == k[1:0]) & (write6_index == scrub_index)))
+                           | (step[10] & own & op_displace & victim_place[k[1:0]]);
+        end
+    end
+
+    always @(posedge clk) begin : entry_schedule
+        integer k;
+        reg own;
+        for (k = 0; k < 2; k = k + 1) begin
+            own = (m_side == k[0]);
+            if (sweep_load | step[7] | idle_write_load)
+                write_entry[54*k +: 54] <= 54'd0;
+            else if (step[5] & own)
+                write_entry[54*k +: 54] <= new_entry;
+            else if (step[10] & own)
+                write_entry[54*k +: 54] <= {1'b1, victim_epoch, victim_key, victim_qty};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Epoch lookup addresses
+
+    // A block RAM output leaves only two LUT levels at 120 MHz, so a RAM slot field goes
+    // straight to the lookup address, and every other address is staged a cycle earlier.
+    reg  [27:0] epoch_addr_next;
+    wire        epoch_from_ram = step[3] | step[8] | scrub_pipe[0];
+    wire        epoch_ram_ask = m_side & (step[3] | step[8]);
+
+    always @(posedge clk) begin : epoch_lookup
+        integer i;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (epoch_from_ram | step[1] | scrub_pipe[1] | step[6] | step[7])
+                epoch_addr[7*i +: 7] <= !epoch_from_ram ? epoch_addr_next[7*i +: 7]
+                                      : epoch_ram_ask ? level_out[54*(4+i) + 41 +: 7] : level_out[54*i + 41 +: 7];
+            if (step[0] | scrub_pipe[0] | step[5] | step[6])
+                epoch_addr_next[7*i +: 7] <= ({7{step[0]}}        & m_slot)
+                                           | ({7{scrub_pipe[0]}}  & level_out[54*(4+i) + 41 +: 7])
+                                           | ({7{step[5]}}        & level_out[54*i + 41 +: 7])
+                                           | ({7{step[6]}}        & drain_entry_data[13*(4+i) +: 7]);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Bitmap port schedule
+
+    always @(posedge clk) begin
+        bitmap_write <= 1'b0;
+        if (step[1]) begin
+            bitmap_addr_a <= {m_side, m_slot, fifth_word};
+            bitmap_addr_b <= {m_side, m_slot, next_word_now};
+        end
+        if (step[2])
+            bitmap_addr_a <= {m_side, m_slot, tick[8:6]};
+        if (step[5]) begin
+            bitmap_write <= decide_empty | decide_displace | (level_op & found & qty_zero);
+            bitmap_data  <= qty_zero ? clear_word : set_word;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Cache port schedule and builder reads
+
+    reg  [4:0]   read_stage;
+    reg  [6:0]   read_slot;
+    reg  [140:0] read_state;
+    reg  [15:0]  read_stale_groups;
+    reg          read_stale;
+    reg          read_bid_empty;
+    reg  [ROW_BITS-1:0] read_row;
+
+    // Space grants by four cycles, because a record holds its state and row registers until its last stage.
+    assign rd_grant = rd_req & free & ~rst & ~read_stage[0] & ~read_stage[1] & ~read_stage[2];
+
+    wire [140:0] state_new = is_map  ? {state_row[140:109], m_instr, state_row[95:0]}
+                           : is_base ? {m_price, state_row[108:0]}
+                           :           {state_row[140:96], m_seq, m_time};
+
+    always @(posedge clk) begin
+        cache_write <= sweep_load | (step[6] & clear_op)
+                     | (step[7] & (clear_op | ((row_insert | row_update | row_delete) & ~need_successor)))
+                     | (step[8] & (is_feed | is_map | is_base)) | (step[10] & need_successor);
+        if (sweep_load | step[6] | step[7] | step[8] | step[10]) begin
+            cache_write_addr <= ({9{sweep_load}}        & sweep_next)
+                              | ({9{step[6]}}            & {2'b00, m_slot})
+                              | ({9{step[7] | step[10]}} & {1'b0, m_side | clear_op, m_slot})
+                              | ({9{step[8]}}            & {2'b10, m_slot});
+            cache_data <= ({ROW_BITS{step[7] & ~clear_op}} & row_new)
+                        | ({ROW_BITS{step[8]}}             & {{(ROW_BITS-141){1'b0}}, state_new})
+                        | ({ROW_BITS{step[10]}}            & row_final);
+        end
+
+        if (rd_grant | read_stage[0] | read_stage[1] | step[2] | step[3])
+            cache_read_addr <= ({9{rd_grant}}      & {2'b10, rd_slot})
+                             | ({9{read_stage[0]}} & {2'b00, read_slot})
+                             | ({9{read_stage[1]}} & {2'b01, read_slot})
+                             | ({9{step[2]}}       & {1'b0, m_side, m_slot})
+                             | ({9{step[3]}}       & {2'b10, m_slot});
+    end
+
+    // builder record, state row then bid and ask rows
+    wire [31:0] read_base = read_state[140:109];
+    reg  [32*LEVELS-1:0] read_price;
+    reg  [32*LEVELS-1:0] read_qty;
+    always @* begin : record_levels
+        integer i;
+        for (i = 0; i < LEVELS; i = i + 1) begin
+            read_price[32*i +: 32] = (i < read_row[COUNT_LSB +: 3]) ? read_base + {23'd0, read_row[41*i + 32 +: 9]} : 32'd0;
+            read_qty[32*i +: 32]   = (i < read_row[COUNT_LSB +: 3]) ? read_row[41*i +: 32] : 32'd0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            read_stage <= 5'd0;
+        else
+            read_stage <= {read_stage[3:0], rd_grant};
+        rd_valid <= ~rst & read_stage[4];
+
+        if (rd_grant)
+            read_slot <= rd_slot;
+        if (read_stage[0])
+            read_stale_groups <= flag_groups(stale, read_slot[2:0]);
+        if (read_stage[1])
+            read_stale <= read_stale_groups[read_slot[6:3]];
+        if (read_stage[1])
+            read_state <= cache_out[140:0];
+        if (read_stage[2] | read_stage[3])
+            read_row <= cache_out;
+        if (read_stage[3]) begin
+            read_bid_empty <= (read_row[COUNT_LSB +: 3] == 3'd0);
+            rd_bid_price   <= read_price;
+            rd_bid_qty     <= read_qty;
+            rd_instr       <= read_state[108:96];
+            rd_seq         <= read_state[95:32];
+            rd_time        <= read_state[31:0];
+        end
+        if (read_stage[4]) begin
+            rd_ask_price <= read_price;
+            rd_ask_qty   <= read_qty;
+            rd_flags     <= {read_row[COUNT_LSB +: 3] == 3'd0, read_bid_empty, read_stale};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // LUT RAM writes
+
+    // Read the retirement record one cycle before it is rewritten, in cycle 5 for a clear
+    // and one stage before the commit for a scrub refresh, to keep the increment short.
+    reg  [10:0] retire_record;
+    always @(posedge clk)
+        if (step[5] | scrub_pipe[3])
+            retire_record <= retire[scrub_pipe[3] ? scrub_index[6:0] : m_slot];
+    wire [9:0]  retire_now = retire_view(retire_record, pass);
+    wire [11:0] tail_new = {row_new[COUNT_LSB +: 3], row_new[41*LAST + 32 +: 9]};
+    wire [11:0] tail_final = {row_final[COUNT_LSB +: 3], row_final[41*LAST + 32 +: 9]};
+
+    always @(posedge clk) begin
+        if (sweep_lut) begin
+            base_price[sweep_index[6:0]]  <= 32'd0;
+            epoch[sweep_index[6:0]]       <= 5'd0;
+            summary_bid[sweep_index[6:0]] <= 8'd0;
+            summary_ask[sweep_index[6:0]] <= 8'd0;
+        end else if (step[6]) begin
+            if (is_base)
+                base_price[m_slot] <= m_price;
+            if (clear_op) begin
+                summary_bid[m_slot] <= 8'd0;
+                summary_ask[m_slot] <= 8'd0;
+            end else if (op_bitmap) begin
+                if (m_side)
+                    summary_ask[m_slot] <= summary_new;
+                else
+                    summary_bid[m_slot] <= summary_new;
+            end
+        end else if (step[10] & clear_op) begin
+            epoch[m_slot] <= m_epoch + 5'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (sweep_lut) begin
+            tail_bid[sweep_index[6:0]] <= 12'd0;
+            tail_ask[sweep_index[6:0]] <= 12'd0;
+        end else if (step[6] & clear_op) begin
+            tail_bid[m_slot] <= 12'd0;
+            tail_ask[m_slot] <= 12'd0;
+        end else if (step[7] & (row_insert | row_update | row_delete) & ~need_successor) begin
+            if (m_side)
+                tail_ask[m_slot] <= tail_new;
+            else
+                tail_bid[m_slot] <= tail_new;
+        end else if (step[10] & need_successor) begin
+            if (m_side)
+                tail_ask[m_slot] <= tail_final;
+            else
+                tail_bid[m_slot] <= tail_final;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (sweep_lut)
+            retire[sweep_index[6:0]] <= 11'd0;
+        else if (scrub_pipe[4])
+            retire[scrub_index[6:0]] <= {pass, retire_now};
+        else if (step[6] & clear_op)
+            retire[m_slot] <= {pass, retire_now[9:5] + 5'd1, retire_now[4:0]};
+    end
+
+    // ------------------------------------------------------------------
+    // Control, stash, flags and counters
+
+    wire        error_now = window_error | op_fail | op_missing;
+    wire        stale_new = error_now | clear_op | (is_end ? (stale_now & ~rebuild_now) : stale_now);
+    wire [11:0] step_next = take ? 12'd1 : {step[10:0], 1'b0};
+    wire        ready_next = ready | (sweeping & sweep_last);
+    reg  [7:0]  message_cycles;
+
+    function [3:0] popcount8;
+        input [7:0] v;
+        integer p;
+        begin
+            popcount8 = 4'd0;
+            for (p = 0; p < 8; p = p + 1)
+                popcount8 = popcount8 + {3'd0, v[p]};
+        end
+    endfunction
+
+    always @(posedge clk) begin : control
+        integer k;
+        if (rst) begin
+            step           <= 12'd0;
+            free           <= 1'b0;
+            idle_state     <= 1'b0;
+            sweeping       <= 1'b1;
+            sweep_index    <= 9'd0;
+            ready          <= 1'b0;
+            idle_phase     <= 4'd0;
+            stale          <= {128{1'b1}};
+            rebuild        <= 128'd0;
+            stash_valid    <= 16'd0;
+            pass           <= 1'b0;
+            scrub_index    <= 9'd0;
+            victim_counter <= 4'd0;
+            drain_pointer  <= 6'd0;
+            drain_armed    <= 2'd0;
+            drain_port     <= 8'd0;
+            drain_cancel   <= 2'd0;
+            waiting        <= 1'b0;
+            blocked_slots  <= 8'd0;
+            full_slots     <= 8'd0;
+            changed_valid  <= 1'b0;
+            changed_all    <= 1'b0;
+            changed_slot   <= 7'd0;
+            stat_messages       <= 32'd0;
+            stat_out_of_window  <= 32'd0;
+            stat_insert_fail    <= 32'd0;
+            stat_missing_delete <= 32'd0;
+            stat_displacements  <= 32'd0;
+            stat_stash_peak     <= 8'd0;
+            stat_epoch_waits    <= 32'd0;
+            stat_max_cycles     <= 8'd0;
+            message_cycles      <= 8'd0;
+        end else begin
+            // advance the sweep
+            if (sweeping) begin
+                sweep_index <= sweep_index + 9'd1;
+                if (sweep_last) begin
+                    sweeping <= 1'b0;
+                    ready    <= 1'b1;
+                end
+            end
+
+            // advance the message cycle
+            step <= step_next;
+            free       <= ready_next & ~take & (step[9:0] == 10'd0);
+            idle_state <= ready_next & ~take & (step[10:0] == 11'd0);
+            if (busy | take | sweeping)
+                idle_phase <= 4'd0;
+            else
+                idle_phase <= (idle_phase == 4'd11) ? 4'd0 : idle_phase + 4'd1;
+            message_cycles <= take ? 8'd0 : message_cycles + 8'd1;
+            if (take)
+                stat_messages <= stat_messages + 32'd1;
+
+            // Load the offer whenever a message may start, so the take does not drive these enables.
+            // Nothing reads them in cycle 11 or while idle.
+            if (free) begin
+                m_type     <= msg_type;
+                m_slot     <= msg_slot;
+                m_side     <= msg_side;
+                m_snapshot <= msg_snapshot;
+                m_price    <= msg_price;
+                m_qty      <= msg_qty;
+                m_seq      <= msg_seq;
+                m_time     <= msg_time;
+                m_instr    <= msg_instr;
+            end
+
+            // count clears that wait for an epoch
+            waiting <= msg_valid & free & maybe_clear & any_blocked & checked & check_blocked;
+            if (msg_valid & free & maybe_clear & any_blocked & checked & check_blocked & ~waiting)
+                stat_epoch_waits <= stat_epoch_waits + 32'd1;
+
+            // commit a scrub step, and at a pass end move the counts on
+            if (scrub_pipe[4]) begin
+                scrub_index <= scrub_index + 9'd1;
+                if (scrub_index == 9'd511) begin
+                    pass          <= ~pass;
+                    blocked_slots <= full_slots;
+                    full_slots    <= 8'd0;
+                end
+            end
+
+            // count a slot that reaches the limit with this clear
+            if (step[6] & clear_op) begin
+                if (retire_now[9:5] + retire_now[4:0] == 5'd30)
+                    blocked_slots <= blocked_slots + 8'd1;
+                if (retire_now[9:5] == 5'd30)
+                    full_slots <= full_slots + 8'd1;
+            end
+
+            // finish the drain move of cycle 0
+            if (step[0]) begin
+                for (k = 0; k < 2; k = k + 1)
+                    if (drain_armed[k])
+                        stash_valid[{k[0], drain_entry[3*k +: 3]}] <= 1'b0;
+                drain_armed <= 2'd0;
+                drain_port  <= 8'd0;
+            end
+
+            // pick the next drain entry
+            if (step[1]) begin
+                for (k = 0; k < 2; k = k + 1)
+                    if (pick_valid[k])
+                        drain_pointer[3*k +: 3] <= pick_index[3*k +: 3] + 3'd1;
+                drain_cancel <= 2'd0;
+            end
+
+            // apply the message to stash, flags and counters
+            if (step[6]) begin
+                stash_valid <= stash_valid & ~stash_freed;
+                for (k = 0; k < 16; k = k + 1)
+                    if (stash_update[k])
+                        stash_qty[32*k +: 32] <= stash_write_qty;
+                for (k = 0; k < 2; k = k + 1)
+                    if (drain_pick[k] & stash_freed[{k[0], drain_entry[3*k +: 3]}])
+                        drain_cancel[k] <= 1'b1;
+
+                if (is_gap) begin
+                    stale   <= {128{1'b1}};
+                    rebuild <= 128'd0;
+                end else if (error_now | is_base | is_map) begin
+                    stale[m_slot]   <= 1'b1;
+                    rebuild[m_slot] <= 1'b0;
+                end else if (clear_op) begin
+                    rebuild[m_slot] <= 1'b1;
+                end else if (is_end) begin
+                    if (rebuild_now)
+                        stale[m_slot] <= 1'b0;
+                    rebuild[m_slot] <= 1'b0;
+                end
+
+                if (op_displace)
+                    victim_counter[2*m_side +: 2] <= side_victim + 2'd1;
+                if (window_error)
+                    stat_out_of_window <= stat_out_of_window + 32'd1;
+                if (op_fail)
+                    stat_insert_fail <= stat_insert_fail + 32'd1;
+                if (op_missing)
+                    stat_missing_delete <= stat_missing_delete + 32'd1;
+                if (op_displace)
+                    stat_displacements <= stat_displacements + 32'd1;
+            end
+
+            // report the change of published state
+            if (step[7]) begin
+                changed_valid <= is_gap | (stale_new != stale_now) | row_change | (clear_op & any_cached);
+                changed_all   <= is_gap;
+                changed_slot  <= m_slot;
+            end else if (sweeping & sweep_last) begin
+                changed_valid <= 1'b1;
+                changed_all   <= 1'b1;
+            end else begin
+                changed_valid <= 1'b0;
+                changed_all   <= 1'b0;
+            end
+
+            // arm the drain move for cycle 0 of the next message
+            if (step[10]) begin
+                for (k = 0; k < 2; k = k + 1) begin
+                    drain_armed[k] <= drain_pick[k] & drain_any[k] & ~drain_cancel[k] & ~drain_taken[k];
+                    drain_port[4*k +: 4] <= {4{drain_pick[k] & drain_any[k] & ~drain_cancel[k] & ~drain_taken[k]}}
+                                          & (4'd1 << drain_bank[2*k +: 2]);
+                    drain_entry_word[54*k +: 54] <= {1'b1, drain_epoch[5*k +: 5],
+                                                     k[0] ? drain_key1 : drain_key0, drain_qty[32*k +: 32]};
+                end
+            end
+
+            // place the victim in the stash
+            if (step[11]) begin
+                if (victim_stash) begin
+                    stash_valid[{victim_side, victim_free}]           <= 1'b1;
+                    stash_key[{victim_side, victim_free, 4'd0} +: 16] <= victim_key;
+                    stash_epoch[5*{victim_side, victim_free} +: 5]    <= victim_epoch;
+                    stash_qty[{victim_side, victim_free, 5'd0} +: 32] <= stash_write_qty;
+                    if ({4'd0, victim_occupancy} > stat_stash_peak)
+                        stat_stash_peak <= {4'd0, victim_occupancy};
+                end
+                if (message_cycles + 8'd1 > stat_max_cycles)
+                    stat_max_cycles <= message_cycles + 8'd1;
+            end
+        end
+    end
+
+endmodule

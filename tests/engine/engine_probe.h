@@ -1,0 +1,40 @@
+// Book engine state probes
+#pragma once
+
+#include <cstdint>
+
+#include "Vbook_engine.h"
+#include "Vbook_engine___024root.h"
+
+// Read one raw 54-bit level table entry. Banks 2p and 2p+1 share pair p,
+// with bank 2p in the lower half of its address space.
+inline uint64_t probe_entry(Vbook_engine* m, int side, int bank, int index) {
+    Vbook_engine___024root* root = m->rootp;
+    const int address = ((bank & 1) << 9) | (index & 511);
+    uint64_t entry = 0;
+    switch (((side & 1) << 1) | ((bank >> 1) & 1)) {
+    case 0: entry = root->book_engine__DOT__bid_pair0__DOT__mem[address]; break;
+    case 1: entry = root->book_engine__DOT__bid_pair1__DOT__mem[address]; break;
+    case 2: entry = root->book_engine__DOT__ask_pair0__DOT__mem[address]; break;
+    default: entry = root->book_engine__DOT__ask_pair1__DOT__mem[address]; break;
+    }
+    return entry & ((uint64_t(1) << 54) - 1);
+}
+
+// Read one stash entry. Returns false when the entry is free.
+inline bool probe_stash(Vbook_engine* m, int side, int entry, uint16_t* key, uint32_t* qty) {
+    Vbook_engine___024root* root = m->rootp;
+    const int n = ((side & 1) << 3) | (entry & 7);
+    const bool valid = (root->book_engine__DOT__stash_valid >> n) & 1;
+    const uint32_t key_word = root->book_engine__DOT__stash_key[n >> 1];
+    if (key)
+        *key = uint16_t(key_word >> ((n & 1) * 16));
+    if (qty)
+        *qty = root->book_engine__DOT__stash_qty[n];
+    return valid;
+}
+
+// Read the current epoch of an engine slot.
+inline unsigned probe_epoch(Vbook_engine* m, int slot) {
+    return m->rootp->book_engine__DOT__epoch[slot & 127] & 31u;
+}

@@ -1,0 +1,281 @@
+# Book engine out-of-context timing
+
+The book engine runs on book_clk at 90 MHz. It is timed alone at 120 MHz, a third above its clock, so that it keeps its margin once it shares the die with the rest of the card. Each run synthesizes `rtl/engine` with Yosys (`synth_ecp5 -nowidelut`) and places and routes it out of context with nextpnr-ecp5 on the LFE5U-85F, speed grade 8, CABGA756, with the static placer. Seeds 1 and 2 run side by side. To repeat a run, check out the RTL state by its hash and run:
+
+    SEED=1 flow/ooc.sh book_engine 120 build/engine_ooc/seed1 \
+        rtl/engine/book_engine.v rtl/engine/engine_tdp_ram.v rtl/engine/engine_sdp_ram.v
+
+Add `PARAMS="LEVELS=6"` for the six-level change. The script stops with an error when the clock misses its target, so a failing run leaves its log but no pass line.
+
+The RTL state is the SHA-256 of `cat rtl/engine/*.v` in name order. The hash header `rtl/engine/hash_matrix.vh` is not a `.v` file, so its own SHA-256 is listed too, because its matrices set the shape of the hash XOR trees.
+
+## Results
+
+| Run | RTL state | Hash header | Seed 1 (MHz) | Seed 2 (MHz) | LUT4 | FF | DP16KD | LUT RAM (DPR16X4) | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| r1 | 52428c01 | e4e3e87e | 74.77 | 77.08 | 10,739 | 4,722 | 26 | 256 | fail |
+| r2 | b7f1e7e9 | e4e3e87e | 95.01 | 92.89 | 10,584 | 5,099 | 26 | 256 | fail |
+| r3 | 84d89945 | e4e3e87e | 100.51 | 95.60 | 9,390 | 5,317 | 26 | 256 | fail |
+| r4 | e488f97e | e4e3e87e | 112.25 | 103.27 | 9,817 | 5,344 | 26 | 256 | fail |
+| r5 | a4fd5db8 | e4e3e87e | 110.99 | 114.59 | 8,943 | 5,426 | 26 | 256 | fail |
+| r6 | 591fd5d1 | e4e3e87e | 132.71 | 125.98 | 9,188 | 5,535 | 26 | 256 | pass |
+| r7 | 591fd5d1 | 3da3e0b7 | 127.94 | not run | 9,135 | 5,535 | 26 | 256 | pass |
+| r7, LEVELS=6 | 591fd5d1 | 3da3e0b7 | 128.85 | not run | 9,505 | 5,830 | 27 | 256 | pass |
+| r8 | 5a827065 | 3da3e0b7 | 127.94 | 127.75 | 9,135 | 5,535 | 26 | 256 | pass |
+| r8, LEVELS=6 | 5a827065 | 3da3e0b7 | 128.85 | 119.60 | 9,505 | 5,830 | 27 | 256 | fail, seed 2 |
+| r9 | 93f81b6a | 3da3e0b7 | 130.24 | 134.21 | 9,150 | 5,536 | 26 | 256 | pass |
+| r9, LEVELS=6 | 93f81b6a | 3da3e0b7 | 126.06 | 132.17 | 9,406 | 5,831 | 27 | 256 | pass |
+| r10 | 2dd56611 | 3da3e0b7 | 130.24 | 134.21 | 9,150 | 5,536 | 26 | 256 | pass |
+| r10, LEVELS=6 | 2dd56611 | 3da3e0b7 | 126.06 | 132.17 | 9,406 | 5,831 | 27 | 256 | pass |
+
+Fmax is the routed figure. LUT4 and FF are from Yosys. nextpnr packs the r10 netlist into 11,418 TRELLIS_COMB (13.7% of the device) and 256 TRELLIS_RAMW. The files `r10_seed1_nextpnr.txt`, `r10_seed2_nextpnr.txt` and `r10_yosys_cells.txt` beside this record hold the report lines of r10.
+
+| State | SHA-256 |
+|---|---|
+| r1 RTL | 52428c01bc9df4a26fcfd0184b8e527edc43bb38094d88320d2de1cfcaf001d1 |
+| r2 RTL | b7f1e7e9b8f48642b61e7fee0b19743ecbc86db5bbecb2a4c02608b17c4cdba2 |
+| r3 RTL | 84d899459250c86a8f3fff7f4b2b86dc96f693a8ce3b2ac77946b421bb7eec54 |
+| r4 RTL | e488f97e8fac8032a76143263576e213c95628cb413fb3074b50983e3c90dcc8 |
+| r5 RTL | a4fd5db8593ed59d7137cde6db54b6e631f83e30d3423d29fe02f747fc085121 |
+| r6, r7 RTL | 591fd5d1b385f06f10d97d05f08b513aa95c5aebccc8a3998f3e0d37524466be |
+| r8 RTL | 5a82706508f7d2ee1b58ab0619d567e88badbddb0be390307d5d5c11f6e6970c |
+| r9 RTL | 93f81b6ab8256babb90356529af2f2bb2fd0cec76acf02d21e2850ee0a10546d |
+| r10 RTL, committed | 2dd56611e744f2e98a0f55dc1aa9a40f276edbea708d03e0a0712b8364e148b8 |
+| Hash header, r1 to r6 | e4e3e87ed33bc82f9146637ad38422f74022bd9ba2f51e23f05c077d74df5182 |
+| Hash header, r7 to r10 | 3da3e0b7cfeb824b1a20ff26536585a5039ee6e7f5c822588e99c87758f5667e |
+
+## Block RAM count
+
+Yosys maps the engine to exactly 26 DP16KD at LEVELS=5: 3 for each of the four level table bank pairs (1024 x 18, true dual port), 8 for the occupancy bitmap (2048 x 9) and 6 for the top-level cache (512 x 36). At LEVELS=6 the cache takes 7, so the engine takes 27.
+
+A synthesis-only run before r1 gave 34 DP16KD, and the cache memory synthesized alone carried 427 flip-flops and 218 LUT4 around its blocks. Yosys could not prove that a read on one port never meets a write to the same address on the other port, so it emulated the collision in fabric, and it could not map the true dual-port shape of the bank pairs on its own. The engine's schedule never reads and writes one address in the same cycle across ports, so both RAM modules now carry `no_rw_check`, and the count fell to 26 with no fabric around the blocks.
+
+## Runs
+
+Each excerpt is the routed critical path of the seed named, with its clock-to-output, logic and setup steps. Routing steps are shown only for the short paths from r5 on, but their delay is always in the running total. The cell names are those Yosys derived from a nearby net, so they point at the logic only roughly.
+
+### r1, the take drove the whole port schedule
+
+```
+clk-to-q   0.40   0.40  stale
+logic      0.18   1.12  msg_valid
+logic      0.18   1.77  msg_valid
+logic      0.18   2.27  msg_valid
+logic      0.18   3.22  msg_valid
+logic      0.18   4.02  msg_valid
+logic      0.18   4.96  msg_valid
+logic      0.18   6.54  msg_valid
+logic      0.18   7.64  take
+logic      0.18   9.13  scrub_issue
+logic      0.18  10.29  decide_write
+logic      0.18  10.83  decide_write
+logic      0.18  11.45  decide_write
+logic      0.18  12.19  decide_write
+setup      0.00  13.37  port_index
+2.73 ns logic, 10.64 ns routing
+```
+
+The path ran from a slot's stale flag through a 128:1 select on `msg_slot`, the epoch-wait check and `msg_ready` into `take`, and then through the priority `if` chain that loads every level table port address, because the drain write of cycle 0 was loaded in the take cycle. For r2 the epoch-wait check moved to registered stages on a copy of the offered message, the drain write is applied at the RAM pins in cycle 0 from registered drain data, the base is read in the take cycle, the message key got its own hasher and the port registers use parallel one-hot selects.
+
+### r2, a priority chain in the successor's stash lookup
+
+```
+clk-to-q   0.40   0.40  successor_tick
+logic      0.18   2.13  drain_pick
+logic      0.18   2.63  drain_pick
+logic      0.18   3.26  drain_pick
+logic      0.18   5.20  drain_pick
+logic      0.18   6.84  successor_stash_hit
+logic      0.18   7.62  successor_stash_hit
+logic      0.18   8.36  successor_stash_hit
+logic      0.18   9.39  successor_stash_hit
+logic      0.18  10.19  successor_stash_hit
+logic      0.18  10.41  successor_stash_hit
+setup      0.00  10.52  successor_stash_qty
+2.19 ns logic, 8.33 ns routing
+```
+
+The stash quantity of the successor was picked by a 16-step priority `if` chain behind the key compares. Review of the same netlist found more paths of that depth: the drain pick (rotate, encode, add, key select), the 64-bit successor encoder, the three 128:1 flag selects (seven LUT levels each under `-nowidelut`) and the select of the write index. For r3 the successor compare moved to cycle 6 with a one-hot select in cycle 7, the drain pick uses a mask search, the encoder is split into per-group encodes in cycle 4 and a one-hot group select in cycle 5, each flag select is split over two cycles (8:1, then 16:1) and the row write moved to cycle 8. The successor and both drains now share one one-hot stash read, and every stash quantity is written from one bus, which cut 1,200 LUT4.
+
+### r3, the retirement count was read, incremented and written in one cycle
+
+```
+clk-to-q   0.40   0.40  m_slot
+logic      0.18   2.54  scrub_index
+logic      0.18   3.68  retire.1.5
+logic      0.18   4.46  retire.1.5_DO_2
+logic      0.18   5.09  retire.1.2_DO_2
+logic      0.18   5.65  retire.1.2_DO_2
+logic      0.18   6.33  retire.1.2_DO
+logic      0.35   7.49  retire.1.2_DO
+logic      0.33   7.81  retire.1.2_DO
+logic      0.18   8.82  retire.1.2_DO
+logic      0.00   9.88  retire.0.22
+setup      0.00   9.95  retire.0.22
+2.34 ns logic, 7.61 ns routing
+```
+
+The clear's read-modify-write of the retirement record went from the address select through the LUT RAM, the pass view and the adder into the write data of the same LUT RAM. For r4 the record is registered one cycle before it is rewritten. r4 also took the F3 fix from the engine testbench, so a clear offered to an idle engine is taken at once while no slot waits for an epoch.
+
+### r4, the stash update enable
+
+```
+clk-to-q   0.40   0.40  stash_match
+logic      0.18   1.51  op_stash_hit
+logic      0.18   2.43  stash_match_now
+logic      0.18   3.40  stash_match_now
+logic      0.35   5.18  stash_match_now
+logic      0.33   5.51  stash_match_now
+logic      0.18   7.38  stash_match_now
+logic      0.18   8.29  stash_match_now
+logic      0.18   8.79  stash_match_now
+setup      0.00   8.91  stash_qty
+2.16 ns logic, 6.75 ns routing
+```
+
+In cycle 6 each stash quantity's enable decoded the hit index from the match vector and tested the quantity for zero. For r5 `qty_zero` is registered in cycle 0 and the one-hot update and release selects in cycle 5. The successor's quantity is chosen in cycle 9, the shared hasher's key is registered a cycle ahead and the message registers load whenever the engine is free, which takes `take` off about 230 clock enables.
+
+### r5, block RAM clock-to-out
+
+```
+clk-to-q   4.10   4.10  ask_pair0.mem.0.2.DOA8
+routing    1.35   5.44  level_out[314]
+logic      0.18   5.62  side_out
+routing    0.16   5.79  side_out[98]
+logic      0.18   5.97  epoch_addr
+routing    0.89   6.86  epoch_addr
+logic      0.18   7.04  epoch_addr
+routing    1.39   8.43  epoch_addr
+logic      0.18   8.61  epoch_addr
+routing    0.12   8.73  epoch_addr
+setup      0.00   8.73  epoch_addr
+4.82 ns logic, 3.91 ns routing
+```
+
+Seed 2 showed the rule behind the last changes. A DP16KD read costs 4.1 ns from clock to output, because Yosys does not use the block's output register, so a RAM output can pass at most two LUT levels. The epoch lookup address took RAM data through the side select and an eight-way select. Seed 1 failed on the summary bit, where the tick's 64-bit decode, the OR of the cleared word and the bit select sat in one cycle. For r6 a RAM slot field goes to the lookup address through one 2:1 choice and every other address is staged a cycle earlier, `m_epoch` is read in cycle 2, each stash entry keeps its own epoch so the drain no longer looks it up, the tick's bit is registered in cycle 1 and the word-left flag in cycle 5.
+
+### r6, pass
+
+```
+clk-to-q   0.40   0.40  step
+routing    1.49   1.89  step[0]
+logic      0.18   2.07  ready
+routing    0.33   2.40  ready
+logic      0.18   2.58  ready
+routing    0.71   3.29  ready
+logic      0.18   3.47  ready
+routing    0.35   3.82  ready
+logic      0.18   4.00  ready
+routing    1.39   5.39  cache_write_addr
+logic      0.18   5.57  ready
+routing    1.40   6.97  port_index
+logic      0.18   7.15  port_index
+routing    0.79   7.94  port_index
+setup      0.00   7.94  port_index
+1.48 ns logic, 6.46 ns routing
+```
+
+Both seeds meet 120 MHz, seed 1 at 132.71 MHz and seed 2 at 125.98 MHz. The worst path of seed 2 now runs from the cycle counter through the take into a port address load, with 0.39 ns of slack.
+
+### r7, new hash matrices
+
+The generator was changed to draw matrices whose nine tick rows have full rank in every bank. r7 times the r6 RTL with the new header. Seed 1 reaches 127.94 MHz, and the six-level build reaches 128.85 MHz with 27 DP16KD. The worst path of the five-level build is a block RAM read into the epoch lookup address, with 0.51 ns of slack.
+
+```
+clk-to-q   4.26   4.26  bid_pair1.mem.0.2.DOB8
+routing    1.68   5.95  level_out[152]
+logic      0.18   6.12  epoch_addr
+routing    0.45   6.58  epoch_addr
+logic      0.18   6.76  epoch_addr
+routing    0.76   7.52  epoch_addr
+logic      0.18   7.70  epoch_addr
+routing    0.12   7.82  epoch_addr
+setup      0.00   7.82  epoch_addr
+4.80 ns logic, 3.01 ns routing
+```
+
+### r8, comments only
+
+The r8 RTL differs from r6 only in comments, and it was timed again on the new hash header. Seed 1 places and routes exactly as r7, at 127.94 MHz, and seed 2 reaches 127.75 MHz. On both seeds the worst path runs from a block RAM read through the lookup address select into `epoch_addr`, with 0.5 ns of slack.
+
+```
+clk-to-q   4.26   4.26  bid_pair0.mem.0.2.DOB5
+routing    1.05   5.32  level_out[41]
+logic      0.18   5.49  epoch_addr
+routing    0.80   6.29  epoch_addr
+logic      0.18   6.47  epoch_addr
+routing    1.06   7.53  epoch_addr
+logic      0.18   7.71  epoch_addr
+routing    0.12   7.83  epoch_addr
+setup      0.00   7.83  epoch_addr
+4.80 ns logic, 3.03 ns routing
+```
+
+### r8 at LEVELS=6, the idle state
+
+```
+clk-to-q   0.40   0.40  step
+routing    0.87   1.27  step[4]
+logic      0.18   1.45  bitmap_addr_a
+routing    1.28   2.73  bitmap_addr_a
+logic      0.18   2.91  ready
+routing    1.20   4.11  ready
+logic      0.18   4.29  ready
+routing    0.17   4.46  ready
+logic      0.18   4.64  ready
+routing    1.22   5.86  drain_any
+logic      0.18   6.04  ready
+routing    1.52   7.56  ready
+logic      0.18   7.74  port_index
+routing    0.62   8.36  port_index
+setup      0.00   8.36  port_index
+1.48 ns logic, 6.89 ns routing
+```
+
+The six-level build missed on seed 2 by 0.03 ns. The path ran from the cycle counter through `busy`, a 12-input OR, and the idle state into the idle scrubber's port loads, and most of it was routing. For r9 the idle state is a register computed from the next cycle counter, so the idle loads start at one flip-flop.
+
+### r9, pass at both sizes
+
+At LEVELS=5, seed 1 reaches 130.24 MHz and seed 2 reaches 134.21 MHz. The worst path of seed 1 is the stash insertion of cycle 11, from the victim's registered entry index to the quantity enables, with 0.65 ns of slack. On seed 2 it is again a block RAM read into `epoch_addr`, with 0.88 ns. At LEVELS=6, seed 1 reaches 126.06 MHz and seed 2 reaches 132.17 MHz, with 27 DP16KD.
+
+```
+clk-to-q   0.40   0.40  victim_free
+routing    1.10   1.50  victim_free[1]
+logic      0.35   1.85  victim_side
+routing    0.00   1.85  victim_side
+logic      0.29   2.15  victim_side
+routing    0.67   2.82  victim_free
+logic      0.18   3.00  victim_free
+routing    1.03   4.03  victim_free
+logic      0.18   4.20  victim_stash
+routing    1.54   5.75  victim_stash
+logic      0.18   5.93  victim_stash
+routing    1.45   7.38  victim_stash
+logic      0.18   7.56  victim_stash
+routing    0.12   7.68  victim_stash
+setup      0.00   7.68  stash_qty
+1.76 ns logic, 5.91 ns routing
+```
+
+### r10, committed state
+
+The committed files differ from r9 only in a comment of the RAM modules. r10 places and routes exactly as r9 on every seed and size: 130.24 and 134.21 MHz at LEVELS=5, 126.06 and 132.17 MHz at LEVELS=6. The least margin is seed 1 of the six-level build, where a block RAM read into `epoch_addr` leaves 0.40 ns.
+
+```
+clk-to-q   4.26   4.26  bid_pair1.mem.0.2.DOB8
+routing    1.75   6.01  level_out[152]
+logic      0.18   6.19  epoch_addr
+routing    0.03   6.23  epoch_addr
+logic      0.18   6.41  epoch_addr
+routing    1.23   7.64  epoch_addr
+logic      0.18   7.82  epoch_addr
+routing    0.12   7.93  epoch_addr
+setup      0.00   7.93  epoch_addr
+4.80 ns logic, 3.13 ns routing
+```
+
+## Not checked
+
+Hold time is not reported by nextpnr-ecp5 out of context, so it is unchecked here. Paths from the engine's input ports are not timed out of context. The deepest of them are `msg_slot` into the base LUT RAM and the take (about five LUT levels), `msg_type` and `msg_slot` into the compare with the registered epoch-wait check, and `rd_slot` into the cache read address. Inside the card these start at the decoder queue and the builder, so the full place and route must time them. Only two seeds were run, and no run used the engine's floorplan region.
+
+The logic is 1.5 to 1.9 times the requirement's estimate of 6,000 LUTs per engine. Yosys counts 9,150 LUT4, and nextpnr packs them with the LUT RAM and carry chains into 11,418 TRELLIS_COMB. Four engines would take about 45,700 TRELLIS_COMB of the device's 83,640, against 24,000 in the estimate. Estimated from the structure of the logic, the largest parts are the stash in registers with its searches (about 1,400 LUT4), the cache row update and the record's price adders (about 1,500), the stale and rebuild flags with their split selects (about 800), the LUT RAM read selects (about 900) and the level table port schedule (about 800).
