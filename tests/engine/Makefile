@@ -1,0 +1,59 @@
+# Book engine testbench
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+BUILD := $(ROOT)/build/engine_tb
+
+LEVELS ?= 5
+SEED ?= 1
+
+# RTL_DIR, MODEL_DIR and OBJ can point at copies, for a planted fault
+RTL_DIR ?= $(ROOT)/rtl/engine
+MODEL_DIR ?= $(ROOT)/model
+OBJ ?= $(BUILD)/obj_levels$(LEVELS)
+CASES ?= $(ROOT)/tests/cases/engine
+
+RTL := $(wildcard $(RTL_DIR)/*.v)
+SOURCES := $(ROOT)/tests/engine/tb_engine.cpp $(MODEL_DIR)/engine_model.cpp
+HEADERS := $(wildcard $(ROOT)/tests/engine/*.h $(RTL_DIR)/*.vh) $(MODEL_DIR)/engine_model.h \
+           $(MODEL_DIR)/hash_matrix.h
+BIN := $(OBJ)/Vbook_engine
+
+.PHONY: short full build coverage clean
+
+short: $(BIN)
+	$(BIN) --short --seed $(SEED) --cases $(CASES)
+
+full: $(BIN)
+	$(BIN) --full --seed $(SEED) --cases $(CASES)
+
+build: $(BIN)
+
+$(BIN): $(RTL) $(SOURCES) $(HEADERS) $(ROOT)/tests/engine/Makefile
+	@test -n "$(RTL)" || { echo "engine testbench: no RTL in $(RTL_DIR)"; exit 1; }
+	mkdir -p $(OBJ)
+	verilator --cc --exe --build -j 2 -Wno-fatal \
+	    --top-module book_engine --prefix Vbook_engine --public-flat-rw \
+	    -GLEVELS=$(LEVELS) -I$(RTL_DIR) --x-assign unique --x-initial unique \
+	    -CFLAGS "-O2 -std=c++17 -DLEVELS=$(LEVELS) -I$(MODEL_DIR) -I$(ROOT)/tests/engine" \
+	    -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
+	    -Mdir $(OBJ) -o Vbook_engine $(RTL) $(SOURCES)
+
+# line coverage of the engine RTL over the short form
+COVERAGE_OBJ := $(BUILD)/obj_coverage
+
+coverage: $(RTL) $(SOURCES) $(HEADERS) $(ROOT)/tests/engine/Makefile
+	mkdir -p $(COVERAGE_OBJ)
+	verilator --cc --exe --build -j 2 -Wno-fatal --coverage-line \
+	    --top-module book_engine --prefix Vbook_engine --public-flat-rw \
+	    -GLEVELS=$(LEVELS) -I$(RTL_DIR) --x-assign unique --x-initial unique \
+	    -CFLAGS "-O2 -std=c++17 -DLEVELS=$(LEVELS) -I$(MODEL_DIR) -I$(ROOT)/tests/engine" \
+	    -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
+	    -Mdir $(COVERAGE_OBJ) -o Vbook_engine $(RTL) $(SOURCES)
+	status=0; \
+	$(COVERAGE_OBJ)/Vbook_engine --short --seed $(SEED) --cases $(CASES) \
+	    --coverage $(COVERAGE_OBJ)/coverage.dat || status=$$?; \
+	verilator_coverage --annotate $(COVERAGE_OBJ)/annotated $(COVERAGE_OBJ)/coverage.dat; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)/obj_levels* $(COVERAGE_OBJ)

@@ -1,0 +1,94 @@
+// Engine RAM port collisions
+#pragma once
+
+#include <cstdint>
+#include <cstdio>
+#include <random>
+#include <string>
+
+#include "Vbook_engine.h"
+#include "Vbook_engine___024root.h"
+
+// A block RAM gives undefined read data on one port when the other port writes
+// the same address in that cycle, while the simulation shows the old data. The
+// watch notes such cycles before the edge and spoils the read data after it, so
+// a design that uses the data fails its comparisons with the model.
+class RamWatch {
+public:
+    // sample the ports before the clock edge
+    void sample(Vbook_engine* m) {
+        Vbook_engine___024root* root = m->rootp;
+        spoil_a_ = spoil_b_ = 0;
+        double_write_.clear();
+        note(0, "bid_pair0", root->book_engine__DOT__bid_pair0__DOT__addr_a,
+             root->book_engine__DOT__bid_pair0__DOT__addr_b, root->book_engine__DOT__bid_pair0__DOT__we_a,
+             root->book_engine__DOT__bid_pair0__DOT__we_b);
+        note(1, "bid_pair1", root->book_engine__DOT__bid_pair1__DOT__addr_a,
+             root->book_engine__DOT__bid_pair1__DOT__addr_b, root->book_engine__DOT__bid_pair1__DOT__we_a,
+             root->book_engine__DOT__bid_pair1__DOT__we_b);
+        note(2, "ask_pair0", root->book_engine__DOT__ask_pair0__DOT__addr_a,
+             root->book_engine__DOT__ask_pair0__DOT__addr_b, root->book_engine__DOT__ask_pair0__DOT__we_a,
+             root->book_engine__DOT__ask_pair0__DOT__we_b);
+        note(3, "ask_pair1", root->book_engine__DOT__ask_pair1__DOT__addr_a,
+             root->book_engine__DOT__ask_pair1__DOT__addr_b, root->book_engine__DOT__ask_pair1__DOT__we_a,
+             root->book_engine__DOT__ask_pair1__DOT__we_b);
+        note(4, "bitmap", root->book_engine__DOT__bitmap__DOT__addr_a, root->book_engine__DOT__bitmap__DOT__addr_b,
+             root->book_engine__DOT__bitmap__DOT__we_a, root->book_engine__DOT__bitmap__DOT__we_b);
+        spoil_cache_ = root->book_engine__DOT__cache__DOT__write_enable &&
+                       root->book_engine__DOT__cache__DOT__write_addr == root->book_engine__DOT__cache__DOT__read_addr;
+    }
+
+    // Two writes to one address leave its contents undefined.
+    const std::string& double_write() const { return double_write_; }
+
+    // after the edge, replace the read data of every colliding port; true if any
+    bool spoil(Vbook_engine* m, std::mt19937_64& rng) {
+        Vbook_engine___024root* root = m->rootp;
+        const uint64_t table = (uint64_t(1) << 54) - 1;
+        spoil_port(0, root->book_engine__DOT__bid_pair0__DOT__rdata_a, root->book_engine__DOT__bid_pair0__DOT__rdata_b,
+                   table, rng);
+        spoil_port(1, root->book_engine__DOT__bid_pair1__DOT__rdata_a, root->book_engine__DOT__bid_pair1__DOT__rdata_b,
+                   table, rng);
+        spoil_port(2, root->book_engine__DOT__ask_pair0__DOT__rdata_a, root->book_engine__DOT__ask_pair0__DOT__rdata_b,
+                   table, rng);
+        spoil_port(3, root->book_engine__DOT__ask_pair1__DOT__rdata_a, root->book_engine__DOT__ask_pair1__DOT__rdata_b,
+                   table, rng);
+        spoil_port(4, root->book_engine__DOT__bitmap__DOT__rdata_a, root->book_engine__DOT__bitmap__DOT__rdata_b,
+                   ~uint64_t(0), rng);
+        if (spoil_cache_) {
+            auto& data = root->book_engine__DOT__cache__DOT__read_data;
+            const int words = int(sizeof(data) / sizeof(data[0]));
+            const int top_bits = (41 * LEVELS + 3) - 32 * (words - 1);
+            for (int word = 0; word < words; ++word) data[word] = uint32_t(rng());
+            data[words - 1] &= top_bits >= 32 ? ~0u : (1u << top_bits) - 1;
+        }
+        bool any = spoil_a_ || spoil_b_ || spoil_cache_;
+        spoiled_ += any;
+        return any;
+    }
+
+    uint64_t spoiled() const { return spoiled_; }
+
+private:
+    void note(int ram, const char* name, unsigned addr_a, unsigned addr_b, bool we_a, bool we_b) {
+        if (addr_a != addr_b) return;
+        if (we_a && we_b) {
+            char text[96];
+            std::snprintf(text, sizeof text, "%s address %u written on both ports", name, addr_a);
+            if (double_write_.empty()) double_write_ = text;
+        }
+        if (we_b) spoil_a_ |= 1u << ram;
+        if (we_a) spoil_b_ |= 1u << ram;
+    }
+
+    void spoil_port(int ram, uint64_t& data_a, uint64_t& data_b, uint64_t mask, std::mt19937_64& rng) {
+        if (spoil_a_ >> ram & 1) data_a = rng() & mask;
+        if (spoil_b_ >> ram & 1) data_b = rng() & mask;
+    }
+
+    unsigned spoil_a_ = 0;
+    unsigned spoil_b_ = 0;
+    bool spoil_cache_ = false;
+    std::string double_write_;
+    uint64_t spoiled_ = 0;
+};
