@@ -1,0 +1,321 @@
+Line arbiter and decoder
+========================
+
+Module ``line_arbiter`` serves one channel (parameter ``CHANNEL``) on
+book_clk. It reads line A (feed port 2c) and line B (feed port 2c + 1) from
+their receive FIFOs, takes each sequence number of the channel once, looks up
+each message's feed instrument ID in the channel's instrument map and queues
+the message to engine 2c or 2c + 1. Host writes of map entries and window
+bases reach the same two queues as messages, in order with the feed. The
+rules it follows are those of the *Specification* (*Feed format*, *Receive
+FIFO*, *Line arbitration*, *Decoder*). This page gives what you see at its
+ports and registers.
+
+Ports
+-----
+
+===========================  ===  =====  =====================================
+Port                         Dir  Width  Meaning
+===========================  ===  =====  =====================================
+clk                          in   1      book_clk
+rst                          in   1      book-domain reset, synchronous
+a_rx_*, b_rx_*               ...         *Receive FIFO, book side* of line A
+                                         and line B
+e0_msg_*, e1_msg_*           ...         ``msg_*`` ports of the channel's
+                                         first and second engine
+reg_*                        ...         *Register port* in the book domain
+===========================  ===  =====  =====================================
+
+``rx_link`` and ``rx_level`` are taken as book-domain signals. ``rx_pop``
+is never asserted while ``rst`` or ``rx_flush`` is high, and ``msg_valid``
+is low while ``rst`` is high.
+
+Normal operation
+----------------
+
+Reading packets
+~~~~~~~~~~~~~~~
+
+Each line has its own reader. As soon as a frame is committed it takes the
+descriptor and the packet header into registers, which leaves the first
+message word at the head of the FIFO. The header is then sorted against the
+channel's state, and the arbiter makes at most one decision per cycle:
+
+==============  ==========================================  =====================
+Head            Condition                                   Outcome
+==============  ==========================================  =====================
+malformed       no header word, length not 16 + 16 x        dropped, counted
+                count, count above 91, or channel byte
+                not ``CHANNEL``
+old session     session is the previous session             dropped, counted
+duplicate       current session, seq + count <= ``expect``  dropped, counted
+usable          current session,                            skip ``expect`` - seq
+                seq <= ``expect`` < seq + count             messages, apply the
+                                                            rest
+ahead           current session, seq > ``expect``           held at the head
+new session     any other session, or any packet while      gap, adopt, apply
+                unsynchronized
+==============  ==========================================  =====================
+
+A dropped packet is discarded by its own reader at one word per cycle, in
+parallel with the other line. A decision needs a cycle in which ``expect``
+did not move, so line B starts to discard a duplicate while line A applies
+only when line A is held by a full queue. Only one line
+applies at a time. When both heads are usable, the one with the lower seq is
+applied, line A on a tie.
+
+Messages
+~~~~~~~~
+
+The applying line hands over one message word per cycle. Every message from
+``expect`` onward advances ``expect`` by one when it is read, whatever its
+type, so ``expect`` always names the message after the last one read.
+
+====  ===============  =====================================================
+Type  Feed message     Action
+====  ===============  =====================================================
+1     level set        decoded, ``msg_type`` 0
+2     snapshot begin   decoded, ``msg_type`` 1
+3     snapshot end     decoded, ``msg_type`` 2
+4     heartbeat        nothing further
+else  unknown          counted as an unknown type
+====  ===============  =====================================================
+
+A decoded message looks up its feed ID in the map. An ID above 4095 or an
+entry without its valid bit is counted as unmapped and dropped. Otherwise the
+message is queued to the entry's engine with ``msg_slot`` from the entry,
+``msg_side`` and ``msg_snapshot`` from flag bits 0 and 1, ``msg_price`` and
+``msg_qty`` as received, ``msg_seq`` equal to its sequence number and
+``msg_time`` equal to the receive time of the descriptor.
+
+Each engine queue holds 16 messages. When the message at the end of the
+decode pipeline does not fit, the applying line stops being read until it
+does. A queue entry shares one field between ``msg_qty`` and ``msg_instr``.
+A map message carries its ID in ``msg_instr`` and the same 13 bits in
+``msg_qty``, and every other type shows the low 13 bits of ``msg_qty`` on
+``msg_instr``. Gap, map and base messages are otherwise zero in every field
+they do not use, and decoded feed messages carry the feed's fields as
+received.
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+With both queues empty and nothing to skip, ``msg_valid`` rises 7 cycles
+after the first cycle in which ``rx_valid`` is high with the descriptor at
+the head of an idle line. Every skipped message adds one cycle. The arbiter
+reads one word per cycle from the applying line and decodes up to one
+message per cycle, so it is never the limit for an engine that takes
+12 cycles per message. A run of 728 messages to one engine pacing itself at
+12 cycles per message, with both lines carrying the same 91-message packets,
+took 8,733 cycles.
+
+Registers
+---------
+
+The registers of channel *c* start at word address 0x2000 + 0x100 c. Every
+access is acknowledged 3 cycles after the ``reg_valid`` cycle. A request
+that arrives while the previous one of this unit is still open is ignored,
+which the register crossing never does. Offsets that are not listed read as
+zero and ignore writes.
+
+======  ============  ======  ======  =========================================
+Offset  Name          Access  Reset   Meaning
+======  ============  ======  ======  =========================================
+0x00    gap_timeout   RW      2700    bits 15:0, gap timer limit in book
+                                      cycles (30 us)
+0x01    high_water    RW      372     bits 9:0, FIFO level in words above
+                                      which a wait ends in a gap at once
+0x02    line_timeout  RW      90000   bits 23:0, book cycles without a taken
+                                      packet after which a line is down (1 ms)
+0x03    status        RO      \-      see below
+0x04    expect_low    RO      0       ``expect`` bits 31:0, holding copy
+0x05    expect_high   RO      0       ``expect`` bits 63:32, holding copy
+0x10    counters      RO      0       16 words, see *Counters*
+======  ============  ======  ======  =========================================
+
+=====  ===============  ======================================================
+Bit    Status field     Meaning
+=====  ===============  ======================================================
+0      line_up_a        line A has link and is not timed out
+1      line_up_b        line B has link and is not timed out
+2      synchronized     a session has been adopted since reset
+3      link_a           ``a_rx_link``
+4      link_b           ``b_rx_link``
+5      previous_valid   a previous session is known
+6      host_pending     host messages wait for room in an engine queue
+7      map_clearing     the map is being cleared after reset
+31:16  session          current session
+=====  ===============  ======================================================
+
+Counters
+~~~~~~~~
+
+Every counter is 32 bits wide and wraps. A read returns the holding copy made
+by the last ``reg_snapshot``, which holds every counter and ``expect`` as
+they stood before the events of the snapshot cycle. Counters and copies
+return to zero on reset.
+
+======  ================  ====================================================
+Offset  Counter           Counts
+======  ================  ====================================================
+0x10    taken_a           well-formed packets taken from line A while it had
+                          link (applied, adopted, duplicate or old session)
+0x11    taken_b           the same for line B
+0x12    duplicates        duplicate packets
+0x13    skipped           messages skipped because they were already applied
+0x14    malformed         malformed packets
+0x15    gaps              gaps, including the one at start-up and at every
+                          restart
+0x16    restarts          session restarts
+0x17    old_session       packets of the previous session
+0x18    down_a            times line A went down
+0x19    down_b            times line B went down
+0x1A    flushes           ``rx_flush`` pulses of either line
+0x1B    unknown_types     messages of an unknown type
+0x1C    unmapped          decoded messages without a valid map entry
+0x1D    map_writes        map writes accepted
+0x1E    base_writes       window base writes accepted
+0x1F    writes_dropped    map or base writes dropped (see *Host writes*)
+======  ================  ====================================================
+
+The copies are made by one adder in the 16 cycles after the snapshot. A read
+of a counter whose copy is not made yet makes it first, so a read is never
+delayed and never sees a mixed set. A snapshot that arrives before the
+previous copy is complete is taken when it is, and a read in between returns
+the previous copy.
+
+Instrument map and window bases
+-------------------------------
+
+The map of channel *c* is at 0x4000 + 0x1000 c, one word per feed ID. The
+window bases of engines 2c and 2c + 1 are at 0x6000 + 0x80 e, one word per
+slot, and this unit answers both.
+
+======  ======  ===========================================================
+Bits    Field   Meaning
+======  ======  ===========================================================
+8       valid   the ID is mapped
+7       engine  0 for engine 2c, 1 for engine 2c + 1
+6:0     slot    engine slot
+31:9            written as zero, read as zero
+======  ======  ===========================================================
+
+A map read returns the entry. A base is write-only and reads as zero, since
+the engine holds it. The map is cleared after every book-domain reset, which
+takes 4,096 cycles (about 46 us) while ``map_clearing`` is set. No FIFO is
+read during the clear, which the receive FIFOs can hold for 61 us at line
+rate. The engines also forget their bases and feed IDs on that reset, so you
+must write every map entry and base again after it, once ``map_clearing``
+reads zero.
+
+Host writes
+~~~~~~~~~~~
+
+A map write queues up to two map messages (``msg_type`` 4):
+
+* if the old entry was valid and the new one differs from it, one to the
+  old engine and slot with ``msg_instr`` zero;
+* if the new entry is valid, one to its engine and slot with ``msg_instr``
+  set to {1, feed ID}.
+
+The first is queued before the second. A base write queues a base message
+(``msg_type`` 3) with the data word as ``msg_price``.
+
+A write takes effect at one point in the stream of feed messages. The map is
+looked up as a message leaves its receive FIFO. Every message read up to and
+including the cycle of the request uses the old entry and is queued before
+the host's messages. No FIFO is read from the next cycle until the host's
+messages are in the engine queues, and every message read after that uses
+the new entry. Host messages wait until the decode pipeline is empty and
+every engine queue they need has room.
+
+Writes are acknowledged at the usual time and kept until their messages are
+in the engine queues. Up to 17 writes can wait, one being served and 16
+queued behind it. A write that finds no room is dropped and counted in
+``writes_dropped``, and so is a map write while the map is being cleared.
+If an engine may be stalled for long, for example during its reset sweep,
+poll ``host_pending`` rather than sending more than 17 writes.
+
+Special cases
+-------------
+
+Gaps
+~~~~
+
+The arbiter waits while every line that is up holds a packet ahead at its
+head. A line that is up but has no packet at its head is waited for, because
+it may still deliver, and the line timeout bounds that wait. A gap is
+declared when one of these holds:
+
+* the wait has lasted ``gap_timeout`` cycles;
+* either FIFO holds more than ``high_water`` words;
+* fewer than two lines are up.
+
+The timer gap is declared ``gap_timeout`` cycles after the wait begins, and
+the wait begins 3 cycles after the last of the held heads is committed. The
+gap sets ``expect`` to the lowest seq among the held heads and queues a gap
+message (``msg_type`` 5) to both engines, after every message decoded before
+it, so it reaches the engines' inputs 3 cycles later if both queues have
+room.
+
+Lines
+~~~~~
+
+A line is up while ``rx_link`` is high and a packet has been taken from it
+within ``line_timeout`` cycles. Losing link also clears that record, so the
+line comes back up with the first packet taken after link returns. Both lines
+start up after reset.
+
+A line that is down is still read as usual, so frames that it committed
+before it lost link or fell silent are used, but it is never waited for. A
+packet taken from a line that has link brings it back up.
+
+Start-up and restart
+~~~~~~~~~~~~~~~~~~~~
+
+After reset the arbiter is unsynchronized. The first well-formed packet it
+takes declares a gap, sets the session and ``expect`` to the packet's seq
+and is applied. When both lines offer one at once, the lower seq is taken,
+line A on a tie. A packet of any other session than the current or the
+previous one is a restart. It is taken only when no usable packet waits on
+either line, line A first. The current session becomes the previous one and
+the packet is adopted as at start-up.
+
+FIFO flush
+~~~~~~~~~~
+
+``rx_flush`` returns the line's reader to its idle state at once. If that line
+was applying a packet, the rest of the packet is abandoned, the messages
+already read still reach their engines and ``expect`` stays at the message
+after the last one read. No decision is made in a cycle in which either line
+flushes.
+
+Where requests meet
+-------------------
+
+==========================================  =====================================
+Case                                        Outcome
+==========================================  =====================================
+Both lines commit the same seq in the same  line A is applied, then line B's
+cycle                                       packet is a duplicate or is skipped
+                                            up to ``expect``
+Both lines hold usable heads                lower seq first, line A on a tie
+One line drops a packet while the other     the drop starts when the applying
+applies                                     line is held, then both are read
+                                            in the same cycles
+A host map write and a feed message for     the message uses the old entry and
+the same ID in the same cycle               is queued before the map messages
+A host write while an engine queue is full  acknowledged at the usual time and
+                                            kept in the host write queue, and
+                                            no FIFO is read until its messages
+                                            are queued
+A host write while the host write queue     dropped, ``writes_dropped``
+is full, or a map write during the clear
+A gap while a queue is full                 the gap message waits for room in
+                                            both queues, and nothing is read
+``reg_snapshot`` and a counter event in     the event is not in the copy
+the same cycle
+A counter read before its copy is made      the copy is made first and returned
+Both FIFOs flush in the same cycle          ``flushes`` counts two
+A flush while its line is applying          packet abandoned, ``expect`` kept
+==========================================  =====================================
