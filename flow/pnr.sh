@@ -5,16 +5,19 @@ set -eu
 seed=$1
 out=${2:-build/pnr/seed$seed}
 json=${3:-build/synth/top.json}
+floorplan=${FLOORPLAN-constraints/floorplan.py}
+placer=${PLACER:-static}
 mkdir -p "$out"
 
 # place and route against the pin plan and floorplan
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$json" \
     --lpf constraints/card.lpf \
-    --pre-place constraints/floorplan.py \
-    --placer static \
+    ${floorplan:+--pre-place "$floorplan"} \
+    --placer "$placer" \
     --seed "$seed" \
     --report "$out/report.json" \
+    --detailed-timing-report \
     --textcfg "$out/top.config" \
     --placed-svg "$out/placement.svg" \
     --log "$out/nextpnr.log" \
