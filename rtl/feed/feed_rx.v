@@ -387,8 +387,8 @@ module feed_rx (
     reg end_preamble;
 
     always @(posedge clk) begin
-        ended <= !hold && frame_end;
-        end_preamble <= !hold && bad_preamble;
+        ended <= !reset && !hold && frame_end;
+        end_preamble <= !reset && !hold && bad_preamble;
         end_fcs <= crc_match && !error_seen;
         end_length <= length_ok;
         end_mac <= mac_ok;
@@ -402,19 +402,31 @@ module feed_rx (
                          || (mac_group && dst_group && query_specific));
     end
 
+    // count nothing while in reset
     always @(posedge clk) begin
-        count_good <= ended && end_fcs && end_length && end_mac && end_ip && end_udp
-                      && end_format && end_fits;
-        count_fcs <= ended && !end_fcs;
-        count_length <= end_preamble || (ended && end_fcs && !end_length)
-                        || (ended && end_fcs && end_length && end_mac && end_ip && end_udp
-                            && !end_format);
-        count_mac <= ended && end_fcs && end_length && !end_mac;
-        count_ip <= ended && end_fcs && end_length && end_mac && !end_ip;
-        count_udp <= ended && end_fcs && end_length && end_mac && end_ip && !end_udp;
-        count_overflow <= ended && end_fcs && end_length && end_mac && end_ip && end_udp
-                          && end_format && !end_fits;
-        query_seen <= ended && end_fcs && end_length && end_query;
+        if (reset) begin
+            count_good <= 1'b0;
+            count_fcs <= 1'b0;
+            count_length <= 1'b0;
+            count_mac <= 1'b0;
+            count_ip <= 1'b0;
+            count_udp <= 1'b0;
+            count_overflow <= 1'b0;
+            query_seen <= 1'b0;
+        end else begin
+            count_good <= ended && end_fcs && end_length && end_mac && end_ip && end_udp
+                          && end_format && end_fits;
+            count_fcs <= ended && !end_fcs;
+            count_length <= end_preamble || (ended && end_fcs && !end_length)
+                            || (ended && end_fcs && end_length && end_mac && end_ip && end_udp
+                                && !end_format);
+            count_mac <= ended && end_fcs && end_length && !end_mac;
+            count_ip <= ended && end_fcs && end_length && end_mac && !end_ip;
+            count_udp <= ended && end_fcs && end_length && end_mac && end_ip && !end_udp;
+            count_overflow <= ended && end_fcs && end_length && end_mac && end_ip && end_udp
+                              && end_format && !end_fits;
+            query_seen <= ended && end_fcs && end_length && end_query;
+        end
     end
 
 endmodule
