@@ -1,0 +1,265 @@
+Snapshot builder
+================
+
+Module ``snapshot_builder`` (book_clk, parameter ``LEVELS``, 5 or 6) turns the
+engines' change reports into publication frames for the two output ports. It
+keeps a subscription mask and a dirty set of 512 bits for each port, reads
+each dirty instrument's record through the engine's read port once, and
+writes it into the frame of every port that wants it. It also holds the
+latency histograms. The rules it follows are those of the *Specification*
+(*Conflation and output*, *Publication format*, *Time base*, *Latency*). This
+page gives what you see at its ports and registers.
+
+Instrument slot *s* (0 to 511) is engine ``s / 128``, engine slot
+``s % 128``. Engine *e* belongs to channel ``e / 2``.
+
+Ports
+-----
+
+=====================  ===  =====  ==============================================
+Port                   Dir  Width  Meaning
+=====================  ===  =====  ==============================================
+clk                    in   1      book_clk
+rst                    in   1      book-domain reset, synchronous, held for at
+                                   least 16 cycles
+e<n>_changed_*         in          ``changed_*`` of engine *n* (0 to 3)
+e<n>_rd_*              ...         read port of engine *n*, see *Book engine*
+p<q>_tx_*              ...         *Transmit FIFO, book side* of output port *q*
+time_gray              in   32     time base in Gray code, already synchronized
+                                   into book_clk
+reg_*                  ...         *Register port* in the book domain
+=====================  ===  =====  ==============================================
+
+All four ``e<n>_rd_slot`` carry the same value. Only the ``e<n>_rd_req`` of
+the engine being read is high.
+
+Sizes
+-----
+
+=========================  =================================  ================
+Store                      Organization                       Resource
+=========================  =================================  ================
+dirty sets                 2 ports x 16 words x 32 bits       LUT RAM, 2 read
+                                                              ports each
+subscription masks         2 ports x 16 words x 32 bits       LUT RAM, 3 read
+                                                              ports each
+word summary               one bit per port and half word,    64 flip-flops
+                           set when it has a dirty bit
+record register            ``128 x (1 + LEVELS)`` bits        flip-flops
+histograms                 256 x 32 bits, live and held       2 DP16KD
+=========================  =================================  ================
+
+A record is ``16 x (1 + LEVELS)`` bytes (96 or 112), a frame holds up to 14
+or 13 of them, so a full frame is 85 or 92 words of 16 bytes.
+
+Dirty sets
+----------
+
+An engine's change report sets the instrument's dirty bit in every port whose
+mask has it. ``changed_all`` does this for all 128 slots of the engine, one
+32-bit word per cycle. The update port of the dirty sets applies one word per
+cycle to both ports. A change reported in cycle *t* is in the dirty set from
+cycle *t* + 2, when nothing else claims the update port.
+
+Reports that find the update port busy wait, one entry per engine, and the
+lowest waiting word is served first. A clear from a read and a mask write go
+before any report. The engines report far fewer words than the update port
+can take, so a report waits only behind those in front of it, at most 16
+cycles when every engine reports ``changed_all`` at once as after reset.
+Single reports of one engine that wait together, or arrive in consecutive
+cycles, share one bit vector across the words they touch. They can then mark
+a few further instruments of the same engine dirty, and such an instrument is
+published once more. No report is ever lost.
+
+Each port also keeps the number of its dirty bits, two cycles behind the dirty
+set. Its highest value since reset is the ``DIRTY_PEAK`` counter.
+
+Frames
+------
+
+A port starts a frame when all of these hold:
+
+* it has at least one dirty bit;
+* ``tx_queued`` was low in the previous cycle, and no commit of this port
+  happened in the last two cycles;
+* ``tx_space`` was at least 85 words (92 with six levels) in the previous
+  cycle, so the whole frame fits before it is written;
+* no transmit flush of the port is being applied.
+
+The record count is fixed at the start. It is 1 if ``tx_idle`` was high in
+the previous cycle, otherwise the port's dirty count, at most 14 (13). The
+count runs two cycles behind, so it never exceeds the dirty bits that the port
+can read. The
+header word is written in the cycle after the start. Its ``sent`` field is the
+time base at the start, converted from ``time_gray``, and its ``pubseq`` is the
+port's previous number plus one, starting at 1 after reset.
+
+The records follow as ``1 + LEVELS`` words each. ``tx_commit`` is asserted
+together with the ``tx_write`` of the last word of the last record, and
+``tx_length`` is ``16 + count x 16 x (1 + LEVELS)``. The payload bytes are
+those of the *Publication format*, with these choices where the engine port
+leaves room:
+
+* ``instr`` is the feed ID when ``rd_instr`` bit 12 is set, and 0xFFFF for a
+  slot with no feed ID;
+* ``flags`` is ``rd_flags`` (bit 0 stale, bit 1 bid side empty, bit 2 ask side
+  empty);
+* ``chan`` is the engine number divided by two.
+
+Reads
+-----
+
+The builder reads one record at a time. It takes the first dirty instrument
+at or after a rotating pointer, over the union of the ports that are
+assembling a frame and still have room, and wraps around past slot 511. The
+pointer then moves to the slot after the one read. A port takes the record if
+it has the instrument dirty at the time of the choice.
+
+``rd_req`` is held with ``rd_slot`` until ``rd_grant``. At the grant the
+dirty bits of the taking ports are cleared, and each taking port's remaining
+count drops by one. The record is captured when ``rd_valid`` comes, at any
+fixed distance from the grant, including in the grant cycle. Its words are
+then written into every taking port in the same cycles. A new request is
+raised only when the record register is free in the cycle of a possible
+``rd_valid``, so the engine's read latency needs no parameter.
+
+Latency
+-------
+
+With the engine's read latency of 5 cycles, a change report on a port with
+nothing queued or being sent leads to the commit of a one-record frame 15
+cycles later (16 with six levels).
+
+=====  ===========================================================
+Cycle  Step
+=====  ===========================================================
+0      ``changed_valid`` from the engine, update staged
+1      dirty word read, modified and written, word chosen
+2      frame start, chosen word read
+3      header written, record chosen
+4      ``rd_req``, granted by an idle engine or in cycle 11 of a
+       message
+9      ``rd_valid``, record captured
+10-15  record words written, ``tx_commit`` with the last
+=====  ===========================================================
+
+An engine reports a change in cycle 7 of its message and grants in cycle 11,
+so the request of cycle 4 meets that grant. If the grant is missed (another
+read of the same engine in progress), the next one comes 12 cycles later, and
+the commit 27 cycles after the report. The *Specification*'s budget for this
+step is 26 cycles.
+
+Latency histograms
+------------------
+
+Each port has a histogram of 64 bins. Every record that a port takes is
+counted in the port's histogram, with its age taken as the frame's ``sent``
+minus the record's ``rxtime``, in 8 ns units and modulo 2^32. Bin *b* counts
+ages from 2b to 2b + 1, so each bin is 16 ns wide. Bin 63 also counts every
+larger age. An age that is negative as a signed 32-bit number goes into bin 0,
+which happens when a record read late in a frame carries a message received
+after the frame started. A record whose ``lastseq`` and ``rxtime`` are both
+zero is not counted, since its instrument has seen no feed message.
+
+Registers
+---------
+
+The registers of port *q* start at word address 0x7000 + 0x100 *q*, and the
+histograms sit at 0x7800 to 0x787F. An access to any other address in these
+ranges gets no acknowledge. No register answers while the book domain is in
+reset.
+
+======  =============  ======  =====  ==========================================
+Offset  Name           Access  Reset  Meaning
+======  =============  ======  =====  ==========================================
+0x00    ``MASK0``      RW      0      bit *i* of ``MASKw`` subscribes slot
+...                                   32w + i
+0x0F    ``MASK15``     RW      0
+0x10    ``FRAMES``     RO      0      frames committed
+0x11    ``RECORDS``    RO      0      records taken, including those of frames
+                                      later aborted
+0x12    ``DIRTY_PEAK`` RO      0      bits 9:0, highest number of dirty bits
+0x13    ``ABORTED``    RO      0      frames aborted by a transmit flush
+======  =============  ======  =====  ==========================================
+
+============================  ==========  ======  =====================================
+Address                       Name        Access  Meaning
+============================  ==========  ======  =====================================
+0x7800 + 0x40 *q* + *b*       ``HIST``    RO      bin *b* of port *q*
+============================  ==========  ======  =====================================
+
+A write of a mask word is acknowledged after the dirty set has been updated,
+4 to 5 cycles after ``reg_valid``. A write to a read-only register is
+acknowledged and has no effect. A mask read is answered in 3 cycles, a counter
+read in 2, a histogram read in 5 to 7.
+
+Every counter and every bin is 32 bits and wraps. A read returns the holding
+copy made by the last ``reg_snapshot`` or reset, so all counters and both
+histograms read after one snapshot are consistent with each other. The bins
+are held by copy on write. The first increment of a bin after a snapshot
+saves the old value, and a bin not yet incremented reads its live value,
+which has not moved. A snapshot in the same cycle as an increment includes
+the increment.
+
+Mask writes
+-----------
+
+A mask write replaces the word and sets the dirty bits of the slots it adds.
+Bits it removes from the mask leave any dirty bit in place, so an instrument
+removed while dirty is published once more. A frame's count therefore never
+exceeds the dirty bits that its port can still read.
+
+Transmit flush
+--------------
+
+A ``tx_flush`` pulse aborts the port's frame at once. From the flush cycle on,
+the builder writes nothing into that port and gives no commit, and
+``ABORTED`` counts the frame if one was being assembled. Its ``pubseq`` is not
+used again, so the published numbers show a hole.
+
+The port's dirty set is then loaded from its mask, one word in every cycle in
+which the update port has nothing else to do, so every subscribed instrument
+is published again. No frame starts on the port until all 16 words are loaded
+and counted, at least 20 cycles after the pulse, and the output port reports
+space again. A second flush during the load restarts it.
+
+Where requests meet
+-------------------
+
+=========================================  ==========================================
+Requests                                   Outcome
+=========================================  ==========================================
+An engine reports a change of the slot     The dirty bits stay set. The record is
+(or ``changed_all``) in the cycle of the   still written, and the slot is read again
+``rd_grant`` that reads it                 for a later frame.
+A change report in the same cycle as the   The change is filtered by the mask before
+``reg_valid`` of a mask write              the write if it is applied first, by the
+                                           new mask if it is still waiting. Either
+                                           way an added slot becomes dirty, and a
+                                           removed slot is published at most once
+                                           more.
+Both ports want the same record            It is read once and written into both
+                                           frames in the same cycles. Both dirty
+                                           bits are cleared at the grant, and each
+                                           port's histogram counts it. A port that
+                                           starts its frame after the record was
+                                           chosen does not take it.
+``tx_flush`` during a frame                See *Transmit flush*. A record being read
+                                           is still written to the other port if it
+                                           takes it.
+``tx_flush`` in the cycle of a commit      The commit is withheld, and the frame
+                                           counts as aborted.
+``reg_snapshot`` in the cycle of a         The holding copy includes the increment.
+histogram increment
+A mask write while a transmit flush is     The write is applied first. A word not
+loading the same port                      yet loaded then takes the new mask.
+=========================================  ==========================================
+
+Reset
+-----
+
+A book-domain reset clears the masks and dirty sets (one word per cycle while
+``rst`` is high, which is why it must last 16 cycles), the counters and their
+holding copies, and the publication numbers. The live histograms are cleared
+by a sweep of 128 cycles after reset, during which an unswept bin reads as
+zero. A register access in the first cycle after reset is answered normally.

@@ -1,0 +1,725 @@
+// Conflation and snapshot builder
+
+module snapshot_builder #(
+    parameter integer LEVELS = 5
+) (
+    input  wire                 clk,
+    input  wire                 rst,
+
+    input  wire                 e0_changed_valid,
+    input  wire [6:0]           e0_changed_slot,
+    input  wire                 e0_changed_all,
+    output wire                 e0_rd_req,
+    output wire [6:0]           e0_rd_slot,
+    input  wire                 e0_rd_grant,
+    input  wire                 e0_rd_valid,
+    input  wire [12:0]          e0_rd_instr,
+    input  wire [2:0]           e0_rd_flags,
+    input  wire [63:0]          e0_rd_seq,
+    input  wire [31:0]          e0_rd_time,
+    input  wire [32*LEVELS-1:0] e0_rd_bid_price,
+    input  wire [32*LEVELS-1:0] e0_rd_bid_qty,
+    input  wire [32*LEVELS-1:0] e0_rd_ask_price,
+    input  wire [32*LEVELS-1:0] e0_rd_ask_qty,
+
+    input  wire                 e1_changed_valid,
+    input  wire [6:0]           e1_changed_slot,
+    input  wire                 e1_changed_all,
+    output wire                 e1_rd_req,
+    output wire [6:0]           e1_rd_slot,
+    input  wire                 e1_rd_grant,
+    input  wire                 e1_rd_valid,
+    input  wire [12:0]          e1_rd_instr,
+    input  wire [2:0]           e1_rd_flags,
+    input  wire [63:0]          e1_rd_seq,
+    input  wire [31:0]          e1_rd_time,
+    input  wire [32*LEVELS-1:0] e1_rd_bid_price,
+    input  wire [32*LEVELS-1:0] e1_rd_bid_qty,
+    input  wire [32*LEVELS-1:0] e1_rd_ask_price,
+    input  wire [32*LEVELS-1:0] e1_rd_ask_qty,
+
+    input  wire                 e2_changed_valid,
+    input  wire [6:0]           e2_changed_slot,
+    input  wire                 e2_changed_all,
+    output wire                 e2_rd_req,
+    output wire [6:0]           e2_rd_slot,
+    input  wire                 e2_rd_grant,
+    input  wire                 e2_rd_valid,
+    input  wire [12:0]          e2_rd_instr,
+    input  wire [2:0]           e2_rd_flags,
+    input  wire [63:0]          e2_rd_seq,
+    input  wire [31:0]          e2_rd_time,
+    input  wire [32*LEVELS-1:0] e2_rd_bid_price,
+    input  wire [32*LEVELS-1:0] e2_rd_bid_qty,
+    input  wire [32*LEVELS-1:0] e2_rd_ask_price,
+    input  wire [32*LEVELS-1:0] e2_rd_ask_qty,
+
+    input  wire                 e3_changed_valid,
+    input  wire [6:0]           e3_changed_slot,
+    input  wire                 e3_changed_all,
+    output wire                 e3_rd_req,
+    output wire [6:0]           e3_rd_slot,
+    input  wire                 e3_rd_grant,
+    input  wire                 e3_rd_valid,
+    input  wire [12:0]          e3_rd_instr,
+    input  wire [2:0]           e3_rd_flags,
+    input  wire [63:0]          e3_rd_seq,
+    input  wire [31:0]          e3_rd_time,
+    input  wire [32*LEVELS-1:0] e3_rd_bid_price,
+    input  wire [32*LEVELS-1:0] e3_rd_bid_qty,
+    input  wire [32*LEVELS-1:0] e3_rd_ask_price,
+    input  wire [32*LEVELS-1:0] e3_rd_ask_qty,
+
+    output wire                 p0_tx_write,
+    output wire [127:0]         p0_tx_word,
+    output wire                 p0_tx_commit,
+    output wire [10:0]          p0_tx_length,
+    input  wire [9:0]           p0_tx_space,
+    input  wire                 p0_tx_queued,
+    input  wire                 p0_tx_idle,
+    input  wire                 p0_tx_flush,
+
+    output wire                 p1_tx_write,
+    output wire [127:0]         p1_tx_word,
+    output wire                 p1_tx_commit,
+    output wire [10:0]          p1_tx_length,
+    input  wire [9:0]           p1_tx_space,
+    input  wire                 p1_tx_queued,
+    input  wire                 p1_tx_idle,
+    input  wire                 p1_tx_flush,
+
+    input  wire [31:0]          time_gray,
+
+    input  wire                 reg_valid,
+    input  wire                 reg_write,
+    input  wire [15:0]          reg_addr,
+    input  wire [31:0]          reg_wdata,
+    output reg                  reg_ack,
+    output reg  [31:0]          reg_rdata,
+    input  wire                 reg_snapshot
+);
+
+    localparam integer RECORD_WORDS = 1 + LEVELS;
+    localparam integer RECORD_BITS  = 128 * RECORD_WORDS;
+    localparam integer RECORD_BYTES = 16 * RECORD_WORDS;
+    localparam integer MAX_RECORDS  = (LEVELS == 5) ? 14 : 13;
+    localparam integer FRAME_WORDS  = 1 + MAX_RECORDS * RECORD_WORDS;
+
+    localparam [7:0]  LEVELS_BYTE   = LEVELS[7:0];
+    localparam [3:0]  RECORDS_LIMIT = MAX_RECORDS[3:0];
+    localparam [2:0]  WORDS_LIMIT   = RECORD_WORDS[2:0];
+    localparam [10:0] BYTES_LIMIT   = RECORD_BYTES[10:0];
+    localparam [9:0]  SPACE_NEEDED  = FRAME_WORDS[9:0];
+
+    // index of the set bit of a one-hot vector
+    function [4:0] index32;
+        input [31:0] onehot;
+        integer k, m;
+        reg [31:0] select;
+        begin
+            for (m = 0; m < 5; m = m + 1) begin
+                for (k = 0; k < 32; k = k + 1)
+                    select[k] = k[m];
+                index32[m] = |(onehot & select);
+            end
+        end
+    endfunction
+
+    function [3:0] index16;
+        input [15:0] onehot;
+        integer k, m;
+        reg [15:0] select;
+        begin
+            for (m = 0; m < 4; m = m + 1) begin
+                for (k = 0; k < 16; k = k + 1)
+                    select[k] = k[m];
+                index16[m] = |(onehot & select);
+            end
+        end
+    endfunction
+
+    function [10:0] length_of;
+        input [3:0] records;
+        integer k;
+        begin
+            length_of = 11'd16;
+            for (k = 1; k <= MAX_RECORDS; k = k + 1)
+                if (records == k[3:0])
+                    length_of = 11'd16 + k[3:0] * BYTES_LIMIT;
+        end
+    endfunction
+
+    // Lay out one record, byte 0 in the top bits
+    function [RECORD_BITS-1:0] record_of;
+        input        channel;
+        input [12:0] instr;
+        input [2:0]  flags;
+        input [63:0] seq;
+        input [31:0] rxtime;
+        input [32*LEVELS-1:0] bid_price;
+        input [32*LEVELS-1:0] bid_qty;
+        input [32*LEVELS-1:0] ask_price;
+        input [32*LEVELS-1:0] ask_qty;
+        integer j;
+        begin
+            record_of[RECORD_BITS-1 -: 128] = {7'd0, channel, 5'd0, flags,
+                                              instr[12] ? {4'd0, instr[11:0]} : 16'hffff,
+                                              rxtime, seq};
+            for (j = 0; j < LEVELS; j = j + 1) begin
+                record_of[RECORD_BITS-129-64*j -: 64]          = {bid_price[32*j +: 32], bid_qty[32*j +: 32]};
+                record_of[RECORD_BITS-129-64*(LEVELS+j) -: 64] = {ask_price[32*j +: 32], ask_qty[32*j +: 32]};
+            end
+        end
+    endfunction
+
+    // gather the engine ports
+    wire [3:0]  changed_valid = {e3_changed_valid, e2_changed_valid, e1_changed_valid, e0_changed_valid};
+    wire [27:0] changed_slot  = {e3_changed_slot, e2_changed_slot, e1_changed_slot, e0_changed_slot};
+    wire [3:0]  changed_all   = {e3_changed_all, e2_changed_all, e1_changed_all, e0_changed_all};
+    wire [3:0]  rd_grant      = {e3_rd_grant, e2_rd_grant, e1_rd_grant, e0_rd_grant};
+    wire [3:0]  rd_valid      = {e3_rd_valid, e2_rd_valid, e1_rd_valid, e0_rd_valid};
+
+    wire [1:0]  tx_queued = {p1_tx_queued, p0_tx_queued};
+    wire [1:0]  tx_idle   = {p1_tx_idle, p0_tx_idle};
+    wire [1:0]  tx_flush  = {p1_tx_flush, p0_tx_flush};
+    wire [19:0] tx_space  = {p1_tx_space, p0_tx_space};
+
+    // time base to binary
+    reg [31:0] time_now;
+    integer b;
+    always @(posedge clk)
+        for (b = 0; b < 32; b = b + 1)
+            time_now[b] <= ^(time_gray >> b);
+
+    // dirty sets
+    reg         clear_valid;
+    reg  [8:0]  clear_slot;
+    reg  [1:0]  clear_ports;
+    reg         mask_valid;
+    reg         mask_port;
+    reg  [3:0]  mask_word;
+    reg  [31:0] mask_data;
+    wire        mask_done;
+    wire [1:0]  flush_busy;
+    reg  [3:0]  pick_word;
+    wire [63:0] pick_bits;
+    reg  [4:0]  mask_read_address;
+    wire [31:0] mask_read_data;
+    wire [31:0] any;
+    wire [15:0] updated_word;
+    wire [19:0] count;
+    wire [1:0]  count_nonzero;
+
+    dirty_sets dirty (
+        .clk(clk),
+        .rst(rst),
+        .changed_valid(changed_valid),
+        .changed_slot(changed_slot),
+        .changed_all(changed_all),
+        .clear_valid(clear_valid),
+        .clear_slot(clear_slot),
+        .clear_ports(clear_ports),
+        .mask_valid(mask_valid),
+        .mask_port(mask_port),
+        .mask_word(mask_word),
+        .mask_data(mask_data),
+        .mask_done(mask_done),
+        .flush(tx_flush),
+        .flush_busy(flush_busy),
+        .pick_word(pick_word),
+        .pick_bits(pick_bits),
+        .read_address(mask_read_address),
+        .read_data(mask_read_data),
+        .any(any),
+        .updated_word(updated_word),
+        .count(count),
+        .count_nonzero(count_nonzero)
+    );
+
+    // frame state per port
+    reg  [1:0]  assembling;
+    reg  [1:0]  header_due;
+    reg  [7:0]  remaining;
+    reg  [7:0]  frame_records;
+    reg  [63:0] sent;
+    reg  [127:0] pubseq;
+    reg  [21:0] frame_length;
+
+    wire [1:0]  start;
+    wire [1:0]  start_ready;
+    wire [7:0]  start_records;
+    wire [1:0]  eligible;
+    wire [1:0]  taking;
+    wire [1:0]  commit;
+
+    // Take the port status a cycle late, and hold a new start off for two
+    // cycles after a commit so that tx_queued has had time to rise.
+    reg  [1:0]  queued_seen;
+    reg  [1:0]  idle_seen;
+    reg  [1:0]  room_seen;
+    reg  [3:0]  commit_hold;
+
+    always @(posedge clk) begin
+        queued_seen <= tx_queued;
+        idle_seen   <= tx_idle;
+        room_seen   <= {tx_space[19:10] >= SPACE_NEEDED, tx_space[9:0] >= SPACE_NEEDED};
+        commit_hold <= rst ? 4'd0 : {commit_hold[1:0], commit};
+    end
+
+    genvar q;
+    generate
+        for (q = 0; q < 2; q = q + 1) begin : gen_start
+            wire [9:0] dirty_count = count[10*q +: 10];
+
+            // An idle port gets one record so the first update leaves at once
+            assign start_ready[q] = ~assembling[q] & ~commit_hold[q] & ~commit_hold[2+q] & ~tx_flush[q]
+                                  & ~flush_busy[q] & ~queued_seen[q] & room_seen[q]
+                                  & (idle_seen[q] | count_nonzero[q]);
+            assign start[q] = start_ready[q] & (|any[16*q +: 16]);
+            assign start_records[4*q +: 4] = idle_seen[q] ? 4'd1
+                                           : (dirty_count >= {6'd0, RECORDS_LIMIT}) ? RECORDS_LIMIT
+                                           : dirty_count[3:0];
+
+            // A port that may start counts as eligible, its dirty bits decide
+            assign eligible[q] = (assembling[q] & (remaining[4*q +: 4] != 4'd0)) | start_ready[q];
+            assign taking[q]   = (assembling[q] & (remaining[4*q +: 4] != 4'd0)) | start[q];
+        end
+    endgenerate
+
+    // picker and read port
+    localparam PICK_WORD    = 3'd0;
+    localparam PICK_READ    = 3'd1;
+    localparam PICK_BIT     = 3'd2;
+    localparam PICK_REQUEST = 3'd3;
+    localparam PICK_WAIT    = 3'd4;
+
+    reg  [2:0]  pick_state;
+    reg  [8:0]  pointer;
+    reg  [8:0]  request_index;
+    wire [1:0]  request_ports;
+    reg  [1:0]  wait_ports;
+
+    reg  [RECORD_BITS-1:0] record;
+    reg  [2:0]  words_left;
+    reg  [1:0]  record_ports;
+
+    // Candidate words are taken a cycle early, from the dirty words, the
+    // eligibility and the words updated then and now. The word being written
+    // this cycle is thus chosen at once. The superset costs one pass when it
+    // guesses wrong, and never moves the pointer past a real candidate.
+    reg  [1:0]  eligible_seen;
+    reg  [15:0] pointer_word;
+    reg  [15:0] earlier;
+    reg  [15:0] earlier_ahead;
+    reg  [15:0] updated_ahead;
+    wire [15:0] candidates = earlier | (updated_word & {16{|eligible_seen}});
+    wire [15:0] word_ahead = earlier_ahead | (updated_word & updated_ahead);
+
+    // Search a doubled vector, the part at or after the pointer first and
+    // all of it again above, so the carry chain finds the next candidate in
+    // circular order.
+    wire [31:0] word_search = {candidates, word_ahead};
+    wire [31:0] word_first = word_search & (~word_search + 32'd1);
+    wire [3:0]  word_index = index16(word_first[31:16] | word_first[15:0]);
+    wire        word_found = |candidates;
+
+    // Read the chosen word. Wrap inside the pointer's word at once when no
+    // other word has a candidate.
+    reg         at_pointer;
+    reg  [1:0]  pick_seen;
+    wire [31:0] bit_ahead = 32'hffffffff << pointer[4:0];
+    // The bits are gated with the registered eligibility, and the exact set
+    // of taking ports is applied when the request is made
+    wire [1:0]  seen_now = pick_seen & ~tx_flush;
+    wire [31:0] bits0 = pick_bits[31:0] & {32{seen_now[0]}};
+    wire [31:0] bits1 = pick_bits[63:32] & {32{seen_now[1]}};
+    wire [15:0] other_words = ((any[15:0] & {16{pick_seen[0]}}) | (any[31:16] & {16{pick_seen[1]}})) & ~pointer_word;
+    wire        single_word = at_pointer & (other_words == 16'd0);
+
+    reg  [31:0] above;
+    reg  [31:0] wrap;
+    reg  [63:0] chosen_bits;
+    reg  [1:0]  pick_ports;
+
+    wire [31:0] bit_first_above = above & (~above + 32'd1);
+    wire [31:0] bit_first_wrap = wrap & (~wrap + 32'd1);
+    wire [31:0] bit_onehot = (above != 32'd0) ? bit_first_above : bit_first_wrap;
+    wire [4:0]  bit_index = index32(bit_onehot);
+    wire        bit_found = |(above | wrap);
+
+    reg  [31:0] chosen;
+    assign request_ports = {|(chosen & chosen_bits[63:32]), |(chosen & chosen_bits[31:0])} & pick_ports;
+
+    // A new read waits until the record register frees up, whatever the
+    // engine's read latency is.
+    wire        shift_ready = words_left <= 3'd1;
+    reg  [3:0]  request_engines;
+    wire [1:0]  request_engine = request_index[8:7];
+    wire        requesting = (pick_state == PICK_REQUEST) & shift_ready;
+    wire [3:0]  rd_req = requesting ? request_engines : 4'd0;
+    wire        granted = requesting & |(rd_grant & request_engines);
+    wire        capture = |(rd_valid & request_engines) & ((pick_state == PICK_WAIT) | granted);
+    wire [1:0]  capture_ports = ((pick_state == PICK_WAIT) ? wait_ports : request_ports) & ~tx_flush;
+
+    // A change reported in the cycle of the read keeps its dirty bits, so
+    // the instrument is read once more rather than possibly missed.
+    wire [6:0]  request_changed_slot = changed_slot[7*request_engine +: 7];
+    wire        change_at_read = changed_valid[request_engine]
+                               & (changed_all[request_engine] | (request_changed_slot == request_index[6:0]));
+
+    assign {e3_rd_req, e2_rd_req, e1_rd_req, e0_rd_req} = rd_req;
+    assign e0_rd_slot = request_index[6:0];
+    assign e1_rd_slot = request_index[6:0];
+    assign e2_rd_slot = request_index[6:0];
+    assign e3_rd_slot = request_index[6:0];
+
+    // Keep the word masks in step with the pointer
+    wire        pointer_miss = (pick_state == PICK_BIT) & ~bit_found & at_pointer;
+    wire [8:0]  pointer_next = (granted & (pick_state == PICK_REQUEST)) ? request_index + 9'd1
+                             : pointer_miss ? {pick_word + 4'd1, 5'd0}
+                             : pointer;
+
+    wire [15:0] ahead_next = rst ? 16'hffff : (16'hffff << pointer_next[8:5]);
+    wire [15:0] dirty_words = ((any[15:0] | updated_word) & {16{eligible[0]}})
+                            | ((any[31:16] | updated_word) & {16{eligible[1]}});
+
+    always @(posedge clk) begin
+        eligible_seen <= eligible;
+        pointer_word  <= rst ? 16'd1 : (16'd1 << pointer_next[8:5]);
+        earlier       <= dirty_words;
+        earlier_ahead <= dirty_words & ahead_next;
+        updated_ahead <= ahead_next & {16{|eligible}};
+
+        if (rst) begin
+            pick_state  <= PICK_WORD;
+            pointer     <= 9'd0;
+            clear_valid <= 1'b0;
+            wait_ports  <= 2'b00;
+            pick_ports  <= 2'b00;
+        end else begin
+            clear_valid <= granted;
+            pick_ports  <= pick_ports & ~tx_flush;
+
+            case (pick_state)
+                PICK_WORD: begin
+                    // Skip while a clear is on its way, its word is read next
+                    if (word_found & ~clear_valid) begin
+                        pick_word  <= word_index;
+                        pick_seen  <= eligible_seen;
+                        at_pointer <= |(candidates & pointer_word);
+                        pick_state <= PICK_READ;
+                    end
+                end
+                PICK_READ: begin
+                    above       <= (bits0 | bits1) & (at_pointer ? bit_ahead : 32'hffffffff);
+                    wrap        <= (bits0 | bits1) & {32{single_word}};
+                    chosen_bits <= {bits1, bits0};
+                    pick_ports  <= taking & ~tx_flush;
+
+                    // Choose again if a port joined after the word was chosen
+                    pick_state  <= ((taking & ~pick_seen) != 2'b00) ? PICK_WORD : PICK_BIT;
+                end
+                PICK_BIT: begin
+                    chosen <= bit_onehot;
+                    if (bit_found) begin
+                        request_index   <= {pick_word, bit_index};
+                        request_engines <= 4'd1 << pick_word[3:2];
+                        pick_state    <= PICK_REQUEST;
+                    end else begin
+                        // Only an empty pointer word moves the pointer, a
+                        // wrong guess elsewhere just chooses again
+                        pointer    <= pointer_next;
+                        pick_state <= PICK_WORD;
+                    end
+                end
+                PICK_REQUEST: begin
+                    if (granted) begin
+                        pointer    <= pointer_next;
+                        wait_ports <= request_ports & ~tx_flush;
+                        pick_state <= capture ? PICK_WORD : PICK_WAIT;
+                    end
+                end
+                default: begin
+                    wait_ports <= wait_ports & ~tx_flush;
+                    if (capture)
+                        pick_state <= PICK_WORD;
+                end
+            endcase
+        end
+
+        clear_slot  <= request_index;
+        clear_ports <= request_ports & ~tx_flush & ~{2{change_at_read}};
+    end
+
+    // record register, shifted out a word per cycle
+    reg [RECORD_BITS-1:0] record_in;
+    always @(*) begin
+        case (request_engine)
+            2'd0: record_in = record_of(1'b0, e0_rd_instr, e0_rd_flags, e0_rd_seq, e0_rd_time,
+                                        e0_rd_bid_price, e0_rd_bid_qty, e0_rd_ask_price, e0_rd_ask_qty);
+            2'd1: record_in = record_of(1'b0, e1_rd_instr, e1_rd_flags, e1_rd_seq, e1_rd_time,
+                                        e1_rd_bid_price, e1_rd_bid_qty, e1_rd_ask_price, e1_rd_ask_qty);
+            2'd2: record_in = record_of(1'b1, e2_rd_instr, e2_rd_flags, e2_rd_seq, e2_rd_time,
+                                        e2_rd_bid_price, e2_rd_bid_qty, e2_rd_ask_price, e2_rd_ask_qty);
+            default: record_in = record_of(1'b1, e3_rd_instr, e3_rd_flags, e3_rd_seq, e3_rd_time,
+                                           e3_rd_bid_price, e3_rd_bid_qty, e3_rd_ask_price, e3_rd_ask_qty);
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            words_left   <= 3'd0;
+            record_ports <= 2'b00;
+        end else if (capture) begin
+            words_left   <= WORDS_LIMIT;
+            record_ports <= capture_ports;
+        end else begin
+            if (words_left != 3'd0)
+                words_left <= words_left - 3'd1;
+            record_ports <= record_ports & ~tx_flush;
+        end
+
+        if (capture)
+            record <= record_in;
+        else
+            record <= record << 128;
+    end
+
+    wire [127:0] record_word = record[RECORD_BITS-1 -: 128];
+    wire         last_word = words_left == 3'd1;
+
+    // histogram bins, a cycle after the capture
+    reg         capture_seen;
+    reg  [1:0]  bin_valid;
+    reg  [11:0] bin;
+    wire [31:0] record_time = record_word[95:64];
+    wire        record_unset = (record_word[95:0] == 96'd0);
+
+    generate
+        for (q = 0; q < 2; q = q + 1) begin : gen_bin
+            // Bins are two time units wide, so the lowest bit of the age is unused
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [31:0] age = sent[32*q +: 32] - record_time;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            // A record newer than its frame's send time falls in bin 0
+            always @(posedge clk)
+                bin[6*q +: 6] <= age[31] ? 6'd0 : (|age[30:7]) ? 6'd63 : age[6:1];
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        capture_seen <= ~rst & capture;
+        bin_valid    <= (capture_seen & ~record_unset & ~rst) ? record_ports : 2'b00;
+    end
+
+    // frames
+
+    generate
+        for (q = 0; q < 2; q = q + 1) begin : gen_frame
+            wire writing_record = (words_left != 3'd0) & record_ports[q];
+            wire record_pending = (pick_state == PICK_WAIT) & wait_ports[q];
+            wire granted_here = granted & request_ports[q] & ~tx_flush[q];
+
+            // Commit with the last word of the last record
+            assign commit[q] = assembling[q] & ~header_due[q] & (remaining[4*q +: 4] == 4'd0)
+                             & ~record_pending & (~writing_record | last_word) & ~tx_flush[q];
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    assembling[q]       <= 1'b0;
+                    header_due[q]       <= 1'b0;
+                    remaining[4*q +: 4] <= 4'd0;
+                    pubseq[64*q +: 64]  <= 64'd0;
+                end else if (tx_flush[q]) begin
+                    assembling[q]       <= 1'b0;
+                    header_due[q]       <= 1'b0;
+                    remaining[4*q +: 4] <= 4'd0;
+                end else begin
+                    header_due[q] <= start[q];
+                    if (start[q]) begin
+                        assembling[q]            <= 1'b1;
+                        remaining[4*q +: 4]      <= start_records[4*q +: 4];
+                        frame_records[4*q +: 4]  <= start_records[4*q +: 4];
+                        frame_length[11*q +: 11] <= length_of(start_records[4*q +: 4]);
+                        sent[32*q +: 32]         <= time_now;
+                        pubseq[64*q +: 64]       <= pubseq[64*q +: 64] + 64'd1;
+                    end else if (granted_here) begin
+                        remaining[4*q +: 4] <= remaining[4*q +: 4] - 4'd1;
+                    end
+                    if (commit[q])
+                        assembling[q] <= 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    wire [1:0] writing = {(words_left != 3'd0) & record_ports[1], (words_left != 3'd0) & record_ports[0]};
+
+    assign p0_tx_write  = (header_due[0] | writing[0]) & ~tx_flush[0];
+    assign p1_tx_write  = (header_due[1] | writing[1]) & ~tx_flush[1];
+    assign p0_tx_word   = header_due[0] ? {8'd0, 4'd0, frame_records[3:0], LEVELS_BYTE, 8'd0,
+                                           sent[31:0], pubseq[63:0]} : record_word;
+    assign p1_tx_word   = header_due[1] ? {8'd1, 4'd0, frame_records[7:4], LEVELS_BYTE, 8'd0,
+                                           sent[63:32], pubseq[127:64]} : record_word;
+    assign p0_tx_commit = commit[0];
+    assign p1_tx_commit = commit[1];
+    assign p0_tx_length = frame_length[10:0];
+    assign p1_tx_length = frame_length[21:11];
+
+    // counters
+    reg [63:0] frames;
+    reg [63:0] records;
+    reg [19:0] dirty_peak;
+    reg [63:0] aborted;
+    reg [63:0] frames_held;
+    reg [63:0] records_held;
+    reg [19:0] dirty_peak_held;
+    reg [63:0] aborted_held;
+
+    generate
+        for (q = 0; q < 2; q = q + 1) begin : gen_count
+            always @(posedge clk) begin
+                if (rst) begin
+                    frames[32*q +: 32]     <= 32'd0;
+                    records[32*q +: 32]    <= 32'd0;
+                    dirty_peak[10*q +: 10] <= 10'd0;
+                    aborted[32*q +: 32]    <= 32'd0;
+                end else begin
+                    if (commit[q])
+                        frames[32*q +: 32] <= frames[32*q +: 32] + 32'd1;
+                    if (capture & capture_ports[q])
+                        records[32*q +: 32] <= records[32*q +: 32] + 32'd1;
+                    if (count[10*q +: 10] > dirty_peak[10*q +: 10])
+                        dirty_peak[10*q +: 10] <= count[10*q +: 10];
+                    if (tx_flush[q] & assembling[q])
+                        aborted[32*q +: 32] <= aborted[32*q +: 32] + 32'd1;
+                end
+
+                if (rst) begin
+                    frames_held[32*q +: 32]     <= 32'd0;
+                    records_held[32*q +: 32]    <= 32'd0;
+                    dirty_peak_held[10*q +: 10] <= 10'd0;
+                    aborted_held[32*q +: 32]    <= 32'd0;
+                end else if (reg_snapshot) begin
+                    frames_held[32*q +: 32]     <= frames[32*q +: 32];
+                    records_held[32*q +: 32]    <= records[32*q +: 32];
+                    dirty_peak_held[10*q +: 10] <= dirty_peak[10*q +: 10];
+                    aborted_held[32*q +: 32]    <= aborted[32*q +: 32];
+                end
+            end
+        end
+    endgenerate
+
+    // histograms
+    reg         histogram_read;
+    reg  [6:0]  histogram_address;
+    wire        histogram_done;
+    wire [31:0] histogram_data;
+
+    latency_histogram histogram (
+        .clk(clk),
+        .rst(rst),
+        .event_valid(bin_valid),
+        .event_bin(bin),
+        .snapshot(reg_snapshot),
+        .read_valid(histogram_read),
+        .read_address(histogram_address),
+        .read_done(histogram_done),
+        .read_data(histogram_data)
+    );
+
+    // register port
+    wire       port_space = reg_addr[15:9] == 7'b0111_000;
+    wire [7:0] offset = reg_addr[7:0];
+    wire       hit_mask = port_space & (offset[7:4] == 4'h0);
+    wire       hit_counter = port_space & (offset[7:2] == 6'b000100);
+    wire       hit_histogram = reg_addr[15:7] == 9'b0111_1000_0;
+
+    localparam ACCESS_NONE      = 3'd0;
+    localparam ACCESS_MASK      = 3'd1;
+    localparam ACCESS_MASK_READ = 3'd2;
+    localparam ACCESS_COUNTER   = 3'd3;
+    localparam ACCESS_HISTOGRAM = 3'd4;
+    localparam ACCESS_IGNORED   = 3'd5;
+
+    reg [2:0] access;
+    reg [1:0] access_wait;
+    reg [2:0] counter_select;
+
+    always @(posedge clk) begin
+        reg_ack   <= 1'b0;
+        reg_rdata <= 32'd0;
+
+        if (rst) begin
+            access         <= ACCESS_NONE;
+            mask_valid     <= 1'b0;
+            histogram_read <= 1'b0;
+        end else begin
+            case (access)
+                ACCESS_NONE: begin
+                    if (reg_valid & (hit_mask | hit_counter | hit_histogram)) begin
+                        mask_port         <= reg_addr[8];
+                        mask_word         <= offset[3:0];
+                        mask_data         <= reg_wdata;
+                        mask_read_address <= {reg_addr[8], offset[3:0]};
+                        counter_select    <= {reg_addr[8], offset[1:0]};
+                        histogram_address <= reg_addr[6:0];
+                        access_wait       <= 2'd2;
+                        if (reg_write & hit_mask) begin
+                            mask_valid <= 1'b1;
+                            access     <= ACCESS_MASK;
+                        end else if (reg_write) begin
+                            access <= ACCESS_IGNORED;
+                        end else if (hit_mask) begin
+                            access <= ACCESS_MASK_READ;
+                        end else if (hit_counter) begin
+                            access <= ACCESS_COUNTER;
+                        end else begin
+                            histogram_read <= 1'b1;
+                            access         <= ACCESS_HISTOGRAM;
+                        end
+                    end
+                end
+                ACCESS_MASK: begin
+                    if (mask_done) begin
+                        mask_valid <= 1'b0;
+                        reg_ack    <= 1'b1;
+                        access     <= ACCESS_NONE;
+                    end
+                end
+                ACCESS_MASK_READ: begin
+                    access_wait <= access_wait - 2'd1;
+                    if (access_wait == 2'd1) begin
+                        reg_ack   <= 1'b1;
+                        reg_rdata <= mask_read_data;
+                        access    <= ACCESS_NONE;
+                    end
+                end
+                ACCESS_COUNTER: begin
+                    reg_ack <= 1'b1;
+                    case (counter_select[1:0])
+                        2'd0: reg_rdata <= frames_held[32*counter_select[2] +: 32];
+                        2'd1: reg_rdata <= records_held[32*counter_select[2] +: 32];
+                        2'd2: reg_rdata <= {22'd0, dirty_peak_held[10*counter_select[2] +: 10]};
+                        default: reg_rdata <= aborted_held[32*counter_select[2] +: 32];
+                    endcase
+                    access <= ACCESS_NONE;
+                end
+                ACCESS_HISTOGRAM: begin
+                    if (histogram_done) begin
+                        histogram_read <= 1'b0;
+                        reg_ack        <= 1'b1;
+                        reg_rdata      <= histogram_data;
+                        access         <= ACCESS_NONE;
+                    end
+                end
+                default: begin
+                    reg_ack <= 1'b1;
+                    access  <= ACCESS_NONE;
+                end
+            endcase
+        end
+    end
+
+endmodule
