@@ -74,6 +74,7 @@ def draw(args):
                          "original": lines[index].strip(), "mutated": mutated.strip(),
                          "check": check, "note": ""})
             print(f"draw: fault {next_id} {path}:{index + 1} {name}")
+            taken.add((path, str(index + 1)))
             next_id += 1
             added += 1
             break
