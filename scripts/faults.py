@@ -125,9 +125,14 @@ def run(args):
         lines = open(row["file"]).read().split("\n")
         index = int(row["line"]) - 1
         if index >= len(lines) or lines[index].strip() != row["original"]:
-            print(f"fault {row['id']}: line {row['file']}:{row['line']} is gone, missed")
-            missed += 1
-            continue
+            # follow a line that only moved
+            found = [i for i, line in enumerate(lines) if line.strip() == row["original"]]
+            if len(found) != 1:
+                print(f"fault {row['id']}: line {row['file']}:{row['line']} is gone, missed")
+                missed += 1
+                continue
+            index = found[0]
+            print(f"fault {row['id']}: line moved to {row['file']}:{index + 1}")
 
         copy = os.path.join(root, row["id"])
         make_copy(copy)
