@@ -29,12 +29,13 @@ done
 # Synthesize
 echo "ooc: synthesizing $top ${PARAMS:-}"
 yosys -q -l "$out/yosys.log" \
-    -p "read_verilog $includes $*; $chparam synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/utilization.txt stat"
+    -p "read_verilog ${READ_FLAGS:-} $includes $*; $chparam synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/utilization.txt stat"
 
 # Place and route
 echo "ooc: placing and routing $top at $freq MHz, seed $seed"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
     --freq "$freq" --placer static --seed "$seed" --threads 1 \
+    ${PREPLACE:+--pre-place "$PREPLACE"} \
     --json "$out/$top.json" --report "$out/report.json" --log "$out/nextpnr.log"
 
 echo "ooc: $top meets $freq MHz with seed $seed"

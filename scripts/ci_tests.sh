@@ -36,14 +36,29 @@ step() {
     total_failed=$((total_failed + failed))
 }
 
+# start synthesis and packing beside the tests, since they take longest
+echo "== synth and pack: started in the background"
+(
+    echo 1 > "$logs/synth.status"
+    echo 1 > "$logs/pack.status"
+    make -s synth > "$logs/synth.out" 2>&1
+    echo $? > "$logs/synth.status"
+    make -s pack > "$logs/pack.out" 2>&1
+    echo $? > "$logs/pack.status"
+) &
+implementation=$!
+
 step lint          make -s lint
 step pins          make -s pins
 step model-test    make -s model-test
 step engine-short  make -s engine-short
 step top-short     make -s top-short
-step synth         make -s synth
-step pack          make -s pack
 step faults        make -s faults
+
+# collect synthesis and packing
+wait "$implementation"
+step synth         bash -c "cat '$logs/synth.out'; exit \$(cat '$logs/synth.status')"
+step pack          bash -c "cat '$logs/pack.out'; exit \$(cat '$logs/pack.status')"
 
 echo "$total_passed passed, $total_failed failed"
 [ "$total_failed" -eq 0 ]
