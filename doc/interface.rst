@@ -7,6 +7,8 @@ table, and every reset is active high. A valid and ready pair transfers in
 each cycle in which both are high. Rules and formats are in the
 *Specification*.
 
+.. include:: interface/top.rst
+
 Book engine
 -----------
 
@@ -121,18 +123,18 @@ The host's register bus reaches each clock domain through its own crossing.
 In the domain, every unit sees the same register port and answers only its
 own addresses. Addresses are 16-bit word addresses and data is 32 bits.
 
-===========  ===  =====  ==================================================
-Port         Dir  Width  Meaning
-===========  ===  =====  ==================================================
-reg_valid    in   1      access request, high for one cycle
-reg_write    in   1      write (1) or read (0)
-reg_addr     in   16     word address
-reg_wdata    in   32     write data
-reg_ack      out  1      access done, exactly one pulse per request of the
-                         unit's own addresses, within 8 cycles
-reg_rdata    out  32     read data, valid with ``reg_ack``, zero otherwise
-reg_snapshot in   1      copy every counter to its holding register
-===========  ===  =====  ==================================================
+============  ===  =====  ==================================================
+Port          Dir  Width  Meaning
+============  ===  =====  ==================================================
+reg_valid     in   1      access request, high for one cycle
+reg_write     in   1      write (1) or read (0)
+reg_addr      in   16     word address
+reg_wdata     in   32     write data
+reg_ack       out  1      access done, exactly one pulse per request of the
+                          unit's own addresses, within 8 cycles
+reg_rdata     out  32     read data, valid with ``reg_ack``, zero otherwise
+reg_snapshot  in   1      copy every counter to its holding register
+============  ===  =====  ==================================================
 
 A counter read returns the holding copy made by the last ``reg_snapshot``,
 so a set of counters read after one snapshot is consistent and never torn.
@@ -189,6 +191,8 @@ rx_reg_*          ...         register port in the rx_clk domain
 tx_reg_*          ...         register port in the tx_clk domain
 ================  ===  =====  =============================================
 
+.. include:: interface/feed_port.rst
+
 Output port
 -----------
 
@@ -209,26 +213,10 @@ rgmii_txd         out  4      TXD pads
 reg_*             ...         register port in the tx_clk domain
 ================  ===  =====  =============================================
 
-Line arbiter and decoder
-------------------------
+.. include:: interface/output_port.rst
 
-Module ``line_arbiter``, parameter ``CHANNEL``, clock ``book_clk``. It reads
-two receive FIFOs (``a_rx_*`` and ``b_rx_*``) and feeds the two engines of its
-channel (``e0_msg_*`` and ``e1_msg_*``, the engine's ``msg_*`` ports). It also
-has a register port in the book domain.
+.. include:: interface/line_arbiter.rst
 
-Snapshot builder
-----------------
+.. include:: interface/snapshot_builder.rst
 
-Module ``snapshot_builder``, clock ``book_clk``. It connects to the four
-engines' ``changed_*`` and ``rd_*`` ports (``e<n>_changed_*``, ``e<n>_rd_*``),
-to the two transmit FIFOs' book-side ports (``p<q>_tx_*``), to the time base
-copy in the book domain (``time_gray``) and to the register port in the book
-domain. It also holds the latency histograms.
-
-Host bridge
------------
-
-Module ``host_bridge``, clock ``usb_clk``. It drives the USB FIFO pins, masters
-the register bus through one crossing per domain, and holds the global
-registers and the two MDIO masters.
+.. include:: interface/host_bridge.rst

@@ -28,24 +28,24 @@ instrument as changed. The snapshot builder marks it dirty for every output
 port that subscribes to it, reads its top levels from the engine, formats
 records into a frame and hands the frame to the output port.
 
-=====================  =====  =========  ====================================
-Unit                   Count  Clock      Contents
-=====================  =====  =========  ====================================
-Feed port              4      rx_clk[n], RGMII in and out, MAC, group filter,
-                              tx_clk     IGMPv2, 8 KB receive FIFO, counters
-Line arbiter, decoder  2      book_clk   A/B arbitration, gap timer,
-                                         instrument map, engine queues
-Book engine            4      book_clk   level tables, stash, occupancy
-                                         bitmap, top-level cache, state
-Snapshot builder       1      book_clk   dirty sets, record and frame
-                                         assembly
-Output port            2      book_clk,  8 KB transmit FIFO, MAC, RGMII out
+=====================  =====  ==========  ====================================
+Unit                   Count  Clock       Contents
+=====================  =====  ==========  ====================================
+Feed port              4      rx_clk[n],  RGMII in and out, MAC, group filter,
+                              tx_clk      IGMPv2, 8 KB receive FIFO, counters
+Line arbiter, decoder  2      book_clk    A/B arbitration, gap timer,
+                                          instrument map, engine queues
+Book engine            4      book_clk    level tables, stash, occupancy
+                                          bitmap, top-level cache, state
+Snapshot builder       1      book_clk    dirty sets, record and frame
+                                          assembly
+Output port            2      book_clk,   8 KB transmit FIFO, MAC, RGMII out
                               tx_clk
-Statistics             1      tx_clk,    time base, latency histograms
+Statistics             1      tx_clk,     time base, latency histograms
                               book_clk
-Host bridge            1      usb_clk    USB FIFO protocol, register bus,
-                                         two MDIO masters
-=====================  =====  =========  ====================================
+Host bridge            1      usb_clk     USB FIFO protocol, register bus,
+                                          two MDIO masters
+=====================  =====  ==========  ====================================
 
 Word and byte order
 -------------------

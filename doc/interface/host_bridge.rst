@@ -10,7 +10,7 @@ masters itself and reaches every other clock domain through its own register
 crossing.
 
 USB FIFO bus
-^^^^^^^^^^^^
+~~~~~~~~~~~~
 
 All bus signals are registered on usb_clk, the CLKOUT of the FIFO chip. The
 bridge reads while RXF# is low. It pulls OE# low one cycle before RD#, and a
@@ -22,7 +22,7 @@ is taken. SIWU# is held high. Between a read and a write there is at least
 one cycle in which neither side drives the data bus.
 
 Commands
-^^^^^^^^
+~~~~~~~~
 
 Every field is big-endian. Addresses are word addresses.
 
@@ -60,7 +60,7 @@ before the first command. A command left incomplete by an earlier session is
 then dropped instead of taking your first bytes as its fields.
 
 Address map
-^^^^^^^^^^^
+~~~~~~~~~~~
 
 The bridge sends each access to one domain by its address. Addresses outside
 these ranges answer 0x02 at once. Inside a range, an address that no unit
@@ -78,7 +78,7 @@ Range                                  Domain
 =====================================  ===========
 
 Register crossings
-^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~
 
 Each of the six other domains (rx_clk[0..3], tx_clk, book_clk) has its own
 crossing, a request toggle from usb_clk and an answer toggle back. The bridge
@@ -116,7 +116,7 @@ not in reset. The endpoint never drives ``reg_snapshot`` and ``reg_valid``
 in the same cycle, and it drives ``reg_snapshot`` first when both are due.
 
 Global registers
-^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~
 
 The global registers answer in the usb_clk domain at 0x0000-0x00FF.
 
@@ -177,7 +177,7 @@ LED  Lit when
 ===  ====================================================================
 
 MDIO masters
-^^^^^^^^^^^^
+~~~~~~~~~~~~
 
 Each MDIO master sends clause 22 frames (32-bit preamble, start, op, PHY
 address, register, turnaround, 16 data bits) with MDC at 2.5 MHz. MDC idles
@@ -203,7 +203,7 @@ of the last read in bits 15:0. A frame takes 64 MDC cycles (25.6 us). Poll
 ``busy`` before reading the data or sending the next command.
 
 Where requests meet
-^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~
 
 * A snapshot write and a counter read. The bridge holds the next access for
   four usb_clk cycles after a snapshot write, so a read that follows the
@@ -224,7 +224,7 @@ Where requests meet
   starts when the response of the first has been queued.
 
 Interface timing
-^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~
 
 The figures marked as assumed are those of an FT232H-class chip in
 synchronous 245 mode and of the board. The release check replaces the

@@ -1,5 +1,5 @@
 Line arbiter and decoder
-========================
+------------------------
 
 Module ``line_arbiter`` serves one channel (parameter ``CHANNEL``) on
 book_clk. It reads line A (feed port 2c) and line B (feed port 2c + 1) from
@@ -12,7 +12,7 @@ FIFO*, *Line arbitration*, *Decoder*). This page gives what you see at its
 ports and registers.
 
 Ports
------
+~~~~~
 
 ===========================  ===  =====  =====================================
 Port                         Dir  Width  Meaning
@@ -31,10 +31,10 @@ is never asserted while ``rst`` or ``rx_flush`` is high, and ``msg_valid``
 is low while ``rst`` is high.
 
 Normal operation
-----------------
+~~~~~~~~~~~~~~~~
 
 Reading packets
-~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^
 
 Each line has its own reader. As soon as a frame is committed it takes the
 descriptor and the packet header into registers, which leaves the first
@@ -65,7 +65,7 @@ applies at a time. When both heads are usable, the one with the lower seq is
 applied, line A on a tie.
 
 Messages
-~~~~~~~~
+^^^^^^^^
 
 The applying line hands over one message word per cycle. Every message from
 ``expect`` onward advances ``expect`` by one when it is read, whatever its
@@ -98,7 +98,7 @@ they do not use, and decoded feed messages carry the feed's fields as
 received.
 
 Latency and rate
-~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^
 
 With both queues empty and nothing to skip, ``msg_valid`` rises 7 cycles
 after the first cycle in which ``rx_valid`` is high with the descriptor at
@@ -110,7 +110,7 @@ message per cycle, so it is never the limit for an engine that takes
 took 8,733 cycles.
 
 Registers
----------
+~~~~~~~~~
 
 The registers of channel *c* start at word address 0x2000 + 0x100 c. Every
 access is acknowledged 3 cycles after the ``reg_valid`` cycle. A request
@@ -148,7 +148,7 @@ Bit    Status field     Meaning
 =====  ===============  ======================================================
 
 Counters
-~~~~~~~~
+^^^^^^^^
 
 Every counter is 32 bits wide and wraps. A read returns the holding copy made
 by the last ``reg_snapshot``, which holds every counter and ``expect`` as
@@ -185,7 +185,7 @@ previous copy is complete is taken when it is, and a read in between returns
 the previous copy.
 
 Instrument map and window bases
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The map of channel *c* is at 0x4000 + 0x1000 c, one word per feed ID. The
 window bases of engines 2c and 2c + 1 are at 0x6000 + 0x80 e, one word per
@@ -209,7 +209,7 @@ must write every map entry and base again after it, once ``map_clearing``
 reads zero.
 
 Host writes
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 A map write queues up to two map messages (``msg_type`` 4):
 
@@ -237,10 +237,10 @@ If an engine may be stalled for long, for example during its reset sweep,
 poll ``host_pending`` rather than sending more than 17 writes.
 
 Special cases
--------------
+~~~~~~~~~~~~~
 
 Gaps
-~~~~
+^^^^
 
 The arbiter waits while every line that is up holds a packet ahead at its
 head. A line that is up but has no packet at its head is waited for, because
@@ -259,7 +259,7 @@ it, so it reaches the engines' inputs 3 cycles later if both queues have
 room.
 
 Lines
-~~~~~
+^^^^^
 
 A line is up while ``rx_link`` is high and a packet has been taken from it
 within ``line_timeout`` cycles. Losing link also clears that record, so the
@@ -271,7 +271,7 @@ before it lost link or fell silent are used, but it is never waited for. A
 packet taken from a line that has link brings it back up.
 
 Start-up and restart
-~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^
 
 After reset the arbiter is unsynchronized. The first well-formed packet it
 takes declares a gap, sets the session and ``expect`` to the packet's seq
@@ -282,7 +282,7 @@ either line, line A first. The current session becomes the previous one and
 the packet is adopted as at start-up.
 
 FIFO flush
-~~~~~~~~~~
+^^^^^^^^^^
 
 ``rx_flush`` returns the line's reader to its idle state at once. If that line
 was applying a packet, the rest of the packet is abandoned, the messages
@@ -291,7 +291,7 @@ after the last one read. No decision is made in a cycle in which either line
 flushes.
 
 Where requests meet
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ==========================================  =====================================
 Case                                        Outcome

@@ -1,5 +1,5 @@
 Snapshot builder
-================
+----------------
 
 Module ``snapshot_builder`` (book_clk, parameter ``LEVELS``, 5 or 6) turns the
 engines' change reports into publication frames for the two output ports. It
@@ -14,7 +14,7 @@ Instrument slot *s* (0 to 511) is engine ``s / 128``, engine slot
 ``s % 128``. Engine *e* belongs to channel ``e / 2``.
 
 Ports
------
+~~~~~
 
 =====================  ===  =====  ==============================================
 Port                   Dir  Width  Meaning
@@ -34,7 +34,7 @@ All four ``e<n>_rd_slot`` carry the same value. Only the ``e<n>_rd_req`` of
 the engine being read is high.
 
 Sizes
------
+~~~~~
 
 =========================  =================================  ================
 Store                      Organization                       Resource
@@ -53,7 +53,7 @@ A record is ``16 x (1 + LEVELS)`` bytes (96 or 112), a frame holds up to 14
 or 13 of them, so a full frame is 85 or 92 words of 16 bytes.
 
 Dirty sets
-----------
+~~~~~~~~~~
 
 An engine's change report sets the instrument's dirty bit in every port whose
 mask has it. ``changed_all`` does this for all 128 slots of the engine, one
@@ -75,7 +75,7 @@ Each port also keeps the number of its dirty bits, two cycles behind the dirty
 set. Its highest value since reset is the ``DIRTY_PEAK`` counter.
 
 Frames
-------
+~~~~~~
 
 A port starts a frame when all of these hold:
 
@@ -107,7 +107,7 @@ leaves room:
 * ``chan`` is the engine number divided by two.
 
 Reads
------
+~~~~~
 
 The builder reads one record at a time. It takes the first dirty instrument
 at or after a rotating pointer, over the union of the ports that are
@@ -124,7 +124,7 @@ raised only when the record register is free in the cycle of a possible
 ``rd_valid``, so the engine's read latency needs no parameter.
 
 Latency
--------
+~~~~~~~
 
 With the engine's read latency of 5 cycles, a change report on a port with
 nothing queued or being sent leads to the commit of a one-record frame 15
@@ -150,7 +150,7 @@ the commit 27 cycles after the report. The *Specification*'s budget for this
 step is 26 cycles.
 
 Latency histograms
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Each port has a histogram of 64 bins. Every record that a port takes is
 counted in the port's histogram, with its age taken as the frame's ``sent``
@@ -162,25 +162,25 @@ after the frame started. A record whose ``lastseq`` and ``rxtime`` are both
 zero is not counted, since its instrument has seen no feed message.
 
 Registers
----------
+~~~~~~~~~
 
 The registers of port *q* start at word address 0x7000 + 0x100 *q*, and the
 histograms sit at 0x7800 to 0x787F. An access to any other address in these
 ranges gets no acknowledge. No register answers while the book domain is in
 reset.
 
-======  =============  ======  =====  ==========================================
-Offset  Name           Access  Reset  Meaning
-======  =============  ======  =====  ==========================================
-0x00    ``MASK0``      RW      0      bit *i* of ``MASKw`` subscribes slot
-...                                   32w + i
-0x0F    ``MASK15``     RW      0
-0x10    ``FRAMES``     RO      0      frames committed
-0x11    ``RECORDS``    RO      0      records taken, including those of frames
-                                      later aborted
-0x12    ``DIRTY_PEAK`` RO      0      bits 9:0, highest number of dirty bits
-0x13    ``ABORTED``    RO      0      frames aborted by a transmit flush
-======  =============  ======  =====  ==========================================
+======  ==============  ======  =====  ==========================================
+Offset  Name            Access  Reset  Meaning
+======  ==============  ======  =====  ==========================================
+0x00    ``MASK0``       RW      0      bit *i* of ``MASKw`` subscribes slot
+...                                    32w + i
+0x0F    ``MASK15``      RW      0
+0x10    ``FRAMES``      RO      0      frames committed
+0x11    ``RECORDS``     RO      0      records taken, including those of frames
+                                       later aborted
+0x12    ``DIRTY_PEAK``  RO      0      bits 9:0, highest number of dirty bits
+0x13    ``ABORTED``     RO      0      frames aborted by a transmit flush
+======  ==============  ======  =====  ==========================================
 
 ============================  ==========  ======  =====================================
 Address                       Name        Access  Meaning
@@ -202,7 +202,7 @@ which has not moved. A snapshot in the same cycle as an increment includes
 the increment.
 
 Mask writes
------------
+~~~~~~~~~~~
 
 A mask write replaces the word and sets the dirty bits of the slots it adds.
 Bits it removes from the mask leave any dirty bit in place, so an instrument
@@ -210,7 +210,7 @@ removed while dirty is published once more. A frame's count therefore never
 exceeds the dirty bits that its port can still read.
 
 Transmit flush
---------------
+~~~~~~~~~~~~~~
 
 A ``tx_flush`` pulse aborts the port's frame at once. From the flush cycle on,
 the builder writes nothing into that port and gives no commit, and
@@ -224,7 +224,7 @@ and counted, at least 20 cycles after the pulse, and the output port reports
 space again. A second flush during the load restarts it.
 
 Where requests meet
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 =========================================  ==========================================
 Requests                                   Outcome
@@ -256,7 +256,7 @@ loading the same port                      yet loaded then takes the new mask.
 =========================================  ==========================================
 
 Reset
------
+~~~~~
 
 A book-domain reset clears the masks and dirty sets (one word per cycle while
 ``rst`` is high, which is why it must last 16 cycles), the counters and their

@@ -46,7 +46,7 @@ the status display, the USB strobes are high, and the card drives neither
 ``usb_d`` nor MDIO until it uses them.
 
 Card module
-^^^^^^^^^^^
+~~~~~~~~~~~
 
 ``card`` has the same ports as ``top`` with these differences, so that a
 testbench can drive it without PLL or pad models:
@@ -72,7 +72,7 @@ domain leaves reset 16 cycles of its own clock later. The USB FIFO inputs
 must idle high (``usb_rxf_n``, ``usb_txe_n``) until the FIFO model is ready.
 
 Time base registers
-^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~
 
 The time base counts tx_clk cycles in 64 bits from the end of its reset. It
 answers in the tx_clk domain at 0x0100. Writes are acknowledged and ignored.
@@ -88,7 +88,7 @@ Address  Name              Access  Meaning
 =======  ================  ======  =========================================
 
 Engine counter registers
-^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The counters of engine *e* answer in the book_clk domain at 0x3000 + 0x40 e.
 Each read returns the holding copy made by the last ``reg_snapshot``, except
