@@ -128,17 +128,6 @@ module book_engine #(
         endcase
     endfunction
 
-    function [53:0] pick54;
-        input [215:0] v;
-        input [1:0]   s;
-        case (s)
-            2'd0:    pick54 = v[53:0];
-            2'd1:    pick54 = v[107:54];
-            2'd2:    pick54 = v[161:108];
-            default: pick54 = v[215:162];
-        endcase
-    endfunction
-
     // view retirement counts in the current pass, {current, previous}
     function [9:0] retire_view;
         input [10:0] record;
@@ -190,6 +179,18 @@ module book_engine #(
             group_scan = {|any, 6'd0};
             for (g = 0; g < 8; g = g + 1)
                 group_scan[5:0] = group_scan[5:0] | ({6{top[g]}} & {g[2:0], position[3*g +: 3]});
+        end
+    endfunction
+
+    // encode a one-hot stash match
+    function [3:0] encode16;
+        input [15:0] v;
+        integer e;
+        begin
+            encode16 = 4'd0;
+            for (e = 0; e < 16; e = e + 1)
+                if (v[e])
+                    encode16 = encode16 | e[3:0];
         end
     endfunction
 
@@ -251,10 +252,12 @@ module book_engine #(
     // stash entries, index 8 * side + entry
     reg  [15:0]  stash_valid /* verilator public_flat_rw */;
     reg  [255:0] stash_key   /* verilator public_flat_rw */;
-    reg  [511:0] stash_qty   /* verilator public_flat_rw */;
+    (* ram_style = "distributed" *) reg [31:0] stash_qty [0:15] /* verilator public_flat_rw */;
 
-    // A stash entry always carries its slot's current epoch, because a clear drops it
-    reg  [79:0]  stash_epoch;
+    // A second copy of each stash key, with its epoch, serves the drain reads. A stash entry
+    // always carries its slot's current epoch, because a clear drops it.
+    (* ram_style = "distributed" *) reg [20:0] stash_info_bid [0:7];
+    (* ram_style = "distributed" *) reg [20:0] stash_info_ask [0:7];
 
     reg          pass;
     reg  [8:0]   scrub_index;
@@ -319,7 +322,7 @@ module book_engine #(
 
     reg  [71:0]  port_index;
     reg  [7:0]   port_write;
-    reg  [107:0] write_entry;
+    reg  [53:0]  write_entry;
     wire [431:0] level_out;
 
     // drain move of cycle 0, applied at the RAM pins
@@ -333,8 +336,8 @@ module book_engine #(
     // write data of a side carries the drain entry in that cycle.
     wire [7:0]   pin_write = (port_write & ~{8{step[0]}}) | pin_drain;
     reg  [71:0]  pin_index;
-    wire [107:0] pin_entry = {(step[0] & drain_armed[1]) ? drain_entry_word[107:54] : write_entry[107:54],
-                              (step[0] & drain_armed[0]) ? drain_entry_word[53:0]   : write_entry[53:0]};
+    wire [107:0] pin_entry = {(step[0] & drain_armed[1]) ? drain_entry_word[107:54] : write_entry,
+                              (step[0] & drain_armed[0]) ? drain_entry_word[53:0]   : write_entry};
 
     always @* begin : pin_select
         integer k;
@@ -410,7 +413,6 @@ module book_engine #(
 
     reg  [31:0] base_value;
     reg  [32:0] difference;
-    reg  [15:0] stale_groups;
     reg  [15:0] rebuild_groups;
     reg         stale_now;
     reg         rebuild_now;
@@ -431,7 +433,6 @@ module book_engine #(
             base_value <= base_price[msg_slot];
         if (step[0]) begin
             difference        <= {m_price[31], m_price} - {base_value[31], base_value};
-            stale_groups      <= flag_groups(stale, m_slot[2:0]);
             rebuild_groups    <= flag_groups(rebuild, m_slot[2:0]);
             fifth             <= tail_read[8:0];
             scan_word         <= m_side ? ~tail_read[8:6] : tail_read[8:6];
@@ -440,9 +441,10 @@ module book_engine #(
             scan_summary_bits <= m_side ? reverse8(summary_read) : summary_read;
         end
         if (step[1]) begin
-            stale_now   <= stale_groups[m_slot[6:3]];
+            // The offer lookup of cycle 0 has read the stale flags of m_slot
+            stale_now   <= lookup_stale[m_slot[6:3]];
             rebuild_now <= rebuild_groups[m_slot[6:3]];
-            clear_op    <= is_base | is_map | (is_begin & stale_groups[m_slot[6:3]]);
+            clear_op    <= is_base | is_map | (is_begin & lookup_stale[m_slot[6:3]]);
         end
     end
 
@@ -501,13 +503,17 @@ module book_engine #(
     // stash search on the message side
     wire [7:0]  side_stash_valid = m_side ? stash_valid[15:8] : stash_valid[7:0];
 
+    // One compare serves the message key in cycle 1 and the successor in cycle 6. Its tick is
+    // registered, so the compare does not start behind the window subtraction.
     reg  [15:0] stash_match_now;
-    reg  [15:0] successor_match_now;
+    reg  [15:0] stash_slot_equal;
+    reg  [8:0]  search_tick;
     always @* begin : stash_search
         integer i;
         for (i = 0; i < 16; i = i + 1) begin
-            stash_match_now[i]     = stash_valid[i] & (i[3] == m_side) & (stash_key[16*i +: 16] == key);
-            successor_match_now[i] = stash_valid[i] & (i[3] == m_side) & (stash_key[16*i +: 16] == successor_key);
+            stash_slot_equal[i] = (stash_key[16*i + 9 +: 7] == m_slot);
+            stash_match_now[i]  = stash_valid[i] & (i[3] == m_side) & stash_slot_equal[i]
+                                & (stash_key[16*i +: 9] == search_tick);
         end
     end
 
@@ -525,12 +531,21 @@ module book_engine #(
     reg         next_any;
     reg  [63:0] scan_mask;
 
+    // set every bit below the scan position
+    reg  [63:0] scan_below;
+    always @* begin : scan_thermometer
+        integer j;
+        for (j = 0; j < 64; j = j + 1)
+            scan_below[j] = (j[5:3] < scan_position[5:3])
+                          | ((j[5:3] == scan_position[5:3]) & (j[2:0] < scan_position[2:0]));
+    end
+
     always @(posedge clk) begin
         if (step[1]) begin
             stash_match     <= stash_match_now;
             next_word       <= next_word_now;
             next_any        <= |scan_summary;
-            scan_mask       <= (64'd1 << scan_position) - 64'd1;
+            scan_mask       <= scan_below;
         end
         if (step[2]) begin
             level_op     <= applied & in_window;
@@ -559,8 +574,10 @@ module book_engine #(
         end
     end
 
-    wire [15:0] drain_key_now0 = stash_key[{1'b0, drain_entry[2:0], 4'd0} +: 16];
-    wire [15:0] drain_key_now1 = stash_key[{1'b1, drain_entry[5:3], 4'd0} +: 16];
+    wire [20:0] drain_info0 = stash_info_bid[drain_entry[2:0]];
+    wire [20:0] drain_info1 = stash_info_ask[drain_entry[5:3]];
+    wire [15:0] drain_key_now0 = drain_info0[15:0];
+    wire [15:0] drain_key_now1 = drain_info1[15:0];
 
     always @(posedge clk) begin
         if (step[1]) begin
@@ -570,7 +587,7 @@ module book_engine #(
         if (step[2]) begin
             drain_key0  <= drain_key_now0;
             drain_key1  <= drain_key_now1;
-            drain_epoch <= {stash_epoch[5*{1'b1, drain_entry[5:3]} +: 5], stash_epoch[5*{1'b0, drain_entry[2:0]} +: 5]};
+            drain_epoch <= {drain_info1[20:16], drain_info0[20:16]};
         end
     end
 
@@ -581,6 +598,7 @@ module book_engine #(
     reg  [103:0] scrub_entry;
     reg  [103:0] drain_entry_data;
     reg  [63:0]  tick_word;
+    reg          tick_word_live;
     reg  [63:0]  fifth_word_bits;
     reg  [63:0]  next_word_bits;
     reg  [31:0]  fifth_groups;
@@ -596,14 +614,15 @@ module book_engine #(
         if (step[3] | step[8])
             message_data <= side_out;
         if (step[3]) begin
-            fifth_word_bits <= side_bitmap_a & scan_mask & {64{summary[fifth_word]}};
+            fifth_word_bits <= side_bitmap_a & scan_mask;
             next_word_bits  <= side_bitmap_b & {64{next_any}};
         end
         if (step[4]) begin
-            tick_word        <= bitmap_out_a & {64{summary[tick[8:6]]}};
+            tick_word        <= bitmap_out_a;
+            tick_word_live   <= summary[tick[8:6]];
             row              <= cache_out;
             for (i = 0; i < 8; i = i + 1) begin
-                fifth_groups[i]          <= |fifth_word_bits[8*i +: 8];
+                fifth_groups[i]          <= summary[fifth_word] & (|fifth_word_bits[8*i +: 8]);
                 fifth_groups[8+3*i +: 3] <= highest8(fifth_word_bits[8*i +: 8]);
                 next_groups[i]           <= |next_word_bits[8*i +: 8];
                 next_groups[8+3*i +: 3]  <= highest8(next_word_bits[8*i +: 8]);
@@ -643,9 +662,19 @@ module book_engine #(
     wire [1:0] side_victim = victim_counter[2*m_side +: 2];
     wire [3:0] victim_select = 4'd1 << side_victim;
 
+    // One bank select serves the victim in cycle 5 and the successor quantity in cycle 10. The
+    // successor's bank is registered first, to keep its compare off the victim's paths.
     // verilator lint_off UNUSEDSIGNAL
     // The victim is live, so its valid bit is not needed
-    wire [53:0] victim_entry = pick54(message_data, side_victim);
+    reg  [53:0] bank_entry;
+    reg  [3:0]  successor_bank;
+    wire [3:0]  bank_choice = step[10] ? successor_bank : victim_select;
+    always @* begin : bank_select
+        integer i;
+        bank_entry = 54'd0;
+        for (i = 0; i < 4; i = i + 1)
+            bank_entry = bank_entry | ({54{bank_choice[i]}} & message_data[54*i +: 54]);
+    end
     // verilator lint_on UNUSEDSIGNAL
 
     wire decide_insert   = level_op & ~found & ~qty_zero;
@@ -661,7 +690,8 @@ module book_engine #(
     reg op_displace;
     reg op_fail;
     reg op_missing;
-    reg [15:0] stash_update;
+    reg        stash_update;
+    reg [3:0]  stash_update_entry;
     reg [15:0] stash_release;
     reg op_bitmap;
 
@@ -704,13 +734,21 @@ module book_engine #(
     wire [5:0] scan_pick = fifth_scan[6] ? fifth_scan[5:0] : next_scan_result[5:0];
     wire [8:0] successor_tick_now = {fifth_scan[6] ? fifth_word : next_word, m_side ? ~scan_pick : scan_pick};
 
+    // load the search tick for cycles 1 and 6
+    always @(posedge clk)
+        if (step[0])
+            search_tick <= m_price[8:0] - base_value[8:0];
+        else if (step[5])
+            search_tick <= successor_tick_now;
+
     // bitmap update
     reg  [63:0] tick_bit;
     always @(posedge clk)
         if (step[1])
             tick_bit <= 64'd1 << tick[5:0];
-    wire [63:0] set_word = tick_word | tick_bit;
-    wire [63:0] clear_word = tick_word & ~tick_bit;
+    wire [63:0] live_word = tick_word & {64{tick_word_live}};
+    wire [63:0] set_word = live_word | tick_bit;
+    wire [63:0] clear_word = live_word & ~tick_bit;
     reg         word_left;
     reg  [7:0]  summary_new;
     always @* begin
@@ -745,7 +783,8 @@ module book_engine #(
             op_displace  <= decide_displace;
             op_fail      <= decide_fail;
             op_missing   <= level_op & ~found & qty_zero;
-            stash_update  <= {16{level_op & ~qty_zero}} & stash_match;
+            stash_update  <= level_op & ~qty_zero & stash_hit;
+            stash_update_entry <= encode16(stash_match);
             stash_release <= {16{level_op &  qty_zero}} & stash_match;
             op_bitmap    <= decide_empty | decide_displace | (level_op & found & qty_zero);
 
@@ -753,9 +792,9 @@ module book_engine #(
             write6_select <= decide_select;
 
             victim_bank  <= side_victim;
-            victim_key   <= victim_entry[47:32];
-            victim_qty   <= victim_entry[31:0];
-            victim_epoch <= victim_entry[52:48];
+            victim_key   <= bank_entry[47:32];
+            victim_qty   <= bank_entry[31:0];
+            victim_epoch <= bank_entry[52:48];
 
             op_placed       <= decide_empty | decide_displace;
             op_found        <= level_op & found;
@@ -767,7 +806,7 @@ module book_engine #(
             successor_tick <= successor_tick_now;
             successor_any  <= fifth_scan[6] | next_scan_result[6];
 
-            word_left <= |clear_word;
+            word_left <= tick_word_live & (|(tick_word & ~tick_bit));
         end
 
     // load the shared key a cycle ahead
@@ -775,67 +814,75 @@ module book_engine #(
         if (step[2])
             shared_key <= drain_key_now0;
         else if (step[5])
-            shared_key <= qty_zero ? {m_slot, successor_tick_now} : victim_entry[47:32];
+            shared_key <= qty_zero ? {m_slot, successor_tick_now} : bank_entry[47:32];
 
     // ------------------------------------------------------------------
     // New cache row in cycle 7
 
     reg [ROW_BITS-1:0] row_new;
-    always @* begin : row_assembly
+
+    // Choose each level of the new row in cycle 6. The picks are zero outside cycle 7 and for a
+    // clear, so row_new is zero there too and needs no gate at the write register.
+    reg [LEVELS-1:0] pick_new;
+    reg [LEVELS-1:0] pick_above;
+    reg [LEVELS-1:0] pick_below;
+    reg [LEVELS-1:0] pick_keep;
+    reg [2:0]        count_new;
+
+    always @(posedge clk) begin : row_picks
         integer i;
-        row_new = row;
+        reg insert;
+        reg remove;
+        reg first;
         for (i = 0; i < LEVELS; i = i + 1) begin
-            if (row_insert) begin
-                if (!row_better[i]) begin
-                    if (i == 0 || row_better[(i == 0) ? 0 : i-1])
-                        row_new[41*i +: 41] = {tick, m_qty};
-                    else
-                        row_new[41*i +: 41] = row[41*((i == 0) ? 0 : i-1) +: 41];
-                end
-            end else if (row_delete) begin
-                if (!row_better[i])
-                    row_new[41*i +: 41] = (i == LAST) ? 41'd0 : row[41*((i == LAST) ? LAST : i+1) +: 41];
-            end else if (row_update) begin
-                if (row_equal[i])
-                    row_new[41*i +: 32] = m_qty;
-            end
+            insert = op_placed & ~row_better[LAST] & ~row_better[i];
+            remove = op_found & qty_zero & (|row_equal) & ~row_better[i];
+            first  = (i == 0) || row_better[(i == 0) ? 0 : i-1];
+            pick_new[i]   <= step[6] & ((insert & first) | (op_found & ~qty_zero & row_equal[i]));
+            pick_above[i] <= step[6] & insert & ~first;
+            pick_below[i] <= step[6] & remove & (i != LAST);
+            pick_keep[i]  <= step[6] & ~clear_op & ~insert & ~remove & ~(op_found & ~qty_zero & row_equal[i]);
         end
-        if (row_insert && row[COUNT_LSB +: 3] != FULL_COUNT)
-            row_new[COUNT_LSB +: 3] = row[COUNT_LSB +: 3] + 3'd1;
-        if (row_delete)
-            row_new[COUNT_LSB +: 3] = row[COUNT_LSB +: 3] - 3'd1;
+        if (step[6])
+            count_new <= clear_op ? 3'd0
+                       : (op_placed & ~row_better[LAST] & (row[COUNT_LSB +: 3] != FULL_COUNT)) ? row[COUNT_LSB +: 3] + 3'd1
+                       : (op_found & qty_zero & (|row_equal)) ? row[COUNT_LSB +: 3] - 3'd1
+                       : row[COUNT_LSB +: 3];
+        else
+            count_new <= 3'd0;
     end
 
-    reg [ROW_BITS-1:0] row_kept;
-    always @(posedge clk)
-        if (step[7])
-            row_kept <= row_new;
+    always @* begin : row_assembly
+        integer i;
+        for (i = 0; i < LEVELS; i = i + 1)
+            row_new[41*i +: 41] = ({41{pick_new[i]}}   & {tick, m_qty})
+                                | ({41{pick_above[i]}} & row[41*((i == 0) ? 0 : i-1) +: 41])
+                                | ({41{pick_below[i]}} & row[41*((i == LAST) ? LAST : i+1) +: 41])
+                                | ({41{pick_keep[i]}}  & row[41*i +: 41]);
+        row_new[COUNT_LSB +: 3] = count_new;
+    end
 
     // ------------------------------------------------------------------
     // Victim target and successor quantity
 
     reg [3:0]  alternate_empty;
-    reg [15:0] successor_stash_match;
+    reg        successor_stash_any;
+    reg [3:0]  successor_stash_entry;
     reg        successor_stash_hit;
     reg [31:0] successor_stash_qty;
 
-    // One-hot stash quantity read, shared by the successor (cycle 7) and the two drains (cycles 8 and 9)
-    wire [15:0] stash_read_select = ({16{step[7]}} & successor_stash_match)
-                                  | ({16{step[8]}} & ({8'd0, 8'd1} << drain_entry[2:0]))
-                                  | ({16{step[9]}} & ({8'd1, 8'd0} << drain_entry[5:3]));
-    reg  [31:0] stash_read_qty;
-    always @* begin : stash_read
-        integer i;
-        stash_read_qty = 32'd0;
-        for (i = 0; i < 16; i = i + 1)
-            stash_read_qty = stash_read_qty | ({32{stash_read_select[i]}} & stash_qty[32*i +: 32]);
-    end
+    // read the successor (cycle 7) and the two drains (cycles 8 and 9)
+    wire [3:0]  stash_read_entry = step[7] ? successor_stash_entry
+                                 : step[8] ? {1'b0, drain_entry[2:0]} : {1'b1, drain_entry[5:3]};
+    wire [31:0] stash_read_qty = stash_qty[stash_read_entry];
 
     always @(posedge clk) begin
-        if (step[6])
-            successor_stash_match <= successor_match_now;
+        if (step[6]) begin
+            successor_stash_any   <= |stash_match_now;
+            successor_stash_entry <= encode16(stash_match_now);
+        end
         if (step[7]) begin
-            successor_stash_hit <= |successor_stash_match;
+            successor_stash_hit <= successor_stash_any;
             successor_stash_qty <= stash_read_qty;
         end
     end
@@ -853,35 +900,25 @@ module book_engine #(
     wire [7:0] side_free = ~side_stash_valid;
     wire [2:0] lowest_free = 3'd7 - highest8(reverse8(side_free));
 
-    // successor quantity from the banks or the stash, chosen in cycle 9
+    // successor quantity from the banks or the stash, matched in cycle 9
     reg  [3:0]   successor_match;
-    reg  [31:0]  successor_bank_qty;
     always @* begin : successor_test
         integer i;
-        successor_bank_qty = 32'd0;
-        for (i = 0; i < 4; i = i + 1) begin
+        for (i = 0; i < 4; i = i + 1)
             successor_match[i] = message_data[54*i + 53] & (message_data[54*i + 48 +: 5] == m_epoch)
                                & (message_data[54*i + 32 +: 16] == successor_key);
-            successor_bank_qty = successor_bank_qty | ({32{successor_match[i]}} & message_data[54*i +: 32]);
-        end
     end
 
-    reg  [31:0]  successor_qty;
     reg          successor_found;
     always @(posedge clk)
         if (step[9]) begin
-            successor_qty   <= (|successor_match) ? successor_bank_qty : successor_stash_qty;
+            successor_bank  <= successor_match;
             successor_found <= (|successor_match) | successor_stash_hit;
         end
+    wire [31:0]  successor_qty = (|successor_bank) ? bank_entry[31:0] : successor_stash_qty;
 
-    reg [ROW_BITS-1:0] row_final;
-    always @* begin
-        row_final = row_kept;
-        if (successor_any && successor_found) begin
-            row_final[41*LAST +: 41]  = {successor_tick, successor_qty};
-            row_final[COUNT_LSB +: 3] = FULL_COUNT;
-        end
-    end
+    // fill the last level from the successor
+    wire successor_fill = successor_any & successor_found;
 
     reg       victim_stash;
     reg [2:0] victim_free;
@@ -895,8 +932,24 @@ module book_engine #(
             victim_occupancy <= popcount8(side_stash_valid) + 4'd1;
         end
 
-    // One write bus feeds every stash quantity, for the update of cycle 6 and the victim of cycle 11
+    // One write port serves the update of cycle 6 and the victim of cycle 11
     reg [31:0] stash_write_qty;
+    wire [3:0] stash_write_entry = step[11] ? {victim_side, victim_free} : stash_update_entry;
+    wire       stash_write = (step[6] & stash_update) | (step[11] & victim_stash);
+
+    always @(posedge clk)
+        if (stash_write)
+            stash_qty[stash_write_entry] <= stash_write_qty;
+
+    // copy the victim's key and epoch for the drains
+    always @(posedge clk)
+        if (step[11] & victim_stash) begin
+            if (victim_side)
+                stash_info_ask[victim_free] <= {victim_epoch, victim_key};
+            else
+                stash_info_bid[victim_free] <= {victim_epoch, victim_key};
+        end
+
     always @(posedge clk)
         if (step[5])
             stash_write_qty <= m_qty;
@@ -981,7 +1034,7 @@ module book_engine #(
     genvar g;
     generate
         for (g = 0; g < 16; g = g + 1) begin : drop
-            assign stash_dropped[g] = clear_op & stash_valid[g] & (stash_key[16*g + 9 +: 7] == m_slot);
+            assign stash_dropped[g] = clear_op & stash_valid[g] & stash_slot_equal[g];
         end
     endgenerate
     wire [15:0] stash_freed = stash_dropped | stash_release;
@@ -992,26 +1045,27 @@ module book_engine #(
     wire idle_read_load  = idle & (idle_phase == 4'd2);
     wire idle_write_load = idle & scrub_pipe[3];
 
+    reg [35:0] own_index;
+    always @* begin : message_side_index
+        integer b;
+        for (b = 0; b < 4; b = b + 1)
+            own_index[9*b +: 9] = ({9{step[1]}}  & message_hash[9*b +: 9])
+                                | ({9{step[5]}}  & message_index[9*b +: 9])
+                                | ({9{step[6]}}  & shared_hash[9*b +: 9])
+                                | ({9{step[10]}} & alternate_index[9*b +: 9]);
+    end
+
     always @(posedge clk) begin : port_schedule
         integer k;
         reg       own;
-        reg [8:0] next_index;
-        reg       load;
         for (k = 0; k < 8; k = k + 1) begin
             own = (m_side == k[2]);
-            next_index = ({9{sweep_load}}                      & sweep_next)
-                       | ({9{step[1] & own}}                   & message_hash[9*k[1:0] +: 9])
-                       | ({9{step[2] | idle_read_load}}        & scrub_index)
-                       | ({9{step[3] & ~k[2]}}                 & shared_hash[9*k[1:0] +: 9])
-                       | ({9{step[3] &  k[2]}}                 & drain_hash1[9*k[1:0] +: 9])
-                       | ({9{step[5] & own}}                   & message_index[9*k[1:0] +: 9])
-                       | ({9{step[6] & own}}                   & shared_hash[9*k[1:0] +: 9])
-                       | ({9{step[7] | idle_write_load}}       & scrub_index)
-                       | ({9{step[10] & own}}                  & alternate_index[9*k[1:0] +: 9]);
-            load = sweep_load | ((step[1] | step[5] | step[6] | step[10]) & own)
-                 | step[2] | step[3] | step[7] | idle_read_load | idle_write_load;
-            if (load)
-                port_index[9*k +: 9] <= next_index;
+            if ((step[1] | step[5] | step[6] | step[10]) & own)
+                port_index[9*k +: 9] <= own_index[9*k[1:0] +: 9];
+            else if (step[3])
+                port_index[9*k +: 9] <= k[2] ? drain_hash1[9*k[1:0] +: 9] : shared_hash[9*k[1:0] +: 9];
+            else if (sweep_load | step[2] | step[7] | idle_read_load | idle_write_load)
+                port_index[9*k +: 9] <= sweep_load ? sweep_next : scrub_index;
             port_write[k] <= sweep_load
                            | (step[5] & own & decide_select[k[1:0]])
                            | ((step[7] | idle_write_load) & scrub_invalid[k]
@@ -1020,19 +1074,14 @@ module book_engine #(
         end
     end
 
-    always @(posedge clk) begin : entry_schedule
-        integer k;
-        reg own;
-        for (k = 0; k < 2; k = k + 1) begin
-            own = (m_side == k[0]);
-            if (sweep_load | step[7] | idle_write_load)
-                write_entry[54*k +: 54] <= 54'd0;
-            else if (step[5] & own)
-                write_entry[54*k +: 54] <= new_entry;
-            else if (step[10] & own)
-                write_entry[54*k +: 54] <= {1'b1, victim_epoch, victim_key, victim_qty};
-        end
-    end
+    // Only the message side writes from this word, so both sides share it
+    always @(posedge clk)
+        if (sweep_load | step[7] | idle_write_load)
+            write_entry <= 54'd0;
+        else if (step[5])
+            write_entry <= new_entry;
+        else if (step[10])
+            write_entry <= {1'b1, victim_epoch, victim_key, victim_qty};
 
     // ------------------------------------------------------------------
     // Epoch lookup addresses
@@ -1088,22 +1137,38 @@ module book_engine #(
     // Space grants by four cycles, because a record holds its state and row registers until its last stage.
     assign rd_grant = rd_req & free & ~rst & ~read_stage[0] & ~read_stage[1] & ~read_stage[2];
 
-    wire [140:0] state_new = is_map  ? {state_row[140:109], m_instr, state_row[95:0]}
-                           : is_base ? {m_price, state_row[108:0]}
-                           :           {state_row[140:96], m_seq, m_time};
+    // Pick the state row fields one cycle ahead of their load in cycle 6 or 8
+    reg [2:0] state_take;
+    reg [2:0] state_keep;
+    always @(posedge clk) begin
+        state_take <= {3{(step[5] & ~clear_op) | (step[7] & clear_op)}} & {is_base, is_map, is_feed};
+        state_keep <= {3{(step[5] & ~clear_op) | (step[7] & clear_op)}} & ~{is_base, is_map, is_feed};
+    end
+
+    wire [140:0] state_new = {({32{state_take[2]}} & m_price)         | ({32{state_keep[2]}} & state_row[140:109]),
+                              ({13{state_take[1]}} & m_instr)         | ({13{state_keep[1]}} & state_row[108:96]),
+                              ({96{state_take[0]}} & {m_seq, m_time}) | ({96{state_keep[0]}} & state_row[95:0])};
+
+    // A clear writes both level rows in cycles 6 and 7 and its state row in cycle 8. Any other
+    // message writes its state row in cycle 6, so the level row stays in cache_data from cycle 7
+    // until the successor fills its last level in cycle 10.
+    wire state_early = step[6] & ~clear_op;
+    wire state_late  = step[8] & clear_op;
 
     always @(posedge clk) begin
-        cache_write <= sweep_load | (step[6] & clear_op)
+        cache_write <= sweep_load | (step[6] & (clear_op | is_feed))
                      | (step[7] & (clear_op | ((row_insert | row_update | row_delete) & ~need_successor)))
-                     | (step[8] & (is_feed | is_map | is_base)) | (step[10] & need_successor);
-        if (sweep_load | step[6] | step[7] | step[8] | step[10]) begin
-            cache_write_addr <= ({9{sweep_load}}        & sweep_next)
-                              | ({9{step[6]}}            & {2'b00, m_slot})
-                              | ({9{step[7] | step[10]}} & {1'b0, m_side | clear_op, m_slot})
-                              | ({9{step[8]}}            & {2'b10, m_slot});
-            cache_data <= ({ROW_BITS{step[7] & ~clear_op}} & row_new)
-                        | ({ROW_BITS{step[8]}}             & {{(ROW_BITS-141){1'b0}}, state_new})
-                        | ({ROW_BITS{step[10]}}            & row_final);
+                     | state_late | (step[10] & need_successor);
+        if (sweep_load | step[6] | step[7] | state_late | step[10])
+            cache_write_addr <= ({9{sweep_load}}             & sweep_next)
+                              | ({9{step[6] & clear_op}}     & {2'b00, m_slot})
+                              | ({9{state_early | state_late}} & {2'b10, m_slot})
+                              | ({9{step[7] | step[10]}}     & {1'b0, m_side | clear_op, m_slot});
+        if (sweep_load | step[6] | step[7] | state_late)
+            cache_data <= row_new | {{(ROW_BITS-141){1'b0}}, state_new};
+        else if (step[10] & successor_fill) begin
+            cache_data[41*LAST +: 41]  <= {successor_tick, successor_qty};
+            cache_data[COUNT_LSB +: 3] <= FULL_COUNT;
         end
 
         if (rd_grant | read_stage[0] | read_stage[1] | step[2] | step[3])
@@ -1116,13 +1181,19 @@ module book_engine #(
 
     // builder record, state row then bid and ask rows
     wire [31:0] read_base = read_state[140:109];
+    reg  [22:0] read_base_next;
     reg  [32*LEVELS-1:0] read_price;
     reg  [32*LEVELS-1:0] read_qty;
+
+    // Pass the row quantities through unmasked, because a level beyond the count is always zero in the row.
     always @* begin : record_levels
         integer i;
+        reg [9:0] low;
         for (i = 0; i < LEVELS; i = i + 1) begin
-            read_price[32*i +: 32] = (i < read_row[COUNT_LSB +: 3]) ? read_base + {23'd0, read_row[41*i + 32 +: 9]} : 32'd0;
-            read_qty[32*i +: 32]   = (i < read_row[COUNT_LSB +: 3]) ? read_row[41*i +: 32] : 32'd0;
+            low = {1'b0, read_base[8:0]} + {1'b0, read_row[41*i + 32 +: 9]};
+            read_price[32*i +: 32] = (i < read_row[COUNT_LSB +: 3])
+                                   ? {low[9] ? read_base_next : read_base[31:9], low[8:0]} : 32'd0;
+            read_qty[32*i +: 32]   = read_row[41*i +: 32];
         end
     end
 
@@ -1141,6 +1212,8 @@ module book_engine #(
             read_stale <= read_stale_groups[read_slot[6:3]];
         if (read_stage[1])
             read_state <= cache_out[140:0];
+        if (read_stage[2])
+            read_base_next <= read_base[31:9] + 23'd1;
         if (read_stage[2] | read_stage[3])
             read_row <= cache_out;
         if (read_stage[3]) begin
@@ -1169,7 +1242,8 @@ module book_engine #(
             retire_record <= retire[scrub_pipe[3] ? scrub_index[6:0] : m_slot];
     wire [9:0]  retire_now = retire_view(retire_record, pass);
     wire [11:0] tail_new = {row_new[COUNT_LSB +: 3], row_new[41*LAST + 32 +: 9]};
-    wire [11:0] tail_final = {row_final[COUNT_LSB +: 3], row_final[41*LAST + 32 +: 9]};
+    wire [11:0] tail_final = successor_fill ? {FULL_COUNT, successor_tick}
+                           : {cache_data[COUNT_LSB +: 3], cache_data[41*LAST + 32 +: 9]};
 
     always @(posedge clk) begin
         if (sweep_lut) begin
@@ -1228,6 +1302,7 @@ module book_engine #(
 
     wire        error_now = window_error | op_fail | op_missing;
     wire        stale_new = error_now | clear_op | (is_end ? (stale_now & ~rebuild_now) : stale_now);
+    wire        rebuild_new = ~(error_now | is_base | is_map) & (clear_op | (~is_end & rebuild_now));
     wire [11:0] step_next = take ? 12'd1 : {step[10:0], 1'b0};
     wire        ready_next = ready | (sweeping & sweep_last);
     reg  [7:0]  message_cycles;
@@ -1356,26 +1431,16 @@ module book_engine #(
             // apply the message to stash, flags and counters
             if (step[6]) begin
                 stash_valid <= stash_valid & ~stash_freed;
-                for (k = 0; k < 16; k = k + 1)
-                    if (stash_update[k])
-                        stash_qty[32*k +: 32] <= stash_write_qty;
                 for (k = 0; k < 2; k = k + 1)
                     if (drain_pick[k] & stash_freed[{k[0], drain_entry[3*k +: 3]}])
                         drain_cancel[k] <= 1'b1;
 
-                if (is_gap) begin
-                    stale   <= {128{1'b1}};
-                    rebuild <= 128'd0;
-                end else if (error_now | is_base | is_map) begin
-                    stale[m_slot]   <= 1'b1;
-                    rebuild[m_slot] <= 1'b0;
-                end else if (clear_op) begin
-                    rebuild[m_slot] <= 1'b1;
-                end else if (is_end) begin
-                    if (rebuild_now)
-                        stale[m_slot] <= 1'b0;
-                    rebuild[m_slot] <= 1'b0;
-                end
+                // Write the slot's flags even when they keep their value, so every flag shares one data bit
+                for (k = 0; k < 128; k = k + 1)
+                    if (is_gap | (m_slot == k[6:0])) begin
+                        stale[k]   <= is_gap | stale_new;
+                        rebuild[k] <= ~is_gap & rebuild_new;
+                    end
 
                 if (op_displace)
                     victim_counter[2*m_side +: 2] <= side_victim + 2'd1;
@@ -1416,10 +1481,10 @@ module book_engine #(
             // place the victim in the stash
             if (step[11]) begin
                 if (victim_stash) begin
-                    stash_valid[{victim_side, victim_free}]           <= 1'b1;
-                    stash_key[{victim_side, victim_free, 4'd0} +: 16] <= victim_key;
-                    stash_epoch[5*{victim_side, victim_free} +: 5]    <= victim_epoch;
-                    stash_qty[{victim_side, victim_free, 5'd0} +: 32] <= stash_write_qty;
+                    stash_valid[{victim_side, victim_free}] <= 1'b1;
+                    for (k = 0; k < 16; k = k + 1)
+                        if ({victim_side, victim_free} == k[3:0])
+                            stash_key[16*k +: 16] <= victim_key;
                     if ({4'd0, victim_occupancy} > stat_stash_peak)
                         stat_stash_peak <= {4'd0, victim_occupancy};
                 end

@@ -279,3 +279,119 @@ setup      0.00   7.93  epoch_addr
 Hold time is not reported by nextpnr-ecp5 out of context, so it is unchecked here. Paths from the engine's input ports are not timed out of context. The deepest of them are `msg_slot` into the base LUT RAM and the take (about five LUT levels), `msg_type` and `msg_slot` into the compare with the registered epoch-wait check, and `rd_slot` into the cache read address. Inside the card these start at the decoder queue and the builder, so the full place and route must time them. Only two seeds were run, and no run used the engine's floorplan region.
 
 The logic is 1.5 to 1.9 times the requirement's estimate of 6,000 LUTs per engine. Yosys counts 9,150 LUT4, and nextpnr packs them with the LUT RAM and carry chains into 11,418 TRELLIS_COMB. Four engines would take about 45,700 TRELLIS_COMB of the device's 83,640, against 24,000 in the estimate. Estimated from the structure of the logic, the largest parts are the stash in registers with its searches (about 1,400 LUT4), the cache row update and the record's price adders (about 1,500), the stale and rebuild flags with their split selects (about 800), the LUT RAM read selects (about 900) and the level table port schedule (about 800).
+
+## Area
+
+The r10 engine packed into 11,418 TRELLIS_COMB, so four engines took 55% of the device against the requirement's estimate of 6,000 LUTs each. The area steps a1 to a8 below bring it to 8,158 TRELLIS_COMB at LEVELS=5 and 8,411 at LEVELS=6. The ports, the 12-cycle schedule and the block RAM count (26 and 27 DP16KD) are unchanged. Every step passed the short engine testbench at LEVELS=5 before it was timed, and a7 and a8 passed the short and the full form at both sizes.
+
+To find the area, every LUT4 and carry of the Yosys netlist was shared out among the flip-flops and RAM ports that its output reaches, and the shares were summed by register name. Note that nextpnr counts six TRELLIS_COMB for each TRELLIS_DPR16X4 (four RAM LUTs and two for the write port), so the 256 LUT RAMs of r10 cost 1,536 TRELLIS_COMB, while a flip-flop costs none. In r10 the largest shares were the cache write register with the row update (889), the stash quantities (788), the port indexes with their hashers (419), the 16:1 reads of the stash quantities (about 600), the stale and rebuild flags with their 128:1 selects (about 560) and the record adders and masks (about 480).
+
+### Changes
+
+In a1 the stash quantities moved from 512 flip-flops into a 16 x 32 LUT RAM (8 DPR16X4). Its write port takes the update of cycle 6 and the victim of cycle 11, and its read port serves the successor in cycle 7 and the two drains in cycles 8 and 9. The victim write of `stash_key` used a variable part-select, which Yosys built as a shifter in front of every bit, so each entry now has its own enable. This step alone removed 1,356 TRELLIS_COMB.
+
+In a2 one compare serves the stash search of cycle 1 and the successor search of cycle 6, and one 4:1 bank select serves the victim and the successor quantity. Each record price is a 9-bit add, and the upper 23 bits of the base are incremented once per read. The record quantities are no longer masked by the count, because a level beyond the count is always zero in a cache row. The scan mask is built as a thermometer code, and both sides share one table write word.
+
+In a3 a message other than a clear writes its state row in cycle 6, so `cache_data` keeps the new level row from cycle 7 until the successor fills its last level in cycle 10. The `row_kept` copy and its select are gone. The message side loads one index per bank into the port registers, and the drains read stash keys and epochs from a LUT RAM copy per side instead of two 8:1 selects.
+
+In a4 the new row is built from one-hot picks per level registered in cycle 6, and the state row fields from picks registered a cycle before their load. The stale and rebuild flags are written through a per-slot enable with one shared data bit each, so the slot of every message is rewritten with its new or unchanged flags. The message takes its stale flags from the offer lookup, which reads `stale` for the same slot in cycle 0, and one 128:1 select is gone. The summary bit now gates the bitmap words after their registers. a5 changed comments and names only.
+
+a4 met 120 MHz on both seeds, but seed 1 kept only 0.31 ns of slack on the shared stash compare. The compare took its tick straight from the window subtraction and ended in the entry encoder.
+
+```
+clk-to-q   0.40   0.40  difference
+routing    2.47   2.87  count_new
+logic      0.18   3.05  stash_match_now
+routing    0.88   3.92  drain_pick
+logic      0.18   4.10  stash_match_now
+routing    0.54   4.64  stash_match_now
+logic      0.18   4.82  stash_match_now
+routing    0.76   5.58  stash_match_now
+logic      0.18   5.76  stash_match_now
+routing    0.76   6.52  stash_match_now[11]
+logic      0.18   6.70  successor_stash_entry
+routing    0.45   7.16  successor_stash_entry
+logic      0.18   7.34  successor_stash_entry
+routing    0.40   7.73  successor_stash_entry
+setup      0.29   8.02  successor_stash_entry
+1.76 ns logic, 6.26 ns routing
+```
+
+For a6 the search tick is a register, loaded in cycle 0 from its own 9-bit subtraction and in cycle 5 with the successor. Seed 2 of a6 then kept only 0.22 ns of slack, on the shared bank select. The path ran from `message_data` through the successor compare and the bank select into `shared_key`, which only the victim uses. Functionally the successor only uses the select in cycle 9, but the timer sees the whole path.
+
+```
+clk-to-q   0.40   0.40  message_data
+routing    1.10   1.50  message_data[46]
+logic      0.18   1.68  match
+routing    0.45   2.13  match
+logic      0.18   2.31  match
+routing    0.88   3.19  live
+logic      0.18   3.37  decide_select
+routing    1.55   4.91  decide_select
+logic      0.18   5.09  decide_select
+routing    1.54   6.64  bank_entry
+logic      0.18   6.82  bank_entry
+routing    0.31   7.13  bank_entry
+logic      0.18   7.31  bank_entry
+routing    0.51   7.82  bank_entry[44]
+logic      0.18   8.00  successor_tick_now
+routing    0.12   8.11  successor_tick_now
+setup      0.00   8.11  shared_key
+1.65 ns logic, 6.46 ns routing
+```
+
+For a7 the successor's bank is registered in cycle 9, and the bank select and the quantity choice move to cycle 10, where the row fill takes them. `message_data` still holds the successor's candidates there. On every seed and size of a7 the worst path is again a block RAM read into `epoch_addr`, as in r7 to r10, with at least 0.46 ns of slack. The least is seed 1 at LEVELS=5.
+
+```
+clk-to-q   4.10   4.10  ask_pair1.mem.0.2
+routing    1.55   5.64  level_out[420]
+logic      0.18   5.82  epoch_addr
+routing    0.32   6.15  epoch_addr
+logic      0.18   6.33  epoch_addr
+routing    1.25   7.57  epoch_addr
+logic      0.18   7.75  epoch_addr
+routing    0.12   7.87  epoch_addr
+setup      0.00   7.87  epoch_addr
+4.64 ns logic, 3.23 ns routing
+```
+
+a7 did not elaborate in Icarus, which the card's four-state check uses. The write of the drains' LUT RAM named `victim_stash` above its declaration, which Verilator and Yosys accept and Icarus rejects. a8 moves that block below the declaration and changes nothing else. ABC maps the result slightly differently, and the worst path of every seed and size is again the block RAM read into `epoch_addr`, with at least 0.48 ns of slack (seed 2 at LEVELS=6).
+
+### Results
+
+| Step | RTL state | TRELLIS_COMB | LUT4 | FF | DPR16X4 | DP16KD | Seed 1 (MHz) | Seed 2 (MHz) | Testbench |
+|---|---|---|---|---|---|---|---|---|---|
+| r10 | 2dd56611 | 11,418 | 9,150 | 5,536 | 256 | 26 | 130.24 | 134.21 | short |
+| a1 | e97386c6 | 10,062 | 7,750 | 5,002 | 264 | 26 | 128.49 | 125.80 | short |
+| a2 | 263efe33 | 9,323 | 7,159 | 4,969 | 264 | 26 | not run | not run | short |
+| a3 | 7f9e0289 | 8,927 | 6,691 | 4,684 | 276 | 26 | 128.50 | 124.75 | short |
+| a4 | 60e8ccd9 | 8,243 | 6,019 | 4,696 | 276 | 26 | 124.72 | 129.53 | short |
+| a4, LEVELS=6 | 60e8ccd9 | 8,409 | 6,159 | 4,954 | 276 | 27 | not run | not run | short |
+| a5 | f2b07230 | 8,171 | 5,947 | 4,696 | 276 | 26 | not run | not run | short |
+| a6 | 11509ae8 | 8,141 | 5,917 | 4,705 | 276 | 26 | 131.41 | 123.23 | short |
+| a6, LEVELS=6 | 11509ae8 | 8,371 | 6,121 | 4,963 | 276 | 27 | 127.08 | 126.41 | short |
+| a7 | 93ac0286 | 8,175 | 5,951 | 4,677 | 276 | 26 | 127.06 | 128.40 | full |
+| a7, LEVELS=6 | 93ac0286 | 8,459 | 6,209 | 4,935 | 276 | 27 | 135.61 | 127.73 | full |
+| a8 | 26926aaf | 8,158 | 5,934 | 4,677 | 276 | 26 | 132.68 | 130.98 | full |
+| a8, LEVELS=6 | 26926aaf | 8,411 | 6,161 | 4,935 | 276 | 27 | 132.49 | 127.40 | full |
+
+Every timed run passed at 120 MHz. The figures of timed runs come from flow/ooc.sh. Rows without an Fmax come from the same Yosys command and `nextpnr-ecp5 --pack-only`, which packs without placing. The two can differ by up to about 70 TRELLIS_COMB for one RTL state, because ABC does not map identical logic identically when the file paths differ (a4 packed into 8,171 that way). The hash header is 3da3e0b7 for every step. The files `a8_seed1_nextpnr.txt`, `a8_seed2_nextpnr.txt`, `a8_levels6_seed1_nextpnr.txt`, `a8_levels6_seed2_nextpnr.txt`, `a8_yosys_cells.txt` and `a8_levels6_yosys_cells.txt` beside this record hold the report lines of a8, run from `rtl/engine`.
+
+| State | SHA-256 |
+|---|---|
+| a1 RTL | e97386c6e5146d04fcce722c9a9db0f38ffc01444ec215804c549368b386bf1f |
+| a2 RTL | 263efe33f3629ebc0e7ff7f12e158d40f944396f570d6122d81363c19ff56aad |
+| a3 RTL | 7f9e0289b6cce7ca34d3eae9f4fa991f5f385152fcb24fe57c699eef7810983c |
+| a4 RTL | 60e8ccd9166731a8644b7f7017736bf5b3a36d9cd6de127ef76879d4ecda00ca |
+| a5 RTL | f2b0723073715fd7b5ed711bd7e72f3674458808da06893f61e7e0bda5bedf1a |
+| a6 RTL | 11509ae81ef68dd07632fdeae8983ca831130f61bdea1fb7f84afb36935f92a8 |
+| a7 RTL | 93ac028600ec9008db29ddd29054c0bebb7edba3a48d484d21c3d0b6940ef119 |
+| a8 RTL, final | 26926aafdeb4a94a5f0ca8008362590d745f252beebfa923734f64205f81e5c7 |
+
+Two faults were planted in copies of a7 to show that the testbench sees the new logic. With the last level of a deleted row kept instead of zeroed, the short form failed six cases on records that showed a quantity beyond the count. With the rebuild flag kept at a snapshot end, it failed three cases on placement. The builder's record now relies on the zero levels beyond the count.
+
+### Not checked
+
+The whole card was not synthesized or placed again. At 8,158 TRELLIS_COMB per engine the four engines would pack into about 13,000 fewer TRELLIS_COMB than with r10, but this is arithmetic and not a run. The card's four-state Icarus check did run on a8 and passed. Hold time, the input port paths and the engine's floorplan region stay unchecked out of context, as for r10. Steps a2 and a5 were not timed, and a1 to a3 were not built at LEVELS=6. The full form of the testbench ran on a7 and a8 only, with seed 1.
+
+The largest remaining parts of a8 are the cache write register with the row update (about 790 LUT4), the port indexes with the three hashers (about 400), the level table side select (about 200), the base price read (about 190) and the LUT RAMs themselves (1,656 TRELLIS_COMB). A drain could share the shared hasher with one more cycle of the bank read, and the retirement record's second LUT RAM copy could give way to per-slot blocked flags. Neither was tried.
