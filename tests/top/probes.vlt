@@ -1,0 +1,11 @@
+`verilator_config
+
+// card signals that the testbench reads directly
+public_flat_rd -module "card" -var "line_level"
+public_flat_rd -module "card" -var "rx_reset"
+public_flat_rd -module "card" -var "tx_reset"
+public_flat_rd -module "card" -var "book_reset"
+public_flat_rd -module "card" -var "usb_reset"
+public_flat_rd -module "card" -var "rx_reg_valid"
+public_flat_rd -module "card" -var "tx_reg_valid"
+public_flat_rd -module "card" -var "book_reg_valid"

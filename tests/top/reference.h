@@ -1,0 +1,171 @@
+// Model-side expectations of the published records
+#pragma once
+
+#include <cstdint>
+#include <memory>
+#include <string>
+#include <unordered_map>
+#include <vector>
+
+#include "arbiter_model.h"
+#include "engine_model.h"
+#include "formats.h"
+
+namespace top {
+
+using lob::PublicationRecord;
+
+// The feed ID field of a record. A slot with no feed ID is sent as 0xFFFF.
+inline uint16_t record_instr(uint16_t engine_instr) {
+    return (engine_instr & 0x1000) ? uint16_t(engine_instr & 0xfff) : uint16_t(0xffff);
+}
+
+inline PublicationRecord expected_record(const lob::EngineRecord& state, unsigned channel, int levels) {
+    PublicationRecord record = lob::build_record(state, channel, levels);
+    record.instr = record_instr(state.instr);
+    record.rxtime = 0;
+    return record;
+}
+
+inline std::string record_text(const PublicationRecord& record) {
+    char text[200];
+    std::snprintf(text, sizeof text, "chan %u instr %u flags %u lastseq %llu rxtime %u", record.channel, record.instr,
+                  record.flags, (unsigned long long)record.lastseq, record.rxtime);
+    std::string out = text;
+    for (int side = 0; side < 2; ++side) {
+        out += side == 0 ? " bid" : " ask";
+        for (int level = 0; level < record.levels; ++level) {
+            int32_t price = side == 0 ? record.bid_price[level] : record.ask_price[level];
+            uint32_t qty = side == 0 ? record.bid_qty[level] : record.ask_qty[level];
+            std::snprintf(text, sizeof text, " %d:%u", price, qty);
+            out += text;
+        }
+    }
+    return out;
+}
+
+// Runs the arbiter and engine models on what the card was given and keeps,
+// for every (channel, feed ID, lastseq), each state the slot showed while
+// its lastseq had that value. Host writes and gaps leave lastseq alone, so a
+// key can hold several states, and conflation may publish any of them.
+class Reference {
+public:
+    explicit Reference(int levels) : levels_(levels) {
+        for (unsigned channel = 0; channel < 2; ++channel) {
+            lob::ArbiterConfig config;
+            config.channel = channel;
+            // Read faster than the card, so that the model is never behind it.
+            config.message_ns = 40;
+            config.word_ns = 5;
+            arbiters_[channel] = std::make_unique<lob::ArbiterModel>(config);
+        }
+        for (auto& engine : engines_) engine = std::make_unique<lob::EngineModel>(levels);
+        reset_book(0);
+    }
+
+    int levels() const { return levels_; }
+    lob::ArbiterModel& arbiter(unsigned channel) { return *arbiters_[channel]; }
+    lob::EngineModel& engine(unsigned index) { return *engines_[index]; }
+    uint64_t now() const { return arbiters_[0]->now(); }
+
+    void reset_book(uint64_t time_ns) {
+        for (auto& arbiter : arbiters_) arbiter->reset(time_ns);
+        for (unsigned index = 0; index < 4; ++index) {
+            engines_[index]->reset();
+            for (unsigned slot = 0; slot < 128; ++slot) remember(index, slot);
+        }
+    }
+
+    void packet(uint64_t time_ns, unsigned channel, int line, const std::vector<uint8_t>& payload, uint32_t rxtime) {
+        sync(time_ns);
+        arbiters_[channel]->packet(time_ns, line, payload, rxtime);
+        drain(channel);
+    }
+
+    void link(uint64_t time_ns, unsigned channel, int line, bool up) {
+        sync(time_ns);
+        arbiters_[channel]->link(time_ns, line, up);
+        drain(channel);
+    }
+
+    void flush(uint64_t time_ns, unsigned channel, int line) {
+        sync(time_ns);
+        arbiters_[channel]->flush(time_ns, line);
+        drain(channel);
+    }
+
+    void write_map(uint64_t time_ns, unsigned channel, unsigned instr, bool valid, unsigned engine, unsigned slot) {
+        sync(time_ns);
+        arbiters_[channel]->write_map(time_ns, instr, valid, engine, slot);
+        drain(channel);
+    }
+
+    void write_base(uint64_t time_ns, unsigned engine, unsigned slot, int32_t base) {
+        sync(time_ns);
+        arbiters_[engine / 2]->write_base(time_ns, engine & 1, slot, base);
+        drain(engine / 2);
+    }
+
+    void sync(uint64_t time_ns) {
+        for (unsigned channel = 0; channel < 2; ++channel) {
+            if (time_ns > arbiters_[channel]->now()) arbiters_[channel]->run_until(time_ns);
+            drain(channel);
+        }
+    }
+
+    // Check a received record. Returns an empty string when it matches.
+    std::string check(const PublicationRecord& received) const {
+        PublicationRecord copy = received;
+        copy.rxtime = 0;
+        auto found = accepted_.find(key(received.channel, received.instr, received.lastseq));
+        if (found == accepted_.end())
+            return "no model state has instrument " + std::to_string(received.instr) + " at lastseq " +
+                   std::to_string(received.lastseq);
+        for (const PublicationRecord& state : found->second)
+            if (state == copy) return "";
+        return "model at that lastseq: " + record_text(found->second.back());
+    }
+
+    PublicationRecord current(unsigned engine, unsigned slot) const {
+        return expected_record(engines_[engine]->record(slot), engine / 2, levels_);
+    }
+
+    uint64_t messages(unsigned engine) const { return applied_[engine]; }
+
+private:
+    static uint64_t key(unsigned channel, uint16_t instr, uint64_t seq) {
+        return seq << 17 | uint64_t(channel & 1) << 16 | instr;
+    }
+
+    void remember(unsigned engine, unsigned slot) {
+        PublicationRecord state = current(engine, slot);
+        auto& list = accepted_[key(state.channel, state.instr, state.lastseq)];
+        if (list.empty() || !(list.back() == state)) list.push_back(state);
+    }
+
+    void drain(unsigned channel) {
+        lob::ArbiterModel& arbiter = *arbiters_[channel];
+        for (int side = 0; side < 2; ++side) {
+            unsigned engine = channel * 2 + unsigned(side);
+            const auto& output = arbiter.output(side);
+            for (const lob::QueuedMessage& queued : output) {
+                engines_[engine]->apply(queued.message);
+                applied_[engine]++;
+                if (queued.message.type == lob::kGap) {
+                    for (unsigned slot = 0; slot < 128; ++slot) remember(engine, slot);
+                } else {
+                    remember(engine, queued.message.slot & 127);
+                }
+            }
+        }
+        arbiter.clear_output();
+    }
+
+    int levels_;
+    std::unique_ptr<lob::ArbiterModel> arbiters_[2];
+    std::unique_ptr<lob::EngineModel> engines_[4];
+    uint64_t applied_[4] = {};
+    std::unordered_map<uint64_t, std::vector<PublicationRecord>> accepted_;
+};
+
+}  // namespace top

@@ -1,0 +1,1140 @@
+// Card top-level testbench
+
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <functional>
+#include <map>
+#include <string>
+#include <vector>
+
+#include "bench.h"
+
+namespace {
+
+using top::Bench;
+using top::Options;
+using top::Traffic;
+
+struct Case {
+    const char* name;
+    bool needs_probes;
+    void (*body)(Bench& bench, const Options& options);
+};
+
+// traffic time of a case in ns
+double traffic_ns(const Options& options, double short_ns, double full_ns) {
+    return options.full ? full_ns : short_ns;
+}
+
+// Power up and map every instrument. The short form keeps three instruments
+// per engine four levels deep, the full form eight, eight deep.
+void start_card(Bench& bench, const Options& options, unsigned extra = 0) {
+    unsigned per_engine = (options.full ? 8 : 3) + extra;
+    unsigned depth = options.full ? 8 : 4;
+    bench.add_instruments(per_engine);
+    for (unsigned channel = 0; channel < 2; ++channel) bench.publisher(channel).settings().depth = depth;
+    bench.note("powering up");
+    bench.power_up();
+    bench.configure();
+}
+
+// Traffic with the usual faults: losses, damaged and duplicated frames,
+// runts, frames for other groups, line B 1.5 us behind and some stalls.
+void run_traffic(Bench& bench, unsigned channel, double interval_ns, unsigned count_max) {
+    Traffic& traffic = bench.traffic(channel);
+    traffic.mode = Traffic::kRunning;
+    traffic.interval_ns = interval_ns;
+    traffic.count_min = 1;
+    traffic.count_max = count_max;
+    traffic.skew_ns[1] = 1500;
+    traffic.stall = 0.02;
+    for (int line = 0; line < 2; ++line) {
+        traffic.loss[line] = 0.02;
+        traffic.bad_fcs[line] = 0.02;
+        traffic.rx_error[line] = 0.01;
+        traffic.duplicate[line] = 0.02;
+        traffic.runt[line] = 0.02;
+        traffic.foreign[line] = 0.02;
+    }
+}
+
+// Turn the random losses and damage of a channel off around an event that
+// drops frames of one line, so that the other line still carries them all.
+void quiet_faults(Bench& bench, unsigned channel) {
+    Traffic& traffic = bench.traffic(channel);
+    for (int line = 0; line < 2; ++line) {
+        traffic.loss[line] = 0;
+        traffic.bad_fcs[line] = 0;
+        traffic.rx_error[line] = 0;
+    }
+    bench.run_ns(20000);
+}
+
+void restore_faults(Bench& bench, unsigned channel) {
+    Traffic& traffic = bench.traffic(channel);
+    for (int line = 0; line < 2; ++line) {
+        traffic.loss[line] = 0.02;
+        traffic.bad_fcs[line] = 0.02;
+        traffic.rx_error[line] = 0.01;
+    }
+}
+
+// Run until the channel's publisher has finished n more snapshot cycles.
+bool wait_cycles(Bench& bench, unsigned channel, unsigned cycles, double timeout_ns) {
+    uint64_t target = bench.publisher(channel).cycles() + cycles;
+    return bench.run_until([&] { return bench.publisher(channel).cycles() >= target; }, timeout_ns);
+}
+
+// Finish the snapshot block in progress and leave only heartbeats.
+void pause_traffic(Bench& bench, unsigned channel) {
+    bench.traffic(channel).mode = Traffic::kHeartbeats;
+    if (bench.publisher(channel).in_block()) bench.send_packet(channel, bench.publisher(channel).flush_block());
+}
+
+// Compare the arbiter counters with the model's.
+void check_arbiters(Bench& bench) {
+    for (unsigned channel = 0; channel < 2; ++channel) {
+        std::vector<uint32_t> counters = bench.arbiter_counters(channel);
+        const lob::ArbiterCounters& model = bench.reference().arbiter(channel).counters();
+        bench.expect(counters[top::kGaps - 0x10] == model.gaps, "Line arbitration, Gaps",
+                     "channel %u counted %u gaps, the model %llu", channel, counters[top::kGaps - 0x10],
+                     (unsigned long long)model.gaps);
+        bench.expect(counters[top::kRestarts - 0x10] == model.restarts, "Line arbitration, Session restart",
+                     "channel %u counted %u restarts, the model %llu", channel, counters[top::kRestarts - 0x10],
+                     (unsigned long long)model.restarts);
+        bench.note("channel %u: taken %u + %u, duplicates %u, skipped %u, gaps %u, restarts %u, flushes %u", channel,
+                   counters[0], counters[1], counters[2], counters[3], counters[top::kGaps - 0x10],
+                   counters[top::kRestarts - 0x10], counters[top::kFlushes - 0x10]);
+    }
+}
+
+// Stop the feed, leaving heartbeats, and check what is left.
+void finish(Bench& bench) {
+    for (unsigned channel = 0; channel < 2; ++channel) pause_traffic(bench, channel);
+    bench.drain_outputs();
+    bench.check_final_state();
+    check_arbiters(bench);
+    bench.check_counters();
+    bench.expect(bench.chip().errors.empty(), "Host bridge, USB FIFO bus", "%s",
+                 bench.chip().errors.empty() ? "" : bench.chip().errors.front().c_str());
+    bench.expect(bench.host().errors.empty(), "Host bridge, Commands", "%s",
+                 bench.host().errors.empty() ? "" : bench.host().errors.front().c_str());
+    bench.expect(bench.records_seen() > 0, "Conflation and output", "no record was published");
+    bench.note("%llu + %llu packets published, lost on ports 0 to 3: %llu %llu %llu %llu",
+               (unsigned long long)bench.packets_sent(0), (unsigned long long)bench.packets_sent(1),
+               (unsigned long long)bench.lost(0), (unsigned long long)bench.lost(1), (unsigned long long)bench.lost(2),
+               (unsigned long long)bench.lost(3));
+    bench.note("%llu records and %llu + %llu frames checked, rxtime lag %lld to %lld cycles",
+               (unsigned long long)bench.records_seen(), (unsigned long long)bench.frames_seen(0),
+               (unsigned long long)bench.frames_seen(1), (long long)bench.lag_min(), (long long)bench.lag_max());
+}
+
+// Run traffic until every instrument of the channel has been rebuilt.
+bool wait_rebuilt(Bench& bench, unsigned channel, double timeout_ns) {
+    return wait_cycles(bench, channel, 2, timeout_ns);
+}
+
+// Last record of an instrument on port 0, or nullptr
+const top::PublicationRecord* latest(Bench& bench, unsigned channel, uint16_t id, unsigned port = 0) {
+    return bench.last_record(port, channel, id);
+}
+
+void expect_rebuilt(Bench& bench, unsigned channel, const char* rule) {
+    for (const top::FeedInstrument& instrument : bench.publisher(channel).instruments()) {
+        if (instrument.frozen) continue;
+        const top::PublicationRecord* record = latest(bench, channel, instrument.id);
+        if (!bench.expect(record != nullptr, rule, "instrument %u was never published", instrument.id)) continue;
+        bench.expect(!(record->flags & 1), rule, "instrument %u still stale after the snapshot cycle", instrument.id);
+    }
+}
+
+// ---- cases
+
+void smoke(Bench& bench, const Options& options) {
+    start_card(bench, options);
+    bench.check_power_up_counters();
+    bench.note("traffic on both channels");
+    run_traffic(bench, 0, 3000, 8);
+    run_traffic(bench, 1, 4000, 8);
+    bench.run_ns(traffic_ns(options, 400000, 3000000));
+    finish(bench);
+}
+
+void latency_idle(Bench& bench, const Options& options) {
+    start_card(bench, options);
+    run_traffic(bench, 0, 3000, 6);
+    bench.run_ns(30000);
+    pause_traffic(bench, 0);
+    quiet_faults(bench, 0);
+    bench.traffic(0).skew_ns[1] = 5000;
+    bench.drain_outputs(20000);
+
+    std::vector<top::FeedInstrument>& instruments = bench.publisher(0).instruments();
+    uint16_t first = instruments[0].id;
+    uint16_t second = instruments[1].id;
+    bench.expect(instruments[0].engine != instruments[1].engine, "Latency", "first two messages on one engine");
+
+    double worst[2] = {0, 0};
+    int trials = options.full ? 40 : 12;
+    for (int trial = 0; trial < trials; ++trial) {
+        lob::FeedPacket packet = bench.publisher(0).best_updates({first, second, first, second});
+        uint64_t seq = packet.seq;
+        double arrival[2] = {0, 0};
+        unsigned count[2] = {0, 0};
+        bench.on_record = [&](const top::ReceivedRecord& received) {
+            if (received.record.channel == 0 && received.record.instr == first && received.record.lastseq >= seq &&
+                arrival[received.port] == 0) {
+                arrival[received.port] = received.address_ps;
+                count[received.port] = received.header.count;
+            }
+        };
+        bench.send_packet(0, packet);
+        bool seen = bench.run_until([&] { return arrival[0] > 0 && arrival[1] > 0; }, 20000);
+        bench.on_record = nullptr;
+        if (!bench.expect(seen, "Latency", "trial %d: no record of the frame's first update on both ports", trial))
+            continue;
+
+        // The last FCS nibble is at the pins a quarter period after the rising edge.
+        const top::Delivery* delivery = bench.first_delivery(0, seq);
+        if (!bench.expect(delivery && delivery->line == 0, "Latency", "trial %d: frame not delivered on line A", trial))
+            continue;
+        double last_bit_ps = delivery->rise_ps + bench.clock(top::kRx + 0).half_period() / 2;
+        for (unsigned port = 0; port < 2; ++port) {
+            double latency = (arrival[port] - last_bit_ps) / 1000;
+            worst[port] = std::max(worst[port], latency);
+            bench.note("trial %d: port %u latency %.1f ns", trial, port, latency);
+            bench.expect(latency <= 1000.0, "Latency", "port %u took %.1f ns from the last FCS bit to TXD", port,
+                         latency);
+            bench.expect(count[port] == 1, "Conflation and output",
+                         "port %u started a frame of %u records while idle", port, count[port]);
+        }
+        bench.drain_outputs(20000);
+    }
+    bench.note("latency, worst of %d trials: port 0 %.1f ns, port 1 %.1f ns", trials, worst[0], worst[1]);
+    finish(bench);
+}
+
+void one_instrument_line_rate(Bench& bench, const Options& options) {
+    bench.add_instruments(2);
+    bench.note("powering up");
+    bench.power_up();
+    bench.configure();
+
+    // one instrument carries channel 0
+    top::Publisher& publisher = bench.publisher(0);
+    for (size_t i = 1; i < publisher.instruments().size(); ++i) publisher.instruments()[i].frozen = true;
+    publisher.settings().depth = 40;
+    publisher.settings().best_share = 0.5;
+    publisher.settings().snapshot_share = 0.002;
+    Traffic& traffic = bench.traffic(0);
+    traffic.resplit = false;
+    traffic.skew_ns[1] = 1000;
+    traffic.mode = Traffic::kLineRate;
+
+    double run = traffic_ns(options, 300000, 2000000);
+    bench.note("line rate on channel 0 for %.0f us", run / 1000);
+    bench.run_ns(40000);
+    bench.clear_max_level();
+    bench.clear_max_age();
+    bench.set(top::kRegSnapshot, 1);
+    double start = bench.now_ns();
+    uint32_t messages_before = bench.get(top::engine_register(0, 0));
+    bench.run_ns(run / 2);
+    unsigned first_half[2] = {bench.max_level(0), bench.max_level(1)};
+    bench.clear_max_level();
+    bench.run_ns(run / 2);
+    unsigned second_half[2] = {bench.max_level(0), bench.max_level(1)};
+    bench.set(top::kRegSnapshot, 1);
+    double rate = double(bench.get(top::engine_register(0, 0)) - messages_before) / (bench.now_ns() - start) * 1000;
+    bench.note("engine 0 took %.3f M messages/s, line rate is %.3f", rate, 91 / top::kFrameNs * 1000);
+
+    // receive FIFOs stay flat
+    for (unsigned line = 0; line < 2; ++line) {
+        bench.note("line %c FIFO peak %u words, then %u words", line == 0 ? 'A' : 'B', first_half[line],
+                   second_half[line]);
+        bench.expect(Bench::kProbes, "Line arbitration, Largest skew", "no rx_level probe in this build");
+        bench.expect(second_half[line] <= 3 * 93, "Line arbitration, Largest skew",
+                     "line %u FIFO reached %u words", line, second_half[line]);
+        bench.expect(second_half[line] <= first_half[line] + 93, "Line arbitration, Largest skew",
+                     "line %u FIFO grew from %u to %u words", line, first_half[line], second_half[line]);
+    }
+    bench.expect(rate > 0.99 * 91 / top::kFrameNs * 1000, "Rate", "engine 0 took only %.3f M messages/s at line rate",
+                 rate);
+
+    // engine message time
+    bench.set(top::kRegSnapshot, 1);
+    uint32_t cycles = bench.get(top::engine_register(0, 7)) & 0xff;
+    bench.note("engine 0 max_cycles %u", cycles);
+    bench.expect(cycles <= 12, "Book engine, Schedule", "a message took %u cycles", cycles);
+
+    // records are at most two frame times old when sent
+    for (unsigned port = 0; port < 2; ++port) {
+        double age = double(bench.max_age(port)) * 8;
+        bench.note("port %u: oldest record %.2f us when sent", port, age / 1000);
+        bench.expect(age <= 2 * top::kFrameNs, "Conflation and output", "port %u sent a record %.2f us old", port,
+                     age / 1000);
+    }
+    finish(bench);
+}
+
+// Freeze an instrument, let its traffic settle, apply a host change and thaw it.
+template <typename Change>
+void quiet_change(Bench& bench, unsigned channel, uint16_t id, Change change) {
+    top::FeedInstrument* instrument = bench.publisher(channel).find(id);
+    instrument->frozen = true;
+    bench.run_ns(20000);
+    change(*instrument);
+    bench.run_ns(20000);
+    instrument->frozen = false;
+}
+
+void window_and_map(Bench& bench, const Options& options) {
+    start_card(bench, options);
+    run_traffic(bench, 0, 2500, 8);
+    run_traffic(bench, 1, 3000, 8);
+    wait_rebuilt(bench, 0, 4000000);
+
+    std::vector<top::FeedInstrument>& instruments = bench.publisher(0).instruments();
+    uint16_t moved = instruments[0].id;
+    uint16_t remapped = instruments[1].id;
+    bool stale_seen[2] = {false, false};
+    double change_ps[2] = {1e30, 1e30};
+    bench.on_record = [&](const top::ReceivedRecord& received) {
+        for (int which = 0; which < 2; ++which) {
+            uint16_t id = which == 0 ? moved : remapped;
+            if (received.record.channel == 0 && received.record.instr == id && received.address_ps > change_ps[which] &&
+                (received.record.flags & 1))
+                stale_seen[which] = true;
+        }
+    };
+
+    // move the window by 32 ticks
+    bench.note("moving the window of instrument %u", moved);
+    quiet_change(bench, 0, moved, [&](top::FeedInstrument& instrument) {
+        instrument.base += 32;
+        bench.set(top::base_register(instrument.engine, instrument.slot), uint32_t(instrument.base));
+        bench.reference().write_base(uint64_t(bench.now_ns()), instrument.engine, instrument.slot, instrument.base);
+        change_ps[0] = bench.now_ns() * 1000;
+    });
+
+    // move the instrument to a free slot of the other engine
+    bench.note("remapping instrument %u", remapped);
+    quiet_change(bench, 0, remapped, [&](top::FeedInstrument& instrument) {
+        unsigned engine = 1 - instrument.engine;
+        unsigned slot = 100;
+        for (unsigned port = 0; port < 2; ++port) bench.set_mask_bit(port, engine * 128 + slot, true);
+        bench.set(top::base_register(engine, slot), uint32_t(instrument.base));
+        bench.reference().write_base(uint64_t(bench.now_ns()), engine, slot, instrument.base);
+        for (unsigned port = 0; port < 2; ++port) bench.mark_removed(port, instrument.engine * 128 + instrument.slot);
+        bench.set(top::map_register(0, instrument.id), 1u << 8 | engine << 7 | slot);
+        bench.reference().write_map(uint64_t(bench.now_ns()), 0, instrument.id, true, engine, slot);
+        instrument.engine = engine;
+        instrument.slot = slot;
+        change_ps[1] = bench.now_ns() * 1000;
+    });
+
+    bench.expect(wait_rebuilt(bench, 0, 4000000), "Snapshot cycle", "snapshot cycles did not complete");
+    bench.run_ns(traffic_ns(options, 50000, 500000));
+    bench.on_record = nullptr;
+    bench.expect(stale_seen[0], "Book engine, Messages", "no stale record after the window move");
+    bench.expect(stale_seen[1], "Book engine, Messages", "no stale record after the map change");
+    finish(bench);
+    expect_rebuilt(bench, 0, "Snapshot cycle");
+}
+
+void session_restart(Bench& bench, const Options& options) {
+    start_card(bench, options);
+    run_traffic(bench, 0, 2500, 8);
+    run_traffic(bench, 1, 3000, 8);
+    wait_rebuilt(bench, 0, 4000000);
+    bench.run_ns(traffic_ns(options, 50000, 500000));
+
+    // restart the sequence on both lines, with no snapshot block close to it
+    bench.publisher(0).settings().snapshot_share = 0;
+    bench.run_ns(10000);
+    pause_traffic(bench, 0);
+    bench.run_ns(2000);
+    bench.publisher(0).restart(2, 1);
+    double restart_ps = bench.now_ns() * 1000;
+    std::map<uint16_t, double> stale_at;
+    bench.on_record = [&](const top::ReceivedRecord& received) {
+        if (received.record.channel == 0 && (received.record.flags & 1) && received.address_ps > restart_ps &&
+            !stale_at.count(received.record.instr))
+            stale_at[received.record.instr] = received.address_ps;
+    };
+    bench.note("restarting channel 0 at session 2, seq 1");
+    run_traffic(bench, 0, 2500, 8);
+    bench.run_until([&] { return bench.last_delivery_ps(0) > restart_ps; }, 50000);
+    double first_frame_ps = bench.last_delivery_ps(0);
+    bench.expect(bench.last_delivery_seq(0) < 1000, "Line arbitration, Session restart", "no new-session frame");
+    bench.note("first frame of the new session delivered at %.2f us", first_frame_ps / 1e6);
+    bench.run_ns(40000);
+    bench.publisher(0).settings().snapshot_share = 0.3;
+    bench.expect(wait_rebuilt(bench, 0, 4000000), "Snapshot cycle", "snapshot cycles did not complete");
+    bench.on_record = nullptr;
+
+    double limit_ns = 30000 + 2 * top::kFrameNs;
+    for (const top::FeedInstrument& instrument : bench.publisher(0).instruments()) {
+        auto found = stale_at.find(instrument.id);
+        if (!bench.expect(found != stale_at.end(), "Line arbitration, Session restart",
+                          "instrument %u never published stale after the restart", instrument.id))
+            continue;
+        double after = (found->second - first_frame_ps) / 1000;
+        bench.expect(after <= limit_ns, "Line arbitration, Session restart",
+                     "instrument %u stale %.1f us after the first frame of the new session", instrument.id,
+                     after / 1000);
+    }
+    finish(bench);
+    expect_rebuilt(bench, 0, "Snapshot cycle");
+}
+
+void gap_both_lines(Bench& bench, const Options& options) {
+    start_card(bench, options);
+    run_traffic(bench, 0, 2500, 8);
+    run_traffic(bench, 1, 3000, 8);
+    wait_rebuilt(bench, 0, 4000000);
+    bench.run_ns(traffic_ns(options, 50000, 500000));
+
+    // no snapshot block close to the gap, so that every instrument shows it
+    bench.publisher(0).settings().snapshot_share = 0;
+    bench.run_ns(10000);
+    bench.note("dropping three packets on both lines of channel 0");
+    bench.traffic(0).burst[0] = 3;
+    bench.traffic(0).burst[1] = 3;
+    double gap_ps = bench.now_ns() * 1000;
+    std::map<uint16_t, bool> stale;
+    bench.on_record = [&](const top::ReceivedRecord& received) {
+        if (received.record.channel == 0 && (received.record.flags & 1) && received.address_ps > gap_ps)
+            stale[received.record.instr] = true;
+    };
+    bench.run_ns(60000);
+    bench.publisher(0).settings().snapshot_share = 0.3;
+    bench.expect(wait_rebuilt(bench, 0, 4000000), "Snapshot cycle", "snapshot cycles did not complete");
+    bench.on_record = nullptr;
+    for (const top::FeedInstrument& instrument : bench.publisher(0).instruments())
+        bench.expect(stale.count(instrument.id) == 1, "Line arbitration, Gaps",
+                     "instrument %u never published stale after the gap", instrument.id);
+    finish(bench);
+    expect_rebuilt(bench, 0, "Snapshot cycle");
+}
+
+void line_down_up(Bench& bench, const Options& options) {
+    start_card(bench, options);
+    run_traffic(bench, 0, 2500, 8);
+    run_traffic(bench, 1, 3000, 8);
+    bench.traffic(0).skew_ns[1] = 2000;
+    bench.run_ns(30000);
+
+    double down = traffic_ns(options, 150000, 1000000);
+    quiet_faults(bench, 0);
+    for (unsigned port = 0; port < 2; ++port) {
+        bench.set_counts_exact(port, false);
+        bench.note("line %c link down", port == 0 ? 'A' : 'B');
+        bench.set_link(port, false);
+        bench.run_ns(down);
+        bench.note("line %c link up", port == 0 ? 'A' : 'B');
+        bench.set_link(port, true);
+        bench.run_ns(30000);
+    }
+    restore_faults(bench, 0);
+    bench.run_ns(30000);
+    std::vector<uint32_t> counters = bench.arbiter_counters(0);
+    bench.expect(counters[top::kDownA - 0x10] >= 1 && counters[top::kDownB - 0x10] >= 1, "Line arbitration, Lines",
+                 "lines went down %u and %u times", counters[top::kDownA - 0x10], counters[top::kDownB - 0x10]);
+    bench.expect(counters[top::kGaps - 0x10] == 1, "Line arbitration, Largest skew",
+                 "%u gaps with one line down at a time", counters[top::kGaps - 0x10]);
+    finish(bench);
+}
+
+void burst_one_line(Bench& bench, const Options& options) {
+    start_card(bench, options);
+    run_traffic(bench, 0, 2500, 8);
+    run_traffic(bench, 1, 3000, 8);
+    bench.traffic(0).skew_ns[1] = 3000;
+    bench.traffic(0).bad_fcs[0] = 0.05;
+    bench.traffic(0).runt[1] = 0.05;
+    bench.traffic(0).duplicate[0] = 0.05;
+    bench.run_ns(30000);
+
+    unsigned burst = options.full ? 20 : 8;
+    for (int line = 0; line < 2; ++line) {
+        bench.note("line %c loses %u packets", line == 0 ? 'A' : 'B', burst);
+        bench.traffic(0).burst[line] = burst;
+        bench.run_ns(traffic_ns(options, 150000, 1000000));
+    }
+    std::vector<uint32_t> counters = bench.arbiter_counters(0);
+    bench.expect(counters[top::kGaps - 0x10] == 1, "Line arbitration, Largest skew",
+                 "%u gaps with bursts on one line at a time", counters[top::kGaps - 0x10]);
+    finish(bench);
+}
+
+// Write the reset register and, in the same transfer, access the domain.
+top::UsbResponse reset_pulse(Bench& bench, unsigned bit, uint16_t access, double hold_ns) {
+    bench.set(top::kRegReset, 1u << bit);
+    bench.run_ns(hold_ns);
+    uint8_t clear = bench.send(top::UsbHost::write_command(bench.host().next_tag(), top::kRegReset, 0));
+    uint8_t probe = bench.send(top::UsbHost::read_command(bench.host().next_tag(), access));
+    top::UsbResponse cleared = bench.wait(clear);
+    bench.expect(cleared.status == top::kDone, "Host bridge, Where requests meet", "reset clear status 0x%02x",
+                 cleared.status);
+    top::UsbResponse response = bench.wait(probe);
+    bench.expect(response.status == top::kDone || response.status == top::kTimeout, "Clocks and resets",
+                 "access after the reset ended with status 0x%02x", response.status);
+    bench.note("access right after the reset: status 0x%02x", response.status);
+    return response;
+}
+
+
+// Pulse a domain reset with an access queued behind the clear, and measure
+// in domain cycles how soon after the reset the access arrives. The next
+// command starts only when the clear's response is queued, so delay 0 is the
+// earliest the host can reach.
+int access_after_reset(Bench& bench, unsigned bit, int clock, uint16_t address, uint32_t expected, int attempts) {
+    int domain = int(bit);
+    double delay_ns = 0;
+    int best = 1000;
+    for (int attempt = 0; attempt < attempts; ++attempt) {
+        bench.set(top::kRegReset, 1u << bit);
+        bench.run_ns(500);
+
+        // an access while the domain is held in reset times out
+        if (attempt == 0) {
+            uint32_t data = 0;
+            double start = bench.now_ns();
+            uint8_t status = bench.read(address, &data);
+            double took = bench.now_ns() - start;
+            bench.expect(status == top::kTimeout && data == 0 && took >= 10000, "Clocks and resets",
+                         "access during the reset: status 0x%02x after %.2f us", status, took / 1000);
+        }
+
+        // count domain cycles from the end of the reset to reg_valid
+        int since_release = -1;
+        int arrival = -1;
+        bool was_reset = true;
+        bench.before_edge = [&](int edge_clock, bool level) {
+            if (edge_clock != clock || !level) return;
+            bool in_reset = bench.domain_reset(domain);
+            if (was_reset && !in_reset) since_release = 0;
+            else if (since_release >= 0) since_release++;
+            was_reset = in_reset;
+            if (!in_reset && arrival < 0 && since_release >= 0 && bench.domain_valid(domain)) arrival = since_release;
+        };
+        uint8_t clear = bench.send(top::UsbHost::write_command(bench.host().next_tag(), top::kRegReset, 0), 0, false);
+        uint8_t probe = bench.send(top::UsbHost::read_command(bench.host().next_tag(), address), delay_ns, false);
+        bench.wait(clear);
+        top::UsbResponse response = bench.wait(probe);
+        bench.before_edge = nullptr;
+
+        uint32_t data = response.data.empty() ? 0 : response.data[0];
+        if (arrival >= 0) {
+            bench.expect(response.status == top::kDone && data == expected, "Clocks and resets",
+                         "access %d cycles after the reset ended: status 0x%02x, data 0x%08x, expected 0x%08x", arrival,
+                         response.status, data, expected);
+        } else {
+            bench.expect(response.status == top::kTimeout, "Host bridge, Register crossings",
+                         "access during the reset: status 0x%02x", response.status);
+        }
+        if (arrival >= 0 && arrival < best) best = arrival;
+        if (arrival == 0) break;
+        if (arrival < 0) delay_ns += 16.667;
+        bench.run_ns(2000);
+    }
+    bench.note("earliest access landed %d cycles after the reset ended", best);
+    bench.expect(best < 1000, "Clocks and resets", "no access reached the domain after its reset");
+    return best;
+}
+
+void reset_feed_mid_packet(Bench& bench, const Options& options) {
+    start_card(bench, options);
+    Traffic& traffic = bench.traffic(0);
+    run_traffic(bench, 0, 9000, 91);
+    traffic.count_min = 60;
+    traffic.skew_ns[1] = 3000;
+    run_traffic(bench, 1, 3000, 8);
+    bench.run_ns(40000);
+
+    // frames of port 0 that the reset drops never reach the model
+    quiet_faults(bench, 0);
+    bench.set_counts_exact(0, false);
+    bench.set(top::kRegSnapshot, 1);
+    uint32_t frames_before = bench.get(top::feed_register(0, 0x10));
+    bench.set_model_blind(0, true);
+    bool hold_released = false;
+    bench.before_edge = [&](int clock, bool level) {
+        if (clock == top::kRx + 0 && level && !hold_released && !bench.domain_reset(0)) {
+            bench.driver(0).hold(false);
+            hold_released = true;
+        }
+    };
+    bench.run_until([&] { return bench.rx_level(0) > 0; }, 20000);
+    bench.note("resetting feed port 0 with %u words in its FIFO", bench.rx_level(0));
+    bench.reference().flush(uint64_t(bench.now_ns()), 0, 0);
+    bench.driver(0).hold(true);
+    hold_released = true;
+    bench.set(top::kRegReset, 1);
+    bench.run_until([&] { return bench.domain_reset(0); }, 5000);
+    hold_released = false;
+    bench.run_ns(1000);
+    uint8_t clear = bench.send(top::UsbHost::write_command(bench.host().next_tag(), top::kRegReset, 0));
+    uint8_t probe = bench.send(top::UsbHost::read_command(bench.host().next_tag(), top::feed_register(0, 0x10)));
+    top::UsbResponse cleared = bench.wait(clear);
+    bench.expect(cleared.status == top::kDone, "Host bridge", "reset clear status 0x%02x", cleared.status);
+    top::UsbResponse response = bench.wait(probe);
+    bench.expect(response.status == top::kDone || response.status == top::kTimeout, "Clocks and resets",
+                 "access after the reset ended with status 0x%02x", response.status);
+    bench.expect(hold_released, "Clocks and resets", "reset never ended");
+    bench.note("frame started in the first rx cycle after the reset, access status 0x%02x", response.status);
+    bench.before_edge = nullptr;
+    bench.run_ns(5000);
+    access_after_reset(bench, 0, top::kRx + 0, top::feed_register(0, 1), bench.feed_group(0), 4);
+    bench.run_ns(5000);
+    bench.set_model_blind(0, false);
+    bench.run_ns(10000);
+    restore_faults(bench, 0);
+
+    bench.run_ns(traffic_ns(options, 200000, 1500000));
+    bench.set(top::kRegSnapshot, 1);
+    uint32_t frames_after = bench.get(top::feed_register(0, 0x10));
+    uint32_t flushes = bench.get(top::feed_register(0, 0x17));
+    bench.expect(frames_after > frames_before, "Feed port, Receive FIFO", "port 0 took no frame after its reset");
+    bench.expect(flushes >= 1, "Feed port, Receive FIFO", "port 0 counted no flush");
+    std::vector<uint32_t> counters = bench.arbiter_counters(0);
+    bench.expect(counters[top::kFlushes - 0x10] >= 1, "Line arbitration, FIFO flush", "arbiter saw no flush");
+    bench.expect(counters[top::kGaps - 0x10] == 1, "Line arbitration, FIFO flush", "%u gaps after a feed port reset",
+                 counters[top::kGaps - 0x10]);
+    finish(bench);
+}
+
+void reset_book_mid_frame(Bench& bench, const Options& options) {
+    start_card(bench, options);
+    run_traffic(bench, 1, 3000, 8);
+    bench.traffic(0).mode = Traffic::kLineRate;
+    bench.traffic(0).resplit = false;
+    bench.run_ns(30000);
+
+    // reset while port 0 is inside a frame
+    bench.run_until([&] { return bench.driver(0).busy(); }, 20000);
+    bench.set_cut_frames_allowed(true);
+    for (unsigned port = 0; port < 4; ++port) {
+        bench.set_model_blind(port, true);
+        bench.set_counts_exact(port, false);
+    }
+    bench.set(top::kRegReset, 1u << 5);
+    bool mid_frame = bench.driver(0).busy() || bench.driver(1).busy();
+    bench.note("book domain reset, %s", mid_frame ? "feed port mid-frame" : "no feed port mid-frame");
+    bench.expect(mid_frame, "Clocks and resets", "no feed port was inside a frame at the reset");
+    for (unsigned channel = 0; channel < 2; ++channel) bench.traffic(channel).mode = Traffic::kSilent;
+    bench.book_was_reset();
+    bench.run_ns(2000);
+
+    uint8_t clear = bench.send(top::UsbHost::write_command(bench.host().next_tag(), top::kRegReset, 0));
+    uint8_t probe = bench.send(top::UsbHost::read_command(bench.host().next_tag(), top::arbiter_register(0, 3)));
+    bench.wait(clear);
+    top::UsbResponse response = bench.wait(probe);
+    bench.expect(response.status == top::kDone || response.status == top::kTimeout, "Clocks and resets",
+                 "access after the reset ended with status 0x%02x", response.status);
+    bench.note("access right after the reset: status 0x%02x", response.status);
+    access_after_reset(bench, 5, top::kBook, top::arbiter_register(0, 0), 2700, 4);
+
+    // wait for the map clear, then map and subscribe again
+    bool clear_done = bench.run_until_registers([&] {
+        uint32_t status0 = 0, status1 = 0;
+        if (bench.read(top::arbiter_register(0, 3), &status0) != top::kDone) return false;
+        if (bench.read(top::arbiter_register(1, 3), &status1) != top::kDone) return false;
+        return !(status0 >> 7 & 1) && !(status1 >> 7 & 1);
+    });
+    bench.expect(clear_done, "Line arbiter, Instrument map", "map clear did not finish");
+    bench.book_was_reset();
+    bench.set_cut_frames_allowed(false);
+    bench.map_all();
+    bench.subscribe_all();
+    for (unsigned port = 0; port < 4; ++port) bench.set_model_blind(port, false);
+    run_traffic(bench, 0, 2500, 8);
+    run_traffic(bench, 1, 3000, 8);
+    bench.expect(wait_rebuilt(bench, 0, 4000000) && wait_rebuilt(bench, 1, 4000000), "Snapshot cycle",
+                 "snapshot cycles did not complete");
+    bench.run_ns(traffic_ns(options, 100000, 1000000));
+    finish(bench);
+    expect_rebuilt(bench, 0, "Snapshot cycle");
+    expect_rebuilt(bench, 1, "Snapshot cycle");
+}
+
+void reset_tx_quiet_instrument(Bench& bench, const Options& options) {
+    start_card(bench, options, 2);
+    run_traffic(bench, 0, 1500, 10);
+    run_traffic(bench, 1, 1500, 10);
+    wait_rebuilt(bench, 1, 4000000);
+
+    // one instrument changes once and then stays quiet
+    top::FeedInstrument* quiet = &bench.publisher(1).instruments()[2];
+    quiet->frozen = true;
+    bench.run_ns(15000);
+    bench.send_packet(1, bench.publisher(1).directed({quiet->id}));
+    quiet->incremental = false;
+    bench.run_ns(30000);
+    bench.check_pending(true);
+    lob::MapEntry entry = bench.reference().arbiter(1).map(quiet->id);
+    top::PublicationRecord expected = bench.reference().current(2 + entry.engine, entry.slot);
+    bench.note("quiet instrument %u at lastseq %llu", quiet->id, (unsigned long long)expected.lastseq);
+
+    // reset the transmit domain with frames queued
+    bench.run_until([&] { return bench.frames_seen(0) > 0 && bench.card().out_tx_ctl != 0; }, 20000);
+    bench.set_cut_frames_allowed(true);
+    bench.set_pubseq_holes_allowed(true);
+    double reset_ps = bench.now_ns() * 1000;
+    bool republished[2] = {false, false};
+    bench.on_record = [&](const top::ReceivedRecord& received) {
+        top::PublicationRecord seen = received.record;
+        seen.rxtime = 0;
+        if (received.record.channel == 1 && received.record.instr == quiet->id && received.address_ps > reset_ps &&
+            seen == expected)
+            republished[received.port] = true;
+    };
+    bench.note("transmit domain reset");
+    bench.set_builder_exact(false);
+    reset_pulse(bench, 4, top::output_register(0, 0x12), 1000);
+    bench.run_ns(3000);
+    bench.set_cut_frames_allowed(false);
+    bench.run_ns(20000);
+    bench.set_pubseq_holes_allowed(false);
+    bench.run_ns(traffic_ns(options, 200000, 1500000));
+    bench.on_record = nullptr;
+    for (unsigned port = 0; port < 2; ++port)
+        bench.expect(republished[port], "Conflation and output",
+                     "port %u did not publish the quiet instrument again after the transmit reset", port);
+    bench.set(top::kRegSnapshot, 1);
+    uint32_t flushes = bench.get(top::output_register(0, 0x12));
+    bench.expect(flushes >= 1, "Output port, Flush", "output port 0 counted no flush");
+
+    bench.set_cut_frames_allowed(true);
+    bench.set_pubseq_holes_allowed(true);
+    access_after_reset(bench, 4, top::kTx, top::output_register(0, 7), 32, 4);
+    bench.run_ns(3000);
+    bench.set_cut_frames_allowed(false);
+    bench.set_pubseq_holes_allowed(false);
+    bench.run_ns(20000);
+    finish(bench);
+}
+
+void reset_usb(Bench& bench, const Options& options) {
+    start_card(bench, options);
+    run_traffic(bench, 0, 2500, 8);
+    run_traffic(bench, 1, 3000, 8);
+    bench.run_ns(30000);
+
+    // Only the board reset reaches usb_clk. Leave a command half sent, then reset.
+    std::vector<uint8_t> partial = top::UsbHost::write_command(bench.host().next_tag(), 0x0002, 0x12345678);
+    partial.resize(5);
+    bench.send(partial);
+    bench.run_until([&] { return bench.chip().idle(); }, 5000);
+    bench.run_ns(200);
+    bench.note("board reset with a command half received");
+    for (unsigned port = 0; port < 4; ++port) {
+        bench.set_model_blind(port, true);
+        bench.set_counts_exact(port, false);
+    }
+    bench.set_cut_frames_allowed(true);
+    bench.board_reset(true);
+    for (unsigned channel = 0; channel < 2; ++channel) bench.traffic(channel).mode = Traffic::kSilent;
+    bench.run_ns(2000);
+
+    // a command waits in the chip for the first cycle after the reset
+    uint8_t tag = bench.send(top::UsbHost::read_command(bench.host().next_tag(), top::kRegId));
+    uint8_t scratch = bench.send(top::UsbHost::read_command(bench.host().next_tag(), 0x0002));
+    bench.board_reset(false);
+    top::UsbResponse response = bench.wait(tag, 20000);
+    bench.expect(response.status == top::kDone && !response.data.empty() && response.data[0] == 0x4C4F4231,
+                 "Host bridge, Commands", "first command after the reset: status 0x%02x", response.status);
+    top::UsbResponse second = bench.wait(scratch, 20000);
+    bench.expect(second.status == top::kDone && !second.data.empty() && second.data[0] == 0, "Host bridge, Commands",
+                 "scratch after the reset reads 0x%08x, so the half command was applied",
+                 second.data.empty() ? 0 : second.data[0]);
+    bench.expect(bench.host().order().size() >= 2, "Host bridge, Commands", "responses missing");
+
+    bool clear_done = bench.run_until_registers([&] {
+        uint32_t status0 = 0, status1 = 0;
+        if (bench.read(top::arbiter_register(0, 3), &status0) != top::kDone) return false;
+        if (bench.read(top::arbiter_register(1, 3), &status1) != top::kDone) return false;
+        return !(status0 >> 7 & 1) && !(status1 >> 7 & 1);
+    });
+    bench.expect(clear_done, "Line arbiter, Instrument map", "map clear did not finish");
+    bench.book_was_reset();
+    bench.set_cut_frames_allowed(false);
+    bench.configure();
+    for (unsigned port = 0; port < 4; ++port) bench.set_model_blind(port, false);
+    run_traffic(bench, 0, 2500, 8);
+    run_traffic(bench, 1, 3000, 8);
+    bench.expect(wait_rebuilt(bench, 0, 4000000), "Snapshot cycle", "snapshot cycles did not complete");
+    bench.run_ns(traffic_ns(options, 100000, 1000000));
+    finish(bench);
+    expect_rebuilt(bench, 0, "Snapshot cycle");
+}
+
+void receive_time(Bench& bench, const Options& options) {
+    start_card(bench, options);
+    run_traffic(bench, 0, 2500, 8);
+    run_traffic(bench, 1, 2500, 8);
+    bench.traffic(0).skew_ns[1] = 8000;
+    bench.traffic(1).skew_ns[0] = 4000;
+    bench.traffic(0).loss[0] = 0.1;
+    bench.traffic(1).loss[1] = 0.1;
+    bench.set_first_line_margin(2000);
+    bench.run_ns(traffic_ns(options, 500000, 3000000));
+    finish(bench);
+    bench.note("%llu rxtime fields checked, %llu against the first line", (unsigned long long)bench.rxtime_checked(),
+               (unsigned long long)bench.first_line_checked());
+    bench.expect(bench.first_line_checked() > 20, "Time base", "too few records checked against the first line");
+}
+
+void stopped_rx_clock(Bench& bench, const Options& options) {
+    start_card(bench, options);
+    run_traffic(bench, 0, 2500, 8);
+    run_traffic(bench, 1, 3000, 8);
+    bench.run_ns(30000);
+    bench.set(top::kRegSnapshot, 1);
+    uint32_t frames_before = bench.get(top::feed_register(1, 0x10));
+
+    quiet_faults(bench, 0);
+    bench.note("stopping rx_clk1");
+    bench.set_counts_exact(1, false);
+    bench.driver(1).cut();
+    bench.driver(1).drop_queue();
+    bench.clock(top::kRx + 1).stop();
+    bench.run_ns(2000);
+    uint32_t data = 0;
+    uint8_t status = bench.read(top::feed_register(1, 0x03), &data);
+    bench.expect(status == top::kTimeout, "Clocks and resets", "read of a port without clock: status 0x%02x", status);
+    status = bench.read(top::feed_register(1, 0x03), &data);
+    bench.expect(status == top::kTimeout, "Host bridge, Register crossings",
+                 "second read of a port without clock: status 0x%02x", status);
+
+    // every other domain still answers
+    const uint16_t others[] = {top::kRegId, top::feed_register(0, 0x03), top::feed_register(2, 0x03),
+                               top::output_register(0, 0x07), top::arbiter_register(0, 0x03)};
+    for (uint16_t address : others) {
+        status = bench.read(address, &data);
+        bench.expect(status == top::kDone, "Clocks and resets", "read of 0x%04x with rx_clk1 stopped: status 0x%02x",
+                     address, status);
+    }
+    uint32_t global = bench.get(top::kRegStatus);
+    bench.expect(((global >> 16) & 0x3f) == 0x3d, "Global registers", "clock_running 0x%02x with rx_clk1 stopped",
+                 (global >> 16) & 0x3f);
+    bench.run_ns(traffic_ns(options, 50000, 300000));
+
+    bench.note("restarting rx_clk1");
+    bench.clock(top::kRx + 1).start(bench.now_ns() * 1000);
+    bench.run_ns(3000);
+    bool answered = bench.run_until_registers([&] { return bench.read(top::feed_register(1, 0x03), &data) == top::kDone; },
+                                              100000);
+    bench.run_ns(10000);
+    restore_faults(bench, 0);
+    bench.expect(answered, "Clocks and resets", "port 1 does not answer after its clock returned");
+    bench.run_ns(traffic_ns(options, 200000, 1500000));
+    bench.set(top::kRegSnapshot, 1);
+    uint32_t frames_after = bench.get(top::feed_register(1, 0x10));
+    bench.note("port 1 frames %u before, %u after", frames_before, frames_after);
+    bench.expect(frames_after > frames_before, "Feed port", "port 1 took no frame after its clock returned");
+    finish(bench);
+}
+
+
+// Run an MDIO command and wait for the master to finish it.
+uint32_t mdio_frame(Bench& bench, unsigned bus, uint32_t command) {
+    uint16_t address = uint16_t(0x0010 + 2 * bus);
+    bench.set(address, command);
+    uint32_t status = 0;
+    bool done = bench.run_until_registers([&] {
+        return bench.read(uint16_t(address + 1), &status) == top::kDone && !(status >> 31);
+    }, 100000);
+    bench.expect(done, "Host bridge, MDIO masters", "MDIO bus %u stays busy", bus);
+    return status;
+}
+
+void host_registers(Bench& bench, const Options& options) {
+    start_card(bench, options);
+    run_traffic(bench, 0, 3000, 8);
+
+    // identity and scratch
+    std::vector<uint32_t> words;
+    uint8_t status = bench.block_read(0x0000, 2, &words);
+    bench.expect(status == top::kDone && words.size() == 2 && words[0] == 0x4C4F4231 && words[1] == 0x00010000,
+                 "Host bridge, Global registers", "id and version read 0x%08x 0x%08x", words.empty() ? 0 : words[0],
+                 words.size() < 2 ? 0 : words[1]);
+    bench.set(0x0002, 0xA5C3F00D);
+    bench.expect(bench.get(0x0002) == 0xA5C3F00D, "Host bridge, Global registers", "scratch does not hold its value");
+
+    // a byte that is no command
+    bench.set(top::kRegSnapshot, 1);
+    uint32_t errors_before = bench.get(0x000B);
+    bench.send({0x55}, 0, false);
+    top::UsbResponse bad = bench.wait(0x55);
+    bench.expect(bad.kind == 0xFF && bad.status == top::kBadCommand, "Host bridge, Commands",
+                 "bad command answered kind 0x%02x status 0x%02x", bad.kind, bad.status);
+    bench.set(top::kRegSnapshot, 1);
+    uint32_t errors_after = bench.get(0x000B);
+    bench.expect(errors_after == errors_before + 1, "Host bridge, Global registers",
+                 "error_count went from %u to %u after one bad command", errors_before, errors_after);
+
+    // addresses that no unit answers
+    uint32_t data = 0;
+    double start = bench.now_ns();
+    status = bench.read(0x0F00, &data);
+    bench.expect(status == top::kNoRegister && data == 0, "Host bridge, Address map",
+                 "read outside every range: status 0x%02x", status);
+    bench.note("no-register answer outside the ranges in %.0f ns", bench.now_ns() - start);
+    status = bench.read(0x7F00, &data);
+    bench.expect(status == top::kNoRegister, "Host bridge, Address map",
+                 "read of an unused book-domain address: status 0x%02x", status);
+    status = bench.block_read(0x0F00, 3, &words);
+    bench.expect(status == top::kNoRegister && words.size() == 3 && words[1] == 0 && words[2] == 0,
+                 "Host bridge, Commands", "failed block read: status 0x%02x", status);
+
+    // crossing timeout, status and LEDs
+    bench.set(0x0006, 200);
+    bench.expect((bench.get(0x0006) & 0xffff) == 200, "Host bridge, Global registers", "reg_timeout reads back wrong");
+    bench.set(0x0006, 600);
+    uint32_t global = bench.get(top::kRegStatus);
+    bench.expect((global & 3) == 3 && ((global >> 8) & 0x3f) == 0 && ((global >> 16) & 0x3f) == 0x3f,
+                 "Host bridge, Global registers", "status 0x%08x with every domain running", global);
+    bench.set(0x0007, 0x100 | 0x5A);
+    bench.run_ns(200);
+    bench.expect(bench.card().led == 0x5A, "Host bridge, Global registers", "LEDs show 0x%02x, register 0x5A",
+                 bench.card().led);
+    bench.set(0x0007, 0);
+    bench.run_ns(200);
+    bench.expect((bench.card().led & 0xF7) == 0xF7, "Host bridge, Global registers",
+                 "status display 0x%02x with every domain up", bench.card().led);
+
+    // PHY resets and interrupts
+    bench.set(top::kRegPhyReset, 0x25);
+    bench.run_ns(200);
+    bench.expect(bench.card().feed_phy_reset_n == 0xA && bench.card().out_phy_reset_n == 0x1,
+                 "Card top level", "PHY resets %x %x for phy_reset 0x25", bench.card().feed_phy_reset_n,
+                 bench.card().out_phy_reset_n);
+    bench.set(top::kRegPhyReset, 0);
+    bench.card().feed_phy_int_n = 0xB;
+    bench.card().out_phy_int_n = 0x1;
+    bench.run_ns(500);
+    bench.expect((bench.get(0x0009) & 0x3f) == 0x24, "Host bridge, Global registers", "phy_int reads 0x%02x",
+                 bench.get(0x0009) & 0x3f);
+    bench.card().feed_phy_int_n = 0xF;
+    bench.card().out_phy_int_n = 0x3;
+
+    // time base against the testbench's own count
+    int64_t before = bench.time_base();
+    status = bench.read(0x0102, &data);
+    int64_t after = bench.time_base();
+    uint32_t high = bench.get(0x0103);
+    bench.expect(status == top::kDone && int64_t(data) > before && int64_t(data) < after && high == 0, "Time base",
+                 "now_low %u outside %lld to %lld", data, (long long)before, (long long)after);
+    before = bench.time_base();
+    bench.set(top::kRegSnapshot, 1);
+    after = bench.time_base();
+    uint32_t held = bench.get(0x0100);
+    bench.expect(int64_t(held) > before && int64_t(held) < after && bench.get(0x0101) == 0, "Time base",
+                 "time_low %u outside the snapshot write, %lld to %lld", held, (long long)before, (long long)after);
+
+    // MDIO write and read back on both buses
+    for (unsigned bus = 0; bus < 2; ++bus) {
+        unsigned phy = bus == 0 ? 3 : 17;
+        unsigned reg = 9;
+        mdio_frame(bench, bus, 1u << 26 | phy << 21 | reg << 16 | 0xBEEF);
+        bench.expect(bench.mdio(int(bus)).value(phy, reg) == 0xBEEF, "Host bridge, MDIO masters",
+                     "bus %u: PHY holds 0x%04x after a write of 0xBEEF", bus, bench.mdio(int(bus)).value(phy, reg));
+        uint32_t read = mdio_frame(bench, bus, 2u << 26 | phy << 21 | 4u << 16);
+        bench.expect((read & 0xffff) == bench.mdio(int(bus)).value(phy, 4), "Host bridge, MDIO masters",
+                     "bus %u: read 0x%04x, the PHY holds 0x%04x", bus, read & 0xffff, bench.mdio(int(bus)).value(phy, 4));
+        bench.expect(bench.mdio(int(bus)).frames == 2 && bench.mdio(int(bus)).errors.empty(), "Host bridge, MDIO masters",
+                     "bus %u: %llu frames, %s", bus, (unsigned long long)bench.mdio(int(bus)).frames,
+                     bench.mdio(int(bus)).errors.empty() ? "no error" : bench.mdio(int(bus)).errors.front().c_str());
+    }
+    bench.run_ns(traffic_ns(options, 20000, 200000));
+    finish(bench);
+}
+
+// Check one IGMP frame on a feed port's transmit pins.
+void check_igmp(Bench& bench, unsigned port, const top::OutputBurst& burst, bool leave, uint64_t station_mac,
+                uint32_t station_ip) {
+    const std::vector<uint8_t>& bytes = burst.bytes;
+    if (!bench.expect(bytes.size() == 8 + 64, "Feed port operation, IGMP sender", "port %u: IGMP burst of %zu bytes",
+                      port, bytes.size()))
+        return;
+    const uint8_t* frame = bytes.data() + 8;
+    bench.expect(bytes[7] == 0xD5 && bytes[0] == 0x55, "Feed port operation, IGMP sender", "preamble or SFD");
+    uint32_t fcs = top::crc32(frame, 60);
+    uint32_t sent = uint32_t(frame[60]) | uint32_t(frame[61]) << 8 | uint32_t(frame[62]) << 16 |
+                    uint32_t(frame[63]) << 24;
+    bench.expect(fcs == sent, "Feed port operation, IGMP sender", "port %u: IGMP FCS", port);
+
+    uint32_t group = bench.feed_group(port);
+    uint32_t destination = leave ? 0xE0000002u : group;
+    top::Mac mac = leave ? top::make_mac(0x01005E000002ull) : top::group_mac(group);
+    top::Mac station = top::make_mac(station_mac);
+    bool macs = true;
+    for (int i = 0; i < 6; ++i) macs &= frame[i] == mac.bytes[i] && frame[6 + i] == station.bytes[i];
+    bench.expect(macs && top::get16(frame + 12) == 0x0800, "Feed port operation, IGMP sender", "port %u: MAC header",
+                 port);
+    const uint8_t* ip = frame + 14;
+    bench.expect(ip[0] == 0x46 && ip[1] == 0xC0 && top::get16(ip + 2) == 32 && ip[8] == 1 && ip[9] == 2 &&
+                     top::ip_checksum(ip, 24) == 0 && top::get32(ip + 12) == station_ip &&
+                     top::get32(ip + 16) == destination && top::get32(ip + 20) == 0x94040000,
+                 "Feed port operation, IGMP sender", "port %u: IPv4 header", port);
+    const uint8_t* igmp = frame + 38;
+    bench.expect(igmp[0] == (leave ? 0x17 : 0x16) && igmp[1] == 0 && top::ip_checksum(igmp, 8) == 0 &&
+                     top::get32(igmp + 4) == group,
+                 "Feed port operation, IGMP sender", "port %u: IGMP message type 0x%02x", port, igmp[0]);
+}
+
+void igmp(Bench& bench, const Options& options) {
+    start_card(bench, options);
+    run_traffic(bench, 0, 3000, 8);
+    bench.run_ns(10000);
+    unsigned port = 0;
+    uint64_t station_mac = 0x02AABBCC0000ull + port;
+    uint32_t station_ip = 0x0A0000C8u + port;
+
+    // reports from the enable and from the command, then a leave
+    bench.expect(bench.feed_bursts(port).size() == 1, "Feed port operation, IGMP sender",
+                 "port %u sent %zu frames after ENABLE was set", port, bench.feed_bursts(port).size());
+    bench.set(uint16_t(0x1800 + 0x40 * port), uint32_t(station_mac >> 32));
+    bench.set(uint16_t(0x1801 + 0x40 * port), uint32_t(station_mac));
+    bench.set(uint16_t(0x1802 + 0x40 * port), station_ip);
+    bench.feed_bursts(port).clear();
+    bench.set(uint16_t(0x1804 + 0x40 * port), 1);
+    bench.run_ns(3000);
+    bench.set(uint16_t(0x1804 + 0x40 * port), 2);
+    bench.run_ns(3000);
+    std::vector<top::OutputBurst> bursts = bench.feed_bursts(port);
+    if (bench.expect(bursts.size() == 2, "Feed port operation, IGMP sender",
+                     "port %u sent %zu frames for a report and a leave command", port, bursts.size())) {
+        check_igmp(bench, port, bursts[0], false, station_mac, station_ip);
+        check_igmp(bench, port, bursts[1], true, station_mac, station_ip);
+    }
+
+    // a general query is answered 10 us later
+    bench.set_counts_exact(port, false);
+    bench.set(top::kRegSnapshot, 1);
+    uint32_t queries = bench.get(top::feed_register(port, 0x18));
+    bench.feed_bursts(port).clear();
+    bench.queue_query(port);
+    bench.run_until([&] { return bench.last_query_ps(port) > 0; }, 40000);
+    double query_end = bench.last_query_ps(port) / 1000;
+    bench.run_ns(15000);
+    bursts = bench.feed_bursts(port);
+    if (bench.expect(bursts.size() == 1, "Feed port operation, IGMP sender", "port %u sent %zu frames after a query",
+                     port, bursts.size())) {
+        double delay = bursts[0].start_ps / 1000 - query_end;
+        bench.note("report %.2f us after the query", delay / 1000);
+        bench.expect(delay >= 10000 && delay <= 11000, "Feed port operation, IGMP sender",
+                     "report %.2f us after the query", delay / 1000);
+        check_igmp(bench, port, bursts[0], false, station_mac, station_ip);
+    }
+    bench.set(top::kRegSnapshot, 1);
+    bench.expect(bench.get(top::feed_register(port, 0x18)) == queries + 1, "Feed port, Registers",
+                 "QUERIES did not count the query");
+    std::vector<uint32_t> sent;
+    bench.block_read(uint16_t(0x1810 + 0x40 * port), 2, &sent);
+    bench.expect(sent.size() == 2 && sent[0] == 3 && sent[1] == 1, "Feed port operation, IGMP sender",
+                 "REPORTS_SENT %u and LEAVES_SENT %u, three reports and a leave seen", sent.empty() ? 0 : sent[0],
+                 sent.size() < 2 ? 0 : sent[1]);
+
+    // periodic reports in the full form
+    if (options.full) {
+        bench.feed_bursts(port).clear();
+        bench.set(uint16_t(0x1803 + 0x40 * port), 1);
+        bench.run_ns(2100000);
+        bench.expect(bench.feed_bursts(port).size() == 2, "Feed port operation, IGMP sender",
+                     "%zu reports in 2.1 ms at one per ms", bench.feed_bursts(port).size());
+    }
+    finish(bench);
+}
+
+const Case kCases[] = {
+    {"smoke", false, smoke},
+    {"latency_idle", false, latency_idle},
+    {"one_instrument_line_rate", true, one_instrument_line_rate},
+    {"window_and_map", false, window_and_map},
+    {"session_restart", false, session_restart},
+    {"gap_both_lines", false, gap_both_lines},
+    {"line_down_up", false, line_down_up},
+    {"burst_one_line", false, burst_one_line},
+    {"reset_feed_mid_packet", true, reset_feed_mid_packet},
+    {"reset_book_mid_frame", false, reset_book_mid_frame},
+    {"reset_tx_quiet_instrument", false, reset_tx_quiet_instrument},
+    {"reset_usb", false, reset_usb},
+    {"receive_time", false, receive_time},
+    {"stopped_rx_clock", false, stopped_rx_clock},
+    {"host_registers", false, host_registers},
+    {"igmp", false, igmp},
+};
+
+void usage() {
+    std::printf("tb_top [--short | --full] [--seed N] [--case NAME] [--findings FILE] [--coverage FILE] [--trace ID] [--list]\n");
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    Options options;
+    for (int i = 1; i < argc; ++i) {
+        std::string arg = argv[i];
+        auto value = [&]() -> std::string {
+            if (i + 1 >= argc) {
+                usage();
+                std::exit(2);
+            }
+            return argv[++i];
+        };
+        if (arg == "--short") options.full = false;
+        else if (arg == "--full") options.full = true;
+        else if (arg == "--seed") options.seed = std::strtoull(value().c_str(), nullptr, 0);
+        else if (arg == "--case") options.only = value();
+        else if (arg == "--findings") options.findings = value();
+        else if (arg == "--coverage") options.coverage = value();
+        else if (arg == "--list") options.list = true;
+        else if (arg == "--trace") options.trace = std::atoi(value().c_str());
+        else if (arg.rfind("+verilator", 0) == 0) continue;
+        else {
+            usage();
+            return 2;
+        }
+    }
+
+    if (options.list) {
+        for (const Case& test : kCases) std::printf("%s\n", test.name);
+        return 0;
+    }
+
+    int passed = 0;
+    int failed = 0;
+    bool found = false;
+    for (const Case& test : kCases) {
+        if (!options.only.empty() && options.only != test.name) continue;
+        found = true;
+        if (test.needs_probes && !Bench::kProbes) {
+            std::printf("case %s: needs the RTL probes, which this build lacks\n", test.name);
+            failed++;
+            continue;
+        }
+        std::printf("case %s (%s, seed %llu)\n", test.name, options.full ? "full" : "short",
+                    (unsigned long long)options.seed);
+        std::fflush(stdout);
+        Options local = options;
+        if (!options.coverage.empty()) local.coverage = options.coverage + "." + test.name;
+        Bench bench(local, test.name);
+        test.body(bench, options);
+        bool good = bench.failures() == 0 && bench.checks() > 0;
+        std::printf("case %s: %s, %d checks, %d failed, %.1f us simulated\n", test.name, good ? "pass" : "FAIL",
+                    bench.checks(), bench.failures(), bench.now_ns() / 1000);
+        std::fflush(stdout);
+        if (good) passed++;
+        else failed++;
+    }
+    if (!found) {
+        std::printf("no case named %s\n", options.only.c_str());
+        failed++;
+    }
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed == 0 ? 0 : 1;
+}
