@@ -60,6 +60,13 @@ visible to the next message. ``changed_valid`` pulses once per message that
 changes a published level or the flags of its slot, and within 12 cycles of
 the message being taken.
 
+The engine registers ``rd_req`` and ``rd_slot`` at its port, so a grant
+comes at the earliest one cycle after the request is raised, and the grant
+depends on no input of the same cycle. The builder holds ``rd_req`` and
+``rd_slot`` steady until it sees ``rd_grant`` and drops the request in the
+next cycle. A request still registered in the cycle after its grant is not
+granted again.
+
 When ``rd_req`` and a message start meet in one cycle, the read is granted
 first and the message waits at most two cycles. The record state is that
 after every message taken before the grant.

@@ -107,3 +107,28 @@ Offset  Name                     Meaning
 0x07    ``max_cycles``           ``stat_max_cycles``, bits 7:0
 0x08    ``ready``                bit 0, the engine's reset sweep is done
 ======  =======================  ===========================================
+
+Pipeline stages between units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The units sit far apart on the die (feed side on the left, engines in the
+middle, builder and output ports on the right), so ``card`` puts a register
+stage on every port that crosses the floorplan. None of them changes what a
+unit sees, only when.
+
+=========================================  =================================
+Port                                       Stage
+=========================================  =================================
+arbiter to engine message (``msg_*``)      two-entry skid buffer, ready and
+                                           valid both from registers, one
+                                           cycle
+register port, every unit of every domain  one register each way, the
+                                           answer comes two cycles later
+engine change report (``changed_*``)       one register
+engine record (``rd_valid``, ``rd_*``)     one register
+builder read request (``rd_req``)          registered inside the engine
+=========================================  =================================
+
+With these stages the arbiter and decoder take 8 of their 9 cycles in the
+latency budget, and a change reaches the commit of a one-record frame in
+18 of the 26 cycles allowed.

@@ -1134,8 +1134,17 @@ module book_engine #(
     reg          read_bid_empty;
     reg  [ROW_BITS-1:0] read_row;
 
+    // Register the request at the port, because the builder sits across the die and the grant goes back to it.
+    reg          request_held;
+    reg  [6:0]   request_slot;
+
+    always @(posedge clk) begin
+        request_held <= rd_req & ~rd_grant & ~rst;
+        request_slot <= rd_slot;
+    end
+
     // Space grants by four cycles, because a record holds its state and row registers until its last stage.
-    assign rd_grant = rd_req & free & ~rst & ~read_stage[0] & ~read_stage[1] & ~read_stage[2];
+    assign rd_grant = request_held & free & ~rst & ~read_stage[0] & ~read_stage[1] & ~read_stage[2];
 
     // Pick the state row fields one cycle ahead of their load in cycle 6 or 8
     reg [2:0] state_take;
@@ -1172,7 +1181,7 @@ module book_engine #(
         end
 
         if (rd_grant | read_stage[0] | read_stage[1] | step[2] | step[3])
-            cache_read_addr <= ({9{rd_grant}}      & {2'b10, rd_slot})
+            cache_read_addr <= ({9{rd_grant}}      & {2'b10, request_slot})
                              | ({9{read_stage[0]}} & {2'b00, read_slot})
                              | ({9{read_stage[1]}} & {2'b01, read_slot})
                              | ({9{step[2]}}       & {1'b0, m_side, m_slot})
@@ -1205,7 +1214,7 @@ module book_engine #(
         rd_valid <= ~rst & read_stage[4];
 
         if (rd_grant)
-            read_slot <= rd_slot;
+            read_slot <= request_slot;
         if (read_stage[0])
             read_stale_groups <= flag_groups(stale, read_slot[2:0]);
         if (read_stage[1])

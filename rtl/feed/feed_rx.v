@@ -402,6 +402,20 @@ module feed_rx (
                          || (mac_group && dst_group && query_specific));
     end
 
+    // start with no event, whatever the power-up state
+    initial begin
+        ended = 1'b0;
+        end_preamble = 1'b0;
+        count_good = 1'b0;
+        count_fcs = 1'b0;
+        count_length = 1'b0;
+        count_mac = 1'b0;
+        count_ip = 1'b0;
+        count_udp = 1'b0;
+        count_overflow = 1'b0;
+        query_seen = 1'b0;
+    end
+
     // count nothing while in reset
     always @(posedge clk) begin
         if (reset) begin

@@ -116,7 +116,7 @@ module igmp_sender #(
 
     // decide when to send
     reg        busy;
-    reg        done;
+    reg        done = 1'b0;
     reg        enable_last;
     reg [23:0] interval_left;
     reg        interval_due;

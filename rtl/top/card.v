@@ -117,6 +117,98 @@ module card #(
         end
     end
 
+    // register pipeline stages, one per unit, so that no bus path crosses the die in one cycle
+    wire [3:0]   rx_unit_valid;
+    wire [3:0]   rx_unit_write;
+    wire [63:0]  rx_unit_addr;
+    wire [127:0] rx_unit_wdata;
+    wire [3:0]   rx_unit_snapshot;
+    wire [3:0]   rx_unit_ack;
+    wire [127:0] rx_unit_rdata;
+
+    wire [6:0]   tx_unit_valid;
+    wire [6:0]   tx_unit_write;
+    wire [111:0] tx_unit_addr;
+    wire [223:0] tx_unit_wdata;
+    wire [6:0]   tx_unit_snapshot;
+    wire [6:0]   tx_unit_ack;
+    wire [223:0] tx_unit_rdata;
+
+    wire [6:0]   book_unit_valid;
+    wire [6:0]   book_unit_write;
+    wire [111:0] book_unit_addr;
+    wire [223:0] book_unit_wdata;
+    wire [6:0]   book_unit_snapshot;
+    wire [6:0]   book_unit_ack;
+    wire [223:0] book_unit_rdata;
+
+    genvar unit;
+
+    generate
+        for (unit = 0; unit < 4; unit = unit + 1) begin : gen_rx_slice
+            reg_slice stage (
+                .clk(rx_clk[unit]),
+                .rst(rx_reset[unit]),
+                .in_valid(rx_reg_valid[unit]),
+                .in_write(rx_reg_write[unit]),
+                .in_addr(rx_reg_addr[16*unit +: 16]),
+                .in_wdata(rx_reg_wdata[32*unit +: 32]),
+                .in_snapshot(rx_reg_snapshot[unit]),
+                .in_ack(rx_reg_ack[unit]),
+                .in_rdata(rx_reg_rdata[32*unit +: 32]),
+                .out_valid(rx_unit_valid[unit]),
+                .out_write(rx_unit_write[unit]),
+                .out_addr(rx_unit_addr[16*unit +: 16]),
+                .out_wdata(rx_unit_wdata[32*unit +: 32]),
+                .out_snapshot(rx_unit_snapshot[unit]),
+                .out_ack(rx_unit_ack[unit]),
+                .out_rdata(rx_unit_rdata[32*unit +: 32])
+            );
+        end
+
+        for (unit = 0; unit < 7; unit = unit + 1) begin : gen_tx_slice
+            reg_slice stage (
+                .clk(tx_clk),
+                .rst(tx_reset),
+                .in_valid(tx_reg_valid),
+                .in_write(tx_reg_write),
+                .in_addr(tx_reg_addr),
+                .in_wdata(tx_reg_wdata),
+                .in_snapshot(tx_reg_snapshot),
+                .in_ack(tx_ack[unit]),
+                .in_rdata(tx_rdata[32*unit +: 32]),
+                .out_valid(tx_unit_valid[unit]),
+                .out_write(tx_unit_write[unit]),
+                .out_addr(tx_unit_addr[16*unit +: 16]),
+                .out_wdata(tx_unit_wdata[32*unit +: 32]),
+                .out_snapshot(tx_unit_snapshot[unit]),
+                .out_ack(tx_unit_ack[unit]),
+                .out_rdata(tx_unit_rdata[32*unit +: 32])
+            );
+        end
+
+        for (unit = 0; unit < 7; unit = unit + 1) begin : gen_book_slice
+            reg_slice stage (
+                .clk(book_clk),
+                .rst(book_reset),
+                .in_valid(book_reg_valid),
+                .in_write(book_reg_write),
+                .in_addr(book_reg_addr),
+                .in_wdata(book_reg_wdata),
+                .in_snapshot(book_reg_snapshot),
+                .in_ack(book_ack[unit]),
+                .in_rdata(book_rdata[32*unit +: 32]),
+                .out_valid(book_unit_valid[unit]),
+                .out_write(book_unit_write[unit]),
+                .out_addr(book_unit_addr[16*unit +: 16]),
+                .out_wdata(book_unit_wdata[32*unit +: 32]),
+                .out_snapshot(book_unit_snapshot[unit]),
+                .out_ack(book_unit_ack[unit]),
+                .out_rdata(book_unit_rdata[32*unit +: 32])
+            );
+        end
+    endgenerate
+
     // host bridge
     host_bridge bridge (
         .usb_clk(usb_clk),
@@ -185,13 +277,13 @@ module card #(
         .book_clk(book_clk),
         .time_gray(time_gray),
         .book_time_gray(book_time_gray),
-        .reg_valid(tx_reg_valid),
-        .reg_write(tx_reg_write),
-        .reg_addr(tx_reg_addr),
-        .reg_wdata(tx_reg_wdata),
-        .reg_ack(tx_ack[0]),
-        .reg_rdata(tx_rdata[31:0]),
-        .reg_snapshot(tx_reg_snapshot)
+        .reg_valid(tx_unit_valid[0]),
+        .reg_write(tx_unit_write[0]),
+        .reg_addr(tx_unit_addr[0 +: 16]),
+        .reg_wdata(tx_unit_wdata[0 +: 32]),
+        .reg_ack(tx_unit_ack[0]),
+        .reg_rdata(tx_unit_rdata[0 +: 32]),
+        .reg_snapshot(tx_unit_snapshot[0])
     );
 
     // feed ports, lines 2c and 2c + 1 of channel c
@@ -221,20 +313,20 @@ module card #(
         .rx_level(line_level[9:0]),
         .rx_flush(line_flush[0]),
         .rx_link(line_link[0]),
-        .rx_reg_valid(rx_reg_valid[0]),
-        .rx_reg_write(rx_reg_write[0]),
-        .rx_reg_addr(rx_reg_addr[15:0]),
-        .rx_reg_wdata(rx_reg_wdata[31:0]),
-        .rx_reg_ack(rx_reg_ack[0]),
-        .rx_reg_rdata(rx_reg_rdata[31:0]),
-        .rx_reg_snapshot(rx_reg_snapshot[0]),
-        .tx_reg_valid(tx_reg_valid),
-        .tx_reg_write(tx_reg_write),
-        .tx_reg_addr(tx_reg_addr),
-        .tx_reg_wdata(tx_reg_wdata),
-        .tx_reg_ack(tx_ack[1]),
-        .tx_reg_rdata(tx_rdata[63:32]),
-        .tx_reg_snapshot(tx_reg_snapshot)
+        .rx_reg_valid(rx_unit_valid[0]),
+        .rx_reg_write(rx_unit_write[0]),
+        .rx_reg_addr(rx_unit_addr[0 +: 16]),
+        .rx_reg_wdata(rx_unit_wdata[0 +: 32]),
+        .rx_reg_ack(rx_unit_ack[0]),
+        .rx_reg_rdata(rx_unit_rdata[0 +: 32]),
+        .rx_reg_snapshot(rx_unit_snapshot[0]),
+        .tx_reg_valid(tx_unit_valid[1]),
+        .tx_reg_write(tx_unit_write[1]),
+        .tx_reg_addr(tx_unit_addr[16 +: 16]),
+        .tx_reg_wdata(tx_unit_wdata[32 +: 32]),
+        .tx_reg_ack(tx_unit_ack[1]),
+        .tx_reg_rdata(tx_unit_rdata[32 +: 32]),
+        .tx_reg_snapshot(tx_unit_snapshot[1])
     );
 
     feed_port #(.PORT(1)) feed1 (
@@ -256,20 +348,20 @@ module card #(
         .rx_level(line_level[19:10]),
         .rx_flush(line_flush[1]),
         .rx_link(line_link[1]),
-        .rx_reg_valid(rx_reg_valid[1]),
-        .rx_reg_write(rx_reg_write[1]),
-        .rx_reg_addr(rx_reg_addr[31:16]),
-        .rx_reg_wdata(rx_reg_wdata[63:32]),
-        .rx_reg_ack(rx_reg_ack[1]),
-        .rx_reg_rdata(rx_reg_rdata[63:32]),
-        .rx_reg_snapshot(rx_reg_snapshot[1]),
-        .tx_reg_valid(tx_reg_valid),
-        .tx_reg_write(tx_reg_write),
-        .tx_reg_addr(tx_reg_addr),
-        .tx_reg_wdata(tx_reg_wdata),
-        .tx_reg_ack(tx_ack[2]),
-        .tx_reg_rdata(tx_rdata[95:64]),
-        .tx_reg_snapshot(tx_reg_snapshot)
+        .rx_reg_valid(rx_unit_valid[1]),
+        .rx_reg_write(rx_unit_write[1]),
+        .rx_reg_addr(rx_unit_addr[16 +: 16]),
+        .rx_reg_wdata(rx_unit_wdata[32 +: 32]),
+        .rx_reg_ack(rx_unit_ack[1]),
+        .rx_reg_rdata(rx_unit_rdata[32 +: 32]),
+        .rx_reg_snapshot(rx_unit_snapshot[1]),
+        .tx_reg_valid(tx_unit_valid[2]),
+        .tx_reg_write(tx_unit_write[2]),
+        .tx_reg_addr(tx_unit_addr[32 +: 16]),
+        .tx_reg_wdata(tx_unit_wdata[64 +: 32]),
+        .tx_reg_ack(tx_unit_ack[2]),
+        .tx_reg_rdata(tx_unit_rdata[64 +: 32]),
+        .tx_reg_snapshot(tx_unit_snapshot[2])
     );
 
     feed_port #(.PORT(2)) feed2 (
@@ -291,20 +383,20 @@ module card #(
         .rx_level(line_level[29:20]),
         .rx_flush(line_flush[2]),
         .rx_link(line_link[2]),
-        .rx_reg_valid(rx_reg_valid[2]),
-        .rx_reg_write(rx_reg_write[2]),
-        .rx_reg_addr(rx_reg_addr[47:32]),
-        .rx_reg_wdata(rx_reg_wdata[95:64]),
-        .rx_reg_ack(rx_reg_ack[2]),
-        .rx_reg_rdata(rx_reg_rdata[95:64]),
-        .rx_reg_snapshot(rx_reg_snapshot[2]),
-        .tx_reg_valid(tx_reg_valid),
-        .tx_reg_write(tx_reg_write),
-        .tx_reg_addr(tx_reg_addr),
-        .tx_reg_wdata(tx_reg_wdata),
-        .tx_reg_ack(tx_ack[3]),
-        .tx_reg_rdata(tx_rdata[127:96]),
-        .tx_reg_snapshot(tx_reg_snapshot)
+        .rx_reg_valid(rx_unit_valid[2]),
+        .rx_reg_write(rx_unit_write[2]),
+        .rx_reg_addr(rx_unit_addr[32 +: 16]),
+        .rx_reg_wdata(rx_unit_wdata[64 +: 32]),
+        .rx_reg_ack(rx_unit_ack[2]),
+        .rx_reg_rdata(rx_unit_rdata[64 +: 32]),
+        .rx_reg_snapshot(rx_unit_snapshot[2]),
+        .tx_reg_valid(tx_unit_valid[3]),
+        .tx_reg_write(tx_unit_write[3]),
+        .tx_reg_addr(tx_unit_addr[48 +: 16]),
+        .tx_reg_wdata(tx_unit_wdata[96 +: 32]),
+        .tx_reg_ack(tx_unit_ack[3]),
+        .tx_reg_rdata(tx_unit_rdata[96 +: 32]),
+        .tx_reg_snapshot(tx_unit_snapshot[3])
     );
 
     feed_port #(.PORT(3)) feed3 (
@@ -326,20 +418,20 @@ module card #(
         .rx_level(line_level[39:30]),
         .rx_flush(line_flush[3]),
         .rx_link(line_link[3]),
-        .rx_reg_valid(rx_reg_valid[3]),
-        .rx_reg_write(rx_reg_write[3]),
-        .rx_reg_addr(rx_reg_addr[63:48]),
-        .rx_reg_wdata(rx_reg_wdata[127:96]),
-        .rx_reg_ack(rx_reg_ack[3]),
-        .rx_reg_rdata(rx_reg_rdata[127:96]),
-        .rx_reg_snapshot(rx_reg_snapshot[3]),
-        .tx_reg_valid(tx_reg_valid),
-        .tx_reg_write(tx_reg_write),
-        .tx_reg_addr(tx_reg_addr),
-        .tx_reg_wdata(tx_reg_wdata),
-        .tx_reg_ack(tx_ack[4]),
-        .tx_reg_rdata(tx_rdata[159:128]),
-        .tx_reg_snapshot(tx_reg_snapshot)
+        .rx_reg_valid(rx_unit_valid[3]),
+        .rx_reg_write(rx_unit_write[3]),
+        .rx_reg_addr(rx_unit_addr[48 +: 16]),
+        .rx_reg_wdata(rx_unit_wdata[96 +: 32]),
+        .rx_reg_ack(rx_unit_ack[3]),
+        .rx_reg_rdata(rx_unit_rdata[96 +: 32]),
+        .rx_reg_snapshot(rx_unit_snapshot[3]),
+        .tx_reg_valid(tx_unit_valid[4]),
+        .tx_reg_write(tx_unit_write[4]),
+        .tx_reg_addr(tx_unit_addr[64 +: 16]),
+        .tx_reg_wdata(tx_unit_wdata[128 +: 32]),
+        .tx_reg_ack(tx_unit_ack[4]),
+        .tx_reg_rdata(tx_unit_rdata[128 +: 32]),
+        .tx_reg_snapshot(tx_unit_snapshot[4])
     );
 
     // engine message ports
@@ -354,6 +446,42 @@ module card #(
     wire [255:0] msg_seq;
     wire [127:0] msg_time;
     wire [51:0]  msg_instr;
+
+    // arbiter side of each engine queue
+    wire [3:0]   arb_msg_valid;
+    wire [3:0]   arb_msg_ready;
+    wire [11:0]  arb_msg_type;
+    wire [27:0]  arb_msg_slot;
+    wire [3:0]   arb_msg_side;
+    wire [3:0]   arb_msg_snapshot;
+    wire [127:0] arb_msg_price;
+    wire [127:0] arb_msg_qty;
+    wire [255:0] arb_msg_seq;
+    wire [127:0] arb_msg_time;
+    wire [51:0]  arb_msg_instr;
+
+    genvar lane;
+
+    // Each message passes one pipeline stage between its arbiter and its
+    // engine, because the engine's msg_ready depends on the offered message.
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : gen_message_stage
+            skid_buffer #(.WIDTH(185)) stage (
+                .clk(book_clk),
+                .rst(book_reset),
+                .in_valid(arb_msg_valid[lane]),
+                .in_ready(arb_msg_ready[lane]),
+                .in_data({arb_msg_type[3*lane +: 3], arb_msg_slot[7*lane +: 7], arb_msg_side[lane],
+                          arb_msg_snapshot[lane], arb_msg_price[32*lane +: 32], arb_msg_qty[32*lane +: 32],
+                          arb_msg_seq[64*lane +: 64], arb_msg_time[32*lane +: 32], arb_msg_instr[13*lane +: 13]}),
+                .out_valid(msg_valid[lane]),
+                .out_ready(msg_ready[lane]),
+                .out_data({msg_type[3*lane +: 3], msg_slot[7*lane +: 7], msg_side[lane],
+                           msg_snapshot[lane], msg_price[32*lane +: 32], msg_qty[32*lane +: 32],
+                           msg_seq[64*lane +: 64], msg_time[32*lane +: 32], msg_instr[13*lane +: 13]})
+            );
+        end
+    endgenerate
 
     // line arbiters, engines 2c and 2c + 1 of channel c
     line_arbiter #(.CHANNEL(0)) arbiter0 (
@@ -371,35 +499,35 @@ module card #(
         .b_rx_level(line_level[19:10]),
         .b_rx_flush(line_flush[1]),
         .b_rx_link(line_link[1]),
-        .e0_msg_valid(msg_valid[0]),
-        .e0_msg_ready(msg_ready[0]),
-        .e0_msg_type(msg_type[2:0]),
-        .e0_msg_slot(msg_slot[6:0]),
-        .e0_msg_side(msg_side[0]),
-        .e0_msg_snapshot(msg_snapshot[0]),
-        .e0_msg_price(msg_price[31:0]),
-        .e0_msg_qty(msg_qty[31:0]),
-        .e0_msg_seq(msg_seq[63:0]),
-        .e0_msg_time(msg_time[31:0]),
-        .e0_msg_instr(msg_instr[12:0]),
-        .e1_msg_valid(msg_valid[1]),
-        .e1_msg_ready(msg_ready[1]),
-        .e1_msg_type(msg_type[5:3]),
-        .e1_msg_slot(msg_slot[13:7]),
-        .e1_msg_side(msg_side[1]),
-        .e1_msg_snapshot(msg_snapshot[1]),
-        .e1_msg_price(msg_price[63:32]),
-        .e1_msg_qty(msg_qty[63:32]),
-        .e1_msg_seq(msg_seq[127:64]),
-        .e1_msg_time(msg_time[63:32]),
-        .e1_msg_instr(msg_instr[25:13]),
-        .reg_valid(book_reg_valid),
-        .reg_write(book_reg_write),
-        .reg_addr(book_reg_addr),
-        .reg_wdata(book_reg_wdata),
-        .reg_ack(book_ack[0]),
-        .reg_rdata(book_rdata[31:0]),
-        .reg_snapshot(book_reg_snapshot)
+        .e0_msg_valid(arb_msg_valid[0]),
+        .e0_msg_ready(arb_msg_ready[0]),
+        .e0_msg_type(arb_msg_type[2:0]),
+        .e0_msg_slot(arb_msg_slot[6:0]),
+        .e0_msg_side(arb_msg_side[0]),
+        .e0_msg_snapshot(arb_msg_snapshot[0]),
+        .e0_msg_price(arb_msg_price[31:0]),
+        .e0_msg_qty(arb_msg_qty[31:0]),
+        .e0_msg_seq(arb_msg_seq[63:0]),
+        .e0_msg_time(arb_msg_time[31:0]),
+        .e0_msg_instr(arb_msg_instr[12:0]),
+        .e1_msg_valid(arb_msg_valid[1]),
+        .e1_msg_ready(arb_msg_ready[1]),
+        .e1_msg_type(arb_msg_type[5:3]),
+        .e1_msg_slot(arb_msg_slot[13:7]),
+        .e1_msg_side(arb_msg_side[1]),
+        .e1_msg_snapshot(arb_msg_snapshot[1]),
+        .e1_msg_price(arb_msg_price[63:32]),
+        .e1_msg_qty(arb_msg_qty[63:32]),
+        .e1_msg_seq(arb_msg_seq[127:64]),
+        .e1_msg_time(arb_msg_time[63:32]),
+        .e1_msg_instr(arb_msg_instr[25:13]),
+        .reg_valid(book_unit_valid[0]),
+        .reg_write(book_unit_write[0]),
+        .reg_addr(book_unit_addr[0 +: 16]),
+        .reg_wdata(book_unit_wdata[0 +: 32]),
+        .reg_ack(book_unit_ack[0]),
+        .reg_rdata(book_unit_rdata[0 +: 32]),
+        .reg_snapshot(book_unit_snapshot[0])
     );
 
     line_arbiter #(.CHANNEL(1)) arbiter1 (
@@ -417,35 +545,35 @@ module card #(
         .b_rx_level(line_level[39:30]),
         .b_rx_flush(line_flush[3]),
         .b_rx_link(line_link[3]),
-        .e0_msg_valid(msg_valid[2]),
-        .e0_msg_ready(msg_ready[2]),
-        .e0_msg_type(msg_type[8:6]),
-        .e0_msg_slot(msg_slot[20:14]),
-        .e0_msg_side(msg_side[2]),
-        .e0_msg_snapshot(msg_snapshot[2]),
-        .e0_msg_price(msg_price[95:64]),
-        .e0_msg_qty(msg_qty[95:64]),
-        .e0_msg_seq(msg_seq[191:128]),
-        .e0_msg_time(msg_time[95:64]),
-        .e0_msg_instr(msg_instr[38:26]),
-        .e1_msg_valid(msg_valid[3]),
-        .e1_msg_ready(msg_ready[3]),
-        .e1_msg_type(msg_type[11:9]),
-        .e1_msg_slot(msg_slot[27:21]),
-        .e1_msg_side(msg_side[3]),
-        .e1_msg_snapshot(msg_snapshot[3]),
-        .e1_msg_price(msg_price[127:96]),
-        .e1_msg_qty(msg_qty[127:96]),
-        .e1_msg_seq(msg_seq[255:192]),
-        .e1_msg_time(msg_time[127:96]),
-        .e1_msg_instr(msg_instr[51:39]),
-        .reg_valid(book_reg_valid),
-        .reg_write(book_reg_write),
-        .reg_addr(book_reg_addr),
-        .reg_wdata(book_reg_wdata),
-        .reg_ack(book_ack[1]),
-        .reg_rdata(book_rdata[63:32]),
-        .reg_snapshot(book_reg_snapshot)
+        .e0_msg_valid(arb_msg_valid[2]),
+        .e0_msg_ready(arb_msg_ready[2]),
+        .e0_msg_type(arb_msg_type[8:6]),
+        .e0_msg_slot(arb_msg_slot[20:14]),
+        .e0_msg_side(arb_msg_side[2]),
+        .e0_msg_snapshot(arb_msg_snapshot[2]),
+        .e0_msg_price(arb_msg_price[95:64]),
+        .e0_msg_qty(arb_msg_qty[95:64]),
+        .e0_msg_seq(arb_msg_seq[191:128]),
+        .e0_msg_time(arb_msg_time[95:64]),
+        .e0_msg_instr(arb_msg_instr[38:26]),
+        .e1_msg_valid(arb_msg_valid[3]),
+        .e1_msg_ready(arb_msg_ready[3]),
+        .e1_msg_type(arb_msg_type[11:9]),
+        .e1_msg_slot(arb_msg_slot[27:21]),
+        .e1_msg_side(arb_msg_side[3]),
+        .e1_msg_snapshot(arb_msg_snapshot[3]),
+        .e1_msg_price(arb_msg_price[127:96]),
+        .e1_msg_qty(arb_msg_qty[127:96]),
+        .e1_msg_seq(arb_msg_seq[255:192]),
+        .e1_msg_time(arb_msg_time[127:96]),
+        .e1_msg_instr(arb_msg_instr[51:39]),
+        .reg_valid(book_unit_valid[1]),
+        .reg_write(book_unit_write[1]),
+        .reg_addr(book_unit_addr[16 +: 16]),
+        .reg_wdata(book_unit_wdata[32 +: 32]),
+        .reg_ack(book_unit_ack[1]),
+        .reg_rdata(book_unit_rdata[32 +: 32]),
+        .reg_snapshot(book_unit_snapshot[1])
     );
 
     // book engines and their counters
@@ -474,6 +602,70 @@ module card #(
     wire [127:0]            stat_epoch_waits;
     wire [31:0]             stat_max_cycles;
 
+    // engine side of the change and record ports
+    wire [3:0]              engine_changed_valid;
+    wire [27:0]             engine_changed_slot;
+    wire [3:0]              engine_changed_all;
+    wire [3:0]              engine_rd_valid;
+    wire [51:0]             engine_rd_instr;
+    wire [11:0]             engine_rd_flags;
+    wire [255:0]            engine_rd_seq;
+    wire [127:0]            engine_rd_time;
+    wire [4*LEVEL_BITS-1:0] engine_rd_bid_price;
+    wire [4*LEVEL_BITS-1:0] engine_rd_bid_qty;
+    wire [4*LEVEL_BITS-1:0] engine_rd_ask_price;
+    wire [4*LEVEL_BITS-1:0] engine_rd_ask_qty;
+
+    reg  [3:0]              changed_valid_stage;
+    reg  [27:0]             changed_slot_stage;
+    reg  [3:0]              changed_all_stage;
+    reg  [3:0]              rd_valid_stage;
+    reg  [51:0]             rd_instr_stage;
+    reg  [11:0]             rd_flags_stage;
+    reg  [255:0]            rd_seq_stage;
+    reg  [127:0]            rd_time_stage;
+    reg  [4*LEVEL_BITS-1:0] rd_bid_price_stage;
+    reg  [4*LEVEL_BITS-1:0] rd_bid_qty_stage;
+    reg  [4*LEVEL_BITS-1:0] rd_ask_price_stage;
+    reg  [4*LEVEL_BITS-1:0] rd_ask_qty_stage;
+
+    // Delay every change report and record by one cycle on its way to the
+    // builder, which sits at the far side of the die. The builder takes a
+    // record on rd_valid, and a later change only publishes once more.
+    always @(posedge book_clk) begin
+        if (book_reset) begin
+            changed_valid_stage <= 4'd0;
+            changed_all_stage <= 4'd0;
+            rd_valid_stage <= 4'd0;
+        end else begin
+            changed_valid_stage <= engine_changed_valid;
+            changed_all_stage <= engine_changed_all;
+            rd_valid_stage <= engine_rd_valid;
+        end
+        changed_slot_stage <= engine_changed_slot;
+        rd_instr_stage <= engine_rd_instr;
+        rd_flags_stage <= engine_rd_flags;
+        rd_seq_stage <= engine_rd_seq;
+        rd_time_stage <= engine_rd_time;
+        rd_bid_price_stage <= engine_rd_bid_price;
+        rd_bid_qty_stage <= engine_rd_bid_qty;
+        rd_ask_price_stage <= engine_rd_ask_price;
+        rd_ask_qty_stage <= engine_rd_ask_qty;
+    end
+
+    assign changed_valid = changed_valid_stage;
+    assign changed_slot = changed_slot_stage;
+    assign changed_all = changed_all_stage;
+    assign rd_valid = rd_valid_stage;
+    assign rd_instr = rd_instr_stage;
+    assign rd_flags = rd_flags_stage;
+    assign rd_seq = rd_seq_stage;
+    assign rd_time = rd_time_stage;
+    assign rd_bid_price = rd_bid_price_stage;
+    assign rd_bid_qty = rd_bid_qty_stage;
+    assign rd_ask_price = rd_ask_price_stage;
+    assign rd_ask_qty = rd_ask_qty_stage;
+
     book_engine #(.LEVELS(LEVELS)) engine0 (
         .clk(book_clk),
         .rst(book_reset),
@@ -489,21 +681,21 @@ module card #(
         .msg_seq(msg_seq[63:0]),
         .msg_time(msg_time[31:0]),
         .msg_instr(msg_instr[12:0]),
-        .changed_valid(changed_valid[0]),
-        .changed_slot(changed_slot[6:0]),
-        .changed_all(changed_all[0]),
+        .changed_valid(engine_changed_valid[0]),
+        .changed_slot(engine_changed_slot[6:0]),
+        .changed_all(engine_changed_all[0]),
         .rd_req(rd_req[0]),
         .rd_slot(rd_slot[6:0]),
         .rd_grant(rd_grant[0]),
-        .rd_valid(rd_valid[0]),
-        .rd_instr(rd_instr[12:0]),
-        .rd_flags(rd_flags[2:0]),
-        .rd_seq(rd_seq[63:0]),
-        .rd_time(rd_time[31:0]),
-        .rd_bid_price(rd_bid_price[LEVEL_BITS*1-1:LEVEL_BITS*0]),
-        .rd_bid_qty(rd_bid_qty[LEVEL_BITS*1-1:LEVEL_BITS*0]),
-        .rd_ask_price(rd_ask_price[LEVEL_BITS*1-1:LEVEL_BITS*0]),
-        .rd_ask_qty(rd_ask_qty[LEVEL_BITS*1-1:LEVEL_BITS*0]),
+        .rd_valid(engine_rd_valid[0]),
+        .rd_instr(engine_rd_instr[12:0]),
+        .rd_flags(engine_rd_flags[2:0]),
+        .rd_seq(engine_rd_seq[63:0]),
+        .rd_time(engine_rd_time[31:0]),
+        .rd_bid_price(engine_rd_bid_price[LEVEL_BITS*1-1:LEVEL_BITS*0]),
+        .rd_bid_qty(engine_rd_bid_qty[LEVEL_BITS*1-1:LEVEL_BITS*0]),
+        .rd_ask_price(engine_rd_ask_price[LEVEL_BITS*1-1:LEVEL_BITS*0]),
+        .rd_ask_qty(engine_rd_ask_qty[LEVEL_BITS*1-1:LEVEL_BITS*0]),
         .stat_messages(stat_messages[31:0]),
         .stat_out_of_window(stat_out_of_window[31:0]),
         .stat_insert_fail(stat_insert_fail[31:0]),
@@ -526,13 +718,13 @@ module card #(
         .stat_stash_peak(stat_stash_peak[7:0]),
         .stat_epoch_waits(stat_epoch_waits[31:0]),
         .stat_max_cycles(stat_max_cycles[7:0]),
-        .reg_valid(book_reg_valid),
-        .reg_write(book_reg_write),
-        .reg_addr(book_reg_addr),
-        .reg_wdata(book_reg_wdata),
-        .reg_ack(book_ack[3]),
-        .reg_rdata(book_rdata[127:96]),
-        .reg_snapshot(book_reg_snapshot)
+        .reg_valid(book_unit_valid[3]),
+        .reg_write(book_unit_write[3]),
+        .reg_addr(book_unit_addr[48 +: 16]),
+        .reg_wdata(book_unit_wdata[96 +: 32]),
+        .reg_ack(book_unit_ack[3]),
+        .reg_rdata(book_unit_rdata[96 +: 32]),
+        .reg_snapshot(book_unit_snapshot[3])
     );
 
     book_engine #(.LEVELS(LEVELS)) engine1 (
@@ -550,21 +742,21 @@ module card #(
         .msg_seq(msg_seq[127:64]),
         .msg_time(msg_time[63:32]),
         .msg_instr(msg_instr[25:13]),
-        .changed_valid(changed_valid[1]),
-        .changed_slot(changed_slot[13:7]),
-        .changed_all(changed_all[1]),
+        .changed_valid(engine_changed_valid[1]),
+        .changed_slot(engine_changed_slot[13:7]),
+        .changed_all(engine_changed_all[1]),
         .rd_req(rd_req[1]),
         .rd_slot(rd_slot[13:7]),
         .rd_grant(rd_grant[1]),
-        .rd_valid(rd_valid[1]),
-        .rd_instr(rd_instr[25:13]),
-        .rd_flags(rd_flags[5:3]),
-        .rd_seq(rd_seq[127:64]),
-        .rd_time(rd_time[63:32]),
-        .rd_bid_price(rd_bid_price[LEVEL_BITS*2-1:LEVEL_BITS*1]),
-        .rd_bid_qty(rd_bid_qty[LEVEL_BITS*2-1:LEVEL_BITS*1]),
-        .rd_ask_price(rd_ask_price[LEVEL_BITS*2-1:LEVEL_BITS*1]),
-        .rd_ask_qty(rd_ask_qty[LEVEL_BITS*2-1:LEVEL_BITS*1]),
+        .rd_valid(engine_rd_valid[1]),
+        .rd_instr(engine_rd_instr[25:13]),
+        .rd_flags(engine_rd_flags[5:3]),
+        .rd_seq(engine_rd_seq[127:64]),
+        .rd_time(engine_rd_time[63:32]),
+        .rd_bid_price(engine_rd_bid_price[LEVEL_BITS*2-1:LEVEL_BITS*1]),
+        .rd_bid_qty(engine_rd_bid_qty[LEVEL_BITS*2-1:LEVEL_BITS*1]),
+        .rd_ask_price(engine_rd_ask_price[LEVEL_BITS*2-1:LEVEL_BITS*1]),
+        .rd_ask_qty(engine_rd_ask_qty[LEVEL_BITS*2-1:LEVEL_BITS*1]),
         .stat_messages(stat_messages[63:32]),
         .stat_out_of_window(stat_out_of_window[63:32]),
         .stat_insert_fail(stat_insert_fail[63:32]),
@@ -587,13 +779,13 @@ module card #(
         .stat_stash_peak(stat_stash_peak[15:8]),
         .stat_epoch_waits(stat_epoch_waits[63:32]),
         .stat_max_cycles(stat_max_cycles[15:8]),
-        .reg_valid(book_reg_valid),
-        .reg_write(book_reg_write),
-        .reg_addr(book_reg_addr),
-        .reg_wdata(book_reg_wdata),
-        .reg_ack(book_ack[4]),
-        .reg_rdata(book_rdata[159:128]),
-        .reg_snapshot(book_reg_snapshot)
+        .reg_valid(book_unit_valid[4]),
+        .reg_write(book_unit_write[4]),
+        .reg_addr(book_unit_addr[64 +: 16]),
+        .reg_wdata(book_unit_wdata[128 +: 32]),
+        .reg_ack(book_unit_ack[4]),
+        .reg_rdata(book_unit_rdata[128 +: 32]),
+        .reg_snapshot(book_unit_snapshot[4])
     );
 
     book_engine #(.LEVELS(LEVELS)) engine2 (
@@ -611,21 +803,21 @@ module card #(
         .msg_seq(msg_seq[191:128]),
         .msg_time(msg_time[95:64]),
         .msg_instr(msg_instr[38:26]),
-        .changed_valid(changed_valid[2]),
-        .changed_slot(changed_slot[20:14]),
-        .changed_all(changed_all[2]),
+        .changed_valid(engine_changed_valid[2]),
+        .changed_slot(engine_changed_slot[20:14]),
+        .changed_all(engine_changed_all[2]),
         .rd_req(rd_req[2]),
         .rd_slot(rd_slot[20:14]),
         .rd_grant(rd_grant[2]),
-        .rd_valid(rd_valid[2]),
-        .rd_instr(rd_instr[38:26]),
-        .rd_flags(rd_flags[8:6]),
-        .rd_seq(rd_seq[191:128]),
-        .rd_time(rd_time[95:64]),
-        .rd_bid_price(rd_bid_price[LEVEL_BITS*3-1:LEVEL_BITS*2]),
-        .rd_bid_qty(rd_bid_qty[LEVEL_BITS*3-1:LEVEL_BITS*2]),
-        .rd_ask_price(rd_ask_price[LEVEL_BITS*3-1:LEVEL_BITS*2]),
-        .rd_ask_qty(rd_ask_qty[LEVEL_BITS*3-1:LEVEL_BITS*2]),
+        .rd_valid(engine_rd_valid[2]),
+        .rd_instr(engine_rd_instr[38:26]),
+        .rd_flags(engine_rd_flags[8:6]),
+        .rd_seq(engine_rd_seq[191:128]),
+        .rd_time(engine_rd_time[95:64]),
+        .rd_bid_price(engine_rd_bid_price[LEVEL_BITS*3-1:LEVEL_BITS*2]),
+        .rd_bid_qty(engine_rd_bid_qty[LEVEL_BITS*3-1:LEVEL_BITS*2]),
+        .rd_ask_price(engine_rd_ask_price[LEVEL_BITS*3-1:LEVEL_BITS*2]),
+        .rd_ask_qty(engine_rd_ask_qty[LEVEL_BITS*3-1:LEVEL_BITS*2]),
         .stat_messages(stat_messages[95:64]),
         .stat_out_of_window(stat_out_of_window[95:64]),
         .stat_insert_fail(stat_insert_fail[95:64]),
@@ -648,13 +840,13 @@ module card #(
         .stat_stash_peak(stat_stash_peak[23:16]),
         .stat_epoch_waits(stat_epoch_waits[95:64]),
         .stat_max_cycles(stat_max_cycles[23:16]),
-        .reg_valid(book_reg_valid),
-        .reg_write(book_reg_write),
-        .reg_addr(book_reg_addr),
-        .reg_wdata(book_reg_wdata),
-        .reg_ack(book_ack[5]),
-        .reg_rdata(book_rdata[191:160]),
-        .reg_snapshot(book_reg_snapshot)
+        .reg_valid(book_unit_valid[5]),
+        .reg_write(book_unit_write[5]),
+        .reg_addr(book_unit_addr[80 +: 16]),
+        .reg_wdata(book_unit_wdata[160 +: 32]),
+        .reg_ack(book_unit_ack[5]),
+        .reg_rdata(book_unit_rdata[160 +: 32]),
+        .reg_snapshot(book_unit_snapshot[5])
     );
 
     book_engine #(.LEVELS(LEVELS)) engine3 (
@@ -672,21 +864,21 @@ module card #(
         .msg_seq(msg_seq[255:192]),
         .msg_time(msg_time[127:96]),
         .msg_instr(msg_instr[51:39]),
-        .changed_valid(changed_valid[3]),
-        .changed_slot(changed_slot[27:21]),
-        .changed_all(changed_all[3]),
+        .changed_valid(engine_changed_valid[3]),
+        .changed_slot(engine_changed_slot[27:21]),
+        .changed_all(engine_changed_all[3]),
         .rd_req(rd_req[3]),
         .rd_slot(rd_slot[27:21]),
         .rd_grant(rd_grant[3]),
-        .rd_valid(rd_valid[3]),
-        .rd_instr(rd_instr[51:39]),
-        .rd_flags(rd_flags[11:9]),
-        .rd_seq(rd_seq[255:192]),
-        .rd_time(rd_time[127:96]),
-        .rd_bid_price(rd_bid_price[LEVEL_BITS*4-1:LEVEL_BITS*3]),
-        .rd_bid_qty(rd_bid_qty[LEVEL_BITS*4-1:LEVEL_BITS*3]),
-        .rd_ask_price(rd_ask_price[LEVEL_BITS*4-1:LEVEL_BITS*3]),
-        .rd_ask_qty(rd_ask_qty[LEVEL_BITS*4-1:LEVEL_BITS*3]),
+        .rd_valid(engine_rd_valid[3]),
+        .rd_instr(engine_rd_instr[51:39]),
+        .rd_flags(engine_rd_flags[11:9]),
+        .rd_seq(engine_rd_seq[255:192]),
+        .rd_time(engine_rd_time[127:96]),
+        .rd_bid_price(engine_rd_bid_price[LEVEL_BITS*4-1:LEVEL_BITS*3]),
+        .rd_bid_qty(engine_rd_bid_qty[LEVEL_BITS*4-1:LEVEL_BITS*3]),
+        .rd_ask_price(engine_rd_ask_price[LEVEL_BITS*4-1:LEVEL_BITS*3]),
+        .rd_ask_qty(engine_rd_ask_qty[LEVEL_BITS*4-1:LEVEL_BITS*3]),
         .stat_messages(stat_messages[127:96]),
         .stat_out_of_window(stat_out_of_window[127:96]),
         .stat_insert_fail(stat_insert_fail[127:96]),
@@ -709,13 +901,13 @@ module card #(
         .stat_stash_peak(stat_stash_peak[31:24]),
         .stat_epoch_waits(stat_epoch_waits[127:96]),
         .stat_max_cycles(stat_max_cycles[31:24]),
-        .reg_valid(book_reg_valid),
-        .reg_write(book_reg_write),
-        .reg_addr(book_reg_addr),
-        .reg_wdata(book_reg_wdata),
-        .reg_ack(book_ack[6]),
-        .reg_rdata(book_rdata[223:192]),
-        .reg_snapshot(book_reg_snapshot)
+        .reg_valid(book_unit_valid[6]),
+        .reg_write(book_unit_write[6]),
+        .reg_addr(book_unit_addr[96 +: 16]),
+        .reg_wdata(book_unit_wdata[192 +: 32]),
+        .reg_ack(book_unit_ack[6]),
+        .reg_rdata(book_unit_rdata[192 +: 32]),
+        .reg_snapshot(book_unit_snapshot[6])
     );
 
     // snapshot builder and the transmit FIFOs of the output ports
@@ -808,13 +1000,13 @@ module card #(
         .p1_tx_idle(out_idle[1]),
         .p1_tx_flush(out_flush[1]),
         .time_gray(book_time_gray),
-        .reg_valid(book_reg_valid),
-        .reg_write(book_reg_write),
-        .reg_addr(book_reg_addr),
-        .reg_wdata(book_reg_wdata),
-        .reg_ack(book_ack[2]),
-        .reg_rdata(book_rdata[95:64]),
-        .reg_snapshot(book_reg_snapshot)
+        .reg_valid(book_unit_valid[2]),
+        .reg_write(book_unit_write[2]),
+        .reg_addr(book_unit_addr[32 +: 16]),
+        .reg_wdata(book_unit_wdata[64 +: 32]),
+        .reg_ack(book_unit_ack[2]),
+        .reg_rdata(book_unit_rdata[64 +: 32]),
+        .reg_snapshot(book_unit_snapshot[2])
     );
 
     // output ports
@@ -834,13 +1026,13 @@ module card #(
         .rgmii_txc(out_txc[0]),
         .rgmii_tx_ctl(out_tx_ctl[0]),
         .rgmii_txd(out_txd[3:0]),
-        .reg_valid(tx_reg_valid),
-        .reg_write(tx_reg_write),
-        .reg_addr(tx_reg_addr),
-        .reg_wdata(tx_reg_wdata),
-        .reg_ack(tx_ack[5]),
-        .reg_rdata(tx_rdata[191:160]),
-        .reg_snapshot(tx_reg_snapshot)
+        .reg_valid(tx_unit_valid[5]),
+        .reg_write(tx_unit_write[5]),
+        .reg_addr(tx_unit_addr[80 +: 16]),
+        .reg_wdata(tx_unit_wdata[160 +: 32]),
+        .reg_ack(tx_unit_ack[5]),
+        .reg_rdata(tx_unit_rdata[160 +: 32]),
+        .reg_snapshot(tx_unit_snapshot[5])
     );
 
     output_port #(.PORT(1)) output1 (
@@ -859,13 +1051,13 @@ module card #(
         .rgmii_txc(out_txc[1]),
         .rgmii_tx_ctl(out_tx_ctl[1]),
         .rgmii_txd(out_txd[7:4]),
-        .reg_valid(tx_reg_valid),
-        .reg_write(tx_reg_write),
-        .reg_addr(tx_reg_addr),
-        .reg_wdata(tx_reg_wdata),
-        .reg_ack(tx_ack[6]),
-        .reg_rdata(tx_rdata[223:192]),
-        .reg_snapshot(tx_reg_snapshot)
+        .reg_valid(tx_unit_valid[6]),
+        .reg_write(tx_unit_write[6]),
+        .reg_addr(tx_unit_addr[96 +: 16]),
+        .reg_wdata(tx_unit_wdata[192 +: 32]),
+        .reg_ack(tx_unit_ack[6]),
+        .reg_rdata(tx_unit_rdata[192 +: 32]),
+        .reg_snapshot(tx_unit_snapshot[6])
     );
 
 endmodule
