@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. A row whose
-test has not run yet is marked open.
+test has not run yet is marked open. Results are from the engine
+testbench, the top-level testbench (seed 1) and the Murphi runs recorded in
+the run records.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +26,8 @@ test has not run yet is marked open.
      - The builder reads only in cycles 0 and 1 of a message or while the
        engine is idle.
      - Top-level test ``one_instrument_line_rate``
-     - open
+     - passes in the top-level short and long forms
+
    * - 2
      - Ports served in turn put the second port at about 1,090 ns, and two
        dirty instruments at frame start add a record.
@@ -32,14 +35,16 @@ test has not run yet is marked open.
      - One read is written into every assembling port. A frame started on an
        idle port carries one record.
      - Top-level test ``latency_idle``
-     - open
+     - passes, worst 692 ns on both ports
+
    * - 3
      - A delete of a cached level needs the fifth cached tick before the
        cache row is read, so it takes 14 to 15 cycles.
      - critical
      - The fifth tick and count are also kept in LUT RAM.
-     - Engine test ``best_delete_burst`` and ``alternate_best``
-     - open
+     - Engine tests ``best_deletes`` and ``alternating``
+     - passes, 12 cycles per message at most
+
    * - 4
      - A message reads a slot empty, the drain writes a stash entry there,
        and the message overwrites it. The scrubber can likewise invalidate
@@ -48,8 +53,9 @@ test has not run yet is marked open.
      - Drain writes only in cycle 0 of the next message and is cancelled if
        the message wrote its target. Scrub writes are cancelled the same
        way.
-     - Murphi model of the message path. Engine test ``bank_collision``
-     - open
+     - Murphi model of the message path. Engine test ``bank_collisions``
+     - passes
+
    * - 5
      - A clear zeroes only the summaries, a later insert read-modify-writes a
        word and brings old bits back, and the successor scan finds a
@@ -57,15 +63,17 @@ test has not run yet is marked open.
      - critical
      - A word whose summary bit is clear reads as zero.
      - Engine test ``rebuild_shared_word``
-     - open
+     - passes
+
    * - 6
      - A window move from 10,000 to 10,200 publishes a bid at offset 100 as
        10,300 with no stale flag.
      - critical
      - Base and map writes travel in order with the feed and clear the slot
        and make it stale. A mask write sets the added instruments dirty.
-     - Engine test ``host_writes``. Top-level test ``window_and_map``
-     - open
+     - Engine test ``window_map``. Top-level test ``window_and_map``
+     - passes
+
    * - 7
      - Both lines restart at 1 with 5,000,000,001 expected, every packet is
        skipped as old and the book stays unflagged.
@@ -73,7 +81,8 @@ test has not run yet is marked open.
      - The header carries a session number. A new session is a gap and is
        adopted.
      - Murphi model of arbitration. Top-level test ``session_restart``
-     - open
+     - passes
+
    * - 8
      - A reset of one side of a receive FIFO while the arbiter is at word 41
        of 92 makes it read the next header as a message.
@@ -81,7 +90,8 @@ test has not run yet is marked open.
      - A flush is a frame abort on both sides. The arbiter abandons the
        packet and keeps its expected number.
      - Top-level tests ``reset_feed_mid_packet`` and ``reset_book_mid_frame``
-     - open
+     - passes
+
    * - 9
      - A transmit reset after the builder cleared the dirty bits of queued
        records leaves a deleted level at every customer.
@@ -89,7 +99,8 @@ test has not run yet is marked open.
      - A transmit reset aborts the frame being built and sets the dirty set
        to the subscription mask.
      - Top-level test ``reset_tx_quiet_instrument``
-     - open
+     - passes
+
    * - 10
      - One busy instrument fills the transmit FIFO with 53 one-record
        frames, so every record leaves about 75 us old.
@@ -97,14 +108,16 @@ test has not run yet is marked open.
      - A port starts its next frame only when no committed frame waits to
        begin sending.
      - Top-level test ``one_instrument_line_rate`` (record age)
-     - open
+     - passes, oldest record 12.4 us against two frame times of 24.6 us
+
    * - 11
      - The middle third of the die holds about 72 block sites against the
        engines' 104, and 112 after the six-level change.
      - major
      - The engines take columns 31 to 95 with 14 sites per row each.
      - Site count of the floorplan regions. Full-size placement
-     - open
+     - site count passes (28 sites per engine region against 26, 27 at six levels); full-size routing open
+
    * - 12
      - A record's receive time has no source, since the feed port writes
        only the UDP payload.
@@ -112,7 +125,8 @@ test has not run yet is marked open.
      - The frame descriptor carries the receive time, and the engine keeps
        it with the last sequence number.
      - Top-level test ``receive_time``
-     - open
+     - passes
+
    * - 13
      - A host window write in the middle of a rebuild clears the slot, the
        remaining snapshot levels are applied and the snapshot end clears
@@ -120,9 +134,10 @@ test has not run yet is marked open.
      - critical
      - A host clear also clears ``rebuild``. A snapshot end clears stale only
        while ``rebuild`` is set, and snapshot levels are ignored without it.
-     - Model unit test ``host_write_during_rebuild``. Engine test
-       ``host_writes``
-     - open
+     - Model unit test ``flags.host_write_during_rebuild_stays_stale``.
+       Engine test ``window_map``
+     - passes
+
    * - 14
      - A book-domain reset during a displacement loses the victim and the
        stash, while the tables and stale flags survive and no gap is
@@ -131,9 +146,9 @@ test has not run yet is marked open.
      - After a book-domain reset every engine sweeps its tables and marks
        every slot stale and changed before it accepts a message. The
        arbiter restarts unsynchronized.
-     - Engine test ``reset_mid_traffic``. Top-level test
-       ``reset_book_mid_frame``
-     - open
+     - Engine test ``reset``. Top-level test ``reset_book_mid_frame``
+     - passes
+
    * - 15
      - The drain moves a successor from the stash to a bank between the
        message's bank read and its stash search, so the quantity is missed.
@@ -142,8 +157,9 @@ test has not run yet is marked open.
      - The drain writes and frees the stash entry together, only in cycle 0
        of the next message, and is cancelled if the message changed the
        target or the entry.
-     - Murphi model of the message path. Engine test ``bank_collision``
-     - open
+     - Murphi model of the message path. Engine test ``bank_collisions``
+     - passes
+
    * - 16
      - With line A down, a gap set directly on the stale flags overtakes a
        queued snapshot of an instrument, which then clears stale without the
@@ -151,8 +167,11 @@ test has not run yet is marked open.
      - critical
      - A gap travels to both engines as a message through their queues, in
        order with the feed.
-     - Model unit test ``gap_in_order``. Top-level test ``gap_both_lines``
-     - open
+     - Model unit tests ``decoder.host_writes`` and
+       ``flags.gap_during_rebuild_stays_stale``. Top-level test
+       ``gap_both_lines``
+     - passes
+
    * - 17
      - A register read of a feed port whose receive clock has stopped waits
        for an acknowledge forever, and the host loses every register.
@@ -160,4 +179,4 @@ test has not run yet is marked open.
      - Each access has a timeout in the bridge domain and returns a timeout
        status. That domain takes no new access until its handshake is idle.
      - Top-level test ``stopped_rx_clock``
-     - open
+     - passes

@@ -10,6 +10,7 @@ placer=${PLACER:-static}
 mkdir -p "$out"
 
 # place and route against the pin plan and floorplan
+export PLACEMENT_CSV="$out/placement.csv"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$json" \
     --lpf constraints/card.lpf \
@@ -19,8 +20,8 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --report "$out/report.json" \
     --detailed-timing-report \
     --textcfg "$out/top.config" \
-    --placed-svg "$out/placement.svg" \
     --log "$out/nextpnr.log" \
+    --post-route scripts/dump_placement.py \
     ${PNR_EXTRA:-}
 
 # pack the bitstream

@@ -354,6 +354,9 @@ void session_restart(Bench& bench, const Options& options) {
     bench.publisher(0).settings().snapshot_share = 0;
     bench.run_ns(10000);
     pause_traffic(bench, 0);
+
+    // let both lines finish what they hold, a lagging line can still carry the old session
+    bench.run_until([&] { return !bench.driver(0).queued() && !bench.driver(1).queued(); }, 100000);
     bench.run_ns(2000);
     bench.publisher(0).restart(2, 1);
     double restart_ps = bench.now_ns() * 1000;

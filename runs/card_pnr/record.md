@@ -1,0 +1,41 @@
+# Full-size place and route of the card
+
+The whole card is synthesized with `flow/synth.sh` (Yosys `synth_ecp5 -nowidelut`) and placed and routed with `flow/pnr.sh` (nextpnr-ecp5 `--85k --package CABGA756 --speed 8`, the committed LPF and the floorplan script). The exploration runs below add `--timing-allow-fail` so that a run that misses still reports; the release target `make pnr` does not. Seeds run side by side, one core each.
+
+## Runs P1 to P5: first netlist, 85% of the LUTs
+
+The first netlist (all units as first written) packed into 71,740 TRELLIS_COMB (85%), 40,828 TRELLIS_FF (48%), 1,394 TRELLIS_RAMW and 138 DP16KD (66%). Yosys gave 53,946 LUT4 and 3,780 CCU2C against the requirements' estimate of about 47,500 LUTs. The engines were the largest part at 11,418 packed LUTs each against an estimate of 6,000, and the builder took 6,813 LUT4 against 3,500.
+
+| Run | Placer | Floorplan | Router | Placement | Outcome |
+|---|---|---|---|---|---|
+| P0 | static | every engine LUT in its region | none | stopped after 30 min | stuck at 44% LUT overlap after 2,200 iterations |
+| P1 | static | block RAMs only | router1 | 10 min | 31,000 arcs left unrouted after 84 min, count rising, stopped |
+| P2 | static, seeds 1 and 2 | block RAMs only | router2 | 14 min | overuse fell to 9,400 and rose again to 17,000, stopped |
+| P3 | static | none | router2 | 11 min | overuse stuck near 22,000, stopped |
+| P4 | heap, beta 0.75 | block RAMs only | router1 | 13 min | 270,000 arcs left after 4 min, stopped |
+
+Because no run routed, the figures are nextpnr's estimates after placement, in MHz:
+
+| Clock | Target | P1 | P2 | P3 | P4 |
+|---|---|---|---|---|---|
+| book_clk | 90 | 47.20 | 50.45 | 47.76 | 48.67 |
+| tx_clk | 125 | 70.03 | 67.37 | 56.87 | 38.81 |
+| rx_clk[0] | 125 | 110.39 | 115.06 | 91.01 | 76.65 |
+| rx_clk[1] | 125 | 107.45 | 122.93 | 82.62 | 76.29 |
+| rx_clk[2] | 125 | 120.08 | 110.91 | 76.00 | 64.93 |
+| rx_clk[3] | 125 | 111.83 | 106.59 | 76.72 | 62.61 |
+| usb_clk | 60 | 78.73 | 75.26 | 96.28 | 89.02 |
+
+P1's router1 progress, from its log:
+
+```
+Info:       1000 |       15        984 |   15   984 |    329307|      11.31      11.31|
+Info:     301000 |    39290     260914 |  219   754 |    126346|       2.79    1221.57|
+Info:     601000 |   135678     461774 |  403   597 |     32318|      24.67    3598.52|
+```
+
+Two causes were found. The first is density: at 85% the router cannot resolve congestion, and fixing every engine LUT to its region (P0) did not even legalize. The floorplan script therefore holds only the block RAMs to their regions, and the engine's area was cut (run record of the engine, section Area) from 11,418 to 8,158 packed LUTs.
+
+The second is the paths between units. Every unit met its own target out of context, yet book_clk placed at under 51 MHz, and every unit with a register port or a handshake to a far unit was slow. A 50 MHz book_clk path is about 20 ns, which is two traversals of the die in one cycle. Three such loops were found by reading the RTL: the arbiter's queue output feeds the engine's `msg_ready`, which returns as the queue's pop; the builder's `rd_req` feeds the engine's `rd_grant`, which returns into the builder's state; and every register port fans out from one endpoint near the top edge to units on both sides, with the answers ORed back. The card now puts a register stage on each of them (Interface, Card top level, Pipeline stages between units). The top-level testbench passes with the stages, and the idle latency rose from 670 to 692 ns.
+
+Not checked in P1 to P5: no run routed, so no routed Fmax, hold check or crossing bound exists for this netlist.
