@@ -6,8 +6,8 @@ export TMPDIR := /tmp
 RTL := $(wildcard rtl/common/*.v rtl/engine/*.v rtl/feed/*.v rtl/output/*.v \
                   rtl/arbiter/*.v rtl/builder/*.v rtl/bridge/*.v rtl/top/*.v)
 
-.PHONY: ci lint pins model-test engine-short engine-full top-short top-full \
-        synth pack faults model load-study ooc pnr release clean
+.PHONY: ci lint docs xcheck pins model-test engine-short engine-full top-short top-full \
+        synth pack netlist-smoke faults model load-study ooc pnr release clean
 
 # continuous integration
 ci:
@@ -16,6 +16,14 @@ ci:
 # lint every RTL file
 lint:
 	scripts/lint.sh
+
+# parse every document
+docs:
+	python3 scripts/check_docs.py
+
+# four-state check of the card's outputs after reset
+xcheck:
+	$(MAKE) -C tests/top xcheck
 
 # check the pin plan against the package tables
 pins:
@@ -51,6 +59,10 @@ pack: $(BUILD)/synth/top.json
 	    --lpf constraints/card.lpf --pack-only --log $(BUILD)/pack/nextpnr.log
 	scripts/utilization.py $(BUILD)/pack/nextpnr.log
 
+# smoke case on the synthesized netlist of the card
+netlist-smoke:
+	$(MAKE) -C tests/top netlist-smoke
+
 # planted faults
 faults:
 	python3 scripts/faults.py run tests/faults/table.csv
@@ -72,7 +84,7 @@ pnr: $(BUILD)/synth/top.json
 	scripts/pnr_seeds.sh 1 2 3 4
 
 # release: every full-size result from committed files
-release: lint pins model-test engine-full top-full model load-study ooc pnr
+release: lint docs pins model-test engine-full top-full xcheck netlist-smoke model load-study ooc pnr
 	scripts/release_summary.sh
 
 clean:

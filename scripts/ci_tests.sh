@@ -49,10 +49,12 @@ echo "== synth and pack: started in the background"
 implementation=$!
 
 step lint          make -s lint
+step docs          make -s docs
 step pins          make -s pins
 step model-test    make -s model-test
 step engine-short  make -s engine-short
 step top-short     make -s top-short
+step xcheck        make -s xcheck
 step faults        make -s faults
 
 # collect synthesis and packing

@@ -142,7 +142,7 @@ def run(args):
         mutated[index] = indent + row["mutated"]
         open(target, "w").write("\n".join(mutated))
 
-        print(f"fault {row['id']}: {row['operator']} at {row['file']}:{row['line']}, running '{row['check']}'",
+        print(f"fault {row['id']}: {row['operator']} at {row['file']}:{index + 1}, running '{row['check']}'",
               flush=True)
         started = time.time()
         log = os.path.join(copy, "check.log")
