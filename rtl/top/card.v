@@ -54,6 +54,8 @@ module card #(
     wire [3:0] rx_reset;
     wire       tx_reset;
     wire       book_reset;
+    wire       tx_request;
+    wire       book_request;
     wire       time_reset;
     wire [5:0] reset_request;
 
@@ -70,7 +72,27 @@ module card #(
         .rx_reset(rx_reset),
         .tx_reset(tx_reset),
         .book_reset(book_reset),
-        .time_reset(time_reset)
+        .time_reset(time_reset),
+        .tx_request(tx_request),
+        .book_request(book_request)
+    );
+
+    // one reset copy per group of units
+    wire [3:0] tx_copy;
+    wire [7:0] book_copy;
+
+    reset_fanout #(.COPIES(4)) tx_fanout (
+        .clk(tx_clk),
+        .async_reset(tx_request),
+        .reset(tx_reset),
+        .copy(tx_copy)
+    );
+
+    reset_fanout #(.COPIES(8)) book_fanout (
+        .clk(book_clk),
+        .async_reset(book_request),
+        .reset(book_reset),
+        .copy(book_copy)
     );
 
     // register ports of every domain
@@ -169,7 +191,7 @@ module card #(
         for (unit = 0; unit < 7; unit = unit + 1) begin : gen_tx_slice
             reg_slice stage (
                 .clk(tx_clk),
-                .rst(tx_reset),
+                .rst(tx_copy[3]),
                 .in_valid(tx_reg_valid),
                 .in_write(tx_reg_write),
                 .in_addr(tx_reg_addr),
@@ -190,7 +212,7 @@ module card #(
         for (unit = 0; unit < 7; unit = unit + 1) begin : gen_book_slice
             reg_slice stage (
                 .clk(book_clk),
-                .rst(book_reset),
+                .rst(book_copy[7]),
                 .in_valid(book_reg_valid),
                 .in_write(book_reg_write),
                 .in_addr(book_reg_addr),
@@ -225,9 +247,9 @@ module card #(
         .rx_clk(rx_clk),
         .rx_reset(rx_reset),
         .tx_clk(tx_clk),
-        .tx_reset(tx_reset),
+        .tx_reset(tx_copy[3]),
         .book_clk(book_clk),
-        .book_reset(book_reset),
+        .book_reset(book_copy[7]),
         .rx_reg_valid(rx_reg_valid),
         .rx_reg_write(rx_reg_write),
         .rx_reg_addr(rx_reg_addr),
@@ -300,12 +322,12 @@ module card #(
         .rgmii_rx_ctl(feed_rx_ctl[0]),
         .rgmii_rxd(feed_rxd[3:0]),
         .tx_clk(tx_clk),
-        .tx_reset(tx_reset),
+        .tx_reset(tx_copy[0]),
         .rgmii_txc(feed_txc[0]),
         .rgmii_tx_ctl(feed_tx_ctl[0]),
         .rgmii_txd(feed_txd[3:0]),
         .book_clk(book_clk),
-        .book_reset(book_reset),
+        .book_reset(book_copy[0]),
         .time_gray(time_gray),
         .rx_valid(line_valid[0]),
         .rx_word(line_word[127:0]),
@@ -335,12 +357,12 @@ module card #(
         .rgmii_rx_ctl(feed_rx_ctl[1]),
         .rgmii_rxd(feed_rxd[7:4]),
         .tx_clk(tx_clk),
-        .tx_reset(tx_reset),
+        .tx_reset(tx_copy[0]),
         .rgmii_txc(feed_txc[1]),
         .rgmii_tx_ctl(feed_tx_ctl[1]),
         .rgmii_txd(feed_txd[7:4]),
         .book_clk(book_clk),
-        .book_reset(book_reset),
+        .book_reset(book_copy[0]),
         .time_gray(time_gray),
         .rx_valid(line_valid[1]),
         .rx_word(line_word[255:128]),
@@ -370,12 +392,12 @@ module card #(
         .rgmii_rx_ctl(feed_rx_ctl[2]),
         .rgmii_rxd(feed_rxd[11:8]),
         .tx_clk(tx_clk),
-        .tx_reset(tx_reset),
+        .tx_reset(tx_copy[1]),
         .rgmii_txc(feed_txc[2]),
         .rgmii_tx_ctl(feed_tx_ctl[2]),
         .rgmii_txd(feed_txd[11:8]),
         .book_clk(book_clk),
-        .book_reset(book_reset),
+        .book_reset(book_copy[1]),
         .time_gray(time_gray),
         .rx_valid(line_valid[2]),
         .rx_word(line_word[383:256]),
@@ -405,12 +427,12 @@ module card #(
         .rgmii_rx_ctl(feed_rx_ctl[3]),
         .rgmii_rxd(feed_rxd[15:12]),
         .tx_clk(tx_clk),
-        .tx_reset(tx_reset),
+        .tx_reset(tx_copy[1]),
         .rgmii_txc(feed_txc[3]),
         .rgmii_tx_ctl(feed_tx_ctl[3]),
         .rgmii_txd(feed_txd[15:12]),
         .book_clk(book_clk),
-        .book_reset(book_reset),
+        .book_reset(book_copy[1]),
         .time_gray(time_gray),
         .rx_valid(line_valid[3]),
         .rx_word(line_word[511:384]),
@@ -468,7 +490,7 @@ module card #(
         for (lane = 0; lane < 4; lane = lane + 1) begin : gen_message_stage
             skid_buffer #(.WIDTH(185)) stage (
                 .clk(book_clk),
-                .rst(book_reset),
+                .rst(book_copy[2 + lane]),
                 .in_valid(arb_msg_valid[lane]),
                 .in_ready(arb_msg_ready[lane]),
                 .in_data({arb_msg_type[3*lane +: 3], arb_msg_slot[7*lane +: 7], arb_msg_side[lane],
@@ -486,7 +508,7 @@ module card #(
     // line arbiters, engines 2c and 2c + 1 of channel c
     line_arbiter #(.CHANNEL(0)) arbiter0 (
         .clk(book_clk),
-        .rst(book_reset),
+        .rst(book_copy[0]),
         .a_rx_valid(line_valid[0]),
         .a_rx_word(line_word[127:0]),
         .a_rx_pop(line_pop[0]),
@@ -532,7 +554,7 @@ module card #(
 
     line_arbiter #(.CHANNEL(1)) arbiter1 (
         .clk(book_clk),
-        .rst(book_reset),
+        .rst(book_copy[1]),
         .a_rx_valid(line_valid[2]),
         .a_rx_word(line_word[383:256]),
         .a_rx_pop(line_pop[2]),
@@ -633,7 +655,7 @@ module card #(
     // builder, which sits at the far side of the die. The builder takes a
     // record on rd_valid, and a later change only publishes once more.
     always @(posedge book_clk) begin
-        if (book_reset) begin
+        if (book_copy[6]) begin
             changed_valid_stage <= 4'd0;
             changed_all_stage <= 4'd0;
             rd_valid_stage <= 4'd0;
@@ -668,7 +690,7 @@ module card #(
 
     book_engine #(.LEVELS(LEVELS)) engine0 (
         .clk(book_clk),
-        .rst(book_reset),
+        .rst(book_copy[2]),
         .ready(engine_ready[0]),
         .msg_valid(msg_valid[0]),
         .msg_ready(msg_ready[0]),
@@ -708,7 +730,7 @@ module card #(
 
     engine_counters #(.BASE(16'h3000)) counters0 (
         .clk(book_clk),
-        .reset(book_reset),
+        .reset(book_copy[2]),
         .ready(engine_ready[0]),
         .stat_messages(stat_messages[31:0]),
         .stat_out_of_window(stat_out_of_window[31:0]),
@@ -729,7 +751,7 @@ module card #(
 
     book_engine #(.LEVELS(LEVELS)) engine1 (
         .clk(book_clk),
-        .rst(book_reset),
+        .rst(book_copy[3]),
         .ready(engine_ready[1]),
         .msg_valid(msg_valid[1]),
         .msg_ready(msg_ready[1]),
@@ -769,7 +791,7 @@ module card #(
 
     engine_counters #(.BASE(16'h3040)) counters1 (
         .clk(book_clk),
-        .reset(book_reset),
+        .reset(book_copy[3]),
         .ready(engine_ready[1]),
         .stat_messages(stat_messages[63:32]),
         .stat_out_of_window(stat_out_of_window[63:32]),
@@ -790,7 +812,7 @@ module card #(
 
     book_engine #(.LEVELS(LEVELS)) engine2 (
         .clk(book_clk),
-        .rst(book_reset),
+        .rst(book_copy[4]),
         .ready(engine_ready[2]),
         .msg_valid(msg_valid[2]),
         .msg_ready(msg_ready[2]),
@@ -830,7 +852,7 @@ module card #(
 
     engine_counters #(.BASE(16'h3080)) counters2 (
         .clk(book_clk),
-        .reset(book_reset),
+        .reset(book_copy[4]),
         .ready(engine_ready[2]),
         .stat_messages(stat_messages[95:64]),
         .stat_out_of_window(stat_out_of_window[95:64]),
@@ -851,7 +873,7 @@ module card #(
 
     book_engine #(.LEVELS(LEVELS)) engine3 (
         .clk(book_clk),
-        .rst(book_reset),
+        .rst(book_copy[5]),
         .ready(engine_ready[3]),
         .msg_valid(msg_valid[3]),
         .msg_ready(msg_ready[3]),
@@ -891,7 +913,7 @@ module card #(
 
     engine_counters #(.BASE(16'h30C0)) counters3 (
         .clk(book_clk),
-        .reset(book_reset),
+        .reset(book_copy[5]),
         .ready(engine_ready[3]),
         .stat_messages(stat_messages[127:96]),
         .stat_out_of_window(stat_out_of_window[127:96]),
@@ -922,7 +944,7 @@ module card #(
 
     snapshot_builder #(.LEVELS(LEVELS)) builder (
         .clk(book_clk),
-        .rst(book_reset),
+        .rst(book_copy[6]),
         .e0_changed_valid(changed_valid[0]),
         .e0_changed_slot(changed_slot[6:0]),
         .e0_changed_all(changed_all[0]),
@@ -1012,7 +1034,7 @@ module card #(
     // output ports
     output_port #(.PORT(0)) output0 (
         .book_clk(book_clk),
-        .book_reset(book_reset),
+        .book_reset(book_copy[6]),
         .tx_write(out_write[0]),
         .tx_word(out_word[127:0]),
         .tx_commit(out_commit[0]),
@@ -1022,7 +1044,7 @@ module card #(
         .tx_idle(out_idle[0]),
         .tx_flush(out_flush[0]),
         .tx_clk(tx_clk),
-        .tx_reset(tx_reset),
+        .tx_reset(tx_copy[2]),
         .rgmii_txc(out_txc[0]),
         .rgmii_tx_ctl(out_tx_ctl[0]),
         .rgmii_txd(out_txd[3:0]),
@@ -1037,7 +1059,7 @@ module card #(
 
     output_port #(.PORT(1)) output1 (
         .book_clk(book_clk),
-        .book_reset(book_reset),
+        .book_reset(book_copy[6]),
         .tx_write(out_write[1]),
         .tx_word(out_word[255:128]),
         .tx_commit(out_commit[1]),
@@ -1047,7 +1069,7 @@ module card #(
         .tx_idle(out_idle[1]),
         .tx_flush(out_flush[1]),
         .tx_clk(tx_clk),
-        .tx_reset(tx_reset),
+        .tx_reset(tx_copy[2]),
         .rgmii_txc(out_txc[1]),
         .rgmii_tx_ctl(out_tx_ctl[1]),
         .rgmii_txd(out_txd[7:4]),

@@ -15,7 +15,9 @@ module reset_control (
     output wire [3:0] rx_reset,
     output wire       tx_reset,
     output wire       book_reset,
-    output wire       time_reset
+    output wire       time_reset,
+    output wire       tx_request,
+    output wire       book_request
 );
 
     // Keep the bridge out of the PLL lock, so that the host can still read
@@ -40,15 +42,18 @@ module reset_control (
         end
     endgenerate
 
+    assign tx_request = card_down | reset_request[4];
+    assign book_request = card_down | reset_request[5];
+
     reset_sync #(.STAGES(16)) tx_sync (
         .clk(tx_clk),
-        .async_reset(card_down | reset_request[4]),
+        .async_reset(tx_request),
         .reset(tx_reset)
     );
 
     reset_sync #(.STAGES(16)) book_sync (
         .clk(book_clk),
-        .async_reset(card_down | reset_request[5]),
+        .async_reset(book_request),
         .reset(book_reset)
     );
 
