@@ -7,7 +7,7 @@ RTL := $(wildcard rtl/common/*.v rtl/engine/*.v rtl/feed/*.v rtl/output/*.v \
                   rtl/arbiter/*.v rtl/builder/*.v rtl/bridge/*.v rtl/top/*.v)
 
 .PHONY: ci lint docs xcheck pins model-test engine-short engine-full top-short top-full \
-        synth pack netlist-smoke faults model load-study ooc pnr release clean
+        synth pack coverage netlist-smoke faults model load-study ooc pnr release clean
 
 # continuous integration
 ci:
@@ -59,6 +59,11 @@ pack: $(BUILD)/synth/top.json
 	    --lpf constraints/card.lpf --pack-only --log $(BUILD)/pack/nextpnr.log
 	scripts/utilization.py $(BUILD)/pack/nextpnr.log
 
+# line coverage of the top-level testbench, long form
+coverage:
+	$(MAKE) -C tests/top coverage
+	python3 scripts/coverage_check.py $(BUILD)/top_tb/obj_coverage/summary.txt
+
 # smoke case on the synthesized netlist of the card
 netlist-smoke:
 	$(MAKE) -C tests/top netlist-smoke
@@ -84,7 +89,7 @@ pnr: $(BUILD)/synth/top.json
 	scripts/pnr_seeds.sh 1 2 3 4
 
 # release: every full-size result from committed files
-release: lint docs pins model-test engine-full top-full xcheck netlist-smoke model load-study ooc pnr
+release: lint docs pins model-test engine-full top-full coverage xcheck netlist-smoke model load-study ooc pnr
 	scripts/release_summary.sh
 
 clean:

@@ -51,10 +51,53 @@ checkout if you want results to outlive a fresh clone.
 
 ## Status
 
-Figures are from the commit named in each run record under `runs/`.
+Each figure below names the run that made it. Unless a row says otherwise,
+the testbench figures come from the RTL at the commit that carries this
+README.
 
 ### Met
 
+| Item | Result | Source |
+|---|---|---|
+| Engine rate | every message within 12 book cycles, the worst 91-message frame in 1,092 of 1,107 cycles | engine testbench, short and full forms |
+| Engine bit-exact against the model | placement, stash, records, counters, 12 cases | engine testbench, 3.7 M messages in the full form |
+| Line rate on one instrument | 7.394 M messages/s taken against 7.396 on the wire, FIFO level flat, oldest record 12.4 us against 24.6 | top-level testbench `one_instrument_line_rate`, long form |
+| Latency, output idle | 693 ns worst on both ports against 1 us | top-level testbench `latency_idle`, long form |
+| Top-level cases | 16 of 16 pass on seed 1 in both forms | top-level testbench |
+| Four-state outputs after reset | 21 of 21 control outputs known | `make xcheck` |
+| Netlist smoke | `smoke` passes on the synthesized card | `make netlist-smoke`, before the unit pipeline stages |
+| Line coverage of the RTL | 90.6% | top-level testbench coverage build, before the unit pipeline stages |
+| Design review | 17 findings, each with a passing test, site count for row 11 | `doc/design_review.rst` |
+| Protocol models | both Murphi models pass, 8 planted faults caught | `make model` |
+| Pin plan | 101 of 365 balls, 315 checks pass, four bad plans rejected | `make pins` |
+| Units out of context | engine 130.2/134.2 MHz at 120, arbiter 121.5/122.9 at 120, feed port and output port above 167 on both seeds | run records under `runs/` |
+| Block RAMs | 134 DP16KD (26 per engine, 27 at six levels) | `make synth` |
+| Rated table load | 819 levels per side per engine with no insert failure in 2.1 x 10^9 operations | `runs/table_load/record.md` |
+
 ### Open
 
+| Item | State |
+|---|---|
+| Full-size timing closure | Not met. No full-size run has routed within its time yet; placement estimates are far below the clocks. See `runs/card_pnr/record.md`. |
+| Hold, routed crossing bounds, the four-seed release run | Not run, they need a routed design. The scripts exist (`scripts/hold_check.py`, `scripts/timing_summary.py`, `make pnr`). |
+| Builder out of context | 120 MHz on 2 of 4 seeds (113.5 to 126.0 MHz). |
+| RGMII receive capture | The budget closes only if the RXC insertion delay is below 0.85 ns, which the open timing data does not give (`doc/io_timing.rst`). |
+| Six-level change | The engine passes at six levels; the card has not been run or placed at six levels. |
+
 ## Known issues
+
+1. **Full-size timing is not closed.** The first netlist packed into 85% of the LUTs and never routed; the engine's area was then cut from 11,418 to 8,158 packed LUTs and the card now packs into about 71%. Placement estimates stayed near 45 to 50 MHz for book_clk and 38 to 70 MHz for tx_clk against 90 and 125 MHz. Register stages were put on every port between far units, and the book and transmit resets were split into copies per unit group, because out-of-context runs never timed input ports, resets included. The effect of these fixes on the routed design is in `runs/card_pnr/record.md` as far as it was run.
+2. **Routing congestion.** Even at 71% the router converges slowly on seeds 1, 2 and 4; only part of the runs finished.
+3. **LUT use is above the requirements' estimates.** Engines take about 8,160 packed LUTs each against 6,000, the builder 6,813 LUT4 against 3,500 (2,250 of them select a record from one of four engines), and each arbiter 3,035 against 2,500.
+4. **RGMII receive timing is unproven.** See `doc/io_timing.rst`. An input delay (DELAYF) per data pin, set per port, is the planned remedy and is not built.
+5. **Rated table load is 40%.** With one displacement step and an eight-entry stash a side holds 819 levels per engine (6.4 per instrument on average) without insert failures; at 45% failures start (1 per 10^8 operations).
+6. **Session flapping.** With sessions S1, S2 and S3 in turn and one line still sending S1, an S1 packet is neither the current nor the previous session and is taken as a new restart.
+7. **Slow gap on a silent line.** A line that is up but sends nothing holds off the gap timer, so a gap then waits for the line timeout (1 ms) or the high-water mark.
+8. **Epoch waits.** While any slot waits for an epoch, a clear for another slot offered to an idle engine is taken three cycles late. The model counts no epoch waits, so that counter is compared only by the engine testbench's own rule.
+9. **Late writes to a stopped domain.** A register write that timed out against a stopped clock is applied when the clock returns; the host should write it again.
+10. **Assumed figures.** The USB FIFO budget, the RGMII skew budgets and the hold check's 0.15 ns clock skew use assumed figures, marked in `doc/io_timing.rst` and the host bridge section of `doc/interface.rst`. The USB data bus enable is not in an I/O register.
+11. **book_clk jitter.** The book PLL takes the oscillator over fabric routing.
+12. **Top-level testbench limits.** The arbiter model runs faster than the card, so only forced gaps are compared exactly. The order of conflated states is not checked. The engine's stash, insert-failure and epoch-wait paths are not reached from the top level (the engine testbench covers them). The DP16KD simulation model's 36-bit layout is an assumption.
+13. **Equivalent faults by reasoning.** Three of the seven drawn planted faults are listed as equivalent from a reading of the RTL, not from a formal equivalence check.
+14. **Netlist smoke and coverage** were last run before the unit pipeline stages and reset copies were added.
+15. **Window bases are write-only** (they read as zero) and a book-domain reset clears the instrument map, masks and bases, so the host configures the card again after it.
