@@ -21,6 +21,7 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --detailed-timing-report \
     --textcfg "$out/top.config" \
     --log "$out/nextpnr.log" \
+    --pre-route scripts/dump_placement.py \
     --post-route scripts/dump_placement.py \
     ${PNR_EXTRA:-}
 

@@ -65,12 +65,12 @@ README.
 | Latency, output idle | 693 ns worst on both ports against 1 us | top-level testbench `latency_idle`, long form |
 | Top-level cases | 16 of 16 pass on seed 1 in both forms | top-level testbench |
 | Four-state outputs after reset | 21 of 21 control outputs known | `make xcheck` |
-| Netlist smoke | `smoke` passes on the synthesized card | `make netlist-smoke`, before the unit pipeline stages |
+| Netlist smoke | `smoke` passes on the synthesized card, 3,029 checks | `make netlist-smoke` |
 | Line coverage of the RTL | 90.6% | top-level testbench coverage build, before the unit pipeline stages |
 | Design review | 17 findings, each with a passing test, site count for row 11 | `doc/design_review.rst` |
 | Protocol models | both Murphi models pass, 8 planted faults caught | `make model` |
 | Pin plan | 101 of 365 balls, 315 checks pass, four bad plans rejected | `make pins` |
-| Units out of context | engine 130.2/134.2 MHz at 120, arbiter 121.5/122.9 at 120, feed port and output port above 167 on both seeds | run records under `runs/` |
+| Units out of context | engine 134.1 and 126.1 MHz against 120, feed port and output port above 167 MHz on both seeds | `runs/ooc_release/record.md` |
 | Block RAMs | 134 DP16KD (26 per engine, 27 at six levels) | `make synth` |
 | Rated table load | 819 levels per side per engine with no insert failure in 2.1 x 10^9 operations | `runs/table_load/record.md` |
 
@@ -80,14 +80,14 @@ README.
 |---|---|
 | Full-size timing closure | Not met. No full-size run has routed within its time yet; placement estimates are far below the clocks. See `runs/card_pnr/record.md`. |
 | Hold, routed crossing bounds, the four-seed release run | Not run, they need a routed design. The scripts exist (`scripts/hold_check.py`, `scripts/timing_summary.py`, `make pnr`). |
-| Builder out of context | 120 MHz on 2 of 4 seeds (113.5 to 126.0 MHz). |
+| Builder and arbiter out of context | The builder reaches 115.0 and 117.0 MHz against 120 in `make ooc`, the arbiter 124.9 and 119.6 (`runs/ooc_release/record.md`). |
 | RGMII receive capture | The budget closes only if the RXC insertion delay is below 0.85 ns, which the open timing data does not give (`doc/io_timing.rst`). |
 | Six-level change | The engine passes at six levels; the card has not been run or placed at six levels. |
 
 ## Known issues
 
-1. **Full-size timing is not closed.** The first netlist packed into 85% of the LUTs and never routed; the engine's area was then cut from 11,418 to 8,158 packed LUTs and the card now packs into about 71%. Placement estimates stayed near 45 to 50 MHz for book_clk and 38 to 70 MHz for tx_clk against 90 and 125 MHz. Register stages were put on every port between far units, and the book and transmit resets were split into copies per unit group, because out-of-context runs never timed input ports, resets included. The effect of these fixes on the routed design is in `runs/card_pnr/record.md` as far as it was run.
-2. **Routing congestion.** Even at 71% the router converges slowly on seeds 1, 2 and 4; only part of the runs finished.
+1. **Full-size timing is not closed, and no full-size run has routed.** The first netlist packed into 85% of the LUTs; the engine's area was then cut from 11,418 to 8,158 packed LUTs and the card now packs into 71%. Placement estimates stayed at 46 to 50 MHz for book_clk and 58 to 71 MHz for tx_clk against 90 and 125 MHz, also after register stages were put on every port between far units and the book and transmit resets were split into copies per unit group. Within one netlist the book_clk estimate is the same on every seed, which points at a path between fixed sites that is not yet identified. See `runs/card_pnr/record.md`.
+2. **Routing congestion.** At 71% the router still converges slowly; the closest run stalled near 10,000 unrouted arcs after 40 minutes.
 3. **LUT use is above the requirements' estimates.** Engines take about 8,160 packed LUTs each against 6,000, the builder 6,813 LUT4 against 3,500 (2,250 of them select a record from one of four engines), and each arbiter 3,035 against 2,500.
 4. **RGMII receive timing is unproven.** See `doc/io_timing.rst`. An input delay (DELAYF) per data pin, set per port, is the planned remedy and is not built.
 5. **Rated table load is 40%.** With one displacement step and an eight-entry stash a side holds 819 levels per engine (6.4 per instrument on average) without insert failures; at 45% failures start (1 per 10^8 operations).
@@ -99,5 +99,4 @@ README.
 11. **book_clk jitter.** The book PLL takes the oscillator over fabric routing.
 12. **Top-level testbench limits.** The arbiter model runs faster than the card, so only forced gaps are compared exactly. The order of conflated states is not checked. The engine's stash, insert-failure and epoch-wait paths are not reached from the top level (the engine testbench covers them). The DP16KD simulation model's 36-bit layout is an assumption.
 13. **Equivalent faults by reasoning.** Three of the seven drawn planted faults are listed as equivalent from a reading of the RTL, not from a formal equivalence check.
-14. **Netlist smoke and coverage** were last run before the unit pipeline stages and reset copies were added.
-15. **Window bases are write-only** (they read as zero) and a book-domain reset clears the instrument map, masks and bases, so the host configures the card again after it.
+14. **Window bases are write-only** (they read as zero) and a book-domain reset clears the instrument map, masks and bases, so the host configures the card again after it.

@@ -39,3 +39,17 @@ Two causes were found. The first is density: at 85% the router cannot resolve co
 The second is the paths between units. Every unit met its own target out of context, yet book_clk placed at under 51 MHz, and every unit with a register port or a handshake to a far unit was slow. A 50 MHz book_clk path is about 20 ns, which is two traversals of the die in one cycle. Three such loops were found by reading the RTL: the arbiter's queue output feeds the engine's `msg_ready`, which returns as the queue's pop; the builder's `rd_req` feeds the engine's `rd_grant`, which returns into the builder's state; and every register port fans out from one endpoint near the top edge to units on both sides, with the answers ORed back. The card now puts a register stage on each of them (Interface, Card top level, Pipeline stages between units). The top-level testbench passes with the stages, and the idle latency rose from 670 to 692 ns.
 
 Not checked in P1 to P5: no run routed, so no routed Fmax, hold check or crossing bound exists for this netlist.
+
+## Runs P6 to P8: smaller engines, unit stages, reset copies
+
+| Run | Netlist | TRELLIS_COMB | Seeds | Placement estimate, book_clk / tx_clk MHz | Routing |
+|---|---|---|---|---|---|
+| P6 | engines cut to 8,158 packed LUTs | 59,454 (71%) | 1, 2 | 48.91 / 66.08 (seed 1) | stopped for P7 |
+| P7 | P6 with the unit pipeline stages | 60,108 (71%) | 1 to 4 | 46.16 / 61.49 (seed 1), 46.16 / 57.95 (seed 3) | seeds 1, 2 and 4 stopped above 130,000 arcs left after 12 min; seed 3 reached about 10,000 arcs left after 40 min and stalled there |
+| P8 | P7 with the reset copies | 59,996 (71%) | 1, 2 | 50.18 / 70.92 (seed 1), 50.18 / 66.63 (seed 2) | still routing when this record was written |
+
+Neither fix moved the book_clk estimate, so the cause found by reading the RTL was not the limiting path. Note that within one netlist the book_clk estimate is the same on every seed (46.16 MHz for P7, 50.18 MHz for P8) while every other clock varies, which points at a path between sites that do not move with the seed, such as the PLLs, pins or I/O cells. It has not been identified, because nextpnr prints a path only after routing and no run on this netlist routed within its time. The receive clocks now estimate at 102 to 128 MHz against 125, and usb_clk at 88 to 96 MHz against 60.
+
+The placement picture `placement.png` beside this record shows P8 seed 1 after placement, one colour per unit: engines 0 to 3 red, orange, blue and cyan, feed ports and arbiters green, builder and output ports purple, bridge grey.
+
+Not checked for P6 to P8: routed Fmax, hold, crossing bounds and a bitstream of a routed design.
