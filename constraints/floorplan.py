@@ -26,6 +26,20 @@ PLACEMENT = [
 # cell types held to their region
 CONSTRAINED_TYPES = {"DP16KD"}
 
+# reset copies, each held to the region of the units it resets
+RESET_COPIES = [
+    (r"card\.book_fanout\.gen_copy\[0\]\.", "feed_upper"),
+    (r"card\.book_fanout\.gen_copy\[1\]\.", "feed_lower"),
+    (r"card\.book_fanout\.gen_copy\[2\]\.", "engine0"),
+    (r"card\.book_fanout\.gen_copy\[3\]\.", "engine1"),
+    (r"card\.book_fanout\.gen_copy\[4\]\.", "engine2"),
+    (r"card\.book_fanout\.gen_copy\[5\]\.", "engine3"),
+    (r"card\.book_fanout\.gen_copy\[6\]\.", "output"),
+    (r"card\.tx_fanout\.gen_copy\[[01]\]\.", "feed_upper"),
+    (r"card\.tx_fanout\.gen_copy\[[23]\]\.", "feed_lower"),
+    (r"card\.tx_fanout\.gen_copy\[[45]\]\.", "output"),
+]
+
 # block sites each region must hold
 RAM_NEED = {"engine0": 26, "engine1": 26, "engine2": 26, "engine3": 26,
             "feed_upper": 10, "feed_lower": 10, "output": 16}
@@ -77,3 +91,16 @@ for region in placed:
         raise RuntimeError(f"floorplan: no cell matched region {region}")
     if rams[region] > site_count[region]:
         raise RuntimeError(f"floorplan: {region} holds {rams[region]} DP16KD on {site_count[region]} sites")
+
+# hold each reset copy near its units
+copies = [(re.compile(pattern), region) for pattern, region in RESET_COPIES]
+held = 0
+for cell_name, cell in ctx.cells:
+    for pattern, region in copies:
+        if pattern.search(cell_name):
+            ctx.constrainCellToRegion(cell_name, region)
+            held += 1
+            break
+print(f"floorplan: {held} reset copies held to their regions")
+if held != 13:
+    raise RuntimeError(f"floorplan: found {held} reset copies, expected 13")

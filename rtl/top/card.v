@@ -78,10 +78,10 @@ module card #(
     );
 
     // one reset copy per group of units
-    wire [3:0] tx_copy;
+    wire [6:0] tx_copy;
     wire [7:0] book_copy;
 
-    reset_fanout #(.COPIES(4)) tx_fanout (
+    reset_fanout #(.COPIES(7)) tx_fanout (
         .clk(tx_clk),
         .async_reset(tx_request),
         .reset(tx_reset),
@@ -191,7 +191,7 @@ module card #(
         for (unit = 0; unit < 7; unit = unit + 1) begin : gen_tx_slice
             reg_slice stage (
                 .clk(tx_clk),
-                .rst(tx_copy[3]),
+                .rst(tx_copy[6]),
                 .in_valid(tx_reg_valid),
                 .in_write(tx_reg_write),
                 .in_addr(tx_reg_addr),
@@ -247,7 +247,7 @@ module card #(
         .rx_clk(rx_clk),
         .rx_reset(rx_reset),
         .tx_clk(tx_clk),
-        .tx_reset(tx_copy[3]),
+        .tx_reset(tx_copy[6]),
         .book_clk(book_clk),
         .book_reset(book_copy[7]),
         .rx_reg_valid(rx_reg_valid),
@@ -357,7 +357,7 @@ module card #(
         .rgmii_rx_ctl(feed_rx_ctl[1]),
         .rgmii_rxd(feed_rxd[7:4]),
         .tx_clk(tx_clk),
-        .tx_reset(tx_copy[0]),
+        .tx_reset(tx_copy[1]),
         .rgmii_txc(feed_txc[1]),
         .rgmii_tx_ctl(feed_tx_ctl[1]),
         .rgmii_txd(feed_txd[7:4]),
@@ -392,7 +392,7 @@ module card #(
         .rgmii_rx_ctl(feed_rx_ctl[2]),
         .rgmii_rxd(feed_rxd[11:8]),
         .tx_clk(tx_clk),
-        .tx_reset(tx_copy[1]),
+        .tx_reset(tx_copy[2]),
         .rgmii_txc(feed_txc[2]),
         .rgmii_tx_ctl(feed_tx_ctl[2]),
         .rgmii_txd(feed_txd[11:8]),
@@ -427,7 +427,7 @@ module card #(
         .rgmii_rx_ctl(feed_rx_ctl[3]),
         .rgmii_rxd(feed_rxd[15:12]),
         .tx_clk(tx_clk),
-        .tx_reset(tx_copy[1]),
+        .tx_reset(tx_copy[3]),
         .rgmii_txc(feed_txc[3]),
         .rgmii_tx_ctl(feed_tx_ctl[3]),
         .rgmii_txd(feed_txd[15:12]),
@@ -629,6 +629,7 @@ module card #(
     wire [27:0]             engine_changed_slot;
     wire [3:0]              engine_changed_all;
     wire [3:0]              engine_rd_valid;
+    wire [3:0]              engine_rd_grant;
     wire [51:0]             engine_rd_instr;
     wire [11:0]             engine_rd_flags;
     wire [255:0]            engine_rd_seq;
@@ -642,6 +643,7 @@ module card #(
     reg  [27:0]             changed_slot_stage;
     reg  [3:0]              changed_all_stage;
     reg  [3:0]              rd_valid_stage;
+    reg  [3:0]              rd_grant_stage;
     reg  [51:0]             rd_instr_stage;
     reg  [11:0]             rd_flags_stage;
     reg  [255:0]            rd_seq_stage;
@@ -651,18 +653,22 @@ module card #(
     reg  [4*LEVEL_BITS-1:0] rd_ask_price_stage;
     reg  [4*LEVEL_BITS-1:0] rd_ask_qty_stage;
 
-    // Delay every change report and record by one cycle on its way to the
-    // builder, which sits at the far side of the die. The builder takes a
-    // record on rd_valid, and a later change only publishes once more.
+    // Delay every change report, grant and record by one cycle on its way to
+    // the builder, which sits at the far side of the die. The builder takes a
+    // record on rd_valid, and a later change only publishes once more. The
+    // engine never grants again within four cycles, so the request that the
+    // builder holds one cycle longer is not granted twice.
     always @(posedge book_clk) begin
         if (book_copy[6]) begin
             changed_valid_stage <= 4'd0;
             changed_all_stage <= 4'd0;
             rd_valid_stage <= 4'd0;
+            rd_grant_stage <= 4'd0;
         end else begin
             changed_valid_stage <= engine_changed_valid;
             changed_all_stage <= engine_changed_all;
             rd_valid_stage <= engine_rd_valid;
+            rd_grant_stage <= engine_rd_grant;
         end
         changed_slot_stage <= engine_changed_slot;
         rd_instr_stage <= engine_rd_instr;
@@ -679,6 +685,7 @@ module card #(
     assign changed_slot = changed_slot_stage;
     assign changed_all = changed_all_stage;
     assign rd_valid = rd_valid_stage;
+    assign rd_grant = rd_grant_stage;
     assign rd_instr = rd_instr_stage;
     assign rd_flags = rd_flags_stage;
     assign rd_seq = rd_seq_stage;
@@ -708,7 +715,7 @@ module card #(
         .changed_all(engine_changed_all[0]),
         .rd_req(rd_req[0]),
         .rd_slot(rd_slot[6:0]),
-        .rd_grant(rd_grant[0]),
+        .rd_grant(engine_rd_grant[0]),
         .rd_valid(engine_rd_valid[0]),
         .rd_instr(engine_rd_instr[12:0]),
         .rd_flags(engine_rd_flags[2:0]),
@@ -769,7 +776,7 @@ module card #(
         .changed_all(engine_changed_all[1]),
         .rd_req(rd_req[1]),
         .rd_slot(rd_slot[13:7]),
-        .rd_grant(rd_grant[1]),
+        .rd_grant(engine_rd_grant[1]),
         .rd_valid(engine_rd_valid[1]),
         .rd_instr(engine_rd_instr[25:13]),
         .rd_flags(engine_rd_flags[5:3]),
@@ -830,7 +837,7 @@ module card #(
         .changed_all(engine_changed_all[2]),
         .rd_req(rd_req[2]),
         .rd_slot(rd_slot[20:14]),
-        .rd_grant(rd_grant[2]),
+        .rd_grant(engine_rd_grant[2]),
         .rd_valid(engine_rd_valid[2]),
         .rd_instr(engine_rd_instr[38:26]),
         .rd_flags(engine_rd_flags[8:6]),
@@ -891,7 +898,7 @@ module card #(
         .changed_all(engine_changed_all[3]),
         .rd_req(rd_req[3]),
         .rd_slot(rd_slot[27:21]),
-        .rd_grant(rd_grant[3]),
+        .rd_grant(engine_rd_grant[3]),
         .rd_valid(engine_rd_valid[3]),
         .rd_instr(engine_rd_instr[51:39]),
         .rd_flags(engine_rd_flags[11:9]),
@@ -1044,7 +1051,7 @@ module card #(
         .tx_idle(out_idle[0]),
         .tx_flush(out_flush[0]),
         .tx_clk(tx_clk),
-        .tx_reset(tx_copy[2]),
+        .tx_reset(tx_copy[4]),
         .rgmii_txc(out_txc[0]),
         .rgmii_tx_ctl(out_tx_ctl[0]),
         .rgmii_txd(out_txd[3:0]),
@@ -1069,7 +1076,7 @@ module card #(
         .tx_idle(out_idle[1]),
         .tx_flush(out_flush[1]),
         .tx_clk(tx_clk),
-        .tx_reset(tx_copy[2]),
+        .tx_reset(tx_copy[5]),
         .rgmii_txc(out_txc[1]),
         .rgmii_tx_ctl(out_tx_ctl[1]),
         .rgmii_txd(out_txd[7:4]),
