@@ -35,7 +35,7 @@ the run records.
      - One read is written into every assembling port. A frame started on an
        idle port carries one record.
      - Top-level test ``latency_idle``
-     - passes, worst 692 ns on both ports
+     - passes, worst 693 ns on both ports (long form)
 
    * - 3
      - A delete of a cached level needs the fifth cached tick before the
@@ -116,7 +116,7 @@ the run records.
      - major
      - The engines take columns 31 to 95 with 14 sites per row each.
      - Site count of the floorplan regions. Full-size placement
-     - site count passes (28 sites per engine region against 26, 27 at six levels); full-size routing open
+     - site count passes (28 sites per engine region against 26, 27 at six levels); placed and routed at full size, timing open
 
    * - 12
      - A record's receive time has no source, since the feed port writes

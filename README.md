@@ -26,10 +26,12 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It lints every unit, checks the pin plan against the package tables, runs
-the model's unit tests, the engine testbench and the top-level testbench in
-their short forms, synthesizes the whole card and packs it for the device,
-and runs the planted faults. It ends with a line `N passed, N failed`.
+It lints every unit, parses the documents, checks the pin plan against the
+package tables, runs the model's unit tests, the engine testbench and the
+top-level testbench in their short forms and the four-state check,
+synthesizes the whole card and packs it for the device, and runs the planted
+faults. It ends with a line `N passed, N failed`; from a clean clone with an
+empty HOME it printed `431 passed, 0 failed` in about 8 minutes.
 
 | Target | What it does | In CI |
 |---|---|---|
@@ -40,6 +42,10 @@ and runs the planted faults. It ends with a line `N passed, N failed`.
 | `make top-short`, `top-full` | top-level testbench against the model | short |
 | `make synth`, `make pack` | Yosys synthesis and nextpnr packing of the card | yes |
 | `make faults` | planted faults, each must be caught | yes |
+| `make xcheck` | four-state check of the card's outputs after reset (Icarus) | yes |
+| `make docs` | parse every document | yes |
+| `make coverage` | line coverage of the top-level testbench, 90% bar | no |
+| `make netlist-smoke` | smoke case on the synthesized card | no |
 | `make model` | Murphi models | no |
 | `make load-study` | table-load study of the level tables | no |
 | `make ooc` | each unit out of context at a third above its clock | no |
@@ -66,7 +72,7 @@ README.
 | Top-level cases | 16 of 16 pass on seed 1 in both forms | top-level testbench |
 | Four-state outputs after reset | 21 of 21 control outputs known | `make xcheck` |
 | Netlist smoke | `smoke` passes on the synthesized card, 3,029 checks | `make netlist-smoke` |
-| Line coverage of the RTL | 90.6% | top-level testbench coverage build, before the unit pipeline stages |
+| Line coverage of the RTL | 90.77% (2,517 of 2,773 lines) against 90% | `make coverage`, long form |
 | Design review | 17 findings, each with a passing test, site count for row 11 | `doc/design_review.rst` |
 | Protocol models | both Murphi models pass, 8 planted faults caught | `make model` |
 | Pin plan | 101 of 365 balls, 315 checks pass, four bad plans rejected | `make pins` |
@@ -78,16 +84,16 @@ README.
 
 | Item | State |
 |---|---|
-| Full-size timing closure | Not met. No full-size run has routed within its time yet; placement estimates are far below the clocks. See `runs/card_pnr/record.md`. |
-| Hold, routed crossing bounds, the four-seed release run | Not run, they need a routed design. The scripts exist (`scripts/hold_check.py`, `scripts/timing_summary.py`, `make pnr`). |
+| Full-size timing closure | Not met. The first routed run (P8, seed 1) meets the four receive clocks (131.1 to 135.3 MHz) and usb_clk (114.5 MHz) but reaches 73.3 MHz on book_clk and 99.0 MHz on tx_clk. The fixes for its two worst paths are in, and not yet placed and routed. See `runs/card_pnr/record.md`. |
+| Four-seed release run | Not run on the current netlist (`make pnr`). On P8 seed 1 the hold check passed (worst slack 0.258 ns) and every clock crossing met its bound. |
 | Builder and arbiter out of context | The builder reaches 115.0 and 117.0 MHz against 120 in `make ooc`, the arbiter 124.9 and 119.6 (`runs/ooc_release/record.md`). |
 | RGMII receive capture | The budget closes only if the RXC insertion delay is below 0.85 ns, which the open timing data does not give (`doc/io_timing.rst`). |
 | Six-level change | The engine passes at six levels; the card has not been run or placed at six levels. |
 
 ## Known issues
 
-1. **Full-size timing is not closed, and no full-size run has routed.** The first netlist packed into 85% of the LUTs; the engine's area was then cut from 11,418 to 8,158 packed LUTs and the card now packs into 71%. Placement estimates stayed at 46 to 50 MHz for book_clk and 58 to 71 MHz for tx_clk against 90 and 125 MHz, also after register stages were put on every port between far units and the book and transmit resets were split into copies per unit group. Within one netlist the book_clk estimate is the same on every seed, which points at a path between fixed sites that is not yet identified. See `runs/card_pnr/record.md`.
-2. **Routing congestion.** At 71% the router still converges slowly; the closest run stalled near 10,000 unrouted arcs after 40 minutes.
+1. **Full-size timing is not closed.** The first netlist packed into 85% of the LUTs and did not route; the engine's area was cut from 11,418 to 8,158 packed LUTs, register stages were put on every port between far units and the book and transmit resets were split into copies, and the card now packs into 71.7%. The first routed run (P8 seed 1) meets the receive clocks and usb_clk but gives book_clk 73.3 MHz against 90 and tx_clk 99.0 MHz against 125, both limited by reset copies placed far from their units. The fixes (a registered grant, a reset copy per port, copies held to their regions) pass the top-level testbench and have not been placed and routed. See `runs/card_pnr/record.md`.
+2. **Routing time.** At 71% router1 needs about 25 minutes on a good seed, and other seeds stalled with thousands of arcs unrouted after 40 minutes.
 3. **LUT use is above the requirements' estimates.** Engines take about 8,160 packed LUTs each against 6,000, the builder 6,813 LUT4 against 3,500 (2,250 of them select a record from one of four engines), and each arbiter 3,035 against 2,500.
 4. **RGMII receive timing is unproven.** See `doc/io_timing.rst`. An input delay (DELAYF) per data pin, set per port, is the planned remedy and is not built.
 5. **Rated table load is 40%.** With one displacement step and an eight-entry stash a side holds 819 levels per engine (6.4 per instrument on average) without insert failures; at 45% failures start (1 per 10^8 operations).

@@ -46,10 +46,49 @@ Not checked in P1 to P5: no run routed, so no routed Fmax, hold check or crossin
 |---|---|---|---|---|---|
 | P6 | engines cut to 8,158 packed LUTs | 59,454 (71%) | 1, 2 | 48.91 / 66.08 (seed 1) | stopped for P7 |
 | P7 | P6 with the unit pipeline stages | 60,108 (71%) | 1 to 4 | 46.16 / 61.49 (seed 1), 46.16 / 57.95 (seed 3) | seeds 1, 2 and 4 stopped above 130,000 arcs left after 12 min; seed 3 reached about 10,000 arcs left after 40 min and stalled there |
-| P8 | P7 with the reset copies | 59,996 (71%) | 1, 2 | 50.18 / 70.92 (seed 1), 50.18 / 66.63 (seed 2) | still routing when this record was written |
+| P8 | P7 with the reset copies | 59,996 (71%) | 1, 2 | 50.18 / 70.92 (seed 1), 50.18 / 66.63 (seed 2) | seed 1 routed in 24.6 min (below); seed 2 still routing when this record was written |
 
-Neither fix moved the book_clk estimate, so the cause found by reading the RTL was not the limiting path. Note that within one netlist the book_clk estimate is the same on every seed (46.16 MHz for P7, 50.18 MHz for P8) while every other clock varies, which points at a path between sites that do not move with the seed, such as the PLLs, pins or I/O cells. It has not been identified, because nextpnr prints a path only after routing and no run on this netlist routed within its time. The receive clocks now estimate at 102 to 128 MHz against 125, and usb_clk at 88 to 96 MHz against 60.
+Neither fix moved the book_clk placement estimate. Within one netlist that estimate is the same on every seed (46.16 MHz for P7, 50.18 MHz for P8) while every other clock varies, so it comes from a path whose ends the seed does not move. The routed figures below are far better than the estimates.
 
-The placement picture `placement.png` beside this record shows P8 seed 1 after placement, one colour per unit: engines 0 to 3 red, orange, blue and cyan, feed ports and arbiters green, builder and output ports purple, bridge grey.
+## P8 seed 1: the first routed run
 
-Not checked for P6 to P8: routed Fmax, hold, crossing bounds and a bitstream of a routed design.
+P8 seed 1 placed in 10 min and routed with router1 in 1,478 s. `scripts/timing_summary.py`, `scripts/hold_check.py` and `scripts/utilization.py` read its report and log. ecppack packed the bitstream (the script's own ecppack step failed because `flow/pnr.sh` was edited while the run read it, and was repeated by hand).
+
+| Clock | Target MHz | Routed Fmax MHz | Result |
+|---|---|---|---|
+| rx_clk[0] | 125 | 132.33 | met |
+| rx_clk[1] | 125 | 131.10 | met |
+| rx_clk[2] | 125 | 132.63 | met |
+| rx_clk[3] | 125 | 135.32 | met |
+| tx_clk | 125 | 99.00 | missed |
+| book_clk | 90 | 73.32 | missed |
+| usb_clk | 60 | 114.50 | met |
+
+The hold check passed on 27,899 same-clock arrivals at slice and block RAM inputs, the worst slack 0.258 ns at an engine bitmap address, with the speed grade's hold times and an assumed 0.15 ns of clock skew. Every clock crossing met its bound (the shorter of the two periods); the longest was 6.15 ns from rx_clk[2] into usb_clk against 8 ns. Utilization was 59,996 TRELLIS_COMB (71.7%), 42,754 TRELLIS_FF (51.1%), 1,474 TRELLIS_RAMW, 134 DP16KD (64.4%), 2 EHXPLLL, 101 I/O, 56 IOLOGIC and 13 SIOLOGIC.
+
+Both worst paths start at a reset copy that the placer had left beside its synchronizer at tile (23,21) or (18,20), 4 ns from the units it resets, because each copy is a single flip-flop pulled towards its source. The book_clk path then runs through the engine's grant into the builder:
+
+```
+Info:   clk-to-q  0.40  0.40 Source card.book_fanout.gen_copy[5].stage.Q
+Info:    routing  4.39  4.78 Net card.book_copy[5] (23,21) -> (77,71)
+Info:      logic  0.18  4.97 Source card.engine3.check_valid_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z.F
+Info:    routing  1.53  7.68 Net card.engine3.request_held_LUT4_C_Z_LUT4_C_Z[2] (93,71) -> (93,49)
+Info:      logic  0.18  8.20 Source card.builder.granted_LUT4_Z.F
+Info:    routing  2.51 13.35 Net card.builder.record_TRELLIS_FF_Q_2_LSR (86,64) -> (119,79)
+Info: 1.76 ns logic, 11.88 ns routing
+```
+
+The tx_clk path runs from the output ports' shared copy into the transmit FIFO's read logic:
+
+```
+Info:   clk-to-q  0.40  0.40 Source card.tx_fanout.gen_copy[2].stage.Q
+Info:    routing  3.82  4.21 Net card.tx_copy[2] (18,20) -> (112,20)
+Info:      logic  0.18  4.39 Source card.output1.fifo.rd_hold_LUT4_Z.F
+Info:    routing  2.00  6.39 Net card.output1.send_hold (112,20) -> (112,52)
+```
+
+The fixes that followed: the engine's grant passes a register on its way to the builder, as the record already did; every feed and output port has its own transmit reset copy; and the floorplan script holds each reset copy inside the region of its units. The top-level testbench passes with them. The netlist with these fixes is P9.
+
+`placement.png` beside this record shows this placement, one colour per unit: engines 0 to 3 red, orange, blue and cyan, feed ports and arbiters green, builder and output ports purple, bridge grey, shared logic light grey.
+
+Not checked for P6, P7 and P8 seed 2: routed Fmax, hold and crossing bounds, since they did not route within their time.
