@@ -126,9 +126,17 @@ register port, every unit of every domain  one register each way, the
                                            answer comes two cycles later
 engine change report (``changed_*``)       one register
 engine record (``rd_valid``, ``rd_*``)     one register
+engine grant (``rd_grant``)                one register, so the builder
+                                           holds its request one cycle
+                                           longer, which the engine's
+                                           four-cycle grant spacing absorbs
 builder read request (``rd_req``)          registered inside the engine
+book and transmit resets                   one copy per group of units,
+                                           asserted with the domain's
+                                           request and released on one edge
 =========================================  =================================
 
 With these stages the arbiter and decoder take 8 of their 9 cycles in the
 latency budget, and a change reaches the commit of a one-record frame in
-18 of the 26 cycles allowed.
+19 of the 26 cycles allowed, by the count of stages. The top-level testbench
+measures 693 ns from the pins to the pins against the 1 us limit.

@@ -1,0 +1,47 @@
+Floorplan
+=========
+
+The floorplan follows the pin plan. The feed PHYs sit on the left banks and
+the output PHYs on the right, so the feed ports and arbiters take the left
+columns, the builder and output ports the right columns, and the four engines
+the middle. Channel 0 and its engines take the upper half of the die and
+channel 1 the lower half. The regions are set by ``constraints/floorplan.py``,
+which nextpnr runs before placement.
+
+Regions
+-------
+
+The DP16KD sites lie in four rows at tile rows 22, 46, 70 and 82, 52 sites
+each. Each engine region holds 14 sites in each of its two rows.
+
+===========  =======  =======  ===========  ===========  ================
+Region       Columns  Rows     RAM sites    RAMs held    Units
+===========  =======  =======  ===========  ===========  ================
+feed_upper   0-30     0-47     24           12           feed ports 0 and
+                                                         1, arbiter 0
+feed_lower   0-30     48-94    24           12           feed ports 2 and
+                                                         3, arbiter 1
+engine0      31-61    0-58     28           26           engine 0
+engine1      62-95    0-58     28           26           engine 1
+engine2      31-61    59-94    28           26           engine 2
+engine3      62-95    59-94    28           26           engine 3
+output       96-125   0-94     48           10           builder, output
+                                                         ports
+===========  =======  =======  ===========  ===========  ================
+
+At six levels an engine holds 27 blocks and still fits its 28 sites. The
+script counts the sites of every region on the device and stops the run if
+a region has fewer sites than the blocks it must hold.
+
+What is held
+------------
+
+Only the block RAMs and the reset copies are held to their regions. The
+logic follows its RAMs. Holding every LUT of an engine to its region left the
+placer at 44% overlap after 2,200 iterations, because an engine's logic
+needs more than its region's share of the die. Each reset copy is held to the
+region of the units it resets, because a lone flip-flop was otherwise placed
+next to its synchronizer, 4 ns away from its units.
+
+The picture of the first routed placement is in the run record of the
+full-size runs (``runs/card_pnr/placement.png``).

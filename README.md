@@ -16,6 +16,8 @@ is Verilog built with Yosys, nextpnr-ecp5 and ecppack.
 | `doc/interface.rst` and `doc/interface/` | ports of the card and of each unit, registers, crossings |
 | `doc/pins.rst` | pin and bank plan (fixed) |
 | `doc/clocks.rst` | clocks, PLL settings, resets and clock crossings |
+| `doc/floorplan.rst` | regions, block RAM sites and what is held where |
+| `doc/io_timing.rst` | timing budgets of the external interfaces |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
 | `doc/protocol_models.rst` | Murphi models of arbitration and of the engine's message path |
 | `runs/` | records of the runs that decided something |
