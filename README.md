@@ -74,7 +74,7 @@ README.
 | Top-level cases | 16 of 16 pass on seed 1 in both forms | top-level testbench |
 | Four-state outputs after reset | 21 of 21 control outputs known | `make xcheck` |
 | Netlist smoke | `smoke` passes on the synthesized card, 3,029 checks | `make netlist-smoke` |
-| Line coverage of the RTL | 90.77% (2,517 of 2,773 lines) against 90% | `make coverage`, long form |
+| Line coverage of the RTL | 90.77% (2,519 of 2,775 lines) against 90% | `make coverage`, long form |
 | Design review | 17 findings, each with a passing test, site count for row 11 | `doc/design_review.rst` |
 | Protocol models | both Murphi models pass, 8 planted faults caught | `make model` |
 | Pin plan | 101 of 365 balls, 315 checks pass, four bad plans rejected | `make pins` |
