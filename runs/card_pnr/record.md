@@ -92,3 +92,16 @@ The fixes that followed: the engine's grant passes a register on its way to the 
 `placement.png` beside this record shows this placement, one colour per unit: engines 0 to 3 red, orange, blue and cyan, feed ports and arbiters green, builder and output ports purple, bridge grey, shared logic light grey.
 
 Not checked for P6, P7 and P8 seed 2: routed Fmax, hold and crossing bounds, since they did not route within their time.
+
+## P9: registered grant, reset copy per port, copies held in their regions
+
+The P9 netlist packs into the same share of the device. The floorplan script held all 13 reset copies to their regions. Its placement estimates on four seeds, in MHz, against the P8 estimates of 50.18 for book_clk:
+
+| Seed | book_clk | tx_clk | rx_clk[0] | rx_clk[1] | rx_clk[2] | rx_clk[3] | usb_clk |
+|---|---|---|---|---|---|---|---|
+| 1 | 66.59 | 65.54 | 145.01 | 100.66 | 101.17 | 118.40 | 90.64 |
+| 2 | 75.61 | 67.18 | 128.60 | 117.37 | 113.25 | 108.67 | 94.35 |
+| 3 | 66.81 | 66.63 | 127.58 | 121.80 | 112.61 | 115.69 | 90.64 |
+| 4 | 71.93 | 69.20 | 118.32 | 108.67 | 108.67 | 107.94 | 91.67 |
+
+The book_clk estimate now varies with the seed and rose by a third, so the fixed-site path of P7 and P8 is gone. In P8 the routed figures were well above the estimates (book_clk 73.3 routed against 50.2 estimated).
