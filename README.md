@@ -86,15 +86,15 @@ README.
 
 | Item | State |
 |---|---|
-| Full-size timing closure | Not met. The first routed run (P8, seed 1) meets the four receive clocks (131.1 to 135.3 MHz) and usb_clk (114.5 MHz) but reaches 73.3 MHz on book_clk and 99.0 MHz on tx_clk. The fixes for its two worst paths are in, and not yet placed and routed. See `runs/card_pnr/record.md`. |
-| Four-seed release run | Not run on the current netlist (`make pnr`). On P8 seed 1 the hold check passed (worst slack 0.258 ns) and every clock crossing met its bound. |
+| Full-size timing closure | Not met. The latest routed runs (P9, seeds 1, 3 and 4) give book_clk 91.42, 89.37 and 89.53 MHz against 90 (met on seed 1 only) and tx_clk 101.2 to 102.7 MHz against 125; the receive clocks meet on seeds 3 and 4 (122.6 MHz on one port of seed 1) and usb_clk meets. Hold and every crossing bound pass. See `runs/card_pnr/record.md`. |
+| Four-seed release run | Not met: tx_clk misses on every routed seed, so `make pnr` (without `--timing-allow-fail`) would fail. Seed 2 of P9 did not finish routing in the session. |
 | Builder and arbiter out of context | The builder reaches 115.0 and 117.0 MHz against 120 in `make ooc`, the arbiter 124.9 and 119.6 (`runs/ooc_release/record.md`). |
 | RGMII receive capture | The budget closes only if the RXC insertion delay is below 0.85 ns, which the open timing data does not give (`doc/io_timing.rst`). |
 | Six-level change | The engine passes at six levels; the card has not been run or placed at six levels. |
 
 ## Known issues
 
-1. **Full-size timing is not closed.** The first netlist packed into 85% of the LUTs and did not route; the engine's area was cut from 11,418 to 8,158 packed LUTs, register stages were put on every port between far units and the book and transmit resets were split into copies, and the card now packs into 71.7%. The first routed run (P8 seed 1) meets the receive clocks and usb_clk but gives book_clk 73.3 MHz against 90 and tx_clk 99.0 MHz against 125, both limited by reset copies placed far from their units. The fixes (a registered grant, a reset copy per port, copies held to their regions) pass the top-level testbench and have not been placed and routed. See `runs/card_pnr/record.md`.
+1. **Full-size timing is not closed.** The first netlist packed into 85% of the LUTs and did not route; the engine's area was cut from 11,418 to 8,158 packed LUTs, register stages were put on every port between far units and the book and transmit resets were split into copies, and the card now packs into 71.7%. The first routed run (P8 seed 1) gave book_clk 73.3 MHz and tx_clk 99.0 MHz, both limited by reset copies placed far from their units. With a registered grant, a reset copy per port and the copies held to their regions (P9), book_clk reaches 89.4 to 91.4 MHz (met on one seed of three) and tx_clk 101.2 to 102.7 MHz, still limited by the output port's reset in the transmit FIFO's read logic. See `runs/card_pnr/record.md`.
 2. **Routing time.** At 71% router1 needs about 25 minutes on a good seed, and other seeds stalled with thousands of arcs unrouted after 40 minutes.
 3. **LUT use is above the requirements' estimates.** Engines take about 8,160 packed LUTs each against 6,000, the builder 6,813 LUT4 against 3,500 (2,250 of them select a record from one of four engines), and each arbiter 3,035 against 2,500.
 4. **RGMII receive timing is unproven.** See `doc/io_timing.rst`. An input delay (DELAYF) per data pin, set per port, is the planned remedy and is not built.

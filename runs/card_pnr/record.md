@@ -105,3 +105,26 @@ The P9 netlist packs into the same share of the device. The floorplan script hel
 | 4 | 71.93 | 69.20 | 118.32 | 108.67 | 108.67 | 107.94 | 91.67 |
 
 The book_clk estimate now varies with the seed and rose by a third, so the fixed-site path of P7 and P8 is gone. In P8 the routed figures were well above the estimates (book_clk 73.3 routed against 50.2 estimated).
+
+P9 routed on seeds 1, 3 and 4 in about 25 minutes each; seed 2 was still routing when this record was written. The hold check passed on every routed seed (worst slack 0.258 ns), every crossing met its bound, and each bitstream packed.
+
+| Clock | Target MHz | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| book_clk | 90 | 91.42 | 89.37 | 89.53 |
+| tx_clk | 125 | 101.20 | 102.53 | 102.70 |
+| rx_clk[0] | 125 | 152.37 | 146.99 | 135.24 |
+| rx_clk[1] | 125 | 122.56 | 142.92 | 129.27 |
+| rx_clk[2] | 125 | 131.46 | 127.60 | 145.41 |
+| rx_clk[3] | 125 | 137.84 | 135.69 | 136.78 |
+| usb_clk | 60 | 108.94 | 105.91 | 105.52 |
+
+book_clk rose from 73.3 to 89.4 to 91.4 MHz and meets its clock on seed 1. tx_clk still misses on every seed. Its worst path still starts at an output port's reset copy, now inside the output region, and runs through the transmit FIFO's read logic, 1.94 ns of logic and 7.94 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source card.tx_fanout.gen_copy[4].stage.Q
+Info:    routing  1.94  2.34 Net card.tx_copy[4] (96,17) -> (118,26)
+Info:      logic  0.18  2.52 Source card.output0.fifo.rd_hold_LUT4_Z.F
+Info:    routing  1.00  3.52 Net card.output0.send_hold (118,26) -> (123,29)
+```
+
+The next step is to take the reset out of that read path (a registered reset inside the FIFO's read side), and to give book_clk margin beyond one seed. `placement.png` now shows P9 seed 1. Not checked: seed 2, and the release run without `--timing-allow-fail`, which would fail on tx_clk.
