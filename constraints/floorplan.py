@@ -70,7 +70,7 @@ RX_RESET_LOCAL = [
 ]
 
 # block sites each region must hold
-RAM_NEED = {"engine0": 26, "engine1": 26, "engine2": 26, "engine3": 26,
+RAM_NEED = {"engine0": 28, "engine1": 28, "engine2": 28, "engine3": 28,
             "feed_upper": 11, "feed_lower": 11, "output": 16}
 
 

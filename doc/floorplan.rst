@@ -21,16 +21,20 @@ feed_upper   0-30     0-47     24           11           feed ports 0 and
                                                          1, arbiter 0
 feed_lower   0-30     48-94    24           11           feed ports 2 and
                                                          3, arbiter 1
-engine0      31-61    0-58     28           26           engine 0
-engine1      62-95    0-58     28           26           engine 1
-engine2      31-61    59-94    28           26           engine 2
-engine3      62-95    59-94    28           26           engine 3
+engine0      31-61    0-58     28           28           engine 0
+engine1      62-95    0-58     28           28           engine 1
+engine2      31-61    59-94    28           28           engine 2
+engine3      62-95    59-94    28           28           engine 3
 output       96-125   0-94     48           10           builder, output
                                                          ports
 ===========  =======  =======  ===========  ===========  ================
 
-At six levels an engine still holds 26 blocks, since the cache keeps its six
-blocks (the row count and last quantity sit beside the slot state). The
+At six levels the cache keeps its six blocks (the row count and last
+quantity sit beside the slot state), and each engine holds 28 blocks, every
+site of its region: the window bases and the bitmap summaries moved from LUT
+RAM into two blocks of their own, because the static placer's legalisation
+stalled on most seeds of the six-level netlist with 75% of the logic sites
+taken (*Placement and seeds* below). The
 script counts the sites of every region on the device and stops the run if
 a region has fewer sites than the blocks it must hold.
 

@@ -654,6 +654,14 @@ Book engine
 An engine owns 128 instrument slots. Each slot has a 512-tick window starting
 at its base price, an epoch, flags and the state that its records need.
 
+The base price of each slot and its two bitmap summaries (bid and ask, one
+16-bit word) sit in two DP16KD blocks. The engine reads both at the offered
+slot in every cycle in which it may take a message, into the blocks' output
+registers, and writes them only in cycle 6 and in the reset sweep; since it
+is never free from the cycle after a take to cycle 10, the registers still
+hold the slot's values when cycle 6 writes one summary back beside the
+other. An engine holds 28 blocks in all.
+
 Messages
 ~~~~~~~~
 

@@ -244,11 +244,13 @@ module book_engine #(
     // ------------------------------------------------------------------
     // Slot state in LUT RAM and registers
 
-    (* ram_style = "distributed" *) reg [31:0] base_price [0:127];
+    // The window bases take one block RAM: they are read only into base_value, a
+    // register, so the block's own output register is that register.
+    (* ram_style = "block" *) reg [31:0] base_price [0:127];
     (* ram_style = "distributed" *) reg [4:0]  epoch [0:127] /* verilator public_flat_rw */;
     (* ram_style = "distributed" *) reg [10:0] retire [0:127];
-    (* ram_style = "distributed" *) reg [7:0]  summary_bid [0:127];
-    (* ram_style = "distributed" *) reg [7:0]  summary_ask [0:127];
+    // The bid and ask summaries of a slot share one block RAM word, {ask, bid}.
+    (* ram_style = "block" *) reg [15:0] summary_pair [0:127];
 
     reg  [127:0] stale;
     reg  [127:0] rebuild;
@@ -418,11 +420,18 @@ module book_engine #(
 
     wire [8:0]  tail_read;
     wire        tail_any;
-    wire [7:0]  summary_read = m_side ? summary_ask[m_slot] : summary_bid[m_slot];
+    // Both block RAMs are read into their output registers whenever a message may start,
+    // like the message registers. The engine is never free from the cycle after a take
+    // to cycle 10 and writes them only in cycle 6 and in the sweep, so summary_word still
+    // holds the slot's pair when cycle 6 writes one side back beside the other.
+    reg  [15:0] summary_word;
+    wire [7:0]  summary_read = m_side ? summary_word[15:8] : summary_word[7:0];
 
     always @(posedge clk) begin
-        if (free)
-            base_value <= base_price[msg_slot];
+        if (free) begin
+            base_value   <= base_price[msg_slot];
+            summary_word <= summary_pair[msg_slot];
+        end
         if (step[0]) begin
             difference        <= {m_price[31], m_price} - {base_value[31], base_value};
             rebuild_groups    <= flag_groups(rebuild, m_slot[2:0]);
@@ -1093,20 +1102,15 @@ module book_engine #(
         if (sweep_lut) begin
             base_price[sweep_index[6:0]]  <= 32'd0;
             epoch[sweep_index[6:0]]       <= 5'd0;
-            summary_bid[sweep_index[6:0]] <= 8'd0;
-            summary_ask[sweep_index[6:0]] <= 8'd0;
+            summary_pair[sweep_index[6:0]] <= 16'd0;
         end else if (step[6]) begin
             if (is_base)
                 base_price[m_slot] <= m_price;
-            if (clear_op) begin
-                summary_bid[m_slot] <= 8'd0;
-                summary_ask[m_slot] <= 8'd0;
-            end else if (op_bitmap) begin
-                if (m_side)
-                    summary_ask[m_slot] <= summary_new;
-                else
-                    summary_bid[m_slot] <= summary_new;
-            end
+            if (clear_op)
+                summary_pair[m_slot] <= 16'd0;
+            else if (op_bitmap)
+                summary_pair[m_slot] <= m_side ? {summary_new, summary_word[7:0]}
+                                               : {summary_word[15:8], summary_new};
         end else if (step[10] & clear_op) begin
             epoch[m_slot] <= m_epoch + 5'd1;
         end
