@@ -81,27 +81,29 @@ Placement and seeds
 
 ``flow/pnr.sh`` places with nextpnr's static placer. On some seeds its strict
 legalisation does not end, and which seeds stall follows the exact netlist,
-constraint set and seed. On the release 1.0 netlist seeds 1 and 8 of eight
-stalled with every hold above. On the six-level netlists it became the rule:
-on the release 2.0 netlist seeds 1 to 10, 13 and 14 stalled with every
-hold, seeds 1 to 4 stalled again with the receive reset registers free, and
-a seed left to legalise for 36 minutes did not finish, while seeds 11 and
-12 legalised in a few minutes (run record of the full-size runs, *Release
-2.0*). The heap placer placed the stalled seeds, but its placements still
-had 70,000 to 91,000 arcs to route after 73 minutes of routing, where a
-static placement routes in 35 to 42 minutes.
+constraint set and seed. On the release 1.0 netlist, with 71.0% of the logic
+sites taken, seeds 1 and 8 of eight stalled with every hold above. The first
+six-level netlist of release 2.0 took 62,744 logic cells, 75.0% of the sites,
+above the static placer's spreading target of 70%. Seeds 1 to 10, 13 and 14
+stalled, a seed left to legalise for 36 minutes did not finish, and the two
+seeds that legalised (11 and 12) still had about 30,000 arcs to route after
+100 minutes, where a release 1.0 placement routes in 35 to 42 minutes (run
+record of the full-size runs, *Release 2.0*). Each engine's window bases
+and bitmap summaries then moved from LUT RAM into two block RAMs, which took
+the card to 59,261 logic cells (70.9%). On that netlist seeds 1, 7, 8, 9, 11
+and 13 of seeds 1 to 14 legalised, and routing went at release 1.0's pace.
 
-A seed still legalising after 10 minutes is therefore stopped and reported
-unplaced. ``HEAP_FALLBACK=1`` places it again with the heap placer instead,
-and ``RELAXED_RETRY=1`` first tries a second static placement with the
-receive reset registers free (``FLOORPLAN_RELAXED=1``, which the floorplan
-script reads). Each seed's ``placement.txt`` names the placement kept.
+A seed still legalising after 20 minutes is stopped and reported unplaced.
+``HEAP_FALLBACK=1`` places it again with the heap placer instead, and
+``RELAXED_RETRY=1`` first tries a second static placement with the receive
+reset registers free (``FLOORPLAN_RELAXED=1``, which the floorplan script
+reads). Each seed's ``placement.txt`` names the placement kept.
 
-``make pnr`` reports seeds 11 to 14. The card's image comes from the
-committed seed, seed 11 (``scripts/pnr_seeds.sh``), the lowest seed whose
-static placement of the release 2.0 netlist legalised, and ``make pnr``
-copies its bitstream to ``build/pnr/card.bit``. Release 1.0 reported seeds
-1 to 4 with seed 2 committed.
+``make pnr`` reports seeds 7, 9, 11 and 13, the four of the seeds that
+legalised with the best book_clk and tx_clk estimates before routing. The
+card's image comes from the committed seed, seed 7 (``scripts/pnr_seeds.sh``),
+and ``make pnr`` copies its bitstream to ``build/pnr/card.bit``. Release 1.0
+reported seeds 1 to 4 with seed 2 committed.
 
 The picture of the committed seed's placement in the release run of
 release 2.0, taken before routing, with each region outlined, is in the run

@@ -7,7 +7,7 @@ out=${2:-build/pnr/seed$seed}
 json=${3:-build/synth/top.json}
 floorplan=${FLOORPLAN-constraints/floorplan.py}
 placer=${PLACER:-static}
-legalise_limit=${LEGALISE_LIMIT:-600}
+legalise_limit=${LEGALISE_LIMIT:-1200}
 relaxed_retry=${RELAXED_RETRY:-0}
 heap_fallback=${HEAP_FALLBACK:-0}
 mkdir -p "$out"
