@@ -303,14 +303,37 @@ struct LaggingLine {
     }
 };
 
-// Finish the channel's block in progress, let both lines drain and start
-// the next session on line A.
+// Both lines of channel 0 are drained when the drivers hold nothing and the
+// card's receive FIFOs are empty. A packet at a reader's head keeps its
+// message words in the FIFO until it is taken, so an empty FIFO also means
+// that the arbiter has taken every packet.
+bool channel_drained(Bench& bench) {
+    return !bench.driver(0).queued() && !bench.driver(1).queued() && bench.rx_level(0) == 0 &&
+           bench.rx_level(1) == 0;
+}
+
+// Finish the channel's block in progress, let both lines drain through the
+// arbiter and start the next session on line A.
+//
+// The arbiter reads at the engines' pace, so line B, 1.5 us behind, can
+// still hold packets of the old session after the drivers are empty. Such a
+// packet taken after the first packet of an older session on line A returns
+// the older-only timer to idle, and line A has then delivered no older
+// packets. Wait for the FIFOs as well, and again if a heartbeat went out
+// meanwhile.
 void restart_session(Bench& bench, uint16_t session, uint64_t seq) {
     bench.publisher(0).settings().snapshot_share = 0;
     bench.run_ns(10000);
     pause_traffic(bench, 0);
-    bench.run_until([&] { return !bench.driver(0).queued() && !bench.driver(1).queued(); }, 100000);
-    bench.run_ns(2000);
+    bool drained = false;
+    for (int attempt = 0; attempt < 4 && !drained; ++attempt) {
+        bench.run_until([&] { return channel_drained(bench); }, 100000);
+        bench.run_ns(2000);
+        drained = channel_drained(bench);
+    }
+    bench.expect(drained, "Line arbitration, Session restart",
+                 "channel 0 not drained before session 0x%04x: %u and %u words in the FIFOs", session,
+                 bench.rx_level(0), bench.rx_level(1));
     bench.note("channel 0 restarts at session 0x%04x, seq %llu", session, (unsigned long long)seq);
     bench.publisher(0).restart(session, seq);
     run_traffic(bench, 0, 2500, 8);
