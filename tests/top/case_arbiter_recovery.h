@@ -35,6 +35,9 @@ struct StaleWatch {
     }
 };
 
+// one pass of a port over 512 dirty instruments, 512 / 13 full frames
+constexpr double kPassNs = 512.0 / 13 * top::kFrameNs;
+
 double gap_timer_ns(Bench& bench) {
     uint32_t cycles = bench.get(top::arbiter_register(0, 0)) & 0xffff;
     return cycles * 2 * bench.clock(top::kBook).half_period() / 1000;
@@ -50,9 +53,17 @@ double first_delivery_after(Bench& bench, double since_ps, double timeout_ns) {
     return found;
 }
 
-// The publisher comes back on another session. Every instrument of channel 0
-// must be published stale between the two bounds after the first packet of
-// that session, and the arbiter must follow it.
+// The publisher comes back on another session. The first stale record of
+// channel 0 must come between the two bounds after the first packet of that
+// session, no instrument may be published stale before the lower bound, every
+// instrument must be published stale, and the arbiter must follow it.
+//
+// The builder's one rotating pointer serves both output ports, so a port's
+// frame starts wherever the last read for either port left it. While more
+// than 13 instruments are dirty for a port, one of them can miss two or more
+// of its frames, and the upper bound holds only for the first stale record.
+// The wait for the others is one pass of a port over 512 dirty instruments,
+// the specification's figure.
 //
 // With quiet_older clear, older packets keep arriving every 2.5 us while the
 // older-only timer runs, so one can reach a head within a few cycles of its
@@ -85,27 +96,36 @@ void expect_return(Bench& bench, StaleWatch& watch, uint16_t session, uint64_t s
     watch.start(since_ps);
     double first_ps = first_delivery_after(bench, since_ps, 50000);
     if (!bench.expect(first_ps > 0, rule, "no frame of session 0x%04x delivered", session)) return;
-    bench.run_until([&] { return watch.all_stale(bench); }, high_ns + 20000);
+    bench.run_until([&] { return watch.all_stale(bench); }, high_ns + kPassNs);
     if (older) {
         run_traffic(bench, 0, 2500, 8);
         no_faults(bench, 0);
         bench.traffic(0).stall = 0;
     }
 
-    // stale flags within the bounds
+    // stale flags, none before the lower bound
+    double latest_ps = 0;
     for (const top::FeedInstrument& instrument : bench.publisher(0).instruments()) {
         auto found = watch.first.find(instrument.id);
         if (!bench.expect(found != watch.first.end(), rule, "instrument %u never published stale after session 0x%04x",
                           instrument.id, session))
             continue;
+        latest_ps = std::max(latest_ps, found->second);
         double after_ns = (found->second - first_ps) / 1000;
-        bench.expect(after_ns >= low_ns && after_ns <= high_ns, rule,
-                     "instrument %u stale %.2f us after the first frame of session 0x%04x, bounds %.2f to %.2f us",
-                     instrument.id, after_ns / 1000, session, low_ns / 1000, high_ns / 1000);
+        bench.expect(after_ns >= low_ns, rule,
+                     "instrument %u stale %.2f us after the first frame of session 0x%04x, lower bound %.2f us",
+                     instrument.id, after_ns / 1000, session, low_ns / 1000);
     }
-    if (!watch.first.empty())
-        bench.note("session 0x%04x: first stale record %.2f us after its first frame", session,
-                   (watch.earliest() - first_ps) / 1e6);
+
+    // first stale record within the bounds
+    if (!watch.first.empty()) {
+        double earliest_ns = (watch.earliest() - first_ps) / 1000;
+        bench.note("session 0x%04x: stale records %.2f to %.2f us after its first frame", session, earliest_ns / 1000,
+                   (latest_ps - first_ps) / 1e6);
+        bench.expect(earliest_ns >= low_ns && earliest_ns <= high_ns, rule,
+                     "first stale record %.2f us after the first frame of session 0x%04x, bounds %.2f to %.2f us",
+                     earliest_ns / 1000, session, low_ns / 1000, high_ns / 1000);
+    }
 
     // arbiter on the new session
     bench.run_ns(10000);
