@@ -420,6 +420,10 @@ same message can arrive on both lines in the same cycle with one of them
 applied and the other skipped. Heartbeats advance ``expect`` and are not
 passed to an engine.
 
+The arbiter drops at most one head per cycle, line A's first when both lines
+have a head to drop, and it starts no packet in a cycle in which a head is to
+be dropped.
+
 Gaps
 ~~~~
 
@@ -545,7 +549,13 @@ as older. The arbiter restarts on them once both lines carry nothing else:
 #. The timer stops and returns to idle whenever the arbiter takes a packet of
    the current session.
 #. A line has delivered older packets when the arbiter has dropped at least
-   one older packet from it since the timer started.
+   one older packet from it since the timer started. A late copy of a
+   packet of the current session on one line, taken after an older packet
+   of the other line, returns the timer to idle, so the other line has
+   delivered none until it sends another older packet. Line A's head is
+   dropped first when both reach their heads in the same cycle, so an older
+   packet on line A that meets such a copy on line B leaves line A with no
+   older packets delivered.
 #. Once the timer has run for ``gap_timeout`` and each line has either
    delivered older packets or is not up (down or excluded), the arbiter
    declares a gap with ``expect`` and the session unchanged, at a moment
@@ -908,6 +918,13 @@ dirty, and has room left in its count. It clears those dirty bits when it
 reads. A change that arrives after the read sets the bit again, so the latest
 state always wins. A write of a port's subscription mask sets that port's
 dirty bits for the instruments it adds.
+
+Both ports share the pointer, which moves past every record read for either
+port. A port's frame therefore starts wherever the last read left the
+pointer, and while more than 13 instruments are dirty for a port, one of
+them can miss two or more of that port's frames in a row. The time from a
+gap to the stale record of one instrument on a port is not bounded by a
+number of frames.
 
 A transmit-domain reset aborts the frames being built and sets each port's
 dirty set to its subscription mask, so every instrument is published again.

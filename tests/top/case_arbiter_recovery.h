@@ -61,9 +61,9 @@ double first_delivery_after(Bench& bench, double since_ps, double timeout_ns) {
 // The builder's one rotating pointer serves both output ports, so a port's
 // frame starts wherever the last read for either port left it. While more
 // than 13 instruments are dirty for a port, one of them can miss two or more
-// of its frames, and the upper bound holds only for the first stale record.
-// The wait for the others is one pass of a port over 512 dirty instruments,
-// the specification's figure.
+// of its frames, so the upper bound is applied to the first stale record
+// alone. The others are waited for during one pass of a port over 512 dirty
+// instruments, the specification's figure.
 //
 // With quiet_older clear, older packets keep arriving every 2.5 us while the
 // older-only timer runs, so one can reach a head within a few cycles of its

@@ -315,12 +315,13 @@ bool channel_drained(Bench& bench) {
 // Finish the channel's block in progress, let both lines drain through the
 // arbiter and start the next session on line A.
 //
-// The arbiter reads at the engines' pace, so line B, 1.5 us behind, can
-// still hold packets of the old session after the drivers are empty. Such a
-// packet taken after the first packet of an older session on line A returns
-// the older-only timer to idle, and line A has then delivered no older
-// packets. Wait for the FIFOs as well, and again if a heartbeat went out
-// meanwhile.
+// The heartbeat that the pause starts can leave after the drivers first run
+// empty, and line B's copy, 1.5 us behind, can then reach its head in the
+// cycle in which line A's first packet of the next session does. If that
+// session is older, line A's packet is dropped first and line B's heartbeat,
+// dropped as a duplicate a cycle later, returns the older-only timer to idle
+// with no older packet from line A. Wait until the drivers and the card's
+// FIFOs are still empty 2 us after they first were.
 void restart_session(Bench& bench, uint16_t session, uint64_t seq) {
     bench.publisher(0).settings().snapshot_share = 0;
     bench.run_ns(10000);
