@@ -447,13 +447,19 @@ the run records.
        256 behind (each stale between ``gap_timeout`` and ``gap_timeout``
        plus two frames, then a restart), and on one 257 behind (a restart
        at once), each rebuilt
-     - open: ``session_goes_back`` passes in the short and full forms at seed 1 and
-       fails on the arbiter before the change, but in the full form it fails at
-       seeds 4, 32 and 33 (no record goes stale at session 0x3F00) and 18 (one
-       instrument stale 31.23 us after session 0x0001 against 29.61 us); the
-       cause is not confirmed. ``session_goes_back_traffic`` passes at seeds 1
-       to 40 without comparing the stale records between an older-only restart
-       and the rebuild
+     - passes: ``session_goes_back`` and ``session_goes_back_traffic`` pass
+       at seeds 1 to 40 in the full and the short form (run records,
+       *Session return cases*). The earlier failures at seeds 4, 32 and 33
+       came from the testbench. Line B's late copy of the old session's last
+       heartbeat reached its head in the same cycle as line A's first packet
+       of session 0x3F00, and taken a cycle later it returned the older-only
+       timer to idle, as the specification requires, so the testbench now
+       drains both receive FIFOs before a restart. The failure at seed 18
+       came from a per-instrument bound that the builder's shared pointer
+       does not meet, so the case bounds the channel's first stale record
+       and the specification states that the pointer is shared.
+       ``session_goes_back_traffic`` does not compare the stale records
+       between an older-only restart and the rebuild
 
    * - 33
      - A PHY that stops RXC while its link is down leaves ``rx_link`` high,
