@@ -116,11 +116,11 @@ the run records.
      - major
      - The engines take columns 31 to 95 with 14 sites per row each.
      - Site count of the floorplan regions. Full-size placement
-     - open at six levels: the site count passes (28 sites per engine region against
-       26 blocks at five and at six levels), and all four seeds of release 1.0
-       met every clock, but the release 2.0 netlist has no routed seed (known
-       issue 1 of the README); the one routed six-level placement, seed 3 of
-       commit 03f40a6, met every clock
+     - passes at six levels: each engine region's 28 sites hold the engine's
+       28 blocks, and in the release run of commit 680a912 the committed
+       seed 7 and seed 9 met every clock, hold and crossing (seed 13
+       missed tx_clk at 123.33 MHz, and seed 11 was not routed in its time
+       limit)
 
    * - 12
      - A record's receive time has no source, since the feed port writes
@@ -726,3 +726,21 @@ the run records.
        testbench does.
      - ``make top-short LEVELS=5`` after ``make top-short``
      - passes: it rebuilds and passes 24 of 24 with a 14-record frame
+
+   * - 45
+     - The six-level netlist took 62,744 logic cells, 75% of the sites,
+       where the static placer spreads towards 70%. Its strict
+       legalisation stalled on 12 of 14 seeds, and the two seeds that
+       legalised still had about 30,000 arcs to route after 100 minutes.
+     - major
+     - Each engine's window bases and bitmap summaries sit in two block
+       RAMs, read into their output registers while the engine may take a
+       message, which takes the card to 59,261 cells (70.9%) and each engine
+       to all 28 sites of its region.
+     - Full-size placement of seeds 1 to 14, ``make pnr`` in the release
+       run, engine testbench full form
+     - passes in part: 7 of 14 seeds legalise and the release run routed
+       seeds 7 and 9, but router1 still needs about 2.4 hours for a seed,
+       and the router's congestion lies in the engines' caches and record
+       buses (record of the full-size runs, *Release 2.0: logic sites and
+       the cache*)

@@ -90,17 +90,23 @@ seeds that legalised (11 and 12) still had about 30,000 arcs to route after
 100 minutes, where a release 1.0 placement routes in 35 to 42 minutes (run
 record of the full-size runs, *Release 2.0*). Each engine's window bases
 and bitmap summaries then moved from LUT RAM into two block RAMs, which took
-the card to 59,261 logic cells (70.9%). On that netlist seeds 1, 7, 8, 9, 11
-and 13 of seeds 1 to 14 legalised, and routing went at release 1.0's pace.
+the card to 59,261 logic cells (70.9%). On that netlist seeds 1, 7, 8, 9, 10,
+11 and 13 of seeds 1 to 14 legalised, but router1 still needs about 2.4 hours
+for a seed against release 1.0's 35 to 42 minutes. Router2's congestion map
+of seed 7 puts the overuse in the engine regions, nearly half of it on the
+nets of the top-level caches, in bands beside the block rows at tile rows 46
+and 70 where the engines' record buses run towards the builder.
 
-A seed still legalising after 20 minutes is stopped and reported unplaced.
+A seed still legalising after 20 minutes is stopped and reported unplaced,
+and a seed still running after four hours is stopped and reported with its
+estimates before routing.
 ``HEAP_FALLBACK=1`` places it again with the heap placer instead, and
 ``RELAXED_RETRY=1`` first tries a second static placement with the receive
 reset registers free (``FLOORPLAN_RELAXED=1``, which the floorplan script
 reads). Each seed's ``placement.txt`` names the placement kept.
 
-``make pnr`` reports seeds 7, 9, 11 and 13, the four of the seeds that
-legalised with the best book_clk and tx_clk estimates before routing. The
+``make pnr`` reports seeds 7, 9, 11 and 13, four of the seeds that
+legalised, chosen for their book_clk and tx_clk estimates before routing. The
 card's image comes from the committed seed, seed 7 (``scripts/pnr_seeds.sh``),
 and ``make pnr`` copies its bitstream to ``build/pnr/card.bit``. Release 1.0
 reported seeds 1 to 4 with seed 2 committed.

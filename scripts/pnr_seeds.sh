@@ -5,9 +5,9 @@ set -u
 # The committed seed gives the card's image. It was seed 1 until the release
 # netlist of commit 88e4444 and seed 2 for release 1.0. On the six-level
 # netlist with the window bases and summaries in block RAM, the static
-# placer's strict legalisation ended on seeds 1, 7, 8, 9, 11 and 13 of seeds
-# 1 to 14, so the four reported seeds are the four of those with the best
-# book_clk and tx_clk estimates before routing, 7, 9, 11 and 13, and the
+# placer's strict legalisation ended on seeds 1, 7, 8, 9, 10, 11 and 13 of
+# seeds 1 to 14, and the four reported seeds, 7, 9, 11 and 13, were chosen
+# among them for their book_clk and tx_clk estimates before routing. The
 # committed seed is 7. Every reported seed is judged on its own report.
 committed_seed=7
 out=build/pnr
@@ -15,7 +15,9 @@ mkdir -p "$out"
 
 # Run every seed at once, since nextpnr uses one core each. A seed whose router
 # stalls is stopped at the time limit and reported with its placement estimate.
-limit=${PNR_TIME_LIMIT:-9000}
+# Seeds 7 and 9 of the release 2.0 netlist took about 2.6 hours to place and
+# route beside the other checks, so the limit is four hours.
+limit=${PNR_TIME_LIMIT:-14400}
 for seed in "$@"; do
     echo "pnr: seed $seed started, limit $limit s"
     rm -rf "$out/seed$seed"

@@ -315,3 +315,70 @@ Arcs left to route by router1 at the given routing times (`Info` lines of each s
 Seed 11 went on to 30,954 arcs at 5,665 s, about 1,000 arcs a minute, and in the release run seeds 11 and 12 had 29,279 and 32,609 arcs left at 5,987 and 5,925 s when the session's runs ended, so neither was routed.
 
 `placement.png` beside this record now shows seed 11 of the release run of commit a4d143f before routing, with the seven floorplan regions outlined. The engines' logic spreads beyond their regions: engine 2 (blue) reaches into the lower feed region, and engines 1 and 3 (orange, cyan) into the output region. Not done: a routed seed of the release 2.0 netlist, so its hold, crossings and worst paths are not known.
+
+## Release 2.0: logic sites and the cache
+
+The static placer spreads every cell group towards a utilisation of 70% by adding spacer cells, and adds none to a group already above it. The logs show where the six-level netlists stood:
+
+```
+release 1.0, 01c5248:  TRELLIS_COMB:   59379/  83640    70%
+                       group COMB pre-spacer utilisation 70.99% (target 70.00%)
+release 2.0, a4d143f:  TRELLIS_COMB:   62744/  83640    75%
+                       group COMB pre-spacer utilisation 75.02% (target 70.00%)
+```
+
+A LUT RAM of 16 words by 4 bits takes six logic cells (four for the RAM and two for its write port), so the 276 LUT RAMs of each engine held 1,656 of them. The window bases (128 x 32 bits) and the bid and ask bitmap summaries (two of 128 x 8) were read only into registers or in cycle 0, from slot numbers that are known one cycle earlier. Both moved into block RAM: the bases into one block and the two summaries into one 16-bit word per slot in another, read at the offered slot in every cycle in which the engine may take a message (specification, *Book engine*). Each engine now holds 28 blocks, every site of its region. From the same synthesis flow:
+
+| Netlist | LUT4 | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD | Logic cells placed |
+|---|---|---|---|---|---|
+| book_engine alone, a4d143f | 6,390 | 276 | 5,778 | 26 | |
+| book_engine alone, 3117869 | 6,048 | 180 | 5,860 | 28 | |
+| card, a4d143f | 44,162 | 1,478 | 44,816 | 136 | 62,744 (75.0%) |
+| card, 3117869 | 42,983 | 1,094 | 45,144 | 144 | 59,261 (70.9%) |
+
+Yosys keeps read-before-write logic beside each new block (the added flip-flops), so the engine was timed alone again: 124.33 and 124.19 MHz against 120 on seeds 1 and 2, from 132.52 and 128.88. Its worst path now starts at the bases block (4.10 ns clock to output) and runs through the window subtraction. Engine-full passed 12 of 12 and top-short 35 of 35 before the commit.
+
+### Legalisation
+
+The netlist of commit 3117869 (md5 02a97bd7..., the same as the release run's) was placed on seeds 1 to 14 with every hold, the seeds side by side. Seeds 1, 7, 8, 9, 10, 11 and 13 legalised; seeds 2 to 6 were still legalising after 15 minutes and were stopped, and seeds 12 and 14 were stopped by hand while still legalising, before that limit. Estimates before routing, in MHz:
+
+| Seed | book_clk | tx_clk | worst rx_clk |
+|---|---|---|---|
+| 1 | 67.83 | 87.89 | 105.36 |
+| 7 | 77.62 | 105.06 | 114.40 |
+| 8 | 72.72 | 90.35 | 112.38 |
+| 9 | 75.06 | 93.44 | 106.45 |
+| 11 | 81.93 | 89.35 | 113.97 |
+| 13 | 70.19 | 94.59 | 122.64 |
+
+Release 1.0's seeds 2 and 3 were estimated at 77.25 and 79.39 MHz for book_clk and 101.69 and 112.16 for tx_clk. `make pnr` now reports seeds 7, 9, 11 and 13 with seed 7 committed, and a seed may legalise for 20 minutes.
+
+### Routing
+
+Legalisation recovered, but router1 still routes these placements more slowly than release 1.0's. Arcs left to route by router1 iteration:
+
+| Run | 200,000 | 400,000 | 600,000 | 800,000 | Routed at |
+|---|---|---|---|---|---|
+| 01c5248 seed 2 (release 1.0) | 152,552 | 57,078 | 13,403 | | 652,817 |
+| 03f40a6 seed 3 (S1) | 158,091 | 63,477 | 21,787 | | 741,487 |
+| a4d143f seed 11 | 179,423 | 104,919 | 58,791 | 30,836 | not routed |
+| 680a912 seed 7 | 165,749 | 93,276 | 44,589 | 13,516 | 883,417 |
+| 680a912 seed 9 | 165,204 | 90,721 | 47,834 | 15,694 | 882,755 |
+| 680a912 seed 11 | 173,547 | 105,199 | 61,277 | | |
+| 680a912 seed 13 | 160,429 | 88,097 | 43,577 | | |
+
+The last 13,000 arcs of seed 7 took about 3,000 s. The same seed, placed and routed outside the release target on the same netlist, took the same path and routed in 8,423 s, where release 1.0's seeds routed in 1,806 to 2,367 s.
+
+Router2 was run on the placement of seed 7 with its congestion maps. Its overuse fell from 110,976 wires to 17,665 by the ninth iteration and rose again after it, as in runs P2 and P3. The map of its eighth iteration (17,798 overused wires) puts the congestion in the engines and the cache:
+
+| Where | Overuse |
+|---|---|
+| engine1 region | 10,142 |
+| engine3 region | 9,125 |
+| engine0 region | 7,100 |
+| engine2 region | 4,173 |
+| output region | 2,841 |
+| feed regions | 1,891 |
+| nets of the four caches (4,998 nets) | 16,324 of 35,272 |
+
+The worst tiles lie in two bands, rows 40 to 52 and 61 to 72, from column 50 to 95, next to the block rows at 46 and 70, and the nets with most overuse are the cache's read stages (`read_stage[2]` and `[3]`, the enables of the record registers), `rd_valid`, the write data of the wide block and the state-keep selects. Each engine's cache drives a record of 12 prices and 12 quantities (768 bits at six levels) through the card's record stage to the builder on the far side of the die, and the engines of the left column send theirs across the engines of the right column. A heap placement of seed 7 with a maximum density of 0.75 (`--placer-heap-beta 0.75`) still had 176,171 arcs at 400,000 iterations and was stopped.
