@@ -740,7 +740,7 @@ the run records.
      - Full-size placement of seeds 1 to 14, ``make pnr`` in the release
        run, engine testbench full form
      - passes in part: 7 of 14 seeds legalise and the release run routed
-       seeds 7 and 9, but router1 still needs about 2.4 hours for a seed,
+       seeds 7 and 9, but router1 still needs 1.9 to 2.6 hours for a seed,
        and the router's congestion lies in the engines' caches and record
        buses (record of the full-size runs, *Release 2.0: logic sites and
        the cache*)

@@ -91,7 +91,7 @@ seeds that legalised (11 and 12) still had about 30,000 arcs to route after
 record of the full-size runs, *Release 2.0*). Each engine's window bases
 and bitmap summaries then moved from LUT RAM into two block RAMs, which took
 the card to 59,261 logic cells (70.9%). On that netlist seeds 1, 7, 8, 9, 10,
-11 and 13 of seeds 1 to 14 legalised, but router1 still needs about 2.4 hours
+11 and 13 of seeds 1 to 14 legalised, but router1 still needs 1.9 to 2.6 hours
 for a seed against release 1.0's 35 to 42 minutes. Router2's congestion map
 of seed 7 puts the overuse in the engine regions, nearly half of it on the
 nets of the top-level caches, in bands beside the block rows at tile rows 46

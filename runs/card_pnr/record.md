@@ -382,3 +382,21 @@ Router2 was run on the placement of seed 7 with its congestion maps. Its overuse
 | nets of the four caches (4,998 nets) | 16,324 of 35,272 |
 
 The worst tiles lie in two bands, rows 40 to 52 and 61 to 72, from column 50 to 95, next to the block rows at 46 and 70, and the nets with most overuse are the cache's read stages (`read_stage[2]` and `[3]`, the enables of the record registers), `rd_valid`, the write data of the wide block and the state-keep selects. Each engine's cache drives a record of 12 prices and 12 quantities (768 bits at six levels) through the card's record stage to the builder on the far side of the die, and the engines of the left column send theirs across the engines of the right column. A heap placement of seed 7 with a maximum density of 0.75 (`--placer-heap-beta 0.75`) still had 176,171 arcs at 400,000 iterations and was stopped.
+
+### Release run of commit 680a912
+
+The release run reported seeds 7, 9, 11 and 13 on this netlist, and each legalised with every hold. Router1 routed seed 9 in 6,882 s, seed 7 in 8,484 s and seed 13 in 9,314 s, the last two after their time limit had been suspended by hand, and seed 11 was stopped at its limit with 45,738 arcs left. Seeds 7 and 9 met every clock, hold and crossing, so `make pnr` and `make release` passed with seed 7 committed, and seed 13 missed tx_clk at 123.33 MHz. The figures, the worst paths and the cause of seed 13's miss (an IGMP sender's write strobe 44 columns from its port) are in the record of the release runs.
+
+`placement.png` beside this record now shows seed 7 of that run, the committed seed, with the seven floorplan regions outlined. Engines 1 and 3 (orange and cyan) reach into the output region, and engine 2 (blue) into the lower feed region.
+
+### A narrower record bus, as a probe
+
+To test whether the record buses drive the congestion, a copy of the netlist was built with each engine's ask record taken from its bid record in the card's record stage, so that Yosys removed the ask half of every record bus (768 of 1,536 price and quantity bits per engine) with its registers. The netlist is not a working card and was only placed and routed. It had 42,157 LUT4 and 41,688 flip-flops, which nextpnr placed as 58,435 logic cells (69.9%), and seeds 1, 7, 8 and 9 all legalised. Arcs left by router1 iteration:
+
+| Run | 200,000 | 400,000 |
+|---|---|---|
+| 01c5248 seed 2 (release 1.0) | 152,552 | 57,078 |
+| 680a912 seeds 7, 9, 11 and 13 | 160,429 to 173,547 | 88,097 to 105,199 |
+| probe, seeds 1, 7, 8 and 9 | 143,779 to 149,961 | 64,233 to 72,236 |
+
+Halving the record buses brought routing most of the way back to release 1.0's pace. The record can cross to the builder as a bid half and then an ask half on one bus, since the cache already forms the two sides in consecutive cycles and the engine grants a read at most every fourth cycle. That change and its tests are not made, and the probe seeds were not routed to the end.
