@@ -744,3 +744,19 @@ the run records.
        and the router's congestion lies in the engines' caches and record
        buses (record of the full-size runs, *Release 2.0: logic sites and
        the cache*)
+
+   * - 46
+     - Each IGMP sender's write strobes were cleared through their local
+       set/reset input by the decode of the staged register request. In the
+       release run of 680a912 the placer left two strobe flip-flops of a
+       sender 30 to 44 columns from the port, so tx_clk's worst path on the
+       committed seed 7 ends there (130.68 MHz) and seed 13 missed tx_clk
+       (123.33 MHz).
+     - major
+     - The write enables are decoded from the registers that hold the staged
+       access, with no strobe flip-flop of their own, in the same cycle as
+       before.
+     - Yosys equivalence of the sender before and after, top-level case
+       ``igmp``, feed port out of context, full-size seeds
+     - open: equivalent by proof, ``igmp`` and the feed port pass; no
+       full-size result yet

@@ -92,9 +92,10 @@ module igmp_sender #(
     );
 
     // Decode the register port into registers first and answer a cycle
-    // later, so that no address decode sits between two units. Each write
-    // has its own strobe, so that a register's enable comes from one
-    // flip-flop.
+    // later, so that no address decode sits between two units. The write
+    // enables come from those registers through one decode and no strobe
+    // flip-flop of their own, because the placer left such strobes 30 to 44
+    // columns from the port, and their clear then limited tx_clk.
     wire [5:0] offset = port_addr[5:0];
     wire       hit = port_valid && !reset_local && port_addr[15:6] == BASE[15:6];
     reg        access = 1'b0;
@@ -102,7 +103,6 @@ module igmp_sender #(
     reg        access_known;
     reg [5:0]  access_offset;
     reg [31:0] access_data;
-    reg [4:0]  write_strobe = 5'd0;
     reg [31:0] read_value;
     reg        command_report;
     reg        command_leave;
@@ -114,7 +114,6 @@ module igmp_sender #(
         access_known <= (offset <= 6'h04) || (offset == 6'h10) || (offset == 6'h11);
         access_offset <= offset;
         access_data <= port_wdata;
-        write_strobe <= (hit && port_write && offset <= 6'h04) ? 5'd1 << offset[2:0] : 5'd0;
     end
 
     always @(*) begin
@@ -130,7 +129,8 @@ module igmp_sender #(
     end
 
     wire       answer = access && access_known && !reset_local;
-    wire [4:0] write_now = reset_local ? 5'd0 : write_strobe;
+    wire       writing = access && access_write && access_offset <= 6'h04 && !reset_local;
+    wire [4:0] write_now = writing ? 5'd1 << access_offset[2:0] : 5'd0;
 
     always @(posedge clk) begin
         port_ack <= answer;

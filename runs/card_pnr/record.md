@@ -400,3 +400,15 @@ To test whether the record buses drive the congestion, a copy of the netlist was
 | probe, seeds 1, 7, 8 and 9 | 143,779 to 149,961 | 64,233 to 72,236 |
 
 Halving the record buses brought routing most of the way back to release 1.0's pace. The record can cross to the builder as a bid half and then an ask half on one bus, since the cache already forms the two sides in consecutive cycles and the engine grants a read at most every fourth cycle. That change and its tests are not made, and the probe seeds were not routed to the end.
+
+### IGMP write strobes after release 2.0
+
+Seed 13 of the release run missed tx_clk on a path from an IGMP sender's register stage, through the write decode, into the clear of a write strobe flip-flop 44 columns from its port (record of the release runs). Each sender now decodes its write enables from the registers that already hold the staged access (`access`, `access_write`, `access_offset`), so no strobe flip-flop is left for the placer to strand, and the enables reach the station registers in the same cycle as before. Yosys proves the new sender equivalent to that of 680a912 (`equiv_make`, `equiv_simple -seq 4` and `equiv_induct`, 1,407 of 1,407 cells), and the same proof leaves one cell unproven on a copy whose decode stops at offset 3. Run on the change:
+
+| Check | Result |
+|---|---|
+| `make lint`, `make top-short`, `make xcheck` | 7, 35 (the `igmp` case 706 checks) and 21 passed, none failed |
+| `flow/ooc.sh feed_port`, seeds 1 and 2 | rx_clk 188.25 and 202.43, tx_clk 194.14 and 202.02, book_clk 189.29 and 192.46 MHz against 167, 167 and 120 |
+| `flow/synth.sh` | 42,941 LUT4, 45,124 flip-flops, 0 constant-input flip-flops in the ports |
+
+Full-size runs of this netlist on seeds 1, 7, 8, 9, 10, 11 and 13 were started at 19:32 beside this record, with a four-hour limit each; @@IGMPPNR@@
