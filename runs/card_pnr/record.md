@@ -411,4 +411,4 @@ Seed 13 of the release run missed tx_clk on a path from an IGMP sender's registe
 | `flow/ooc.sh feed_port`, seeds 1 and 2 | rx_clk 188.25 and 202.43, tx_clk 194.14 and 202.02, book_clk 189.29 and 192.46 MHz against 167, 167 and 120 |
 | `flow/synth.sh` | 42,941 LUT4, 45,124 flip-flops, 0 constant-input flip-flops in the ports |
 
-Full-size runs of this netlist on seeds 1, 7, 8, 9, 10, 11 and 13 were started at 19:32 beside this record, with a four-hour limit each; @@IGMPPNR@@
+Full-size runs of this netlist on seeds 1, 7, 8, 9, 10, 11 and 13 were started at 19:32 beside this record, with a four-hour limit each, and had not ended when this was written.
