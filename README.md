@@ -36,8 +36,8 @@ bridge's testbench, proof and planted faults, the Gray crossing proof, the
 frame FIFO reset testbench, synthesizes the whole card and packs it for the
 device, runs the card's planted faults, and runs the constant-input
 flip-flop check on its own good and bad cases. It ends with a line
-`N passed, N failed`; from a clean clone of commit 0cef239 with an empty HOME it
-printed `774 passed, 0 failed` in about 10 minutes.
+`N passed, N failed`; from a clean clone of commit 8fa987a with an empty HOME it
+printed `774 passed, 0 failed` in about 12 minutes.
 
 | Target | What it does | In CI |
 |---|---|---|
@@ -111,7 +111,7 @@ Release 2.0 is the six-level card with the fixes of the release 1.0 review. Its 
 | Protocol models | model-checked | 14 of 14 Murphi checks | 19 of 19 Murphi checks, planted and earlier rules caught | `make model` |
 | Host bridge | proof and testbench | proof passes, 2,220 checks, 6 faults caught | proof and cover pass, testbench 2,237 checks, 6 planted faults caught | `make bridge` |
 | Pin plan | fixed before layout | 101 of 365 balls, 315 checks | unchanged pins and bank plan, 315 checks | `make pins` |
-| CI | about twenty minutes | 457 passed, 0 failed, about 6 minutes | 774 passed, 0 failed, about 10 minutes (clean clone of 0cef239, empty HOME) | `.ci/run` |
+| CI | about twenty minutes | 457 passed, 0 failed, about 6 minutes | 774 passed, 0 failed, about 12 minutes (clean clone of 8fa987a, empty HOME; 0cef239, before the IGMP change, about 10 minutes) | `.ci/run` |
 
 Routed MHz of the four reported seeds in the release run of 680a912 (seed 7 committed), against release 1.0's worst of its four seeds:
 
