@@ -118,7 +118,7 @@ ooc:
 
 # full-size place and route, four seeds side by side
 pnr: $(BUILD)/synth/top.json
-	scripts/pnr_seeds.sh 7 9 11 13
+	scripts/pnr_seeds.sh 1 9 11 13
 
 # release: every full-size result from committed files, long runs side by side
 release:

@@ -105,11 +105,14 @@ estimates before routing.
 reset registers free (``FLOORPLAN_RELAXED=1``, which the floorplan script
 reads). Each seed's ``placement.txt`` names the placement kept.
 
-``make pnr`` reports seeds 7, 9, 11 and 13, four of the seeds that
-legalised, chosen for their book_clk and tx_clk estimates before routing. The
-card's image comes from the committed seed, seed 7 (``scripts/pnr_seeds.sh``),
-and ``make pnr`` copies its bitstream to ``build/pnr/card.bit``. Release 1.0
-reported seeds 1 to 4 with seed 2 committed.
+Release 2.0 (commit 680a912) reported seeds 7, 9, 11 and 13, four of the
+seeds that legalised, chosen for their book_clk and tx_clk estimates before
+routing, with seed 7 committed. After the IGMP senders' write decode changed,
+seeds 7 and 10 stalled and seeds 1, 8, 9, 11 and 13 legalised, so ``make
+pnr`` now reports seeds 1, 9, 11 and 13 and takes the card's image from seed
+9 (``scripts/pnr_seeds.sh``), copying its bitstream to
+``build/pnr/card.bit``. Release 1.0 reported seeds 1 to 4 with seed 2
+committed.
 
 The picture of the committed seed's placement in the release run of
 release 2.0, taken before routing, with each region outlined, is in the run

@@ -3,13 +3,13 @@
 set -u
 
 # The committed seed gives the card's image. It was seed 1 until the release
-# netlist of commit 88e4444 and seed 2 for release 1.0. On the six-level
-# netlist with the window bases and summaries in block RAM, the static
-# placer's strict legalisation ended on seeds 1, 7, 8, 9, 10, 11 and 13 of
-# seeds 1 to 14, and the four reported seeds, 7, 9, 11 and 13, were chosen
-# among them for their book_clk and tx_clk estimates before routing. The
-# committed seed is 7. Every reported seed is judged on its own report.
-committed_seed=7
+# netlist of commit 88e4444, seed 2 for release 1.0 and seed 7 for release
+# 2.0, where seeds 7, 9, 11 and 13 were reported. On the netlist after the
+# IGMP write decode change, seeds 1, 8, 9, 11 and 13 of 1, 7, 8, 9, 10, 11
+# and 13 legalised and seeds 7 and 10 stalled, so the reported seeds are 1,
+# 9, 11 and 13 and the committed seed is 9, chosen before any was routed.
+# Every reported seed is judged on its own report.
+committed_seed=9
 out=build/pnr
 mkdir -p "$out"
 

@@ -399,7 +399,7 @@ To test whether the record buses drive the congestion, a copy of the netlist was
 | 680a912 seeds 7, 9, 11 and 13 | 160,429 to 173,547 | 88,097 to 105,199 |
 | probe, seeds 1, 7, 8 and 9 | 143,779 to 149,961 | 64,233 to 72,236 |
 
-Halving the record buses brought routing most of the way back to release 1.0's pace. The record can cross to the builder as a bid half and then an ask half on one bus, since the cache already forms the two sides in consecutive cycles and the engine grants a read at most every fourth cycle. That change and its tests are not made, and the probe seeds were not routed to the end.
+Halving the record buses brought routing most of the way back to release 1.0's pace, and probe seed 7 routed completely in 4,372 s (674,553 iterations) beside eleven other runs, where the release netlist's seed 7 needed 8,484 s (883,417). The record can cross to the builder as a bid half and then an ask half on one bus, since the cache already forms the two sides in consecutive cycles and the engine grants a read at most every fourth cycle. That change and its tests are not made, and the other probe seeds were not routed to the end.
 
 ### IGMP write strobes after release 2.0
 
@@ -411,4 +411,14 @@ Seed 13 of the release run missed tx_clk on a path from an IGMP sender's registe
 | `flow/ooc.sh feed_port`, seeds 1 and 2 | rx_clk 188.25 and 202.43, tx_clk 194.14 and 202.02, book_clk 189.29 and 192.46 MHz against 167, 167 and 120 |
 | `flow/synth.sh` | 42,941 LUT4, 45,124 flip-flops, 0 constant-input flip-flops in the ports |
 
-Full-size runs of this netlist on seeds 1, 7, 8, 9, 10, 11 and 13 were started at 19:32 beside this record, with a four-hour limit each, and had not ended when this was written.
+Full-size runs of this netlist (md5 6090ac55...) on seeds 1, 7, 8, 9, 10, 11 and 13 were started at 19:32 beside this record, with a four-hour limit each. Seeds 7 and 10 were still legalising after 20 minutes and were stopped, so `make pnr` now reports seeds 1, 9, 11 and 13 with seed 9 committed, chosen before any was routed. The estimates before routing of the seeds that legalised, in MHz:
+
+| Seed | book_clk | tx_clk |
+|---|---|---|
+| 1 | 78.72 | 114.90 |
+| 8 | 78.80 | 110.19 |
+| 9 | 81.10 | 106.25 |
+| 11 | 75.19 | 118.69 |
+| 13 | 76.98 | 119.15 |
+
+The tx_clk estimates lie above those of the release netlist's seeds (87.89 to 105.06), but the routing of these seeds had not ended when this was written, so no routed figure of the change exists.
