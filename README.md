@@ -81,7 +81,7 @@ the five-level image is release 1.0: check out commit 01c5248 and run
 
 ## Status
 
-Release 2.0 is the six-level card with the fixes of the release 1.0 review. Its release candidate is commit 680a912, and its release run is `make release` in a clean clone of that commit with an empty `build/` (record of the release runs). The release run passed (`21 passed, 0 failed`, 10,638 s): every check passed, and the committed seed 7 and seed 9 met every clock, hold and crossing and packed. Seed 13 met every clock but tx_clk (123.33 MHz), and seed 11 was not routed within its time limit. The time limits of seeds 7, 9 and 13 were suspended by hand 20 minutes before they ran out, and seeds 7 and 13 needed the extra time (known issue 1). Release 1.0 is commit 01c5248, and its figures come from its own release run. Figures that name another run say so. The commits after 680a912 change the testbench, documents, run records and the time limit of `scripts/pnr_seeds.sh`, and one RTL file: each IGMP sender now decodes its write enables without strobe flip-flops (known issue 20), which is proven equivalent but has no full-size result yet, so the head of `main` is not release 2.0.
+Release 2.0 is the six-level card with the fixes of the release 1.0 review. Its release candidate is commit 680a912, and its release run is `make release` in a clean clone of that commit with an empty `build/` (record of the release runs). The release run passed (`21 passed, 0 failed`, 10,638 s): every check passed, and the committed seed 7 and seed 9 met every clock, hold and crossing and packed. Seed 13 met every clock but tx_clk (123.33 MHz), and seed 11 was not routed within its time limit. The time limits of seeds 7, 9 and 13 were suspended by hand 20 minutes before they ran out, and seeds 7 and 13 needed the extra time (known issue 1). Release 1.0 is commit 01c5248, and its figures come from its own release run. Figures that name another run say so. The commits after 680a912 change the testbench, documents, run records, the time limit and reported seeds of `make pnr`, and one RTL file: each IGMP sender now decodes its write enables without strobe flip-flops (known issue 20), which is proven equivalent but has no full-size result yet, so the head of `main` is not release 2.0.
 
 ### Targets
 
