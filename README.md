@@ -81,7 +81,7 @@ the five-level image is release 1.0: check out commit 01c5248 and run
 
 ## Status
 
-Release 2.0 is the six-level card with the fixes of the release 1.0 review. Its release candidate is commit 680a912, and its release run is `make release` in a clean clone of that commit with an empty `build/` (record of the release runs). The release run passed (`21 passed, 0 failed`, 10,638 s): every check passed, and the committed seed 7 and seed 9 met every clock, hold and crossing and packed. Seed 13 met every clock but tx_clk (123.33 MHz), and seed 11 was not routed within its time limit. The time limits of seeds 7, 9 and 13 were suspended by hand 20 minutes before they ran out, and seeds 7 and 13 needed the extra time (known issue 1). Release 1.0 is commit 01c5248, and its figures come from its own release run. Figures that name another run say so. The commits after 680a912 change the testbench, documents, run records, the time limit and reported seeds of `make pnr`, and one RTL file: each IGMP sender now decodes its write enables without strobe flip-flops (known issue 20), which is proven equivalent but has no full-size result yet, so the head of `main` is not release 2.0.
+Release 2.0 is the six-level card with the fixes of the release 1.0 review. Its release candidate is commit 680a912, and its release run is `make release` in a clean clone of that commit with an empty `build/` (record of the release runs). The release run passed (`21 passed, 0 failed`, 10,638 s): every check passed, and the committed seed 7 and seed 9 met every clock, hold and crossing and packed. Seed 13 met every clock but tx_clk (123.33 MHz), and seed 11 was not routed within its time limit. The time limits of seeds 7, 9 and 13 were suspended by hand 20 minutes before they ran out, and seeds 7 and 13 needed the extra time (known issue 1). Release 1.0 is commit 01c5248, and its figures come from its own release run. Figures that name another run say so. The commits after 680a912 change the testbench, documents, run records, the time limit and reported seeds of `make pnr`, and one RTL file: each IGMP sender now decodes its write enables without strobe flip-flops (known issue 20), which is proven equivalent and met every clock on four seeds outside a release run, so the head of `main` is not release 2.0.
 
 ### Targets
 
@@ -133,11 +133,11 @@ Seed 11 was stopped at its time limit with 45,738 arcs to route (estimates befor
 |---|---|
 | Full-size closure at six levels | closed by the release rule on seeds 7 and 9, with seed 13's tx_clk missed, seed 11 not routed and the time limits suspended by hand (known issue 1) |
 | Routing time | router1 takes 1.9 to 2.6 hours for a seed of the six-level card against 35 to 42 minutes at release 1.0, with the congestion in the engines' caches and record buses (known issue 2) |
-| tx_clk and the IGMP senders | in release 2.0 the worst tx_clk path of the committed seed 7 and of seed 13 ends at an IGMP sender flip-flop 40 to 44 columns from its port, and seed 13 misses; the fix after the release has no full-size result yet (known issue 20) |
+| tx_clk and the IGMP senders | in release 2.0 the worst tx_clk path of the committed seed 7 and of seed 13 ends at an IGMP sender flip-flop 40 to 44 columns from its port, and seed 13 misses; after the fix, seeds 8, 9, 11 and 13 reach 142.37 to 148.96 MHz outside a release run (known issue 20) |
 | LUT use | about 50,600 LUT equivalents against about 47,500, and 144 block RAMs against about 142 (known issue 3) |
 | Cache growth | above a tenth in LUT4, CCU2C and flip-flops after three attempts (known issue 4) |
 | RGMII receive timing | built and simulated, the tap step and the insertion delay have no source (known issue 5) |
-| Design review | 46 rows; rows 23 (unscanned capture), 36 (resets in the middle of a scan not run), 43 (cache growth) and 46 (IGMP strobes, no full-size result) are open, row 45 passes in part, and the rest pass |
+| Design review | 46 rows; rows 23 (unscanned capture), 36 (resets in the middle of a scan not run), 43 (cache growth) and 46 (IGMP strobes, not yet in a release run) are open, row 45 passes in part, and the rest pass |
 
 ## Known issues
 
@@ -160,4 +160,4 @@ Seed 11 was stopped at its time limit with 45,738 arcs to route (estimates befor
 17. **Gray pointer resets.** Every frame FIFO and frame queue Gray pointer steps back to zero one bit per cycle while the other side holds, and `make gray-proof` proves one bit per source clock on every synchronizer input of the feed and output ports. Each side ends its handshake only once its copy of the other pointer reads zero, which `make fifo` covers and no proof does (an attempt gave no result in 10 minutes per task). `time_gray` still returns to zero in one cycle on a time base reset, which every destination domain's reset covers. The crossing bound equals the source period and leaves no margin for a first stage that resolves late.
 18. **Constant-input flip-flops outside the ports.** The netlist check covers only the feed and output ports. The release 2.0 netlist has 45 flip-flops with a constant data input elsewhere (release 1.0: 37), 8 of them the first stages of reset synchronizers. None is an end point of the worst book_clk or tx_clk path of seeds 7, 9 and 13, and the other clocks' paths were not searched for them.
 19. **Five-level builds.** A five-level build (`LEVELS=5`) is checked only by the short engine and top-level testbenches and the growth script. Release 1.0 is the five-level image.
-20. **tx_clk and the IGMP write strobes.** In release 2.0 each IGMP sender takes its register port through a register stage of its own, but its five write strobes are cleared through their local set/reset input by the address decode of the staged request. On seeds 7 and 13 of the release run the placer left two of a sender's strobe flip-flops 30 to 44 columns from the port, so tx_clk's worst path on the committed seed 7 is that decode (130.68 MHz), and on seed 13 it misses (123.33 MHz). After the release each sender decodes its write enables from the registers of the staged access, with no strobe flip-flop, proven equivalent to the release's sender with Yosys, and `igmp`, `make xcheck` and the feed port out of context pass (record of the full-size runs, *IGMP write strobes after release 2.0*). On that netlist seeds 7 and 10 stalled in legalisation, so `make pnr` now reports seeds 1, 9, 11 and 13 with seed 9 committed, and the tx_clk estimates before routing rose to 106.25 to 119.15 MHz. Its full-size runs have not ended, so whether tx_clk's margin still depends on one flip-flop's place is not shown.
+20. **tx_clk and the IGMP write strobes.** In release 2.0 each IGMP sender takes its register port through a register stage of its own, but its five write strobes are cleared through their local set/reset input by the address decode of the staged request. On seeds 7 and 13 of the release run the placer left two of a sender's strobe flip-flops 30 to 44 columns from the port, so tx_clk's worst path on the committed seed 7 is that decode (130.68 MHz), and on seed 13 it misses (123.33 MHz). After the release each sender decodes its write enables from the registers of the staged access, with no strobe flip-flop, proven equivalent to the release's sender with Yosys, and `igmp`, `make xcheck` and the feed port out of context pass (record of the full-size runs, *IGMP write strobes after release 2.0*). On that netlist seeds 7 and 10 stalled in legalisation, so `make pnr` now reports seeds 1, 9, 11 and 13 with seed 9 committed, and the tx_clk estimates before routing rose to 106.25 to 119.15 MHz. Outside a release run, seeds 8, 9, 11 and 13 of that netlist then met every clock, hold and crossing, with tx_clk at 142.37 to 148.96 MHz and its worst path in the output port, not an IGMP sender (record of the full-size runs, *IGMP write strobes after release 2.0*); seed 1 had not finished routing. The change is not in a release yet.

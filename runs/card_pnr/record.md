@@ -421,4 +421,27 @@ Full-size runs of this netlist (md5 6090ac55...) on seeds 1, 7, 8, 9, 10, 11 and
 | 11 | 75.19 | 118.69 |
 | 13 | 76.98 | 119.15 |
 
-The tx_clk estimates lie above those of the release netlist's seeds (87.89 to 105.06), but the routing of these seeds had not ended when this was written, so no routed figure of the change exists.
+The tx_clk estimates lie above those of the release netlist's seeds (87.89 to 105.06). Seeds 8, 9, 11 and 13 routed in 5,202 to 6,030 s beside each other, and each met every clock, hold (0.258 ns) and crossing (longest 6.31 to 7.01 ns against 8 ns) and packed; seed 1 was still routing when this was written. Routed MHz:
+
+| Clock | Target | Seed 8 | Seed 9 | Seed 11 | Seed 13 |
+|---|---|---|---|---|---|
+| rx_clk[0] | 125 | 157.01 | 144.11 | 144.47 | 157.63 |
+| rx_clk[1] | 125 | 173.13 | 161.94 | 160.10 | 147.62 |
+| rx_clk[2] | 125 | 164.37 | 164.99 | 171.17 | 168.10 |
+| rx_clk[3] | 125 | 154.99 | 155.62 | 156.20 | 164.91 |
+| tx_clk | 125 | 148.96 | 144.26 | 142.37 | 147.34 |
+| book_clk | 90 | 100.68 | 94.59 | 95.56 | 98.59 |
+| usb_clk | 60 | 115.26 | 109.76 | 105.17 | 112.36 |
+
+tx_clk gained 12 to 24 MHz on every seed against the release run's 123.33 to 130.68, and its worst path no longer touches an IGMP sender:
+
+```
+seed 9  tx_clk: 6.93 ns (144.26 MHz), logic 1.95 ns, routing 4.98 ns in 14 hops
+      from card.output0.queue_read_TRELLIS_FF_Q_3 at (115, 53)
+      to   card.output0.mac.frame_bytes_TRELLIS_FF_Q_4.LSR at (124, 12)
+seed 13 tx_clk: 6.79 ns (147.34 MHz), logic 1.95 ns, routing 4.84 ns in 14 hops
+      from card.output0.queue_read_TRELLIS_FF_Q_1 at (117, 53)
+      to   card.output0.mac.frame_bytes_TRELLIS_FF_Q_9.LSR at (118, 18)
+```
+
+These runs are not a release run: they were started by hand with `flow/pnr.sh` on the netlist of commit 2b75c5e, and seed 9's book_clk margin (94.59 MHz) is the smallest of any routed six-level seed.
