@@ -209,6 +209,9 @@ rgmii_txd         out  4      TXD pads
 book_clk          in   1
 book_reset        in   1
 time_gray         in   32     time base, Gray code, tx_clk domain
+delay_setting     in   8      ``rx_target`` *n* of the host bridge, usb_clk
+                              domain, ``SWAP`` in bit 7 and ``TAP`` in bits
+                              6:0 (*Receive delay*)
 rx_*              ...         *Receive FIFO, book side*
 rx_reg_*          ...         register port in the rx_clk domain
 tx_reg_*          ...         register port in the tx_clk domain

@@ -9,6 +9,54 @@ responses in the same order. It holds the global registers and the two MDIO
 masters itself and reaches every other clock domain through its own register
 crossing.
 
+Ports
+~~~~~
+
+Parameters ``VERSION`` and ``FEATURES`` give the values of the ``version``
+and ``features`` registers, which the card sets to 0x00020000 and to its
+level count. Each ``*_reg_*`` group is the master end of a *Register port*,
+so its directions are the reverse of that table's. The four receive domains
+share one group, in which domain *n* takes slice *n* of every field (bit
+*n* of ``rx_reg_valid``, bits 16n+15:16n of ``rx_reg_addr``, bits
+32n+31:32n of ``rx_reg_wdata`` and ``rx_reg_rdata``).
+
+=============================  ===  =====  =========================================
+Port                           Dir  Width  Meaning
+=============================  ===  =====  =========================================
+usb_clk                        in   1      CLKOUT of the USB FIFO
+usb_reset                      in   1      usb_clk domain reset
+usb_d_in                       in   8      data bus from its pads
+usb_d_out                      out  8      data bus to its pads
+usb_d_oe                       out  1      drive ``usb_d_out`` onto the bus
+usb_rxf_n, usb_txe_n           in   1      RXF# and TXE#
+usb_rd_n, usb_wr_n             out  1      RD# and WR#
+usb_oe_n, usb_siwu_n           out  1      OE# and SIWU#
+rx_clk, rx_reset               in   4      clock and reset of receive domain *n*
+                                           in bit *n*
+tx_clk, tx_reset               in   1      transmit domain
+book_clk, book_reset           in   1      book domain
+rx_reg_*                       ...         register ports of the receive domains
+tx_reg_*                       ...         register port of the transmit domain
+book_reg_*                     ...         register port of the book domain
+tx_pll_lock, book_pll_lock     in   1      PLL locks, read in ``status``
+reset_request                  out  6      the ``reset`` register, to the reset
+                                           controller
+led                            out  8      LED pins
+feed_phy_reset_n               out  4      feed PHY resets, low while
+                                           ``phy_reset`` bit *n* is set
+feed_phy_int_n                 in   4      feed PHY interrupts, low asserted
+out_phy_reset_n                out  2      output PHY resets, low while
+                                           ``phy_reset`` bit 4 + *q* is set
+out_phy_int_n                  in   2      output PHY interrupts, low asserted
+rx_target                      out  32     ``rx_target`` *n* in bits 8n+7:8n, to
+                                           ``delay_setting`` of feed port *n*
+feed_mdc, out_mdc              out  1      left and right MDC
+feed_mdio_out, feed_mdio_oe    out  1      left MDIO data and enable
+feed_mdio_in                   in   1      left MDIO from its pad
+out_mdio_out, out_mdio_oe      out  1      right MDIO data and enable
+out_mdio_in                    in   1      right MDIO from its pad
+=============================  ===  =====  =========================================
+
 USB FIFO bus
 ~~~~~~~~~~~~
 
