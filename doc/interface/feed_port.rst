@@ -60,9 +60,9 @@ seen the other side acknowledge every reset. While a side is held,
 ``rx_valid`` is low, ``rx_level`` reads zero and the writer drops its frame
 in progress. ``rx_flush`` is high for exactly one ``book_clk`` cycle at the
 start of every flush, whichever domain was reset, and the FIFO is empty when
-``rx_valid`` can next rise. The book side takes ``book_reset`` through a
-register and holds from registers only, so ``rx_valid`` falls and
-``rx_flush`` rises two ``book_clk`` cycles after ``book_reset`` rises. After
+``rx_valid`` can next rise. The book side takes ``book_reset`` through two
+registers and holds from registers only, so ``rx_valid`` falls and
+``rx_flush`` rises three ``book_clk`` cycles after ``book_reset`` rises. After
 a hold the receive MAC waits for RX_DV to go low, so a frame cut by the
 reset is never taken for a new one. If the other side's clock has stopped, a
 side stays held until that clock returns. While both sides hold, each side
@@ -323,9 +323,11 @@ Offset  Name                  Access  Reset value  Meaning
 Every counter is 32 bits and wraps. A read returns the holding copy made by
 the last ``reg_snapshot`` of the counter's own domain. The receive counters
 are copied one per cycle, so their copy is complete 12 ``rx_clk`` cycles
-after ``reg_snapshot`` and shows a single instant. The sender's copies are
-made in the cycle after ``reg_snapshot``. The sender decodes an access into
-registers first and answers it two ``tx_clk`` cycles after ``reg_valid``.
+after ``reg_snapshot`` and shows a single instant. The sender takes its
+register port through a stage of its own, so its copies are made two cycles
+after ``reg_snapshot``. It then decodes an access into registers and answers
+it four ``tx_clk`` cycles after ``reg_valid``, and a write takes effect in
+the cycle before its ``reg_ack``.
 
 Clock crossings
 ^^^^^^^^^^^^^^^

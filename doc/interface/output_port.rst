@@ -70,11 +70,11 @@ pointers of the FIFO and of the length queue step back to zero one bit per
 cycle while both sides hold, and the handshake ends only once they are zero.
 ``tx_flush`` is high for exactly one ``book_clk`` cycle at the start of every
 flush, and the frame being written is gone. The transmit side takes
-``tx_reset`` through a register and holds from registers only, so its hold
-begins two ``tx_clk`` cycles after ``tx_reset`` rises. During the flush ``tx_space``
-reads zero and ``tx_queued`` and ``tx_idle`` are low, so the builder cannot
-write. A frame on the wire is cut short by dropping TX_EN, and the receiving
-station drops it by its FCS or length.
+``tx_reset`` through two registers and holds from registers only, so its
+hold begins three ``tx_clk`` cycles after ``tx_reset`` rises. During the
+flush ``tx_space`` reads zero and ``tx_queued`` and ``tx_idle`` are low, so
+the builder cannot write. A frame on the wire is cut short by dropping
+TX_EN, and the receiving station drops it by its FCS or length.
 
 Registers
 ^^^^^^^^^

@@ -126,11 +126,14 @@ arbiter to engine message (``msg_*``)      two-entry skid buffer, ready and
                                            cycle
 register port, every unit of every domain  one register each way, kept
                                            apart per unit in the book and
-                                           transmit domains, the answer comes
-                                           two cycles later; a transmit-domain
-                                           unit also registers its decode and
-                                           its answer, so it acknowledges 5
-                                           cycles after ``reg_valid``
+                                           transmit domains, so the answer
+                                           comes two cycles later. A
+                                           transmit-domain unit also
+                                           registers its decode and its
+                                           answer, so it acknowledges 5
+                                           cycles after ``reg_valid``, and an
+                                           IGMP sender, with a stage of its
+                                           own as well, 7 cycles after it
 engine change report (``changed_*``)       one register
 engine record (``rd_valid``, ``rd_*``)     one register, record zero
                                            outside ``rd_valid``, so the
