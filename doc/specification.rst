@@ -232,7 +232,7 @@ The UDP checksum is not checked. An IGMP query (IPv4 protocol 2, type 0x11)
 to 224.0.0.1 or to the group is answered with an IGMPv2 membership report for
 the group after 10 us. The host can also make the port send a report or a
 leave group message, and a report is repeated every
-``igmp_interval`` (default 60 s) while the port is enabled.
+``REPORT_INTERVAL`` (default 60 s) while the port is enabled.
 
 Receive FIFO
 ~~~~~~~~~~~~

@@ -271,7 +271,10 @@ Offset  Name                Access  Reset value  Meaning
 0x03    ``STATUS``          RO      0            bit 0 in-band link, bits
                                                  2:1 speed (2 for 1000
                                                  Mb/s), bit 3 full duplex,
-                                                 bit 4 ``rx_link``
+                                                 bit 4 link up at 1000
+                                                 Mb/s, the level that
+                                                 ``rx_link`` carries to
+                                                 book_clk
 0x04    ``RX_DELAY``        RO      0x0027_0027  receive delay, see below
 0x10    ``FRAMES_GOOD``     RO      0            frames committed
 0x11    ``FCS_ERRORS``      RO      0            counter
@@ -355,8 +358,8 @@ link and receive beat     rx_clk    book_clk  two single bits, the   none
 to ``rx_link``                                beat's period is 8 rx
                                               cycles
 link and receive beat     rx_clk    tx_clk    two single bits, the   none
-                                              beat toggles every 8
-                                              rx cycles
+                                              beat's period is 8 rx
+                                              cycles
 delay cell controls       rx_clk    DELAYF    LOADN, MOVE and        none
                                               DIRECTION from
                                               registers, DIRECTION

@@ -162,7 +162,8 @@ Bit    Status field     Meaning
 3      link_a           ``a_rx_link``
 4      link_b           ``b_rx_link``
 5      previous_valid   a previous session is known
-6      host_pending     host messages wait for room in an engine queue
+6      host_pending     a host write's messages are not yet all in the
+                        engine queues
 7      map_clearing     the map and the base copies are being cleared
                         after reset
 8      older_restart    the older-only timer has run out and the next
