@@ -1015,10 +1015,16 @@ rx_clk[n]         port *n*'s receive FIFO flushes on both sides, its frame
                   in progress is dropped, its counters and its receive
                   delay keep their values
 book_clk          every receive FIFO and transmit FIFO flushes, engines
-                  sweep, arbiters restart unsynchronized, dirty sets clear
+                  sweep, arbiters restart unsynchronized and clear their
+                  instrument maps and base copies, subscription masks,
+                  dirty sets and publication numbers clear
 tx_clk            transmit FIFOs flush, builder frames abort, dirty sets are
                   set to the masks, IGMP sender restarts
-usb_clk           the bridge drops its command in progress
+usb_clk           the bridge drops its command in progress, and its
+                  ``reset``, ``scratch``, ``reg_timeout``, ``led``,
+                  ``phy_reset`` and ``rx_target`` registers and the counts
+                  behind ``timeouts``, ``error_count`` and ``late_writes``
+                  return to their reset values
 ================  =========================================================
 
 No port accepts a transfer while the logic behind it is in reset. A register
