@@ -384,3 +384,40 @@ This holds while the routed delays of the 8 bits to the first stage differ
 by less than one ``rx_clk`` period, which is the bound in the table. The
 port has no reset on the value it has taken, so a receive-domain reset keeps
 it.
+
+Where requests meet
+^^^^^^^^^^^^^^^^^^^
+
+==========================================  =====================================
+Case                                        Outcome
+==========================================  =====================================
+A write of ``CONTROL``, ``GROUP`` or        Each check compares its field with
+``UDP_PORT`` while a frame is received      the register while the frame
+                                            arrives, ``GROUP`` and ``UDP_PORT``
+                                            at the field's bytes and ``ENABLE``
+                                            up to the last byte. The frame can
+                                            therefore be judged by the old
+                                            values, the new ones or a mix, and
+                                            every later frame by the new ones.
+``reg_snapshot`` and a receive counter      The copy holds the events counted
+event                                       before it starts. Events wait in a
+                                            pending bit each and are counted one
+                                            per cycle, so an event in the cycle
+                                            of ``reg_snapshot``, or a few cycles
+                                            before it, can go into the next copy
+                                            instead.
+``reg_snapshot`` and the end of an IGMP     The copy includes every frame that
+frame                                       the sender counted up to the cycle
+                                            of ``reg_snapshot``. A frame is
+                                            counted in the cycle after its gap
+                                            ends.
+A register write while an IGMP frame is     The frame is loaded when it starts,
+sent, or a change of ``ENABLE`` or          so it never changes on the wire. The
+``GROUP``                                   next frame takes the new values.
+A leave command and a report (command,      Only the leave is sent, and the
+period, link return or query) in the same   report is cancelled.
+cycle, or ``COMMAND`` with both bits set
+A report due while one is pending           One report is sent.
+A write of ``rx_target`` *n* while the      The step in progress ends, then the
+cells move                                  cells move towards the new ``TAP``.
+==========================================  =====================================

@@ -280,6 +280,9 @@ histogram increment                        The copy flags of all bins clear at
                                            once.
 A mask write while a transmit flush is     The write is applied first. A word not
 loading the same port                      yet loaded then takes the new mask.
+A grant's clear and a mask write due in    The clear is applied first and the
+the same cycle                             mask write in a later cycle, so a slot
+                                           that the write adds is dirty again.
 =========================================  ==========================================
 
 Reset

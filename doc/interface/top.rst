@@ -93,7 +93,10 @@ Engine counter registers
 
 The counters of engine *e* answer in the book_clk domain at 0x3000 + 0x40 e.
 Each read returns the holding copy made by the last ``reg_snapshot``, except
-``ready``, which is read live. Writes are acknowledged and ignored.
+``ready``, which is read live. Writes are acknowledged and ignored. The copy
+holds each counter as it stands in the cycle of ``reg_snapshot``, so an event
+that the engine counts in that cycle or later goes into the next copy
+(``stat_messages`` counts a message in the cycle after its take).
 
 ======  =======================  ===========================================
 Offset  Name                     Meaning
