@@ -516,11 +516,11 @@ Engine:
   the same message still cancels the move.
 * The drain pointer moves past the chosen stash entry even when none of its
   candidates is empty.
-* The builder read slots in cycles 0 and 1 never delay a message, as
-  *Specification, Book engine, Builder read slots* states. *Interface, Book
-  engine* instead lets a read granted at a message start delay the message
-  by up to two cycles. The model follows the specification, and the
-  interface should be aligned with it.
+* The builder read slots in cycles 0 and 1 never delay a message. A read
+  granted to an idle engine in the cycle in which a message arrives delays
+  that message by up to two cycles, as *Specification, Book engine, Builder
+  read slots* and *Interface, Book engine* both state. The model takes such
+  a read as a step of its own before the message starts.
 
 Planted faults
 --------------
