@@ -251,8 +251,10 @@ Bits      Descriptor field
 
 The writer reserves the descriptor word, writes the payload after it, and
 writes the descriptor last, at the commit. A frame that does not fit in the
-space left is dropped and counted as an overflow, and so is a payload longer
-than 1,472 bytes. A full frame takes 93 words, so the FIFO holds five. The
+space left is dropped and counted as an overflow. A payload longer than 1,472
+bytes (UDP length above 1,480) is counted as a length error, although a frame
+within the 1,518-byte limit cannot carry one. A full frame takes 93 words, so
+the FIFO holds five. The
 commit pointer crosses to book_clk in Gray code.
 
 A reset of the port's receive domain or of the book domain flushes the FIFO
@@ -1054,15 +1056,15 @@ frame's first update, with the output idle, on both output ports.
 Step                                                 ns    cycles
 ===================================================  ====  ======
 RGMII capture, MAC, FCS check and commit             48    6 rx
-commit pointer to book_clk                           33    3 book
+commit pointer to book_clk                           56    5 book
 arbiter and decoder                                  100   9 book
 engine                                               133   12 book
 next read slot, record read, frame write, commit     300   27 book
 commit to tx_clk, preamble and SFD, output register  110   14 tx
-total                                                724
+total                                                747
 ===================================================  ====  ======
 
-The budget leaves 276 ns for what the plan did not count. A six-level record
+The budget leaves 253 ns for what the plan did not count. A six-level record
 is one word longer than a five-level one, so the frame write and the commit
 take one book cycle (11 ns) more than at five levels. The top-level testbench
 measures the latency on both ports.

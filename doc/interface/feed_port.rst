@@ -22,11 +22,11 @@ Order  Check                                                Counter
        offset zero, header checksum right, destination
        is ``GROUP``
 5      protocol 17 and destination port is ``UDP_PORT``     ``UDP_FILTERED``
-6      UDP length at least 8, equal to the IPv4 total       ``LENGTH_ERRORS``
+6      UDP length 8 to 1,480, equal to the IPv4 total       ``LENGTH_ERRORS``
        length less 20, and the frame holds the whole
        IPv4 datagram
-7      payload at most 1,472 bytes and the frame fits in    ``OVERFLOWS``
-       the space left, descriptor included
+7      the frame fits in the space left, descriptor         ``OVERFLOWS``
+       included
 =====  ===================================================  =================
 
 A port with ``ENABLE`` clear matches no group, so every frame with a good

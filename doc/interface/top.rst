@@ -96,7 +96,9 @@ Each read returns the holding copy made by the last ``reg_snapshot``, except
 ``ready``, which is read live. Writes are acknowledged and ignored. The copy
 holds each counter as it stands in the cycle of ``reg_snapshot``, so an event
 that the engine counts in that cycle or later goes into the next copy
-(``stat_messages`` counts a message in the cycle after its take).
+(``stat_messages`` counts a message in the cycle after its take). A book-domain
+reset clears the counters but not the copy, so until the next
+``reg_snapshot`` a read returns the values from before the reset.
 
 ======  =======================  ===========================================
 Offset  Name                     Meaning
