@@ -8,7 +8,7 @@ RTL := $(wildcard rtl/common/*.v rtl/engine/*.v rtl/feed/*.v rtl/output/*.v \
 
 .PHONY: ci lint docs xcheck pins model-test engine-short engine-full top-short top-full \
         synth pack coverage netlist-smoke faults bridge arbiter model load-study ooc pnr release clean \
-        check-selftest gray-proof arbiter-cycles faults-equiv engine-successor fifo
+        check-selftest gray-proof arbiter-cycles faults-equiv engine-successor fifo interface-ports
 
 # continuous integration
 ci:
@@ -26,12 +26,30 @@ docs:
 xcheck:
 	$(MAKE) -C tests/top xcheck
 
+# port tables of the interface document against the elaborated card
+interface-ports: $(BUILD)/interface/hier.json
+	python3 scripts/check_interface_ports.py $(BUILD)/interface/hier.json
+
+# Only the port lists are kept, so the cell libraries, processes, cells and
+# inner wires are deleted before the design is written.
+$(BUILD)/interface/hier.json: $(RTL) rtl/engine/hash_matrix.vh
+	mkdir -p $(BUILD)/interface
+	yosys -q -l $(BUILD)/interface/yosys.log -p " \
+	    read_verilog -lib +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
+	    read_verilog -Irtl/engine $(RTL); \
+	    hierarchy -check -top top; \
+	    delete =A:blackbox =A:whitebox; \
+	    delete */c:* */p:* */m:*; \
+	    delete */w:* */x:* %d; \
+	    write_json $@.tmp"
+	mv $@.tmp $@
+
 # check the pin plan against the package tables
 pins:
 	python3 scripts/check_pins.py constraints/card.lpf rtl/top/top.v
 
 # the netlist checks on their hand-written cases
-check-selftest:
+check-selftest: $(BUILD)/interface/hier.json
 	scripts/check_selftest.sh
 
 # model unit tests
