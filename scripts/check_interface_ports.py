@@ -342,8 +342,8 @@ def expand(module, row, tables, counters, symbols, differences):
                 continue
             port_direction = reverse(other_direction) if reversed_end else other_direction
             if direction in DIRECTIONS and direction != port_direction:
-                differences.append(f"{pattern}: the row says {direction}, {title} gives {other} "
-                                   f"as {port_direction} here")
+                differences.append(f"{stem[:prefix] + other}: {direction} in the row {name}, "
+                                   f"{port_direction} by the table {title}")
             width = evaluate_width(other_width, symbols) * factor
             expanded.append((stem[:prefix] + other, port_direction, width, title))
     return expanded
@@ -434,8 +434,9 @@ def check(arguments):
         rtl_count = " or ".join(str(count) for count in counts)
         plural = f", {len(variants)} elaborations" if len(variants) > 1 else ""
         if found:
+            noun = "difference" if len(found) == 1 else "differences"
             say(f"{module}: {len(documented)} documented, {rtl_count} in the RTL{plural}, "
-                f"{len(found)} differences")
+                f"{len(found)} {noun}")
             for difference, labels in found.items():
                 where = "" if len(labels) == len(variants) else f" [{'; '.join(labels)}]"
                 print(f"    {difference}{where}")

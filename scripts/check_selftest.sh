@@ -1,6 +1,6 @@
 #!/bin/bash
-# The project's netlist checks on hand-written cases: each must fail on its
-# bad case and pass on its good one
+# The project's netlist and document checks on hand-written cases: each must
+# fail on its bad case and pass on its good one
 set -u
 
 passed=0
@@ -21,11 +21,63 @@ expect() {
     fi
 }
 
+# expect exit status 1 and exactly the listed differences
+expect_differences() {
+    local case=$1 expected=$2
+    shift 2
+    local report status
+    report=$("$@" 2>&1)
+    status=$?
+    if [ "$status" -eq 1 ] && diff <(grep '^    ' <<< "$report") "$expected" > /dev/null; then
+        echo "check-selftest: $case: fails with the listed differences"
+        passed=$((passed + 1))
+    else
+        echo "check-selftest: $case: exit status $status, differences not as listed in $expected"
+        diff <(grep '^    ' <<< "$report") "$expected" | sed 's/^/    /'
+        failed=$((failed + 1))
+    fi
+}
+
+# expect exit status 2 with the given reason
+expect_error() {
+    local case=$1 reason=$2
+    shift 2
+    local report status
+    report=$("$@" 2>&1)
+    status=$?
+    if [ "$status" -eq 2 ] && grep -q "cannot check: $reason" <<< "$report"; then
+        echo "check-selftest: $case: cannot check, as expected"
+        passed=$((passed + 1))
+    else
+        echo "check-selftest: $case: expected 'cannot check: $reason', exit status $status"
+        tail -n 3 <<< "$report" | sed 's/^/    /'
+        failed=$((failed + 1))
+    fi
+}
+
 cases=tests/cases/constant_flops
 expect fail "constant flag in a feed port" python3 scripts/check_constant_flops.py $cases/bad.json
 expect pass "flag with its set term as data" python3 scripts/check_constant_flops.py $cases/good.json
 expect fail "register bit held at zero" python3 scripts/check_constant_flops.py $cases/const_register.json
 expect fail "missing netlist" python3 scripts/check_constant_flops.py $cases/missing.json
+
+cases=tests/cases/interface_ports
+design=build/interface/hier.json
+ports="python3 scripts/check_interface_ports.py --units output_port"
+expect pass "output port table as documented" $ports $design --document $cases/output_port.rst
+expect_differences "output port table with three faults" $cases/wrong_ports.expected \
+    $ports $design --document $cases/wrong_ports.rst
+expect_error "name across a column margin" "$cases/broken_table.rst does not parse" \
+    $ports $design --document $cases/broken_table.rst
+expect_error "unknown width" "unknown width expression '4W'" \
+    $ports $design --document $cases/unknown_width.rst
+expect_error "port table of no known unit" "port table under .* belongs to no unit" \
+    $ports $design --document $cases/unknown_section.rst
+expect_error "missing document" "no document" $ports $design --document $cases/missing.rst
+expect_error "design without the output port" "no module output_port" \
+    $ports $cases/no_output_port.json --document $cases/output_port.rst
+expect_error "missing design" "no elaborated design" \
+    $ports build/interface/missing.json --document $cases/output_port.rst
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
