@@ -50,6 +50,7 @@ implementation=$!
 
 step lint          make -s lint
 step docs          make -s docs
+step interface-ports make -s interface-ports
 step pins          make -s pins
 step check-selftest make -s check-selftest
 step model-test    make -s model-test
