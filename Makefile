@@ -48,7 +48,7 @@ $(BUILD)/interface/hier.json: $(RTL) rtl/engine/hash_matrix.vh
 pins:
 	python3 scripts/check_pins.py constraints/card.lpf rtl/top/top.v
 
-# the netlist checks on their hand-written cases
+# the netlist and document checks on their hand-written cases
 check-selftest: $(BUILD)/interface/hier.json
 	scripts/check_selftest.sh
 
