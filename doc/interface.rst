@@ -41,8 +41,8 @@ changed_all          out  1      every slot changed (gap, reset sweep)
 rd_req               in   1      builder asks to read ``rd_slot``
 rd_slot              in   7      slot to read, held until granted
 rd_grant             out  1      request taken this cycle
-rd_valid             out  1      record state valid, a fixed number of
-                                 cycles after the grant
+rd_valid             out  1      record state valid, 6 cycles after the
+                                 grant
 rd_instr             out  13     bit 12 valid, bits 11:0 feed ID
 rd_flags             out  3      stale, bid empty, ask empty
 rd_seq               out  64     ``lastseq``
@@ -58,8 +58,8 @@ stat_*               out         counters, see *Engine counters*
 ``msg_ready`` is low while ``rst`` is high, during the sweep and while a
 clear waits for an epoch. A message is taken in one cycle and its effect is
 visible to the next message. ``changed_valid`` pulses once per message that
-changes a published level or the flags of its slot, and within 12 cycles of
-the message being taken.
+changes a published level or the flags of its slot, in cycle 8 of the
+message, 9 cycles after its take.
 
 The source holds ``msg_valid`` and every ``msg_*`` field steady from the
 cycle in which it raises ``msg_valid`` until a cycle in which ``msg_ready`` is
@@ -73,10 +73,14 @@ take. ``stat_messages`` counts a message in the cycle after its take, and
 
 The engine registers ``rd_req`` and ``rd_slot`` at its port, so a grant
 comes at the earliest one cycle after the request is raised, and the grant
-depends on no input of the same cycle. The builder holds ``rd_req`` and
-``rd_slot`` steady until it sees ``rd_grant`` and drops the request in the
-next cycle. A request still registered in the cycle after its grant is not
-granted again.
+depends on no input of the same cycle. It grants only in a cycle in which it
+could also take a message: any cycle while it is idle, and cycle 11 of a
+message, which is where it takes the next message when they come back to
+back. A request that finds a message in progress is therefore granted in
+that message's cycle 11. Two grants are at least four cycles apart. The
+builder holds ``rd_req`` and ``rd_slot`` steady until it sees ``rd_grant``
+and drops the request in the next cycle. A request still registered in the
+cycle after its grant is not granted again.
 
 When ``rd_req`` and a message start meet in one cycle, the read is granted
 first and the message waits at most two cycles. The record state is that
