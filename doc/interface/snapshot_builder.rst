@@ -41,7 +41,10 @@ inputs must be zero in every cycle in which its ``e<n>_rd_valid`` is low.
 ``rd_valid`` at least one cycle after ``rd_grant``. The card gives all three:
 its stage on the engine record clears each engine's record register in every
 cycle without that engine's ``rd_valid``, the engine registers the request at
-its port, and its read latency is 5 cycles.
+its port, and ``rd_valid`` follows the grant by 6 cycles. The grant and the
+record pass one register each, so at the builder's ports ``rd_grant`` comes
+at least 2 cycles after ``rd_req`` and ``rd_valid`` 6 cycles after
+``rd_grant``.
 
 Sizes
 ~~~~~
@@ -151,29 +154,77 @@ read latency needs no parameter.
 Latency
 ~~~~~~~
 
-With the engine's read latency of 5 cycles, a change report on a port with
-nothing queued or being sent leads to the commit of a one-record frame 16
-cycles later (15 at five levels, whose record is one word shorter).
+A change report reaches the engine's read port in four cycles, through the
+dirty set and the picker. The table counts book_clk cycles from the cycle in
+which ``e<n>_changed_valid`` is high at the builder's input, for a port with
+nothing queued or being sent, while the update port and the picker are free.
 
-=====  ===========================================================
-Cycle  Step
-=====  ===========================================================
-0      ``changed_valid`` from the engine, update staged
-1      dirty word read, modified and written, word chosen
-2      chosen word read
-3      record chosen
-4      ``rd_req`` and frame start, granted by an idle engine or in
-       cycle 11 of a message
-5      header written
-9      ``rd_valid``, record loaded
-10-16  record words written, ``tx_commit`` with the last
-=====  ===========================================================
+=========  ===========================================================
+Cycle      Step
+=========  ===========================================================
+0          ``changed_valid``, update staged
+1          dirty word read, modified and written, word chosen
+2          chosen word read
+3          record chosen
+4          ``rd_req`` raised, frame started
+5          header written
+*v*        ``rd_valid``, record loaded
+*v* + 1    first record word written
+*v* + 7    last record word written with ``tx_commit``
+=========  ===========================================================
 
-An engine reports a change in cycle 7 of its message and grants in cycle 11,
-so the request of cycle 4 meets that grant. If the grant is missed (another
-read of the same engine in progress), the next one comes 12 cycles later, and
-the commit 28 cycles after the report. The *Specification*'s budget for this
-step is 27 cycles.
+The engine sets *v*. It grants at the earliest in the cycle after the request
+and only in a cycle in which it could take a message, and it raises
+``rd_valid`` 6 cycles after the grant (*Book engine*). At five levels the
+record is one word shorter and the commit comes one cycle earlier.
+
+In the card the change report, the grant and the record each pass one
+register, while ``rd_req`` goes straight to the engine (*Card top level*,
+*Pipeline stages between units*). The engine raises ``changed_valid`` in cycle
+8 of its message, 9 cycles after the take. Counted from that cycle, a
+one-record frame on an idle port is committed as follows, at six levels.
+
+==================================  ======  ============  ===================
+Step                                Idle    Back to back  Next message taken
+                                    engine                in cycle 13
+==================================  ======  ============  ===================
+``changed_valid`` at the engine     0       0             0
+``changed_valid`` at the builder    1       1             1
+``rd_req`` and frame start          5       5             5
+request registered, header written  6       6             6
+``rd_grant`` at the engine          6       15            17
+``rd_grant`` at the builder         7       16            18
+``rd_valid`` at the builder         13      22            24
+``tx_commit``                       20      29            31
+==================================  ======  ============  ===================
+
+An idle engine grants as soon as the request reaches it. The request reaches
+the engine in cycle 14 of the reporting message, so it always misses that
+message's own grant in cycle 11. With messages back to back it is granted in
+cycle 11 of the next message. An engine that stays idle after the reporting
+message and takes the next one in cycle 12 or 13 of it grants in cycle 11 of
+that message, and the commit comes in cycle 30 or 31. A message taken in
+cycle 14 or later meets the request as an idle engine does.
+
+A request that the builder raises late misses the engine's next grant and
+waits 12 cycles for each grant missed. The builder raises a request only when
+the previous record is almost written (see *Reads*). With messages back to
+back, a change reported one message after another change of the same engine
+was committed in cycle 41, and a change that was read after another engine's
+change of the same cycle in cycle 53.
+
+The *Specification*'s latency budget gives 27 book cycles to the next read
+slot, the record read, the frame write and the commit, after the engine's 12.
+Counted from ``changed_valid``, only an idle engine stays within them. A
+engine taking messages back to back takes 29 cycles, and a request that reaches a busy engine
+late or is raised late takes 30 to 53. Counted from the take, the two steps
+together allow 39 cycles. The back-to-back case takes 38 of them and a next
+message taken in cycle 12 takes 39, while a next message taken in cycle 13
+(40) and the late requests (50 and 62) exceed the budget. The figures come
+from an Icarus simulation of ``card`` at commit e0c634f with level sets
+driven onto the engines' message ports, and the top-level case
+``latency_idle`` saw the same 20 and 29 cycles (run record *Builder
+latency*).
 
 Latency histograms
 ~~~~~~~~~~~~~~~~~~
