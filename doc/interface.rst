@@ -74,7 +74,7 @@ take. ``stat_messages`` counts a message in the cycle after its take, and
 The engine registers ``rd_req`` and ``rd_slot`` at its port, so a grant
 comes at the earliest one cycle after the request is raised, and the grant
 depends on no input of the same cycle. It grants only in a cycle in which it
-could also take a message: any cycle while it is idle, and cycle 11 of a
+is free to start a message: any cycle while it is idle, and cycle 11 of a
 message, which is where it takes the next message when they come back to
 back. A request that finds a message in progress is therefore granted in
 that message's cycle 11. Two grants are at least four cycles apart. The

@@ -174,7 +174,7 @@ Cycle      Step
 =========  ===========================================================
 
 The engine sets *v*. It grants at the earliest in the cycle after the request
-and only in a cycle in which it could take a message, and it raises
+and only in a cycle in which it is free to start a message, and it raises
 ``rd_valid`` 6 cycles after the grant (*Book engine*). At five levels the
 record is one word shorter and the commit comes one cycle earlier.
 
@@ -206,10 +206,10 @@ message and takes the next one in cycle 12 or 13 of it grants in cycle 11 of
 that message, and the commit comes in cycle 30 or 31. A message taken in
 cycle 14 or later meets the request as an idle engine does.
 
-A request that the builder raises late misses the engine's next grant and
-waits 12 cycles for each grant missed. The builder raises a request only when
-the previous record is almost written (see *Reads*). With messages back to
-back, a change reported one message after another change of the same engine
+The builder raises a request only when the previous record is almost
+written (see *Reads*). When the engine takes messages back to back, a request
+raised late misses the engine's next grant and waits 12 cycles for each grant
+missed. A change reported one message after another change of the same engine
 was committed in cycle 41, and a change that was read after another engine's
 change of the same cycle in cycle 53.
 
