@@ -215,14 +215,14 @@ change of the same cycle in cycle 53.
 
 The *Specification*'s latency budget gives 27 book cycles to the next read
 slot, the record read, the frame write and the commit, after the engine's 12.
-Counted from ``changed_valid``, only an idle engine stays within them. A
-engine taking messages back to back takes 29 cycles, and a request that reaches a busy engine
-late or is raised late takes 30 to 53. Counted from the take, the two steps
-together allow 39 cycles. The back-to-back case takes 38 of them and a next
-message taken in cycle 12 takes 39, while a next message taken in cycle 13
-(40) and the late requests (50 and 62) exceed the budget. The figures come
-from an Icarus simulation of ``card`` at commit e0c634f with level sets
-driven onto the engines' message ports, and the top-level case
+Counted from ``changed_valid``, only an idle engine stays within them. An
+engine taking messages back to back takes 29 cycles, and a request that
+reaches a busy engine late or is raised late takes 30 to 53. Counted from the
+take, the two steps together allow 39 cycles. The back-to-back case takes 38
+of them and a next message taken in cycle 12 takes 39, while a next message
+taken in cycle 13 (40) and the late requests (50 and 62) exceed the budget.
+The figures come from an Icarus simulation of ``card`` at commit e0c634f with
+level sets driven onto the engines' message ports, and the top-level case
 ``latency_idle`` saw the same 20 and 29 cycles (run record *Builder
 latency*).
 
