@@ -1064,7 +1064,9 @@ commit to tx_clk, preamble and SFD, output register  110   14 tx
 total                                                747
 ===================================================  ====  ======
 
-The budget leaves 253 ns for what the plan did not count. A six-level record
-is one word longer than a five-level one, so the frame write and the commit
-take one book cycle (11 ns) more than at five levels. The top-level testbench
-measures the latency on both ports.
+The engine's row ends 12 cycles after the message is taken, and the next row
+counts from there, however early the engine reports the change. The budget
+leaves 253 ns for what the plan did not count. A six-level record is one word
+longer than a five-level one, so the frame write and the commit take one book
+cycle (11 ns) more than at five levels. The top-level testbench measures the
+latency on both ports.

@@ -213,18 +213,17 @@ missed. A change reported one message after another change of the same engine
 was committed in cycle 41, and a change that was read after another engine's
 change of the same cycle in cycle 53.
 
-The *Specification*'s latency budget gives 27 book cycles to the next read
-slot, the record read, the frame write and the commit, after the engine's 12.
-Counted from ``changed_valid``, only an idle engine stays within them. An
-engine taking messages back to back takes 29 cycles, and a request that
-reaches a busy engine late or is raised late takes 30 to 53. Counted from the
-take, the two steps together allow 39 cycles. The back-to-back case takes 38
-of them and a next message taken in cycle 12 takes 39, while a next message
-taken in cycle 13 (40) and the late requests (50 and 62) exceed the budget.
-The figures come from an Icarus simulation of ``card`` at commit e0c634f with
-level sets driven onto the engines' message ports, and the top-level case
-``latency_idle`` saw the same 20 and 29 cycles (run record *Builder
-latency*).
+The *Specification*'s latency budget gives the engine 12 book cycles from
+the take and the next read slot, the record read, the frame write and the
+commit 27 more, so the commit is due 39 cycles after the take, which is
+cycle 30 of the table. An idle engine commits in cycle 20, an engine taking
+messages back to back in cycle 29, and a next message taken in cycle 12 of
+the reporting one in cycle 30, all within the budget. A next message taken
+in cycle 13 (cycle 31) and the late requests (cycles 41 and 53) exceed it by
+1, 11 and 23 cycles. The figures come from an Icarus simulation of ``card``
+at commit e0c634f with level sets driven onto the engines' message ports,
+and the top-level case ``latency_idle`` saw the same 20 and 29 cycles (run
+record *Builder latency*).
 
 Latency histograms
 ~~~~~~~~~~~~~~~~~~

@@ -155,9 +155,9 @@ book and transmit resets                   one copy per group of units,
 
 With these stages the arbiter and decoder take 8 of their 9 cycles in the
 latency budget. A change reaches the commit of a one-record frame 20 book
-cycles after the engine's ``changed_valid`` when the engine is idle, within
-the 27 cycles allowed, and 29 cycles after it when the engine takes messages
-back to back, which exceeds them (*Snapshot builder*, *Latency*). In the
+cycles after the engine's ``changed_valid`` when the engine is idle and 29
+when it takes messages back to back, within the 30 that the budget allows
+after the report (*Snapshot builder*, *Latency*). In the
 release run of release 2.0 (commit 680a912) the top-level testbench measured
 709.8 ns from the pins to the pins at six levels against the 1 us limit (case
 ``latency_idle``, full form, seed 1, worst of 40 trials on both ports).

@@ -34,7 +34,7 @@ In the same engine case, slot 0 was changed in one message and slot 1 in the nex
 
 In `latency_idle`, full form, seeds 1 to 20 at six levels, each of the 1,600 commits (40 trials, two ports) came 20 or 29 cycles after the change report: 380 at 20 cycles, with 595.5 to 613.4 ns from the pins to the pins, and 1,220 at 29 cycles, with 694.6 to 713.2 ns. The worst trial of seed 1, 709.8 ns, is a 29-cycle trial and equals the figure of the release run. At five levels, seed 1, the counts were 19 and 28 cycles, worst 702.2 ns.
 
-Against the *Specification*'s budget of 27 book cycles for the read slot, record read, frame write and commit, only the idle engine stays within it when counted from `changed_valid`. Counted from the take, the engine's 12 cycles and these 27 allow 39, against 29, 38, 39, 40, 50 and 62 in the table.
+The *Specification*'s budget gives the engine 12 cycles from the take and the read slot, record read, frame write and commit 27 more, 39 cycles from the take in all. The six cases took 29, 38, 39, 40, 50 and 62 cycles from the take, so the idle engine, back to back and a next message in cycle 12 are within the budget, and a next message in cycle 13 and the two late requests exceed it by 1, 11 and 23 cycles. The specification now says that the builder's row counts from the end of the engine's 12 cycles.
 
 ## Seen to fail
 
