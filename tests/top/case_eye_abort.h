@@ -15,9 +15,15 @@ struct ScanFault {
     double return_at_ns = 0;
     double returned_ns = 0;
     bool down = false;
+    std::function<void(Bench&, unsigned)> action;
 
+    // Run the action instead of a link fault when one is given.
     void inject(Bench& bench, unsigned port) {
         armed = false;
+        if (action) {
+            action(bench, port);
+            return;
+        }
         down = true;
         return_at_ns = bench.now_ns() + down_ns;
         bench.note("port %u: %s at SWAP %u tap %u", port, stop_clock ? "RXC stopped" : "link down, RXC running", swap,

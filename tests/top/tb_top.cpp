@@ -2254,6 +2254,7 @@ void order_checker(Bench& bench, const Options&) {
 #include "case_host_identity.h"
 #include "case_eye_abort.h"
 #include "case_eye_live.h"
+#include "case_eye_reset.h"
 
 const Case kCases[] = {
     {"smoke", false, smoke},
@@ -2291,6 +2292,7 @@ const Case kCases[] = {
     {"line_exclude", false, line_exclude},
     {"eye_scan_abort", false, eye_scan_abort},
     {"eye_scan_live", false, eye_scan_live},
+    {"eye_scan_reset", true, eye_scan_reset},
 };
 
 void usage() {
