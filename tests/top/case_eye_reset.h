@@ -188,16 +188,23 @@ void eye_scan_reset(Bench& bench, const Options& options) {
     bench.set_counts_exact(1, false);
     bench.expect(wait_rebuilt(bench, 0, 4000000), "Snapshot cycle", "snapshot cycles did not complete");
     bench.driver(port).set_insertion_delay_ps(975);
+    bench.driver(other).set_insertion_delay_ps(2600);
     Run expected = expected_run(bench, port, step);
     Run other_eye = expected_run(bench, other, 1);
     bench.note("port %u: the capture timing gives SWAP %u taps %d to %d, port %u SWAP %u taps %d to %d", port,
                expected.swap, expected.first, expected.last, other, other_eye.swap, other_eye.first, other_eye.last);
 
     // Give both ports targets from an earlier scan, away from tap 39 and from
-    // this scan's result, so that a reset that reloads the cells shows.
+    // this scan's result. Tap 39 lies outside the other port's eye, so a
+    // reset that reloads the default tap there even for a moment costs
+    // packets of the line that carries the channel.
     uint32_t kept = expected.swap << 8 | unsigned(expected.first + int(expected.middle())) / 2;
     uint32_t other_target = other_eye.swap << 8 | unsigned(other_eye.first + int(other_eye.middle())) / 2;
     if ((other_target & 0x7f) == kFixedTap || other_target == kept) other_target += 2;
+    bench.expect(other_eye.taps() >= 12 && (other_eye.swap != 0 || other_eye.first > int(kFixedTap) ||
+                                             other_eye.last < int(kFixedTap)),
+                 "Feed port, Receive delay scan", "port %u: SWAP %u taps %d to %d, tap 39 must lie outside", other,
+                 other_eye.swap, other_eye.first, other_eye.last);
     bench.set_model_blind(other, true);
     move_cells(bench, other, other_target);
     bench.set_model_blind(other, false);
