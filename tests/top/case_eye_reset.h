@@ -1,6 +1,12 @@
 // Eye scan across domain resets
 
-constexpr double kResetHoldNs = 4000;
+// Hold a reset longer than the longest stretch of the host's dwell loop
+// without a status read or a counter read of the port (about 8 us when two
+// commands arrive in split transfers), so that the scan must see it. A
+// shorter reset can fall between the reads and go unseen.
+constexpr double kResetHoldNs = 10000;
+
+// Start the reset 30 us after the cells reach the setting, inside the dwell.
 constexpr double kPulseDelayNs = 30000;
 
 // A reset register pulse sent by a second host thread. Its commands join the
@@ -353,10 +359,10 @@ void eye_scan_reset(Bench& bench, const Options& options) {
     bench.note("book-domain reset: %u aborts, scan ended %s", aborts,
                outcome == kPasses ? "passing" : outcome == kFails ? "failing" : "aborted");
     bench.expect(pulse.asserted_ns >= 0, "Clocks and resets", "the book-domain reset never came");
-    bench.expect(pulse.read_response.status == top::kDone && (pulse.read_response.data.empty() ? 0u
-                     : pulse.read_response.data[0] & 0x17f) == (fault.swap << 8 | fault.tap),
-                 "Host bridge, Global registers", "rx_target%u after the book-domain reset: status 0x%02x, 0x%03x "
-                 "expected", port, pulse.read_response.status, fault.swap << 8 | fault.tap);
+    uint32_t held = pulse.read_response.data.empty() ? 0 : pulse.read_response.data[0] & 0x17f;
+    bench.expect(pulse.read_response.status == top::kDone && held == (fault.swap << 8 | fault.tap),
+                 "Host bridge, Global registers", "rx_target%u reads 0x%03x (status 0x%02x) after the book-domain "
+                 "reset, 0x%03x expected", port, held, pulse.read_response.status, fault.swap << 8 | fault.tap);
     bench.expect(outcome == kPasses, "Feed port, Receive delay scan", "scan with a book-domain reset ended %s",
                  outcome == kFails ? "failing" : "aborted");
     bench.expect(run.swap == expected.swap && run.first == expected.first && run.last == expected.last,
