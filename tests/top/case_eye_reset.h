@@ -124,13 +124,13 @@ void check_pulse(Bench& bench, ResetPulse& pulse, const char* what) {
     const char* rule = "Host bridge, Where requests meet";
     bool ended = pulse.wait(bench, 200000);
     pulse.detach(bench);
+    bench.expect(pulse.set_response.status == top::kDone && pulse.clear_response.status == top::kDone, rule,
+                 "%s: reset writes ended with status 0x%02x and 0x%02x", what, pulse.set_response.status,
+                 pulse.clear_response.status);
     if (!bench.expect(ended, "Clocks and resets", "%s: reset pulse did not end", what)) return;
     bench.note("%s: set at %.2f us for %.2f us, writes answered in %.2f and %.2f us", what, pulse.asserted_ns / 1000,
                (pulse.released_ns - pulse.asserted_ns) / 1000, pulse.set_answer_ns() / 1000,
                pulse.clear_answer_ns() / 1000);
-    bench.expect(pulse.set_response.status == top::kDone && pulse.clear_response.status == top::kDone, rule,
-                 "%s: reset writes ended with status 0x%02x and 0x%02x", what, pulse.set_response.status,
-                 pulse.clear_response.status);
     bench.expect(pulse.set_answer_ns() < 15000 && pulse.clear_answer_ns() < 15000, rule,
                  "%s: reset writes answered after %.2f and %.2f us", what, pulse.set_answer_ns() / 1000,
                  pulse.clear_answer_ns() / 1000);
