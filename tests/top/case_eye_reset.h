@@ -236,8 +236,9 @@ void eye_scan_reset(Bench& bench, const Options& options) {
         int guard;
         unsigned tap;
     };
-    const Planned plan[2] = {{port, -1, unsigned(expected.first) + step},
-                             {other, int(other), unsigned(expected.last) - step}};
+    unsigned quarter = unsigned(expected.last - expected.first) / 4 / step * step;
+    const Planned plan[2] = {{port, -1, unsigned(expected.first) + quarter},
+                             {other, int(other), unsigned(expected.last) - quarter}};
     ResetPulse pulse;
     ScanFault fault;
     fault.swap = expected.swap;
@@ -328,7 +329,7 @@ void eye_scan_reset(Bench& bench, const Options& options) {
     phy_link_bit(bench, port);
     fault = ScanFault();
     fault.swap = expected.swap;
-    fault.tap = unsigned(expected.first) + 2 * step;
+    fault.tap = unsigned(expected.first) + 2 * quarter;
     pulse.read_address = top::rx_target_register(port);
     pulse.on_assert = [&] {
         bench.set_cut_frames_allowed(true);
