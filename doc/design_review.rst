@@ -624,8 +624,8 @@ the run records.
        middle of the eye, but the reset clears ``exclude_a``, so line A
        took part in arbitration for the rest of the scan (272 to 294
        packets in the short form, 2,231 in the full form). The
-       specification gives the host no rule for it. ``rx_eye_scan`` passes
-       in the top-level short form
+       specification now says so but gives the host no rule for it.
+       ``rx_eye_scan`` passes in the top-level short form
 
    * - 37
      - A write-side reset finds the published commit pointer and the read

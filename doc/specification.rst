@@ -352,7 +352,11 @@ together always hold a run of at least 16 taps, whatever the insertion
 delay (*External interface timing*, *RGMII receive*).
 
 Scan a port again after its PHY is reset or renegotiates. A receive-domain
-reset keeps the target and the tap, so it needs no new scan.
+reset keeps the target and the tap, so it needs no new scan. A book-domain
+reset during a scan also leaves the targets and the taps as they are, and no
+rule of *Scan abort* sees it. It clears the scanned line's exclude bit,
+though, so the line takes part in arbitration again for the rest of the
+scan.
 
 Scan abort
 ^^^^^^^^^^
@@ -1015,7 +1019,8 @@ rx_clk[n]         port *n*'s receive FIFO flushes on both sides, its frame
                   in progress is dropped, its counters and its receive
                   delay keep their values
 book_clk          every receive FIFO and transmit FIFO flushes, engines
-                  sweep, arbiters restart unsynchronized, dirty sets clear
+                  sweep, arbiters restart unsynchronized with both
+                  exclude bits clear, dirty sets clear
 tx_clk            transmit FIFOs flush, builder frames abort, dirty sets are
                   set to the masks, IGMP sender restarts
 usb_clk           the bridge drops its command in progress
