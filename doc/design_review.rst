@@ -609,23 +609,23 @@ the run records.
        they were, raise ``FLUSHES`` of both ports by one, clear
        ``exclude_a`` and let the scan end at the middle of the eye or
        abort and recover
-     - open for the book-domain reset: ``eye_scan_abort`` passes in the
-       short and full forms (seed 1, commit fe1cf7c) and fails on the
-       design before the change and with the target write dropped while
-       RXC is stopped. ``eye_scan_reset`` passes in the short form at seeds
-       1 to 8 and in the full form at seed 1 (commit 91c72cb), and fails
-       with the write-back of the kept target dropped and on a planted
-       fault that loads tap 39 during a receive reset. Of the 16 receive
-       resets of seeds 1 to 8, 15 aborted the scan through a counter read
-       that ended with 0x01 and one through ``in_reset``. In a run with the
-       bit held for 4 us and the line not held idle, a 4.9 us reset of the
-       other port fell between two reads of a dwell, went unseen and cost a
-       packet of the only line. No abort rule sees the book-domain reset, and the scan ends at the
-       middle of the eye, but the reset clears ``exclude_a``, so line A
-       took part in arbitration for the rest of the scan (272 to 294
-       packets in the short form, 2,231 in the full form). The
-       specification now says so but gives the host no rule for it.
-       ``rx_eye_scan`` passes in the top-level short form
+     - open for the book-domain reset: ``eye_scan_abort`` passes in the short
+       and full forms (seed 1, commit fe1cf7c) and fails on the design before
+       the change and with the target write dropped while RXC is stopped.
+       ``eye_scan_reset`` passes in the short form at seeds 1 to 8 and in the
+       full form at seeds 1 to 3 (commit 91c72cb), and fails with the
+       write-back of the kept target dropped and on a planted fault that loads
+       tap 39 during a receive reset. Of the 16 receive resets of seeds 1 to 8,
+       15 aborted the scan through a counter read that ended with 0x01 and one
+       through ``in_reset``. In a run with the bit held for 4 us and the line
+       not held idle, a 4.9 us reset of the other port fell between two reads
+       of a dwell, went unseen and cost a packet of the only line. No abort
+       rule sees the book-domain reset, and the scan ends at the middle of the
+       eye, but the reset clears ``exclude_a``, so line A took part in
+       arbitration for the rest of the scan (272 to 294 packets in the short
+       form, 2,231 to 2,259 in the full form). The specification now says so
+       but gives the host no rule for it. ``rx_eye_scan`` passes in the
+       top-level short form
 
    * - 37
      - A write-side reset finds the published commit pointer and the read
