@@ -1021,10 +1021,10 @@ rx_clk[n]         port *n*'s receive FIFO flushes on both sides, its frame
                   in progress is dropped, its counters and its receive
                   delay keep their values
 book_clk          every receive FIFO and transmit FIFO flushes, engines
-                  sweep, arbiters restart unsynchronized with both
-                  exclude bits clear and clear their instrument maps and
-                  base copies, subscription masks, dirty sets and
-                  publication numbers clear
+                  sweep, arbiters restart unsynchronized and clear both
+                  exclude bits, their instrument maps and base copies,
+                  and subscription masks, dirty sets and publication
+                  numbers clear
 tx_clk            transmit FIFOs flush, builder frames abort, dirty sets are
                   set to the masks, IGMP sender restarts
 usb_clk           the bridge drops its command in progress, and its
