@@ -4,6 +4,15 @@ constexpr double kHoldOffNs = 200000;
 
 enum ScanStep { kPasses, kFails, kAborts };
 
+// Why a scan attempt aborted. A lost exclusion means a book-domain reset,
+// which the recovery must answer before anything else.
+struct Abort {
+    std::string reason;
+    bool exclusion_lost = false;
+    double restored_ns = -1;
+    unsigned restores = 0;
+};
+
 // A fault put on the scanned port once its cells reach one setting. The
 // PHY of feed port n answers at address n on the left MDIO bus.
 struct ScanFault {
@@ -104,7 +113,8 @@ void write_target(Bench& bench, unsigned port, uint32_t value) {
 // Measure one setting by the host's rules, with the fault put on the port
 // once its cells have reached the setting.
 ScanStep measure_or_abort(Bench& bench, unsigned port, unsigned tap, unsigned swap, unsigned dwell, ScanFault& fault,
-                          std::string* reason) {
+                          Abort* abort) {
+    std::string* reason = &abort->reason;
     const char* rule = "Feed port, Receive delay scan";
     unsigned other = port ^ 1;
     write_target(bench, port, swap << 8 | tap);
@@ -127,12 +137,17 @@ ScanStep measure_or_abort(Bench& bench, unsigned port, unsigned tap, unsigned sw
     bench.run_ns(25000);
 
     // count until the other port has taken the dwell
+    auto readable = [&](PortCounts counts[2]) {
+        if (!counts_or_abort(bench, counts, reason) || !channel_clocks_good(bench, port, reason)) return false;
+        abort->exclusion_lost = !exclusion_held(bench, port, reason);
+        return !abort->exclusion_lost;
+    };
     PortCounts start[2], now[2];
-    if (!counts_or_abort(bench, start, reason) || !channel_clocks_good(bench, port, reason)) return kAborts;
+    if (!readable(start)) return kAborts;
     limit_ns = bench.now_ns() + 100e6;
     do {
         bench.run_ns(2000);
-        if (!counts_or_abort(bench, now, reason) || !channel_clocks_good(bench, port, reason)) return kAborts;
+        if (!readable(now)) return kAborts;
         bool other_clean = now[other].fcs == start[other].fcs && now[other].length == start[other].length;
         bench.expect(other_clean, rule, "port %u counted errors while it covered the scan of port %u", other, port);
         bench.expect(bench.now_ns() < limit_ns, rule, "port %u took fewer than %u frames in 100 ms", other, dwell);
@@ -155,15 +170,16 @@ ScanStep measure_or_abort(Bench& bench, unsigned port, unsigned tap, unsigned sw
 
 // One attempt at the scan. Returns the outcome and, when done, the run.
 ScanStep scan_with_abort(Bench& bench, unsigned port, unsigned step, unsigned dwell, ScanFault& fault, Run* run,
-                         std::string* reason) {
+                         Abort* abort) {
+    *abort = Abort();
     std::vector<unsigned> taps;
     for (unsigned tap = 0; tap < 128; tap += step) taps.push_back(tap);
     std::vector<bool> pass[2];
     for (unsigned swap = 0; swap < 2; ++swap) {
         for (unsigned tap : taps) {
-            ScanStep result = measure_or_abort(bench, port, tap, swap, dwell, fault, reason);
+            ScanStep result = measure_or_abort(bench, port, tap, swap, dwell, fault, abort);
             if (result == kAborts) {
-                bench.note("port %u: scan aborted at SWAP %u tap %u, %s", port, swap, tap, reason->c_str());
+                bench.note("port %u: scan aborted at SWAP %u tap %u, %s", port, swap, tap, abort->reason.c_str());
                 return kAborts;
             }
             pass[swap].push_back(result == kPasses);
@@ -174,22 +190,55 @@ ScanStep scan_with_abort(Bench& bench, unsigned port, unsigned step, unsigned dw
     unsigned middle = run->middle();
     bench.note("port %u: run of SWAP %u from tap %d to %d, setting tap %u", port, run->swap, run->first, run->last,
                middle);
-    ScanStep result = measure_or_abort(bench, port, middle, run->swap, dwell, fault, reason);
-    if (result == kAborts) bench.note("port %u: final measurement aborted, %s", port, reason->c_str());
+    ScanStep result = measure_or_abort(bench, port, middle, run->swap, dwell, fault, abort);
+    if (result == kAborts) bench.note("port %u: final measurement aborted, %s", port, abort->reason.c_str());
     return result;
 }
 
+// Set the scanned line's exclude bit again once the book domain is out of
+// reset with its handshake idle, until it reads back set.
+bool restore_exclusion(Bench& bench, unsigned port, Abort* abort) {
+    double limit_ns = bench.now_ns() + 2e6;
+    while (bench.now_ns() < limit_ns) {
+        uint32_t status = 0;
+        if (bench.read(top::kRegStatus, &status) != top::kDone || (status >> 13 & 1) || (status >> 29 & 1)) {
+            bench.run_ns(1000);
+            continue;
+        }
+        bench.write(exclude_register(port), 1);
+        std::string reason;
+        if (!exclusion_held(bench, port, &reason)) continue;
+        abort->restored_ns = bench.now_ns();
+        abort->restores++;
+        bench.reference().sync(uint64_t(bench.now_ns()));
+        bench.reference().arbiter(0).set_exclude(uint64_t(bench.now_ns()), int(port & 1), true);
+        bench.note("port %u: exclude_%c set again", port, port & 1 ? 'b' : 'a');
+        return true;
+    }
+    return bench.expect(false, "Feed port, Scan abort", "port %u: exclude bit not set again within 2 ms", port);
+}
+
 // After an abort, write the kept target back and wait until the link has
-// been up for the hold-off, reading the PHY and the bridge's status.
-bool recover(Bench& bench, unsigned port, uint32_t kept, ScanFault& fault) {
+// been up for the hold-off, reading the PHY, the bridge's status and the
+// exclude bit. A lost exclusion is restored first, and the book domain is
+// configured again after it.
+bool recover(Bench& bench, unsigned port, uint32_t kept, ScanFault& fault, Abort* abort,
+             const std::function<void()>& configure = nullptr) {
     const char* rule = "Feed port, Scan abort";
+    if (abort->exclusion_lost && !restore_exclusion(bench, port, abort)) return false;
     write_target(bench, port, kept);
+    if (abort->exclusion_lost && configure) configure();
     phy_link_bit(bench, port);
     double up_since = -1;
     double limit_ns = bench.now_ns() + fault.down_ns + 20 * kHoldOffNs;
     while (bench.now_ns() < limit_ns) {
         fault.service(bench, port);
         std::string reason;
+        if (!exclusion_held(bench, port, &reason)) {
+            bench.note("port %u: %s in the hold-off", port, reason.c_str());
+            if (!restore_exclusion(bench, port, abort)) return false;
+            if (configure) configure();
+        }
         bool up = phy_link_bit(bench, port) && channel_clocks_good(bench, port, &reason);
         if (!up) up_since = -1;
         else if (up_since < 0) up_since = bench.now_ns();
@@ -244,19 +293,19 @@ void eye_scan_abort(Bench& bench, const Options& options) {
     faults[1].tap = unsigned(expected.last) - step;
     faults[1].stop_clock = true;
     Run run;
-    std::string reason;
+    Abort abort;
     unsigned aborts = 0;
     ScanStep outcome = kAborts;
     for (unsigned attempt = 0; attempt < 3 && outcome == kAborts; ++attempt) {
         ScanFault& fault = faults[attempt < 2 ? attempt : 1];
         fault.armed = attempt < 2;
         bench.note("scan %u of port %u, target kept 0x%03x", attempt + 1, port, kept);
-        outcome = scan_with_abort(bench, port, step, dwell, fault, &run, &reason);
+        outcome = scan_with_abort(bench, port, step, dwell, fault, &run, &abort);
         if (outcome != kAborts) break;
         aborts++;
-        bench.expect(attempt < 2 && !fault.armed, rule, "scan %u aborted without a fault: %s", attempt + 1,
-                     reason.c_str());
-        if (!recover(bench, port, kept, fault)) break;
+        bench.expect(attempt < 2 && !fault.armed && !abort.exclusion_lost, rule, "scan %u aborted without a fault: %s",
+                     attempt + 1, abort.reason.c_str());
+        if (!recover(bench, port, kept, fault, &abort)) break;
     }
 
     // two aborts, then the middle of the eye

@@ -243,7 +243,7 @@ void eye_scan_reset(Bench& bench, const Options& options) {
     ScanFault fault;
     fault.swap = expected.swap;
     Run run;
-    std::string reason;
+    Abort abort;
     unsigned aborts = 0;
     ScanStep outcome = kAborts;
     for (unsigned attempt = 0; attempt < 3 && outcome == kAborts; ++attempt) {
@@ -259,20 +259,20 @@ void eye_scan_reset(Bench& bench, const Options& options) {
             };
         }
         bench.note("scan %u of port %u, target kept 0x%03x", attempt + 1, port, kept);
-        outcome = scan_with_abort(bench, port, step, dwell, fault, &run, &reason);
+        outcome = scan_with_abort(bench, port, step, dwell, fault, &run, &abort);
         if (outcome != kAborts) break;
         aborts++;
         double abort_ns = bench.now_ns();
         if (!bench.expect(planned && !fault.armed && pulse.asserted_ns >= 0, rule,
-                          "scan %u aborted without a reset: %s", attempt + 1, reason.c_str()))
+                          "scan %u aborted without a reset: %s", attempt + 1, abort.reason.c_str()))
             break;
 
         // the abort names the reset port and follows the reset at once
         std::string named = "port " + std::to_string(planned->bit);
         double after_ns = abort_ns - pulse.asserted_ns;
         bench.note("scan %u aborted %.2f us after the reset of port %u", attempt + 1, after_ns / 1000, planned->bit);
-        bench.expect(reason.find(named) != std::string::npos, rule, "scan %u aborted on '%s' for a reset of port %u",
-                     attempt + 1, reason.c_str(), planned->bit);
+        bench.expect(abort.reason.find(named) != std::string::npos, rule,
+                     "scan %u aborted on '%s' for a reset of port %u", attempt + 1, abort.reason.c_str(), planned->bit);
         bench.expect(after_ns > 0 && after_ns < 30000, rule, "scan %u aborted %.2f us after the reset of port %u",
                      attempt + 1, after_ns / 1000, planned->bit);
 
@@ -291,7 +291,7 @@ void eye_scan_reset(Bench& bench, const Options& options) {
 
         // write back the kept target and wait out the hold-off
         fault.returned_ns = pulse.released_ns;
-        if (!recover(bench, port, kept, fault)) break;
+        if (!recover(bench, port, kept, fault, &abort)) break;
     }
 
     // two aborts, then the middle of the eye with no update lost
@@ -317,8 +317,8 @@ void eye_scan_reset(Bench& bench, const Options& options) {
     bench.run_ns(20000);
     expect_clean(bench, traffic_ns(options, 100000, 400000), "after the receive resets");
 
-    // A book-domain reset in a new scan. It reaches none of the scan's
-    // registers, and the documents list no abort for it.
+    // A book-domain reset in a new scan clears the exclude bit, and the scan
+    // must abort on the bit.
     kept = bench.get(top::rx_target_register(port)) & 0x17f;
     late_before = bench.get(top::kRegLateWrites);
     uint32_t flushes_before[2] = {};
@@ -344,22 +344,75 @@ void eye_scan_reset(Bench& bench, const Options& options) {
         bench.note("book-domain reset to follow at SWAP %u tap %u", fault.swap, fault.tap);
         pulse.arm(bench, 5, -1, kPulseDelayNs);
     };
+
+    // The host configures the book domain again once the bit is back. The
+    // bench does it on a quiet feed, so that its model restarts in step.
+    auto configure = [&] {
+        bench.note("configuring the book domain again");
+        fault.returned_ns = pulse.released_ns;
+        bench.traffic(0).mode = Traffic::kSilent;
+        bench.run_until([&] { return !bench.driver(0).queued() && !bench.driver(1).queued(); }, 100000);
+        bench.run_ns(5000);
+        bool clear_done = bench.run_until_registers([&] {
+            uint32_t status0 = 0, status1 = 0;
+            if (bench.read(top::arbiter_register(0, 3), &status0) != top::kDone) return false;
+            if (bench.read(top::arbiter_register(1, 3), &status1) != top::kDone) return false;
+            return !(status0 & top::kMapClearing) && !(status1 & top::kMapClearing);
+        });
+        bench.expect(clear_done, "Line arbiter, Instrument map", "map clear did not finish");
+        bench.book_was_reset();
+        bench.reference().sync(uint64_t(bench.now_ns()));
+        bench.reference().arbiter(0).set_exclude(uint64_t(bench.now_ns()), int(port), true);
+        bench.set_cut_frames_allowed(false);
+        bench.map_all();
+        bench.subscribe_all();
+        for (unsigned each = 0; each < 4; ++each)
+            if (each != port) bench.set_model_blind(each, false);
+        run_traffic(bench, 0, 2000, 8);
+        no_faults(bench, 0);
+        bench.traffic(0).stall = 0;
+        run_traffic(bench, 1, 8000, 8);
+    };
+
+    // one abort through the exclude bit, then the scan again
     aborts = 0;
     outcome = kAborts;
+    Abort first;
+    double first_abort_ns = -1;
     for (unsigned attempt = 0; attempt < 3 && outcome == kAborts; ++attempt) {
         fault.armed = attempt == 0;
         bench.note("scan %u of port %u with a book-domain reset, target kept 0x%03x", attempt + 1, port, kept);
-        outcome = scan_with_abort(bench, port, step, dwell, fault, &run, &reason);
+        outcome = scan_with_abort(bench, port, step, dwell, fault, &run, &abort);
         if (outcome != kAborts) break;
-        aborts++;
-        pulse.wait(bench, 200000);
-        fault.returned_ns = pulse.released_ns;
-        if (!recover(bench, port, kept, fault)) break;
+        if (aborts++ == 0) first_abort_ns = bench.now_ns();
+        fault.returned_ns = bench.now_ns();
+        bool recovered = recover(bench, port, kept, fault, &abort, configure);
+        if (aborts == 1) first = abort;
+        if (!recovered) break;
     }
     check_pulse(bench, pulse, "book-domain reset");
     bench.note("book-domain reset: %u aborts, scan ended %s", aborts,
                outcome == kPasses ? "passing" : outcome == kFails ? "failing" : "aborted");
     bench.expect(pulse.asserted_ns >= 0, "Clocks and resets", "the book-domain reset never came");
+
+    // The abort follows the reset within one dwell read and its timeout, and
+    // the bit is back before the arbiters end their map clear, which reads
+    // no FIFO.
+    const double map_clear_ns = 4096 / 0.090;
+    double abort_after_ns = first_abort_ns - pulse.asserted_ns;
+    double restore_after_ns = first.restored_ns - pulse.released_ns;
+    bench.note("book-domain reset: scan 1 aborted %.2f us after it on '%s', exclude_a set again %.2f us after the "
+               "release", abort_after_ns / 1000, first.reason.c_str(), restore_after_ns / 1000);
+    bench.expect(aborts == 1 && first.exclusion_lost, rule,
+                 "%u aborts for one book-domain reset, the first on '%s', not the exclude bit", aborts,
+                 first.reason.c_str());
+    bench.expect(first_abort_ns >= 0 && abort_after_ns > 0 && abort_after_ns < 30000, rule,
+                 "scan aborted %.2f us after the book-domain reset", abort_after_ns / 1000);
+    bench.expect(first.restores == 1 && first.restored_ns >= 0 && restore_after_ns < map_clear_ns, rule,
+                 "exclude_a set again %u times, %.2f us after the release, the map clear ends %.2f us after it",
+                 first.restores, restore_after_ns / 1000, map_clear_ns / 1000);
+
+    // the targets and taps stay, and the scan again ends at the middle of the eye
     uint32_t held = pulse.read_response.data.empty() ? 0 : pulse.read_response.data[0] & 0x17f;
     bench.expect(pulse.read_response.status == top::kDone && held == (fault.swap << 8 | fault.tap),
                  "Host bridge, Global registers", "rx_target%u reads 0x%03x (status 0x%02x) after the book-domain "
@@ -382,36 +435,22 @@ void eye_scan_reset(Bench& bench, const Options& options) {
                      "FLUSHES of port %u rose by %u for one book-domain reset", each,
                      flushes_after[each] - flushes_before[each]);
 
-    // The reset clears the exclude bit, so the line took part in arbitration
-    // for the rest of the scan.
+    // The counters restarted with the reset, so taken_a counts every packet
+    // of line A taken since. None may be, while excluded shows that line A
+    // delivered frames.
     uint32_t bit = read_exclude(bench, int(port));
     std::vector<uint32_t> counters = bench.arbiter_counters(0);
     uint32_t excluded = bench.get(top::arbiter_register(0, 0x21));
     bench.note("after the scan: exclude_a reads %u, since the reset taken_a %u, taken_b %u, excluded %u", bit,
                counters[0], counters[1], excluded);
-    bench.expect(bit == 0, "Line arbiter, Line exclusion", "exclude_a reads %u after a book-domain reset", bit);
-    set_exclude(bench, int(port), false);
+    bench.expect(bit == 1, rule, "exclude_a reads %u at the end of the scan with a book-domain reset", bit);
+    bench.expect(counters[0] == 0 && counters[1] > 0 && excluded > 0, rule,
+                 "since the book-domain reset taken_a %u, taken_b %u, excluded %u; line A must have none taken",
+                 counters[0], counters[1], excluded);
 
-    // configure the card again on a quiet feed
-    bench.traffic(0).mode = Traffic::kSilent;
-    bench.run_until([&] { return !bench.driver(0).queued() && !bench.driver(1).queued(); }, 100000);
-    bench.run_ns(5000);
-    bool clear_done = bench.run_until_registers([&] {
-        uint32_t status0 = 0, status1 = 0;
-        if (bench.read(top::arbiter_register(0, 3), &status0) != top::kDone) return false;
-        if (bench.read(top::arbiter_register(1, 3), &status1) != top::kDone) return false;
-        return !(status0 & top::kMapClearing) && !(status1 & top::kMapClearing);
-    });
-    bench.expect(clear_done, "Line arbiter, Instrument map", "map clear did not finish");
-    bench.book_was_reset();
-    bench.set_cut_frames_allowed(false);
-    bench.map_all();
-    bench.subscribe_all();
-    for (unsigned each = 0; each < 4; ++each) bench.set_model_blind(each, false);
-    run_traffic(bench, 0, 2000, 8);
-    no_faults(bench, 0);
-    bench.traffic(0).stall = 0;
-    run_traffic(bench, 1, 8000, 8);
+    // readmit the line
+    set_exclude(bench, int(port), false);
+    bench.set_model_blind(port, false);
     bench.expect(wait_rebuilt(bench, 0, 4000000) && wait_rebuilt(bench, 1, 4000000), "Snapshot cycle",
                  "snapshot cycles did not complete after the book-domain reset");
     expect_clean(bench, traffic_ns(options, 100000, 400000), "after the book-domain reset");

@@ -26,6 +26,22 @@ bool read_port_counts(Bench& bench, PortCounts counts[2]) {
     return true;
 }
 
+uint16_t exclude_register(unsigned port) { return top::arbiter_register(0, 6 + (port & 1)); }
+
+// The scanned line's exclude bit, read in every dwell. A book-domain reset
+// clears it, and so does nothing else but the host.
+bool exclusion_held(Bench& bench, unsigned port, std::string* reason) {
+    uint32_t bit = 0;
+    uint8_t status = bench.read(exclude_register(port), &bit);
+    char text[80];
+    if (status != top::kDone) std::snprintf(text, sizeof text, "exclude_%c read ended with status 0x%02x",
+                                            port & 1 ? 'b' : 'a', status);
+    else if (!(bit & 1)) std::snprintf(text, sizeof text, "exclude_%c reads 0", port & 1 ? 'b' : 'a');
+    else return true;
+    *reason = text;
+    return false;
+}
+
 // Settings that the bench's capture timing passes, for a port's RXC
 // insertion delay. A register edge that takes the nibble of an even number
 // of edges later forms bytes with SWAP clear, an odd number with SWAP set.
@@ -91,12 +107,22 @@ bool measure_setting(Bench& bench, unsigned port, unsigned tap, unsigned swap, u
     bench.run_ns(25000);
     if (at_setting) at_setting(tap, swap);
 
+    // Stop on a lost exclusion, and set the bit again at once before the
+    // caller restores the target.
+    std::string reason;
+    auto excluded = [&] {
+        if (exclusion_held(bench, port, &reason)) return true;
+        bench.expect(false, "Feed port, Scan abort", "port %u: %s in a dwell", port, reason.c_str());
+        set_exclude(bench, int(port), true);
+        return false;
+    };
+
     PortCounts start[2], now[2];
-    if (!read_port_counts(bench, start)) return false;
+    if (!read_port_counts(bench, start) || !excluded()) return false;
     double limit_ns = bench.now_ns() + 100e6;
     do {
         bench.run_ns(2000);
-        if (!read_port_counts(bench, now)) return false;
+        if (!read_port_counts(bench, now) || !excluded()) return false;
         bool other_clean = now[other].fcs == start[other].fcs && now[other].length == start[other].length;
         if (!bench.expect(other_clean, rule, "port %u counted errors while it covered the scan of port %u", other,
                           port))
