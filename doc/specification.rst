@@ -301,7 +301,8 @@ once through ``mdio_left``, which clears its latched link status. Then:
       ``MOVING`` is clear and ``CURRENT`` equals ``TAP``.
    b. Wait 25 us, so that a frame captured while the cells moved has ended.
    c. Write ``snapshot`` and read ``FRAMES_GOOD``, ``FCS_ERRORS`` and
-      ``LENGTH_ERRORS`` of both ports and the bridge's ``status``.
+      ``LENGTH_ERRORS`` of both ports, the bridge's ``status`` and the
+      scanned line's exclude bit.
    d. Repeat c until the other port's ``FRAMES_GOOD`` has risen by at least
       *N* since the first read of this setting.
    e. Read register 1 of the scanned port's PHY through ``mdio_left``.
@@ -355,10 +356,9 @@ delay (*External interface timing*, *RGMII receive*).
 
 Scan a port again after its PHY is reset or renegotiates. A receive-domain
 reset keeps the target and the tap, so it needs no new scan. A book-domain
-reset during a scan also leaves the targets and the taps as they are, and no
-rule of *Scan abort* sees it. It clears the scanned line's exclude bit,
-though, so the line takes part in arbitration again for the rest of the
-scan.
+reset keeps them too, but it clears the exclude bits and the card's
+configuration. A scan in progress aborts on it, and you set the bit again
+and configure the card before you scan again (*Scan abort*).
 
 Scan abort
 ^^^^^^^^^^
@@ -377,7 +377,9 @@ until the end of the final measurement:
   8 + *p* (``in_reset``) set, for either port *p* of the channel;
 * a read of the scanned port's PHY register 1 with bit 2 (link status) clear.
   The PHY holds this bit clear from a link loss until it is read, so a drop
-  between two reads is still seen.
+  between two reads is still seen;
+* a read of the scanned line's exclude bit that ends with a status other
+  than 0x00 or shows the bit clear.
 
 The in-band link bit of ``STATUS`` is not used, because it is captured
 through the same delay cells as the data and may read wrongly at a failing
@@ -385,17 +387,54 @@ tap.
 
 On an abort, write the value of ``rx_target`` *n* kept before the scan. The
 write ends at once, and the port moves its cells back as soon as its clock
-runs. Then read the scanned port's PHY register 1 and the bridge's
-``status`` at least once every 1 ms. The link counts as up from the first of
-these reads that shows bit 2 of register 1 set, bit 16 + *n* of ``status``
-set and bit 8 + *n* clear, and stays up while every later read shows the
-same. The first read of register 1 after the abort only clears the latched
-bit and does not count. Once the link has been up for the hold-off *H* (1 s
-on a card, at least 200 us), read ``RX_DELAY`` until its
+runs. Then read the scanned port's PHY register 1, the bridge's ``status``
+and the scanned line's exclude bit at least once every 1 ms. The link counts
+as up from the first of these reads that shows bit 2 of register 1 set, bit
+16 + *n* of ``status`` set and bit 8 + *n* clear, and stays up while every
+later read shows the same. The first read of register 1 after the abort only
+clears the latched bit and does not count. Once the link has been up for the
+hold-off *H* (1 s on a card, at least 200 us), read ``RX_DELAY`` until its
 ``TAP`` and ``SWAP`` equal the kept value and ``MOVING`` is clear, and start
 the scan again from the beginning with the same kept value. After three
 aborts of one port with no completed scan between them, stop with the kept
 value written back and report the port.
+
+Only a book-domain reset (*Clocks and resets*) clears an exclude bit that
+you have set, so an abort through the exclude bit means that the book domain
+was reset. A reset of the book domain alone keeps the targets, the taps and
+the feed ports' registers. It clears both exclude bits of both channels, the
+instrument maps, the base copies and the subscription masks, and the
+arbiters' registers return to their reset values. Answer such an abort in
+this order:
+
+#. Read ``status`` until bit 13 (``in_reset`` of book_clk) and bit 29
+   (``busy`` of book_clk) are clear. Then set the scanned line's exclude bit
+   and read it back. Repeat both until the read ends with status 0x00 and
+   shows the bit set.
+#. Write the kept value of ``rx_target`` *n*, as for any abort.
+#. Configure the book domain again. Once ``map_clearing`` reads clear in
+   both arbiters, write the arbiter registers that you had changed from
+   their reset values, every map entry and window base of both channels,
+   and the subscription masks of both output ports.
+#. Wait for the hold-off and start the scan again as above.
+
+Keep the bit set until the scan is over. If a read of the bit during the
+hold-off fails or shows it clear, the book domain was reset again, and you
+repeat steps 1 and 3.
+
+No FIFO is read while the arbiters clear their maps, for 4,096 book cycles
+(about 46 us) after the reset ends (*Interface*, *Line arbiter*), so a bit
+that is set again within that time lets no packet of the scanned line be
+taken. The longest stretch without a read of the bit runs from the last
+read of 1c of one setting to the first read of 1c of the next. It holds one
+MDIO frame (25.6 us), the move of the cells and the wait of 1b (25 us), so
+it is longer than the clear, and a reset that ends early in it can let
+packets of the scanned line be taken until the next read. Their messages
+find the map empty and are dropped as unmapped. You write the map only
+after the bit reads back set, so no message of the scanned line reaches an
+engine, however long the host takes. A wrongly captured packet that passes
+its FCS in that stretch can still set the channel's session and
+``expect``.
 
 Line arbitration
 ----------------
@@ -1023,7 +1062,8 @@ rx_clk[n]         port *n*'s receive FIFO flushes on both sides, its frame
 book_clk          every receive FIFO and transmit FIFO flushes, engines
                   sweep, arbiters restart unsynchronized and clear both
                   exclude bits, their instrument maps and base copies,
-                  and subscription masks, dirty sets and publication
+                  their registers return to their reset values, and
+                  subscription masks, dirty sets and publication
                   numbers clear
 tx_clk            transmit FIFOs flush, builder frames abort, dirty sets are
                   set to the masks, IGMP sender restarts
