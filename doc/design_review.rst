@@ -587,7 +587,16 @@ the run records.
        timed-out access, a stopped or reset receive clock of either port and
        a latched link loss in the PHY's register 1 abort the scan, which
        writes back the old target and starts again after the link has been
-       up for the hold-off (*Feed port*, *Scan abort*).
+       up for the hold-off (*Feed port*, *Scan abort*). A book-domain reset
+       clears the exclude bits, so every dwell read also reads the scanned
+       line's bit, and a failed read or a clear bit aborts the scan. On that
+       abort the host sets the bit again as soon as the book domain is out of
+       reset, before anything else, then writes back the target, configures
+       the book domain again and keeps the bit set until the scan is over.
+       No FIFO is read during the 46 us map clear after the reset, so a bit
+       set within it lets no packet of the line be taken, and since the map
+       is written only after the bit is back, a packet taken later finds an
+       empty map.
      - Bridge testbench case ``rx_target`` (targets written with one rx
        clock stopped and another in reset), top-level case ``rx_eye_scan``
        on the new registers, and top-level case ``eye_scan_abort``: the
@@ -604,28 +613,41 @@ the run records.
        reset port, leave both targets and taps as they were, raise
        ``FLUSHES`` of the reset port by one and leave no domain busy, and
        the third scan must end at the middle of the eye with
-       ``late_writes`` unchanged and no gap. A 10 us book-domain reset in
-       a new scan must leave the targets, the taps and ``late_writes`` as
-       they were, raise ``FLUSHES`` of both ports by one, clear
-       ``exclude_a`` and let the scan end at the middle of the eye or
-       abort and recover
-     - open for the book-domain reset: ``eye_scan_abort`` passes in the short
-       and full forms (seed 1, commit fe1cf7c) and fails on the design before
-       the change and with the target write dropped while RXC is stopped.
-       ``eye_scan_reset`` passes in the short form at seeds 1 to 8 and in the
-       full form at seeds 1 to 3 (commit 91c72cb), and fails with the
-       write-back of the kept target dropped and on a planted fault that loads
-       tap 39 during a receive reset. Of the 16 receive resets of seeds 1 to 8,
-       15 aborted the scan through a counter read that ended with 0x01 and one
-       through ``in_reset``. In a run with the bit held for 4 us and the line
-       not held idle, a 4.9 us reset of the other port fell between two reads
-       of a dwell, went unseen and cost a packet of the only line. No abort
-       rule sees the book-domain reset, and the scan ends at the middle of the
-       eye, but the reset clears ``exclude_a``, so line A took part in
-       arbitration for the rest of the scan (272 to 294 packets in the short
-       form, 2,231 to 2,259 in the full form). The specification now says so
-       but gives the host no rule for it. ``rx_eye_scan`` passes in the
-       top-level short form
+       ``late_writes`` unchanged and no gap. A 10 us book-domain reset
+       inside a dwell of a new scan must abort it through the exclude bit
+       within 30 us (one dwell read and the 10 us timeout of the read of
+       the bit), once. The bit must read back set once, within the 45.5 us
+       map clear after the release, and still read 1 at the end of the
+       scan. Line A must have no packet taken from the reset to the end of
+       the scan (``taken_a`` 0, counted from the reset) while ``excluded``
+       and ``taken_b`` rise. The targets, taps and ``late_writes`` must
+       stay, ``FLUSHES`` of both ports must rise by one, and the scan after
+       the card is configured again must end at the middle of the eye
+     - passes: ``eye_scan_reset`` passes in the short form at seeds 1 to 8 and
+       in the full form at seeds 1 to 3 (commit 54e8a78). The book-domain
+       reset aborted the scan 10.6 to 18.1 us after it, each time through a
+       read of ``exclude_a`` that ended with 0x01, the bit was back 2.3 to 4.1
+       us after the release, and line A had no packet taken (``excluded`` 503
+       to 557 in the short form, 4,325 to 4,441 in the full form). The new
+       checks fail on a host without the read of the bit (no abort,
+       ``taken_a`` 260), one that never sets it again (three aborts,
+       ``taken_a`` 461), one that sets it only after the hold-off (372 us
+       after the release, ``taken_a`` 155) and one that reads it once per
+       setting (abort 95 us after the reset, bit back 86.6 us after the
+       release, ``taken_a`` 42), all at seed 1 of the short form.
+       ``eye_scan_abort`` and ``rx_eye_scan`` pass in the short form at seeds
+       1 to 4 and in the full form at seed 1 with the new reads, the top-level
+       short form passes 36 of 36, and the bridge testbench passes 2,237
+       checks with its proof and its six planted faults caught. Earlier runs:
+       ``eye_scan_abort`` fails on the design before the change and with the
+       target write dropped while RXC is stopped, and the receive resets of
+       ``eye_scan_reset`` fail with the write-back of the kept target dropped
+       and on a planted fault that loads tap 39 during a receive reset (commit
+       91c72cb). In a run with the reset held for 4 us and the line not held
+       idle, a 4.9 us reset of the other port fell between two reads of a
+       dwell, went unseen and cost a packet of the only line. Not run: a book-
+       domain reset between two settings, where the bit can stay clear longer
+       than the map clear, and a second one during the hold-off
 
    * - 37
      - A write-side reset finds the published commit pointer and the read
