@@ -18,6 +18,7 @@ struct Abort {
 struct ScanFault {
     bool armed = false;
     bool stop_clock = false;
+    bool at_link_read = false;
     unsigned swap = 0;
     unsigned tap = 0;
     double down_ns = 60000;
@@ -133,7 +134,8 @@ ScanStep measure_or_abort(Bench& bench, unsigned port, unsigned tap, unsigned sw
         if (!settled) bench.run_ns(2000);
     }
     bench.expect(settled, rule, "port %u: RX_DELAY reads 0x%08x after a move to tap %u SWAP %u", port, value, tap, swap);
-    if (fault.armed && fault.tap == tap && fault.swap == swap) fault.inject(bench, port);
+    bool here = fault.tap == tap && fault.swap == swap;
+    if (fault.armed && !fault.at_link_read && here) fault.inject(bench, port);
     bench.run_ns(25000);
 
     // count until the other port has taken the dwell
@@ -155,6 +157,7 @@ ScanStep measure_or_abort(Bench& bench, unsigned port, unsigned tap, unsigned sw
     } while (now[other].good - start[other].good < dwell);
 
     // link latch, then judge
+    if (fault.armed && fault.at_link_read && here) fault.inject(bench, port);
     if (!phy_link_bit(bench, port)) {
         *reason = "PHY register 1 shows a link loss";
         return kAborts;

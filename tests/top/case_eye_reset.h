@@ -179,6 +179,173 @@ void move_cells(Bench& bench, unsigned port, uint32_t target) {
     bench.run_ns(25000);
 }
 
+// A scan of port 0 through a 10 us book-domain reset, put inside a dwell or
+// at the PHY read that ends a setting, where the bit goes unread longest.
+void scan_through_book_reset(Bench& bench, const Options& options, const Run& expected, unsigned reset_tap,
+                             uint32_t other_target, bool between_settings) {
+    const char* rule = "Feed port, Scan abort";
+    const char* where = between_settings ? "between settings" : "in a dwell";
+    const unsigned port = 0;
+    const unsigned other = 1;
+    unsigned step = options.full ? 1 : 8;
+    unsigned dwell = options.full ? 32 : 8;
+    uint32_t middle = expected.swap << 8 | expected.middle();
+    uint32_t kept = bench.get(top::rx_target_register(port)) & 0x17f;
+    uint32_t late_before = bench.get(top::kRegLateWrites);
+    uint32_t flushes_before[2] = {};
+    read_flushes(bench, flushes_before);
+    bench.set_model_blind(port, true);
+    set_exclude(bench, int(port), true);
+    bench.expect(read_exclude(bench, int(port)) == 1, "Line arbitration, Line exclusion", "exclude_a reads 0");
+    phy_link_bit(bench, port);
+
+    ResetPulse pulse;
+    ScanFault fault;
+    fault.swap = expected.swap;
+    fault.tap = reset_tap;
+    fault.at_link_read = between_settings;
+    pulse.read_address = top::rx_target_register(port);
+    pulse.on_assert = [&] {
+        bench.set_cut_frames_allowed(true);
+        for (unsigned each = 0; each < 4; ++each) {
+            bench.set_model_blind(each, true);
+            bench.set_counts_exact(each, false);
+        }
+        bench.traffic(1).mode = Traffic::kSilent;
+        bench.book_was_reset();
+    };
+    fault.action = [&](Bench& bench, unsigned) {
+        bench.note("book-domain reset to follow %s at SWAP %u tap %u", where, fault.swap, fault.tap);
+        pulse.arm(bench, 5, -1, between_settings ? 1000 : kPulseDelayNs);
+    };
+
+    // The host configures the book domain again once the bit is back. The
+    // bench does it on a quiet feed, so that its model restarts in step.
+    uint32_t taken_at_restore = 0;
+    unsigned configured = 0;
+    auto configure = [&] {
+        if (configured++ == 0) taken_at_restore = bench.arbiter_counters(0)[0];
+        bench.note("configuring the book domain again");
+        fault.returned_ns = pulse.released_ns;
+        bench.traffic(0).mode = Traffic::kSilent;
+        bench.run_until([&] { return !bench.driver(0).queued() && !bench.driver(1).queued(); }, 100000);
+        bench.run_ns(5000);
+        bool clear_done = bench.run_until_registers([&] {
+            uint32_t status0 = 0, status1 = 0;
+            if (bench.read(top::arbiter_register(0, 3), &status0) != top::kDone) return false;
+            if (bench.read(top::arbiter_register(1, 3), &status1) != top::kDone) return false;
+            return !(status0 & top::kMapClearing) && !(status1 & top::kMapClearing);
+        });
+        bench.expect(clear_done, "Line arbiter, Instrument map", "map clear did not finish");
+        bench.book_was_reset();
+        bench.reference().sync(uint64_t(bench.now_ns()));
+        bench.reference().arbiter(0).set_exclude(uint64_t(bench.now_ns()), int(port), true);
+        bench.set_cut_frames_allowed(false);
+        bench.map_all();
+        bench.subscribe_all();
+        for (unsigned each = 0; each < 4; ++each)
+            if (each != port) bench.set_model_blind(each, false);
+        run_traffic(bench, 0, 2000, 8);
+        no_faults(bench, 0);
+        bench.traffic(0).stall = 0;
+        run_traffic(bench, 1, 8000, 8);
+    };
+
+    // one abort through the exclude bit, then the scan again
+    unsigned aborts = 0;
+    ScanStep outcome = kAborts;
+    Run run;
+    Abort abort, first;
+    double first_abort_ns = -1;
+    for (unsigned attempt = 0; attempt < 3 && outcome == kAborts; ++attempt) {
+        fault.armed = attempt == 0;
+        bench.note("scan %u of port %u with a book-domain reset %s, target kept 0x%03x", attempt + 1, port, where,
+                   kept);
+        outcome = scan_with_abort(bench, port, step, dwell, fault, &run, &abort);
+        if (outcome != kAborts) break;
+        if (aborts++ == 0) first_abort_ns = bench.now_ns();
+        fault.returned_ns = bench.now_ns();
+        bool recovered = recover(bench, port, kept, fault, &abort, configure);
+        if (aborts == 1) first = abort;
+        if (!recovered) break;
+    }
+    check_pulse(bench, pulse, "book-domain reset");
+    bench.note("book-domain reset %s: %u aborts, scan ended %s", where, aborts,
+               outcome == kPasses ? "passing" : outcome == kFails ? "failing" : "aborted");
+    bench.expect(pulse.asserted_ns >= 0, "Clocks and resets", "the book-domain reset never came");
+
+    // In a dwell the abort follows the reset within one dwell read and the
+    // 10 us timeout of the read of the bit, and the bit is back before the
+    // arbiters end their map clear, which reads no FIFO. Between settings
+    // the next read of the bit comes with the first read of 1c of the next
+    // setting, after the rest of the MDIO frame, the move and the 25 us
+    // wait, and the bit is set again within a few accesses of that read.
+    const double map_clear_ns = 4096 / 0.090;
+    double abort_after_ns = first_abort_ns - pulse.asserted_ns;
+    double restore_after_ns = first.restored_ns - pulse.released_ns;
+    bench.note("book-domain reset %s: scan 1 aborted %.2f us after it on '%s', exclude_a set again %.2f us after "
+               "the release", where, abort_after_ns / 1000, first.reason.c_str(), restore_after_ns / 1000);
+    bench.expect(aborts == 1 && first.exclusion_lost, rule,
+                 "%u aborts for one book-domain reset %s, the first on '%s', not the exclude bit", aborts, where,
+                 first.reason.c_str());
+    double abort_bound_ns = between_settings ? 100000 : 30000;
+    bench.expect(first_abort_ns >= 0 && abort_after_ns > 0 && abort_after_ns < abort_bound_ns, rule,
+                 "scan aborted %.2f us after the book-domain reset %s, %.0f us allowed", abort_after_ns / 1000, where,
+                 abort_bound_ns / 1000);
+    if (between_settings)
+        bench.expect(first.restores == 1 && first.restored_ns >= 0 && first.restored_ns - first_abort_ns < 10000,
+                     rule, "exclude_a set again %u times, %.2f us after the abort", first.restores,
+                     (first.restored_ns - first_abort_ns) / 1000);
+    else
+        bench.expect(first.restores == 1 && first.restored_ns >= 0 && restore_after_ns < map_clear_ns, rule,
+                     "exclude_a set again %u times, %.2f us after the release, the map clear ends %.2f us after it",
+                     first.restores, restore_after_ns / 1000, map_clear_ns / 1000);
+
+    // the targets and taps stay, and the scan again ends at the middle of the eye
+    uint32_t held = pulse.read_response.data.empty() ? 0 : pulse.read_response.data[0] & 0x17f;
+    bench.expect(pulse.read_response.status == top::kDone && held == (fault.swap << 8 | fault.tap),
+                 "Host bridge, Global registers", "rx_target%u reads 0x%03x (status 0x%02x) after the book-domain "
+                 "reset, 0x%03x expected", port, held, pulse.read_response.status, fault.swap << 8 | fault.tap);
+    bench.expect(outcome == kPasses, "Feed port, Receive delay scan", "scan with a book-domain reset ended %s",
+                 outcome == kFails ? "failing" : "aborted");
+    bench.expect(run.swap == expected.swap && run.first == expected.first && run.last == expected.last,
+                 "Feed port, Receive delay scan", "run SWAP %u taps %d to %d, the capture timing gives %d to %d",
+                 run.swap, run.first, run.last, expected.first, expected.last);
+    expect_delay(bench, port, middle, "after the scan with a book-domain reset");
+    expect_delay(bench, other, other_target, "after the scan with a book-domain reset");
+    uint32_t late_after = bench.get(top::kRegLateWrites);
+    bench.expect(late_after == late_before, "Host bridge, Register crossings", "late_writes rose by %u",
+                 late_after - late_before);
+    card_settled(bench, "after the book-domain reset");
+    uint32_t flushes_after[2] = {};
+    read_flushes(bench, flushes_after);
+    for (unsigned each = 0; each < 2; ++each)
+        bench.expect(flushes_after[each] - flushes_before[each] == 1, "Feed port, Registers",
+                     "FLUSHES of port %u rose by %u for one book-domain reset", each,
+                     flushes_after[each] - flushes_before[each]);
+
+    // The counters restarted with the reset, so taken_a counts every packet
+    // of line A taken since. In a dwell none may be. Between settings some
+    // may be before the bit is back, while the map is empty, and none after.
+    uint32_t bit = read_exclude(bench, int(port));
+    std::vector<uint32_t> counters = bench.arbiter_counters(0);
+    uint32_t excluded = bench.get(top::arbiter_register(0, 0x21));
+    bench.note("after the scan: exclude_a reads %u, since the reset taken_a %u (%u when the bit was back), taken_b "
+               "%u, excluded %u", bit, counters[0], taken_at_restore, counters[1], excluded);
+    bench.expect(bit == 1, rule, "exclude_a reads %u at the end of the scan with a book-domain reset", bit);
+    uint32_t allowed = between_settings ? taken_at_restore : 0;
+    bench.expect(configured > 0 && counters[0] == allowed && counters[1] > 0 && excluded > 0, rule,
+                 "since the book-domain reset %s taken_a %u, %u when the bit was back, taken_b %u, excluded %u; "
+                 "taken_a %u allowed", where, counters[0], taken_at_restore, counters[1], excluded, allowed);
+
+    // readmit the line
+    set_exclude(bench, int(port), false);
+    bench.set_model_blind(port, false);
+    bench.expect(wait_rebuilt(bench, 0, 4000000) && wait_rebuilt(bench, 1, 4000000), "Snapshot cycle",
+                 "snapshot cycles did not complete after the book-domain reset");
+    expect_clean(bench, traffic_ns(options, 100000, 400000), "after the book-domain reset");
+}
+
 void eye_scan_reset(Bench& bench, const Options& options) {
     const char* rule = "Feed port, Scan abort";
     const unsigned port = 0;
@@ -317,143 +484,9 @@ void eye_scan_reset(Bench& bench, const Options& options) {
     bench.run_ns(20000);
     expect_clean(bench, traffic_ns(options, 100000, 400000), "after the receive resets");
 
-    // A book-domain reset in a new scan clears the exclude bit, and the scan
-    // must abort on the bit.
-    kept = bench.get(top::rx_target_register(port)) & 0x17f;
-    late_before = bench.get(top::kRegLateWrites);
-    uint32_t flushes_before[2] = {};
-    read_flushes(bench, flushes_before);
-    bench.set_model_blind(port, true);
-    set_exclude(bench, int(port), true);
-    bench.expect(read_exclude(bench, int(port)) == 1, "Line arbitration, Line exclusion", "exclude_a reads 0");
-    phy_link_bit(bench, port);
-    fault = ScanFault();
-    fault.swap = expected.swap;
-    fault.tap = unsigned(expected.first) + 2 * quarter;
-    pulse.read_address = top::rx_target_register(port);
-    pulse.on_assert = [&] {
-        bench.set_cut_frames_allowed(true);
-        for (unsigned each = 0; each < 4; ++each) {
-            bench.set_model_blind(each, true);
-            bench.set_counts_exact(each, false);
-        }
-        bench.traffic(1).mode = Traffic::kSilent;
-        bench.book_was_reset();
-    };
-    fault.action = [&](Bench& bench, unsigned) {
-        bench.note("book-domain reset to follow at SWAP %u tap %u", fault.swap, fault.tap);
-        pulse.arm(bench, 5, -1, kPulseDelayNs);
-    };
-
-    // The host configures the book domain again once the bit is back. The
-    // bench does it on a quiet feed, so that its model restarts in step.
-    auto configure = [&] {
-        bench.note("configuring the book domain again");
-        fault.returned_ns = pulse.released_ns;
-        bench.traffic(0).mode = Traffic::kSilent;
-        bench.run_until([&] { return !bench.driver(0).queued() && !bench.driver(1).queued(); }, 100000);
-        bench.run_ns(5000);
-        bool clear_done = bench.run_until_registers([&] {
-            uint32_t status0 = 0, status1 = 0;
-            if (bench.read(top::arbiter_register(0, 3), &status0) != top::kDone) return false;
-            if (bench.read(top::arbiter_register(1, 3), &status1) != top::kDone) return false;
-            return !(status0 & top::kMapClearing) && !(status1 & top::kMapClearing);
-        });
-        bench.expect(clear_done, "Line arbiter, Instrument map", "map clear did not finish");
-        bench.book_was_reset();
-        bench.reference().sync(uint64_t(bench.now_ns()));
-        bench.reference().arbiter(0).set_exclude(uint64_t(bench.now_ns()), int(port), true);
-        bench.set_cut_frames_allowed(false);
-        bench.map_all();
-        bench.subscribe_all();
-        for (unsigned each = 0; each < 4; ++each)
-            if (each != port) bench.set_model_blind(each, false);
-        run_traffic(bench, 0, 2000, 8);
-        no_faults(bench, 0);
-        bench.traffic(0).stall = 0;
-        run_traffic(bench, 1, 8000, 8);
-    };
-
-    // one abort through the exclude bit, then the scan again
-    aborts = 0;
-    outcome = kAborts;
-    Abort first;
-    double first_abort_ns = -1;
-    for (unsigned attempt = 0; attempt < 3 && outcome == kAborts; ++attempt) {
-        fault.armed = attempt == 0;
-        bench.note("scan %u of port %u with a book-domain reset, target kept 0x%03x", attempt + 1, port, kept);
-        outcome = scan_with_abort(bench, port, step, dwell, fault, &run, &abort);
-        if (outcome != kAborts) break;
-        if (aborts++ == 0) first_abort_ns = bench.now_ns();
-        fault.returned_ns = bench.now_ns();
-        bool recovered = recover(bench, port, kept, fault, &abort, configure);
-        if (aborts == 1) first = abort;
-        if (!recovered) break;
-    }
-    check_pulse(bench, pulse, "book-domain reset");
-    bench.note("book-domain reset: %u aborts, scan ended %s", aborts,
-               outcome == kPasses ? "passing" : outcome == kFails ? "failing" : "aborted");
-    bench.expect(pulse.asserted_ns >= 0, "Clocks and resets", "the book-domain reset never came");
-
-    // The abort follows the reset within one dwell read and its timeout, and
-    // the bit is back before the arbiters end their map clear, which reads
-    // no FIFO.
-    const double map_clear_ns = 4096 / 0.090;
-    double abort_after_ns = first_abort_ns - pulse.asserted_ns;
-    double restore_after_ns = first.restored_ns - pulse.released_ns;
-    bench.note("book-domain reset: scan 1 aborted %.2f us after it on '%s', exclude_a set again %.2f us after the "
-               "release", abort_after_ns / 1000, first.reason.c_str(), restore_after_ns / 1000);
-    bench.expect(aborts == 1 && first.exclusion_lost, rule,
-                 "%u aborts for one book-domain reset, the first on '%s', not the exclude bit", aborts,
-                 first.reason.c_str());
-    bench.expect(first_abort_ns >= 0 && abort_after_ns > 0 && abort_after_ns < 30000, rule,
-                 "scan aborted %.2f us after the book-domain reset", abort_after_ns / 1000);
-    bench.expect(first.restores == 1 && first.restored_ns >= 0 && restore_after_ns < map_clear_ns, rule,
-                 "exclude_a set again %u times, %.2f us after the release, the map clear ends %.2f us after it",
-                 first.restores, restore_after_ns / 1000, map_clear_ns / 1000);
-
-    // the targets and taps stay, and the scan again ends at the middle of the eye
-    uint32_t held = pulse.read_response.data.empty() ? 0 : pulse.read_response.data[0] & 0x17f;
-    bench.expect(pulse.read_response.status == top::kDone && held == (fault.swap << 8 | fault.tap),
-                 "Host bridge, Global registers", "rx_target%u reads 0x%03x (status 0x%02x) after the book-domain "
-                 "reset, 0x%03x expected", port, held, pulse.read_response.status, fault.swap << 8 | fault.tap);
-    bench.expect(outcome == kPasses, "Feed port, Receive delay scan", "scan with a book-domain reset ended %s",
-                 outcome == kFails ? "failing" : "aborted");
-    bench.expect(run.swap == expected.swap && run.first == expected.first && run.last == expected.last,
-                 "Feed port, Receive delay scan", "run SWAP %u taps %d to %d, the capture timing gives %d to %d",
-                 run.swap, run.first, run.last, expected.first, expected.last);
-    expect_delay(bench, port, middle, "after the scan with a book-domain reset");
-    expect_delay(bench, other, other_target, "after the scan with a book-domain reset");
-    late_after = bench.get(top::kRegLateWrites);
-    bench.expect(late_after == late_before, "Host bridge, Register crossings", "late_writes rose by %u",
-                 late_after - late_before);
-    card_settled(bench, "after the book-domain reset");
-    uint32_t flushes_after[2] = {};
-    read_flushes(bench, flushes_after);
-    for (unsigned each = 0; each < 2; ++each)
-        bench.expect(flushes_after[each] - flushes_before[each] == 1, "Feed port, Registers",
-                     "FLUSHES of port %u rose by %u for one book-domain reset", each,
-                     flushes_after[each] - flushes_before[each]);
-
-    // The counters restarted with the reset, so taken_a counts every packet
-    // of line A taken since. None may be, while excluded shows that line A
-    // delivered frames.
-    uint32_t bit = read_exclude(bench, int(port));
-    std::vector<uint32_t> counters = bench.arbiter_counters(0);
-    uint32_t excluded = bench.get(top::arbiter_register(0, 0x21));
-    bench.note("after the scan: exclude_a reads %u, since the reset taken_a %u, taken_b %u, excluded %u", bit,
-               counters[0], counters[1], excluded);
-    bench.expect(bit == 1, rule, "exclude_a reads %u at the end of the scan with a book-domain reset", bit);
-    bench.expect(counters[0] == 0 && counters[1] > 0 && excluded > 0, rule,
-                 "since the book-domain reset taken_a %u, taken_b %u, excluded %u; line A must have none taken",
-                 counters[0], counters[1], excluded);
-
-    // readmit the line
-    set_exclude(bench, int(port), false);
-    bench.set_model_blind(port, false);
-    bench.expect(wait_rebuilt(bench, 0, 4000000) && wait_rebuilt(bench, 1, 4000000), "Snapshot cycle",
-                 "snapshot cycles did not complete after the book-domain reset");
-    expect_clean(bench, traffic_ns(options, 100000, 400000), "after the book-domain reset");
+    // a book-domain reset inside a dwell, then one between two settings
+    scan_through_book_reset(bench, options, expected, unsigned(expected.first) + 2 * quarter, other_target, false);
+    scan_through_book_reset(bench, options, expected, unsigned(expected.last) - quarter, other_target, true);
     finish(bench);
     expect_rebuilt(bench, 0, "Snapshot cycle");
     expect_rebuilt(bench, 1, "Snapshot cycle");
