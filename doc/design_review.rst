@@ -597,44 +597,55 @@ the run records.
        set within it lets no packet of the line be taken, and since the map
        is written only after the bit is back, a packet taken later finds an
        empty map.
-     - Bridge testbench case ``rx_target`` (targets written with one rx
-       clock stopped and another in reset), top-level case ``rx_eye_scan``
-       on the new registers, and top-level case ``eye_scan_abort``: the
-       host's scan with the abort rules, a link drop with RXC running and a
-       stopped RXC at two settings inside the eye, the kept target written
-       back (status 0x00 within 5 us) and read back with the cells there
-       after the 200 us hold-off, the third scan ending at the middle of the
-       eye, and ``late_writes`` unchanged. The bench's MDIO PHY latches
-       register 1 bit 2 low. Top-level case ``eye_scan_reset``: a 10 us
-       receive-domain reset of the scanned port, then of the other port,
-       each inside a dwell a quarter of the eye from its edge, with the
-       kept targets away from tap 39 and tap 39 outside the other port's
-       eye. Each must abort the scan within 30 us by a rule that names the
-       reset port, leave both targets and taps as they were, raise
-       ``FLUSHES`` of the reset port by one and leave no domain busy, and
-       the third scan must end at the middle of the eye with
-       ``late_writes`` unchanged and no gap. A 10 us book-domain reset
-       inside a dwell of a new scan must abort it through the exclude bit
-       within 30 us (one dwell read and the 10 us timeout of the read of
-       the bit), once. The bit must read back set once, within the 45.5 us
-       map clear after the release, and still read 1 at the end of the
-       scan. Line A must have no packet taken from the reset to the end of
-       the scan (``taken_a`` 0, counted from the reset) while ``excluded``
-       and ``taken_b`` rise. The targets, taps and ``late_writes`` must
-       stay, ``FLUSHES`` of both ports must rise by one, and the scan after
-       the card is configured again must end at the middle of the eye
+     - Bridge testbench case ``rx_target`` (targets written with one rx clock
+       stopped and another in reset), top-level case ``rx_eye_scan`` on the
+       new registers, and top-level case ``eye_scan_abort``: the host's scan
+       with the abort rules, a link drop with RXC running and a stopped RXC at
+       two settings inside the eye, the kept target written back (status 0x00
+       within 5 us) and read back with the cells there after the 200 us
+       hold-off, the third scan ending at the middle of the eye, and
+       ``late_writes`` unchanged. The bench's MDIO PHY latches register 1 bit
+       2 low. Top-level case ``eye_scan_reset``: a 10 us receive-domain reset
+       of the scanned port, then of the other port, each inside a dwell a
+       quarter of the eye from its edge, with the kept targets away from tap
+       39 and tap 39 outside the other port's eye. Each must abort the scan
+       within 30 us by a rule that names the reset port, leave both targets
+       and taps as they were, raise ``FLUSHES`` of the reset port by one and
+       leave no domain busy, and the third scan must end at the middle of the
+       eye with ``late_writes`` unchanged and no gap. A 10 us book-domain
+       reset in a new scan, once inside a dwell and once at the PHY read that
+       ends a setting, where the exclude bit goes unread longest, must abort
+       the scan once through the exclude bit. The abort must come within 30 us
+       of the reset inside a dwell (one dwell read and the 10 us timeout of
+       the read of the bit) and within 100 us between settings (the rest of
+       the MDIO frame, the move, the 25 us wait and one read of 1c). The bit
+       must read back set once, within the 45.5 us map clear after the release
+       inside a dwell and within 10 us of the abort between settings, and
+       still read 1 at the end of the scan. ``taken_a``, which restarts with
+       the reset, must end at 0 inside a dwell and at its value when the bit
+       was back between settings, while ``excluded`` and ``taken_b`` rise. The
+       targets, taps and ``late_writes`` must stay, ``FLUSHES`` of both ports
+       must rise by one, and the scan after the card is configured again must
+       end at the middle of the eye
      - passes: ``eye_scan_reset`` passes in the short form at seeds 1 to 8 and
-       in the full form at seeds 1 to 3 (commit 54e8a78). The book-domain
-       reset aborted the scan 10.6 to 18.1 us after it, each time through a
-       read of ``exclude_a`` that ended with 0x01, the bit was back 2.3 to 4.1
-       us after the release, and line A had no packet taken (``excluded`` 503
-       to 557 in the short form, 4,325 to 4,441 in the full form). The new
-       checks fail on a host without the read of the bit (no abort,
-       ``taken_a`` 260), one that never sets it again (three aborts,
-       ``taken_a`` 461), one that sets it only after the hold-off (372 us
-       after the release, ``taken_a`` 155) and one that reads it once per
-       setting (abort 95 us after the reset, bit back 86.6 us after the
-       release, ``taken_a`` 42), all at seed 1 of the short form.
+       in the full form at seeds 1 to 3 (commit de080bc). Inside a dwell the
+       book-domain reset aborted the scan 10.6 to 18.1 us after it, each time
+       through a read of ``exclude_a`` that ended with 0x01, the bit was back
+       2.3 to 4.1 us after the release, and line A had no packet taken.
+       Between settings the scan aborted 56.0 to 63.0 us after the reset on
+       ``exclude_a`` reading 0, the bit was back 47.4 to 55.9 us after the
+       release, up to 10.4 us after the map clear had ended, and line A had 11
+       to 32 packets taken, every one before the bit was back. The log shows
+       the map written again only after that, so these packets met an empty
+       map, which no check asserts. ``excluded`` rose by 503 to 557 in the
+       short form and 4,286 to 4,436 in the full form. The new checks fail at
+       seed 1 of the short form on a host without the read of the bit (no
+       abort, ``taken_a`` 260 in a dwell and 92 between settings) and on one
+       that never sets it again (three aborts, ``taken_a`` 480 and 500).
+       Before the second placement was added they also failed on a host that
+       sets the bit only after the hold-off (372 us after the release,
+       ``taken_a`` 155) and on one that reads it once per setting (abort 95 us
+       after the reset, bit back 86.6 us after the release, ``taken_a`` 42).
        ``eye_scan_abort`` and ``rx_eye_scan`` pass in the short form at seeds
        1 to 4 and in the full form at seed 1 with the new reads, the top-level
        short form passes 36 of 36, and the bridge testbench passes 2,237
@@ -645,9 +656,9 @@ the run records.
        and on a planted fault that loads tap 39 during a receive reset (commit
        91c72cb). In a run with the reset held for 4 us and the line not held
        idle, a 4.9 us reset of the other port fell between two reads of a
-       dwell, went unseen and cost a packet of the only line. Not run: a book-
-       domain reset between two settings, where the bit can stay clear longer
-       than the map clear, and a second one during the hold-off
+       dwell, went unseen and cost a packet of the only line. Not run: a
+       second book-domain reset during the hold-off, and a wrongly captured
+       packet that passes its FCS while the bit is clear
 
    * - 37
      - A write-side reset finds the published commit pointer and the read
