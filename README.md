@@ -148,7 +148,7 @@ Seed 11 was stopped at its time limit with 45,738 arcs to route (estimates befor
 3. **LUT use and block RAMs are above the requirements' estimates.** The release 2.0 netlist has 42,983 LUT4 and 3,802 CCU2C, about 50,600 LUT equivalents against about 47,500 (release 1.0: 41,669 and 3,484), and 144 block RAMs against about 142, every site of the four engine regions. The unit figures of release 1.0 (engines about 8,200 packed LUTs each against 6,000, the builder 5,550 LUT4 against 3,500, each arbiter about 3,090 LUT4 against 2,500) were not measured again.
 4. **Top-level cache growth.** From five to six levels the top-level cache grows by 12.1% in LUT4, 15.8% in CCU2C and 13.1% in flip-flops against the requirements' tenth, after three restructurings (`runs/six_levels/record.md`). Each level carries its own tick compare, row update, price adder and 128 record flip-flops, and only about 640 LUT4 and 490 flip-flops are shared. Its block RAMs stay at six and the builder grows by 4.6% in LUT4 and 5.0% in flip-flops, so those are within the bar.
 5. **RGMII receive timing rests on assumed figures.** Each receive pin has a DELAYF that loads tap 39 after configuration, the capture of release 1.0, which closes only for an RXC insertion delay between 0.231 and 1.827 ns. The host moves each port's cells through `rx_target` *n* (0x0014 + *n*) and finds the eye with the scan in the specification (*Feed port*, *Receive delay scan*). With a 25 ps tap the scan leaves at least 0.176 ns of margin for any insertion delay, and it needs a tap of at least 23 ps. The tap step and the DELAYF control behaviour come from no measured source, and the port counts its own steps because the cell cannot report its tap.
-6. **Eye scan limits.** An RXC stop shorter than about 1 us with no PHY link loss can fall between the host's reads and fail one good setting. A write to `RX_DELAY` is acknowledged and changes nothing. A board reset sets every `rx_target` back to tap 39, so a scanned port needs a new scan, as its PHY does. The scan's cost on a quiet feed was not simulated, the testbench has no partial error rates at the eye's edges, a failed scan's restore path is not exercised, the exclude bits of channel 1 are not covered at the top level, and no test produces an errored frame that passes its FCS. A port outside its eye counts many more `LENGTH_ERRORS` than frames.
+6. **Eye scan limits.** An RXC stop shorter than about 1 us with no PHY link loss can fall between the host's reads and fail one good setting. A write to `RX_DELAY` is acknowledged and changes nothing. A board reset sets every `rx_target` back to tap 39, so a scanned port needs a new scan, as its PHY does. The scan's cost on a quiet feed was not simulated, the testbench has no partial error rates at the eye's edges, a failed scan's restore path is not exercised, the exclude bits of channel 1 are not covered at the top level, and no test produces an errored frame that passes its FCS. A port outside its eye counts many more `LENGTH_ERRORS` than frames. A receive-domain reset shorter than about 8 us can fall between the host's reads in a dwell and go unseen, and a reset of the other port then costs the packets it cuts. A book-domain reset clears the exclude bits, so the host's scan reads the scanned line's bit in every dwell, aborts when the read fails or shows it clear, sets it again before anything else and configures the book domain again before it scans again (*Specification*, *Scan abort*). In `eye_scan_reset` a reset inside a dwell let no packet of the scanned line through. A reset that ends between two settings left the bit clear past the 46 us map clear, and 11 to 32 packets were taken then, while the map was still empty; a wrongly captured packet that passed its FCS in that stretch could still set the channel's session. A second book-domain reset during the hold-off is not run, and the routine of `rx_eye_scan` and `eye_scan_live` stops the scan on a lost bit without configuring the card again.
 7. **Rated table load is 40%.** With one displacement step and an eight-entry stash a side holds 819 levels per engine (6.4 per instrument on average) without insert failures; at 45% failures start (1 per 10^8 operations). A collision that persists fails again in every rebuild, so the instrument stays stale until its book shrinks.
 8. **Older sessions.** A session 1 to 256 behind the current one, or the previous one, is dropped as older and counted in `old_session` or `older_session`. After `gap_timeout` of older packets alone the channel takes a gap, and it restarts on them only when both lines deliver them. A publisher that reuses a session number that a lagging line still carries cannot be told apart. With one line down, a channel whose publisher went back stays stale until that line returns. A restart on older packets gives two gaps. A late copy of a current packet that is taken after the other line's first older packet returns the older-only timer to idle, so on a quiet feed the gap can wait for that line's next older packet or its `line_timeout`. The specification fixes the restart only against the arbiter's own timer and heads, so with older traffic every 2.5 us the card and the model can adopt different packets, and `session_goes_back_traffic` does not compare the stale records between that restart and the rebuild (35 differ at seed 18). Both output ports share the builder's rotating pointer, so one instrument's stale record after a gap is not bounded by a number of frames (31.23 us at seed 18 before the testbench fix). The session return cases therefore bound only the first stale record of the channel, while `session_restart` still bounds every instrument's. `session_goes_back` and `session_goes_back_traffic` pass at seeds 1 to 40 in both forms (run records, *Session return cases*), and `session_restart` passed at seeds 1 to 40 in the full form with the testbench of commit f172696. The release run's `top-full` ran the testbench of 680a912, before that fix, at seed 1.
 9. **Line timeout and link return.** A line times out only after `line_timeout` of silence while it holds no packet, and counts as up from its link edge. The feed port holds `rx_link` low while RXC is stopped, and nothing asserts on the timing of that. The flags can stay good for up to `line_timeout` + `gap_timeout` if one line stays up and silent. The top-level case `line_timeout_queued` holds an engine back by clears of an empty slot, and the hold's length depends on the scrubber's phase.
@@ -158,7 +158,7 @@ Seed 11 was stopped at its time limit with 45,738 arcs to route (estimates befor
 13. **book_clk jitter.** The book PLL takes the oscillator over fabric routing.
 14. **Top-level testbench limits.** The arbiter model runs faster than the card, so only forced gaps are compared exactly, and `excluded` is not in the model. A record carries no session number, so the order check takes restarts from the feed. Yosys 0.69 ships DP16KD only as a black box, so the netlist smoke test runs on the project's model; `make -C tests/top ram-modes` shows that model returning what the RTL memories hold under Yosys's own mapping of every block RAM shape and all three DP16KD configurations of the card, which is agreement with Yosys, not with the silicon. The 1,000 ms IGMP repeat is checked only by the full form of `igmp_link_return` (about 40 minutes), and the specification does not say whether a second link return or a drop before the repeat restarts it.
 15. **Planted faults.** `make faults-equiv` proves faults 1 and 2 equivalent with Yosys (`equiv_induct`, the engine alone at six levels, three signals of fault 1 left out of the match by hand). Fault 5 is not equivalent: it reads bit 64 of a 64-bit word, which Verilator and Yosys's proof read as zero and synthesis as one, so the engine testbench misses it and the four-state `make engine-successor` catches it. Its row's check now runs both tests.
-16. **Book-domain reset clears the configuration.** A book-domain reset clears the instrument map, masks and window bases, so the host configures the card again after it; base writes during the 46 us clear are dropped and counted.
+16. **Book-domain reset clears the configuration.** A book-domain reset clears the instrument map, masks and window bases and returns the arbiters' registers (`gap_timeout`, `high_water`, `line_timeout`) to their reset values, so the host configures the card again after it; base writes during the 46 us clear are dropped and counted.
 17. **Gray pointer resets.** Every frame FIFO and frame queue Gray pointer steps back to zero one bit per cycle while the other side holds, and `make gray-proof` proves one bit per source clock on every synchronizer input of the feed and output ports. Each side ends its handshake only once its copy of the other pointer reads zero, which `make fifo` covers and no proof does (an attempt gave no result in 10 minutes per task). `time_gray` still returns to zero in one cycle on a time base reset, which every destination domain's reset covers. The crossing bound equals the source period and leaves no margin for a first stage that resolves late.
 18. **Constant-input flip-flops outside the ports.** The netlist check covers only the feed and output ports. The release 2.0 netlist has 45 flip-flops with a constant data input elsewhere (release 1.0: 37), 8 of them the first stages of reset synchronizers. None is an end point of the worst book_clk or tx_clk path of seeds 7, 9 and 13, and the other clocks' paths were not searched for them.
 19. **Five-level builds.** A five-level build (`LEVELS=5`) is checked only by the short engine and top-level testbenches and the growth script. Release 1.0 is the five-level image.
