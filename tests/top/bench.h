@@ -990,8 +990,15 @@ public:
         default: return card_->rootp->card__DOT__rx_reg_valid >> domain & 1;
         }
     }
+    bool engine_changed(unsigned engine, unsigned slot) const {
+        return (card_->rootp->card__DOT__engine_changed_valid >> engine & 1) &&
+               (card_->rootp->card__DOT__engine_changed_slot >> (7 * engine) & 0x7f) == slot;
+    }
+    bool output_commit(unsigned port) const { return card_->rootp->card__DOT__out_commit >> port & 1; }
     static constexpr bool kProbes = true;
 #else
+    bool engine_changed(unsigned, unsigned) const { return false; }
+    bool output_commit(unsigned) const { return false; }
     bool domain_valid(int) const { return false; }
     unsigned rx_level(unsigned) const { return 0; }
     bool rx_pop(unsigned) const { return false; }

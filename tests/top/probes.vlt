@@ -10,3 +10,6 @@ public_flat_rd -module "card" -var "usb_reset"
 public_flat_rd -module "card" -var "rx_reg_valid"
 public_flat_rd -module "card" -var "tx_reg_valid"
 public_flat_rd -module "card" -var "book_reg_valid"
+public_flat_rd -module "card" -var "engine_changed_valid"
+public_flat_rd -module "card" -var "engine_changed_slot"
+public_flat_rd -module "card" -var "out_commit"

@@ -166,6 +166,11 @@ void smoke(Bench& bench, const Options& options) {
     finish(bench);
 }
 
+// The budget lets a change commit 39 book cycles after its message is taken,
+// and the engine reports it 9 cycles after the take (one cycle less at five
+// levels, whose record is a word shorter).
+constexpr int64_t kCommitCycles = 24 + top::kLevels;
+
 void latency_idle(Bench& bench, const Options& options) {
     start_card(bench, options);
     run_traffic(bench, 0, 3000, 6);
@@ -181,6 +186,7 @@ void latency_idle(Bench& bench, const Options& options) {
     bench.expect(instruments[0].engine != instruments[1].engine, "Latency", "first two messages on one engine");
 
     double worst[2] = {0, 0};
+    int64_t most_cycles = 0;
     int trials = options.full ? 40 : 12;
     for (int trial = 0; trial < trials; ++trial) {
         lob::FeedPacket packet = bench.publisher(0).best_updates({first, second, first, second});
@@ -194,9 +200,28 @@ void latency_idle(Bench& bench, const Options& options) {
                 count[received.port] = received.header.count;
             }
         };
+
+        // count book cycles from the engine's change report to each port's commit
+        const top::FeedInstrument& updated = instruments[0];
+        int64_t cycle = 0, changed_at = -1, commit_at[2] = {-1, -1};
+        bench.before_edge = [&](int clock, bool high) {
+            if (clock != top::kBook || !high) return;
+            ++cycle;
+            if (changed_at < 0 && bench.engine_changed(updated.engine, updated.slot)) changed_at = cycle;
+            for (unsigned port = 0; port < 2; ++port)
+                if (changed_at >= 0 && commit_at[port] < 0 && bench.output_commit(port)) commit_at[port] = cycle;
+        };
         bench.send_packet(0, packet);
         bool seen = bench.run_until([&] { return arrival[0] > 0 && arrival[1] > 0; }, 20000);
         bench.on_record = nullptr;
+        bench.before_edge = nullptr;
+        for (unsigned port = 0; port < 2; ++port) {
+            int64_t cycles = changed_at >= 0 && commit_at[port] >= 0 ? commit_at[port] - changed_at : -1;
+            most_cycles = std::max(most_cycles, cycles);
+            bench.expect(cycles >= 0 && cycles <= kCommitCycles, "Latency",
+                         "trial %d: port %u committed %lld book cycles after the change report, budget %lld", trial,
+                         port, static_cast<long long>(cycles), static_cast<long long>(kCommitCycles));
+        }
         if (!bench.expect(seen, "Latency", "trial %d: no record of the frame's first update on both ports", trial))
             continue;
 
@@ -217,6 +242,8 @@ void latency_idle(Bench& bench, const Options& options) {
         bench.drain_outputs(20000);
     }
     bench.note("latency, worst of %d trials: port 0 %.1f ns, port 1 %.1f ns", trials, worst[0], worst[1]);
+    bench.note("change report to commit, most of %d trials: %lld book cycles, budget %lld", trials,
+               static_cast<long long>(most_cycles), static_cast<long long>(kCommitCycles));
     finish(bench);
 }
 

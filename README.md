@@ -163,5 +163,5 @@ Seed 11 was stopped at its time limit with 45,738 arcs to route (estimates befor
 18. **Constant-input flip-flops outside the ports.** The netlist check covers only the feed and output ports. The release 2.0 netlist has 45 flip-flops with a constant data input elsewhere (release 1.0: 37), 8 of them the first stages of reset synchronizers. None is an end point of the worst book_clk or tx_clk path of seeds 7, 9 and 13, and the other clocks' paths were not searched for them.
 19. **Five-level builds.** A five-level build (`LEVELS=5`) is checked only by the short engine and top-level testbenches and the growth script. Release 1.0 is the five-level image.
 20. **tx_clk and the IGMP write strobes.** In release 2.0 each IGMP sender takes its register port through a register stage of its own, but its five write strobes are cleared through their local set/reset input by the address decode of the staged request. On seeds 7 and 13 of the release run the placer left two of a sender's strobe flip-flops 30 to 44 columns from the port, so tx_clk's worst path on the committed seed 7 is that decode (130.68 MHz), and on seed 13 it misses (123.33 MHz). After the release each sender decodes its write enables from the registers of the staged access, with no strobe flip-flop, proven equivalent to the release's sender with Yosys, and `igmp`, `make xcheck` and the feed port out of context pass (record of the full-size runs, *IGMP write strobes after release 2.0*). On that netlist seeds 7 and 10 stalled in legalisation, so `make pnr` now reports seeds 1, 9, 11 and 13 with seed 9 committed, and the tx_clk estimates before routing rose to 106.25 to 119.15 MHz. Outside a release run, seeds 8, 9, 11 and 13 of that netlist then met every clock, hold and crossing, with tx_clk at 142.37 to 148.96 MHz and its worst path in the output port, not an IGMP sender (record of the full-size runs, *IGMP write strobes after release 2.0*); seed 1 had not finished routing. The change is not in a release yet.
-21. **Builder latency beyond the budget row.** Measured on the card, a change commits a one-record frame 20 book cycles after the engine's `changed_valid` with an idle engine and 29 with messages back to back, within the budget's 39 cycles from the take (*Specification*, *Latency*). A next message taken in cycle 13 of the reporting one, and a change read after another change of the same or another engine, took 1, 11 and 23 cycles more than the budget row (run record *Builder latency*), because the builder raises its next request only when the record before it is almost written, and a request that misses the engine's grant waits 12 cycles. The 1 us limit is still met: `latency_idle` saw only the 20- and 29-cycle cases (seeds 1 to 20, worst 713.2 ns, outside a release run). The measuring bench is not in the repository, and the proposed check of the cycle count in `latency_idle` is not added.
+21. **Builder latency beyond the budget row.** Measured on the card, a change commits a one-record frame 20 book cycles after the engine's `changed_valid` with an idle engine and 29 with messages back to back, within the budget's 39 cycles from the take (*Specification*, *Latency*). A next message taken in cycle 13 of the reporting one, and a change read after another change of the same or another engine, took 1, 11 and 23 cycles more than the budget row (run record *Builder latency*), because the builder raises its next request only when the record before it is almost written, and a request that misses the engine's grant waits 12 cycles. The 1 us limit is still met: `latency_idle` saw only the 20- and 29-cycle cases (seeds 1 to 20, worst 713.2 ns, outside a release run), and it now fails a trial whose commit comes later than the budget allows (30 cycles after the report at six levels). The Icarus bench that measured the other cases is not in the repository.
 22. **Interface document checks.** `make interface-ports` compares every port table with the RTL, but the card module's ports are given as prose differences from `top` and were compared by hand once, and the register tables were compared with a register sweep once, outside the repository. No target keeps the register tables aligned.

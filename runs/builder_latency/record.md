@@ -42,4 +42,8 @@ With the top-level check's limit set to 28 cycles instead of 31, `latency_idle`,
 
 ## Not checked
 
-Only engines 0 and 1 and only level sets were driven. A change during a transmit flush, a mask write or a `changed_all` sweep, a port with a frame queued or being sent, and more than two subscribed slots were not run. The latency check in `latency_idle` is proposed, not part of the repository's testbench.
+Only engines 0 and 1 and only level sets were driven. A change during a transmit flush, a mask write or a `changed_all` sweep, a port with a frame queued or being sent, and more than two subscribed slots were not run.
+
+## Check in the top-level testbench
+
+`latency_idle` now counts book cycles from the engine's `changed_valid` for the frame's first update to each port's `tx_commit`, through three signals of `card` made readable in `probes.vlt`, and fails a trial above the budget, 24 cycles plus the level count (30 at six levels). In the full form at seeds 1 and 2 the most was 29 of 30 cycles in 40 trials, worst latency 709.8 and 712.0 ns. In the short form at five levels, seed 1, it was 28 of 29. With the budget lowered by two cycles the short form at seed 1 failed every 29-cycle trial (`trial 0: port 0 committed 29 book cycles after the change report, budget 28`). A build without the probes fails the check rather than skipping it.
