@@ -117,10 +117,8 @@ the run records.
      - The engines take columns 31 to 95 with 14 sites per row each.
      - Site count of the floorplan regions. Full-size placement
      - passes at six levels: each engine region's 28 sites hold the engine's
-       28 blocks, and in the release run of commit 680a912 the committed
-       seed 7 and seed 9 met every clock, hold and crossing (seed 13
-       missed tx_clk at 123.33 MHz, and seed 11 was not routed in its time
-       limit)
+       28 blocks, and in the release run of commit 96ab5b9 seeds 1, 9, 11
+       and 13 met every clock, hold and crossing
 
    * - 12
      - A record's receive time has no source, since the feed port writes
@@ -796,11 +794,12 @@ the run records.
        to all 28 sites of its region.
      - Full-size placement of seeds 1 to 14, ``make pnr`` in the release
        run, engine testbench full form
-     - passes in part: 7 of 14 seeds legalise and the release run routed
-       seeds 7 and 9, but router1 still needs 1.9 to 2.6 hours for a seed,
-       and the router's congestion lies in the engines' caches and record
-       buses (record of the full-size runs, *Release 2.0: logic sites and
-       the cache*)
+     - passes in part: 7 of 14 seeds legalise, and in the release run of
+       96ab5b9 seeds 1, 9, 11 and 13 legalised and routed within their
+       four-hour limits. Router1 still needs 4,345 to 8,142 s for a seed,
+       against 1,806 to 2,367 s at release 1.0, and its congestion lies in
+       the engines' caches and record buses (record of the full-size runs,
+       *Release 2.0: logic sites and the cache*)
 
    * - 46
      - Each IGMP sender's write strobes were cleared through their local
@@ -815,7 +814,7 @@ the run records.
        before.
      - Yosys equivalence of the sender before and after, top-level case
        ``igmp``, feed port out of context, full-size seeds
-     - open until a release run: equivalent by proof, ``igmp`` and the feed
-       port pass, and seeds 8, 9, 11 and 13 of the changed netlist met every
-       clock outside a release run, tx_clk at 142.37 to 148.96 MHz with its
-       worst path in the output port
+     - passes: equivalent by proof, ``igmp`` and the feed port out of
+       context pass, and in the release run of 96ab5b9 seeds 1, 9, 11 and
+       13 met every clock with tx_clk at 138.33 to 147.34 MHz and its worst
+       path inside output port 0 on every seed

@@ -91,8 +91,8 @@ seeds that legalised (11 and 12) still had about 30,000 arcs to route after
 record of the full-size runs, *Release 2.0*). Each engine's window bases
 and bitmap summaries then moved from LUT RAM into two block RAMs, which took
 the card to 59,261 logic cells (70.9%). On that netlist seeds 1, 7, 8, 9, 10,
-11 and 13 of seeds 1 to 14 legalised, but router1 still needs 1.9 to 2.6 hours
-for a seed against release 1.0's 35 to 42 minutes. Router2's congestion map
+11 and 13 of seeds 1 to 14 legalised, but router1 still needs 1.2 to 2.6 hours
+for a seed against release 1.0's 30 to 40 minutes. Router2's congestion map
 of seed 7 puts the overuse in the engine regions, nearly half of it on the
 nets of the top-level caches, in bands beside the block rows at tile rows 46
 and 70 where the engines' record buses run towards the builder.
@@ -105,14 +105,14 @@ estimates before routing.
 reset registers free (``FLOORPLAN_RELAXED=1``, which the floorplan script
 reads). Each seed's ``placement.txt`` names the placement kept.
 
-Release 2.0 (commit 680a912) reported seeds 7, 9, 11 and 13, four of the
-seeds that legalised, chosen for their book_clk and tx_clk estimates before
-routing, with seed 7 committed. After the IGMP senders' write decode changed,
-seeds 7 and 10 stalled and seeds 1, 8, 9, 11 and 13 legalised, so ``make
-pnr`` now reports seeds 1, 9, 11 and 13 and takes the card's image from seed
-9 (``scripts/pnr_seeds.sh``), copying its bitstream to
-``build/pnr/card.bit``. Release 1.0 reported seeds 1 to 4 with seed 2
-committed.
+The first candidate of release 2.0 (commit 680a912) reported seeds 7, 9,
+11 and 13, four of the seeds that legalised, chosen for their book_clk and
+tx_clk estimates before routing, with seed 7 committed. After the IGMP
+senders' write decode changed, seeds 7 and 10 stalled and seeds 1, 8, 9, 11
+and 13 legalised, so release 2.0 (commit 96ab5b9) reports seeds 1, 9, 11 and
+13 and takes the card's image from seed 9 (``scripts/pnr_seeds.sh``),
+copying its bitstream to ``build/pnr/card.bit``. All four met every clock in
+its release run. Release 1.0 reported seeds 1 to 4 with seed 2 committed.
 
 The picture of the committed seed's placement in the release run of
 release 2.0, taken before routing, with each region outlined, is in the run

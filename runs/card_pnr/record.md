@@ -445,3 +445,18 @@ seed 13 tx_clk: 6.79 ns (147.34 MHz), logic 1.95 ns, routing 4.84 ns in 14 hops
 ```
 
 These runs are not a release run: they were started by hand with `flow/pnr.sh` on the netlist of commit 2b75c5e, and seed 9's book_clk margin (94.59 MHz) is the smallest of any routed six-level seed.
+
+### Release run of commit 96ab5b9
+
+The release run of commit 96ab5b9 synthesized the same netlist (md5 6090ac55...) and reported seeds 1, 9, 11 and 13 with seed 9 committed, each with a four-hour limit and no process stopped by hand. All four legalised with every hold, and router1 routed seed 11 in 4,345 s, seed 13 in 4,740 s, seed 9 in 5,113 s and seed 1 in 8,142 s. Seeds 9, 11 and 13 gave the same figures as the runs above. Seed 1, which had not finished there, met every clock too:
+
+| Clock | Target | Seed 1 |
+|---|---|---|
+| rx_clk[0] to rx_clk[3] | 125 | 166.50, 154.58, 150.06, 164.04 |
+| tx_clk | 125 | 138.33 |
+| book_clk | 90 | 99.10 |
+| usb_clk | 60 | 107.56 |
+
+Every seed met every clock, hold (0.258 ns) and crossing (longest 5.88 to 7.01 ns against 8 ns) and packed, so release 2.0 is closed on all four seeds, with book_clk at 94.59 to 99.10 MHz and tx_clk at 138.33 to 147.34 MHz. The worst paths of each seed are in the record of the release runs. Seed 1 still needed its last 2,000 s of routing for about 12,000 arcs, so routing time remains the weak point of the six-level card (README, known issue 2).
+
+`placement.png` beside this record now shows seed 9 of that run, the committed seed, with the seven floorplan regions outlined. As in the run of 680a912, engines 1 and 3 (orange and cyan) reach into the output region and engine 2 (blue) into the lower feed region.

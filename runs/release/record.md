@@ -2,7 +2,92 @@
 
 Each release run is `make release` in a clean clone with an empty `build/`, with no `--timing-allow-fail` or `--lpf-allow-unconstrained` option. The newest run comes first.
 
-## Release run of commit 680a912: release 2.0
+## Release run of commit 96ab5b9: release 2.0
+
+The run of commit 96ab5b9 is `make release` in a clean clone with an empty `build/`, an empty HOME and no allow-fail or allow-unconstrained option, started at 21:37. It differs from the run of 680a912 in one RTL change, the IGMP senders' write enables decoded from the registers of the staged access (commit 2b75c5e), in the testbench of the session return cases, in the four-hour time limit and in the reported seeds, 1, 9, 11 and 13 with seed 9 committed, chosen before any was routed. No process was stopped or resumed by hand. The run ended after 9,049 s with `21 passed, 0 failed`: every check passed, and all four seeds routed within their limit and met every clock, hold and crossing and packed, so `pnr` passed with seed 9 committed.
+
+### Checks
+
+| Target | Result |
+|---|---|
+| lint, docs, pins, model-test | pass (7, 8, 315 and 65 checks) |
+| engine-full | 12 of 12 cases, 3,687,589 messages bit-exact against the model, worst 91-message frame 1,092 of 1,107 cycles, no message above 12 cycles, 3,904,653 epoch verdicts checked |
+| engine-successor, arbiter, arbiter-cycles | pass (3, 57 and 27 checks) |
+| top-full | 35 of 35 cases (seed 1), in 1,611 s; idle latency 709.8 ns worst of 40 trials on both ports; one instrument at 7.394 M messages/s against 7.396 on the wire, oldest record 12.44 us when sent |
+| coverage | 2,998 of 3,244 RTL lines, 92.42%, against 90%, in 3,837 s |
+| xcheck | 21 of 21 control outputs known after reset |
+| netlist-smoke | `smoke` passes on the synthesized card (3,500 checks); 20 DELAYF cells, all loading tap 39, and no DELAYG; timed capture 328 of 328 on the RTL and on the cell models; the block RAM model against Yosys's mapping in all 3 DP16KD configurations of the card (144 blocks) and 8 of 8 shapes; eye-scan range, least margin 0.176 ns |
+| bridge | testbench 2,237 checks, proof and cover pass, 6 planted faults caught |
+| gray-proof, fifo | 3 of 3 proof tasks; 204 of 204 checks |
+| faults, faults-equiv | 5 of 5 planted faults caught; faults 1 and 2 proven equivalent |
+| model | 19 of 19 Murphi checks |
+| load-study | 28 of 28 |
+
+### Out of context
+
+| Unit | Target MHz | Seed 1 | Seed 2 |
+|---|---|---|---|
+| book_engine | 120 | 124.33 | 124.19 |
+| line_arbiter | 120 | 126.86 | 123.35 |
+| snapshot_builder | 120 | 127.86 | 133.51 |
+| feed_port rx / tx / book_clk | 167 / 167 / 120 | 188.25 / 194.14 / 189.29 | 202.43 / 202.02 / 192.46 |
+| output_port tx / book_clk | 167 / 120 | 180.34 / 211.69 | 181.55 / 160.31 |
+
+Only the feed port changed. Its figures are those of the run of the change (record of the full-size runs, *IGMP write strobes after release 2.0*).
+
+### Full size
+
+The netlist (md5 6090ac55...) has 42,941 LUT4, 3,802 CCU2C, 45,124 TRELLIS_FF, 1,094 TRELLIS_DPR16X4 and 144 DP16KD, which nextpnr places as 59,219 logic cells (70.8% of the sites). It is the netlist of the runs of the change outside a release, and seeds 9, 11 and 13 gave the same routed figures as there. All four seeds legalised with every hold. Routed MHz:
+
+| Clock | Target | Release 1.0, worst of seeds 1 to 4 | Seed 1 | Seed 9 | Seed 11 | Seed 13 |
+|---|---|---|---|---|---|---|
+| rx_clk[0] | 125 | 152.58 | 166.50 | 144.11 | 144.47 | 157.63 |
+| rx_clk[1] | 125 | 145.31 | 154.58 | 161.94 | 160.10 | 147.62 |
+| rx_clk[2] | 125 | 131.91 | 150.06 | 164.99 | 171.17 | 168.10 |
+| rx_clk[3] | 125 | 162.26 | 164.04 | 155.62 | 156.20 | 164.91 |
+| tx_clk | 125 | 129.85 | 138.33 | 144.26 | 142.37 | 147.34 |
+| book_clk | 90 | 98.67 | 99.10 | 94.59 | 95.56 | 98.59 |
+| usb_clk | 60 | 112.44 | 107.56 | 109.76 | 105.17 | 112.36 |
+| Hold, worst slack ns | | 0.258 | 0.258 | 0.258 | 0.258 | 0.258 |
+| Longest crossing against 8 ns | | 6.08 to 6.69 | 5.88 | 6.74 | 7.01 | 6.40 |
+| Routing time, s | | 1,806 to 2,367 | 8,142 | 5,113 | 4,345 | 4,740 |
+
+Seed 1 routed last, in 8,142 s, with about 12,000 arcs left for its final 2,000 s. The hold figures assume the 0.15 ns skew allowance of `scripts/hold_check.py`. The crossings between usb_clk and book_clk, bounded at 11.11 ns, took 5.80 to 7.28 ns. Every routed seed packed, and `build/pnr/card.bit` is seed 9's. The longest crossing of seed 11, 7.01 ns from rx_clk[3] to usb_clk, is the longest of any release seed so far and leaves 0.99 ns of its 8 ns bound.
+
+Routing took 4,345 to 8,142 s a seed against 6,882 to 9,314 s in the run of 680a912. The netlists differ only in the IGMP senders, and the run of 680a912 shared the machine with more jobs (its coverage run took 6,121 s against 3,837 s here), so the two figures do not show what the change did to routing.
+
+Worst book_clk and tx_clk paths of each routed seed (`scripts/worst_paths.py`), against the run of 680a912 above, where tx_clk ended at an IGMP sender's write strobe on seeds 7 and 13:
+
+```
+seed 1 book_clk: 10.09 ns (99.10 MHz), logic 6.29 ns, routing 3.80 ns in 19 hops
+      from card.feed0.fifo.memory.0.3 at (15, 46)
+      to   card.arbiter0.a_head_TRELLIS_FF_Q.DI at (28, 44)
+seed 1 tx_clk: 7.23 ns (138.33 MHz), logic 1.48 ns, routing 5.75 ns in 7 hops
+      from card.output0.fifo.rd_held_TRELLIS_FF_Q at (114, 53)
+      to   card.output0.mac.left_TRELLIS_FF_Q_5.CE at (122, 17)
+seed 9 book_clk: 10.57 ns (94.59 MHz), logic 6.16 ns, routing 4.42 ns in 14 hops
+      from card.feed0.fifo.memory.0.3 at (13, 46)
+      to   card.arbiter0.a_head_TRELLIS_FF_Q.DI at (27, 42)
+seed 9 tx_clk: 6.93 ns (144.26 MHz), logic 1.95 ns, routing 4.98 ns in 14 hops
+      from card.output0.queue_read_TRELLIS_FF_Q_3 at (115, 53)
+      to   card.output0.mac.frame_bytes_TRELLIS_FF_Q_4.LSR at (124, 12)
+seed 11 book_clk: 10.47 ns (95.56 MHz), logic 1.96 ns, routing 8.50 ns in 9 hops
+      from card.engine0.m_side_TRELLIS_FF_Q at (66, 20)
+      to   card.engine0.cache.ram_bid.mem.0.0.DIB9 at (58, 46)
+seed 11 tx_clk: 7.02 ns (142.37 MHz), logic 1.30 ns, routing 5.73 ns in 6 hops
+      from card.output0.queue_write_gray_seen_TRELLIS_FF_Q_1 at (110, 61)
+      to   card.output0.mac.left_TRELLIS_FF_Q_8.CE at (123, 23)
+seed 13 book_clk: 10.14 ns (98.59 MHz), logic 6.21 ns, routing 3.93 ns in 17 hops
+      from card.feed1.fifo.memory.0.3 at (22, 46)
+      to   card.arbiter0.reader_b.state_TRELLIS_FF_Q.DI at (28, 45)
+seed 13 tx_clk: 6.79 ns (147.34 MHz), logic 1.95 ns, routing 4.84 ns in 14 hops
+      from card.output0.queue_read_TRELLIS_FF_Q_1 at (117, 53)
+      to   card.output0.mac.frame_bytes_TRELLIS_FF_Q_9.LSR at (118, 18)
+```
+
+tx_clk's worst path on every seed now runs inside output port 0, from its transmit FIFO or frame queue to the MAC's byte counters, and no longer touches an IGMP sender. book_clk's worst path is a feed FIFO's block into line arbiter 0's reader on seeds 1, 9 and 13, as in release 1.0, and engine 0's message side into its cache's block RAM on seed 11. Seed 9, the committed seed, has the least book_clk margin of the four (94.59 MHz, 5.1% above 90).
+
+## Release run of commit 680a912, the first candidate of release 2.0
 
 The run of commit 680a912 is `make release` in a clean clone with an empty `build/` and no allow-fail or allow-unconstrained option, started at 16:08. It differs from the run of a4d143f in one RTL change, the window bases and bitmap summaries of each engine in block RAM (commit 3117869), and in the reported seeds, 7, 9, 11 and 13 with seed 7 committed. The run ended after 10,638 s with `21 passed, 0 failed`: every check passed, and `pnr` passed because the committed seed 7 and seed 9 met every clock, hold and crossing and packed. Seed 13 routed and met every clock but tx_clk (123.33 MHz against 125), and seed 11 was stopped at its time limit with 45,738 arcs left to route.
 
@@ -81,7 +166,7 @@ seed 13 tx_clk: 8.11 ns (123.33 MHz), logic 1.58 ns, routing 6.53 ns in 6 hops
       longest hop 2.13 ns, (11, 16) to (55, 14)
 ```
 
-The register stage in front of each IGMP sender did not take tx_clk off the sender. Its five write strobes are cleared through their local set/reset input by the address decode of the staged request. On seeds 7 and 13 the placer left two of a sender's five strobe flip-flops 30 to 44 columns from their port (at (41, 36) and (52, 28) for port 0 on seed 7, at (51, 24) and (55, 14) for port 1 on seed 13), while the other three and the registers they enable sit beside it, so the decode still crosses that distance in one tx_clk cycle. That path is seed 13's miss. Registering the decode beside the port, so that a flip-flop drives the strobes' reset, is the fix still to make (README, known issue 20).
+The register stage in front of each IGMP sender did not take tx_clk off the sender. Its five write strobes are cleared through their local set/reset input by the address decode of the staged request. On seeds 7 and 13 the placer left two of a sender's five strobe flip-flops 30 to 44 columns from their port (at (41, 36) and (52, 28) for port 0 on seed 7, at (51, 24) and (55, 14) for port 1 on seed 13), while the other three and the registers they enable sit beside it, so the decode still crosses that distance in one tx_clk cycle. That path is seed 13's miss. After this run each sender decodes its write enables from the registers of the staged access, with no strobe flip-flop (commit 2b75c5e), and the run of 96ab5b9 above shows tx_clk's worst path in the output port on every seed.
 
 ## Release run of commit a4d143f, stopped
 
