@@ -83,8 +83,10 @@ book_clk          board reset, either PLL unlocked, reset register bit 5
 time base         board reset, either PLL unlocked
 ================  ========================================================
 
-The usb_clk domain ignores the PLL locks, so that you can still read the lock
-state in the status register when a PLL fails. The time base runs on tx_clk
+The board reset pin (``board_reset_n``, active low) has the internal pull-up
+on, so an unconnected pin leaves the card out of reset. The usb_clk domain
+ignores the PLL locks, so that you can still read the lock state in the
+status register when a PLL fails. The time base runs on tx_clk
 but ignores the host's transmit reset, so that receive and send times stay
 monotonic across it.
 

@@ -49,8 +49,8 @@ MDIO and slow signals
 
 The left MDC and MDIO balls serve all four feed PHYs from spare balls of
 bank 6, and the right pair serves both output PHYs from bank 3. At 2.5 MHz
-their position within the bank does not matter. Both MDIO balls, every PHY
-interrupt input and the board reset input have the internal pull-up on. You still need the board's pull-up on MDIO, because the
+their position within the bank does not matter. Both MDIO balls and every PHY interrupt input have the
+internal pull-up on. You still need the board's pull-up on MDIO, because the
 internal one is too weak for the MDIO rise time. The PHY resets and
 interrupts take spare balls of their PHY's bank.
 
