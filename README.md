@@ -137,9 +137,9 @@ The worst book_clk and tx_clk paths of every seed, before and after, are in the 
 |---|---|
 | Full-size closure at six levels | closed: all four seeds of the release run meet every clock, hold and crossing |
 | Routing time | router1 takes 4,345 to 8,142 s for a seed of the six-level card against 1,806 to 2,367 s at release 1.0, with the congestion in the engines' caches and record buses (known issue 2) |
-| LUT use | about 50,600 LUT equivalents against about 47,500, and 144 block RAMs against about 142 (known issue 3) |
+| LUT use | about 50,550 LUT equivalents against about 47,500, and 144 block RAMs against about 142 (known issue 3) |
 | Cache growth | above a tenth in LUT4, CCU2C and flip-flops after three attempts (known issue 4) |
-| Builder latency | within the budget in `latency_idle`, which now checks it; a change read after another change exceeds the budget's row by 11 to 23 cycles (known issue 21) |
+| Builder latency | within the budget in `latency_idle`, which now checks it; a next message in cycle 13 of the reporting one or a change read after another change exceeds the budget by 1 to 23 cycles (known issue 21) |
 | RGMII receive timing | built and simulated, the tap step and the insertion delay have no source (known issue 5) |
 | Design review | 46 rows; rows 23 (unscanned capture) and 43 (cache growth) are open, row 45 passes in part (routing time), and the rest pass |
 
