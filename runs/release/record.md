@@ -56,7 +56,7 @@ Seed 1 routed last, in 8,142 s, with about 12,000 arcs left for its final 2,000 
 
 Routing took 4,345 to 8,142 s a seed against 6,882 to 9,314 s in the run of 680a912. The netlists differ only in the IGMP senders, and the run of 680a912 shared the machine with more jobs (its coverage run took 6,121 s against 3,837 s here), so the two figures do not show what the change did to routing.
 
-Worst book_clk and tx_clk paths of each routed seed (`scripts/worst_paths.py`), against the run of 680a912 above, where tx_clk ended at an IGMP sender's write strobe on seeds 7 and 13:
+Worst book_clk and tx_clk paths of each routed seed (`scripts/worst_paths.py`), against the run of 680a912 below, where tx_clk ended at an IGMP sender's write strobe on seeds 7 and 13:
 
 ```
 seed 1 book_clk: 10.09 ns (99.10 MHz), logic 6.29 ns, routing 3.80 ns in 19 hops
