@@ -10,6 +10,7 @@ SEED ?= 1
 JOBS ?= 2
 CASE ?=
 FINDINGS ?= $(ROOT)/build/top_findings.md
+SWEEP ?= $(BUILD)/register_sweep.txt
 
 # RTL_DIR and OBJ can point at a copy, for a planted fault
 RTL_DIR ?= $(ROOT)/rtl
@@ -35,10 +36,10 @@ BIN := $(OBJ)/Vcard
 .PHONY: short full build coverage netlist netlist-smoke ram-modes xcheck clean
 
 short: $(BIN)
-	$(BIN) --short --seed $(SEED) --findings $(FINDINGS) $(CASE_ARG)
+	$(BIN) --short --seed $(SEED) --findings $(FINDINGS) --sweep $(SWEEP) $(CASE_ARG)
 
 full: $(BIN)
-	$(BIN) --full --seed $(SEED) --findings $(FINDINGS) $(CASE_ARG)
+	$(BIN) --full --seed $(SEED) --findings $(FINDINGS) --sweep $(SWEEP) $(CASE_ARG)
 
 build: $(BIN)
 

@@ -110,6 +110,7 @@ struct Options {
     std::string only;
     std::string findings;
     std::string coverage;
+    std::string sweep;
     bool list = false;
     int trace = -1;
     bool plant_reorder = false;

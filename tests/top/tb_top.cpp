@@ -2282,6 +2282,7 @@ void order_checker(Bench& bench, const Options&) {
 #include "case_eye_abort.h"
 #include "case_eye_live.h"
 #include "case_eye_reset.h"
+#include "case_register_sweep.h"
 
 const Case kCases[] = {
     {"smoke", false, smoke},
@@ -2320,11 +2321,12 @@ const Case kCases[] = {
     {"eye_scan_abort", false, eye_scan_abort},
     {"eye_scan_live", false, eye_scan_live},
     {"eye_scan_reset", true, eye_scan_reset},
+    {"register_sweep", false, register_sweep},
 };
 
 void usage() {
     std::printf("tb_top [--short | --full] [--seed N] [--case NAME] [--findings FILE] [--coverage FILE] [--trace ID] [--list]\n"
-                "       [--plant-reorder]\n");
+                "       [--plant-reorder] [--sweep FILE]\n");
 }
 
 }  // namespace
@@ -2346,6 +2348,7 @@ int main(int argc, char** argv) {
         else if (arg == "--case") options.only = value();
         else if (arg == "--findings") options.findings = value();
         else if (arg == "--coverage") options.coverage = value();
+        else if (arg == "--sweep") options.sweep = value();
         else if (arg == "--list") options.list = true;
         else if (arg == "--trace") options.trace = std::atoi(value().c_str());
         else if (arg == "--plant-reorder") options.plant_reorder = true;
