@@ -8,7 +8,8 @@ RTL := $(wildcard rtl/common/*.v rtl/engine/*.v rtl/feed/*.v rtl/output/*.v \
 
 .PHONY: ci lint docs xcheck pins model-test engine-short engine-full top-short top-full \
         synth pack coverage netlist-smoke faults bridge arbiter model load-study ooc pnr release clean \
-        check-selftest gray-proof arbiter-cycles faults-equiv engine-successor fifo interface-ports
+        check-selftest gray-proof arbiter-cycles faults-equiv engine-successor fifo interface-ports \
+        interface-registers
 
 # continuous integration
 ci:
@@ -29,6 +30,14 @@ xcheck:
 # port tables of the interface document against the elaborated card
 interface-ports: $(BUILD)/interface/hier.json
 	python3 scripts/check_interface_ports.py $(BUILD)/interface/hier.json
+
+# register tables of the interface document against a sweep of the card
+REGISTER_SWEEP := $(BUILD)/top_tb/register_sweep.txt
+
+interface-registers:
+	rm -f $(REGISTER_SWEEP)
+	$(MAKE) -C tests/top short CASE=register_sweep SWEEP=$(abspath $(REGISTER_SWEEP))
+	python3 scripts/check_interface_registers.py $(REGISTER_SWEEP)
 
 # Only the port lists are kept, so the cell libraries, processes, cells and
 # inner wires are deleted before the design is written.

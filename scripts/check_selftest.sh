@@ -79,5 +79,28 @@ expect_error "design without the output port" "no module output_port" \
 expect_error "missing design" "no elaborated design" \
     $ports build/interface/missing.json --document $cases/output_port.rst
 
+cases=tests/cases/interface_registers
+registers="python3 scripts/check_interface_registers.py --units output"
+expect pass "output port registers as documented" $registers $cases/sweep.txt --document $cases/output_port.rst
+expect_differences "wrong reset value" $cases/wrong_reset.expected \
+    $registers $cases/sweep.txt --document $cases/wrong_reset.rst
+expect_differences "wrong access" $cases/wrong_access.expected \
+    $registers $cases/sweep.txt --document $cases/wrong_access.rst
+expect_differences "register missing from the table" $cases/missing_register.expected \
+    $registers $cases/sweep.txt --document $cases/missing_register.rst
+expect_error "sweep without an address" "the sweep has no read of 1 documented address: 0x7445 DEST_IP" \
+    $registers $cases/sweep_missing.txt --document $cases/output_port.rst
+expect_error "sweep line without its data" "$cases/sweep_malformed.txt line 18 is not" \
+    $registers $cases/sweep_malformed.txt --document $cases/output_port.rst
+expect_error "missing sweep" "no sweep file" $registers $cases/missing.txt --document $cases/output_port.rst
+expect_error "register name across a column margin" "$cases/broken_table.rst does not parse" \
+    $registers $cases/sweep.txt --document $cases/broken_table.rst
+expect_error "unreadable reset value" "cannot read reset value of TTL 'sixty-four'" \
+    $registers $cases/sweep.txt --document $cases/bad_reset.rst
+expect_error "unknown index in the address map" "cannot read address expression '0x7400 + 0x40 p'" \
+    $registers $cases/sweep.txt --document $cases/bad_expression.rst
+expect_error "register table of no known unit" "register table under Spare port / Registers" \
+    $registers $cases/sweep.txt --document $cases/unknown_table.rst
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
