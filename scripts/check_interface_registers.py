@@ -9,6 +9,8 @@ import sys
 
 import docutils.nodes
 
+# keep the scripts folder free of a bytecode cache
+sys.dont_write_bytecode = True
 from check_interface_ports import CheckError, parse_document, section_path, table_rows
 
 # units of the address map, by the text of their Unit cell
