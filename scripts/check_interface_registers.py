@@ -459,20 +459,20 @@ def check(arguments):
             say(f"{summary}, match")
             passed += 1
 
-    # outside every range
+    # outside every unit, inside a domain range or not
     outside = [address for address in sorted(sweep) if address not in owner]
     if not outside:
-        raise CheckError("the sweep reads no address outside every range")
-    differences = [f"0x{address:04x}: outside every range, answers 0x{sweep[address][0]:02x} "
+        raise CheckError("the sweep reads no address outside every unit")
+    differences = [f"0x{address:04x}: outside every unit, answers 0x{sweep[address][0]:02x} "
                    f"with 0x{sweep[address][1]:08x}" for address in outside if sweep[address] != (NO_REGISTER, 0)]
     if differences:
         noun = "difference" if len(differences) == 1 else "differences"
-        say(f"outside every range: {len(outside)} reads, {len(differences)} {noun}")
+        say(f"outside every unit: {len(outside)} reads, {len(differences)} {noun}")
         for difference in differences:
             print(f"    {difference}")
         failed += 1
     else:
-        say(f"outside every range: {len(outside)} reads, match")
+        say(f"outside every unit: {len(outside)} reads, match")
         passed += 1
     return passed, failed
 
