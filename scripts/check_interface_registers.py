@@ -56,26 +56,28 @@ INDICES = {
 # the sweep runs after the power-up wait for the map clear and the engine
 # sweeps, with both PLL locks high, every clock running, no domain in reset,
 # every link up at 1000 Mb/s full duplex, no PHY interrupt, no feed traffic,
-# no host write after the power-up snapshot and one access at a time.
+# no host write after the power-up snapshot and one access at a time. A
+# field is named as in the register's status field table, or given by its
+# bits where the document has no such table, and ALL is a field of ones.
+ALL = -1
 LIVE = {
     ("global", "status"): (
-        [(0, 0, 1), (1, 1, 1), (13, 8, 0), (21, 16, 0x3F), (29, 24, 0)],
-        "locks, domain resets, running clocks and open accesses"),
-    ("global", "phy_int"): ([(5, 0, 0)], "PHY interrupt pins"),
-    ("time base", "time_low"): ([], "time base count"),
-    ("time base", "time_high"): ([], "time base count"),
-    ("time base", "now_low"): ([], "time base count"),
-    ("time base", "now_high"): ([], "time base count"),
+        {"tx_lock": 1, "book_lock": 1, "in_reset": 0, "clock_running": ALL, "busy": 0},
+        "follows the PLL locks, the domain resets, the clocks and the open accesses"),
+    ("global", "phy_int"): ({(5, 0): 0}, "follows the PHY interrupt pins"),
+    ("time base", "time_low"): ({}, "counts tx_clk cycles"),
+    ("time base", "time_high"): ({}, "counts tx_clk cycles"),
+    ("time base", "now_low"): ({}, "counts tx_clk cycles"),
+    ("time base", "now_high"): ({}, "counts tx_clk cycles"),
     ("feed receive", "STATUS"): (
-        [(0, 0, 1), (2, 1, 2), (3, 3, 1), (4, 4, 1)],
-        "in-band status of the PHY, whose reset value holds only before the first status"),
-    # Line up falls after line_timeout of silence, and the session fields
-    # depend on traffic, so only the links, the map clear, host writes and
-    # synchronization are pinned.
+        {(0, 0): 1, (2, 1): 2, (3, 3): 1, (4, 4): 1},
+        "follows the PHY's in-band status, so its reset value holds only before the first status"),
+    # Line up falls after line_timeout of silence and the session fields
+    # depend on traffic, so they are not pinned.
     ("arbiter", "status"): (
-        [(2, 2, 0), (3, 3, 1), (4, 4, 1), (6, 6, 0), (7, 7, 0)],
-        "line, link, clear and session state"),
-    ("engine counters", "ready"): ([(0, 0, 1)], "end of the engine's reset sweep"),
+        {"synchronized": 0, "link_a": 1, "link_b": 1, "host_pending": 0, "map_clearing": 0},
+        "follows the links, the line timeouts, the map clear, host writes and the sessions"),
+    ("engine counters", "ready"): ({(0, 0): 1}, "follows the engine's reset sweep"),
 }
 
 # Units without a table whose words the document's prose clears after
@@ -249,13 +251,31 @@ def read_rows(title, header, rows):
     return address_column, registers
 
 
+def read_fields(title, rows):
+    fields = {}
+    for cells in rows:
+        match = re.fullmatch(r"(\d+)(?::(\d+))?", cells[0].strip())
+        if not match or len(cells) < 2 or not cells[1].strip():
+            raise CheckError(f"{title}: cannot read status field row '{' | '.join(cells)}'")
+        high = int(match.group(1))
+        low = int(match.group(2)) if match.group(2) else high
+        fields[cells[1].strip()] = (high, low)
+    return fields
+
+
 def read_tables(tree):
     found = {}
+    fields = {}
     for table in tree.findall(docutils.nodes.table):
         header, rows = table_rows(table)
+        path = section_path(table)
+        if header[:2] in (["Bits", "Status field"], ["Bit", "Status field"]):
+            if path in fields:
+                raise CheckError(f"two status field tables under {' / '.join(path)}")
+            fields[path] = read_fields(" / ".join(path), rows)
+            continue
         if header[:1] not in (["Offset"], ["Address"]) or header[1:2] != ["Name"]:
             continue
-        path = section_path(table)
         first = rows[0][1].strip() if rows and len(rows[0]) > 1 else ""
         known = [entry for entry in TABLES if matches(path, entry[0]) and entry[1] == first]
         if not known:
@@ -269,9 +289,34 @@ def read_tables(tree):
         rules = [(status, label) for pattern, status, label in UNLISTED if re.search(pattern, section_text(table))]
         if len(rules) > 1:
             raise CheckError(f"{title} gives two rules for addresses it does not list")
-        found[unit] = {"title": title, "column": column, "registers": registers,
+        found[unit] = {"title": title, "path": path, "column": column, "registers": registers,
                        "unlisted": rules[0] if rules else None}
+    for unit in found.values():
+        unit["fields"] = fields.get(unit["path"], {})
     return found
+
+
+# Resolve the pinned fields of each live register to bits.
+def live_pins(tables, selected):
+    pins = {}
+    for (unit, name), (fields, _) in LIVE.items():
+        if unit not in selected:
+            continue
+        if not any(entry["name"] == name for entry in tables[unit]["registers"]):
+            raise CheckError(f"live register {name} of {MAP_UNITS[unit]} is not in its table")
+        resolved = []
+        for field, value in fields.items():
+            if isinstance(field, str):
+                if field not in tables[unit]["fields"]:
+                    raise CheckError(f"{tables[unit]['title']} has no status field {field}")
+                high, low = tables[unit]["fields"][field]
+            else:
+                high, low = field
+            width = (1 << (high - low + 1)) - 1
+            label = field_text(high, low) if not isinstance(field, str) else f"{field} ({field_text(high, low)})"
+            resolved.append((label, high, low, width if value == ALL else value))
+        pins[(unit, name)] = resolved
+    return pins
 
 
 def prose(tree, titles):
@@ -311,7 +356,10 @@ def documented_addresses(units, tables, selected):
             for word in range(entry["span"]):
                 name = entry["name"] if entry["span"] == 1 else f"{entry['name']} + {word}"
                 if table["column"] == "Offset":
-                    offset = parse_number(entry["where"], f"offset of {entry['name']}") + word
+                    offset = parse_number(entry["where"], f"offset of {entry['name']}")
+                    if offset is None:
+                        raise CheckError(f"{table['title']}: {entry['name']} has no offset")
+                    offset += word
                     places = [(label, first + offset, first, last) for _, first, last, label in instances]
                 else:
                     places = []
@@ -333,9 +381,6 @@ def documented_addresses(units, tables, selected):
                                            "reset": entry["reset_value"], "reset_text": entry["reset"]}
                     if entry["reset_value"] is None and unit in PROSE_RESET:
                         documented[address].update(reset=0, reset_text="0 (cleared after reset)")
-    for unit, name in LIVE:
-        if unit in selected and not any(entry["name"] == name for entry in tables[unit]["registers"]):
-            raise CheckError(f"live register {name} of {MAP_UNITS[unit]} is not in its table")
     return documented
 
 
@@ -367,18 +412,18 @@ def field_text(high, low):
     return f"bit {low}" if high == low else f"bits {high}:{low}"
 
 
-def compare_register(address, entry, answer):
+def compare_register(address, entry, answer, pins):
     status, data = answer
     where = f"0x{address:04x} {entry['name']} ({entry['label']})"
     if status != 0x00:
         return [f"{where}: status 0x{status:02x}, documented as a register"]
-    live = LIVE.get((entry["unit"], entry["name"]))
+    live = pins.get((entry["unit"], entry["name"]))
     if live is not None:
         differences = []
-        for high, low, value in live[0]:
+        for label, high, low, value in live:
             read = data >> low & ((1 << (high - low + 1)) - 1)
             if read != value:
-                differences.append(f"{where}: {field_text(high, low)} read 0x{read:x}, "
+                differences.append(f"{where}: {label} reads 0x{read:x}, "
                                    f"0x{value:x} under the sweep's conditions")
         return differences
     if entry["access"] == "WO":
@@ -403,6 +448,7 @@ def check(arguments):
     tables = read_tables(tree)
     say(f"{len(units)} units in the address map, {len(tables)} register tables in {len(files)} files")
     documented = documented_addresses(units, tables, selected)
+    pins = live_pins(tables, selected)
 
     say(f"reading {arguments.sweep}")
     sweep = read_sweep(arguments.sweep)
@@ -438,7 +484,7 @@ def check(arguments):
                 continue
             if address in documented:
                 registers += 1
-                differences += compare_register(address, documented[address], sweep[address])
+                differences += compare_register(address, documented[address], sweep[address], pins)
                 continue
             unlisted += 1
             status, data = sweep[address]

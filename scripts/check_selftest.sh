@@ -88,6 +88,9 @@ expect_differences "wrong access" $cases/wrong_access.expected \
     $registers $cases/sweep.txt --document $cases/wrong_access.rst
 expect_differences "register missing from the table" $cases/missing_register.expected \
     $registers $cases/sweep.txt --document $cases/missing_register.rst
+expect_differences "live status fields in each other's bits" $cases/swapped_status.expected \
+    python3 scripts/check_interface_registers.py --units global $cases/sweep_global.txt \
+    --document $cases/swapped_status.rst
 expect_error "sweep without an address" "the sweep has no read of 1 documented address: 0x7445 DEST_IP" \
     $registers $cases/sweep_missing.txt --document $cases/output_port.rst
 expect_error "sweep line without its data" "$cases/sweep_malformed.txt line 18 is not" \
