@@ -29,7 +29,7 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It lints every unit, parses the documents, compares the interface document's
-port tables with the RTL, checks the pin plan against the
+port tables with the RTL and its register tables with a register sweep of the card, checks the pin plan against the
 package tables, runs the model's unit tests, the engine testbench and the
 top-level testbench in their short forms, the engine's four-state successor
 test, the line arbiter's testbenches, the four-state check, the host
@@ -44,7 +44,7 @@ printed `790 passed, 0 failed` in 563 s.
 |---|---|---|
 | `make lint` | Verilator lint of each unit and of the card | yes |
 | `make pins` | pin plan against the Trellis package tables | yes |
-| `make check-selftest` | the constant-input flip-flop check and the interface port check on their hand-written good and bad cases | yes |
+| `make check-selftest` | the constant-input flip-flop check and the interface port and register checks on their hand-written good and bad cases | yes |
 | `make model-test` | model unit tests | yes |
 | `make engine-short`, `engine-full` | engine testbench against the model | short |
 | `make engine-successor` | four-state successor scan of the engine (Icarus) | yes |
@@ -60,6 +60,7 @@ printed `790 passed, 0 failed` in 563 s.
 | `make xcheck` | four-state check of the card's outputs after reset (Icarus) | yes |
 | `make docs` | parse every document | yes |
 | `make interface-ports` | the interface document's port tables (names, directions, widths) against the elaborated card's top level and six units | yes |
+| `make interface-registers` | the interface document's register tables (addresses, reset values, pinned live fields, answers to unlisted addresses) against a register sweep of the top-level testbench (case `register_sweep`) | yes |
 | `make coverage` | line coverage of the top-level testbench, 90% bar | no |
 | `make netlist-smoke` | block RAM model against Yosys's mapping, receive delay range, smoke case and timed receive capture on the synthesized card | no |
 | `make model` | Murphi models (Debian's `rumur`, which `make release` installs when it is missing) | no |
@@ -95,7 +96,7 @@ The commits after 96ab5b9 change the documents, run records, the top-level testb
 | Engine rate | 12 cycles per message, 7.4 M updates/s per channel | worst 91-message frame 1,092 of 1,107 cycles | 12 of 12 cases, 3.69 M messages bit-exact against the model, worst 91-message frame 1,092 of 1,107 cycles, no message above 12 cycles | engine testbench, full form |
 | Line rate on one instrument | 7.4 M updates/s | 7.394 M/s taken against 7.396 on the wire | 7.394 M/s taken against 7.396 on the wire, oldest record 12.44 us when sent | top-level `one_instrument_line_rate`, full form |
 | Latency, output idle | at most 1 us | 701.1 ns worst of 40 trials | 709.8 ns worst of 40 trials on both ports | top-level `latency_idle`, full form |
-| Top-level cases | all pass | 24 of 24 | 35 of 35 (seed 1); after the release, `eye_scan_reset` and the new checks pass in the short form (36 of 36) | top-level testbench, full form |
+| Top-level cases | all pass | 24 of 24 | 35 of 35 (seed 1); after the release, `eye_scan_reset`, `register_sweep` and the new checks pass in the short form (37 of 37) | top-level testbench, full form |
 | Clocks at full size | every clock on the committed seed and one other of three | all four seeds meet every clock | all four seeds meet every clock, book_clk 94.59 to 99.10 MHz, tx_clk 138.33 to 147.34 MHz | `make pnr`, table below |
 | Hold | met | 0.258 ns worst, all four seeds | 0.258 ns worst, all four seeds, skew allowance assumed | `scripts/hold_check.py` |
 | Crossings | every crossing listed, synchronized and bounded | longest 6.08 to 6.69 ns against 8 ns | longest 5.88 to 7.01 ns against 8 ns, usb_clk and book_clk 5.80 to 7.28 ns against 11.11 ns | `scripts/timing_summary.py`, `doc/clocks.rst` |
@@ -166,4 +167,4 @@ The worst book_clk and tx_clk paths of every seed, before and after, are in the 
 19. **Five-level builds.** A five-level build (`LEVELS=5`) is checked only by the short engine and top-level testbenches and the growth script. Release 1.0 is the five-level image.
 20. **tx_clk and the IGMP write strobes.** In the run of 680a912 each IGMP sender's write strobes were cleared through their local set/reset input by the address decode of its staged request, and the placer left two strobe flip-flops of a sender 30 to 44 columns from the port, so tx_clk's worst path on seed 7 was that decode (130.68 MHz) and seed 13 missed (123.33 MHz). Each sender now decodes its write enables from the registers of the staged access, with no strobe flip-flop, proven equivalent with Yosys. In the release run of 96ab5b9 tx_clk met on every seed at 138.33 to 147.34 MHz with its worst path inside output port 0. The margin now rests on paths inside output port 0 whose ends the placer put 35 to 41 rows apart.
 21. **Builder latency beyond the budget row.** Measured on the card, a change commits a one-record frame 20 book cycles after the engine's `changed_valid` with an idle engine and 29 with messages back to back, within the budget's 39 cycles from the take (*Specification*, *Latency*). A next message taken in cycle 13 of the reporting one, and a change read after another change of the same or another engine, took 1, 11 and 23 cycles more than the budget row (run record *Builder latency*), because the builder raises its next request only when the record before it is almost written, and a request that misses the engine's grant waits 12 cycles. The 1 us limit is still met: `latency_idle` saw only the 20- and 29-cycle cases (seeds 1 to 20, worst 713.2 ns, outside a release run), and it now fails a trial whose commit comes later than the budget allows (30 cycles after the report at six levels). The Icarus bench that measured the other cases is not in the repository.
-22. **Interface document checks.** `make interface-ports` compares every port table with the RTL, but the card module's ports are given as prose differences from `top` and were compared by hand once, and the register tables were compared with a register sweep once, outside the repository. No target keeps the register tables aligned.
+22. **Interface document checks.** `make interface-ports` compares every port table with the RTL, but the card module's ports are given as prose differences from `top` and were compared by hand once. `make interface-registers` compares every register table with a read sweep after power-up, so writes, ignored writes, field widths and the arbiter's counter table are not checked, and counters are seen only with no traffic. The engine counter registers have no documented value after configuration, where the sweep reads zero. The check covers the six-level card only.
