@@ -36,7 +36,7 @@ test, the line arbiter's testbenches, the four-state check, the host
 bridge's testbench, proof and planted faults, the Gray crossing proof, the
 frame FIFO reset testbench, synthesizes the whole card and packs it for the
 device, runs the card's planted faults, and runs the constant-input
-flip-flop check on its own good and bad cases. It ends with a line
+flip-flop check and the interface checks on their own good and bad cases. It ends with a line
 `N passed, N failed`; from a clean clone of commit 40e8b5c with an empty HOME it
 printed `790 passed, 0 failed` in 563 s.
 
