@@ -307,15 +307,15 @@ void link_return_burst(Bench& bench, const Options& options) {
     finish(bench);
 }
 
-// Exclude a line of channel 0 in the model at the same time as in the card.
-void set_exclude(Bench& bench, int line, bool exclude) {
-    bench.set(top::arbiter_register(0, 6 + unsigned(line)), exclude);
+// Exclude a line of a channel in the model at the same time as in the card.
+void set_exclude(Bench& bench, int line, bool exclude, unsigned channel = 0) {
+    bench.set(top::arbiter_register(channel, 6 + unsigned(line)), exclude);
     bench.reference().sync(uint64_t(bench.now_ns()));
-    bench.reference().arbiter(0).set_exclude(uint64_t(bench.now_ns()), line, exclude);
+    bench.reference().arbiter(channel).set_exclude(uint64_t(bench.now_ns()), line, exclude);
 }
 
-uint32_t read_exclude(Bench& bench, int line) {
-    return bench.get(top::arbiter_register(0, 6 + unsigned(line)));
+uint32_t read_exclude(Bench& bench, int line, unsigned channel = 0) {
+    return bench.get(top::arbiter_register(channel, 6 + unsigned(line)));
 }
 
 void line_exclude(Bench& bench, const Options& options) {

@@ -78,14 +78,15 @@ bool channel_clocks_good(Bench& bench, unsigned port, std::string* reason) {
     return true;
 }
 
-// Counters of both ports after a snapshot. An access that does not end
-// with status 0x00 aborts the scan.
-bool counts_or_abort(Bench& bench, PortCounts counts[2], std::string* reason) {
+// Counters of both ports of a channel after a snapshot, indexed by line. An
+// access that does not end with status 0x00 aborts the scan.
+bool counts_or_abort(Bench& bench, unsigned channel, PortCounts counts[2], std::string* reason) {
     if (bench.write(top::kRegSnapshot, 1) != top::kDone) {
         *reason = "snapshot write failed";
         return false;
     }
-    for (unsigned port = 0; port < 2; ++port) {
+    for (unsigned line = 0; line < 2; ++line) {
+        unsigned port = 2 * channel + line;
         std::vector<uint32_t> words;
         uint8_t status = bench.block_read(top::feed_register(port, 0x10), 3, &words);
         if (status != top::kDone || words.size() != 3) {
@@ -94,9 +95,9 @@ bool counts_or_abort(Bench& bench, PortCounts counts[2], std::string* reason) {
             *reason = text;
             return false;
         }
-        counts[port].good = words[0];
-        counts[port].fcs = words[1];
-        counts[port].length = words[2];
+        counts[line].good = words[0];
+        counts[line].fcs = words[1];
+        counts[line].length = words[2];
     }
     return true;
 }
@@ -117,6 +118,7 @@ ScanStep measure_or_abort(Bench& bench, unsigned port, unsigned tap, unsigned sw
                           Abort* abort) {
     std::string* reason = &abort->reason;
     const char* rule = "Feed port, Receive delay scan";
+    unsigned line = port & 1;
     unsigned other = port ^ 1;
     write_target(bench, port, swap << 8 | tap);
 
@@ -140,7 +142,8 @@ ScanStep measure_or_abort(Bench& bench, unsigned port, unsigned tap, unsigned sw
 
     // count until the other port has taken the dwell
     auto readable = [&](PortCounts counts[2]) {
-        if (!counts_or_abort(bench, counts, reason) || !channel_clocks_good(bench, port, reason)) return false;
+        if (!counts_or_abort(bench, port / 2, counts, reason) || !channel_clocks_good(bench, port, reason))
+            return false;
         abort->exclusion_lost = !exclusion_held(bench, port, reason);
         return !abort->exclusion_lost;
     };
@@ -150,11 +153,11 @@ ScanStep measure_or_abort(Bench& bench, unsigned port, unsigned tap, unsigned sw
     do {
         bench.run_ns(2000);
         if (!readable(now)) return kAborts;
-        bool other_clean = now[other].fcs == start[other].fcs && now[other].length == start[other].length;
+        bool other_clean = now[line ^ 1].fcs == start[line ^ 1].fcs && now[line ^ 1].length == start[line ^ 1].length;
         bench.expect(other_clean, rule, "port %u counted errors while it covered the scan of port %u", other, port);
         bench.expect(bench.now_ns() < limit_ns, rule, "port %u took fewer than %u frames in 100 ms", other, dwell);
         if (!other_clean || bench.now_ns() >= limit_ns) return kFails;
-    } while (now[other].good - start[other].good < dwell);
+    } while (now[line ^ 1].good - start[line ^ 1].good < dwell);
 
     // link latch, then judge
     if (fault.armed && fault.at_link_read && here) fault.inject(bench, port);
@@ -162,8 +165,8 @@ ScanStep measure_or_abort(Bench& bench, unsigned port, unsigned tap, unsigned sw
         *reason = "PHY register 1 shows a link loss";
         return kAborts;
     }
-    uint32_t good = now[port].good - start[port].good;
-    uint32_t errors = now[port].fcs - start[port].fcs + now[port].length - start[port].length;
+    uint32_t good = now[line].good - start[line].good;
+    uint32_t errors = now[line].fcs - start[line].fcs + now[line].length - start[line].length;
     if (good + errors < (dwell + 1) / 2) {
         *reason = "port took " + std::to_string(good + errors) + " frames";
         return kAborts;
@@ -214,8 +217,8 @@ bool restore_exclusion(Bench& bench, unsigned port, Abort* abort) {
         abort->restored_ns = bench.now_ns();
         abort->restores++;
         bench.reference().sync(uint64_t(bench.now_ns()));
-        bench.reference().arbiter(0).set_exclude(uint64_t(bench.now_ns()), int(port & 1), true);
-        bench.note("port %u: exclude_%c set again", port, port & 1 ? 'b' : 'a');
+        bench.reference().arbiter(port / 2).set_exclude(uint64_t(bench.now_ns()), int(port & 1), true);
+        bench.note("port %u: exclude_%c set again", port, line_name(port));
         return true;
     }
     return bench.expect(false, "Feed port, Scan abort", "port %u: exclude bit not set again within 2 ms", port);

@@ -9,24 +9,26 @@ struct PortCounts {
     uint32_t length = 0;
 };
 
-// FRAMES_GOOD, FCS_ERRORS and LENGTH_ERRORS of both ports of channel 0
-// after one snapshot
-bool read_port_counts(Bench& bench, PortCounts counts[2]) {
+// FRAMES_GOOD, FCS_ERRORS and LENGTH_ERRORS of both ports of a channel
+// after one snapshot, indexed by line
+bool read_port_counts(Bench& bench, unsigned channel, PortCounts counts[2]) {
     bench.set(top::kRegSnapshot, 1);
-    for (unsigned port = 0; port < 2; ++port) {
+    for (unsigned line = 0; line < 2; ++line) {
+        unsigned port = 2 * channel + line;
         std::vector<uint32_t> words;
         uint8_t status = bench.block_read(top::feed_register(port, 0x10), 3, &words);
         if (!bench.expect(status == top::kDone && words.size() == 3, "Feed port, Registers",
                           "port %u counter read ended with status 0x%02x", port, status))
             return false;
-        counts[port].good = words[0];
-        counts[port].fcs = words[1];
-        counts[port].length = words[2];
+        counts[line].good = words[0];
+        counts[line].fcs = words[1];
+        counts[line].length = words[2];
     }
     return true;
 }
 
-uint16_t exclude_register(unsigned port) { return top::arbiter_register(0, 6 + (port & 1)); }
+uint16_t exclude_register(unsigned port) { return top::arbiter_register(port / 2, 6 + (port & 1)); }
+char line_name(unsigned port) { return port & 1 ? 'b' : 'a'; }
 
 // The scanned line's exclude bit, read in every dwell. A book-domain reset
 // clears it, and so does nothing else but the host.
@@ -35,8 +37,8 @@ bool exclusion_held(Bench& bench, unsigned port, std::string* reason) {
     uint8_t status = bench.read(exclude_register(port), &bit);
     char text[80];
     if (status != top::kDone) std::snprintf(text, sizeof text, "exclude_%c read ended with status 0x%02x",
-                                            port & 1 ? 'b' : 'a', status);
-    else if (!(bit & 1)) std::snprintf(text, sizeof text, "exclude_%c reads 0", port & 1 ? 'b' : 'a');
+                                            line_name(port), status);
+    else if (!(bit & 1)) std::snprintf(text, sizeof text, "exclude_%c reads 0", line_name(port));
     else return true;
     *reason = text;
     return false;
@@ -46,8 +48,7 @@ bool exclusion_held(Bench& bench, unsigned port, std::string* reason) {
 // insertion delay. A register edge that takes the nibble of an even number
 // of edges later forms bytes with SWAP clear, an odd number with SWAP set.
 bool model_passes(Bench& bench, unsigned port, unsigned tap, unsigned swap) {
-    top::RgmiiTiming timing;
-    timing.insertion_ps = bench.driver(port).insertion_delay_ps();
+    const top::RgmiiTiming& timing = bench.driver(port).timing();
     int offset = 0;
     if (!timing.capture(bench.clock(top::kRx + port).half_period(), int(tap), &offset)) return false;
     return unsigned(offset & 1) == swap;
@@ -84,6 +85,7 @@ Run longest_run(const std::vector<unsigned>& taps, const std::vector<bool> pass[
 
 struct ScanResult {
     bool done = false;
+    bool readmitted = false;
     Run run;
     unsigned settings = 0;
 };
@@ -94,6 +96,8 @@ struct ScanResult {
 bool measure_setting(Bench& bench, unsigned port, unsigned tap, unsigned swap, unsigned dwell, bool* pass,
                      const std::function<void(unsigned, unsigned)>& at_setting = nullptr) {
     const char* rule = "Feed port, Receive delay scan";
+    unsigned channel = port / 2;
+    unsigned line = port & 1;
     unsigned other = port ^ 1;
     uint16_t address = top::feed_register(port, kRxDelay);
     bench.set(top::rx_target_register(port), swap << 8 | tap);
@@ -113,26 +117,26 @@ bool measure_setting(Bench& bench, unsigned port, unsigned tap, unsigned swap, u
     auto excluded = [&] {
         if (exclusion_held(bench, port, &reason)) return true;
         bench.expect(false, "Feed port, Scan abort", "port %u: %s in a dwell", port, reason.c_str());
-        set_exclude(bench, int(port), true);
+        set_exclude(bench, int(line), true, channel);
         return false;
     };
 
     PortCounts start[2], now[2];
-    if (!read_port_counts(bench, start) || !excluded()) return false;
+    if (!read_port_counts(bench, channel, start) || !excluded()) return false;
     double limit_ns = bench.now_ns() + 100e6;
     do {
         bench.run_ns(2000);
-        if (!read_port_counts(bench, now) || !excluded()) return false;
-        bool other_clean = now[other].fcs == start[other].fcs && now[other].length == start[other].length;
+        if (!read_port_counts(bench, channel, now) || !excluded()) return false;
+        bool other_clean = now[line ^ 1].fcs == start[line ^ 1].fcs && now[line ^ 1].length == start[line ^ 1].length;
         if (!bench.expect(other_clean, rule, "port %u counted errors while it covered the scan of port %u", other,
                           port))
             return false;
         if (!bench.expect(bench.now_ns() < limit_ns, rule, "port %u took fewer than %u frames in 100 ms", other,
                           dwell))
             return false;
-    } while (now[other].good - start[other].good < dwell);
-    *pass = now[port].fcs == start[port].fcs && now[port].length == start[port].length &&
-            now[port].good - start[port].good >= dwell / 2;
+    } while (now[line ^ 1].good - start[line ^ 1].good < dwell);
+    *pass = now[line].fcs == start[line].fcs && now[line].length == start[line].length &&
+            now[line].good - start[line].good >= dwell / 2;
     return true;
 }
 
@@ -142,38 +146,43 @@ struct ExclusionCounts {
     uint32_t taken = 0;
 };
 
-// Set or clear the scanned line's exclude bit with channel 0 quiet, so that
-// the port counters and the arbiter counters of one snapshot bracket the
-// exclusion exactly. Returns the bit as read back.
+// Set or clear the scanned line's exclude bit with its channel quiet, so
+// that the port counters and the arbiter counters of one snapshot bracket
+// the exclusion exactly. Returns the bit as read back.
 uint32_t exclude_quiet(Bench& bench, unsigned port, bool exclude, ExclusionCounts* counts) {
-    Traffic::Mode mode = bench.traffic(0).mode;
-    bench.traffic(0).mode = Traffic::kSilent;
-    bench.run_until([&] { return !bench.driver(0).queued() && !bench.driver(1).queued(); }, 100000);
+    unsigned channel = port / 2;
+    unsigned line = port & 1;
+    Traffic::Mode mode = bench.traffic(channel).mode;
+    bench.traffic(channel).mode = Traffic::kSilent;
+    bench.run_until([&] { return !bench.driver(2 * channel).queued() && !bench.driver(2 * channel + 1).queued(); },
+                    100000);
     bench.run_ns(3000);
-    read_port_counts(bench, counts->ports);
-    counts->taken = bench.arbiter_counters(0)[port];
-    counts->excluded = bench.get(top::arbiter_register(0, 0x21));
-    set_exclude(bench, int(port), exclude);
-    uint32_t readback = read_exclude(bench, int(port));
-    bench.traffic(0).mode = mode;
+    read_port_counts(bench, channel, counts->ports);
+    counts->taken = bench.arbiter_counters(channel)[line];
+    counts->excluded = bench.get(top::arbiter_register(channel, 0x21));
+    set_exclude(bench, int(line), exclude, channel);
+    uint32_t readback = read_exclude(bench, int(line), channel);
+    bench.traffic(channel).mode = mode;
     return readback;
 }
 
 // Put the kept target back and readmit the line only once it measures clean.
-void restore_target(Bench& bench, unsigned port, uint32_t kept, unsigned dwell) {
+// Returns whether the line was readmitted, with the counts at that moment.
+bool restore_target(Bench& bench, unsigned port, uint32_t kept, unsigned dwell, ExclusionCounts* counts) {
     bench.set(top::rx_target_register(port), kept);
     bool good = false;
     if (!measure_setting(bench, port, kept & 0x7f, kept >> 8 & 1, dwell, &good) || !good) {
         bench.note("port %u: kept target 0x%03x does not measure clean, line stays excluded", port, kept);
-        return;
+        return false;
     }
-    ExclusionCounts counts;
-    exclude_quiet(bench, port, false, &counts);
-    bench.note("port %u: kept target 0x%03x restored, line readmitted", port, kept);
+    uint32_t bit = exclude_quiet(bench, port, false, counts);
+    bench.note("port %u: kept target 0x%03x restored, line readmitted, exclude_%c reads %u", port, kept,
+               line_name(port), bit);
+    return bit == 0;
 }
 
 // The eye scan of one feed port, with its line excluded while the other line
-// of channel 0 carries the channel
+// of the channel carries the channel
 ScanResult scan_port(Bench& bench, unsigned port, unsigned step, unsigned dwell,
                      const std::function<void(unsigned, unsigned)>& at_setting = nullptr) {
     const char* rule = "Feed port, Receive delay scan";
@@ -185,12 +194,31 @@ ScanResult scan_port(Bench& bench, unsigned port, unsigned step, unsigned dwell,
     // exclude the scanned line
     ExclusionCounts before;
     uint32_t bit = exclude_quiet(bench, port, true, &before);
-    bench.note("port %u: exclude_%c reads %u", port, port == 0 ? 'a' : 'b', bit);
+    bench.note("port %u: exclude_%c reads %u", port, line_name(port), bit);
     if (!bench.expect(bit == 1, "Line arbitration, Line exclusion", "exclude_%c reads back %u, the scan must not run",
-                      port == 0 ? 'a' : 'b', bit)) {
-        set_exclude(bench, int(port), false);
+                      line_name(port), bit)) {
+        set_exclude(bench, int(port & 1), false, port / 2);
         return result;
     }
+
+    // Every good frame of the line while it was excluded must be counted as
+    // excluded and none taken.
+    auto account = [&](const ExclusionCounts& after) {
+        uint32_t good_frames = after.ports[port & 1].good - before.ports[port & 1].good;
+        uint32_t excluded = after.excluded - before.excluded;
+        bench.note("port %u excluded: %u good frames, excluded +%u, taken +%u", port, good_frames, excluded,
+                   after.taken - before.taken);
+        bench.expect(excluded == good_frames, "Line arbiter, Counters",
+                     "excluded rose by %u for %u good frames of port %u", excluded, good_frames, port);
+        bench.expect(after.taken == before.taken, "Line arbiter, Counters", "taken rose by %u on the excluded line",
+                     after.taken - before.taken);
+    };
+    auto give_up = [&] {
+        ExclusionCounts after;
+        result.readmitted = restore_target(bench, port, kept, dwell, &after);
+        if (result.readmitted) account(after);
+        return result;
+    };
 
     // measure every setting
     std::vector<unsigned> taps;
@@ -200,10 +228,7 @@ ScanResult scan_port(Bench& bench, unsigned port, unsigned step, unsigned dwell,
     for (unsigned swap = 0; swap < 2; ++swap) {
         for (unsigned tap : taps) {
             bool good = false;
-            if (!measure_setting(bench, port, tap, swap, dwell, &good, at_setting)) {
-                restore_target(bench, port, kept, dwell);
-                return result;
-            }
+            if (!measure_setting(bench, port, tap, swap, dwell, &good, at_setting)) return give_up();
             result.settings++;
             pass[swap].push_back(good);
             if (good != model_passes(bench, port, tap, swap) && disagree++ < 4)
@@ -218,38 +243,30 @@ ScanResult scan_port(Bench& bench, unsigned port, unsigned step, unsigned dwell,
 
     // take the middle of the longest run
     result.run = longest_run(taps, pass, step);
-    if (!bench.expect(result.run.taps() >= 12, rule, "port %u: longest run holds %u taps", port, result.run.taps())) {
-        restore_target(bench, port, kept, dwell);
-        return result;
+    if (result.run.taps() < 12) {
+        bench.note("port %u: longest run holds %u taps, the scan fails", port, result.run.taps());
+        return give_up();
     }
     unsigned middle = result.run.middle();
     bench.note("port %u: run of SWAP %u from tap %d to %d, setting tap %u", port, result.run.swap, result.run.first,
                result.run.last, middle);
     bool good = false;
-    if (!measure_setting(bench, port, middle, result.run.swap, dwell, &good)) {
-        restore_target(bench, port, kept, dwell);
-        return result;
-    }
-    if (!bench.expect(good, rule, "port %u fails at the middle of its run, tap %u SWAP %u", port, middle,
-                      result.run.swap)) {
-        restore_target(bench, port, kept, dwell);
-        return result;
-    }
     bench.expect(disagree == 0, rule, "port %u: %u settings differ from the capture timing", port, disagree);
+    if (!measure_setting(bench, port, middle, result.run.swap, dwell, &good)) return give_up();
+    if (!good) {
+        bench.note("port %u fails at the middle of its run, tap %u SWAP %u, the scan fails", port, middle,
+                   result.run.swap);
+        return give_up();
+    }
 
     // readmit the line and account for its packets
     ExclusionCounts after;
     bit = exclude_quiet(bench, port, false, &after);
-    uint32_t good_frames = after.ports[port].good - before.ports[port].good;
-    uint32_t excluded = after.excluded - before.excluded;
-    bench.note("port %u excluded: %u good frames, excluded +%u, taken +%u, exclude bit now %u", port, good_frames,
-               excluded, after.taken - before.taken, bit);
+    bench.note("port %u: exclude_%c now reads %u", port, line_name(port), bit);
     bench.expect(bit == 0, "Line arbitration, Line exclusion", "exclude bit of port %u does not clear", port);
-    bench.expect(excluded == good_frames, "Line arbiter, Counters",
-                 "excluded rose by %u for %u good frames of port %u", excluded, good_frames, port);
-    bench.expect(after.taken == before.taken, "Line arbiter, Counters", "taken rose by %u on the excluded line",
-                 after.taken - before.taken);
+    account(after);
     result.done = true;
+    result.readmitted = bit == 0;
     return result;
 }
 
@@ -263,36 +280,38 @@ Run expected_run(Bench& bench, unsigned port, unsigned step) {
     return longest_run(taps, pass, step);
 }
 
-// Channel 0 goes quiet, so that the counters and the frames sent can be
+// The channel goes quiet, so that the counters and the frames sent can be
 // compared with no frame on the wire.
-bool quiet_counts(Bench& bench, PortCounts counts[2]) {
-    Traffic::Mode mode = bench.traffic(0).mode;
-    bench.traffic(0).mode = Traffic::kSilent;
-    bench.run_until([&] { return !bench.driver(0).queued() && !bench.driver(1).queued(); }, 100000);
+bool quiet_counts(Bench& bench, unsigned channel, PortCounts counts[2]) {
+    Traffic::Mode mode = bench.traffic(channel).mode;
+    bench.traffic(channel).mode = Traffic::kSilent;
+    bench.run_until([&] { return !bench.driver(2 * channel).queued() && !bench.driver(2 * channel + 1).queued(); },
+                    100000);
     bench.run_ns(3000);
-    bool read = read_port_counts(bench, counts);
-    bench.traffic(0).mode = mode;
+    bool read = read_port_counts(bench, channel, counts);
+    bench.traffic(channel).mode = mode;
     return read;
 }
 
-// Both ports take every frame sent, with no error, for a while.
-void expect_clean(Bench& bench, double traffic_time_ns, const char* when) {
+// Both ports of the channel take every frame sent, with no error, for a while.
+void expect_clean(Bench& bench, double traffic_time_ns, const char* when, unsigned channel = 0) {
     const char* rule = "Feed port, Receive delay scan";
     PortCounts before[2], after[2];
-    if (!quiet_counts(bench, before)) return;
-    uint64_t sent[2] = {bench.good_frames_delivered(0), bench.good_frames_delivered(1)};
+    if (!quiet_counts(bench, channel, before)) return;
+    uint64_t sent[2] = {bench.good_frames_delivered(2 * channel), bench.good_frames_delivered(2 * channel + 1)};
     bench.run_ns(traffic_time_ns);
-    if (!quiet_counts(bench, after)) return;
-    for (unsigned port = 0; port < 2; ++port) {
-        uint64_t frames = bench.good_frames_delivered(port) - sent[port];
-        bench.note("%s: port %u took %u of %llu frames, FCS_ERRORS +%u, LENGTH_ERRORS +%u", when, port,
-                   after[port].good - before[port].good, (unsigned long long)frames, after[port].fcs - before[port].fcs,
-                   after[port].length - before[port].length);
-        bench.expect(after[port].fcs == before[port].fcs && after[port].length == before[port].length, rule,
-                     "%s: port %u counted %u FCS and %u length errors", when, port, after[port].fcs - before[port].fcs,
-                     after[port].length - before[port].length);
-        bench.expect(after[port].good - before[port].good == frames && frames > 0, rule,
-                     "%s: port %u took %u of %llu frames", when, port, after[port].good - before[port].good,
+    if (!quiet_counts(bench, channel, after)) return;
+    for (unsigned line = 0; line < 2; ++line) {
+        unsigned port = 2 * channel + line;
+        uint64_t frames = bench.good_frames_delivered(port) - sent[line];
+        uint32_t good = after[line].good - before[line].good;
+        uint32_t fcs = after[line].fcs - before[line].fcs;
+        uint32_t length = after[line].length - before[line].length;
+        bench.note("%s: port %u took %u of %llu frames, FCS_ERRORS +%u, LENGTH_ERRORS +%u", when, port, good,
+                   (unsigned long long)frames, fcs, length);
+        bench.expect(fcs == 0 && length == 0, rule, "%s: port %u counted %u FCS and %u length errors", when, port, fcs,
+                     length);
+        bench.expect(good == frames && frames > 0, rule, "%s: port %u took %u of %llu frames", when, port, good,
                      (unsigned long long)frames);
     }
 }
@@ -302,17 +321,18 @@ void try_fixed_tap(Bench& bench, unsigned port, bool inside) {
     const char* rule = "External interface timing, RGMII receive";
     bench.set(top::rx_target_register(port), kFixedTap);
     bench.run_ns(25000);
+    unsigned line = port & 1;
     PortCounts before[2], after[2];
-    if (!quiet_counts(bench, before)) return;
+    if (!quiet_counts(bench, port / 2, before)) return;
     uint64_t sent = bench.good_frames_delivered(port);
     bench.run_ns(100000);
-    if (!quiet_counts(bench, after)) return;
-    uint32_t errors = after[port].fcs - before[port].fcs + after[port].length - before[port].length;
-    uint32_t good = after[port].good - before[port].good;
+    if (!quiet_counts(bench, port / 2, after)) return;
+    uint32_t errors = after[line].fcs - before[line].fcs + after[line].length - before[line].length;
+    uint32_t good = after[line].good - before[line].good;
     uint64_t frames = bench.good_frames_delivered(port) - sent;
     bench.note("port %u at fixed tap %u, insertion delay %.0f ps: %u of %llu frames good, %u FCS and %u length errors",
                port, kFixedTap, bench.driver(port).insertion_delay_ps(), good, (unsigned long long)frames,
-               after[port].fcs - before[port].fcs, after[port].length - before[port].length);
+               after[line].fcs - before[line].fcs, after[line].length - before[line].length);
     if (inside) {
         bench.expect(errors == 0 && good == frames, rule, "port %u at tap %u: %u errors, %u of %llu frames inside the "
                      "window", port, kFixedTap, errors, good, (unsigned long long)frames);

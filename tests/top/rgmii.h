@@ -123,6 +123,11 @@ public:
     }
     double insertion_delay_ps() const { return timing_.insertion_ps; }
 
+    // Narrow the valid window of the data around each RXC edge in RGMII-ID
+    // mode, for a PHY or a trace with more skew than its data sheet gives.
+    void set_valid_window_ps(double ps) { timing_.centred_valid_ps = ps / 2; }
+    const RgmiiTiming& timing() const { return timing_; }
+
     // tap of a pin's delay cell as the card reports it, pin 4 is RX_CTL
     int cell_tap(unsigned pin) const {
         const DelayTaps& taps = delay_taps();
