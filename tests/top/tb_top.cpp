@@ -2282,6 +2282,7 @@ void order_checker(Bench& bench, const Options&) {
 #include "case_eye_abort.h"
 #include "case_eye_live.h"
 #include "case_eye_reset.h"
+#include "case_eye_channel.h"
 #include "case_register_sweep.h"
 
 const Case kCases[] = {
@@ -2321,6 +2322,8 @@ const Case kCases[] = {
     {"eye_scan_abort", false, eye_scan_abort},
     {"eye_scan_live", false, eye_scan_live},
     {"eye_scan_reset", true, eye_scan_reset},
+    {"eye_scan_channel1", false, eye_scan_channel1},
+    {"eye_scan_failed", false, eye_scan_failed},
     {"register_sweep", false, register_sweep},
 };
 
