@@ -4,15 +4,6 @@ constexpr double kHoldOffNs = 200000;
 
 enum ScanStep { kPasses, kFails, kAborts };
 
-// Why a scan attempt aborted. A lost exclusion means a book-domain reset,
-// which the recovery must answer before anything else.
-struct Abort {
-    std::string reason;
-    bool exclusion_lost = false;
-    double restored_ns = -1;
-    unsigned restores = 0;
-};
-
 // A fault put on the scanned port once its cells reach one setting. The
 // PHY of feed port n answers at address n on the left MDIO bus.
 struct ScanFault {
@@ -199,29 +190,6 @@ ScanStep scan_with_abort(Bench& bench, unsigned port, unsigned step, unsigned dw
     ScanStep result = measure_or_abort(bench, port, middle, run->swap, dwell, fault, abort);
     if (result == kAborts) bench.note("port %u: final measurement aborted, %s", port, abort->reason.c_str());
     return result;
-}
-
-// Set the scanned line's exclude bit again once the book domain is out of
-// reset with its handshake idle, until it reads back set.
-bool restore_exclusion(Bench& bench, unsigned port, Abort* abort) {
-    double limit_ns = bench.now_ns() + 2e6;
-    while (bench.now_ns() < limit_ns) {
-        uint32_t status = 0;
-        if (bench.read(top::kRegStatus, &status) != top::kDone || (status >> 13 & 1) || (status >> 29 & 1)) {
-            bench.run_ns(1000);
-            continue;
-        }
-        bench.write(exclude_register(port), 1);
-        std::string reason;
-        if (!exclusion_held(bench, port, &reason)) continue;
-        abort->restored_ns = bench.now_ns();
-        abort->restores++;
-        bench.reference().sync(uint64_t(bench.now_ns()));
-        bench.reference().arbiter(port / 2).set_exclude(uint64_t(bench.now_ns()), int(port & 1), true);
-        bench.note("port %u: exclude_%c set again", port, line_name(port));
-        return true;
-    }
-    return bench.expect(false, "Feed port, Scan abort", "port %u: exclude bit not set again within 2 ms", port);
 }
 
 // After an abort, write the kept target back and wait until the link has

@@ -21,6 +21,102 @@ void start_channel1(Bench& bench, const Options& options) {
     bench.expect(wait_rebuilt(bench, 1, 4000000), "Snapshot cycle", "snapshot cycles did not complete");
 }
 
+// Scan line B of channel 1 again through a 10 us book-domain reset in a
+// dwell. The routine must set the bit again before the map clear ends,
+// write the kept target back, configure the book domain again and readmit
+// the line once the kept target measures clean, with no packet of line B
+// taken in between.
+void scan_line_b_through_book_reset(Bench& bench, const Options& options) {
+    const char* rule = "Feed port, Scan abort";
+    const unsigned port = 3;
+    unsigned step = options.full ? 1 : 8;
+    unsigned dwell = options.full ? 32 : 8;
+    uint32_t kept = bench.get(top::rx_target_register(port)) & 0x17f;
+    Run eye = expected_run(bench, port, step);
+    unsigned reset_tap = unsigned(eye.first + int(eye.middle())) / 2 / step * step;
+    bench.set_model_blind(port, true);
+
+    // The bench stops channel 0 at the reset and follows it with its model.
+    ResetPulse pulse;
+    pulse.on_assert = [&] {
+        bench.set_cut_frames_allowed(true);
+        for (unsigned each = 0; each < 4; ++each) {
+            bench.set_model_blind(each, true);
+            bench.set_counts_exact(each, false);
+        }
+        bench.traffic(0).mode = Traffic::kSilent;
+        bench.book_was_reset();
+    };
+    bool armed = false;
+    auto at_setting = [&](unsigned tap, unsigned swap) {
+        if (armed || tap != reset_tap || swap != eye.swap) return;
+        armed = true;
+        bench.note("book-domain reset to follow in the dwell of SWAP %u tap %u", swap, tap);
+        pulse.arm(bench, 5, -1, kPulseDelayNs);
+    };
+
+    // The host's configuration, with the feed quiet so that the bench's
+    // model restarts in step with the card
+    unsigned configured = 0;
+    auto configure = [&] {
+        configured++;
+        bench.note("configuring the book domain again");
+        bench.traffic(1).mode = Traffic::kSilent;
+        bench.run_until([&] { return !bench.driver(2).queued() && !bench.driver(3).queued(); }, 100000);
+        bench.run_ns(5000);
+        bool clear_done = bench.run_until_registers([&] {
+            uint32_t status0 = 0, status1 = 0;
+            if (bench.read(top::arbiter_register(0, 3), &status0) != top::kDone) return false;
+            if (bench.read(top::arbiter_register(1, 3), &status1) != top::kDone) return false;
+            return !(status0 & top::kMapClearing) && !(status1 & top::kMapClearing);
+        });
+        bench.expect(clear_done, "Line arbiter, Instrument map", "map clear did not finish");
+        bench.book_was_reset();
+        bench.reference().sync(uint64_t(bench.now_ns()));
+        bench.reference().arbiter(1).set_exclude(uint64_t(bench.now_ns()), 1, true);
+        bench.set_cut_frames_allowed(false);
+        bench.map_all();
+        bench.subscribe_all();
+        for (unsigned each = 0; each < 4; ++each)
+            if (each != port) bench.set_model_blind(each, false);
+        run_traffic(bench, 1, 2000, 8);
+        no_faults(bench, 1);
+        bench.traffic(1).stall = 0;
+        run_traffic(bench, 0, 8000, 8);
+    };
+
+    // scan until the reset stops it
+    bench.note("port %u: scan with a book-domain reset at SWAP %u tap %u, kept target 0x%03x", port, eye.swap,
+               reset_tap, kept);
+    ScanResult result = scan_port(bench, port, step, dwell, at_setting, configure);
+    check_pulse(bench, pulse, "book-domain reset");
+    const double map_clear_ns = 4096 / 0.090;
+    double restore_after_ns = result.abort.restored_ns - pulse.released_ns;
+    bench.note("port %u: scan %s on '%s', exclude_b set again %.2f us after the release, configured %u times, line "
+               "%s with taken_b %u since the reset", port, result.done ? "done" : "stopped",
+               result.abort.reason.c_str(), restore_after_ns / 1000, configured,
+               result.readmitted ? "readmitted" : "still excluded", result.readmitted_at.taken);
+    bench.expect(pulse.asserted_ns >= 0 && !result.done && result.abort.exclusion_lost, rule,
+                 "port %u: scan %s on '%s' with a book-domain reset in a dwell", port,
+                 result.done ? "passed" : "stopped", result.abort.reason.c_str());
+    bench.expect(result.abort.restores == 1 && result.abort.restored_ns >= 0 && restore_after_ns < map_clear_ns, rule,
+                 "exclude_b set again %u times, %.2f us after the release, the map clear ends %.2f us after it",
+                 result.abort.restores, restore_after_ns / 1000, map_clear_ns / 1000);
+    bench.expect(configured == 1, rule, "book domain configured %u times after one reset", configured);
+    bench.expect(result.readmitted && result.readmitted_at.taken == 0, rule,
+                 "port %u %s at its kept target, taken_b %u since the reset", port,
+                 result.readmitted ? "readmitted" : "not readmitted", result.readmitted_at.taken);
+    expect_delay(bench, port, kept, "after the scan with a book-domain reset");
+    uint32_t bit = read_exclude(bench, 1, 1);
+    bench.expect(bit == 0, "Line arbitration, Line exclusion", "exclude_b of channel 1 reads %u after the scan", bit);
+
+    // both channels rebuilt and line B clean
+    bench.set_model_blind(port, false);
+    bench.expect(wait_rebuilt(bench, 0, 4000000) && wait_rebuilt(bench, 1, 4000000), "Snapshot cycle",
+                 "snapshot cycles did not complete after the book-domain reset");
+    expect_clean(bench, traffic_ns(options, 100000, 400000), "after the book-domain reset", 1);
+}
+
 void eye_scan_channel1(Bench& bench, const Options& options) {
     const char* rule = "Feed port, Receive delay scan";
     unsigned step = options.full ? 1 : 8;
@@ -86,7 +182,11 @@ void eye_scan_channel1(Bench& bench, const Options& options) {
     bench.note("channel 1 through the scans: %u gaps, %u stale records", gaps, stale_records);
     bench.expect(gaps == 0 && stale_records == 0, rule, "%u gaps and %u stale records of channel 1 during the scans",
                  gaps, stale_records);
+
+    scan_line_b_through_book_reset(bench, options);
     finish(bench);
+    expect_rebuilt(bench, 0, "Snapshot cycle");
+    expect_rebuilt(bench, 1, "Snapshot cycle");
 }
 
 // Scans of channel 1 that fail. Line A's eye is narrower than a run of 12

@@ -44,6 +44,38 @@ bool exclusion_held(Bench& bench, unsigned port, std::string* reason) {
     return false;
 }
 
+// Why a scan attempt aborted. A lost exclusion means a book-domain reset,
+// which the recovery must answer before anything else.
+struct Abort {
+    std::string reason;
+    bool exclusion_lost = false;
+    double restored_ns = -1;
+    unsigned restores = 0;
+};
+
+// Set the scanned line's exclude bit again once the book domain is out of
+// reset with its handshake idle, until it reads back set.
+bool restore_exclusion(Bench& bench, unsigned port, Abort* abort) {
+    double limit_ns = bench.now_ns() + 2e6;
+    while (bench.now_ns() < limit_ns) {
+        uint32_t status = 0;
+        if (bench.read(top::kRegStatus, &status) != top::kDone || (status >> 13 & 1) || (status >> 29 & 1)) {
+            bench.run_ns(1000);
+            continue;
+        }
+        bench.write(exclude_register(port), 1);
+        std::string reason;
+        if (!exclusion_held(bench, port, &reason)) continue;
+        abort->restored_ns = bench.now_ns();
+        abort->restores++;
+        bench.reference().sync(uint64_t(bench.now_ns()));
+        bench.reference().arbiter(port / 2).set_exclude(uint64_t(bench.now_ns()), int(port & 1), true);
+        bench.note("port %u: exclude_%c set again", port, line_name(port));
+        return true;
+    }
+    return bench.expect(false, "Feed port, Scan abort", "port %u: exclude bit not set again within 2 ms", port);
+}
+
 // Settings that the bench's capture timing passes, for a port's RXC
 // insertion delay. A register edge that takes the nibble of an even number
 // of edges later forms bytes with SWAP clear, an odd number with SWAP set.
@@ -83,18 +115,26 @@ Run longest_run(const std::vector<unsigned>& taps, const std::vector<bool> pass[
     return best;
 }
 
+struct ExclusionCounts {
+    PortCounts ports[2];
+    uint32_t excluded = 0;
+    uint32_t taken = 0;
+};
+
 struct ScanResult {
     bool done = false;
     bool readmitted = false;
     Run run;
     unsigned settings = 0;
+    Abort abort;
+    ExclusionCounts readmitted_at;
 };
 
 // Measure one setting as the host does: move the cells, let a frame
 // captured while they moved end, and count frames of both ports until the
 // other port has taken dwell good frames. Returns false if the scan must stop.
 bool measure_setting(Bench& bench, unsigned port, unsigned tap, unsigned swap, unsigned dwell, bool* pass,
-                     const std::function<void(unsigned, unsigned)>& at_setting = nullptr) {
+                     Abort* abort, const std::function<void(unsigned, unsigned)>& at_setting = nullptr) {
     const char* rule = "Feed port, Receive delay scan";
     unsigned channel = port / 2;
     unsigned line = port & 1;
@@ -111,13 +151,13 @@ bool measure_setting(Bench& bench, unsigned port, unsigned tap, unsigned swap, u
     bench.run_ns(25000);
     if (at_setting) at_setting(tap, swap);
 
-    // Stop on a lost exclusion, and set the bit again at once before the
-    // caller restores the target.
-    std::string reason;
+    // Stop on a lost exclusion, and set the bit again before the caller
+    // restores the target.
     auto excluded = [&] {
-        if (exclusion_held(bench, port, &reason)) return true;
-        bench.expect(false, "Feed port, Scan abort", "port %u: %s in a dwell", port, reason.c_str());
-        set_exclude(bench, int(line), true, channel);
+        if (exclusion_held(bench, port, &abort->reason)) return true;
+        bench.note("port %u: %s in a dwell", port, abort->reason.c_str());
+        abort->exclusion_lost = true;
+        restore_exclusion(bench, port, abort);
         return false;
     };
 
@@ -140,12 +180,6 @@ bool measure_setting(Bench& bench, unsigned port, unsigned tap, unsigned swap, u
     return true;
 }
 
-struct ExclusionCounts {
-    PortCounts ports[2];
-    uint32_t excluded = 0;
-    uint32_t taken = 0;
-};
-
 // Set or clear the scanned line's exclude bit with its channel quiet, so
 // that the port counters and the arbiter counters of one snapshot bracket
 // the exclusion exactly. Returns the bit as read back.
@@ -166,12 +200,25 @@ uint32_t exclude_quiet(Bench& bench, unsigned port, bool exclude, ExclusionCount
     return readback;
 }
 
+// After the bit is set again on a lost exclusion, write the kept target
+// back and configure the book domain again before anything else.
+void answer_book_reset(Bench& bench, unsigned port, uint32_t kept, const std::function<void()>& configure) {
+    bench.set(top::rx_target_register(port), kept);
+    if (bench.expect(bool(configure), "Feed port, Scan abort",
+                     "port %u: the book domain was reset and the scan has no way to configure it again", port))
+        configure();
+}
+
 // Put the kept target back and readmit the line only once it measures clean.
 // Returns whether the line was readmitted, with the counts at that moment.
-bool restore_target(Bench& bench, unsigned port, uint32_t kept, unsigned dwell, ExclusionCounts* counts) {
+bool restore_target(Bench& bench, unsigned port, uint32_t kept, unsigned dwell, ExclusionCounts* counts,
+                    const std::function<void()>& configure = nullptr) {
     bench.set(top::rx_target_register(port), kept);
     bool good = false;
-    if (!measure_setting(bench, port, kept & 0x7f, kept >> 8 & 1, dwell, &good) || !good) {
+    Abort abort;
+    bool measured = measure_setting(bench, port, kept & 0x7f, kept >> 8 & 1, dwell, &good, &abort);
+    if (abort.exclusion_lost) answer_book_reset(bench, port, kept, configure);
+    if (!measured || !good) {
         bench.note("port %u: kept target 0x%03x does not measure clean, line stays excluded", port, kept);
         return false;
     }
@@ -184,7 +231,8 @@ bool restore_target(Bench& bench, unsigned port, uint32_t kept, unsigned dwell, 
 // The eye scan of one feed port, with its line excluded while the other line
 // of the channel carries the channel
 ScanResult scan_port(Bench& bench, unsigned port, unsigned step, unsigned dwell,
-                     const std::function<void(unsigned, unsigned)>& at_setting = nullptr) {
+                     const std::function<void(unsigned, unsigned)>& at_setting = nullptr,
+                     const std::function<void()>& configure = nullptr) {
     const char* rule = "Feed port, Receive delay scan";
     ScanResult result;
     uint16_t address = top::feed_register(port, kRxDelay);
@@ -213,10 +261,12 @@ ScanResult scan_port(Bench& bench, unsigned port, unsigned step, unsigned dwell,
         bench.expect(after.taken == before.taken, "Line arbiter, Counters", "taken rose by %u on the excluded line",
                      after.taken - before.taken);
     };
+
+    // Account for the line only if no book-domain reset cleared its counters.
     auto give_up = [&] {
-        ExclusionCounts after;
-        result.readmitted = restore_target(bench, port, kept, dwell, &after);
-        if (result.readmitted) account(after);
+        if (result.abort.exclusion_lost) answer_book_reset(bench, port, kept, configure);
+        result.readmitted = restore_target(bench, port, kept, dwell, &result.readmitted_at, configure);
+        if (result.readmitted && !result.abort.exclusion_lost) account(result.readmitted_at);
         return result;
     };
 
@@ -228,7 +278,7 @@ ScanResult scan_port(Bench& bench, unsigned port, unsigned step, unsigned dwell,
     for (unsigned swap = 0; swap < 2; ++swap) {
         for (unsigned tap : taps) {
             bool good = false;
-            if (!measure_setting(bench, port, tap, swap, dwell, &good, at_setting)) return give_up();
+            if (!measure_setting(bench, port, tap, swap, dwell, &good, &result.abort, at_setting)) return give_up();
             result.settings++;
             pass[swap].push_back(good);
             if (good != model_passes(bench, port, tap, swap) && disagree++ < 4)
@@ -252,7 +302,7 @@ ScanResult scan_port(Bench& bench, unsigned port, unsigned step, unsigned dwell,
                result.run.last, middle);
     bool good = false;
     bench.expect(disagree == 0, rule, "port %u: %u settings differ from the capture timing", port, disagree);
-    if (!measure_setting(bench, port, middle, result.run.swap, dwell, &good)) return give_up();
+    if (!measure_setting(bench, port, middle, result.run.swap, dwell, &good, &result.abort)) return give_up();
     if (!good) {
         bench.note("port %u fails at the middle of its run, tap %u SWAP %u, the scan fails", port, middle,
                    result.run.swap);
@@ -260,11 +310,10 @@ ScanResult scan_port(Bench& bench, unsigned port, unsigned step, unsigned dwell,
     }
 
     // readmit the line and account for its packets
-    ExclusionCounts after;
-    bit = exclude_quiet(bench, port, false, &after);
+    bit = exclude_quiet(bench, port, false, &result.readmitted_at);
     bench.note("port %u: exclude_%c now reads %u", port, line_name(port), bit);
     bench.expect(bit == 0, "Line arbitration, Line exclusion", "exclude bit of port %u does not clear", port);
-    account(after);
+    account(result.readmitted_at);
     result.done = true;
     result.readmitted = bit == 0;
     return result;
