@@ -381,12 +381,25 @@ the run records.
        0.176 ns of margin for any T.
      - Top-level test ``rx_eye_scan`` (the host's scan through the bridge),
        ``tb_capture`` tap, ``SWAP`` and scan points and
-       ``scripts/rx_eye_range.py`` in ``make netlist-smoke``
+       ``scripts/rx_eye_range.py`` in ``make netlist-smoke``. Top-level case
+       ``eye_scan_failed`` narrows the PHY's valid window of feed port 2 to
+       750 ps (an eye of 10 taps around the kept tap 39) and of port 3 to
+       400 ps (no eye). Both scans must fail with the run that the capture
+       timing gives, and leave the kept target in ``rx_target`` with the
+       cells there. Line A must be readmitted once tap 39 measures clean,
+       and ``exclude_b`` must stay set with ``taken_b`` still until the PHY
+       is mended and the kept target measures clean, with no gap or stale
+       record on channel 1
      - passes in simulation: ``rx_eye_scan`` in the short and full forms (seed 1) at
        insertion delays of 100, 975, 2,600 and 4,900 ps, and fails on a copy
        whose capture ignores ``SWAP``. The tap step and the DELAYF port
        behaviour are assumed (*External interface timing*, *Range of the eye
-       scan*)
+       scan*). ``eye_scan_failed`` passes in the short form at seeds 1 to 4
+       and the full form at seed 1 (commit da535e9, runs of 9 and 10 taps).
+       It fails on a host that clears the bit without writing back the kept
+       target, on one that readmits the line whatever the kept target
+       measures, on one that never readmits it, with a 1,500 ps window (the
+       scan passes) and with a packet lost on line B during the scan
 
    * - 30
      - Three claims rested on runs that were not committed: the line
@@ -547,7 +560,10 @@ the run records.
        writes ``exclude_b`` and expects it to read back clear, then loses a
        packet on line B and expects one gap, every instrument stale within
        5 us of the packet ahead, records equal to the model and ``excluded``
-       equal to line A's good frames
+       equal to line A's good frames. Top-level case ``eye_scan_channel1``
+       scans feed ports 2 and 3 at 2,600 and 100 ps with the bits of line
+       arbiter 1 and the checks of ``rx_eye_scan``, and expects channel 0's
+       bits clear at every setting and its ``excluded`` still
      - passes: ``rx_eye_scan`` in the short form (seed 1, commit 2d01497)
        and the full form (seed 1, commit 2d01497, 418,392 checks), and
        ``eye_scan_live`` in the short and full forms (seed 1, commit
@@ -561,7 +577,14 @@ the run records.
        both cases (``excluded`` +0 and ``taken`` +233 for 233 good frames in
        ``rx_eye_scan``). ``line_exclude`` passes in the short and full forms
        (seed 1, commit fe1cf7c) and fails on the arbiter before the change.
-       The arbiter testbench case and the model test pass
+       The arbiter testbench case and the model test pass.
+       ``eye_scan_channel1`` passes in the short form at seeds 1 to 4 and the
+       full form at seed 1 (commit da535e9), with ``excluded`` equal to the
+       good frames of each scanned port of channel 1. It fails with the
+       host's writes of the bit sent to line arbiter 0, with the bit left set
+       after the scan, with the tap set one step off the middle, with the
+       expected eye taken from the other port, and with a packet lost on the
+       other line during the scan (2 gaps, 91 stale records)
 
    * - 36
      - The scanned port loses link in the middle of a scan whose eye lies at
@@ -624,7 +647,12 @@ the run records.
        was back between settings, while ``excluded`` and ``taken_b`` rise. The
        targets, taps and ``late_writes`` must stay, ``FLUSHES`` of both ports
        must rise by one, and the scan after the card is configured again must
-       end at the middle of the eye
+       end at the middle of the eye. Top-level case ``eye_scan_channel1``
+       runs the routine of ``rx_eye_scan`` and ``eye_scan_live`` through a
+       10 us book-domain reset inside a dwell of a scan of port 3. The bit
+       must be back once, within the map clear, the book domain configured
+       again once, and line B readmitted at its kept target with ``taken_b``
+       0 since the reset and both channels rebuilt
      - passes: ``eye_scan_reset`` passes in the short form at seeds 1 to 8 and
        in the full form at seeds 1 to 3 (commit de080bc). Inside a dwell the
        book-domain reset aborted the scan 10.6 to 18.1 us after it, each time
@@ -656,7 +684,14 @@ the run records.
        idle, a 4.9 us reset of the other port fell between two reads of a
        dwell, went unseen and cost a packet of the only line. Not run: a
        second book-domain reset during the hold-off, and a wrongly captured
-       packet that passes its FCS while the bit is clear
+       packet that passes its FCS while the bit is clear.
+       ``eye_scan_channel1`` passes in the short form at seeds 1 to 4 and the
+       full form at seed 1 (commit da535e9), with the bit back 16.0 to 22.6
+       us after the release in the short form and 2.0 us in the full form. It
+       fails on a routine that skips the configuration (the snapshot cycles
+       do not complete), on one that sets the bit again only 60 us after the
+       abort (76.5 us after the release, ``taken_b`` 36), and on one that
+       never sets it again
 
    * - 37
      - A write-side reset finds the published commit pointer and the read
