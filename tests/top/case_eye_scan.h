@@ -144,9 +144,10 @@ bool measure_setting(Bench& bench, unsigned port, unsigned tap, unsigned swap, u
     uint32_t value = 0;
     bool settled = bench.run_until_registers([&] {
         value = bench.get(address);
-        return !(value >> 24 & 1) && (value >> 16 & 0x7f) == tap;
+        return (value & 0x17f) == (swap << 8 | tap) && !(value >> 24 & 1) && (value >> 16 & 0x7f) == tap;
     }, 100000);
-    if (!bench.expect(settled, rule, "port %u: RX_DELAY reads 0x%08x after a move to tap %u", port, value, tap))
+    if (!bench.expect(settled, rule, "port %u: RX_DELAY reads 0x%08x after a move to tap %u SWAP %u", port, value, tap,
+                      swap))
         return false;
     bench.run_ns(25000);
     if (at_setting) at_setting(tap, swap);
