@@ -395,11 +395,15 @@ the run records.
        whose capture ignores ``SWAP``. The tap step and the DELAYF port
        behaviour are assumed (*External interface timing*, *Range of the eye
        scan*). ``eye_scan_failed`` passes in the short form at seeds 1 to 4
-       and the full form at seed 1 (commit da535e9, runs of 9 and 10 taps).
+       and the full form at seed 1 (commits da535e9 and c49153b, runs of 9
+       and 10 taps).
        It fails on a host that clears the bit without writing back the kept
        target, on one that readmits the line whatever the kept target
        measures, on one that never readmits it, with a 1,500 ps window (the
-       scan passes) and with a packet lost on line B during the scan
+       scan passes) and with a packet lost on line B during the scan. The
+       routine's wait for ``RX_DELAY`` now compares ``TAP`` and ``SWAP`` with
+       the values written, and fails when the host drops ``SWAP`` from its
+       write
 
    * - 30
      - Three claims rested on runs that were not committed: the line
@@ -579,12 +583,12 @@ the run records.
        (seed 1, commit fe1cf7c) and fails on the arbiter before the change.
        The arbiter testbench case and the model test pass.
        ``eye_scan_channel1`` passes in the short form at seeds 1 to 4 and the
-       full form at seed 1 (commit da535e9), with ``excluded`` equal to the
-       good frames of each scanned port of channel 1. It fails with the
-       host's writes of the bit sent to line arbiter 0, with the bit left set
-       after the scan, with the tap set one step off the middle, with the
-       expected eye taken from the other port, and with a packet lost on the
-       other line during the scan (2 gaps, 91 stale records)
+       full form at seed 1 (commits da535e9 and c49153b), with ``excluded``
+       equal to the good frames of each scanned port of channel 1. It fails
+       with the host's writes of the bit sent to line arbiter 0, with the bit
+       left set after the scan, with the tap set one step off the middle,
+       with the expected eye taken from the other port, and with a packet
+       lost on the other line during the scan (2 gaps, 91 stale records)
 
    * - 36
      - The scanned port loses link in the middle of a scan whose eye lies at
@@ -686,12 +690,12 @@ the run records.
        second book-domain reset during the hold-off, and a wrongly captured
        packet that passes its FCS while the bit is clear.
        ``eye_scan_channel1`` passes in the short form at seeds 1 to 4 and the
-       full form at seed 1 (commit da535e9), with the bit back 16.0 to 22.6
-       us after the release in the short form and 2.0 us in the full form. It
-       fails on a routine that skips the configuration (the snapshot cycles
-       do not complete), on one that sets the bit again only 60 us after the
-       abort (76.5 us after the release, ``taken_b`` 36), and on one that
-       never sets it again
+       full form at seed 1 (commits da535e9 and c49153b), with the bit back
+       16.0 to 22.6 us after the release in the short form and 2.0 us in the
+       full form. It fails on a routine that skips the configuration (the
+       snapshot cycles do not complete), on one that sets the bit again only
+       60 us after the abort (76.5 us after the release, ``taken_b`` 36), and
+       on one that never sets it again
 
    * - 37
      - A write-side reset finds the published commit pointer and the read
