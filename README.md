@@ -86,7 +86,7 @@ the five-level image is release 1.0: check out commit 01c5248 and run
 
 Release 2.0 is the six-level card with the fixes of the release 1.0 review, at commit 96ab5b9. Its release run is `make release` in a clean clone of that commit with an empty `build/` and an empty HOME (record of the release runs). It ended with `21 passed, 0 failed` after 9,049 s: every check passed, and all four reported seeds (1, 9, 11 and 13, seed 9 committed) met every clock, hold and crossing and packed, with no process stopped by hand. An earlier candidate, commit 680a912, passed its own release run only by the release rule, with seed 13's tx_clk missed, seed 11 not routed and time limits suspended by hand. The IGMP write decode of commit 2b75c5e is the RTL difference between the two. Release 1.0 is commit 01c5248, and its figures come from its own release run. Figures that name another run say so.
 
-The commits after 96ab5b9 change the documents, run records, the top-level testbench (case `eye_scan_reset`, the host's exclude-bit rule in the eye-scan cases and a cycle count in `latency_idle`) and the CI sequence (`make interface-ports`). They change no RTL, constraint or flow script, so the head of `main` builds the image of 96ab5b9.
+The commits after 96ab5b9 change the documents, run records, the top-level testbench (cases `eye_scan_reset`, `eye_scan_channel1`, `eye_scan_failed` and `register_sweep`, the host's exclude-bit rule in the eye-scan cases and a cycle count in `latency_idle`) and the CI sequence (`make interface-ports` and `make interface-registers`). They change no RTL, constraint or flow script, so the head of `main` builds the image of 96ab5b9.
 
 ### Targets
 
@@ -96,7 +96,7 @@ The commits after 96ab5b9 change the documents, run records, the top-level testb
 | Engine rate | 12 cycles per message, 7.4 M updates/s per channel | worst 91-message frame 1,092 of 1,107 cycles | 12 of 12 cases, 3.69 M messages bit-exact against the model, worst 91-message frame 1,092 of 1,107 cycles, no message above 12 cycles | engine testbench, full form |
 | Line rate on one instrument | 7.4 M updates/s | 7.394 M/s taken against 7.396 on the wire | 7.394 M/s taken against 7.396 on the wire, oldest record 12.44 us when sent | top-level `one_instrument_line_rate`, full form |
 | Latency, output idle | at most 1 us | 701.1 ns worst of 40 trials | 709.8 ns worst of 40 trials on both ports | top-level `latency_idle`, full form |
-| Top-level cases | all pass | 24 of 24 | 35 of 35 (seed 1); after the release, `eye_scan_reset`, `register_sweep` and the new checks pass in the short form (37 of 37) | top-level testbench, full form |
+| Top-level cases | all pass | 24 of 24 | 35 of 35 (seed 1); after the release, `eye_scan_reset`, `register_sweep`, `eye_scan_channel1`, `eye_scan_failed` and the new checks pass in the short form (39 of 39) | top-level testbench, full form |
 | Clocks at full size | every clock on the committed seed and one other of three | all four seeds meet every clock | all four seeds meet every clock, book_clk 94.59 to 99.10 MHz, tx_clk 138.33 to 147.34 MHz | `make pnr`, table below |
 | Hold | met | 0.258 ns worst, all four seeds | 0.258 ns worst, all four seeds, skew allowance assumed | `scripts/hold_check.py` |
 | Crossings | every crossing listed, synchronized and bounded | longest 6.08 to 6.69 ns against 8 ns | longest 5.88 to 7.01 ns against 8 ns, usb_clk and book_clk 5.80 to 7.28 ns against 11.11 ns | `scripts/timing_summary.py`, `doc/clocks.rst` |
@@ -151,7 +151,7 @@ The worst book_clk and tx_clk paths of every seed, before and after, are in the 
 3. **LUT use and block RAMs are above the requirements' estimates.** The release 2.0 netlist has 42,941 LUT4 and 3,802 CCU2C, about 50,550 LUT equivalents against about 47,500 (release 1.0: 41,669 and 3,484), and 144 block RAMs against about 142, every site of the four engine regions. The unit figures of release 1.0 (engines about 8,200 packed LUTs each against 6,000, the builder 5,550 LUT4 against 3,500, each arbiter about 3,090 LUT4 against 2,500) were not measured again.
 4. **Top-level cache growth.** From five to six levels the top-level cache grows by 12.1% in LUT4, 15.8% in CCU2C and 13.1% in flip-flops against the requirements' tenth, after three restructurings (`runs/six_levels/record.md`). Each level carries its own tick compare, row update, price adder and 128 record flip-flops, and only about 640 LUT4 and 490 flip-flops are shared. Its block RAMs stay at six and the builder grows by 4.6% in LUT4 and 5.0% in flip-flops, so those are within the bar.
 5. **RGMII receive timing rests on assumed figures.** Each receive pin has a DELAYF that loads tap 39 after configuration, the capture of release 1.0, which closes only for an RXC insertion delay between 0.231 and 1.827 ns. The host moves each port's cells through `rx_target` *n* (0x0014 + *n*) and finds the eye with the scan in the specification (*Feed port*, *Receive delay scan*). With a 25 ps tap the scan leaves at least 0.176 ns of margin for any insertion delay, and it needs a tap of at least 23 ps. The tap step and the DELAYF control behaviour come from no measured source, and the port counts its own steps because the cell cannot report its tap.
-6. **Eye scan limits.** An RXC stop shorter than about 1 us with no PHY link loss can fall between the host's reads and fail one good setting. A write to `RX_DELAY` is acknowledged and changes nothing. A board reset sets every `rx_target` back to tap 39, so a scanned port needs a new scan, as its PHY does. The scan's cost on a quiet feed was not simulated, the testbench has no partial error rates at the eye's edges, a failed scan's restore path is not exercised, the exclude bits of channel 1 are not covered at the top level, and no test produces an errored frame that passes its FCS. A port outside its eye counts many more `LENGTH_ERRORS` than frames. A receive-domain reset shorter than about 8 us can fall between the host's reads in a dwell and go unseen, and a reset of the other port then costs the packets it cuts. A book-domain reset clears the exclude bits, so the host's scan reads the scanned line's bit in every dwell, aborts when the read fails or shows it clear, sets it again before anything else and configures the book domain again before it scans again (*Specification*, *Scan abort*). In `eye_scan_reset` a reset inside a dwell let no packet of the scanned line through. A reset that ends between two settings left the bit clear past the 46 us map clear, and 11 to 32 packets were taken then, while the map was still empty; a wrongly captured packet that passed its FCS in that stretch could still set the channel's session. A second book-domain reset during the hold-off is not run, and the routine of `rx_eye_scan` and `eye_scan_live` stops the scan on a lost bit without configuring the card again.
+6. **Eye scan limits.** An RXC stop shorter than about 1 us with no PHY link loss can fall between the host's reads and fail one good setting. A write to `RX_DELAY` is acknowledged and changes nothing. A board reset sets every `rx_target` back to tap 39, so a scanned port needs a new scan, as its PHY does. The scan's cost on a quiet feed was not simulated, the testbench has no partial error rates at the eye's edges, and no test produces an errored frame that passes its FCS. A port outside its eye counts many more `LENGTH_ERRORS` than frames. A receive-domain reset shorter than about 8 us can fall between the host's reads in a dwell and go unseen, and a reset of the other port then costs the packets it cuts. A book-domain reset clears the exclude bits, so the host's scan reads the scanned line's bit in every dwell, aborts when the read fails or shows it clear, sets it again before anything else and configures the book domain again before it scans again (*Specification*, *Scan abort*). In `eye_scan_reset` a reset inside a dwell let no packet of the scanned line through. A reset that ends between two settings left the bit clear past the 46 us map clear, and 11 to 32 packets were taken then, while the map was still empty; a wrongly captured packet that passed its FCS in that stretch could still set the channel's session. `eye_scan_channel1` scans ports 2 and 3 with line arbiter 1's bits, and runs the routine of `rx_eye_scan` through a book-domain reset inside a dwell: it sets the bit again, writes back the kept target, configures the book domain and readmits the line once the kept target measures clean, but stops after that abort instead of waiting the hold-off and scanning again. `eye_scan_failed` fails a scan on a 10-tap eye, where the kept target is written back and the line readmitted, and on a PHY with no eye, where the bit stays set until the kept target measures clean. The routine of `eye_scan_abort` and `eye_scan_reset` has no restore path for a failed scan, the routine of `rx_eye_scan` has no abort on too few frames, and stopping after three aborts and a second book-domain reset during the hold-off are not run. The bench's normal valid window of 2,000 ps has no measured source.
 7. **Rated table load is 40%.** With one displacement step and an eight-entry stash a side holds 819 levels per engine (6.4 per instrument on average) without insert failures; at 45% failures start (1 per 10^8 operations). A collision that persists fails again in every rebuild, so the instrument stays stale until its book shrinks.
 8. **Older sessions.** A session 1 to 256 behind the current one, or the previous one, is dropped as older and counted in `old_session` or `older_session`. After `gap_timeout` of older packets alone the channel takes a gap, and it restarts on them only when both lines deliver them. A publisher that reuses a session number that a lagging line still carries cannot be told apart. With one line down, a channel whose publisher went back stays stale until that line returns. A restart on older packets gives two gaps. A late copy of a current packet that is taken after the other line's first older packet returns the older-only timer to idle, so on a quiet feed the gap can wait for that line's next older packet or its `line_timeout`. The specification fixes the restart only against the arbiter's own timer and heads, so with older traffic every 2.5 us the card and the model can adopt different packets, and `session_goes_back_traffic` does not compare the stale records between that restart and the rebuild (35 differ at seed 18). Both output ports share the builder's rotating pointer, so one instrument's stale record after a gap is not bounded by a number of frames (31.23 us at seed 18 before the testbench fix). The session return cases therefore bound only the first stale record of the channel, while `session_restart` still bounds every instrument's. `session_goes_back` and `session_goes_back_traffic` pass at seeds 1 to 40 in both forms (run records, *Session return cases*), and `session_restart` passed at seeds 1 to 40 in the full form with the testbench of commit f172696. The release run of 96ab5b9 ran them with that fix at seed 1 in the full form.
 9. **Line timeout and link return.** A line times out only after `line_timeout` of silence while it holds no packet, and counts as up from its link edge. The feed port holds `rx_link` low while RXC is stopped, and nothing asserts on the timing of that. The flags can stay good for up to `line_timeout` + `gap_timeout` if one line stays up and silent. The top-level case `line_timeout_queued` holds an engine back by clears of an empty slot, and the hold's length depends on the scrubber's phase.
