@@ -9,7 +9,7 @@ RTL := $(wildcard rtl/common/*.v rtl/engine/*.v rtl/feed/*.v rtl/output/*.v \
 .PHONY: ci lint docs xcheck pins model-test engine-short engine-full top-short top-full \
         synth pack coverage netlist-smoke faults bridge arbiter model load-study ooc pnr release clean \
         check-selftest gray-proof arbiter-cycles faults-equiv engine-successor fifo interface-ports \
-        interface-registers
+        interface-registers zero-wait-proof
 
 # continuous integration
 ci:
@@ -94,6 +94,10 @@ fifo:
 # every Gray synchronizer input changes by at most one bit per source clock
 gray-proof:
 	scripts/gray_proof.sh
+
+# no side leaves its hold with a copy of the other pointer from before a clear
+zero-wait-proof:
+	scripts/zero_wait_proof.sh
 
 # top-level testbench
 top-short:

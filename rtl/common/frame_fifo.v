@@ -342,4 +342,96 @@ module frame_fifo #(
     always @(posedge rd_clk)
         rd_data <= memory[read_address];
 
+`ifdef ZERO_WAIT_PROOF
+    // Hold both resets from configuration until each clock has ticked eight
+    // times, with neither clock ticking three times between two ticks of the
+    // other. Every reset_sync starts asserted and holds for 16 cycles of its
+    // domain, and the two clocks of a FIFO run at 125 and 90 MHz. Requests
+    // and answers start high over synchronizers that start at zero, and a
+    // reset released before they agree pairs a request with a stale answer.
+    reg [3:0] wr_ticks = 4'd0;
+    reg [3:0] rd_ticks = 4'd0;
+    reg       wr_clk_last = 1'b0;
+    reg       rd_clk_last = 1'b0;
+    reg [1:0] wr_run = 2'd0;
+    reg [1:0] rd_run = 2'd0;
+    wire      configuring = !wr_ticks[3] || !rd_ticks[3];
+    wire      wr_edge = wr_clk && !wr_clk_last;
+    wire      rd_edge = rd_clk && !rd_clk_last;
+
+    always @(posedge wr_clk)
+        if (!wr_ticks[3])
+            wr_ticks <= wr_ticks + 1'b1;
+
+    always @(posedge rd_clk)
+        if (!rd_ticks[3])
+            rd_ticks <= rd_ticks + 1'b1;
+
+    always @($global_clock) begin
+        wr_clk_last <= wr_clk;
+        rd_clk_last <= rd_clk;
+        if (rd_edge)
+            wr_run <= wr_edge;
+        else if (wr_edge && wr_run != 2'd3)
+            wr_run <= wr_run + 1'b1;
+        if (wr_edge)
+            rd_run <= rd_edge;
+        else if (rd_edge && rd_run != 2'd3)
+            rd_run <= rd_run + 1'b1;
+    end
+
+    always @* begin
+        if (configuring)
+            configuration_reset: assume (wr_reset && rd_reset);
+        if (configuring)
+            configuration_ratio: assume (wr_run < 2'd3 && rd_run < 2'd3);
+    end
+
+    // count pops and publishes since each side's last clear
+    localparam COUNT_BITS = ADDR_BITS + 2;
+
+    reg [COUNT_BITS-1:0] reads_since_clear = 0;
+    reg [COUNT_BITS-1:0] publishes_since_clear = 0;
+
+    always @(posedge rd_clk)
+        if (rd_clear)
+            reads_since_clear <= 0;
+        else if (take && !reads_since_clear[COUNT_BITS-1])
+            reads_since_clear <= reads_since_clear + 1'b1;
+
+    always @(posedge wr_clk)
+        if (wr_clear)
+            publishes_since_clear <= 0;
+        else if (!wr_hold && publish_ptr != commit_ptr && !publishes_since_clear[COUNT_BITS-1])
+            publishes_since_clear <= publishes_since_clear + 1'b1;
+
+    // While a side is out of its hold, its copy of the other side's pointer
+    // must come from after the last clear of that side, so it never runs
+    // ahead of the pointer itself. The check stops once the pointer has
+    // wrapped since the clear, where the binary compare no longer orders it.
+    always @* begin
+        if (!wr_hold && !reads_since_clear[COUNT_BITS-1])
+            writer_copy_current: assert (read_ptr_at_wr <= read_ptr);
+        if (!rd_held && !rd_hold_next && !publishes_since_clear[COUNT_BITS-1])
+            reader_copy_current: assert (publish_at_rd <= publish_ptr);
+    end
+
+    // reach each side leaving a hold after the other side walked a pointer
+    reg read_walked = 1'b0;
+    reg publish_walked = 1'b0;
+
+    always @(posedge wr_clk)
+        if (wr_clear && publish_gray != 0 && !configuring)
+            publish_walked <= 1'b1;
+
+    always @(posedge rd_clk)
+        if (rd_clear && read_gray != 0 && !configuring)
+            read_walked <= 1'b1;
+
+    always @* begin
+        writer_leaves_hold: cover (read_walked && wr_hold_last && !wr_hold);
+        reader_leaves_hold: cover (publish_walked && rd_hold_last && !rd_held);
+    end
+`endif
+
 endmodule
