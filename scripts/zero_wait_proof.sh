@@ -6,6 +6,7 @@ out=${OUT:-build/zero_wait_proof}
 rtl=${RTL_DIR:-rtl}
 jobs=${JOBS:-3}
 address_bits=${ADDR_BITS:-2}
+limit=${TIMEOUT:-2400}
 tasks=${TASKS:-feed_writer feed_reader output_writer output_reader feed_cover output_cover}
 rm -rf "$out"
 mkdir -p "$out/broken/rtl" "$out/handshake_only/rtl"
@@ -15,7 +16,7 @@ failed=0
 # take the FIFO from RTL_DIR and the synchronizer from this checkout
 job() {
     sed -e "s#^rtl/common/frame_fifo.v\$#$2#" -e "s/-set ADDR_BITS [0-9]*/-set ADDR_BITS $address_bits/" \
-        formal/zero_wait/zero_wait.sby > "$out/$1.sby"
+        -e "s/^timeout [0-9]*\$/timeout $limit/" formal/zero_wait/zero_wait.sby > "$out/$1.sby"
 }
 
 job zero_wait "$rtl/common/frame_fifo.v"
@@ -47,13 +48,13 @@ broken output_reader_bmc FAIL reader_copy_current
 handshake_only feed_writer_bmc FAIL writer_copy_current
 handshake_only feed_reader_bmc FAIL reader_copy_current"
 
-echo "zero-wait-proof: ADDR_BITS $address_bits, $jobs jobs at once"
+echo "zero-wait-proof: ADDR_BITS $address_bits, $jobs jobs at once, $limit s per task"
 while read -r name task expect assertion; do
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
         wait -n
     done
     echo "zero-wait-proof: start $name $task"
-    sby -f --prefix "$out/$name" "$out/$name.sby" "$task" > "$out/${name}_$task.log" 2>&1 &
+    sby -f -d "$out/${name}_$task" "$out/$name.sby" "$task" > "$out/${name}_$task.log" 2>&1 &
 done <<< "$runs"
 wait
 

@@ -432,6 +432,15 @@ module frame_fifo #(
         writer_leaves_hold: cover (read_walked && wr_hold_last && !wr_hold);
         reader_leaves_hold: cover (publish_walked && rd_hold_last && !rd_held);
     end
+
+    // reach each side held by its copy alone, after its handshakes ended
+    wire writer_handshakes = wr_reset | wr_pending | wr_request | rd_answer_at_wr | wr_answer;
+    wire reader_handshakes = rd_reset_local | rd_pending | rd_request | wr_answer_at_rd | rd_answer;
+
+    always @* begin
+        writer_held_by_copy: cover (!configuring && wr_hold && !writer_handshakes);
+        reader_held_by_copy: cover (!configuring && rd_hold_next && !reader_handshakes);
+    end
 `endif
 
 endmodule
