@@ -688,10 +688,15 @@ the run records.
      - ``make fifo``: 204 of 204 checks pass. The same testbench fails 11
        on the FIFO without the zero wait and 199 on release 1.0, whose
        reader takes words 512 behind its pointer. ``make gray-proof``
-       passes. A proof of the zero wait with late resolution in every
-       synchronizer found the second hold term but did not finish within
-       its limit and is not in the target
-     - passes, proof of the zero wait open
+       passes. ``make zero-wait-proof`` proves with late resolution in every
+       synchronizer that no side out of its hold has a copy of the other
+       side's pointer ahead of that pointer, for the FIFO at
+       ADDR_BITS 2 in the feed and output configurations (12 of 12,
+       including covers of each side leaving its hold and BMC runs that
+       fail on the FIFO without the zero wait and without the hold on the
+       registered copy). At the card's ADDR_BITS 9 no proof task finished
+       within 40 minutes
+     - passes; proof of the zero wait at ADDR_BITS 9 open
 
    * - 38
      - At six levels ``version`` still reads 0x00010000, and no register

@@ -277,8 +277,174 @@ and the two assertions. On the final FIFO `make gray-proof` passes with
 The testbench does not check `rd_level`, so it passes on the version with
 the zero wait in the handshake only, in which `publish_at_rd` could keep a
 pointer from before the clear for the reader's first cycle out of its hold.
-Only the proof attempt found that case, and no run shows that the hold on
-the registered copy removes it. The race at the writer is reached only in
-race episodes, in which one synchronizer takes the whole crossing bound and
+Only the proof attempt found that case. No run of this change showed that
+the hold on the registered copy removes it, which *Zero wait proof* below
+now shows for the FIFO at `ADDR_BITS` 2. The race at the writer is reached
+only in race episodes, in which one synchronizer takes the whole crossing bound and
 the others none of it. `make bridge`, `make faults`, `make synth` and the
 full-size placement were not run with this change.
+
+# Zero wait proof
+
+`make zero-wait-proof` proves the zero wait on `frame_fifo` alone, in the
+feed configuration (`DESCRIPTOR` 1) and the output configuration
+(`DESCRIPTOR` 0). The property is that a side out of its hold never has a
+copy of the other side's pointer that is ahead of that pointer. Only a
+value left over from before the other side's clear can be ahead, and such
+a value made `wr_free` count unread words in the race of *Stale pointers
+around a FIFO reset*. A copy that lags behind the pointer is normal.
+
+| Assertion | Checked while | Requires |
+|---|---|---|
+| `writer_copy_current` | `wr_hold` is low | `read_ptr_at_wr <= read_ptr` |
+| `reader_copy_current` | `rd_held` and `rd_hold_next` are low | `publish_at_rd <= publish_ptr` |
+
+Both stop once the pointer has wrapped since its clear (2^(ADDR_BITS+1)
+pops or publishes, counted by proof-only registers), because the binary
+compare no longer orders the two values after a wrap. The assertions and
+the late first stage of `sync_bits` sit under `ZERO_WAIT_PROOF`, so
+`make gray-proof`, lint and synthesis see the RTL as before.
+
+## Model
+
+The job file is `formal/zero_wait/zero_wait.sby` and the script
+`scripts/zero_wait_proof.sh`. Both clocks, both resets and every input are
+free at every step of the global clock once configuration is over,
+including `wr_cleared` and `rd_cleared`, so the output port's length queue
+may clear in any order. The RAM is cut free. Registers without an initial
+value start at zero (`setundef -zero -init`), as in `make gray-proof`. Every
+synchronizer may take a one-bit change of its input a cycle late, chosen
+freely and independently of the other synchronizers, but never twice in a
+row. This is the late first stage of commit 515e0a3, moved from
+`GRAY_PROOF` to its own define.
+
+Two assumptions hold only during configuration, until each clock has ticked
+eight times:
+
+| Assumption | Requires | Source |
+|---|---|---|
+| `configuration_reset` | `wr_reset` and `rd_reset` high | *Clock and reset plan*, *Resets*: every `reset_sync` starts asserted and holds its domain in reset for at least 16 cycles |
+| `configuration_ratio` | neither clock ticks three times between two ticks of the other | *Clock and reset plan*, *Clocks*: the two sides of every FIFO run at 125 MHz and 90 MHz |
+
+Without them the solver releases a reset at once and pairs a request with
+an answer from configuration, because requests and answers start high over
+synchronizers that start at zero. After configuration a reset may last one
+cycle and either clock may tick any number of times between two ticks of
+the other, so the race episodes of `make fifo` and faster ones are inside
+the model.
+
+The target runs at `ADDR_BITS` 2 and `WIDTH` 8 (3-bit pointers, one byte
+lane). The handshake, the hold terms and the
+walk do not depend on either parameter. The memory is cut free, so `WIDTH`
+changes only the lane inputs, and `ADDR_BITS` sets the pointer width and the
+length of a walk (at most `ADDR_BITS` + 1 steps). Runs at `ADDR_BITS` 3 and 9
+used a copy of the job file with that value, which is what
+`ADDR_BITS=n scripts/zero_wait_proof.sh` writes.
+
+## The assertions of commit 515e0a3
+
+Commit 3d6eeb2 removed `writer_leaves_clean`, `reader_leaves_clean`, the
+two assumptions and the late stage from the RTL. They were not put back as
+they were. Since commit dcadebf, `read_left_at_wr` and `read_ptr_at_wr` are
+registered from the same Gray copy in the same cycle, and the hold term
+`wr_hold_last & read_left_at_wr` keeps the writer held while that copy is
+not zero. A writer in its first cycle out of a hold therefore has
+`read_ptr_at_wr` at zero by construction, and `writer_leaves_clean` cannot
+fail while the hold term is there, whatever the handshake does.
+`reader_leaves_clean` looked only at the reader's first cycle out of the
+hold, so a step from before the clear arriving a cycle later would pass.
+The two assertions above replace them and hold in every cycle out of the
+hold.
+
+## Results
+
+Yosys 0.69 (git sha1 v0.69), SBY v0.68, the ABC built with Yosys and
+Yices 2.7.0. The proofs use `abc pdr`, the covers and the self-test
+`smtbmc yices` to depth 80. Each task has a limit of 2,400 s, and a task
+whose status is not the expected one (a timeout included) counts as
+failed. `make zero-wait-proof` runs three tasks at a time and took
+3 min 47 s at commit ad28dc0, so it is not in `make ci`:
+
+```
+zero-wait-proof: zero_wait output_cover PASS, as expected
+[build/zero_wait_proof/broken_feed_writer_bmc] summary:   failed assertion frame_fifo.writer_copy_current at frame_fifo.v:414.13-414.69 step 52
+[build/zero_wait_proof/handshake_only_feed_reader_bmc] summary:   failed assertion frame_fifo.reader_copy_current at frame_fifo.v:416.13-416.71 step 51
+12 passed, 0 failed
+```
+
+| Task | Configuration | Result at ad28dc0 | Result at 021b97b |
+|---|---|---|---|
+| `feed_writer` | feed | PASS, 74 s | PASS, 53 s |
+| `feed_reader` | feed | PASS, 36 s | PASS, 18 s |
+| `output_writer` | output | PASS, 33 s | PASS, 224 s |
+| `output_reader` | output | PASS, 21 s | PASS, 61 s |
+| `feed_cover` | feed | 4 of 4 reached, 78 s | 2 of 2 reached, 23 s |
+| `output_cover` | output | 4 of 4 reached, 83 s | 2 of 2 reached, 24 s |
+
+The spread in time between the two commits comes from `abc pdr` on
+netlists that differ only in the cover cells. The covers reach each side
+leaving its hold after the other side walked a nonzero pointer (writer at
+step 52, reader at step 42), and each side held by its copy alone after its
+handshakes had ended (writer at step 64, reader at step 35). The second pair
+shows that the race the hold term exists for is inside the model and not
+removed by the assumptions.
+
+Larger pointers, each task alone with the same 2,400 s limit, on the FIFO
+of commit 021b97b:
+
+| Task | `ADDR_BITS` 3 | `ADDR_BITS` 9 (the card) |
+|---|---|---|
+| `feed_writer` | PASS, 89 s | TIMEOUT at 2,401 s |
+| `feed_reader` | PASS, 70 s | TIMEOUT at 2,401 s |
+| `output_writer` | TIMEOUT at 2,401 s | not run |
+| `output_reader` | PASS, 90 s | TIMEOUT at 2,401 s |
+
+## Self-test
+
+The script makes two broken copies of the FIFO in the build folder and
+checks that `sed` changed the expected number of lines. The first drops
+both parts of the zero wait (the zero compares in `wr_settled` and
+`rd_settled` and both hold terms on the registered copies), the second
+drops only the hold terms. Each must fail in BMC on its own assertion:
+
+| Copy | Task | Failure |
+|---|---|---|
+| no zero wait | `feed_writer_bmc` | `writer_copy_current` at step 52 |
+| no zero wait | `feed_reader_bmc` | `reader_copy_current` at step 51 |
+| no zero wait | `output_writer_bmc` | `writer_copy_current` at step 52 |
+| no zero wait | `output_reader_bmc` | `reader_copy_current` at step 51 |
+| handshake zero wait only | `feed_writer_bmc` | `writer_copy_current` at step 64 |
+| handshake zero wait only | `feed_reader_bmc` | `reader_copy_current` at step 51 |
+
+In the step 64 trace the reader pops a word after a write-side reset and
+before the writer's request reaches it. The writer's request ends on a copy
+that still reads zero, because the pop's Gray step resolves a cycle late.
+The step then arrives and the reader's walk follows it, so the writer
+leaves its hold in the cycle after `read_gray_at_wr` returns to zero, with
+`read_ptr_at_wr` still at 1 and `read_ptr` at 0. This is the case that the
+hold on the registered copy closes. `make fifo` passed on the FIFO with the
+handshake zero wait only (*Stale pointers around a FIFO reset*, *Fix*), and this copy was not
+run in it.
+
+Two runs show that the target fails when it should. With `TIMEOUT=5` every
+task timed out and the script ended `0 passed, 7 failed` with status 1. With
+`RTL_DIR` pointing at a copy of the FIFO without the zero wait, `abc pdr`
+found `writer_copy_current` failing at step 84 and `reader_copy_current` at
+step 57, the two `sed` checks failed because the copy had nothing left to
+remove, and the script ended `6 passed, 4 failed`.
+
+## Not checked
+
+The proof holds for the FIFO at `ADDR_BITS` 2, and three of the four tasks
+at `ADDR_BITS` 3. At the card's `ADDR_BITS` 9 no task finished within
+2,400 s, and `output_writer` was not run there, so the card's configuration
+rests on the argument that the handshake and hold logic do not depend on
+the pointer width, not on a run. k-induction with helper invariants was not
+tried. The late first stage delays a one-bit difference against the value
+the first stage already holds, so a value that the first stage skipped is
+never taken late. That matters only when the source ticks twice within one
+destination cycle. Both assertions stop once the pointer has wrapped since
+its clear. The length queue of the output port is not in the model, so its
+own pointer copies (`queue_read_at_book`, `queue_write_gray_seen`) are not
+covered, and no property says that a hold ends. The covers show that both
+holds can end, and `make fifo` checks that every reset ends.
