@@ -439,8 +439,10 @@ The proof holds for the FIFO at `ADDR_BITS` 2, and three of the four tasks
 at `ADDR_BITS` 3. At the card's `ADDR_BITS` 9 no task finished within
 2,400 s, and `output_writer` was not run there, so the card's configuration
 rests on the argument that the handshake and hold logic do not depend on
-the pointer width, not on a run. k-induction with helper invariants was not
-tried. The late first stage delays a one-bit difference against the value
+the pointer width, not on a run. k-induction (`smtbmc yices`, depth 40)
+without helper invariants failed its induction step on `feed_writer` and
+`feed_reader` at `ADDR_BITS` 2 within 2 s, and no helper invariants were
+written. The late first stage delays a one-bit difference against the value
 the first stage already holds, so a value that the first stage skipped is
 never taken late. That matters only when the source ticks twice within one
 destination cycle. Both assertions stop once the pointer has wrapped since
