@@ -399,6 +399,14 @@ of commit 021b97b:
 | `output_writer` | TIMEOUT at 2,401 s | not run |
 | `output_reader` | PASS, 90 s | TIMEOUT at 2,401 s |
 
+With the proof code at ad28dc0 the other checks of the FIFO still pass:
+
+| Check | Result |
+|---|---|
+| `make gray-proof` | 3 passed, 0 failed (`feed` 73 s, `output` 56 s) |
+| `make fifo`, seed 1 | 204 passed, 0 failed |
+| `make lint`, `make docs` | 7 of 7, 8 of 8 |
+
 ## Self-test
 
 The script makes two broken copies of the FIFO in the build folder and
