@@ -334,10 +334,10 @@ the other, so the race episodes of `make fifo` and faster ones are inside
 the model.
 
 The target runs at `ADDR_BITS` 2 and `WIDTH` 8 (3-bit pointers, one byte
-lane). The handshake, the hold terms and the
-walk do not depend on either parameter. The memory is cut free, so `WIDTH`
-changes only the lane inputs, and `ADDR_BITS` sets the pointer width and the
-length of a walk (at most `ADDR_BITS` + 1 steps). Runs at `ADDR_BITS` 3 and 9
+lane). The handshake and the hold terms do not depend on either parameter.
+The memory is cut free, so `WIDTH` changes only the lane inputs, and
+`ADDR_BITS` sets the pointer width and the length of a walk (at most
+`ADDR_BITS` + 1 steps). Runs at `ADDR_BITS` 3 and 9
 used a copy of the job file with that value, which is what
 `ADDR_BITS=n scripts/zero_wait_proof.sh` writes.
 
