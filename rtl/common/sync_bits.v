@@ -11,25 +11,13 @@ module sync_bits #(
 
     (* async_reg = "true" *) reg [WIDTH-1:0] stage [0:STAGES-1];
 
-    wire [WIDTH-1:0] capture;
-
-    integer i;
-
-    // shift through the stages
-    always @(posedge clk) begin
-        stage[0] <= capture;
-        for (i = 1; i < STAGES; i = i + 1)
-            stage[i] <= stage[i-1];
-    end
-
-    assign out = stage[STAGES-1];
-
 `ifdef ZERO_WAIT_PROOF
     // Let the first stage take a one-bit change a cycle late, never twice in
     // a row and each synchronizer on its own. This models a bit that meets
     // the crossing bound but resolves late, so that a handshake bit can
     // arrive a cycle ahead of a pointer step that was launched before it.
     (* anyseq *) wire late_pick;
+    wire [WIDTH-1:0] capture;
     reg              late_last = 1'b0;
     wire [WIDTH-1:0] arriving = in ^ stage[0];
     wire             one_step = arriving != 0 && (arriving & (arriving - 1'b1)) == 0;
@@ -39,9 +27,22 @@ module sync_bits #(
 
     always @(posedge clk)
         late_last <= late;
-`else
-    assign capture = in;
 `endif
+
+    integer i;
+
+    // shift through the stages
+    always @(posedge clk) begin
+`ifdef ZERO_WAIT_PROOF
+        stage[0] <= capture;
+`else
+        stage[0] <= in;
+`endif
+        for (i = 1; i < STAGES; i = i + 1)
+            stage[i] <= stage[i-1];
+    end
+
+    assign out = stage[STAGES-1];
 
 `ifdef GRAY_PROOF
     // Compare the input across each step of the global clock. The input is

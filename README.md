@@ -52,6 +52,7 @@ printed `815 passed, 0 failed` in 583 s.
 | `make arbiter-cycles` | the line arbiter's documented interface cycle counts | yes |
 | `make gray-proof` | one changed bit per source clock on every Gray synchronizer input (SymbiYosys) | yes |
 | `make fifo` | frame FIFO resets of either side at random pointers, both clock ratios | yes |
+| `make zero-wait-proof` | the frame FIFO's zero wait at an address width of 2 (SymbiYosys, with covers and a self-test on the FIFO without it), about 4 minutes | no |
 | `make top-short`, `top-full` | top-level testbench against the model | short |
 | `make bridge` | host bridge testbench, crossing proof and planted faults | yes |
 | `make synth`, `make pack` | Yosys synthesis and nextpnr packing of the card | yes |
@@ -86,7 +87,7 @@ the five-level image is release 1.0: check out commit 01c5248 and run
 
 Release 2.0 is the six-level card with the fixes of the release 1.0 review, at commit 96ab5b9. Its release run is `make release` in a clean clone of that commit with an empty `build/` and an empty HOME (record of the release runs). It ended with `21 passed, 0 failed` after 9,049 s: every check passed, and all four reported seeds (1, 9, 11 and 13, seed 9 committed) met every clock, hold and crossing and packed, with no process stopped by hand. An earlier candidate, commit 680a912, passed its own release run only by the release rule, with seed 13's tx_clk missed, seed 11 not routed and time limits suspended by hand. The IGMP write decode of commit 2b75c5e is the RTL difference between the two. Release 1.0 is commit 01c5248, and its figures come from its own release run. Figures that name another run say so.
 
-The commits after 96ab5b9 change the documents, run records, the top-level testbench (cases `eye_scan_reset`, `eye_scan_channel1`, `eye_scan_failed` and `register_sweep`, the host's exclude-bit rule in the eye-scan cases and a cycle count in `latency_idle`) and the CI sequence (`make interface-ports` and `make interface-registers`). They change no RTL, constraint or flow script, so the head of `main` builds the image of 96ab5b9.
+The commits after 96ab5b9 change the documents, run records, the top-level testbench (cases `eye_scan_reset`, `eye_scan_channel1`, `eye_scan_failed` and `register_sweep`, the host's exclude-bit rule in the eye-scan cases and a cycle count in `latency_idle`) and the CI sequence (`make interface-ports` and `make interface-registers`), and add `make zero-wait-proof`. They change no constraint or flow script, and in the RTL they add only proof code under a define that synthesis does not set (`ZERO_WAIT_PROOF`). The head's synthesized netlist is the release's apart from source positions in its names (`scripts/netlist_same.py` on the two netlists, run at 79375a3 against the release run's, and seen to fail against the netlist of 680a912), so the head of `main` builds the image of 96ab5b9.
 
 ### Targets
 
@@ -162,7 +163,7 @@ The worst book_clk and tx_clk paths of every seed, before and after, are in the 
 14. **Top-level testbench limits.** The arbiter model runs faster than the card, so only forced gaps are compared exactly, and `excluded` is not in the model. A record carries no session number, so the order check takes restarts from the feed. Yosys 0.69 ships DP16KD only as a black box, so the netlist smoke test runs on the project's model; `make -C tests/top ram-modes` shows that model returning what the RTL memories hold under Yosys's own mapping of every block RAM shape and all three DP16KD configurations of the card, which is agreement with Yosys, not with the silicon. The 1,000 ms IGMP repeat is checked only by the full form of `igmp_link_return` (about 40 minutes), and the specification does not say whether a second link return or a drop before the repeat restarts it.
 15. **Planted faults.** `make faults-equiv` proves faults 1 and 2 equivalent with Yosys (`equiv_induct`, the engine alone at six levels, three signals of fault 1 left out of the match by hand). Fault 5 is not equivalent: it reads bit 64 of a 64-bit word, which Verilator and Yosys's proof read as zero and synthesis as one, so the engine testbench misses it and the four-state `make engine-successor` catches it. Its row's check now runs both tests.
 16. **Book-domain reset clears the configuration.** A book-domain reset clears the instrument map, masks and window bases and returns the arbiters' registers (`gap_timeout`, `high_water`, `line_timeout`) to their reset values, so the host configures the card again after it; base writes during the 46 us clear are dropped and counted.
-17. **Gray pointer resets.** Every frame FIFO and frame queue Gray pointer steps back to zero one bit per cycle while the other side holds, and `make gray-proof` proves one bit per source clock on every synchronizer input of the feed and output ports. Each side ends its handshake only once its copy of the other pointer reads zero, which `make fifo` covers and no proof does (an attempt gave no result in 10 minutes per task). `time_gray` still returns to zero in one cycle on a time base reset, which every destination domain's reset covers. The crossing bound equals the source period and leaves no margin for a first stage that resolves late.
+17. **Gray pointer resets.** Every frame FIFO and frame queue Gray pointer steps back to zero one bit per cycle while the other side holds, and `make gray-proof` proves one bit per source clock on every synchronizer input of the feed and output ports. Each side ends its handshake only once its copy of the other pointer reads zero. `make zero-wait-proof` proves that no side out of its hold has a copy of the other pointer ahead of that pointer, with every synchronizer allowed to resolve a cycle late, but only for the FIFO at an address width of 2 (three of four tasks also passed at 3). At the card's width of 9 no task finished in 40 minutes, the assertions stop once a pointer has wrapped since its clear, nothing proves that a hold ends, and the output port's length queue copies are not in the proof. The target takes about 4 minutes and is not in CI. `time_gray` still returns to zero in one cycle on a time base reset, which every destination domain's reset covers. The crossing bound equals the source period and leaves no margin for a first stage that resolves late.
 18. **Constant-input flip-flops outside the ports.** The netlist check covers only the feed and output ports. The release 2.0 netlist has 45 flip-flops with a constant data input elsewhere (release 1.0: 37), 8 of them the first stages of reset synchronizers. None is an end point of the worst path of any clock on seeds 1, 9, 11 and 13 of the release run (`scripts/worst_paths.py` read against the check's list of the whole card).
 19. **Five-level builds.** A five-level build (`LEVELS=5`) is checked only by the short engine and top-level testbenches and the growth script. Release 1.0 is the five-level image.
 20. **tx_clk and the IGMP write strobes.** In the run of 680a912 each IGMP sender's write strobes were cleared through their local set/reset input by the address decode of its staged request, and the placer left two strobe flip-flops of a sender 30 to 44 columns from the port, so tx_clk's worst path on seed 7 was that decode (130.68 MHz) and seed 13 missed (123.33 MHz). Each sender now decodes its write enables from the registers of the staged access, with no strobe flip-flop, proven equivalent with Yosys. In the release run of 96ab5b9 tx_clk met on every seed at 138.33 to 147.34 MHz with its worst path inside output port 0. The margin now rests on paths inside output port 0 whose ends the placer put 35 to 41 rows apart.
