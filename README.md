@@ -87,7 +87,7 @@ the five-level image is release 1.0: check out commit 01c5248 and run
 
 Release 2.0 is the six-level card with the fixes of the release 1.0 review, at commit 96ab5b9. Its release run is `make release` in a clean clone of that commit with an empty `build/` and an empty HOME (record of the release runs). It ended with `21 passed, 0 failed` after 9,049 s: every check passed, and all four reported seeds (1, 9, 11 and 13, seed 9 committed) met every clock, hold and crossing and packed, with no process stopped by hand. An earlier candidate, commit 680a912, passed its own release run only by the release rule, with seed 13's tx_clk missed, seed 11 not routed and time limits suspended by hand. The IGMP write decode of commit 2b75c5e is the RTL difference between the two. Release 1.0 is commit 01c5248, and its figures come from its own release run. Figures that name another run say so.
 
-The commits after 96ab5b9 change the documents, run records, the top-level testbench (cases `eye_scan_reset`, `eye_scan_channel1`, `eye_scan_failed` and `register_sweep`, the host's exclude-bit rule in the eye-scan cases and a cycle count in `latency_idle`) and the CI sequence (`make interface-ports` and `make interface-registers`), and add `make zero-wait-proof`. They change no constraint or flow script, and in the RTL they add only proof code under a define that synthesis does not set (`ZERO_WAIT_PROOF`). The head's synthesized netlist is the release's apart from source positions in its names (`scripts/netlist_same.py` on the two netlists, run at 79375a3 against the release run's, and seen to fail against the netlist of 680a912), so the head of `main` builds the image of 96ab5b9.
+The commits after 96ab5b9 change the documents, run records, the top-level testbench (cases `eye_scan_reset`, `eye_scan_channel1`, `eye_scan_failed` and `register_sweep`, the host's exclude-bit rule in the eye-scan cases and a cycle count in `latency_idle`) and the CI sequence (`make interface-ports` and `make interface-registers`), and add `make zero-wait-proof`. They change no constraint or flow script, and in the RTL they add only proof code under a define that synthesis does not set (`ZERO_WAIT_PROOF`). The head's synthesized netlist is the release's apart from source positions in its names (`scripts/netlist_same.py` on the two netlists, run at b9687d9 against the release run's, and seen to fail against the netlist of 680a912), so the head of `main` builds the image of 96ab5b9.
 
 ### Targets
 
