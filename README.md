@@ -37,8 +37,8 @@ bridge's testbench, proof and planted faults, the Gray crossing proof, the
 frame FIFO reset testbench, synthesizes the whole card and packs it for the
 device, runs the card's planted faults, and runs the constant-input
 flip-flop check and the interface checks on their own good and bad cases. It ends with a line
-`N passed, N failed`; from a clean clone of commit a214245 with an empty HOME it
-printed `815 passed, 0 failed` in 583 s.
+`N passed, N failed`; from a clean clone of commit dd998ad with an empty HOME it
+printed `817 passed, 0 failed` in 507 s.
 
 | Target | What it does | In CI |
 |---|---|---|
@@ -117,7 +117,7 @@ The commits after 96ab5b9 change the documents, run records, the top-level testb
 | Protocol models | model-checked | 14 of 14 Murphi checks | 19 of 19 Murphi checks, planted and earlier rules caught | `make model` |
 | Host bridge | proof and testbench | proof passes, 2,220 checks, 6 faults caught | proof and cover pass, testbench 2,237 checks, 6 planted faults caught | `make bridge` |
 | Pin plan | fixed before layout | 101 of 365 balls, 315 checks | unchanged pins and bank plan, 315 checks | `make pins` |
-| CI | about twenty minutes | 457 passed, 0 failed, about 6 minutes | 815 passed, 0 failed in 583 s (clean clone of a214245, after the release, empty HOME; 8fa987a, with the release's RTL, 774 passed, 0 failed in about 12 minutes) | `.ci/run` |
+| CI | about twenty minutes | 457 passed, 0 failed, about 6 minutes | 817 passed, 0 failed in 507 s (clean clone of dd998ad, after the release, empty HOME; 8fa987a, with the release's RTL, 774 passed, 0 failed in about 12 minutes) | `.ci/run` |
 
 Routed MHz of the four reported seeds in the release run of 96ab5b9 (seed 9 committed), against release 1.0's worst of its four seeds:
 
