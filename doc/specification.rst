@@ -770,8 +770,8 @@ when it is valid and its epoch equals the current epoch of its slot. Any
 other entry is empty.
 
 Each side also has a stash of eight entries in registers, each with a valid
-bit, the key and the quantity. Every lookup searches the four banks and the
-stash.
+bit, the key, the quantity and the bank that the level last left (2 bits).
+Every lookup searches the four banks and the stash.
 
 A level set on (slot, side, tick, qty) does exactly this:
 
@@ -785,7 +785,8 @@ A level set on (slot, side, tick, qty) does exactly this:
    by one (modulo 4) after every displacement. The new key takes the
    victim's entry. The victim goes to the first empty candidate of its own
    key in the other three banks, in ascending bank order, and if all three
-   are live, to the stash entry with the lowest free index.
+   are live, to the stash entry with the lowest free index, with the victim
+   bank as the bank it last left.
 5. If every candidate is live and the stash is full, the level is not written
    and the insert fails.
 
@@ -813,15 +814,35 @@ Drain
 
 The drain moves stash entries back into the banks. It works only inside
 messages, so the placement of every level depends only on the sequence of
-messages. In cycle 1 of every message, the drain of each side whose stash has
-an entry picks the first valid entry at or after the side's drain pointer
+messages. Each side has a drain pointer and a drain victim counter, both
+zero after a book-domain reset.
+
+In cycle 1 of every message, the drain of each side whose stash has an entry
+picks the first valid entry at or after the side's drain pointer
 (circularly), moves the pointer past it, and reads the entry's four
-candidates. If one of them is empty, the first in bank order becomes the
-target. In cycle 0 of the next message, the drain writes the entry's current
-key and quantity to the target and frees the stash entry, in the same cycle.
-The move is cancelled if the message in between wrote the target entry, freed
-the stash entry or cleared its slot. In the model, the target is chosen from
-the state before message *k*, and the move is made before message *k* + 1.
+candidates. The move is chosen from what was read:
+
+* *Placement.* If one of the four candidates is empty, the first in bank
+  order becomes the target.
+* *Swap.* If all four are live, the target is the candidate in bank *v*,
+  the first bank in the order *d*, *d* + 1, *d* + 2, *d* + 3 (modulo 4)
+  that is not the bank the entry last left, where *d* is the side's drain
+  victim counter. The counter then advances by one (modulo 4), whether or
+  not the swap is later cancelled. The level read from the target, its key
+  and quantity, is the displaced level.
+
+In cycle 0 of the next message, the drain writes the stash entry's current
+key and quantity to the target, in the same cycle. A placement frees the
+stash entry. A swap writes the displaced level into the same stash entry,
+with *v* as the bank it last left, so the stash keeps its occupancy and the
+displaced level is drained in a later message. The stash thus walks the
+table one step per message while an entry has no empty candidate.
+
+The move is cancelled if the message in between wrote the target entry,
+freed the stash entry or cleared its slot, or, for a swap, cleared the slot
+of the displaced level. A cancelled move changes nothing but the pointer
+and the counter. In the model, the target is chosen from the state before
+message *k*, and the move is made before message *k* + 1.
 
 Scrubber
 ~~~~~~~~
