@@ -67,21 +67,14 @@ double first_delivery_after(Bench& bench, double since_ps, double timeout_ns) {
 //
 // With quiet_older clear, older packets keep arriving every 2.5 us while the
 // older-only timer runs, so one can reach a head within a few cycles of its
-// expiry. The specification fixes the restart only against the arbiter's own
-// timer and heads, and neither is tied to the pins to the cycle. The card and
-// the model can therefore adopt different packets, and the stale records
-// between the restart and the rebuild can differ. Their contents are left
-// unchecked against the model in that window, and the older drops are noted
-// rather than compared. Good records are checked throughout.
+// expiry. Every record and the older drops are compared with the model all
+// the same.
 void expect_return(Bench& bench, StaleWatch& watch, uint16_t session, uint64_t seq, double low_ns, double high_ns,
                    const char* rule, bool quiet_older) {
     std::vector<uint32_t> before = bench.arbiter_counters(0);
     uint32_t older_before = bench.arbiter_older_session(0);
     bench.reference().sync(uint64_t(bench.now_ns()));
     lob::ArbiterCounters model_before = bench.reference().arbiter(0).counters();
-    bool open = !quiet_older && low_ns > 0;
-    uint64_t differences_before = bench.stale_open_differences();
-    bench.set_stale_open(0, open);
     restart_session(bench, session, seq);
 
     // Send one heartbeat of an older session and then nothing until the
@@ -146,10 +139,9 @@ void expect_return(Bench& bench, StaleWatch& watch, uint16_t session, uint64_t s
                            (model_after.older_session - model_before.older_session);
     bench.note("session 0x%04x: older drops before the restart, card %llu, model %llu", session,
                (unsigned long long)card_drops, (unsigned long long)model_drops);
-    if (!open)
-        bench.expect(card_drops == model_drops, rule,
-                     "card dropped %llu older packets of session 0x%04x before adopting one, the model %llu",
-                     (unsigned long long)card_drops, session, (unsigned long long)model_drops);
+    bench.expect(card_drops == model_drops, rule,
+                 "card dropped %llu older packets of session 0x%04x before adopting one, the model %llu",
+                 (unsigned long long)card_drops, session, (unsigned long long)model_drops);
     bench.expect(after[top::kRestarts - 0x10] == before[top::kRestarts - 0x10] + 1, rule,
                  "%u restarts for one return of the publisher",
                  after[top::kRestarts - 0x10] - before[top::kRestarts - 0x10]);
@@ -157,12 +149,8 @@ void expect_return(Bench& bench, StaleWatch& watch, uint16_t session, uint64_t s
     // rebuild
     bench.publisher(0).settings().snapshot_share = 0.3;
     bench.expect(wait_rebuilt(bench, 0, 4000000), "Snapshot cycle", "snapshot cycles did not complete");
-    bench.set_stale_open(0, false);
     bench.run_ns(20000);
     expect_good_on_both(bench, 0, "Snapshot cycle");
-    if (open)
-        bench.note("session 0x%04x: %llu stale records differ from the model before the rebuild", session,
-                   (unsigned long long)(bench.stale_open_differences() - differences_before));
 }
 
 void session_returns(Bench& bench, const Options& options, bool quiet_older) {
@@ -208,10 +196,7 @@ void session_goes_back(Bench& bench, const Options& options) {
 
 // The older sessions return under traffic every 2.5 us, so a packet of the
 // older session can reach a head in the cycles around the older-only timer's
-// expiry. This case first compared every record with the model and failed on
-// the stale records after such a restart (seed 18, full form). That
-// comparison is corrected to what the specification fixes: the stale bounds,
-// one restart, the new session, the rebuild and every good record.
+// expiry.
 void session_goes_back_traffic(Bench& bench, const Options& options) {
     session_returns(bench, options, false);
 }
