@@ -601,7 +601,7 @@ as older. The arbiter restarts on them once both lines carry nothing else:
    dropped first when both reach their heads in the same cycle, so an older
    packet on line A that meets such a copy on line B leaves line A with no
    older packets delivered.
-#. Once the timer has run for ``gap_timeout`` and each line has either
+#. Once the timer has run out (see below) and each line has either
    delivered older packets or is not up (down or excluded), the arbiter
    declares a gap with ``expect`` and the session unchanged, at a moment
    when neither line holds a packet at its head. It declares this gap once
@@ -611,6 +611,50 @@ as older. The arbiter restarts on them once both lines carry nothing else:
    arbiter declares a gap and adopts it as if it were newer, and the session
    it leaves becomes the previous one. The packet counts as a restart, not
    in ``old_session`` or ``older_session``.
+
+Which packet restarts the channel follows from the book cycles in which
+packets reach the arbiter. A packet reaches the arbiter in the cycle in
+which the first word of its frame becomes visible in its line's receive
+FIFO. A reader that holds no packet takes that word at once and sorts the
+header two cycles later. A reader that is still busy with an earlier packet
+of its line takes it in the cycle after the earlier packet's last word, so
+its header is sorted three cycles after that word. Heads are decided in the
+order in which they are sorted. When both heads are sorted in the same
+cycle, line A's is decided first, and if it is dropped, line B's head is
+sorted again in the next cycle.
+
+Let *t* be the cycle in which the first older packet of a run of the timer
+reaches the arbiter, and *T* = *t* + ``gap_timeout`` + 3, the three cycles
+being the drop, the start of the timer and its registered flag. The timer
+has run out for packets that reach the arbiter in cycle *T* or later. The
+older-only gap is declared in cycle *T*, or one cycle later for each
+packet that arrived in the cycle before, and a restart decided first
+replaces it. The gap takes the decision of the cycle after it. With both
+lines counted, the restart is chosen as follows:
+
+* An older packet that reaches the arbiter before cycle *T* is dropped and
+  counted.
+* The first older packet that reaches it in cycle *T* or later is the
+  restart, line A's if both arrive in the same cycle.
+* A line B packet that arrives in cycle *T* - 1, in the same cycle as a line
+  A packet that is dropped, is the restart, because it is sorted again a
+  cycle later.
+* A line B packet that arrives in the cycle of the older-only gap is decided
+  a cycle late, so a line A packet that arrives a cycle after it is the
+  restart. The line B packet is then handled by its sequence range.
+
+A restart whose packet arrives in cycle *T* - 1, or in cycle *T* after a
+packet that arrived in cycle *T* - 1, is decided before the older-only gap
+and counts one gap. Every other restart on older packets counts two.
+
+With ``gap_timeout`` at 2,700, the restart is the first older packet to
+arrive 2,703 or more cycles after the first older packet. The older
+packets of a busy feed arrive a few microseconds apart, so a single cycle
+can decide which of them restarts the channel and which messages the book
+takes up from. A check against the card must therefore time each packet by
+its arrival at the arbiter, not at the pins, because the frame's path
+through the receive clock and the FIFO's synchronizer varies by more than
+a cycle.
 
 A restart thus needs older packets from both lines, so a line that lags by
 one or more sessions never restarts the channel, even when the other line is

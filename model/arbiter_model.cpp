@@ -1,6 +1,8 @@
 // Line arbiter and decoder model
 #include "arbiter_model.h"
 
+#include <algorithm>
+#include <cmath>
 #include <limits>
 #include <stdexcept>
 
@@ -26,6 +28,9 @@ void ArbiterModel::reset(uint64_t time_ns) {
     waiting_ = false;
     exclude_[0] = exclude_[1] = false;
     older_active_ = false;
+    line_a_dropped_ = false;
+    decided_ = false;
+    older_gap_seen_ = false;
     for (MapEntry& entry : map_) entry = MapEntry();
     counters_ = ArbiterCounters();
 }
@@ -55,6 +60,7 @@ void ArbiterModel::packet(uint64_t time_ns, int line, const std::vector<uint8_t>
     Packet packet;
     packet.payload = payload;
     packet.rxtime = rxtime;
+    packet.arrival_ns = time_ns;
     packet.words = 1 + unsigned((payload.size() + 15) / 16);
     Line& state = lines_[line];
     if (payload.size() > kFeedMaxBytes || state.level + packet.words > config_.fifo_words) {
@@ -146,8 +152,10 @@ void ArbiterModel::advance(uint64_t time_ns) {
 uint64_t ArbiterModel::next_event() const {
     uint64_t next = std::numeric_limits<uint64_t>::max();
     if (waiting_ && wait_start_ + config_.gap_timeout_ns > now_) next = wait_start_ + config_.gap_timeout_ns;
-    uint64_t older_end = older_start_ + config_.gap_timeout_ns;
-    if (older_active_ && !older_gap_done_ && older_end > now_ && older_end < next) next = older_end;
+    uint64_t hold = line_b_hold();
+    if (hold > now_ && hold < next) next = hold;
+    uint64_t older_gap = older_gap_time();
+    if (older_active_ && !older_gap_done_ && older_gap > now_ && older_gap < next) next = older_gap;
     for (int line = 0; line < kLines; ++line) {
         uint64_t timeout = lines_[line].quiet_since + config_.line_timeout_ns;
         if (lines_[line].link && !holding(line) && timeout > now_ && timeout < next) next = timeout;
@@ -192,6 +200,21 @@ ArbiterModel::Head ArbiterModel::examine(int line) {
     // a session 1 to 256 behind is older, any other is a restart
     bool older = synchronized_ && header.session != session_ && uint16_t(header.session - session_) >= 0xff00;
 
+    // Line A's head is dropped first, so line B's head that meets a drop on
+    // line A is sorted a cycle later.
+    uint64_t sorted_ns = now_;
+    if (line == 1 && line_a_dropped_ && line_a_drop_ns_ == now_) sorted_ns += uint64_t(config_.book_cycle_ns);
+    bool dropping = exclude_[line] || !good || previous || older ||
+                    (synchronized_ && header.session == session_ && header.seq + header.count <= expect_);
+    if (dropping && !((previous || older) && older_restart(sorted_ns))) {
+        if (line == 0) {
+            line_a_dropped_ = true;
+            line_a_drop_ns_ = now_;
+        }
+        decided_ = true;
+        decided_ns_ = sorted_ns;
+    }
+
     if (exclude_[line]) {
         counters_.excluded++;
         pop(line);
@@ -202,11 +225,11 @@ ArbiterModel::Head ArbiterModel::examine(int line) {
         pop(line);
         return Head::kDropped;
     }
-    if ((previous || older) && older_restart()) return Head::kRestart;
+    if ((previous || older) && older_restart(sorted_ns)) return Head::kRestart;
     if (previous || older) {
         if (!older_active_) {
             older_active_ = true;
-            older_start_ = now_;
+            older_start_ = sorted_ns;
             older_seen_[0] = older_seen_[1] = false;
             older_gap_done_ = false;
         }
@@ -230,19 +253,46 @@ ArbiterModel::Head ArbiterModel::examine(int line) {
     return header.seq <= expect_ ? Head::kUsable : Head::kAhead;
 }
 
-bool ArbiterModel::older_expired() const {
-    return older_active_ && now_ - older_start_ >= config_.gap_timeout_ns;
+// The card's timer starts the cycle after the first older drop, which
+// comes a cycle after its head is sorted, and its compare and flag are
+// registered, so a head sorted gap_timeout + 3 cycles or more after the
+// first older head is a restart. The limit is set half a cycle earlier, which
+// keeps the compare exact under the clock's drift and the rounding to ns.
+uint64_t ArbiterModel::older_end() const {
+    return older_start_ + uint64_t(std::ceil(double(config_.gap_timeout_ns) + 2.5 * config_.book_cycle_ns));
+}
+
+bool ArbiterModel::older_expired(uint64_t time_ns) const {
+    return older_active_ && time_ns >= older_end();
+}
+
+// A head decided in the cycle before holds the older-only gap off by a
+// cycle, as a sorted head does in the card.
+uint64_t ArbiterModel::older_gap_time() const {
+    uint64_t held = decided_ ? decided_ns_ + uint64_t(std::ceil(1.5 * config_.book_cycle_ns)) : 0;
+    return std::max(older_end(), held);
+}
+
+// The older-only gap takes the decision of the cycle after it, so a line B
+// head that reaches the arbiter in the gap's cycle is decided a cycle late,
+// together with a line A head that arrives a cycle after it, and line A
+// goes first on a restart. Returns the end of that hold, or zero.
+uint64_t ArbiterModel::line_b_hold() const {
+    if (!older_gap_seen_ || lines_[1].fifo.empty()) return 0;
+    uint64_t arrival = lines_[1].fifo.front().arrival_ns;
+    if (arrival <= older_gap_ns_ || double(arrival - older_gap_ns_) >= config_.book_cycle_ns) return 0;
+    return arrival + uint64_t(std::ceil(1.5 * config_.book_cycle_ns));
 }
 
 // Older packets alone for gap_timeout on both lines make the next older head
 // a restart.
-bool ArbiterModel::older_restart() const {
-    return older_expired() && older_seen_[0] && older_seen_[1];
+bool ArbiterModel::older_restart(uint64_t time_ns) const {
+    return older_expired(time_ns) && older_seen_[0] && older_seen_[1];
 }
 
 // Older packets from every line that is up give one gap.
 bool ArbiterModel::older_alone() const {
-    if (!older_expired() || older_gap_done_) return false;
+    if (!older_expired(now_) || older_gap_done_ || now_ < older_gap_time()) return false;
     for (int line = 0; line < kLines; ++line)
         if (!older_seen_[line] && counts_up(line)) return false;
     return true;
@@ -300,7 +350,7 @@ bool ArbiterModel::act() {
 
     // adopt a new session
     for (int line = 0; line < kLines && pick < 0; ++line)
-        if (head[line] == Head::kRestart) pick = line;
+        if (head[line] == Head::kRestart && !(line == 1 && now_ < line_b_hold())) pick = line;
     if (pick >= 0) {
         counters_.restarts++;
         current_taken();
@@ -336,6 +386,8 @@ bool ArbiterModel::act() {
     // declare the gap of older packets alone with no head present
     if (head[0] == Head::kEmpty && head[1] == Head::kEmpty && older_alone()) {
         older_gap_done_ = true;
+        older_gap_seen_ = true;
+        older_gap_ns_ = now_;
         declare_gap();
         return true;
     }

@@ -21,9 +21,15 @@ namespace lob {
 //   * where a host write falls among feed messages close to it in time
 // When every gap is forced (both lines miss the same messages, or one line
 // is down) the order of engine messages and their seq fields are exact.
+//
+// A packet passed in at the book cycle in which its frame becomes visible in
+// the receive FIFO is sorted in that cycle, which is what the restart on
+// older sessions needs to pick the card's packet. book_cycle_ns converts the
+// older-only timer's cycles.
 struct ArbiterConfig {
     unsigned channel = 0;
     uint64_t gap_timeout_ns = 30000;
+    double book_cycle_ns = 1000.0 / 90;
     uint64_t line_timeout_ns = 1000000;
     unsigned high_water = 372;
     unsigned fifo_words = 512;
@@ -110,6 +116,7 @@ private:
         std::vector<uint8_t> payload;
         uint32_t rxtime = 0;
         unsigned words = 0;
+        uint64_t arrival_ns = 0;
     };
 
     // A line is silent while it has link and holds no packet, in its FIFO or
@@ -134,8 +141,11 @@ private:
 
     bool holding(int line) const;
     bool counts_up(int line) const { return !exclude_[line] && line_up(line); }
-    bool older_expired() const;
-    bool older_restart() const;
+    bool older_expired(uint64_t time_ns) const;
+    uint64_t older_end() const;
+    uint64_t older_gap_time() const;
+    uint64_t line_b_hold() const;
+    bool older_restart(uint64_t time_ns) const;
     bool older_alone() const;
     void current_taken() { older_active_ = false; }
     Head examine(int line);
@@ -166,6 +176,12 @@ private:
     uint64_t older_start_ = 0;
     bool older_seen_[kLines] = {false, false};
     bool older_gap_done_ = false;
+    bool line_a_dropped_ = false;
+    uint64_t line_a_drop_ns_ = 0;
+    bool decided_ = false;
+    uint64_t decided_ns_ = 0;
+    bool older_gap_seen_ = false;
+    uint64_t older_gap_ns_ = 0;
     MapEntry map_[kInstruments];
     std::vector<QueuedMessage> output_[2];
     ArbiterCounters counters_;

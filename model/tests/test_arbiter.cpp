@@ -503,6 +503,59 @@ TEST(arbiter, older_only_restart) {
     CHECK_EQ(7u, unsigned(model.session()));
 }
 
+// Packets are passed in at the book cycle of their arrival at the arbiter,
+// and each run starts with an older packet on line A at 100 us and another
+// on line B 10 us later. The timer has run out 2,703 cycles after the first.
+//   * Line B 2,702 cycles after the first is dropped and holds the older-only
+//     gap off, and line A a cycle later is the restart, with one gap.
+//   * Both lines 2,702 cycles after it: line A's is dropped and line B's,
+//     sorted again a cycle later, is the restart, with one gap.
+//   * Line B 2,703 cycles after it meets the gap, which delays its decision
+//     a cycle, and line A a cycle later goes first. Line B's packet is then
+//     a duplicate.
+//   * Line B 2,704 cycles after it is the restart, after the gap.
+// The card's arbiter gave these outcomes at gap_timeout 300.
+TEST(arbiter, older_restart_cycle) {
+    const double cycle = 1000.0 / 90;
+    auto after = [&](uint64_t start, unsigned cycles) { return start + uint64_t(cycles * cycle); };
+    ArbiterModel model = make();
+    model.packet(1000, 0, feed(50, 1, 10));
+
+    struct Run {
+        uint16_t session;
+        unsigned delay;
+        bool both;
+        std::vector<long long> messages;
+        uint64_t older;
+    };
+    const Run runs[] = {
+        {7, 2702, false, {kGapMark, 3}, 3},
+        {4, 2702, true, {kGapMark, 2}, 3},
+        {1, 2703, false, {kGapMark, kGapMark, 3}, 2},
+        {65534, 2704, false, {kGapMark, kGapMark, 2, 3}, 2},
+    };
+    uint64_t start = 100000;
+    for (const Run& run : runs) {
+        model.clear_output();
+        uint64_t older_before = model.counters().older_session + model.counters().old_session;
+        model.packet(start, 0, feed(1, 1, run.session));
+        model.packet(start + 10000, 1, feed(1, 1, run.session));
+        if (run.both) {
+            model.packet(after(start, run.delay), 0, feed(2, 1, run.session));
+            model.packet(after(start, run.delay), 1, feed(2, 1, run.session));
+        } else {
+            model.packet(after(start, run.delay), 1, feed(2, 1, run.session));
+            model.packet(after(start, run.delay + 1), 0, feed(3, 1, run.session));
+        }
+        model.run_until(start + 60000);
+        CHECK(same(run.messages, trace(model, 0)));
+        CHECK_EQ(run.older, model.counters().older_session + model.counters().old_session - older_before);
+        CHECK_EQ(unsigned(run.session), unsigned(model.session()));
+        start += 100000;
+    }
+    CHECK_EQ(uint64_t(4), model.counters().restarts);
+}
+
 // Line B lags one session behind with a packet every 10 us while line A
 // sends the current session every 40 us. Line A never delivers an older
 // packet, so the channel never restarts. With line A down, line B's older

@@ -206,6 +206,7 @@ public:
         card_->usb_txe_n = 1;
         set_clocks();
         card_->eval();
+        reference_.follow_arrivals(kProbes);
     }
 
     ~Bench() {
@@ -1026,7 +1027,21 @@ private:
         for (unsigned port = 0; port < 4; ++port) {
             unsigned level = rx_level(port);
             if (level > max_level_[port]) max_level_[port] = level;
+            note_arrival(port, level);
         }
+    }
+
+    // A frame's words become visible to the book domain one after another
+    // at the receive clock's rate, and frames on one line are further apart
+    // than that, so a cycle that publishes words after one that published
+    // none shows the first word of a new frame.
+    void note_arrival(unsigned port, unsigned level) {
+        int published = int(level) - int(arrival_level_[port]) + (arrival_pop_[port] ? 1 : 0);
+        bool rising = published > 0;
+        if (rising && !arrival_rising_[port]) reference_.arrive(uint64_t(now_ns()), port);
+        arrival_rising_[port] = rising;
+        arrival_level_[port] = level;
+        arrival_pop_[port] = rx_pop(port);
     }
 
     // publishing schedule and lazy checks
@@ -1343,6 +1358,9 @@ private:
     uint32_t baseline_[4][7] = {};
     bool feed_exact_[4] = {true, true, true, true};
     bool builder_exact_ = true;
+    unsigned arrival_level_[4] = {};
+    bool arrival_pop_[4] = {};
+    bool arrival_rising_[4] = {};
     bool stale_open_[2] = {};
     uint64_t stale_open_differences_ = 0;
     uint64_t frames_since_reset_[2] = {};

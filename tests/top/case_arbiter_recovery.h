@@ -67,8 +67,8 @@ double first_delivery_after(Bench& bench, double since_ps, double timeout_ns) {
 //
 // With quiet_older clear, older packets keep arriving every 2.5 us while the
 // older-only timer runs, so one can reach a head within a few cycles of its
-// expiry. Every record and the older drops are compared with the model all
-// the same.
+// expiry. The model takes each packet in the book cycle in which it reaches
+// the card's arbiter, so every record and the older drops are compared.
 void expect_return(Bench& bench, StaleWatch& watch, uint16_t session, uint64_t seq, double low_ns, double high_ns,
                    const char* rule, bool quiet_older) {
     std::vector<uint32_t> before = bench.arbiter_counters(0);

@@ -2,6 +2,7 @@
 #pragma once
 
 #include <cstdint>
+#include <deque>
 #include <memory>
 #include <string>
 #include <unordered_map>
@@ -72,6 +73,7 @@ public:
     uint64_t now() const { return arbiters_[0]->now(); }
 
     void reset_book(uint64_t time_ns) {
+        for (auto& queue : arriving_) queue.clear();
         for (auto& arbiter : arbiters_) arbiter->reset(time_ns);
         for (unsigned index = 0; index < 4; ++index) {
             engines_[index]->reset();
@@ -79,10 +81,37 @@ public:
         }
     }
 
+    // The arbiter model takes a packet when the card's arbiter would see it,
+    // in the book cycle in which the first word of its frame becomes visible
+    // in the receive FIFO (see arrive). Without that cycle a packet is taken
+    // when it leaves the wire.
+    void follow_arrivals(bool follow) { follow_arrivals_ = follow; }
+
     void packet(uint64_t time_ns, unsigned channel, int line, const std::vector<uint8_t>& payload, uint32_t rxtime) {
+        if (!follow_arrivals_) {
+            forward(time_ns, channel, line, payload, rxtime);
+            return;
+        }
         sync(time_ns);
-        arbiters_[channel]->packet(time_ns, line, payload, rxtime);
-        drain(channel);
+        Pending pending;
+        pending.delivered_ns = time_ns;
+        pending.payload = payload;
+        pending.rxtime = rxtime;
+        arriving_[channel * 2 + unsigned(line)].push_back(std::move(pending));
+    }
+
+    // The first word of a frame on a feed port became visible to the
+    // arbiter. Every packet of the port that left the wire before it is
+    // passed on, so a frame that the card never committed reaches the model
+    // as it did without arrival times.
+    void arrive(uint64_t time_ns, unsigned port) {
+        sync(time_ns);
+        auto& queue = arriving_[port];
+        while (!queue.empty() && queue.front().delivered_ns <= time_ns) {
+            Pending pending = std::move(queue.front());
+            queue.pop_front();
+            forward(time_ns, port / 2, int(port % 2), pending.payload, pending.rxtime);
+        }
     }
 
     void link(uint64_t time_ns, unsigned channel, int line, bool up) {
@@ -93,6 +122,7 @@ public:
 
     void flush(uint64_t time_ns, unsigned channel, int line) {
         sync(time_ns);
+        arriving_[channel * 2 + unsigned(line)].clear();
         arbiters_[channel]->flush(time_ns, line);
         drain(channel);
     }
@@ -117,6 +147,7 @@ public:
     }
 
     void sync(uint64_t time_ns) {
+        release_late(time_ns);
         for (unsigned channel = 0; channel < 2; ++channel) {
             if (time_ns > arbiters_[channel]->now()) arbiters_[channel]->run_until(time_ns);
             drain(channel);
@@ -143,6 +174,48 @@ public:
     uint64_t messages(unsigned engine) const { return applied_[engine]; }
 
 private:
+    struct Pending {
+        uint64_t delivered_ns = 0;
+        std::vector<uint8_t> payload;
+        uint32_t rxtime = 0;
+    };
+
+    // A committed frame is visible about 100 ns after it leaves the wire. One
+    // that has not shown up after kArrivalLimitNs (a frame the port dropped,
+    // or one held by a stopped receive clock) is passed on at that time.
+    static constexpr uint64_t kArrivalLimitNs = 2000;
+
+    void forward(uint64_t time_ns, unsigned channel, int line, const std::vector<uint8_t>& payload, uint32_t rxtime) {
+        sync(time_ns);
+        arbiters_[channel]->packet(time_ns, line, payload, rxtime);
+        drain(channel);
+    }
+
+    // pass on late packets in time order
+    void release_late(uint64_t time_ns) {
+        for (;;) {
+            unsigned port = 4;
+            uint64_t due = 0;
+            for (unsigned index = 0; index < 4; ++index) {
+                if (arriving_[index].empty()) continue;
+                uint64_t limit = arriving_[index].front().delivered_ns + kArrivalLimitNs;
+                if (limit <= time_ns && (port == 4 || limit < due)) {
+                    port = index;
+                    due = limit;
+                }
+            }
+            if (port == 4) return;
+            Pending pending = std::move(arriving_[port].front());
+            arriving_[port].pop_front();
+            for (unsigned channel = 0; channel < 2; ++channel) {
+                if (due > arbiters_[channel]->now()) arbiters_[channel]->run_until(due);
+                drain(channel);
+            }
+            arbiters_[port / 2]->packet(due, int(port % 2), pending.payload, pending.rxtime);
+            drain(port / 2);
+        }
+    }
+
     // Read faster than the card, so that the model is never behind it.
     static lob::ArbiterConfig arbiter_config(unsigned channel) {
         lob::ArbiterConfig config;
@@ -185,6 +258,8 @@ private:
     std::unique_ptr<lob::EngineModel> engines_[4];
     uint64_t applied_[4] = {};
     std::unordered_map<uint64_t, std::vector<PublicationRecord>> accepted_;
+    bool follow_arrivals_ = false;
+    std::deque<Pending> arriving_[4];
 };
 
 }  // namespace top
