@@ -514,7 +514,8 @@ TEST(arbiter, older_only_restart) {
 //     a cycle, and line A a cycle later goes first. Line B's packet is then
 //     a duplicate.
 //   * Line B 2,704 cycles after it is the restart, after the gap.
-// The card's arbiter gave these outcomes at gap_timeout 300.
+// The RTL arbiter gives the same outcomes at gap_timeout 300 in the bench
+// runs/session_goes_back/restart_cycle_tb.v.
 TEST(arbiter, older_restart_cycle) {
     const double cycle = 1000.0 / 90;
     auto after = [&](uint64_t start, unsigned cycles) { return start + uint64_t(cycles * cycle); };

@@ -33,3 +33,42 @@ In a copy of the RTL whose older-only timer expires at half of `gap_timeout`, se
 ## Not checked
 
 The case `session_restart` still waits only for the drivers before its restart and still bounds every instrument's stale record, at 30 us plus two frames. Its session is newer, so the older-only timer plays no part, but its per-instrument bound rests on the builder's pointer in the same way and was not swept over seeds here.
+
+# Restart packet under traffic
+
+With older traffic every 2.5 us, the card and the model could restart `session_goes_back_traffic` on different packets of the older session, so the case compared neither the stale records between that restart and the rebuild nor the older drops. Commit f2a23ae makes the case compare every record and the drop count in both forms, and on the model of that commit it failed at 6 of 40 seeds in the full form. The RTL is unchanged throughout.
+
+## Cause
+
+The card decides by book cycles at its line readers, and the model decided by the time at which the testbench saw each frame leave the wire. The card's older-only timer starts the cycle after the first older drop, which comes a cycle after that head is sorted, and its compare and restart flag are registered. A head is therefore a restart when it is sorted `gap_timeout` + 3 cycles or more after the first older head. The model restarted on the first older packet 30,000 ns after the first one, counted from the wire. A frame becomes visible in the receive FIFO 70 to 82 ns after it leaves the wire (3,593 frames at seed 18, full form), depending on the phases of the receive and book clocks, so the two disagreed whenever an older packet came within a few cycles of the limit. At seed 18 the first packet of session 0x3F00 was dropped at 1549.059 us. Line B's packet with seq 37 left the wire at 1578.965 us, 13 ns after the model's limit, and the model adopted it. The card sorted it at 1579.058 us, 2,701 cycles after the first head, dropped it, and adopted line A's seq 44 at 1580.447 us. The model thus applied messages 37 to 43, which the card never took, and 35 stale records differed. At seed 17 it went the other way: line A's seq 42 left the wire 3 ns after the model's limit, and the card dropped it and adopted line B's seq 41, a message the model never applied.
+
+A bench of the arbiter alone (`restart_cycle_tb.v` here) showed three more cycle rules near the limit, which no seed of the top-level sweeps reached. Line B's head, sorted in the same cycle as a line A head that is dropped, is sorted again a cycle later. A head decided in the cycle before holds the older-only gap off a cycle, and a restart decided first replaces that gap. The gap takes the decision of the cycle after it, so a line B packet arriving in the gap's cycle loses to a line A packet arriving a cycle later, and is then a duplicate.
+
+## Fix
+
+The specification (*Line arbitration*, *Older sessions only*) now fixes the restart by the cycle in which each packet reaches the arbiter, the cycle in which its frame's first word becomes visible in the receive FIFO, with the rules above. The model takes a book cycle length (`book_cycle_ns`) and follows those rules from arrival times, with its limit half a cycle before `gap_timeout` + 3 cycles so that the clock's 50 ppm drift and the rounding to ns cannot move a packet across it. The top-level reference holds each packet from its last byte on the wire until the book cycle in which the card's receive FIFO level first rises for it, and then passes it to the arbiter model. The level is the arbiter's own input, so the card's decisions play no part in that timing. A packet that has not shown up after 2 us is passed on anyway, as before. The netlist smoke build has no probes and keeps the wire times.
+
+## Results
+
+The "before" runs used the testbench of f2a23ae with the model of its parent, and the "after" runs the head of this branch. Each run is the test binary of `make -C tests/top full CASE=... SEED=n` (or `short`), run four at a time with a findings file of its own.
+
+| Run | Before | After |
+|---|---|---|
+| `session_goes_back_traffic`, full form, seeds 1 to 40 | 34 passed, 6 failed (9, 10, 17, 18, 38, 39) | 40 passed, 0 failed |
+| `session_goes_back_traffic`, full form, seeds 41 to 200 | not run | 160 passed, 0 failed |
+| `session_goes_back`, full form, seeds 1 to 40 | 40 passed, 0 failed | 40 passed, 0 failed |
+| `session_goes_back` and `session_goes_back_traffic`, short form, seeds 1 to 40 | not run | 40 and 40 passed |
+| `make top-short`, seed 1 | not run | 39 passed, 0 failed |
+| `make model-test` | 65 passed | 66 passed, 0 failed (`arbiter.older_restart_cycle` added) |
+| `make arbiter` | not run | 57 passed, 0 failed |
+| `restart_cycle_tb.v` on the RTL | not run | 6 passed, 0 failed |
+
+The failing seeds failed with these counts of failed checks: 1 at seeds 9 and 10, where the two sides adopted copies of one sequence number and only the drop count differed by one, 5 at seed 17, 36 at seed 18 (35 records and the drop count), 19 at seed 38 and 22 at seed 39. The bench runs with `iverilog -g2012 -s restart_cycle_tb runs/session_goes_back/restart_cycle_tb.v rtl/arbiter/*.v`, then `vvp`. It also gave 6 passed on the arbiter RTL of branch `timing` at f0c912b, whose line reader registers the descriptor.
+
+## Seen to fail
+
+In copies of the model, a limit a cycle early or a cycle late failed `session_goes_back_traffic` at 2 and 3 of seeds 1 to 200 in the full form (seeds 130 and 142, and 33, 61 and 193). The model test `arbiter.older_restart_cycle` failed on each of five planted models (limit a cycle early, a cycle late, no second sort of line B, no hold of the older-only gap, no late decision of line B after the gap) and on the model of f2a23ae's parent. `restart_cycle_tb.v` failed 4 of its 6 runs on a copy of the RTL whose older-only timer runs out a cycle early.
+
+## Not checked
+
+The three rules of the bench near the limit are checked only by the model test and the bench. Copies of the model without each of them still passed `session_goes_back_traffic` at all 200 seeds, so no top-level seed reached them. The model discards a dropped packet at once, while the card's reader takes one cycle per word, so a packet that arrives while its reader is still discarding the one before is sorted later in the card than in the model. No case sends older packets that close together on one line. The reference's arrival timing was run on the top-level short cases at seed 1 only, and not on the full forms of the other cases, the netlist smoke test or the coverage build. The README's known issue on older sessions still describes the earlier state.
