@@ -627,10 +627,10 @@ Let *t* be the cycle in which the first older packet of a run of the timer
 reaches the arbiter, and *T* = *t* + ``gap_timeout`` + 3, the three cycles
 being the drop, the start of the timer and its registered flag. The timer
 has run out for packets that reach the arbiter in cycle *T* or later. The
-older-only gap is declared in cycle *T*, or one cycle later for each
-packet that arrived in the cycle before, and a restart decided first
-replaces it. The gap takes the decision of the cycle after it. With both
-lines counted, the restart is chosen as follows:
+older-only gap is declared in the first cycle from *T* on that does not
+follow the arrival of a packet, unless a restart is decided first, and it
+takes the decision of the cycle after it. With both lines counted, the
+restart is chosen as follows:
 
 * An older packet that reaches the arbiter before cycle *T* is dropped and
   counted.

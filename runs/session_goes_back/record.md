@@ -50,7 +50,7 @@ The specification (*Line arbitration*, *Older sessions only*) now fixes the rest
 
 ## Results
 
-The "before" runs used the testbench of f2a23ae with the model of its parent, and the "after" runs the head of this branch. Each run is the test binary of `make -C tests/top full CASE=... SEED=n` (or `short`), run four at a time with a findings file of its own.
+The "before" runs used commit f2a23ae, and the "after" runs the commit that adds this section. Each run is the test binary of `make -C tests/top full CASE=... SEED=n` (or `short`), run four at a time with a findings file of its own.
 
 | Run | Before | After |
 |---|---|---|
@@ -67,7 +67,7 @@ The failing seeds failed with these counts of failed checks: 1 at seeds 9 and 10
 
 ## Seen to fail
 
-In copies of the model, a limit a cycle early or a cycle late failed `session_goes_back_traffic` at 2 and 3 of seeds 1 to 200 in the full form (seeds 130 and 142, and 33, 61 and 193). The model test `arbiter.older_restart_cycle` failed on each of five planted models (limit a cycle early, a cycle late, no second sort of line B, no hold of the older-only gap, no late decision of line B after the gap) and on the model of f2a23ae's parent. `restart_cycle_tb.v` failed 4 of its 6 runs on a copy of the RTL whose older-only timer runs out a cycle early.
+In copies of the model, a limit a cycle early or a cycle late failed `session_goes_back_traffic` at 2 and 3 of seeds 1 to 200 in the full form (seeds 130 and 142, and 33, 61 and 193). The model test `arbiter.older_restart_cycle` failed on each of five planted models (limit a cycle early, a cycle late, no second sort of line B, no hold of the older-only gap, no late decision of line B after the gap) and on the model of f2a23ae. `restart_cycle_tb.v` failed 4 of its 6 runs on a copy of the RTL whose older-only timer runs out a cycle early.
 
 ## Not checked
 
