@@ -50,7 +50,7 @@ The specification (*Line arbitration*, *Older sessions only*) now fixes the rest
 
 ## Results
 
-The "before" runs used commit f2a23ae, and the "after" runs the commit that adds this section. Each run is the test binary of `make -C tests/top full CASE=... SEED=n` (or `short`), run four at a time with a findings file of its own.
+The "before" runs used commit f2a23ae and the "after" runs commit f6f92d8. Each run is the test binary of `make -C tests/top full CASE=... SEED=n` (or `short`), run four at a time with a findings file of its own.
 
 | Run | Before | After |
 |---|---|---|
