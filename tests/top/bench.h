@@ -154,7 +154,6 @@ struct ReceivedRecord {
     lob::FrameHeader header;
     double address_ps = 0;
     double check_after_ns = 0;
-    bool stale_open = false;
 };
 
 struct Delivery {
@@ -755,12 +754,6 @@ public:
     void set_counts_exact(unsigned port, bool exact) { feed_exact_[port] = exact; }
     void set_builder_exact(bool exact) { builder_exact_ = exact; }
 
-    // Leave the contents of a channel's stale records unchecked against the
-    // model, for a window in which the specification lets the card and the
-    // model adopt different packets. Good records are still checked.
-    void set_stale_open(unsigned channel, bool open) { stale_open_[channel & 1] = open; }
-    uint64_t stale_open_differences() const { return stale_open_differences_; }
-
     void check_counters() {
         for (Traffic& traffic : traffic_) traffic.mode = Traffic::kSilent;
         run_until([&] {
@@ -1172,7 +1165,6 @@ private:
             received.header = header;
             received.address_ps = burst.address_ps;
             received.check_after_ns = now_ns() + 20000;
-            received.stale_open = record.channel < 2 && stale_open_[record.channel] && (record.flags & 1);
             pending_.push_back(received);
             last_record_[port][unsigned(record.channel) << 16 | record.instr] = record;
             if (options_.trace == int(record.instr))
@@ -1198,10 +1190,6 @@ private:
     void check_record(const ReceivedRecord& received) {
         const PublicationRecord& record = received.record;
         std::string problem = reference_.check(record);
-        if (received.stale_open && !problem.empty()) {
-            stale_open_differences_++;
-            problem.clear();
-        }
         expect(problem.empty(), "Publication format, Record", "port %u record %s: %s", received.port,
                record_text(record).c_str(), problem.c_str());
 
@@ -1361,8 +1349,6 @@ private:
     unsigned arrival_level_[4] = {};
     bool arrival_pop_[4] = {};
     bool arrival_rising_[4] = {};
-    bool stale_open_[2] = {};
-    uint64_t stale_open_differences_ = 0;
     uint64_t frames_since_reset_[2] = {};
     uint64_t records_taken_[2] = {};
     uint64_t bytes_seen_[2] = {};
