@@ -59,6 +59,7 @@ The "before" runs used commit f2a23ae and the "after" runs commit f6f92d8. Each 
 | `session_goes_back`, full form, seeds 1 to 40 | 40 passed, 0 failed | 40 passed, 0 failed |
 | `session_goes_back` and `session_goes_back_traffic`, short form, seeds 1 to 40 | not run | 40 and 40 passed |
 | `make top-short`, seed 1 | not run | 39 passed, 0 failed |
+| every top-level case but `igmp_link_return`, full form, seed 1 | not run | 38 passed, 0 failed |
 | `make model-test` | 65 passed | 66 passed, 0 failed (`arbiter.older_restart_cycle` added) |
 | `make arbiter` | not run | 57 passed, 0 failed |
 | `restart_cycle_tb.v` on the RTL | not run | 6 passed, 0 failed |
@@ -71,4 +72,4 @@ In copies of the model, a limit a cycle early or a cycle late failed `session_go
 
 ## Not checked
 
-The three rules of the bench near the limit are checked only by the model test and the bench. Copies of the model without each of them still passed `session_goes_back_traffic` at all 200 seeds, so no top-level seed reached them. The model discards a dropped packet at once, while the card's reader takes one cycle per word, so a packet that arrives while its reader is still discarding the one before is sorted later in the card than in the model. No case sends older packets that close together on one line. The reference's arrival timing was run on the top-level short cases at seed 1 only, and not on the full forms of the other cases, the netlist smoke test or the coverage build. The README's known issue on older sessions still describes the earlier state.
+The three rules of the bench near the limit are checked only by the model test and the bench. Copies of the model without each of them still passed `session_goes_back_traffic` at all 200 seeds, so no top-level seed reached them. The model discards a dropped packet at once, while the card's reader takes one cycle per word, so a packet that arrives while its reader is still discarding the one before is sorted later in the card than in the model. No case sends older packets that close together on one line. With the reference's arrival timing, every top-level case but `igmp_link_return` passed in the full form at seed 1 (38 of 38, commit f6f92d8), and the short forms at seed 1 (39 of 39). Other seeds of the other cases, `igmp_link_return`, the netlist smoke test and the coverage build were not run. The netlist smoke build has no probes, so it keeps the wire times and its compile was not tried. The README's known issue on older sessions still describes the earlier state.
