@@ -180,7 +180,7 @@ private:
         uint32_t rxtime = 0;
     };
 
-    // A committed frame is visible about 100 ns after it leaves the wire. One
+    // A committed frame is visible within 100 ns of leaving the wire. One
     // that has not shown up after kArrivalLimitNs (a frame the port dropped,
     // or one held by a stopped receive clock) is passed on at that time.
     static constexpr uint64_t kArrivalLimitNs = 2000;
