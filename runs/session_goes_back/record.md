@@ -61,7 +61,7 @@ The "before" runs used commit f2a23ae and the "after" runs commit f6f92d8. Each 
 | `make top-short`, seed 1 | not run | 39 passed, 0 failed |
 | every top-level case but `igmp_link_return`, full form, seed 1 | not run | 38 passed, 0 failed |
 | `session_restart`, full form, seeds 1 to 40, and `session_lag_two`, seeds 1 to 10 | not run | 40 and 10 passed, 0 failed (commit 694c4ec) |
-| `make model-test` | 65 passed | 66 passed, 0 failed (`arbiter.older_restart_cycle` added) |
+| `make model-test` | `arbiter.older_restart_cycle` failed 5 checks, run in a copy of the model | 66 passed, 0 failed |
 | `make arbiter` | not run | 57 passed, 0 failed |
 | `restart_cycle_tb.v` on the RTL | not run | 6 passed, 0 failed |
 
