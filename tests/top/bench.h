@@ -154,7 +154,6 @@ struct ReceivedRecord {
     lob::FrameHeader header;
     double address_ps = 0;
     double check_after_ns = 0;
-    bool stale_open = false;
 };
 
 struct Delivery {
@@ -206,6 +205,7 @@ public:
         card_->usb_txe_n = 1;
         set_clocks();
         card_->eval();
+        reference_.follow_arrivals(kProbes);
     }
 
     ~Bench() {
@@ -754,12 +754,6 @@ public:
     void set_counts_exact(unsigned port, bool exact) { feed_exact_[port] = exact; }
     void set_builder_exact(bool exact) { builder_exact_ = exact; }
 
-    // Leave the contents of a channel's stale records unchecked against the
-    // model, for a window in which the specification lets the card and the
-    // model adopt different packets. Good records are still checked.
-    void set_stale_open(unsigned channel, bool open) { stale_open_[channel & 1] = open; }
-    uint64_t stale_open_differences() const { return stale_open_differences_; }
-
     void check_counters() {
         for (Traffic& traffic : traffic_) traffic.mode = Traffic::kSilent;
         run_until([&] {
@@ -1026,7 +1020,21 @@ private:
         for (unsigned port = 0; port < 4; ++port) {
             unsigned level = rx_level(port);
             if (level > max_level_[port]) max_level_[port] = level;
+            note_arrival(port, level);
         }
+    }
+
+    // A frame's words become visible to the book domain one after another
+    // at the receive clock's rate, and frames on one line are further apart
+    // than that, so a cycle that publishes words after one that published
+    // none shows the first word of a new frame.
+    void note_arrival(unsigned port, unsigned level) {
+        int published = int(level) - int(arrival_level_[port]) + (arrival_pop_[port] ? 1 : 0);
+        bool rising = published > 0;
+        if (rising && !arrival_rising_[port]) reference_.arrive(uint64_t(now_ns()), port);
+        arrival_rising_[port] = rising;
+        arrival_level_[port] = level;
+        arrival_pop_[port] = rx_pop(port);
     }
 
     // publishing schedule and lazy checks
@@ -1157,7 +1165,6 @@ private:
             received.header = header;
             received.address_ps = burst.address_ps;
             received.check_after_ns = now_ns() + 20000;
-            received.stale_open = record.channel < 2 && stale_open_[record.channel] && (record.flags & 1);
             pending_.push_back(received);
             last_record_[port][unsigned(record.channel) << 16 | record.instr] = record;
             if (options_.trace == int(record.instr))
@@ -1183,10 +1190,6 @@ private:
     void check_record(const ReceivedRecord& received) {
         const PublicationRecord& record = received.record;
         std::string problem = reference_.check(record);
-        if (received.stale_open && !problem.empty()) {
-            stale_open_differences_++;
-            problem.clear();
-        }
         expect(problem.empty(), "Publication format, Record", "port %u record %s: %s", received.port,
                record_text(record).c_str(), problem.c_str());
 
@@ -1343,8 +1346,9 @@ private:
     uint32_t baseline_[4][7] = {};
     bool feed_exact_[4] = {true, true, true, true};
     bool builder_exact_ = true;
-    bool stale_open_[2] = {};
-    uint64_t stale_open_differences_ = 0;
+    unsigned arrival_level_[4] = {};
+    bool arrival_pop_[4] = {};
+    bool arrival_rising_[4] = {};
     uint64_t frames_since_reset_[2] = {};
     uint64_t records_taken_[2] = {};
     uint64_t bytes_seen_[2] = {};
