@@ -6,7 +6,11 @@ it. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. A row whose
 test has not run yet is marked open. Results are from the engine
 testbench, the top-level testbench (seed 1) and the Murphi runs recorded in
-the run records.
+the run records. Rows 47 to 58 review two changes before their RTL: the
+drain swap of the level tables (*Drain*) and the record bus narrowed to one
+record word per cycle. Their trial figures come from copies of the model
+that are not in the repository, so they guide the runs named in each row
+and replace none of them.
 
 .. list-table::
    :header-rows: 1
@@ -862,3 +866,280 @@ the run records.
        context pass, and in the release run of 96ab5b9 seeds 1, 9, 11 and
        13 met every clock with tx_clk at 138.33 to 147.34 MHz and its worst
        path inside output port 0 on every seed
+
+   * - 47
+     - The drain swap is to rate each side's table at 1,434 live levels
+       (70%), but *Rated load* still gives 819 (40%) and says that a faster
+       drain would not raise the rating, and no run of the bit-exact model
+       has the swap. With the rule added to a copy of the model (outside the
+       repository), the load study found no insert failure at 70% in 10^8
+       operations at seeds 1, 2 and 3, with the stash peaking at 6, 7 and 6
+       of its 8 entries, none at 72.5% (seed 1, peak 7), 3 failures at 75%
+       and 1,498 at 80%. The same copy without the swap failed 186,509 of
+       1,093,254 inserts at 70% in 2 x 10^6 operations. The margin at 70% is
+       one stash entry, against two at 40% over 2.1 x 10^9 operations. The
+       study also ends a stay whenever an entry's key changes, so with swaps
+       its stay figures count walk steps, not how long a level waits.
+     - major
+     - The model takes the rule (row 50), and *Rated load* is derived again
+       from ``make load-study`` with it: the uniform runs from 65 to 80%,
+       runs of 10^9 operations at 70 and 72.5% on seeds 2 and 3, two sides,
+       and the banded and whole-window books. The rating stays the highest
+       load without a failure less one step of 2.5 points. The stay figure
+       follows a level through its swaps. The engine testbench's
+       ``rated_load`` case takes the new load.
+     - ``make load-study``, engine test ``rated_load``
+     - open
+
+   * - 48
+     - The stash search compares only the valid bit, the side and the key,
+       so a stash entry has no epoch. Bid level D (slot 5, tick 100) is live
+       in bank 2, and the drain of message *k* chooses to swap stash entry E
+       into D's entry. Message *k* is a snapshot begin of stale slot 5, which
+       clears it. If the swap is still made in cycle 0 of message *k* + 1, D
+       lands in the stash as a valid level of the rebuilt slot, with its old
+       quantity and no bitmap bit or cache entry. A snapshot level at tick
+       100 is then applied as an update and never reaches the row, and
+       without one D holds a stash entry until the next clear and turns a
+       later insert of tick 100 into an update. Either way the slot is
+       published good without the level after the snapshot end. The
+       specification cancels this swap, but the RTL's cancel covers only a
+       freed stash entry and a written target, and the model's only the
+       slot of the stash entry's own key.
+     - critical
+     - A swap is cancelled when the message in between clears the displaced
+       level's slot, on either side. The RTL compares the slot of the
+       captured entry with ``m_slot`` of a clear, and the model compares it
+       with ``cleared_slot``. A clear in message *k* + 1 drops D in its cycle
+       6, after the swap of cycle 0, as the slot compare of the stash drop
+       does today.
+     - Murphi model of the message path with the swap. A trial extension of
+       ``engine_path.m`` (banks last left, the drain counter and the swap,
+       outside the repository) fails "every level of the book is placed
+       once" without this cancel, after ten messages that end in a clear of
+       the displaced level's slot and one more message. Engine test: a swap
+       chosen in a message that clears the displaced level's slot, followed
+       by a snapshot with and without its tick, tables and records compared
+       with the model. Model unit test of each cancel
+     - open
+
+   * - 49
+     - Both sides' stashes can walk at once, so cycle 0 can carry a swap on
+       each side, and each writes a displaced quantity into the stash.
+       ``stash_qty`` is one LUT RAM of 16 words for both sides with one
+       write port, already used in cycle 6 (an update) and cycle 11 (a
+       victim). The drain read also keeps only 13 bits of each candidate
+       (valid, epoch, slot), while a swap needs the whole 54-bit entry of
+       bank *v*.
+     - major
+     - Split ``stash_qty`` into a bid and an ask RAM of eight words, as
+       ``stash_info`` already is, since a message writes only its own side
+       in cycles 6 and 11. Keep the entry of bank *v* from the drain read,
+       because *v* follows from the counter and the bank last left before
+       the read. The banks need nothing new: each bank has one port, used in
+       cycle 0 by the drain write, 2 by the message read, 3 by the scrub
+       read, 4 by the drain read, 6 by the message write, 7 by the victim's
+       alternates or the successor, 8 by the scrub write and 11 by the
+       victim write, and a swap uses the same write in cycle 0 and read in
+       cycle 4. It adds no block RAM and no cache or bitmap access. The
+       stash search of cycles 1 and 6 keeps its eight 16-bit compares per
+       side, and the bank last left (2 bits per entry) is not searched.
+       Message *k* + 1 still sees every move: its stash search in cycle 1
+       reads registers written at the end of cycle 0, its banks are read in
+       cycle 2, and its own drain pick reads the stash copy written in cycle
+       0 and the candidates in cycle 4.
+     - Engine test with both stashes walking in the same messages, tables,
+       stash entries and banks last left compared with the model after every
+       message
+     - open
+
+   * - 50
+     - The model's ``drain_choose`` sets a move only when a candidate is
+       empty, ``DrainMove`` has no displaced level, ``StashEntry`` has no
+       bank last left, the only counter is the displacement victim counter,
+       and ``drain_commit`` always frees the entry. The engine testbench
+       compares the stash without the bank last left, and its drain cases
+       expect an entry without an empty candidate to wait in the stash.
+     - major
+     - ``StashEntry`` gets the bank last left, set to the victim bank by
+       ``insert`` and to *v* by a swap. Each side gets a drain victim
+       counter, zero after ``reset``, with an accessor. ``drain_choose``
+       picks as before, and when all four candidates are live takes *v*,
+       the first bank from the counter that is not the bank last left,
+       advances the counter at once, and keeps the displaced key and
+       quantity in ``DrainMove`` with a swap flag. ``drain_commit`` also
+       cancels a swap when ``cleared_slot`` is the displaced key's slot,
+       writes the entry to *v* with its slot's generation, and writes the
+       displaced key, quantity and *v* into the same stash entry without
+       changing its valid bit or the stash peak. It raises a logic error if
+       a swap that is not cancelled finds its target no longer live with the
+       displaced key. The RTL advances its counter at the choice in cycle 9,
+       cancelled or not, so placement still follows only the messages. The
+       testbench compares the banks last left and both counters.
+     - ``make model-test`` with cases for the counter order, the bank last
+       left, each cancel and a swap on each side. Engine testbench against
+       the new model
+     - open
+
+   * - 51
+     - A group of levels with more members than candidate entries keeps one
+       member in the stash for good, and its entry walks without end, with a
+       bank write and a stash write in every message. The walk is
+       deterministic, but the shared counter ties the bank choice to the
+       stash occupancy. With four walking entries each finds the counter at
+       the same value at every step, so it alternates between bank *d* and,
+       when *d* is the bank it last left, *d* + 1. With two it alternates
+       between the pairs {*d*, *d* + 1} and {*d* + 2, *d* + 3}. In the trial
+       model of row 47 a counter per stash entry gave 1 failure instead of 3
+       at 75% and 1,201 instead of 1,498 at 80% (10^8 operations, seed 1).
+     - minor
+     - None for correctness: the counter and the pointer move only in
+       messages. The load study reports the longest walk of a level, and a
+       counter per stash entry (2 bits) is the alternative if the rating
+       falls short.
+     - ``make load-study``
+     - open
+
+   * - 52
+     - The specification reads the drain's candidates in cycle 1. The RTL
+       loads their addresses in cycle 3, reads them at the RAM pins in
+       cycle 4, tests them in cycles 7 (bids) and 8 (asks), chooses the
+       target in 9, tests the message's writes in 10 and arms the move in
+       11, and the Murphi model reads in cycle 1. A swap takes the displaced
+       level from that read, so the three agree only because no bank write
+       lands in cycles 1 to 4.
+     - minor
+     - The schedule names the pick in cycle 1 and the read in cycle 4, and
+       says that no write lands between them. The Murphi model reads in
+       cycle 4, or keeps cycle 1 with that argument in *Protocol models*.
+     - ``make docs``. ``make model``
+     - open
+
+   * - 53
+     - A narrowed record bus must still commit a one-record frame within 30
+       cycles of ``changed_valid`` (39 of the take). When the next message
+       is taken in cycle 13 of the reporting one, the request reaches the
+       engine in cycle 14 and is granted in cycle 11 of that message, 17
+       cycles after ``changed_valid``, so the commit must follow the grant
+       within 13 cycles. Today it follows in 14 (``rd_valid`` 6 cycles after
+       the grant, one stage and seven word writes), and beats that start
+       where ``rd_valid`` does today commit in cycle 31 again. The plan
+       gives no beat cycles.
+     - major
+     - The specification fixes the beats at the engine: beat 0, the record
+       header, 4 cycles after the grant from the state row of the read slot,
+       the bid beats 5 to 7 cycles after it and the ask beats 8 to 10, each
+       through one stage, with the builder writing each beat in the cycle
+       after it arrives and committing with the last. The commit then comes
+       12 cycles after the grant: in cycle 18 with an idle engine, 27 back to
+       back, and 28 and 29 with the next message taken in cycle 12 or 13. A
+       change one message after another change of the same engine, read for
+       the other port, commits in cycle 27 of its own report once the next
+       request is raised at the grant.
+     - Latency case with the next message taken in cycles 12, 13 and 14 of
+       the reporting one and with a second change of the same engine,
+       failing any commit later than cycle 30. The Icarus bench behind the
+       run record *Builder latency* is not in the repository, so the case
+       must be added to a committed testbench
+     - open
+
+   * - 54
+     - Engines 0 and 2 take messages back to back in the same phase and
+       report a change in the same cycle. Port 0 subscribes engine 0's
+       instrument and port 1 engine 2's, and both ports are idle. The builder
+       reads engine 0 first. With the next request raised when the builder
+       sees engine 0's grant (cycle 16 after ``changed_valid``), engine 2
+       registers it in cycle 17, two cycles after its own grant slot, and
+       grants in cycle 27, so port 1 commits in cycle 39 with the beats of
+       row 53, nine cycles (100 ns) over the builder row. Requests raised to
+       both engines at once still leave engine 2's beats behind engine 0's
+       seven on the one word path, and port 1 commits in cycle 34. The
+       builder row therefore cannot hold in every case with one record
+       stream.
+     - major
+     - The external limit is kept and the arithmetic recorded: the
+       specification's *Latency* section gives a record read second for the
+       other port its own figure, nine cycles over the row at worst, 747 +
+       100 = 847 ns against 1,000 ns. A second beat path, one per port, is
+       the alternative if the row must hold.
+     - Top-level case with both ports idle and changes of two engines in the
+       same cycle, both engines busy back to back, bounding each port's
+       commit by the figure that the specification gives
+     - open
+
+   * - 55
+     - Port 1 starts a one-record frame with a slot of engine 2, which grants
+       and holds the record. A transmit-domain reset then flushes port 1
+       before the first beat, and port 0 does not take the record. If the
+       builder takes beats only for a port that takes the record, engine 2
+       holds it for good, grants no further read, and none of its 128
+       instruments is published again, while the last records that the ports
+       sent stay good.
+     - critical
+     - The builder takes every granted record to its last beat and drops it
+       when no port takes it, and the engine ends its hold only with the
+       last beat. *Where requests meet* gets the row for a flush while a
+       record is held or streaming. A book-domain reset clears the engine's
+       hold and beat valid, and the record stage clears within a cycle of
+       the 16-cycle reset, so no beat survives it.
+     - Top-level ``reset_tx_quiet_instrument`` with the transmit reset at the
+       grant, before beat 0 and at each beat, then every subscribed
+       instrument published again. ``reset_book_mid_frame`` with the
+       book-domain reset at the same points and a request in the first cycle
+       after it
+     - open
+
+   * - 56
+     - The plan does not say where the beats come from. The cache's read
+       port serves the builder only in cycles 0 and 1 of a message or while
+       the engine is idle, so beats read from the rows as they are sent
+       would span two or more messages. With messages back to back the bid
+       beats could show message *k* and the ask beats message *k* + 1 under
+       the flags and ``lastseq`` of message *k*, a state that never existed,
+       and two good records of one ``lastseq`` could differ, against *Order
+       of published states*.
+     - major
+     - The engine loads the whole record into a holding register in the
+       read slot of its grant, as ``rd_*`` is loaded today, sends every beat
+       from that register and grants no other read while it holds one. A
+       change of the slot after the grant sets its dirty bit again, so a
+       later read publishes it.
+     - Murphi check "builder read sees whole messages" (kept). Engine
+       testbench: every record assembled from its beats equals the model's
+       record after the message before the grant, with the slot changed in
+       every message while the record is held and the builder's take delayed
+       by another engine's record
+     - open
+
+   * - 57
+     - The plan has the builder raise its next request when it sees the
+       previous grant and the engine hold a record until the builder takes
+       it, but gives no signal for the take. The grant and the beats each
+       pass a register and ``rd_req`` is registered inside the engine, so a
+       request raised in the cycle the builder sees a grant leaves the
+       engine's registered request high one cycle longer. Since ``rd_slot``
+       is shared by all four engines, the slot it then holds can already be
+       the next request's slot for another engine. Only the grant spacing of
+       four cycles masks this today.
+     - minor
+     - The specification names the take (a pulse to one engine, after which
+       it sends 1 + LEVELS beats back to back, zero outside its beat valid so
+       that the builder can OR the four engines), the cycle at which the hold
+       ends, and that an engine ignores its request until the second cycle
+       after its grant.
+     - Top-level testbench assertions: every grant is for the engine and
+       slot requested, at most one engine drives beats in a cycle, and every
+       record has 1 + LEVELS beats. ``make interface-ports`` on the new port
+       tables
+     - open
+
+   * - 58
+     - At five levels the bids take bytes 16 to 55 of a record, so its third
+       level word holds bid level 4 and ask level 0. The plan's beats 1 to
+       LEVELS of two levels each, bids then asks, match the record only if
+       beat 3 mixes the sides, which the plan does not say.
+     - minor
+     - Beat *k* carries bytes 16\ *k* to 16\ *k* + 15 of the record at both
+       level counts.
+     - Engine and top-level short forms with ``LEVELS=5``
+     - open
