@@ -874,8 +874,8 @@ and replace none of them.
        has the swap. With the rule added to a copy of the model (outside the
        repository), the load study found no insert failure at 70% in 10^8
        operations at seeds 1, 2 and 3, with the stash peaking at 6, 7 and 6
-       of its 8 entries, none at 72.5% (seed 1, peak 7), 3 failures at 75%
-       and 1,498 at 80%. The same copy without the swap failed 186,509 of
+       of its 8 entries, and at seed 1 none at 72.5% (peak 7), 3 at 75% and
+       1,498 at 80%. The same copy without the swap failed 186,509 of
        1,093,254 inserts at 70% in 2 x 10^6 operations. The margin at 70% is
        one stash entry, against two at 40% over 2.1 x 10^9 operations. The
        study also ends a stay whenever an entry's key changes, so with swaps
@@ -915,12 +915,18 @@ and replace none of them.
        does today.
      - Murphi model of the message path with the swap. A trial extension of
        ``engine_path.m`` (banks last left, the drain counter and the swap,
-       outside the repository) fails "every level of the book is placed
-       once" without this cancel, after ten messages that end in a clear of
-       the displaced level's slot and one more message. Engine test: a swap
+       outside the repository) found no error in 5,103,520 states (441 s on
+       one thread, past the five-minute limit of ``make model``, so the
+       committed model may need its two threads or a cut). Without this
+       cancel it fails "every level of the book is placed once" after ten
+       messages that end in a clear of the displaced level's slot and one
+       more message. At two banks the counter has no say in the choice, so
+       the model checks the cancels and not the bank order. Engine test: a swap
        chosen in a message that clears the displaced level's slot, followed
        by a snapshot with and without its tick, tables and records compared
-       with the model. Model unit test of each cancel
+       with the model. Since the RTL and the model would agree on a missing
+       cancel, the model unit test checks the record after the snapshot end
+       against the snapshot's own levels, for each cancel
      - open
 
    * - 49
@@ -1047,11 +1053,12 @@ and replace none of them.
      - Engines 0 and 2 take messages back to back in the same phase and
        report a change in the same cycle. Port 0 subscribes engine 0's
        instrument and port 1 engine 2's, and both ports are idle. The builder
-       reads engine 0 first. With the next request raised when the builder
-       sees engine 0's grant (cycle 16 after ``changed_valid``), engine 2
-       registers it in cycle 17, two cycles after its own grant slot, and
-       grants in cycle 27, so port 1 commits in cycle 39 with the beats of
-       row 53, nine cycles (100 ns) over the builder row. Requests raised to
+       reads engine 0 first. With the next request raised as soon as the
+       builder sees engine 0's grant (cycle 16 after ``changed_valid``, or a
+       few cycles later if the picker starts its search only then), engine 2
+       registers it in cycle 17 at the earliest, after its own grant slot of
+       cycle 15, and grants in cycle 27, so port 1 commits in cycle 39 with
+       the beats of row 53, nine cycles (100 ns) over the builder row. Requests raised to
        both engines at once still leave engine 2's beats behind engine 0's
        seven on the one word path, and port 1 commits in cycle 34. The
        builder row therefore cannot hold in every case with one record
