@@ -869,9 +869,9 @@ and replace none of them.
 
    * - 47
      - The drain swap is to rate each side's table at 1,434 live levels
-       (70%), but *Rated load* still gives 819 (40%) and says that a faster
-       drain would not raise the rating, and no run of the bit-exact model
-       has the swap. With the rule added to a copy of the model (outside the
+       (70%), but *Rated load* still gives 819 (40%), says that a stashed
+       level waits for a delete and that a faster drain would not raise the
+       rating, and no run of the bit-exact model has the swap. With the rule added to a copy of the model (outside the
        repository), the load study found no insert failure at 70% in 10^8
        operations at seeds 1, 2 and 3, with the stash peaking at 6, 7 and 6
        of its 8 entries, and at seed 1 none at 72.5% (peak 7), 3 at 75% and
@@ -949,7 +949,8 @@ and replace none of them.
        victim write, and a swap uses the same write in cycle 0 and read in
        cycle 4. It adds no block RAM and no cache or bitmap access. The
        stash search of cycles 1 and 6 keeps its eight 16-bit compares per
-       side, and the bank last left (2 bits per entry) is not searched.
+       side and the quantity read port its reads in cycles 7 to 9, and the
+       bank last left (2 bits per entry) is not searched.
        Message *k* + 1 still sees every move: its stash search in cycle 1
        reads registers written at the end of cycle 0, its banks are read in
        cycle 2, and its own drain pick reads the stash copy written in cycle
@@ -1068,7 +1069,8 @@ and replace none of them.
        specification's *Latency* section gives a record read second for the
        other port its own figure, nine cycles over the row at worst, 747 +
        100 = 847 ns against 1,000 ns. A second beat path, one per port, is
-       the alternative if the row must hold.
+       the alternative if the row must hold. Requests to several engines at
+       once would also need a ``rd_slot`` per engine, which is shared today.
      - Top-level case with both ports idle and changes of two engines in the
        same cycle, both engines busy back to back, bounding each port's
        commit by the figure that the specification gives
