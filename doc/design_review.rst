@@ -1014,10 +1014,14 @@ and replace none of them.
        target in 9, tests the message's writes in 10 and arms the move in
        11, and the Murphi model reads in cycle 1. A swap takes the displaced
        level from that read, so the three agree only because no bank write
-       lands in cycles 1 to 4.
+       lands in cycles 1 to 4. *Drain* also keeps "in the same cycle" from
+       its earlier text without saying that the stash write, the free of a
+       placement or the displaced level of a swap, lands with the bank write
+       in cycle 0.
      - minor
      - The schedule names the pick in cycle 1 and the read in cycle 4, and
-       says that no write lands between them. The Murphi model reads in
+       says that no write lands between them. *Drain* says that the bank
+       write and the stash write are made together in cycle 0. The Murphi model reads in
        cycle 4, or keeps cycle 1 with that argument in *Protocol models*.
      - ``make docs``. ``make model``
      - open
@@ -1087,8 +1091,10 @@ and replace none of them.
      - critical
      - The builder takes every granted record to its last beat and drops it
        when no port takes it, and the engine ends its hold only with the
-       last beat. *Where requests meet* gets the row for a flush while a
-       record is held or streaming. A book-domain reset clears the engine's
+       last beat, and a flush takes the port out of the taking set of a
+       record granted before it for good, not only in the flush cycle.
+       *Where requests meet* gets the row for a flush while a record is held
+       or streaming. A book-domain reset clears the engine's
        hold and beat valid, and the record stage clears within a cycle of
        the 16-cycle reset, so no beat survives it.
      - Top-level ``reset_tx_quiet_instrument`` with the transmit reset at the
