@@ -875,7 +875,8 @@ and replace none of them.
        repository), the load study found no insert failure at 70% in 10^8
        operations at seeds 1, 2 and 3, with the stash peaking at 6, 7 and 6
        of its 8 entries, and at seed 1 none at 72.5% (peak 7), 3 at 75% and
-       1,498 at 80%. The same copy without the swap failed 186,509 of
+       1,498 at 80%. A run of 10^9 operations at 70% (seed 2) had no failure
+       and a peak of 7, reached in 7 of its 10^9 samples. The same copy without the swap failed 186,509 of
        1,093,254 inserts at 70% in 2 x 10^6 operations. The margin at 70% is
        one stash entry, against two at 40% over 2.1 x 10^9 operations. The
        study also ends a stay whenever an entry's key changes, so with swaps
