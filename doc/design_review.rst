@@ -1064,11 +1064,11 @@ and replace none of them.
        few cycles later if the picker starts its search only then), engine 2
        registers it in cycle 17 at the earliest, after its own grant slot of
        cycle 15, and grants in cycle 27, so port 1 commits in cycle 39 with
-       the beats of row 53, nine cycles (100 ns) over the builder row. Requests raised to
-       both engines at once still leave engine 2's beats behind engine 0's
-       seven on the one word path, and port 1 commits in cycle 34. The
-       builder row therefore cannot hold in every case with one record
-       stream.
+       the beats of row 53, nine cycles (100 ns) over the builder row.
+       Requests raised to both engines at once still leave engine 2's beats
+       behind engine 0's seven on the one word path, and port 1 commits in
+       cycle 34. The builder row therefore cannot hold in every case with
+       one record stream.
      - major
      - The external limit is kept and the arithmetic recorded: the
        specification's *Latency* section gives a record read second for the
@@ -1091,13 +1091,13 @@ and replace none of them.
        sent stay good.
      - critical
      - The builder takes every granted record to its last beat and drops it
-       when no port takes it, and the engine ends its hold only with the
-       last beat, and a flush takes the port out of the taking set of a
-       record granted before it for good, not only in the flush cycle.
-       *Where requests meet* gets the row for a flush while a record is held
-       or streaming. A book-domain reset clears the engine's
-       hold and beat valid, and the record stage clears within a cycle of
-       the 16-cycle reset, so no beat survives it.
+       when no port takes it. The engine ends its hold only with the last
+       beat. A flush takes the port out of the taking set of a record
+       granted before it for good, not only in the flush cycle. *Where
+       requests meet* gets the row for a flush while a record is held or
+       streaming. A book-domain reset clears the engine's hold and beat
+       valid, and the record stage clears within a cycle of the 16-cycle
+       reset, so no beat survives it.
      - Top-level ``reset_tx_quiet_instrument`` with the transmit reset at the
        grant, before beat 0 and at each beat, then every subscribed
        instrument published again. ``reset_book_mid_frame`` with the
