@@ -876,7 +876,10 @@ and replace none of them.
        operations at seeds 1, 2 and 3, with the stash peaking at 6, 7 and 6
        of its 8 entries, and at seed 1 none at 72.5% (peak 7), 3 at 75% and
        1,498 at 80%. A run of 10^9 operations at 70% (seed 2) had no failure
-       and a peak of 7, reached in 7 of its 10^9 samples. The same copy without the swap failed 186,509 of
+       and a peak of 7, reached in 7 of its 10^9 samples, but one at 72.5%
+       (seed 2) had 2 failures and a full stash. By the rating rule of
+       *Rated load* the swap then rates 67.5% (1,382 levels), short of
+       1,434. The same copy without the swap failed 186,509 of
        1,093,254 inserts at 70% in 2 x 10^6 operations. The margin at 70% is
        one stash entry, against two at 40% over 2.1 x 10^9 operations. The
        study also ends a stay whenever an entry's key changes, so with swaps
@@ -886,9 +889,13 @@ and replace none of them.
        from ``make load-study`` with it: the uniform runs from 65 to 80%,
        runs of 10^9 operations at 70 and 72.5% on seeds 2 and 3, two sides,
        and the banded and whole-window books. The rating stays the highest
-       load without a failure less one step of 2.5 points. The stay figure
-       follows a level through its swaps. The engine testbench's
-       ``rated_load`` case takes the new load.
+       load without a failure less one step of 2.5 points. If that stays
+       below 70%, the drain needs more before its RTL is written: a counter
+       per stash entry (row 51), a second drain step per message in the
+       bank cycles left free (1, 5, 9 and 10) or a larger stash, each run
+       through the same study. The stay figure follows a level through its
+       swaps. The engine testbench's ``rated_load`` case takes the new
+       load.
      - ``make load-study``, engine test ``rated_load``
      - open
 
