@@ -879,7 +879,9 @@ and replace none of them.
        and a peak of 7, reached in 7 of its 10^9 samples, but one at 72.5%
        (seed 2) had 2 failures and a full stash. By the rating rule of
        *Rated load* the swap then rates 67.5% (1,382 levels), short of
-       1,434. The same copy without the swap failed 186,509 of
+       1,434. With a counter per stash entry (row 51) the same 72.5% run had
+       no failure but a full stash in 11 samples against 12, so the two
+       rules differ there by no more than the noise of two events. The same copy without the swap failed 186,509 of
        1,093,254 inserts at 70% in 2 x 10^6 operations. The margin at 70% is
        one stash entry, against two at 40% over 2.1 x 10^9 operations. The
        study also ends a stay whenever an entry's key changes, so with swaps
