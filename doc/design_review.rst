@@ -1168,3 +1168,24 @@ and replace none of them.
        level counts.
      - Engine and top-level short forms with ``LEVELS=5``
      - open
+
+   * - 59
+     - The narrowed bus turns the record read into a protocol with more
+       state than the grant it replaces: a request raised while the previous
+       record is still held or streaming, a record held in the engine until
+       the builder takes it, a take that must come even when no port wants
+       the record, and flushes and resets that can land between grant, take
+       and last beat. Rows 55 to 57 each come from one such meeting. The
+       Murphi model of the message path checks only that a builder read
+       sees whole messages, and no model has the hold and the take.
+     - major
+     - Before the RTL, a small Murphi model of two engines, one builder
+       with two ports, dirty bits, one outstanding request, the hold, the
+       take and the beats, with transmit flushes and book-domain resets at
+       any cycle, checks that every granted record is taken (no deadlock),
+       that no port publishes an older state of an instrument after a newer
+       one, and that every record shows a whole number of messages. Each
+       counterexample becomes a top-level case.
+     - ``make model`` with the new model and a planted fault for each of
+       rows 55 to 57
+     - open
