@@ -6,7 +6,7 @@ it. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. A row whose
 test has not run yet is marked open. Results are from the engine
 testbench, the top-level testbench (seed 1) and the Murphi runs recorded in
-the run records. Rows 47 to 58 review two changes before their RTL: the
+the run records. Rows 47 to 59 review two changes before their RTL: the
 drain swap of the level tables (*Drain*) and the record bus narrowed to one
 record word per cycle. Their trial figures come from copies of the model
 that are not in the repository, so they guide the runs named in each row
