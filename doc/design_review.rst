@@ -976,7 +976,8 @@ and replace none of them.
        bank last left, the only counter is the displacement victim counter,
        and ``drain_commit`` always frees the entry. The engine testbench
        compares the stash without the bank last left, and its drain cases
-       expect an entry without an empty candidate to wait in the stash.
+       (``drain_round``) take every pending move for a placement into an
+       empty entry, so they need swap variants of each cancel.
      - major
      - ``StashEntry`` gets the bank last left, set to the victim bank by
        ``insert`` and to *v* by a swap. Each side gets a drain victim
