@@ -875,9 +875,10 @@ and replace none of them.
        repository), the load study found no insert failure at 70% in 10^8
        operations at seeds 1, 2 and 3, with the stash peaking at 6, 7 and 6
        of its 8 entries, and at seed 1 none at 72.5% (peak 7), 3 at 75% and
-       1,498 at 80%. A run of 10^9 operations at 70% (seed 2) had no failure
-       and a peak of 7, reached in 7 of its 10^9 samples, but one at 72.5%
-       (seed 2) had 2 failures and a full stash. By the rating rule of
+       1,498 at 80%. Runs of 10^9 operations at 70% (seeds 2 and 3) had no
+       failure and a peak of 7, reached in 7 and 12 of their samples, while
+       at 72.5% seed 2 had 2 failures and seed 3 none, each with a full
+       stash. By the rating rule of
        *Rated load* the swap then rates 67.5% (1,382 levels), short of
        1,434. With a counter per stash entry (row 51) the same 72.5% run had
        no failure but a full stash in 11 samples against 12, so the two
