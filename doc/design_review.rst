@@ -871,22 +871,22 @@ and replace none of them.
      - The drain swap is to rate each side's table at 1,434 live levels
        (70%), but *Rated load* still gives 819 (40%), says that a stashed
        level waits for a delete and that a faster drain would not raise the
-       rating, and no run of the bit-exact model has the swap. With the rule added to a copy of the model (outside the
-       repository), the load study found no insert failure at 70% in 10^8
-       operations at seeds 1, 2 and 3, with the stash peaking at 6, 7 and 6
-       of its 8 entries, and at seed 1 none at 72.5% (peak 7), 3 at 75% and
-       1,498 at 80%. Runs of 10^9 operations at 70% (seeds 2 and 3) had no
-       failure and a peak of 7, reached in 7 and 12 of their samples, while
-       at 72.5% seed 2 had 2 failures and seed 3 none, each with a full
-       stash. By the rating rule of
-       *Rated load* the swap then rates 67.5% (1,382 levels), short of
-       1,434. With a counter per stash entry (row 51) the same 72.5% run had
-       no failure but a full stash in 11 samples against 12, so the two
-       rules differ there by no more than the noise of two events. The same copy without the swap failed 186,509 of
-       1,093,254 inserts at 70% in 2 x 10^6 operations. The margin at 70% is
-       one stash entry, against two at 40% over 2.1 x 10^9 operations. The
-       study also ends a stay whenever an entry's key changes, so with swaps
-       its stay figures count walk steps, not how long a level waits.
+       rating, and no run of the bit-exact model has the swap. A copy of the
+       model with the rule (outside the repository) gave these load-study
+       results. At 70%, 10^8 operations at seeds 1, 2 and 3 and 10^9 at
+       seeds 2 and 3 had no insert failure, with the stash peaking at 7 of
+       its 8 entries, against 6 at 40% without the swap over 2.1 x 10^9
+       operations. At 72.5%, 10^9 operations had 2 failures at seed 2 and
+       none at seed 3, both reaching a full stash, and at seed 1 in 10^8
+       operations 75% had 3 failures and 80% 1,498. By the rating rule of
+       *Rated load*, the highest load without a failure less one step, the
+       swap rates 67.5% (1,382 levels), short of 1,434. With a counter per
+       stash entry (row 51) the 72.5% run at seed 2 had no failure and a
+       full stash in 11 samples against 12, so the two rules differ there
+       by no more than the noise of two events. Without the swap the copy
+       failed 186,509 of 1,093,254 inserts at 70% in 2 x 10^6 operations.
+       The study also ends a stay whenever an entry's key changes, so with
+       swaps its stay figures count walk steps, not how long a level waits.
      - major
      - The model takes the rule (row 50), and *Rated load* is derived again
        from ``make load-study`` with it: the uniform runs from 65 to 80%,
