@@ -38,8 +38,11 @@ Reading packets
 
 Each line has its own reader. As soon as a frame is committed it takes the
 descriptor and the packet header into registers, which leaves the first
-message word at the head of the FIFO. The header is then sorted against the
-channel's state, and the arbiter makes at most one decision per cycle:
+message word at the head of the FIFO. A descriptor with a length of zero has
+no header word behind it. Its reader still spends the header cycle, with
+``rx_pop`` low, and the packet is then sorted as malformed. The header is
+sorted against the channel's state, and the arbiter makes at most one
+decision per cycle:
 
 ==============  ==========================================  =====================
 Head            Condition                                   Outcome

@@ -35,15 +35,14 @@ module line_reader (
     reg [12:0] remaining;
 
     wire        take = rx_valid & ~rx_flush & ~rst;
-    wire [16:0] length_rounded = {1'b0, rx_word[127:112]} + 17'd15;
-    wire [12:0] words = length_rounded[16:4];
+    wire [15:0] length_less_one = length - 16'd1;
 
     assign idle     = (state == S_IDLE);
     assign head     = (state == S_HEAD);
     assign applying = (state == S_APPLY);
 
     assign rx_pop = take & ((state == S_IDLE) |
-                            (state == S_HEADER) |
+                            (state == S_HEADER && !header_missing) |
                             (state == S_DROP && remaining != 13'd0) |
                             (state == S_APPLY && apply_pop));
 
@@ -56,31 +55,30 @@ module line_reader (
             state <= S_IDLE;
         end else begin
             case (state)
-                // take the descriptor
+                // Take the descriptor into registers only. The block RAM
+                // output has no register of its own, so the word count is
+                // worked out from the registered length in the header cycle.
                 S_IDLE:
                     if (rx_valid) begin
                         length <= rx_word[127:112];
                         receive_time <= rx_word[111:80];
-                        if (words == 13'd0) begin
-                            header_missing <= 1'b1;
-                            remaining <= 13'd0;
-                            state <= S_HEAD;
-                        end else begin
-                            header_missing <= 1'b0;
-                            remaining <= words - 13'd1;
-                            state <= S_HEADER;
-                        end
+                        header_missing <= (rx_word[127:112] == 16'd0);
+                        state <= S_HEADER;
                     end
 
-                // take the packet header
-                S_HEADER:
-                    if (rx_valid) begin
+                // take the packet header, if the packet has one
+                S_HEADER: begin
+                    remaining <= header_missing ? 13'd0 : {1'b0, length_less_one[15:4]};
+                    if (header_missing) begin
+                        state <= S_HEAD;
+                    end else if (rx_valid) begin
                         channel <= rx_word[127:120];
                         count <= rx_word[119:112];
                         session <= rx_word[111:96];
                         seq <= rx_word[63:0];
                         state <= S_HEAD;
                     end
+                end
 
                 // wait for the arbiter
                 S_HEAD:
@@ -111,6 +109,6 @@ module line_reader (
         end
     end
 
-    wire unused = &{1'b0, length_rounded[3:0], rx_word[79:64]};
+    wire unused = &{1'b0, length_less_one[3:0], rx_word[79:64]};
 
 endmodule

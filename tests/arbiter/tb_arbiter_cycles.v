@@ -474,6 +474,21 @@ module tb_arbiter_cycles;
         check("latency with 10 skipped on line B", offered_at(1'b0, index0, TYPE_LEVEL) - commit, LATENCY + 10);
         expect = expect + 2;
 
+        // a descriptor of length zero has no header word to take
+        $display("case: zero-length descriptor ahead of a usable packet");
+        index0 = e0_count;
+        commit = cycle;
+        a_words[a_tail] = {16'd0, 32'd0, 80'd0};
+        a_tail = a_tail + 1;
+        push_packet(1'b0, 16'd7, expect, 8'd1, ID_ENGINE0);
+        drain(500);
+        check_count("messages behind a zero-length descriptor", e0_count - index0, 1);
+        check_true("packet behind a zero-length descriptor applied",
+                   e0_count > index0 && e0_type[index0] == TYPE_LEVEL && e0_seq[index0] == expect);
+        $display("      first message %0d cycles after the zero-length descriptor",
+                 offered_at(1'b0, index0, TYPE_LEVEL) - commit);
+        expect = expect + 1;
+
         // one word read and one message decoded per cycle
         $display("case: full packet, one word per cycle");
         index0 = e0_count;

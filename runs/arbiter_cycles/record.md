@@ -31,3 +31,7 @@ With `FIGURES=LATENCY=8` the six latency checks failed (`20 passed, 7 failed` wi
 ## Not checked
 
 The restart of a wait one cycle after a head is taken is not measured, since the decision cycle is not visible at the ports. The copies of the counters in the 16 cycles after a snapshot are internal; only the acknowledge of a read right after a snapshot is measured. A flush, a restart, the line timeout and host writes while feed messages are applied are outside this test. The interface page says that no FIFO is read during the map clear, but each reader takes its descriptor and header words at once. With a packet waiting at reset release they were read in the first two cycles after it, and its first message word 4,098 cycles after it.
+
+## Zero-length descriptor
+
+The reader now works out a packet's word count in the header cycle, from the registered length, so that no arithmetic follows the receive FIFO's block RAM output (record of the arbiter's out-of-context runs, *Descriptor length off the block RAM output*). A descriptor of length zero has no header word, and its reader now waits one cycle in the header state without popping. The case *zero-length descriptor ahead of a usable packet* checks that the one-message packet behind such a descriptor reaches engine 0 with its own sequence number. It passes on the new RTL, where the message is offered 11 cycles after the zero-length descriptor, and on the RTL of commit 7800451, where it took 10. With the pop left on in that cycle, in a copy of the RTL run through `RTL_DIR`, the reader took the next descriptor as a header and the run ended with `22 passed, 7 failed`. On the new RTL the run ends with `29 passed, 0 failed`, and every count of the table above is unchanged.

@@ -2,6 +2,53 @@
 
 The line arbiter and decoder (`line_arbiter`, rtl/arbiter/) was timed alone at 120 MHz, a third above book_clk. Every run synthesizes with `synth_ecp5 -nowidelut` and places with the static placer on one thread unless noted. Runs 1 and 2 called Yosys and nextpnr directly, before `flow/ooc.sh` existed. Runs 3 to 9 used `SEED=n flow/ooc.sh line_arbiter 120 OUT rtl/arbiter/*.v` with seeds 1 and 2. Runs 10 to 13 use the same two commands with `--pre-place` added, for the reason given under *Placer*. Runs 21 and 22 use the registered port wrapper of `flow/ooc.sh`, which times the unit's inputs and outputs as register paths.
 
+## Descriptor length off the block RAM output
+
+In the release run of 96ab5b9 the worst book_clk path of seeds 1, 9 and 13 ran from a receive FIFO's DP16KD output into line arbiter 0's reader state, with 6.16 to 6.29 ns of logic. The FIFO reads its head every cycle without an output register, so 4.26 ns of that is the block's clock to output. In the descriptor cycle the reader rounded the descriptor's length up to words with a 17-bit adder, subtracted one and tested for zero, and the state, `remaining` and `header_missing` all took the result in the same cycle.
+
+The reader now only registers the descriptor's fields and a zero test of its length in that cycle. The word count is worked out from the registered length in the header cycle that follows (`remaining` is (length - 1) / 16, or zero when there is no header), and no state bit depends on the FIFO's word. A descriptor of length zero has no header word, so its reader now spends one cycle in the header state with `rx_pop` low, where it used to go straight to the head. That costs one cycle only on a malformed packet. Every other cycle count at the ports is unchanged, so the first message still reaches `msg_valid` 7 cycles after its descriptor, and the *Latency* step of the specification (9 cycles) and the interface figures stand.
+
+The DP16KD output register was not used. It delays the read data by a cycle, while the FIFO presents the next head in the cycle after a pop, so a reader taking one word per cycle would need a prefetch stage inside `frame_fifo`, whose reset handshake is proven as it stands.
+
+Runs 25 and 26 used `PREPLACE=constraints/ooc_region.py OOC_REGION=0,0,30,47 SEED=n flow/ooc.sh line_arbiter 120 build/ooc_arb/NAME/seedN rtl/arbiter/*.v` on seeds 1 and 2. The registered wrapper of `flow/ooc.sh` feeds the arbiter's FIFO ports from flip-flops, so it never sees the block's 4.26 ns. Runs F1 and F2 therefore time the arbiter behind two receive FIFOs built as in the feed port (`fed_line_arbiter.v` beside this record, with the FIFOs' blocks held to the same region), with `SEED=n runs/arbiter_ooc/fed_run.sh build/fed/NAME/seedN rtl/common/frame_fifo.v rtl/common/sync_bits.v rtl/arbiter/*.v`.
+
+| Run | RTL | Fmax seed 1 | Fmax seed 2 | Total LUT4 | FF | DP16KD | Worst path |
+|---|---|---|---|---|---|---|---|
+| 25 | commit 7800451, before the change | 126.86, pass | 123.35, pass | 3,378 | 2,453 | 3 | `expected` into `a_apply_class` (1), `host_change` into `p1_valid` (2) |
+| 26 | length registered, word count in the header cycle | 125.53, pass | 126.79, pass | 3,356 | 2,453 | 3 | `host_change` into `p1_valid` (1), `expected` into `b_drop_class` (2) |
+| F1 | commit 7800451 behind two FIFOs | 103.34, fail | 106.68, fail | 3,933 | 2,829 | 11 | FIFO B's block through the length adder into `reader_b.state` (both seeds) |
+| F2 | run 26 behind two FIFOs | 127.62, pass | 124.92, pass | 3,907 | 2,829 | 11 | `expected` into `a_drop_class` (1), FIFO A's block through the message type into `p1_valid` (2) |
+
+Run 25 gives exactly the figures of the release run, and run 26 timed the RTL with sha256 a173bc341bcde2ab1a927e2c4bf85fda01afd3ff576477b376dcba3c4338d312 of `cat rtl/arbiter/*.v`. The static placer did not stall on any of these runs. F1 shows the card's path with the same logic (6.32 and 6.35 ns against 6.16 to 6.29 ns in the card) and less routing:
+
+```
+F1, seed 1
+Info:   clk-to-q  4.26  4.26 Source unit.fifo_b.memory.0.3.DOB1
+Info:    routing  1.33  5.60 Net unit.b_rx_word[113] (8,46) -> (15,44)
+Info:      logic  0.33  8.31 Source unit.unit.b_applying_LUT4_D_Z_CCU2C_S0$CCU2_COMB0.F
+Info:      setup  0.00  9.68 Source unit.unit.reader_b.state_TRELLIS_FF_Q.DI
+Info: 6.32 ns logic, 3.35 ns routing
+Info: Max frequency for clock    'clk': 103.34 MHz (FAIL at 120.00 MHz)
+
+F2, seed 2
+Info:   clk-to-q  4.26  4.26 Source unit.fifo_a.memory.0.3.DOB16
+Info:    routing  0.91  5.17 Net unit.a_rx_word[127] (19,46) -> (19,45)
+Info:      logic  0.18  7.89 Source unit.unit.p1_load_LUT4_Z.F
+Info:      setup  0.00  8.01 Source unit.unit.p1_valid_TRELLIS_FF_Q.DI
+Info: 4.98 ns logic, 3.02 ns routing
+Info: Max frequency for clock    'clk': 124.92 MHz (PASS at 120.00 MHz)
+```
+
+The next path from the block is the message type of the word being read. It goes through the line select and the update test (`is_update`) into `p1_load` and `p1_valid`, four LUT levels where the old path had two carry chains and two LUTs. F2's seed 1 ends inside the arbiter, on the sequence compare that limits runs 25 and 26.
+
+### Checks
+
+`make arbiter` (57 passed), `make arbiter-cycles` (29 passed, with the new zero-length case), `make lint` (7 passed) and `make top-short` (39 cases passed) pass on the new RTL. The zero-length case of `make arbiter-cycles` puts a descriptor of length zero ahead of a one-message packet on line A and checks that exactly that message reaches engine 0 with its sequence number. With the new RTL the message is offered 11 cycles after the zero-length descriptor, one more than the 10 of commit 7800451. With `rx_pop` left high in the header state of a zero-length descriptor, in a copy of the RTL under `build/` run through `RTL_DIR`, the reader took the next descriptor as a header and the run ended with `22 passed, 7 failed`, the zero-length case among them.
+
+### Not checked
+
+The card was not placed and routed with the change, so its book_clk figure at full size is not known. Runs F1 and F2 stand in for the card's path with shorter routing (3.0 to 3.4 ns against 3.8 to 4.4 ns), and on seed 11 of the release run the worst book_clk path was in engine 0, which this change does not touch. Only seeds 1 and 2 were run.
+
 ## Line timeout and older sessions
 
 The line rule and the session order of *Specification, Line arbitration* changed the arbiter in three places. The silence count of each line now restarts while the line holds a packet or has no link, instead of when a packet is taken. Each head's session is compared with the current one by a 16-bit subtraction, parallel to the existing equality compares, and its sign joins the drop and adopt classes. A separate 32-bit counter with its copy counts drops of sessions older than the previous one. None of this is on the sequence compare of `a_difference` and `b_difference`, which still feeds `a_apply_class` and `b_apply_class` through the same logic. Every run used `PREPLACE=constraints/ooc_region.py OOC_REGION=0,0,30,47 SEED=n flow/ooc.sh line_arbiter 120 build/ooc/line_arbiter/seedN rtl/arbiter/*.v` on seeds 1 and 2.
