@@ -43,7 +43,7 @@ The next path from the block is the message type of the word being read. It goes
 
 ### Checks
 
-`make arbiter` (57 passed), `make arbiter-cycles` (29 passed, with the new zero-length case), `make lint` (7 passed) and `make top-short` (39 cases passed) pass on the new RTL. The zero-length case of `make arbiter-cycles` puts a descriptor of length zero ahead of a one-message packet on line A and checks that exactly that message reaches engine 0 with its sequence number. With the new RTL the message is offered 11 cycles after the zero-length descriptor, one more than the 10 of commit 7800451. With `rx_pop` left high in the header state of a zero-length descriptor, in a copy of the RTL under `build/` run through `RTL_DIR`, the reader took the next descriptor as a header and the run ended with `22 passed, 7 failed`, the zero-length case among them.
+`make arbiter` (57 passed), `make arbiter-cycles` (29 passed, with the new zero-length case), `make lint` (7 passed), `make top-short` (39 cases passed), `make docs` (8 passed), `make fifo` (204 passed) and `make gray-proof` (3 passed) pass on the new RTL. The FIFO itself did not change, so the last two only confirm that nothing else moved. The zero-length case of `make arbiter-cycles` puts a descriptor of length zero ahead of a one-message packet on line A and checks that exactly that message reaches engine 0 with its sequence number. With the new RTL the message is offered 11 cycles after the zero-length descriptor, one more than the 10 of commit 7800451. With `rx_pop` left high in the header state of a zero-length descriptor, in a copy of the RTL under `build/` run through `RTL_DIR`, the reader took the next descriptor as a header and the run ended with `22 passed, 7 failed`, the zero-length case among them.
 
 ### Not checked
 
