@@ -59,6 +59,8 @@ cases=tests/cases/constant_flops
 expect fail "constant flag in a feed port" python3 scripts/check_constant_flops.py $cases/bad.json
 expect pass "flag with its set term as data" python3 scripts/check_constant_flops.py $cases/good.json
 expect fail "register bit held at zero" python3 scripts/check_constant_flops.py $cases/const_register.json
+expect fail "unlisted constant flag outside the ports" python3 scripts/check_constant_flops.py $cases/unlisted.json
+expect fail "reset synchronizer stage beyond the first" python3 scripts/check_constant_flops.py $cases/wrong_stage.json
 expect fail "missing netlist" python3 scripts/check_constant_flops.py $cases/missing.json
 
 cases=tests/cases/interface_ports
