@@ -47,7 +47,7 @@ The next path from the block is the message type of the word being read. It goes
 
 ### Not checked
 
-The card was not placed and routed with the change, so its book_clk figure at full size is not known. Runs F1 and F2 stand in for the card's path with shorter routing (3.0 to 3.4 ns against 3.8 to 4.4 ns), and on seed 11 of the release run the worst book_clk path was in engine 0, which this change does not touch. Only seeds 1 and 2 were run.
+The card's full-size book_clk figure with the change is not known. Seed 9 of the card with the change (`flow/pnr.sh 9` on the netlist of `make synth`, md5 6c2250fa...) passed the static placer's strict legalisation with every hold, but had 18,890 arcs left to route after 5,432 s of routing when the run was stopped, so it gave no routed figure. Runs F1 and F2 stand in for the card's path with shorter routing (3.0 to 3.4 ns against 3.8 to 4.4 ns), and on seed 11 of the release run the worst book_clk path was in engine 0, which this change does not touch. Only seeds 1 and 2 were run.
 
 ## Line timeout and older sessions
 
