@@ -147,9 +147,12 @@ load-study:
 ooc:
 	scripts/ooc_all.sh
 
-# full-size place and route, four seeds side by side
+# full-size place and route, four seeds side by side, all named before any is
+# placed; the committed seed gives the card's image
+PNR_COMMITTED_SEED = 1
+PNR_SEEDS = 1 2 3 4
 pnr: $(BUILD)/synth/top.json
-	scripts/pnr_seeds.sh 1 9 11 13
+	scripts/pnr_seeds.sh $(PNR_COMMITTED_SEED) $(PNR_SEEDS)
 
 # release: every full-size result from committed files, long runs side by side
 release:

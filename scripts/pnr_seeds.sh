@@ -2,44 +2,54 @@
 # Full-size place and route of the card on several seeds side by side
 set -u
 
-# The committed seed gives the card's image. It was seed 1 until the release
-# netlist of commit 88e4444, seed 2 for release 1.0 and seed 7 for release
-# 2.0, where seeds 7, 9, 11 and 13 were reported. On the netlist after the
-# IGMP write decode change, seeds 1, 8, 9, 11 and 13 of 1, 7, 8, 9, 10, 11
-# and 13 legalised and seeds 7 and 10 stalled, so the reported seeds are 1,
-# 9, 11 and 13 and the committed seed is 9, chosen before any was routed.
-# Every reported seed is judged on its own report.
-committed_seed=9
+# The committed seed comes first and gives the card's image; the Makefile's
+# pnr target names it and the other seeds before any is placed.
+if [ $# -lt 2 ]; then
+    echo "usage: $0 COMMITTED_SEED SEED..." >&2
+    exit 2
+fi
+committed_seed=$1
+shift
+case " $* " in
+    *" $committed_seed "*) ;;
+    *) echo "pnr: committed seed $committed_seed is not among the seeds $*" >&2; exit 2 ;;
+esac
 out=build/pnr
 mkdir -p "$out"
 
-# Run every seed at once, since nextpnr uses one core each. A seed whose router
-# stalls is stopped at the time limit and reported with its placement estimate.
-# Seeds 7 and 9 of the release 2.0 netlist took about 2.6 hours to place and
-# route beside the other checks, so the limit is four hours.
+# Run every seed at once, since nextpnr uses one core each. A seed whose
+# placement stalls or whose router is still running at the time limit is
+# reported as a miss, never replaced by another seed. Routing took 72 to 136
+# minutes on the seeds of release 2.0 beside the other checks, so the limit
+# is four hours.
 limit=${PNR_TIME_LIMIT:-14400}
+echo "pnr: seeds $*, committed seed $committed_seed, limit $limit s each"
 for seed in "$@"; do
-    echo "pnr: seed $seed started, limit $limit s"
     rm -rf "$out/seed$seed"
+    mkdir -p "$out/seed$seed"
     timeout "$limit" flow/pnr.sh "$seed" "$out/seed$seed" build/synth/top.json > "$out/seed$seed.out" 2>&1 &
 done
 wait
 
-# judge each seed on its own report
+# report each seed on its own results
 met=0
 committed_met=0
 for seed in "$@"; do
     folder=$out/seed$seed
-    echo "pnr: seed $seed"
+    placement=$(cat "$folder/placement.txt" 2>/dev/null || echo "placement not recorded")
+    echo "pnr: seed $seed: $placement"
     if [ ! -s "$folder/report.json" ]; then
-        echo "pnr: seed $seed did not finish routing ($(cat "$folder/placement.txt" 2>/dev/null)); placement estimate:"
+        echo "pnr: seed $seed missed: not routed within the limit; placement estimate:"
         grep -h "Max frequency" "$folder/nextpnr.log" 2>/dev/null | tail -n 7
         continue
     fi
     if python3 scripts/timing_summary.py "$folder" && python3 scripts/hold_check.py "$folder" \
             && [ -s "$folder/top.bit" ]; then
         met=$((met + 1))
+        echo "pnr: seed $seed met every clock and hold"
         [ "$seed" = "$committed_seed" ] && committed_met=1
+    else
+        echo "pnr: seed $seed missed a clock, hold or its bitstream"
     fi
 done
 
