@@ -38,35 +38,78 @@ taken (*Placement and seeds* below). The
 script counts the sites of every region on the device and stops the run if
 a region has fewer sites than the blocks it must hold.
 
-What is held
-------------
+What is held and pinned
+-----------------------
 
-The script holds these cells to their regions and leaves the rest of the
-logic free, since logic follows its RAMs:
+The script constrains cells in two ways. A held cell is given its region and
+placed by nextpnr anywhere inside it. A pinned flip-flop is bound to one site
+before placement, so that the placer never legalises or moves it.
+
+These cells are held, and the rest of the logic is left free, since logic
+follows its RAMs:
 
 * the block RAMs of every unit;
-* the 13 book and transmit reset copies, each in the region of the units it
-  resets, because a lone flip-flop was otherwise placed next to its
-  synchronizer, 4 ns away from its units;
-* the flip-flops of the six transmit register stages of the feed and output
-  ports, each in its port's region, because one stage serving both edges
-  of the die put a register access across the die in one cycle;
-* the receive reset synchronizers, each in its feed port's region, because
-  the placer left them near the bridge that drives their reset input and
-  ``rx_reset[2]`` then crossed half the die;
-* the last of the two receive reset registers of each feed port, in its
-  port's region, because in three of the four seeds of the release run of
-  commit 6659ba4 a port's one register sat in the other feed region and its
-  path through the FIFO hold into the receive MAC's write block limited
-  rx_clk. This is the one hold that a seed placed again after a
-  legalisation stall goes without (*Placement and seeds* below).
+* the flip-flops of each engine that feed its block RAMs, directly or through
+  one LUT, on book_clk with no set/reset or with the engine's own reset copy
+  (346 per engine on the release 2.0 netlist, ``m_side`` among them), because
+  on a routed seed of release 2.0 the placer left engine 0's ``m_side`` at
+  column 66, in engine 1's region, and book_clk's worst path then took 8.50 ns
+  of routing in 9 hops to engine 0's cache block.
+
+These flip-flops are pinned, each group to the free tiles nearest its
+region's anchor, one clock and set/reset to a tile:
+
+======================================  =====  ===========================================
+Group                                   Count  Why it stays beside its units
+======================================  =====  ===========================================
+Book and transmit reset copies          13     A free copy was placed next to its
+                                               synchronizer, 4 ns from its units.
+Receive reset synchronizers             60     The placer left them near the bridge that
+                                               drives their reset, and ``rx_reset[2]``
+                                               crossed half the die.
+Last receive reset register per port    4      On three of four seeds of commit 6659ba4
+                                               a port's register sat in the other feed
+                                               region and limited rx_clk.
+Transmit register stages 1 to 6         504    One stage serving both edges of the die
+                                               put a register access across it in one
+                                               cycle.
+======================================  =====  ===========================================
+
+=============  ==============  ============================================
+Region         Anchor tile     Reason
+=============  ==============  ============================================
+feed_upper     (2, 41)         receive pads of ports 0 and 1, rows 38 to 44
+feed_lower     (2, 52)         receive pads of ports 2 and 3, rows 47 to 53
+output         (123, 45)       output pads, rows 38 to 50
+engine0 to 3   region centre   a reset copy serves the whole region
+=============  ==============  ============================================
+
+These registers are pinned rather than held because of how the static
+placer legalises. In an ECP5 logic tile all eight flip-flops share one clock
+and one set/reset signal (and each slice's two flip-flops one clock enable),
+and nextpnr's static placer places cells one at a time with no limit on the
+attempts for one cell. Clusters of a LUT and its flip-flop are placed before
+lone flip-flops. Every register above is a lone flip-flop whose clock and
+set/reset are shared by at most a few dozen cells of the card, so it needs a
+tile with no flip-flop or only flip-flops of its own kind. When its turn
+comes after the region is full, no site of the region is legal and the
+placer retries the cell for ever (run record of the full-size runs,
+*Legalisation stalls: cause and fix*). A pinned flip-flop has no region, so
+that if another cell rips it from its tile, it is placed again anywhere
+rather than stalling.
 
 Holding every LUT of an engine to its region left the placer at 44% overlap
 after 2,200 iterations, because an engine's logic needs more than its
-region's share of the die. The script stops the run when a region has fewer
-block sites than it must hold, when a reset copy, a receive reset
-synchronizer or a port's receive reset register is missing, or when a transmit stage has lost its own request
-registers to a merge in synthesis.
+region's share of the die. Holding every engine flip-flop on the engine's
+main clock and set/reset (4,304 to 4,310 per engine) legalised, but raised
+the wire length after legalisation by a fifth (from 585,000 to 600,000 to
+693,000 to 726,000 on the seeds tried), against 601,000 to 607,000 with
+only the flip-flops that feed the block RAMs held, so only those are held. The script stops the run when a region
+has fewer block sites than it must hold, when a reset copy, a receive reset
+synchronizer or a port's receive reset register is missing, when a transmit
+stage has lost its own request registers to a merge in synthesis, when a
+pinned group finds no free tile, or when no flip-flop feeding an engine's
+block RAMs is found.
 
 Flip-flops with a constant data input are not held but kept out of the
 transmit and receive units altogether. The placer left each such flip-flop
@@ -79,43 +122,33 @@ that still has one in a feed or output port.
 Placement and seeds
 -------------------
 
-``flow/pnr.sh`` places with nextpnr's static placer. On some seeds its strict
-legalisation does not end, and which seeds stall follows the exact netlist,
-constraint set and seed. On the release 1.0 netlist, with 71.0% of the logic
-sites taken, seeds 1 and 8 of eight stalled with every hold above. The first
-six-level netlist of release 2.0 took 62,744 logic cells, 75.0% of the sites,
-above the static placer's spreading target of 70%. Seeds 1 to 10, 13 and 14
-stalled, a seed left to legalise for 36 minutes did not finish, and the two
-seeds that legalised (11 and 12) still had about 30,000 arcs to route after
-100 minutes, where a release 1.0 placement routes in 35 to 42 minutes (run
-record of the full-size runs, *Release 2.0*). Each engine's window bases
-and bitmap summaries then moved from LUT RAM into two block RAMs, which took
-the card to 59,261 logic cells (70.9%). On that netlist seeds 1, 7, 8, 9, 10,
-11 and 13 of seeds 1 to 14 legalised, but router1 still needs 1.2 to 2.6 hours
-for a seed against release 1.0's 30 to 40 minutes. Router2's congestion map
-of seed 7 puts the overuse in the engine regions, nearly half of it on the
-nets of the top-level caches, in bands beside the block rows at tile rows 46
-and 70 where the engines' record buses run towards the builder.
+``flow/pnr.sh`` places every seed with nextpnr's static placer on one core
+and routes it with router1. The placer's logic legalisation takes 10 to
+20 s when it can end at all, and it prints nothing while it runs. A seed
+still legalising after 600 s (``LEGALISE_LIMIT``) is stopped and reported
+unplaced, and ``placement.txt`` in the seed's folder records the outcome.
 
-A seed still legalising after 20 minutes is stopped and reported unplaced,
-and a seed still running after four hours is stopped and reported with its
-estimates before routing.
-``HEAP_FALLBACK=1`` places it again with the heap placer instead, and
-``RELAXED_RETRY=1`` first tries a second static placement with the receive
-reset registers free (``FLOORPLAN_RELAXED=1``, which the floorplan script
-reads). Each seed's ``placement.txt`` names the placement kept.
+``make pnr`` runs the seeds named in the Makefile, ``PNR_SEEDS`` (1, 2, 3
+and 4), side by side, and takes the card's image from ``PNR_COMMITTED_SEED``
+(1), copying its bitstream to ``build/pnr/card.bit``. Both are set before
+any seed is placed. A seed that stalls in legalisation or is still routing
+at the four-hour limit is reported as a miss and is never replaced by
+another seed. The target passes when the committed seed and at least one
+other meet every clock and hold.
 
-The first candidate of release 2.0 (commit 680a912) reported seeds 7, 9,
-11 and 13, four of the seeds that legalised, chosen for their book_clk and
-tx_clk estimates before routing, with seed 7 committed. After the IGMP
-senders' write decode changed, seeds 7 and 10 stalled and seeds 1, 8, 9, 11
-and 13 legalised, so release 2.0 (commit 96ab5b9) reports seeds 1, 9, 11 and
-13 and takes the card's image from seed 9 (``scripts/pnr_seeds.sh``),
-copying its bitstream to ``build/pnr/card.bit``. All four met every clock in
-its release run. Release 1.0 reported seeds 1 to 4 with seed 2 committed.
+Before the registers of the table above were pinned, the legalisation of
+some seeds never ended, and which seeds stalled changed with every netlist
+and constraint set: seeds 1 and 8 of eight on the release 1.0 netlist,
+seeds 2 to 6 of fourteen on the candidate netlist of release 2.0, and seeds
+7 and 10 on its final netlist. On the release 2.0 netlist synthesized again,
+seeds 2, 3 and 5 of seeds 1 to 6 stalled on the book reset copy of the
+upper feed region, while every tile of that region held a flip-flop of
+another clock or set/reset. Release 1.0 reported seeds 1 to 4 with seed 2
+committed, and release 2.0 seeds 1, 9, 11 and 13 with seed 9 committed,
+each chosen among the seeds that had legalised.
 
 The picture of the committed seed's placement in the release run of
 release 2.0, taken before routing, with each region outlined, is in the run
 record of the full-size runs (``runs/card_pnr/placement.png``). Each tile takes the colour of the unit
 with most cells in it. Only the block RAMs and the registers listed above are
-held, so logic crosses region edges.
+held or pinned, so logic crosses region edges.
