@@ -124,7 +124,7 @@ Placement and seeds
 
 ``flow/pnr.sh`` places every seed with nextpnr's static placer on one core
 and routes it with router1. The placer's logic legalisation takes 10 to
-20 s when it can end at all, and it prints nothing while it runs. A seed
+30 s when it can end at all, and it prints nothing while it runs. A seed
 still legalising after 600 s (``LEGALISE_LIMIT``) is stopped and reported
 unplaced, and ``placement.txt`` in the seed's folder records the outcome.
 

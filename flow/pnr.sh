@@ -28,7 +28,7 @@ PLACEMENT_CSV="$out/placement.csv" nextpnr-ecp5 --85k --package CABGA756 --speed
     ${PNR_EXTRA:-} &
 run=$!
 
-# Watch the logic legalisation, which ends in 10 to 20 s when it can end at
+# Watch the logic legalisation, which ends in 10 to 30 s when it can end at
 # all. The static placer's strict legalisation retries a cell without limit
 # when no site of its region can take it, and prints nothing meanwhile, so a
 # seed still legalising after the limit is stopped and reported unplaced.
