@@ -140,11 +140,12 @@ def net_name(cell, port):
 
 # Pin a group of flip-flops to the free tiles nearest their region's anchor.
 # Every flip-flop below shares its tile's clock and set/reset with few others
-# (a reset copy, synchronizer or stage register), and the static placer's
-# strict legalisation has no attempt limit: once every tile of the region
-# holds a flip-flop of another clock or set/reset, a region-held cell of this
-# kind is retried for ever. A pinned cell is never legalised, and no region
-# is set on it, so that a cell ripped from its tile is placed again anywhere.
+# of its region (a reset copy, synchronizer or stage register), and the
+# static placer's strict legalisation has no attempt limit: once every tile
+# of the region holds a flip-flop of another clock or set/reset, a
+# region-held cell of this kind is retried for ever. A pinned cell is never
+# legalised, and no region is set on it, so that a cell ripped from its
+# tile is placed again anywhere.
 bounds = {name: (x0, y0, x1, y1) for name, x0, y0, x1, y1 in REGIONS}
 flop_sites = {}
 for bel in ctx.getBels():
