@@ -103,8 +103,9 @@ after 2,200 iterations, because an engine's logic needs more than its
 region's share of the die. Holding every engine flip-flop on the engine's
 main clock and set/reset (4,304 to 4,310 per engine) legalised, but raised
 the wire length after legalisation by a fifth (from 585,000 to 600,000 to
-693,000 to 726,000 on the seeds tried), against 601,000 to 607,000 with
-only the flip-flops that feed the block RAMs held, so only those are held. The script stops the run when a region
+693,000 to 726,000 on the seeds tried), against 598,000 to 625,000 on
+seeds 1 to 14 with only the flip-flops that feed the block RAMs held, so
+only those are held. The script stops the run when a region
 has fewer block sites than it must hold, when a reset copy, a receive reset
 synchronizer or a port's receive reset register is missing, when a transmit
 stage has lost its own request registers to a merge in synthesis, when a
@@ -143,9 +144,10 @@ seeds 2 to 6 of fourteen on the candidate netlist of release 2.0, and seeds
 7 and 10 on its final netlist. On the release 2.0 netlist synthesized again,
 seeds 2, 3 and 5 of seeds 1 to 6 stalled on the book reset copy of the
 upper feed region, while every tile of that region held a flip-flop of
-another clock or set/reset. Release 1.0 reported seeds 1 to 4 with seed 2
-committed, and release 2.0 seeds 1, 9, 11 and 13 with seed 9 committed,
-each chosen among the seeds that had legalised.
+another clock or set/reset. With the registers pinned, seeds 1 to 14 all
+legalised on that netlist, in 10 to 30 s where timed. Release 1.0 reported
+seeds 1 to 4 with seed 2 committed, and release 2.0 seeds 1, 9, 11 and 13
+with seed 9 committed, each chosen among the seeds that had legalised.
 
 The picture of the committed seed's placement in the release run of
 release 2.0, taken before routing, with each region outlined, is in the run

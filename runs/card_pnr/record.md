@@ -460,3 +460,96 @@ The release run of commit 96ab5b9 synthesized the same netlist (md5 6090ac55...)
 Every seed met every clock, hold (0.258 ns) and crossing (longest 5.88 to 7.01 ns against 8 ns) and packed, so release 2.0 is closed on all four seeds, with book_clk at 94.59 to 99.10 MHz and tx_clk at 138.33 to 147.34 MHz. The worst paths of each seed are in the record of the release runs. Seed 1 still needed its last 2,000 s of routing for about 12,000 arcs, so routing time remains the weak point of the six-level card (README, known issue 2).
 
 `placement.png` beside this record now shows seed 9 of that run, the committed seed, with the seven floorplan regions outlined. As in the run of 680a912, engines 1 and 3 (orange and cyan) reach into the output region and engine 2 (blue) into the lower feed region.
+
+## L2: the static legaliser's stalls, pinned registers and engine holds
+
+These runs use the head's netlist (commit 7800451), which Yosys maps to 42,941 LUT4, 45,124 flip-flops, 1,094 TRELLIS_DPR16X4 and 144 DP16KD, as for the release 2.0 run, and which nextpnr packs into 59,219 TRELLIS_COMB (70%) and 45,111 TRELLIS_FF (53%). Its placement of seed 1 with the release 2.0 floorplan gave exactly the estimates that the release 2.0 netlist gave on seed 1 (book_clk 78.72, tx_clk 114.90 MHz). Every seed ran on one core (`--threads 1`) beside the other engineers' runs, with the machine's load near 20, so the times below are longer than on an idle machine.
+
+### Cause
+
+nextpnr's static placer (public source, strict legalisation) places the largest clusters first and lone cells last. For each cell it tries random sites in a radius around the placer's solution that grows to the whole die, skips sites outside the cell's region, and keeps a site only if the whole tile is still legal afterwards. Past a small radius it may rip up one lone cell from the site it tries. The loop for one cell has no attempt limit, where the heap placer has one (`--placer-heap-cell-placement-timeout`). The ECP5 rule it checks is that all eight flip-flops of a logic tile share one clock and one set/reset signal, and the two of a slice one clock enable. Two stored versions of that source had the same loop, and the installed 0.11.1 binary prints the same messages and has no such limit option for the static placer, but the exact commit of the binary was not matched.
+
+The release 2.0 floorplan was placed on seeds 1 to 6 side by side. Seeds 1, 4 and 6 passed logic legalisation in 10 to 20 s; seeds 2, 3 and 5 were still at `Strict legalising 70072 cells...` after 20 minutes. gdb was attached to each stalled process and ran Python inside nextpnr (`PyRun_SimpleString` on the floorplan script's `ctx`) to list the unplaced cells and the flip-flops of every tile, once at 8 minutes and again at 20. All three seeds had stopped at the same place in the queue: 4,406 cells unplaced, 4,403 of them the arbiters' cells that follow, and the cell being placed was the book reset copy held in the upper feed region:
+
+```
+card.book_fanout.gen_copy[0].stage: TRELLIS_FF, clock book_clk, async set/reset card.book_request
+region feed_upper: 1,218 logic tiles, 0 without a flip-flop,
+0 whose flip-flops share its clock and set/reset with a free flip-flop site
+```
+
+The clock and set/reset of that copy are shared by 24 flip-flops of the card, so it can only go into a tile with no other flip-flop, and once the upper feed region had none, no site was legal and the cell was retried for ever. At 20 minutes the probe caught it provisionally bound in a tile beside other clocks' flip-flops, about to be rejected again. Which seeds stall depends on whether a tile of the region is still free of flip-flops when the copy's turn comes, which is why it changed with every netlist and constraint set. Every cell the release floorplan held by region, apart from the block RAMs, is a lone flip-flop, and most share their clock and set/reset with few cells:
+
+| Held group | Flip-flops | Clock and set/reset shared by (whole card) |
+|---|---|---|
+| book reset copies (7 regions) | 7 | 24 |
+| transmit reset copies | 6 | 23 |
+| receive reset synchronizers, per port | 15 | 16 |
+| transmit stage registers with set/reset, per stage | 35 | 35 |
+| transmit stage registers without set/reset, per stage | 49 | 5,205 (tx_clk logic of every port) |
+| last receive reset register, per port | 1 | 772 (four receive clocks) |
+
+### Fix
+
+The floorplan script now pins those 581 flip-flops to sites before placement, each group into free tiles nearest an anchor beside its unit's pads (feed regions at (2, 41) and (2, 52), output region at (123, 45)) or at the centre of its engine's region, one clock and set/reset to a tile. Pinned cells are never legalised (`Strict legalising 69491 cells...`, 581 fewer) and carry no region, so a pinned cell ripped up by another is placed again anywhere instead of stalling. The pnr flow no longer places a stalled seed again relaxed or with the heap placer, and stops a seed still legalising after 600 s.
+
+A first version pinned the groups at the centre of their regions. The feed pads sit at column 0, rows 26 to 65, so the receive reset registers of ports 2 and 3 went 15 columns and 20 rows from their ports, and the estimates of rx_clk[2] and rx_clk[3] fell to 100 to 125 MHz. With the anchors beside the pads, seed 1's rx_clk[2] estimate rose from 100.13 to 122.96 MHz, while rx_clk[3] stayed low at 108.60 (table below).
+
+### Engine registers
+
+Holding every engine flip-flop on book_clk with no set/reset or with the engine's own reset copy (4,304 to 4,310 per engine) legalised on seeds 1 to 5 and 9, but the wire length after legalisation rose from 584,763 to 600,866 (release 2.0 floorplan, seeds 1, 4 and 6) to 693,457 to 725,972. The script therefore holds only the engine's flip-flops that feed its block RAMs directly or through one LUT, with the same clock and set/reset rule: 346 per engine, `m_side` of each engine among them, which kept the wire length at 597,590 to 625,270 on seeds 1 to 14. Estimates before routing, in MHz (tx_clk, the four receive clocks, usb_clk, book_clk), and the wire length after legalisation:
+
+| Floorplan | Seed | tx | rx0 | rx1 | rx2 | rx3 | usb | book | Wire length |
+|---|---|---|---|---|---|---|---|---|---|
+| release 2.0 | 1 | 114.90 | 125.50 | 127.93 | 131.54 | 133.73 | 90.46 | 78.72 | 584,763 |
+| pinned at centres, every engine flip-flop held | 1 | 107.98 | 122.29 | 137.25 | 100.13 | 102.62 | 91.71 | 65.36 | 702,311 |
+| pinned at anchors, every engine flip-flop held | 1 | 110.19 | 113.44 | 128.12 | 122.64 | 114.78 | 90.86 | 76.99 | 725,972 |
+| pinned at anchors, block RAM feeders held | 1 | 110.19 | 111.87 | 112.88 | 122.96 | 108.60 | 98.17 | 72.56 | 607,086 |
+| as above, feed transmit registers beside the transmit pads | 1 | 94.67 | 119.32 | 127.93 | 109.34 | 126.92 | 91.49 | 74.92 | 583,285 |
+| pinned at anchors, block RAM feeders held | 2 | 113.29 | 114.25 | 100.88 | 122.64 | 120.21 | 98.17 | 70.22 | 601,159 |
+| pinned at anchors, block RAM feeders held | 3 | 98.36 | 108.85 | 104.13 | 111.17 | 116.97 | 98.17 | 82.07 | 604,939 |
+| release 2.0, netlist of 2b75c5e (above) | 9 | 106.25 | | | | | | 81.10 | |
+| pinned at centres, no engine hold | 9 | 107.98 | 141.38 | 146.52 | 110.34 | 130.94 | 91.49 | 71.46 | 600,718 |
+| pinned at centres, every engine flip-flop held | 9 | 111.10 | 120.80 | 106.45 | 115.06 | 103.94 | 93.30 | 67.83 | 707,123 |
+| pinned at anchors, block RAM feeders held | 9 | 110.95 | 136.59 | 106.19 | 133.42 | 112.38 | 96.99 | 79.35 | 597,590 |
+
+### Legalisation
+
+Logic legalisation by seed, each seed placed once beside the others (`--no-route`, times to the 10 s poll of the log):
+
+| Seed | Release 2.0 floorplan | This floorplan |
+|---|---|---|
+| 1 | 10 s | legalised |
+| 2 | stalled, stopped after 20 min | legalised |
+| 3 | stalled, stopped after 20 min | legalised |
+| 4 | 20 s | 10 s |
+| 5 | stalled, stopped after 20 min | 30 s |
+| 6 | 20 s | 20 s |
+| 7 | not run here; stalled on the netlist of 2b75c5e | 10 s |
+| 8 | not run here; legalised on the netlist of 2b75c5e | 10 s |
+| 9 | not run here; legalised on the netlist of 2b75c5e | legalised |
+| 10 | not run here; stalled on the netlist of 2b75c5e | 10 s |
+| 11 | not run here; legalised on the netlist of 2b75c5e | 30 s |
+| 12 | not run here | 10 s |
+| 13 | not run here; legalised on the netlist of 2b75c5e | 10 s |
+| 14 | not run here | 20 s |
+
+The times of seeds 1 to 3 and 9 with this floorplan were not recorded, because the watching script was edited while they ran; their logs show both legalisation steps ended. The variants with every engine flip-flop held legalised on seeds 1 to 5 and 9 as well, in 10 to 20 s where timed.
+
+`make pnr` now names seeds 1, 2, 3 and 4 with seed 1 committed (`PNR_SEEDS` and `PNR_COMMITTED_SEED` in the Makefile), chosen before any was placed, and every seed is placed by the static placer; `flow/pnr.sh` no longer has the relaxed or heap fallbacks. Seen to fail: `flow/pnr.sh` with the release 2.0 floorplan on seed 2 and `LEGALISE_LIMIT=60` printed `pnr: seed 2 still legalising after 60 s, stopped unplaced`, wrote `static legalisation stalled, not placed` to `placement.txt`, left no nextpnr process and exited 1; `scripts/pnr_seeds.sh 5 1 2 3 4` stops because the committed seed is not among the seeds; the floorplan script stops with `no free tiles left in feed_upper` when the upper feed region is cut to 4 by 4 tiles, and with `no flip-flop feeding the block RAMs of engine0 found` when the engine clock is given as tx_clk.
+
+### Routing
+
+Router1 arcs left at the given iteration, against the table of *Release 2.0* above:
+
+| Run | 200,000 | 400,000 | Routed at |
+|---|---|---|---|
+| 680a912 seeds 7, 9, 11 and 13 (release 2.0 floorplan) | 160,429 to 173,547 | 88,097 to 105,199 | 882,755 to 883,417 (seeds 7 and 9) |
+| seed 1, pinned at centres, every engine flip-flop held | 172,184 | stopped | |
+| seed 1, this floorplan | 160,518 | 89,837 | still routing (64,272 arcs at 501,000, 1,848 s) |
+| seed 9, this floorplan | 168,050 | 98,731 | still routing |
+
+### Open points
+
+The estimates before routing of this floorplan are lower than those of the release 2.0 floorplan on the same netlist: book_clk 70.22 to 82.07 MHz on seeds 1 to 3 against 78.72 on seed 1, and the receive clocks 100.88 to 122.96 MHz against 125.50 to 133.73. book_clk's estimate ran 13 to 25 MHz below its routed figure on the earlier netlists (release 2.0: 75.19 to 81.10 MHz estimated, 94.59 to 100.68 routed), but placements of one netlist compare fairly, and there this floorplan is lower. The transmit stage registers of the feed ports take about 24 tiles beside the receive pads in each feed region, where the receive capture logic sits. Moving them and the feed ports' transmit reset copies beside the transmit pads ((2, 31) and (2, 60)) on seed 1 lowered the wire length after legalisation from 607,086 to 583,285 and raised two receive estimates, but took tx_clk's estimate from 110.19 to 94.67 MHz, so that variant was not kept. Which placement routes better is open until seeds are routed.
+
+Not checked: no seed of this floorplan was routed to the end within the session, so its routed Fmax, hold, crossings, bitstream and router1 time are not known, and the engine hold was not judged by routed book_clk paths. `make pnr` and `make release` were not run. Seeds 1 to 4, with seed 1 committed, are simply the first four seeds: every seed tried legalised, so no choice among them was made. No script checks after placement that a pinned flip-flop was not ripped from its tile; on seed 1 all 581 were still at their sites in the pre-route `placement.csv`, compared by hand with the tiles the floorplan script printed.
