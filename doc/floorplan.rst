@@ -142,7 +142,7 @@ some seeds never ended, and which seeds stalled changed with every netlist
 and constraint set: seeds 1 and 8 of eight on the release 1.0 netlist,
 seeds 2 to 6 of fourteen on the candidate netlist of release 2.0, and seeds
 7 and 10 on its final netlist. On the release 2.0 netlist synthesized again,
-seeds 2, 3 and 5 of seeds 1 to 6 stalled on the book reset copy of the
+seeds 2, 3, 5 and 7 of seeds 1 to 8 stalled on the book reset copy of the
 upper feed region, while every tile of that region held a flip-flop of
 another clock or set/reset. With the registers pinned, seeds 1 to 14 all
 legalised on that netlist, in 10 to 30 s where timed. Release 1.0 reported

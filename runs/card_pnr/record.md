@@ -469,7 +469,7 @@ These runs use the head's netlist (commit 7800451), which Yosys maps to 42,941 L
 
 nextpnr's static placer (public source, strict legalisation) places the largest clusters first and lone cells last. For each cell it tries random sites in a radius around the placer's solution that grows to the whole die, skips sites outside the cell's region, and keeps a site only if the whole tile is still legal afterwards. Past a small radius it may rip up one lone cell from the site it tries. The loop for one cell has no attempt limit, where the heap placer has one (`--placer-heap-cell-placement-timeout`). The ECP5 rule it checks is that all eight flip-flops of a logic tile share one clock and one set/reset signal, and the two of a slice one clock enable. Two stored versions of that source had the same loop, and the installed 0.11.1 binary prints the same messages and has no such limit option for the static placer, but the exact commit of the binary was not matched.
 
-The release 2.0 floorplan was placed on seeds 1 to 6 side by side. Seeds 1, 4 and 6 passed logic legalisation in 10 to 20 s; seeds 2, 3 and 5 were still at `Strict legalising 70072 cells...` after 20 minutes. gdb was attached to each stalled process and ran Python inside nextpnr (`PyRun_SimpleString` on the floorplan script's `ctx`) to list the unplaced cells and the flip-flops of every tile, once at 8 minutes and again at 20. All three seeds had stopped at the same place in the queue: 4,406 cells unplaced, 4,403 of them the arbiters' cells that follow, and the cell being placed was the book reset copy held in the upper feed region:
+The release 2.0 floorplan was placed on seeds 1 to 6 side by side. Seeds 1, 4 and 6 passed logic legalisation in 10 to 20 s; seeds 2, 3 and 5 were still at `Strict legalising 70072 cells...` after 20 minutes. gdb was attached to each stalled process and ran Python inside nextpnr (`PyRun_SimpleString` on the floorplan script's `ctx`) to list the unplaced cells and the flip-flops of every tile, once at 8 minutes and again at 20. Seed 7, placed later and probed at 170 and 180 s, stalled the same way. All four seeds had stopped at the same place in the queue: 4,406 cells unplaced, 4,403 of them the arbiters' cells that follow, and the cell being placed was the book reset copy held in the upper feed region:
 
 ```
 card.book_fanout.gen_copy[0].stage: TRELLIS_FF, clock book_clk, async set/reset card.book_request
@@ -524,8 +524,8 @@ Logic legalisation by seed, each seed placed once beside the others (`--no-route
 | 4 | 20 s | 10 s |
 | 5 | stalled, stopped after 20 min | 30 s |
 | 6 | 20 s | 20 s |
-| 7 | not run here; stalled on the netlist of 2b75c5e | 10 s |
-| 8 | not run here; legalised on the netlist of 2b75c5e | 10 s |
+| 7 | stalled, stopped after 3 min | 10 s |
+| 8 | 10 s | 10 s |
 | 9 | not run here; legalised on the netlist of 2b75c5e | legalised |
 | 10 | not run here; stalled on the netlist of 2b75c5e | 10 s |
 | 11 | not run here; legalised on the netlist of 2b75c5e | 30 s |
