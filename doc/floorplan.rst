@@ -90,11 +90,11 @@ and one set/reset signal (and each slice's two flip-flops one clock enable),
 and nextpnr's static placer places cells one at a time with no limit on the
 attempts for one cell. Clusters of a LUT and its flip-flop are placed before
 lone flip-flops. Every register above is a lone flip-flop whose clock and
-set/reset are shared by at most a few dozen cells of the card, so it needs a
-tile with no flip-flop or only flip-flops of its own kind. When its turn
+set/reset are rare in its region, so it needs a tile with no flip-flop or
+only flip-flops of its own kind. When its turn
 comes after the region is full, no site of the region is legal and the
 placer retries the cell for ever (run record of the full-size runs,
-*Legalisation stalls: cause and fix*). A pinned flip-flop has no region, so
+*L2: the static legaliser's stalls, pinned registers and engine holds*). A pinned flip-flop has no region, so
 that if another cell rips it from its tile, it is placed again anywhere
 rather than stalling.
 
