@@ -541,12 +541,14 @@ The times of seeds 1 to 3 and 9 with this floorplan were not recorded, because t
 
 Router1 arcs left at the given iteration, against the table of *Release 2.0* above:
 
-| Run | 200,000 | 400,000 | Routed at |
-|---|---|---|---|
-| 680a912 seeds 7, 9, 11 and 13 (release 2.0 floorplan) | 160,429 to 173,547 | 88,097 to 105,199 | 882,755 to 883,417 (seeds 7 and 9) |
-| seed 1, pinned at centres, every engine flip-flop held | 172,184 | stopped | |
-| seed 1, this floorplan | 160,518 | 89,837 | still routing (64,272 arcs at 501,000, 1,848 s) |
-| seed 9, this floorplan | 168,050 | 98,731 | still routing |
+| Run | 200,000 | 400,000 | 600,000 | Routed at |
+|---|---|---|---|---|
+| 680a912 seeds 7, 9, 11 and 13 (release 2.0 floorplan) | 160,429 to 173,547 | 88,097 to 105,199 | 43,577 to 61,277 | 882,755 to 883,417 (seeds 7 and 9) |
+| seed 1, pinned at centres, every engine flip-flop held | 172,184 | stopped | | |
+| seed 1, this floorplan | 160,518 | 89,837 | 44,960 (2,696 s) | still routing: 36,452 arcs at 652,000 (3,202 s) |
+| seed 9, this floorplan | 168,050 | 98,731 | | still routing: 58,117 arcs at 578,000 (2,485 s) |
+
+Router1 reduces arcs at the pace of the release 2.0 floorplan's seeds, so routing time is not worse, but neither seed had finished when this record was written, and their runs were left going outside the record (`--timing-allow-fail`, logs in `build/probe/fin`).
 
 ### Open points
 
