@@ -13,14 +13,7 @@ module snapshot_builder #(
     output wire [6:0]           e0_rd_slot,
     input  wire                 e0_rd_grant,
     input  wire                 e0_rd_valid,
-    input  wire [12:0]          e0_rd_instr,
-    input  wire [2:0]           e0_rd_flags,
-    input  wire [63:0]          e0_rd_seq,
-    input  wire [31:0]          e0_rd_time,
-    input  wire [32*LEVELS-1:0] e0_rd_bid_price,
-    input  wire [32*LEVELS-1:0] e0_rd_bid_qty,
-    input  wire [32*LEVELS-1:0] e0_rd_ask_price,
-    input  wire [32*LEVELS-1:0] e0_rd_ask_qty,
+    input  wire [127:0]         e0_rd_data,
 
     input  wire                 e1_changed_valid,
     input  wire [6:0]           e1_changed_slot,
@@ -29,14 +22,7 @@ module snapshot_builder #(
     output wire [6:0]           e1_rd_slot,
     input  wire                 e1_rd_grant,
     input  wire                 e1_rd_valid,
-    input  wire [12:0]          e1_rd_instr,
-    input  wire [2:0]           e1_rd_flags,
-    input  wire [63:0]          e1_rd_seq,
-    input  wire [31:0]          e1_rd_time,
-    input  wire [32*LEVELS-1:0] e1_rd_bid_price,
-    input  wire [32*LEVELS-1:0] e1_rd_bid_qty,
-    input  wire [32*LEVELS-1:0] e1_rd_ask_price,
-    input  wire [32*LEVELS-1:0] e1_rd_ask_qty,
+    input  wire [127:0]         e1_rd_data,
 
     input  wire                 e2_changed_valid,
     input  wire [6:0]           e2_changed_slot,
@@ -45,14 +31,7 @@ module snapshot_builder #(
     output wire [6:0]           e2_rd_slot,
     input  wire                 e2_rd_grant,
     input  wire                 e2_rd_valid,
-    input  wire [12:0]          e2_rd_instr,
-    input  wire [2:0]           e2_rd_flags,
-    input  wire [63:0]          e2_rd_seq,
-    input  wire [31:0]          e2_rd_time,
-    input  wire [32*LEVELS-1:0] e2_rd_bid_price,
-    input  wire [32*LEVELS-1:0] e2_rd_bid_qty,
-    input  wire [32*LEVELS-1:0] e2_rd_ask_price,
-    input  wire [32*LEVELS-1:0] e2_rd_ask_qty,
+    input  wire [127:0]         e2_rd_data,
 
     input  wire                 e3_changed_valid,
     input  wire [6:0]           e3_changed_slot,
@@ -61,14 +40,7 @@ module snapshot_builder #(
     output wire [6:0]           e3_rd_slot,
     input  wire                 e3_rd_grant,
     input  wire                 e3_rd_valid,
-    input  wire [12:0]          e3_rd_instr,
-    input  wire [2:0]           e3_rd_flags,
-    input  wire [63:0]          e3_rd_seq,
-    input  wire [31:0]          e3_rd_time,
-    input  wire [32*LEVELS-1:0] e3_rd_bid_price,
-    input  wire [32*LEVELS-1:0] e3_rd_bid_qty,
-    input  wire [32*LEVELS-1:0] e3_rd_ask_price,
-    input  wire [32*LEVELS-1:0] e3_rd_ask_qty,
+    input  wire [127:0]         e3_rd_data,
 
     output wire                 p0_tx_write,
     output wire [127:0]         p0_tx_word,
@@ -144,21 +116,6 @@ module snapshot_builder #(
             for (k = 1; k <= MAX_RECORDS; k = k + 1)
                 if (records == k[3:0])
                     length_of = 11'd16 + k[3:0] * BYTES_LIMIT;
-        end
-    endfunction
-
-    // Lay out the level words of a record, byte 0 in the top bits
-    function [128*LEVELS-1:0] levels_of;
-        input [32*LEVELS-1:0] bid_price;
-        input [32*LEVELS-1:0] bid_qty;
-        input [32*LEVELS-1:0] ask_price;
-        input [32*LEVELS-1:0] ask_qty;
-        integer j;
-        begin
-            for (j = 0; j < LEVELS; j = j + 1) begin
-                levels_of[128*LEVELS-1-64*j -: 64]          = {bid_price[32*j +: 32], bid_qty[32*j +: 32]};
-                levels_of[128*LEVELS-1-64*(LEVELS+j) -: 64] = {ask_price[32*j +: 32], ask_qty[32*j +: 32]};
-            end
         end
     endfunction
 
@@ -263,8 +220,7 @@ module snapshot_builder #(
     localparam PICK_READ    = 3'd1;
     localparam PICK_BIT     = 3'd2;
     localparam PICK_REQUEST = 3'd3;
-    localparam PICK_WAIT    = 3'd4;
-    localparam PICK_MOVE    = 3'd5;
+    localparam PICK_MOVE    = 3'd4;
 
     reg  [2:0]  pick_state;
     reg  [1:0]  pick_ports;
@@ -363,17 +319,26 @@ module snapshot_builder #(
     // The ports that take the record, fixed at the grant
     assign request_ports = chosen_ports & pick_ports & (open_frame | start);
 
-    // A new read waits until the record store frees up, whatever the
-    // engine's read latency is. The record comes at least a cycle after the
-    // grant.
-    wire        shift_ready = ~|word_select[RECORD_WORDS-2:0];
+    // Every engine sends its beats at the same distance from its grant, so a
+    // request raised LEVELS cycles after the last grant cannot bring its
+    // first beat before the last beat of the record before it. The request
+    // also waits for that record's first beat, which frees wait_ports.
     reg  [3:0]  request_engines;
     wire [1:0]  request_engine = request_index[8:7];
-    wire        requesting = (pick_state == PICK_REQUEST) & shift_ready;
+    reg  [3:0]  grant_age;
+    reg         record_due;
+    reg         wait_channel;
+    wire        spaced = (grant_age >= LEVELS[3:0]) & ~record_due;
+    wire        requesting = (pick_state == PICK_REQUEST) & spaced;
     wire [3:0]  rd_req = requesting ? request_engines : 4'd0;
     wire        granted = requesting & |(rd_grant & request_engines);
-    wire        capture = (pick_state == PICK_WAIT) & |(rd_valid & request_engines);
-    wire [1:0]  capture_ports = wait_ports & ~tx_flush;
+
+    // A beat that follows one of the record being written continues it, any
+    // other beat starts the record that is due
+    wire         beat_valid = |rd_valid;
+    wire [127:0] beat = e0_rd_data | e1_rd_data | e2_rd_data | e3_rd_data;
+    wire         capture = record_due & beat_valid & ~|word_select[RECORD_WORDS-2:0];
+    wire [1:0]   capture_ports = wait_ports & ~tx_flush;
 
     // A change reported in the cycle of the read keeps its dirty bits, so
     // the instrument is read once more rather than possibly missed.
@@ -420,9 +385,14 @@ module snapshot_builder #(
             clear_valid <= 1'b0;
             wait_ports  <= 2'b00;
             pick_ports  <= 2'b00;
+            record_due  <= 1'b0;
+            grant_age   <= 4'hf;
         end else begin
             clear_valid <= granted;
             pick_ports  <= pick_ports & ~tx_flush;
+            wait_ports  <= granted ? request_ports & ~tx_flush : wait_ports & ~tx_flush;
+            record_due  <= granted | (record_due & ~capture);
+            grant_age   <= granted ? 4'd1 : (grant_age == 4'hf) ? 4'hf : grant_age + 4'd1;
 
             case (pick_state)
                 PICK_WORD: begin
@@ -464,14 +434,8 @@ module snapshot_builder #(
                 PICK_REQUEST: begin
                     if (granted) begin
                         pointer    <= request_next;
-                        wait_ports <= request_ports & ~tx_flush;
-                        pick_state <= PICK_WAIT;
-                    end
-                end
-                PICK_WAIT: begin
-                    wait_ports <= wait_ports & ~tx_flush;
-                    if (capture)
                         pick_state <= PICK_WORD;
+                    end
                 end
                 default: begin
                     pick_state <= PICK_WORD;
@@ -479,33 +443,28 @@ module snapshot_builder #(
             endcase
         end
 
+        if (granted)
+            wait_channel <= request_engine[1];
         clear_slot  <= request_index;
         clear_ports <= request_ports & ~tx_flush & ~{2{change_at_read}};
     end
 
-    // Load the record whole and read it out a word per cycle. The card forces
-    // every engine's record to zero outside its rd_valid, and only the engine
-    // being read raises rd_valid, so the four records are simply ORed.
-    reg                    record_channel;
-    reg  [2:0]             record_flags;
-    reg  [12:0]            record_instr;
-    reg  [31:0]            record_time;
-    reg  [63:0]            record_seq;
-    reg  [128*LEVELS-1:0]  record_levels;
+    // Write each beat in the cycle after it arrives. The card forces every
+    // engine's beats to zero outside its rd_valid, and only the engine being
+    // read sends, so the four streams are simply ORed.
+    reg  [127:0] record_word;
+    reg  [31:0]  record_time;
+    reg          record_unset;
 
     always @(posedge clk) begin
-        if (|rd_valid) begin
-            record_flags  <= e0_rd_flags | e1_rd_flags | e2_rd_flags | e3_rd_flags;
-            record_instr  <= e0_rd_instr | e1_rd_instr | e2_rd_instr | e3_rd_instr;
-            record_time   <= e0_rd_time | e1_rd_time | e2_rd_time | e3_rd_time;
-            record_seq    <= e0_rd_seq | e1_rd_seq | e2_rd_seq | e3_rd_seq;
-            record_levels <= levels_of(e0_rd_bid_price | e1_rd_bid_price | e2_rd_bid_price | e3_rd_bid_price,
-                                       e0_rd_bid_qty | e1_rd_bid_qty | e2_rd_bid_qty | e3_rd_bid_qty,
-                                       e0_rd_ask_price | e1_rd_ask_price | e2_rd_ask_price | e3_rd_ask_price,
-                                       e0_rd_ask_qty | e1_rd_ask_qty | e2_rd_ask_qty | e3_rd_ask_qty);
+        if (capture) begin
+            record_word  <= {7'd0, wait_channel, 5'd0, beat[114:112],
+                             beat[108] ? {4'd0, beat[107:96]} : 16'hffff, beat[95:0]};
+            record_time  <= beat[95:64];
+            record_unset <= (beat[95:0] == 96'd0);
+        end else begin
+            record_word  <= beat;
         end
-        if (capture)
-            record_channel <= request_engine[1];
     end
 
     always @(posedge clk) begin
@@ -521,18 +480,6 @@ module snapshot_builder #(
         end
     end
 
-    // select the word being written
-    wire [127:0] head_word = {7'd0, record_channel, 5'd0, record_flags,
-                              record_instr[12] ? {4'd0, record_instr[11:0]} : 16'hffff,
-                              record_time, record_seq};
-    reg  [127:0] record_word;
-    integer w;
-    always @(*) begin
-        record_word = head_word & {128{word_select[0]}};
-        for (w = 1; w < RECORD_WORDS; w = w + 1)
-            record_word = record_word | (record_levels[128*(LEVELS-w) +: 128] & {128{word_select[w]}});
-    end
-
     wire         writing_word = |word_select;
     wire         last_word = word_select[RECORD_WORDS-1];
 
@@ -540,7 +487,6 @@ module snapshot_builder #(
     reg         capture_seen;
     reg  [1:0]  bin_valid;
     reg  [11:0] bin;
-    wire        record_unset = (record_time == 32'd0) & (record_seq == 64'd0);
 
     generate
         for (q = 0; q < 2; q = q + 1) begin : gen_bin
@@ -565,7 +511,7 @@ module snapshot_builder #(
     generate
         for (q = 0; q < 2; q = q + 1) begin : gen_frame
             wire writing_record = writing_word & record_ports[q];
-            wire record_pending = (pick_state == PICK_WAIT) & wait_ports[q];
+            wire record_pending = record_due & wait_ports[q];
             wire granted_here = granted & request_ports[q] & ~tx_flush[q];
 
             // Commit with the last word of the last record

@@ -27,14 +27,7 @@ module book_engine #(
     input      [6:0]                rd_slot,
     output                          rd_grant,
     output                          rd_valid,
-    output     [12:0]               rd_instr,
-    output     [2:0]                rd_flags,
-    output     [63:0]               rd_seq,
-    output     [31:0]               rd_time,
-    output     [32*LEVELS-1:0]      rd_bid_price,
-    output     [32*LEVELS-1:0]      rd_bid_qty,
-    output     [32*LEVELS-1:0]      rd_ask_price,
-    output     [32*LEVELS-1:0]      rd_ask_qty,
+    output     [127:0]              rd_data,
 
     output reg [31:0]               stat_messages,
     output reg [31:0]               stat_out_of_window,
@@ -1084,8 +1077,7 @@ module book_engine #(
         .successor_tick(successor_tick), .successor_qty(successor_qty), .successor_fill(successor_fill),
         .tail_read(tail_read), .tail_any(tail_any), .row_change(row_change),
         .stale(stale), .rd_req(rd_req), .rd_slot(rd_slot), .rd_grant(rd_grant), .rd_valid(rd_valid),
-        .rd_instr(rd_instr), .rd_flags(rd_flags), .rd_seq(rd_seq), .rd_time(rd_time),
-        .rd_bid_price(rd_bid_price), .rd_bid_qty(rd_bid_qty), .rd_ask_price(rd_ask_price), .rd_ask_qty(rd_ask_qty));
+        .rd_data(rd_data));
 
     // ------------------------------------------------------------------
     // LUT RAM writes

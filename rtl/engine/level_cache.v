@@ -40,14 +40,7 @@ module level_cache #(
     input      [6:0]            rd_slot,
     output                      rd_grant,
     output reg                  rd_valid,
-    output reg [12:0]           rd_instr,
-    output reg [2:0]            rd_flags,
-    output reg [63:0]           rd_seq,
-    output reg [31:0]           rd_time,
-    output reg [32*LEVELS-1:0]  rd_bid_price,
-    output reg [32*LEVELS-1:0]  rd_bid_qty,
-    output reg [32*LEVELS-1:0]  rd_ask_price,
-    output reg [32*LEVELS-1:0]  rd_ask_qty
+    output reg [127:0]          rd_data
 );
 
     localparam ROW_BITS  = 41 * LEVELS + 3;
@@ -240,14 +233,12 @@ module level_cache #(
     // ------------------------------------------------------------------
     // Port schedule and builder reads
 
-    reg  [4:0]   read_stage;
+    reg  [LEVELS+2:0] read_stage;
     reg  [6:0]   read_slot;
     reg  [140:0] read_state;
     reg  [15:0]  read_stale_groups;
     reg          read_stale;
-    reg          read_bid_empty;
     reg  [5:0]   read_counts;
-    reg  [9*LEVELS-1:0] read_ticks;
 
     // Register the request at the port, because the builder sits across the die and the grant goes back to it.
     reg          request_held;
@@ -258,8 +249,9 @@ module level_cache #(
         request_slot <= rd_slot;
     end
 
-    // Space grants by four cycles, because a record holds its state and row registers until its last stage.
-    assign rd_grant = request_held & free & ~rst & ~read_stage[0] & ~read_stage[1] & ~read_stage[2];
+    // Space grants by LEVELS + 2 cycles, because a record holds its state and row registers
+    // until its last beat is loaded.
+    assign rd_grant = request_held & free & ~rst & ~|read_stage[LEVELS:0];
 
     // Pick the state row fields one cycle ahead of their write in cycle 6 or 9
     reg [2:0] state_take;
@@ -327,71 +319,103 @@ module level_cache #(
                              | ({9{step[2]}}       & {1'b0, m_side, m_slot})
                              | ({9{step[3]}}       & {2'b10, m_slot});
 
-    // Builder record. The state row brings the base, the counts and both last quantities, and
-    // each level row its ticks, while its quantities go straight to the record.
-    wire [31:0] read_base  = read_state[140:109];
-    wire [2:0]  read_count = read_stage[4] ? read_counts[5:3] : read_counts[2:0];
+    // Builder record, sent as beats. The state row brings the header fields, the base, the
+    // counts and both last quantities, and each level row its ticks and the other quantities.
+    // The levels are held in record order, bids then asks, and each beat adds the base to two
+    // of them.
+    localparam SEQUENCE = 2 * LEVELS;
+
+    wire [31:0] read_base = read_state[140:109];
     reg  [22:0] read_base_next;
-    reg  [32*LEVELS-1:0] read_price;
-    reg  [9*LEVELS-1:0]  main_ticks;
-    reg  [32*LAST-1:0]   main_qty;
+    reg  [41*SEQUENCE-1:0] read_levels;
+    reg  [SEQUENCE-1:0]    read_live;
 
-    always @* begin : record_fields
-        integer i;
-        for (i = 0; i < LAST; i = i + 1) begin
-            main_ticks[9*i +: 9]  = out_main[9 + 41*i + 32 +: 9];
-            main_qty[32*i +: 32]  = out_main[9 + 41*i +: 32];
-        end
-        main_ticks[9*LAST +: 9]  = out_main[8:0];
-    end
-
-    always @* begin : record_prices
-        integer i;
-        reg [9:0] low;
-        for (i = 0; i < LEVELS; i = i + 1) begin
-            low = {1'b0, read_base[8:0]} + {1'b0, read_ticks[9*i +: 9]};
-            read_price[32*i +: 32] = (i < read_count)
-                                   ? {low[9] ? read_base_next : read_base[31:9], low[8:0]} : 32'd0;
+    always @* begin : level_live
+        integer j;
+        for (j = 0; j < LEVELS; j = j + 1) begin
+            read_live[j]        = (j < read_counts[2:0]);
+            read_live[LEVELS+j] = (j < read_counts[5:3]);
         end
     end
 
-    // A level beyond the count is zero in the row, so the quantities need no mask.
-    always @(posedge clk) begin
+    // select the two levels of the beat being loaded
+    reg  [40:0] lane_first;
+    reg  [40:0] lane_second;
+    reg         live_first;
+    reg         live_second;
+
+    always @* begin : beat_lanes
+        integer k;
+        lane_first  = 41'd0;
+        lane_second = 41'd0;
+        live_first  = 1'b0;
+        live_second = 1'b0;
+        for (k = 1; k <= LEVELS; k = k + 1) begin
+            lane_first  = lane_first  | ({41{read_stage[2+k]}} & read_levels[41*(2*k-2) +: 41]);
+            lane_second = lane_second | ({41{read_stage[2+k]}} & read_levels[41*(2*k-1) +: 41]);
+            live_first  = live_first  | (read_stage[2+k] & read_live[2*k-2]);
+            live_second = live_second | (read_stage[2+k] & read_live[2*k-1]);
+        end
+    end
+
+    function [31:0] price_of;
+        input [31:0] base;
+        input [22:0] base_next;
+        input [8:0]  offset;
+        input        present;
+        reg   [9:0]  low;
+        begin
+            low = {1'b0, base[8:0]} + {1'b0, offset};
+            price_of = present ? {low[9] ? base_next : base[31:9], low[8:0]} : 32'd0;
+        end
+    endfunction
+
+    wire [31:0] price_first  = price_of(read_base, read_base_next, lane_first[40:32], live_first);
+    wire [31:0] price_second = price_of(read_base, read_base_next, lane_second[40:32], live_second);
+
+    // capture the rows
+    always @(posedge clk) begin : record_rows
+        integer i;
         if (rst)
-            read_stage <= 5'd0;
+            read_stage <= {(LEVELS+3){1'b0}};
         else
-            read_stage <= {read_stage[3:0], rd_grant};
-        rd_valid <= ~rst & read_stage[4];
+            read_stage <= {read_stage[LEVELS+1:0], rd_grant};
 
         if (rd_grant)
             read_slot <= request_slot;
         if (read_stage[0])
             read_stale_groups <= stale_groups(stale, read_slot[2:0]);
         if (read_stage[1]) begin
-            read_stale <= read_stale_groups[read_slot[6:3]];
-            read_state <= cache_out[140:0];
+            read_stale  <= read_stale_groups[read_slot[6:3]];
+            read_state  <= cache_out[140:0];
             read_counts <= {out_ask_tail[34:32], out_bid_tail[34:32]};
-            rd_bid_qty[32*LAST +: 32] <= out_bid_tail[31:0];
-            rd_ask_qty[32*LAST +: 32] <= out_ask_tail[31:0];
+            read_levels[41*LAST +: 32]          <= out_bid_tail[31:0];
+            read_levels[41*(LEVELS+LAST) +: 32] <= out_ask_tail[31:0];
         end
         if (read_stage[2])
             read_base_next <= read_base[31:9] + 23'd1;
-        if (read_stage[2] | read_stage[3])
-            read_ticks <= main_ticks;
+
+        // A level beyond the count is zero in the row, so the quantities need no mask
+        for (i = 0; i < LAST; i = i + 1) begin
+            if (read_stage[2])
+                read_levels[41*i +: 41] <= out_main[9 + 41*i +: 41];
+            if (read_stage[3])
+                read_levels[41*(LEVELS+i) +: 41] <= out_main[9 + 41*i +: 41];
+        end
         if (read_stage[2])
-            rd_bid_qty[32*LAST-1:0] <= main_qty;
-        if (read_stage[3]) begin
-            rd_ask_qty[32*LAST-1:0] <= main_qty;
-            read_bid_empty <= (read_count == 3'd0);
-            rd_bid_price   <= read_price;
-            rd_instr       <= read_state[108:96];
-            rd_seq         <= read_state[95:32];
-            rd_time        <= read_state[31:0];
-        end
-        if (read_stage[4]) begin
-            rd_ask_price <= read_price;
-            rd_flags     <= {read_count == 3'd0, read_bid_empty, read_stale};
-        end
+            read_levels[41*LAST + 32 +: 9] <= out_main[8:0];
+        if (read_stage[3])
+            read_levels[41*(LEVELS+LAST) + 32 +: 9] <= out_main[8:0];
+    end
+
+    // Load the header beat, then one beat of two levels per cycle
+    always @(posedge clk) begin
+        rd_valid <= ~rst & (|read_stage[LEVELS+2:2]);
+        if (read_stage[2])
+            rd_data <= {13'd0, read_counts[5:3] == 3'd0, read_counts[2:0] == 3'd0, read_stale,
+                        3'd0, read_state[108:96], read_state[31:0], read_state[95:32]};
+        else
+            rd_data <= {price_first, lane_first[31:0], price_second, lane_second[31:0]};
     end
 
     // ------------------------------------------------------------------

@@ -47,7 +47,6 @@ module card #(
     output wire [7:0]  led
 );
 
-    localparam LEVEL_BITS = 32 * LEVELS;
 
     // resets
     wire       usb_reset;
@@ -630,14 +629,7 @@ module card #(
     wire [27:0]             rd_slot;
     wire [3:0]              rd_grant;
     wire [3:0]              rd_valid;
-    wire [51:0]             rd_instr;
-    wire [11:0]             rd_flags;
-    wire [255:0]            rd_seq;
-    wire [127:0]            rd_time;
-    wire [4*LEVEL_BITS-1:0] rd_bid_price;
-    wire [4*LEVEL_BITS-1:0] rd_bid_qty;
-    wire [4*LEVEL_BITS-1:0] rd_ask_price;
-    wire [4*LEVEL_BITS-1:0] rd_ask_qty;
+    wire [511:0]            rd_data;
     wire [127:0]            stat_messages;
     wire [127:0]            stat_out_of_window;
     wire [127:0]            stat_insert_fail;
@@ -653,33 +645,18 @@ module card #(
     wire [3:0]              engine_changed_all;
     wire [3:0]              engine_rd_valid;
     wire [3:0]              engine_rd_grant;
-    wire [51:0]             engine_rd_instr;
-    wire [11:0]             engine_rd_flags;
-    wire [255:0]            engine_rd_seq;
-    wire [127:0]            engine_rd_time;
-    wire [4*LEVEL_BITS-1:0] engine_rd_bid_price;
-    wire [4*LEVEL_BITS-1:0] engine_rd_bid_qty;
-    wire [4*LEVEL_BITS-1:0] engine_rd_ask_price;
-    wire [4*LEVEL_BITS-1:0] engine_rd_ask_qty;
+    wire [511:0]            engine_rd_data;
 
     reg  [3:0]              changed_valid_stage;
     reg  [27:0]             changed_slot_stage;
     reg  [3:0]              changed_all_stage;
     reg  [3:0]              rd_valid_stage;
     reg  [3:0]              rd_grant_stage;
-    reg  [51:0]             rd_instr_stage;
-    reg  [11:0]             rd_flags_stage;
-    reg  [255:0]            rd_seq_stage;
-    reg  [127:0]            rd_time_stage;
-    reg  [4*LEVEL_BITS-1:0] rd_bid_price_stage;
-    reg  [4*LEVEL_BITS-1:0] rd_bid_qty_stage;
-    reg  [4*LEVEL_BITS-1:0] rd_ask_price_stage;
-    reg  [4*LEVEL_BITS-1:0] rd_ask_qty_stage;
+    reg  [511:0]            rd_data_stage;
 
-    // Delay every change report, grant and record by one cycle on its way to
-    // the builder, which sits at the far side of the die. The builder takes a
-    // record on rd_valid, and a later change only publishes once more. The
-    // engine never grants again within four cycles, so the request that the
+    // Delay every change report, grant and record beat by one cycle on its
+    // way to the builder, which sits at the far side of the die. The engine
+    // never grants again within LEVELS + 2 cycles, so the request that the
     // builder holds one cycle longer is not granted twice.
     always @(posedge book_clk) begin
         if (book_copy[6]) begin
@@ -696,32 +673,17 @@ module card #(
         changed_slot_stage <= engine_changed_slot;
     end
 
-    // Force each engine's record to zero outside its rd_valid, so the builder
-    // can OR the four records instead of selecting one. The clear uses the
+    // Force each engine's beat to zero outside its rd_valid, so the builder
+    // can OR the four streams instead of selecting one. The clear uses the
     // flip-flops' own synchronous reset and costs no LUT per bit.
     genvar record_engine;
     generate
         for (record_engine = 0; record_engine < 4; record_engine = record_engine + 1) begin : gen_record_stage
             always @(posedge book_clk) begin
-                if (engine_rd_valid[record_engine]) begin
-                    rd_instr_stage[13*record_engine +: 13] <= engine_rd_instr[13*record_engine +: 13];
-                    rd_flags_stage[3*record_engine +: 3] <= engine_rd_flags[3*record_engine +: 3];
-                    rd_seq_stage[64*record_engine +: 64] <= engine_rd_seq[64*record_engine +: 64];
-                    rd_time_stage[32*record_engine +: 32] <= engine_rd_time[32*record_engine +: 32];
-                    rd_bid_price_stage[LEVEL_BITS*record_engine +: LEVEL_BITS] <= engine_rd_bid_price[LEVEL_BITS*record_engine +: LEVEL_BITS];
-                    rd_bid_qty_stage[LEVEL_BITS*record_engine +: LEVEL_BITS] <= engine_rd_bid_qty[LEVEL_BITS*record_engine +: LEVEL_BITS];
-                    rd_ask_price_stage[LEVEL_BITS*record_engine +: LEVEL_BITS] <= engine_rd_ask_price[LEVEL_BITS*record_engine +: LEVEL_BITS];
-                    rd_ask_qty_stage[LEVEL_BITS*record_engine +: LEVEL_BITS] <= engine_rd_ask_qty[LEVEL_BITS*record_engine +: LEVEL_BITS];
-                end else begin
-                    rd_instr_stage[13*record_engine +: 13] <= 13'd0;
-                    rd_flags_stage[3*record_engine +: 3] <= 3'd0;
-                    rd_seq_stage[64*record_engine +: 64] <= 64'd0;
-                    rd_time_stage[32*record_engine +: 32] <= 32'd0;
-                    rd_bid_price_stage[LEVEL_BITS*record_engine +: LEVEL_BITS] <= {LEVEL_BITS{1'b0}};
-                    rd_bid_qty_stage[LEVEL_BITS*record_engine +: LEVEL_BITS] <= {LEVEL_BITS{1'b0}};
-                    rd_ask_price_stage[LEVEL_BITS*record_engine +: LEVEL_BITS] <= {LEVEL_BITS{1'b0}};
-                    rd_ask_qty_stage[LEVEL_BITS*record_engine +: LEVEL_BITS] <= {LEVEL_BITS{1'b0}};
-                end
+                if (engine_rd_valid[record_engine])
+                    rd_data_stage[128*record_engine +: 128] <= engine_rd_data[128*record_engine +: 128];
+                else
+                    rd_data_stage[128*record_engine +: 128] <= 128'd0;
             end
         end
     endgenerate
@@ -731,14 +693,7 @@ module card #(
     assign changed_all = changed_all_stage;
     assign rd_valid = rd_valid_stage;
     assign rd_grant = rd_grant_stage;
-    assign rd_instr = rd_instr_stage;
-    assign rd_flags = rd_flags_stage;
-    assign rd_seq = rd_seq_stage;
-    assign rd_time = rd_time_stage;
-    assign rd_bid_price = rd_bid_price_stage;
-    assign rd_bid_qty = rd_bid_qty_stage;
-    assign rd_ask_price = rd_ask_price_stage;
-    assign rd_ask_qty = rd_ask_qty_stage;
+    assign rd_data = rd_data_stage;
 
     book_engine #(.LEVELS(LEVELS)) engine0 (
         .clk(book_clk),
@@ -762,14 +717,7 @@ module card #(
         .rd_slot(rd_slot[6:0]),
         .rd_grant(engine_rd_grant[0]),
         .rd_valid(engine_rd_valid[0]),
-        .rd_instr(engine_rd_instr[12:0]),
-        .rd_flags(engine_rd_flags[2:0]),
-        .rd_seq(engine_rd_seq[63:0]),
-        .rd_time(engine_rd_time[31:0]),
-        .rd_bid_price(engine_rd_bid_price[LEVEL_BITS*1-1:LEVEL_BITS*0]),
-        .rd_bid_qty(engine_rd_bid_qty[LEVEL_BITS*1-1:LEVEL_BITS*0]),
-        .rd_ask_price(engine_rd_ask_price[LEVEL_BITS*1-1:LEVEL_BITS*0]),
-        .rd_ask_qty(engine_rd_ask_qty[LEVEL_BITS*1-1:LEVEL_BITS*0]),
+        .rd_data(engine_rd_data[127:0]),
         .stat_messages(stat_messages[31:0]),
         .stat_out_of_window(stat_out_of_window[31:0]),
         .stat_insert_fail(stat_insert_fail[31:0]),
@@ -823,14 +771,7 @@ module card #(
         .rd_slot(rd_slot[13:7]),
         .rd_grant(engine_rd_grant[1]),
         .rd_valid(engine_rd_valid[1]),
-        .rd_instr(engine_rd_instr[25:13]),
-        .rd_flags(engine_rd_flags[5:3]),
-        .rd_seq(engine_rd_seq[127:64]),
-        .rd_time(engine_rd_time[63:32]),
-        .rd_bid_price(engine_rd_bid_price[LEVEL_BITS*2-1:LEVEL_BITS*1]),
-        .rd_bid_qty(engine_rd_bid_qty[LEVEL_BITS*2-1:LEVEL_BITS*1]),
-        .rd_ask_price(engine_rd_ask_price[LEVEL_BITS*2-1:LEVEL_BITS*1]),
-        .rd_ask_qty(engine_rd_ask_qty[LEVEL_BITS*2-1:LEVEL_BITS*1]),
+        .rd_data(engine_rd_data[255:128]),
         .stat_messages(stat_messages[63:32]),
         .stat_out_of_window(stat_out_of_window[63:32]),
         .stat_insert_fail(stat_insert_fail[63:32]),
@@ -884,14 +825,7 @@ module card #(
         .rd_slot(rd_slot[20:14]),
         .rd_grant(engine_rd_grant[2]),
         .rd_valid(engine_rd_valid[2]),
-        .rd_instr(engine_rd_instr[38:26]),
-        .rd_flags(engine_rd_flags[8:6]),
-        .rd_seq(engine_rd_seq[191:128]),
-        .rd_time(engine_rd_time[95:64]),
-        .rd_bid_price(engine_rd_bid_price[LEVEL_BITS*3-1:LEVEL_BITS*2]),
-        .rd_bid_qty(engine_rd_bid_qty[LEVEL_BITS*3-1:LEVEL_BITS*2]),
-        .rd_ask_price(engine_rd_ask_price[LEVEL_BITS*3-1:LEVEL_BITS*2]),
-        .rd_ask_qty(engine_rd_ask_qty[LEVEL_BITS*3-1:LEVEL_BITS*2]),
+        .rd_data(engine_rd_data[383:256]),
         .stat_messages(stat_messages[95:64]),
         .stat_out_of_window(stat_out_of_window[95:64]),
         .stat_insert_fail(stat_insert_fail[95:64]),
@@ -945,14 +879,7 @@ module card #(
         .rd_slot(rd_slot[27:21]),
         .rd_grant(engine_rd_grant[3]),
         .rd_valid(engine_rd_valid[3]),
-        .rd_instr(engine_rd_instr[51:39]),
-        .rd_flags(engine_rd_flags[11:9]),
-        .rd_seq(engine_rd_seq[255:192]),
-        .rd_time(engine_rd_time[127:96]),
-        .rd_bid_price(engine_rd_bid_price[LEVEL_BITS*4-1:LEVEL_BITS*3]),
-        .rd_bid_qty(engine_rd_bid_qty[LEVEL_BITS*4-1:LEVEL_BITS*3]),
-        .rd_ask_price(engine_rd_ask_price[LEVEL_BITS*4-1:LEVEL_BITS*3]),
-        .rd_ask_qty(engine_rd_ask_qty[LEVEL_BITS*4-1:LEVEL_BITS*3]),
+        .rd_data(engine_rd_data[511:384]),
         .stat_messages(stat_messages[127:96]),
         .stat_out_of_window(stat_out_of_window[127:96]),
         .stat_insert_fail(stat_insert_fail[127:96]),
@@ -1004,14 +931,7 @@ module card #(
         .e0_rd_slot(rd_slot[6:0]),
         .e0_rd_grant(rd_grant[0]),
         .e0_rd_valid(rd_valid[0]),
-        .e0_rd_instr(rd_instr[12:0]),
-        .e0_rd_flags(rd_flags[2:0]),
-        .e0_rd_seq(rd_seq[63:0]),
-        .e0_rd_time(rd_time[31:0]),
-        .e0_rd_bid_price(rd_bid_price[LEVEL_BITS*1-1:LEVEL_BITS*0]),
-        .e0_rd_bid_qty(rd_bid_qty[LEVEL_BITS*1-1:LEVEL_BITS*0]),
-        .e0_rd_ask_price(rd_ask_price[LEVEL_BITS*1-1:LEVEL_BITS*0]),
-        .e0_rd_ask_qty(rd_ask_qty[LEVEL_BITS*1-1:LEVEL_BITS*0]),
+        .e0_rd_data(rd_data[127:0]),
         .e1_changed_valid(changed_valid[1]),
         .e1_changed_slot(changed_slot[13:7]),
         .e1_changed_all(changed_all[1]),
@@ -1019,14 +939,7 @@ module card #(
         .e1_rd_slot(rd_slot[13:7]),
         .e1_rd_grant(rd_grant[1]),
         .e1_rd_valid(rd_valid[1]),
-        .e1_rd_instr(rd_instr[25:13]),
-        .e1_rd_flags(rd_flags[5:3]),
-        .e1_rd_seq(rd_seq[127:64]),
-        .e1_rd_time(rd_time[63:32]),
-        .e1_rd_bid_price(rd_bid_price[LEVEL_BITS*2-1:LEVEL_BITS*1]),
-        .e1_rd_bid_qty(rd_bid_qty[LEVEL_BITS*2-1:LEVEL_BITS*1]),
-        .e1_rd_ask_price(rd_ask_price[LEVEL_BITS*2-1:LEVEL_BITS*1]),
-        .e1_rd_ask_qty(rd_ask_qty[LEVEL_BITS*2-1:LEVEL_BITS*1]),
+        .e1_rd_data(rd_data[255:128]),
         .e2_changed_valid(changed_valid[2]),
         .e2_changed_slot(changed_slot[20:14]),
         .e2_changed_all(changed_all[2]),
@@ -1034,14 +947,7 @@ module card #(
         .e2_rd_slot(rd_slot[20:14]),
         .e2_rd_grant(rd_grant[2]),
         .e2_rd_valid(rd_valid[2]),
-        .e2_rd_instr(rd_instr[38:26]),
-        .e2_rd_flags(rd_flags[8:6]),
-        .e2_rd_seq(rd_seq[191:128]),
-        .e2_rd_time(rd_time[95:64]),
-        .e2_rd_bid_price(rd_bid_price[LEVEL_BITS*3-1:LEVEL_BITS*2]),
-        .e2_rd_bid_qty(rd_bid_qty[LEVEL_BITS*3-1:LEVEL_BITS*2]),
-        .e2_rd_ask_price(rd_ask_price[LEVEL_BITS*3-1:LEVEL_BITS*2]),
-        .e2_rd_ask_qty(rd_ask_qty[LEVEL_BITS*3-1:LEVEL_BITS*2]),
+        .e2_rd_data(rd_data[383:256]),
         .e3_changed_valid(changed_valid[3]),
         .e3_changed_slot(changed_slot[27:21]),
         .e3_changed_all(changed_all[3]),
@@ -1049,14 +955,7 @@ module card #(
         .e3_rd_slot(rd_slot[27:21]),
         .e3_rd_grant(rd_grant[3]),
         .e3_rd_valid(rd_valid[3]),
-        .e3_rd_instr(rd_instr[51:39]),
-        .e3_rd_flags(rd_flags[11:9]),
-        .e3_rd_seq(rd_seq[255:192]),
-        .e3_rd_time(rd_time[127:96]),
-        .e3_rd_bid_price(rd_bid_price[LEVEL_BITS*4-1:LEVEL_BITS*3]),
-        .e3_rd_bid_qty(rd_bid_qty[LEVEL_BITS*4-1:LEVEL_BITS*3]),
-        .e3_rd_ask_price(rd_ask_price[LEVEL_BITS*4-1:LEVEL_BITS*3]),
-        .e3_rd_ask_qty(rd_ask_qty[LEVEL_BITS*4-1:LEVEL_BITS*3]),
+        .e3_rd_data(rd_data[511:384]),
         .p0_tx_write(out_write[0]),
         .p0_tx_word(out_word[127:0]),
         .p0_tx_commit(out_commit[0]),

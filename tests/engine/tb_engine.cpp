@@ -50,7 +50,9 @@ constexpr int kTableEntries = kBanks * kIndexes;
 constexpr int kRatedLoad = 819;
 constexpr uint64_t kMessageCycles = 12;
 constexpr uint64_t kReadWait = 2;
-constexpr uint64_t kGrantLimit = kMessageCycles + kReadWait;
+// A request raised just after a grant waits out the engine's spacing of
+// LEVELS + 2 cycles, and then possibly a message taken in its last cycle.
+constexpr uint64_t kGrantLimit = kMessageCycles + kLevels;
 constexpr uint64_t kReadLatencyLimit = 16;
 constexpr uint64_t kSweepCycles = 512;
 constexpr uint64_t kSweepLimit = kSweepCycles + 16;
@@ -509,6 +511,8 @@ public:
         read_active_ = false;
         read_queue_.clear();
         pending_.clear();
+        beats_ = 0;
+        beat_record_ = EngineRecord();
         windows_.clear();
         if (held) {
             offer_ = *held;
@@ -698,19 +702,29 @@ private:
         dut_->rd_slot = read_slot_;
     }
 
-    EngineRecord read_port() const {
-        EngineRecord record;
-        record.instr = uint16_t(dut_->rd_instr);
-        record.flags = uint8_t(dut_->rd_flags);
-        record.seq = dut_->rd_seq;
-        record.time = dut_->rd_time;
-        for (int level = 0; level < kLevels; ++level) {
-            record.bid_price[level] = int32_t(dut_->rd_bid_price[level]);
-            record.bid_qty[level] = dut_->rd_bid_qty[level];
-            record.ask_price[level] = int32_t(dut_->rd_ask_price[level]);
-            record.ask_qty[level] = dut_->rd_ask_qty[level];
+    // Add one beat of the read port to the record being received: the header
+    // first, then two levels a beat, bids before asks.
+    void take_beat(unsigned beat, EngineRecord& record) const {
+        const auto& data = dut_->rd_data;
+        if (beat == 0) {
+            record.seq = uint64_t(data[1]) << 32 | data[0];
+            record.time = data[2];
+            record.instr = uint16_t(data[3] & 0x1fff);
+            record.flags = uint8_t(data[3] >> 16 & 7);
+            return;
         }
-        return record;
+        const uint32_t words[4] = {data[3], data[2], data[1], data[0]};
+        for (int lane = 0; lane < 2; ++lane) {
+            const int index = 2 * int(beat - 1) + lane;
+            const int level = index % kLevels;
+            if (index < kLevels) {
+                record.bid_price[level] = int32_t(words[2 * lane]);
+                record.bid_qty[level] = words[2 * lane + 1];
+            } else {
+                record.ask_price[level] = int32_t(words[2 * lane]);
+                record.ask_qty[level] = words[2 * lane + 1];
+            }
+        }
     }
 
     // one book_clk cycle
@@ -727,8 +741,15 @@ private:
         const bool taken = dut_->msg_valid && dut_->msg_ready;
         const bool granted = dut_->rd_req && dut_->rd_grant;
         const bool read_valid = dut_->rd_valid;
-        EngineRecord seen;
-        if (read_valid) seen = read_port();
+        bool record_done = false;
+        if (read_valid && !in_reset) {
+            if (beats_ == 0) beat_start_ = cycle_;
+            take_beat(beats_, beat_record_);
+            record_done = ++beats_ == unsigned(kLevels + 1);
+        } else if (beats_ != 0) {
+            fail("rd_valid", "rd_valid fell after %u of %d beats", beats_, kLevels + 1);
+            beats_ = 0;
+        }
         const bool pulse = dut_->changed_valid;
         const bool pulse_all = dut_->changed_all;
         const unsigned pulse_slot = dut_->changed_slot;
@@ -763,7 +784,11 @@ private:
             read_active_ = false;
             ++grants_since_offer_;
         }
-        if (read_valid) check_read(seen, now);
+        if (record_done) {
+            check_read(beat_record_, beat_start_);
+            beats_ = 0;
+            beat_record_ = EngineRecord();
+        }
         if (pulse) on_pulse(now, pulse_all, pulse_slot);
         if (taken) on_take(now);
         expire(now);
@@ -986,6 +1011,9 @@ private:
     uint64_t read_since_ = 0;
     std::deque<PendingRead> pending_;
     int64_t read_latency_ = -1;
+    unsigned beats_ = 0;
+    uint64_t beat_start_ = 0;
+    EngineRecord beat_record_;
     uint64_t reads_checked_ = 0;
 
     // changed pulses

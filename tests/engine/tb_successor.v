@@ -27,8 +27,7 @@ module tb_successor;
     reg  [6:0]  rd_slot = 7'd0;
 
     wire                   ready, msg_ready, rd_grant, rd_valid;
-    wire [2:0]             rd_flags;
-    wire [32*LEVELS-1:0]   rd_bid_price, rd_bid_qty, rd_ask_price, rd_ask_qty;
+    wire [127:0]           rd_data;
 
     book_engine #(.LEVELS(LEVELS)) dut (
         .clk(clk),
@@ -52,14 +51,7 @@ module tb_successor;
         .rd_slot(rd_slot),
         .rd_grant(rd_grant),
         .rd_valid(rd_valid),
-        .rd_instr(),
-        .rd_flags(rd_flags),
-        .rd_seq(),
-        .rd_time(),
-        .rd_bid_price(rd_bid_price),
-        .rd_bid_qty(rd_bid_qty),
-        .rd_ask_price(rd_ask_price),
-        .rd_ask_qty(rd_ask_qty),
+        .rd_data(rd_data),
         .stat_messages(),
         .stat_out_of_window(),
         .stat_insert_fail(),
@@ -99,9 +91,13 @@ module tb_successor;
     // read slot 9 and compare one side's levels with the expected prices
     reg [32*LEVELS-1:0] price_seen, qty_seen;
 
+    // levels of the record in beat order, bids then asks
+    reg [32*2*LEVELS-1:0] beat_prices, beat_quantities;
+
     task read_record;
         input side;
         integer waited;
+        integer beat_index;
         begin
             repeat (20) @(negedge clk);
             rd_req = 1'b1;
@@ -118,8 +114,20 @@ module tb_successor;
                 waited = waited + 1;
             end
             #1;
-            price_seen = side ? rd_ask_price : rd_bid_price;
-            qty_seen = side ? rd_ask_qty : rd_bid_qty;
+            for (beat_index = 1; beat_index <= LEVELS; beat_index = beat_index + 1) begin
+                @(posedge clk);
+                #1;
+                if (rd_valid !== 1'b1) begin
+                    failed = failed + 1;
+                    $display("FAIL: beat %0d of slot 9 missing", beat_index);
+                end
+                beat_prices[32*(2*beat_index-2) +: 32]     = rd_data[127:96];
+                beat_quantities[32*(2*beat_index-2) +: 32] = rd_data[95:64];
+                beat_prices[32*(2*beat_index-1) +: 32]     = rd_data[63:32];
+                beat_quantities[32*(2*beat_index-1) +: 32] = rd_data[31:0];
+            end
+            price_seen = beat_prices[32*LEVELS*side +: 32*LEVELS];
+            qty_seen = beat_quantities[32*LEVELS*side +: 32*LEVELS];
         end
     endtask
 
