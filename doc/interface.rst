@@ -41,17 +41,10 @@ changed_all          out  1      every slot changed (gap, reset sweep)
 rd_req               in   1      builder asks to read ``rd_slot``
 rd_slot              in   7      slot to read, held until granted
 rd_grant             out  1      request taken this cycle
-rd_valid             out  1      record state valid, 6 cycles after the
+rd_valid             out  1      ``rd_data`` holds a beat of the record,
+                                 ``1 + L`` cycles from 4 cycles after the
                                  grant
-rd_instr             out  13     bit 12 valid, bits 11:0 feed ID
-rd_flags             out  3      stale, bid empty, ask empty
-rd_seq               out  64     ``lastseq``
-rd_time              out  32     ``rxtime``
-rd_bid_price         out  32L    L levels, level 0 in the low bits,
-                                 absolute price, zero where absent
-rd_bid_qty           out  32L    quantities, zero where absent
-rd_ask_price         out  32L
-rd_ask_qty           out  32L
+rd_data              out  128    record beat, see below
 stat_*               out         counters, see *Engine counters*
 ===================  ===  =====  ==========================================
 
@@ -77,8 +70,9 @@ depends on no input of the same cycle. It grants only in a cycle in which it
 is free to start a message: any cycle while it is idle, and cycle 11 of a
 message, which is where it takes the next message when they come back to
 back. A request that finds a message in progress is therefore granted in
-that message's cycle 11. Two grants are at least four cycles apart. The
-builder holds ``rd_req`` and ``rd_slot`` steady until it sees ``rd_grant``
+that message's cycle 11. Two grants are at least ``LEVELS`` + 2 cycles
+apart, so a request raised in the cycle after a grant can wait up to
+``LEVELS`` + 12 cycles. The builder holds ``rd_req`` and ``rd_slot`` steady until it sees ``rd_grant``
 and drops the request in the next cycle. A request still registered in the
 cycle after its grant is not granted again.
 
@@ -86,10 +80,32 @@ When ``rd_req`` and a message start meet in one cycle, the read is granted
 first and the message waits at most two cycles. The record state is that
 after every message taken before the grant.
 
-The ``rd_*`` outputs are loaded in stages between the grant and
-``rd_valid`` and hold their values until the next grant's stages reach them,
-at least one cycle after ``rd_valid``. Only the cycle of ``rd_valid`` is
-defined, which is where the card's record stage samples them.
+The engine sends the record as ``1 + LEVELS`` beats in consecutive cycles,
+the first 4 cycles after the grant, with ``rd_valid`` high in each. Beat 0
+holds the header fields and every later beat two levels of the record's
+level sequence (bid 0 to bid L-1, then ask 0 to ask L-1), so beat *k* holds
+levels 2k-2 and 2k-1. At five levels beat 3 holds the last bid and the first
+ask. ``rd_data`` is zero outside the beats, but only the cycles of
+``rd_valid`` are defined.
+
+=====  ========  =====================================================
+Beat   Bits      Field
+=====  ========  =====================================================
+0      127:115   zero
+0      114:112   flags: bit 112 stale, 113 bid side empty, 114 ask side
+                 empty
+0      111:109   zero
+0      108:96    feed ID, bit 108 valid
+0      95:64     ``rxtime``
+0      63:0      ``lastseq``
+k      127:96    price of level 2k-2, absolute, zero where absent
+k      95:64     quantity of level 2k-2, zero where absent
+k      63:32     price of level 2k-1
+k      31:0      quantity of level 2k-1
+=====  ========  =====================================================
+
+The layout of the level beats is that of the publication's level words, so
+the builder writes them unchanged.
 
 Engine counters
 ~~~~~~~~~~~~~~~

@@ -952,6 +952,14 @@ the state after a whole number of messages, and reads in cycles 0 and 1 cost
 the message path no cycle. A read granted to an idle engine in the cycle in
 which a message arrives delays that message by at most two cycles.
 
+The engine keeps the three rows it read and sends the record to the builder
+as ``1 + L`` beats of 16 bytes in consecutive cycles, one per word of the
+published record: the header fields first, then two levels per beat in the
+record's order (bids, then asks). It adds the window base to the two ticks of
+each beat as it sends it, so the engine needs two price adders. Two grants
+are at least ``L + 2`` cycles apart, because a record holds the engine's row
+registers until its last beat.
+
 Reset
 ~~~~~
 
@@ -1131,7 +1139,13 @@ total                                                747
 ===================================================  ====  ======
 
 The engine's row ends 12 cycles after the message is taken, and the next row
-counts from there, however early the engine reports the change. The budget
+counts from there, however early the engine reports the change. The builder's
+row therefore ends 39 book cycles after the take. It holds for one change on
+any engine, whatever the engine takes next, and for the second of two changes
+on one engine. When two engines report in the same cycle, the second record's
+read request reaches its engine 17 cycles after the report, and if that
+engine has taken a message in the meantime the row can run 11 cycles over
+(*Snapshot builder*, *Latency*). The budget
 leaves 253 ns for what the plan did not count. A six-level record is one word
 longer than a five-level one, so the frame write and the commit take one book
 cycle (11 ns) more than at five levels. The top-level testbench measures the

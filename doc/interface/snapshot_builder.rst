@@ -34,17 +34,19 @@ reg_*                  ...         *Register port* in the book domain
 All four ``e<n>_rd_slot`` carry the same value. Only the ``e<n>_rd_req`` of
 the engine being read is high.
 
-The builder ORs the four engines' records instead of selecting one, so each
-engine's ``e<n>_rd_instr``, ``rd_flags``, ``rd_seq``, ``rd_time`` and level
-inputs must be zero in every cycle in which its ``e<n>_rd_valid`` is low.
-``rd_grant`` must come at least one cycle after ``rd_req`` rises, and
-``rd_valid`` at least one cycle after ``rd_grant``. The card gives all three:
-its stage on the engine record clears each engine's record register in every
-cycle without that engine's ``rd_valid``, the engine registers the request at
-its port, and ``rd_valid`` follows the grant by 6 cycles. The grant and the
-record pass one register each, so at the builder's ports ``rd_grant`` comes
-at least 2 cycles after ``rd_req`` and ``rd_valid`` 6 cycles after
-``rd_grant``.
+Each engine sends a record as ``1 + LEVELS`` beats of 128 bits on
+``e<n>_rd_data``, header first, in the layout of *Book engine*. The builder
+ORs the four engines' beats instead of selecting one, so each engine's
+``e<n>_rd_data`` must be zero in every cycle in which its ``e<n>_rd_valid``
+is low. ``rd_grant`` must come at least one cycle after ``rd_req`` rises. The
+first beat must come at least one cycle after ``rd_grant``, at the same
+distance from the grant for every engine, and the other beats in the cycles
+right after it. The card gives all of these: its stage on the engine record
+clears each engine's beat register in every cycle without that engine's
+``rd_valid``, the engine registers the request at its port, and it sends the
+first beat 4 cycles after its grant. The grant and the beats pass one
+register each, so at the builder's ports ``rd_grant`` comes at least 2 cycles
+after ``rd_req`` and the first beat 4 cycles after ``rd_grant``.
 
 Sizes
 ~~~~~
@@ -59,9 +61,9 @@ subscription masks         2 ports x 16 words x 32 bits       LUT RAM, 3 read
 word summary               one bit per port and half word,    64 flip-flops
                            set when it has a dirty bit, one
                            cycle behind the dirty sets
-record store               ``113 + 128 x LEVELS`` bits,       flip-flops
-                           loaded whole, read a word per
-                           cycle
+record word                one beat of 128 bits, with the     flip-flops
+                           record's receive time and a flag
+                           for the histogram
 histograms                 256 x 32 bits, live and held       2 DP16KD
 histogram copy flags       128 bits in 16 words of 8, and a   LUT RAM, 2 read
                            valid bit per word                 ports, and 16
@@ -145,11 +147,16 @@ with this record.
 
 ``rd_req`` is held with ``rd_slot`` until ``rd_grant``. At the grant the
 dirty bits of the taking ports are cleared, and each taking port's remaining
-count drops by one. The record is loaded when ``rd_valid`` comes, at any fixed
-distance of at least one cycle from the grant. Its words are then written into
-every taking port in the same cycles. A new request is raised only when the
-record store is free in the cycle of a possible ``rd_valid``, so the engine's
-read latency needs no parameter.
+count drops by one. The picker then looks for the next record at once. Each
+beat of the record is written into every taking port in the cycle after it
+arrives, the header beat with the ``chan`` field added and the feed ID
+replaced as described in *Frames*.
+
+The next request is raised at the earliest ``LEVELS`` cycles after the last
+grant, and only after the first beat of that grant's record has arrived.
+Because every engine sends its first beat at the same distance from its
+grant, two records then never overlap, and the engine's read latency needs
+no parameter.
 
 Latency
 ~~~~~~~
@@ -168,17 +175,17 @@ Cycle      Step
 3          record chosen
 4          ``rd_req`` raised, frame started
 5          header written
-*v*        ``rd_valid``, record loaded
+*v*        first beat at the builder
 *v* + 1    first record word written
 *v* + 7    last record word written with ``tx_commit``
 =========  ===========================================================
 
 The engine sets *v*. It grants at the earliest in the cycle after the request
-and only in a cycle in which it is free to start a message, and it raises
-``rd_valid`` 6 cycles after the grant (*Book engine*). At five levels the
+and only in a cycle in which it is free to start a message, and it sends the
+first beat 4 cycles after the grant (*Book engine*). At five levels the
 record is one word shorter and the commit comes one cycle earlier.
 
-In the card the change report, the grant and the record each pass one
+In the card the change report, the grant and the beats each pass one
 register, while ``rd_req`` goes straight to the engine (*Card top level*,
 *Pipeline stages between units*). The engine raises ``changed_valid`` in cycle
 8 of its message, 9 cycles after the take. Counted from that cycle, a
@@ -194,8 +201,8 @@ Step                                Idle    Back to back  Next message taken
 request registered, header written  6       6             6
 ``rd_grant`` at the engine          6       15            17
 ``rd_grant`` at the builder         7       16            18
-``rd_valid`` at the builder         13      22            24
-``tx_commit``                       20      29            31
+first beat at the builder           11      20            22
+``tx_commit``                       18      27            29
 ==================================  ======  ============  ===================
 
 An idle engine grants as soon as the request reaches it. The request reaches
@@ -203,27 +210,29 @@ the engine in cycle 14 of the reporting message, so it always misses that
 message's own grant in cycle 11. With messages back to back it is granted in
 cycle 11 of the next message. An engine that stays idle after the reporting
 message and takes the next one in cycle 12 or 13 of it grants in cycle 11 of
-that message, and the commit comes in cycle 30 or 31. A message taken in
+that message, and the commit comes in cycle 28 or 29. A message taken in
 cycle 14 or later meets the request as an idle engine does.
 
-The builder raises a request only when the previous record is almost
-written (see *Reads*). When the engine takes messages back to back, a request
-raised late misses the engine's next grant and waits 12 cycles for each grant
-missed. A change reported one message after another change of the same engine
-was committed in cycle 41, and a change that was read after another engine's
-change of the same cycle in cycle 53.
+When two records are due, the second request waits for the first grant, for
+a pass of the picker and for the spacing of ``LEVELS`` cycles. A change
+reported one message after another change of the same engine, with messages
+back to back, is committed in cycle 27 of its own report. When engines 0
+and 1 report in the same cycle and engine 0 is read first, engine 1's request
+is raised in cycle 16 and reaches engine 1 in cycle 17. An idle engine 1
+then commits in cycle 29. An engine 1 that has taken another message before
+the request arrives grants only in cycle 11 of that message, or of a later
+one if it has already passed, and the commit comes as late as cycle 41.
 
 The *Specification*'s latency budget gives the engine 12 book cycles from
 the take and the next read slot, the record read, the frame write and the
 commit 27 more, so the commit is due 39 cycles after the take, which is
-cycle 30 of the table. An idle engine commits in cycle 20, an engine taking
-messages back to back in cycle 29, and a next message taken in cycle 12 of
-the reporting one in cycle 30, all within the budget. A next message taken
-in cycle 13 (cycle 31) and the late requests (cycles 41 and 53) exceed it by
-1, 11 and 23 cycles. The figures come from an Icarus simulation of ``card``
-at commit e0c634f with level sets driven onto the engines' message ports,
-and the top-level case ``latency_idle`` saw the same 20 and 29 cycles (run
-record *Builder latency*).
+cycle 30 of the table. Every case of a single change is within the budget,
+and so is the second of two changes on one engine. The second of two changes
+on two engines exceeds it by 1 to 11 cycles when the second engine takes its
+next message in cycle 11 or 12 of its reporting message and keeps taking
+messages back to back, or takes it in any of cycles 15 to 24. The figures
+come from the latency bench of the card (``make builder-latency``, run record
+*Builder latency*).
 
 Latency histograms
 ~~~~~~~~~~~~~~~~~~

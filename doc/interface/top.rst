@@ -120,7 +120,7 @@ Pipeline stages between units
 The units sit far apart on the die (feed side on the left, engines in the
 middle, builder and output ports on the right), so ``card`` puts a register
 stage on every port that crosses the floorplan. Except for the record stage,
-which clears each engine's record outside its ``rd_valid``, none of them
+which clears each engine's beat outside its ``rd_valid``, none of them
 changes what a unit sees, only when.
 
 =========================================  =================================
@@ -140,13 +140,15 @@ register port, every unit of every domain  one register each way, kept
                                            IGMP sender, with a stage of its
                                            own as well, 7 cycles after it
 engine change report (``changed_*``)       one register
-engine record (``rd_valid``, ``rd_*``)     one register, record zero
+engine record (``rd_valid``, ``rd_data``)  one register, beat zero
                                            outside ``rd_valid``, so the
-                                           builder ORs the four engines
+                                           builder ORs the four engines'
+                                           128-bit beats
 engine grant (``rd_grant``)                one register, so the builder
                                            holds its request one cycle
-                                           longer, which the engine's
-                                           four-cycle grant spacing absorbs
+                                           longer, which the engine's grant
+                                           spacing of ``LEVELS`` + 2 cycles
+                                           absorbs
 builder read request (``rd_req``)          registered inside the engine
 book and transmit resets                   one copy per group of units,
                                            asserted with the domain's
@@ -154,10 +156,10 @@ book and transmit resets                   one copy per group of units,
 =========================================  =================================
 
 With these stages the arbiter and decoder take 8 of their 9 cycles in the
-latency budget. A change reaches the commit of a one-record frame 20 book
-cycles after the engine's ``changed_valid`` when the engine is idle and 29
+latency budget. A change reaches the commit of a one-record frame 18 book
+cycles after the engine's ``changed_valid`` when the engine is idle and 27
 when it takes messages back to back, within the 30 that the budget allows
-after the report (*Snapshot builder*, *Latency*). In the
-release run of release 2.0 (commit 680a912) the top-level testbench measured
-709.8 ns from the pins to the pins at six levels against the 1 us limit (case
-``latency_idle``, full form, seed 1, worst of 40 trials on both ports).
+after the report (*Snapshot builder*, *Latency*). The top-level testbench
+measured 685.8 ns from the pins to the pins at six levels against the 1 us
+limit (case ``latency_idle``, short form, seed 1, worst of 12 trials on both
+ports, run record *Builder latency*).
