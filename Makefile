@@ -9,7 +9,7 @@ RTL := $(wildcard rtl/common/*.v rtl/engine/*.v rtl/feed/*.v rtl/output/*.v \
 .PHONY: ci lint docs xcheck pins model-test engine-short engine-full top-short top-full \
         synth pack coverage netlist-smoke faults bridge arbiter model load-study ooc pnr release clean \
         check-selftest gray-proof arbiter-cycles faults-equiv engine-successor fifo interface-ports \
-        interface-registers zero-wait-proof
+        interface-registers zero-wait-proof builder-latency
 
 # continuous integration
 ci:
@@ -98,6 +98,10 @@ gray-proof:
 # no side leaves its hold with a copy of the other pointer from before a clear
 zero-wait-proof:
 	scripts/zero_wait_proof.sh
+
+# commit of a one-record frame against the builder's latency budget
+builder-latency:
+	$(MAKE) -C tests/builder latency
 
 # top-level testbench
 top-short:

@@ -1076,8 +1076,9 @@ module book_engine #(
         .decide_placed(decide_empty | decide_displace), .decide_found(level_op & found),
         .successor_tick(successor_tick), .successor_qty(successor_qty), .successor_fill(successor_fill),
         .tail_read(tail_read), .tail_any(tail_any), .row_change(row_change),
-        .stale(stale), .rd_req(rd_req), .rd_slot(rd_slot), .rd_grant(rd_grant), .rd_valid(rd_valid),
-        .rd_data(rd_data));
+        .stale(stale), .changed_valid(changed_valid), .changed_slot(changed_slot), .changed_all(changed_all),
+        .message_start(step[0]), .message_gap(m_type == TYPE_GAP),
+        .rd_req(rd_req), .rd_slot(rd_slot), .rd_grant(rd_grant), .rd_valid(rd_valid), .rd_data(rd_data));
 
     // ------------------------------------------------------------------
     // LUT RAM writes

@@ -36,6 +36,11 @@ module level_cache #(
     output reg                  row_change,
 
     input      [127:0]          stale,
+    input                       changed_valid,
+    input      [6:0]            changed_slot,
+    input                       changed_all,
+    input                       message_start,
+    input                       message_gap,
     input                       rd_req,
     input      [6:0]            rd_slot,
     output                      rd_grant,
@@ -233,7 +238,8 @@ module level_cache #(
     // ------------------------------------------------------------------
     // Port schedule and builder reads
 
-    reg  [LEVELS+2:0] read_stage;
+    reg  [3:0]   read_stage;
+    reg  [LEVELS+2:0] beat_stage;
     reg  [6:0]   read_slot;
     reg  [140:0] read_state;
     reg  [15:0]  read_stale_groups;
@@ -249,9 +255,58 @@ module level_cache #(
         request_slot <= rd_slot;
     end
 
-    // Space grants by LEVELS + 2 cycles, because a record holds its state and row registers
-    // until its last beat is loaded.
-    assign rd_grant = request_held & free & ~rst & ~|read_stage[LEVELS:0];
+    // The rows read last stay valid as a held record until a message for their slot, or a
+    // gap, is taken. A request for the held slot is then granted at once, even while the
+    // engine is busy, and streams from the registers.
+    reg          held_valid;
+    reg          prefetch_pending;
+    reg  [6:0]   prefetch_slot;
+
+    wire touched = message_start & (message_gap | (m_slot == read_slot));
+    wire hit     = held_valid & ~touched & (request_slot == read_slot);
+
+    // A new read waits until the last beat has left the rows it overwrites, and a new stream
+    // until the beats before it have been loaded.
+    wire read_ready   = ~rst & free & ~read_stage[0] & ~read_stage[1] & ~|beat_stage[LEVELS:0];
+    wire stream_ready = ~rst & ~|beat_stage[LEVELS-1:0];
+    wire grant_held   = request_held & hit & stream_ready;
+    wire grant_read   = request_held & ~hit & read_ready;
+
+    // Read the slot of the last change report in a free cycle that no request claims, so
+    // that the builder's request finds it held. A prefetched record is kept from the next
+    // prefetch until it is read or 16 cycles old, because a request of the builder within
+    // the latency budget comes by then.
+    reg          held_fresh;
+    reg  [3:0]   held_age;
+    wire prefetch   = prefetch_pending & ~held_fresh & ~request_held & read_ready;
+    wire read_start = grant_read | prefetch;
+    wire [6:0] start_slot = grant_read ? request_slot : prefetch_slot;
+
+    assign rd_grant = grant_held | grant_read;
+
+    always @(posedge clk) begin
+        if (rst | prefetch | (changed_valid & changed_all))
+            prefetch_pending <= 1'b0;
+        else if (changed_valid)
+            prefetch_pending <= 1'b1;
+        if (changed_valid)
+            prefetch_slot <= changed_slot;
+
+        if (rst)
+            held_valid <= 1'b0;
+        else if (read_start)
+            held_valid <= 1'b1;
+        else if (touched)
+            held_valid <= 1'b0;
+
+        held_age <= prefetch ? 4'd0 : held_age + 4'd1;
+        if (rst | rd_grant | touched)
+            held_fresh <= 1'b0;
+        else if (prefetch)
+            held_fresh <= 1'b1;
+        else if (held_age == 4'd15)
+            held_fresh <= 1'b0;
+    end
 
     // Pick the state row fields one cycle ahead of their write in cycle 6 or 9
     reg [2:0] state_take;
@@ -312,8 +367,8 @@ module level_cache #(
         .read_addr(cache_read_addr),  .read_data(cache_out[214:180]));
 
     always @(posedge clk)
-        if (rd_grant | read_stage[0] | read_stage[1] | step[2] | step[3])
-            cache_read_addr <= ({9{rd_grant}}      & {2'b10, request_slot})
+        if (read_start | read_stage[0] | read_stage[1] | step[2] | step[3])
+            cache_read_addr <= ({9{read_start}}    & {2'b10, start_slot})
                              | ({9{read_stage[0]}} & {2'b00, read_slot})
                              | ({9{read_stage[1]}} & {2'b01, read_slot})
                              | ({9{step[2]}}       & {1'b0, m_side, m_slot})
@@ -351,10 +406,10 @@ module level_cache #(
         live_first  = 1'b0;
         live_second = 1'b0;
         for (k = 1; k <= LEVELS; k = k + 1) begin
-            lane_first  = lane_first  | ({41{read_stage[2+k]}} & read_levels[41*(2*k-2) +: 41]);
-            lane_second = lane_second | ({41{read_stage[2+k]}} & read_levels[41*(2*k-1) +: 41]);
-            live_first  = live_first  | (read_stage[2+k] & read_live[2*k-2]);
-            live_second = live_second | (read_stage[2+k] & read_live[2*k-1]);
+            lane_first  = lane_first  | ({41{beat_stage[2+k]}} & read_levels[41*(2*k-2) +: 41]);
+            lane_second = lane_second | ({41{beat_stage[2+k]}} & read_levels[41*(2*k-1) +: 41]);
+            live_first  = live_first  | (beat_stage[2+k] & read_live[2*k-2]);
+            live_second = live_second | (beat_stage[2+k] & read_live[2*k-1]);
         end
     end
 
@@ -376,13 +431,16 @@ module level_cache #(
     // capture the rows
     always @(posedge clk) begin : record_rows
         integer i;
-        if (rst)
-            read_stage <= {(LEVELS+3){1'b0}};
-        else
-            read_stage <= {read_stage[LEVELS+1:0], rd_grant};
+        if (rst) begin
+            read_stage <= 4'd0;
+            beat_stage <= {(LEVELS+3){1'b0}};
+        end else begin
+            read_stage <= {read_stage[2:0], read_start};
+            beat_stage <= {beat_stage[LEVELS+1:0], rd_grant};
+        end
 
-        if (rd_grant)
-            read_slot <= request_slot;
+        if (read_start)
+            read_slot <= start_slot;
         if (read_stage[0])
             read_stale_groups <= stale_groups(stale, read_slot[2:0]);
         if (read_stage[1]) begin
@@ -410,8 +468,8 @@ module level_cache #(
 
     // Load the header beat, then one beat of two levels per cycle
     always @(posedge clk) begin
-        rd_valid <= ~rst & (|read_stage[LEVELS+2:2]);
-        if (read_stage[2])
+        rd_valid <= ~rst & (|beat_stage[LEVELS+2:2]);
+        if (beat_stage[2])
             rd_data <= {13'd0, read_counts[5:3] == 3'd0, read_counts[2:0] == 3'd0, read_stale,
                         3'd0, read_state[108:96], read_state[31:0], read_state[95:32]};
         else

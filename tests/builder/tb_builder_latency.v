@@ -411,6 +411,16 @@ module tb_builder_latency;
             run_case(label, 1, 0, 1, 0);
         end
 
+        // the other engine takes its next message for the same slot in cycle 12 to 24
+        for (gap = 12; gap <= 24; gap = gap + 1) begin
+            script(0, 0, 0, 0);
+            script(1, 0, 0, 0);
+            script(1, 1, 0, gap);
+            busy_tail(1, 2);
+            $sformat(label, "other engine read first, same slot again in cycle %0d", gap);
+            run_case(label, 1, 0, 1, 0);
+        end
+
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
