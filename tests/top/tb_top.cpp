@@ -2284,6 +2284,7 @@ void order_checker(Bench& bench, const Options&) {
 #include "case_eye_reset.h"
 #include "case_eye_channel.h"
 #include "case_register_sweep.h"
+#include "case_builder_latency.h"
 
 const Case kCases[] = {
     {"smoke", false, smoke},
@@ -2325,6 +2326,8 @@ const Case kCases[] = {
     {"eye_scan_channel1", false, eye_scan_channel1},
     {"eye_scan_failed", false, eye_scan_failed},
     {"register_sweep", false, register_sweep},
+    {"builder_latency_two_engines", true, builder_latency_two_engines},
+    {"builder_latency_next_message", true, builder_latency_next_message},
 };
 
 void usage() {
