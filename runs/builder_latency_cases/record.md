@@ -37,6 +37,22 @@ Full form, seeds 1 to 3, cycles from the change report to the commit on every tr
 
 The port whose record is read second misses the budget by 4 or 5 cycles, and a next message in cycle 13 misses it by one, as the record *Builder latency* found for the second. Every trial met the 1 us limit, worst 778.3 ns. Of the two-engine trials, 23 to 27 of 40 reported in one cycle, and a trial whose frame queued behind a heartbeat reported 33 to 48 cycles apart and met the budget on both ports. The next-message case reached cycle 13 in 23 of its 24 aimed trials at each seed, the first trial of each seed landing in cycle 12.
 
+## Run on the beat stream builder
+
+Commit 4f8f6a0 sends the record to the builder as 128-bit beats and raises the builder's next request a fixed number of cycles after its last grant. Merged into the head of the cases, both cases pass in both forms at seeds 1 to 3, and the whole top-level testbench passes in the short form at seed 1 (`41 passed, 0 failed`).
+
+| Trial | Port | Release 2.0 | 4f8f6a0 | Pins to pins at 4f8f6a0 |
+|---|---|---|---|---|
+| both reports in one cycle, port read first | 0 | 20 | 18 | 573.1 to 589.7 ns |
+| both reports in one cycle, port read second | 1 | 35 | 29 | 696.9 to 709.1 ns |
+| reports one cycle apart, later port | either | 34 | 28 | 689.6 to 702.2 ns |
+| next message in cycle 11 (back to back) | both | 29 | 27 | 673.6 to 688.0 ns |
+| next message in cycle 12 | both | 30 | 28 | 686.4 to 699.7 ns |
+| next message in cycle 13 | both | 31 | 29 | 696.8 to 713.1 ns |
+| next message in cycle 14 or 15 | both | 20 | 18 | 575.9 to 590.2 ns |
+
+The largest count is 29 of the 30 cycles, so the budget now holds with one cycle to spare in these trials. Of the two-engine trials, 26 to 36 of 40 reported in one cycle.
+
 ## Not checked
 
 Only level sets on instruments already populated are sent, engines 0 to 3 each hold the reported slot at a fixed position, and both outputs are idle. The 1 us check was not seen to fail in these cases, because no trial came near it; it is the check of `latency_idle`.
