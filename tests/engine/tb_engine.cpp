@@ -1911,6 +1911,8 @@ void case_file(Bench& bench, const std::string& path) {
     std::printf("  %s: %zu messages, stat_epoch_waits %u\n", path.c_str(), messages, bench.dut()->stat_epoch_waits);
 }
 
+#include "case_drain_load.h"
+
 std::vector<std::string> list_files(const std::string& folder) {
     std::vector<std::string> files;
     DIR* dir = opendir(folder.c_str());
@@ -1967,6 +1969,8 @@ int main(int argc, char** argv) {
         {"epoch_reuse", case_epoch_reuse},
         {"errors", case_errors},
         {"reset", case_reset},
+        {"drain_rated_load", case_drain_rated_load},
+        {"insert_fail_stale", case_insert_fail_stale},
     };
 
     // one case per message file
