@@ -2285,6 +2285,7 @@ void order_checker(Bench& bench, const Options&) {
 #include "case_eye_channel.h"
 #include "case_register_sweep.h"
 #include "case_builder_latency.h"
+#include "case_table_load.h"
 
 const Case kCases[] = {
     {"smoke", false, smoke},
@@ -2328,6 +2329,7 @@ const Case kCases[] = {
     {"register_sweep", false, register_sweep},
     {"builder_latency_two_engines", true, builder_latency_two_engines},
     {"builder_latency_next_message", true, builder_latency_next_message},
+    {"table_load", false, table_load},
 };
 
 void usage() {
