@@ -66,8 +66,10 @@ EngineChange EngineModel::reset() {
         for (StashEntry& entry : stash_[side]) entry = StashEntry();
         victim_[side] = 0;
         drain_pointer_[side] = 0;
+        drain_victim_[side] = 0;
         pending_[side] = DrainMove();
     }
+    drain_counts_ = DrainCounts();
 
     // Clear only the bitmap summaries, as the sweep does, and leave the words.
     for (unsigned slot = 0; slot < kSlots; ++slot) {
@@ -162,10 +164,11 @@ int EngineModel::free_stash(int side) const {
     return -1;
 }
 
-void EngineModel::set_stash(int side, int entry, uint16_t key, uint32_t qty) {
+void EngineModel::set_stash(int side, int entry, uint16_t key, uint32_t qty, int left_bank) {
     stash_[side][entry].valid = true;
     stash_[side][entry].key = key;
     stash_[side][entry].qty = qty;
+    stash_[side][entry].left_bank = left_bank;
     uint32_t occupancy = uint32_t(stash_occupancy(side));
     if (occupancy > counters_.stash_peak) counters_.stash_peak = occupancy;
 }
@@ -187,17 +190,31 @@ void EngineModel::drain_commit() {
         unsigned target = table_position(side, move.bank, move.index);
         bool cancel = (touched_.freed[side] >> move.entry & 1) != 0;
         cancel |= touched_.cleared_slot == int(move.key >> 9);
+        cancel |= move.swap && touched_.cleared_slot == int(move.displaced_key >> 9);
         for (int i = 0; i < touched_.entry_count; ++i) cancel |= touched_.entries[i] == target;
-        if (cancel) continue;
+        if (cancel) {
+            drain_counts_.cancelled++;
+            continue;
+        }
 
         // move the entry with its current quantity
-        const StashEntry source = stash_[side][move.entry];
+        StashEntry& source = stash_[side][move.entry];
         Entry& entry = tables_[target];
         entry.valid = true;
         entry.generation = slots_[source.key >> 9].generation;
         entry.key = source.key;
         entry.qty = source.qty;
-        stash_[side][move.entry].valid = false;
+        if (!move.swap) {
+            source.valid = false;
+            drain_counts_.placements++;
+            continue;
+        }
+
+        // keep the displaced level in the same stash entry
+        source.key = move.displaced_key;
+        source.qty = move.displaced_qty;
+        source.left_bank = move.bank;
+        drain_counts_.swaps++;
     }
 }
 
@@ -219,18 +236,29 @@ void EngineModel::drain_choose() {
         drain_pointer_[side] = (picked + 1) % kStashEntries;
 
         // target the first empty candidate
-        uint16_t key = stash_[side][picked].key;
-        for (int bank = 0; bank < kBanks; ++bank) {
-            unsigned index = hash(bank, key);
-            if (!entry_live(tables_[table_position(side, bank, index)])) {
-                move.valid = true;
-                move.entry = picked;
-                move.key = key;
-                move.bank = bank;
-                move.index = index;
-                break;
-            }
+        const StashEntry& source = stash_[side][picked];
+        move.valid = true;
+        move.entry = picked;
+        move.key = source.key;
+        int empty = -1;
+        for (int bank = 0; bank < kBanks && empty < 0; ++bank)
+            if (!entry_live(tables_[table_position(side, bank, hash(bank, source.key))])) empty = bank;
+        if (empty >= 0) {
+            move.bank = empty;
+            move.index = hash(empty, source.key);
+            continue;
         }
+
+        // else swap with the counter's bank, skipping the bank last left
+        int bank = drain_victim_[side];
+        if (bank == source.left_bank) bank = (bank + 1) % kBanks;
+        drain_victim_[side] = (drain_victim_[side] + 1) % kBanks;
+        const Entry& displaced = tables_[table_position(side, bank, hash(bank, source.key))];
+        move.swap = true;
+        move.bank = bank;
+        move.index = hash(bank, source.key);
+        move.displaced_key = displaced.key;
+        move.displaced_qty = displaced.qty;
     }
 }
 
@@ -393,7 +421,7 @@ bool EngineModel::insert(int side, uint16_t key, uint32_t qty) {
             return true;
         }
     }
-    set_stash(side, free, victim.key, victim.qty);
+    set_stash(side, free, victim.key, victim.qty, victim_bank);
     return true;
 }
 

@@ -79,15 +79,27 @@ struct StashEntry {
     bool valid = false;
     uint16_t key = 0;
     uint32_t qty = 0;
+    int left_bank = 0;
 };
 
-// Drain move chosen during the last message, made at the start of the next one
+// Drain move chosen during the last message, made at the start of the next
+// one. A swap also carries the displaced level as read from the target.
 struct DrainMove {
     bool valid = false;
+    bool swap = false;
     int entry = 0;
     uint16_t key = 0;
     int bank = 0;
     unsigned index = 0;
+    uint16_t displaced_key = 0;
+    uint32_t displaced_qty = 0;
+};
+
+// drain moves made and cancelled since reset, for the load study only
+struct DrainCounts {
+    uint64_t placements = 0;
+    uint64_t swaps = 0;
+    uint64_t cancelled = 0;
 };
 
 class EngineModel {
@@ -133,6 +145,8 @@ public:
     int levels() const { return levels_; }
     int victim(int side) const { return victim_[side]; }
     int drain_pointer(int side) const { return drain_pointer_[side]; }
+    int drain_victim(int side) const { return drain_victim_[side]; }
+    const DrainCounts& drain_counts() const { return drain_counts_; }
     DrainMove pending_drain(int side) const { return pending_[side]; }
     bool stale(unsigned slot) const { return slots_[slot & 127].stale; }
     bool rebuild(unsigned slot) const { return slots_[slot & 127].rebuild; }
@@ -192,7 +206,7 @@ private:
     void write_entry(int side, int bank, unsigned index, uint16_t key, uint32_t qty);
     void invalidate_entry(int side, int bank, unsigned index);
     int free_stash(int side) const;
-    void set_stash(int side, int entry, uint16_t key, uint32_t qty);
+    void set_stash(int side, int entry, uint16_t key, uint32_t qty, int left_bank);
     void drop_stash(int side, int entry);
 
     void drain_commit();
@@ -218,7 +232,9 @@ private:
     StashEntry stash_[kSides][kStashEntries];
     int victim_[kSides] = {};
     int drain_pointer_[kSides] = {};
+    int drain_victim_[kSides] = {};
     DrainMove pending_[kSides];
+    DrainCounts drain_counts_;
     Slot slots_[kSlots];
     Bitmap bitmaps_[kSlots][kSides];
     Cache caches_[kSlots][kSides];

@@ -105,6 +105,15 @@ public:
         throw std::logic_error("no filler key");
     }
 
+    // put a chosen key in a chosen bank by filling its lower candidates first
+    void place(int bank, uint16_t key) {
+        reserve(key);
+        for (int lower = 0; lower < bank; ++lower) fill(lower, EngineModel::hash(lower, key));
+        put(model_, side_, key, 1000 + key);
+        Where where = locate(model_, side_, key);
+        if (!where.found || where.in_stash || where.bank != bank) throw std::logic_error("placed key did not land where planned");
+    }
+
     // make every candidate of a key live
     void surround(uint16_t key) {
         reserve(key);

@@ -50,15 +50,59 @@ plant victim_starts_at_one engine_model.cpp \
     'victim_[side] = 1;'
 
 plant drain_never_cancelled engine_model.cpp \
-    'if (cancel) continue;' \
-    '(void)cancel;'
+    'if (cancel) {' \
+    'if (false) {'
+
+plant drain_placement_takes_last_empty engine_model.cpp \
+    'for (int bank = 0; bank < kBanks && empty < 0; ++bank)' \
+    'for (int bank = 0; bank < kBanks; ++bank)'
+
+plant drain_never_swaps engine_model.cpp \
+    'move.swap = true;' \
+    'move.valid = false;'
+
+plant drain_swap_frees_entry engine_model.cpp \
+    'if (!move.swap) {' \
+    'if (true) {'
+
+plant drain_swap_ignores_last_left engine_model.cpp \
+    'if (bank == source.left_bank) bank = (bank + 1) % kBanks;' \
+    '(void)0;'
+
+plant drain_counter_stays engine_model.cpp \
+    'drain_victim_[side] = (drain_victim_[side] + 1) % kBanks;' \
+    '(void)0;'
+
+plant drain_swap_keeps_left_bank engine_model.cpp \
+    'source.left_bank = move.bank;' \
+    '(void)0;'
+
+plant drain_swap_loses_displaced_qty engine_model.cpp \
+    'source.qty = move.displaced_qty;' \
+    'source.qty = entry.qty;'
+
+plant stash_forgets_victim_bank engine_model.cpp \
+    'set_stash(side, free, victim.key, victim.qty, victim_bank);' \
+    'set_stash(side, free, victim.key, victim.qty, 0);'
+
+plant drain_cancel_ignores_target_write engine_model.cpp \
+    'for (int i = 0; i < touched_.entry_count; ++i) cancel |= touched_.entries[i] == target;' \
+    '(void)target;'
+
+plant drain_cancel_ignores_freed_entry engine_model.cpp \
+    'bool cancel = (touched_.freed[side] >> move.entry & 1) != 0;' \
+    'bool cancel = false;'
+
+plant drain_cancel_ignores_displaced_slot engine_model.cpp \
+    'cancel |= move.swap && touched_.cleared_slot == int(move.displaced_key >> 9);' \
+    '(void)0;'
 
 plant old_session_kept arbiter_model.cpp \
     'bool previous = synchronized_ && has_previous_ && header.session == previous_session_;' \
     'bool previous = false;'
 
 plant older_session_restarts arbiter_model.cpp \
-    'bool older = synchronized_ && header.session != session_ && (uint16_t(header.session - session_) & 0x8000) != 0;' \
+    'bool older = synchronized_ && header.session != session_ && uint16_t(header.session - session_) >= 0xff00;' \
     'bool older = false;'
 
 plant older_drop_restarts_wait arbiter_model.cpp \

@@ -21,24 +21,6 @@ std::vector<unsigned> ticks_at(unsigned slot, int bank, unsigned index) {
     return ticks;
 }
 
-// put a victim in the stash by surrounding the key and the bank-0 occupant
-struct StashSetup {
-    uint16_t key = 0;
-    uint16_t victim = 0;
-};
-
-StashSetup push_to_stash(EngineModel& model, Filler& filler, int side, uint16_t key) {
-    StashSetup setup;
-    setup.key = key;
-    filler.surround(key);
-    setup.victim = model.key(side, model.victim(side), EngineModel::hash(model.victim(side), key));
-    filler.reserve(setup.victim);
-    for (int bank = 0; bank < EngineModel::kBanks; ++bank)
-        if (bank != model.victim(side)) filler.fill(bank, EngineModel::hash(bank, setup.victim));
-    put(model, side, key, 77);
-    return setup;
-}
-
 }  // namespace
 
 // hash
@@ -176,28 +158,53 @@ TEST(placement, displacement_victim_counter) {
 TEST(placement, stash_lowest_free) {
     EngineModel model;
     Filler filler(model, 0);
-    StashSetup one = push_to_stash(model, filler, 0, EngineModel::make_key(40, 1));
-    CHECK(locate(model, 0, one.key).found);
-    Where victim = locate(model, 0, one.victim);
-    CHECK(victim.found && victim.in_stash && victim.entry == 0);
+
+    // prepare three keys whose victims go to the stash, victim banks 0, 1 and 2
+    uint16_t keys[3] = {EngineModel::make_key(40, 1), EngineModel::make_key(41, 2), EngineModel::make_key(42, 3)};
+    uint16_t victims[3] = {};
+    for (int i = 0; i < 3; ++i) {
+        filler.surround(keys[i]);
+        victims[i] = model.key(0, i, EngineModel::hash(i, keys[i]));
+        filler.reserve(victims[i]);
+        for (int bank = 0; bank < 4; ++bank)
+            if (bank != i) filler.fill(bank, EngineModel::hash(bank, victims[i]));
+    }
+    CHECK(victims[0] != victims[1] && victims[1] != victims[2] && victims[0] != victims[2]);
+    CHECK_EQ(0, model.stash_occupancy(0));
+
+    // stash the first two victims in entries 0 and 1
+    put(model, 0, keys[0], 77);
+    Where first = locate(model, 0, victims[0]);
+    CHECK(first.found && first.in_stash && first.entry == 0);
     CHECK_EQ(1u, model.counters().stash_peak);
-
-    StashSetup two = push_to_stash(model, filler, 0, EngineModel::make_key(41, 2));
-    Where second = locate(model, 0, two.victim);
+    put(model, 0, keys[1], 78);
+    Where second = locate(model, 0, victims[1]);
     CHECK(second.found && second.in_stash && second.entry == 1);
+    CHECK_EQ(2u, model.counters().stash_peak);
 
-    // free entry 0 by a delete so the next victim takes it
-    put(model, 0, one.victim, 0);
-    CHECK(!locate(model, 0, one.victim).found);
-    StashSetup three = push_to_stash(model, filler, 0, EngineModel::make_key(42, 3));
-    Where third = locate(model, 0, three.victim);
-    CHECK(third.found && third.in_stash && third.entry == 0);
+    // delete the level that entry 0 holds once the pending drain move is made
+    EngineModel preview = model;
+    preview.apply(level_set(90, 1, 3, 3));
+    StashEntry held = preview.stash(0, 0);
+    CHECK(held.valid);
+    put(model, 0, held.key, 0);
+    CHECK(!model.stash(0, 0).valid);
+    CHECK(model.stash(0, 1).valid);
+
+    // the third victim takes the lowest free entry
+    put(model, 0, keys[2], 79);
+    StashEntry third = model.stash(0, 0);
+    CHECK(third.valid);
+    CHECK_EQ(2, third.left_bank);
+    CHECK_EQ(1, locate(model, 0, third.key).copies);
     CHECK_EQ(2, model.stash_occupancy(0));
     CHECK_EQ(2u, model.counters().stash_peak);
 
     // update a level held in the stash
-    put(model, 0, three.victim, 4242);
-    CHECK_EQ(4242u, locate(model, 0, three.victim).qty);
+    put(model, 0, third.key, 4242);
+    Where updated = locate(model, 0, third.key);
+    CHECK(updated.found && updated.copies == 1);
+    CHECK_EQ(4242u, updated.qty);
 }
 
 TEST(placement, insert_failure_at_full_table) {
@@ -253,150 +260,431 @@ TEST(placement, insert_failure_at_full_table) {
 
 namespace {
 
+// A fresh model with one level in stash entry 0 of side 0. The level was
+// displaced from bank 0, so its first swap goes to bank 1 and displaces the
+// level there.
 struct DrainSetup {
     EngineModel model;
-    StashSetup stash;
-    int target_bank = 2;
-    unsigned target_index = 0;
-    uint16_t freed_occupant = 0;
-    Filler* filler = nullptr;
+    Filler filler{model, 0};
+    uint16_t key = 0;
+    uint16_t stashed = 0;
+    uint16_t displaced = 0;
+    unsigned target = 0;
 };
 
-// put one victim in stash entry 0
-void stash_victim(DrainSetup& setup, Filler& filler) {
-    setup.filler = &filler;
-    setup.stash = push_to_stash(setup.model, filler, 0, EngineModel::make_key(50, 5));
-    setup.target_index = EngineModel::hash(2, setup.stash.victim);
+enum SetupOption { kPlain, kSurroundDisplaced, kDisplacedSlotInBank3 };
+
+void stash_one(DrainSetup& setup, SetupOption option = kPlain) {
+    EngineModel& model = setup.model;
+    setup.key = EngineModel::make_key(50, 5);
+    setup.filler.surround(setup.key);
+    setup.stashed = model.key(0, 0, EngineModel::hash(0, setup.key));
+    setup.filler.reserve(setup.stashed);
+
+    // fill bank 1 first, so that the displaced level is known
+    setup.target = EngineModel::hash(1, setup.stashed);
+    setup.displaced = setup.filler.fill(1, setup.target);
+    if (option == kDisplacedSlotInBank3) {
+        unsigned slot = setup.displaced >> 9;
+        std::vector<unsigned> ticks = ticks_at(slot, 3, EngineModel::hash(3, setup.stashed));
+        if (ticks.size() != 1 || model.live(0, 3, EngineModel::hash(3, setup.stashed)))
+            throw std::logic_error("bank-3 candidate cannot take a level of the displaced slot");
+        setup.filler.place(3, EngineModel::make_key(slot, ticks[0]));
+    }
+    for (int bank = 2; bank < 4; ++bank) setup.filler.fill(bank, EngineModel::hash(bank, setup.stashed));
+    if (option == kSurroundDisplaced) {
+        for (int bank = 0; bank < 4; ++bank)
+            if (bank != 1) setup.filler.fill(bank, EngineModel::hash(bank, setup.displaced));
+    }
+    put(model, 0, setup.key, 77);
 }
 
-// delete the occupant of the victim's bank-2 candidate
-void free_target(DrainSetup& setup) {
-    setup.freed_occupant = setup.model.key(0, 2, setup.target_index);
-    put(setup.model, 0, setup.freed_occupant, 0);
+// a message that leaves the side-0 table alone
+void other_side(EngineModel& model) {
+    model.apply(level_set(90, 1, 3, 3));
 }
 
-void prepare_drain(DrainSetup& setup, Filler& filler) {
-    stash_victim(setup, filler);
-    free_target(setup);
+bool same_stash(const StashEntry& a, const StashEntry& b) {
+    return a.valid == b.valid && a.key == b.key && a.qty == b.qty && a.left_bank == b.left_bank;
+}
+
+// send message k: a swap of entry 0 into bank 1 is chosen at its start
+void expect_swap_chosen(DrainSetup& setup, const EngineMessage& message) {
+    uint32_t displaced_qty = setup.model.qty(0, 1, setup.target);
+    setup.model.apply(message);
+    DrainMove move = setup.model.pending_drain(0);
+    CHECK(move.valid && move.swap);
+    CHECK_EQ(0, move.entry);
+    CHECK_EQ(1, move.bank);
+    CHECK_EQ(setup.target, move.index);
+    CHECK_EQ(setup.displaced, move.displaced_key);
+    CHECK_EQ(displaced_qty, move.displaced_qty);
+    CHECK_EQ(1, setup.model.drain_victim(0));
+}
+
+// Cancel the swap by deleting the displaced level in message k, so that
+// message k + 1 chooses a placement of entry 0 into bank 1.
+void prepare_placement(DrainSetup& setup) {
+    stash_one(setup);
+    expect_swap_chosen(setup, level_set(setup.displaced >> 9, 0, setup.model.base(setup.displaced >> 9) + int32_t(setup.displaced & 511), 0));
+}
+
+void expect_placement_chosen(DrainSetup& setup) {
+    DrainMove move = setup.model.pending_drain(0);
+    CHECK(move.valid && !move.swap);
+    CHECK_EQ(0, move.entry);
+    CHECK_EQ(1, move.bank);
+    CHECK_EQ(setup.target, move.index);
+    CHECK_EQ(1, setup.model.drain_victim(0));
 }
 
 }  // namespace
 
-TEST(drain, move_into_freed_entry) {
+TEST(drain, displacement_records_victim_bank) {
     DrainSetup setup;
-    Filler filler(setup.model, 0);
-    prepare_drain(setup, filler);
-    CHECK(!setup.model.live(0, 2, setup.target_index));
+    stash_one(setup);
+    StashEntry entry = setup.model.stash(0, 0);
+    CHECK(entry.valid);
+    CHECK_EQ(setup.stashed, entry.key);
+    CHECK_EQ(0, entry.left_bank);
+    CHECK_EQ(1, setup.model.victim(0));
+    CHECK_EQ(0, setup.model.drain_victim(0));
     CHECK(!setup.model.pending_drain(0).valid);
+}
 
-    // send message k, whose state sets the target
-    setup.model.apply(level_set(90, 1, 3, 3));
-    DrainMove move = setup.model.pending_drain(0);
-    CHECK(move.valid);
-    CHECK_EQ(0, move.entry);
-    CHECK_EQ(2, move.bank);
-    CHECK_EQ(setup.target_index, move.index);
-    CHECK(locate(setup.model, 0, setup.stash.victim).in_stash);
-    CHECK_EQ(1, setup.model.drain_pointer(0));
+TEST(drain, swap_into_counter_bank) {
+    EngineModel model;
+    Filler filler(model, 0);
 
-    // send message k + 1, which makes the move first
-    setup.model.apply(level_set(90, 1, 4, 4));
-    Where where = locate(setup.model, 0, setup.stash.victim);
-    CHECK(where.found && !where.in_stash && where.bank == 2 && where.index == setup.target_index);
-    CHECK_EQ(1, where.copies);
+    // displace once without stashing, so that the next victim leaves bank 1
+    uint16_t first = EngineModel::make_key(30, 100);
+    filler.surround(first);
+    put(model, 0, first, 55);
+    CHECK_EQ(1, model.victim(0));
+    CHECK_EQ(0, model.stash_occupancy(0));
+
+    uint16_t key = EngineModel::make_key(50, 5);
+    filler.surround(key);
+    uint16_t stashed = model.key(0, 1, EngineModel::hash(1, key));
+    filler.reserve(stashed);
+    for (int bank : {0, 2, 3}) filler.fill(bank, EngineModel::hash(bank, stashed));
+    put(model, 0, key, 77);
+    StashEntry entry = model.stash(0, 0);
+    CHECK(entry.valid && entry.key == stashed);
+    CHECK_EQ(1, entry.left_bank);
+
+    // choose bank 0, the counter's own bank
+    uint32_t stashed_qty = entry.qty;
+    unsigned target = EngineModel::hash(0, stashed);
+    uint16_t displaced = model.key(0, 0, target);
+    uint32_t displaced_qty = model.qty(0, 0, target);
+    other_side(model);
+    DrainMove move = model.pending_drain(0);
+    CHECK(move.valid && move.swap);
+    CHECK_EQ(0, move.bank);
+    CHECK_EQ(target, move.index);
+    CHECK_EQ(displaced, move.displaced_key);
+    CHECK_EQ(1, model.drain_victim(0));
+    CHECK_EQ(1, model.drain_pointer(0));
+
+    // make the swap
+    other_side(model);
+    CHECK(model.live(0, 0, target));
+    CHECK_EQ(stashed, model.key(0, 0, target));
+    CHECK_EQ(stashed_qty, model.qty(0, 0, target));
+    StashEntry after = model.stash(0, 0);
+    CHECK(after.valid);
+    CHECK_EQ(displaced, after.key);
+    CHECK_EQ(displaced_qty, after.qty);
+    CHECK_EQ(0, after.left_bank);
+    CHECK_EQ(1, locate(model, 0, stashed).copies);
+    CHECK_EQ(1, locate(model, 0, displaced).copies);
+    CHECK_EQ(1, model.stash_occupancy(0));
+    CHECK_EQ(1u, unsigned(model.drain_counts().swaps));
+    CHECK_EQ(2u, model.counters().displacements);
+}
+
+TEST(drain, swap_skips_bank_last_left) {
+    DrainSetup setup;
+    stash_one(setup, kSurroundDisplaced);
+    EngineModel& model = setup.model;
+
+    // counter 0 is the bank last left, so the swap takes bank 1
+    expect_swap_chosen(setup, level_set(90, 1, 3, 3));
+
+    // make it and chain to the displaced level, which left bank 1
+    other_side(model);
+    CHECK_EQ(setup.stashed, model.key(0, 1, setup.target));
+    StashEntry entry = model.stash(0, 0);
+    CHECK(entry.valid && entry.key == setup.displaced);
+    CHECK_EQ(1, entry.left_bank);
+    DrainMove next = model.pending_drain(0);
+    CHECK(next.valid && next.swap);
+    CHECK_EQ(2, next.bank);
+    CHECK_EQ(2, model.drain_victim(0));
+    uint16_t third = model.key(0, 2, EngineModel::hash(2, setup.displaced));
+    CHECK_EQ(third, next.displaced_key);
+
+    other_side(model);
+    CHECK_EQ(setup.displaced, model.key(0, 2, EngineModel::hash(2, setup.displaced)));
+    entry = model.stash(0, 0);
+    CHECK(entry.valid && entry.key == third);
+    CHECK_EQ(2, entry.left_bank);
+    for (uint16_t key : {setup.key, setup.stashed, setup.displaced, third}) CHECK_EQ(1, locate(model, 0, key).copies);
+}
+
+TEST(drain, swap_takes_updated_quantity) {
+    DrainSetup setup;
+    stash_one(setup);
+    expect_swap_chosen(setup, level_set(setup.stashed >> 9, 0, setup.model.base(setup.stashed >> 9) + int32_t(setup.stashed & 511), 4242));
+    other_side(setup.model);
+    CHECK_EQ(setup.stashed, setup.model.key(0, 1, setup.target));
+    CHECK_EQ(4242u, setup.model.qty(0, 1, setup.target));
+    CHECK_EQ(setup.displaced, setup.model.stash(0, 0).key);
+}
+
+TEST(drain, swap_cancel_when_target_written) {
+    DrainSetup setup;
+    stash_one(setup);
+    StashEntry before = setup.model.stash(0, 0);
+
+    // update the displaced level in message k
+    expect_swap_chosen(setup, level_set(setup.displaced >> 9, 0, setup.model.base(setup.displaced >> 9) + int32_t(setup.displaced & 511), 999));
+    other_side(setup.model);
+    CHECK(same_stash(before, setup.model.stash(0, 0)));
+    CHECK_EQ(setup.displaced, setup.model.key(0, 1, setup.target));
+    CHECK_EQ(999u, setup.model.qty(0, 1, setup.target));
+    CHECK_EQ(1u, unsigned(setup.model.drain_counts().cancelled));
+    CHECK_EQ(0u, unsigned(setup.model.drain_counts().swaps));
+
+    // the counter kept its advance, so the next swap advances it to 2
+    CHECK_EQ(2, setup.model.drain_victim(0));
+    CHECK(setup.model.pending_drain(0).swap);
+    CHECK_EQ(1, setup.model.pending_drain(0).bank);
+}
+
+TEST(drain, swap_cancel_when_entry_freed) {
+    DrainSetup setup;
+    stash_one(setup);
+    uint32_t displaced_qty = setup.model.qty(0, 1, setup.target);
+    expect_swap_chosen(setup, level_set(setup.stashed >> 9, 0, setup.model.base(setup.stashed >> 9) + int32_t(setup.stashed & 511), 0));
+    other_side(setup.model);
+    CHECK(!locate(setup.model, 0, setup.stashed).found);
+    CHECK(setup.model.live(0, 1, setup.target));
+    CHECK_EQ(setup.displaced, setup.model.key(0, 1, setup.target));
+    CHECK_EQ(displaced_qty, setup.model.qty(0, 1, setup.target));
+    CHECK_EQ(0, setup.model.stash_occupancy(0));
+    CHECK_EQ(1, setup.model.drain_victim(0));
+}
+
+TEST(drain, swap_cancel_when_slot_cleared) {
+    DrainSetup setup;
+    stash_one(setup);
+    unsigned slot = setup.stashed >> 9;
+    CHECK(slot != (setup.displaced >> 9u));
+    expect_swap_chosen(setup, control(kBase, slot, 0));
+    other_side(setup.model);
+    CHECK(!locate(setup.model, 0, setup.stashed).found);
+    CHECK(setup.model.live(0, 1, setup.target));
+    CHECK_EQ(setup.displaced, setup.model.key(0, 1, setup.target));
+    CHECK_EQ(1, locate(setup.model, 0, setup.displaced).copies);
     CHECK_EQ(0, setup.model.stash_occupancy(0));
 }
 
-TEST(drain, move_takes_updated_quantity) {
+TEST(drain, swap_cancel_when_displaced_slot_cleared) {
     DrainSetup setup;
-    Filler filler(setup.model, 0);
-    prepare_drain(setup, filler);
-    setup.model.apply(level_set(90, 1, 3, 3));
-    CHECK(setup.model.pending_drain(0).valid);
-    put(setup.model, 0, setup.stash.victim, 31337);
-    setup.model.apply(level_set(90, 1, 4, 4));
-    Where where = locate(setup.model, 0, setup.stash.victim);
-    CHECK(where.found && !where.in_stash && where.bank == 2);
+    stash_one(setup);
+    StashEntry before = setup.model.stash(0, 0);
+    unsigned slot = setup.displaced >> 9;
+    CHECK(slot != (setup.stashed >> 9u));
+    expect_swap_chosen(setup, control(kBase, slot, 0));
+    other_side(setup.model);
+    CHECK(same_stash(before, setup.model.stash(0, 0)));
+    CHECK(!setup.model.live(0, 1, setup.target));
+    CHECK(!locate(setup.model, 0, setup.displaced).found);
+    CHECK_EQ(1, setup.model.drain_victim(0));
+    CHECK_EQ(1u, unsigned(setup.model.drain_counts().cancelled));
+
+    // the freed entry then takes the stashed level
+    DrainMove next = setup.model.pending_drain(0);
+    CHECK(next.valid && !next.swap);
+    CHECK_EQ(1, next.bank);
+    other_side(setup.model);
+    CHECK_EQ(setup.stashed, setup.model.key(0, 1, setup.target));
+    CHECK_EQ(0, setup.model.stash_occupancy(0));
+}
+
+TEST(drain, placement_first_empty_in_bank_order) {
+    DrainSetup setup;
+    stash_one(setup, kDisplacedSlotInBank3);
+    unsigned slot = setup.displaced >> 9;
+    unsigned bank3 = EngineModel::hash(3, setup.stashed);
+    CHECK_EQ(slot, unsigned(setup.model.key(0, 3, bank3) >> 9));
+    CHECK(slot != unsigned(setup.model.key(0, 2, EngineModel::hash(2, setup.stashed)) >> 9));
+    CHECK(slot != unsigned(setup.key >> 9));
+
+    // empty banks 1 and 3 at once by clearing their slot
+    expect_swap_chosen(setup, control(kBase, slot, 0));
+    other_side(setup.model);
+    CHECK(!setup.model.live(0, 1, setup.target));
+    CHECK(!setup.model.live(0, 3, bank3));
+    DrainMove move = setup.model.pending_drain(0);
+    CHECK(move.valid && !move.swap);
+    CHECK_EQ(1, move.bank);
+    CHECK_EQ(1, setup.model.drain_victim(0));
+
+    other_side(setup.model);
+    Where where = locate(setup.model, 0, setup.stashed);
+    CHECK(where.found && !where.in_stash && where.bank == 1 && where.copies == 1);
+    CHECK(!setup.model.live(0, 3, bank3));
+}
+
+TEST(drain, placement_into_freed_entry) {
+    DrainSetup setup;
+    prepare_placement(setup);
+    uint32_t stashed_qty = setup.model.stash(0, 0).qty;
+    other_side(setup.model);
+    CHECK_EQ(1u, unsigned(setup.model.drain_counts().cancelled));
+    CHECK(locate(setup.model, 0, setup.stashed).in_stash);
+    expect_placement_chosen(setup);
+
+    // message k + 2 makes the move first
+    other_side(setup.model);
+    Where where = locate(setup.model, 0, setup.stashed);
+    CHECK(where.found && !where.in_stash && where.bank == 1 && where.index == setup.target);
+    CHECK_EQ(1, where.copies);
+    CHECK_EQ(stashed_qty, where.qty);
+    CHECK_EQ(0, setup.model.stash_occupancy(0));
+    CHECK_EQ(1u, unsigned(setup.model.drain_counts().placements));
+}
+
+TEST(drain, placement_takes_updated_quantity) {
+    DrainSetup setup;
+    prepare_placement(setup);
+    put(setup.model, 0, setup.stashed, 31337);
+    expect_placement_chosen(setup);
+    other_side(setup.model);
+    Where where = locate(setup.model, 0, setup.stashed);
+    CHECK(where.found && !where.in_stash && where.bank == 1);
     CHECK_EQ(31337u, where.qty);
 }
 
-TEST(drain, cancel_when_target_written) {
+TEST(drain, placement_cancel_when_target_written) {
     DrainSetup setup;
-    Filler filler(setup.model, 0);
-    stash_victim(setup, filler);
+    prepare_placement(setup);
+    StashEntry before = setup.model.stash(0, 0);
 
-    // find a key whose bank-2 candidate is the target
-    uint16_t intruder = 0;
-    for (unsigned candidate = 0; candidate < 65536; ++candidate) {
-        uint16_t key = uint16_t(candidate * 40503u + 99);
-        if (EngineModel::hash(2, key) != setup.target_index || locate(setup.model, 0, key).found) continue;
-        if ((key >> 9) == (setup.stash.victim >> 9)) continue;
-        intruder = key;
-        break;
-    }
-    filler.reserve(intruder);
-    filler.fill(0, EngineModel::hash(0, intruder));
-    filler.fill(1, EngineModel::hash(1, intruder));
-    free_target(setup);
-    CHECK(!setup.model.live(0, 2, setup.target_index));
-    CHECK(!setup.model.pending_drain(0).valid);
-
-    // write the target in message k
-    put(setup.model, 0, intruder, 8);
-    CHECK(setup.model.pending_drain(0).valid);
-    Where in = locate(setup.model, 0, intruder);
-    CHECK(in.found && in.bank == 2 && in.index == setup.target_index);
-
-    setup.model.apply(level_set(90, 1, 4, 4));
-    Where victim = locate(setup.model, 0, setup.stash.victim);
-    CHECK(victim.found && victim.in_stash && victim.entry == 0);
-    Where still = locate(setup.model, 0, intruder);
-    CHECK(still.found && still.bank == 2 && still.qty == 8);
-    CHECK_EQ(1, still.copies);
+    // add the displaced level again, which lands on the target
+    CHECK(setup.model.live(0, 0, EngineModel::hash(0, setup.displaced)));
+    put(setup.model, 0, setup.displaced, 5);
+    expect_placement_chosen(setup);
+    other_side(setup.model);
+    CHECK(same_stash(before, setup.model.stash(0, 0)));
+    Where where = locate(setup.model, 0, setup.displaced);
+    CHECK(where.found && where.bank == 1 && where.index == setup.target && where.qty == 5);
+    CHECK_EQ(1, where.copies);
+    CHECK_EQ(2u, unsigned(setup.model.drain_counts().cancelled));
 }
 
-TEST(drain, cancel_when_entry_freed) {
+TEST(drain, placement_cancel_when_entry_freed) {
     DrainSetup setup;
-    Filler filler(setup.model, 0);
-    prepare_drain(setup, filler);
-
-    // delete the stashed level in message k
-    put(setup.model, 0, setup.stash.victim, 0);
-    CHECK(setup.model.pending_drain(0).valid);
-    setup.model.apply(level_set(90, 1, 4, 4));
-    CHECK(!locate(setup.model, 0, setup.stash.victim).found);
-    CHECK(!setup.model.live(0, 2, setup.target_index));
+    prepare_placement(setup);
+    put(setup.model, 0, setup.stashed, 0);
+    expect_placement_chosen(setup);
+    other_side(setup.model);
+    CHECK(!locate(setup.model, 0, setup.stashed).found);
+    CHECK(!setup.model.live(0, 1, setup.target));
     CHECK_EQ(0, setup.model.stash_occupancy(0));
 }
 
-TEST(drain, cancel_when_slot_cleared) {
+TEST(drain, placement_cancel_when_slot_cleared) {
     DrainSetup setup;
-    Filler filler(setup.model, 0);
-    prepare_drain(setup, filler);
-
-    // move the stashed level's window in message k
-    unsigned slot = setup.stash.victim >> 9;
+    prepare_placement(setup);
+    unsigned slot = setup.stashed >> 9;
     setup.model.apply(control(kBase, slot, 0));
-    CHECK(setup.model.pending_drain(0).valid);
-    setup.model.apply(level_set(90, 1, 4, 4));
-    CHECK(!locate(setup.model, 0, setup.stash.victim).found);
-    CHECK(!setup.model.live(0, 2, setup.target_index));
+    expect_placement_chosen(setup);
+    other_side(setup.model);
+    CHECK(!locate(setup.model, 0, setup.stashed).found);
+    CHECK(!setup.model.live(0, 1, setup.target));
     CHECK_EQ(0, setup.model.stash_occupancy(0));
     CHECK(setup.model.stale(slot));
 }
 
-TEST(drain, pointer_moves_past_entry_without_target) {
+TEST(drain, pointer_walks_entries_circularly) {
     EngineModel model;
     Filler filler(model, 0);
-    push_to_stash(model, filler, 0, EngineModel::make_key(60, 1));
-    push_to_stash(model, filler, 0, EngineModel::make_key(61, 2));
-    CHECK_EQ(2, model.stash_occupancy(0));
 
-    // advance the pointer even with no empty candidate
-    int pointer = model.drain_pointer(0);
-    model.apply(level_set(90, 1, 3, 3));
-    CHECK(!model.pending_drain(0).valid);
-    CHECK_EQ(pointer == 0 ? 1 : (pointer == 1 ? 2 : 1), model.drain_pointer(0));
+    // stash two levels in consecutive messages
+    uint16_t keys[2] = {EngineModel::make_key(60, 1), EngineModel::make_key(61, 2)};
+    for (int i = 0; i < 2; ++i) {
+        filler.surround(keys[i]);
+        uint16_t victim = model.key(0, i, EngineModel::hash(i, keys[i]));
+        filler.reserve(victim);
+        for (int bank = 0; bank < 4; ++bank)
+            if (bank != i) filler.fill(bank, EngineModel::hash(bank, victim));
+    }
+    put(model, 0, keys[0], 1);
+    put(model, 0, keys[1], 2);
+    CHECK_EQ(2, model.stash_occupancy(0));
+    CHECK_EQ(0, model.pending_drain(0).entry);
+    CHECK_EQ(1, model.drain_pointer(0));
+
+    // take entry 1, then wrap to entry 0
+    other_side(model);
+    CHECK(model.pending_drain(0).valid);
+    CHECK_EQ(1, model.pending_drain(0).entry);
+    CHECK_EQ(2, model.drain_pointer(0));
+    other_side(model);
+    CHECK(model.pending_drain(0).valid);
+    CHECK_EQ(0, model.pending_drain(0).entry);
+    CHECK_EQ(1, model.drain_pointer(0));
+}
+
+TEST(drain, full_table_keeps_every_level_once) {
+    EngineModel model;
+    std::mt19937 random(23);
+    std::map<uint16_t, uint32_t> book;
+    std::vector<uint16_t> held;
+    int bad = 0;
+
+    // hold about 1,750 levels on side 0 while inserting and deleting
+    for (int step = 0; step < 150000; ++step) {
+        bool add = held.size() < 1700 || (held.size() < 1800 && random() % 2);
+        if (add) {
+            uint16_t key = uint16_t(random());
+            if (book.count(key)) continue;
+            uint32_t fails = model.counters().insert_fail;
+            uint32_t qty = uint32_t(random() % 1000 + 1);
+            put(model, 0, key, qty);
+            if (model.counters().insert_fail == fails) {
+                book[key] = qty;
+                held.push_back(key);
+            }
+        } else {
+            size_t pick = random() % held.size();
+            uint16_t key = held[pick];
+            held[pick] = held.back();
+            held.pop_back();
+            book.erase(key);
+            put(model, 0, key, 0);
+        }
+
+        // count every live level and look each one up
+        if (step % 500 != 0) continue;
+        int live = model.stash_occupancy(0);
+        for (int bank = 0; bank < 4; ++bank)
+            for (unsigned index = 0; index < 512; ++index) live += model.live(0, bank, index);
+        bool good = live == int(book.size());
+        for (const auto& level : book) {
+            Where where = locate(model, 0, level.first);
+            good &= where.found && where.copies == 1 && where.qty == level.second;
+        }
+        if (!good && bad++ < 3) std::printf("\n    level lost or doubled by step %d", step);
+    }
+    CHECK_EQ(0, bad);
+    CHECK(model.drain_counts().swaps > 1000);
+    std::printf("(%llu swaps, %llu placements, %u failures) ", (unsigned long long)model.drain_counts().swaps,
+                (unsigned long long)model.drain_counts().placements, model.counters().insert_fail);
 }
 
 // bitmap and cache
