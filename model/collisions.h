@@ -16,13 +16,15 @@ struct PlannedLevel {
 
 // Picks level inserts on one side of an engine that end in an insert failure
 // of a chosen target key. Filler keys come only from the given slots, and
-// each one is placed without a displacement in a bank entry that the target
-// or a displaced victim needs. Eight keys are then placed over full
-// candidates with full alternates for their victims, which fills the stash,
-// and the target comes last. Every step is applied to a copy of the model
-// that the caller passes in, so the plan holds only if the engine sees
-// exactly these level sets, in this order, with no other message between
-// them that writes the same side.
+// each one is placed without a displacement in a bank entry that the target,
+// a pushing key or its victim needs. Eight pushing keys are then sent back to
+// back, each over full candidates with full alternates for its victim, which
+// fills the stash, and the target comes last. The drain walks the stash one
+// move per message, so the fillers all go in while the stash is empty, and in
+// the last nine messages it only swaps the newest entry, whose candidates are
+// all live. Every step is applied to a copy of the model that the caller
+// passes in, so the plan holds only if the engine sees exactly these level
+// sets, in this order, with no other message of that engine between them.
 class CollisionPlanner {
 public:
     CollisionPlanner(const EngineModel& start, int side, const std::vector<unsigned>& filler_slots)
@@ -35,15 +37,27 @@ public:
         uint16_t target = EngineModel::make_key(target_slot, target_tick);
         used_.insert(target);
         if (present(target)) return false;
+        if (model_.stash_occupancy(side_) != 0) return false;
 
-        // fill the stash with displaced victims
-        while (model_.stash_occupancy(side_) < EngineModel::kStashEntries) {
-            if (!push_one()) return false;
+        // surround the pushing keys and their victims
+        std::vector<uint16_t> pushers;
+        for (int i = 0; i < EngineModel::kStashEntries; ++i) {
+            uint16_t key = 0;
+            if (!prepare_push((model_.victim(side_) + i) % EngineModel::kBanks, &key)) return false;
+            pushers.push_back(key);
         }
 
-        // full candidates for the target, then the target itself
+        // full candidates for the target
         for (int bank = 0; bank < EngineModel::kBanks; ++bank)
             if (!fill(bank, EngineModel::hash(bank, target))) return false;
+        if (model_.stash_occupancy(side_) != 0) return false;
+
+        // fill the stash, then fail the target
+        for (uint16_t key : pushers) {
+            int before = model_.stash_occupancy(side_);
+            put(key);
+            if (model_.stash_occupancy(side_) != before + 1) return false;
+        }
         uint32_t failures = model_.counters().insert_fail;
         put(target);
         if (model_.counters().insert_fail != failures + 1) return false;
@@ -121,8 +135,9 @@ private:
                model_.key(side_, bank, index) == best;
     }
 
-    // Place one filler key over full candidates so that its victim goes to the stash.
-    bool push_one() {
+    // Pick a key whose candidates and whose victim's alternates can all be
+    // made live, and fill them.
+    bool prepare_push(int victim_bank, uint16_t* pusher) {
         for (unsigned slot : slots_) {
             for (unsigned tick = 0; tick < EngineModel::kTicks; ++tick) {
                 uint16_t key = EngineModel::make_key(slot, tick);
@@ -131,14 +146,11 @@ private:
                 for (int bank = 0; bank < EngineModel::kBanks; ++bank)
                     if (!fill(bank, EngineModel::hash(bank, key))) return false;
 
-                int victim_bank = model_.victim(side_);
                 uint16_t victim = model_.key(side_, victim_bank, EngineModel::hash(victim_bank, key));
                 for (int bank = 0; bank < EngineModel::kBanks; ++bank)
                     if (bank != victim_bank && !fill(bank, EngineModel::hash(bank, victim))) return false;
-
-                int before = model_.stash_occupancy(side_);
-                put(key);
-                return model_.stash_occupancy(side_) == before + 1;
+                *pusher = key;
+                return true;
             }
         }
         return false;
