@@ -187,6 +187,18 @@ module book_engine #(
         first4 = v & ~{v[2:0], 1'b0} & ~{v[1:0], 2'b0} & ~{v[0], 3'b0};
     endfunction
 
+    // select one bank's entry of a side by a one-hot bank, without its valid bit
+    function [52:0] swap_level;
+        input [215:0] banks;
+        input [3:0]   select;
+        integer b;
+        begin
+            swap_level = 53'd0;
+            for (b = 0; b < 4; b = b + 1)
+                swap_level = swap_level | ({53{select[b]}} & banks[54*b +: 53]);
+        end
+    endfunction
+
     // ------------------------------------------------------------------
     // Sequencer state
 
@@ -260,10 +272,11 @@ module book_engine #(
     reg  [255:0] stash_key   /* verilator public_flat_rw */;
     (* ram_style = "distributed" *) reg [31:0] stash_qty [0:15] /* verilator public_flat_rw */;
 
-    // A second copy of each stash key, with its epoch, serves the drain reads. A stash entry
-    // always carries its slot's current epoch, because a clear drops it.
-    (* ram_style = "distributed" *) reg [20:0] stash_info_bid [0:7];
-    (* ram_style = "distributed" *) reg [20:0] stash_info_ask [0:7];
+    // A second copy of each stash key, with its epoch and the bank it last left, serves the
+    // drain reads, {bank, epoch, key}. A stash entry always carries its slot's current epoch,
+    // because a clear drops it.
+    (* ram_style = "distributed" *) reg [22:0] stash_info_bid [0:7];
+    (* ram_style = "distributed" *) reg [22:0] stash_info_ask [0:7];
 
     reg          pass;
     reg  [8:0]   scrub_index;
@@ -562,6 +575,10 @@ module book_engine #(
     reg  [5:0] drain_entry;
     reg  [1:0] drain_cancel;
     reg  [9:0] drain_epoch;
+    reg  [3:0] drain_last;
+    reg  [3:0] drain_victim;
+    reg  [3:0] drain_bank;
+    reg  [1:0] drain_any;
 
     always @* begin : drain_pick_search
         integer k;
@@ -575,8 +592,8 @@ module book_engine #(
         end
     end
 
-    wire [20:0] drain_info0 = stash_info_bid[drain_entry[2:0]];
-    wire [20:0] drain_info1 = stash_info_ask[drain_entry[5:3]];
+    wire [22:0] drain_info0 = stash_info_bid[drain_entry[2:0]];
+    wire [22:0] drain_info1 = stash_info_ask[drain_entry[5:3]];
     wire [15:0] drain_key_now0 = drain_info0[15:0];
     wire [15:0] drain_key_now1 = drain_info1[15:0];
 
@@ -589,7 +606,23 @@ module book_engine #(
             drain_key0  <= drain_key_now0;
             drain_key1  <= drain_key_now1;
             drain_epoch <= {drain_info1[20:16], drain_info0[20:16]};
+            drain_last  <= {drain_info1[22:21], drain_info0[22:21]};
         end
+    end
+
+    // Choose the swap bank ahead of the bank data: the drain victim counter, or the bank
+    // after it when the entry last left that bank.
+    reg  [3:0] swap_bank;
+    reg  [7:0] swap_select;
+    always @(posedge clk) begin : swap_choice
+        integer k;
+        reg [1:0] bank;
+        if (step[3])
+            for (k = 0; k < 2; k = k + 1) begin
+                bank = drain_victim[2*k +: 2] + {1'b0, drain_victim[2*k +: 2] == drain_last[2*k +: 2]};
+                swap_bank[2*k +: 2]   <= bank;
+                swap_select[4*k +: 4] <= 4'd1 << bank;
+            end
     end
 
     // ------------------------------------------------------------------
@@ -598,6 +631,7 @@ module book_engine #(
     reg  [215:0] message_data;
     reg  [103:0] scrub_entry;
     reg  [103:0] drain_entry_data;
+    reg  [105:0] swap_entry;
     reg  [63:0]  tick_word;
     reg          tick_word_live;
     reg  [63:0]  fifth_word_bits;
@@ -629,6 +663,8 @@ module book_engine #(
         if (step[5]) begin
             for (i = 0; i < 8; i = i + 1)
                 drain_entry_data[13*i +: 13] <= level_out[54*i + 41 +: 13];
+            swap_entry <= {swap_level(level_out[216 +: 216], swap_select[7:4]),
+                           swap_level(level_out[0 +: 216], swap_select[3:0])};
         end
     end
 
@@ -853,37 +889,58 @@ module book_engine #(
             victim_occupancy <= popcount8(side_stash_valid) + 4'd1;
         end
 
-    // One write port serves the update of cycle 6 and the victim of cycle 11
+    // A drain swap of cycle 0 puts the displaced level in its stash entry
+    wire [1:0]  swap_write = {2{step[0]}} & drain_armed & ~drain_any;
+    reg         swap_write_ask;
+    always @(posedge clk)
+        swap_write_ask <= swap_write[1];
+
+    // One write port serves the update of cycle 6, the victim of cycle 11 and the swaps. Both
+    // sides can swap in one cycle 0, so the ask quantity is written in cycle 1. Nothing reads
+    // a stash quantity before cycle 7.
     reg [31:0] stash_write_qty;
-    wire [3:0] stash_write_entry = step[11] ? {victim_side, victim_free} : stash_update_entry;
-    wire       stash_write = (step[6] & stash_update) | (step[11] & victim_stash);
+    wire [3:0] stash_write_entry = step[11] ? {victim_side, victim_free}
+                                 : step[0] ? {1'b0, drain_entry[2:0]}
+                                 : step[1] ? {1'b1, drain_entry[5:3]} : stash_update_entry;
+    wire       stash_write = (step[6] & stash_update) | (step[11] & victim_stash)
+                           | swap_write[0] | (step[1] & swap_write_ask);
 
     always @(posedge clk)
         if (stash_write)
             stash_qty[stash_write_entry] <= stash_write_qty;
 
-    // write the victim's key, and a copy with its epoch for the drains
-    always @(posedge clk) begin : victim_key_write
+    // write the victim's or the displaced level's key, and a copy for the drains
+    wire [31:0] stash_key_in = {swap_write[1] ? swap_entry[53 + 32 +: 16] : victim_key,
+                                swap_write[0] ? swap_entry[32 +: 16] : victim_key};
+
+    always @(posedge clk) begin : stash_key_write
         integer k;
-        if (step[11] & victim_stash)
-            for (k = 0; k < 16; k = k + 1)
-                if ({victim_side, victim_free} == k[3:0])
-                    stash_key[16*k +: 16] <= victim_key;
+        for (k = 0; k < 16; k = k + 1)
+            if ((step[11] & victim_stash & ({victim_side, victim_free} == k[3:0]))
+                    | (swap_write[k / 8] & (drain_entry[3*(k / 8) +: 3] == k[2:0])))
+                stash_key[16*k +: 16] <= stash_key_in[16*(k / 8) +: 16];
     end
 
-    always @(posedge clk)
-        if (step[11] & victim_stash) begin
-            if (victim_side)
-                stash_info_ask[victim_free] <= {victim_epoch, victim_key};
-            else
-                stash_info_bid[victim_free] <= {victim_epoch, victim_key};
-        end
+    always @(posedge clk) begin
+        if (step[11] & victim_stash & ~victim_side)
+            stash_info_bid[victim_free] <= {victim_bank, victim_epoch, victim_key};
+        else if (swap_write[0])
+            stash_info_bid[drain_entry[2:0]] <= {drain_bank[1:0], swap_entry[48 +: 5], swap_entry[32 +: 16]};
+        if (step[11] & victim_stash & victim_side)
+            stash_info_ask[victim_free] <= {victim_bank, victim_epoch, victim_key};
+        else if (swap_write[1])
+            stash_info_ask[drain_entry[5:3]] <= {drain_bank[3:2], swap_entry[53 + 48 +: 5], swap_entry[53 + 32 +: 16]};
+    end
 
     always @(posedge clk)
         if (step[5])
             stash_write_qty <= m_qty;
         else if (step[10])
             stash_write_qty <= victim_qty;
+        else if (step[11])
+            stash_write_qty <= swap_entry[0 +: 32];
+        else if (step[0])
+            stash_write_qty <= swap_entry[53 +: 32];
 
     // ------------------------------------------------------------------
     // Scrubber pipeline (issue, data, look side 0, look side 1, load write, commit)
@@ -919,8 +976,6 @@ module book_engine #(
     // Drain target, chosen from the state before the message
 
     reg  [7:0]  drain_empty;
-    reg  [3:0]  drain_bank;
-    reg  [1:0]  drain_any;
     reg  [63:0] drain_qty;
 
     always @(posedge clk) begin : drain_test
@@ -933,8 +988,11 @@ module book_engine #(
                 drain_empty[4+i] <= ~(drain_entry_data[13*(4+i) + 12] & (drain_entry_data[13*(4+i) + 7 +: 5] == epoch_read[5*i +: 5]));
     end
 
-    wire [1:0] drain_bank0 = drain_empty[0] ? 2'd0 : drain_empty[1] ? 2'd1 : drain_empty[2] ? 2'd2 : 2'd3;
-    wire [1:0] drain_bank1 = drain_empty[4] ? 2'd0 : drain_empty[5] ? 2'd1 : drain_empty[6] ? 2'd2 : 2'd3;
+    // place in the first empty candidate, or swap when all four are live
+    wire [1:0] drain_bank0 = drain_empty[0] ? 2'd0 : drain_empty[1] ? 2'd1 : drain_empty[2] ? 2'd2
+                           : drain_empty[3] ? 2'd3 : swap_bank[1:0];
+    wire [1:0] drain_bank1 = drain_empty[4] ? 2'd0 : drain_empty[5] ? 2'd1 : drain_empty[6] ? 2'd2
+                           : drain_empty[7] ? 2'd3 : swap_bank[3:2];
 
     always @(posedge clk)
         if (step[8])
@@ -976,6 +1034,12 @@ module book_engine #(
                 drain_entry_word[54*k +: 54] <= {1'b1, drain_epoch[5*k +: 5],
                                                  k[0] ? drain_key1 : drain_key0, drain_qty[32*k +: 32]};
     end
+
+    // A swap is also cancelled when the message clears the displaced level's slot
+    reg  [1:0] swap_cleared;
+    always @(posedge clk)
+        if (step[6])
+            swap_cleared <= {2{clear_op}} & {swap_entry[53 + 41 +: 7] == m_slot, swap_entry[41 +: 7] == m_slot};
 
     // stash entries freed by the message
     wire [15:0] stash_dropped;
@@ -1163,6 +1227,7 @@ module book_engine #(
             scrub_index    <= 9'd0;
             victim_counter <= 4'd0;
             drain_pointer  <= 6'd0;
+            drain_victim   <= 4'd0;
             drain_armed    <= 2'd0;
             drain_port     <= 8'd0;
             drain_cancel   <= 2'd0;
@@ -1235,14 +1300,21 @@ module book_engine #(
                     any_full <= 1'b1;
             end
 
-            // finish the drain move of cycle 0
+            // finish the drain move of cycle 0, where a swap keeps its stash entry
             if (step[0]) begin
                 for (k = 0; k < 2; k = k + 1)
-                    if (drain_armed[k])
+                    if (drain_armed[k] & drain_any[k])
                         stash_valid[{k[0], drain_entry[3*k +: 3]}] <= 1'b0;
-                drain_armed <= 2'd0;
                 drain_port  <= 8'd0;
             end
+            if (step[1])
+                drain_armed <= 2'd0;
+
+            // advance the drain victim counter on every swap chosen, even one cancelled later
+            if (step[9])
+                for (k = 0; k < 2; k = k + 1)
+                    if (drain_pick[k] & ~|drain_empty[4*k +: 4])
+                        drain_victim[2*k +: 2] <= drain_victim[2*k +: 2] + 2'd1;
 
             // pick the next drain entry
             if (step[1]) begin
@@ -1294,8 +1366,10 @@ module book_engine #(
             // arm the drain move for cycle 0 of the next message
             if (step[11]) begin
                 for (k = 0; k < 2; k = k + 1) begin
-                    drain_armed[k] <= drain_pick[k] & drain_any[k] & ~drain_cancel[k] & ~drain_lost[k];
-                    drain_port[4*k +: 4] <= {4{drain_pick[k] & drain_any[k] & ~drain_cancel[k] & ~drain_lost[k]}}
+                    drain_armed[k] <= drain_pick[k] & (drain_any[k] | ~swap_cleared[k]) & ~drain_cancel[k]
+                                    & ~drain_lost[k];
+                    drain_port[4*k +: 4] <= {4{drain_pick[k] & (drain_any[k] | ~swap_cleared[k]) & ~drain_cancel[k]
+                                               & ~drain_lost[k]}}
                                           & (4'd1 << drain_bank[2*k +: 2]);
                 end
             end
