@@ -19,10 +19,12 @@ int live_bank(Vbook_engine* m, int side, uint16_t key) {
     return -1;
 }
 
-// Counts the drain's moves of one side from the RTL's stash and banks, seen
-// at each take. A stashed key that is live in a bank at the next take was
-// moved by the drain, because a message never inserts a key that it finds.
-// The move was a swap when its target was live at the take before.
+// Counts the drain's moves of one side from the RTL's stash and banks. The
+// move chosen during one message is written in cycles 0 and 1 of the next,
+// and that message writes nothing before cycle 6, so the state seen at the
+// take and three cycles later differs by the move alone. A stashed key that
+// became live in a bank was placed when its target was empty and swapped
+// when the target was live.
 class DrainWatch {
 public:
     explicit DrainWatch(int side) : side_(side) {}
@@ -30,17 +32,8 @@ public:
     uint64_t placements = 0;
     uint64_t swaps = 0;
 
-    void observe(Vbook_engine* m) {
-        // count the moves since the last take
-        for (int entry = 0; entry < kStashEntries && seen_; ++entry) {
-            if (!valid_[entry]) continue;
-            int bank = live_bank(m, side_, key_[entry]);
-            if (bank < 0) continue;
-            if (target_live_[entry][bank]) swaps++;
-            else placements++;
-        }
-
-        // note the stash and the candidates of each entry
+    // note the stash and the candidates of each entry
+    void before(Vbook_engine* m) {
         for (int entry = 0; entry < kStashEntries; ++entry) {
             valid_[entry] = probe_stash(m, side_, entry, &key_[entry], nullptr);
             for (int bank = 0; bank < kBanks && valid_[entry]; ++bank) {
@@ -49,20 +42,33 @@ public:
                 target_live_[entry][bank] = (raw >> 53 & 1) && unsigned(raw >> 48 & 31) == probe_epoch(m, int(slot));
             }
         }
-        seen_ = true;
+    }
+
+    // count the move made since
+    void after(Vbook_engine* m) {
+        for (int entry = 0; entry < kStashEntries; ++entry) {
+            if (!valid_[entry]) continue;
+            int bank = live_bank(m, side_, key_[entry]);
+            if (bank < 0) continue;
+            if (target_live_[entry][bank]) swaps++;
+            else placements++;
+        }
     }
 
 private:
     int side_;
-    bool seen_ = false;
     bool valid_[kStashEntries] = {};
     uint16_t key_[kStashEntries] = {};
     bool target_live_[kStashEntries][kBanks] = {};
 };
 
+// Send a message and watch the drain move at its start. The engine is busy
+// for the three cycles, so the next offer still comes before it is free.
 void send_watched(Bench& bench, DrainWatch& watch, const EngineMessage& message) {
     bench.send(message);
-    watch.observe(bench.dut());
+    watch.before(bench.dut());
+    bench.idle(3);
+    watch.after(bench.dut());
 }
 
 // Hold one side at the rated load with inserts, deletes and quantity updates,
@@ -116,13 +122,20 @@ void case_drain_rated_load(Bench& bench) {
     }
 
     const EngineCounters& counters = bench.model().counters();
+    const lob::DrainCounts& model_moves = bench.model().drain_counts();
     std::printf("  drain_rated_load: %llu messages at %d levels, %u displacements, stash peak %u, %u insert "
-                "failures, %llu placements, %llu swaps\n",
+                "failures, %llu placements, %llu swaps (model %llu, %llu, %llu cancelled)\n",
                 (unsigned long long)bench.messages(), kSwapRatedLoad, counters.displacements, counters.stash_peak,
-                counters.insert_fail, (unsigned long long)watch.placements, (unsigned long long)watch.swaps);
+                counters.insert_fail, (unsigned long long)watch.placements, (unsigned long long)watch.swaps,
+                (unsigned long long)model_moves.placements, (unsigned long long)model_moves.swaps,
+                (unsigned long long)model_moves.cancelled);
     bench.require(counters.displacements > 0, "setup", "no displacement at the rated load");
     bench.require(watch.placements > 0, "drain", "no stash entry was placed into an empty candidate");
     bench.require(watch.swaps > 0, "drain", "no stash entry was swapped into a live candidate");
+    bench.require(watch.placements == model_moves.placements && watch.swaps == model_moves.swaps, "drain",
+                  "the RTL made %llu placements and %llu swaps, the model %llu and %llu",
+                  (unsigned long long)watch.placements, (unsigned long long)watch.swaps,
+                  (unsigned long long)model_moves.placements, (unsigned long long)model_moves.swaps);
     bench.require(counters.insert_fail == 0, "rated load", "%u inserts failed at the rated load of %d levels per side",
                   counters.insert_fail, kSwapRatedLoad);
 }
