@@ -141,18 +141,12 @@ void case_drain_rated_load(Bench& bench) {
 }
 
 // A slot whose insert fails is stale until a whole snapshot rebuilds it. Every
-// slot is made good first, so that the failure alone sets the flag.
-void case_insert_fail_stale(Bench& bench) {
+// slot is made good first, so that the failure alone sets the flag. One round
+// fills a side until an insert fails and rebuilds the slot after bringing the
+// side down to the clean load. The full form runs eight rounds.
+void insert_fail_round(Bench& bench, int round) {
     const int side = 1;
-    bench.set_reads(0.05, true);
-    for (unsigned slot = 0; slot < kSlots; ++slot) {
-        bench.send(bench.snap_begin(slot));
-        bench.send(bench.snap_end(slot));
-    }
-    bench.idle(kMessageCycles + 2);
-    unsigned stale = 0;
-    for (unsigned slot = 0; slot < kSlots; ++slot) stale += probe_stale(bench.dut(), slot);
-    bench.require(stale == 0, "stale", "%u slots stale after every slot was rebuilt", stale);
+    const uint32_t counted = bench.dut()->stat_insert_fail;
 
     // fill one side until an insert fails
     const int limit = kTableEntries * 97 / 100;
@@ -175,15 +169,16 @@ void case_insert_fail_stale(Bench& bench) {
                   side);
     if (failed_slot < 0 || bench.stopped()) return;
     const unsigned failed = unsigned(failed_slot);
-    std::printf("  insert_fail_stale: insert of slot %u tick %u failed at %d levels on side %d, stash peak %u\n",
-                failed, failed_tick, bench.shadow().count[side], side, bench.model().counters().stash_peak);
+    std::printf("  insert_fail_stale: round %d, insert of slot %u tick %u failed at %d levels on side %d, stash peak "
+                "%u\n", round, failed, failed_tick, bench.shadow().count[side], side,
+                bench.model().counters().stash_peak);
 
     // expect the failure counted and the slot stale, alone
     bench.idle(kMessageCycles + 2);
-    bench.require(bench.dut()->stat_insert_fail == 1, "stat_insert_fail", "reads %u after the first failed insert",
-                  bench.dut()->stat_insert_fail);
+    bench.require(bench.dut()->stat_insert_fail == counted + 1, "stat_insert_fail",
+                  "reads %u after a failed insert, %u before it", bench.dut()->stat_insert_fail, counted);
     bench.require(probe_stale(bench.dut(), failed), "stale", "slot %u not stale after its insert failed", failed);
-    stale = 0;
+    unsigned stale = 0;
     for (unsigned slot = 0; slot < kSlots; ++slot) stale += probe_stale(bench.dut(), slot);
     bench.require(stale == 1, "stale", "%u slots stale after one failed insert", stale);
     bench.queue_read(failed);
@@ -232,6 +227,21 @@ void case_insert_fail_stale(Bench& bench) {
     bench.require(bench.dut()->stat_insert_fail == failures, "stat_insert_fail", "rose from %u to %u in the rebuild",
                   failures, bench.dut()->stat_insert_fail);
     bench.queue_read(failed);
-    std::printf("  insert_fail_stale: slot %u rebuilt with %zu + %zu levels, stat_insert_fail %u\n", failed,
-                book[0].size(), book[1].size(), bench.dut()->stat_insert_fail);
+    std::printf("  insert_fail_stale: round %d, slot %u rebuilt with %zu + %zu levels, stat_insert_fail %u\n", round,
+                failed, book[0].size(), book[1].size(), bench.dut()->stat_insert_fail);
+}
+
+void case_insert_fail_stale(Bench& bench) {
+    bench.set_reads(0.05, true);
+    for (unsigned slot = 0; slot < kSlots; ++slot) {
+        bench.send(bench.snap_begin(slot));
+        bench.send(bench.snap_end(slot));
+    }
+    bench.idle(kMessageCycles + 2);
+    unsigned stale = 0;
+    for (unsigned slot = 0; slot < kSlots; ++slot) stale += probe_stale(bench.dut(), slot);
+    bench.require(stale == 0, "stale", "%u slots stale after every slot was rebuilt", stale);
+
+    int rounds = bench.full() ? 8 : 1;
+    for (int round = 0; round < rounds && !bench.stopped(); ++round) insert_fail_round(bench, round);
 }

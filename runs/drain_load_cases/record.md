@@ -5,9 +5,9 @@ Two engine testbench cases check the swapping drain at the rated load and the st
 | Case | What it does | What it asserts |
 |---|---|---|
 | `drain_rated_load` | fills side 0 to 1,434 levels (70% of 2,048) over all 128 slots with side 1 thin, then holds it there with inserts, deletes and quantity updates (12,000 messages in the short form, 400,000 in the full form) | at least one displacement, placement and swap, and no insert failure |
-| `insert_fail_stale` | rebuilds every slot, fills side 1 until an insert fails (at most 97% of the table), then updates and deletes a level of the failed slot, sends a lone snapshot end, brings the side down to 819 levels and rebuilds the slot with the failed level | `stat_insert_fail` reads 1 and the slot alone is stale after the failure, it stays stale through every message up to the snapshot end of its rebuild, then it is good, holds the level and the counter has not moved |
+| `insert_fail_stale` | rebuilds every slot, then in each round (one in the short form, eight in the full form) fills side 1 until an insert fails (at most 97% of the table), updates and deletes a level of the failed slot, sends a lone snapshot end, brings the side down to 819 levels and rebuilds the slot with the failed level | `stat_insert_fail` reads 1 and the slot alone is stale after the failure, it stays stale through every message up to the snapshot end of its rebuild, then it is good, holds the level and the counter has not moved |
 
-The drain's moves are counted from the RTL's stash and banks at each take (`probe_stash`, `probe_entry`, `probe_epoch`). A stashed key that is live in a bank at the next take was moved by the drain, since a message never inserts a key that it finds. The move counts as a swap when its target was live at the take before and as a placement otherwise. The stale flag is read from the RTL's `stale` register.
+The drain's moves are counted from the RTL's stash and banks (`probe_stash`, `probe_entry`, `probe_epoch`). The move chosen during a message is written in cycles 0 and 1 of the next one, which writes nothing else before cycle 6, so the case reads the stash and each entry's candidates at the take and three cycles later. A stashed key that became live in a bank in between was placed when its target had been empty and swapped when it had been live. Where the model counts its moves, the case requires the two counts to be equal. The stale flag is read from the RTL's `stale` register.
 
 ## Runs on the release 2.0 engine
 
@@ -20,11 +20,24 @@ Commit 937edef (release 2.0 engine with the beat stream read port of 4f8f6a0), s
 case drain_rated_load: FAIL, 13573 messages, 164951 cycles, 13701 reads, ..., failed checks: drain 1, rated load 1
 ```
 
-`insert_fail_stale` passes: the first insert failed at 1,382 levels on side 1 (slot 83), and the slot was rebuilt with 9 levels. The whole short form gave `13 passed, 1 failed`.
+`insert_fail_stale` passes: the first insert failed at 1,382 levels on side 1 (slot 83), and the slot was rebuilt with 9 levels. The whole short form gave `13 passed, 1 failed`. This run counted moves at successive takes, before the count moved to the three-cycle window.
+
+## Runs on the swapping drain
+
+Branches `drainmodel` (bcd4bce) and `drainrtl` (4e6e56f) merged at 9020a86, six levels.
+
+| Case, form | Seeds | Result | Figures |
+|---|---|---|---|
+| `drain_rated_load`, short | 1 to 6 | pass | 0 insert failures, stash peak 2 to 4, 458 to 505 placements and 822 to 910 swaps, equal to the model's counts in every run |
+| `drain_rated_load`, full | 1 to 3 | pass | 401,562 messages, 0 insert failures, stash peak 3 or 4, 14,879 to 15,211 placements and 26,713 to 27,526 swaps, equal to the model's, 31 to 46 moves cancelled |
+| `insert_fail_stale`, short | 1 | pass | first failure at 1,702 levels |
+| `insert_fail_stale`, full | 1 to 3 | pass | 24 rounds, first failure of a round at 1,633 to 1,776 levels (79.7 to 86.7% of the table), stash peak 8 |
+
+In the short form of the engine testbench on this merge, two earlier cases fail in their setup, because they were written for a drain that only places: `rated_load` (`overload did not fill the stash (peak 6, 0 insert failures)` at 85% of the table) and `bank_collisions` (`could not craft 'write the target'` for the drain cancel rounds). The short form gave `12 passed, 2 failed`.
 
 ## Seen to fail
 
-`insert_fail_stale` was run, short form, seed 1, on three copies of the engine RTL with one change each, built with `RTL_DIR` and `OBJ` pointing at the copy:
+`insert_fail_stale` was run, short form, seed 1, on three copies of the engine RTL with one change each, built with `RTL_DIR` and `OBJ` pointing at the copy, first on the release 2.0 engine and again, with the same three changes and the same result, on the swapping drain (slot 43 there):
 
 | Change in `book_engine.v` | Result |
 |---|---|

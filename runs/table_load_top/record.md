@@ -6,7 +6,7 @@ Every published record is checked against the reference model as it arrives, and
 
 ## Runs
 
-Commit 937edef (release 2.0 engine with the beat stream read port of 4f8f6a0), six levels. The short form takes about 5 s.
+Commit 937edef (release 2.0 engine with the beat stream read port of 4f8f6a0), six levels. The short form takes about 5 s and the full form about 40 s.
 
 | Form, seed | Failed inserts during the fill | Messages at the load | Card and model: insert_fail, displacements, missing_delete, stash_peak | Records checked | Result |
 |---|---|---|---|---|---|
@@ -18,6 +18,17 @@ Commit 937edef (release 2.0 engine with the beat stream read port of 4f8f6a0), s
 | full, 3 | 18 | 182,000 | 10,370, 4,502, 5,530, 8 | 58,380 | pass |
 
 On this engine, whose drain only places, the side does not hold 1,434 levels: the stash fills and 4.5 to 5.7% of the messages at the load are inserts that fail (611 of 13,650 in the short form at seed 1, 10,403 of 182,000 in the full form), each counted and leaving its instrument stale, and the card agrees with the model on every record and counter. The case does not require the load to be free of insert failures, because displacement outcomes at full load come from the model.
+
+On the swapping drain (`drainmodel` and `drainrtl` merged at 9020a86) the same runs hold the load without a failed insert:
+
+| Form, seed | Failed inserts | Card and model: displacements, stash_peak | Levels held by the model at the end | Records checked | Result |
+|---|---|---|---|---|---|
+| short, 1 | 0 | 1,222, 4 | 1,435 of 1,435 | 6,602 | pass |
+| short, 2 | 0 | 1,241, 3 | 1,434 of 1,434 | 6,358 | pass |
+| short, 3 | 0 | 1,167, 3 | 1,435 of 1,435 | 6,516 | pass |
+| full, 1 | 0 | 18,426, 4 | 1,434 of 1,434 | 58,421 | pass |
+| full, 2 | 0 | 18,390, 5 | 1,435 of 1,435 | 58,877 | pass |
+| full, 3 | 0 | 18,111, 4 | 1,435 of 1,435 | 58,385 | pass |
 
 ## Seen to fail
 
