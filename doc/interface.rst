@@ -66,15 +66,27 @@ take. ``stat_messages`` counts a message in the cycle after its take, and
 
 The engine registers ``rd_req`` and ``rd_slot`` at its port, so a grant
 comes at the earliest one cycle after the request is raised, and the grant
-depends on no input of the same cycle. It grants only in a cycle in which it
-is free to start a message: any cycle while it is idle, and cycle 11 of a
-message, which is where it takes the next message when they come back to
-back. A request that finds a message in progress is therefore granted in
-that message's cycle 11. Two grants are at least ``LEVELS`` + 2 cycles
-apart, so a request raised in the cycle after a grant can wait up to
-``LEVELS`` + 12 cycles. The builder holds ``rd_req`` and ``rd_slot`` steady until it sees ``rd_grant``
-and drops the request in the next cycle. A request still registered in the
-cycle after its grant is not granted again.
+depends on no input of the same cycle. To grant a read of the cache rows it
+must be free to start a message: any cycle while it is idle, and cycle 11 of
+a message, which is where it takes the next message when they come back to
+back. A request that finds a message in progress is then granted in that
+message's cycle 11.
+
+The rows read last stay in the engine as a held record. A request for the
+held slot is granted at once, even while a message is in progress, and its
+record comes from the held rows. The held record is dropped from the cycle
+after a message for its slot or a gap is taken. After each change report of
+one slot the engine reads that slot in its next free cycle in which no
+request is registered, so the builder's request usually finds it held. Such
+a read is not granted and sends nothing, and it is kept from the next one
+for 16 cycles unless a grant comes first.
+
+A read of the rows comes at least ``LEVELS`` + 2 cycles after the last grant,
+and a grant from the held rows at least ``LEVELS`` + 1 cycles after it, so a
+request raised in the cycle after a grant can wait up to ``LEVELS`` + 12
+cycles. The builder holds ``rd_req`` and ``rd_slot`` steady until it sees
+``rd_grant`` and drops the request in the next cycle. A request still
+registered in the cycle after its grant is not granted again.
 
 When ``rd_req`` and a message start meet in one cycle, the read is granted
 first and the message waits at most two cycles. The record state is that

@@ -956,9 +956,16 @@ The engine keeps the three rows it read and sends the record to the builder
 as ``1 + L`` beats of 16 bytes in consecutive cycles, one per word of the
 published record: the header fields first, then two levels per beat in the
 record's order (bids, then asks). It adds the window base to the two ticks of
-each beat as it sends it, so the engine needs two price adders. Two grants
-are at least ``L + 2`` cycles apart, because a record holds the engine's row
-registers until its last beat.
+each beat as it sends it, so the engine needs two price adders. Two reads of
+the rows are at least ``L + 2`` cycles apart, because a record holds the
+engine's row registers until its last beat.
+
+The rows stay held after the read. The engine reads the slot of each change
+report ahead in its next free read slot, and a later request for the held
+slot is granted at once, in any cycle of a message, from the held rows. A
+message for the held slot, or a gap, drops them from the cycle after its
+take, so a record still shows the state after every message taken before its
+grant.
 
 Reset
 ~~~~~
@@ -1140,12 +1147,13 @@ total                                                747
 
 The engine's row ends 12 cycles after the message is taken, and the next row
 counts from there, however early the engine reports the change. The builder's
-row therefore ends 39 book cycles after the take. It holds for one change on
-any engine, whatever the engine takes next, and for the second of two changes
-on one engine. When two engines report in the same cycle, the second record's
-read request reaches its engine 17 cycles after the report, and if that
-engine has taken a message in the meantime the row can run 11 cycles over
-(*Snapshot builder*, *Latency*). The budget
+row therefore ends 39 book cycles after the take. It holds for one change,
+whatever the engine takes next, for the second of two changes on one engine,
+and for the second of two changes on two engines. It does not hold when the
+second engine takes another message for the same instrument before the
+builder's request reaches it and reads it ahead only later. The frame then
+carries that later message too, and the row runs up to 10 cycles over for
+the first one (*Snapshot builder*, *Latency*). The budget
 leaves 253 ns for what the plan did not count. A six-level record is one word
 longer than a five-level one, so the frame write and the commit take one book
 cycle (11 ns) more than at five levels. The top-level testbench measures the

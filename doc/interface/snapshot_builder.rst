@@ -181,58 +181,56 @@ Cycle      Step
 =========  ===========================================================
 
 The engine sets *v*. It grants at the earliest in the cycle after the request
-and only in a cycle in which it is free to start a message, and it sends the
-first beat 4 cycles after the grant (*Book engine*). At five levels the
-record is one word shorter and the commit comes one cycle earlier.
+and sends the first beat 4 cycles after the grant (*Book engine*). At five
+levels the record is one word shorter and the commit comes one cycle
+earlier.
 
 In the card the change report, the grant and the beats each pass one
 register, while ``rd_req`` goes straight to the engine (*Card top level*,
 *Pipeline stages between units*). The engine raises ``changed_valid`` in cycle
-8 of its message, 9 cycles after the take. Counted from that cycle, a
-one-record frame on an idle port is committed as follows, at six levels.
+8 of its message, 9 cycles after the take, and reads the reported slot ahead
+in cycle 11. Counted from the report, a one-record frame on an idle port is
+committed as follows, at six levels.
 
-==================================  ======  ============  ===================
-Step                                Idle    Back to back  Next message taken
-                                    engine                in cycle 13
-==================================  ======  ============  ===================
-``changed_valid`` at the engine     0       0             0
-``changed_valid`` at the builder    1       1             1
-``rd_req`` and frame start          5       5             5
-request registered, header written  6       6             6
-``rd_grant`` at the engine          6       15            17
-``rd_grant`` at the builder         7       16            18
-first beat at the builder           11      20            22
-``tx_commit``                       18      27            29
-==================================  ======  ============  ===================
+==================================  =====
+Step                                Cycle
+==================================  =====
+``changed_valid`` at the engine     0
+``changed_valid`` at the builder    1
+engine reads the slot ahead         3
+``rd_req`` and frame start          5
+request registered, header written  6
+``rd_grant`` at the engine          6
+``rd_grant`` at the builder         7
+first beat at the builder           11
+``tx_commit``                       18
+==================================  =====
 
-An idle engine grants as soon as the request reaches it. The request reaches
-the engine in cycle 14 of the reporting message, so it always misses that
-message's own grant in cycle 11. With messages back to back it is granted in
-cycle 11 of the next message. An engine that stays idle after the reporting
-message and takes the next one in cycle 12 or 13 of it grants in cycle 11 of
-that message, and the commit comes in cycle 28 or 29. A message taken in
-cycle 14 or later meets the request as an idle engine does.
+The request finds the slot held, so the grant does not wait for the engine's
+next free cycle, whatever message the engine takes after the report. Without
+the read ahead, a request that found a message in progress waited for its
+cycle 11, and the commit came in cycle 27 to 29.
 
 When two records are due, the second request waits for the first grant, for
 a pass of the picker and for the spacing of ``LEVELS`` cycles. A change
 reported one message after another change of the same engine, with messages
-back to back, is committed in cycle 27 of its own report. When engines 0
-and 1 report in the same cycle and engine 0 is read first, engine 1's request
-is raised in cycle 16 and reaches engine 1 in cycle 17. An idle engine 1
-then commits in cycle 29. An engine 1 that has taken another message before
-the request arrives grants only in cycle 11 of that message, or of a later
-one if it has already passed, and the commit comes as late as cycle 41.
+back to back, is committed in cycle 18 of its own report. When engines 0 and
+1 report in the same cycle and engine 0 is read first, engine 1's request is
+raised in cycle 16, finds engine 1's record held and is committed in cycle
+29. If engine 1 takes another message for the same slot before the request
+arrives, the held record is dropped, and the request waits until engine 1
+has read the slot again or is free. The commit then comes in cycle 29 to 40
+of the first report, with the later message's change in the same record.
 
 The *Specification*'s latency budget gives the engine 12 book cycles from
 the take and the next read slot, the record read, the frame write and the
 commit 27 more, so the commit is due 39 cycles after the take, which is
 cycle 30 of the table. Every case of a single change is within the budget,
-and so is the second of two changes on one engine. The second of two changes
-on two engines exceeds it by 1 to 11 cycles when the second engine takes its
-next message in cycle 11 or 12 of its reporting message and keeps taking
-messages back to back, or takes it in any of cycles 15 to 24. The figures
-come from the latency bench of the card (``make builder-latency``, run record
-*Builder latency*).
+and so is the second of two changes, on one engine or on two. The case of
+the last paragraph exceeds it by 1 to 10 cycles when the second engine takes
+the message for the same slot in cycle 15 to 24 of its reporting message.
+The figures come from the latency bench of the card (``make
+builder-latency``, run record *Builder latency*).
 
 Latency histograms
 ~~~~~~~~~~~~~~~~~~

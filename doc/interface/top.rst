@@ -157,9 +157,9 @@ book and transmit resets                   one copy per group of units,
 
 With these stages the arbiter and decoder take 8 of their 9 cycles in the
 latency budget. A change reaches the commit of a one-record frame 18 book
-cycles after the engine's ``changed_valid`` when the engine is idle and 27
-when it takes messages back to back, within the 30 that the budget allows
-after the report (*Snapshot builder*, *Latency*). The top-level testbench
+cycles after the engine's ``changed_valid``, whether the engine is idle or
+takes messages back to back, within the 30 that the budget allows after the
+report (*Snapshot builder*, *Latency*). The top-level testbench
 measured 685.8 ns from the pins to the pins at six levels against the 1 us
 limit (case ``latency_idle``, short form, seed 1, worst of 12 trials on both
 ports, run record *Builder latency*).
