@@ -1,49 +1,129 @@
 # Builder latency
 
-The *Latency* table of the snapshot builder's interface page assumed an engine that granted in the cycle of the builder's `rd_req`, read in 5 cycles and reported a change in cycle 7 of its message. The card registers the request inside the engine, puts one register on the change report, the grant and the record, and the engine reads in 6 cycles and reports in cycle 8. The table was measured again on the card as built.
+The *Latency* budget gives the builder's row 27 book cycles after the
+engine's 12, so a one-record frame on an idle port is due 39 cycles after the
+take of the message that changed it (38 at five levels). Release 2.0 missed
+this when the engine took its next message in cycle 13 of the reporting one,
+when a second change of the same engine was read after a first, and when a
+change was read after another engine's change of the same cycle. The
+earlier form of this record measured those cases with a testbench that was
+not kept. This record measures them again with a bench in the repository,
+on release 2.0 and on the changed read path.
+
+## Cause
+
+Three things added up. The engine granted a read only in a cycle in which it
+was free to start a message, so a request that reached it one cycle after
+its cycle 11 waited 12 cycles. The builder loaded a record whole, 7 cycles
+after the grant, and wrote it out in the following 7 cycles. It chose the
+next record only after the last one had arrived and raised the request only
+when the record store was almost empty, so a second request usually missed
+the engine's next free cycle and waited 12 more.
+
+## Fix
+
+The engine now sends the record as `1 + LEVELS` beats of 128 bits, header
+first and then two levels a beat in the layout of the publication's level
+words, from 4 cycles after the grant. Two price adders serve every beat. The
+builder writes each beat into its ports in the cycle after it arrives, looks
+for the next record as soon as a read is granted, and raises the next
+request `LEVELS` cycles after the last grant, once that grant's first beat
+has arrived. The engine keeps the rows it read as a held record, drops them
+when a message for their slot or a gap is taken, and reads the slot of each
+change report ahead in its next free cycle. A request for the held slot is
+granted at once, in any cycle of a message.
 
 ## Method
 
-An Icarus 13.0 testbench instantiated `card` at commit e0c634f, with the clocks of the four-state check (book_clk at 90 MHz). It forced level sets onto the engines' message inputs behind the skid buffers and two mask writes onto the builder's register port, port 0 subscribing slot 0 and port 1 slot 128 (later also slot 1). Every level set updates the quantity at one price, so each one changes the slot's published row. Signals were sampled in the middle of each book_clk cycle. The run is deterministic and takes about 7 seconds per level count. The testbench is not in the repository.
-
-The top-level testbench's case `latency_idle` was then run with three signals of `card` made readable to it (`engine_changed_valid`, `engine_changed_slot`, `out_commit`) and a count of book cycles from the change report of the frame's first update to each port's commit. That copy of the testbench is not in the repository either.
+`make builder-latency` (`tests/builder/tb_builder_latency.v`, Icarus 13.0)
+runs the card with level sets forced onto the message inputs of engines 0 and
+1 behind their skid buffers, and with mask writes forced onto the builder's
+register port: port 0 subscribes slot 0 of engine 0, port 1 slot 1 of engine
+0 and slot 0 of engine 1. Each case sends its messages on an idle card and
+counts book cycles from the take of the reporting message to the watched
+port's `tx_commit`, sampled in the middle of each cycle. A case fails above
+33 + `LEVELS` cycles. The cases are those of the earlier record, the other
+engine taking its next message in cycles 11 to 24 of its reporting one, and
+the other engine taking a second message for the same slot in cycles 12 to
+24. Messages after the named ones go to slot 5 back to back. The release 2.0
+figures come from the same bench with `RTL_DIR` pointing at the RTL of commit
+7800451. Each level count takes about 40 seconds.
 
 ## Results
 
-Cycles from the engine's `changed_valid`, at six levels. The take of the reporting message is cycle -9 in every case.
+Cycles from the take to the commit. The budget is 39 at six levels and 38 at
+five.
 
-| Step | Idle engine | Back to back | Next message taken in cycle 12 | In cycle 13 | Same engine read first | Other engine read first |
-|---|---|---|---|---|---|---|
-| `changed_valid` at the builder, update staged | 1 | 1 | 1 | 1 | 1 | 1, staged 2 |
-| dirty word written, word chosen | 2 | 2 | 2 | 2 | 2, chosen 11 | 3, chosen 23 |
-| chosen word read | 3 | 3 | 3 | 3 | 12 | 24 |
-| record chosen | 4 | 4 | 4 | 4 | 13 | 25 |
-| `rd_req` | 5 | 5 | 5 | 5 | 17 | 29 |
-| request registered in the engine | 6 | 6 | 6 | 6 | 18 | 30 |
-| frame start, header written | 5, 6 | 5, 6 | 5, 6 | 5, 6 | 14, 15 | 26, 27 |
-| `rd_grant` at the engine | 6 | 15 | 16 | 17 | 27 | 39 |
-| `rd_grant` at the builder | 7 | 16 | 17 | 18 | 28 | 40 |
-| `rd_valid` at the engine | 12 | 21 | 22 | 23 | 33 | 45 |
-| `rd_valid` at the builder | 13 | 22 | 23 | 24 | 34 | 46 |
-| record words | 14 to 20 | 23 to 29 | 24 to 30 | 25 to 31 | 35 to 41 | 47 to 53 |
-| `tx_commit` | 20 | 29 | 30 | 31 | 41 | 53 |
+| Case | Release 2.0, 6 | Now, 6 | Release 2.0, 5 | Now, 5 |
+|---|---|---|---|---|
+| idle engine | 29 | 27 | 28 | 26 |
+| back to back | 38 | 27 | 37 | 26 |
+| next message taken in cycle 12 | 39 | 27 | 38 | 26 |
+| next message taken in cycle 13 | 40 | 27 | 39 | 26 |
+| next message taken in cycle 14 or 15 | 29 | 27 | 28 | 26 |
+| same engine read first | 50 | 27 | 49 | 26 |
+| other engine read first, both idle | 44 | 38 | 42 | 37 |
+| other engine read first, its next message in cycle 11 to 16 | 50 to 55 | 38 | 42 to 53 | 37 |
+| other engine read first, its next message in cycle 17 to 24 | 44 to 51 | 38 | 43 to 50 | 37 |
+| other engine read first, same slot again in cycle 12 or 13 | 51, 52 | 38 | 50, 51 | 37 |
+| other engine read first, same slot again in cycle 14 | 53 | 39 | 52 | 38 |
+| other engine read first, same slot again in cycle 15 to 24 | 44 to 55 | 40 to 49 | 42 to 53 | 39 to 48 |
 
-With the next message taken in cycle 14 or 15 of the reporting message the commit came in cycle 20, as with an idle engine. In cycle 14 the grant and the take of that message fell in the same cycle, and the message, offered in that cycle, was taken in it. Every trial had exactly one engine grant per record read, so the request that the builder holds one cycle longer was not granted twice. At five levels each commit came one cycle earlier (19, 28, 29, 30, 40 and 52). The late requests of the last two cases were raised one cycle earlier too, because the record before them is one word shorter, and they still met the same grants. Every other step came in the same cycle as at six levels.
+The steps of the six-level cases, in cycles from the take:
 
-In the same engine case, slot 0 was changed in one message and slot 1 in the next, both back to back. The builder chose slot 1's word only after slot 0's record arrived and raised the request when that record was almost written out, so the request reached the engine 3 cycles after the engine's next grant cycle. In the other engine case, engines 0 and 1 reported in the same cycle, and engine 1's record waited for engine 0's.
+| Case | Change report | `rd_req` | Grant at the engine | First beat at the builder | Commit |
+|---|---|---|---|---|---|
+| idle engine, release 2.0 | 9 | 14 | 15 | 22 (`rd_valid`) | 29 |
+| back to back, release 2.0 | 9 | 14 | 24 | 31 (`rd_valid`) | 38 |
+| same engine read first, release 2.0 | 9 | 26 | 36 | 43 (`rd_valid`) | 50 |
+| any single change, now | 9 | 14 | 15 | 20 | 27 |
+| same engine read first, now | 9 | 14 | 15 | 20 | 27 |
+| other engine read first, now | 9 | 25 | 26 | 31 | 38 |
 
-In `latency_idle`, full form, seeds 1 to 20 at six levels, each of the 1,600 commits (40 trials, two ports) came 20 or 29 cycles after the change report: 380 at 20 cycles, with 595.5 to 613.4 ns from the pins to the pins, and 1,220 at 29 cycles, with 694.6 to 713.2 ns. The worst trial of seed 1, 709.8 ns, is a 29-cycle trial and equals the figure of the release run. At five levels, seed 1, the counts were 19 and 28 cycles, worst 702.2 ns.
+The six-level run ends with `25 passed, 10 failed` and the five-level run
+with the same counts. The failures are the other engine taking a second
+message for the same slot in cycles 15 to 24 of its reporting message, by 1
+to 10 cycles. That message drops the held record before the builder's
+request arrives in cycle 26, and the engine reads the slot again only in its
+cycle 11. The frame then carries the second message too and is committed 24
+cycles after its take, but the first message's row runs over. On release
+2.0 the bench ends with 5 passed, 30 failed at six levels.
 
-The *Specification*'s budget gives the engine 12 cycles from the take and the read slot, record read, frame write and commit 27 more, 39 cycles from the take in all. The six cases took 29, 38, 39, 40, 50 and 62 cycles from the take, so the idle engine, back to back and a next message in cycle 12 are within the budget, and a next message in cycle 13 and the two late requests exceed it by 1, 11 and 23 cycles. The specification now says that the builder's row counts from the end of the engine's 12 cycles.
+The single-change figures match the earlier record (29, 38, 39 and 40 at six
+levels, 50 for the same engine). Its other-engine case, 62 cycles, is not
+reproduced. In this bench both engines are idle around the change, and the
+release gives 44.
+
+## Top-level testbench
+
+The case `latency_idle` counts book cycles from the change report to the
+commit and fails above 24 + `LEVELS`. In the short form at seed 1 its most
+was 27 of 30 cycles, worst 685.8 ns from the pins to the pins, on the beat
+read path before the held record was added, and FILL_IDLE on the final RTL.
+The cases `builder_latency_two_engines` and `builder_latency_next_message`
+(run record *Builder latency cases*) gave FILL_CASES on the final RTL.
 
 ## Seen to fail
 
-With the top-level check's limit set to 28 cycles instead of 31, `latency_idle`, short form, seed 1, failed with 12 failed checks (`0 passed, 1 failed`). The testbench's own limits failed twice while it was written, once at 29 cycles for a next message taken in cycle 12 (30 measured) and once at 41 cycles for the other engine case (53 measured).
+On the RTL of release 2.0 the bench fails 30 of its 35 cases at six levels,
+among them a next message in cycle 13 (40 cycles) and the same engine case
+(50). With `PLUSARGS=+budget=26` on the final RTL it fails all 35. The first
+version of the bench noted each take one cycle late, after the engine had
+dropped `msg_ready`, and offered every message twice, which showed up as a
+change report 3 cycles before its take. It now notes the take at the rising
+edge.
+
+The engine testbench checks every record against the model at its grant.
+With the held record dropped only by a gap, not by a message for its slot,
+its short form failed 10 of 12 cases with records that showed the state
+before the last message.
 
 ## Not checked
 
-Only engines 0 and 1 and only level sets were driven. A change during a transmit flush, a mask write or a `changed_all` sweep, a port with a frame queued or being sent, and more than two subscribed slots were not run.
-
-## Check in the top-level testbench
-
-`latency_idle` now counts book cycles from the engine's `changed_valid` for the frame's first update to each port's `tx_commit`, through three signals of `card` made readable in `probes.vlt`, and fails a trial above the budget, 24 cycles plus the level count (30 at six levels). In the full form at seeds 1 and 2 the most was 29 of 30 cycles in 40 trials, worst latency 709.8 and 712.0 ns. In the short form at five levels, seed 1, it was 28 of 29. With the budget lowered by two cycles the short form at seed 1 failed every 29-cycle trial (`trial 0: port 0 committed 29 book cycles after the change report, budget 28`). A build without the probes fails the check rather than skipping it.
+Only engines 0 and 1, level sets and one slot per port were driven, with
+both output ports idle. A change during a transmit flush, a mask write or a
+`changed_all` sweep, a port with a frame queued and more than two
+subscribed slots were not run. The two-engine cases put the second read on
+engine 1 only. A read ahead that the builder never asks for, for a slot that
+no port subscribes, holds the engine's read slot off for 2 cycles and is not
+counted anywhere.

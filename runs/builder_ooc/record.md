@@ -180,6 +180,7 @@ DP16KD region of `scripts/ooc_all.sh`.
 | 19 | f28cfd22 | 121.77 / 126.55 | 5,463 | 644 | 272 | 6,080 | popcount of the dirty count |
 | 20 | ef8a1f16 | 129.00 / 133.44 | 5,493 | 692 | 272 | 6,123 | grant into the pointer masks (1), word search (2) |
 | 21 | 8fdd9b9b | 131.44 / 133.00 | 5,550 | 692 | 272 | 6,123 | bit search into the taking ports |
+| 22 | 9a7f97ab | 141.78 / 143.74 | 4,373 | 692 | 272 | 3,043 | change report into the dirty sets' staged word (1), bit search into the taking ports (2) |
 
 Run 14 is the RTL of run 13 in the wrapper. It missed on both seeds by more
 than the open flow had shown, because the grant and the record now arrive from
@@ -285,6 +286,26 @@ popcounts. A flush load in two passes, which first empties each word and then
 ORs its mask in, lets one popcount per port count every operation. It was
 tried, saved only 60 LUT4 and made the load take 32 steps instead of 16, so it
 was not kept.
+
+## Run 22: record beats
+
+Run 22 takes the record as `1 + LEVELS` beats of 128 bits on `e<n>_rd_data`
+instead of a whole record per engine, writes each beat in the cycle after it
+arrives and raises the next request a fixed number of cycles after the last
+grant (run record *Builder latency*). The record store and its word select
+are gone, and the wrapper registers 1,014 port bits instead of about 3,470.
+Both seeds meet 120 MHz with more margin than run 21:
+
+```
+Info: Max frequency for clock 'clk': 141.78 MHz (PASS at 120.00 MHz)
+Info: 1.65 ns logic, 5.40 ns routing
+Info: Max frequency for clock 'clk': 143.74 MHz (PASS at 120.00 MHz)
+Info: 2.43 ns logic, 4.53 ns routing
+```
+
+Yosys `stat` of the builder alone at six levels (`scripts/level_growth.sh`)
+went from 4,689 to 3,332 LUT4 and from 2,785 to 2,070 TRELLIS_FF, with 346
+CCU2C and 68 TRELLIS_DPR16X4 as before (run record *Six levels per side*).
 
 ## Not checked
 

@@ -167,6 +167,64 @@ elaboration (every engine and the builder derived with `LEVELS=5`). The
 growth script synthesizes the five-level cache and builder. The full forms
 and the out-of-context runs were not run at five levels.
 
+## Record beats
+
+The engine now sends its record to the builder as `1 + LEVELS` beats of 128
+bits, with two price adders instead of two per level, and the builder writes
+each beat as it arrives instead of loading the record whole (run record
+*Builder latency*). The engine also keeps the rows of its last read and
+reads the slot of each change report ahead. `scripts/level_growth.sh` was run
+again on the head of branch `record` after that change (the cache and the
+builder are those of commit a270714; the merge that followed changed only
+`book_engine.v`).
+
+| Unit | Cell | Before (attempt 2) 5 / 6 | Record beats 5 / 6 |
+|---|---|---|---|
+| cache | LUT4 | 1,622 / 1,818, +12.1% | 1,888 / 2,151, +13.9% |
+| cache | CCU2C | 57 / 66, +15.8% | 42 / 46, +9.5% |
+| cache | TRELLIS_FF | 1,413 / 1,598, +13.1% | 1,174 / 1,305, +11.2% |
+| cache | DP16KD | 6 / 6, 0% | 6 / 6, 0% |
+| builder | LUT4 | 4,482 / 4,689, +4.6% | 3,424 / 3,332, -2.7% |
+| builder | CCU2C | 346 / 346, 0% | 346 / 346, 0% |
+| builder | TRELLIS_FF | 2,652 / 2,785, +5.0% | 2,065 / 2,070, +0.2% |
+| builder | DP16KD | 2 / 2, 0% | 2 / 2, 0% |
+
+The builder no longer grows with the level count, because it holds one beat
+instead of the record. The cache's flip-flops and carry cells now grow less,
+but its LUT4 grow more: each level adds one input to both beat multiplexers
+(41 bits each, select by the beat stage) and the capture enables of its
+rows, about 263 LUT4 per level against about 196 before. The cache at six
+levels holds 333 LUT4 more and 293 flip-flops fewer than before. The cache
+therefore still misses the bar of a tenth in LUT4 and flip-flops, and the
+builder meets it. Summed, the two units grow by 3.2% in LUT4 (5,312 to
+5,483) against 6.6% before.
+
+Both units were timed out of context with the commands of
+`scripts/ooc_all.sh` (registered wrapper, 120 MHz, seeds 1 and 2). The
+engine ran on commit a270714, before the merge of the new drain, and the
+builder's files are those of every later commit (`cat rtl/builder/*.v |
+sha256sum`, 9a7f97ab).
+
+| Unit | Release 2.0 seed 1 / 2 (MHz) | Record beats seed 1 / 2 (MHz) | LUT4 before packing | FF | DP16KD |
+|---|---|---|---|---|---|
+| book_engine | 124.33 / 124.19 | 122.31 / 129.90 | 7,924 | 4,815 | 28 |
+| snapshot_builder | 127.86 / 133.51 | 141.78 / 143.74 | 4,373 | 3,043 | 2 |
+
+The FF column includes the wrapper registers (544 port bits of the engine,
+1,014 of the builder, which had 3,470 before). The engine's worst path on
+both seeds is the base price block RAM read into `search_tick`, outside the
+read port:
+
+```
+Info: Max frequency for clock 'clk': 122.31 MHz (PASS at 120.00 MHz)
+Info:   clk-to-q  4.10  4.10 Source unit.base_price.0.0.DOA1
+Info: 5.20 ns logic, 2.98 ns routing
+```
+
+The builder's worst path runs on seed 1 from a change report into the dirty
+sets' staged word and on seed 2 through the bit search into `chosen_ports`,
+7.05 and 6.96 ns.
+
 ## Not checked
 
 The card was not placed and routed at six levels here. Hold time and the
