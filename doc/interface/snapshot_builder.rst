@@ -128,16 +128,16 @@ together with the ``tx_write`` of the last word of the last record, and
 those of the *Publication format*, with these choices where the engine port
 leaves room:
 
-* ``instr`` is the feed ID when ``rd_instr`` bit 12 is set, and 0xFFFF for a
-  slot with no feed ID;
-* ``flags`` is ``rd_flags`` (bit 0 stale, bit 1 bid side empty, bit 2 ask side
-  empty);
+* ``instr`` is the feed ID when bit 108 of the header beat is set, and 0xFFFF
+  for a slot with no feed ID;
+* ``flags`` is bits 114:112 of the header beat (bit 0 stale, bit 1 bid side
+  empty, bit 2 ask side empty);
 * ``chan`` is the engine number divided by two.
 
 Reads
 ~~~~~
 
-The builder reads one record at a time. It takes the first dirty instrument
+The builder requests one record at a time. It takes the first dirty instrument
 at or after a rotating pointer, over the union of the ports that are
 assembling a frame and still have room and the ports that may start one, and
 wraps around past slot 511. The pointer then moves to the slot after the one

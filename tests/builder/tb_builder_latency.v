@@ -6,9 +6,10 @@ module tb_builder_latency;
 
     parameter LEVELS = 6;
 
-    // Budget from the take of the reporting message to the commit, and the
-    // earlier cases' limit, which a plusarg can lower to see the check fail
-    integer budget = 39;
+    // Budget from the take of the reporting message to the commit, 39 cycles
+    // at six levels and one less at five. A plusarg can lower it to see the
+    // check fail.
+    integer budget = 33 + LEVELS;
 
     reg [3:0] rx_clk = 4'd0;
     reg       tx_clk = 1'b0;

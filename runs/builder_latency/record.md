@@ -97,11 +97,24 @@ release gives 44.
 ## Top-level testbench
 
 The case `latency_idle` counts book cycles from the change report to the
-commit and fails above 24 + `LEVELS`. In the short form at seed 1 its most
-was 27 of 30 cycles, worst 685.8 ns from the pins to the pins, on the beat
-read path before the held record was added, and FILL_IDLE on the final RTL.
-The cases `builder_latency_two_engines` and `builder_latency_next_message`
-(run record *Builder latency cases*) gave FILL_CASES on the final RTL.
+commit and fails above 24 + `LEVELS`. The cases `builder_latency_two_engines`
+and `builder_latency_next_message` (run record *Builder latency cases*) do
+the same for two engines reporting in one cycle and for a next message in
+cycle 13. On the head of branch `record` (the read path of this record, with
+the top-level cases and the new drain merged in), short form, seed 1, six
+levels, the top-level testbench ended with `42 passed, 0 failed`:
+
+| Case | Trials | Most cycles, report to commit | Worst, pins to pins |
+|---|---|---|---|
+| `latency_idle` | 12 | 27 of 30 (6 trials at 18, 6 at 27) | 685.8 ns |
+| `builder_latency_two_engines` | 12 | 29 of 30 (port read second) | 707.3 ns |
+| `builder_latency_next_message` | 10 | 18 of 30 | 589.5 ns |
+
+The 27-cycle trials of `latency_idle` are those in which the next message of
+the feed frame updates the same instrument back to back, so the held record
+is dropped and the read waits for that message's cycle 11. On release 2.0
+the same case gave 29 of 30 cycles and 709.8 ns in the release run, and the
+two new cases failed with 35 and 31 cycles.
 
 ## Seen to fail
 
