@@ -110,6 +110,10 @@ levels, the top-level testbench ended with `42 passed, 0 failed`:
 | `builder_latency_two_engines` | 12 | 29 of 30 (port read second) | 707.3 ns |
 | `builder_latency_next_message` | 10 | 18 of 30 | 589.5 ns |
 
+At five levels, short form, seed 1, `latency_idle` gave at most 26 of 29
+cycles and 677.7 ns, and `builder_latency_two_engines` 28 of 29 cycles and
+692.5 ns. The other cases were not run at five levels.
+
 The 27-cycle trials of `latency_idle` are those in which the next message of
 the feed frame updates the same instrument back to back, so the held record
 is dropped and the read waits for that message's cycle 11. On release 2.0

@@ -225,6 +225,31 @@ The builder's worst path runs on seed 1 from a change report into the dirty
 sets' staged word and on seed 2 through the bit search into `chosen_ports`,
 7.05 and 6.96 ns.
 
+The whole card was synthesized with `flow/synth.sh` (the script of `make
+synth`) on commit a270714, which holds the record beats on the engine and
+drain of release 2.0, and on the head of branch `record`, which also holds
+the new drain merged from branch `tests`. Release 2.0's figures are those of
+its release run.
+
+| Cell | Release 2.0 (96ab5b9) | a270714 | Head with the new drain |
+|---|---|---|---|
+| LUT4 | 42,941 | 42,986 | 45,206 |
+| CCU2C | 3,802 | 3,722 | 3,722 |
+| LUT equivalents (LUT4 + 2 CCU2C) | 50,545 | 50,430 | 52,650 |
+| TRELLIS_FF | 45,124 | 40,229 | 40,745 |
+| TRELLIS_DPR16X4 | 1,094 | 1,094 | 1,094 |
+| DP16KD | 144 | 144 | 144 |
+
+The record beats leave the LUT count where it was, because the cache's
+added beat multiplexers (about 330 LUT4 per engine) cancel the builder's
+record store, and remove 4,895 flip-flops: the card's record stage shrinks
+from 3,520 to 512 bits, the builder's record store goes, and each engine
+holds its rows and one beat instead of a whole record. The 2,220 LUT4 and
+516 flip-flops between a270714 and the head belong to the merged drain. Both
+runs passed the constant-input flip-flop check (0 of 11,034). The card was
+not placed or routed, so the routing congestion that the narrower bus was
+meant to relieve is not measured.
+
 ## Not checked
 
 The card was not placed and routed at six levels here. Hold time and the
