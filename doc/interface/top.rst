@@ -147,8 +147,8 @@ engine record (``rd_valid``, ``rd_data``)  one register, beat zero
 engine grant (``rd_grant``)                one register, so the builder
                                            holds its request one cycle
                                            longer, which the engine's grant
-                                           spacing of ``LEVELS`` + 2 cycles
-                                           absorbs
+                                           spacing of at least ``LEVELS`` + 1
+                                           cycles absorbs
 builder read request (``rd_req``)          registered inside the engine
 book and transmit resets                   one copy per group of units,
                                            asserted with the domain's

@@ -656,7 +656,7 @@ module card #(
 
     // Delay every change report, grant and record beat by one cycle on its
     // way to the builder, which sits at the far side of the die. The engine
-    // never grants again within LEVELS + 2 cycles, so the request that the
+    // never grants again within LEVELS + 1 cycles, so the request that the
     // builder holds one cycle longer is not granted twice.
     always @(posedge book_clk) begin
         if (book_copy[6]) begin

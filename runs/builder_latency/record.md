@@ -45,9 +45,12 @@ port's `tx_commit`, sampled in the middle of each cycle. A case fails above
 33 + `LEVELS` cycles. The cases are those of the earlier record, the other
 engine taking its next message in cycles 11 to 24 of its reporting one, and
 the other engine taking a second message for the same slot in cycles 12 to
-24. Messages after the named ones go to slot 5 back to back. The release 2.0
-figures come from the same bench with `RTL_DIR` pointing at the RTL of commit
-7800451. Each level count takes about 40 seconds.
+24. Messages after the named ones go to slot 5 back to back. The figures
+marked now come from commit 7b4d913 (the read path of commit a270714 with the
+drain of branch `tests` merged), those of release 2.0 from the same bench
+with `RTL_DIR` pointing at the RTL of commit 7800451, which builds release
+2.0.s image.
+Each level count takes about 40 seconds.
 
 ## Results
 
