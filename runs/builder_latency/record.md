@@ -49,7 +49,7 @@ the other engine taking a second message for the same slot in cycles 12 to
 marked now come from commit 7b4d913 (the read path of commit a270714 with the
 drain of branch `tests` merged), those of release 2.0 from the same bench
 with `RTL_DIR` pointing at the RTL of commit 7800451, which builds release
-2.0.s image.
+2.0's image.
 Each level count takes about 40 seconds.
 
 ## Results
