@@ -78,8 +78,8 @@ record comes from the held rows. The held record is dropped from the cycle
 after a message for its slot or a gap is taken. After each change report of
 one slot the engine reads that slot in its next free cycle in which no
 request is registered, so the builder's request usually finds it held. Such
-a read is not granted and sends nothing, and it is kept from the next one
-for 16 cycles unless a grant comes first.
+a read ahead is not granted and sends nothing. The next read ahead does not
+replace it for 16 cycles unless a grant comes first.
 
 A read of the rows comes at least ``LEVELS`` + 2 cycles after the last grant,
 and a grant from the held rows at least ``LEVELS`` + 1 cycles after it, so a

@@ -956,9 +956,9 @@ The engine keeps the three rows it read and sends the record to the builder
 as ``1 + L`` beats of 16 bytes in consecutive cycles, one per word of the
 published record: the header fields first, then two levels per beat in the
 record's order (bids, then asks). It adds the window base to the two ticks of
-each beat as it sends it, so the engine needs two price adders. Two reads of
-the rows are at least ``L + 2`` cycles apart, because a record holds the
-engine's row registers until its last beat.
+each beat as it sends it, so the engine needs two price adders. A read of
+the rows comes at least ``L + 2`` cycles after the last grant, because a
+record holds the engine's row registers until its last beat.
 
 The rows stay held after the read. The engine reads the slot of each change
 report ahead in its next free read slot, and a later request for the held
