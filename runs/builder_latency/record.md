@@ -113,6 +113,11 @@ levels, the top-level testbench ended with `42 passed, 0 failed`:
 | `builder_latency_two_engines` | 12 | 29 of 30 (port read second) | 707.3 ns |
 | `builder_latency_next_message` | 10 | 18 of 30 | 589.5 ns |
 
+The full form at seed 1 gave the same counts over 40 trials each: 27 of 30
+cycles and 686.9 ns in `latency_idle` (709.8 ns in release 2.0's release
+run), 29 of 30 and 708.1 ns in `builder_latency_two_engines`, and 18 of 30
+and 588.7 ns in `builder_latency_next_message`. All three passed.
+
 At five levels, short form, seed 1, `latency_idle` gave at most 26 of 29
 cycles and 677.7 ns, and `builder_latency_two_engines` 28 of 29 cycles and
 692.5 ns. The other cases were not run at five levels.
