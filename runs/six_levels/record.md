@@ -210,6 +210,11 @@ sha256sum`, 9a7f97ab).
 | book_engine | 124.33 / 124.19 | 122.31 / 129.90 | 7,924 | 4,815 | 28 |
 | snapshot_builder | 127.86 / 133.51 | 141.78 / 143.74 | 4,373 | 3,043 | 2 |
 
+The engine of the head of branch `record`, with the new drain merged, was
+timed the same way: 129.22 MHz on seed 1 (a block RAM read of the level
+tables into `epoch_addr`) and 126.55 MHz on seed 2 (the base price read into
+`search_tick`), 8,460 LUT4 before packing, 4,944 flip-flops and 28 DP16KD.
+
 The FF column includes the wrapper registers (544 port bits of the engine,
 1,014 of the builder, which had 3,470 before). The engine's worst path on
 both seeds is the base price block RAM read into `search_tick`, outside the
