@@ -116,7 +116,8 @@ levels, the top-level testbench ended with `42 passed, 0 failed`:
 The full form at seed 1 gave the same counts over 40 trials each: 27 of 30
 cycles and 686.9 ns in `latency_idle` (709.8 ns in release 2.0's release
 run), 29 of 30 and 708.1 ns in `builder_latency_two_engines`, and 18 of 30
-and 588.7 ns in `builder_latency_next_message`. All three passed.
+and 588.7 ns in `builder_latency_next_message`. All three passed. The short
+form at seed 2 gave 27, 29 and 18 cycles, worst 690.9, 705.0 and 586.5 ns.
 
 At five levels, short form, seed 1, `latency_idle` gave at most 26 of 29
 cycles and 677.7 ns, and `builder_latency_two_engines` 28 of 29 cycles and
