@@ -148,6 +148,7 @@ module dirty_sets (
     reg        stage_mask_port;
     reg [31:0] stage_mask_data;
     reg [1:0]  stage_load;
+    reg        stage_clearing;
 
     // Clear both memories while reset is held. The specification holds every
     // reset for at least 16 cycles, one per word. The counter has no reset of
@@ -212,6 +213,7 @@ module dirty_sets (
         stage_set         <= change_go ? change_set : 32'd0;
         stage_clear       <= 32'd1 << clear_slot[4:0];
         stage_clear_ports <= clear_valid ? clear_ports : 2'b00;
+        stage_clearing    <= clear_valid;
         stage_mask_port   <= mask_port;
         stage_mask_data   <= mask_data;
     end
@@ -335,7 +337,8 @@ module dirty_sets (
         end
     endgenerate
 
-    assign updated_word = stage_onehot;
+    // A clear only removes bits, so it is left out of the words updated
+    assign updated_word = stage_clearing ? 16'd0 : stage_onehot;
 
     reg read_port;
     always @(posedge clk)

@@ -1141,7 +1141,7 @@ module book_engine #(
         .successor_tick(successor_tick), .successor_qty(successor_qty), .successor_fill(successor_fill),
         .tail_read(tail_read), .tail_any(tail_any), .row_change(row_change),
         .stale(stale), .changed_valid(changed_valid), .changed_slot(changed_slot), .changed_all(changed_all),
-        .message_start(step[0]), .message_gap(m_type == TYPE_GAP),
+        .message_report(step[8]), .message_gap(m_type == TYPE_GAP),
         .rd_req(rd_req), .rd_slot(rd_slot), .rd_grant(rd_grant), .rd_valid(rd_valid), .rd_data(rd_data));
 
     // ------------------------------------------------------------------

@@ -39,7 +39,7 @@ module level_cache #(
     input                       changed_valid,
     input      [6:0]            changed_slot,
     input                       changed_all,
-    input                       message_start,
+    input                       message_report,
     input                       message_gap,
     input                       rd_req,
     input      [6:0]            rd_slot,
@@ -255,14 +255,17 @@ module level_cache #(
         request_slot <= rd_slot;
     end
 
-    // The rows read last stay valid as a held record until a message for their slot, or a
-    // gap, is taken. A request for the held slot is then granted at once, even while the
+    // The rows read last stay valid as a held record until cycle 8 of a message for their
+    // slot, or of a gap. A request for the held slot is then granted at once, even while the
     // engine is busy, and streams from the registers.
     reg          held_valid;
     reg          prefetch_pending;
     reg  [6:0]   prefetch_slot;
 
-    wire touched = message_start & (message_gap | (m_slot == read_slot));
+    // Drop the rows in the cycle of the message's change report, not at its take. A grant
+    // before then shows the state before the message, and the report that follows it marks
+    // the slot dirty again after the builder has cleared it.
+    wire touched = message_report & (message_gap | (m_slot == read_slot));
     wire hit     = held_valid & ~touched & (request_slot == read_slot);
 
     // A new read waits until the last beat has left the rows it overwrites, and a new stream
