@@ -74,8 +74,9 @@ message's cycle 11.
 
 The rows read last stay in the engine as a held record. A request for the
 held slot is granted at once, even while a message is in progress, and its
-record comes from the held rows. The held record is dropped from the cycle
-after a message for its slot or a gap is taken. After each change report of
+record comes from the held rows. The held record is dropped in cycle 8 of a
+message for its slot or of a gap, the cycle of that message's change report.
+After each change report of
 one slot the engine reads that slot in its next free cycle in which no
 request is registered, so the builder's request usually finds it held. Such
 a read ahead is not granted and sends nothing. The next read ahead does not
@@ -90,7 +91,9 @@ registered in the cycle after its grant is not granted again.
 
 When ``rd_req`` and a message start meet in one cycle, the read is granted
 first and the message waits at most two cycles. The record state is that
-after every message taken before the grant.
+after every message taken before the grant, except that a grant in cycles 0
+to 7 of a message for the slot, or of a gap, may show the state before that
+message. The message's change report then follows the grant.
 
 The engine sends the record as ``1 + LEVELS`` beats in consecutive cycles,
 the first 4 cycles after the grant, with ``rd_valid`` high in each. Beat 0

@@ -963,9 +963,19 @@ record holds the engine's row registers until its last beat.
 The rows stay held after the read. The engine reads the slot of each change
 report ahead in its next free read slot, and a later request for the held
 slot is granted at once, in any cycle of a message, from the held rows. A
-message for the held slot, or a gap, drops them from the cycle after its
-take, so a record still shows the state after every message taken before its
-grant.
+message for the held slot, or a gap, drops them in its cycle 8, the cycle of
+its change report. The record of a grant therefore shows the slot's state
+after every message taken before the grant, except that a grant in cycles 0
+to 7 of a message for the slot, or of a gap, may instead show the state
+before that message. No other record is allowed.
+
+Such a record is still the state after a whole number of messages, and no
+read can return the later state before the rows are dropped, because the
+message writes its rows only from cycle 6 and the next free read slot is its
+cycle 11. The message's change report comes after the grant, so the builder
+marks the slot dirty again and publishes the later state in a later record.
+A message that changes only ``lastseq`` and ``rxtime`` reports no change,
+and its ``lastseq`` then appears with the slot's next record.
 
 Reset
 ~~~~~
@@ -1149,11 +1159,9 @@ The engine's row ends 12 cycles after the message is taken, and the next row
 counts from there, however early the engine reports the change. The builder's
 row therefore ends 39 book cycles after the take. It holds for one change,
 whatever the engine takes next, for the second of two changes on one engine,
-and for the second of two changes on two engines. It does not hold when the
-second engine takes another message for the same instrument before the
-builder's request reaches it and reads it ahead only later. The frame then
-carries that later message too, and the row runs up to 10 cycles over for
-the first one (*Snapshot builder*, *Latency*). The budget
+and for the second of two changes on two engines, also when the second
+engine takes another message for the same instrument before the builder's
+request reaches it (*Snapshot builder*, *Latency*). The budget
 leaves 253 ns for what the plan did not count. A six-level record is one word
 longer than a five-level one, so the frame write and the commit take one book
 cycle (11 ns) more than at five levels. The top-level testbench measures the

@@ -147,7 +147,10 @@ with this record.
 
 ``rd_req`` is held with ``rd_slot`` until ``rd_grant``. At the grant the
 dirty bits of the taking ports are cleared, and each taking port's remaining
-count drops by one. The picker then looks for the next record at once. Each
+count drops by one. The picker then looks for the next record at once. It
+covers the lag of the word summary with the words that reports, mask writes
+and flush loads have updated in the last two cycles. A grant's clear is not
+counted as an update, because it only removes bits. Each
 beat of the record is written into every taking port in the cycle after it
 arrives, the header beat with the ``chan`` field added and the feed ID
 replaced as described in *Frames*.
@@ -211,26 +214,27 @@ next free cycle, whatever message the engine takes after the report. Without
 the read ahead, a request that found a message in progress waited for its
 cycle 11, and the commit came in cycle 27 to 29.
 
-When two records are due, the second request waits for the first grant, for
-a pass of the picker and for the spacing of ``LEVELS`` cycles. A change
-reported one message after another change of the same engine, with messages
-back to back, is committed in cycle 18 of its own report. When engines 0 and
-1 report in the same cycle and engine 0 is read first, engine 1's request is
-raised in cycle 16, finds engine 1's record held and is committed in cycle
-29. If engine 1 takes another message for the same slot before the request
-arrives, the held record is dropped, and the request waits until engine 1
-has read the slot again or is free. The commit then comes in cycle 29 to 40
-of the first report, with the later message's change in the same record.
+When two records are due, the second request waits for the first grant and
+for the spacing of ``LEVELS`` cycles. A change reported one message after
+another change of the same engine, with messages back to back, is committed
+in cycle 18 of its own report. When engines 0 and 1 report in the same cycle
+and engine 0 is read first, engine 1's request is raised in cycle 13, finds
+engine 1's record held and is committed in cycle 26.
+
+If engine 1 takes another message for the same slot before the request
+arrives, the held record stays until that message's cycle 8 (*Book engine*).
+A request registered before then is granted from it at once, and the later
+message's change is published in a later frame. A request registered later
+waits until the engine reads the slot again in that message's cycle 11, and
+the commit then comes in cycle 27 to 29 of the first report, with the later
+message's change in the same record.
 
 The *Specification*'s latency budget gives the engine 12 book cycles from
 the take and the next read slot, the record read, the frame write and the
 commit 27 more, so the commit is due 39 cycles after the take, which is
-cycle 30 of the table. Every case of a single change is within the budget,
-and so is the second of two changes, on one engine or on two. The case of
-the last paragraph exceeds it by 1 to 10 cycles when the second engine takes
-the message for the same slot in cycle 15 to 24 of its reporting message.
-The figures come from the latency bench of the card (``make
-builder-latency``, run record *Builder latency*).
+cycle 30 of the table. Every case measured is within the budget, at most 29
+cycles of the report at six levels. The figures come from the latency bench
+of the card (``make builder-latency``, run record *Builder latency*).
 
 Latency histograms
 ~~~~~~~~~~~~~~~~~~
@@ -315,6 +319,11 @@ Requests                                   Outcome
 An engine reports a change of the slot     The dirty bits stay set. The record is
 (or ``changed_all``) in the cycle of the   still written, and the slot is read again
 ``rd_grant`` that reads it                 for a later frame.
+A grant from the engine's held record in   The record shows the state before that
+cycles 0 to 7 of a message for the same    message. Its change report comes after
+slot                                       the grant, so the slot is dirty again
+                                           and its later state goes out in a later
+                                           frame.
 A change report in the same cycle as the   The change is filtered by the mask before
 ``reg_valid`` of a mask write              the write if it is applied first, by the
                                            new mask if it is still waiting. Either

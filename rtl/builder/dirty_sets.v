@@ -337,7 +337,9 @@ module dirty_sets (
         end
     endgenerate
 
-    // A clear only removes bits, so it is left out of the words updated
+    // Leave a clear out of the words updated. It only removes bits, and as an
+    // update it sent the picker over the word just emptied, an empty pass
+    // that delayed the next request by three cycles.
     assign updated_word = stage_clearing ? 16'd0 : stage_onehot;
 
     reg read_port;

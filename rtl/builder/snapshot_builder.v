@@ -272,29 +272,6 @@ module snapshot_builder #(
     // candidate.
     reg  [15:0] updated_prev;
     reg  [1:0]  eligible_seen;
-
-    // The summary shows a granted word dirty until its clear is three cycles
-    // old. For those cycles the word is taken from the bits read with the
-    // request, less the bit cleared, and from any update of it since the
-    // read, so the picker makes no empty pass over it.
-    reg  [15:0] cleared_word;
-    reg  [1:0]  cleared_rest;
-    reg  [1:0]  cleared_known;
-    reg  [2:0]  cleared_window;
-    reg  [1:0]  chosen_seen;
-    reg         word_sets;
-    wire [1:0]  cleared_cover = cleared_known & {2{cleared_window[0]}};
-    wire [31:0] any_view;
-
-    genvar v;
-    generate
-        for (v = 0; v < 2; v = v + 1) begin : gen_view
-            wire rest = cleared_rest[v] | word_sets;
-            assign any_view[16*v +: 16] = cleared_cover[v] ? (any[16*v +: 16] & ~cleared_word) | ({16{rest}} & cleared_word)
-                                                           : any[16*v +: 16];
-        end
-    endgenerate
-
     reg  [15:0] pointer_word;
     reg  [15:0] earlier;
     reg  [15:0] earlier_ahead;
@@ -321,7 +298,7 @@ module snapshot_builder #(
     wire [1:0]  seen_now = pick_seen & ~tx_flush;
     wire [31:0] bits0 = pick_bits[31:0] & {32{seen_now[0]}};
     wire [31:0] bits1 = pick_bits[63:32] & {32{seen_now[1]}};
-    wire [15:0] other_words = ((any_view[15:0] & {16{pick_seen[0]}}) | (any_view[31:16] & {16{pick_seen[1]}})
+    wire [15:0] other_words = ((any[15:0] & {16{pick_seen[0]}}) | (any[31:16] & {16{pick_seen[1]}})
                               | (updated_prev & {16{|pick_seen}})) & ~pointer_word;
     wire        single_word = at_pointer & (other_words == 16'd0);
 
@@ -391,7 +368,7 @@ module snapshot_builder #(
     // Keep the word masks in step with the pointer. A miss moves the pointer
     // and waits a cycle for the masks.
     wire [15:0] ahead_next = rst ? 16'hffff : granted ? request_ahead : (16'hffff << pointer[8:5]);
-    wire [15:0] dirty_words = (any_view[15:0] & {16{eligible[0]}}) | (any_view[31:16] & {16{eligible[1]}})
+    wire [15:0] dirty_words = (any[15:0] & {16{eligible[0]}}) | (any[31:16] & {16{eligible[1]}})
                             | ((updated_word | updated_prev) & {16{|eligible}});
 
     always @(posedge clk) begin
@@ -470,25 +447,6 @@ module snapshot_builder #(
             wait_channel <= request_engine[1];
         clear_slot  <= request_index;
         clear_ports <= request_ports & ~tx_flush & ~{2{change_at_read}};
-    end
-
-    // Note what is left of the granted word
-    wire [1:0]  clearing_ports = request_ports & ~tx_flush & ~{2{change_at_read}};
-    wire [31:0] granted_bit = 32'd1 << request_index[4:0];
-    wire [3:0]  sets_word = (pick_state == PICK_READ) ? pick_word : request_index[8:5];
-
-    always @(posedge clk) begin
-        if (pick_state == PICK_READ)
-            chosen_seen <= seen_now;
-        word_sets <= ((pick_state == PICK_READ) ? 1'b0 : word_sets) | (|(updated_word & (16'd1 << sets_word)));
-
-        cleared_window <= rst ? 3'd0 : granted ? 3'b111 : {1'b0, cleared_window[2:1]};
-        if (granted) begin
-            cleared_word  <= 16'd1 << request_index[8:5];
-            cleared_known <= chosen_seen;
-            cleared_rest  <= {|(chosen_bits[63:32] & ~({32{clearing_ports[1]}} & granted_bit)),
-                              |(chosen_bits[31:0] & ~({32{clearing_ports[0]}} & granted_bit))};
-        end
     end
 
     // Write each beat in the cycle after it arrives. The card forces every

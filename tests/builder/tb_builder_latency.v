@@ -412,7 +412,13 @@ module tb_builder_latency;
             run_case(label, 1, 0, 1, 0);
         end
 
-        // the other engine takes its next message for the same slot in cycle 12 to 24
+        // the other engine takes its next message for the same slot back to back, then in cycle 12 to 24
+        script(0, 0, 0, 0);
+        script(1, 0, 0, 0);
+        script(1, 1, 0, 0);
+        busy_tail(1, 2);
+        run_case("other engine read first, same slot again back to back", 1, 0, 1, 0);
+
         for (gap = 12; gap <= 24; gap = gap + 1) begin
             script(0, 0, 0, 0);
             script(1, 0, 0, 0);
