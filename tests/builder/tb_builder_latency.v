@@ -6,6 +6,12 @@ module tb_builder_latency;
 
     parameter LEVELS = 6;
 
+    // half book cycles from the take to the forced transmit reset in the
+    // flush cases, which put the flush at the builder from 2 cycles before
+    // the grant to past the commit
+    parameter FLUSH_FIRST = 17;
+    parameter FLUSH_LAST = 48;
+
     // Budget from the take of the reporting message to the commit, 39 cycles
     // at six levels and one less at five. A plusarg can lower it to see the
     // check fail.
@@ -327,6 +333,191 @@ module tb_builder_latency;
         end
     endtask
 
+
+    // Read protocol at the engines' ports. Every grant answers the builder's
+    // open request for that engine and slot, once. At most one engine sends
+    // beats in a cycle, every record has 1 + LEVELS beats, and every grant
+    // that the builder sees is followed by the capture of its record.
+    reg     monitoring = 1'b0;
+    reg     answered = 1'b0;
+    reg [3:0]  request_before = 4'd0;
+    reg [27:0] slot_before = 28'd0;
+    integer beat_run [0:3];
+    integer engine_grants = 0;
+    integer records_captured = 0;
+    integer records_open = 0;
+    integer protocol_errors = 0;
+    integer m;
+    integer senders;
+
+    initial
+        for (m = 0; m < 4; m = m + 1)
+            beat_run[m] = 0;
+
+    task protocol_error;
+        input [8*96-1:0] text;
+        begin
+            protocol_errors = protocol_errors + 1;
+            if (protocol_errors <= 10)
+                $display("FAIL: read protocol at cycle %0d: %0s", cycle, text);
+        end
+    endtask
+
+    always @(negedge book_clk) begin
+        if (monitoring) begin
+            // check each grant against the open request
+            if (dut.builder.pick_state != 3'd3)
+                answered = 1'b0;
+            for (m = 0; m < 4; m = m + 1) begin
+                if (dut.engine_rd_grant[m]) begin
+                    engine_grants = engine_grants + 1;
+                    if (!request_before[m])
+                        protocol_error("grant without a request in the cycle before");
+                    else if (dut.builder.pick_state != 3'd3 || !dut.builder.request_engines[m])
+                        protocol_error("grant to an engine that the builder is not asking");
+                    else if (slot_before[7*m +: 7] != dut.builder.request_index[6:0])
+                        protocol_error("grant for a slot other than the one requested");
+                    else if (answered)
+                        protocol_error("second grant for one request");
+                    answered = 1'b1;
+                end
+            end
+            request_before = dut.rd_req;
+            slot_before    = dut.rd_slot;
+
+            // count the senders and the beats of each record
+            senders = 0;
+            for (m = 0; m < 4; m = m + 1) begin
+                if (dut.engine_rd_valid[m]) begin
+                    senders = senders + 1;
+                    beat_run[m] = beat_run[m] + 1;
+                end else begin
+                    if (beat_run[m] != 0 && beat_run[m] != LEVELS + 1)
+                        protocol_error("record with a beat count other than 1 + LEVELS");
+                    beat_run[m] = 0;
+                end
+            end
+            if (senders > 1)
+                protocol_error("two engines send beats in one cycle");
+
+            // pair the builder's grants with its captures
+            if (dut.builder.granted)
+                records_open = records_open + 1;
+            if (dut.builder.capture) begin
+                records_open = records_open - 1;
+                records_captured = records_captured + 1;
+            end
+            if (records_open < 0 || records_open > 1)
+                protocol_error("builder grants and captures out of step");
+        end
+    end
+
+    // Transmit reset of port 1 around the read of a record of engine 1, slot
+    // 0. The reset is forced on the output port, which flushes its FIFO and
+    // sends the flush to the builder. Afterwards the record must have been
+    // written to port 0 if port 0 takes it, port 1 must publish both of its
+    // slots again, and the engine must answer the next request.
+    integer flush_seen;
+    integer flush_grant;
+    integer flush_commit0;
+    integer republish_slot1;
+    integer republish_slot128;
+    integer republish_commit;
+
+    always @(negedge book_clk) begin
+        if (watching && flush_seen < 0 && dut.builder.p1_tx_flush)
+            flush_seen = cycle;
+        if (watching && flush_grant < 0 && dut.builder.granted && dut.builder.request_index == 9'd128)
+            flush_grant = cycle;
+        if (watching && flush_seen < 0 && flush_commit0 < 0 && dut.out_commit[0])
+            flush_commit0 = cycle;
+        if (watching && flush_seen >= 0 && cycle > flush_seen && dut.builder.granted
+            && dut.builder.request_ports[1]) begin
+            if (dut.builder.request_index == 9'd1)
+                republish_slot1 = cycle;
+            if (dut.builder.request_index == 9'd128)
+                republish_slot128 = cycle;
+        end
+        if (watching && flush_seen >= 0 && republish_slot1 >= 0 && republish_slot128 >= 0
+            && republish_commit < 0 && dut.out_commit[1])
+            republish_commit = cycle;
+        if (watching && flush_seen >= 0 && flush_commit0 < 0 && dut.out_commit[0])
+            flush_commit0 = cycle;
+    end
+
+    task flush_case;
+        input integer offset;
+        input         both_ports;
+        integer waited;
+        integer take;
+        integer ok;
+        begin
+            flush_seen        = -1;
+            flush_grant       = -1;
+            flush_commit0     = -1;
+            republish_slot1   = -1;
+            republish_slot128 = -1;
+            republish_commit  = -1;
+            seen_changed      = -1;
+            seen_commit       = -1;
+            watch_engine      = 1;
+            watch_slot        = 0;
+            watch_port        = 1;
+            watching          = 1'b1;
+
+            script(1, 0, 0, 0);
+            @(negedge book_clk);
+            offer_at[1] = cycle;
+            script_index[1] = 0;
+            while (script_index[1] < 1)
+                @(negedge book_clk);
+            take = take_cycle[1][0];
+
+            // hold the reset for 24 transmit cycles from the chosen half cycle
+            while (cycle < take + offset / 2)
+                @(negedge book_clk);
+            if (offset % 2)
+                #5555.6;
+            force dut.output1.tx_reset = 1'b1;
+            repeat (24) @(posedge tx_clk);
+            release dut.output1.tx_reset;
+
+            waited = 0;
+            while ((republish_commit < 0 || (both_ports && flush_commit0 < 0)) && waited < 6000) begin
+                @(negedge book_clk);
+                waited = waited + 1;
+            end
+            watching = 1'b0;
+
+            ok = (flush_seen >= 0) && (republish_commit >= 0) && (!both_ports || flush_commit0 >= 0);
+            $display("%0s, reset %0d half cycles after the take: flush at the builder %0d cycles from the grant, port 0 commit %0d, port 1 reads slots 1 and 128 again at %0d and %0d, commit %0d",
+                     both_ports ? "flush, both ports take" : "flush, port 1 takes", offset,
+                     (flush_seen >= 0 && flush_grant >= 0) ? flush_seen - flush_grant : 999,
+                     flush_commit0 >= 0 ? flush_commit0 - take : -1,
+                     republish_slot1 >= 0 ? republish_slot1 - take : -1,
+                     republish_slot128 >= 0 ? republish_slot128 - take : -1,
+                     republish_commit >= 0 ? republish_commit - take : -1);
+            if (ok) begin
+                passed = passed + 1;
+                $display("pass: flush %0d half cycles after the take%0s", offset, both_ports ? ", both ports" : "");
+            end else begin
+                failed = failed + 1;
+                $display("FAIL: flush %0d half cycles after the take%0s: %0s", offset, both_ports ? ", both ports" : "",
+                         flush_seen < 0 ? "no flush reached the builder"
+                         : republish_commit < 0 ? "port 1 did not publish its slots again"
+                         : "port 0 did not commit the record");
+            end
+
+            repeat (1000) @(negedge book_clk);
+            script_length[0] = 0;
+            script_length[1] = 0;
+
+            // the engine still answers a request
+            script(1, 0, 0, 0);
+            run_case(both_ports ? "after the flush, both ports" : "after the flush", 1, 0, 1, 0);
+        end
+    endtask
+
     task script;
         input integer engine;
         input integer index;
@@ -372,6 +563,7 @@ module tb_builder_latency;
         mask_write(16'h7104, 32'h0000_0001);
         repeat (3000) @(negedge book_clk);
         $display("builder latency: masks written, engines ready at cycle %0d", cycle);
+        monitoring = 1'b1;
 
         script(0, 0, 0, 0);
         run_case("idle engine", 0, 0, 0, 0);
@@ -426,6 +618,26 @@ module tb_builder_latency;
             busy_tail(1, 2);
             $sformat(label, "other engine read first, same slot again in cycle %0d", gap);
             run_case(label, 1, 0, 1, 0);
+        end
+
+        // transmit resets of port 1 from before the grant to after the last beat
+        for (gap = FLUSH_FIRST; gap <= FLUSH_LAST; gap = gap + 1)
+            flush_case(gap, 1'b0);
+        mask_write(16'h7004, 32'h0000_0001);
+        repeat (1500) @(negedge book_clk);
+        for (gap = FLUSH_FIRST; gap <= FLUSH_LAST; gap = gap + 1)
+            flush_case(gap, 1'b1);
+
+        // judge the read protocol over every case
+        monitoring = 1'b0;
+        $display("read protocol: %0d engine grants, %0d records captured, %0d errors", engine_grants,
+                 records_captured, protocol_errors);
+        if (protocol_errors == 0 && engine_grants > 0 && records_open == 0) begin
+            passed = passed + 1;
+            $display("pass: read protocol at the engine ports");
+        end else begin
+            failed = failed + 1;
+            $display("FAIL: read protocol at the engine ports");
         end
 
         $display("%0d passed, %0d failed", passed, failed);
