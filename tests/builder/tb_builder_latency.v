@@ -12,6 +12,10 @@ module tb_builder_latency;
     parameter FLUSH_FIRST = 17;
     parameter FLUSH_LAST = 48;
 
+    // book cycles from the take to the forced book-domain reset request
+    parameter RESET_FIRST = 12;
+    parameter RESET_LAST = 26;
+
     // Budget from the take of the reporting message to the commit, 39 cycles
     // at six levels and one less at five. A plusarg can lower it to see the
     // check fail.
@@ -363,8 +367,23 @@ module tb_builder_latency;
         end
     endtask
 
+    integer last_grant [0:3];
+
+    initial
+        for (m = 0; m < 4; m = m + 1)
+            last_grant[m] = -100;
+
     always @(negedge book_clk) begin
-        if (monitoring) begin
+        // start again after a book-domain reset, which drops every open request and record
+        if (monitoring && dut.book_copy[6]) begin
+            answered = 1'b0;
+            records_open = 0;
+            request_before = 4'd0;
+            for (m = 0; m < 4; m = m + 1) begin
+                beat_run[m] = 0;
+                last_grant[m] = -100;
+            end
+        end else if (monitoring) begin
             // check each grant against the open request
             if (dut.builder.pick_state != 3'd3)
                 answered = 1'b0;
@@ -380,6 +399,7 @@ module tb_builder_latency;
                     else if (answered)
                         protocol_error("second grant for one request");
                     answered = 1'b1;
+                    last_grant[m] = cycle;
                 end
             end
             request_before = dut.rd_req;
@@ -390,6 +410,8 @@ module tb_builder_latency;
             for (m = 0; m < 4; m = m + 1) begin
                 if (dut.engine_rd_valid[m]) begin
                     senders = senders + 1;
+                    if (beat_run[m] == 0 && cycle != last_grant[m] + 4)
+                        protocol_error("first beat not 4 cycles after the engine's grant");
                     beat_run[m] = beat_run[m] + 1;
                 end else begin
                     if (beat_run[m] != 0 && beat_run[m] != LEVELS + 1)
@@ -518,6 +540,76 @@ module tb_builder_latency;
         end
     endtask
 
+    // Book-domain reset around the read of a record of engine 1, slot 0. No
+    // beat may outlast the reset, and after the sweep and the mask writes the
+    // engine and the builder must serve a change within the budget.
+    integer reset_seen;
+    integer reset_grant;
+
+    always @(negedge book_clk) begin
+        if (watching && reset_seen < 0 && dut.engine1.rst)
+            reset_seen = cycle;
+        if (watching && reset_seen < 0 && reset_grant < 0 && dut.engine_rd_grant[1])
+            reset_grant = cycle;
+    end
+
+    task book_reset_case;
+        input integer offset;
+        integer take;
+        integer errors_before;
+        begin
+            reset_seen   = -1;
+            reset_grant  = -1;
+            seen_changed = -1;
+            seen_commit  = -1;
+            watch_engine = 1;
+            watch_slot   = 0;
+            watch_port   = 1;
+            watching     = 1'b1;
+            errors_before = protocol_errors;
+
+            script(1, 0, 0, 0);
+            @(negedge book_clk);
+            offer_at[1] = cycle;
+            script_index[1] = 0;
+            while (script_index[1] < 1)
+                @(negedge book_clk);
+            take = take_cycle[1][0];
+
+            // hold the reset request for 20 book cycles
+            while (cycle < take + offset)
+                @(negedge book_clk);
+            force dut.book_request = 1'b1;
+            repeat (20) @(negedge book_clk);
+            release dut.book_request;
+            script_length[1] = 0;
+            wait (dut.engine_ready === 4'hF);
+            watching = 1'b0;
+
+            if (reset_seen >= 0 && reset_grant >= 0)
+                $display("book reset %0d cycles after the take: engine 1 in reset %0d cycles after its grant",
+                         offset, reset_seen - reset_grant);
+            else
+                $display("book reset %0d cycles after the take: engine 1 in reset before its grant", offset);
+            if (reset_seen >= 0 && protocol_errors == errors_before) begin
+                passed = passed + 1;
+                $display("pass: book reset %0d cycles after the take", offset);
+            end else begin
+                failed = failed + 1;
+                $display("FAIL: book reset %0d cycles after the take: %0s", offset,
+                         reset_seen < 0 ? "no reset reached engine 1" : "read protocol errors");
+            end
+
+            // subscribe again, let the stale records go out, then one change
+            mask_write(16'h7000, 32'h0000_0001);
+            mask_write(16'h7100, 32'h0000_0002);
+            mask_write(16'h7104, 32'h0000_0001);
+            repeat (1500) @(negedge book_clk);
+            script(1, 0, 0, 0);
+            run_case("after the book reset", 1, 0, 1, 0);
+        end
+    endtask
+
     task script;
         input integer engine;
         input integer index;
@@ -627,6 +719,10 @@ module tb_builder_latency;
         repeat (1500) @(negedge book_clk);
         for (gap = FLUSH_FIRST; gap <= FLUSH_LAST; gap = gap + 1)
             flush_case(gap, 1'b1);
+
+        // book-domain resets from before the engine's grant to past the last beat
+        for (gap = RESET_FIRST; gap <= RESET_LAST; gap = gap + 1)
+            book_reset_case(gap);
 
         // judge the read protocol over every case
         monitoring = 1'b0;
