@@ -57,15 +57,15 @@ of the reporting message to the watched port's `tx_commit` and fails above
 33 + `LEVELS`. The cases are those of the earlier record, the other engine
 taking its next message in cycles 12 to 24 of its reporting one, and the
 other engine taking a second message for the same slot back to back and in
-cycles 12 to 24. The transmit flush cases and the read protocol check are
-described below. Each level count takes about 2.5 minutes.
+cycles 12 to 24. The reset cases and the read protocol check are described
+below. Each level count takes about 4 minutes.
 
 ## Results
 
 Cycles from the take to the commit. The budget is 39 at six levels and 38 at
 five. Release 2.0 is commit 7800451, run through `RTL_DIR`. The first form of
 the fix is commit d33453f at six levels and commit 7b4d913 at five (the same
-RTL), the present form commit 943abff.
+RTL), the present form commit 2960c60 (RTL of commit 7b79d06).
 
 | Case | Release 2.0, 6 | First form, 6 | Now, 6 | Release 2.0, 5 | First form, 5 | Now, 5 |
 |---|---|---|---|---|---|---|
@@ -96,11 +96,11 @@ request and drops the held record, so the grant waits for its cycle 11 and
 the record carries that message too. From cycle 14 on the request is granted
 from the held record.
 
-The six-level run ends with `165 passed, 0 failed`, and so does the
+The six-level run ends with `195 passed, 0 failed`, and so does the
 five-level run. The 36 latency cases pass at both level counts, against 25
 passed and 10 failed at both counts for the first form.
 
-## Transmit flush and read protocol
+## Resets and read protocol
 
 Each flush case forces the transmit reset of output port 1 for 24 transmit
 cycles at a chosen half book cycle after the take of a change of engine 1,
@@ -112,11 +112,21 @@ where port 0 also subscribes slot 128, when port 0 commits the record. A
 latency case after each flush checks that engine 1 still grants (27 cycles at
 six levels, 26 at five, in all 64 runs).
 
+Each book reset case forces the book-domain reset request for 20 cycles at a
+chosen cycle after the take of the same change. Engine 1 enters reset from
+before its grant to 12 cycles after it, so the reset meets the grant, the
+gap before the first beat, every beat and the time after the last. The case
+passes when no read protocol error is seen. The masks are then written
+again, and a change of engine 1 must be committed within the budget (27
+cycles at six levels and 26 at five in all 15 runs).
+
 A monitor checks over every case that each engine grant answers the
 builder's open request for that engine and slot once, that at most one
-engine sends beats in a cycle, that every record has `1 + LEVELS` beats and
-that every grant seen by the builder is followed by the capture of its
-record. At six levels it saw 334 grants and 334 records with no error.
+engine sends beats in a cycle, that the first beat comes 4 cycles after its
+grant, that every record has `1 + LEVELS` beats and that every grant seen by
+the builder is followed by the capture of its record. It starts again at
+each book reset. At six levels it saw 406 grants and 401 records with no
+error, the 5 records missing being those whose grant a reset overtook.
 
 ## Top-level testbench
 
@@ -135,7 +145,11 @@ levels) ended with `42 passed, 0 failed` on both forms.
 The 27-cycle trials of `latency_idle` in the first form were those in which
 the next message of the feed frame updated the same instrument back to back.
 The held record now survives that message's take, so every trial takes 18
-cycles. The full form was not run on the present form.
+cycles. At five levels `make top-short LEVELS=5` also ended with `42 passed,
+0 failed`, with at most 17 of 29 cycles and 578.4 ns in `latency_idle`, 24 of
+29 and 655.9 ns in `builder_latency_two_engines`, and 17 of 29 and 573.5 ns
+in `builder_latency_next_message`. The full form was not run on the present
+form.
 
 ## Seen to fail
 
@@ -151,9 +165,14 @@ present RTL. Four faults planted in copies of the present RTL:
 | clear counted as an updated word again | 34 passed, 2 failed, same slot again in cycles 15 and 16, 40 and 41 cycles |
 | builder captures a record only while a port takes it | the first flush case (flush 3 cycles before the grant, port 1 the only taker) fails, the builder stays stuck, and the 13 flush cases and 13 latency cases after it fail too (run stopped there) |
 | engine grants from the held rows while a record streams | 164 passed, 1 failed, read protocol: 666 grants, 334 records, grants the builder did not ask for |
+| builder keeps its record flag through a book reset | 57 passed, 10 failed, the builder stays stuck from the reset 3 cycles after the grant on, no commit after any later reset |
 
 The first ran on the 35 latency cases of the first bench, the second on the
-36 of the second, the last two on the final bench. The engine testbench checks every record against the
+36 of the second, the next two on the bench with the flush cases and the
+last on the reset cases alone. The bench with the flush cases gave 133
+passed and 32 failed on release 2.0 at six levels: 31 of the 36 latency
+cases and the read protocol check, whose records there are not
+`1 + LEVELS` beats. All its flush cases passed. The engine testbench checks every record against the
 model at its grant. Unchanged, it rejects the new rule (`make engine-short`,
 12 of 14 cases fail with records that show the state before the message in
 progress). With its check widened to also accept the state before the
@@ -168,10 +187,9 @@ is not in this branch.
 
 Only engines 0 and 1, level sets and at most three subscribed slots were
 driven, with the output ports idle at each change. A change during a mask
-write or a `changed_all` sweep, a port with a frame queued and a book-domain
-reset around a read were not run in this bench. The two-engine cases put the
-second read on engine 1 only. The flush was placed by a transmit reset of
+write or a `changed_all` sweep and a port with a frame queued were not run
+in this bench, and no request was placed in the first cycle after a reset.
+The two-engine cases put the second read on engine 1 only. The flush was placed by a transmit reset of
 one output port, never of both at once. A read ahead that the builder never
 asks for holds the engine's read slot off for 2 cycles and is not counted
-anywhere. The top-level full form and the five-level top-level cases were
-not run on the present form.
+anywhere. The top-level full form was not run on the present form.
