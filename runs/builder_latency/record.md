@@ -148,8 +148,9 @@ The held record now survives that message's take, so every trial takes 18
 cycles. At five levels `make top-short LEVELS=5` also ended with `42 passed,
 0 failed`, with at most 17 of 29 cycles and 578.4 ns in `latency_idle`, 24 of
 29 and 655.9 ns in `builder_latency_two_engines`, and 17 of 29 and 573.5 ns
-in `builder_latency_next_message`. The full form was not run on the present
-form.
+in `builder_latency_next_message`. The three cases in the full form (seed 1,
+six levels, 40 trials each) passed with at most 18, 26 and 18 cycles and
+589.1, 677.4 and 588.7 ns.
 
 ## Seen to fail
 
@@ -192,4 +193,4 @@ in this bench, and no request was placed in the first cycle after a reset.
 The two-engine cases put the second read on engine 1 only. The flush was placed by a transmit reset of
 one output port, never of both at once. A read ahead that the builder never
 asks for holds the engine's read slot off for 2 cycles and is not counted
-anywhere. The top-level full form was not run on the present form.
+anywhere. The top-level full form of the other cases was not run on the present form.
