@@ -77,7 +77,7 @@ RTL), the present form commit 2960c60 (RTL of commit 7b79d06).
 | same engine read first | 50 | 27 | 27 | 49 | 26 | 26 |
 | other engine read first, both idle | 44 | 38 | 35 | 42 | 37 | 33 |
 | other engine read first, its next message in cycle 12 to 24 | 44 to 55 | 38 | 35 | 42 to 53 | 37 | 33 |
-| other engine read first, same slot again back to back | not run | not run | 36 | not run | not run | 35 |
+| other engine read first, same slot again back to back | 50 | not run | 36 | not run | not run | 35 |
 | other engine read first, same slot again in cycle 12 or 13 | 51, 52 | 38 | 37, 38 | 50, 51 | 37 | 36, 33 |
 | other engine read first, same slot again in cycle 14 | 53 | 39 | 35 | 52 | 38 | 33 |
 | other engine read first, same slot again in cycle 15 to 24 | 44 to 55 | 40 to 49 | 35 | 42 to 53 | 39 to 48 | 33 |
@@ -158,7 +158,7 @@ On the RTL of release 2.0 the 35 latency cases of the first bench gave 5
 passed and 30 failed at six levels, and the same counts at five. The five
 that pass there (idle engine, back to back, next message in cycles 12, 14 and
 15) fail with `PLUSARGS=+budget=26`, which fails every latency case on the
-present RTL. Four faults planted in copies of the present RTL:
+present RTL. Five faults planted in copies of the present RTL:
 
 | Planted fault | Result |
 |---|---|
@@ -173,8 +173,9 @@ The first ran on the 35 latency cases of the first bench, the second on the
 last on the reset cases alone. The bench with the flush cases gave 133
 passed and 32 failed on release 2.0 at six levels: 31 of the 36 latency
 cases and the read protocol check, whose records there are not
-`1 + LEVELS` beats. All its flush cases passed. The engine testbench checks every record against the
-model at its grant. Unchanged, it rejects the new rule (`make engine-short`,
+`1 + LEVELS` beats. All its flush cases passed.
+
+The engine testbench checks every record against the model at its grant. Unchanged, it rejects the new rule (`make engine-short`,
 12 of 14 cases fail with records that show the state before the message in
 progress). With its check widened to also accept the state before the
 message for a grant in cycles 0 to 7 of a message for the slot or of a gap,
@@ -190,7 +191,8 @@ Only engines 0 and 1, level sets and at most three subscribed slots were
 driven, with the output ports idle at each change. A change during a mask
 write or a `changed_all` sweep and a port with a frame queued were not run
 in this bench, and no request was placed in the first cycle after a reset.
-The two-engine cases put the second read on engine 1 only. The flush was placed by a transmit reset of
-one output port, never of both at once. A read ahead that the builder never
-asks for holds the engine's read slot off for 2 cycles and is not counted
-anywhere. The top-level full form of the other cases was not run on the present form.
+The two-engine cases put the second read on engine 1 only. The flush was
+placed by a transmit reset of one output port, never of both at once. A read
+ahead that the builder never asks for holds the engine's read slot off for 2
+cycles and is not counted anywhere. The top-level full form of the other
+cases was not run on the present form.
