@@ -76,11 +76,11 @@ The rows read last stay in the engine as a held record. A request for the
 held slot is granted at once, even while a message is in progress, and its
 record comes from the held rows. The held record is dropped in cycle 8 of a
 message for its slot or of a gap, the cycle of that message's change report.
-After each change report of
-one slot the engine reads that slot in its next free cycle in which no
-request is registered, so the builder's request usually finds it held. Such
-a read ahead is not granted and sends nothing. The next read ahead does not
-replace it for 16 cycles unless a grant comes first.
+After each change report of one slot the engine reads that slot in its next
+free cycle in which no request is registered, so the builder's request
+usually finds it held. Such a read ahead is not granted and sends nothing.
+The next read ahead does not replace it for 16 cycles unless a grant comes
+first.
 
 A read of the rows comes at least ``LEVELS`` + 2 cycles after the last grant,
 and a grant from the held rows at least ``LEVELS`` + 1 cycles after it, so a
