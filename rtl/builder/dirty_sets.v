@@ -337,9 +337,9 @@ module dirty_sets (
         end
     endgenerate
 
-    // Leave a clear out of the words updated. It only removes bits, and as an
-    // update it sent the picker over the word just emptied, an empty pass
-    // that delayed the next request by three cycles.
+    // Leave a clear out of the words updated. It only removes bits, and
+    // counted as an update it would send the picker over the word just
+    // emptied, an empty pass that delays the next request by three cycles.
     assign updated_word = stage_clearing ? 16'd0 : stage_onehot;
 
     reg read_port;
