@@ -150,7 +150,8 @@ cycles. At five levels `make top-short LEVELS=5` also ended with `42 passed,
 29 and 655.9 ns in `builder_latency_two_engines`, and 17 of 29 and 573.5 ns
 in `builder_latency_next_message`. The three cases in the full form (seed 1,
 six levels, 40 trials each) passed with at most 18, 26 and 18 cycles and
-589.1, 677.4 and 588.7 ns.
+589.1, 677.4 and 588.7 ns. The short form at seed 2 ended with `42 passed,
+0 failed` and the same 18, 26 and 18 cycles.
 
 ## Seen to fail
 
