@@ -151,7 +151,8 @@ cycles. At five levels `make top-short LEVELS=5` also ended with `42 passed,
 in `builder_latency_next_message`. The three cases in the full form (seed 1,
 six levels, 40 trials each) passed with at most 18, 26 and 18 cycles and
 589.1, 677.4 and 588.7 ns. The short form at seed 2 ended with `42 passed,
-0 failed` and the same 18, 26 and 18 cycles.
+0 failed` and the same 18, 26 and 18 cycles. `make top-full` (seed 1, six
+levels) ended with `42 passed, 0 failed`, its order checker included.
 
 ## Seen to fail
 
@@ -195,5 +196,5 @@ in this bench, and no request was placed in the first cycle after a reset.
 The two-engine cases put the second read on engine 1 only. The flush was
 placed by a transmit reset of one output port, never of both at once. A read
 ahead that the builder never asks for holds the engine's read slot off for 2
-cycles and is not counted anywhere. The top-level full form of the other
-cases was not run on the present form.
+cycles and is not counted anywhere. The top-level full form was run at six
+levels and seed 1 only.
