@@ -996,6 +996,31 @@ the state after a whole number of messages, and reads in cycles 0 and 1 cost
 the message path no cycle. A read granted to an idle engine in the cycle in
 which a message arrives delays that message by at most two cycles.
 
+The engine keeps the three rows it read and sends the record to the builder
+as ``1 + L`` beats of 16 bytes in consecutive cycles, one per word of the
+published record: the header fields first, then two levels per beat in the
+record's order (bids, then asks). It adds the window base to the two ticks of
+each beat as it sends it, so the engine needs two price adders. A read of
+the rows comes at least ``L + 2`` cycles after the last grant, because a
+record holds the engine's row registers until its last beat.
+
+The rows stay held after the read. The engine reads the slot of each change
+report ahead in its next free read slot, and a later request for the held
+slot is granted at once, in any cycle of a message, from the held rows. A
+message for the held slot, or a gap, drops them in its cycle 8, the cycle of
+its change report. The record of a grant therefore shows the slot's state
+after every message taken before the grant, except that a grant in cycles 0
+to 7 of a message for the slot, or of a gap, may instead show the state
+before that message. No other record is allowed.
+
+Such a record is still the state after a whole number of messages, and no
+read can return the later state before the rows are dropped, because the
+message writes its rows only from cycle 6 and the next free read slot is its
+cycle 11. The message's change report comes after the grant, so the builder
+marks the slot dirty again and publishes the later state in a later record.
+A message that changes only ``lastseq`` and ``rxtime`` reports no change,
+and its ``lastseq`` then appears with the slot's next record.
+
 Reset
 ~~~~~
 
@@ -1175,7 +1200,12 @@ total                                                747
 ===================================================  ====  ======
 
 The engine's row ends 12 cycles after the message is taken, and the next row
-counts from there, however early the engine reports the change. The budget
+counts from there, however early the engine reports the change. The builder's
+row therefore ends 39 book cycles after the take. It holds for one change,
+whatever the engine takes next, for the second of two changes on one engine,
+and for the second of two changes on two engines, also when the second
+engine takes another message for the same instrument before the builder's
+request reaches it (*Snapshot builder*, *Latency*). The budget
 leaves 253 ns for what the plan did not count. A six-level record is one word
 longer than a five-level one, so the frame write and the commit take one book
 cycle (11 ns) more than at five levels. The top-level testbench measures the
