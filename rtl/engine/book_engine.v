@@ -187,18 +187,6 @@ module book_engine #(
         first4 = v & ~{v[2:0], 1'b0} & ~{v[1:0], 2'b0} & ~{v[0], 3'b0};
     endfunction
 
-    // select one bank's entry of a side by a one-hot bank, without its valid bit
-    function [52:0] swap_level;
-        input [215:0] banks;
-        input [3:0]   select;
-        integer b;
-        begin
-            swap_level = 53'd0;
-            for (b = 0; b < 4; b = b + 1)
-                swap_level = swap_level | ({53{select[b]}} & banks[54*b +: 53]);
-        end
-    endfunction
-
     // ------------------------------------------------------------------
     // Sequencer state
 
@@ -387,8 +375,9 @@ module book_engine #(
         .addr_a({1'b0, pin_index[54 +: 9]}), .we_a(pin_write[6]), .wdata_a(pin_entry[54 +: 54]), .rdata_a(level_out[324 +: 54]),
         .addr_b({1'b1, pin_index[63 +: 9]}), .we_b(pin_write[7]), .wdata_b(pin_entry[54 +: 54]), .rdata_b(level_out[378 +: 54]));
 
-    // select the message side
-    wire [215:0] side_out = m_side ? level_out[216 +: 216] : level_out[0 +: 216];
+    // Select the message side, or in cycle 6 the other side, whose drain read is still on
+    // its ports
+    wire [215:0] side_out = (m_side ^ step[6]) ? level_out[216 +: 216] : level_out[0 +: 216];
 
     // ------------------------------------------------------------------
     // Occupancy bitmap RAM, address {side, slot, word}
@@ -631,7 +620,6 @@ module book_engine #(
     reg  [215:0] message_data;
     reg  [103:0] scrub_entry;
     reg  [103:0] drain_entry_data;
-    reg  [105:0] swap_entry;
     reg  [63:0]  tick_word;
     reg          tick_word_live;
     reg  [63:0]  fifth_word_bits;
@@ -644,7 +632,7 @@ module book_engine #(
 
     always @(posedge clk) begin : ram_data
         integer i;
-        if (step[3] | step[8])
+        if (step[3] | step[5] | step[6] | step[8])
             message_data <= side_out;
         if (step[3]) begin
             fifth_word_bits <= side_bitmap_a & scan_mask;
@@ -663,8 +651,6 @@ module book_engine #(
         if (step[5]) begin
             for (i = 0; i < 8; i = i + 1)
                 drain_entry_data[13*i +: 13] <= level_out[54*i + 41 +: 13];
-            swap_entry <= {swap_level(level_out[216 +: 216], swap_select[7:4]),
-                           swap_level(level_out[0 +: 216], swap_select[3:0])};
         end
     end
 
@@ -699,13 +685,13 @@ module book_engine #(
     wire [1:0] side_victim = victim_counter[2*m_side +: 2];
     wire [3:0] victim_select = 4'd1 << side_victim;
 
-    // One bank select serves the victim in cycle 5 and the successor quantity in cycle 10. The
-    // successor's bank is registered first, to keep its compare off the victim's paths.
+    // One bank select serves the victim in cycle 5, the two drain swaps in cycles 6 and 7 and
+    // the successor quantity in cycle 10. Its one-hot bank is registered a cycle ahead, to keep
+    // the victim counter and the successor compare off its paths.
     // verilator lint_off UNUSEDSIGNAL
-    // The victim is live, so its valid bit is not needed
+    // The victim and the displaced levels are live, so their valid bits are not needed
     reg  [53:0] bank_entry;
-    reg  [3:0]  successor_bank;
-    wire [3:0]  bank_choice = step[10] ? successor_bank : victim_select;
+    reg  [3:0]  bank_choice;
     always @* begin : bank_select
         integer i;
         bank_entry = 54'd0;
@@ -713,6 +699,26 @@ module book_engine #(
             bank_entry = bank_entry | ({54{bank_choice[i]}} & message_data[54*i +: 54]);
     end
     // verilator lint_on UNUSEDSIGNAL
+
+    reg  [3:0]  successor_match;
+    always @(posedge clk)
+        if (step[4])
+            bank_choice <= victim_select;
+        else if (step[5])
+            bank_choice <= m_side ? swap_select[7:4] : swap_select[3:0];
+        else if (step[6])
+            bank_choice <= m_side ? swap_select[3:0] : swap_select[7:4];
+        else if (step[9])
+            bank_choice <= successor_match;
+
+    // take each side's displaced level, the message side first
+    reg  [105:0] swap_entry;
+    always @(posedge clk) begin
+        if ((step[6] & ~m_side) | (step[7] & m_side))
+            swap_entry[0 +: 53] <= bank_entry[52:0];
+        if ((step[6] & m_side) | (step[7] & ~m_side))
+            swap_entry[53 +: 53] <= bank_entry[52:0];
+    end
 
     wire decide_insert   = level_op & ~found & ~qty_zero;
     wire decide_empty    = decide_insert & has_empty;
@@ -858,7 +864,6 @@ module book_engine #(
     wire [2:0] lowest_free = 3'd7 - highest8(reverse8(side_free));
 
     // successor quantity from the banks or the stash, matched in cycle 9
-    reg  [3:0]   successor_match;
     always @* begin : successor_test
         integer i;
         for (i = 0; i < 4; i = i + 1)
@@ -869,10 +874,9 @@ module book_engine #(
     reg          successor_found;
     always @(posedge clk)
         if (step[9]) begin
-            successor_bank  <= successor_match;
             successor_found <= (|successor_match) | successor_stash_hit;
         end
-    wire [31:0]  successor_qty = (|successor_bank) ? bank_entry[31:0] : successor_stash_qty;
+    wire [31:0]  successor_qty = (|bank_choice) ? bank_entry[31:0] : successor_stash_qty;
 
     // fill the last level from the successor
     wire successor_fill = successor_any & successor_found;
@@ -1038,7 +1042,7 @@ module book_engine #(
     // A swap is also cancelled when the message clears the displaced level's slot
     reg  [1:0] swap_cleared;
     always @(posedge clk)
-        if (step[6])
+        if (step[8])
             swap_cleared <= {2{clear_op}} & {swap_entry[53 + 41 +: 7] == m_slot, swap_entry[41 +: 7] == m_slot};
 
     // stash entries freed by the message
