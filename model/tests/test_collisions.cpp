@@ -70,3 +70,36 @@ TEST(collisions, target_already_present) {
     CHECK(!planner.plan(5, 77, &plan));
     CHECK(plan.empty());
 }
+
+TEST(collisions, rebuild_with_fillers_kept) {
+    EngineModel start;
+    for (unsigned slot : {5u, 30u, 31u, 32u, 33u}) start.apply(control(kBase, slot, 20000 + 1000 * int(slot)));
+    for (unsigned tick : {100u, 101u, 140u}) start.apply(level_set(5, 0, 20000 + 5000 + int32_t(tick), 7));
+    CollisionPlanner planner(start, 0, {30, 31, 32, 33});
+    std::vector<PlannedLevel> plan;
+    CHECK(planner.plan(5, 200, &plan));
+    if (plan.empty()) return;
+    Replay failed = replay(start, 0, plan);
+    CHECK_EQ(1, failed.failures_at_last);
+    CHECK(failed.model.stale(5));
+
+    // rebuild at once, with every filler still in the book
+    EngineModel model = failed.model;
+    model.apply(control(kSnapBegin, 5));
+    for (unsigned tick : {100u, 101u, 140u, 200u}) model.apply(level_set(5, 0, 25000 + int32_t(tick), 9, true));
+    model.apply(control(kSnapEnd, 5));
+    CHECK_EQ(1u, model.counters().insert_fail);
+    CHECK(!model.stale(5));
+    Where target = locate(model, 0, EngineModel::make_key(5, 200));
+    CHECK(target.found && target.copies == 1);
+
+    // count the messages that empty the stash on their own
+    EngineModel idle = failed.model;
+    int messages = 0;
+    while (idle.stash_occupancy(0) > 0 && messages < 100) {
+        idle.apply(level_set(90, 1, 3, 3));
+        messages++;
+    }
+    CHECK_EQ(0, idle.stash_occupancy(0));
+    std::printf("(stash empty %d messages after the failure) ", messages);
+}
