@@ -375,8 +375,7 @@ module book_engine #(
         .addr_a({1'b0, pin_index[54 +: 9]}), .we_a(pin_write[6]), .wdata_a(pin_entry[54 +: 54]), .rdata_a(level_out[324 +: 54]),
         .addr_b({1'b1, pin_index[63 +: 9]}), .we_b(pin_write[7]), .wdata_b(pin_entry[54 +: 54]), .rdata_b(level_out[378 +: 54]));
 
-    // Select the message side, or in cycle 6 the other side, whose drain read is still on
-    // its ports
+    // select the message side, or the other side's drain read in cycle 6
     wire [215:0] side_out = (m_side ^ step[6]) ? level_out[216 +: 216] : level_out[0 +: 216];
 
     // ------------------------------------------------------------------
@@ -599,8 +598,8 @@ module book_engine #(
         end
     end
 
-    // Choose the swap bank ahead of the bank data: the drain victim counter, or the bank
-    // after it when the entry last left that bank.
+    // Choose the swap bank before the bank data arrives. It is the drain victim counter, or
+    // the bank after it when the entry last left that bank.
     reg  [3:0] swap_bank;
     reg  [7:0] swap_select;
     always @(posedge clk) begin : swap_choice
@@ -893,7 +892,7 @@ module book_engine #(
             victim_occupancy <= popcount8(side_stash_valid) + 4'd1;
         end
 
-    // A drain swap of cycle 0 puts the displaced level in its stash entry
+    // write the displaced level of a swap
     wire [1:0]  swap_write = {2{step[0]}} & drain_armed & ~drain_any;
     reg         swap_write_ask;
     always @(posedge clk)
