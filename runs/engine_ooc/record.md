@@ -481,3 +481,77 @@ The worst book_clk path is now in a line arbiter (`arbiter1.b_head`, 10.24 ns, a
 ### Not checked
 
 The engine's ports were untimed in the out-of-context runs, so the intake paths from the card's message stage are timed only by the full-size run. Hold time is unchecked out of context, as before, and only seeds 1 and 2 were run there. The full-size run used one seed. A run on seed 3 was stopped after more than an hour in nextpnr's strict legalisation, before any timing figure.
+
+## Drain swap
+
+The drain now swaps a stash entry into a live candidate when all four of its candidates are live (specification, section *Book engine*, *Drain*). The swap needs the displaced level's key, quantity and epoch, which the engine sees only in cycle 5, when the drain's bank read arrives, and both the bank write and the stash write must land in cycle 0 of the next message. The block RAM count stays at 28 and every message still takes at most 12 cycles.
+
+### Changes
+
+The stash's LUT RAM copy of each key and epoch also holds the bank that the level last left, 23 bits instead of 21, in the same 180 DPR16X4. The swap bank is chosen in cycle 3 from the side's drain victim counter and that bank, before the bank data arrives, and the counter advances in cycle 9 whenever all four candidates were read live. In cycle 0 the drain writes the stash entry to the bank as before and the displaced level's key, epoch and bank into the same stash entry. The stash quantities have one write port, so the bid quantity is written in cycle 0 and the ask quantity in cycle 1. Nothing reads a stash quantity before cycle 7. A swap is also cancelled when the message clears the displaced level's slot, which is registered in cycle 8 and applied when the move is armed in cycle 11.
+
+In d1 each side's displaced level was taken straight from the block RAM outputs in cycle 5 through a one-hot 4:1 select of 53 bits. This cost 586 LUT4, and seed 2 dropped to 121.29 MHz on a path from `m_side` through the victim counter's bank select into the cache write data:
+
+```
+clk-to-q   0.40   0.40  m_side
+logic      0.18   1.28  side_victim
+logic      0.18   1.95  decide_select
+logic      0.18   3.46  decide_select
+logic      0.18   4.22  bank_entry
+logic      0.18   5.28  bank_entry
+logic      0.18   6.56  cache.ram_ask.write_data
+setup      0.18   8.24  cache.ram_ask.mem.0.0.DIA11
+1.65 ns logic, 6.59 ns routing
+```
+
+In d2 the existing bank select of `message_data`, which serves the victim in cycle 5 and the successor quantity in cycle 10, also picks the two displaced levels. `message_data` loads the message side's drain read in cycle 5 and the other side's in cycle 6, because the other side's ports keep the drain indexes until cycle 7 and nothing reads `message_data` in cycles 6 to 8. The one-hot bank of the select is now a register loaded a cycle ahead, which also takes the victim counter off the path above. The growth fell to 167 LUT4 and 129 FF, of which 106 FF hold the two displaced levels.
+
+### Results
+
+| Run | RTL state | LEVELS | LUT4 | FF | TRELLIS_COMB | DP16KD | DPR16X4 | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|---|---|---|---|---|---|---|
+| d0, before the swap | 9e7e3834 | 6 | 6,048 | 5,860 | 7,726 | 28 | 180 | 124.33 | 124.19 |
+| d1 | c34f40c4 | 6 | 6,634 | 5,989 | 8,312 | 28 | 180 | 126.02 | 121.29 |
+| d2 | 256725bf | 6 | 6,215 | 5,989 | 7,893 | 28 | 180 | 127.65 | 132.49 |
+| d3, committed | 6271d5d0 | 6 | 6,215 | 5,989 | 7,893 | 28 | 180 | 127.65 | 132.49 |
+| d0, before the swap | 9e7e3834 | 5 | 5,868 | 5,547 | 7,520 | 28 | 180 | 129.68 | 127.94 |
+| d2 | 256725bf | 5 | 6,025 | 5,676 | 7,677 | 28 | 180 | 128.40 | 119.36, fail |
+| d3, committed | 6271d5d0 | 5 | 6,025 | 5,676 | 7,677 | 28 | 180 | 128.40 | 119.36, fail |
+
+d3 differs from d2 in comments only and routes to the same figures. Every run used flow/ooc.sh at 120 MHz with the file list of scripts/ooc_all.sh, so the engine sits in the registered port wrapper and its FF count includes the wrapper's registers. The figures cannot be compared with the rows of the sections above, which predate the wrapper and the move of the bases and summaries into block RAM. d0 at LEVELS=5 was run from a copy of its tree with the same relative file paths. The hash header is 3da3e0b7 throughout. The files `d3_seed1_nextpnr.txt`, `d3_seed2_nextpnr.txt` and `d3_yosys_cells.txt` beside this record hold the report lines of d3 at six levels.
+
+On every run apart from d1 on seed 2, before and after the swap, the worst path is the window subtraction of cycle 0, from the base price block RAM through the 9-bit carry chain and the successor's load select into `search_tick`. The drain is not on it. At LEVELS=5, d2 and d3 miss on seed 2 by 0.05 ns on this path, which took 7.82 ns on seed 2 of d0. Three carry steps of 0.06 ns between the two carry lines are left out:
+
+```
+clk-to-q   4.10   4.10  base_price.0.0.DOA1
+routing    0.82   4.91  base_price.0.0_DOA1[1]
+logic      0.18   5.09  base_price.0.0_DOB1
+routing    0.90   6.00  base_price.0.0_DOB1
+logic      0.35   6.36  base_price.0.0_DOB1 (carry in)
+logic      0.29   6.82  base_price.0.0_DOB1 (carry out)
+routing    1.26   8.08  base_price.0.0_DOB1[7]
+logic      0.18   8.26  search_tick
+routing    0.12   8.38  search_tick
+setup      0.00   8.38  search_tick
+5.28 ns logic, 3.10 ns routing
+```
+
+One attempt on this path was timed and dropped. The successor tick was passed through the subtraction with a zero base (RTL d93e4dfe), so that the load select left the block RAM's path. At LEVELS=5 both seeds then passed, but only at 121.64 and 121.01 MHz. The zero base added a LUT in front of the carry chain on seed 2, and the successor's scan with the carry chain became the worst path on seed 1. It was not run at six levels.
+
+| State | SHA-256 |
+|---|---|
+| d0 RTL | 9e7e3834504c85d0cec512df72bd1d4a0042156a669faee60cd3610b642fdf56 |
+| d1 RTL | c34f40c42a3b4aeff5bb40d5aa7a44fae537b026e1ff60a8b9283ad6785b4cb7 |
+| d2 RTL | 256725bf152f87fab8bd75e2aa1be5dc385a5a4ba77810744777dfa6fc72730a |
+| d3 RTL, committed | 6271d5d08b0c66eb09e7b7f3ed7ecc3c7058d7fe651ad0c6592358bc2df979f6 |
+| Dropped attempt | d93e4dfee76534dfc6a89bbaf1e046a590c56a10dc7df4ccf8c93beb1bc14b49 |
+
+### Tests
+
+The engine testbench ran on d2 with the model's swap merged in, and no case showed a difference between the RTL and the model. The short form passes 10 of its 12 cases at six levels on seeds 1, 2 and 3 and at five levels on seed 1, and the full form passes 11 of 12 on seed 1 (3,685,133 messages). The failing cases fail in their own setup checks, which were written for the old drain. In the short form of `rated_load` the overload no longer fills the stash (peak 6, no insert failure). In `bank_collisions` the drain rounds cannot craft a write to a swap target, which is live (6 to 8 rounds in the short form, 40 in the full form).
+
+Three faults were planted in copies of d2. Without the skip of the bank last left, three cases failed with placement and stash errors. With the drain victim counter held on a cancelled swap, `bank_collisions` failed with 196 placement errors. Without the cancel on a clear of the displaced level's slot, every case passed, so the testbench does not cover that rule. A copy of the testbench with 24 swap rounds (clear the displaced slot, write the displaced level, no cancel), built outside the repository, caught this fault with 181 placement errors and passed on d2.
+
+### Not checked
+
+The miss at LEVELS=5 on seed 2 is open. It lies in the window subtraction, outside the drain, and six levels is the default build. Seeds 3 and 4 were not run, and the whole card was not synthesized or placed with the swap. Hold time and the engine's port paths stay unchecked out of context, as in the sections above.
