@@ -3,7 +3,7 @@
 BUILD := ../build/model
 CXX := g++
 CXXFLAGS := -std=c++17 -O2 -Wall -Wextra
-JOBS ?= 6
+JOBS ?= 4
 
 MODEL := engine_model.cpp arbiter_model.cpp formats.cpp
 HEADERS := $(wildcard *.h) $(wildcard tests/*.h)

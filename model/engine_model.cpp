@@ -270,6 +270,10 @@ EngineChange EngineModel::apply(const EngineMessage& message) {
     // finish the drain of the previous message, then start this one
     drain_commit();
     touched_ = Touched();
+    for (int step = 1; step < drain_steps_; ++step) {
+        drain_choose();
+        drain_commit();
+    }
     drain_choose();
 
     EngineChange change;

@@ -141,6 +141,10 @@ public:
     static uint16_t make_key(unsigned slot, unsigned tick) { return uint16_t((slot & 127) << 9 | (tick & 511)); }
     static unsigned hash(int bank, uint16_t key);
 
+    // Load study only: make extra drain moves at the start of every message,
+    // each chosen and made at once. The specification has one.
+    void set_drain_steps(int steps) { drain_steps_ = steps; }
+
     // internal state for directed tests
     int levels() const { return levels_; }
     int victim(int side) const { return victim_[side]; }
@@ -228,6 +232,7 @@ private:
     void cache_delete(unsigned slot, int side, unsigned tick);
 
     int levels_;
+    int drain_steps_ = 1;
     std::vector<Entry> tables_;
     StashEntry stash_[kSides][kStashEntries];
     int victim_[kSides] = {};

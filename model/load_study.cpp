@@ -21,6 +21,7 @@ struct Options {
     int sides = 1;
     bool window = false;
     unsigned band = 0;
+    int drain_steps = 1;
 };
 
 struct Level {
@@ -59,8 +60,9 @@ struct Stats {
     uint64_t displacements = 0;
     uint64_t histogram[EngineModel::kStashEntries + 1] = {};
     uint64_t samples = 0;
-    uint64_t picks = 0;
-    uint64_t targets = 0;
+    uint64_t placements = 0;
+    uint64_t swaps = 0;
+    uint64_t cancelled = 0;
     uint64_t stays = 0;
     uint64_t stay_total = 0;
     uint64_t stay_max = 0;
@@ -90,14 +92,16 @@ Options parse(int argc, char** argv) {
             options.window = true;
         } else if (name == "--band") {
             options.band = unsigned(std::atoi(value()));
+        } else if (name == "--drain-steps") {
+            options.drain_steps = std::atoi(value());
         } else {
-            std::fprintf(stderr, "usage: load_study --load PERCENT [--operations N] [--seed S] [--sides 1|2] [--window] [--band TICKS]\n");
+            std::fprintf(stderr, "usage: load_study --load PERCENT [--operations N] [--seed S] [--sides 1|2] [--window] [--band TICKS] [--drain-steps 1|2]\n");
             std::exit(2);
         }
     }
     bool band_fits = options.band == 0 || (options.band >= 32 && options.band <= 512);
     if (options.load <= 0 || options.load > 1 || options.operations == 0 || options.sides < 1 || options.sides > 2 ||
-        !band_fits) {
+        !band_fits || options.drain_steps < 1 || options.drain_steps > 2) {
         std::fprintf(stderr, "load_study: bad option value\n");
         std::exit(2);
     }
@@ -109,6 +113,7 @@ Options parse(int argc, char** argv) {
 int main(int argc, char** argv) {
     Options options = parse(argc, argv);
     EngineModel model;
+    model.set_drain_steps(options.drain_steps);
     Book books[2];
     Stats stats;
     std::mt19937_64 random(options.seed);
@@ -180,6 +185,7 @@ int main(int argc, char** argv) {
         }
     }
     uint32_t start_displacements = model.counters().displacements;
+    const lob::DrainCounts start_moves = model.drain_counts();
     for (int side = 0; side < 2; ++side)
         for (int entry = 0; entry < EngineModel::kStashEntries; ++entry) previous[side][entry] = model.stash(side, entry);
 
@@ -218,10 +224,6 @@ int main(int argc, char** argv) {
             int occupancy = model.stash_occupancy(active);
             stats.histogram[occupancy]++;
             stats.samples++;
-            if (occupancy > 0) {
-                stats.picks++;
-                stats.targets += model.pending_drain(active).valid;
-            }
             for (int entry = 0; entry < EngineModel::kStashEntries; ++entry) {
                 lob::StashEntry now = model.stash(active, entry);
                 lob::StashEntry& was = previous[active][entry];
@@ -242,6 +244,9 @@ int main(int argc, char** argv) {
                          options.load * 100, operation + 1, options.operations, stats.failures);
     }
     stats.displacements = displacements;
+    stats.placements = model.drain_counts().placements - start_moves.placements;
+    stats.swaps = model.drain_counts().swaps - start_moves.swaps;
+    stats.cancelled = model.drain_counts().cancelled - start_moves.cancelled;
 
     // check that the model holds exactly the levels of the book
     bool held = true;
@@ -266,13 +271,13 @@ int main(int argc, char** argv) {
     }
 
     // print one result line
-    std::printf("load=%.1f sides=%d window=%d band=%u seed=%u levels=%zu operations=%" PRIu64 " inserts=%" PRIu64
+    std::printf("load=%.1f sides=%d window=%d band=%u drain_steps=%d seed=%u levels=%zu operations=%" PRIu64 " inserts=%" PRIu64
                 " failures=%" PRIu64 " fill_failures=%" PRIu64 " window_failures=%" PRIu64
-                " displacements=%" PRIu64 " picks=%" PRIu64 " targets=%" PRIu64 " stays=%" PRIu64
+                " displacements=%" PRIu64 " placements=%" PRIu64 " swaps=%" PRIu64 " cancelled=%" PRIu64 " stays=%" PRIu64
                 " stay_total=%" PRIu64 " stay_max=%" PRIu64 " stash_peak=%u check=%s histogram=",
-                options.load * 100, options.sides, int(options.window), options.band, options.seed, target, stats.operations,
+                options.load * 100, options.sides, int(options.window), options.band, options.drain_steps, options.seed, target, stats.operations,
                 stats.inserts, stats.failures, stats.fill_failures, stats.window_failures, stats.displacements,
-                stats.picks, stats.targets, stats.stays, stats.stay_total, stats.stay_max, model.counters().stash_peak,
+                stats.placements, stats.swaps, stats.cancelled, stats.stays, stats.stay_total, stats.stay_max, model.counters().stash_peak,
                 held ? "ok" : "bad");
     for (int bin = 0; bin <= EngineModel::kStashEntries; ++bin)
         std::printf("%s%" PRIu64, bin ? "," : "", stats.histogram[bin]);
