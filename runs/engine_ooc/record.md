@@ -548,7 +548,7 @@ One attempt on this path was timed and dropped. The successor tick was passed th
 
 ### Tests
 
-The engine testbench ran on d2 with the model's swap merged in, and no case showed a difference between the RTL and the model. The short form passes 10 of its 12 cases at six levels on seeds 1, 2 and 3 and at five levels on seed 1, and the full form passes 11 of 12 on seed 1 (3,685,133 messages). The failing cases fail in their own setup checks, which were written for the old drain. In the short form of `rated_load` the overload no longer fills the stash (peak 6, no insert failure). In `bank_collisions` the drain rounds cannot craft a write to a swap target, which is live (6 to 8 rounds in the short form, 40 in the full form).
+The engine testbench ran on d2 and d3 with the model's swap merged in, and no case showed a difference between the RTL and the model. The short form passes 10 of its 12 cases at six levels on seeds 1 to 4 and at five levels on seed 1. The full form passes 11 of 12 at six levels on seeds 1 and 2 (3,685,133 and 3,685,586 messages) and at five levels on seed 1. The failing cases fail in their own setup checks, which were written for the old drain. In the short form of `rated_load` the overload no longer fills the stash (peak 6, no insert failure). In `bank_collisions` the drain rounds cannot craft a write to a swap target, which is live (5 to 8 rounds in the short form, 40 or 41 in the full form).
 
 Three faults were planted in copies of d2. Without the skip of the bank last left, three cases failed with placement and stash errors. With the drain victim counter held on a cancelled swap, `bank_collisions` failed with 196 placement errors. Without the cancel on a clear of the displaced level's slot, every case passed, so the testbench does not cover that rule. A copy of the testbench with 24 swap rounds (clear the displaced slot, write the displaced level, no cancel), built outside the repository, caught this fault with 181 placement errors and passed on d2.
 
