@@ -169,6 +169,12 @@ module book_engine #(
         end
     endfunction
 
+    // find the lowest set bit of a half word
+    function [3:0] lowest16;
+        input [15:0] v;
+        lowest16 = (|v[7:0]) ? {1'b0, lowest8(v[7:0])} : {1'b1, lowest8(v[15:8])};
+    endfunction
+
     // encode a one-hot stash match
     function [3:0] encode16;
         input [15:0] v;
@@ -255,16 +261,16 @@ module book_engine #(
     reg  [127:0] stale;
     reg  [127:0] rebuild;
 
-    // stash entries, index 8 * side + entry
-    reg  [15:0]  stash_valid /* verilator public_flat_rw */;
-    reg  [255:0] stash_key   /* verilator public_flat_rw */;
-    (* ram_style = "distributed" *) reg [31:0] stash_qty [0:15] /* verilator public_flat_rw */;
+    // stash entries, index 16 * side + entry
+    reg  [31:0]  stash_valid /* verilator public_flat_rw */;
+    reg  [511:0] stash_key   /* verilator public_flat_rw */;
+    (* ram_style = "distributed" *) reg [31:0] stash_qty [0:31] /* verilator public_flat_rw */;
 
     // A second copy of each stash key, with its epoch and the bank it last left, serves the
     // drain reads, {bank, epoch, key}. A stash entry always carries its slot's current epoch,
     // because a clear drops it.
-    (* ram_style = "distributed" *) reg [22:0] stash_info_bid [0:7];
-    (* ram_style = "distributed" *) reg [22:0] stash_info_ask [0:7];
+    (* ram_style = "distributed" *) reg [22:0] stash_info_bid [0:15];
+    (* ram_style = "distributed" *) reg [22:0] stash_info_ask [0:15];
 
     reg          pass;
     reg  [8:0]   scrub_index;
@@ -502,21 +508,24 @@ module book_engine #(
     end
 
     // stash search on the message side
-    wire [7:0]  side_stash_valid = m_side ? stash_valid[15:8] : stash_valid[7:0];
+    wire [15:0] side_stash_valid = m_side ? stash_valid[31:16] : stash_valid[15:0];
 
     // One compare serves the message key in cycle 1 and the successor in cycle 6. Its tick is
     // registered, so the compare does not start behind the window subtraction.
-    reg  [15:0] stash_match_now;
-    reg  [15:0] stash_slot_equal;
+    reg  [31:0] stash_match_now;
+    reg  [31:0] stash_slot_equal;
     reg  [8:0]  search_tick;
     always @* begin : stash_search
         integer i;
-        for (i = 0; i < 16; i = i + 1) begin
+        for (i = 0; i < 32; i = i + 1) begin
             stash_slot_equal[i] = (stash_key[16*i + 9 +: 7] == m_slot);
-            stash_match_now[i]  = stash_valid[i] & (i[3] == m_side) & stash_slot_equal[i]
+            stash_match_now[i]  = stash_valid[i] & (i[4] == m_side) & stash_slot_equal[i]
                                 & (stash_key[16*i +: 9] == search_tick);
         end
     end
+
+    // fold the match onto the message side's entries
+    wire [15:0] side_match_now = stash_match_now[15:0] | stash_match_now[31:16];
 
     reg  [15:0] stash_match;
     reg         stash_hit;
@@ -543,8 +552,8 @@ module book_engine #(
 
     always @(posedge clk) begin
         if (step[1]) begin
-            stash_match     <= stash_match_now;
-            stash_hit       <= |stash_match_now;
+            stash_match     <= side_match_now;
+            stash_hit       <= |side_match_now;
             next_word       <= next_word_now;
             next_any        <= |scan_summary;
             scan_mask       <= scan_below;
@@ -556,11 +565,11 @@ module book_engine #(
     end
 
     // drain picks, first valid entry at or after the pointer
-    reg  [5:0] drain_pointer;
+    reg  [7:0] drain_pointer;
     reg  [1:0] pick_valid;
-    reg  [5:0] pick_index;
+    reg  [7:0] pick_index;
     reg  [1:0] drain_pick;
-    reg  [5:0] drain_entry;
+    reg  [7:0] drain_entry;
     reg  [1:0] drain_cancel;
     reg  [9:0] drain_epoch;
     reg  [3:0] drain_last;
@@ -570,18 +579,18 @@ module book_engine #(
 
     always @* begin : drain_pick_search
         integer k;
-        reg [7:0] valid;
-        reg [7:0] ahead;
+        reg [15:0] valid;
+        reg [15:0] ahead;
         for (k = 0; k < 2; k = k + 1) begin
-            valid = stash_valid[8*k +: 8];
-            ahead = valid & (8'hff << drain_pointer[3*k +: 3]);
+            valid = stash_valid[16*k +: 16];
+            ahead = valid & (16'hffff << drain_pointer[4*k +: 4]);
             pick_valid[k]        = |valid;
-            pick_index[3*k +: 3] = (|ahead) ? lowest8(ahead) : lowest8(valid);
+            pick_index[4*k +: 4] = (|ahead) ? lowest16(ahead) : lowest16(valid);
         end
     end
 
-    wire [22:0] drain_info0 = stash_info_bid[drain_entry[2:0]];
-    wire [22:0] drain_info1 = stash_info_ask[drain_entry[5:3]];
+    wire [22:0] drain_info0 = stash_info_bid[drain_entry[3:0]];
+    wire [22:0] drain_info1 = stash_info_ask[drain_entry[7:4]];
     wire [15:0] drain_key_now0 = drain_info0[15:0];
     wire [15:0] drain_key_now1 = drain_info1[15:0];
 
@@ -733,8 +742,8 @@ module book_engine #(
     reg op_fail;
     reg op_missing;
     reg        stash_update;
-    reg [3:0]  stash_update_entry;
-    reg [15:0] stash_release;
+    reg [4:0]  stash_update_entry;
+    reg [31:0] stash_release;
     reg op_bitmap;
 
     reg       write6_valid;
@@ -798,8 +807,8 @@ module book_engine #(
             op_fail      <= decide_fail;
             op_missing   <= level_op & ~found & qty_zero;
             stash_update  <= level_op & ~qty_zero & stash_hit;
-            stash_update_entry <= encode16(stash_match);
-            stash_release <= {16{level_op &  qty_zero}} & stash_match;
+            stash_update_entry <= {m_side, encode16(stash_match)};
+            stash_release <= {32{level_op &  qty_zero}} & (m_side ? {stash_match, 16'd0} : {16'd0, stash_match});
             op_bitmap    <= decide_empty | decide_displace | (level_op & found & qty_zero);
 
             write6_bank   <= decide_bank;
@@ -829,19 +838,19 @@ module book_engine #(
 
     reg [3:0]  alternate_empty;
     reg        successor_stash_any;
-    reg [3:0]  successor_stash_entry;
+    reg [4:0]  successor_stash_entry;
     reg        successor_stash_hit;
     reg [31:0] successor_stash_qty;
 
     // read the successor (cycle 7) and the two drains (cycles 8 and 9)
-    wire [3:0]  stash_read_entry = step[7] ? successor_stash_entry
-                                 : step[8] ? {1'b0, drain_entry[2:0]} : {1'b1, drain_entry[5:3]};
+    wire [4:0]  stash_read_entry = step[7] ? successor_stash_entry
+                                 : step[8] ? {1'b0, drain_entry[3:0]} : {1'b1, drain_entry[7:4]};
     wire [31:0] stash_read_qty = stash_qty[stash_read_entry];
 
     always @(posedge clk) begin
         if (step[6]) begin
-            successor_stash_any   <= |stash_match_now;
-            successor_stash_entry <= encode16(stash_match_now);
+            successor_stash_any   <= |side_match_now;
+            successor_stash_entry <= {m_side, encode16(side_match_now)};
         end
         if (step[7]) begin
             successor_stash_hit <= successor_stash_any;
@@ -859,8 +868,7 @@ module book_engine #(
 
     wire [3:0] victim_place = first4(alternate_empty);
     wire       victim_to_bank = |alternate_empty;
-    wire [7:0] side_free = ~side_stash_valid;
-    wire [2:0] lowest_free = 3'd7 - highest8(reverse8(side_free));
+    wire [3:0] lowest_free = lowest16(~side_stash_valid);
 
     // successor quantity from the banks or the stash, matched in cycle 9
     always @* begin : successor_test
@@ -881,15 +889,15 @@ module book_engine #(
     wire successor_fill = successor_any & successor_found;
 
     reg       victim_stash;
-    reg [2:0] victim_free;
+    reg [3:0] victim_free;
     reg       victim_side;
-    reg [3:0] victim_occupancy;
+    reg [4:0] victim_occupancy;
     always @(posedge clk)
         if (step[10]) begin
             victim_stash     <= op_displace & ~victim_to_bank;
             victim_free      <= lowest_free;
             victim_side      <= m_side;
-            victim_occupancy <= popcount8(side_stash_valid) + 4'd1;
+            victim_occupancy <= popcount16(side_stash_valid) + 5'd1;
         end
 
     // write the displaced level of a swap
@@ -902,9 +910,9 @@ module book_engine #(
     // sides can swap in one cycle 0, so the ask quantity is written in cycle 1. Nothing reads
     // a stash quantity before cycle 7.
     reg [31:0] stash_write_qty;
-    wire [3:0] stash_write_entry = step[11] ? {victim_side, victim_free}
-                                 : step[0] ? {1'b0, drain_entry[2:0]}
-                                 : step[1] ? {1'b1, drain_entry[5:3]} : stash_update_entry;
+    wire [4:0] stash_write_entry = step[11] ? {victim_side, victim_free}
+                                 : step[0] ? {1'b0, drain_entry[3:0]}
+                                 : step[1] ? {1'b1, drain_entry[7:4]} : stash_update_entry;
     wire       stash_write = (step[6] & stash_update) | (step[11] & victim_stash)
                            | swap_write[0] | (step[1] & swap_write_ask);
 
@@ -918,21 +926,21 @@ module book_engine #(
 
     always @(posedge clk) begin : stash_key_write
         integer k;
-        for (k = 0; k < 16; k = k + 1)
-            if ((step[11] & victim_stash & ({victim_side, victim_free} == k[3:0]))
-                    | (swap_write[k / 8] & (drain_entry[3*(k / 8) +: 3] == k[2:0])))
-                stash_key[16*k +: 16] <= stash_key_in[16*(k / 8) +: 16];
+        for (k = 0; k < 32; k = k + 1)
+            if ((step[11] & victim_stash & ({victim_side, victim_free} == k[4:0]))
+                    | (swap_write[k / 16] & (drain_entry[4*(k / 16) +: 4] == k[3:0])))
+                stash_key[16*k +: 16] <= stash_key_in[16*(k / 16) +: 16];
     end
 
     always @(posedge clk) begin
         if (step[11] & victim_stash & ~victim_side)
             stash_info_bid[victim_free] <= {victim_bank, victim_epoch, victim_key};
         else if (swap_write[0])
-            stash_info_bid[drain_entry[2:0]] <= {drain_bank[1:0], swap_entry[48 +: 5], swap_entry[32 +: 16]};
+            stash_info_bid[drain_entry[3:0]] <= {drain_bank[1:0], swap_entry[48 +: 5], swap_entry[32 +: 16]};
         if (step[11] & victim_stash & victim_side)
             stash_info_ask[victim_free] <= {victim_bank, victim_epoch, victim_key};
         else if (swap_write[1])
-            stash_info_ask[drain_entry[5:3]] <= {drain_bank[3:2], swap_entry[53 + 48 +: 5], swap_entry[53 + 32 +: 16]};
+            stash_info_ask[drain_entry[7:4]] <= {drain_bank[3:2], swap_entry[53 + 48 +: 5], swap_entry[53 + 32 +: 16]};
     end
 
     always @(posedge clk)
@@ -1045,14 +1053,14 @@ module book_engine #(
             swap_cleared <= {2{clear_op}} & {swap_entry[53 + 41 +: 7] == m_slot, swap_entry[41 +: 7] == m_slot};
 
     // stash entries freed by the message
-    wire [15:0] stash_dropped;
+    wire [31:0] stash_dropped;
     genvar g;
     generate
-        for (g = 0; g < 16; g = g + 1) begin : drop
+        for (g = 0; g < 32; g = g + 1) begin : drop
             assign stash_dropped[g] = clear_op & stash_valid[g] & stash_slot_equal[g];
         end
     endgenerate
-    wire [15:0] stash_freed = stash_dropped | stash_release;
+    wire [31:0] stash_freed = stash_dropped | stash_release;
 
     // ------------------------------------------------------------------
     // Level table port schedule
@@ -1201,13 +1209,13 @@ module book_engine #(
     wire        ready_next = ready | sweep_last;
     reg  [7:0]  message_cycles;
 
-    function [3:0] popcount8;
-        input [7:0] v;
+    function [4:0] popcount16;
+        input [15:0] v;
         integer p;
         begin
-            popcount8 = 4'd0;
-            for (p = 0; p < 8; p = p + 1)
-                popcount8 = popcount8 + {3'd0, v[p]};
+            popcount16 = 5'd0;
+            for (p = 0; p < 16; p = p + 1)
+                popcount16 = popcount16 + {4'd0, v[p]};
         end
     endfunction
 
@@ -1225,11 +1233,11 @@ module book_engine #(
             idle_phase     <= 4'd0;
             stale          <= {128{1'b1}};
             rebuild        <= 128'd0;
-            stash_valid    <= 16'd0;
+            stash_valid    <= 32'd0;
             pass           <= 1'b0;
             scrub_index    <= 9'd0;
             victim_counter <= 4'd0;
-            drain_pointer  <= 6'd0;
+            drain_pointer  <= 8'd0;
             drain_victim   <= 4'd0;
             drain_armed    <= 2'd0;
             drain_port     <= 8'd0;
@@ -1307,7 +1315,7 @@ module book_engine #(
             if (step[0]) begin
                 for (k = 0; k < 2; k = k + 1)
                     if (drain_armed[k] & drain_any[k])
-                        stash_valid[{k[0], drain_entry[3*k +: 3]}] <= 1'b0;
+                        stash_valid[{k[0], drain_entry[4*k +: 4]}] <= 1'b0;
                 drain_port  <= 8'd0;
             end
             if (step[1])
@@ -1319,19 +1327,19 @@ module book_engine #(
                     if (drain_pick[k] & ~|drain_empty[4*k +: 4])
                         drain_victim[2*k +: 2] <= drain_victim[2*k +: 2] + 2'd1;
 
-            // pick the next drain entry
-            if (step[1]) begin
-                for (k = 0; k < 2; k = k + 1)
-                    if (pick_valid[k])
-                        drain_pointer[3*k +: 3] <= pick_index[3*k +: 3] + 3'd1;
+            // move the drain pointer past the entry picked in cycle 1
+            if (step[1])
                 drain_cancel <= 2'd0;
-            end
+            if (step[2])
+                for (k = 0; k < 2; k = k + 1)
+                    if (drain_pick[k])
+                        drain_pointer[4*k +: 4] <= drain_entry[4*k +: 4] + 4'd1;
 
             // apply the message to stash, flags and counters
             if (step[6]) begin
                 stash_valid <= stash_valid & ~stash_freed;
                 for (k = 0; k < 2; k = k + 1)
-                    if (drain_pick[k] & stash_freed[{k[0], drain_entry[3*k +: 3]}])
+                    if (drain_pick[k] & stash_freed[{k[0], drain_entry[4*k +: 4]}])
                         drain_cancel[k] <= 1'b1;
 
                 // Write the slot's flags even when they keep their value, so every flag shares one data bit
@@ -1381,8 +1389,8 @@ module book_engine #(
             if (step[11]) begin
                 if (victim_stash) begin
                     stash_valid[{victim_side, victim_free}] <= 1'b1;
-                    if ({4'd0, victim_occupancy} > stat_stash_peak)
-                        stat_stash_peak <= {4'd0, victim_occupancy};
+                    if ({3'd0, victim_occupancy} > stat_stash_peak)
+                        stat_stash_peak <= {3'd0, victim_occupancy};
                 end
                 if (message_cycles + 8'd1 > stat_max_cycles)
                     stat_max_cycles <= message_cycles + 8'd1;
