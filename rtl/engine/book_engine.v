@@ -251,12 +251,14 @@ module book_engine #(
     // Slot state in LUT RAM and registers
 
     // The window bases take one block RAM: they are read only into base_value, a
-    // register, so the block's own output register is that register.
-    (* ram_style = "block" *) reg [31:0] base_price [0:127];
+    // register, so the block's own output register is that register. This RAM and the
+    // summaries are read only while the engine is free and written only in cycle 6 and in
+    // the sweep, so Yosys is told not to build read-first logic behind their outputs.
+    (* ram_style = "block", no_rw_check *) reg [31:0] base_price [0:127];
     (* ram_style = "distributed" *) reg [4:0]  epoch [0:127] /* verilator public_flat_rw */;
     (* ram_style = "distributed" *) reg [10:0] retire [0:127];
     // The bid and ask summaries of a slot share one block RAM word, {ask, bid}.
-    (* ram_style = "block" *) reg [15:0] summary_pair [0:127];
+    (* ram_style = "block", no_rw_check *) reg [15:0] summary_pair [0:127];
 
     reg  [127:0] stale;
     reg  [127:0] rebuild;
