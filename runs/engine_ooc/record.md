@@ -555,3 +555,50 @@ Three faults were planted in copies of d2. Without the skip of the bank last lef
 ### Not checked
 
 The miss at LEVELS=5 on seed 2 is open. It lies in the window subtraction, outside the drain, and six levels is the default build. Seeds 3 and 4 were not run, and the whole card was not synthesized or placed with the swap. Hold time and the engine's port paths stay unchecked out of context, as in the sections above.
+
+## Stash of 16 entries
+
+Each side's stash now has 16 entries (specification, section *Level tables*), and every message still takes at most 12 cycles with 28 DP16KD. Entry *e* of side *s* has index 16*s* + *e*. The key registers grow to 512 bits and `stash_qty` to 32 words in two 16-deep halves of LUT RAM. The drain copies (`stash_info_bid`, `stash_info_ask`) were already one DPR16X4 deep, so their 16 entries cost nothing. The search compares all 32 keys in cycle 1 and cycle 6 and folds the matches onto the message side's 16 entries before they are registered. The drain pointer is 4 bits per side. It now moves in cycle 2 from the registered pick instead of in cycle 1, so the increment is not behind the 16-entry pick, and nothing reads it before cycle 1 of the next message.
+
+### Timing
+
+The first run of the 16-entry stash (s1) missed 120 MHz at six levels on both seeds, on the window subtraction of cycle 0 into `search_tick` that already limited d2 at five levels. The path of seed 2 (113.11 MHz) had a LUT between the base block RAM and the carry chain. One carry step of 0.06 ns between the two carry lines is left out:
+
+```
+clk-to-q   4.10   4.10  base_price.0.0.DOA2
+routing    0.70   4.80  base_price.0.0_DOA2[1]
+logic      0.18   4.97  base_price.0.0_DOA9_LUT4_C_Z_CCU2C_B1_S1_CCU2C_S1_2_B0_LUT4_Z
+routing    1.01   5.99  base_price.0.0_DOA9_LUT4_C_Z_CCU2C_B1_S1_CCU2C_S1_2_B0
+logic      0.35   6.34  (carry in)
+logic      0.33   6.73  (carry out)
+routing    1.82   8.54  base_price.0.0_DOA9_LUT4_C_Z_CCU2C_B1_S1[6]
+logic      0.18   8.72  search_tick
+routing    0.12   8.84  search_tick
+setup      0.00   8.84  search_tick
+5.20 ns logic, 3.64 ns routing
+```
+
+The LUT is read-first logic. Yosys could not prove that `base_price` and `summary_pair` are never read and written in one cycle, so it kept each write in a register and chose it over the block's output on an address match (`emulate_read_first` in the Yosys log, for these two memories only). Both are read only while the engine is free and written only in cycle 6 and in the sweep, so in s3 both carry `no_rw_check`, like the level table and cache RAMs. The LUT level left the path, and the engine meets 120 MHz on both seeds at both sizes. This also removed 60 LUT4 and 114 FF. The five-level miss of d2 and d3 on seed 2 is closed (121.07 MHz), where the worst path is now a level table read into `epoch_addr`. At six levels, the worst path of seed 1 is the epoch LUT RAM read into the victim's alternate test of cycle 9 (7.64 ns), and that of seed 2 runs from `m_slot` through the 32 slot compares of the stash and the freed entries into `drain_cancel` (7.38 ns).
+
+One attempt was timed and dropped. s2 stored each base negated, so that the subtraction became an addition. This left the read-first LUT in place, because the carry cells already invert their B input, and seed 2 reached only 119.30 MHz. Seed 1 of s2 was stopped before routing.
+
+| Run | RTL state | LEVELS | LUT4 | FF | TRELLIS_COMB | DP16KD | DPR16X4 | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|---|---|---|---|---|---|---|
+| d3, eight entries | 6271d5d0 | 6 | 6,215 | 5,989 | 7,893 | 28 | 180 | 127.65 | 132.49 |
+| s1, 16 entries | da9f8c49 | 6 | 6,752 | 6,288 | 8,508 | 28 | 188 | 119.20, fail | 113.11, fail |
+| s2, dropped | 2fda27f6 | 6 | 6,738 | 6,290 | not run | 28 | 188 | not run | 119.30, fail |
+| s3, committed | bbc6b0c4 | 6 | 6,692 | 6,174 | 8,448 | 28 | 188 | 130.98 | 135.45 |
+| d3, eight entries | 6271d5d0 | 5 | 6,025 | 5,676 | 7,677 | 28 | 180 | 128.40 | 119.36, fail |
+| s3, committed | bbc6b0c4 | 5 | 6,505 | 5,861 | 8,235 | 28 | 188 | 133.56 | 121.07 |
+
+The 16 entries cost 537 LUT4 and 299 FF (s1 against d3), of which 256 FF are the new keys. With the read-first logic gone, the engine grows by 477 LUT4, 185 FF and 8 DPR16X4 at six levels. Every run used flow/ooc.sh at 120 MHz with the file list of scripts/ooc_all.sh and the hash header 3da3e0b7. The files `s3_seed1_nextpnr.txt`, `s3_seed2_nextpnr.txt` and `s3_yosys_cells.txt` beside this record hold the report lines of s3 at six levels.
+
+| State | SHA-256 |
+|---|---|
+| s1 RTL | da9f8c49966e8a4836e9ef6079b83783b1b323936e6dac6fd7584b3116021298 |
+| s2 RTL, dropped | 2fda27f67036c8ef45d2f0d3f625ead61d57f8949780e8d04a155b0cd4dea5c7 |
+| s3 RTL, committed | bbc6b0c482d9b28114ebed75ef685de2e29992434ee4e6232f2007222b3cb97a |
+
+### Not checked
+
+No assertion checks that `base_price` and `summary_pair` are never read and written in one cycle. The testbench's RAM watch covers the level table, bitmap and cache RAMs only. Seeds 3 and 4 were not run out of context, and the whole card was not synthesized with the 16-entry stash. Hold time and the engine's port paths stay unchecked out of context.
