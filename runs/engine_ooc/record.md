@@ -599,6 +599,22 @@ The 16 entries cost 537 LUT4 and 299 FF (s1 against d3), of which 256 FF are the
 | s2 RTL, dropped | 2fda27f67036c8ef45d2f0d3f625ead61d57f8949780e8d04a155b0cd4dea5c7 |
 | s3 RTL, committed | bbc6b0c482d9b28114ebed75ef685de2e29992434ee4e6232f2007222b3cb97a |
 
+### Tests
+
+The model in this tree and the committed engine testbench still assume eight stash entries. The testbench reads entry *e* of side *s* at index 8*s* + *e*, so `make engine-short` on s3 fails `rated_load`, `bank_collisions` and `errors` in their stash checks (LEVELS=6, seed 1, 9 of 12 passed). Every other test below was built under `build/` from copies outside the repository, with the model's stash set to 16 entries.
+
+| Testbench copy | Form | LEVELS | Seeds | Result |
+|---|---|---|---|---|
+| committed, stash index 16*s* + *e* | short | 6 | 1 to 4 | 10 of 12 passed on each seed |
+| committed, stash index 16*s* + *e* | short | 5 | 1 to 3 | 10 of 12 passed on each seed |
+| committed, stash index 16*s* + *e* | full | 6 | 1 | 10 of 12 passed, 3,685,036 messages |
+| updated, with the RTL read port it was written for | short | 6 | 1 to 4 | 14 of 14 passed on each seed |
+| updated, with the RTL read port it was written for | short | 5 | 1 to 3 | 14 of 14 passed on each seed |
+| updated, with the RTL read port it was written for | full | 6 | 1 | 14 of 14 passed, 4,112,837 messages |
+| updated, with the RTL read port it was written for | full | 5 | 1 | 14 of 14 passed, 4,113,713 messages |
+
+In the committed copy, `rated_load` and `bank_collisions` fail in their own setup checks, as they did on d3 with eight entries, and no case shows a difference between the RTL and the model. The updated testbench also compares the banks last left, the drain pointers and both victim counters, fills the stash until inserts fail (first failure at 1,762 and 1,727 levels in the full form) and expects an earlier form of the record read port, so it ran on s3 merged with the RTL of its own tree. Its planted-fault script caught all seven of its faults on that RTL, among them a message search blind to entry 15 of each side (`errors`) and a stash taken as full one entry early (`rated_load`). `make engine-successor` passes (3 passed, 0 failed) and `make lint` passes (7 passed, 0 failed).
+
 ### Not checked
 
-No assertion checks that `base_price` and `summary_pair` are never read and written in one cycle. The testbench's RAM watch covers the level table, bitmap and cache RAMs only. Seeds 3 and 4 were not run out of context, and the whole card was not synthesized with the 16-entry stash. Hold time and the engine's port paths stay unchecked out of context.
+No assertion checks that `base_price` and `summary_pair` are never read and written in one cycle. The testbench's RAM watch covers the level table, bitmap and cache RAMs only. Seeds 3 and 4 were not run out of context, the full form was run on seed 1 only, and the whole card was not synthesized with the 16-entry stash. Hold time and the engine's port paths stay unchecked out of context.
