@@ -580,6 +580,8 @@ setup      0.00   8.84  search_tick
 
 The LUT is read-first logic. Yosys could not prove that `base_price` and `summary_pair` are never read and written in one cycle, so it kept each write in a register and chose it over the block's output on an address match (`emulate_read_first` in the Yosys log, for these two memories only). Both are read only while the engine is free and written only in cycle 6 and in the sweep, so in s3 both carry `no_rw_check`, like the level table and cache RAMs. The LUT level left the path, and the engine meets 120 MHz on both seeds at both sizes. This also removed 60 LUT4 and 114 FF. The five-level miss of d2 and d3 on seed 2 is closed (121.07 MHz), where the worst path is now a level table read into `epoch_addr`. At six levels, the worst path of seed 1 is the epoch LUT RAM read into the victim's alternate test of cycle 9 (7.64 ns), and that of seed 2 runs from `m_slot` through the 32 slot compares of the stash and the freed entries into `drain_cancel` (7.38 ns).
 
+s3 also meets 120 MHz on seeds 3 and 4, at 128.42 and 125.17 MHz at six levels and at 125.44 and 128.63 MHz at five levels. Seed 3 at six levels still ends on the window subtraction, now with 0.54 ns of slack, and the other three end on a level table read into `epoch_addr` or on the victim's alternate test.
+
 One attempt was timed and dropped. s2 stored each base negated, so that the subtraction became an addition. This left the read-first LUT in place, because the carry cells already invert their B input, and seed 2 reached only 119.30 MHz. Seed 1 of s2 was stopped before routing.
 
 | Run | RTL state | LEVELS | LUT4 | FF | TRELLIS_COMB | DP16KD | DPR16X4 | Seed 1 (MHz) | Seed 2 (MHz) |
@@ -617,4 +619,4 @@ In the committed copy, `rated_load` and `bank_collisions` fail in their own setu
 
 ### Not checked
 
-No assertion checks that `base_price` and `summary_pair` are never read and written in one cycle. The testbench's RAM watch covers the level table, bitmap and cache RAMs only. Seeds 3 and 4 were not run out of context, the full form was run on seed 1 only, and the whole card was not synthesized with the 16-entry stash. Hold time and the engine's port paths stay unchecked out of context.
+No assertion checks that `base_price` and `summary_pair` are never read and written in one cycle. The testbench's RAM watch covers the level table, bitmap and cache RAMs only. Out of context only seeds 1 to 4 were run, the full form ran on seed 1 only, and the whole card was not synthesized with the 16-entry stash. Hold time and the engine's port paths stay unchecked out of context.
