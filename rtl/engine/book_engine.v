@@ -162,6 +162,12 @@ module book_engine #(
         end
     endfunction
 
+    // find the lowest set bit of a half word
+    function [3:0] lowest16;
+        input [15:0] v;
+        lowest16 = (|v[7:0]) ? {1'b0, lowest8(v[7:0])} : {1'b1, lowest8(v[15:8])};
+    endfunction
+
     // encode a one-hot stash match
     function [3:0] encode16;
         input [15:0] v;
@@ -178,18 +184,6 @@ module book_engine #(
     function [3:0] first4;
         input [3:0] v;
         first4 = v & ~{v[2:0], 1'b0} & ~{v[1:0], 2'b0} & ~{v[0], 3'b0};
-    endfunction
-
-    // select one bank's entry of a side by a one-hot bank, without its valid bit
-    function [52:0] swap_level;
-        input [215:0] banks;
-        input [3:0]   select;
-        integer b;
-        begin
-            swap_level = 53'd0;
-            for (b = 0; b < 4; b = b + 1)
-                swap_level = swap_level | ({53{select[b]}} & banks[54*b +: 53]);
-        end
     endfunction
 
     // ------------------------------------------------------------------
@@ -250,26 +244,28 @@ module book_engine #(
     // Slot state in LUT RAM and registers
 
     // The window bases take one block RAM: they are read only into base_value, a
-    // register, so the block's own output register is that register.
-    (* ram_style = "block" *) reg [31:0] base_price [0:127];
+    // register, so the block's own output register is that register. This RAM and the
+    // summaries are read only while the engine is free and written only in cycle 6 and in
+    // the sweep, so Yosys is told not to build read-first logic behind their outputs.
+    (* ram_style = "block", no_rw_check *) reg [31:0] base_price [0:127];
     (* ram_style = "distributed" *) reg [4:0]  epoch [0:127] /* verilator public_flat_rw */;
     (* ram_style = "distributed" *) reg [10:0] retire [0:127];
     // The bid and ask summaries of a slot share one block RAM word, {ask, bid}.
-    (* ram_style = "block" *) reg [15:0] summary_pair [0:127];
+    (* ram_style = "block", no_rw_check *) reg [15:0] summary_pair [0:127];
 
     reg  [127:0] stale;
     reg  [127:0] rebuild;
 
-    // stash entries, index 8 * side + entry
-    reg  [15:0]  stash_valid /* verilator public_flat_rw */;
-    reg  [255:0] stash_key   /* verilator public_flat_rw */;
-    (* ram_style = "distributed" *) reg [31:0] stash_qty [0:15] /* verilator public_flat_rw */;
+    // stash entries, index 16 * side + entry
+    reg  [31:0]  stash_valid /* verilator public_flat_rw */;
+    reg  [511:0] stash_key   /* verilator public_flat_rw */;
+    (* ram_style = "distributed" *) reg [31:0] stash_qty [0:31] /* verilator public_flat_rw */;
 
     // A second copy of each stash key, with its epoch and the bank it last left, serves the
     // drain reads, {bank, epoch, key}. A stash entry always carries its slot's current epoch,
     // because a clear drops it.
-    (* ram_style = "distributed" *) reg [22:0] stash_info_bid [0:7];
-    (* ram_style = "distributed" *) reg [22:0] stash_info_ask [0:7];
+    (* ram_style = "distributed" *) reg [22:0] stash_info_bid [0:15];
+    (* ram_style = "distributed" *) reg [22:0] stash_info_ask [0:15];
 
     reg          pass;
     reg  [8:0]   scrub_index;
@@ -380,8 +376,8 @@ module book_engine #(
         .addr_a({1'b0, pin_index[54 +: 9]}), .we_a(pin_write[6]), .wdata_a(pin_entry[54 +: 54]), .rdata_a(level_out[324 +: 54]),
         .addr_b({1'b1, pin_index[63 +: 9]}), .we_b(pin_write[7]), .wdata_b(pin_entry[54 +: 54]), .rdata_b(level_out[378 +: 54]));
 
-    // select the message side
-    wire [215:0] side_out = m_side ? level_out[216 +: 216] : level_out[0 +: 216];
+    // select the message side, or the other side's drain read in cycle 6
+    wire [215:0] side_out = (m_side ^ step[6]) ? level_out[216 +: 216] : level_out[0 +: 216];
 
     // ------------------------------------------------------------------
     // Occupancy bitmap RAM, address {side, slot, word}
@@ -507,21 +503,24 @@ module book_engine #(
     end
 
     // stash search on the message side
-    wire [7:0]  side_stash_valid = m_side ? stash_valid[15:8] : stash_valid[7:0];
+    wire [15:0] side_stash_valid = m_side ? stash_valid[31:16] : stash_valid[15:0];
 
     // One compare serves the message key in cycle 1 and the successor in cycle 6. Its tick is
     // registered, so the compare does not start behind the window subtraction.
-    reg  [15:0] stash_match_now;
-    reg  [15:0] stash_slot_equal;
+    reg  [31:0] stash_match_now;
+    reg  [31:0] stash_slot_equal;
     reg  [8:0]  search_tick;
     always @* begin : stash_search
         integer i;
-        for (i = 0; i < 16; i = i + 1) begin
+        for (i = 0; i < 32; i = i + 1) begin
             stash_slot_equal[i] = (stash_key[16*i + 9 +: 7] == m_slot);
-            stash_match_now[i]  = stash_valid[i] & (i[3] == m_side) & stash_slot_equal[i]
+            stash_match_now[i]  = stash_valid[i] & (i[4] == m_side) & stash_slot_equal[i]
                                 & (stash_key[16*i +: 9] == search_tick);
         end
     end
+
+    // fold the match onto the message side's entries
+    wire [15:0] side_match_now = stash_match_now[15:0] | stash_match_now[31:16];
 
     reg  [15:0] stash_match;
     reg         stash_hit;
@@ -548,8 +547,8 @@ module book_engine #(
 
     always @(posedge clk) begin
         if (step[1]) begin
-            stash_match     <= stash_match_now;
-            stash_hit       <= |stash_match_now;
+            stash_match     <= side_match_now;
+            stash_hit       <= |side_match_now;
             next_word       <= next_word_now;
             next_any        <= |scan_summary;
             scan_mask       <= scan_below;
@@ -561,11 +560,11 @@ module book_engine #(
     end
 
     // drain picks, first valid entry at or after the pointer
-    reg  [5:0] drain_pointer;
+    reg  [7:0] drain_pointer;
     reg  [1:0] pick_valid;
-    reg  [5:0] pick_index;
+    reg  [7:0] pick_index;
     reg  [1:0] drain_pick;
-    reg  [5:0] drain_entry;
+    reg  [7:0] drain_entry;
     reg  [1:0] drain_cancel;
     reg  [9:0] drain_epoch;
     reg  [3:0] drain_last;
@@ -575,18 +574,18 @@ module book_engine #(
 
     always @* begin : drain_pick_search
         integer k;
-        reg [7:0] valid;
-        reg [7:0] ahead;
+        reg [15:0] valid;
+        reg [15:0] ahead;
         for (k = 0; k < 2; k = k + 1) begin
-            valid = stash_valid[8*k +: 8];
-            ahead = valid & (8'hff << drain_pointer[3*k +: 3]);
+            valid = stash_valid[16*k +: 16];
+            ahead = valid & (16'hffff << drain_pointer[4*k +: 4]);
             pick_valid[k]        = |valid;
-            pick_index[3*k +: 3] = (|ahead) ? lowest8(ahead) : lowest8(valid);
+            pick_index[4*k +: 4] = (|ahead) ? lowest16(ahead) : lowest16(valid);
         end
     end
 
-    wire [22:0] drain_info0 = stash_info_bid[drain_entry[2:0]];
-    wire [22:0] drain_info1 = stash_info_ask[drain_entry[5:3]];
+    wire [22:0] drain_info0 = stash_info_bid[drain_entry[3:0]];
+    wire [22:0] drain_info1 = stash_info_ask[drain_entry[7:4]];
     wire [15:0] drain_key_now0 = drain_info0[15:0];
     wire [15:0] drain_key_now1 = drain_info1[15:0];
 
@@ -603,8 +602,8 @@ module book_engine #(
         end
     end
 
-    // Choose the swap bank ahead of the bank data: the drain victim counter, or the bank
-    // after it when the entry last left that bank.
+    // Choose the swap bank before the bank data arrives. It is the drain victim counter, or
+    // the bank after it when the entry last left that bank.
     reg  [3:0] swap_bank;
     reg  [7:0] swap_select;
     always @(posedge clk) begin : swap_choice
@@ -624,7 +623,6 @@ module book_engine #(
     reg  [215:0] message_data;
     reg  [103:0] scrub_entry;
     reg  [103:0] drain_entry_data;
-    reg  [105:0] swap_entry;
     reg  [63:0]  tick_word;
     reg          tick_word_live;
     reg  [63:0]  fifth_word_bits;
@@ -637,7 +635,7 @@ module book_engine #(
 
     always @(posedge clk) begin : ram_data
         integer i;
-        if (step[3] | step[8])
+        if (step[3] | step[5] | step[6] | step[8])
             message_data <= side_out;
         if (step[3]) begin
             fifth_word_bits <= side_bitmap_a & scan_mask;
@@ -656,8 +654,6 @@ module book_engine #(
         if (step[5]) begin
             for (i = 0; i < 8; i = i + 1)
                 drain_entry_data[13*i +: 13] <= level_out[54*i + 41 +: 13];
-            swap_entry <= {swap_level(level_out[216 +: 216], swap_select[7:4]),
-                           swap_level(level_out[0 +: 216], swap_select[3:0])};
         end
     end
 
@@ -692,13 +688,13 @@ module book_engine #(
     wire [1:0] side_victim = victim_counter[2*m_side +: 2];
     wire [3:0] victim_select = 4'd1 << side_victim;
 
-    // One bank select serves the victim in cycle 5 and the successor quantity in cycle 10. The
-    // successor's bank is registered first, to keep its compare off the victim's paths.
+    // One bank select serves the victim in cycle 5, the two drain swaps in cycles 6 and 7 and
+    // the successor quantity in cycle 10. Its one-hot bank is registered a cycle ahead, to keep
+    // the victim counter and the successor compare off its paths.
     // verilator lint_off UNUSEDSIGNAL
-    // The victim is live, so its valid bit is not needed
+    // The victim and the displaced levels are live, so their valid bits are not needed
     reg  [53:0] bank_entry;
-    reg  [3:0]  successor_bank;
-    wire [3:0]  bank_choice = step[10] ? successor_bank : victim_select;
+    reg  [3:0]  bank_choice;
     always @* begin : bank_select
         integer i;
         bank_entry = 54'd0;
@@ -706,6 +702,26 @@ module book_engine #(
             bank_entry = bank_entry | ({54{bank_choice[i]}} & message_data[54*i +: 54]);
     end
     // verilator lint_on UNUSEDSIGNAL
+
+    reg  [3:0]  successor_match;
+    always @(posedge clk)
+        if (step[4])
+            bank_choice <= victim_select;
+        else if (step[5])
+            bank_choice <= m_side ? swap_select[7:4] : swap_select[3:0];
+        else if (step[6])
+            bank_choice <= m_side ? swap_select[3:0] : swap_select[7:4];
+        else if (step[9])
+            bank_choice <= successor_match;
+
+    // take each side's displaced level, the message side first
+    reg  [105:0] swap_entry;
+    always @(posedge clk) begin
+        if ((step[6] & ~m_side) | (step[7] & m_side))
+            swap_entry[0 +: 53] <= bank_entry[52:0];
+        if ((step[6] & m_side) | (step[7] & ~m_side))
+            swap_entry[53 +: 53] <= bank_entry[52:0];
+    end
 
     wire decide_insert   = level_op & ~found & ~qty_zero;
     wire decide_empty    = decide_insert & has_empty;
@@ -721,8 +737,8 @@ module book_engine #(
     reg op_fail;
     reg op_missing;
     reg        stash_update;
-    reg [3:0]  stash_update_entry;
-    reg [15:0] stash_release;
+    reg [4:0]  stash_update_entry;
+    reg [31:0] stash_release;
     reg op_bitmap;
 
     reg       write6_valid;
@@ -786,8 +802,8 @@ module book_engine #(
             op_fail      <= decide_fail;
             op_missing   <= level_op & ~found & qty_zero;
             stash_update  <= level_op & ~qty_zero & stash_hit;
-            stash_update_entry <= encode16(stash_match);
-            stash_release <= {16{level_op &  qty_zero}} & stash_match;
+            stash_update_entry <= {m_side, encode16(stash_match)};
+            stash_release <= {32{level_op &  qty_zero}} & (m_side ? {stash_match, 16'd0} : {16'd0, stash_match});
             op_bitmap    <= decide_empty | decide_displace | (level_op & found & qty_zero);
 
             write6_bank   <= decide_bank;
@@ -817,19 +833,19 @@ module book_engine #(
 
     reg [3:0]  alternate_empty;
     reg        successor_stash_any;
-    reg [3:0]  successor_stash_entry;
+    reg [4:0]  successor_stash_entry;
     reg        successor_stash_hit;
     reg [31:0] successor_stash_qty;
 
     // read the successor (cycle 7) and the two drains (cycles 8 and 9)
-    wire [3:0]  stash_read_entry = step[7] ? successor_stash_entry
-                                 : step[8] ? {1'b0, drain_entry[2:0]} : {1'b1, drain_entry[5:3]};
+    wire [4:0]  stash_read_entry = step[7] ? successor_stash_entry
+                                 : step[8] ? {1'b0, drain_entry[3:0]} : {1'b1, drain_entry[7:4]};
     wire [31:0] stash_read_qty = stash_qty[stash_read_entry];
 
     always @(posedge clk) begin
         if (step[6]) begin
-            successor_stash_any   <= |stash_match_now;
-            successor_stash_entry <= encode16(stash_match_now);
+            successor_stash_any   <= |side_match_now;
+            successor_stash_entry <= {m_side, encode16(side_match_now)};
         end
         if (step[7]) begin
             successor_stash_hit <= successor_stash_any;
@@ -847,11 +863,9 @@ module book_engine #(
 
     wire [3:0] victim_place = first4(alternate_empty);
     wire       victim_to_bank = |alternate_empty;
-    wire [7:0] side_free = ~side_stash_valid;
-    wire [2:0] lowest_free = 3'd7 - highest8(reverse8(side_free));
+    wire [3:0] lowest_free = lowest16(~side_stash_valid);
 
     // successor quantity from the banks or the stash, matched in cycle 9
-    reg  [3:0]   successor_match;
     always @* begin : successor_test
         integer i;
         for (i = 0; i < 4; i = i + 1)
@@ -862,27 +876,26 @@ module book_engine #(
     reg          successor_found;
     always @(posedge clk)
         if (step[9]) begin
-            successor_bank  <= successor_match;
             successor_found <= (|successor_match) | successor_stash_hit;
         end
-    wire [31:0]  successor_qty = (|successor_bank) ? bank_entry[31:0] : successor_stash_qty;
+    wire [31:0]  successor_qty = (|bank_choice) ? bank_entry[31:0] : successor_stash_qty;
 
     // fill the last level from the successor
     wire successor_fill = successor_any & successor_found;
 
     reg       victim_stash;
-    reg [2:0] victim_free;
+    reg [3:0] victim_free;
     reg       victim_side;
-    reg [3:0] victim_occupancy;
+    reg [4:0] victim_occupancy;
     always @(posedge clk)
         if (step[10]) begin
             victim_stash     <= op_displace & ~victim_to_bank;
             victim_free      <= lowest_free;
             victim_side      <= m_side;
-            victim_occupancy <= popcount8(side_stash_valid) + 4'd1;
+            victim_occupancy <= popcount16(side_stash_valid) + 5'd1;
         end
 
-    // A drain swap of cycle 0 puts the displaced level in its stash entry
+    // write the displaced level of a swap
     wire [1:0]  swap_write = {2{step[0]}} & drain_armed & ~drain_any;
     reg         swap_write_ask;
     always @(posedge clk)
@@ -892,9 +905,9 @@ module book_engine #(
     // sides can swap in one cycle 0, so the ask quantity is written in cycle 1. Nothing reads
     // a stash quantity before cycle 7.
     reg [31:0] stash_write_qty;
-    wire [3:0] stash_write_entry = step[11] ? {victim_side, victim_free}
-                                 : step[0] ? {1'b0, drain_entry[2:0]}
-                                 : step[1] ? {1'b1, drain_entry[5:3]} : stash_update_entry;
+    wire [4:0] stash_write_entry = step[11] ? {victim_side, victim_free}
+                                 : step[0] ? {1'b0, drain_entry[3:0]}
+                                 : step[1] ? {1'b1, drain_entry[7:4]} : stash_update_entry;
     wire       stash_write = (step[6] & stash_update) | (step[11] & victim_stash)
                            | swap_write[0] | (step[1] & swap_write_ask);
 
@@ -908,21 +921,21 @@ module book_engine #(
 
     always @(posedge clk) begin : stash_key_write
         integer k;
-        for (k = 0; k < 16; k = k + 1)
-            if ((step[11] & victim_stash & ({victim_side, victim_free} == k[3:0]))
-                    | (swap_write[k / 8] & (drain_entry[3*(k / 8) +: 3] == k[2:0])))
-                stash_key[16*k +: 16] <= stash_key_in[16*(k / 8) +: 16];
+        for (k = 0; k < 32; k = k + 1)
+            if ((step[11] & victim_stash & ({victim_side, victim_free} == k[4:0]))
+                    | (swap_write[k / 16] & (drain_entry[4*(k / 16) +: 4] == k[3:0])))
+                stash_key[16*k +: 16] <= stash_key_in[16*(k / 16) +: 16];
     end
 
     always @(posedge clk) begin
         if (step[11] & victim_stash & ~victim_side)
             stash_info_bid[victim_free] <= {victim_bank, victim_epoch, victim_key};
         else if (swap_write[0])
-            stash_info_bid[drain_entry[2:0]] <= {drain_bank[1:0], swap_entry[48 +: 5], swap_entry[32 +: 16]};
+            stash_info_bid[drain_entry[3:0]] <= {drain_bank[1:0], swap_entry[48 +: 5], swap_entry[32 +: 16]};
         if (step[11] & victim_stash & victim_side)
             stash_info_ask[victim_free] <= {victim_bank, victim_epoch, victim_key};
         else if (swap_write[1])
-            stash_info_ask[drain_entry[5:3]] <= {drain_bank[3:2], swap_entry[53 + 48 +: 5], swap_entry[53 + 32 +: 16]};
+            stash_info_ask[drain_entry[7:4]] <= {drain_bank[3:2], swap_entry[53 + 48 +: 5], swap_entry[53 + 32 +: 16]};
     end
 
     always @(posedge clk)
@@ -1031,18 +1044,18 @@ module book_engine #(
     // A swap is also cancelled when the message clears the displaced level's slot
     reg  [1:0] swap_cleared;
     always @(posedge clk)
-        if (step[6])
+        if (step[8])
             swap_cleared <= {2{clear_op}} & {swap_entry[53 + 41 +: 7] == m_slot, swap_entry[41 +: 7] == m_slot};
 
     // stash entries freed by the message
-    wire [15:0] stash_dropped;
+    wire [31:0] stash_dropped;
     genvar g;
     generate
-        for (g = 0; g < 16; g = g + 1) begin : drop
+        for (g = 0; g < 32; g = g + 1) begin : drop
             assign stash_dropped[g] = clear_op & stash_valid[g] & stash_slot_equal[g];
         end
     endgenerate
-    wire [15:0] stash_freed = stash_dropped | stash_release;
+    wire [31:0] stash_freed = stash_dropped | stash_release;
 
     // ------------------------------------------------------------------
     // Level table port schedule
@@ -1191,13 +1204,13 @@ module book_engine #(
     wire        ready_next = ready | sweep_last;
     reg  [7:0]  message_cycles;
 
-    function [3:0] popcount8;
-        input [7:0] v;
+    function [4:0] popcount16;
+        input [15:0] v;
         integer p;
         begin
-            popcount8 = 4'd0;
-            for (p = 0; p < 8; p = p + 1)
-                popcount8 = popcount8 + {3'd0, v[p]};
+            popcount16 = 5'd0;
+            for (p = 0; p < 16; p = p + 1)
+                popcount16 = popcount16 + {4'd0, v[p]};
         end
     endfunction
 
@@ -1215,11 +1228,11 @@ module book_engine #(
             idle_phase     <= 4'd0;
             stale          <= {128{1'b1}};
             rebuild        <= 128'd0;
-            stash_valid    <= 16'd0;
+            stash_valid    <= 32'd0;
             pass           <= 1'b0;
             scrub_index    <= 9'd0;
             victim_counter <= 4'd0;
-            drain_pointer  <= 6'd0;
+            drain_pointer  <= 8'd0;
             drain_victim   <= 4'd0;
             drain_armed    <= 2'd0;
             drain_port     <= 8'd0;
@@ -1297,7 +1310,7 @@ module book_engine #(
             if (step[0]) begin
                 for (k = 0; k < 2; k = k + 1)
                     if (drain_armed[k] & drain_any[k])
-                        stash_valid[{k[0], drain_entry[3*k +: 3]}] <= 1'b0;
+                        stash_valid[{k[0], drain_entry[4*k +: 4]}] <= 1'b0;
                 drain_port  <= 8'd0;
             end
             if (step[1])
@@ -1309,19 +1322,19 @@ module book_engine #(
                     if (drain_pick[k] & ~|drain_empty[4*k +: 4])
                         drain_victim[2*k +: 2] <= drain_victim[2*k +: 2] + 2'd1;
 
-            // pick the next drain entry
-            if (step[1]) begin
-                for (k = 0; k < 2; k = k + 1)
-                    if (pick_valid[k])
-                        drain_pointer[3*k +: 3] <= pick_index[3*k +: 3] + 3'd1;
+            // move the drain pointer past the entry picked in cycle 1
+            if (step[1])
                 drain_cancel <= 2'd0;
-            end
+            if (step[2])
+                for (k = 0; k < 2; k = k + 1)
+                    if (drain_pick[k])
+                        drain_pointer[4*k +: 4] <= drain_entry[4*k +: 4] + 4'd1;
 
             // apply the message to stash, flags and counters
             if (step[6]) begin
                 stash_valid <= stash_valid & ~stash_freed;
                 for (k = 0; k < 2; k = k + 1)
-                    if (drain_pick[k] & stash_freed[{k[0], drain_entry[3*k +: 3]}])
+                    if (drain_pick[k] & stash_freed[{k[0], drain_entry[4*k +: 4]}])
                         drain_cancel[k] <= 1'b1;
 
                 // Write the slot's flags even when they keep their value, so every flag shares one data bit
@@ -1371,8 +1384,8 @@ module book_engine #(
             if (step[11]) begin
                 if (victim_stash) begin
                     stash_valid[{victim_side, victim_free}] <= 1'b1;
-                    if ({4'd0, victim_occupancy} > stat_stash_peak)
-                        stat_stash_peak <= {4'd0, victim_occupancy};
+                    if ({3'd0, victim_occupancy} > stat_stash_peak)
+                        stat_stash_peak <= {3'd0, victim_occupancy};
                 end
                 if (message_cycles + 8'd1 > stat_max_cycles)
                     stat_max_cycles <= message_cycles + 8'd1;

@@ -481,3 +481,142 @@ The worst book_clk path is now in a line arbiter (`arbiter1.b_head`, 10.24 ns, a
 ### Not checked
 
 The engine's ports were untimed in the out-of-context runs, so the intake paths from the card's message stage are timed only by the full-size run. Hold time is unchecked out of context, as before, and only seeds 1 and 2 were run there. The full-size run used one seed. A run on seed 3 was stopped after more than an hour in nextpnr's strict legalisation, before any timing figure.
+
+## Drain swap
+
+The drain now swaps a stash entry into a live candidate when all four of its candidates are live (specification, section *Book engine*, *Drain*). The swap needs the displaced level's key, quantity and epoch, which the engine sees only in cycle 5, when the drain's bank read arrives, and both the bank write and the stash write must land in cycle 0 of the next message. The block RAM count stays at 28 and every message still takes at most 12 cycles.
+
+### Changes
+
+The stash's LUT RAM copy of each key and epoch also holds the bank that the level last left, 23 bits instead of 21, in the same 180 DPR16X4. The swap bank is chosen in cycle 3 from the side's drain victim counter and that bank, before the bank data arrives, and the counter advances in cycle 9 whenever all four candidates were read live. In cycle 0 the drain writes the stash entry to the bank as before and the displaced level's key, epoch and bank into the same stash entry. The stash quantities have one write port, so the bid quantity is written in cycle 0 and the ask quantity in cycle 1. Nothing reads a stash quantity before cycle 7. A swap is also cancelled when the message clears the displaced level's slot, which is registered in cycle 8 and applied when the move is armed in cycle 11.
+
+In d1 each side's displaced level was taken straight from the block RAM outputs in cycle 5 through a one-hot 4:1 select of 53 bits. This cost 586 LUT4, and seed 2 dropped to 121.29 MHz on a path from `m_side` through the victim counter's bank select into the cache write data:
+
+```
+clk-to-q   0.40   0.40  m_side
+logic      0.18   1.28  side_victim
+logic      0.18   1.95  decide_select
+logic      0.18   3.46  decide_select
+logic      0.18   4.22  bank_entry
+logic      0.18   5.28  bank_entry
+logic      0.18   6.56  cache.ram_ask.write_data
+setup      0.18   8.24  cache.ram_ask.mem.0.0.DIA11
+1.65 ns logic, 6.59 ns routing
+```
+
+In d2 the existing bank select of `message_data`, which serves the victim in cycle 5 and the successor quantity in cycle 10, also picks the two displaced levels. `message_data` loads the message side's drain read in cycle 5 and the other side's in cycle 6, because the other side's ports keep the drain indexes until cycle 7 and nothing reads `message_data` in cycles 6 to 8. The one-hot bank of the select is now a register loaded a cycle ahead, which also takes the victim counter off the path above. The growth fell to 167 LUT4 and 129 FF, of which 106 FF hold the two displaced levels.
+
+### Results
+
+| Run | RTL state | LEVELS | LUT4 | FF | TRELLIS_COMB | DP16KD | DPR16X4 | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|---|---|---|---|---|---|---|
+| d0, before the swap | 9e7e3834 | 6 | 6,048 | 5,860 | 7,726 | 28 | 180 | 124.33 | 124.19 |
+| d1 | c34f40c4 | 6 | 6,634 | 5,989 | 8,312 | 28 | 180 | 126.02 | 121.29 |
+| d2 | 256725bf | 6 | 6,215 | 5,989 | 7,893 | 28 | 180 | 127.65 | 132.49 |
+| d3, committed | 6271d5d0 | 6 | 6,215 | 5,989 | 7,893 | 28 | 180 | 127.65 | 132.49 |
+| d0, before the swap | 9e7e3834 | 5 | 5,868 | 5,547 | 7,520 | 28 | 180 | 129.68 | 127.94 |
+| d2 | 256725bf | 5 | 6,025 | 5,676 | 7,677 | 28 | 180 | 128.40 | 119.36, fail |
+| d3, committed | 6271d5d0 | 5 | 6,025 | 5,676 | 7,677 | 28 | 180 | 128.40 | 119.36, fail |
+
+d3 differs from d2 in comments only and routes to the same figures. Every run used flow/ooc.sh at 120 MHz with the file list of scripts/ooc_all.sh, so the engine sits in the registered port wrapper and its FF count includes the wrapper's registers. The figures cannot be compared with the rows of the sections above, which predate the wrapper and the move of the bases and summaries into block RAM. d0 at LEVELS=5 was run from a copy of its tree with the same relative file paths. The hash header is 3da3e0b7 throughout. The files `d3_seed1_nextpnr.txt`, `d3_seed2_nextpnr.txt` and `d3_yosys_cells.txt` beside this record hold the report lines of d3 at six levels.
+
+On every run apart from d1 on seed 2, before and after the swap, the worst path is the window subtraction of cycle 0, from the base price block RAM through the 9-bit carry chain and the successor's load select into `search_tick`. The drain is not on it. At LEVELS=5, d2 and d3 miss on seed 2 by 0.05 ns on this path, which took 7.82 ns on seed 2 of d0. Three carry steps of 0.06 ns between the two carry lines are left out:
+
+```
+clk-to-q   4.10   4.10  base_price.0.0.DOA1
+routing    0.82   4.91  base_price.0.0_DOA1[1]
+logic      0.18   5.09  base_price.0.0_DOB1
+routing    0.90   6.00  base_price.0.0_DOB1
+logic      0.35   6.36  base_price.0.0_DOB1 (carry in)
+logic      0.29   6.82  base_price.0.0_DOB1 (carry out)
+routing    1.26   8.08  base_price.0.0_DOB1[7]
+logic      0.18   8.26  search_tick
+routing    0.12   8.38  search_tick
+setup      0.00   8.38  search_tick
+5.28 ns logic, 3.10 ns routing
+```
+
+One attempt on this path was timed and dropped. The successor tick was passed through the subtraction with a zero base (RTL d93e4dfe), so that the load select left the block RAM's path. At LEVELS=5 both seeds then passed, but only at 121.64 and 121.01 MHz. The zero base added a LUT in front of the carry chain on seed 2, and the successor's scan with the carry chain became the worst path on seed 1. It was not run at six levels.
+
+| State | SHA-256 |
+|---|---|
+| d0 RTL | 9e7e3834504c85d0cec512df72bd1d4a0042156a669faee60cd3610b642fdf56 |
+| d1 RTL | c34f40c42a3b4aeff5bb40d5aa7a44fae537b026e1ff60a8b9283ad6785b4cb7 |
+| d2 RTL | 256725bf152f87fab8bd75e2aa1be5dc385a5a4ba77810744777dfa6fc72730a |
+| d3 RTL, committed | 6271d5d08b0c66eb09e7b7f3ed7ecc3c7058d7fe651ad0c6592358bc2df979f6 |
+| Dropped attempt | d93e4dfee76534dfc6a89bbaf1e046a590c56a10dc7df4ccf8c93beb1bc14b49 |
+
+### Tests
+
+The engine testbench ran on d2 and d3 with the model's swap merged in, and no case showed a difference between the RTL and the model. The short form passes 10 of its 12 cases at six levels on seeds 1 to 4 and at five levels on seed 1. The full form passes 11 of 12 at six levels on seeds 1 and 2 (3,685,133 and 3,685,586 messages) and at five levels on seed 1. The failing cases fail in their own setup checks, which were written for the old drain. In the short form of `rated_load` the overload no longer fills the stash (peak 6, no insert failure). In `bank_collisions` the drain rounds cannot craft a write to a swap target, which is live (5 to 8 rounds in the short form, 40 or 41 in the full form).
+
+Three faults were planted in copies of d2. Without the skip of the bank last left, three cases failed with placement and stash errors. With the drain victim counter held on a cancelled swap, `bank_collisions` failed with 196 placement errors. Without the cancel on a clear of the displaced level's slot, every case passed, so the testbench does not cover that rule. A copy of the testbench with 24 swap rounds (clear the displaced slot, write the displaced level, no cancel), built outside the repository, caught this fault with 181 placement errors and passed on d2.
+
+### Not checked
+
+The miss at LEVELS=5 on seed 2 is open. It lies in the window subtraction, outside the drain, and six levels is the default build. Seeds 3 and 4 were not run, and the whole card was not synthesized or placed with the swap. Hold time and the engine's port paths stay unchecked out of context, as in the sections above.
+
+## Stash of 16 entries
+
+Each side's stash now has 16 entries (specification, section *Level tables*), and every message still takes at most 12 cycles with 28 DP16KD. Entry *e* of side *s* has index 16*s* + *e*. The key registers grow to 512 bits and `stash_qty` to 32 words in two 16-deep halves of LUT RAM. The drain copies (`stash_info_bid`, `stash_info_ask`) were already one DPR16X4 deep, so their 16 entries cost nothing. The search compares all 32 keys in cycle 1 and cycle 6 and folds the matches onto the message side's 16 entries before they are registered. The drain pointer is 4 bits per side. It now moves in cycle 2 from the registered pick instead of in cycle 1, so the increment is not behind the 16-entry pick, and nothing reads it before cycle 1 of the next message.
+
+### Timing
+
+The first run of the 16-entry stash (s1) missed 120 MHz at six levels on both seeds, on the window subtraction of cycle 0 into `search_tick` that already limited d2 at five levels. The path of seed 2 (113.11 MHz) had a LUT between the base block RAM and the carry chain. One carry step of 0.06 ns between the two carry lines is left out:
+
+```
+clk-to-q   4.10   4.10  base_price.0.0.DOA2
+routing    0.70   4.80  base_price.0.0_DOA2[1]
+logic      0.18   4.97  base_price.0.0_DOA9_LUT4_C_Z_CCU2C_B1_S1_CCU2C_S1_2_B0_LUT4_Z
+routing    1.01   5.99  base_price.0.0_DOA9_LUT4_C_Z_CCU2C_B1_S1_CCU2C_S1_2_B0
+logic      0.35   6.34  (carry in)
+logic      0.33   6.73  (carry out)
+routing    1.82   8.54  base_price.0.0_DOA9_LUT4_C_Z_CCU2C_B1_S1[6]
+logic      0.18   8.72  search_tick
+routing    0.12   8.84  search_tick
+setup      0.00   8.84  search_tick
+5.20 ns logic, 3.64 ns routing
+```
+
+The LUT is read-first logic. Yosys could not prove that `base_price` and `summary_pair` are never read and written in one cycle, so it kept each write in a register and chose it over the block's output on an address match (`emulate_read_first` in the Yosys log, for these two memories only). Both are read only while the engine is free and written only in cycle 6 and in the sweep, so in s3 both carry `no_rw_check`, like the level table and cache RAMs. The LUT level left the path, and the engine meets 120 MHz on both seeds at both sizes. This also removed 60 LUT4 and 114 FF. The five-level miss of d2 and d3 on seed 2 is closed (121.07 MHz), where the worst path is now a level table read into `epoch_addr`. At six levels, the worst path of seed 1 is the epoch LUT RAM read into the victim's alternate test of cycle 9 (7.64 ns), and that of seed 2 runs from `m_slot` through the 32 slot compares of the stash and the freed entries into `drain_cancel` (7.38 ns).
+
+s3 also meets 120 MHz on seeds 3 and 4, at 128.42 and 125.17 MHz at six levels and at 125.44 and 128.63 MHz at five levels. Seed 3 at six levels still ends on the window subtraction, now with 0.54 ns of slack, and the other three end on a level table read into `epoch_addr` or on the victim's alternate test.
+
+One attempt was timed and dropped. s2 stored each base negated, so that the subtraction became an addition. This left the read-first LUT in place, because the carry cells already invert their B input, and seed 2 reached only 119.30 MHz. Seed 1 of s2 was stopped before routing.
+
+| Run | RTL state | LEVELS | LUT4 | FF | TRELLIS_COMB | DP16KD | DPR16X4 | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|---|---|---|---|---|---|---|
+| d3, eight entries | 6271d5d0 | 6 | 6,215 | 5,989 | 7,893 | 28 | 180 | 127.65 | 132.49 |
+| s1, 16 entries | da9f8c49 | 6 | 6,752 | 6,288 | 8,508 | 28 | 188 | 119.20, fail | 113.11, fail |
+| s2, dropped | 2fda27f6 | 6 | 6,738 | 6,290 | not run | 28 | 188 | not run | 119.30, fail |
+| s3, committed | bbc6b0c4 | 6 | 6,692 | 6,174 | 8,448 | 28 | 188 | 130.98 | 135.45 |
+| d3, eight entries | 6271d5d0 | 5 | 6,025 | 5,676 | 7,677 | 28 | 180 | 128.40 | 119.36, fail |
+| s3, committed | bbc6b0c4 | 5 | 6,505 | 5,861 | 8,235 | 28 | 188 | 133.56 | 121.07 |
+
+The 16 entries cost 537 LUT4 and 299 FF (s1 against d3), of which 256 FF are the new keys. With the read-first logic gone, the engine grows by 477 LUT4, 185 FF and 8 DPR16X4 at six levels. Every run used flow/ooc.sh at 120 MHz with the file list of scripts/ooc_all.sh and the hash header 3da3e0b7. The files `s3_seed1_nextpnr.txt`, `s3_seed2_nextpnr.txt` and `s3_yosys_cells.txt` beside this record hold the report lines of s3 at six levels.
+
+| State | SHA-256 |
+|---|---|
+| s1 RTL | da9f8c49966e8a4836e9ef6079b83783b1b323936e6dac6fd7584b3116021298 |
+| s2 RTL, dropped | 2fda27f67036c8ef45d2f0d3f625ead61d57f8949780e8d04a155b0cd4dea5c7 |
+| s3 RTL, committed | bbc6b0c482d9b28114ebed75ef685de2e29992434ee4e6232f2007222b3cb97a |
+
+### Tests
+
+The model in this tree and the committed engine testbench still assume eight stash entries. The testbench reads entry *e* of side *s* at index 8*s* + *e*, so `make engine-short` on s3 fails `rated_load`, `bank_collisions` and `errors` in their stash checks (LEVELS=6, seed 1, 9 of 12 passed). Every other test below was built under `build/` from copies outside the repository, with the model's stash set to 16 entries.
+
+| Testbench copy | Form | LEVELS | Seeds | Result |
+|---|---|---|---|---|
+| committed, stash index 16*s* + *e* | short | 6 | 1 to 4 | 10 of 12 passed on each seed |
+| committed, stash index 16*s* + *e* | short | 5 | 1 to 3 | 10 of 12 passed on each seed |
+| committed, stash index 16*s* + *e* | full | 6 | 1 | 10 of 12 passed, 3,685,036 messages |
+| updated, with the RTL read port it was written for | short | 6 | 1 to 4 | 14 of 14 passed on each seed |
+| updated, with the RTL read port it was written for | short | 5 | 1 to 3 | 14 of 14 passed on each seed |
+| updated, with the RTL read port it was written for | full | 6 | 1 | 14 of 14 passed, 4,112,837 messages |
+| updated, with the RTL read port it was written for | full | 5 | 1 | 14 of 14 passed, 4,113,713 messages |
+
+In the committed copy, `rated_load` and `bank_collisions` fail in their own setup checks, as they did on d3 with eight entries, and no case shows a difference between the RTL and the model. The updated testbench also compares the banks last left, the drain pointers and both victim counters, fills the stash until inserts fail (first failure at 1,762 and 1,727 levels in the full form) and expects an earlier form of the record read port, so it ran on s3 merged with the RTL of its own tree. Its planted-fault script caught all seven of its faults on that RTL, among them a message search blind to entry 15 of each side (`errors`) and a stash taken as full one entry early (`rated_load`). `make engine-successor` passes (3 passed, 0 failed) and `make lint` passes (7 passed, 0 failed).
+
+### Not checked
+
+No assertion checks that `base_price` and `summary_pair` are never read and written in one cycle. The testbench's RAM watch covers the level table, bitmap and cache RAMs only. Out of context only seeds 1 to 4 were run, the full form ran on seed 1 only, and the whole card was not synthesized with the 16-entry stash. Hold time and the engine's port paths stay unchecked out of context.
