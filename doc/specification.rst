@@ -793,21 +793,23 @@ A level set on (slot, side, tick, qty) does exactly this:
 Rated load
 ~~~~~~~~~~
 
-Each side's level table is rated at 819 live levels, 40% of its 2,048
+Each side's level table is rated at 1,382 live levels, 67.5% of its 2,048
 entries, per engine. At that load the bit-exact model placed and removed
 2.1 x 10^9 levels without an insert failure, over three seeds, and the stash
-never held more than six entries. The highest load without a failure was
-42.5%, and one step of margin is taken below it. Above it the failure rate
-climbs about 25 times for every 2.5 points (1, 51 and 1,203 per 10^8
-operations at 45%, 47.5% and 50%).
+never held more than six entries. The highest load without a failure in
+10^9 messages was 70%, and one step of margin is taken below it. Above it
+the failure rate climbs to 0.2, 1.3, 25 and 1,498 per 10^8 messages at
+72.5%, 75%, 77.5% and 80%.
 
 A level is stashed only when its own four candidates and the victim's three
-alternates are all live, and it then waits for a delete to free one of its
-own candidates. The load alone therefore sets the stash occupancy, and a
-faster drain would not raise the rating. One instrument holding all 512
-ticks of a side is placed without a displacement, because the hash spreads
-one slot's window over every index of each bank. The study is recorded in
-the project's run records under *Table load*.
+alternates are all live. The drain then walks it through the table one swap
+per message until a level it reaches has an empty candidate, which at 70%
+takes 2.8 moves on average. Failures come from bursts of stashing that
+outrun the drain's one move per message and side, so a faster drain would
+raise the rating. One instrument holding all 512 ticks of a side is placed
+without a displacement, because the hash spreads one slot's window over
+every index of each bank. The study is recorded in the project's run
+records under *Table load*.
 
 Drain
 ~~~~~
