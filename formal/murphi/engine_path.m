@@ -44,6 +44,7 @@ type
     slot: SlotId;
     tick: Tick;
     qty: Qty;
+    left: Bank;
   end;
 
   Kind: enum { LEVEL_SET, SLOT_CLEAR };
@@ -95,9 +96,12 @@ var
   -- drain
   drain_pointer: StashIndex;
   drain_active: boolean;
+  drain_earlier: boolean;
   drain_entry: StashIndex;
+  drain_swap: boolean;
   drain_bank: Bank;
   drain_index: Index;
+  drain_displaced: Entry;
   drain_cancelled: boolean;
 
   -- scrubber
@@ -276,6 +280,9 @@ begin
       free_stash(x, true);
     end;
   end;
+  if drain_active & drain_swap & drain_displaced.slot = s then
+    drain_cancelled := true;
+  end;
 end;
 
 -- Drain
@@ -300,38 +307,65 @@ begin
     return;
   end;
 
+  -- Place in the first empty candidate
   s := stash[drain_entry].slot;
   t := stash[drain_entry].tick;
+  drain_active := true;
+  drain_earlier := false;
+  drain_cancelled := false;
+  drain_swap := true;
   for b: Bank do
-    if !drain_active & !live(b, hash(b, s, t)) then
-      drain_active := true;
+    if drain_swap & !live(b, hash(b, s, t)) then
+      drain_swap := false;
       drain_bank := b;
       drain_index := hash(b, s, t);
-      drain_cancelled := false;
     end;
   end;
-  if !drain_active then
-    undefine drain_entry;
+  if !drain_swap then
+    return;
   end;
+
+  -- Else swap with the bank the level did not leave. With two banks the drain
+  -- victim counter cannot change that choice, so it is left out.
+  drain_bank := (stash[drain_entry].left + 1) % BANKS;
+  drain_index := hash(drain_bank, s, t);
+  drain_displaced := table[drain_bank][drain_index];
+  undefine drain_displaced.valid;
+  undefine drain_displaced.epoch;
 end;
 
 procedure drain_write();
 var
   x: StashIndex;
+  d: Entry;
 begin
   x := drain_entry;
+  d := drain_displaced;
   if !drain_cancelled then
     if !stash[x].valid then
       error "drain moves a freed stash entry";
     end;
+    if drain_swap & !holds(drain_bank, drain_index, d.slot, d.tick) then
+      error "swap target changed without a cancel";
+    end;
     write_entry(drain_bank, drain_index, stash[x].slot, stash[x].tick, stash[x].qty, false);
-    free_stash(x, false);
+    if drain_swap then
+      stash[x].slot := d.slot;
+      stash[x].tick := d.tick;
+      stash[x].qty := d.qty;
+      stash[x].left := drain_bank;
+    else
+      free_stash(x, false);
+    end;
   end;
 
   drain_active := false;
+  undefine drain_earlier;
   undefine drain_entry;
+  undefine drain_swap;
   undefine drain_bank;
   undefine drain_index;
+  undefine drain_displaced;
   undefine drain_cancelled;
 end;
 
@@ -395,6 +429,7 @@ begin
   if places(s, t) > 1 then
     error "key found in two places";
   end;
+  assert !(drain_active & drain_earlier) "next update sees every move";
 
   found := NOWHERE;
   for b: Bank do
@@ -556,6 +591,7 @@ begin
           stash[x].slot := victim.slot;
           stash[x].tick := victim.tick;
           stash[x].qty := victim.qty;
+          stash[x].left := victim_bank;
         end;
       end;
       if !free_found then
@@ -598,6 +634,9 @@ end;
 
 procedure finish();
 begin
+  if drain_active then
+    drain_earlier := true;
+  end;
   busy := false;
   undefine cycle;
   undefine message;
@@ -656,16 +695,19 @@ begin
     end;
   end;
 
+  drain_pointer := 0;
+  drain_active := false;
+  undefine drain_earlier;
+  undefine drain_entry;
+  undefine drain_swap;
+  undefine drain_bank;
+  undefine drain_index;
+  undefine drain_displaced;
+  undefine drain_cancelled;
+
   finish();
   waiting := false;
   undefine waiting_message;
-
-  drain_pointer := 0;
-  drain_active := false;
-  undefine drain_entry;
-  undefine drain_bank;
-  undefine drain_index;
-  undefine drain_cancelled;
 
   scrub_index := 0;
   scrub_active := false;
@@ -715,10 +757,22 @@ begin
   undefine waiting_message;
 end;
 
+-- the table and stash hold exactly the levels of the messages before this one
+function book_placed(): boolean;
+begin
+  return forall s: SlotId do
+    forall t: Tick do
+      (reference[s][t] = 0 -> places(s, t) = 0)
+      & (reference[s][t] > 0 -> places(s, t) = 1 & placed_qty(s, t) = reference[s][t])
+    end
+  end;
+end;
+
 procedure clock_cycle();
 begin
   if cycle = DRAIN_WRITE_CYCLE & drain_active then
     drain_write();
+    assert book_placed() "a drain move loses or doubles no level";
   end;
   if cycle = DRAIN_READ_CYCLE & !drain_active then
     drain_read();
@@ -836,13 +890,7 @@ invariant "live entries sit at their hash index"
   end;
 
 invariant "every level of the book is placed once"
-  !busy ->
-  forall s: SlotId do
-    forall t: Tick do
-      (reference[s][t] = 0 -> places(s, t) = 0)
-      & (reference[s][t] > 0 -> places(s, t) = 1 & placed_qty(s, t) = reference[s][t])
-    end
-  end;
+  !busy -> book_placed();
 
 invariant "bitmap matches the book"
   !busy ->

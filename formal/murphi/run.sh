@@ -112,6 +112,16 @@ check arbiter_expect_at_packet_start arbiter 'message skipped without a gap' \
   's/^  expect := message + 1;$//; s/^    expect := head.seq;$/    expect := head.seq + head.count;/; s/^    read_position := expect - head.seq;$/    read_position := expect - head.seq; expect := head.seq + head.count;/'
 check engine_drain_write_cycle_4 engine_path 'every level of the book is placed once' \
   's/^  DRAIN_WRITE_CYCLE: 0;$/  DRAIN_WRITE_CYCLE: 4;/'
+
+# The move of message k made in cycle 4 of message k + 1, after its lookup
+late_move='s/^  DRAIN_WRITE_CYCLE: 0;$/  DRAIN_WRITE_CYCLE: 4;/; s/^  if cycle = DRAIN_WRITE_CYCLE \& drain_active then$/  if cycle = DRAIN_WRITE_CYCLE \& drain_active \& drain_earlier then/'
+check engine_drain_move_after_next_lookup engine_path 'next update sees every move' "$late_move"
+check engine_drain_move_after_next_lookup_unasserted engine_path 'every level of the book is placed once' \
+  "$late_move; /\"next update sees every move\"/d"
+check engine_swap_ignores_displaced_clear engine_path 'swap target changed without a cancel' \
+  's/^  if drain_active \& drain_swap \& drain_displaced.slot = s then$/  if false then/'
+check engine_swap_frees_entry engine_path 'a drain move loses or doubles no level' \
+  's/^    if drain_swap then$/    if false then/'
 check engine_scrub_ignores_writes engine_path 'every level of the book is placed once' \
   's/^    if scrub_plan\[b\] & !scrub_written\[b\] then$/    if scrub_plan[b] then/'
 check engine_late_read_slot engine_path 'builder read sees whole messages' \
