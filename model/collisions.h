@@ -17,12 +17,12 @@ struct PlannedLevel {
 // Picks level inserts on one side of an engine that end in an insert failure
 // of a chosen target key. Filler keys come only from the given slots, and
 // each one is placed without a displacement in a bank entry that the target,
-// a pushing key or its victim needs. Eight pushing keys are then sent back to
-// back, each over full candidates with full alternates for its victim, which
-// fills the stash, and the target comes last. The drain walks the stash one
-// move per message, so the fillers all go in while the stash is empty, and in
-// the last nine messages it only swaps the newest entry, whose candidates are
-// all live. Every step is applied to a copy of the model that the caller
+// a pushing key or its victim needs. One pushing key per stash entry is then
+// sent back to back, each over full candidates with full alternates for its
+// victim, which fills the stash, and the target comes last. The drain walks
+// the stash one move per message, so the fillers all go in while the stash is
+// empty, and in the last kStashEntries + 1 messages it only swaps the newest
+// entry, whose candidates are all live. Every step is applied to a copy of the model that the caller
 // passes in, so the plan holds only if the engine sees exactly these level
 // sets, in this order, with no other message of that engine between them.
 class CollisionPlanner {

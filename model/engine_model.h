@@ -107,7 +107,7 @@ public:
     static constexpr int kSides = 2;
     static constexpr int kBanks = 4;
     static constexpr int kIndexes = 512;
-    static constexpr int kStashEntries = 8;
+    static constexpr int kStashEntries = 16;
     static constexpr int kSlots = 128;
     static constexpr int kTicks = 512;
     static constexpr int kWords = 8;

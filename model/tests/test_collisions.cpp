@@ -55,7 +55,7 @@ TEST(collisions, plan_ends_in_one_insert_failure) {
     Replay result = replay(start, 0, plan);
     CHECK_EQ(0, result.failures_before_last);
     CHECK_EQ(1, result.failures_at_last);
-    CHECK_EQ(8, result.model.stash_occupancy(0));
+    CHECK_EQ(EngineModel::kStashEntries, result.model.stash_occupancy(0));
     CHECK(result.model.stale(5));
     for (unsigned slot : {30u, 31u, 32u, 33u}) CHECK(!result.model.stale(slot) || start.stale(slot));
     CHECK(!locate(result.model, 0, EngineModel::make_key(5, 200)).found);

@@ -239,7 +239,7 @@ TEST(placement, insert_failure_at_full_table) {
     CHECK(!locate(model, 1, failed_key).found);
     CHECK(model.stale(failed_key >> 9));
     CHECK(!model.rebuild(failed_key >> 9));
-    CHECK_EQ(8, model.stash_occupancy(1));
+    CHECK_EQ(EngineModel::kStashEntries, model.stash_occupancy(1));
     for (int bank = 0; bank < 4; ++bank) CHECK(model.live(1, bank, EngineModel::hash(bank, failed_key)));
     int live_after = model.stash_occupancy(1);
     for (int bank = 0; bank < 4; ++bank)
