@@ -17,6 +17,8 @@ long-70 --load 70 --operations 1000000000 --seed 2
 long-70-seed3 --load 70 --operations 1000000000 --seed 3
 long-72.5 --load 72.5 --operations 1000000000 --seed 2
 long-75 --load 75 --operations 1000000000 --seed 2
+drain2-long-77.5 --load 77.5 --drain-steps 2 --operations 1000000000 --seed 2
+drain2-long-77.5-seed3 --load 77.5 --drain-steps 2 --operations 1000000000 --seed 3
 drain2-long-80 --load 80 --drain-steps 2 --operations 1000000000 --seed 2
 drain2-long-82.5 --load 82.5 --drain-steps 2 --operations 1000000000 --seed 2
 uniform-30 --load 30 --operations 100000000

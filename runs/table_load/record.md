@@ -70,13 +70,13 @@ The study option `--drain-steps 2` makes one more drain move at the start of eve
 | Load | Messages | Failures per 10^8 | Mean stash | Highest stash |
 |---|---|---|---|---|
 | 75% | 10^8 | 0 | 0.197 | 5 |
-| 77.5% | 10^8 | 0 | 0.260 | 6 |
+| 77.5% | 2.1 x 10^9 | 0 | 0.260 | 7 |
 | 80% | 1.1 x 10^9 | 0 | 0.348 | 8 |
 | 82.5% | 1.1 x 10^9 | 7.1 | 0.485 | 8 |
 | 85% | 10^8 | 522 | 0.732 | 8 |
 | 90% | 10^8 | 2,051,176 | 3.63 | 8 |
 
-With two moves the highest clean load over 10^9 messages is 80%, so by the same rule the table would be rated at 77.5% (1,587 levels per side). That rating was not confirmed with 2 x 10^9 messages at 77.5%, and the RTL cycles for a second drain read and write were not looked at.
+With two moves the highest clean load over 10^9 messages is 80%, so by the same rule the table would be rated at 77.5% (1,587 levels per side). At 77.5% the two-step model had no failure in 2.1 x 10^9 messages over three seeds, and the stash held at most seven entries. The RTL cycles for a second drain read and write were not looked at.
 
 ## Rebuild after an insert failure
 
@@ -84,7 +84,7 @@ With the placement-only drain a collision that persisted failed again in every r
 
 ## Command
 
-Run the study from a clean checkout with `make -C model load-study`. It builds `build/model/load_study`, runs the 37 configurations four at a time, writes each run's output and log to `build/model/table_load/`, and regenerates `results.txt` and `summary.txt` here. The run that produced these files took 942 s on a shared machine. A run that ends without a result line, or whose final check fails, makes the study fail. This was shown with a copy of the model whose placement left the moved entry in the stash, which made the check report `check=bad` and exit with status 3, and the short pass of `run.sh` with that binary ended with 2 passed and 35 failed. A shorter pass of the script, `run.sh BINARY WORK RESULTS 4 1000`, divides every message count by 1,000.
+Run the study from a clean checkout with `make -C model load-study`. It builds `build/model/load_study`, runs the 39 configurations four at a time, writes each run's output and log to `build/model/table_load/`, and regenerates `results.txt` and `summary.txt` here. The run that produced these files took 999 s on a shared machine. A run that ends without a result line, or whose final check fails, makes the study fail. This was shown with a copy of the model whose placement left the moved entry in the stash, which made the check report `check=bad` and exit with status 3, and the short pass of `run.sh` with that binary ended with 2 passed and 37 failed. A shorter pass of the script, `run.sh BINARY WORK RESULTS 4 1000`, divides every message count by 1,000.
 
 Lines from `summary.txt` at the edge of the rated range:
 
