@@ -769,7 +769,7 @@ the RTL and the model include the same generated tables. An entry is *live*
 when it is valid and its epoch equals the current epoch of its slot. Any
 other entry is empty.
 
-Each side also has a stash of eight entries in registers, each with a valid
+Each side also has a stash of 16 entries in registers, each with a valid
 bit, the key, the quantity and the bank that the level last left (2 bits).
 Every lookup searches the four banks and the stash.
 
