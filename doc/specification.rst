@@ -793,23 +793,31 @@ A level set on (slot, side, tick, qty) does exactly this:
 Rated load
 ~~~~~~~~~~
 
-Each side's level table is rated at 1,382 live levels, 67.5% of its 2,048
-entries, per engine. At that load the bit-exact model placed and removed
-2.1 x 10^9 levels without an insert failure, over three seeds, and the stash
-never held more than six entries. The highest load without a failure in
-10^9 messages was 70%, and one step of margin is taken below it. Above it
-the failure rate climbs to 0.2, 1.3, 25 and 1,498 per 10^8 messages at
-72.5%, 75%, 77.5% and 80%.
+Each side's level table is rated at 1,587 live levels, 77.5% of its 2,048
+entries, per engine. At that load the bit-exact model ran 2.1 x 10^9
+messages without an insert failure, over three seeds, and the stash
+never held more than 13 of its 16 entries. The highest load without a failure
+in 2.1 x 10^9 messages was 80%, and one step of margin is taken below it.
+Above it the failure rate climbs to 97, 72,354 and 13,248,896 per 10^8
+messages at 82.5%, 85% and 90%.
 
 A level is stashed only when its own four candidates and the victim's three
 alternates are all live. The drain then walks it through the table one swap
-per message until a level it reaches has an empty candidate, which at 70%
-takes 2.8 moves on average. Failures come from bursts of stashing that
-outrun the drain's one move per message and side, so a faster drain would
-raise the rating. One instrument holding all 512 ticks of a side is placed
+per message until a level it reaches has an empty candidate. Failures come
+from bursts of stashing that outrun the drain's one move per message and
+side, and the stash is sized to hold those bursts. With eight entries the
+same drain was rated at 67.5% (1,382 levels), because the stash overflowed
+from 72.5% on. One instrument holding all 512 ticks of a side is placed
 without a displacement, because the hash spreads one slot's window over
-every index of each bank. The study is recorded in the project's run
-records under *Table load*.
+every index of each bank.
+
+A collision that persists need not fail again when its slot is rebuilt,
+because the swaps move the stashed levels on. In the model's test of a
+planned collision, a rebuild right after the failure placed the level with
+every colliding level still in the book, and the stash emptied 21 messages
+after the failure. A rebuild that comes within a few messages of the failure
+in a nearly full table can still fail. The study is recorded in the
+project's run records under *Table load*.
 
 Drain
 ~~~~~
