@@ -837,21 +837,31 @@ A level set on (slot, side, tick, qty) does exactly this:
 Rated load
 ~~~~~~~~~~
 
-Each side's level table is rated at 819 live levels, 40% of its 2,048
-entries, per engine. At that load the bit-exact model placed and removed
-2.1 x 10^9 levels without an insert failure, over three seeds, and the stash
-never held more than six entries. The highest load without a failure was
-42.5%, and one step of margin is taken below it. Above it the failure rate
-climbs about 25 times for every 2.5 points (1, 51 and 1,203 per 10^8
-operations at 45%, 47.5% and 50%).
+Each side's level table is rated at 1,587 live levels, 77.5% of its 2,048
+entries, per engine. At that load the bit-exact model ran 2.1 x 10^9
+messages without an insert failure, over three seeds, and the stash
+never held more than 13 of its 16 entries. The highest load without a failure
+in 2.1 x 10^9 messages was 80%, and one step of margin is taken below it.
+Above it the failure rate climbs to 97, 72,354 and 13,248,896 per 10^8
+messages at 82.5%, 85% and 90%.
 
 A level is stashed only when its own four candidates and the victim's three
-alternates are all live, and it then waits for a delete to free one of its
-own candidates. The load alone therefore sets the stash occupancy, and a
-faster drain would not raise the rating. One instrument holding all 512
-ticks of a side is placed without a displacement, because the hash spreads
-one slot's window over every index of each bank. The study is recorded in
-the project's run records under *Table load*.
+alternates are all live. The drain then walks it through the table one swap
+per message until a level it reaches has an empty candidate. Failures come
+from bursts of stashing that outrun the drain's one move per message and
+side, and the stash is sized to hold those bursts. With eight entries the
+same drain was rated at 67.5% (1,382 levels), because the stash overflowed
+from 72.5% on. One instrument holding all 512 ticks of a side is placed
+without a displacement, because the hash spreads one slot's window over
+every index of each bank.
+
+A collision that persists need not fail again when its slot is rebuilt,
+because the swaps move the stashed levels on. In the model's test of a
+planned collision, a rebuild right after the failure placed the level with
+every colliding level still in the book, and the stash emptied 21 messages
+after the failure. A rebuild that comes within a few messages of the failure
+in a nearly full table can still fail. The study is recorded in the
+project's run records under *Table load*.
 
 Drain
 ~~~~~
