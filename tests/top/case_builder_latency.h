@@ -8,21 +8,21 @@ struct PortLatency {
     unsigned count = 0;
 };
 
+unsigned slot_index(unsigned channel, const top::FeedInstrument& instrument) {
+    return (channel * 2 + instrument.engine) * 128 + instrument.slot;
+}
+
 // Leave a port subscribed to the given instruments alone.
 void subscribe_only(Bench& bench, unsigned port, const std::vector<unsigned>& indexes) {
     for (unsigned channel = 0; channel < 2; ++channel) {
         for (const top::FeedInstrument& instrument : bench.publisher(channel).instruments()) {
-            unsigned index = (channel * 2 + instrument.engine) * 128 + instrument.slot;
+            unsigned index = slot_index(channel, instrument);
             bool wanted = std::find(indexes.begin(), indexes.end(), index) != indexes.end();
             if (bench.subscribed(port, index) == wanted) continue;
             if (!wanted) bench.mark_removed(port, index);
             bench.set_mask_bit(port, index, wanted);
         }
     }
-}
-
-unsigned slot_index(unsigned channel, const top::FeedInstrument& instrument) {
-    return (channel * 2 + instrument.engine) * 128 + instrument.slot;
 }
 
 // Bring the card up with populated books and quiet, faultless channels.
@@ -72,8 +72,9 @@ void check_port(Bench& bench, int trial, unsigned port, unsigned channel, uint64
                  trial, port, measured.count);
 }
 
-// Port 0 takes an instrument of channel 0 and port 1 one of channel 1. Each
-// trial sends one update on each channel, timed so that the two engines
+// Port 0 takes the first two instruments of channel 0 (engines 0 and 1) and
+// port 1 those of channel 1 (engines 2 and 3). Each trial sends one update of
+// one of them on each channel, timed so that the two engines
 // report the changes in the same book cycle. The offset between the two
 // sends moves by half the report difference of the trial before, because the
 // receive clocks drift against book_clk. A difference of more than three
