@@ -53,6 +53,19 @@ Commit 4f8f6a0 sends the record to the builder as 128-bit beats and raises the b
 
 The largest count is 29 of the 30 cycles, so the budget now holds with one cycle to spare in these trials. Of the two-engine trials, 26 to 36 of 40 reported in one cycle.
 
+## Run on the held record
+
+Commit a270714 makes the engine hold the record it read last and read ahead the slot of its last change report in a free cycle. Merged with the later drain commits at bfe6bd5, both cases pass in both forms at seeds 1 to 3, and the whole top-level testbench passes in the short form at seed 1 (`42 passed, 0 failed`).
+
+| Trial | Port | 4f8f6a0 | a270714 |
+|---|---|---|---|
+| both reports in one cycle, port read first | 0 | 18 | 18 |
+| both reports in one cycle, port read second | 1 | 29 | 29 |
+| reports one cycle apart, later port | either | 28 | 28 |
+| next message in cycles 11 to 15 | both | 18 to 29 | 18 |
+
+The next-message case now commits 18 cycles after the report whatever the spacing (573.5 to 589.2 ns), while the two-engine case is unchanged, 29 of 30 cycles and at most 709.1 ns.
+
 ## Not checked
 
 Only level sets on instruments already populated are sent, engines 0 to 3 each hold the reported slot at a fixed position, and both outputs are idle. The 1 us check was not seen to fail in these cases, because no trial came near it; it is the check of `latency_idle`.
