@@ -24,7 +24,7 @@ case drain_rated_load: FAIL, 13573 messages, 164951 cycles, 13701 reads, ..., fa
 
 ## Runs on the swapping drain
 
-Branches `drainmodel` (bcd4bce) and `drainrtl` (4e6e56f) merged at 9020a86, six levels.
+Branches `drainmodel` (bcd4bce) and `drainrtl` (4e6e56f) merged at 9020a86, six levels. The same runs at bfe6bd5, with `drainmodel` at 561a2af, `drainrtl` at 033531c and the held record of the builder branch, gave the same figures.
 
 | Case, form | Seeds | Result | Figures |
 |---|---|---|---|
@@ -33,7 +33,7 @@ Branches `drainmodel` (bcd4bce) and `drainrtl` (4e6e56f) merged at 9020a86, six 
 | `insert_fail_stale`, short | 1 | pass | first failure at 1,702 levels |
 | `insert_fail_stale`, full | 1 to 3 | pass | 24 rounds, first failure of a round at 1,633 to 1,776 levels (79.7 to 86.7% of the table), stash peak 8 |
 
-In the short form of the engine testbench on this merge, two earlier cases fail in their setup, because they were written for a drain that only places: `rated_load` (`overload did not fill the stash (peak 6, 0 insert failures)` at 85% of the table) and `bank_collisions` (`could not craft 'write the target'` for the drain cancel rounds). The short form gave `12 passed, 2 failed`.
+In the short form of the engine testbench on this merge, two earlier cases fail in their setup, because they were written for a drain that only places: `rated_load` (`overload did not fill the stash (peak 6, 0 insert failures)` at 85% of the table) and `bank_collisions` (`could not craft 'write the target'` for the drain cancel rounds). The short form gave `12 passed, 2 failed` at both merges. The full form (`make engine-full`, 9 minutes) at 9020a86 gave `13 passed, 1 failed`: `rated_load` fills the stash in its longer overload there, and `bank_collisions` still fails 40 setup checks.
 
 ## Seen to fail
 
