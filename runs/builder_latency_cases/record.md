@@ -64,7 +64,7 @@ Commit a270714 makes the engine hold the record it read last and read ahead the 
 | reports one cycle apart, later port | either | 28 | 28 |
 | next message in cycles 11 to 15 | both | 18 to 29 | 18 |
 
-The next-message case now commits 18 cycles after the report whatever the spacing (573.5 to 589.2 ns), while the two-engine case is unchanged, 29 of 30 cycles and at most 709.1 ns.
+The next-message case now commits 18 cycles after the report whatever the spacing (573.5 to 589.2 ns), while the two-engine case is unchanged, 29 of 30 cycles and at most 709.1 ns. The short forms at 6d4cad9, after the later builder and drain commits, gave the same counts, and the top-level short form again `42 passed, 0 failed`.
 
 ## Not checked
 

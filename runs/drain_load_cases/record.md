@@ -24,7 +24,7 @@ case drain_rated_load: FAIL, 13573 messages, 164951 cycles, 13701 reads, ..., fa
 
 ## Runs on the swapping drain
 
-Branches `drainmodel` (bcd4bce) and `drainrtl` (4e6e56f) merged at 9020a86, six levels. The same runs at bfe6bd5, with `drainmodel` at 561a2af, `drainrtl` at 033531c and the held record of the builder branch, gave the same figures.
+Branches `drainmodel` (bcd4bce) and `drainrtl` (4e6e56f) merged at 9020a86, six levels. The same runs at bfe6bd5, with `drainmodel` at 561a2af, `drainrtl` at 033531c and the held record of the builder branch, gave the same figures, and so did the short forms at 6d4cad9.
 
 | Case, form | Seeds | Result | Figures |
 |---|---|---|---|
