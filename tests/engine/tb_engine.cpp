@@ -45,6 +45,7 @@ constexpr unsigned kIndexes = EngineModel::kIndexes;
 constexpr int kStashEntries = EngineModel::kStashEntries;
 constexpr unsigned kTicks = EngineModel::kTicks;
 constexpr int kTableEntries = kBanks * kIndexes;
+static_assert(kRtlStashEntries == kStashEntries, "the RTL and the model differ in stash entries per side");
 
 // interface and specification limits
 constexpr int kRatedLoad = 819;
@@ -581,8 +582,21 @@ public:
                 if (valid != expect.valid || (valid && (key != expect.key || qty != expect.qty))) {
                     fail("stash", "side %d entry %d: expected %s key %04x qty %u, RTL %s key %04x qty %u", side, entry,
                          expect.valid ? "valid" : "free", expect.key, expect.qty, valid ? "valid" : "free", key, qty);
+                } else if (valid && probe_stash_bank(dut_.get(), side, entry) != expect.left_bank) {
+                    fail("stash", "side %d entry %d (key %04x): expected bank %d as the bank it last left, RTL %d", side,
+                         entry, key, expect.left_bank, probe_stash_bank(dut_.get(), side, entry));
                 }
             }
+
+            // compare the drain pointer and both victim counters
+            const int pointer = probe_drain_pointer(dut_.get(), side);
+            const int drain_victim = probe_drain_victim(dut_.get(), side);
+            const int victim = probe_victim(dut_.get(), side);
+            if (pointer != model_.drain_pointer(side) || drain_victim != model_.drain_victim(side) ||
+                victim != model_.victim(side))
+                fail("drain state", "side %d: expected drain pointer %d, drain victim %d, victim %d, RTL %d, %d, %d",
+                     side, model_.drain_pointer(side), model_.drain_victim(side), model_.victim(side), pointer,
+                     drain_victim, victim);
         }
     }
 
@@ -1257,14 +1271,37 @@ void case_rated_load(Bench& bench) {
     bench.require(rated.insert_fail == 0, "rated load", "%u inserts failed at the rated load of %d levels per side",
                   rated.insert_fail, kRatedLoad);
 
-    // overload
-    const int overload = kTableEntries * 85 / 100;
-    fill_table(bench, overload, 0, kSlots - 1);
+    // Overload each side in turn until eight inserts have failed on it. The swapping drain
+    // keeps the stash short far above the rated load, so no fixed fill reaches a full stash.
+    const int limit = kTableEntries * 99 / 100;
+    const uint32_t wanted = 8;
+    for (int side = 0; side < kSides && !bench.stopped(); ++side) {
+        const uint32_t failed = bench.model().counters().insert_fail;
+        int first = -1;
+        int attempts = 0;
+        while (bench.model().counters().insert_fail < failed + wanted && bench.shadow().count[side] < limit &&
+               !bench.stopped() && attempts++ < 4 * kTableEntries) {
+            unsigned slot = unsigned(bench.rng()() % kSlots);
+            int tick = free_tick(bench, slot, side);
+            if (tick >= 0) bench.send(bench.level(slot, side, tick, bench.random_qty()));
+            if (first < 0 && bench.model().counters().insert_fail != failed) first = bench.shadow().count[side];
+        }
+        std::printf("  rated_load: side %d, first insert failure at %d levels (%.1f%%), %u failures at %d levels\n",
+                    side, first, 100.0 * first / kTableEntries, bench.model().counters().insert_fail - failed,
+                    bench.shadow().count[side]);
+        bench.require(bench.model().counters().insert_fail >= failed + wanted, "setup",
+                      "only %u inserts failed on side %d up to %d levels", bench.model().counters().insert_fail - failed,
+                      side, bench.shadow().count[side]);
+    }
+
+    // churn at the overload
+    const uint32_t overloaded = bench.model().counters().insert_fail;
     churn(bench, bench.full() ? 100000 : 3000);
     const EngineCounters& counters = bench.model().counters();
-    std::printf("  rated_load: %d levels per side, %u more displacements, stash peak %u, %u insert failures\n",
-                overload, counters.displacements - rated.displacements, counters.stash_peak,
-                counters.insert_fail - rated.insert_fail);
+    std::printf("  rated_load: %d and %d levels per side, %u more displacements, stash peak %u, %u insert failures, "
+                "%u of them in the churn\n",
+                bench.shadow().count[0], bench.shadow().count[1], counters.displacements - rated.displacements,
+                counters.stash_peak, counters.insert_fail - rated.insert_fail, counters.insert_fail - overloaded);
     bench.require(counters.stash_peak == kStashEntries && counters.insert_fail > rated.insert_fail, "setup",
                   "overload did not fill the stash (peak %u, %u insert failures)", counters.stash_peak,
                   counters.insert_fail - rated.insert_fail);
@@ -1514,29 +1551,61 @@ bool open_drain_target(Bench& bench, int side) {
     return false;
 }
 
-void drain_round(Bench& bench, int side, int variant, unsigned idle) {
-    static const char* names[] = {"write the target", "free the entry", "clear the slot", "no cancel"};
+enum DrainVariant { kWriteTarget, kFreeEntry, kClearSlot, kClearDisplaced, kNoCancel, kDrainVariants };
 
-    // get a stash entry with an empty candidate
-    int attempts = 0;
-    while (!predict_drain(bench, side).found && attempts++ < 400 && !bench.stopped()) {
-        if (bench.model().stash_occupancy(side) > 0 && open_drain_target(bench, side)) continue;
+const char* const kDrainVariantNames[kDrainVariants] = {"write the target", "free the entry", "clear the slot",
+                                                        "clear the displaced slot", "no cancel"};
+
+// A swap is usable when the displaced level belongs to another slot than the
+// stashed one, so that each cancelling message meets one cancel rule alone.
+bool usable_plan(const DrainPlan& plan, bool swap) {
+    if (!plan.found || plan.move.swap != swap) return false;
+    return !swap || slot_of(plan.move.displaced_key) != slot_of(plan.move.key);
+}
+
+// Walk the drain until its next move is a placement or a usable swap.
+bool set_up_drain(Bench& bench, int side, bool swap) {
+    const int high = kTableEntries * 92 / 100;
+    for (int attempts = 0; attempts < 600 && !bench.stopped(); ++attempts) {
+        if (usable_plan(predict_drain(bench, side), swap)) return true;
+        if (!swap && bench.model().stash_occupancy(side) > 0 && open_drain_target(bench, side)) continue;
+
+        // insert on the side to stash more levels, or delete when the side is full enough
         unsigned slot = 64 + unsigned(bench.rng()() % 64);
-        int tick = free_tick(bench, slot, side);
-        if (tick >= 0) bench.send(bench.level(slot, side, tick, bench.random_qty()));
+        if (bench.shadow().count[side] < high || bench.model().stash_occupancy(side) == 0) {
+            int tick = free_tick(bench, slot, side);
+            if (tick >= 0) bench.send(bench.level(slot, side, tick, bench.random_qty()));
+        } else {
+            int busy = busy_slot(bench, side, 64, kSlots - 1);
+            if (busy >= 0) bench.send(bench.level(unsigned(busy), side, held_tick(bench, unsigned(busy), side), 0));
+        }
     }
-    DrainPlan plan = predict_drain(bench, side);
-    if (!plan.found) {
-        bench.fail("setup", "no drain move could be set up on side %d", side);
-        return;
+    return usable_plan(predict_drain(bench, side), swap);
+}
+
+// Set up a drain move, send message k that cancels it or not, then a message
+// that leaves the tables alone. Every take compares the tables, the stash, the
+// drain pointer and both victim counters with the model. Returns true when the
+// round ran as planned.
+bool drain_round(Bench& bench, int side, bool swap, int variant, int round, unsigned idle, int made[2]) {
+    const char* kind = swap ? "swap" : "placement";
+    if (!set_up_drain(bench, side, swap)) {
+        bench.fail("setup", "no %s could be set up on side %d", kind, side);
+        return false;
     }
-    const lob::DrainMove move = plan.move;
+    const lob::DrainMove move = predict_drain(bench, side).move;
     const unsigned moved_slot = slot_of(move.key);
+    const unsigned displaced_slot = slot_of(move.displaced_key);
 
     // craft message k
     EngineMessage message;
     bool crafted = false;
-    if (variant == 0) {
+    if (variant == kWriteTarget && swap) {
+        // update or delete the displaced level, which writes the target
+        uint32_t qty = round % 2 ? 0 : bench.random_qty();
+        message = bench.level(displaced_slot, side, tick_of(move.displaced_key), qty);
+        crafted = true;
+    } else if (variant == kWriteTarget) {
         for (uint16_t key : keys_by_index().keys[move.bank][move.index]) {
             if (bench.shadow().has(slot_of(key), side, tick_of(key)) || key == move.key) continue;
             if (slot_of(key) == moved_slot) continue;
@@ -1549,13 +1618,20 @@ void drain_round(Bench& bench, int side, int variant, unsigned idle) {
                 break;
             }
         }
-    } else if (variant == 1) {
+    } else if (variant == kFreeEntry) {
         message = bench.level(moved_slot, side, tick_of(move.key), 0);
         crafted = true;
-    } else if (variant == 2) {
+    } else if (variant == kClearSlot) {
         message = bench.base(moved_slot, bench.shadow().base[moved_slot]);
         crafted = true;
-    } else {
+    } else if (variant == kClearDisplaced && swap) {
+        message = bench.base(displaced_slot, bench.shadow().base[displaced_slot]);
+        crafted = true;
+    } else if (variant == kNoCancel && round % 2) {
+        // a new quantity for the stashed level, which the move must carry
+        message = bench.level(moved_slot, side, tick_of(move.key), bench.random_qty());
+        crafted = true;
+    } else if (variant == kNoCancel) {
         int other = busy_slot(bench, side ^ 1);
         if (other >= 0) {
             int tick = held_tick(bench, unsigned(other), side ^ 1);
@@ -1564,25 +1640,32 @@ void drain_round(Bench& bench, int side, int variant, unsigned idle) {
         }
     }
     if (!crafted) {
-        bench.fail("setup", "could not craft '%s' for side %d bank %d index %u", names[variant], side, move.bank,
-                   move.index);
-        return;
+        bench.fail("setup", "could not craft '%s' for a %s on side %d bank %d index %u", kDrainVariantNames[variant],
+                   kind, side, move.bank, move.index);
+        return false;
     }
 
     // check on the model that the round does what it is meant to
     EngineModel copy = bench.model();
     copy.apply(message);
     lob::DrainMove chosen = copy.pending_drain(side);
-    bench.require(chosen.valid && chosen.entry == move.entry && chosen.bank == move.bank && chosen.index == move.index,
-                  "setup", "drain move not chosen as predicted");
+    bench.require(chosen.valid && chosen.swap == swap && chosen.entry == move.entry && chosen.bank == move.bank &&
+                      chosen.index == move.index,
+                  "setup", "drain %s not chosen as predicted", kind);
     copy.apply(drain_probe(bench, side));
     bool moved = copy.live(side, move.bank, move.index) && copy.key(side, move.bank, move.index) == move.key;
-    bench.require(moved == (variant == 3), "setup", "model %s the move in '%s'", moved ? "made" : "cancelled",
-                  names[variant]);
+    bench.require(moved == (variant == kNoCancel), "setup", "model %s the %s in '%s'", moved ? "made" : "cancelled",
+                  kind, kDrainVariantNames[variant]);
+    if (moved && swap)
+        bench.require(copy.stash(side, move.entry).valid && copy.stash(side, move.entry).key == move.displaced_key &&
+                          copy.stash(side, move.entry).left_bank == move.bank,
+                      "setup", "model did not stash the displaced level %04x", move.displaced_key);
+    made[moved]++;
 
     // message k, then a message that leaves the table alone
     bench.send(message);
     bench.send(bench.snap_end(kSlots - 1), idle);
+    return true;
 }
 
 // Learn the scrubber's position from the stale entries that it invalidates, then
@@ -1685,12 +1768,23 @@ void case_bank_collisions(Bench& bench) {
     fill_table(bench, kTableEntries * 9 / 10, 0, 63);
     bench.progress("table at 90%");
 
+    // drain cancel rounds, placements then swaps
     int rounds = bench.full() ? 40 : 6;
     unsigned idles[] = {0, 1, 13, 40};
+    int outcome[2][kDrainVariants][2] = {};
     for (int round = 0; round < rounds && !bench.stopped(); ++round)
         for (int side = 0; side < kSides; ++side)
-            for (int variant = 0; variant < 4; ++variant)
-                drain_round(bench, side, variant, idles[(round + variant) % 4]);
+            for (int swap = 0; swap < 2; ++swap)
+                for (int variant = 0; variant < kDrainVariants; ++variant) {
+                    if (!swap && variant == kClearDisplaced) continue;
+                    drain_round(bench, side, swap, variant, round, idles[(round + variant) % 4],
+                                outcome[swap][variant]);
+                }
+    for (int swap = 0; swap < 2; ++swap)
+        for (int variant = 0; variant < kDrainVariants; ++variant)
+            if (swap || variant != kClearDisplaced)
+                std::printf("  bank_collisions: %s, '%s': %d made, %d cancelled\n", swap ? "swap" : "placement",
+                            kDrainVariantNames[variant], outcome[swap][variant][1], outcome[swap][variant][0]);
     bench.progress("drain cancel rounds done");
 
     bench.settle(false);

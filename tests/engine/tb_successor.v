@@ -79,12 +79,20 @@ module tb_successor;
             msg_qty = qty;
             msg_seq = msg_seq + 64'd1;
             waited = 0;
-            @(posedge clk);
+            #1;
             while (msg_ready !== 1'b1 && waited < 1000) begin
-                @(posedge clk);
+                @(negedge clk);
+                #1;
                 waited = waited + 1;
             end
-            #1 msg_valid = 1'b0;
+            if (msg_ready !== 1'b1) begin
+                failed = failed + 1;
+                $display("FAIL: message of type %0d not taken", kind);
+            end
+
+            // drop the offer after the taking edge
+            @(negedge clk);
+            msg_valid = 1'b0;
         end
     endtask
 
@@ -94,6 +102,8 @@ module tb_successor;
     // levels of the record in beat order, bids then asks
     reg [32*2*LEVELS-1:0] beat_prices, beat_quantities;
 
+    // Sample the read port at the falling edge, where every register has settled. A
+    // sample taken at the rising edge can see a register before or after its update.
     task read_record;
         input side;
         integer waited;
@@ -103,20 +113,37 @@ module tb_successor;
             rd_req = 1'b1;
             rd_slot = 7'd9;
             waited = 0;
-            @(posedge clk);
-            while (rd_grant !== 1'b1 && waited < 1000) begin
-                @(posedge clk);
-                waited = waited + 1;
-            end
-            #1 rd_req = 1'b0;
-            while (rd_valid !== 1'b1 && waited < 1000) begin
-                @(posedge clk);
-                waited = waited + 1;
-            end
+
+            // rd_grant follows rd_req in the same cycle, so let it settle first
             #1;
-            for (beat_index = 1; beat_index <= LEVELS; beat_index = beat_index + 1) begin
-                @(posedge clk);
+            while (rd_grant !== 1'b1 && waited < 1000) begin
+                @(negedge clk);
                 #1;
+                waited = waited + 1;
+            end
+            if (rd_grant !== 1'b1) begin
+                failed = failed + 1;
+                $display("FAIL: read of slot 9 not granted");
+            end
+
+            // drop the request after the granting edge
+            @(negedge clk);
+            rd_req = 1'b0;
+            while (rd_valid !== 1'b1 && waited < 1000) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            if (rd_valid !== 1'b1) begin
+                failed = failed + 1;
+                $display("FAIL: no record beat for slot 9");
+            end else if (rd_data[63:0] !== msg_seq) begin
+                failed = failed + 1;
+                $display("FAIL: first beat of slot 9 carries seq %h, the last message had %h", rd_data[63:0], msg_seq);
+            end
+
+            // take the level beats, two levels each
+            for (beat_index = 1; beat_index <= LEVELS; beat_index = beat_index + 1) begin
+                @(negedge clk);
                 if (rd_valid !== 1'b1) begin
                     failed = failed + 1;
                     $display("FAIL: beat %0d of slot 9 missing", beat_index);
@@ -125,6 +152,11 @@ module tb_successor;
                 beat_quantities[32*(2*beat_index-2) +: 32] = rd_data[95:64];
                 beat_prices[32*(2*beat_index-1) +: 32]     = rd_data[63:32];
                 beat_quantities[32*(2*beat_index-1) +: 32] = rd_data[31:0];
+            end
+            @(negedge clk);
+            if (rd_valid !== 1'b0) begin
+                failed = failed + 1;
+                $display("FAIL: rd_valid still high after %0d beats", LEVELS + 1);
             end
             price_seen = beat_prices[32*LEVELS*side +: 32*LEVELS];
             qty_seen = beat_quantities[32*LEVELS*side +: 32*LEVELS];
