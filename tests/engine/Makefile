@@ -40,13 +40,15 @@ $(BIN): $(RTL) $(SOURCES) $(HEADERS) $(ROOT)/tests/engine/Makefile
 
 # Successor scan in four-state logic. Verilator reads a bit outside a vector
 # as zero and synthesis may read it as one, so only Icarus shows such a read.
+SUCCESSOR_DIR ?= $(BUILD)/successor
+
 successor:
 	@test -n "$(RTL)" || { echo "successor test: no RTL in $(RTL_DIR)"; exit 1; }
-	mkdir -p $(BUILD)/successor
+	mkdir -p $(SUCCESSOR_DIR)
 	iverilog -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array -I$(RTL_DIR) \
-	    -o $(BUILD)/successor/tb_successor.vvp -s tb_successor $(ROOT)/tests/engine/tb_successor.v $(RTL)
-	cd $(BUILD)/successor && vvp -n tb_successor.vvp | tee run.log
-	@grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(BUILD)/successor/run.log
+	    -o $(SUCCESSOR_DIR)/tb_successor.vvp -s tb_successor $(ROOT)/tests/engine/tb_successor.v $(RTL)
+	cd $(SUCCESSOR_DIR) && vvp -n tb_successor.vvp | tee run.log
+	@grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(SUCCESSOR_DIR)/run.log
 
 # line coverage of the engine RTL over the short form
 COVERAGE_OBJ := $(BUILD)/obj_coverage
