@@ -4,12 +4,15 @@
 # Each fault is planted in a copy of the engine RTL under build/, and the case
 # that should catch it is run on the copy. The script fails when a fault does
 # not apply to the RTL, or when its case passes or fails on another check.
-# Usage: tests/engine/plant_faults.sh [fault name ...]
+# Usage: tests/engine/plant_faults.sh [fault name ...]. RTL_SOURCE and
+# MODEL_DIR can point at other copies of the engine RTL and the model.
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$root/build/engine_faults
 seed=${SEED:-1}
+source=${RTL_SOURCE:-$root/rtl/engine}
+model=${MODEL_DIR:-$root/model}
 mkdir -p "$work"
 
 rm -f "$work/results"
@@ -24,21 +27,21 @@ fault() {
     copy=$work/$name
     rm -rf "$copy"
     mkdir -p "$copy/rtl"
-    cp "$root"/rtl/engine/*.v "$root"/rtl/engine/*.vh "$copy/rtl/"
+    cp "$source"/*.v "$source"/*.vh "$copy/rtl/"
     perl -pi -e "$edit" "$copy/rtl/$file"
-    if cmp -s "$root/rtl/engine/$file" "$copy/rtl/$file"; then
+    if cmp -s "$source/$file" "$copy/rtl/$file"; then
         echo "fault $name: MISSED, the change does not apply to $file"
         echo missed >> "$work/results"
         return
     fi
-    diff "$root/rtl/engine/$file" "$copy/rtl/$file" | sed -n 's/^[<>]/   &/p'
+    diff "$source/$file" "$copy/rtl/$file" | sed -n 's/^[<>]/   &/p'
 
     # run the case on the copy
     if [ "$case" = successor ]; then
         make -s -C "$root/tests/engine" successor RTL_DIR="$copy/rtl" SUCCESSOR_DIR="$copy/successor" \
             > "$copy/run.log" 2>&1
         status=$?
-    elif make -s -C "$root/tests/engine" build RTL_DIR="$copy/rtl" OBJ="$copy/obj" > "$copy/build.log" 2>&1; then
+    elif make -s -C "$root/tests/engine" build RTL_DIR="$copy/rtl" MODEL_DIR="$model" OBJ="$copy/obj" > "$copy/build.log" 2>&1; then
         "$copy/obj/Vbook_engine" --short --seed "$seed" --case "$case" --cases "$root/tests/cases/engine" \
             > "$copy/run.log" 2>&1
         status=$?
