@@ -33,8 +33,27 @@ Branches `drainmodel` (bcd4bce) and `drainrtl` (4e6e56f) merged at 9020a86, six 
 | `insert_fail_stale`, short | 1 | pass | first failure at 1,702 levels |
 | `insert_fail_stale`, full | 1 to 3 | pass | 24 rounds, first failure of a round at 1,633 to 1,776 levels (79.7 to 86.7% of the table), stash peak 8 |
 
-In the short form of the engine testbench on this merge, two earlier cases fail in their setup, because they were written for a drain that only places: `rated_load` (`overload did not fill the stash (peak 6, 0 insert failures)` at 85% of the table) and `bank_collisions` (`could not craft 'write the target'` for the drain cancel rounds). The short form gave `12 passed, 2 failed` at both merges. The full form (`make engine-full`, 9 minutes) at 9020a86 gave `13 passed, 1 failed`: `rated_load` fills the stash in its longer overload there, and `bank_collisions` still fails 40 setup checks.
+In the short form of the engine testbench on this merge, two earlier cases failed in their setup, because they were written for a drain that only places: `rated_load` (`overload did not fill the stash (peak 6, 0 insert failures)` at 85% of the table) and `bank_collisions` (`could not craft 'write the target'` for the drain cancel rounds). The short form gave `12 passed, 2 failed` at both merges. The full form (`make engine-full`, 9 minutes) at 9020a86 gave `13 passed, 1 failed`: `rated_load` fills the stash in its longer overload there, and `bank_collisions` still failed 40 setup checks. The next section repairs both.
 
+## Testbench repairs for the swapping drain
+
+The swapping drain walks a stashed level through the table one move per message, so at 85% of the table the stash of the short form peaked at 6 entries and no insert failed. `rated_load` now overloads each side in turn with new levels until eight inserts have failed on it (at most 99% of the table), then churns there. It still requires a full stash and at least one failed insert, and every take still compares the tables, the stash and the counters with the model.
+
+The drain cancel rounds of `bank_collisions` crafted a write of the target by inserting a key that lands there, which works only for an empty target. A swap's target is live. The rounds now set up a placement or a swap (a swap whose displaced level belongs to another slot than the stashed one) and cancel it with each rule of the specification's *Drain* section alone:
+
+| Message between the choice and the move | Placement | Swap |
+|---|---|---|
+| write the target | insert that lands on the target | update (even rounds) or delete (odd rounds) of the displaced level |
+| free the entry | delete of the stashed level | delete of the stashed level |
+| clear the slot | base write of the stashed level's slot | base write of the stashed level's slot |
+| clear the displaced slot | none | base write of the displaced level's slot |
+| no cancel | update on the other side (even rounds) or a new quantity for the stashed level (odd rounds) | the same |
+
+The short form runs 6 rounds per side (108 rounds), the full form 40 (720). A copy of the model predicts each round, and the round's setup fails if the model does not choose, make or cancel the move as planned. Every take now also compares the bank that each valid stash entry last left, and each side's drain pointer, drain victim counter and displacement victim counter, with the model (check `drain state`).
+
+`make engine-successor` failed 0 of 6 after the record became a stream of beats. Its wait loop sampled `rd_valid` right at the rising edge, before the engine's registers had updated, so it took the header beat for the first level beat and read every level one beat late. The test now samples the read port and `msg_ready` at the falling edge, lets the combinational `rd_grant` settle before it looks at it, checks that the header beat carries the last message's sequence number and that `rd_valid` falls after `1 + L` beats.
+
+The stash probe (`engine_probe.h`) had eight entries per side built into its index. It now takes the number of entries from the depth of the RTL's `stash_qty`, and the testbench does not compile when the RTL and the model differ in it. No other part of the testbench assumed eight entries.
 ## Seen to fail
 
 `insert_fail_stale` was run, short form, seed 1, on three copies of the engine RTL with one change each, built with `RTL_DIR` and `OBJ` pointing at the copy, first on the release 2.0 engine and again, with the same three changes and the same result, on the swapping drain (slot 43 there):
