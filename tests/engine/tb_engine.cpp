@@ -1585,13 +1585,12 @@ bool set_up_drain(Bench& bench, int side, bool swap) {
 
 // Set up a drain move, send message k that cancels it or not, then a message
 // that leaves the tables alone. Every take compares the tables, the stash, the
-// drain pointer and both victim counters with the model. Returns true when the
-// round ran as planned.
-bool drain_round(Bench& bench, int side, bool swap, int variant, int round, unsigned idle, int made[2]) {
+// drain pointer and both victim counters with the model.
+void drain_round(Bench& bench, int side, bool swap, int variant, int round, unsigned idle, int made[2]) {
     const char* kind = swap ? "swap" : "placement";
     if (!set_up_drain(bench, side, swap)) {
         bench.fail("setup", "no %s could be set up on side %d", kind, side);
-        return false;
+        return;
     }
     const lob::DrainMove move = predict_drain(bench, side).move;
     const unsigned moved_slot = slot_of(move.key);
@@ -1642,7 +1641,7 @@ bool drain_round(Bench& bench, int side, bool swap, int variant, int round, unsi
     if (!crafted) {
         bench.fail("setup", "could not craft '%s' for a %s on side %d bank %d index %u", kDrainVariantNames[variant],
                    kind, side, move.bank, move.index);
-        return false;
+        return;
     }
 
     // check on the model that the round does what it is meant to
@@ -1665,7 +1664,6 @@ bool drain_round(Bench& bench, int side, bool swap, int variant, int round, unsi
     // message k, then a message that leaves the table alone
     bench.send(message);
     bench.send(bench.snap_end(kSlots - 1), idle);
-    return true;
 }
 
 // Learn the scrubber's position from the stale entries that it invalidates, then
