@@ -54,6 +54,28 @@ The short form runs 6 rounds per side (108 rounds), the full form 40 (720). A co
 `make engine-successor` failed 0 of 6 after the record became a stream of beats. Its wait loop sampled `rd_valid` right at the rising edge, before the engine's registers had updated, so it took the header beat for the first level beat and read every level one beat late. The test now samples the read port and `msg_ready` at the falling edge, lets the combinational `rd_grant` settle before it looks at it, checks that the header beat carries the last message's sequence number and that `rd_valid` falls after `1 + L` beats.
 
 The stash probe (`engine_probe.h`) had eight entries per side built into its index. It now takes the number of entries from the depth of the RTL's `stash_qty`, and the testbench does not compile when the RTL and the model differ in it. No other part of the testbench assumed eight entries.
+### Runs after the repairs
+
+The testbench of b738c9f ran on the branch's 8-entry RTL and model. It also ran on a scratch 16-entry design outside the repository: the `drainrtl` commit 5fdd128 (16 stash entries per side) applied to the branch's RTL, with a model copy whose `kStashEntries` is 16, built with `RTL_DIR`, `MODEL_DIR` and `OBJ` pointing at the copies.
+
+| Run | Design | Result | `rated_load` overload, first insert failure per side |
+|---|---|---|---|
+| short form, seeds 1 to 4, six levels | 8 entries | 14 passed, 0 failed each | 79.2 to 85.0% of the table, stash peak 8 |
+| short form, seed 1, five levels | 8 entries | 14 passed, 0 failed | 81.1 and 84.3% |
+| full form, seed 1, six levels (8 minutes) | 8 entries | 14 passed, 0 failed | 83.5 and 79.7%, 19 insert failures, 3 of them in the churn |
+| short form, seeds 1 and 2, six levels | 16 entries | 14 passed, 0 failed each | 85.3 to 86.3%, stash peak 16 |
+| full form, seed 1, six levels | 16 entries | 14 passed, 0 failed | 86.0 and 84.3%, stash peak 16, 17 insert failures, 1 in the churn |
+| `make engine-successor` | 8 entries | 3 passed, 0 failed (before: 0 passed, 6 failed) | |
+
+Before the repairs the short form gave `12 passed, 2 failed` on seed 1. In every run after them, `bank_collisions` ran each cancelling round with the move cancelled and each `no cancel` round with the move made, 12 rounds of each kind in the short form and 80 in the full form, for example:
+
+```
+  bank_collisions: swap, 'clear the displaced slot': 0 made, 12 cancelled
+  bank_collisions: swap, 'no cancel': 12 made, 0 cancelled
+```
+
+The churn of `rated_load` at the overload rarely fails an insert (0 in the short form, 1 to 3 in the full form), so the failures that the case requires come from the overload fill.
+
 ## Seen to fail
 
 `insert_fail_stale` was run, short form, seed 1, on three copies of the engine RTL with one change each, built with `RTL_DIR` and `OBJ` pointing at the copy, first on the release 2.0 engine and again, with the same three changes and the same result, on the swapping drain (slot 43 there):
@@ -63,3 +85,19 @@ The stash probe (`engine_probe.h`) had eight entries per side built into its ind
 | `op_fail` left out of `error_now`, so a failed insert sets no stale flag | FAIL: `slot 83 not stale after its insert failed`, `0 slots stale after one failed insert`, record compares |
 | `stat_insert_fail` not incremented | FAIL: `stat_insert_fail: reads 0 after the first failed insert`, counter compares |
 | a snapshot end clears `stale` without a rebuild | FAIL: `slot 83 not stale after a snapshot end without a begin`, record compares |
+
+The new and changed checks were run on copies of the engine RTL with one fault each, planted and run by `tests/engine/plant_faults.sh` (short form, seed 1, six levels). The script copies the RTL to `build/engine_faults/`, changes one line with a fixed substitution, runs the case named below on the copy, and fails when the line is missing, the copy does not build, or the case passes or fails on another check. On the scratch 16-entry design (`RTL_SOURCE` and `MODEL_DIR` set to the copies) it gave `7 caught, 0 missed`. On the branch's 8-entry RTL the first three faults and the two successor faults were caught in the same way, and the two 16-entry faults do not apply there.
+
+| Fault | Case | Failed checks | First failure |
+|---|---|---|---|
+| no cancel when message k clears the displaced level's slot (`swap_cleared` held at zero) | `bank_collisions` | drain state 14, placement 171, stash 40 | `placement: side 0 bank 0 index 392: expected empty (key 72de ...), RTL live (key 4043 ...)` after a `clear the displaced slot` round |
+| drain victim counter held on a cancelled swap | `bank_collisions` | drain state 19, placement 171, stash 51, setup 1 | `drain state: side 0: expected drain pointer 9, drain victim 2, victim 1, RTL 9, 1, 1` |
+| a bid swap records bank 0 as the bank the displaced level left | `bank_collisions` | stash 5, placement 202 | `stash: side 0 entry 0 (key 24f7): expected bank 1 as the bank it last left, RTL 0` |
+| the message's stash search skips entry 15 of each side | `errors` | stash 70, placement 172, drain state 15 | `stash: side 1 entry 15: expected free key f790 ..., RTL valid key f790 ...` after its delete |
+| the stash counts as full with 15 entries | `rated_load` | placement 128, stash 47, counter 37, drain state 18, record 2, changed 1 | `counter: stat_insert_fail expected 0, RTL 1` |
+| the successor is never found | `make engine-successor` | 2 of 3 | `FAIL: successor of the tail taken into the cache` |
+| `rd_valid` falls one beat early | `make engine-successor` | 3 of 6 | `FAIL: beat 6 of slot 9 missing` |
+
+The testbench of 9ed86fb, before the repairs, was also run on the first fault: `bank_collisions` failed only its 5 setup checks (`could not craft 'write the target'`) and compared equal with the model in every other round, so the old rounds did not cover the cancel on a clear of the displaced slot.
+
+Not run: the short form on seeds 3 and 4 and at five levels on the 16-entry design, the full form on other seeds, and `make engine-successor` at five levels (the test is written for six).
