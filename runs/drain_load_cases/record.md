@@ -65,7 +65,7 @@ The testbench of b738c9f ran on the branch's 8-entry RTL and model. It also ran 
 | full form, seed 1, six levels (8 minutes) | 8 entries | 14 passed, 0 failed | 83.5 and 79.7%, 19 insert failures, 3 of them in the churn |
 | short form, seeds 1 and 2, six levels | 16 entries | 14 passed, 0 failed each | 85.3 to 86.3%, stash peak 16 |
 | full form, seed 1, six levels | 16 entries | 14 passed, 0 failed | 86.0 and 84.3%, stash peak 16, 17 insert failures, 1 in the churn |
-| `make engine-successor` | 8 entries | 3 passed, 0 failed (before: 0 passed, 6 failed) | |
+| `make engine-successor` | 8 and 16 entries | 3 passed, 0 failed (before: 0 passed, 6 failed) | |
 
 Before the repairs the short form gave `12 passed, 2 failed` on seed 1. In every run after them, `bank_collisions` ran each cancelling round with the move cancelled and each `no cancel` round with the move made, 12 rounds of each kind in the short form and 80 in the full form, for example:
 
@@ -87,6 +87,8 @@ The churn of `rated_load` at the overload rarely fails an insert (0 in the short
 | a snapshot end clears `stale` without a rebuild | FAIL: `slot 83 not stale after a snapshot end without a begin`, record compares |
 
 The new and changed checks were run on copies of the engine RTL with one fault each, planted and run by `tests/engine/plant_faults.sh` (short form, seed 1, six levels). The script copies the RTL to `build/engine_faults/`, changes one line with a fixed substitution, runs the case named below on the copy, and fails when the line is missing, the copy does not build, or the case passes or fails on another check. On the scratch 16-entry design (`RTL_SOURCE` and `MODEL_DIR` set to the copies) it gave `7 caught, 0 missed`. On the branch's 8-entry RTL the first three faults and the two successor faults were caught in the same way, and the two 16-entry faults do not apply there.
+
+The figures below are those of the 16-entry run.
 
 | Fault | Case | Failed checks | First failure |
 |---|---|---|---|
