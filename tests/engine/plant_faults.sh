@@ -93,6 +93,16 @@ fault short_record level_cache.v \
     's/rd_valid <= ~rst & \(\|beat_stage\[LEVELS\+2:2\]\);/rd_valid <= ~rst & (|beat_stage[LEVELS+1:2]);/' \
     successor missing
 
+# record without its header beat
+fault late_record level_cache.v \
+    's/rd_valid <= ~rst & \(\|beat_stage\[LEVELS\+2:2\]\);/rd_valid <= ~rst & (|beat_stage[LEVELS+2:3]);/' \
+    successor 'first beat of slot 9 carries seq'
+
+# rd_valid raised a cycle before the header beat
+fault early_record level_cache.v \
+    's/rd_valid <= ~rst & \(\|beat_stage\[LEVELS\+2:2\]\);/rd_valid <= ~rst & (|beat_stage[LEVELS+2:1]);/' \
+    successor 'still high'
+
 missed=$(grep -c missed "$work/results" 2>/dev/null)
 caught=$(grep -c caught "$work/results" 2>/dev/null)
 echo "${caught:-0} caught, ${missed:-0} missed"
