@@ -103,6 +103,14 @@ fault early_record level_cache.v \
     's/rd_valid <= ~rst & \(\|beat_stage\[LEVELS\+2:2\]\);/rd_valid <= ~rst & (|beat_stage[LEVELS+2:1]);/' \
     successor 'still high'
 
+# engine that never takes a message
+fault never_ready book_engine.v \
+    's/assign msg_ready = free & ~rst &/assign msg_ready = 1\x27b0 & free & ~rst &/' successor 'not taken'
+
+# read port that never grants
+fault never_granted level_cache.v \
+    's/assign rd_grant = grant_held \| grant_read;/assign rd_grant = 1\x27b0;/' successor 'not granted'
+
 missed=$(grep -c missed "$work/results" 2>/dev/null)
 caught=$(grep -c caught "$work/results" 2>/dev/null)
 echo "${caught:-0} caught, ${missed:-0} missed"

@@ -86,7 +86,7 @@ The churn of `rated_load` at the overload rarely fails an insert (0 in the short
 | `stat_insert_fail` not incremented | FAIL: `stat_insert_fail: reads 0 after the first failed insert`, counter compares |
 | a snapshot end clears `stale` without a rebuild | FAIL: `slot 83 not stale after a snapshot end without a begin`, record compares |
 
-The new and changed checks were run on copies of the engine RTL with one fault each, planted and run by `tests/engine/plant_faults.sh` (short form, seed 1, six levels). The script copies the RTL to `build/engine_faults/`, changes one line with a fixed substitution, runs the case named below on the copy, and fails when the line is missing, the copy does not build, or the case passes or fails on another check. On the scratch 16-entry design (`RTL_SOURCE` and `MODEL_DIR` set to the copies) the first seven faults gave `7 caught, 0 missed`, and the last two, added afterwards for the header and end checks of the successor test, were caught on the branch's RTL, whose record port the 16-entry change leaves alone. On the branch's 8-entry RTL the first three faults and the two successor faults were caught in the same way, and the two 16-entry faults do not apply there.
+The new and changed checks were run on copies of the engine RTL with one fault each, planted and run by `tests/engine/plant_faults.sh` (short form, seed 1, six levels). The script copies the RTL to `build/engine_faults/`, changes one line with a fixed substitution, runs the case named below on the copy, and fails when the line is missing, the copy does not build, or the case passes or fails on another check. On the scratch 16-entry design (`RTL_SOURCE` and `MODEL_DIR` set to the copies) the first seven faults gave `7 caught, 0 missed`, and the last four, added afterwards for the handshake, header and end checks of the successor test, were caught on the branch's RTL, whose ports the 16-entry change leaves alone. On the branch's 8-entry RTL the first three faults and the next two successor faults were caught in the same way. The two stash-size faults were not run there, because their lines are those of the 16-entry RTL.
 
 The figures below are those of the 16-entry run.
 
@@ -101,6 +101,8 @@ The figures below are those of the 16-entry run.
 | `rd_valid` falls one beat early | `make engine-successor` | 3 of 6 | `FAIL: beat 6 of slot 9 missing` |
 | `rd_valid` rises one beat late, so the header beat is not flagged | `make engine-successor` | all 3, with 6 handshake failures | `FAIL: first beat of slot 9 carries seq 000003f700000073, the last message had 0000000000000008` |
 | `rd_valid` rises one cycle before the header beat | `make engine-successor` | all 3, with 6 handshake failures | `FAIL: rd_valid still high after 7 beats` |
+| `msg_ready` tied low | `make engine-successor` | every message | `FAIL: message of type 3 not taken` |
+| `rd_grant` tied low | `make engine-successor` | every read | `FAIL: read of slot 9 not granted` |
 
 The testbench of 9ed86fb, before the repairs, was also run on the first fault: `bank_collisions` failed only its 5 setup checks (`could not craft 'write the target'`) and compared equal with the model in every other round, so the old rounds did not cover the cancel on a clear of the displaced slot.
 
