@@ -63,7 +63,8 @@ The testbench of b738c9f ran on the branch's 8-entry RTL and model. It also ran 
 | short form, seeds 1 to 4, six levels | 8 entries | 14 passed, 0 failed each | 79.2 to 85.0% of the table, stash peak 8 |
 | short form, seed 1, five levels | 8 entries | 14 passed, 0 failed | 81.1 and 84.3% |
 | full form, seed 1, six levels (8 minutes) | 8 entries | 14 passed, 0 failed | 83.5 and 79.7%, 19 insert failures, 3 of them in the churn |
-| short form, seeds 1 and 2, six levels | 16 entries | 14 passed, 0 failed each | 85.3 to 86.3%, stash peak 16 |
+| short form, seeds 1 to 4, six levels | 16 entries | 14 passed, 0 failed each | 85.1 to 86.8%, stash peak 16 |
+| short form, seed 1, five levels | 16 entries | 14 passed, 0 failed | 85.3 and 86.3% |
 | full form, seed 1, six levels | 16 entries | 14 passed, 0 failed | 86.0 and 84.3%, stash peak 16, 17 insert failures, 1 in the churn |
 | `make engine-successor` | 8 and 16 entries | 3 passed, 0 failed (before: 0 passed, 6 failed) | |
 
@@ -106,4 +107,4 @@ The figures below are those of the 16-entry run.
 
 The testbench of 9ed86fb, before the repairs, was also run on the first fault: `bank_collisions` failed only its 5 setup checks (`could not craft 'write the target'`) and compared equal with the model in every other round, so the old rounds did not cover the cancel on a clear of the displaced slot.
 
-Not run: the short form on seeds 3 and 4 and at five levels on the 16-entry design, the full form on other seeds, and `make engine-successor` at five levels (the test is written for six).
+Not run: the full form on other seeds or at five levels, `make engine-successor` at five levels (the test is written for six), and any run against the 16-entry model of the model's own branch, which had not reached 16 entries when these runs ended.
