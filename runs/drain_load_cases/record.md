@@ -54,9 +54,10 @@ The short form runs 6 rounds per side (108 rounds), the full form 40 (720). A co
 `make engine-successor` failed 0 of 6 after the record became a stream of beats. Its wait loop sampled `rd_valid` right at the rising edge, before the engine's registers had updated, so it took the header beat for the first level beat and read every level one beat late. The test now samples the read port and `msg_ready` at the falling edge, lets the combinational `rd_grant` settle before it looks at it, checks that the header beat carries the last message's sequence number and that `rd_valid` falls after `1 + L` beats.
 
 The stash probe (`engine_probe.h`) had eight entries per side built into its index. It now takes the number of entries from the depth of the RTL's `stash_qty`, and the testbench does not compile when the RTL and the model differ in it. No other part of the testbench assumed eight entries.
+
 ### Runs after the repairs
 
-The testbench of b738c9f ran on the branch's 8-entry RTL and model, and the 8-entry runs of the table were repeated at ee2f5dd (`make engine-short`, `make engine-full`) with the same figures. `make lint` gave 7 passed, 0 failed there. It also ran on a scratch 16-entry design outside the repository: the `drainrtl` commit 5fdd128 (16 stash entries per side) applied to the branch's RTL, with a model copy whose `kStashEntries` is 16, built with `RTL_DIR`, `MODEL_DIR` and `OBJ` pointing at the copies.
+The testbench of b738c9f ran on the branch's 8-entry RTL and model, and the 8-entry runs of the table were repeated at ee2f5dd (`make engine-short`, `make engine-full`) with the same figures. The testbench also ran on a scratch 16-entry design outside the repository: the `drainrtl` commit 5fdd128 (16 stash entries per side) applied to the branch's RTL, with a model copy whose `kStashEntries` is 16, built with `RTL_DIR`, `MODEL_DIR` and `OBJ` pointing at the copies. `make lint` gave 7 passed, 0 failed at ee2f5dd.
 
 | Run | Design | Result | `rated_load` overload, first insert failure per side |
 |---|---|---|---|
