@@ -24,7 +24,7 @@ case drain_rated_load: FAIL, 13573 messages, 164951 cycles, 13701 reads, ..., fa
 
 ## Runs on the swapping drain
 
-Branches `drainmodel` (bcd4bce) and `drainrtl` (4e6e56f) merged at 9020a86, six levels.
+Branches `drainmodel` (bcd4bce) and `drainrtl` (4e6e56f) merged at 9020a86, six levels. The same runs at bfe6bd5, with `drainmodel` at 561a2af, `drainrtl` at 033531c and the held record of the builder branch, gave the same figures, and so did the short forms at 6d4cad9.
 
 | Case, form | Seeds | Result | Figures |
 |---|---|---|---|
@@ -33,7 +33,50 @@ Branches `drainmodel` (bcd4bce) and `drainrtl` (4e6e56f) merged at 9020a86, six 
 | `insert_fail_stale`, short | 1 | pass | first failure at 1,702 levels |
 | `insert_fail_stale`, full | 1 to 3 | pass | 24 rounds, first failure of a round at 1,633 to 1,776 levels (79.7 to 86.7% of the table), stash peak 8 |
 
-In the short form of the engine testbench on this merge, two earlier cases fail in their setup, because they were written for a drain that only places: `rated_load` (`overload did not fill the stash (peak 6, 0 insert failures)` at 85% of the table) and `bank_collisions` (`could not craft 'write the target'` for the drain cancel rounds). The short form gave `12 passed, 2 failed`.
+In the short form of the engine testbench on this merge, two earlier cases failed in their setup, because they were written for a drain that only places: `rated_load` (`overload did not fill the stash (peak 6, 0 insert failures)` at 85% of the table) and `bank_collisions` (`could not craft 'write the target'` for the drain cancel rounds). The short form gave `12 passed, 2 failed` at both merges. The full form (`make engine-full`, 9 minutes) at 9020a86 gave `13 passed, 1 failed`: `rated_load` fills the stash in its longer overload there, and `bank_collisions` still failed 40 setup checks. The next section repairs both.
+
+## Testbench repairs for the swapping drain
+
+The swapping drain walks a stashed level through the table one move per message, so at 85% of the table the stash of the short form peaked at 6 entries and no insert failed. `rated_load` now overloads each side in turn with new levels until eight inserts have failed on it (at most 99% of the table), then churns there. It still requires a full stash and at least one failed insert, and every take still compares the tables, the stash and the counters with the model.
+
+The drain cancel rounds of `bank_collisions` crafted a write of the target by inserting a key that lands there, which works only for an empty target. A swap's target is live. The rounds now set up a placement or a swap (a swap whose displaced level belongs to another slot than the stashed one) and cancel it with each rule of the specification's *Drain* section alone:
+
+| Message between the choice and the move | Placement | Swap |
+|---|---|---|
+| write the target | insert that lands on the target | update (even rounds) or delete (odd rounds) of the displaced level |
+| free the entry | delete of the stashed level | delete of the stashed level |
+| clear the slot | base write of the stashed level's slot | base write of the stashed level's slot |
+| clear the displaced slot | none | base write of the displaced level's slot |
+| no cancel | update on the other side (even rounds) or a new quantity for the stashed level (odd rounds) | the same |
+
+The short form runs 6 rounds per side (108 rounds), the full form 40 (720). A copy of the model predicts each round, and the round's setup fails if the model does not choose, make or cancel the move as planned. Every take now also compares the bank that each valid stash entry last left, and each side's drain pointer, drain victim counter and displacement victim counter, with the model (check `drain state`).
+
+`make engine-successor` failed 0 of 6 after the record became a stream of beats. Its wait loop sampled `rd_valid` right at the rising edge, before the engine's registers had updated, so it took the header beat for the first level beat and read every level one beat late. The test now samples the read port and `msg_ready` at the falling edge, lets the combinational `rd_grant` settle before it looks at it, checks that the header beat carries the last message's sequence number and that `rd_valid` falls after `1 + L` beats.
+
+The stash probe (`engine_probe.h`) had eight entries per side built into its index. It now takes the number of entries from the depth of the RTL's `stash_qty`, and the testbench does not compile when the RTL and the model differ in it. No other part of the testbench assumed eight entries.
+
+### Runs after the repairs
+
+The testbench of b738c9f ran on the branch's 8-entry RTL and model, and the 8-entry runs of the table were repeated at ee2f5dd (`make engine-short`, `make engine-full`) with the same figures. The testbench also ran on a scratch 16-entry design outside the repository: the `drainrtl` commit 5fdd128 (16 stash entries per side) applied to the branch's RTL, with a model copy whose `kStashEntries` is 16, built with `RTL_DIR`, `MODEL_DIR` and `OBJ` pointing at the copies. `make lint` gave 7 passed, 0 failed at ee2f5dd.
+
+| Run | Design | Result | `rated_load` overload, first insert failure per side |
+|---|---|---|---|
+| short form, seeds 1 to 4, six levels | 8 entries | 14 passed, 0 failed each | 79.2 to 85.0% of the table, stash peak 8 |
+| short form, seed 1, five levels | 8 entries | 14 passed, 0 failed | 81.1 and 84.3% |
+| full form, seed 1, six levels (8 minutes) | 8 entries | 14 passed, 0 failed | 83.5 and 79.7%, 19 insert failures, 3 of them in the churn |
+| short form, seeds 1 to 4, six levels | 16 entries | 14 passed, 0 failed each | 85.1 to 86.8%, stash peak 16 |
+| short form, seed 1, five levels | 16 entries | 14 passed, 0 failed | 85.3 and 86.3% |
+| full form, seed 1, six levels | 16 entries | 14 passed, 0 failed | 86.0 and 84.3%, stash peak 16, 17 insert failures, 1 in the churn |
+| `make engine-successor` | 8 and 16 entries | 3 passed, 0 failed (before: 0 passed, 6 failed) | |
+
+Before the repairs the short form gave `12 passed, 2 failed` on seed 1. In every run after them, `bank_collisions` ran each cancelling round with the move cancelled and each `no cancel` round with the move made, 12 rounds of each kind in the short form and 80 in the full form, for example:
+
+```
+  bank_collisions: swap, 'clear the displaced slot': 0 made, 12 cancelled
+  bank_collisions: swap, 'no cancel': 12 made, 0 cancelled
+```
+
+The churn of `rated_load` at the overload rarely fails an insert (0 in the short form, 1 to 3 in the full form), so the failures that the case requires come from the overload fill.
 
 ## Seen to fail
 
@@ -44,3 +87,25 @@ In the short form of the engine testbench on this merge, two earlier cases fail 
 | `op_fail` left out of `error_now`, so a failed insert sets no stale flag | FAIL: `slot 83 not stale after its insert failed`, `0 slots stale after one failed insert`, record compares |
 | `stat_insert_fail` not incremented | FAIL: `stat_insert_fail: reads 0 after the first failed insert`, counter compares |
 | a snapshot end clears `stale` without a rebuild | FAIL: `slot 83 not stale after a snapshot end without a begin`, record compares |
+
+The new and changed checks were run on copies of the engine RTL with one fault each, planted and run by `tests/engine/plant_faults.sh` (short form, seed 1, six levels). The script copies the RTL to `build/engine_faults/`, changes one line with a fixed substitution, runs the case named below on the copy, and fails when the line is missing, the copy does not build, or the case passes or fails on another check. On the scratch 16-entry design (`RTL_SOURCE` and `MODEL_DIR` set to the copies) the first seven faults gave `7 caught, 0 missed`, and the last four, added afterwards for the handshake, header and end checks of the successor test, were caught on the branch's RTL, whose ports the 16-entry change leaves alone. On the branch's 8-entry RTL the first three faults and the next two successor faults were caught in the same way. The two stash-size faults were not run there, because their lines are those of the 16-entry RTL.
+
+The figures below are those of the 16-entry run.
+
+| Fault | Case | Failed checks | First failure |
+|---|---|---|---|
+| no cancel when message k clears the displaced level's slot (`swap_cleared` held at zero) | `bank_collisions` | drain state 14, placement 171, stash 40 | `placement: side 0 bank 0 index 392: expected empty (key 72de ...), RTL live (key 4043 ...)` after a `clear the displaced slot` round |
+| drain victim counter held on a cancelled swap | `bank_collisions` | drain state 19, placement 171, stash 51, setup 1 | `drain state: side 0: expected drain pointer 9, drain victim 2, victim 1, RTL 9, 1, 1` |
+| a bid swap records bank 0 as the bank the displaced level left | `bank_collisions` | stash 5, placement 202 | `stash: side 0 entry 0 (key 24f7): expected bank 1 as the bank it last left, RTL 0` |
+| the message's stash search skips entry 15 of each side | `errors` | stash 70, placement 172, drain state 15 | `stash: side 1 entry 15: expected free key f790 ..., RTL valid key f790 ...` after its delete |
+| the stash counts as full with 15 entries | `rated_load` | placement 128, stash 47, counter 37, drain state 18, record 2, changed 1 | `counter: stat_insert_fail expected 0, RTL 1` |
+| the successor is never found | `make engine-successor` | 2 of 3 | `FAIL: successor of the tail taken into the cache` |
+| `rd_valid` falls one beat early | `make engine-successor` | 3 of 6 | `FAIL: beat 6 of slot 9 missing` |
+| `rd_valid` rises one beat late, so the header beat is not flagged | `make engine-successor` | all 3, with 6 handshake failures | `FAIL: first beat of slot 9 carries seq 000003f700000073, the last message had 0000000000000008` |
+| `rd_valid` rises one cycle before the header beat | `make engine-successor` | all 3, with 6 handshake failures | `FAIL: rd_valid still high after 7 beats` |
+| `msg_ready` tied low | `make engine-successor` | every message | `FAIL: message of type 3 not taken` |
+| `rd_grant` tied low | `make engine-successor` | every read | `FAIL: read of slot 9 not granted` |
+
+The testbench of 9ed86fb, before the repairs, was also run on the first fault: `bank_collisions` failed only its 5 setup checks (`could not craft 'write the target'`) and compared equal with the model in every other round, so the old rounds did not cover the cancel on a clear of the displaced slot.
+
+Not run: the full form on other seeds or at five levels, `make engine-successor` at five levels (the test is written for six), and any run against the 16-entry model of the model's own branch, which had not reached 16 entries when these runs ended.
