@@ -13,7 +13,7 @@ Ports
 ~~~~~
 
 Parameters ``VERSION`` and ``FEATURES`` give the values of the ``version``
-and ``features`` registers, which the card sets to 0x00020000 and to its
+and ``features`` registers, which the card sets to 0x00030000 and to its
 level count. Each ``*_reg_*`` group is the master end of a *Register port*,
 so its directions are the reverse of that table's. The four receive domains
 share one group, in which domain *n* takes slice *n* of every field (bit
@@ -187,7 +187,8 @@ The global registers answer in the usb_clk domain at 0x0000-0x00FF.
 Address  Name                   Access  Reset       Meaning
 =======  =====================  ======  ==========  ===========================================
 0x0000   ``id``                 RO      0x4C4F4231  card identifier
-0x0001   ``version``            RO      0x00020000  bits 31:16 major, 15:0 minor; release
+0x0001   ``version``            RO      0x00030000  bits 31:16 major, 15:0 minor; release
+                                                    2.0 reads 0x00020000, and release
                                                     1.0 reads 0x00010000 and has no
                                                     ``features`` register
 0x0002   ``scratch``            RW      0           free for the host
