@@ -873,8 +873,10 @@ zero after a book-domain reset.
 
 In cycle 1 of every message, the drain of each side whose stash has an entry
 picks the first valid entry at or after the side's drain pointer
-(circularly), moves the pointer past it, and reads the entry's four
-candidates. The move is chosen from what was read:
+(circularly) and moves the pointer past it. The entry's four candidates are
+read at the RAM pins in cycle 4. No bank write lands in cycles 1 to 4, so
+the read shows the state before the message. The move is chosen from what
+was read:
 
 * *Placement.* If one of the four candidates is empty, the first in bank
   order becomes the target.
@@ -886,10 +888,14 @@ candidates. The move is chosen from what was read:
   and quantity, is the displaced level.
 
 In cycle 0 of the next message, the drain writes the stash entry's current
-key and quantity to the target, in the same cycle. A placement frees the
-stash entry. A swap writes the displaced level into the same stash entry,
-with *v* as the bank it last left, so the stash keeps its occupancy and the
-displaced level is drained in a later message. The stash thus walks the
+key and quantity to the target. In the same cycle a placement frees the
+stash entry, and a swap writes the displaced level's key into the same
+stash entry, with *v* as the bank it last left, so the stash keeps its
+occupancy and the displaced level is drained in a later message. The
+quantity RAM of the stash has one write port for both sides, so a swap's
+displaced quantity lands in cycle 0 on the bid side and in cycle 1 on the
+ask side. No stash quantity is read before cycle 7, so both are in place
+for the next message. The stash thus walks the
 table one step per message while an entry has no empty candidate.
 
 The move is cancelled if the message in between wrote the target entry,
