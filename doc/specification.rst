@@ -977,9 +977,10 @@ Cycle  Insert with displacement        Delete of a cached level
 0      offset, window check, drain     offset, window, cached-range check,
        write                           drain write
 1      hash indexes, stash search,     hash indexes, scan start from the
-       drain read                      last cached tick, drain read
+       drain pick                      last cached tick, drain pick
 2-4    read four banks, bitmap word,   read banks, cache row, two bitmap
-       cache row, scrub read           words, scrub read
+       cache row, scrub read, drain    words, scrub read, drain read (4)
+       read (4)
 5      match and empty test, victim    hit found, priority-encode the
                                        successor
 6      write new entry, bitmap, state  invalidate entry, write bitmap, hash
