@@ -27,7 +27,7 @@ yosys -q -l "$out/yosys.log" -p "
 grep -E 'LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C|EHXPLLL|TRELLIS_IO|IDDRX1F|ODDRX1F' \
     "$out/utilization.txt" | tail -n 12
 
-# No flip-flop of the transmit and receive units may take a constant input;
+# No flip-flop may take a constant input unless the check lists its group;
 # a netlist that has one is set aside, so that make synthesizes again.
 if ! python3 scripts/check_constant_flops.py "$out/top.json"; then
     mv "$out/top.json" "$out/top.rejected.json"
