@@ -900,7 +900,10 @@ and replace none of them.
        swaps. The engine testbench's ``rated_load`` case takes the new
        load.
      - ``make load-study``, engine test ``rated_load``
-     - open
+     - pass: with 16 stash entries per side (*Level tables*) ``make
+       load-study`` rates 77.5% (1,587 levels), 80% clean over 2.1 x 10^9
+       messages on three seeds; eight entries rated 67.5%. Engine case
+       ``drain_rated_load`` holds 1,434 levels bit-exact against the model
 
    * - 48
      - The stash search compares only the valid bit, the side and the key,
@@ -938,7 +941,9 @@ and replace none of them.
        with the model. Since the RTL and the model would agree on a missing
        cancel, the model unit test checks the record after the snapshot end
        against the snapshot's own levels, for each cancel
-     - open
+     - pass: the RTL and the model cancel the swap; ``bank_collisions`` crafts
+       the clear of the displaced level's slot and fails on an RTL copy
+       without the cancel (``tests/engine/plant_faults.sh``)
 
    * - 49
      - Both sides' stashes can walk at once, so cycle 0 can carry a swap on
@@ -969,7 +974,9 @@ and replace none of them.
      - Engine test with both stashes walking in the same messages, tables,
        stash entries and banks last left compared with the model after every
        message
-     - open
+     - pass: one write port kept, the bid quantity written in cycle 0 and the
+       ask quantity in cycle 1 (*Drain*); the engine testbench compares both
+       stashes after every message
 
    * - 50
      - The model's ``drain_choose`` sets a move only when a candidate is
@@ -998,7 +1005,8 @@ and replace none of them.
      - ``make model-test`` with cases for the counter order, the bank last
        left, each cancel and a swap on each side. Engine testbench against
        the new model
-     - open
+     - pass: ``make model-test`` 76 passed; the engine testbench compares the
+       banks last left and both counters with the model
 
    * - 51
      - A group of levels with more members than candidate entries keeps one
@@ -1017,7 +1025,8 @@ and replace none of them.
        counter per stash entry (2 bits) is the alternative if the rating
        falls short.
      - ``make load-study``
-     - open
+     - closed by the rating of row 47 with the shared counter; the endless
+       walk is listed in the known issues
 
    * - 52
      - The specification reads the drain's candidates in cycle 1. The RTL
@@ -1036,7 +1045,8 @@ and replace none of them.
        write and the stash write are made together in cycle 0. The Murphi model reads in
        cycle 4, or keeps cycle 1 with that argument in *Protocol models*.
      - ``make docs``. ``make model``
-     - open
+     - pass: *Drain* and *Schedule* name the pick in cycle 1 and the read in
+       cycle 4
 
    * - 53
      - A narrowed record bus must still commit a one-record frame within 30
@@ -1064,7 +1074,9 @@ and replace none of them.
        failing any commit later than cycle 30. The Icarus bench behind the
        run record *Builder latency* is not in the repository, so the case
        must be added to a committed testbench
-     - open
+     - pass: beats start 4 cycles after the grant; ``make builder-latency``
+       and ``builder_latency_next_message`` (at most 18 of 30 cycles), both
+       failing on release 2.0's builder
 
    * - 54
      - Engines 0 and 2 take messages back to back in the same phase and
@@ -1090,7 +1102,10 @@ and replace none of them.
      - Top-level case with both ports idle and changes of two engines in the
        same cycle, both engines busy back to back, bounding each port's
        commit by the figure that the specification gives
-     - open
+     - pass with another fix: the engine holds its last rows and reads a
+       reported slot ahead (*Builder read slots*);
+       ``builder_latency_two_engines`` at most 26 of 30 cycles and ``make
+       builder-latency`` at most 38 of 39 cycles from the take
 
    * - 55
      - Port 1 starts a one-record frame with a slot of engine 2, which grants
@@ -1114,7 +1129,9 @@ and replace none of them.
        instrument published again. ``reset_book_mid_frame`` with the
        book-domain reset at the same points and a request in the first cycle
        after it
-     - open
+     - pass: there is no hold until a take, and the builder captures every
+       granted record; transmit and book-domain reset sweeps in ``make
+       builder-latency`` fail on two planted faults
 
    * - 56
      - The plan does not say where the beats come from. The cache's read
@@ -1136,7 +1153,9 @@ and replace none of them.
        record after the message before the grant, with the slot changed in
        every message while the record is held and the builder's take delayed
        by another engine's record
-     - open
+     - pass: the rows are read into registers in one read slot; the engine
+       testbench checks every record at its grant against the held-record rule
+       of *Builder read slots*
 
    * - 57
      - The plan has the builder raise its next request when it sees the
@@ -1158,7 +1177,8 @@ and replace none of them.
        slot requested, at most one engine drives beats in a cycle, and every
        record has 1 + LEVELS beats. ``make interface-ports`` on the new port
        tables
-     - open
+     - pass: the read-protocol monitor of ``make builder-latency`` runs over
+       every case and fails on a planted double grant
 
    * - 58
      - At five levels the bids take bytes 16 to 55 of a record, so its third
@@ -1169,7 +1189,8 @@ and replace none of them.
      - Beat *k* carries bytes 16\ *k* to 16\ *k* + 15 of the record at both
        level counts.
      - Engine and top-level short forms with ``LEVELS=5``
-     - open
+     - pass: engine and top-level short forms and ``make builder-latency`` at
+       ``LEVELS=5``
 
    * - 59
      - The narrowed bus turns the record read into a protocol with more
@@ -1190,4 +1211,87 @@ and replace none of them.
        counterexample becomes a top-level case.
      - ``make model`` with the new model and a planted fault for each of
        rows 55 to 57
+     - open: no Murphi model has the held record and the read-ahead (known
+       issues)
+
+   * - 60
+     - Release 2.0 read as a whole: the builder's budget row did not hold.
+       Measured from the take, a change read after another engine's change
+       committed after 44 to 62 cycles and a next message taken in cycle 13
+       after 40, against the row's 39, because the builder raised its next
+       request only when the record before it was almost written and a
+       request that missed the engine's grant waited 12 cycles.
+     - major
+     - The record beat bus, the builder's early request, the engine's held
+       record and read-ahead, and a grant's clear no longer counted as an
+       update (rows 53 and 54, *Builder read slots*).
+     - ``make builder-latency`` (every case of the run record *Builder
+       latency* and the same-slot cases, both level counts) and the
+       top-level cases ``builder_latency_two_engines`` and
+       ``builder_latency_next_message``, each failing on release 2.0's
+       builder
+     - pass: 195 of 195 checks, at most 38 of 39 cycles from the take at
+       six levels; top-level cases at most 26 and 18 of 30 cycles from the
+       report
+
+   * - 61
+     - With older traffic every 2.5 us the card and the model could adopt
+       different packets at a session restart, because the specification
+       fixed the restart only against the arbiter's own timer and heads,
+       and ``session_goes_back_traffic`` did not compare the stale records
+       between the restart and the rebuild (35 differed at seed 18).
+     - major
+     - *Older sessions only* fixes the restart packet by the book cycle in
+       which each packet reaches the arbiter. The model follows it from
+       arrival times, and the reference passes each packet on in the cycle
+       in which the card's receive FIFO first shows it.
+     - ``session_goes_back_traffic`` comparing every record, full form;
+       model unit test ``arbiter.older_restart_cycle``; the arbiter bench of
+       the run record *Session return cases*
+     - pass: seeds 1 to 200 of the traffic case and 1 to 40 of
+       ``session_goes_back``; 6 of 40 seeds failed before the fix
+
+   * - 62
+     - book_clk met at 94.59 MHz on the committed seed of release 2.0, 5%
+       above 90 MHz. On three seeds the worst path ran from a feed FIFO's
+       block RAM output, with 6.16 to 6.29 ns of logic, into line arbiter
+       0's head compare; on one it ran from engine 0's ``m_side``, placed
+       in engine 1's region, to engine 0's cache block.
+     - major
+     - The line reader registers the descriptor and works out the word count
+       in the header cycle, off the block RAM's output. Each engine's
+       flip-flops that feed its block RAMs are held in its region
+       (*Floorplan*).
+     - The arbiter behind two feed FIFOs out of context (run record *Line
+       arbiter out of context*); the worst book_clk paths of the four seeds
+       of the release run
+     - open
+
+   * - 63
+     - The release 2.0 netlist had 45 flip-flops with a constant data input
+       outside the feed and output ports, which the netlist check did not
+       cover.
+     - minor
+     - The check covers the whole card. None of the 45 only holds a
+       constant: each is listed by group with what sets and clears it, and
+       a new unlisted one fails synthesis.
+     - ``make synth`` and ``make check-selftest`` (an unlisted flag and a
+       constant second synchronizer stage must fail)
+     - pass: the check stopped the first netlist with the engines'
+       read-ahead flags until their group was listed
+
+   * - 64
+     - ``make pnr`` reported seeds chosen among those whose static
+       legalisation ended, so the rule that the committed seed and one
+       other meet rested on a choice made after placement. Inside stalled
+       processes the legaliser retried one held lone flip-flop for ever,
+       a book reset copy whose clock and set/reset no tile of its region
+       could take.
+     - major
+     - The held lone registers are pinned to free tiles before placement,
+       and the seeds (1 to 4, seed 1 committed) are named in the Makefile
+       before any is placed, every seed placed by the static placer and
+       reported.
+     - Seeds 1 to 14 placed on the release 2.0 netlist; the four seeds of
+       the release run
      - open
