@@ -477,8 +477,8 @@ and replace none of them.
        came from a per-instrument bound that the builder's shared pointer
        does not meet, so the case bounds the channel's first stale record
        and the specification states that the pointer is shared.
-       ``session_goes_back_traffic`` does not compare the stale records
-       between an older-only restart and the rebuild
+       ``session_goes_back_traffic`` now compares every record between an
+       older-only restart and the rebuild (row 61)
 
    * - 33
      - A PHY that stops RXC while its link is down leaves ``rx_link`` high,
