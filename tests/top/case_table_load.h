@@ -1,7 +1,7 @@
 // Engine side at the rated load through the feed
 
 // rated live levels of one side of one engine
-constexpr int kTableLoad = 1434;
+constexpr int kTableLoad = 1587;
 
 // Levels of the chosen slots that the model holds on one side of an engine,
 // in banks and stash
