@@ -28,7 +28,7 @@ The script prints one line per check and ends with ``N passed, N failed``.
 It exits non-zero on any unexpected outcome. The verifier output of each
 check is kept in ``build/murphi/<check>.log`` with its error trace.
 
-The checks run outside CI because together they take about eight minutes on
+The checks run outside CI because together they take about 12 minutes on
 two cores.
 
 Line arbitration model
@@ -190,11 +190,26 @@ message runs cycle by cycle on the schedule of *Specification, Book engine,
 Schedule*. The model adds no stall or bypass, because the specification
 states none.
 
+The drain follows *Specification, Book engine, Drain*. Each stash entry
+keeps the bank that its level last left, which is the victim bank when a
+victim is stashed. The drain picks the first valid entry at or after its
+pointer and places it in the first empty candidate. When every candidate
+is live, it swaps the entry into the bank that the level did not last
+leave, and the level read from that entry is the displaced level. In cycle
+0 of the next message the drain writes the entry's current key and
+quantity to the target. A placement frees the stash entry, and a swap
+writes the displaced level into the same stash entry with the target as
+the bank it last left. The move is cancelled when the message in between
+writes the target, frees the stash entry or clears its slot, or, for a
+swap, clears the slot of the displaced level.
+
 =====  ====================================================================
 Cycle  Step in the model
 =====  ====================================================================
-0      drain write of the move read in the previous message, builder read
-1      drain read of the next stash entry and its candidates, builder read
+0      drain write of the placement or swap picked in the previous message,
+       builder read
+1      drain pick of the next stash entry and read of its candidates and
+       of the displaced level, builder read
 2      lookup in the banks and stash, bitmap read for the successor
 3      scrub read of one index in every bank
 6      write of the new entry, update, delete or clear, bitmap, cache row
@@ -213,6 +228,23 @@ cycle. The cycles after 3 run as one step in the model, because no other
 rule can act between them. The RTL writes the successor into the cache in
 cycle 10 and the model in cycle 11, which that step makes the same.
 
+The RTL picks the stash entry in cycle 1 and reads its candidates at the
+RAM pins in cycle 4, while the model reads them in cycle 1. Both reads
+return the same entries. Bank writes land in cycle 0 (the drain) and from
+cycle 6 on (the message and its scrub step), and a clear changes its slot's
+epoch in cycle 6, so the valid bit, epoch, key and quantity of every
+candidate are the same in cycles 1 and 4, and so are the live test and the
+displaced level. The
+stash key, valid bit and bank last left that the pick reads are written
+only in cycles 0, 6 and 11. The one bank write that the model lets land
+between the two reads is an idle scrub step still in flight, and a scrub
+write invalidates only an entry that is not live. The RTL abandons that
+step when it takes the message, which the model also reaches as a step not
+yet started. In the card the ask side's displaced quantity lands in the
+stash in cycle 1, because both sides share one write port. The model has
+one side and writes it in cycle 0. Neither the pick nor the lookup reads a
+stash quantity, so the difference changes no move.
+
 Neither model depends on the number of published levels. The arbiter model
 has no book, and the engine model caches one level, which is the smallest
 cache in which a delete of the last cached level needs a successor. Its
@@ -225,7 +257,8 @@ Slots                  2
 Ticks per slot         2, so 4 keys
 Quantities             1 and 2, and 0 to delete
 Banks                  2 of 2 entries, H3 hash of one bit per bank
-Stash                  2 entries
+Stash                  2 entries (1 used), 1-bit drain pointer
+Drain victim counter   none
 Epochs                 2
 Cached levels          1
 Scrub pass             2 steps
@@ -234,6 +267,33 @@ Scrub pass             2 steps
 The hash sends each pair of keys to one index in at least one bank, so
 every collision that the drain and the scrubber can meet is reached. A clear
 stands for a snapshot begin on a stale slot, a base write or a map write.
+
+The card's stash has 16 entries per side, and the model's reduced stash is
+not a sound stand-in for it. With four keys the stash never holds more than
+one level. A second stashed level would need a new key whose two candidates
+are live while another key waits in the stash. Only the two other keys can
+then hold those candidates, and no two keys share both candidates, so the
+victim's alternate is empty and the victim is placed. A copy of the model
+with the invariant that the stash never holds two levels found no error in
+3,172,224 states (139 s on two threads, at the commit of the run below).
+Entry 1 is therefore never used, and the model checks the drain, its swap
+and its cancels on one waiting level only. The pointer skips the free entry
+and wraps, but the model never meets several valid entries, a victim
+stashed while the drain holds another entry, or a full stash and its insert
+failure. The 4-bit pointer step of the card is not checked either. These
+cases are left to the model unit tests and the engine testbench.
+
+The drain victim counter chooses the swap target among the banks other than
+the one that the level last left. With two banks only one such bank exists,
+so the counter cannot change the target and is left out. The properties and
+the cancels see the target only as an entry that the message in between may
+write, or whose level's slot it may clear, and the counter moves only at a
+pick, whatever the messages write. Each of the three targets that the
+counter can choose in the card is therefore a live candidate of the stashed
+level, for which the model's one target stands. The order of the banks and
+the counter's step on a cancelled swap are not checked here. The model unit
+tests check them, and the engine testbench compares both counters with the
+bit-exact model.
 
 The model checks these properties:
 
@@ -255,73 +315,96 @@ Property                                    Meaning
                                             level of the reference book,
                                             which is updated at the end of
                                             each message
+``a drain move loses or doubles no level``  right after every drain write,
+                                            the table and stash hold the
+                                            reference book as the invariant
+                                            above requires
+``next update sees every move``             no move picked in an earlier
+                                            message is still pending when a
+                                            level set looks up its key in
+                                            cycle 2
 deadlock                                    the engine never reaches a
                                             state in which every enabled
                                             rule leaves the state unchanged
 ==========================================  ================================
 
 The model also stops with an error if a victim finds the stash full, if the
-drain would move a freed stash entry, or if a successor taken from the bitmap
-is missing from the table.
+drain would move a freed stash entry, if a swap that is not cancelled finds
+its target no longer holding the displaced level (``swap target changed
+without a cancel``), or if a successor taken from the bitmap is missing
+from the table.
 
 The engine model leaves out the second side, four banks (the victim has one
-alternate bank instead of three), all but one of the six cached levels, the
-eight-entry stash,
+alternate bank and a swap one target instead of three), all but one of the
+six cached levels, 14 of the 16 stash entries, the drain victim counter,
 the 32 epoch values, the window and its check, the stale and rebuild flags,
-gaps, counters and the reset sweep. The occupancy bitmap is held as one bit
-per tick, so the rule that a word reads as zero while its summary bit is
-clear is not checked here. With four keys, two bank entries per key and two
-stash entries, an insert failure cannot occur. Every message takes 12
-cycles. These parts are covered by the engine unit tests against the
-bit-exact model.
+gaps, counters and the reset sweep. The builder read takes the best level
+from the cache row at once, so the held record of the engine's read port,
+its read-ahead of a reported slot and a grant from the held rows in any
+cycle of a message are not modelled. The rule that such a grant in cycles
+0 to 7 of a message for its slot may show the state before that message is
+therefore not checked here. The occupancy bitmap is held as one bit per
+tick, so the rule that a word reads as zero while its summary bit is clear
+is not checked either. No property asks the stash to empty, so a level
+that walks through the table for good is allowed, as the specification
+allows it. Every message takes 12 cycles. These parts are checked, where
+at all, by the model unit tests and the engine and top-level testbenches.
 
 Results
 -------
 
-The last run of ``formal/murphi/run.sh`` (``make model``) gave these results
-on two threads of a shared machine. It took about 10 minutes in all, by the
-times of its log files. The state counts of the failing checks vary from
-run to run, because two threads search in parallel and the first error
-found is reported. The cover property was hit 6,056 times in ``arbiter``
-and in ``arbiter_silent_line_beside_down_line``.
+The last run of ``formal/murphi/run.sh`` (``make model``) was made at
+commit 1c57968 on two threads of a shared machine and took 11 minutes 41
+seconds. The state counts of the failing checks vary from run to run,
+because two threads search in parallel and the first error found is
+reported. The cover property was hit 6,056 times in ``arbiter`` and in
+``arbiter_silent_line_beside_down_line``.
 
-============================================  =========================  =========  ====
-Check                                         Outcome                    States     s
-============================================  =========================  =========  ====
-``arbiter``                                   no error                   5,426,047  139
-``arbiter_publisher_goes_back``               no error                   1,545,065  33
-``engine_path``                               no error                   2,918,096  137
-``arbiter_keeps_old_session``                 message applied twice or   35,871     0
-                                              out of order
-``arbiter_expect_at_packet_start``            message skipped without a  20,246     0
-                                              gap
-``engine_drain_write_cycle_4``                every level of the book    1,217,027  55
-                                              is placed once
-``engine_scrub_ignores_writes``               every level of the book    4,697      0
-                                              is placed once
-``engine_late_read_slot``                     builder read sees whole    299        0
-                                              messages
-``engine_scrub_stops_in_epoch_wait``          deadlock                   952        0
-``arbiter_down_line_unread``                  message dropped without a  4,602      0
-                                              gap
-``arbiter_down_line_frozen``                  deadlock                   92,202     1
-``arbiter_waits_for_every_up_line``           no wait without a running  14         0
-                                              timer
-``arbiter_waits_for_up_lines``                no wait without a running  121        0
-                                              timer
-``arbiter_silent_line_beside_down_line``      no error                   4,876,364  122
-``arbiter_up_lines_without_timeout``          deadlock                   353,334    2
-``arbiter_session_flapping``                  restart to an older        138,527    1
-                                              session
-``arbiter_timeout_with_packet_queued``        a line that holds a        37         0
-                                              packet is up
-``arbiter_older_dropped_for_good``            no good flags on older     39,751     0
-                                              packets alone
-``arbiter_one_line_restart``                  restart to an older        487,625    3
-                                              session
-============================================  =========================  =========  ====
+====================================================  ==========================  =========  ====
+Check                                                 Outcome                     States     s
+====================================================  ==========================  =========  ====
+``arbiter``                                           no error                    5,426,047  107
+``arbiter_publisher_goes_back``                       no error                    1,545,065  25
+``engine_path``                                       no error                    3,172,224  133
+``arbiter_keeps_old_session``                         message applied twice or    8,752      0
+                                                      out of order
+``arbiter_expect_at_packet_start``                    message skipped without a   31,249     0
+                                                      gap
+``engine_drain_write_cycle_4``                        every level of the book is  1,010,763  41
+                                                      placed once
+``engine_drain_move_after_next_lookup``               next update sees every      1,309,316  54
+                                                      move
+``engine_drain_move_after_next_lookup_unasserted``    every level of the book is  1,301,556  53
+                                                      placed once
+``engine_swap_ignores_displaced_clear``               swap target changed         1,119,725  42
+                                                      without a cancel
+``engine_swap_frees_entry``                           a drain move loses or       1,055,127  41
+                                                      doubles no level
+``engine_scrub_ignores_writes``                       every level of the book is  2,559      0
+                                                      placed once
+``engine_late_read_slot``                             builder read sees whole     306        0
+                                                      messages
+``engine_scrub_stops_in_epoch_wait``                  deadlock                    933        0
+``arbiter_down_line_unread``                          message dropped without a   7,361      0
+                                                      gap
+``arbiter_down_line_frozen``                          deadlock                    252,547    1
+``arbiter_waits_for_every_up_line``                   no wait without a running   14         0
+                                                      timer
+``arbiter_waits_for_up_lines``                        no wait without a running   121        0
+                                                      timer
+``arbiter_silent_line_beside_down_line``              no error                    4,876,364  112
+``arbiter_up_lines_without_timeout``                  deadlock                    472,499    2
+``arbiter_session_flapping``                          restart to an older         142,487    1
+                                                      session
+``arbiter_timeout_with_packet_queued``                a line that holds a packet  37         0
+                                                      is up
+``arbiter_older_dropped_for_good``                    no good flags on older      42,560     0
+                                                      packets alone
+``arbiter_one_line_restart``                          restart to an older         170,512    1
+                                                      session
+====================================================  ==========================  =========  ====
 
-All nineteen checks gave their expected outcome. An earlier arbiter model,
+All 23 checks gave their expected outcome. An earlier arbiter model,
 with four messages in the first session and a record of every applied
 message, explored 48.9 million states in 20 minutes and was cut down to
 three messages and a record of the last one. With the publisher allowed to
@@ -330,13 +413,17 @@ than 25 million states without finishing in five minutes, so that case runs
 as its own check with two messages in the first session and no duplicate.
 An engine model with three ticks per slot and the stale, rebuild and
 snapshot rules did not finish within five minutes and was cut down to the
-size above.
+size above. With the drain victim counter, which cannot change a swap's
+target at two banks, the engine model explored 5,079,456 states in 244 s
+(the run recorded with commit f07b224), near the limit, so the counter was
+taken out.
 
 Findings
 --------
 
 The engine model found no counterexample in the rules of *Specification,
-Book engine, Drain*, *Scrubber* and *Builder read slots*. The arbiter model
+Book engine, Drain*, *Scrubber* and *Builder read slots*, the swap of the
+drain included. The arbiter model
 found one fault in the rules of *Specification, Line arbitration, Lines*,
 with a second consequence, and two in the rules of *Gaps*, the second in the
 revision made for the first. The version with three sessions found two
@@ -514,8 +601,6 @@ Engine:
   victim write in cycle 11. A free of the drained stash entry is recorded
   when it happens, so a stash entry that is freed and refilled by a victim in
   the same message still cancels the move.
-* The drain pointer moves past the chosen stash entry even when none of its
-  candidates is empty.
 * The builder read slots in cycles 0 and 1 never delay a message. A read
   granted to an idle engine in the cycle in which a message arrives delays
   that message by up to two cycles, as *Specification, Book engine, Builder
@@ -528,54 +613,63 @@ Planted faults
 Each planted fault is made by ``run.sh`` from the model text and must be
 reported by the named property.
 
-==========================================  ======================================
-Check                                       Change to the model
-==========================================  ======================================
-``arbiter_keeps_old_session``               a packet of the previous session is
-                                            handled as one of the current session
-``arbiter_expect_at_packet_start``          ``expect`` is set to the end of the
-                                            packet when the packet is taken
-``engine_drain_write_cycle_4``              the drain writes in cycle 4 of the
-                                            message that read it, instead of in
-                                            cycle 0 of the next
-``engine_scrub_ignores_writes``             the scrub write is not cancelled by a
-                                            write after the scrub read
-``engine_late_read_slot``                   the builder may read up to cycle 7
-``engine_scrub_stops_in_epoch_wait``        the scrubber does not step while a
-                                            clear waits for an epoch
-``arbiter_down_line_unread``                the literal rule: a down line is not
-                                            read and is drained of packets that
-                                            start below ``expect``
-``arbiter_down_line_frozen``                the literal rule, with the drain
-                                            limited to duplicates so that the
-                                            stop is reported
-``arbiter_waits_for_every_up_line``         the first gap rule, with the timer
-                                            running only while every line that
-                                            is up has a packet ahead
-``arbiter_waits_for_up_lines``              the revised gap rule, with the timer
-                                            running only while a line that is
-                                            up has a packet ahead
-``arbiter_up_lines_without_timeout``        the revised gap rule and the
-                                            earlier line rule, with the line
-                                            timeout and both invariants taken
-                                            out, so that the stop is reported
-                                            as a deadlock
-``arbiter_session_flapping``                a session other than the current
-                                            and the previous one is a restart
-``arbiter_timeout_with_packet_queued``      the earlier line rule of the RTL: a
-                                            line times out whatever its FIFO
-                                            holds and comes back up only with
-                                            a packet taken
-``arbiter_older_dropped_for_good``          the session rule before the older
-                                            window, with the publisher coming
-                                            back: half the session numbers are
-                                            older, and older packets are
-                                            dropped with no gap or restart
-``arbiter_one_line_restart``                a line that is down counts as one
-                                            that delivered older packets, so
-                                            older packets of one line restart
-                                            the channel
-==========================================  ======================================
+====================================================  ======================================
+Check                                                 Change to the model
+====================================================  ======================================
+``arbiter_keeps_old_session``                         a packet of the previous session is
+                                                      handled as one of the current session
+``arbiter_expect_at_packet_start``                    ``expect`` is set to the end of the
+                                                      packet when the packet is taken
+``engine_drain_write_cycle_4``                        the drain writes in cycle 4 of the
+                                                      message that read it, instead of in
+                                                      cycle 0 of the next
+``engine_drain_move_after_next_lookup``               the move of message *k* is made in
+                                                      cycle 4 of message *k* + 1, after
+                                                      its lookup
+``engine_drain_move_after_next_lookup_unasserted``    the same, with the assertion ``next
+                                                      update sees every move`` taken out
+``engine_swap_ignores_displaced_clear``               a clear of the displaced level's
+                                                      slot does not cancel a swap
+``engine_swap_frees_entry``                           a swap frees the stash entry instead
+                                                      of keeping the displaced level in it
+``engine_scrub_ignores_writes``                       the scrub write is not cancelled by a
+                                                      write after the scrub read
+``engine_late_read_slot``                             the builder may read up to cycle 7
+``engine_scrub_stops_in_epoch_wait``                  the scrubber does not step while a
+                                                      clear waits for an epoch
+``arbiter_down_line_unread``                          the literal rule: a down line is not
+                                                      read and is drained of packets that
+                                                      start below ``expect``
+``arbiter_down_line_frozen``                          the literal rule, with the drain
+                                                      limited to duplicates so that the
+                                                      stop is reported
+``arbiter_waits_for_every_up_line``                   the first gap rule, with the timer
+                                                      running only while every line that
+                                                      is up has a packet ahead
+``arbiter_waits_for_up_lines``                        the revised gap rule, with the timer
+                                                      running only while a line that is
+                                                      up has a packet ahead
+``arbiter_up_lines_without_timeout``                  the revised gap rule and the
+                                                      earlier line rule, with the line
+                                                      timeout and both invariants taken
+                                                      out, so that the stop is reported
+                                                      as a deadlock
+``arbiter_session_flapping``                          a session other than the current
+                                                      and the previous one is a restart
+``arbiter_timeout_with_packet_queued``                the earlier line rule of the RTL: a
+                                                      line times out whatever its FIFO
+                                                      holds and comes back up only with
+                                                      a packet taken
+``arbiter_older_dropped_for_good``                    the session rule before the older
+                                                      window, with the publisher coming
+                                                      back: half the session numbers are
+                                                      older, and older packets are
+                                                      dropped with no gap or restart
+``arbiter_one_line_restart``                          a line that is down counts as one
+                                                      that delivered older packets, so
+                                                      older packets of one line restart
+                                                      the channel
+====================================================  ======================================
 
 A returning link now brings a line up by itself, so
 ``arbiter_down_line_frozen`` and ``arbiter_up_lines_without_timeout`` also
@@ -593,6 +687,15 @@ overwrites it in cycle 6. This is the lost level that cycle 0 of the next
 message avoids. In ``engine_scrub_ignores_writes`` the scrubber reads an
 entry of a cleared slot, a message writes a new level into it, and the scrub
 write then removes the new level.
+
+In ``engine_swap_ignores_displaced_clear`` a clear of slot 1 picks, in its
+own cycle 1, a swap whose displaced level (slot 1, tick 1) belongs to the
+slot that it clears. The drain write in cycle 0 of the next message, the
+eleventh of the trace, finds the target no longer live. Made anyway, the swap
+would stash a level of the cleared slot as a valid level of its rebuilt
+book. In ``engine_swap_frees_entry`` the displaced level is lost at the
+first swap that is not cancelled, and the assertion fires right after the
+drain write.
 
 Directed test cases
 -------------------
