@@ -30,6 +30,17 @@ On the swapping drain (`drainmodel` and `drainrtl` merged at 9020a86) the same r
 | full, 2 | 0 | 18,390, 5 | 1,435 of 1,435 | 58,877 | pass |
 | full, 3 | 0 | 18,111, 4 | 1,435 of 1,435 | 58,385 | pass |
 
+## At the rated load of the 16-entry stash
+
+With the 16-entry stash the specification rates a side at 1,587 levels (77.5%), and the case now fills to that figure. Runs on the integrated head of commit 17485ae:
+
+| Form, seed | Failed inserts | Card and model: displacements, stash_peak | Levels held by the model at the end | Checks | Result |
+|---|---|---|---|---|---|
+| short, 1 | 0 | 1,903, 6 | 1,588 of 1,588 | 48,597 | pass |
+| short, 2 | 0 | 1,880, 5 | 1,587 of 1,587 | 46,587 | pass |
+| short, 3 | 0 | 1,883, 5 | 1,588 of 1,588 | 45,814 | pass |
+| full, 1 | 0 | 27,512, 6 | 1,588 of 1,588 | 387,376 | pass |
+
 ## Seen to fail
 
 The short form at seed 1 was run on two copies of the RTL with one change each in `book_engine.v`, built with `RTL_DIR` and `OBJ` pointing at the copy:
