@@ -103,3 +103,59 @@ private:
     std::string double_write_;
     uint64_t spoiled_ = 0;
 };
+
+// The base and summary RAMs are built without read-first logic, so a write in a cycle
+// that reads them would give undefined read data, whatever the two addresses. The watch
+// takes a write from the RTL's write enables or from a change of contents, in case the
+// enables themselves are wrong.
+class SlotRamWatch {
+public:
+    // sample the read enable and the contents before the clock edge
+    void before(Vbook_engine* m) {
+        Vbook_engine___024root* root = m->rootp;
+        reading_ = root->book_engine__DOT__free & 1;
+        if (!reading_) return;
+        const bool lut_step = root->book_engine__DOT__step >> 6 & 1;
+        const bool sweep = root->book_engine__DOT__sweep_lut & 1;
+        base_enable_ = sweep || (lut_step && (root->book_engine__DOT__is_base & 1));
+        summary_enable_ = sweep || (lut_step && ((root->book_engine__DOT__clear_op | root->book_engine__DOT__op_bitmap) & 1));
+        for (unsigned slot = 0; slot < 128; ++slot) {
+            base_[slot] = root->book_engine__DOT__base_price[slot];
+            summary_[slot] = root->book_engine__DOT__summary_pair[slot];
+        }
+        read_slot_ = root->book_engine__DOT__msg_slot & 127;
+        write_slot_ = sweep ? root->book_engine__DOT__sweep_index & 127 : root->book_engine__DOT__m_slot & 127;
+        ++reads_;
+    }
+
+    // after the edge, describe a write made in the read cycle; empty if none
+    std::string after(Vbook_engine* m) {
+        if (!reading_) return std::string();
+        Vbook_engine___024root* root = m->rootp;
+        int base_slot = base_enable_ ? int(write_slot_) : -1;
+        int summary_slot = summary_enable_ ? int(write_slot_) : -1;
+        for (unsigned slot = 0; slot < 128; ++slot) {
+            if (base_[slot] != root->book_engine__DOT__base_price[slot]) base_slot = int(slot);
+            if (summary_[slot] != root->book_engine__DOT__summary_pair[slot]) summary_slot = int(slot);
+        }
+        if (base_slot < 0 && summary_slot < 0) return std::string();
+        char text[160];
+        std::snprintf(text, sizeof text, "%s written in a cycle that reads slot %u (written slot %d)",
+                      base_slot >= 0 ? (summary_slot >= 0 ? "base_price and summary_pair" : "base_price")
+                                     : "summary_pair",
+                      read_slot_, base_slot >= 0 ? base_slot : summary_slot);
+        return text;
+    }
+
+    uint64_t reads() const { return reads_; }
+
+private:
+    bool reading_ = false;
+    bool base_enable_ = false;
+    bool summary_enable_ = false;
+    unsigned read_slot_ = 0;
+    unsigned write_slot_ = 0;
+    uint32_t base_[128] = {};
+    uint16_t summary_[128] = {};
+    uint64_t reads_ = 0;
+};

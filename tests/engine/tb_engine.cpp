@@ -51,6 +51,10 @@ static_assert(kRtlStashEntries == kStashEntries, "the RTL and the model differ i
 constexpr int kRatedLoad = 819;
 constexpr uint64_t kMessageCycles = 12;
 constexpr uint64_t kReadWait = 2;
+// A grant in cycles 0 to 7 of a message for its slot, or of a gap, may show the state
+// before that message. Cycle 0 is the cycle after the take, so these are the 1st to 8th
+// cycles after it.
+constexpr uint64_t kHeldCycles = 8;
 // A request raised just after a grant waits out the engine's spacing of
 // LEVELS + 2 cycles, and then possibly a message taken in its last cycle.
 constexpr uint64_t kGrantLimit = kMessageCycles + kLevels;
@@ -260,6 +264,8 @@ struct PendingRead {
     EngineRecord expect;
     uint64_t grant;
     uint64_t after;
+    bool older_allowed;
+    EngineRecord older;
 };
 
 struct ChangeWindow {
@@ -311,6 +317,7 @@ public:
         case_max_interval_ = 0;
         case_max_read_interval_ = 0;
         reads_checked_ = 0;
+        older_reads_ = 0;
         pulses_checked_ = 0;
         rng_.seed(options_.seed * 1000003u + salt);
         seq_ = 5000000000ull + (rng_() & 0xffffff);
@@ -329,10 +336,11 @@ public:
         std::string counts;
         for (const auto& item : failures_by_check_)
             counts += (counts.empty() ? ", failed checks: " : ", ") + item.first + " " + std::to_string(item.second);
-        std::printf("case %s: %s, %llu messages, %llu cycles, %llu reads, largest %llu cycles per message "
-                    "(%llu with a read grant)%s\n",
+        std::printf("case %s: %s, %llu messages, %llu cycles, %llu reads (%llu before the message of their grant), "
+                    "largest %llu cycles per message (%llu with a read grant)%s\n",
                     name_.c_str(), passed ? "PASS" : "FAIL", (unsigned long long)index_,
                     (unsigned long long)(cycle_ - case_cycles_), (unsigned long long)reads_checked_,
+                    (unsigned long long)older_reads_,
                     (unsigned long long)case_max_interval_, (unsigned long long)case_max_read_interval_,
                     counts.c_str());
         std::fflush(stdout);
@@ -352,6 +360,8 @@ public:
     uint64_t run_max_interval() const { return run_max_interval_; }
     uint64_t verdicts_checked() const { return verdicts_checked_; }
     uint64_t spoiled_cycles() const { return ram_watch_.spoiled(); }
+    uint64_t slot_ram_reads() const { return slot_ram_.reads(); }
+    uint64_t older_reads() const { return run_older_reads_; }
 
     // Print the first few failures of each check.
     void fail(const char* check, const char* format, ...) {
@@ -529,6 +539,7 @@ public:
         reset_window_ = true;
         reset_pulses_ = 0;
         have_last_ = false;
+        older_valid_ = false;
         reset_max_interval_ = 0;
         model_.reset();
         shadow_.reset();
@@ -767,7 +778,10 @@ private:
         const bool pulse = dut_->changed_valid;
         const bool pulse_all = dut_->changed_all;
         const unsigned pulse_slot = dut_->changed_slot;
-        if (!in_reset) ram_watch_.sample(dut_.get());
+        if (!in_reset) {
+            ram_watch_.sample(dut_.get());
+            slot_ram_.before(dut_.get());
+        }
 
         // check the handshake rules
         if (dut_->msg_ready && (in_reset || !ready))
@@ -782,6 +796,8 @@ private:
         dut_->eval();
         ++cycle_;
         if (in_reset) return;
+        const std::string slot_ram_write = slot_ram_.after(dut_.get());
+        if (!slot_ram_write.empty()) fail("ram read-write", "%s", slot_ram_write.c_str());
         if (ram_watch_.spoil(dut_.get(), spoil_rng_)) dut_->eval();
 
         // note the end of the sweep
@@ -794,7 +810,13 @@ private:
         }
 
         if (granted) {
-            pending_.push_back({read_slot_, model_.record(read_slot_), now, index_});
+            PendingRead read = {read_slot_, model_.record(read_slot_), now, index_, false, EngineRecord()};
+            if (older_valid_ && now > older_take_ && now <= older_take_ + kHeldCycles &&
+                (older_gap_ || older_slot_ == read_slot_)) {
+                read.older_allowed = true;
+                read.older = older_records_[read_slot_];
+            }
+            pending_.push_back(read);
             read_active_ = false;
             ++grants_since_offer_;
         }
@@ -841,7 +863,17 @@ private:
         if (latency != read_latency_)
             fail("rd_valid", "read of slot %u valid %lld cycles after its grant, earlier reads took %lld", read.slot,
                  (long long)latency, (long long)read_latency_);
-        if (!same_record(seen, read.expect))
+        if (same_record(seen, read.expect)) return;
+        if (read.older_allowed && same_record(seen, read.older)) {
+            ++older_reads_;
+            ++run_older_reads_;
+            return;
+        }
+        if (read.older_allowed)
+            fail("record", "slot %u granted after message %llu: expected %s, or before that message %s, RTL %s",
+                 read.slot, (unsigned long long)read.after, record_text(read.expect).c_str(),
+                 record_text(read.older).c_str(), record_text(seen).c_str());
+        else
             fail("record", "slot %u granted after message %llu: expected %s, RTL %s", read.slot,
                  (unsigned long long)read.after, record_text(read.expect).c_str(), record_text(seen).c_str());
     }
@@ -910,8 +942,19 @@ private:
                         (unsigned long long)index_, (unsigned long long)now, last_text_.c_str(), slot,
                         probe_epoch(dut_.get(), int(slot)));
 
-        // apply to the model and the rules
+        // keep the state before the message for grants in its first cycles
         EngineRecord before = model_.record(slot);
+        older_valid_ = true;
+        older_take_ = now;
+        older_slot_ = slot;
+        older_gap_ = message.type == lob::kGap;
+        if (older_gap_) {
+            for (unsigned number = 0; number < kSlots; ++number) older_records_[number] = model_.record(number);
+        } else {
+            older_records_[slot] = before;
+        }
+
+        // apply to the model and the rules
         uint32_t failed = model_.counters().insert_fail;
         EngineChange change = model_.apply(message);
         shadow_.apply(message, model_.counters().insert_fail != failed);
@@ -970,6 +1013,7 @@ private:
     std::mt19937_64 rng_;
     std::mt19937_64 spoil_rng_;
     RamWatch ram_watch_;
+    SlotRamWatch slot_ram_;
 
     std::string name_;
     std::string last_text_;
@@ -1029,6 +1073,15 @@ private:
     uint64_t beat_start_ = 0;
     EngineRecord beat_record_;
     uint64_t reads_checked_ = 0;
+
+    // reads that showed the state before the message of their grant
+    bool older_valid_ = false;
+    uint64_t older_take_ = 0;
+    unsigned older_slot_ = 0;
+    bool older_gap_ = false;
+    EngineRecord older_records_[kSlots];
+    uint64_t older_reads_ = 0;
+    uint64_t run_older_reads_ = 0;
 
     // changed pulses
     std::deque<ChangeWindow> windows_;
@@ -2106,6 +2159,14 @@ int main(int argc, char** argv) {
     }
     std::printf("%llu cycles with a read on one RAM port and a write to its address on the other, read data "
                 "replaced by random values\n", (unsigned long long)bench.spoiled_cycles());
+    std::printf("%llu cycles reading base_price and summary_pair checked for a write in the same cycle\n",
+                (unsigned long long)bench.slot_ram_reads());
+    if (bench.slot_ram_reads() == 0) {
+        std::printf("no read of base_price and summary_pair was checked\n");
+        ++failed;
+    }
+    std::printf("%llu reads showed the state before the message of their grant\n",
+                (unsigned long long)bench.older_reads());
     if (!options.coverage.empty()) bench.write_coverage(options.coverage);
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
