@@ -12,6 +12,10 @@ MODEL_DIR ?= $(ROOT)/model
 OBJ ?= $(BUILD)/obj_levels$(LEVELS)
 CASES ?= $(ROOT)/tests/cases/engine
 
+# rated load per side, as the specification's Rated load section gives it
+SPEC ?= $(ROOT)/doc/specification.rst
+RATED_LOAD := $(shell sed -n 's/.*rated at \([0-9][0-9,]*\) live levels.*/\1/p' $(SPEC) 2>/dev/null | tr -d ,)
+
 RTL := $(wildcard $(RTL_DIR)/*.v)
 SOURCES := $(ROOT)/tests/engine/tb_engine.cpp $(MODEL_DIR)/engine_model.cpp
 HEADERS := $(wildcard $(ROOT)/tests/engine/*.h $(RTL_DIR)/*.vh) $(MODEL_DIR)/engine_model.h \
@@ -28,13 +32,15 @@ full: $(BIN)
 
 build: $(BIN)
 
-$(BIN): $(RTL) $(SOURCES) $(HEADERS) $(ROOT)/tests/engine/Makefile
+$(BIN): $(RTL) $(SOURCES) $(HEADERS) $(ROOT)/tests/engine/Makefile $(SPEC)
 	@test -n "$(RTL)" || { echo "engine testbench: no RTL in $(RTL_DIR)"; exit 1; }
+	@echo "$(RATED_LOAD)" | grep -Eqx '[0-9]+' || { echo "engine testbench: no single rated load in $(SPEC)"; exit 1; }
 	mkdir -p $(OBJ)
+	rm -f $(OBJ)/tb_engine.o
 	verilator --cc --exe --build -j 2 -Wno-fatal \
 	    --top-module book_engine --prefix Vbook_engine --public-flat-rw \
 	    -GLEVELS=$(LEVELS) -I$(RTL_DIR) --x-assign unique --x-initial unique \
-	    -CFLAGS "-O2 -std=c++17 -DLEVELS=$(LEVELS) -I$(MODEL_DIR) -I$(ROOT)/tests/engine" \
+	    -CFLAGS "-O2 -std=c++17 -DLEVELS=$(LEVELS) -DRATED_LOAD=$(RATED_LOAD) -I$(MODEL_DIR) -I$(ROOT)/tests/engine" \
 	    -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
 	    -Mdir $(OBJ) -o Vbook_engine $(RTL) $(SOURCES)
 
@@ -53,12 +59,13 @@ successor:
 # line coverage of the engine RTL over the short form
 COVERAGE_OBJ := $(BUILD)/obj_coverage
 
-coverage: $(RTL) $(SOURCES) $(HEADERS) $(ROOT)/tests/engine/Makefile
+coverage: $(RTL) $(SOURCES) $(HEADERS) $(ROOT)/tests/engine/Makefile $(SPEC)
+	@echo "$(RATED_LOAD)" | grep -Eqx '[0-9]+' || { echo "engine testbench: no single rated load in $(SPEC)"; exit 1; }
 	mkdir -p $(COVERAGE_OBJ)
 	verilator --cc --exe --build -j 2 -Wno-fatal --coverage-line \
 	    --top-module book_engine --prefix Vbook_engine --public-flat-rw \
 	    -GLEVELS=$(LEVELS) -I$(RTL_DIR) --x-assign unique --x-initial unique \
-	    -CFLAGS "-O2 -std=c++17 -DLEVELS=$(LEVELS) -I$(MODEL_DIR) -I$(ROOT)/tests/engine" \
+	    -CFLAGS "-O2 -std=c++17 -DLEVELS=$(LEVELS) -DRATED_LOAD=$(RATED_LOAD) -I$(MODEL_DIR) -I$(ROOT)/tests/engine" \
 	    -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
 	    -Mdir $(COVERAGE_OBJ) -o Vbook_engine $(RTL) $(SOURCES)
 	status=0; \

@@ -1,7 +1,7 @@
 // Drain at the rated load and insert failures above it
 
-// rated load of one side with the swapping drain, 70% of the table
-constexpr int kSwapRatedLoad = 1434;
+// 70% of a side's table, the drain's former rating, kept as a second load while the rating is above it
+constexpr int kSeventyLoad = (kTableEntries * 7 + 5) / 10;
 
 // Read the RTL's stale flag of a slot.
 inline bool probe_stale(Vbook_engine* m, unsigned slot) {
@@ -71,17 +71,17 @@ void send_watched(Bench& bench, DrainWatch& watch, const EngineMessage& message)
     watch.after(bench.dut());
 }
 
-// Hold one side at the rated load with inserts, deletes and quantity updates,
-// and the other side thin. Every take compares the tables, the stash and the
-// counters with the model, so the drain's moves are the model's.
-void case_drain_rated_load(Bench& bench) {
+// Hold one side at a load with inserts, deletes and quantity updates, and the
+// other side thin. Every take compares the tables, the stash and the counters
+// with the model, so the drain's moves are the model's.
+void drain_load(Bench& bench, int load, const char* name) {
     const int side = 0;
     bench.set_reads(0.05, true);
     DrainWatch watch(side);
 
     // fill one side
     int attempts = 0;
-    while (bench.shadow().count[side] < kSwapRatedLoad && !bench.stopped() && attempts++ < 4 * kTableEntries) {
+    while (bench.shadow().count[side] < load && !bench.stopped() && attempts++ < 4 * kTableEntries) {
         unsigned slot = unsigned(bench.rng()() % kSlots);
         int tick = free_tick(bench, slot, side);
         if (tick >= 0) send_watched(bench, watch, bench.level(slot, side, tick, bench.random_qty()));
@@ -92,13 +92,13 @@ void case_drain_rated_load(Bench& bench) {
                 send_watched(bench, watch, bench.level(other, side ^ 1, thin, bench.random_qty()));
         }
     }
-    bench.require(bench.shadow().count[side] >= kSwapRatedLoad, "setup", "side %d holds %d levels, wanted %d", side,
-                  bench.shadow().count[side], kSwapRatedLoad);
+    bench.require(bench.shadow().count[side] >= load, "setup", "side %d holds %d levels, wanted %d", side,
+                  bench.shadow().count[side], load);
     EngineCounters filled = bench.model().counters();
-    bench.progress("filled one side to the rated load");
-    std::printf("  drain_rated_load: %d levels on side %d, %u displacements, stash peak %u, %u insert failures, "
+    bench.progress("filled one side to the load");
+    std::printf("  %s: %d levels on side %d, %u displacements, stash peak %u, %u insert failures, "
                 "%llu placements and %llu swaps while filling\n",
-                bench.shadow().count[side], side, filled.displacements, filled.stash_peak, filled.insert_fail,
+                name, bench.shadow().count[side], side, filled.displacements, filled.stash_peak, filled.insert_fail,
                 (unsigned long long)watch.placements, (unsigned long long)watch.swaps);
 
     // churn at the load
@@ -111,7 +111,7 @@ void case_drain_rated_load(Bench& bench) {
         if (roll < 0.25) {
             int tick = held_tick(bench, unsigned(slot), side);
             send_watched(bench, watch, bench.level(unsigned(slot), side, tick, bench.random_qty()));
-        } else if (held >= kSwapRatedLoad) {
+        } else if (held >= load) {
             int tick = held_tick(bench, unsigned(slot), side);
             send_watched(bench, watch, bench.level(unsigned(slot), side, tick, 0));
         } else {
@@ -123,22 +123,26 @@ void case_drain_rated_load(Bench& bench) {
 
     const EngineCounters& counters = bench.model().counters();
     const lob::DrainCounts& model_moves = bench.model().drain_counts();
-    std::printf("  drain_rated_load: %llu messages at %d levels, %u displacements, stash peak %u, %u insert "
+    std::printf("  %s: %llu messages at %d levels, %u displacements, stash peak %u, %u insert "
                 "failures, %llu placements, %llu swaps (model %llu, %llu, %llu cancelled)\n",
-                (unsigned long long)bench.messages(), kSwapRatedLoad, counters.displacements, counters.stash_peak,
+                name, (unsigned long long)bench.messages(), load, counters.displacements, counters.stash_peak,
                 counters.insert_fail, (unsigned long long)watch.placements, (unsigned long long)watch.swaps,
                 (unsigned long long)model_moves.placements, (unsigned long long)model_moves.swaps,
                 (unsigned long long)model_moves.cancelled);
-    bench.require(counters.displacements > 0, "setup", "no displacement at the rated load");
+    bench.require(counters.displacements > 0, "setup", "no displacement at %d levels", load);
     bench.require(watch.placements > 0, "drain", "no stash entry was placed into an empty candidate");
     bench.require(watch.swaps > 0, "drain", "no stash entry was swapped into a live candidate");
     bench.require(watch.placements == model_moves.placements && watch.swaps == model_moves.swaps, "drain",
                   "the RTL made %llu placements and %llu swaps, the model %llu and %llu",
                   (unsigned long long)watch.placements, (unsigned long long)watch.swaps,
                   (unsigned long long)model_moves.placements, (unsigned long long)model_moves.swaps);
-    bench.require(counters.insert_fail == 0, "rated load", "%u inserts failed at the rated load of %d levels per side",
-                  counters.insert_fail, kSwapRatedLoad);
+    bench.require(counters.insert_fail == 0, "rated load", "%u inserts failed at %d levels per side",
+                  counters.insert_fail, load);
 }
+
+void case_drain_rated_load(Bench& bench) { drain_load(bench, kRatedLoad, "drain_rated_load"); }
+
+void case_drain_load_70(Bench& bench) { drain_load(bench, kSeventyLoad, "drain_load_70"); }
 
 // A slot whose insert fails is stale until a whole snapshot rebuilds it. Every
 // slot is made good first, so that the failure alone sets the flag. One round

@@ -111,6 +111,14 @@ fault never_ready book_engine.v \
 fault never_granted level_cache.v \
     's/assign rd_grant = grant_held \| grant_read;/assign rd_grant = 1\x27b0;/' successor 'not granted'
 
+# held rows dropped in cycle 10 of a message for their slot instead of cycle 8
+fault late_held_drop book_engine.v \
+    's/\.message_report\(step\[8\]\)/.message_report(step[10])/' bank_collisions record
+
+# base and summary writes moved to cycle 11, where the engine reads them for the next message
+fault slot_ram_late_write book_engine.v \
+    's/end else if \(step\[6\]\) begin/end else if (step[11]) begin/' random_mix 'ram read-write'
+
 missed=$(grep -c missed "$work/results" 2>/dev/null)
 caught=$(grep -c caught "$work/results" 2>/dev/null)
 echo "${caught:-0} caught, ${missed:-0} missed"

@@ -48,7 +48,10 @@ constexpr int kTableEntries = kBanks * kIndexes;
 static_assert(kRtlStashEntries == kStashEntries, "the RTL and the model differ in stash entries per side");
 
 // interface and specification limits
-constexpr int kRatedLoad = 819;
+#ifndef RATED_LOAD
+#error "RATED_LOAD must give the specification's rated load in levels per side"
+#endif
+constexpr int kRatedLoad = RATED_LOAD;
 constexpr uint64_t kMessageCycles = 12;
 constexpr uint64_t kReadWait = 2;
 // A grant in cycles 0 to 7 of a message for its slot, or of a gap, may show the state
@@ -2117,6 +2120,11 @@ int main(int argc, char** argv) {
         {"drain_rated_load", case_drain_rated_load},
         {"insert_fail_stale", case_insert_fail_stale},
     };
+    if (kRatedLoad >= kSeventyLoad) {
+        cases.push_back({"drain_load_70", case_drain_load_70});
+    } else {
+        std::printf("case drain_load_70 left out, the rated load of %d levels is below %d\n", kRatedLoad, kSeventyLoad);
+    }
 
     // one case per message file
     std::vector<std::string> files = list_files(options.cases);
