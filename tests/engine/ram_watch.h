@@ -104,10 +104,10 @@ private:
     uint64_t spoiled_ = 0;
 };
 
-// The base and summary RAMs are built without read-first logic, so a write in a cycle
-// that reads them would give undefined read data, whatever the two addresses. The watch
-// takes a write from the RTL's write enables or from a change of contents, in case the
-// enables themselves are wrong.
+// The engine reads base_price and summary_pair in every free cycle at the offer's slot,
+// and Yosys builds them without read-first logic, so any write in a free cycle fails the
+// check, whatever its address. A write is seen by the RTL's write enables or by a change
+// of contents, so a wrong enable is caught as well.
 class SlotRamWatch {
 public:
     // sample the read enable and the contents before the clock edge

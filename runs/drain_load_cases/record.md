@@ -1,11 +1,14 @@
 # Drain and insert failure cases
 
-Two engine testbench cases check the swapping drain at the rated load and the stale rule of a failed insert. Both compare the level tables, the stash, the counters and every builder read with the bit-exact model at each take, as the other engine cases do.
+Three engine testbench cases check the swapping drain at two loads and the stale rule of a failed insert. Both compare the level tables, the stash, the counters and every builder read with the bit-exact model at each take, as the other engine cases do.
 
 | Case | What it does | What it asserts |
 |---|---|---|
-| `drain_rated_load` | fills side 0 to 1,434 levels (70% of 2,048) over all 128 slots with side 1 thin, then holds it there with inserts, deletes and quantity updates (12,000 messages in the short form, 400,000 in the full form) | at least one displacement, placement and swap, and no insert failure |
-| `insert_fail_stale` | rebuilds every slot, then in each round (one in the short form, eight in the full form) fills side 1 until an insert fails (at most 97% of the table), updates and deletes a level of the failed slot, sends a lone snapshot end, brings the side down to 819 levels and rebuilds the slot with the failed level | `stat_insert_fail` reads 1 and the slot alone is stale after the failure, it stays stale through every message up to the snapshot end of its rebuild, then it is good, holds the level and the counter has not moved |
+| `drain_rated_load` | fills side 0 to the rated load (1,587 levels, 77.5% of 2,048) over all 128 slots with side 1 thin, then holds it there with inserts, deletes and quantity updates (12,000 messages in the short form, 400,000 in the full form) | at least one displacement, placement and swap, and no insert failure |
+| `drain_load_70` | the same at 1,434 levels (70%), kept while the rated load is at or above it | the same |
+| `insert_fail_stale` | rebuilds every slot, then in each round (one in the short form, eight in the full form) fills side 1 until an insert fails (at most 97% of the table), updates and deletes a level of the failed slot, sends a lone snapshot end, brings the side down to the rated load and rebuilds the slot with the failed level | `stat_insert_fail` reads 1 and the slot alone is stale after the failure, it stays stale through every message up to the snapshot end of its rebuild, then it is good, holds the level and the counter has not moved |
+
+The rated load is read from the specification's *Rated load* section when the testbench is built, and the build fails when the section does not give exactly one figure. Before the 16-entry stash the testbench used 819 levels and the drain case 1,434.
 
 The drain's moves are counted from the RTL's stash and banks (`probe_stash`, `probe_entry`, `probe_epoch`). The move chosen during a message is written in cycles 0 and 1 of the next one, which writes nothing else before cycle 6, so the case reads the stash and each entry's candidates at the take and three cycles later. A stashed key that became live in a bank in between was placed when its target had been empty and swapped when it had been live. Where the model counts its moves, the case requires the two counts to be equal. The stale flag is read from the RTL's `stale` register.
 
@@ -77,6 +80,45 @@ Before the repairs the short form gave `12 passed, 2 failed` on seed 1. In every
 ```
 
 The churn of `rated_load` at the overload rarely fails an insert (0 in the short form, 1 to 3 in the full form), so the failures that the case requires come from the overload fill.
+
+## Held record and rated load of the 16-entry stash
+
+The engine keeps the rows of its last read as a held record and drops them in cycle 8 of a message for their slot, or of a gap. The specification's *Builder read slots* section allows a grant in cycles 0 to 7 of such a message to show the state before it, and no other record. The testbench required the state after every message taken before the grant, so on the integrated head (9330ea7) its short form of seed 1 gave `2 passed, 12 failed`, every failure on the `record` check (random_mix 200, bank_collisions 201, errors 28, reset 81, drain_rated_load 2).
+
+At each take the testbench now keeps the message's slot, whether it is a gap, and the record of that slot (of every slot for a gap) before the message. A grant 1 to 8 cycles after the take (cycles 0 to 7 of the message, which start in the cycle after the take) for that slot, or after a gap, may match that record instead of the current one. A grant in the take cycle itself comes before the message and must match the state before it, as before. In a copy of the testbench whose window was one cycle shorter, `bank_collisions` failed 7 record checks and `window_map` 1, so grants in cycle 7 do return the older state. Each case line gives the number of reads that matched the older record.
+
+The `base_price` and `summary_pair` RAMs are built without read-first logic. The testbench fails (check `ram read-write`) in any cycle in which the engine is free, and so reads both, while either RAM is written, whether by its write enables or by a change of its contents.
+
+### Runs
+
+Testbench of 45d8aa1 on the RTL and model of 9330ea7, rated load 1,587 levels per side. The later commits of the testbench change only comments, and the short form of seed 1 was repeated on them with the same figures.
+
+| Run | Result | Reads before the message of their grant | Cycles checked for a RAM read and write | `rated_load` overload, first insert failure per side |
+|---|---|---|---|---|
+| short form, seed 1, six levels | 15 passed, 0 failed | 3,426 | 652,500 | 83.9 and 87.4% |
+| short form, seed 2, six levels | 15 passed, 0 failed | 3,411 | 663,364 | 84.8 and 85.5% |
+| short form, seed 3, six levels | 15 passed, 0 failed | 3,504 | 658,008 | 84.6 and 83.7% |
+| short form, seed 4, six levels | 15 passed, 0 failed | 3,435 | 672,663 | 86.6 and 84.1% |
+| short form, seed 1, five levels | 15 passed, 0 failed | 3,514 | 664,786 | 83.9 and 87.4% |
+| full form, seed 1, six levels (`make engine-full`, 9 minutes 37 seconds beside the short forms) | 15 passed, 0 failed | 39,504 | 11,107,774 | 85.6 and 87.1% |
+| `make engine-successor` | 3 passed, 0 failed | | | |
+
+| Case, short form, seeds 1 to 4 | Result | Figures |
+|---|---|---|
+| `rated_load` at 1,587 | pass | 0 insert failures, stash peak 3 or 4 at the load, 16 at the overload |
+| `drain_rated_load` at 1,587 | pass | 0 insert failures, stash peak 4 to 6, 880 to 951 placements and 1,996 to 2,293 swaps, equal to the model's |
+| `drain_load_70` at 1,434 | pass | 0 insert failures, stash peak 2 or 3, 455 to 493 placements and 787 to 894 swaps, equal to the model's |
+
+In the full form `rated_load` churned 1,000,000 messages at 1,587 levels per side with no insert failure and a stash peak of 5. `drain_rated_load` ran 401,715 messages with no insert failure, a stash peak of 6, 29,766 placements and 69,787 swaps (85 cancelled), and `drain_load_70` ran 401,562 messages with no insert failure, a stash peak of 5, 14,992 placements and 26,897 swaps (45 cancelled), each equal to the model's. The eight rounds of `insert_fail_stale` failed their first insert at 1,735 to 1,787 levels.
+
+`tests/engine/plant_faults.sh` gave `13 caught, 0 missed` on the RTL of 9330ea7, including two new faults:
+
+| Fault | Case | Failed checks | First failure |
+|---|---|---|---|
+| held rows dropped in cycle 10 (`message_report` from `step[10]`) | `bank_collisions` | record 8 | `slot 48 granted after message 11405: expected ... seq 5008316481 ..., RTL ... seq 5008316480 ...` |
+| base and summary writes moved from cycle 6 to cycle 11 | `random_mix` | ram read-write 201 | `base_price written in a cycle that reads slot 1 (written slot 0)` |
+
+`make lint` gave 7 passed, 0 failed. Not run: the full form on other seeds or at five levels.
 
 ## Seen to fail
 
