@@ -73,4 +73,4 @@ In copies of the model, a limit a cycle early or a cycle late failed `session_go
 
 ## Not checked
 
-The three rules of the bench near the limit are checked only by the model test and the bench. Copies of the model without each of them still passed `session_goes_back_traffic` at all 200 seeds, so no top-level seed reached them. The model discards a dropped packet at once, while the card's reader takes one cycle per word, so a packet that arrives while its reader is still discarding the one before is sorted later in the card than in the model. No case sends older packets that close together on one line. With the reference's arrival timing, every top-level case but `igmp_link_return` passed in the full form at seed 1 (38 of 38, commit f6f92d8), and the short forms at seed 1 (39 of 39). Other seeds of the other cases, `igmp_link_return`, the netlist smoke test and the coverage build were not run. The netlist smoke build has no probes, so it keeps the wire times and its compile was not tried. In a traced copy of the testbench, a packet was passed on by the 2 us limit only once in the short forms at seed 1 (a frame lost to the feed port reset of `reset_feed_mid_packet`) and never in the full forms, and no arrival ever found two packets of one line waiting. The README's known issue on older sessions still describes the earlier state.
+The three rules of the bench near the limit are checked only by the model test and the bench. Copies of the model without each of them still passed `session_goes_back_traffic` at all 200 seeds, so no top-level seed reached them. The model discards a dropped packet at once, while the card's reader takes one cycle per word, so a packet that arrives while its reader is still discarding the one before is sorted later in the card than in the model. No case sends older packets that close together on one line. With the reference's arrival timing, every top-level case but `igmp_link_return` passed in the full form at seed 1 (38 of 38, commit f6f92d8), and the short forms at seed 1 (39 of 39). Other seeds of the other cases, `igmp_link_return`, the netlist smoke test and the coverage build were not run. The netlist smoke build has no probes, so it keeps the wire times and its compile was not tried. In a traced copy of the testbench, a packet was passed on by the 2 us limit only once in the short forms at seed 1 (a frame lost to the feed port reset of `reset_feed_mid_packet`) and never in the full forms, and no arrival ever found two packets of one line waiting.

@@ -71,7 +71,7 @@ The highest load with no insert failure in at least 10^9 messages is 80% (1,638 
 
 ## Rebuild after an insert failure
 
-The README's known issue on the rated table load says that a collision that persists fails again in every rebuild. That was true of the placement-only drain, whose stash stayed full of levels with all candidates live, and it no longer holds in the unit test of that case. The test `collisions.rebuild_with_fillers_kept` fills all 16 stash entries with planned pushing keys, fails a planned target, and then rebuilds the slot at once (snapshot begin, four snapshot levels, snapshot end) with every filler still in the book. At commit 63b5130 the target was placed and the slot was good again, and without any rebuild the stash emptied 21 messages after the failure (11 with eight entries). On the copy of the model whose drain never swaps (`drain_never_swaps` in `make -C model planted`, same commit), the rebuild failed a second time and the stash was not empty after 100 messages. A rebuild can still fail when it comes within a few messages of the failure in a table so full that the stashed levels find no empty entry.
+Release 2.0 listed as a known issue that a collision that persists fails again in every rebuild. That was true of the placement-only drain, whose stash stayed full of levels with all candidates live, and it no longer holds in the unit test of that case. The test `collisions.rebuild_with_fillers_kept` fills all 16 stash entries with planned pushing keys, fails a planned target, and then rebuilds the slot at once (snapshot begin, four snapshot levels, snapshot end) with every filler still in the book. At commit 63b5130 the target was placed and the slot was good again, and without any rebuild the stash emptied 21 messages after the failure (11 with eight entries). On the copy of the model whose drain never swaps (`drain_never_swaps` in `make -C model planted`, same commit), the rebuild failed a second time and the stash was not empty after 100 messages. A rebuild can still fail when it comes within a few messages of the failure in a table so full that the stashed levels find no empty entry.
 
 ## Command
 
