@@ -70,3 +70,16 @@ An earlier form of the script ran `equiv_induct` without `-ignore-unknown-cells`
 ## Not checked
 
 The proofs cover `book_engine` alone at six levels. Five levels, the engine's surroundings in the card and the synthesized netlist were not checked. The first 12 cycles after reset are not proven separately; they rest on the shared start state and on the unmatched signals being loaded before use. Verilator's and Yosys's readings of the out-of-range bit were checked on a small module of the same form, not on the engine.
+
+## The 16-entry stash
+
+The 16-entry stash rewrote the lines of rows 6 (`{4'd0, victim_occupancy} > stat_stash_peak`) and 7 (the 3-bit step of `drain_pointer`), so both rows left the table, as the rule for a row whose line is gone says. Rows 8 and 9 were drawn in their place with `scripts/faults.py draw tests/faults/table.csv --seed 3006 rtl/engine/book_engine.v rtl/engine/book_engine.v`, and given the next free numbers. Row 8 takes the epoch of a swapped level's stash copy from the wrong bits (`swap_entry[53 - 48 +: 5]`), and row 9 inverts the cycle-3 enable of the message data register.
+
+Row 2 widens `lowest8` to 4 bits. At release 2.0 every use kept its three low bits, and `make faults-equiv` proved it equivalent. The 16-entry stash's `lowest16` is `{1'b0, lowest8(v[7:0])}` or `{1'b1, lowest8(v[15:8])}` in a 4-bit result, so the widened result pushes the half-select bit out and an entry of 8 to 15 is taken as 0 to 7. The first release run of commit b1de07c failed `faults-equiv` on it:
+
+```
+fault 2: FAILED, not proven in 434 s (ERROR: Found 3 unproven $equiv cells in 'equiv_status -assert'.)
+  Unproven $equiv ... \lowest_free_gold [3] \lowest_free_gate [3]
+```
+
+Run as an ordinary row, the engine testbench caught it in 40 s (`FAIL rated_load, ... stash: side 0 entry 8: expected valid key a837 ... RTL free`). Its note now says so, `make faults` runs it, and `make faults-equiv` proves only row 1. In that release run `make faults` caught rows 3, 4, 5, 8 and 9 (`5 passed, 0 failed`) and `make faults-equiv` proved row 1 in 61 s.
