@@ -555,3 +555,17 @@ Router1 reduces arcs at the pace of the release 2.0 floorplan's seeds, so routin
 The estimates before routing of this floorplan are lower than those of the release 2.0 floorplan on the same netlist: book_clk 70.22 to 82.07 MHz on seeds 1 to 3 against 78.72 on seed 1, and the receive clocks 100.88 to 122.96 MHz against 125.50 to 133.73. book_clk's estimate ran 13 to 25 MHz below its routed figure on the earlier netlists (release 2.0: 75.19 to 81.10 MHz estimated, 94.59 to 100.68 routed), but placements of one netlist compare fairly, and there this floorplan is lower. The transmit stage registers of the feed ports take about 24 tiles beside the receive pads in each feed region, where the receive capture logic sits. Moving them and the feed ports' transmit reset copies beside the transmit pads ((2, 31) and (2, 60)) on seed 1 lowered the wire length after legalisation from 607,086 to 583,285 and raised two receive estimates, but took tx_clk's estimate from 110.19 to 94.67 MHz, so that variant was not kept. Which placement routes better is open until seeds are routed.
 
 Not checked: no seed of this floorplan was routed to the end within the session, so its routed Fmax, hold, crossings, bitstream and router1 time are not known, and the engine hold was not judged by routed book_clk paths. `make pnr` and `make release` were not run. Seeds 1 to 4, with seed 1 committed, are simply the first four seeds: every seed tried legalised, so no choice among them was made. No script checks after placement that a pinned flip-flop was not ripped from its tile; on seed 1 all 581 were still at their sites in the pre-route `placement.csv`, compared by hand with the tiles the floorplan script printed.
+
+## Release 3.0: the record beat bus at full size
+
+Run T1 placed and routed the netlist of commit d33453f, the first form of the record beat bus with the eight-entry swapping drain merged, with the pinned floorplan of commit b7837cd, on seeds 1 and 2 side by side, outside any release. Yosys mapped it to 45,206 LUT4 and 40,745 flip-flops, and nextpnr packed 61,260 TRELLIS_COMB (73%). Both seeds left strict legalisation within 20 s and routed completely:
+
+| Run | Seed | Router1 | book_clk | tx_clk | rx_clk | usb_clk | Hold |
+|---|---|---|---|---|---|---|---|
+| release 2.0 (96ab5b9) | 1, 9, 11, 13 | 4,345 to 8,142 s | 94.59 to 99.10 | 138.33 to 147.34 | 144.11 to 171.17 | 105.17 to 112.36 | 0.258 ns |
+| T1 (d33453f) | 1 | 1,914 s | 101.86 | 136.61 | 141.78 to 164.10 | 111.20 | 0.258 ns |
+| T1 (d33453f) | 2 | 2,140 s | 98.69 | 139.53 | 134.93 to 155.33 | 118.13 | 0.258 ns |
+
+Every clock, hold and crossing was met on both seeds (`scripts/timing_summary.py` and `scripts/hold_check.py`, `1 passed, 0 failed` each). With one 128-bit beat bus per engine in place of the whole record, router1 took about a third of its release 2.0 time, at release 1.0's pace (1,806 to 2,367 s), on a netlist with 2,265 more LUT4 than release 2.0's and 4,379 fewer flip-flops.
+
+Run T2 placed the release netlist (commit 9330ea7, the 16-entry stash and every later RTL change; md5 4e314c14...) on seeds 1 to 4 with `scripts/pnr_seeds.sh`. Every seed left strict legalisation within 30 to 40 s. The run was stopped after about 1,100 s of routing, with 47,404 to 65,429 arcs left, when the release run started on the same netlist and flow, so its routed figures are those of the release run.
