@@ -298,3 +298,56 @@ for region in ENGINE_COPIES:
     print(f"floorplan: {region}: {engine_held[region]} flip-flops feeding its block RAMs held")
     if engine_held[region] == 0:
         raise RuntimeError(f"floorplan: no flip-flop feeding the block RAMs of {region} found")
+
+# Pin the transmit and book reset request LUTs, each with the host's reset
+# register that feeds it, in one free tile near the die's centre. Each LUT
+# asserts the reset copies of its domain asynchronously, and those copies sit
+# beside the feed pads, the output pads or in every engine. Left free, the
+# register and the LUT can land on opposite sides of the die: on seed 1 of
+# the first release 3.0 run the register sat at (17, 26) and the LUT at
+# (72, 41), and the transmit request took 8.07 ns from the register to a copy
+# at (3, 53), over the crossing check's 8 ns. From the centre no copy is more
+# than about 60 columns away.
+CENTRE = (62, 47)
+REQUEST_LUTS = ["card.tx_fanout.async_reset_LUT4_Z", "card.book_fanout.async_reset_LUT4_Z"]
+comb_sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_COMB":
+        loc = ctx.getBelLocation(bel)
+        comb_sites.setdefault((loc.x, loc.y), []).append((loc.z, bel))
+
+
+# bind a cell to the first free bel of a tile that keeps the tile legal
+def bind_in_tile(cell, sites):
+    for _, bel in sorted(sites):
+        if not ctx.checkBelAvail(bel):
+            continue
+        ctx.bindBel(bel, cell, STRENGTH_USER)
+        if ctx.isBelLocationValid(bel, False):
+            return True
+        ctx.unbindBel(bel)
+    return False
+
+
+cells = {}
+for cell_name, cell in ctx.cells:
+    cells[cell_name] = cell
+free_tiles = sorted((tile for tile in comb_sites
+                     if tile in flop_sites
+                     and all(ctx.checkBelAvail(bel) for _, bel in comb_sites[tile] + flop_sites[tile])),
+                    key=lambda tile: (abs(tile[0] - CENTRE[0]) + abs(tile[1] - CENTRE[1]), tile))
+for lut_name in REQUEST_LUTS:
+    lut = cells.get(lut_name)
+    if lut is None:
+        raise RuntimeError(f"floorplan: reset request LUT {lut_name} not found")
+    register = None
+    for pin in ("A", "B", "C", "D"):
+        net = lut.ports[pin].net if pin in lut.ports else None
+        if net is not None and net.driver.cell is not None and "bridge.reset_request" in net.driver.cell.name:
+            register = net.driver.cell
+    if register is None:
+        raise RuntimeError(f"floorplan: no host reset register drives {lut_name}")
+    tile = free_tiles.pop(0)
+    if not (bind_in_tile(lut, comb_sites[tile]) and bind_in_tile(register, flop_sites[tile])):
+        raise RuntimeError(f"floorplan: {lut_name} and its register do not fit tile {tile}")
+    print(f"floorplan: {lut_name} and {register.name} pinned to tile {tile}")

@@ -98,6 +98,16 @@ placer retries the cell for ever (run record of the full-size runs,
 that if another cell rips it from its tile, it is placed again anywhere
 rather than stalling.
 
+The transmit and book reset request LUTs, each with the host's reset
+register that drives it, are pinned together in one free tile near the
+die's centre, (62, 47) and (61, 47). Each LUT asserts its domain's reset
+copies asynchronously, and those copies sit beside the feed pads, the output
+pads and in every engine. Left free, the register and the LUT can land on
+opposite sides of the die: on seed 1 of the first release 3.0 run the
+transmit request took 8.07 ns from the register at (17, 26) through the LUT
+at (72, 41) to a copy at (3, 53), over the crossing check's 8 ns. From the
+centre no copy is more than about 60 columns away.
+
 Holding every LUT of an engine to its region left the placer at 44% overlap
 after 2,200 iterations, because an engine's logic needs more than its
 region's share of the die. Holding every engine flip-flop on the engine's
@@ -109,8 +119,9 @@ only those are held. The script stops the run when a region
 has fewer block sites than it must hold, when a reset copy, a receive reset
 synchronizer or a port's receive reset register is missing, when a transmit
 stage has lost its own request registers to a merge in synthesis, when a
-pinned group finds no free tile, or when no flip-flop feeding an engine's
-block RAMs is found.
+pinned group finds no free tile, when no flip-flop feeding an engine's
+block RAMs is found, or when a reset request LUT or the host register that
+drives it is missing.
 
 Flip-flops with a constant data input are not held but kept out of the
 transmit and receive units altogether. The placer left each such flip-flop
