@@ -842,12 +842,11 @@ and replace none of them.
        to all 28 sites of its region.
      - Full-size placement of seeds 1 to 14, ``make pnr`` in the release
        run, engine testbench full form
-     - passes in part: 7 of 14 seeds legalise, and in the release run of
-       96ab5b9 seeds 1, 9, 11 and 13 legalised and routed within their
-       four-hour limits. Router1 still needs 4,345 to 8,142 s for a seed,
-       against 1,806 to 2,367 s at release 1.0, and its congestion lies in
-       the engines' caches and record buses (record of the full-size runs,
-       *Release 2.0: logic sites and the cache*)
+     - pass: with the held lone registers pinned (row 64) and one 128-bit
+       beat bus per engine in place of the record bus, every seed of the
+       release run of dd9a27d legalised within 30 to 40 s and routed with
+       router1 in 2,136 to 2,895 s, against 4,345 to 8,142 s in the release
+       run of 96ab5b9
 
    * - 46
      - Each IGMP sender's write strobes were cleared through their local
@@ -1265,7 +1264,10 @@ and replace none of them.
      - The arbiter behind two feed FIFOs out of context (run record *Line
        arbiter out of context*); the worst book_clk paths of the four seeds
        of the release run
-     - open
+     - pass: in the release run of dd9a27d book_clk met on every seed at
+       103.43 to 106.87 MHz, and no seed's worst path starts at a feed FIFO's
+       block RAM; on seed 2 engine 0's m_slot still reached its cache through
+       a LUT in engine 1's region (record of the release runs)
 
    * - 63
      - The release 2.0 netlist had 45 flip-flops with a constant data input
@@ -1294,4 +1296,6 @@ and replace none of them.
        reported.
      - Seeds 1 to 14 placed on the release 2.0 netlist; the four seeds of
        the release run
-     - open
+     - pass: seeds 1 to 4, with seed 1 committed, are named in the Makefile;
+       in the release run of dd9a27d every seed left strict legalisation
+       within 30 to 40 s and each was reported

@@ -2,6 +2,76 @@
 
 Each release run is `make release` in a clean clone with an empty `build/`, with no `--timing-allow-fail` or `--lpf-allow-unconstrained` option. The newest run comes first.
 
+## Release run of commit dd9a27d, the first of release 3.0
+
+The run of commit dd9a27d is `make release` in a clean clone with an empty `build/`, an empty HOME and no allow-fail or allow-unconstrained option, started at 05:33. It carries the swapping drain with a 16-entry stash, the record beat bus with the held record and read-ahead, the line reader's registered descriptor, the whole-card constant flip-flop check, the pinned floorplan and seeds 1 to 4 with seed 1 committed, all named before any was placed. A run of commit b1de07c started 11 minutes earlier was stopped when its `faults-equiv` failed on fault 2, which the 16-entry stash had made a real fault (record of the planted faults); commit dd9a27d lists it as one. No other process was stopped by hand. The run ended with `pnr` failed: it took 7,559 s and ended with `21 passed, 1 failed`. Every check passed and every seed routed, and the committed seed missed one crossing bound by 0.07 ns, so this run is not release 3.0.
+
+### Checks
+
+| Target | Result |
+|---|---|
+| lint, docs, pins, model-test | pass (7, 8, 315 and 77 checks) |
+| engine-full | 15 of 15 cases, 4,522,512 messages bit-exact against the model, worst 91-message frame 1,092 of 1,107 cycles, no message above 12 cycles; 39,504 reads showed the state before the message of their grant, as *Builder read slots* allows; `drain_rated_load` held 1,587 levels with 0 insert failures |
+| engine-successor, arbiter, arbiter-cycles | pass (3, 57 and 29 checks) |
+| top-full | 42 of 42 cases (seed 1) in 2,957 s; idle latency 589.1 ns worst of 40 trials on both ports, 18 of 30 book cycles from the change report; `builder_latency_two_engines` 677.4 ns and 26 cycles; one instrument at 7.394 M messages/s against 7.396 on the wire; `table_load` held 1,587 levels through the feed with no failed insert |
+| builder-latency | 195 of 195 checks |
+| coverage | 3,111 of 3,295 RTL lines, 94.42%, against 90%, in 6,689 s |
+| xcheck | 21 of 21 control outputs known after reset |
+| netlist-smoke | `smoke` passes on the synthesized card (3,633 checks); 20 DELAYF cells, all loading tap 39, and no DELAYG; timed capture 328 of 328; the block RAM model against Yosys's mapping (144 blocks); eye-scan range, least margin 0.176 ns |
+| bridge | testbench, proof and cover pass, 6 planted faults caught |
+| gray-proof, fifo | 3 of 3 proof tasks; 204 of 204 checks |
+| faults, faults-equiv | 6 of 6 planted faults caught (rows 2 to 5, 8 and 9); fault 1 proven equivalent |
+| model | 23 of 23 Murphi checks |
+| load-study | 31 of 31 runs; the regenerated results equal the committed ones |
+
+### Out of context
+
+| Unit | Target MHz | Seed 1 | Seed 2 |
+|---|---|---|---|
+| book_engine | 120 | 127.88 | 127.73 |
+| line_arbiter | 120 | 125.53 | 126.79 |
+| snapshot_builder | 120 | 132.93 | 131.20 |
+| feed_port rx / tx / book_clk | 167 / 167 / 120 | 188.25 / 194.14 / 189.29 | 202.43 / 202.02 / 192.46 |
+| output_port tx / book_clk | 167 / 120 | 180.34 / 211.69 | 181.55 / 160.31 |
+
+### Full size
+
+The netlist (md5 4e314c14...) has 45,874 LUT4, 3,726 CCU2C, 41,502 TRELLIS_FF, 1,126 TRELLIS_DPR16X4 and 144 DP16KD, which nextpnr places as 62,160 logic cells (74% of the sites). Every seed left strict legalisation within 30 to 40 s and routed completely. Routed MHz:
+
+| Clock | Target | Release 2.0, worst of four | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| rx_clk[0] | 125 | 144.11 | 132.52 | 152.49 | 135.41 | 143.47 |
+| rx_clk[1] | 125 | 147.62 | 158.55 | 162.84 | 149.48 | 175.75 |
+| rx_clk[2] | 125 | 150.06 | 156.45 | 158.40 | 151.65 | 165.81 |
+| rx_clk[3] | 125 | 155.62 | 151.61 | 148.70 | 155.81 | 143.60 |
+| tx_clk | 125 | 138.33 | 140.45 | 145.24 | 148.41 | 141.28 |
+| book_clk | 90 | 94.59 | 105.82 | 106.87 | 103.43 | 106.58 |
+| usb_clk | 60 | 105.17 | 108.13 | 109.41 | 115.25 | 112.88 |
+| Router1 | | 4,345 to 8,142 s | 2,136 s | 2,244 s | 2,895 s | 2,637 s |
+
+Hold was met on every seed (worst 0.258 ns). Every crossing was within its bound on seeds 2 to 4, the longest usb_clk to tx_clk at 7.37 to 7.58 ns against 8 ns. On the committed seed 1 that crossing took 8.07 ns, and `make pnr` reported `3 of 4 seeds meet every clock and hold, committed seed 1 met: 0`:
+
+```
+problem: build/pnr/seed1: crossing usb_clk -> tx_clk takes 8.07 ns, bound 8.00 ns
+clk-to-q  0.40  0.40 Source card.bridge.reset_request_TRELLIS_FF_Q_4.Q
+routing   3.40  3.79 Net card.reset_request[4] (17,26) -> (72,41)
+logic     0.18  3.97 Source card.tx_fanout.async_reset_LUT4_Z.F
+routing   3.81  7.78 Net card.tx_request (72,41) -> (3,53)
+setup     0.29  8.07 Source card.tx_fanout.gen_copy[3].stage.LSR
+```
+
+The path is the host's transmit reset request, asserted asynchronously into a transmit reset copy. The clock plan gives that crossing no bound (*Clocks*, reset register bits), but the crossing check bounds every clock pair's worst routed path by the shorter period, because nextpnr reports only that one path per pair, so the check cannot tell it from the request fields behind it. On every seed the usb_clk to tx_clk worst path was this one, with the host's register 46 to 55 columns from the request LUT near the centre and the LUT up to 69 columns from a copy beside the feed pads, where the floorplan now pins the copies. Commit 8dbed29 pins the request LUT and its register together near the die's centre, for the transmit and the book requests (floorplan document), and its release run follows.
+
+The worst book_clk paths no longer start at a feed FIFO's block RAM (`scripts/worst_paths.py`):
+
+| Seed | book_clk | Path |
+|---|---|---|
+| 1 | 105.82 | feed 0 FIFO's `rd_held` register at (7, 36) to arbiter 0's `p1_valid` at (36, 32), 2.02 ns of logic and 7.44 ns of routing in 10 hops |
+| 2 | 106.87 | engine 0's `m_slot` at (46, 14) through a LUT at (74, 30), in engine 1's region, to engine 0's cache read address enable, 1.84 ns of logic and 7.52 ns of routing |
+| 3, 4 | 103.43, 106.58 | engine 1's base price block to its `search_tick` register, the cycle-0 window subtraction, 5.04 ns of logic with the block's 4.10 ns clock to output |
+
+The worst tx_clk paths lie inside output port 1 (seeds 1 and 4) and inside an IGMP sender (seeds 2 and 3), 6.74 to 7.12 ns.
+
 ## Release run of commit 96ab5b9: release 2.0
 
 The run of commit 96ab5b9 is `make release` in a clean clone with an empty `build/`, an empty HOME and no allow-fail or allow-unconstrained option, started at 21:37. It differs from the run of 680a912 in one RTL change, the IGMP senders' write enables decoded from the registers of the staged access (commit 2b75c5e), in the testbench of the session return cases, in the four-hour time limit and in the reported seeds, 1, 9, 11 and 13 with seed 9 committed, chosen before any was routed. No process was stopped or resumed by hand. The run ended after 9,049 s with `21 passed, 0 failed`: every check passed, and all four seeds routed within their limit and met every clock, hold and crossing and packed, so `pnr` passed with seed 9 committed.
