@@ -73,7 +73,7 @@ printed `1035 passed, 0 failed` in about 1,170 s.
 
 `make release` installs Debian's `rumur` if it is missing, runs synthesis
 with the four seeds and the out-of-context runs beside the checks, and ends
-with one count of passed and failed targets; the release run of release 1.0 took 4,730 s, that of release 2.0 9,049 s and the first run of release 3.0, of commit dd9a27d, 7,559 s. A seed
+with one count of passed and failed targets; the release run of release 1.0 took 4,730 s, that of release 2.0 9,049 s and that of release 3.0 7,390 s. A seed
 whose static legalisation has not ended after 600 s is stopped and reported
 as a miss (*Floorplan*, *Placement and seeds*). `build/` holds every generated file. Make it a link
 to a folder outside the checkout if you want results to outlive a fresh
@@ -86,13 +86,13 @@ the five-level image is release 1.0: check out commit 01c5248 and run
 
 ## Status
 
-Release 3.0 is the six-level card with its level table rated at 77.5%, the record beat bus, the pinned floorplan and the fixes of the release 2.0 review. Its first release run, `make release` in a clean clone of commit dd9a27d with an empty `build/` and an empty HOME, passed every check and routed all four seeds, but `make pnr` failed: the committed seed 1 met every clock and hold and missed one crossing bound by 0.07 ns (usb_clk to tx_clk, 8.07 ns against 8 ns, the host's transmit reset request asserted asynchronously into a reset copy), while seeds 2 to 4 met every clock, hold and crossing (record of the release runs, *Release run of commit dd9a27d*). Commit 8dbed29 pins the reset request LUTs and their registers near the die's centre (*Floorplan*), and its release run had not ended at this commit, so release 3.0 has no passing release run yet. The figures in the release 3.0 column come from the run of dd9a27d. Release 2.0 is commit 96ab5b9 and release 1.0 commit 01c5248, each with its figures from its own release run. The version register reads 0x00030000, against 0x00020000 for release 2.0.
+Release 3.0 is the six-level card with its level table rated at 77.5%, the record beat bus, the pinned floorplan and the fixes of the release 2.0 review, at commit 8dbed29. Its release run is `make release` in a clean clone of that commit with an empty `build/` and an empty HOME (record of the release runs, *Release run of commit 8dbed29*). It ended with `22 passed, 0 failed` after 7,390 s: every check passed, and all four seeds (1 to 4, seed 1 committed, named before any was placed) met every clock, hold and crossing and packed, with no process stopped by hand. The first release run, of commit dd9a27d, passed every check but missed one crossing bound on the committed seed by 0.07 ns (usb_clk to tx_clk, 8.07 ns against 8 ns, the host's transmit reset request asserted into a reset copy), and commit 8dbed29 pins the reset request LUTs and their registers near the die's centre (*Floorplan*); that is the only difference between the two. Release 2.0 is commit 96ab5b9 and release 1.0 commit 01c5248, each with its figures from its own release run. The version register reads 0x00030000, against 0x00020000 for release 2.0.
 
-The commits after dd9a27d change the documents, the run records and the floorplan script (8dbed29), and no RTL.
+The commits after 8dbed29 change only the README and the run records.
 
 ### Targets
 
-| Target | Requirement | Release 2.0 (96ab5b9) | Release 3.0 (dd9a27d) | Source of the release 3.0 figure |
+| Target | Requirement | Release 2.0 (96ab5b9) | Release 3.0 (8dbed29) | Source of the release 3.0 figure |
 |---|---|---|---|---|
 | Published levels per side | five, then six after the change | 6 (112-byte records, 13 per frame) | 6, frames unchanged | specification, *Publication format* |
 | Rated table load | at least 70% of a side's table, 1,434 live levels per engine, with insert failures counted and stale until rebuilt | 819 levels per side per engine (40%) | 1,587 levels per side per engine (77.5%): the bit-exact model ran 2.1 x 10^9 messages at 77.5% and at 80% on three seeds without an insert failure, stash at most 13 of 16 at 77.5% | `make load-study`, record *Table load* |
@@ -101,18 +101,18 @@ The commits after dd9a27d change the documents, the run records and the floorpla
 | Latency, output idle | at most 1 us | 709.8 ns worst of 40 trials on both ports | 589.1 ns worst of 40 trials on both ports, 18 of 30 book cycles from the change report | top-level `latency_idle`, full form |
 | Builder budget row | 27 book cycles after the engine's 12 in every case | met with an idle engine and messages back to back; 1 to 23 cycles over in three cases | met in every case of `make builder-latency`: at most 38 of 39 cycles from the take (195 checks), and the top-level cases `builder_latency_two_engines` and `builder_latency_next_message` at most 26 and 18 of 30 cycles from the report | `make builder-latency`, top-level testbench |
 | Top-level cases | all pass | 35 of 35 (seed 1) | 42 of 42 (seed 1), with `builder_latency_two_engines`, `builder_latency_next_message` and `table_load` new | top-level testbench, full form |
-| Clocks at full size | every clock on the committed seed and one other of three | all four seeds, book_clk 94.59 to 99.10 MHz | all four seeds meet every clock; book_clk 103.43 to 106.87 MHz, tx_clk 140.45 to 148.41 MHz | `make pnr`, table below |
-| book_clk margin | at least release 2.0's 94.59 MHz on every seed | 94.59 MHz on the committed seed | 103.43 MHz worst of four seeds, met on every seed | `make pnr` |
-| Seeds | named before placement, each reported | chosen among seeds that legalised | seeds 1 to 4 with seed 1 committed, named in the Makefile before placement; every seed left strict legalisation within 30 to 40 s | `make pnr` |
-| Routing time | about an hour per seed | router1 4,345 to 8,142 s | 2,136 to 2,895 s on the four seeds | `make pnr` |
-| Hold | met | 0.258 ns worst, all four seeds | 0.258 ns worst, all four seeds, skew allowance assumed | `scripts/hold_check.py` |
-| Crossings | every crossing listed, synchronized and bounded | longest 5.88 to 7.01 ns against 8 ns | seeds 2 to 4: longest 7.37 to 7.58 ns against 8 ns (usb_clk to tx_clk); the committed seed 1: 8.07 ns on that crossing, missed (known issue 1) | `scripts/timing_summary.py`, `doc/clocks.rst` |
+| Clocks at full size | every clock on the committed seed and one other of three | all four seeds, book_clk 94.59 to 99.10 MHz | all four seeds meet every clock; book_clk 102.68 to 108.37 MHz, tx_clk 134.46 to 147.99 MHz | `make pnr`, table below |
+| book_clk margin | at least release 2.0's 94.59 MHz on every seed | 94.59 MHz on the committed seed | 102.68 MHz worst of four seeds, met on every seed | `make pnr` |
+| Seeds | named before placement, each reported | chosen among seeds that legalised | seeds 1 to 4 with seed 1 committed, named in the Makefile before placement; every seed left strict legalisation within 30 to 50 s and is reported | `make pnr` |
+| Routing time | about an hour per seed | router1 4,345 to 8,142 s | 2,326 to 2,863 s on the four seeds | `make pnr` |
+| Hold | met | 0.258 ns worst, all four seeds | 0.177 ns worst (seed 2), 0.258 ns on the others, skew allowance assumed | `scripts/hold_check.py` |
+| Crossings | every crossing listed, synchronized and bounded | longest 5.88 to 7.01 ns against 8 ns | longest 5.48 to 6.11 ns against 8 and 11.11 ns; usb_clk to tx_clk 3.95 to 3.97 ns against 8 (7.37 to 8.07 ns in the run of dd9a27d) | `scripts/timing_summary.py`, `doc/clocks.rst` |
 | Gray crossings through resets | one bit per source clock | proven (`make gray-proof` 3 of 3), `make fifo` 204 of 204 | unchanged, proven again (`make gray-proof` 3 of 3), `make fifo` 204 of 204 | release run |
 | RGMII receive budget | budget with assumed figures marked | the eye scan leaves at least 0.176 ns with an assumed 25 ps tap | unchanged | *External interface timing* |
 | RGMII transmit budget | as above | 0.216 ns margin at the PHY pins | unchanged | *External interface timing* |
 | USB FIFO budget | as above | I/O registers on every strobe and sampled input | unchanged | *Interface*, *Host bridge* |
 | Line coverage | 90% | 92.42% | 3,111 of 3,295 RTL lines, 94.42%, against 90% (seed 1) | `make coverage` |
-| Netlist smoke | passes on the synthesized netlist | passes, 3,500 checks, 144 blocks | `smoke` passes on the synthesized card (3,633 checks); 20 DELAYF cells loading tap 39 and no DELAYG; timed capture 328 of 328; the block RAM model against Yosys's mapping in all DP16KD configurations of the card (144 blocks); least eye-scan margin 0.176 ns | `make netlist-smoke` |
+| Netlist smoke | passes on the synthesized netlist | passes, 3,500 checks, 144 blocks | `smoke` passes on the synthesized card (3,633 checks); 20 DELAYF cells loading tap 39 and no DELAYG; timed capture 328 of 328; the block RAM model against Yosys's mapping (144 blocks); least eye-scan margin 0.176 ns | `make netlist-smoke` |
 | Four-state outputs after reset | no unknown control output | 21 of 21 | 21 of 21 | `make xcheck` |
 | Bitstream packs | all seeds | all four | all four | `make pnr` |
 | LUTs | about 47,500 | 42,941 LUT4 and 3,802 CCU2C (50,545 equivalents), missed | 45,874 LUT4 and 3,726 CCU2C (53,326 equivalents), missed (known issue 3) | `make synth` |
@@ -124,27 +124,27 @@ The commits after dd9a27d change the documents, the run records and the floorpla
 | Pin plan | fixed before layout | 101 of 365 balls, 315 checks | pins and bank plan unchanged against release 2.0 (`doc/pins.rst` and the pin lines of `constraints/card.lpf` compared), 315 checks | `make pins` |
 | CI | about twenty minutes | 817 passed, 0 failed in 507 s | 1035 passed, 0 failed in about 1,170 s (clean clone of dd9a27d, empty HOME) | `.ci/run` |
 
-Routed MHz of the four seeds in the release run of dd9a27d (seed 1 committed), against release 2.0's worst of its four seeds:
+Routed MHz of the four seeds in the release run of 8dbed29 (seed 1 committed), against release 2.0's worst of its four seeds:
 
 | Clock | Target | Release 2.0, worst of four | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|---|
-| rx_clk[0] | 125 | 144.11 | 132.52 | 152.49 | 135.41 | 143.47 |
-| rx_clk[1] | 125 | 147.62 | 158.55 | 162.84 | 149.48 | 175.75 |
-| rx_clk[2] | 125 | 150.06 | 156.45 | 158.40 | 151.65 | 165.81 |
-| rx_clk[3] | 125 | 155.62 | 151.61 | 148.70 | 155.81 | 143.60 |
-| tx_clk | 125 | 138.33 | 140.45 | 145.24 | 148.41 | 141.28 |
-| book_clk | 90 | 94.59 | 105.82 | 106.87 | 103.43 | 106.58 |
-| usb_clk | 60 | 105.17 | 108.13 | 109.41 | 115.25 | 112.88 |
-| Router1 (s) | | 4,345 to 8,142 | 2,136 | 2,244 | 2,895 | 2,637 |
-| Longest crossing (ns), bound 8 | | 7.01 | 8.07, missed | 7.58 | 7.37 | 7.57 |
+| rx_clk[0] | 125 | 144.11 | 135.24 | 131.42 | 140.41 | 138.66 |
+| rx_clk[1] | 125 | 147.62 | 148.83 | 176.58 | 162.65 | 169.64 |
+| rx_clk[2] | 125 | 150.06 | 151.03 | 154.20 | 150.49 | 162.58 |
+| rx_clk[3] | 125 | 155.62 | 148.37 | 142.94 | 147.65 | 159.36 |
+| tx_clk | 125 | 138.33 | 139.84 | 142.71 | 147.99 | 134.46 |
+| book_clk | 90 | 94.59 | 103.52 | 103.94 | 108.37 | 102.68 |
+| usb_clk | 60 | 105.17 | 108.72 | 110.46 | 103.98 | 110.24 |
+| Router1 (s) | | 4,345 to 8,142 | 2,803 | 2,726 | 2,863 | 2,326 |
+| Hold slack (ns) | | 0.258 | 0.258 | 0.177 | 0.258 | 0.258 |
 
-book_clk's worst path no longer starts at a feed FIFO's block RAM on any seed. On seed 1 it runs from feed 0's FIFO register `rd_held` to arbiter 0's `p1_valid` (7.44 ns of routing in 10 hops), on seed 2 from engine 0's `m_slot` through a LUT placed in engine 1's region to engine 0's cache read enable, and on seeds 3 and 4 through engine 1's cycle-0 window subtraction behind its base price block. tx_clk's worst path lies inside output port 1 on seeds 1 and 4 and inside an IGMP sender on seeds 2 and 3 (record of the release runs).
+book_clk's worst path no longer starts at a feed FIFO's block RAM on any seed. On every seed it runs register to register between a feed FIFO's read handshake and an arbiter's head logic, with 7.21 to 7.79 ns of routing between the feed region and arbiter logic that the placer left in the engine regions. tx_clk's worst path lies inside an IGMP sender on seeds 1 to 3 and inside output port 1 on seed 4 (record of the release runs).
 
 ### Open
 
 | Item | State |
 |---|---|
-| Full-size closure | every clock and hold met on all four seeds of the run of dd9a27d; the committed seed missed one crossing bound by 0.07 ns, and the release run of the fix (8dbed29) had not ended at this commit (known issue 1) |
+| Full-size closure | closed: all four seeds of the release run of 8dbed29 meet every clock, hold and crossing and pack |
 | LUT use | about 53,330 LUT equivalents against about 47,500, and 144 block RAMs against about 142 (known issue 3) |
 | Cache growth | above a tenth in LUT4 and flip-flops after four attempts (known issue 4) |
 | RGMII receive timing | built and simulated, the tap step and the insertion delay have no source (known issue 5) |
@@ -153,8 +153,8 @@ book_clk's worst path no longer starts at a feed FIFO's block RAM on any seed. O
 
 ## Known issues
 
-1. **book_clk margin and the crossing bound at full size.** In the release run of dd9a27d book_clk met on every seed at 103.43 to 106.87 MHz, against 94.59 to 99.10 at release 2.0, after the line reader stopped working out the word count behind the receive FIFO's block RAM and each engine's block RAM drivers were held with it. The committed seed 1 missed one crossing bound instead: the host's transmit reset request, asserted asynchronously into a transmit reset copy, took 8.07 ns from the host's register to the copy against the check's 8 ns, and the same path took 7.37 to 7.58 ns on seeds 2 to 4. The clock plan gives that crossing no bound, but nextpnr reports only the worst path of a clock pair, so the check bounds it by the shorter period. Commit 8dbed29 pins the request LUTs and their registers near the die's centre; its release run had not ended at this commit. On seed 2 engine 0's `m_slot` still reached its cache through a LUT placed in engine 1's region, since only the flip-flops that feed the block RAMs are held.
-2. **Placement and routing of the six-level card.** The static placer's strict legalisation stalled on many seeds of release 2.0 (7 of 14 on its final netlist), so its seeds were chosen among those that legalised. Inside stalled processes the legaliser was retrying one lone flip-flop without limit, the book reset copy held in the upper feed region, whose clock and set/reset no tile of that region could take (record of the full-size runs, *L2*). The 581 lone registers that the floorplan held by region are now pinned to free tiles before placement, and seeds 1 to 14 of the release 2.0 netlist legalised in 10 to 30 s. The engines' record buses, which carried 1,536 price and quantity bits each towards the builder, are now one 128-bit beat bus per engine. In the release run of dd9a27d every seed left strict legalisation within 30 to 40 s and router1 took 2,136 to 2,895 s a seed, against 4,345 to 8,142 s at release 2.0 and 1,806 to 2,367 s at release 1.0. The pinned anchors are tile coordinates written into the floorplan script from the pad tiles, the engine hold matches the book clock's and reset copies' net names, and no script checks after placement that a pinned flip-flop is still on its site (seed 1 was checked by hand).
+1. **book_clk margin and the crossing bound at full size.** In the release run of 8dbed29 book_clk met on every seed at 102.68 to 108.37 MHz, against 94.59 to 99.10 at release 2.0, after the line reader stopped working out the word count behind the receive FIFO's block RAM and each engine's block RAM drivers were held with it. Its worst path now runs between a feed FIFO's read handshake and an arbiter's head logic, three quarters of it routing to logic that the placer left in the engine regions, because only block RAMs, the block RAM drivers of the engines and the pinned registers are placed by the floorplan. The first release run, of dd9a27d, met every clock on all seeds, but the host's transmit reset request took 7.37 to 8.07 ns from the host's register to a transmit reset copy, and 8.07 ns on the committed seed missed the crossing check's 8 ns. The clock plan gives that crossing no bound, but nextpnr reports only the worst path of a clock pair, so the check bounds it by the shorter period. With the request LUTs and their registers pinned near the die's centre it took 3.95 to 3.97 ns. The pins are tile coordinates in the floorplan script.
+2. **Placement and routing of the six-level card.** The static placer's strict legalisation stalled on many seeds of release 2.0 (7 of 14 on its final netlist), so its seeds were chosen among those that legalised. Inside stalled processes the legaliser was retrying one lone flip-flop without limit, the book reset copy held in the upper feed region, whose clock and set/reset no tile of that region could take (record of the full-size runs, *L2*). The 581 lone registers that the floorplan held by region are now pinned to free tiles before placement, and seeds 1 to 14 of the release 2.0 netlist legalised in 10 to 30 s. The engines' record buses, which carried 1,536 price and quantity bits each towards the builder, are now one 128-bit beat bus per engine. In the release run of 8dbed29 every seed left strict legalisation within 30 to 50 s and router1 took 2,326 to 2,863 s a seed, against 4,345 to 8,142 s at release 2.0 and 1,806 to 2,367 s at release 1.0. The pinned anchors are tile coordinates written into the floorplan script from the pad tiles, the engine hold matches the book clock's and reset copies' net names, and no script checks after placement that a pinned flip-flop is still on its site (seed 1 was checked by hand).
 3. **LUT use and block RAMs are above the requirements' estimates.** The release 3.0 netlist has 45,874 LUT4 and 3,726 CCU2C, about 53,330 LUT equivalents against about 47,500 (release 2.0: 42,941 and 3,802), and 144 block RAMs against about 142, every site of the four engine regions. The swapping drain and the 16-entry stash cost about 700 LUT4 and 430 flip-flops per engine out of context (record *Engine out of context*), and the beat bus saved about 4,900 flip-flops across the card. The unit figures of release 1.0 (engines about 8,200 packed LUTs each against 6,000, the builder 5,550 LUT4 against 3,500, each arbiter about 3,090 LUT4 against 2,500) were not measured again.
 4. **Top-level cache growth.** From five to six levels the top-level cache grows by 13.9% in LUT4, 9.5% in CCU2C and 11.2% in flip-flops against the requirements' tenth, measured with `scripts/level_growth.sh` after the record beat bus (commit a270714, before the drain was merged), against 12.1%, 15.8% and 13.1% at release 2.0 after three restructurings (`runs/six_levels/record.md`). The beat selection adds about 263 LUT4 per level, and the builder now shrinks by 2.7% in LUT4, so the two units together grow by 3.2% in LUT4. Its block RAMs stay at six.
 5. **RGMII receive timing rests on assumed figures.** Each receive pin has a DELAYF that loads tap 39 after configuration, the capture of release 1.0, which closes only for an RXC insertion delay between 0.231 and 1.827 ns. The host moves each port's cells through `rx_target` *n* (0x0014 + *n*) and finds the eye with the scan in the specification (*Feed port*, *Receive delay scan*). With a 25 ps tap the scan leaves at least 0.176 ns of margin for any insertion delay, and it needs a tap of at least 23 ps. The tap step and the DELAYF control behaviour come from no measured source, and the port counts its own steps because the cell cannot report its tap.

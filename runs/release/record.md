@@ -2,6 +2,44 @@
 
 Each release run is `make release` in a clean clone with an empty `build/`, with no `--timing-allow-fail` or `--lpf-allow-unconstrained` option. The newest run comes first.
 
+## Release run of commit 8dbed29: release 3.0
+
+The run of commit 8dbed29 is `make release` in a clean clone with an empty `build/`, an empty HOME and no allow-fail or allow-unconstrained option, started at 06:42 while the run of dd9a27d below was still running. It differs from that run only in the floorplan script, which pins the transmit and book reset request LUTs together with the host registers that drive them near the die's centre; the RTL, the netlist (md5 4e314c14...) and the seeds are the same. No process was stopped or resumed by hand. The run ended with `22 passed, 0 failed` after 7,390 s: every check passed and all four seeds met every clock, hold and crossing and packed, so this run is release 3.0.
+
+### Checks
+
+Every check gave the figures of the run of dd9a27d below, which ran the same RTL and tests: lint, docs, pins, model-test, engine-full (15 of 15 cases, the same case lines), engine-successor, arbiter, arbiter-cycles, top-full (42 of 42 cases, idle latency 589.1 ns, one instrument at 7.394 M messages/s), builder-latency (195 of 195), xcheck (21 of 21), bridge, gray-proof (3 of 3), fifo (204 of 204), faults (6 of 6), faults-equiv (fault 1 proven), model (23 of 23), load-study (31 of 31) and ooc (every unit on both seeds, the same figures). coverage: 3,111 of 3,295 RTL lines, 94.42%, against 90%, in 6,462 s. netlist-smoke: `smoke` passes on the synthesized card (3,633 checks), 20 DELAYF cells loading tap 39, timed capture 328 of 328, block RAM model against Yosys's mapping (144 blocks), least eye-scan margin 0.176 ns.
+
+### Full size
+
+Every seed left strict legalisation within 30 to 50 s and routed completely, and `make pnr` reported `4 of 4 seeds meet every clock and hold, committed seed 1 met: 1`. Routed MHz:
+
+| Clock | Target | Release 2.0, worst of four | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| rx_clk[0] | 125 | 144.11 | 135.24 | 131.42 | 140.41 | 138.66 |
+| rx_clk[1] | 125 | 147.62 | 148.83 | 176.58 | 162.65 | 169.64 |
+| rx_clk[2] | 125 | 150.06 | 151.03 | 154.20 | 150.49 | 162.58 |
+| rx_clk[3] | 125 | 155.62 | 148.37 | 142.94 | 147.65 | 159.36 |
+| tx_clk | 125 | 138.33 | 139.84 | 142.71 | 147.99 | 134.46 |
+| book_clk | 90 | 94.59 | 103.52 | 103.94 | 108.37 | 102.68 |
+| usb_clk | 60 | 105.17 | 108.72 | 110.46 | 103.98 | 110.24 |
+| Router1 (s) | | 4,345 to 8,142 | 2,803 | 2,726 | 2,863 | 2,326 |
+| Longest crossing (ns) | | 7.01 of 8 | 5.48 of 11.11 | 5.49 of 8 | 6.11 of 11.11 | 6.10 of 11.11 |
+| usb_clk to tx_clk (ns), bound 8 | | | 3.95 | 3.97 | 3.97 | 3.97 |
+
+Hold was met on every seed, worst 0.177 ns on seed 2 (a cache read address into its block RAM) and 0.258 ns on the others. With the request LUT and its register at (62, 47), the usb_clk to tx_clk crossing fell from 7.37 to 8.07 ns to 3.95 to 3.97 ns, and the longest crossing of any seed is now book_clk to usb_clk, 5.48 to 6.11 ns against 11.11 ns.
+
+The worst book_clk paths (`scripts/worst_paths.py`):
+
+| Seed | book_clk | Path |
+|---|---|---|
+| 1 | 103.52 | feed 3 FIFO's `rd_held` at (14, 79) to arbiter 1's `b_ok` at (32, 65), 2.02 ns of logic and 7.64 ns of routing in 10 hops |
+| 2 | 103.94 | arbiter 0's queue count at (72, 29) to feed 0's FIFO block RAM address at (22, 22), 1.83 ns of logic and 7.79 ns of routing |
+| 3 | 108.37 | feed 1 FIFO's `rd_held` at (8, 40) to arbiter 0's `p1_valid` at (36, 29), 7.21 ns of routing |
+| 4 | 102.68 | feed 0 FIFO's `rd_hold_last` at (17, 45) to arbiter 0's `p1_valid` at (36, 31), 7.72 ns of routing |
+
+Each now runs register to register through the FIFO's read handshake and the arbiter's head logic, with three quarters of the delay in routing between the feed region and logic the placer left in the engine regions; none starts at the FIFO's block RAM output. The worst tx_clk paths lie inside an IGMP sender (seeds 1 to 3) and inside output port 1 (seed 4), 6.76 to 7.44 ns. The placement picture of the committed seed 1 is `runs/card_pnr/placement.png`.
+
 ## Release run of commit dd9a27d, the first of release 3.0
 
 The run of commit dd9a27d is `make release` in a clean clone with an empty `build/`, an empty HOME and no allow-fail or allow-unconstrained option, started at 05:33. It carries the swapping drain with a 16-entry stash, the record beat bus with the held record and read-ahead, the line reader's registered descriptor, the whole-card constant flip-flop check, the pinned floorplan and seeds 1 to 4 with seed 1 committed, all named before any was placed. A run of commit b1de07c started 11 minutes earlier was stopped when its `faults-equiv` failed on fault 2, which the 16-entry stash had made a real fault (record of the planted faults); commit dd9a27d lists it as one. No other process was stopped by hand. The run ended with `pnr` failed: it took 7,559 s and ended with `21 passed, 1 failed`. Every check passed and every seed routed, and the committed seed missed one crossing bound by 0.07 ns, so this run is not release 3.0.
