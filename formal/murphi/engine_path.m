@@ -9,6 +9,11 @@ const
   EPOCHS: 2;
   MAX_QTY: 2;
 
+  -- Cases of a stash that fills
+  FULL_STASH: false;
+  DRAIN_COUNTER: false;
+  STALE_FLAGS: false;
+
   -- Schedule
   DRAIN_WRITE_CYCLE: 0;
   DRAIN_READ_CYCLE: 1;
@@ -47,7 +52,7 @@ type
     left: Bank;
   end;
 
-  Kind: enum { LEVEL_SET, SLOT_CLEAR };
+  Kind: enum { LEVEL_SET, SLOT_CLEAR, SNAP_BEGIN, SNAP_END };
 
   Message: record
     kind: Kind;
@@ -87,7 +92,8 @@ var
   successor_qty: Qty;
   victim: Entry;
   victim_bank: Bank;
-  victim_alternate_empty: boolean;
+  victim_to_bank: boolean;
+  victim_target: Bank;
 
   -- clear waiting for an epoch at the head of the queue
   waiting: boolean;
@@ -95,6 +101,7 @@ var
 
   -- drain
   drain_pointer: StashIndex;
+  drain_counter: Bank;
   drain_active: boolean;
   drain_earlier: boolean;
   drain_entry: StashIndex;
@@ -113,16 +120,23 @@ var
   retired_current: array [SlotId] of array [Epoch] of boolean;
   retired_previous: array [SlotId] of array [Epoch] of boolean;
 
-  -- reference book
-  reference: array [SlotId] of array [Tick] of Qty;
+  -- flags and counter of each slot
+  stale: array [SlotId] of boolean;
+  rebuild: array [SlotId] of boolean;
+  insert_failures: 0..1;
 
--- H3 on the 2-bit key {slot, tick}, one index bit per bank
+  -- reference book, and the slots that lost a level to a failed insert
+  -- since their last clear
+  reference: array [SlotId] of array [Tick] of Qty;
+  failed: array [SlotId] of boolean;
+
+-- H3 on the key {slot, tick}, one index bit per bank, or none with one entry
 function hash(b: Bank; s: SlotId; t: Tick): Index;
 begin
   if b = 0 then
-    return (s + t) % 2;
+    return (s + t) % ENTRIES;
   else
-    return s;
+    return s % ENTRIES;
   end;
 end;
 
@@ -183,6 +197,19 @@ begin
   return exists x: StashIndex do !stash[x].valid end;
 end;
 
+function stash_levels(): 0..STASH_ENTRIES;
+var
+  n: 0..STASH_ENTRIES;
+begin
+  n := 0;
+  for x: StashIndex do
+    if stash[x].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 function epoch_free(s: SlotId): boolean;
 var
   next: Epoch;
@@ -214,7 +241,7 @@ end;
 
 function clears_slot(m: Message): boolean;
 begin
-  return m.kind = SLOT_CLEAR;
+  return m.kind = SLOT_CLEAR | (m.kind = SNAP_BEGIN & stale[m.slot]);
 end;
 
 -- Writes seen by the drain and the scrubber
@@ -292,6 +319,8 @@ var
   x: StashIndex;
   s: SlotId;
   t: Tick;
+  bank: Bank;
+  last: Bank;
   chosen: boolean;
 begin
   chosen := false;
@@ -300,12 +329,17 @@ begin
     if !chosen & stash[x].valid then
       chosen := true;
       drain_entry := x;
-      drain_pointer := (x + 1) % STASH_ENTRIES;
     end;
   end;
   if !chosen then
     return;
   end;
+
+  cover "drain search wraps to a lower entry"
+    !FULL_STASH | drain_entry < drain_pointer;
+  cover "drain pointer wraps past a stashed level"
+    !FULL_STASH | (drain_entry = STASH_ENTRIES - 1 & stash[0].valid);
+  drain_pointer := (drain_entry + 1) % STASH_ENTRIES;
 
   -- Place in the first empty candidate
   s := stash[drain_entry].slot;
@@ -325,9 +359,27 @@ begin
     return;
   end;
 
-  -- Else swap with the bank the level did not leave. With two banks the drain
-  -- victim counter cannot change that choice, so it is left out.
-  drain_bank := (stash[drain_entry].left + 1) % BANKS;
+  -- Else swap with the first bank from the drain victim counter that the level
+  -- did not last leave. Without DRAIN_COUNTER the counter stays at 0, which at
+  -- two banks gives the same bank.
+  last := stash[drain_entry].left;
+  chosen := false;
+  for k: Bank do
+    bank := (drain_counter + k) % BANKS;
+    if !chosen & bank != last then
+      chosen := true;
+      drain_bank := bank;
+    end;
+  end;
+  assert drain_bank != last "swap never returns a level to the bank it last left";
+  cover "swap to the counter's bank other than bank 0"
+    !DRAIN_COUNTER | (drain_bank = drain_counter & drain_counter != 0);
+  cover "swap skips the bank just left"
+    !DRAIN_COUNTER | drain_counter = last;
+  if DRAIN_COUNTER then
+    drain_counter := (drain_counter + 1) % BANKS;
+  end;
+
   drain_index := hash(drain_bank, s, t);
   drain_displaced := table[drain_bank][drain_index];
   undefine drain_displaced.valid;
@@ -348,6 +400,8 @@ begin
     if drain_swap & !holds(drain_bank, drain_index, d.slot, d.tick) then
       error "swap target changed without a cancel";
     end;
+    cover "swap made with the stash full"
+      !FULL_STASH | (drain_swap & stash_levels() = STASH_ENTRIES);
     write_entry(drain_bank, drain_index, stash[x].slot, stash[x].tick, stash[x].qty, false);
     if drain_swap then
       stash[x].slot := d.slot;
@@ -467,6 +521,7 @@ begin
   else
     action := FAIL;
   end;
+  cover "insert fails on a full stash" !STALE_FLAGS | action = FAIL;
 
   -- Find the successor of a cached level that is deleted
   if action = DELETE & cache_count[s] = 1 & cache_tick[s] = t then
@@ -548,18 +603,30 @@ begin
 
     case SLOT_CLEAR:
       clear_slot(s);
+
+    case SNAP_BEGIN:
+      if clears_slot(message) then
+        clear_slot(s);
+      end;
+
+    case SNAP_END:
   end;
 end;
 
 procedure victim_read();
 var
-  alternate: Bank;
   s: SlotId;
   t: Tick;
 begin
+  -- Find the first empty alternate of the victim in bank order
   if action = DISPLACE then
-    alternate := (victim_bank + 1) % BANKS;
-    victim_alternate_empty := !live(alternate, hash(alternate, victim.slot, victim.tick));
+    victim_to_bank := false;
+    for b: Bank do
+      if !victim_to_bank & b != victim_bank & !live(b, hash(b, victim.slot, victim.tick)) then
+        victim_to_bank := true;
+        victim_target := b;
+      end;
+    end;
   end;
 
   if successor_valid then
@@ -574,15 +641,15 @@ end;
 
 procedure final_write();
 var
-  alternate: Bank;
   free_found: boolean;
 begin
   if action = DISPLACE then
-    alternate := (victim_bank + 1) % BANKS;
-    if victim_alternate_empty then
-      write_entry(alternate, hash(alternate, victim.slot, victim.tick),
+    if victim_to_bank then
+      write_entry(victim_target, hash(victim_target, victim.slot, victim.tick),
                   victim.slot, victim.tick, victim.qty, true);
     else
+      cover "victim fills the last stash entry"
+        !FULL_STASH | stash_levels() = STASH_ENTRIES - 1;
       free_found := false;
       for x: StashIndex do
         if !free_found & !stash[x].valid then
@@ -607,18 +674,58 @@ begin
   end;
 end;
 
+-- Flags and counter of the slot, set at the end of the message
+procedure update_flags(s: SlotId; cleared: boolean);
+begin
+  switch message.kind
+    case LEVEL_SET:
+      if action = FAIL | action = MISSING then
+        stale[s] := true;
+        rebuild[s] := false;
+      end;
+      if action = FAIL then
+        insert_failures := 1;
+        failed[s] := true;
+      end;
+
+    case SLOT_CLEAR:
+      stale[s] := true;
+      rebuild[s] := false;
+      failed[s] := false;
+
+    case SNAP_BEGIN:
+      if cleared then
+        rebuild[s] := true;
+        failed[s] := false;
+      end;
+
+    case SNAP_END:
+      if rebuild[s] then
+        stale[s] := false;
+      end;
+      rebuild[s] := false;
+  end;
+end;
+
 procedure update_reference();
 var
   s: SlotId;
+  cleared: boolean;
 begin
   s := message.slot;
-  if clears_slot(message) then
+  cleared := clears_slot(message);
+  if cleared then
     for t: Tick do
       reference[s][t] := 0;
     end;
   end;
   if action = UPDATE | action = DELETE | action = INSERT | action = DISPLACE then
     reference[s][message.tick] := message.qty;
+  end;
+  cover "rebuild of a slot after a failed insert"
+    !STALE_FLAGS | (message.kind = SNAP_BEGIN & cleared & failed[s]);
+  if STALE_FLAGS then
+    update_flags(s, cleared);
   end;
 end;
 
@@ -651,7 +758,8 @@ begin
   undefine successor_qty;
   undefine victim;
   undefine victim_bank;
-  undefine victim_alternate_empty;
+  undefine victim_to_bank;
+  undefine victim_target;
 end;
 
 procedure offer(m: Message);
@@ -677,9 +785,13 @@ begin
     stash[x].valid := false;
   end;
   victim_counter := 0;
+  insert_failures := 0;
 
   for s: SlotId do
     epoch[s] := 0;
+    stale[s] := true;
+    rebuild[s] := false;
+    failed[s] := false;
     for t: Tick do
       bitmap[s][t] := false;
     end;
@@ -696,6 +808,7 @@ begin
   end;
 
   drain_pointer := 0;
+  drain_counter := 0;
   drain_active := false;
   undefine drain_earlier;
   undefine drain_entry;
@@ -733,7 +846,8 @@ ruleset s: SlotId; t: Tick; q: Qty do
   end;
 end;
 
--- Snapshot begin on a stale slot, base write or map write
+-- Snapshot begin on a stale slot, base write or map write, and with
+-- STALE_FLAGS a base or map write only
 ruleset s: SlotId do
   rule "clear"
     !busy & !waiting
@@ -743,6 +857,21 @@ ruleset s: SlotId do
   begin
     undefine m;
     m.kind := SLOT_CLEAR;
+    m.slot := s;
+    offer(m);
+  end;
+end;
+
+-- Snapshots of slot 0 only, to keep the state space small
+ruleset s: SlotId; k: Kind do
+  rule "snapshot begin or end"
+    STALE_FLAGS & s = 0 & (k = SNAP_BEGIN | k = SNAP_END) & !busy & !waiting
+  ==>
+  var
+    m: Message;
+  begin
+    undefine m;
+    m.kind := k;
     m.slot := s;
     offer(m);
   end;
@@ -891,6 +1020,17 @@ invariant "live entries sit at their hash index"
 
 invariant "every level of the book is placed once"
   !busy -> book_placed();
+
+invariant "a failed insert leaves its slot stale until a rebuild"
+  forall s: SlotId do
+    failed[s] -> stale[s] & !rebuild[s]
+  end;
+
+invariant "a failed insert is counted"
+  (exists s: SlotId do failed[s] end) -> insert_failures > 0;
+
+cover "stash holds two levels"
+  !FULL_STASH | (!busy & stash_levels() = 2);
 
 invariant "bitmap matches the book"
   !busy ->
