@@ -129,6 +129,30 @@ check engine_late_read_slot engine_path 'builder read sees whole messages' \
 check engine_scrub_stops_in_epoch_wait engine_path 'deadlock' \
   's/^  !busy & !scrub_active$/  !busy \& !waiting \& !scrub_active/'
 
+# Stash cases, with one entry per bank so that every key shares every
+# candidate and one quantity. Two stash entries fill with four keys, one
+# entry with the stale flags fails an insert, and three banks give the drain
+# victim counter a choice.
+shared='s/^  ENTRIES: 2;$/  ENTRIES: 1;/; s/^  MAX_QTY: 2;$/  MAX_QTY: 1;/'
+full_stash="$shared; s/^  FULL_STASH: false;\$/  FULL_STASH: true;/"
+failure="$shared; s/^  STASH_ENTRIES: 2;\$/  STASH_ENTRIES: 1;/; s/^  STALE_FLAGS: false;\$/  STALE_FLAGS: true;/"
+counter="$shared; s/^  BANKS: 2;\$/  BANKS: 3;/; s/^  STASH_ENTRIES: 2;\$/  STASH_ENTRIES: 1;/; s/^  DRAIN_COUNTER: false;\$/  DRAIN_COUNTER: true;/"
+check engine_stash_full engine_path pass "$full_stash"
+check engine_stash_failure engine_path pass "$failure"
+check engine_stash_counter engine_path pass "$counter"
+check engine_stash_victim_overwrites engine_path 'every level of the book is placed once' \
+  "$full_stash; s/^        if !free_found \& !stash\[x\].valid then\$/        if !free_found then/"
+check engine_stash_full_displaces engine_path 'every level of the book is placed once' \
+  "$failure; s/^  elsif stash_free() then\$/  elsif true then/; s/^        error \"victim finds the stash full\";\$/        stash[0].slot := victim.slot; stash[0].tick := victim.tick; stash[0].qty := victim.qty;/"
+check engine_stash_failure_not_stale engine_path 'a failed insert leaves its slot stale until a rebuild' \
+  "$failure; s/^      if action = FAIL | action = MISSING then\$/      if action = MISSING then/"
+check engine_stash_failure_keeps_rebuild engine_path 'a failed insert leaves its slot stale until a rebuild' \
+  "$failure; s/^        rebuild\[s\] := false;\$//"
+check engine_stash_failure_uncounted engine_path 'a failed insert is counted' \
+  "$failure; s/^        insert_failures := 1;\$//"
+check engine_stash_swap_to_bank_left engine_path 'swap never returns a level to the bank it last left' \
+  "$counter; s/^    if !chosen \& bank != last then\$/    if !chosen then/"
+
 # Literal rules of the specification that the models replace
 check arbiter_down_line_unread arbiter 'message dropped without a gap' \
   's/^  READ_DOWN_LINES: true;$/  READ_DOWN_LINES: false;/'
