@@ -268,65 +268,93 @@ The hash sends each pair of keys to one index in at least one bank, so
 every collision that the drain and the scrubber can meet is reached. A clear
 stands for a snapshot begin on a stale slot, a base write or a map write.
 
-The card's stash has 16 entries per side, and the model's reduced stash is
-not a sound stand-in for it. With four keys the stash never holds more than
-one level. A second stashed level would need a new key whose two candidates
-are live while another key waits in the stash. Only the two other keys can
-then hold those candidates, and no two keys share both candidates, so the
-victim's alternate is empty and the victim is placed. A copy of the model
-with the invariant that the stash never holds two levels found no error in
-3,172,224 states (139 s on two threads, at the commit of the run below).
-Entry 1 is therefore never used, and the model checks the drain, its swap
-and its cancels on one waiting level only. The pointer skips the free entry
-and wraps, but the model never meets several valid entries, a victim
-stashed while the drain holds another entry, or a full stash and its insert
-failure. The 4-bit pointer step of the card is not checked either. These
-cases are left to the model unit tests and the engine testbench.
+With four keys and two entries per bank, the stash of this size never holds
+more than one level, because no two keys share both candidates. The drain,
+its swap and its cancels are therefore checked here on one waiting level,
+and the drain victim counter stays at 0, which at two banks gives the same
+swap target as the counter would.
 
-The drain victim counter chooses the swap target among the banks other than
-the one that the level last left. With two banks only one such bank exists,
-so the counter cannot change the target and is left out. The properties and
-the cancels see the target only as an entry that the message in between may
-write, or whose level's slot it may clear, and the counter moves only at a
-pick, whatever the messages write. Each of the three targets that the
-counter can choose in the card is therefore a live candidate of the stashed
-level, for which the model's one target stands. The order of the banks and
-the counter's step on a cancelled swap are not checked here. The model unit
-tests check them, and the engine testbench compares both counters with the
-bit-exact model.
+Stash configurations
+~~~~~~~~~~~~~~~~~~~~
+
+Three more checks run the same model with one entry per bank, so that every
+key shares every candidate, and with one quantity. Each turns on one
+constant, and only the covers of that constant must be hit.
+
+=========================  =====================  ==================================
+Check                      Change to the sizes    What it reaches
+=========================  =====================  ==================================
+``engine_stash_full``      2 banks of 1 entry,    two stashed levels, a full stash,
+                           stash of 2,            the drain search wrapping below its
+                           ``FULL_STASH``         pointer, the pointer wrapping past
+                                                  a stashed level, a swap made with
+                                                  the stash full, and a victim
+                                                  filling the last free entry
+``engine_stash_failure``   2 banks of 1 entry,    an insert failure on a full stash,
+                           stash of 1,            the stale and rebuild flags, a
+                           ``STALE_FLAGS``        snapshot begin and end, and a
+                                                  rebuild of a slot after its failure
+``engine_stash_counter``   3 banks of 1 entry,    the drain victim counter choosing a
+                           stash of 1,            swap bank other than bank 0, and
+                           ``DRAIN_COUNTER``      skipping the bank just left
+=========================  =====================  ==================================
+
+The four keys fill the two banks and the two stash entries of
+``engine_stash_full``, so no insert can fail there. An insert failure needs
+one key more than the table and stash hold, and a model with two stash
+entries and a fifth key, or with all three constants at once, did not finish
+within the limit. The failure and the flags are therefore checked with a
+stash of one entry, and the counter with three banks. In
+``engine_stash_failure`` the flags follow *Specification, Book engine,
+Messages*. An insert failure or a delete of a missing level sets ``stale``
+and clears ``rebuild``, a snapshot begin on a stale slot clears it and sets
+``rebuild``, and a snapshot end clears ``stale`` only while ``rebuild`` is
+set. The clear rule stands for a base or map write there, and only slot 0
+receives snapshots, so slot 1 stays stale. A slot that lost a level to a
+failed insert is marked in the model until its next clear, and the failure
+counter is one bit that is set by the first failure. In
+``engine_stash_counter`` the counter advances at every swap that the drain
+picks, also one that is cancelled later, and the victim goes to the first
+empty of its two alternates.
 
 The model checks these properties:
 
-==========================================  ================================
-Property                                    Meaning
-==========================================  ================================
-``no level in two places``                  in every cycle, a key is in at
-                                            most one live bank entry or
-                                            valid stash entry
-``every level of the book is placed once``  between messages, every level of
-                                            the reference book is in exactly
-                                            one place with its quantity, and
-                                            no other key is live
-``live entries sit at their hash index``    a live entry is at its key's
-                                            index in its bank
-``bitmap matches the book``                 between messages, the occupancy
-                                            bits equal the reference book
-``builder read sees whole messages``        a builder read returns the best
-                                            level of the reference book,
-                                            which is updated at the end of
-                                            each message
-``a drain move loses or doubles no level``  right after every drain write,
-                                            the table and stash hold the
-                                            reference book as the invariant
-                                            above requires
-``next update sees every move``             no move picked in an earlier
-                                            message is still pending when a
-                                            level set looks up its key in
-                                            cycle 2
-deadlock                                    the engine never reaches a
-                                            state in which every enabled
-                                            rule leaves the state unchanged
-==========================================  ================================
+=========================================================  ====================================
+Property                                                   Meaning
+=========================================================  ====================================
+``no level in two places``                                 in every cycle, a key is in at most
+                                                           one live bank entry or valid stash
+                                                           entry
+``every level of the book is placed once``                 between messages, every level of the
+                                                           reference book is in exactly one
+                                                           place with its quantity, and no
+                                                           other key is live
+``live entries sit at their hash index``                   a live entry is at its key's index
+                                                           in its bank
+``bitmap matches the book``                                between messages, the occupancy bits
+                                                           equal the reference book
+``builder read sees whole messages``                       a builder read returns the best
+                                                           level of the reference book, which
+                                                           is updated at the end of each
+                                                           message
+``a drain move loses or doubles no level``                 right after every drain write, the
+                                                           table and stash hold the reference
+                                                           book as the invariant above requires
+``next update sees every move``                            no move picked in an earlier message
+                                                           is still pending when a level set
+                                                           looks up its key in cycle 2
+``swap never returns a level to the bank it last left``    a swap never targets the bank that
+                                                           its stash entry last left, which
+                                                           restates the swap rule
+``a failed insert leaves its slot stale until a rebuild``  a slot that lost a level to a failed
+                                                           insert since its last clear has
+                                                           ``stale`` set and ``rebuild`` clear
+``a failed insert is counted``                             the failure counter is nonzero once
+                                                           a slot has lost a level
+deadlock                                                   the engine never reaches a state in
+                                                           which every enabled rule leaves the
+                                                           state unchanged
+=========================================================  ====================================
 
 The model also stops with an error if a victim finds the stash full, if the
 drain would move a freed stash entry, if a swap that is not cancelled finds
@@ -334,11 +362,17 @@ its target no longer holding the displaced level (``swap target changed
 without a cancel``), or if a successor taken from the bitmap is missing
 from the table.
 
-The engine model leaves out the second side, four banks (the victim has one
-alternate bank and a swap one target instead of three), all but one of the
-six cached levels, 14 of the 16 stash entries, the drain victim counter,
-the 32 epoch values, the window and its check, the stale and rebuild flags,
-gaps, counters and the reset sweep. The builder read takes the best level
+The engine model leaves out the second side, the fourth bank (the victim
+has at most two alternates and a swap at most two targets instead of
+three), all but one of the six cached levels, 14 of the 16 stash entries,
+the 32 epoch values, the window and its check, the snapshot-level flag of a
+level set, gaps, every counter but one bit of the insert failures, and the
+reset sweep. No one check has a full stash of two entries together with an
+insert failure, the stale flags and a counter that chooses, and a stash
+that fills is reached only with one entry per bank and one quantity, so
+none of these checks follows a quantity through a swap. The pointer of a
+stash of two entries is one bit, so its 4-bit step in the card is not
+checked. The builder read takes the best level
 from the cache row at once, so the held record of the engine's read port,
 its read-ahead of a reported slot and a grant from the held rows in any
 cycle of a message are not modelled. The rule that such a grant in cycles
@@ -637,6 +671,23 @@ Check                                                 Change to the model
 ``engine_late_read_slot``                             the builder may read up to cycle 7
 ``engine_scrub_stops_in_epoch_wait``                  the scrubber does not step while a
                                                       clear waits for an epoch
+``engine_stash_victim_overwrites``                    in ``engine_stash_full``, a victim
+                                                      always goes to stash entry 0, over
+                                                      a level already stashed there
+``engine_stash_full_displaces``                       in ``engine_stash_failure``, an
+                                                      insert on a full stash displaces,
+                                                      and its victim overwrites entry 0
+``engine_stash_failure_not_stale``                    in ``engine_stash_failure``, an
+                                                      insert failure leaves ``stale``
+                                                      unchanged
+``engine_stash_failure_keeps_rebuild``                in ``engine_stash_failure``, an
+                                                      insert failure or a missing delete
+                                                      leaves ``rebuild`` set
+``engine_stash_failure_uncounted``                    in ``engine_stash_failure``, an
+                                                      insert failure is not counted
+``engine_stash_swap_to_bank_left``                    in ``engine_stash_counter``, a swap
+                                                      takes the counter's bank even when
+                                                      the entry last left it
 ``arbiter_down_line_unread``                          the literal rule: a down line is not
                                                       read and is drained of packets that
                                                       start below ``expect``
