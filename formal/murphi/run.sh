@@ -170,5 +170,18 @@ check arbiter_older_dropped_for_good arbiter 'no good flags on older packets alo
 check arbiter_one_line_restart arbiter 'restart to an older session' \
   's/^  ONE_LINE_RESTART: false;$/  ONE_LINE_RESTART: true;/'
 
+# Record read between the engines and the builder
+check record_read record_read pass
+check record_read_book_reset record_read pass \
+  's/^  GAPS: 1;$/  GAPS: 0;/; s/^  FLUSHES: 1;$/  FLUSHES: 0;/; s/^  BOOK_RESETS: 0;$/  BOOK_RESETS: 1;/'
+check record_read_capture_for_taking_ports record_read 'every granted record is taken' \
+  's/^  CAPTURE_EVERY_RECORD: true;$/  CAPTURE_EVERY_RECORD: false;/'
+check record_read_beats_from_rows record_read 'every record shows a whole number of messages' \
+  's/^  BEATS_FROM_HELD_ROWS: true;$/  BEATS_FROM_HELD_ROWS: false;/'
+check record_read_request_at_grant record_read 'every grant is for the engine and slot requested' \
+  's/^  EARLY_REQUEST: false;$/  EARLY_REQUEST: true;/; s/^  STREAM_GUARD: LEVELS;$/  STREAM_GUARD: 1;/'
+check record_read_ahead_kept record_read 'every record shows the state at its grant' \
+  's/^  DROP_FOR_SLOT: true;$/  DROP_FOR_SLOT: false;/'
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
