@@ -1210,9 +1210,11 @@ and replace none of them.
        counterexample becomes a top-level case.
      - ``make model`` with the new model and a planted fault for each of
        rows 55 to 57
-     - open: no Murphi model has the held record and the read-ahead (known
-       issues)
-
+     - pass: ``record_read`` and ``record_read_book_reset`` of ``make
+       model`` find no error, and the planted faults of rows 55, 56 and 57
+       and of the read-ahead drop are each reported by their property (run
+       of the models of commit cf43ce4, *Protocol models*). Two messages
+       with a reset did not finish within the limit (known issues)
    * - 60
      - Release 2.0 read as a whole: the builder's budget row did not hold.
        Measured from the take, a change read after another engine's change

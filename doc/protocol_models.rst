@@ -1,9 +1,10 @@
 Protocol models
 ===============
 
-Two rules of the card are model-checked in Murphi before their RTL is
-written: the line arbitration of a channel, and the book engine's message
-path with its stash drain, scrubber and builder read slot. Each model is
+Three rules of the card are model-checked in Murphi: the line arbitration
+of a channel, the book engine's message path with its stash drain, scrubber
+and builder read slot, and the record read between the engines and the
+builder with its held rows, read-ahead and beats. Each model is
 explored exhaustively by ``rumur`` at the smallest size at which requests
 collide. Every property below holds in every reachable state of the model,
 and each model is shown to fail on planted faults.
@@ -28,7 +29,7 @@ The script prints one line per check and ends with ``N passed, N failed``.
 It exits non-zero on any unexpected outcome. The verifier output of each
 check is kept in ``build/murphi/<check>.log`` with its error trace.
 
-The checks run outside CI because together they take about 12 minutes on
+The checks run outside CI because together they take about 27 minutes on
 two cores.
 
 Line arbitration model
@@ -384,61 +385,171 @@ that walks through the table for good is allowed, as the specification
 allows it. Every message takes 12 cycles. These parts are checked, where
 at all, by the model unit tests and the engine and top-level testbenches.
 
+Record read model
+-----------------
+
+The model ``formal/murphi/record_read.m`` holds two engines of two slots
+each, the builder and both output ports, and follows the record read of
+*Specification, Book engine, Builder read slots* and *Interface, Book
+engine* cycle by cycle as the RTL does it. An engine registers ``rd_req``
+and ``rd_slot`` at its port, keeps the rows of its last read with their
+capture stages, reads the slot of each change report ahead in a free cycle
+with no request registered, and drops the held rows in cycle 8 of a message
+for their slot or of a gap. A grant from the held rows waits until the
+beats of the last grant have left the first ``LEVELS`` stages, and a read
+of the rows until they have left the first ``LEVELS`` + 1. The engine sends
+``1 + LEVELS`` beats from the held registers, starting    4 cycles after the
+grant, and drives zero outside its beats, so the builder ORs the four
+buses. The builder raises its next request in the first cycle in which it
+may, for any dirty instrument that a port can take, captures every granted
+record from its first beat and writes it word by word into the frame of
+every port that takes it. It clears the dirty bits of the granted slot at
+the grant, before it applies the change reports of the same cycle.
+
+A transmit flush can come at any cycle and takes its port out of every
+record granted before it. A book-domain reset clears every engine's hold
+and beat valid and the builder's request, runs the engine's sweep, which
+may end at any time, and then reports every slot, with the masks written
+again. The rows are held as the number of messages applied to the slot,
+so a record's header and level beats each carry a version, and a message
+may write the state row in cycle 6 and the level rows in cycle 7.
+
+=====================  ===========================================
+Size                   Value
+=====================  ===========================================
+Engines                2 of 2 slots
+Ports                  2, port 0 subscribed to both slots of engine
+                       0 and port 1 to slot 0 of each engine
+Levels                 2, so 3 beats
+Message                12 cycles, state row written in cycle 6,
+                       level rows in cycle 7, report in cycle 8
+Events, main check     1 message, 1 gap, 1 transmit flush
+Events, reset check    1 message and 1 book-domain reset
+=====================  ===========================================
+
+Every message writes both kinds of row, which the card does not, so that
+the beats of a record, which take longer than the writes, can straddle
+them. A record counts as taken by a port when its last word is written
+into that port's frame. Frames, commits and the transmit FIFO are left out.
+
+The model checks these properties:
+
+========================================================  ====================================
+Property                                                  Meaning
+========================================================  ====================================
+``every grant is for the engine and slot requested``      a grant comes only from the engine
+                                                          that the builder's open request
+                                                          names, for its slot
+``at most one beat on the record bus``                    no two engines drive a beat in the
+                                                          same cycle
+``every record is the one granted``                       every beat of a record comes from
+                                                          the granted engine and slot
+``every record shows a whole number of messages``         the header and level beats of a
+                                                          record show the same version
+``every record shows the state at its grant``             a record shows every message taken
+                                                          before its grant, except that a
+                                                          grant in cycles 0 to 7 of a message
+                                                          for the slot may show the state
+                                                          before it
+``no port publishes an older state after a newer one``    per port and instrument, versions
+                                                          taken never go back
+``every granted record is taken``                         liveness: every grant is followed
+                                                          by the capture of its last beat
+``every change reaches every port``                       liveness: a reported version
+                                                          reaches every port subscribed to it
+========================================================  ====================================
+
+The covers ``grant from the held rows in cycles 0 to 7 of a message for the
+slot``, ``record that no port takes`` and ``flush between the grant and the
+last beat`` must be hit in both passing checks.
+
+The model leaves out the engine's message path beyond its row writes and
+report (the engine path model above has it), frames and their commits, the
+rotating pointer's order, more than one message or any message together
+with a gap and a reset in one check, and every level count but two. A
+version of the model with two messages and a book-domain reset, and one in
+which the builder may delay its request, explored 5 to 19 million states in
+90 to 300 s without finishing.
+
 Results
 -------
 
-The last run of ``formal/murphi/run.sh`` (``make model``) was made at
-commit 1c57968 on two threads of a shared machine and took 11 minutes 41
-seconds. The state counts of the failing checks vary from run to run,
+The last run of ``formal/murphi/run.sh`` (``make model``) was made on the
+models of commit cf43ce4 on two threads of a shared machine and took 27
+minutes. The state counts of the failing checks vary from run to run,
 because two threads search in parallel and the first error found is
-reported. The cover property was hit 6,056 times in ``arbiter`` and in
-``arbiter_silent_line_beside_down_line``.
+reported. A cover that is not hit fails its check, so every cover of the
+passing checks was hit.
 
-====================================================  ==========================  =========  ====
-Check                                                 Outcome                     States     s
-====================================================  ==========================  =========  ====
-``arbiter``                                           no error                    5,426,047  107
-``arbiter_publisher_goes_back``                       no error                    1,545,065  25
-``engine_path``                                       no error                    3,172,224  133
-``arbiter_keeps_old_session``                         message applied twice or    8,752      0
-                                                      out of order
-``arbiter_expect_at_packet_start``                    message skipped without a   31,249     0
-                                                      gap
-``engine_drain_write_cycle_4``                        every level of the book is  1,010,763  41
-                                                      placed once
-``engine_drain_move_after_next_lookup``               next update sees every      1,309,316  54
-                                                      move
-``engine_drain_move_after_next_lookup_unasserted``    every level of the book is  1,301,556  53
-                                                      placed once
-``engine_swap_ignores_displaced_clear``               swap target changed         1,119,725  42
-                                                      without a cancel
-``engine_swap_frees_entry``                           a drain move loses or       1,055,127  41
-                                                      doubles no level
-``engine_scrub_ignores_writes``                       every level of the book is  2,559      0
-                                                      placed once
-``engine_late_read_slot``                             builder read sees whole     306        0
-                                                      messages
-``engine_scrub_stops_in_epoch_wait``                  deadlock                    933        0
-``arbiter_down_line_unread``                          message dropped without a   7,361      0
-                                                      gap
-``arbiter_down_line_frozen``                          deadlock                    252,547    1
-``arbiter_waits_for_every_up_line``                   no wait without a running   14         0
-                                                      timer
-``arbiter_waits_for_up_lines``                        no wait without a running   121        0
-                                                      timer
-``arbiter_silent_line_beside_down_line``              no error                    4,876,364  112
-``arbiter_up_lines_without_timeout``                  deadlock                    472,499    2
-``arbiter_session_flapping``                          restart to an older         142,487    1
-                                                      session
-``arbiter_timeout_with_packet_queued``                a line that holds a packet  37         0
-                                                      is up
-``arbiter_older_dropped_for_good``                    no good flags on older      42,560     0
-                                                      packets alone
-``arbiter_one_line_restart``                          restart to an older         170,512    1
-                                                      session
-====================================================  ==========================  =========  ====
+==========================================================  ==========================  =========  ====
+Check                                                       Outcome                     States     s
+==========================================================  ==========================  =========  ====
+``arbiter``                                                 no error                    5,426,047  159
+``arbiter_publisher_goes_back``                             no error                    1,545,065  49
+``engine_path``                                             no error                    3,172,224  198
+``arbiter_keeps_old_session``                               message applied twice or    130,998    0
+                                                            out of order
+``arbiter_expect_at_packet_start``                          message skipped without a   17,140     0
+                                                            gap
+``engine_drain_write_cycle_4``                              every level of the book is  924,347    55
+                                                            placed once
+``engine_drain_move_after_next_lookup``                     next update sees every      1,311,217  87
+                                                            move
+``engine_drain_move_after_next_lookup_unasserted``          every level of the book is  1,297,916  84
+                                                            placed once
+``engine_swap_ignores_displaced_clear``                     swap target changed         1,151,174  65
+                                                            without a cancel
+``engine_swap_frees_entry``                                 a drain move loses or       1,133,405  72
+                                                            doubles no level
+``engine_scrub_ignores_writes``                             every level of the book is  10,436     1
+                                                            placed once
+``engine_late_read_slot``                                   builder read sees whole     116        0
+                                                            messages
+``engine_scrub_stops_in_epoch_wait``                        deadlock                    924        0
+``engine_stash_full``                                       no error                    1,125,472  54
+``engine_stash_failure``                                    no error                    2,048,880  91
+``engine_stash_counter``                                    no error                    2,277,576  122
+``engine_stash_victim_overwrites``                          every level of the book is  757        0
+                                                            placed once
+``engine_stash_full_displaces``                             every level of the book is  4,954      0
+                                                            placed once
+``engine_stash_failure_not_stale``                          a failed insert leaves its  62,893     2
+                                                            slot stale until a rebuild
+``engine_stash_failure_keeps_rebuild``                      a failed insert leaves its  67,438     2
+                                                            slot stale until a rebuild
+``engine_stash_failure_uncounted``                          a failed insert is counted  4,981      0
+``engine_stash_swap_to_bank_left``                          swap never returns a level  2,702      0
+                                                            to the bank it last left
+``arbiter_down_line_unread``                                message dropped without a   15,906     0
+                                                            gap
+``arbiter_down_line_frozen``                                deadlock                    284,080    1
+``arbiter_waits_for_every_up_line``                         no wait without a running   14         0
+                                                            timer
+``arbiter_waits_for_up_lines``                              no wait without a running   121        0
+                                                            timer
+``arbiter_silent_line_beside_down_line``                    no error                    4,876,364  124
+``arbiter_up_lines_without_timeout``                        deadlock                    510,620    4
+``arbiter_session_flapping``                                restart to an older         109,999    0
+                                                            session
+``arbiter_timeout_with_packet_queued``                      a line that holds a packet  37         0
+                                                            is up
+``arbiter_older_dropped_for_good``                          no good flags on older      9,581      0
+                                                            packets alone
+``arbiter_one_line_restart``                                restart to an older         207,489    2
+                                                            session
+``record_read``                                             no error                    228,351    23
+``record_read_book_reset``                                  no error                    74,660     7
+``record_read_capture_for_taking_ports``                    every granted record is     228,741    26
+                                                            taken
+``record_read_beats_from_rows``                             every record shows a whole  14,074     0
+                                                            number of messages
+``record_read_request_at_grant``                            every grant is for the      332        0
+                                                            engine and slot requested
+``record_read_ahead_kept``                                  every record shows the      20,307     0
+                                                            state at its grant
+==========================================================  ==========================  =========  ====
 
-All 23 checks gave their expected outcome. An earlier arbiter model,
+All 38 checks gave their expected outcome. An earlier arbiter model,
 with four messages in the first session and a record of every applied
 message, explored 48.9 million states in 20 minutes and was cut down to
 three messages and a record of the last one. With the publisher allowed to
@@ -457,7 +568,17 @@ Findings
 
 The engine model found no counterexample in the rules of *Specification,
 Book engine, Drain*, *Scrubber* and *Builder read slots*, the swap of the
-drain included. The arbiter model
+drain included. The record read model found no counterexample in the
+rules of *Builder read slots* with the timing of *Interface, Book engine*,
+which gives the grant spacing and the read-ahead's conditions that the
+specification leaves out. It showed one dependence: a request still
+registered in the second cycle after its grant is kept from a second grant
+only by the guard that holds a grant from the held rows ``LEVELS`` + 1
+cycles after the last one, so at one level the builder's next request
+would be granted twice for one slot. A copy of the model with that guard
+at one cycle and the builder unchanged, run once outside ``run.sh``, failed
+``every grant is for the engine and slot requested`` after 342 states. The
+card builds only five and six levels. The arbiter model
 found one fault in the rules of *Specification, Line arbitration, Lines*,
 with a second consequence, and two in the rules of *Gaps*, the second in the
 revision made for the first. The version with three sessions found two
@@ -720,6 +841,19 @@ Check                                                 Change to the model
                                                       that delivered older packets, so
                                                       older packets of one line restart
                                                       the channel
+``record_read_capture_for_taking_ports``              the builder captures a record only
+                                                      while a port still takes it, so a
+                                                      flush after the grant leaves the
+                                                      record uncaptured
+``record_read_beats_from_rows``                       each beat is loaded from the live
+                                                      rows of the granted slot, not from
+                                                      the held registers
+``record_read_request_at_grant``                      the builder raises its next request
+                                                      in the cycle in which it sees the
+                                                      grant, and the engine's stream guard
+                                                      is one cycle
+``record_read_ahead_kept``                            a message for the held slot does not
+                                                      drop the held rows in cycle 8
 ====================================================  ======================================
 
 A returning link now brings a line up by itself, so

@@ -19,7 +19,7 @@ is Verilog built with Yosys, nextpnr-ecp5 and ecppack.
 | `doc/floorplan.rst` | regions, block RAM sites and what is held where |
 | `doc/io_timing.rst` | timing budgets of the external interfaces |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
-| `doc/protocol_models.rst` | Murphi models of arbitration and of the engine's message path |
+| `doc/protocol_models.rst` | Murphi models of arbitration, of the engine's message path and of the record read |
 | `runs/` | records of the runs that decided something |
 
 ## Build and test
@@ -88,7 +88,7 @@ the five-level image is release 1.0: check out commit 01c5248 and run
 
 Release 3.0 is the six-level card with its level table rated at 77.5%, the record beat bus, the pinned floorplan and the fixes of the release 2.0 review, at commit 8dbed29. Its release run is `make release` in a clean clone of that commit with an empty `build/` and an empty HOME (record of the release runs, *Release run of commit 8dbed29*). It ended with `22 passed, 0 failed` after 7,390 s: every check passed, and all four seeds (1 to 4, seed 1 committed, named before any was placed) met every clock, hold and crossing and packed, with no process stopped by hand. The first release run, of commit dd9a27d, passed every check but missed one crossing bound on the committed seed by 0.07 ns (usb_clk to tx_clk, 8.07 ns against 8 ns, the host's transmit reset request asserted into a reset copy), and commit 8dbed29 pins the reset request LUTs and their registers near the die's centre (*Floorplan*); that is the only difference between the two. Release 2.0 is commit 96ab5b9 and release 1.0 commit 01c5248, each with its figures from its own release run. The version register reads 0x00030000, against 0x00020000 for release 2.0.
 
-The commits after 8dbed29 change only the README and the run records.
+The commits after 8dbed29 change only the README, the run records, the Murphi models and their documents. `make model` on the models of commit cf43ce4 gave 38 of 38 checks their expected outcome in 27 minutes, with a model of the record read between the engines and the builder and three stash configurations of the engine path model (*Protocol models*). CI from a clean clone of 5c8a062 with an empty HOME printed `1035 passed, 0 failed`.
 
 ### Targets
 
@@ -119,7 +119,7 @@ The commits after 8dbed29 change only the README and the run records.
 | Block RAMs | about 142 | 144 | 144, no new block RAM in the engine regions | `make synth` |
 | Cache and builder growth, five to six levels | less than a tenth | cache LUT4 +12.1%, CCU2C +15.8%, flip-flops +13.1%, missed | cache LUT4 +13.9%, CCU2C +9.5%, flip-flops +11.2%, missed in LUT4 and flip-flops; builder LUT4 -2.7%, flip-flops +0.2% (measured at commit a270714, before the drain was merged) | `scripts/level_growth.sh`, `runs/six_levels/record.md` |
 | Units out of context, a third above their clocks | 120 MHz book_clk units, 167 MHz ports | all met on both seeds | engine 127.88 and 127.73, line arbiter 125.53 and 126.79, builder 132.93 and 131.20 against 120; feed and output ports unchanged against release 2.0 and met | `make ooc` in the release run |
-| Protocol models | model-checked | 19 of 19 Murphi checks | 23 of 23 Murphi checks, with the swapping drain in the engine path model | `make model` |
+| Protocol models | model-checked | 19 of 19 Murphi checks | 23 of 23 Murphi checks, with the swapping drain in the engine path model; 38 of 38 after the release with the record read model and the stash configurations (models of commit cf43ce4) | `make model` |
 | Host bridge | proof and testbench | proof and cover pass, 2,237 checks, 6 faults caught | proof and cover pass, testbench and 6 planted faults caught | `make bridge` |
 | Pin plan | fixed before layout | 101 of 365 balls, 315 checks | pins and bank plan unchanged against release 2.0 (`doc/pins.rst` and the pin lines of `constraints/card.lpf` compared), 315 checks | `make pins` |
 | CI | about twenty minutes | 817 passed, 0 failed in 507 s | 1035 passed, 0 failed in about 1,170 s (clean clone of dd9a27d, empty HOME) | `.ci/run` |
@@ -148,8 +148,8 @@ book_clk's worst path no longer starts at a feed FIFO's block RAM on any seed. O
 | LUT use | about 53,330 LUT equivalents against about 47,500, and 144 block RAMs against about 142 (known issue 3) |
 | Cache growth | above a tenth in LUT4 and flip-flops after four attempts (known issue 4) |
 | RGMII receive timing | built and simulated, the tap step and the insertion delay have no source (known issue 5) |
-| Held record | no protocol model covers the engine's held record and read-ahead; testbench and bench checks only (known issue 21) |
-| Design review | 64 rows; rows 23 (unscanned capture), 43 (cache growth) and 59 (model of the held record) are open, and the rest pass |
+| Held record | the record read model covers one message with a gap and a flush, or one message with a book-domain reset; two messages with a reset exceed the check's limit (known issue 21) |
+| Design review | 64 rows; rows 23 (unscanned capture) and 43 (cache growth) are open, and the rest pass |
 
 ## Known issues
 
@@ -173,6 +173,6 @@ book_clk's worst path no longer starts at a feed FIFO's block RAM on any seed. O
 18. **Constant-input flip-flops.** The netlist check now covers the whole card. The feed and output ports may have none, and every other flip-flop with a constant data input must belong to a listed group, with what sets and clears it: 8 first stages of reset synchronizers, flags that take both values, and two frame length bits that Yosys loads through the set input. None of the 45 of the release 2.0 netlist only held a constant, so none was removed. The first release 3.0 netlist failed the check on the engines' new read-ahead flags until their group was listed.
 19. **Five-level builds.** A five-level build (`LEVELS=5`) is checked only by the short engine and top-level testbenches and the growth script. Release 1.0 is the five-level image.
 20. **tx_clk and the IGMP write strobes.** In the run of 680a912 each IGMP sender's write strobes were cleared through their local set/reset input by the address decode of its staged request, and the placer left two strobe flip-flops of a sender 30 to 44 columns from the port, so tx_clk's worst path on seed 7 was that decode (130.68 MHz) and seed 13 missed (123.33 MHz). Each sender now decodes its write enables from the registers of the staged access, with no strobe flip-flop, proven equivalent with Yosys. In the release run of 96ab5b9 tx_clk met on every seed at 138.33 to 147.34 MHz with its worst path inside output port 0. The margin now rests on paths inside output port 0 whose ends the placer put 35 to 41 rows apart.
-21. **Held record and read-ahead.** The engine keeps the rows of its last read, reads each reported slot ahead and grants a request for that slot in any cycle of a message; a message for the slot or a gap drops them in its cycle 8, so a record granted in cycles 0 to 7 of such a message shows the state before it (*Builder read slots*). No protocol model covers this: the engine testbench's check at every grant, the read-protocol monitor and reset sweeps of `make builder-latency` and the top-level order checker do. A read ahead that the builder never asks for holds the engine's read port for 2 cycles, and nothing counts it. The worst case of the budget row, a same-slot message taken in cycle 13 on the engine read second, commits 38 cycles after the take against 39. The latency bench drives only engines 0 and 1 with level sets, at most three subscribed slots and idle output ports.
+21. **Held record and read-ahead.** The engine keeps the rows of its last read, reads each reported slot ahead and grants a request for that slot in any cycle of a message; a message for the slot or a gap drops them in its cycle 8, so a record granted in cycles 0 to 7 of such a message shows the state before it (*Builder read slots*). The Murphi model `record_read` checks it on two engines of two slots at two levels, with one message, a gap and a transmit flush, or one message and a book-domain reset, without frames; two messages with a reset did not finish within the five-minute limit. A request still registered in the second cycle after its grant is kept from a second grant only by the grant spacing of `LEVELS` + 1 cycles, so a one-level card would grant it twice (*Protocol models*, *Findings*). The engine testbench's check at every grant, the read-protocol monitor and reset sweeps of `make builder-latency` and the top-level order checker cover the card at full size. A read ahead that the builder never asks for holds the engine's read port for 2 cycles, and nothing counts it. The worst case of the budget row, a same-slot message taken in cycle 13 on the engine read second, commits 38 cycles after the take against 39. The latency bench drives only engines 0 and 1 with level sets, at most three subscribed slots and idle output ports.
 22. **Interface document checks.** `make interface-ports` compares every port table with the RTL, but the card module's ports are given as prose differences from `top` and were compared by hand once. `make interface-registers` compares every register table with a read sweep after power-up, so writes, ignored writes, field widths and the arbiter's counter table are not checked, and counters are seen only with no traffic. The engine counter registers have no documented value after configuration, where the sweep reads zero. The check covers the six-level card only.
-23. **Protocol model of the engine path.** The Murphi model's stash never holds more than one level, because its four keys never share two banks, so several stash entries, a full stash, an insert failure and the drain pointer's wrap over many entries are not model-checked; the model also leaves out the drain victim counter, which with two banks cannot change a swap's target. It lets an idle scrub step still in flight write in cycles 0 to 2 of a message, which the RTL abandons, so the specification's "no bank write in cycles 1 to 4" holds of the RTL only (*Protocol models*).
+23. **Protocol model of the engine path.** The base engine path check keeps four keys that never share two banks, so its stash holds one level. Three reduced checks with one entry per bank and one quantity cover the rest: a two-entry stash that fills and whose drain pointer wraps (four keys, so no insert can fail), an insert failure with the stale and rebuild flags on a one-entry stash with snapshots for one slot only, and the drain victim counter on three banks. No single check combines a full two-entry stash with an insert failure, the flags and a counter that chooses, because that did not finish within the five-minute limit. The fourth bank, the snapshot-level flag, gaps, the failure counter beyond one bit and the 4-bit pointer step are not model-checked. The model also lets an idle scrub step still in flight write in cycles 0 to 2 of a message, which the RTL abandons, so the specification's "no bank write in cycles 1 to 4" holds of the RTL only (*Protocol models*).
