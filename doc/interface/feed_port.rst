@@ -105,15 +105,19 @@ It sends a membership report for ``GROUP`` in these cases:
 
 * when ``ENABLE`` is set, and again after a transmit-domain reset while it
   is set;
-* every ``REPORT_INTERVAL`` milliseconds while ``ENABLE`` is set, counted
-  from the last write of ``REPORT_INTERVAL`` or setting of ``ENABLE``;
+* every ``REPORT_INTERVAL`` milliseconds while ``ENABLE`` is set. The
+  sender counts a free-running millisecond tick, so the first report comes
+  ``REPORT_INTERVAL`` - 1 to ``REPORT_INTERVAL`` ms after the last write of
+  ``REPORT_INTERVAL`` or setting of ``ENABLE``;
 * when the link returns at 1000 Mb/s while ``ENABLE`` is set, and once more
-  1,000 ms later, because a snooping switch drops the group while the link
-  is down. The sender takes the link as down while the receive clock is
+  999 to 1,000 ms later, because a snooping switch drops the group while the
+  link is down. The sender takes the link as down while the receive clock is
   stopped for more than 63 ``tx_clk`` cycles, so a PHY that stops RXC with
   the link down still gives a link return;
 * 10 us (1,250 ``tx_clk`` cycles) after a query is received while ``ENABLE``
-  is set. A query that arrives while that delay runs adds no report;
+  is set. From the last bit of the query at the RXD pins to the first nibble
+  of the report's destination address at the TXD pins the card takes 10.54
+  to 10.57 us. A query that arrives while that delay runs adds no report;
 * when you write ``COMMAND`` with bit 0 set.
 
 Writing ``COMMAND`` with bit 1 set sends a leave group message and cancels
@@ -284,7 +288,11 @@ Offset  Name                Access  Reset value  Meaning
 0x15    ``UDP_FILTERED``    RO      0            counter
 0x16    ``OVERFLOWS``       RO      0            counter
 0x17    ``FLUSHES``         RO      0            flushes of the receive FIFO
-                                                 from either reset
+                                                 from either reset, not
+                                                 counting the reset at
+                                                 configuration. Resets of
+                                                 both sides that begin
+                                                 together count one flush
 0x18    ``QUERIES``         RO      0            IGMP queries received
 ======  ==================  ======  ===========  ===========================
 

@@ -182,6 +182,7 @@ Global registers
 ~~~~~~~~~~~~~~~~
 
 The global registers answer in the usb_clk domain at 0x0000-0x00FF.
+Other offsets answer 0x02.
 
 =======  =====================  ======  ==========  ===========================================
 Address  Name                   Access  Reset       Meaning

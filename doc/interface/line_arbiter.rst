@@ -224,7 +224,8 @@ Instrument map and window bases
 The map of channel *c* is at 0x4000 + 0x1000 c, one word per feed ID. The
 window bases of engines 2c and 2c + 1 are at 0x6000 + 0x80 e, one word per
 slot, and this unit answers both. A map word holds the fields below, and a
-base word holds the base price in ticks, 32 bits in two's complement.
+base word holds the base price in ticks, 32 bits in two's complement. Map
+each engine slot from one feed ID at most.
 
 ======  ======  ===========================================================
 Bits    Field   Meaning
@@ -350,8 +351,10 @@ line is down from cycle *c* + ``line_timeout`` + 1, and ``down_a`` or
 A line is also down from the cycle after ``rx_link`` falls, which
 ``down_a`` or ``down_b`` counts in the same way. Taking a packet plays no
 part in these rules, so a line whose head waits behind a full engine queue,
-or behind the other line's packet, stays up however long it waits. Both
-lines start up after reset. ``line_up_a`` and ``line_up_b`` in ``status``
+or behind the other line's packet, stays up however long it waits. After
+reset a line is up while its ``rx_link`` is high. A line whose ``rx_link``
+has stayed low since the reset is down, and ``down_a`` or ``down_b`` does not
+count it. ``line_up_a`` and ``line_up_b`` in ``status``
 show the state of the cycle in which the status word is read.
 
 A line that is down is still read as usual, so frames that it committed

@@ -74,7 +74,10 @@ flush, and the frame being written is gone. The transmit side takes
 hold begins three ``tx_clk`` cycles after ``tx_reset`` rises. During the
 flush ``tx_space`` reads zero and ``tx_queued`` and ``tx_idle`` are low, so
 the builder cannot write. A frame on the wire is cut short by dropping
-TX_EN, and the receiving station drops it by its FCS or length.
+TX_EN, and the receiving station drops it by its FCS or length. While
+book_clk is stopped, a book-domain reset reaches the FIFO only when the
+clock returns, and the transmit side sends the frames already queued until
+then.
 
 Registers
 ^^^^^^^^^
@@ -102,7 +105,11 @@ Offset  Name                 Access  Reset value  Meaning
 0x10    ``FRAMES``           RO      0            frames sent in full
 0x11    ``BYTES``            RO      0            bytes of those frames from
                                                   destination MAC to FCS
-0x12    ``FLUSHES``          RO      0            flushes from either reset
+0x12    ``FLUSHES``          RO      0            flushes from either reset,
+                                                  not counting the reset at
+                                                  configuration. Resets of
+                                                  both sides that begin
+                                                  together count one flush
 ======  ===================  ======  ===========  ==========================
 
 Each counter is 32 bits and wraps. A read returns the holding copy made in

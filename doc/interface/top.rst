@@ -77,6 +77,7 @@ Time base registers
 
 The time base counts tx_clk cycles in 64 bits from the end of its reset. It
 answers in the tx_clk domain at 0x0100. Writes are acknowledged and ignored.
+Other offsets answer 0x02.
 
 =======  ================  ======  =========================================
 Address  Name              Access  Meaning
@@ -93,7 +94,8 @@ Engine counter registers
 
 The counters of engine *e* answer in the book_clk domain at 0x3000 + 0x40 e.
 Each read returns the holding copy made by the last ``reg_snapshot``, except
-``ready``, which is read live. Writes are acknowledged and ignored. The copy
+``ready``, which is read live. Writes are acknowledged and ignored. Other
+offsets answer 0x02. The copy
 holds each counter as it stands in the cycle of ``reg_snapshot``, so an event
 that the engine counts in that cycle or later goes into the next copy
 (``stat_messages`` counts a message in the cycle after its take). A book-domain
