@@ -121,7 +121,8 @@ It sends a membership report for ``GROUP`` in these cases:
 * when you write ``COMMAND`` with bit 0 set.
 
 Writing ``COMMAND`` with bit 1 set sends a leave group message and cancels
-a report that has not started. A leave is sent before a pending report. The
+every report that has not started, including the answer to an earlier query
+and the repeat after a link return. A leave is sent before a pending report. The
 port never sends a leave of its own accord, so clear ``ENABLE`` before you
 command a leave to stop the periodic reports.
 

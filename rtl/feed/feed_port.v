@@ -122,17 +122,23 @@ module feed_port #(
     wire [COUNTERS-1:0] events;
 
     // Take the receive reset through two registers on its way to the port.
-    // Synthesis merges the synchronizer's last stage with the bridge
-    // endpoint's reset register, which sits by the bridge, half the die
-    // away; with one register the placer left it midway, and its fan-out
-    // into the FIFO hold and the write path paid the rest of the distance.
-    // The second register is held beside the port by the floorplan.
+    // With one register the placer left it midway to the bridge, and its
+    // fan-out into the FIFO hold and the write path paid the rest of the
+    // distance, so the floorplan holds both beside the port. Both are preset
+    // at once by the reset, because RXC may be stopped when it asserts, and
+    // the port must not run on its state from before the stop for the first
+    // edges of a returning RXC.
     reg rx_reset_early = 1'b1;
     reg rx_reset_local = 1'b1;
 
-    always @(posedge rx_clk) begin
-        rx_reset_early <= rx_reset;
-        rx_reset_local <= rx_reset_early;
+    always @(posedge rx_clk or posedge rx_reset) begin
+        if (rx_reset) begin
+            rx_reset_early <= 1'b1;
+            rx_reset_local <= 1'b1;
+        end else begin
+            rx_reset_early <= rx_reset;
+            rx_reset_local <= rx_reset_early;
+        end
     end
 
     feed_rx receive (
@@ -202,11 +208,18 @@ module feed_port #(
     );
     /* verilator lint_on PINMISSING */
 
-    // link at 1000 Mb/s
-    reg link_up;
+    // Clear the link at once on a receive reset. The book and transmit
+    // domains read it, and with RXC stopped a synchronous clear would wait
+    // for the clock, so a returning RXC would move the beat while the link
+    // still held its value from before the stop.
+    reg link_up = 1'b0;
 
-    always @(posedge rx_clk)
-        link_up <= link_status[0] && link_status[2:1] == 2'b10;
+    always @(posedge rx_clk or posedge rx_reset) begin
+        if (rx_reset)
+            link_up <= 1'b0;
+        else
+            link_up <= link_status[0] && link_status[2:1] == 2'b10;
+    end
 
     // Take the link as live only while the receive clock runs, since a PHY
     // may stop RXC with the link down and leave link_up frozen high. The

@@ -205,24 +205,26 @@ module igmp_sender #(
             // so report when the link returns and once more a second later
             // in case the first report met a port that was not forwarding yet.
             link_last <= link;
-            link_rose <= enable && link && !link_last;
-            repeat_due <= enable && tick && repeat_left == 10'd1;
+            link_rose <= enable && link && !link_last && !command_leave;
+            repeat_due <= enable && tick && repeat_left == 10'd1 && !command_leave;
             if (link_rose)
                 repeat_left <= REPEAT_DELAY;
-            else if (!enable || !link)
+            else if (!enable || !link || command_leave)
                 repeat_left <= 10'd0;
             else if (tick && repeat_left != 10'd0)
                 repeat_left <= repeat_left - 1'b1;
 
             // time the periodic report
-            interval_due <= enable && tick && interval_left == 24'd1;
+            interval_due <= enable && tick && interval_left == 24'd1 && !command_leave;
             if (!enable || interval_written || (tick && interval_left <= 24'd1))
                 interval_left <= report_interval;
             else if (tick)
                 interval_left <= interval_left - 1'b1;
 
-            // delay the answer to a query
-            if (query && enable && query_count == 11'd0)
+            // delay the answer to a query, and drop it on a leave
+            if (command_leave)
+                query_count <= 11'd0;
+            else if (query && enable && query_count == 11'd0)
                 query_count <= QUERY_DELAY;
             else if (query_count != 11'd0)
                 query_count <= query_count - 1'b1;

@@ -247,7 +247,7 @@ module card #(
     wire [31:0] rx_target;
 
     host_bridge #(
-        .VERSION(32'h0003_0000),
+        .VERSION(32'h0003_0001),
         .FEATURES({28'd0, LEVELS[3:0]})
     ) bridge (
         .usb_clk(usb_clk),
