@@ -65,7 +65,10 @@ registers and holds from registers only, so ``rx_valid`` falls and
 ``rx_flush`` rises three ``book_clk`` cycles after ``book_reset`` rises. After
 a hold the receive MAC waits for RX_DV to go low, so a frame cut by the
 reset is never taken for a new one. If the other side's clock has stopped, a
-side stays held until that clock returns. While both sides hold, each side
+side stays held until that clock returns. While RXC is stopped, a
+receive-domain reset reaches the FIFO only when RXC returns, and the book
+side reads the frames committed before the stop until then. While both
+sides hold, each side
 steps its Gray pointer back to zero one bit per cycle, which adds at most ten
 cycles of each clock to the flush (*Clock and reset plan*, *Gray-coded
 crossings*).
@@ -75,7 +78,9 @@ Link status
 
 ``rx_link`` is high when the last in-band status between frames (RX_DV and
 RX_ER low) reported link up at 1000 Mb/s and the receive clock is running.
-It is cleared by a receive-domain reset. Many PHYs stop RXC while their link
+It is cleared at once by a receive-domain reset, also while RXC is stopped,
+and rises again only after the port has left reset and seen the link up
+in-band. Many PHYs stop RXC while their link
 is down, which freezes the in-band status at its last value, so the book side
 also watches a receive beat (bit 2 of a free-running three-bit count on
 ``rx_clk``, period 8 ``rx_clk`` cycles). The status and the beat cross to
