@@ -65,7 +65,10 @@ registers and holds from registers only, so ``rx_valid`` falls and
 ``rx_flush`` rises three ``book_clk`` cycles after ``book_reset`` rises. After
 a hold the receive MAC waits for RX_DV to go low, so a frame cut by the
 reset is never taken for a new one. If the other side's clock has stopped, a
-side stays held until that clock returns. While both sides hold, each side
+side stays held until that clock returns. While RXC is stopped, a
+receive-domain reset reaches the FIFO only when RXC returns, and the book
+side reads the frames committed before the stop until then. While both
+sides hold, each side
 steps its Gray pointer back to zero one bit per cycle, which adds at most ten
 cycles of each clock to the flush (*Clock and reset plan*, *Gray-coded
 crossings*).
@@ -75,7 +78,9 @@ Link status
 
 ``rx_link`` is high when the last in-band status between frames (RX_DV and
 RX_ER low) reported link up at 1000 Mb/s and the receive clock is running.
-It is cleared by a receive-domain reset. Many PHYs stop RXC while their link
+It falls within 4 ``book_clk`` cycles of the start of a receive-domain
+reset, also while RXC is stopped, and rises again only after the port has
+left reset and seen the link up in-band. Many PHYs stop RXC while their link
 is down, which freezes the in-band status at its last value, so the book side
 also watches a receive beat (bit 2 of a free-running three-bit count on
 ``rx_clk``, period 8 ``rx_clk`` cycles). The status and the beat cross to
@@ -105,19 +110,24 @@ It sends a membership report for ``GROUP`` in these cases:
 
 * when ``ENABLE`` is set, and again after a transmit-domain reset while it
   is set;
-* every ``REPORT_INTERVAL`` milliseconds while ``ENABLE`` is set, counted
-  from the last write of ``REPORT_INTERVAL`` or setting of ``ENABLE``;
+* every ``REPORT_INTERVAL`` milliseconds while ``ENABLE`` is set. The
+  sender counts a free-running millisecond tick, so the first report comes
+  ``REPORT_INTERVAL`` - 1 to ``REPORT_INTERVAL`` ms after the last write of
+  ``REPORT_INTERVAL`` or setting of ``ENABLE``;
 * when the link returns at 1000 Mb/s while ``ENABLE`` is set, and once more
-  1,000 ms later, because a snooping switch drops the group while the link
-  is down. The sender takes the link as down while the receive clock is
+  999 to 1,000 ms later, because a snooping switch drops the group while the
+  link is down. The sender takes the link as down while the receive clock is
   stopped for more than 63 ``tx_clk`` cycles, so a PHY that stops RXC with
   the link down still gives a link return;
 * 10 us (1,250 ``tx_clk`` cycles) after a query is received while ``ENABLE``
-  is set. A query that arrives while that delay runs adds no report;
+  is set. From the last bit of the query at the RXD pins to the first nibble
+  of the report's destination address at the TXD pins the card takes 10.54
+  to 10.57 us. A query that arrives while that delay runs adds no report;
 * when you write ``COMMAND`` with bit 0 set.
 
 Writing ``COMMAND`` with bit 1 set sends a leave group message and cancels
-a report that has not started. A leave is sent before a pending report. The
+every report that has not started, including the answer to an earlier query
+and the repeat after a link return. A leave is sent before a pending report. The
 port never sends a leave of its own accord, so clear ``ENABLE`` before you
 command a leave to stop the periodic reports.
 
@@ -284,7 +294,11 @@ Offset  Name                Access  Reset value  Meaning
 0x15    ``UDP_FILTERED``    RO      0            counter
 0x16    ``OVERFLOWS``       RO      0            counter
 0x17    ``FLUSHES``         RO      0            flushes of the receive FIFO
-                                                 from either reset
+                                                 from either reset, not
+                                                 counting the reset at
+                                                 configuration. Resets of
+                                                 both sides that begin
+                                                 together count one flush
 0x18    ``QUERIES``         RO      0            IGMP queries received
 ======  ==================  ======  ===========  ===========================
 
