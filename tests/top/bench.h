@@ -970,6 +970,7 @@ public:
         return unsigned(card_->rootp->card__DOT__line_level >> (10 * port)) & 0x3ff;
     }
     bool rx_pop(unsigned port) const { return card_->rootp->card__DOT__line_pop >> port & 1; }
+    bool rx_link(unsigned port) const { return card_->rootp->card__DOT__line_link >> port & 1; }
     bool domain_reset(int domain) const {
         switch (domain) {
         case 4: return card_->rootp->card__DOT__tx_reset;
@@ -997,6 +998,7 @@ public:
     bool domain_valid(int) const { return false; }
     unsigned rx_level(unsigned) const { return 0; }
     bool rx_pop(unsigned) const { return false; }
+    bool rx_link(unsigned) const { return false; }
     bool domain_reset(int) const { return false; }
     static constexpr bool kProbes = false;
 #endif

@@ -3,6 +3,7 @@
 // card signals that the testbench reads directly
 public_flat_rd -module "card" -var "line_level"
 public_flat_rd -module "card" -var "line_pop"
+public_flat_rd -module "card" -var "line_link"
 public_flat_rd -module "card" -var "rx_reset"
 public_flat_rd -module "card" -var "tx_reset"
 public_flat_rd -module "card" -var "book_reset"

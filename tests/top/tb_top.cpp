@@ -2286,6 +2286,8 @@ void order_checker(Bench& bench, const Options&) {
 #include "case_register_sweep.h"
 #include "case_builder_latency.h"
 #include "case_table_load.h"
+#include "case_igmp_leave_query.h"
+#include "case_link_return_reset.h"
 
 const Case kCases[] = {
     {"smoke", false, smoke},
@@ -2330,6 +2332,8 @@ const Case kCases[] = {
     {"builder_latency_two_engines", true, builder_latency_two_engines},
     {"builder_latency_next_message", true, builder_latency_next_message},
     {"table_load", false, table_load},
+    {"igmp_leave_query", true, igmp_leave_query},
+    {"link_return_in_reset", true, link_return_in_reset},
 };
 
 void usage() {
