@@ -93,7 +93,7 @@ struct WriteLatency {
 // One leave against the report of a general query. With clear_first the host
 // clears ENABLE at leave_ns and commands the leave right behind it, as the
 // sender's description recommends; otherwise it only commands the leave.
-void leave_round(Bench& bench, unsigned port, bool clear_first, double leave_ns, const WriteLatency& latency) {
+bool leave_round(Bench& bench, unsigned port, bool clear_first, double leave_ns, const WriteLatency& latency) {
     const char* rule = "Feed port operation, IGMP sender";
     const char* order = clear_first ? "ENABLE cleared, then leave" : "leave alone";
     uint16_t control = top::feed_register(port, 0);
@@ -110,7 +110,7 @@ void leave_round(Bench& bench, unsigned port, bool clear_first, double leave_ns,
     bench.run_ns(2000);
     if (!bench.expect(bench.feed_bursts(port).size() == 1, rule, "port %u sent %zu IGMP frames after ENABLE was set",
                       port, bench.feed_bursts(port).size()))
-        return;
+        return false;
     const top::OutputBurst join = bench.feed_bursts(port).front();
     bench.expect(igmp_kind(bench, port, join) == IgmpKind::kReport, rule, "port %u: join frame is a %s", port,
                  igmp_kind_name(igmp_kind(bench, port, join)));
@@ -125,7 +125,7 @@ void leave_round(Bench& bench, unsigned port, bool clear_first, double leave_ns,
     bench.queue_query(port);
     if (!bench.expect(bench.run_until([&] { return bench.last_query_ps(port) > previous; }, 40000), rule,
                       "port %u: query never reached the pins", port))
-        return;
+        return false;
     double query_ps = bench.last_query_ps(port);
 
     // leave, or ENABLE clear and leave, timed from the query
@@ -197,6 +197,7 @@ void leave_round(Bench& bench, unsigned port, bool clear_first, double leave_ns,
     bench.expect(reports_sent == 0 && leaves_sent == 1, "Feed port, Registers",
                  "port %u (%s): REPORTS_SENT rose by %u and LEAVES_SENT by %u, 0 and 1 expected", port, order,
                  reports_sent, leaves_sent);
+    return leaves == 1 && reports == 0 && others == 0 && reports_sent == 0 && leaves_sent == 1;
 }
 
 void igmp_leave_query(Bench& bench, const Options& options) {
@@ -223,22 +224,26 @@ void igmp_leave_query(Bench& bench, const Options& options) {
 
     std::mt19937_64 random(options.seed * 0x9E3779B97F4A7C15ull + 17);
     std::uniform_real_distribution<double> anytime(500, 9500);
+    unsigned rounds = 0, clean = 0;
     for (unsigned port = 0; port < 4; ++port) {
         bench.note("port %u: leave 2 us after a general query", port);
-        leave_round(bench, port, false, 2000, latency);
+        clean += leave_round(bench, port, false, 2000, latency);
         bench.note("port %u: ENABLE cleared 1 us after a general query, then leave", port);
-        leave_round(bench, port, true, 1000, latency);
+        clean += leave_round(bench, port, true, 1000, latency);
+        rounds += 2;
         if (options.full) {
             double at = anytime(random);
             bench.note("port %u: leave %.2f us after a general query", port, at / 1000);
-            leave_round(bench, port, false, at, latency);
+            clean += leave_round(bench, port, false, at, latency);
             at = anytime(random);
             bench.note("port %u: ENABLE cleared %.2f us after a general query, then leave", port, at / 1000);
-            leave_round(bench, port, true, at, latency);
+            clean += leave_round(bench, port, true, at, latency);
+            rounds += 2;
         }
         bench.set(top::feed_register(port, 0), 1);
         bench.run_ns(5000);
     }
+    bench.note("%u of %u leave rounds sent exactly one leave and no report", clean, rounds);
     run_traffic(bench, 0, 3000, 8);
     run_traffic(bench, 1, 4000, 8);
     quiet_faults(bench, 0);

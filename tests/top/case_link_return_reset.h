@@ -5,6 +5,8 @@ constexpr double kPortResetNs = 1000;
 constexpr double kResetToReturnNs = 2000;
 constexpr double kReturnWindowNs = 5000;
 constexpr double kLinkFallNs = 250;
+// The port leaves reset 16 RXC cycles after the return and then needs the
+// 0.1 us of an ordinary return, so 1 us leaves a wide margin.
 constexpr double kLinkRiseNs = 1000;
 
 // rx_link of one port and its receive-domain reset, sampled at each book_clk edge
@@ -61,19 +63,24 @@ void run_rx_cycles(Bench& bench, unsigned port, unsigned cycles, bool to_falling
     if (to_falling) bench.run_until([&] { return !clock.level(); }, 100);
 }
 
-// Stop RXC, let the port lose link, then either pulse its reset bit or the
-// board reset while RXC is stopped, and bring RXC back.
 struct ReturnResult {
     double stop_ps = 0;
     double return_ps = 0;
     LinkWatch watch;
 };
 
+// Stop RXC, let the port lose link, then either pulse its reset bit or the
+// board reset while RXC is stopped, and bring RXC back.
 ReturnResult stop_reset_return(Bench& bench, unsigned port, unsigned extra, bool to_falling, bool board) {
     const char* link_rule = "Feed port operation, Link status";
     ReturnResult result;
     LinkWatch& watch = result.watch;
     watch.attach(bench, port);
+
+    // Keep the line idle until the window after the return has passed, so
+    // that the first in-band status after the reset is not held back behind
+    // a frame.
+    bench.set_line_silent(port, true);
 
     // stop RXC at the chosen point of the port's cycle count
     bench.driver(port).cut();
@@ -115,6 +122,7 @@ ReturnResult stop_reset_return(Bench& bench, unsigned port, unsigned extra, bool
     bench.clock(top::kRx + int(port)).start(result.return_ps);
     bench.run_ns(kReturnWindowNs);
     bench.before_edge = nullptr;
+    bench.set_line_silent(port, false);
     return result;
 }
 
@@ -233,12 +241,15 @@ void link_return_in_reset(Bench& bench, const Options& options) {
 
     // Replace the reset bit by a board reset, which clears every counter, so
     // only the link and the report are checked.
-    unsigned port = unsigned(random() % 4);
-    bench.run_ns(settle(random));
-    bench.note("port %u: RXC stops, board reset for 2 us, RXC returns", port);
-    bench.feed_bursts(port).clear();
-    ReturnResult result = stop_reset_return(bench, port, unsigned(random() % 8), falling(random), true);
-    check_return(bench, port, result, "board reset");
+    for (unsigned round = 0; round < 4; ++round) {
+        unsigned port = unsigned(random() % 4);
+        unsigned extra = unsigned(random() % 8);
+        bench.run_ns(settle(random));
+        bench.note("port %u: RXC stops after %u more cycles, board reset for 2 us, RXC returns", port, extra);
+        bench.feed_bursts(port).clear();
+        ReturnResult result = stop_reset_return(bench, port, extra, falling(random), true);
+        check_return(bench, port, result, "board reset");
+    }
 
     // configure the card again, as after power-up
     bool clear_done = bench.run_until_registers([&] {
