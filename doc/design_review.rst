@@ -1301,3 +1301,34 @@ and replace none of them.
      - pass: seeds 1 to 4, with seed 1 committed, are named in the Makefile;
        in the release run of dd9a27d every seed left strict legalisation
        within 30 to 40 s and each was reported
+
+   * - 65
+     - A leave commanded while the answer to a general query is timed, with
+       ``ENABLE`` still set or already cleared, is followed 10.5 us after the
+       query by the query's membership report, so a snooping switch keeps
+       forwarding the group that the host has left.
+     - major
+     - A leave clears the query delay and the repeat after a link return,
+       and a leave in the cycle of a link edge, a repeat or a period drops
+       that report (*Feed port*, *IGMP sender*).
+     - Top-level test ``igmp_leave_query``, both orders on every port
+     - pass in the short and full forms; on the RTL before the fix it
+       failed every round with the report at 10.50 us
+
+   * - 66
+     - RXC stops, the port's receive domain is reset and RXC returns. The
+       reset reaches none of the port's rx_clk logic while RXC is stopped,
+       so on the first edges the beat moves while the link register holds
+       its value from before the stop: ``rx_link`` rises for a few cycles
+       inside the reset, ``down_a`` or ``down_b`` counts an extra loss and
+       the IGMP sender sends two reports.
+     - major
+     - The link register is cleared and the port's two reset registers are
+       preset asynchronously by the receive-domain reset, and the floorplan
+       pins the three registers of each port together (*Feed port*, *Link
+       status*; *Floorplan*).
+     - Top-level test ``link_return_in_reset``, 12 returns per port at
+       every point of the receive beat and four board-reset returns
+     - pass in the short and full forms; on the RTL before the fix 15 of
+       48 returns had ``rx_link`` high in reset and an extra loss, and 26
+       sent two reports

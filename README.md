@@ -149,7 +149,7 @@ book_clk's worst path no longer starts at a feed FIFO's block RAM on any seed. O
 | Cache growth | above a tenth in LUT4 and flip-flops after four attempts (known issue 4) |
 | RGMII receive timing | built and simulated, the tap step and the insertion delay have no source (known issue 5) |
 | Held record | the record read model covers one message with a gap and a flush, or one message with a book-domain reset; two messages with a reset exceed the check's limit (known issue 21) |
-| Design review | 64 rows; rows 23 (unscanned capture) and 43 (cache growth) are open, and the rest pass |
+| Design review | 66 rows; rows 23 (unscanned capture) and 43 (cache growth) are open, and the rest pass |
 
 ## Known issues
 
