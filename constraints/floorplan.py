@@ -57,13 +57,12 @@ RX_RESET_CHAINS = [
     (r"card\.resets\.rx_sync\[[23]\]\.sync\.chain", "feed_lower"),
 ]
 
-# the receive reset registers and the link register of each port, in its
-# port's region: the release run's seeds left the last reset register in the
-# other feed region, beside the bridge. All three take the port's reset as
-# their asynchronous set/reset, which no other flip-flop of the region shares.
+# the last receive reset register of each port, in its port's region: the
+# release run's seeds left it in the other feed region, beside the bridge
+# that drives the merged synchronizer stage
 RX_RESET_LOCAL = [
-    (r"card\.feed[01]\.(rx_reset_early|rx_reset_local|link_up)_TRELLIS_FF", "feed_upper"),
-    (r"card\.feed[23]\.(rx_reset_early|rx_reset_local|link_up)_TRELLIS_FF", "feed_lower"),
+    (r"card\.feed[01]\.rx_reset_local_TRELLIS_FF", "feed_upper"),
+    (r"card\.feed[23]\.rx_reset_local_TRELLIS_FF", "feed_lower"),
 ]
 
 # Pinned registers go to the free tiles nearest their region's anchor. The
@@ -227,8 +226,8 @@ if copy_count != 13:
     raise RuntimeError(f"floorplan: found {copy_count} reset copies, expected 13")
 if min(chain_flops.values()) == 0:
     raise RuntimeError("floorplan: a receive reset synchronizer was not found")
-if locals_found != 12:
-    raise RuntimeError(f"floorplan: found {locals_found} receive reset and link registers, expected 12")
+if locals_found != 4:
+    raise RuntimeError(f"floorplan: found {locals_found} receive reset registers, expected 4")
 
 # Every transmit stage must keep request registers of its own, because
 # stages merged by synthesis would leave one set of registers to feed units

@@ -145,8 +145,8 @@ receive FIFO words       rx_clk[n]     book_clk      RAM, read behind the     no
                                                      pointer
 receive FIFO reset       rx_clk[n],    book_clk,     four-phase handshakes    none
 handshakes               book_clk      rx_clk[n]
-link and receive beat    rx_clk[n]     book_clk      two levels, 2 stages     none
-for ``rx_link``
+link, receive beat and   rx_clk[n]     book_clk      three levels, 2 stages   none
+reset for ``rx_link``
 delay cell controls      rx_clk[n]     DELAYF cells  registers, DIRECTION     none
                                                      held 4 cycles around
                                                      each MOVE pulse
@@ -156,8 +156,9 @@ receive delay target     usb_clk       rx_clk[n]     8 bits, 2 stages, taken  8 
 feed port enable and     rx_clk[n]     tx_clk        33 bits, two samples     none
 group                                                agree
 IGMP query seen          rx_clk[n]     tx_clk        toggle (``pulse_sync``)  none
-link and receive beat    rx_clk[n]     tx_clk        two levels, 2 stages     none
-for the IGMP sender
+link, receive beat and   rx_clk[n]     tx_clk        three levels, 2 stages   none
+reset for the IGMP
+sender
 transmit commit pointer  book_clk      tx_clk        Gray, 10 bits            11.1 ns
 transmit read pointer    tx_clk        book_clk      Gray, 10 bits            8 ns
 length queue pointers    book_clk,     tx_clk,       Gray, 5 bits             11.1 ns,

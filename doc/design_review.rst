@@ -1319,14 +1319,14 @@ and replace none of them.
      - RXC stops, the port's receive domain is reset and RXC returns. The
        reset reaches none of the port's rx_clk logic while RXC is stopped,
        so on the first edges the beat moves while the link register holds
-       its value from before the stop: ``rx_link`` rises for a few cycles
+       its value from before the stop, and the book and transmit sides took
+       the moving beat as a live link: ``rx_link`` rises for a few cycles
        inside the reset, ``down_a`` or ``down_b`` counts an extra loss and
        the IGMP sender sends two reports.
      - major
-     - The link register is cleared and the port's two reset registers are
-       preset asynchronously by the receive-domain reset, and the floorplan
-       pins the three registers of each port together (*Feed port*, *Link
-       status*; *Floorplan*).
+     - The port's receive-domain reset crosses to book_clk and tx_clk beside
+       the link and the beat, and each side holds its link low while the
+       reset is high (*Feed port*, *Link status*).
      - Top-level test ``link_return_in_reset``, 12 returns per port at
        every point of the receive beat and four board-reset returns
      - pass in the short and full forms; on the RTL before the fix 15 of

@@ -67,13 +67,9 @@ Book and transmit reset copies          13     A free copy was placed next to it
 Receive reset synchronizers             60     The placer left them near the bridge that
                                                drives their reset, and ``rx_reset[2]``
                                                crossed half the die.
-Receive reset and link registers        12     On three of four seeds of commit 6659ba4
-                                               a port's last reset register sat in the
-                                               other feed region and limited rx_clk.
-                                               Each port's two reset registers and its
-                                               link register take the port's reset as
-                                               their asynchronous set/reset and share
-                                               one tile.
+Last receive reset register per port    4      On three of four seeds of commit 6659ba4
+                                               a port's register sat in the other feed
+                                               region and limited rx_clk.
 Transmit register stages 1 to 6         504    One stage serving both edges of the die
                                                put a register access across it in one
                                                cycle.
@@ -121,7 +117,7 @@ the wire length after legalisation by a fifth (from 585,000 to 600,000 to
 seeds 1 to 14 with only the flip-flops that feed the block RAMs held, so
 only those are held. The script stops the run when a region
 has fewer block sites than it must hold, when a reset copy, a receive reset
-synchronizer or a port's receive reset or link register is missing, when a transmit
+synchronizer or a port's receive reset register is missing, when a transmit
 stage has lost its own request registers to a merge in synthesis, when a
 pinned group finds no free tile, when no flip-flop feeding an engine's
 block RAMs is found, or when a reset request LUT or the host register that

@@ -83,10 +83,11 @@ reset, also while RXC is stopped, and rises again only after the port has
 left reset and seen the link up in-band. Many PHYs stop RXC while their link
 is down, which freezes the in-band status at its last value, so the book side
 also watches a receive beat (bit 2 of a free-running three-bit count on
-``rx_clk``, period 8 ``rx_clk`` cycles). The status and the beat cross to
-``book_clk`` through two stages each, and ``rx_link`` is a register that is
-low while the synchronized beat has not changed for 15 ``book_clk`` cycles
-in a row.
+``rx_clk``, period 8 ``rx_clk`` cycles). The status, the beat and the
+port's receive-domain reset cross to ``book_clk`` through two stages each,
+and ``rx_link`` is a register that is low while the synchronized reset is
+high or the synchronized beat has not changed for 15 ``book_clk`` cycles in
+a row.
 
 ===================================  ==========================================
 Event                                ``rx_link``
@@ -116,9 +117,10 @@ It sends a membership report for ``GROUP`` in these cases:
   ``REPORT_INTERVAL`` or setting of ``ENABLE``;
 * when the link returns at 1000 Mb/s while ``ENABLE`` is set, and once more
   999 to 1,000 ms later, because a snooping switch drops the group while the
-  link is down. The sender takes the link as down while the receive clock is
-  stopped for more than 63 ``tx_clk`` cycles, so a PHY that stops RXC with
-  the link down still gives a link return;
+  link is down. The sender takes the link as down while the port's
+  receive-domain reset is asserted and while the receive clock is stopped
+  for more than 63 ``tx_clk`` cycles, so a PHY that stops RXC with the link
+  down still gives a link return;
 * 10 us (1,250 ``tx_clk`` cycles) after a query is received while ``ENABLE``
   is set. From the last bit of the query at the RXD pins to the first nibble
   of the report's destination address at the TXD pins the card takes 10.54
@@ -368,12 +370,12 @@ FIFO words                rx_clk    book_clk  RAM, read only once    none
                                               covers them
 ``time_gray``             tx_clk    rx_clk    Gray, 32 bits, +1 per  8 ns
                                               tx cycle
-link and receive beat     rx_clk    book_clk  two single bits, the   none
-to ``rx_link``                                beat's period is 8 rx
-                                              cycles
-link and receive beat     rx_clk    tx_clk    two single bits, the   none
-                                              beat's period is 8 rx
-                                              cycles
+link, receive beat and    rx_clk    book_clk  three single bits,     none
+reset to ``rx_link``                          the beat's period is
+                                              8 rx cycles
+link, receive beat and    rx_clk    tx_clk    three single bits,     none
+reset                                         the beat's period is
+                                              8 rx cycles
 delay cell controls       rx_clk    DELAYF    LOADN, MOVE and        none
                                               DIRECTION from
                                               registers, DIRECTION

@@ -4,11 +4,7 @@ module reg_slice #(
     parameter KEEP = 0
 ) (
     input  wire        clk,
-    // The receive slices share their reset with the feed port, which also
-    // uses it as an asynchronous clear.
-    /* verilator lint_off SYNCASYNCNET */
     input  wire        rst,
-    /* verilator lint_on SYNCASYNCNET */
 
     input  wire        in_valid,
     input  wire        in_write,

@@ -122,23 +122,17 @@ module feed_port #(
     wire [COUNTERS-1:0] events;
 
     // Take the receive reset through two registers on its way to the port.
-    // With one register the placer left it midway to the bridge, and its
-    // fan-out into the FIFO hold and the write path paid the rest of the
-    // distance, so the floorplan holds both beside the port. Both are preset
-    // at once by the reset, because RXC may be stopped when it asserts, and
-    // the port must not run on its state from before the stop for the first
-    // edges of a returning RXC.
+    // Synthesis merges the synchronizer's last stage with the bridge
+    // endpoint's reset register, which sits by the bridge, half the die
+    // away; with one register the placer left it midway, and its fan-out
+    // into the FIFO hold and the write path paid the rest of the distance.
+    // The second register is held beside the port by the floorplan.
     reg rx_reset_early = 1'b1;
     reg rx_reset_local = 1'b1;
 
-    always @(posedge rx_clk or posedge rx_reset) begin
-        if (rx_reset) begin
-            rx_reset_early <= 1'b1;
-            rx_reset_local <= 1'b1;
-        end else begin
-            rx_reset_early <= rx_reset;
-            rx_reset_local <= rx_reset_early;
-        end
+    always @(posedge rx_clk) begin
+        rx_reset_early <= rx_reset;
+        rx_reset_local <= rx_reset_early;
     end
 
     feed_rx receive (
@@ -208,33 +202,29 @@ module feed_port #(
     );
     /* verilator lint_on PINMISSING */
 
-    // Clear the link at once on a receive reset. The book and transmit
-    // domains read it, and with RXC stopped a synchronous clear would wait
-    // for the clock, so a returning RXC would move the beat while the link
-    // still held its value from before the stop.
-    reg link_up = 1'b0;
+    // link at 1000 Mb/s
+    reg link_up;
 
-    always @(posedge rx_clk or posedge rx_reset) begin
-        if (rx_reset)
-            link_up <= 1'b0;
-        else
-            link_up <= link_status[0] && link_status[2:1] == 2'b10;
-    end
+    always @(posedge rx_clk)
+        link_up <= link_status[0] && link_status[2:1] == 2'b10;
 
     // Take the link as live only while the receive clock runs, since a PHY
     // may stop RXC with the link down and leave link_up frozen high. The
     // beat bit toggles every 4 rx_clk cycles.
     reg  [2:0] rx_beat = 3'd0;
 
-    // pass the link to the arbiter while the beat moves
-    wire [1:0] link_at_book;
+    // Pass the link to the arbiter while the beat moves and the port is out
+    // of reset. The reset is taken here as well because it asserts while RXC
+    // may be stopped, and the first edges of a returning RXC move the beat
+    // before the reset has cleared link_up.
+    wire [2:0] link_at_book;
     reg        book_beat_last = 1'b0;
     reg  [3:0] book_beat_quiet = 4'd15;
     reg        book_link = 1'b0;
 
-    sync_bits #(.WIDTH(2)) link_sync (
+    sync_bits #(.WIDTH(3)) link_sync (
         .clk(book_clk),
-        .in({link_up, rx_beat[2]}),
+        .in({rx_reset, link_up, rx_beat[2]}),
         .out(link_at_book)
     );
 
@@ -244,13 +234,13 @@ module feed_port #(
             book_beat_quiet <= 4'd0;
         else if (book_beat_quiet != 4'd15)
             book_beat_quiet <= book_beat_quiet + 1'b1;
-        book_link <= link_at_book[1] && book_beat_quiet != 4'd15;
+        book_link <= link_at_book[1] && !link_at_book[2] && book_beat_quiet != 4'd15;
     end
 
     assign rx_link = book_link;
 
     // pass the link to the IGMP sender the same way
-    wire [1:0] link_at_tx;
+    wire [2:0] link_at_tx;
     reg        beat_last = 1'b0;
     reg  [5:0] beat_quiet = 6'd63;
     reg        tx_link = 1'b0;
@@ -258,9 +248,9 @@ module feed_port #(
     always @(posedge rx_clk)
         rx_beat <= rx_beat + 1'b1;
 
-    sync_bits #(.WIDTH(2)) tx_link_sync (
+    sync_bits #(.WIDTH(3)) tx_link_sync (
         .clk(tx_clk),
-        .in({link_up, rx_beat[2]}),
+        .in({rx_reset, link_up, rx_beat[2]}),
         .out(link_at_tx)
     );
 
@@ -270,7 +260,7 @@ module feed_port #(
             beat_quiet <= 6'd0;
         else if (beat_quiet != 6'd63)
             beat_quiet <= beat_quiet + 1'b1;
-        tx_link <= link_at_tx[1] && beat_quiet != 6'd63;
+        tx_link <= link_at_tx[1] && !link_at_tx[2] && beat_quiet != 6'd63;
     end
 
     // counters and their holding copies
