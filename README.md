@@ -176,3 +176,5 @@ book_clk's worst path no longer starts at a feed FIFO's block RAM on any seed. O
 21. **Held record and read-ahead.** The engine keeps the rows of its last read, reads each reported slot ahead and grants a request for that slot in any cycle of a message; a message for the slot or a gap drops them in its cycle 8, so a record granted in cycles 0 to 7 of such a message shows the state before it (*Builder read slots*). The Murphi model `record_read` checks it on two engines of two slots at two levels, with one message, a gap and a transmit flush, or one message and a book-domain reset, without frames; two messages with a reset did not finish within the five-minute limit. A request still registered in the second cycle after its grant is kept from a second grant only by the grant spacing of `LEVELS` + 1 cycles, so a one-level card would grant it twice (*Protocol models*, *Findings*). The engine testbench's check at every grant, the read-protocol monitor and reset sweeps of `make builder-latency` and the top-level order checker cover the card at full size. A read ahead that the builder never asks for holds the engine's read port for 2 cycles, and nothing counts it. The worst case of the budget row, a same-slot message taken in cycle 13 on the engine read second, commits 38 cycles after the take against 39. The latency bench drives only engines 0 and 1 with level sets, at most three subscribed slots and idle output ports.
 22. **Interface document checks.** `make interface-ports` compares every port table with the RTL, but the card module's ports are given as prose differences from `top` and were compared by hand once. `make interface-registers` compares every register table with a read sweep after power-up, so writes, ignored writes, field widths and the arbiter's counter table are not checked, and counters are seen only with no traffic. The engine counter registers have no documented value after configuration, where the sweep reads zero. The check covers the six-level card only.
 23. **Protocol model of the engine path.** The base engine path check keeps four keys that never share two banks, so its stash holds one level. Three reduced checks with one entry per bank and one quantity cover the rest: a two-entry stash that fills and whose drain pointer wraps (four keys, so no insert can fail), an insert failure with the stale and rebuild flags on a one-entry stash with snapshots for one slot only, and the drain victim counter on three banks. No single check combines a full two-entry stash with an insert failure, the flags and a counter that chooses, because that did not finish within the five-minute limit. The fourth bank, the snapshot-level flag, gaps, the failure counter beyond one bit and the 4-bit pointer step are not model-checked. The model also lets an idle scrub step still in flight write in cycles 0 to 2 of a message, which the RTL abandons, so the specification's "no bank write in cycles 1 to 4" holds of the RTL only (*Protocol models*).
+24. **The reference model does not follow `ENABLE`.** A port with `ENABLE` clear filters every frame of its line in the card, but the top-level testbench's reference model still takes them, so `igmp_leave_query` runs its rounds with heartbeats only. With full traffic kept running through the rounds, records came out stale where the model had them good, and channel 0 counted 2 gaps against the model's 1 on seed 3 (failures on seeds 1 and 3 of 1, 3 and 4). Turning off runts, duplicates and foreign frames as well left seed 1 failing of seeds 1 and 3 to 7, and hiding the port from the model while its `ENABLE` was clear made the model take gaps that the card did not (7 of 8 seeds failed). No cause in the card was found, and none was excluded: the card's arbitration while a port's `ENABLE` changes under traffic is not compared with the model.
+25. **Receive-domain resets while RXC is stopped.** The port's receive-domain reset asserts at once, also while RXC is stopped, but the port's rx_clk logic takes it only on the third edge of a returning RXC, through its two reset registers. The book and transmit sides therefore take the reset through synchronizers of their own and hold their link low while it is high, so `rx_link` and the IGMP sender's link rise only after the port has left reset and seen the in-band link (`link_return_in_reset`, 48 returns per run and four board-reset returns). Until the third edge the rest of the port runs on its state from before the stop: the receive FIFO keeps and publishes the frames committed before the stop, which the arbiter still reads (*Feed port operation*, *Receive FIFO*), and the receive MAC takes two more cycles of whatever the PHY sends. A frame could be committed, or a query answered, in those cycles only if its last nibble arrived in them with a good FCS. This follows from the RTL and was not simulated. An asynchronous clear of the link register and preset of the reset registers closes that window, but with the three registers of each port pinned in one tile nextpnr aborted in its annealing placer on every seed tried (record *Feed port: leave after a query, and link return while in reset*).
