@@ -37,8 +37,8 @@ bridge's testbench, proof and planted faults, the Gray crossing proof, the
 frame FIFO reset testbench, synthesizes the whole card and packs it for the
 device, runs the card's planted faults, and runs the constant-input
 flip-flop check and the interface checks on their own good and bad cases. It ends with a line
-`N passed, N failed`; from a clean clone of commit dd9a27d with an empty HOME it
-printed `1035 passed, 0 failed` in about 1,170 s.
+`N passed, N failed`; from a clean clone of commit 75b6c0c with an empty HOME it
+printed `1037 passed, 0 failed` in 929 s.
 
 | Target | What it does | In CI |
 |---|---|---|
@@ -73,7 +73,7 @@ printed `1035 passed, 0 failed` in about 1,170 s.
 
 `make release` installs Debian's `rumur` if it is missing, runs synthesis
 with the four seeds and the out-of-context runs beside the checks, and ends
-with one count of passed and failed targets; the release run of release 1.0 took 4,730 s, that of release 2.0 9,049 s and that of release 3.0 7,390 s. A seed
+with one count of passed and failed targets; the release run of release 1.0 took 4,730 s, that of release 2.0 9,049 s, that of release 3.0 7,390 s and that of release 3.1 6,560 s. A seed
 whose static legalisation has not ended after 600 s is stopped and reported
 as a miss (*Floorplan*, *Placement and seeds*). `build/` holds every generated file. Make it a link
 to a folder outside the checkout if you want results to outlive a fresh
@@ -84,68 +84,82 @@ engine and top-level testbenches and `flow/synth.sh` at five levels, but
 the five-level image is release 1.0: check out commit 01c5248 and run
 `make release` there to build it with its own checks.
 
+### Scripts outside the build
+
+These scripts of earlier closure and study runs stay in the tree but are not called by any make target, CI or `make release`. Each was run by hand at the commit given, with the result shown.
+
+| Script | What it does | Runs at | Result there |
+|---|---|---|---|
+| `runs/arbiter_ooc/fed_run.sh` (with `fed_line_arbiter.v` and `fed_domains.txt`) | the line arbiter behind two receive FIFOs out of context, 120 MHz | 75b6c0c | met 120 MHz: 127.62 and 124.92 MHz routed on seeds 1 and 2, the figures of 3d4d59d |
+| `runs/session_goes_back/restart_cycle_tb.v` | the arbiter alone around the restart cycle rules (`iverilog -g2012 -s restart_cycle_tb` with `rtl/arbiter/*.v`, then `vvp`) | 75b6c0c | 6 passed, 0 failed |
+| `scripts/level_growth.sh` | cache and builder cells at five and six levels | 75b6c0c | cache LUT4 +13.9%, CCU2C +9.5%, flip-flops +11.2%; builder LUT4 -1.8%, flip-flops +0.2% |
+| `scripts/gen_hash.py` | writes the H3 matrices `rtl/engine/hash_matrix.vh` and `model/hash_matrix.h` | 75b6c0c | both outputs equal the committed files |
+| `scripts/rx_clock_delay.py` | nextpnr `--post-route` script that prints the routed receive clock and data delays of every capture register | 75b6c0c (seed 1, routed again on the release run's netlist) | the figures of runs P9-R1, P9-R3 and D1 on all 20 registers: 0.250 ns pad to clock buffer, 0 to the capture, 0.050 ns data, 0.200 ns clock less data (*External interface timing*); routed MHz equal to seed 1 of the release run |
+| `scripts/netlist_same.py` | compares two Yosys netlists apart from source positions | 75b6c0c | a second synthesis equals the release run's netlist (92,004 cells), and the netlist of the first, asynchronous link fix differs |
+| `scripts/worst_paths.py`, `scripts/placement_png.py` | worst path of each clock in routed seeds, and the placement picture | 75b6c0c | the release run's seeds (record of the release runs) |
+
 ## Status
 
-Release 3.0 is the six-level card with its level table rated at 77.5%, the record beat bus, the pinned floorplan and the fixes of the release 2.0 review, at commit 8dbed29. Its release run is `make release` in a clean clone of that commit with an empty `build/` and an empty HOME (record of the release runs, *Release run of commit 8dbed29*). It ended with `22 passed, 0 failed` after 7,390 s: every check passed, and all four seeds (1 to 4, seed 1 committed, named before any was placed) met every clock, hold and crossing and packed, with no process stopped by hand. The first release run, of commit dd9a27d, passed every check but missed one crossing bound on the committed seed by 0.07 ns (usb_clk to tx_clk, 8.07 ns against 8 ns, the host's transmit reset request asserted into a reset copy), and commit 8dbed29 pins the reset request LUTs and their registers near the die's centre (*Floorplan*); that is the only difference between the two. Release 2.0 is commit 96ab5b9 and release 1.0 commit 01c5248, each with its figures from its own release run. The version register reads 0x00030000, against 0x00020000 for release 2.0.
+Release 3.1 is release 3.0 with two feed port faults mended, at commit 75b6c0c: a leave now cancels the answer to a query that is still being timed, and the book and transmit sides hold the link low while the port's receive-domain reset is asserted, so a receive clock that returns to a port in reset raises no link before the port has left reset (record *Feed port: leave after a query, and link return while in reset*). Its release run is `make release` in a clean clone of that commit with an empty `build/` and an empty HOME (record of the release runs, *Release run of commit 75b6c0c*). It ended with `22 passed, 0 failed` after 6,560 s, and all four seeds (1 to 4, seed 1 committed, named before any was placed) met every clock, hold and crossing and packed, with no process stopped by hand. The run of the first fix, commit 3299936, was stopped by hand after nextpnr had aborted on all four seeds; the checks that had ended by then had passed. The version register reads 0x00030001.
 
-The commits after 8dbed29 change only the README, the run records, the Murphi models and their documents. `make model` on the models of commit cf43ce4 gave 38 of 38 checks their expected outcome in 27 minutes, with a model of the record read between the engines and the builder and three stash configurations of the engine path model (*Protocol models*). CI from a clean clone of 5c8a062 with an empty HOME printed `1035 passed, 0 failed`.
+Release 3.0 is commit 8dbed29, release 2.0 commit 96ab5b9 and release 1.0 commit 01c5248, each with its figures from its own release run. The commits after 75b6c0c change only the README, the run records and the placement picture. CI from a clean clone of 75b6c0c with an empty HOME printed `1037 passed, 0 failed`.
 
 ### Targets
 
-| Target | Requirement | Release 2.0 (96ab5b9) | Release 3.0 (8dbed29) | Source of the release 3.0 figure |
+| Target | Requirement | Release 3.0 (8dbed29) | Release 3.1 (75b6c0c) | Source of the release 3.1 figure |
 |---|---|---|---|---|
-| Published levels per side | five, then six after the change | 6 (112-byte records, 13 per frame) | 6, frames unchanged | specification, *Publication format* |
-| Rated table load | at least 70% of a side's table, 1,434 live levels per engine, with insert failures counted and stale until rebuilt | 819 levels per side per engine (40%) | 1,587 levels per side per engine (77.5%): the bit-exact model ran 2.1 x 10^9 messages at 77.5% and at 80% on three seeds without an insert failure, stash at most 13 of 16 at 77.5% | `make load-study`, record *Table load* |
-| Engine rate | 12 cycles per message, 7.4 M updates/s per channel | 12 of 12 cases, 3.69 M messages bit-exact, worst 91-message frame 1,092 of 1,107 cycles | 15 of 15 cases, 4.52 M messages bit-exact against the model, worst 91-message frame 1,092 of 1,107 cycles, no message above 12 cycles | engine testbench, full form |
-| Line rate on one instrument | 7.4 M updates/s | 7.394 M/s taken against 7.396 on the wire | 7.394 M/s taken against 7.396 on the wire, oldest record 12.54 us when sent | top-level `one_instrument_line_rate`, full form |
-| Latency, output idle | at most 1 us | 709.8 ns worst of 40 trials on both ports | 589.1 ns worst of 40 trials on both ports, 18 of 30 book cycles from the change report | top-level `latency_idle`, full form |
-| Builder budget row | 27 book cycles after the engine's 12 in every case | met with an idle engine and messages back to back; 1 to 23 cycles over in three cases | met in every case of `make builder-latency`: at most 38 of 39 cycles from the take (195 checks), and the top-level cases `builder_latency_two_engines` and `builder_latency_next_message` at most 26 and 18 of 30 cycles from the report | `make builder-latency`, top-level testbench |
-| Top-level cases | all pass | 35 of 35 (seed 1) | 42 of 42 (seed 1), with `builder_latency_two_engines`, `builder_latency_next_message` and `table_load` new | top-level testbench, full form |
-| Clocks at full size | every clock on the committed seed and one other of three | all four seeds, book_clk 94.59 to 99.10 MHz | all four seeds meet every clock; book_clk 102.68 to 108.37 MHz, tx_clk 134.46 to 147.99 MHz | `make pnr`, table below |
-| book_clk margin | at least release 2.0's 94.59 MHz on every seed | 94.59 MHz on the committed seed | 102.68 MHz worst of four seeds, met on every seed | `make pnr` |
-| Seeds | named before placement, each reported | chosen among seeds that legalised | seeds 1 to 4 with seed 1 committed, named in the Makefile before placement; every seed left strict legalisation within 30 to 50 s and is reported | `make pnr` |
-| Routing time | about an hour per seed | router1 4,345 to 8,142 s | 2,326 to 2,863 s on the four seeds | `make pnr` |
-| Hold | met | 0.258 ns worst, all four seeds | 0.177 ns worst (seed 2), 0.258 ns on the others, skew allowance assumed | `scripts/hold_check.py` |
-| Crossings | every crossing listed, synchronized and bounded | longest 5.88 to 7.01 ns against 8 ns | longest 5.48 to 6.11 ns against 8 and 11.11 ns; usb_clk to tx_clk 3.95 to 3.97 ns against 8 (7.37 to 8.07 ns in the run of dd9a27d) | `scripts/timing_summary.py`, `doc/clocks.rst` |
-| Gray crossings through resets | one bit per source clock | proven (`make gray-proof` 3 of 3), `make fifo` 204 of 204 | unchanged, proven again (`make gray-proof` 3 of 3), `make fifo` 204 of 204 | release run |
-| RGMII receive budget | budget with assumed figures marked | the eye scan leaves at least 0.176 ns with an assumed 25 ps tap | unchanged | *External interface timing* |
-| RGMII transmit budget | as above | 0.216 ns margin at the PHY pins | unchanged | *External interface timing* |
-| USB FIFO budget | as above | I/O registers on every strobe and sampled input | unchanged | *Interface*, *Host bridge* |
-| Line coverage | 90% | 92.42% | 3,111 of 3,295 RTL lines, 94.42%, against 90% (seed 1) | `make coverage` |
-| Netlist smoke | passes on the synthesized netlist | passes, 3,500 checks, 144 blocks | `smoke` passes on the synthesized card (3,633 checks); 20 DELAYF cells loading tap 39 and no DELAYG; timed capture 328 of 328; the block RAM model against Yosys's mapping (144 blocks); least eye-scan margin 0.176 ns | `make netlist-smoke` |
+| Published levels per side | five, then six after the change | 6, frames unchanged | 6, frames unchanged | specification, *Publication format* |
+| Rated table load | at least 70% of a side's table, 1,434 live levels per engine, with insert failures counted and stale until rebuilt | 1,587 levels per side per engine (77.5%): the bit-exact model ran 2.1 x 10^9 messages at 77.5% and at 80% on three seeds without an insert failure, stash at most 13 of 16 at 77.5% | unchanged, 1,587 levels per side per engine; `make load-study` 31 of 31 runs equal the committed results | `make load-study`, record *Table load* |
+| Engine rate | 12 cycles per message, 7.4 M updates/s per channel | 15 of 15 cases, 4.52 M messages bit-exact against the model, worst 91-message frame 1,092 of 1,107 cycles, no message above 12 cycles | unchanged: 15 of 15 cases, worst 91-message frame 1,092 of 1,107 cycles, no message above 12 cycles | engine testbench, full form |
+| Line rate on one instrument | 7.4 M updates/s | 7.394 M/s taken against 7.396 on the wire, oldest record 12.54 us when sent | 7.394 M/s taken against 7.396 on the wire, oldest record 12.54 us when sent | top-level `one_instrument_line_rate`, full form |
+| Latency, output idle | at most 1 us | 589.1 ns worst of 40 trials on both ports, 18 of 30 book cycles from the change report | 589.1 ns worst of 40 trials on both ports, 18 of 30 book cycles from the change report | top-level `latency_idle`, full form |
+| Builder budget row | 27 book cycles after the engine's 12 in every case | met in every case of `make builder-latency`: at most 38 of 39 cycles from the take (195 checks), and the top-level cases `builder_latency_two_engines` and `builder_latency_next_message` at most 26 and 18 of 30 cycles from the report | met in every case of `make builder-latency` (195 checks); `builder_latency_two_engines` and `builder_latency_next_message` at most 26 and 18 of 30 cycles from the report | `make builder-latency`, top-level testbench |
+| Top-level cases | all pass | 42 of 42 (seed 1), with `builder_latency_two_engines`, `builder_latency_next_message` and `table_load` new | 44 of 44 (seed 1), with `igmp_leave_query` and `link_return_in_reset` new | top-level testbench, full form |
+| Clocks at full size | every clock on the committed seed and one other of three | all four seeds meet every clock; book_clk 102.68 to 108.37 MHz, tx_clk 134.46 to 147.99 MHz | all four seeds meet every clock; book_clk 98.88 to 107.69 MHz, tx_clk 139.65 to 150.51 MHz | `make pnr`, table below |
+| book_clk margin | at least release 2.0's 94.59 MHz on every seed | 102.68 MHz worst of four seeds, met on every seed | 98.88 MHz worst of four seeds (seed 4), met on every seed | `make pnr` |
+| Seeds | named before placement, each reported | seeds 1 to 4 with seed 1 committed, named in the Makefile before placement; every seed left strict legalisation within 30 to 50 s and is reported | seeds 1 to 4 with seed 1 committed, named in the Makefile before placement; every seed left strict legalisation within 20 to 30 s and is reported | `make pnr` |
+| Routing time | about an hour per seed | 2,326 to 2,863 s on the four seeds | 1,515 to 1,968 s on the four seeds | `make pnr` |
+| Hold | met | 0.177 ns worst (seed 2), 0.258 ns on the others, skew allowance assumed | 0.258 ns worst on every seed, skew allowance assumed | `scripts/hold_check.py` |
+| Crossings | every crossing listed, synchronized and bounded | longest 5.48 to 6.11 ns against 8 and 11.11 ns; usb_clk to tx_clk 3.95 to 3.97 ns against 8 (7.37 to 8.07 ns in the run of dd9a27d) | longest 6.18 to 6.56 ns against 8 ns (a receive or transmit domain to usb_clk); usb_clk to tx_clk 3.96 to 4.13 ns | `scripts/timing_summary.py`, `doc/clocks.rst` |
+| Gray crossings through resets | one bit per source clock | unchanged, proven again (`make gray-proof` 3 of 3), `make fifo` 204 of 204 | unchanged, proven again (`make gray-proof` 3 of 3), `make fifo` 204 of 204 | release run |
+| RGMII receive budget | budget with assumed figures marked | unchanged | unchanged | *External interface timing* |
+| RGMII transmit budget | as above | unchanged | unchanged | *External interface timing* |
+| USB FIFO budget | as above | unchanged | unchanged | *Interface*, *Host bridge* |
+| Line coverage | 90% | 3,111 of 3,295 RTL lines, 94.42%, against 90% (seed 1) | 3,122 of 3,297 RTL lines, 94.69%, against 90% (seed 1) | `make coverage` |
+| Netlist smoke | passes on the synthesized netlist | `smoke` passes on the synthesized card (3,633 checks); 20 DELAYF cells loading tap 39 and no DELAYG; timed capture 328 of 328; the block RAM model against Yosys's mapping (144 blocks); least eye-scan margin 0.176 ns | `smoke` passes on the synthesized card (3,633 checks); 20 DELAYF cells loading tap 39 and no DELAYG; timed capture 328 of 328; the block RAM model against Yosys's mapping (144 blocks); least eye-scan margin 0.176 ns | `make netlist-smoke` |
 | Four-state outputs after reset | no unknown control output | 21 of 21 | 21 of 21 | `make xcheck` |
 | Bitstream packs | all seeds | all four | all four | `make pnr` |
-| LUTs | about 47,500 | 42,941 LUT4 and 3,802 CCU2C (50,545 equivalents), missed | 45,874 LUT4 and 3,726 CCU2C (53,326 equivalents), missed (known issue 3) | `make synth` |
-| Block RAMs | about 142 | 144 | 144, no new block RAM in the engine regions | `make synth` |
-| Cache and builder growth, five to six levels | less than a tenth | cache LUT4 +12.1%, CCU2C +15.8%, flip-flops +13.1%, missed | cache LUT4 +13.9%, CCU2C +9.5%, flip-flops +11.2%, missed in LUT4 and flip-flops; builder LUT4 -2.7%, flip-flops +0.2% (measured at commit a270714, before the drain was merged) | `scripts/level_growth.sh`, `runs/six_levels/record.md` |
-| Units out of context, a third above their clocks | 120 MHz book_clk units, 167 MHz ports | all met on both seeds | engine 127.88 and 127.73, line arbiter 125.53 and 126.79, builder 132.93 and 131.20 against 120; feed and output ports unchanged against release 2.0 and met | `make ooc` in the release run |
-| Protocol models | model-checked | 19 of 19 Murphi checks | 23 of 23 Murphi checks, with the swapping drain in the engine path model; 38 of 38 after the release with the record read model and the stash configurations (models of commit cf43ce4) | `make model` |
-| Host bridge | proof and testbench | proof and cover pass, 2,237 checks, 6 faults caught | proof and cover pass, testbench and 6 planted faults caught | `make bridge` |
-| Pin plan | fixed before layout | 101 of 365 balls, 315 checks | pins and bank plan unchanged against release 2.0 (`doc/pins.rst` and the pin lines of `constraints/card.lpf` compared), 315 checks | `make pins` |
-| CI | about twenty minutes | 817 passed, 0 failed in 507 s | 1035 passed, 0 failed in about 1,170 s (clean clone of dd9a27d, empty HOME) | `.ci/run` |
+| LUTs | about 47,500 | 45,874 LUT4 and 3,726 CCU2C (53,326 equivalents), missed (known issue 3) | 45,837 LUT4 and 3,726 CCU2C (53,289 equivalents), missed (known issue 3) | `make synth` |
+| Block RAMs | about 142 | 144, no new block RAM in the engine regions | 144 | `make synth` |
+| Cache and builder growth, five to six levels | less than a tenth | cache LUT4 +13.9%, CCU2C +9.5%, flip-flops +11.2%, missed in LUT4 and flip-flops; builder LUT4 -2.7%, flip-flops +0.2% (measured at commit a270714, before the drain was merged) | cache LUT4 +13.9%, CCU2C +9.5%, flip-flops +11.2%, missed in LUT4 and flip-flops; builder LUT4 -1.8%, flip-flops +0.2% (measured at 75b6c0c) | `scripts/level_growth.sh`, `runs/six_levels/record.md` |
+| Units out of context, a third above their clocks | 120 MHz book_clk units, 167 MHz ports | engine 127.88 and 127.73, line arbiter 125.53 and 126.79, builder 132.93 and 131.20 against 120; feed and output ports unchanged against release 2.0 and met | engine 127.88 and 127.73, line arbiter 125.53 and 126.79, builder 132.93 and 131.20 against 120, as at release 3.0; feed port rx_clk 172.27 and 174.67, tx_clk 208.81 and 218.82, book_clk 187.48 and 192.42 against 167, 167 and 120; output port 180.34 and 181.55 (tx_clk) against 167 | `make ooc` in the release run |
+| Protocol models | model-checked | 23 of 23 Murphi checks, with the swapping drain in the engine path model; 38 of 38 after the release with the record read model and the stash configurations (models of commit cf43ce4) | 38 of 38 Murphi checks | `make model` in the release run |
+| Host bridge | proof and testbench | proof and cover pass, testbench and 6 planted faults caught | proof and cover pass, testbench and 6 planted faults caught | `make bridge` |
+| Pin plan | fixed before layout | pins and bank plan unchanged against release 2.0 (`doc/pins.rst` and the pin lines of `constraints/card.lpf` compared), 315 checks | pins and bank plan unchanged, 315 checks | `make pins` |
+| CI | about twenty minutes | 1035 passed, 0 failed in about 1,170 s (clean clone of dd9a27d, empty HOME) | 1037 passed, 0 failed in 929 s (clean clone of 75b6c0c, empty HOME) | `.ci/run` |
 
-Routed MHz of the four seeds in the release run of 8dbed29 (seed 1 committed), against release 2.0's worst of its four seeds:
+Routed MHz of the four seeds in the release run of 75b6c0c (seed 1 committed), against release 3.0's worst of its four seeds:
 
-| Clock | Target | Release 2.0, worst of four | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| Clock | Target | Release 3.0, worst of four | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|---|
-| rx_clk[0] | 125 | 144.11 | 135.24 | 131.42 | 140.41 | 138.66 |
-| rx_clk[1] | 125 | 147.62 | 148.83 | 176.58 | 162.65 | 169.64 |
-| rx_clk[2] | 125 | 150.06 | 151.03 | 154.20 | 150.49 | 162.58 |
-| rx_clk[3] | 125 | 155.62 | 148.37 | 142.94 | 147.65 | 159.36 |
-| tx_clk | 125 | 138.33 | 139.84 | 142.71 | 147.99 | 134.46 |
-| book_clk | 90 | 94.59 | 103.52 | 103.94 | 108.37 | 102.68 |
-| usb_clk | 60 | 105.17 | 108.72 | 110.46 | 103.98 | 110.24 |
-| Router1 (s) | | 4,345 to 8,142 | 2,803 | 2,726 | 2,863 | 2,326 |
-| Hold slack (ns) | | 0.258 | 0.258 | 0.177 | 0.258 | 0.258 |
+| rx_clk[0] | 125 | 131.42 | 145.62 | 173.82 | 174.64 | 171.47 |
+| rx_clk[1] | 125 | 148.83 | 154.58 | 164.61 | 137.21 | 156.52 |
+| rx_clk[2] | 125 | 150.49 | 160.26 | 147.78 | 150.94 | 153.56 |
+| rx_clk[3] | 125 | 142.94 | 142.29 | 151.70 | 149.54 | 148.70 |
+| tx_clk | 125 | 134.46 | 141.40 | 150.51 | 139.65 | 148.02 |
+| book_clk | 90 | 102.68 | 103.90 | 103.67 | 107.69 | 98.88 |
+| usb_clk | 60 | 103.98 | 109.35 | 112.73 | 112.65 | 110.67 |
+| Router1 (s) | | 2,326 to 2,863 | 1,515 | 1,968 | 1,858 | 1,704 |
+| Hold slack (ns) | | 0.177 | 0.258 | 0.258 | 0.258 | 0.258 |
 
-book_clk's worst path no longer starts at a feed FIFO's block RAM on any seed. On every seed it runs register to register between a feed FIFO's read handshake and an arbiter's head logic, with 7.21 to 7.79 ns of routing between the feed region and arbiter logic that the placer left in the engine regions. tx_clk's worst path lies inside an IGMP sender on seeds 1 to 3 and inside output port 1 on seed 4 (record of the release runs).
+book_clk's worst path runs from an engine 1 block RAM (`base_price` on seeds 1 and 4, `ask_pair1` on seed 3) at row 46 to registers that the placer left at rows 6 to 9, 21 to 44 columns to its right, with 4.5 to 5.1 ns of routing, on seeds 1, 3 and 4, and between feed 0's FIFO read handshake and arbiter 0's head logic on seed 2. tx_clk's worst path lies inside an output port's MAC on every seed (record of the release runs).
 
 ### Open
 
 | Item | State |
 |---|---|
-| Full-size closure | closed: all four seeds of the release run of 8dbed29 meet every clock, hold and crossing and pack |
-| LUT use | about 53,330 LUT equivalents against about 47,500, and 144 block RAMs against about 142 (known issue 3) |
+| Full-size closure | closed: all four seeds of the release run of 75b6c0c meet every clock, hold and crossing and pack |
+| LUT use | about 53,290 LUT equivalents against about 47,500, and 144 block RAMs against about 142 (known issue 3) |
 | Cache growth | above a tenth in LUT4 and flip-flops after four attempts (known issue 4) |
 | RGMII receive timing | built and simulated, the tap step and the insertion delay have no source (known issue 5) |
 | Held record | the record read model covers one message with a gap and a flush, or one message with a book-domain reset; two messages with a reset exceed the check's limit (known issue 21) |
@@ -153,10 +167,10 @@ book_clk's worst path no longer starts at a feed FIFO's block RAM on any seed. O
 
 ## Known issues
 
-1. **book_clk margin and the crossing bound at full size.** In the release run of 8dbed29 book_clk met on every seed at 102.68 to 108.37 MHz, against 94.59 to 99.10 at release 2.0, after the line reader stopped working out the word count behind the receive FIFO's block RAM and each engine's block RAM drivers were held with it. Its worst path now runs between a feed FIFO's read handshake and an arbiter's head logic, three quarters of it routing to logic that the placer left in the engine regions, because only block RAMs, the block RAM drivers of the engines and the pinned registers are placed by the floorplan. The first release run, of dd9a27d, met every clock on all seeds, but the host's transmit reset request took 7.37 to 8.07 ns from the host's register to a transmit reset copy, and 8.07 ns on the committed seed missed the crossing check's 8 ns. The clock plan gives that crossing no bound, but nextpnr reports only the worst path of a clock pair, so the check bounds it by the shorter period. With the request LUTs and their registers pinned near the die's centre it took 3.95 to 3.97 ns. The pins are tile coordinates in the floorplan script.
-2. **Placement and routing of the six-level card.** The static placer's strict legalisation stalled on many seeds of release 2.0 (7 of 14 on its final netlist), so its seeds were chosen among those that legalised. Inside stalled processes the legaliser was retrying one lone flip-flop without limit, the book reset copy held in the upper feed region, whose clock and set/reset no tile of that region could take (record of the full-size runs, *L2*). The 581 lone registers that the floorplan held by region are now pinned to free tiles before placement, and seeds 1 to 14 of the release 2.0 netlist legalised in 10 to 30 s. The engines' record buses, which carried 1,536 price and quantity bits each towards the builder, are now one 128-bit beat bus per engine. In the release run of 8dbed29 every seed left strict legalisation within 30 to 50 s and router1 took 2,326 to 2,863 s a seed, against 4,345 to 8,142 s at release 2.0 and 1,806 to 2,367 s at release 1.0. The pinned anchors are tile coordinates written into the floorplan script from the pad tiles, the engine hold matches the book clock's and reset copies' net names, and no script checks after placement that a pinned flip-flop is still on its site (seed 1 was checked by hand).
-3. **LUT use and block RAMs are above the requirements' estimates.** The release 3.0 netlist has 45,874 LUT4 and 3,726 CCU2C, about 53,330 LUT equivalents against about 47,500 (release 2.0: 42,941 and 3,802), and 144 block RAMs against about 142, every site of the four engine regions. The swapping drain and the 16-entry stash cost about 700 LUT4 and 430 flip-flops per engine out of context (record *Engine out of context*), and the beat bus saved about 4,900 flip-flops across the card. The unit figures of release 1.0 (engines about 8,200 packed LUTs each against 6,000, the builder 5,550 LUT4 against 3,500, each arbiter about 3,090 LUT4 against 2,500) were not measured again.
-4. **Top-level cache growth.** From five to six levels the top-level cache grows by 13.9% in LUT4, 9.5% in CCU2C and 11.2% in flip-flops against the requirements' tenth, measured with `scripts/level_growth.sh` after the record beat bus (commit a270714, before the drain was merged), against 12.1%, 15.8% and 13.1% at release 2.0 after three restructurings (`runs/six_levels/record.md`). The beat selection adds about 263 LUT4 per level, and the builder now shrinks by 2.7% in LUT4, so the two units together grow by 3.2% in LUT4. Its block RAMs stay at six.
+1. **book_clk margin and the crossing bound at full size.** In the release run of 75b6c0c book_clk met on every seed at 98.88 to 107.69 MHz (release 3.0: 102.68 to 108.37, release 2.0: 94.59 to 99.10). The floorplan places only block RAMs, the flip-flops that drive the engines' block RAMs and the pinned registers, so the worst path moves with the placer's choices. On seeds 1, 3 and 4 of 75b6c0c it runs from an engine 1 block RAM to registers that the placer left 21 to 44 columns away, and on seed 2, as on every seed of release 3.0, between a feed FIFO's read handshake and an arbiter's head logic. The registers that an engine's block RAMs feed are not held with the engine. The first release run, of dd9a27d, met every clock on all seeds, but the host's transmit reset request took 7.37 to 8.07 ns from the host's register to a transmit reset copy, and 8.07 ns on the committed seed missed the crossing check's 8 ns. The clock plan gives that crossing no bound, but nextpnr reports only the worst path of a clock pair, so the check bounds it by the shorter period. With the request LUTs and their registers pinned near the die's centre it took 3.95 to 3.97 ns. The pins are tile coordinates in the floorplan script.
+2. **Placement and routing of the six-level card.** The static placer's strict legalisation stalled on many seeds of release 2.0 (7 of 14 on its final netlist), so its seeds were chosen among those that legalised. Inside stalled processes the legaliser was retrying one lone flip-flop without limit, the book reset copy held in the upper feed region, whose clock and set/reset no tile of that region could take (record of the full-size runs, *L2*). The 581 lone registers that the floorplan held by region are now pinned to free tiles before placement, and seeds 1 to 14 of the release 2.0 netlist legalised in 10 to 30 s. The engines' record buses, which carried 1,536 price and quantity bits each towards the builder, are now one 128-bit beat bus per engine. In the release run of 75b6c0c every seed left strict legalisation within 20 to 30 s and router1 took 1,515 to 1,968 s a seed, against 2,326 to 2,863 s at release 3.0, 4,345 to 8,142 s at release 2.0 and 1,806 to 2,367 s at release 1.0. Pinning a port's link register with its two reset registers in one tile, in a first fix of the link return (known issue 25), made nextpnr 0.11.1 abort in its annealing placer on every seed tried, so no register was added to the pinned groups. The pinned anchors are tile coordinates written into the floorplan script from the pad tiles, the engine hold matches the book clock's and reset copies' net names, and no script checks after placement that a pinned flip-flop is still on its site (seed 1 was checked by hand).
+3. **LUT use and block RAMs are above the requirements' estimates.** The release 3.1 netlist has 45,837 LUT4 and 3,726 CCU2C, about 53,290 LUT equivalents against about 47,500 (release 3.0: 45,874 and 3,726, release 2.0: 42,941 and 3,802), and 144 block RAMs against about 142, every site of the four engine regions. The swapping drain and the 16-entry stash cost about 700 LUT4 and 430 flip-flops per engine out of context (record *Engine out of context*), and the beat bus saved about 4,900 flip-flops across the card. The unit figures of release 1.0 (engines about 8,200 packed LUTs each against 6,000, the builder 5,550 LUT4 against 3,500, each arbiter about 3,090 LUT4 against 2,500) were not measured again.
+4. **Top-level cache growth.** From five to six levels the top-level cache grows by 13.9% in LUT4, 9.5% in CCU2C and 11.2% in flip-flops against the requirements' tenth, measured with `scripts/level_growth.sh` at commit 75b6c0c, the figures it gave at a270714 after the record beat bus, against 12.1%, 15.8% and 13.1% at release 2.0 after three restructurings (`runs/six_levels/record.md`). The beat selection adds about 263 LUT4 per level, and the builder shrinks by 1.8% in LUT4 (2.7% at a270714), so the two units together grow by 3.8% in LUT4. Its block RAMs stay at six.
 5. **RGMII receive timing rests on assumed figures.** Each receive pin has a DELAYF that loads tap 39 after configuration, the capture of release 1.0, which closes only for an RXC insertion delay between 0.231 and 1.827 ns. The host moves each port's cells through `rx_target` *n* (0x0014 + *n*) and finds the eye with the scan in the specification (*Feed port*, *Receive delay scan*). With a 25 ps tap the scan leaves at least 0.176 ns of margin for any insertion delay, and it needs a tap of at least 23 ps. The tap step and the DELAYF control behaviour come from no measured source, and the port counts its own steps because the cell cannot report its tap.
 6. **Eye scan limits.** An RXC stop shorter than about 1 us with no PHY link loss can fall between the host's reads and fail one good setting. A write to `RX_DELAY` is acknowledged and changes nothing. A board reset sets every `rx_target` back to tap 39, so a scanned port needs a new scan, as its PHY does. The scan's cost on a quiet feed was not simulated, the testbench has no partial error rates at the eye's edges, and no test produces an errored frame that passes its FCS. A port outside its eye counts many more `LENGTH_ERRORS` than frames. A receive-domain reset shorter than about 8 us can fall between the host's reads in a dwell and go unseen, and a reset of the other port then costs the packets it cuts. A book-domain reset clears the exclude bits, so the host's scan reads the scanned line's bit in every dwell, aborts when the read fails or shows it clear, sets it again before anything else and configures the book domain again before it scans again (*Specification*, *Scan abort*). In `eye_scan_reset` a reset inside a dwell let no packet of the scanned line through. A reset that ends between two settings left the bit clear past the 46 us map clear, and 11 to 32 packets were taken then, while the map was still empty; a wrongly captured packet that passed its FCS in that stretch could still set the channel's session. `eye_scan_channel1` scans ports 2 and 3 with line arbiter 1's bits, and runs the routine of `rx_eye_scan` through a book-domain reset inside a dwell: it sets the bit again, writes back the kept target, configures the book domain and readmits the line once the kept target measures clean, but stops after that abort instead of waiting the hold-off and scanning again. `eye_scan_failed` fails a scan on a 10-tap eye, where the kept target is written back and the line readmitted, and on a PHY with no eye, where the bit stays set until the kept target measures clean. The routine of `eye_scan_abort` and `eye_scan_reset` has no restore path for a failed scan, the routine of `rx_eye_scan` has no abort on too few frames, and stopping after three aborts and a second book-domain reset during the hold-off are not run. The bench's normal valid window of 2,000 ps has no measured source.
 7. **Rated table load.** A side holds 1,587 live levels per engine (77.5% of its 2,048 entries) with the swapping drain and a 16-entry stash. The model ran 2.1 x 10^9 messages at 77.5% and at 80% on three seeds without an insert failure, and 97 per 10^8 failed at 82.5%. At 80% the stash was full after 6 x 10^-9 and 1.1 x 10^-8 of the messages on two seeds without a failed insert, so the margin of the step above the rating is thin, and loads between 80% and 82.5% were not narrowed down. The study mixes no quantity updates or clears into its traffic. A collision that persists no longer fails in every rebuild: in the model's test of a planned collision the rebuild right after the failure placed the level, but a rebuild within a few messages of a failure in a nearly full table can still fail. A group of levels with more members than candidate entries keeps one member walking through the table for good, a bank write and a stash write in every message, which is allowed since the walk depends only on the messages. With eight stash entries the same drain rated 67.5%, so the stash grew to 16.

@@ -45,6 +45,8 @@ port 0 (ENABLE cleared, then leave): TXD after the query: leave at 1.81 us, repo
 case link_return_in_reset: FAIL, 16403 checks, 116 failed, 2277.3 us simulated
 ```
 
+At five levels (`LEVELS=5`, short form, seed 1) the old RTL failed both cases (16 of 2,266 checks, and 133 of 16,425 with 19 returns high in reset, 19 extra losses and 24 double reports), and the RTL of 75b6c0c passed both.
+
 `igmp_leave_query` also passed in the full form at seeds 1 to 6 on the first fix, whose IGMP sender is the one kept. It runs its rounds with heartbeats only, because the reference model does not follow `ENABLE` (README, known issue 24). The documents give no bound on `rx_link` after a return out of reset, so the case allows 1 us. The top-level short form gave 44 of 44 at seed 1 on b737897.
 
 Not run on b737897 before the release run: `feed_port` out of context (it met 167 MHz on both seeds with the asynchronous fix). The release run of b737897's merge is in the record of the release runs.

@@ -2,6 +2,68 @@
 
 Each release run is `make release` in a clean clone with an empty `build/`, with no `--timing-allow-fail` or `--lpf-allow-unconstrained` option. The newest run comes first.
 
+## Release run of commit 75b6c0c: release 3.1
+
+The run of commit 75b6c0c is `make release` in a clean clone with an empty `build/`, an empty HOME and no allow-fail or allow-unconstrained option, started at 02:05 and not touched until it ended. It differs from release 3.0 in the feed port (a leave cancels the timed answer to a query, and the book and transmit sides take the port's receive-domain reset beside the link and the beat), in the version register (0x00030001), in the documents and in the two new top-level cases (record *Feed port: leave after a query, and link return while in reset*). It ended with `22 passed, 0 failed` after 6,560 s.
+
+### Checks
+
+| Target | Result |
+|---|---|
+| lint, docs, pins, model-test | pass (7, 8, 315 and 77 checks) |
+| engine-full, engine-successor | 15 of 15 cases, worst 91-message frame 1,092 of 1,107 cycles, no message above 12 cycles; 3 checks |
+| arbiter, arbiter-cycles | 57 and 29 checks |
+| top-full | 44 of 44 cases (seed 1): `igmp_leave_query` 2,760 checks, `link_return_in_reset` 30,737 checks; idle latency 589.1 ns worst of 40 trials on both ports, 18 of 30 book cycles from the change report; one instrument at 7.394 M messages/s against 7.396 on the wire |
+| builder-latency | 195 of 195 checks |
+| coverage | 3,122 of 3,297 RTL lines, 94.69%, against 90%, in 5,846 s (44 of 44 cases) |
+| xcheck | 21 of 21 control outputs known after reset |
+| netlist-smoke | `smoke` passes on the synthesized card (3,633 checks); 20 DELAYF cells, all loading tap 39, and no DELAYG; timed capture 328 of 328; the block RAM model against Yosys's mapping (144 blocks); eye-scan range, least margin 0.176 ns |
+| bridge | testbench, proof and cover pass, 6 planted faults caught |
+| gray-proof, fifo | 3 of 3 proof tasks; 204 of 204 checks |
+| faults, faults-equiv | 6 of 6 planted faults caught; fault 1 proven equivalent |
+| model | 38 of 38 Murphi checks |
+| load-study | 31 of 31 runs; the regenerated results equal the committed ones |
+
+### Out of context
+
+The engine, the line arbiter, the builder and the output port gave the figures of release 3.0 (127.88 and 127.73, 125.53 and 126.79, 132.93 and 131.20 MHz against 120; output port tx_clk 180.34 and 181.55 against 167). The feed port, the one unit changed, met rx_clk at 172.27 and 174.67 MHz, tx_clk at 208.81 and 218.82 MHz against 167 and book_clk at 187.48 and 192.42 MHz against 120 on seeds 1 and 2 (release 3.0: 188.25 and 202.43 MHz rx_clk).
+
+### Full size
+
+The netlist has 45,837 LUT4 (37 fewer than release 3.0), 3,726 CCU2C, 41,518 TRELLIS_FF (16 more, the two reset synchronizer bits of each feed port), 1,126 TRELLIS_DPR16X4 and 144 DP16KD. Every seed left strict legalisation within 20 to 30 s and routed completely, and `make pnr` reported `4 of 4 seeds meet every clock and hold, committed seed 1 met: 1`.
+
+| Clock | Target | Release 3.0, worst of four | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| rx_clk[0] | 125 | 131.42 | 145.62 | 173.82 | 174.64 | 171.47 |
+| rx_clk[1] | 125 | 148.83 | 154.58 | 164.61 | 137.21 | 156.52 |
+| rx_clk[2] | 125 | 150.49 | 160.26 | 147.78 | 150.94 | 153.56 |
+| rx_clk[3] | 125 | 142.94 | 142.29 | 151.70 | 149.54 | 148.70 |
+| tx_clk | 125 | 134.46 | 141.40 | 150.51 | 139.65 | 148.02 |
+| book_clk | 90 | 102.68 | 103.90 | 103.67 | 107.69 | 98.88 |
+| usb_clk | 60 | 103.98 | 109.35 | 112.73 | 112.65 | 110.67 |
+| Router1 (s) | | 2,326 to 2,863 | 1,515 | 1,968 | 1,858 | 1,704 |
+| Longest crossing (ns) | | 6.11 | 6.56 of 8 | 6.18 of 8 | 6.27 of 8 | 6.36 of 8 |
+| usb_clk to tx_clk (ns), bound 8 | | 3.97 | 3.96 | 3.96 | 3.97 | 4.13 |
+
+Hold was met on every seed at 0.258 ns. The longest crossing on each seed runs from a receive or transmit domain into usb_clk.
+
+The worst book_clk paths (`scripts/worst_paths.py`):
+
+| Seed | book_clk | Path |
+|---|---|---|
+| 1 | 103.90 | engine 1's `base_price` block RAM at (75, 46) to `search_tick` at (106, 8), 4.96 ns of logic and 4.66 ns of routing in 4 hops |
+| 2 | 103.67 | feed 0 FIFO's `rd_held` at (10, 37) to arbiter 0's `p1_valid` at (38, 31), 2.02 ns of logic and 7.63 ns of routing in 10 hops |
+| 3 | 107.69 | engine 1's `ask_pair1` block RAM at (64, 46) to an `epoch_addr` register at (85, 6), 4.80 ns of logic and 4.48 ns of routing |
+| 4 | 98.88 | engine 1's `base_price` block RAM at (64, 46) to `search_tick` at (108, 9), 5.02 ns of logic and 5.09 ns of routing |
+
+On three seeds the worst path now starts at an engine's block RAM output, whose registers the floorplan does not hold: the placer left them 21 to 44 columns from the block. Seed 4's 98.88 MHz is the lowest book_clk since release 2.0 (94.59), still 9.9% above 90 MHz. The worst tx_clk paths lie inside an output port's MAC (`left` or `publish_left_at_rd` into `in_gap` or `in_header`) at 139.65 to 150.51 MHz. Seed 1 routed again with `scripts/rx_clock_delay.py` after routing gave the same MHz as in this run and the receive delays of runs P9-R1, P9-R3 and D1.
+
+`runs/card_pnr/placement.png` shows seed 1 of this run.
+
+## Stopped release run of commit 3299936
+
+The run of commit 3299936, the first fix of the link return, was started at 01:37. Its four seeds legalised in 20 to 30 s and then nextpnr aborted on each at the first iteration of its annealing refinement (`Assertion failure: slot == nullptr`, `ecp5/arch.h:585`). The run was stopped by hand at 01:52. Lint, docs, pins, model-test, faults-equiv, faults and ooc had passed. The cause, the trials that isolated it and the fix are in the record *Feed port: leave after a query, and link return while in reset*.
+
 ## Release run of commit 8dbed29: release 3.0
 
 The run of commit 8dbed29 is `make release` in a clean clone with an empty `build/`, an empty HOME and no allow-fail or allow-unconstrained option, started at 06:42 while the run of dd9a27d below was still running. It differs from that run only in the floorplan script, which pins the transmit and book reset request LUTs together with the host registers that drive them near the die's centre; the RTL, the netlist (md5 4e314c14...) and the seeds are the same. No process was stopped or resumed by hand. The run ended with `22 passed, 0 failed` after 7,390 s: every check passed and all four seeds met every clock, hold and crossing and packed, so this run is release 3.0.
