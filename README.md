@@ -192,3 +192,4 @@ book_clk's worst path runs from an engine 1 block RAM (`base_price` on seeds 1 a
 23. **Protocol model of the engine path.** The base engine path check keeps four keys that never share two banks, so its stash holds one level. Three reduced checks with one entry per bank and one quantity cover the rest: a two-entry stash that fills and whose drain pointer wraps (four keys, so no insert can fail), an insert failure with the stale and rebuild flags on a one-entry stash with snapshots for one slot only, and the drain victim counter on three banks. No single check combines a full two-entry stash with an insert failure, the flags and a counter that chooses, because that did not finish within the five-minute limit. The fourth bank, the snapshot-level flag, gaps, the failure counter beyond one bit and the 4-bit pointer step are not model-checked. The model also lets an idle scrub step still in flight write in cycles 0 to 2 of a message, which the RTL abandons, so the specification's "no bank write in cycles 1 to 4" holds of the RTL only (*Protocol models*).
 24. **The reference model does not follow `ENABLE`.** A port with `ENABLE` clear filters every frame of its line in the card, but the top-level testbench's reference model still takes them, so `igmp_leave_query` runs its rounds with heartbeats only. With full traffic kept running through the rounds, records came out stale where the model had them good, and channel 0 counted 2 gaps against the model's 1 on seed 3 (failures on seeds 1 and 3 of 1, 3 and 4). Turning off runts, duplicates and foreign frames as well left seed 1 failing of seeds 1 and 3 to 7, and hiding the port from the model while its `ENABLE` was clear made the model take gaps that the card did not (7 of 8 seeds failed). No cause in the card was found, and none was excluded: the card's arbitration while a port's `ENABLE` changes under traffic is not compared with the model.
 25. **Receive-domain resets while RXC is stopped.** The port's receive-domain reset asserts at once, also while RXC is stopped, but the port's rx_clk logic takes it only on the third edge of a returning RXC, through its two reset registers. The book and transmit sides therefore take the reset through synchronizers of their own and hold their link low while it is high, so `rx_link` and the IGMP sender's link rise only after the port has left reset and seen the in-band link (`link_return_in_reset`, 48 returns per run and four board-reset returns). Until the third edge the rest of the port runs on its state from before the stop: the receive FIFO keeps and publishes the frames committed before the stop, which the arbiter still reads (*Feed port operation*, *Receive FIFO*), and the receive MAC takes two more cycles of whatever the PHY sends. A frame could be committed, or a query answered, in those cycles only if its last nibble arrived in them with a good FCS. This follows from the RTL and was not simulated. An asynchronous clear of the link register and preset of the reset registers closes that window, but with the three registers of each port pinned in one tile nextpnr aborted in its annealing placer on every seed tried (record *Feed port: leave after a query, and link return while in reset*).
+26. **A leave one cycle after a link return.** A leave command cancels the report of a link return in the same cycle, but if it comes in the cycle after the sender registers the link's rise, the 1,000 ms repeat is still timed, and it is sent if `ENABLE` is still set and the link stays up. This follows from the RTL and was not simulated. A host that clears `ENABLE` before the leave, as *IGMP sender* recommends, never sees it, and with `ENABLE` set the periodic reports go on after a leave anyway.
