@@ -79,8 +79,9 @@ Link status
 ``rx_link`` is high when the last in-band status between frames (RX_DV and
 RX_ER low) reported link up at 1000 Mb/s and the receive clock is running.
 It falls within 4 ``book_clk`` cycles of the start of a receive-domain
-reset, also while RXC is stopped, and rises again only after the port has
-left reset and seen the link up in-band. Many PHYs stop RXC while their link
+reset, also while RXC is stopped. A reset that begins and ends while
+``book_clk`` is stopped leaves ``rx_link`` high. It rises again only after
+the port has left reset and seen the link up in-band. Many PHYs stop RXC while their link
 is down, which freezes the in-band status at its last value, so the book side
 also watches a receive beat (bit 2 of a free-running three-bit count on
 ``rx_clk``, period 8 ``rx_clk`` cycles). The status, the beat and the

@@ -66,6 +66,10 @@ testbench can drive it without PLL or pad models:
   high.
 * Parameter ``LEVELS`` (6 by default, or 5 for the five-level format of
   release 1.0) is passed to the engines and the builder.
+* Parameter ``IGMP_TICK_CYCLES`` (125,000 by default) is the number of
+  ``tx_clk`` cycles in each IGMP sender's millisecond tick. A testbench may
+  shorten it to see the timed reports sooner; the card is built with the
+  default.
 
 To bring the card up, hold ``board_reset`` high for at least 16 cycles of
 the slowest running clock with both locks high, then release it. Every

@@ -1,7 +1,8 @@
 // Feed port
 
 module feed_port #(
-    parameter PORT = 0
+    parameter PORT = 0,
+    parameter IGMP_TICK_CYCLES = 125000
 ) (
     input  wire         rx_clk,
     input  wire         rx_reset,
@@ -352,7 +353,8 @@ module feed_port #(
     );
 
     igmp_sender #(
-        .PORT(PORT)
+        .PORT(PORT),
+        .TICK_CYCLES(IGMP_TICK_CYCLES)
     ) igmp (
         .clk(tx_clk),
         .reset(tx_reset),

@@ -207,10 +207,10 @@ module igmp_sender #(
             link_last <= link;
             link_rose <= enable && link && !link_last && !command_leave;
             repeat_due <= enable && tick && repeat_left == 10'd1 && !command_leave;
-            if (link_rose)
-                repeat_left <= REPEAT_DELAY;
-            else if (!enable || !link || command_leave)
+            if (command_leave || !enable || !link)
                 repeat_left <= 10'd0;
+            else if (link_rose)
+                repeat_left <= REPEAT_DELAY;
             else if (tick && repeat_left != 10'd0)
                 repeat_left <= repeat_left - 1'b1;
 
@@ -238,8 +238,10 @@ module igmp_sender #(
             if (command_leave)
                 leave_pending <= 1'b1;
 
-            // start one, a leave first
-            if (!busy && !start && (leave_pending || report_pending)) begin
+            // Start one, a leave first. A leave command takes priority over
+            // every report trigger of its cycle above, and over the start of a
+            // report that is only pending here.
+            if (!busy && !start && !command_leave && (leave_pending || report_pending)) begin
                 start <= 1'b1;
                 sending_leave <= leave_pending;
                 if (leave_pending)

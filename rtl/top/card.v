@@ -1,7 +1,9 @@
 // Card logic below the clocks
 
 module card #(
-    parameter LEVELS = 6
+    parameter LEVELS = 6,
+    // tx_clk cycles of the IGMP senders' millisecond tick
+    parameter IGMP_TICK_CYCLES = 125000
 ) (
     input  wire [3:0]  rx_clk,
     input  wire        tx_clk,
@@ -334,7 +336,7 @@ module card #(
     wire [3:0]   line_flush;
     wire [3:0]   line_link;
 
-    feed_port #(.PORT(0)) feed0 (
+    feed_port #(.PORT(0), .IGMP_TICK_CYCLES(IGMP_TICK_CYCLES)) feed0 (
         .rx_clk(rx_clk[0]),
         .rx_reset(rx_reset[0]),
         .rgmii_rx_ctl(feed_rx_ctl[0]),
@@ -370,7 +372,7 @@ module card #(
         .tx_reg_snapshot(tx_unit_snapshot[1])
     );
 
-    feed_port #(.PORT(1)) feed1 (
+    feed_port #(.PORT(1), .IGMP_TICK_CYCLES(IGMP_TICK_CYCLES)) feed1 (
         .rx_clk(rx_clk[1]),
         .rx_reset(rx_reset[1]),
         .rgmii_rx_ctl(feed_rx_ctl[1]),
@@ -406,7 +408,7 @@ module card #(
         .tx_reg_snapshot(tx_unit_snapshot[2])
     );
 
-    feed_port #(.PORT(2)) feed2 (
+    feed_port #(.PORT(2), .IGMP_TICK_CYCLES(IGMP_TICK_CYCLES)) feed2 (
         .rx_clk(rx_clk[2]),
         .rx_reset(rx_reset[2]),
         .rgmii_rx_ctl(feed_rx_ctl[2]),
@@ -442,7 +444,7 @@ module card #(
         .tx_reg_snapshot(tx_unit_snapshot[3])
     );
 
-    feed_port #(.PORT(3)) feed3 (
+    feed_port #(.PORT(3), .IGMP_TICK_CYCLES(IGMP_TICK_CYCLES)) feed3 (
         .rx_clk(rx_clk[3]),
         .rx_reset(rx_reset[3]),
         .rgmii_rx_ctl(feed_rx_ctl[3]),
