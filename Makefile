@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 RTL := $(wildcard rtl/common/*.v rtl/engine/*.v rtl/feed/*.v rtl/output/*.v \
                   rtl/arbiter/*.v rtl/builder/*.v rtl/bridge/*.v rtl/top/*.v)
 
-.PHONY: ci lint docs xcheck pins model-test engine-short engine-full top-short top-full \
+.PHONY: ci lint docs xcheck pins model-test engine-short engine-full top-short top-full top-tick \
         synth pack coverage netlist-smoke faults bridge arbiter model load-study ooc pnr release clean \
         check-selftest gray-proof arbiter-cycles faults-equiv engine-successor fifo interface-ports \
         interface-registers zero-wait-proof builder-latency
@@ -109,6 +109,10 @@ top-short:
 
 top-full:
 	$(MAKE) -C tests/top full
+
+# leave against a link return with a 20-cycle IGMP tick
+top-tick:
+	$(MAKE) -C tests/top tick
 
 # whole-design synthesis and packing
 synth: $(BUILD)/synth/top.json

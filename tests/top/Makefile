@@ -12,10 +12,14 @@ CASE ?=
 FINDINGS ?= $(ROOT)/build/top_findings.md
 SWEEP ?= $(BUILD)/register_sweep.txt
 
-# RTL_DIR and OBJ can point at a copy, for a planted fault
+# RTL_DIR and OBJ (TICK_OBJ for the short tick) can point at a copy, for a
+# planted fault
 RTL_DIR ?= $(ROOT)/rtl
 MODEL_DIR ?= $(ROOT)/model
 OBJ ?= $(BUILD)/obj_levels$(LEVELS)
+TICK_CYCLES ?= 20
+TICK_OBJ ?= $(BUILD)/obj_tick$(TICK_CYCLES)_levels$(LEVELS)
+TICK_FINDINGS ?= $(ROOT)/build/top_tick_findings.md
 
 RTL := $(filter-out $(RTL_DIR)/top/top.v, \
          $(wildcard $(RTL_DIR)/common/*.v $(RTL_DIR)/engine/*.v $(RTL_DIR)/feed/*.v \
@@ -33,7 +37,7 @@ CFLAGS := -std=c++17 -DLEVELS=$(LEVELS) -I$(MODEL_DIR) -I$(HERE)
 
 BIN := $(OBJ)/Vcard
 
-.PHONY: short full build coverage netlist netlist-smoke ram-modes xcheck clean
+.PHONY: short full build tick coverage netlist netlist-smoke ram-modes xcheck clean
 
 short: $(BIN)
 	$(BIN) --short --seed $(SEED) --findings $(FINDINGS) --sweep $(SWEEP) $(CASE_ARG)
@@ -48,6 +52,20 @@ $(BIN): $(RTL) $(MODEL) $(HEADERS) $(HERE)/tb_top.cpp $(HERE)/probes.vlt $(HERE)
 	mkdir -p $(OBJ)
 	verilator $(VERILATOR_FLAGS) -GLEVELS=$(LEVELS) -I$(RTL_DIR)/engine -CFLAGS "$(CFLAGS) -DRTL_PROBES" \
 	    -Mdir $(OBJ) -o Vcard $(HERE)/probes.vlt $(RTL) $(HERE)/tb_top.cpp $(MODEL)
+
+# The IGMP senders' millisecond tick shortened to TICK_CYCLES, so that the
+# repeat 1,000 ticks after a link return comes within a short run.
+TICK_BIN := $(TICK_OBJ)/Vcard
+
+tick: $(TICK_BIN)
+	$(TICK_BIN) --short --seed $(SEED) --findings $(TICK_FINDINGS) --case igmp_leave_link_return
+
+$(TICK_BIN): $(RTL) $(MODEL) $(HEADERS) $(HERE)/tb_top.cpp $(HERE)/probes.vlt $(HERE)/Makefile
+	@test -n "$(RTL)" || { echo "top testbench: no RTL in $(RTL_DIR)"; exit 1; }
+	mkdir -p $(TICK_OBJ)
+	verilator $(VERILATOR_FLAGS) -GLEVELS=$(LEVELS) -GIGMP_TICK_CYCLES=$(TICK_CYCLES) -I$(RTL_DIR)/engine \
+	    -CFLAGS "$(CFLAGS) -DRTL_PROBES -DIGMP_TICK_CYCLES=$(TICK_CYCLES)" \
+	    -Mdir $(TICK_OBJ) -o Vcard $(HERE)/probes.vlt $(RTL) $(HERE)/tb_top.cpp $(MODEL)
 
 # line coverage of the RTL over the full form
 COVERAGE_OBJ := $(BUILD)/obj_coverage

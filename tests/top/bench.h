@@ -104,6 +104,15 @@ constexpr unsigned kLinkB = 1u << 4;
 constexpr unsigned kHostPending = 1u << 6;
 constexpr unsigned kMapClearing = 1u << 7;
 
+// decision registers of one feed port's IGMP sender in one tx_clk cycle
+struct SenderProbe {
+    bool link_last = false;
+    bool link_rose = false;
+    bool command_leave = false;
+    bool start = false;
+    bool sending_leave = false;
+};
+
 struct Options {
     bool full = false;
     uint64_t seed = 1;
@@ -991,6 +1000,21 @@ public:
                (card_->rootp->card__DOT__engine_changed_slot >> (7 * engine) & 0x7f) == slot;
     }
     bool output_commit(unsigned port) const { return card_->rootp->card__DOT__out_commit >> port & 1; }
+    SenderProbe sender_probe(unsigned port) const {
+#define SENDER_PROBE(n)                                                                                      \
+    SenderProbe{card_->rootp->card__DOT__feed##n##__DOT__igmp__DOT__link_last != 0,                        \
+                card_->rootp->card__DOT__feed##n##__DOT__igmp__DOT__link_rose != 0,                        \
+                card_->rootp->card__DOT__feed##n##__DOT__igmp__DOT__command_leave != 0,                    \
+                card_->rootp->card__DOT__feed##n##__DOT__igmp__DOT__start != 0,                            \
+                card_->rootp->card__DOT__feed##n##__DOT__igmp__DOT__sending_leave != 0}
+        switch (port) {
+        case 0: return SENDER_PROBE(0);
+        case 1: return SENDER_PROBE(1);
+        case 2: return SENDER_PROBE(2);
+        default: return SENDER_PROBE(3);
+        }
+#undef SENDER_PROBE
+    }
     static constexpr bool kProbes = true;
 #else
     bool engine_changed(unsigned, unsigned) const { return false; }
@@ -1000,6 +1024,7 @@ public:
     bool rx_pop(unsigned) const { return false; }
     bool rx_link(unsigned) const { return false; }
     bool domain_reset(int) const { return false; }
+    SenderProbe sender_probe(unsigned) const { return SenderProbe{}; }
     static constexpr bool kProbes = false;
 #endif
 

@@ -2288,6 +2288,7 @@ void order_checker(Bench& bench, const Options&) {
 #include "case_table_load.h"
 #include "case_igmp_leave_query.h"
 #include "case_link_return_reset.h"
+#include "case_igmp_leave_link_return.h"
 
 const Case kCases[] = {
     {"smoke", false, smoke},
@@ -2334,6 +2335,7 @@ const Case kCases[] = {
     {"table_load", false, table_load},
     {"igmp_leave_query", true, igmp_leave_query},
     {"link_return_in_reset", true, link_return_in_reset},
+    {"igmp_leave_link_return", true, igmp_leave_link_return},
 };
 
 void usage() {
