@@ -59,6 +59,7 @@ step engine-successor make -s engine-successor
 step arbiter       make -s arbiter
 step arbiter-cycles make -s arbiter-cycles
 step top-short     make -s top-short
+step top-tick      make -s top-tick
 step builder-latency make -s builder-latency
 step interface-registers make -s interface-registers
 step xcheck        make -s xcheck

@@ -35,7 +35,7 @@ run ooc &
 # so that synthesis has ended before the netlist smoke test reads its netlist
 (
     for target in lint docs pins model-test engine-full engine-successor arbiter arbiter-cycles top-full \
-            builder-latency xcheck bridge gray-proof fifo; do
+            top-tick builder-latency xcheck bridge gray-proof fifo; do
         run "$target"
     done
 ) &
@@ -54,7 +54,7 @@ wait
 # collect every target's outcome
 passed=0
 failed=0
-for target in lint docs pins model-test engine-full engine-successor arbiter arbiter-cycles top-full builder-latency \
+for target in lint docs pins model-test engine-full engine-successor arbiter arbiter-cycles top-full top-tick builder-latency \
         coverage xcheck netlist-smoke bridge gray-proof fifo faults faults-equiv model load-study ooc pnr; do
     status=$(cat "$logs/$target.status" 2>/dev/null || echo missing)
     if [ "$status" = "0" ]; then

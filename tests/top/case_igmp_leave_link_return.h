@@ -156,7 +156,7 @@ bool judge_leave_trial(Bench& bench, const SenderWatch& watch, const LeaveTrial&
                              reports_before, started, seen.c_str());
     else
         good &= bench.expect(reports_before <= started, meet,
-                             "%s: report sent before the leave although it started %d cycles after the leave "
+                             "%s: report sent before the leave with its start at %+d cycles from the leave "
                              "command (TXD: %s)",
                              where, first_start, seen.c_str());
 
