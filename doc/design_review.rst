@@ -1332,3 +1332,20 @@ and replace none of them.
      - pass in the short and full forms; on the RTL before the fix 15 of
        48 returns had ``rx_link`` high in reset and an extra loss, and 26
        sent two reports
+
+   * - 67
+     - The host commands a leave in the tx_clk cycle in which the IGMP
+       sender registers a link return. The leave cancels the return's
+       report but the sender still times the repeat, so a membership report
+       follows 1,000 ms later. A leave one cycle later, with the return's
+       report pending, lets that report start ahead of the leave.
+     - minor
+     - A leave clears the repeat timer ahead of a link rise of its cycle,
+       and no pending report starts in the cycle of a leave (*Feed port*,
+       *IGMP sender*).
+     - Top-level test ``igmp_leave_link_return``, leaves in 1 ns steps
+       across the link return of every port, with the card's tick and with
+       a 20-cycle tick (``make top-tick``)
+     - pass; on the RTL before the fix every leave one cycle after the
+       link rise sent the report first, and with the 20-cycle tick every
+       leave in its cycle was followed by the repeat

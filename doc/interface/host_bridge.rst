@@ -13,7 +13,7 @@ Ports
 ~~~~~
 
 Parameters ``VERSION`` and ``FEATURES`` give the values of the ``version``
-and ``features`` registers, which the card sets to 0x00030001 and to its
+and ``features`` registers, which the card sets to 0x00030002 and to its
 level count. Each ``*_reg_*`` group is the master end of a *Register port*,
 so its directions are the reverse of that table's. The four receive domains
 share one group, in which domain *n* takes slice *n* of every field (bit
@@ -188,8 +188,9 @@ Other offsets answer 0x02.
 Address  Name                   Access  Reset       Meaning
 =======  =====================  ======  ==========  ===========================================
 0x0000   ``id``                 RO      0x4C4F4231  card identifier
-0x0001   ``version``            RO      0x00030001  bits 31:16 major, 15:0 minor; release
-                                                    3.0 reads 0x00030000, release 2.0
+0x0001   ``version``            RO      0x00030002  bits 31:16 major, 15:0 minor; release
+                                                    3.1 reads 0x00030001, release 3.0
+                                                    0x00030000, release 2.0
                                                     0x00020000, and release 1.0
                                                     0x00010000 and has no ``features``
                                                     register

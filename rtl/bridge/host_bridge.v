@@ -1,7 +1,7 @@
 // Host bridge
 
 module host_bridge #(
-    parameter [31:0] VERSION = 32'h0003_0001,
+    parameter [31:0] VERSION = 32'h0003_0002,
     parameter [31:0] FEATURES = 32'h0000_0006
 ) (
     input  wire         usb_clk,

@@ -249,7 +249,7 @@ module card #(
     wire [31:0] rx_target;
 
     host_bridge #(
-        .VERSION(32'h0003_0001),
+        .VERSION(32'h0003_0002),
         .FEATURES({28'd0, LEVELS[3:0]})
     ) bridge (
         .usb_clk(usb_clk),

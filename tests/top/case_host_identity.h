@@ -10,7 +10,7 @@ void host_identity(Bench& bench, const Options& options) {
     uint32_t version = 0;
     uint32_t features = 0;
     uint8_t status = bench.read(0x0001, &version);
-    bench.expect(status == top::kDone && version == 0x00030001, rule, "version reads 0x%08x, status 0x%02x", version,
+    bench.expect(status == top::kDone && version == 0x00030002, rule, "version reads 0x%08x, status 0x%02x", version,
                  status);
     status = bench.read(0x000E, &features);
     bench.expect(status == top::kDone, rule, "read of features ended with status 0x%02x", status);

@@ -894,7 +894,7 @@ void host_registers(Bench& bench, const Options& options) {
     // identity and scratch
     std::vector<uint32_t> words;
     uint8_t status = bench.block_read(0x0000, 2, &words);
-    bench.expect(status == top::kDone && words.size() == 2 && words[0] == 0x4C4F4231 && words[1] == 0x00030001,
+    bench.expect(status == top::kDone && words.size() == 2 && words[0] == 0x4C4F4231 && words[1] == 0x00030002,
                  "Host bridge, Global registers", "id and version read 0x%08x 0x%08x", words.empty() ? 0 : words[0],
                  words.size() < 2 ? 0 : words[1]);
     bench.set(0x0002, 0xA5C3F00D);
