@@ -49,4 +49,8 @@ The case takes about 6 s in the short form and 7 s in the full form at the 1 ms 
 
 ## Not checked
 
-The repeat was checked only with the 20-cycle tick. With the card's own tick of 125,000 cycles no case waits the 1,000 ms after a leave. Which report had started is taken from the sender's `start` register, because the interface gives no bound at the pins for the start of a link-return report. The rounds returned the ports' links 4 us apart, never in one cycle, and only by in-band status with RXC running. A stopped RXC and a receive-domain reset were not used as the link loss. The other report triggers that can meet a leave (period, query and `COMMAND` bit 0) were not swept by this case. CI and the release run were not run as a whole with the new step.
+The repeat was checked only with the 20-cycle tick. With the card's own tick of 125,000 cycles no case waits the 1,000 ms after a leave. Which report had started is taken from the sender's `start` register, because the interface gives no bound at the pins for the start of a link-return report. The rounds returned the ports' links 4 us apart, never in one cycle, and only by in-band status with RXC running. A stopped RXC and a receive-domain reset were not used as the link loss. The other report triggers that can meet a leave (period, query and `COMMAND` bit 0) were not swept by this case.
+
+## Release run
+
+CI from a clean clone of 902c22a, with the version register at 0x00030002 and design review row 67, printed `1039 passed, 0 failed` with `top-short` at 45 of 45 and `top-tick` at 1 of 1 (66 s). The release run of 902c22a passed `igmp_leave_link_return` in the full form (7,657 checks, 43 of 228 trials in the `link_rose` cycle) and `top-tick` (7,544 checks, 53 trials in the cycle, the repeat seen in 83), and all four seeds met every clock (record of the release runs, *Release run of commit 902c22a*).

@@ -2,6 +2,65 @@
 
 Each release run is `make release` in a clean clone with an empty `build/`, with no `--timing-allow-fail` or `--lpf-allow-unconstrained` option. The newest run comes first.
 
+## Release run of commit 902c22a: release 3.2
+
+The run of commit 902c22a is `make release` in a clean clone with an empty `build/`, an empty HOME and no allow-fail or allow-unconstrained option, started at 06:02 and not touched until it ended. It differs from release 3.1 in the IGMP sender (a leave clears the repeat timer ahead of a link rise of its cycle, and no pending report starts in the cycle of a leave), in the tick parameter that the card passes down to the senders (125,000 by default, unchanged in the image), in the version register (0x00030002), in the documents and in the new top-level case `igmp_leave_link_return` with its short-tick target `top-tick` (record *IGMP sender: leave around a link return*). CI from a clean clone ran beside it for its first 19 minutes, and a second routing of seed 1 with `scripts/rx_clock_delay.py` ran beside it throughout. It ended with `23 passed, 0 failed` after 7,074 s.
+
+### Checks
+
+| Target | Result |
+|---|---|
+| lint, docs, pins, model-test | pass (7, 8, 315 and 77 checks) |
+| engine-full, engine-successor | 15 of 15 cases, worst 91-message frame 1,092 of 1,107 cycles, no message above 12 cycles; 3 checks |
+| arbiter, arbiter-cycles | 57 and 29 checks |
+| top-full | 45 of 45 cases (seed 1): `igmp_leave_link_return` 7,657 checks, 228 trials with 43 leaves in the `link_rose` cycle, `igmp_leave_query` 2,760 checks, `link_return_in_reset` 30,737 checks; idle latency 589.1 ns worst of 40 trials on both ports, 18 of 30 book cycles from the change report; one instrument at 7.394 M messages/s against 7.396 on the wire |
+| top-tick | `igmp_leave_link_return` with a 20-cycle tick, 7,544 checks, 228 trials with 53 leaves in the `link_rose` cycle, the repeat seen in the 83 trials whose leave came before the link return and in no other |
+| builder-latency | 195 of 195 checks |
+| coverage | 3,132 of 3,297 RTL lines, 95.00%, against 90%, in 6,372 s (45 of 45 cases) |
+| xcheck | 21 of 21 control outputs known after reset |
+| netlist-smoke | `smoke` passes on the synthesized card (3,633 checks); 20 DELAYF cells, all loading tap 39, and no DELAYG; timed capture 328 of 328; the block RAM model against Yosys's mapping (144 blocks); eye-scan range, least margin 0.176 ns |
+| bridge | testbench, proof and cover pass, 6 planted faults caught |
+| gray-proof, fifo | 3 of 3 proof tasks; 204 of 204 checks |
+| faults, faults-equiv | 6 of 6 planted faults caught; fault 1 proven equivalent |
+| model | 38 of 38 Murphi checks |
+| load-study | 31 of 31 runs; the regenerated results equal the committed ones |
+
+### Out of context
+
+The engine, the line arbiter, the builder and the output port gave the figures of release 3.1 (127.88 and 127.73, 125.53 and 126.79, 132.93 and 131.20 MHz against 120; output port tx_clk 180.34 and 181.55 against 167). The feed port met rx_clk at 188.01 and 193.95 MHz, tx_clk at 197.24 and 206.10 MHz against 167 and book_clk at 189.18 and 191.20 MHz against 120 on seeds 1 and 2 (release 3.1: 172.27 and 174.67, 208.81 and 218.82, 187.48 and 192.42 MHz).
+
+### Full size
+
+The netlist has 45,833 LUT4 (4 fewer than release 3.1), 3,726 CCU2C, 41,518 TRELLIS_FF, 1,126 TRELLIS_DPR16X4 and 144 DP16KD, 92,012 cells in the Yosys netlist. Every seed left strict legalisation within 20 to 30 s and routed completely, and `make pnr` reported `4 of 4 seeds meet every clock and hold, committed seed 1 met: 1`.
+
+| Clock | Target | Release 3.1, worst of four | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| rx_clk[0] | 125 | 145.62 | 143.41 | 163.64 | 154.23 | 152.60 |
+| rx_clk[1] | 125 | 137.21 | 135.32 | 157.73 | 146.41 | 145.39 |
+| rx_clk[2] | 125 | 147.78 | 162.60 | 152.44 | 174.03 | 155.50 |
+| rx_clk[3] | 125 | 142.29 | 150.26 | 143.45 | 135.80 | 162.87 |
+| tx_clk | 125 | 139.65 | 148.43 | 134.88 | 136.54 | 134.95 |
+| book_clk | 90 | 98.88 | 104.89 | 105.60 | 108.44 | 107.30 |
+| usb_clk | 60 | 109.35 | 104.29 | 110.44 | 109.36 | 111.35 |
+| Router1 (s) | | 1,515 to 1,968 | 2,390 | 2,244 | 1,838 | 2,380 |
+| Longest crossing (ns) | | 6.56 | 6.56 of 8 | 7.19 of 8 | 6.22 of 8 | 6.29 of 8 |
+| usb_clk to tx_clk (ns), bound 8 | | 4.13 | 3.95 | 3.95 | 3.99 | 3.99 |
+
+Hold was met on every seed at 0.258 ns. The longest crossing runs from a receive domain into usb_clk on seeds 1, 3 and 4 and from tx_clk into usb_clk on seed 2, whose 7.19 ns leaves 0.81 ns of its 8 ns bound. Router1 took 1,838 to 2,390 s against 1,515 to 1,968 s at release 3.1, with the CI run and the second routing of seed 1 beside it.
+
+The worst book_clk and tx_clk paths (`scripts/worst_paths.py`):
+
+| Seed | book_clk | Path | tx_clk | Path |
+|---|---|---|---|---|
+| 1 | 104.89 | a `book_fanout` copy at (123, 45) to the builder's `frame_length` enable at (117, 32), 1.48 ns of logic and 8.06 ns of routing in 7 hops | 148.43 | output 1's FIFO `rd_pending` to its MAC's `in_header` |
+| 2 | 105.60 | engine 1's `base_price` block RAM at (80, 46) to `search_tick` at (110, 8), 5.07 ns of logic and 4.40 ns of routing | 134.88 | output 0's MAC, `left` to `in_gap` |
+| 3 | 108.44 | engine 1's `base_price` block RAM at (82, 46) to `search_tick` at (110, 6), 4.98 ns of logic and 4.24 ns of routing | 136.54 | feed 1's IGMP sender, `interval_left` to its own enable at (4, 7), 11 rows apart |
+| 4 | 107.30 | engine 1's `base_price` block RAM at (93, 46) to `search_tick` at (110, 12), 5.07 ns of logic and 4.25 ns of routing | 134.95 | output 1's FIFO `rd_reset_local` to its MAC's `in_header` |
+
+book_clk's worst path still starts at an engine 1 block RAM on three seeds, and its lowest figure rose from 98.88 to 104.89 MHz with no change in the engines, so the spread is the placer's. tx_clk's worst path ends in an IGMP sender on seed 3, in the periodic report timer, which this release did not change. Seed 1 routed again with `scripts/rx_clock_delay.py` gave the same report, configuration and bitstream as in this run and the receive delays of runs P9-R1, P9-R3 and D1.
+
+`runs/card_pnr/placement.png` shows seed 1 of this run.
+
 ## Release run of commit 75b6c0c: release 3.1
 
 The run of commit 75b6c0c is `make release` in a clean clone with an empty `build/`, an empty HOME and no allow-fail or allow-unconstrained option, started at 02:05 and not touched until it ended. It differs from release 3.0 in the feed port (a leave cancels the timed answer to a query, and the book and transmit sides take the port's receive-domain reset beside the link and the beat), in the version register (0x00030001), in the documents and in the two new top-level cases (record *Feed port: leave after a query, and link return while in reset*). It ended with `22 passed, 0 failed` after 6,560 s.
