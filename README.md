@@ -181,7 +181,7 @@ book_clk's worst path runs from engine 1's `base_price` block RAM at row 46 to `
 11. **Late writes name only the last one.** A write that timed out may still be applied when its domain's clock returns; `late_writes` counts it and `late_address` names only the most recent, so after several timeouts the host must read the registers back.
 12. **Assumed figures.** The USB FIFO budget, the RGMII skew budgets, the receive insertion delay, the DELAYF tap step and control behaviour, and the hold check's 0.15 ns clock skew are assumed, marked in `doc/io_timing.rst` and the host bridge section of `doc/interface.rst`. The USB data bus enable is not in an I/O register.
 13. **book_clk jitter.** The book PLL takes the oscillator over fabric routing.
-14. **Top-level testbench limits.** The arbiter model runs faster than the card, so only forced gaps are compared exactly, and `excluded` is not in the model. A record carries no session number, so the order check takes restarts from the feed. Yosys 0.69 ships DP16KD only as a black box, so the netlist smoke test runs on the project's model; `make -C tests/top ram-modes` shows that model returning what the RTL memories hold under Yosys's own mapping of every block RAM shape and all three DP16KD configurations of the card, which is agreement with Yosys, not with the silicon. The 1,000 ms IGMP repeat at the card's own tick is checked only by the full form of `igmp_link_return` (about 40 minutes). `make top-tick` checks the repeat against leaves around a link return on a card whose senders tick every 20 cycles, so that the repeat comes 160 us after the return, and the specification does not say whether a second link return or a drop before the repeat restarts it.
+14. **Top-level testbench limits.** The arbiter model runs faster than the card, so only forced gaps are compared exactly, and `excluded` is not in the model. A record carries no session number, so the order check takes restarts from the feed. Yosys 0.69 ships DP16KD only as a black box, so the netlist smoke test runs on the project's model; `make -C tests/top ram-modes` shows that model returning what the RTL memories hold under Yosys's own mapping of every block RAM shape and all three DP16KD configurations of the card, which is agreement with Yosys, not with the silicon. The 1,000 ms IGMP repeat at the card's own tick is checked only by the full form of `igmp_link_return` (about 40 minutes). `make top-tick` checks the repeat against leaves around a link return on a card whose senders tick every 20 cycles, so that the repeat comes 160 us after the return, and the specification does not say whether a second link return or a drop before the repeat restarts it. `igmp_leave_link_return` takes whether a report had started from the sender's `start` register, since the interface gives no bound at the pins for the start of a link-return report. It loses each link by in-band status with RXC running, never by a stopped RXC or a receive-domain reset, and sweeps no other report trigger (period, query, `COMMAND` bit 0) against a leave.
 15. **Planted faults.** `make faults-equiv` proves fault 1 equivalent with Yosys (`equiv_induct`, the engine alone at six levels, three signals left out of the match by hand). Fault 2 was proven equivalent at release 2.0 and is not any more: the 16-entry stash's `lowest16` places `lowest8`'s result under a half-select bit, which the widened result pushes out, so `make faults` now runs it and the engine testbench catches it. Fault 5 is not equivalent: it reads bit 64 of a 64-bit word, which Verilator and Yosys's proof read as zero and synthesis as one, so the engine testbench misses it and the four-state `make engine-successor` catches it. Its row's check now runs both tests. Rows 6 and 7 left the table when the 16-entry stash rewrote their lines, and rows 8 and 9 were drawn on the engine in their place.
 16. **Book-domain reset clears the configuration.** A book-domain reset clears the instrument map, masks and window bases and returns the arbiters' registers (`gap_timeout`, `high_water`, `line_timeout`) to their reset values, so the host configures the card again after it; base writes during the 46 us clear are dropped and counted.
 17. **Gray pointer resets.** Every frame FIFO and frame queue Gray pointer steps back to zero one bit per cycle while the other side holds, and `make gray-proof` proves one bit per source clock on every synchronizer input of the feed and output ports. Each side ends its handshake only once its copy of the other pointer reads zero. `make zero-wait-proof` proves that no side out of its hold has a copy of the other pointer ahead of that pointer, with every synchronizer allowed to resolve a cycle late, but only for the FIFO at an address width of 2 (three of four tasks also passed at 3). At the card's width of 9 no task finished in 40 minutes, the assertions stop once a pointer has wrapped since its clear, nothing proves that a hold ends, and the output port's length queue copies are not in the proof. The target takes about 4 minutes and is not in CI. `time_gray` still returns to zero in one cycle on a time base reset, which every destination domain's reset covers. The crossing bound equals the source period and leaves no margin for a first stage that resolves late.
